@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reviewers who had no part in it. Each
+finding below was shown with a concrete failing case and is fixed in the plan and the interface
+note. The last column names the testbench run (``+test=NAME``) or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A broadcast from port 0 cuts through to ports 1 to 3 while the host holds
+       ``host_out_tready`` low for 1 us. Port 0's buffer stops draining, ports 1 and 2 run dry and
+       stomp, and the next frame overflows the buffer.
+     - high
+     - No destination holds back an ingress word. The host egress takes every frame through its
+       class buffer at crossbar rate and reads it out under ``host_out_tready``. An egress that is
+       reset or stopped takes and discards its words.
+     - ``host_stall``
+   * - R2
+     - A 1,518-byte host frame cuts through to port 0 and ``host_in_tvalid`` drops for 1 us after
+       200 bytes. The transmit side holds 64 bytes and runs dry.
+     - high
+     - The interface requires ``host_in_tvalid`` to stay high within a frame. A frame that breaks
+       the rule is stomped by the underrun rule and counted in ``RULE_BREAKS``.
+     - ``host_gap``
+   * - R3
+     - A port reset clears only the receive side of a crossing buffer. The write pointer drops from
+       13 to 0 with three Gray bits changing, and the core can read about 20 stale words as a
+       phantom frame.
+     - high
+     - Both sides of every crossing buffer are reset by the port's reset request, and the core side
+       leaves reset only when its synchronized copy of the far pointer reads zero.
+     - ``resets``, ``clock_stop``
+   * - R4
+     - ``rx_clk0`` stops during a cut-through frame to port 1. The stomp reaches ``tx1`` about 40 ns
+       after its next byte was due.
+     - high
+     - The transmit side stomps on underrun, in the cycle in which the missing byte was due.
+     - ``clock_stop``
+   * - R5
+     - A stop request closes the ``tx_clk`` gate when the transmit buffer reads empty, before the
+       last bytes of a frame have left. A stored frame can also start after the buffers were seen
+       empty.
+     - high
+     - The stop blocks cut-through grants and stored starts on the line egresses. The gate closes
+       only when every line port reports idle on the ungated clock, and ``TX_STOPPED`` is set from
+       that.
+     - ``tx_stop``
+   * - R6
+     - Headers finish on all four ports in the same cycle. With plain round robin over three table
+       operations per frame, the last port waits nine cycles and the latency reaches 221 ns.
+     - high
+     - Destination reads go before every other table operation, round robin among ports, so a
+       read waits at most three cycles. The latency table carries that wait and a crossbar slot,
+       168.5 ns in all.
+     - ``latency`` (``FIGURE cut_through_ns``)
+   * - R7
+     - A stored frame and a cut-through frame start on one idle egress in the same cycle. A
+       stored frame also starts 10 byte times after the previous one, where the MAC needs 20.
+     - medium
+     - A stored start is a request to the arbiter, judged in the same one-cycle check. The transmit
+       port keeps 20 byte times between frames.
+     - ``contention``, gap check in every run
+   * - R8
+     - A table read is accepted, then ``rst_core_n`` clears the pending request and ``RVALID`` never
+       rises. A gate-list write during the core reset gets OKAY and is lost.
+     - medium
+     - The core reset reaches the slave through a synchronizer on ``clk_cfg``. During the reset the
+       slave holds its ready signals low for addresses behind the core, and an outstanding access
+       ends with SLVERR.
+     - ``registers``, ``resets``
+   * - R9
+     - A 1,522-byte frame is granted with exactly its frame time left in the window. The path from
+       grant to wire adds about 80 ns, so the frame runs into the next window.
+     - medium
+     - The time left is compared with the class's largest frame time plus an allowance of 44 core
+       cycles for the path to the wire and the gap after the previous frame. A stored frame is
+       judged with its own length.
+     - ``gates``
+
+Second review
+-------------
+
+The cases were found by reading the plan. Each held for the plan as first written, so each is
+fixed in the plan and the interface note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Port 0 sends 1,522-byte frames to port 1 at line rate. The egress turns idle 20 byte times
+       after the last byte has left, which is after the next request, so every second frame is
+       stored and every third dropped.
+     - high
+     - The egress is idle once the frame's last word is in the transmit buffer and that buffer
+       holds at most one word. The transmit port itself keeps the 20 byte times between frames.
+     - ``forwarding``
+   * - S2
+     - The host sends three 1,518-byte frames back to back to an idle port. The second is stored,
+       the third finds the buffer occupied and is dropped, although the host has back-pressure.
+     - high
+     - A host request waits, with ``host_in_tready`` low, until every destination that is up can
+       cut the frame through or store it. Only line ingress ports drop.
+     - ``host_gap``
+   * - S3
+     - A transmit reset asserts while port 1 sends byte 200. ``txN_valid`` falls at once and the
+       frame has no end.
+     - high
+     - The output stage and its frame-open flag are reset synchronously. With a frame open, the
+       next ``tx_clk`` edge sends one byte with ``txN_end`` and ``txN_error``, also after a lost
+       clock returns.
+     - ``resets``, ``clock_stop``
+   * - S4
+     - A frame is granted in the cycle before ``TX_STOP`` takes effect. The stop reaches the
+       ``tx_clk`` domain before the head word, every port reads idle, and the gate closes on the
+       frame.
+     - high
+     - The stop is passed to the ``tx_clk`` domain only when the arbiter has no line frame granted
+       and not yet handed over.
+     - ``tx_stop``
+   * - S5
+     - ``rst_cfg_n`` asserts alone just before a ``clk_core`` edge. Configuration that the core reads
+       as synchronous changes inside its setup window.
+     - medium
+     - Every register that the core uses lives in the core domain, behind a four-phase handshake.
+       The slave's request lines are cleared synchronously after ``rst_cfg_n``, so the core sees
+       them change only at clock edges.
+     - ``registers`` (forwarding runs on through ``rst_cfg_n``)
+   * - S6
+     - A frame whose source address was flipped by a link error is learned on the wrong port, and
+       another station's traffic is misdirected until it transmits again.
+     - medium
+     - Learning is issued only when the frame ends without an error.
+     - ``errors``

@@ -1,0 +1,494 @@
+Saraburi-SWF interface
+======================
+
+The fabric ``swf_top`` switches Ethernet frames between two ring ports (0 and 1), a branch
+port (2) and a host port (3). This note gives everything that is seen at the ports and in the
+registers. A testbench should be able to check the block from this note and the latency and
+decision bounds in the plan.
+
+Ports
+-----
+
+Line port ``N`` is 0, 1 or 2. Every input and output of the line ports, the host port and the
+control port is registered inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 133.3 MHz; also the test clock in scan shift
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - control clock, ``clk_core`` divided by two, rising edges aligned
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - async
+     - control-port reset, active low
+   * - ``cycle_start``
+     - in
+     - 1
+     - async
+     - rising edge restarts every enabled gate list at entry 0
+   * - ``rx_clkN``
+     - in
+     - 1
+     -
+     - receive clock of line port N, 125 MHz
+   * - ``rxN_data``
+     - in
+     - 8
+     - ``rx_clkN``
+     - receive byte
+   * - ``rxN_valid``
+     - in
+     - 1
+     - ``rx_clkN``
+     - byte valid
+   * - ``rxN_start``
+     - in
+     - 1
+     - ``rx_clkN``
+     - with ``rxN_valid``, first byte of the destination address
+   * - ``rxN_end``
+     - in
+     - 1
+     - ``rx_clkN``
+     - with ``rxN_valid``, last byte of the frame (last FCS byte)
+   * - ``rxN_error``
+     - in
+     - 1
+     - ``rx_clkN``
+     - with ``rxN_end``, the frame has a bad FCS
+   * - ``tx_clk``
+     - in
+     - 1
+     -
+     - transmit clock of all line ports, 125 MHz
+   * - ``txN_data``
+     - out
+     - 8
+     - ``tx_clk``
+     - transmit byte
+   * - ``txN_valid``
+     - out
+     - 1
+     - ``tx_clk``
+     - byte valid
+   * - ``txN_start``
+     - out
+     - 1
+     - ``tx_clk``
+     - first byte of a frame
+   * - ``txN_end``
+     - out
+     - 1
+     - ``tx_clk``
+     - last byte of a frame
+   * - ``txN_error``
+     - out
+     - 1
+     - ``tx_clk``
+     - with ``txN_end``, the frame is stomped
+   * - ``host_in_t*``
+     - in
+     - 32+4+1+1+1
+     - ``clk_core``
+     - AXI4-Stream slave: ``tdata``, ``tkeep``, ``tlast``, ``tuser``, ``tvalid``
+   * - ``host_in_tready``
+     - out
+     - 1
+     - ``clk_core``
+     - AXI4-Stream ready
+   * - ``host_out_t*``
+     - out
+     - 32+4+1+1+1
+     - ``clk_core``
+     - AXI4-Stream master: ``tdata``, ``tkeep``, ``tlast``, ``tuser``, ``tvalid``
+   * - ``host_out_tready``
+     - in
+     - 1
+     - ``clk_core``
+     - AXI4-Stream ready
+   * - ``cfg_*``
+     - in/out
+     -
+     - ``clk_cfg``
+     - AXI4-Lite slave, 12-bit address, 32-bit data, ``cfg_wstrb[3:0]``, no PROT
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - 0 in functional mode, 1 in scan shift
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 0 in functional mode, 1 in scan shift
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk_core``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk_core``
+     - scan chain outputs, low until the chains are stitched
+
+Frames
+------
+
+A frame is carried from the first byte of the destination address to the last FCS byte. The
+fabric neither checks nor changes the FCS, and it never adds or removes a VLAN tag. Frames of
+16 to 2,048 bytes are switched. A frame that ends within its first 16 bytes is a runt and is
+dropped. The usual Ethernet sizes (64 to 1,522 bytes) are what the buffers and gate windows are
+sized for.
+
+Line receive
+   ``rxN_valid`` marks each byte. ``rxN_start`` and ``rxN_end`` are only read with
+   ``rxN_valid``. Bytes of one frame may come in consecutive cycles or with gaps. A byte with
+   ``rxN_valid`` outside a frame is ignored, and so is a frame that starts while the port is in
+   reset.
+
+Line transmit
+   The MAC has no ready. Once ``txN_start`` has been sent, ``txN_valid`` is high in every
+   ``tx_clk`` cycle until ``txN_end``. Between the end byte of one frame and the start byte of
+   the next there are at least 20 cycles with ``txN_valid`` low (12 of gap and 8 of preamble).
+   ``txN_error`` is only high with ``txN_end``. A stomped frame ends early or in full with
+   ``txN_error``, and the MAC turns it into a frame with a bad FCS.
+
+Host in
+   ``host_in_tdata[7:0]`` is the first byte of a transfer. ``host_in_tkeep`` is ``4'b1111``
+   except with ``host_in_tlast``, where it is one of ``0001``, ``0011``, ``0111`` or ``1111``.
+   ``host_in_tuser`` with ``host_in_tlast`` marks a bad frame, which is handled like a receive
+   FCS error. The host must keep ``host_in_tvalid`` high from the first transfer of a frame up
+   to ``tlast``. A frame that breaks this rule is counted (``RULE_BREAKS`` of port 3), and a
+   line port that runs dry while sending it stomps it.
+
+Host out
+   The same format. ``host_out_tuser`` with ``host_out_tlast`` stomps a frame. The block may
+   drop ``host_out_tvalid`` inside a frame.
+
+Forwarding
+----------
+
+The fabric reads the destination address (bytes 0 to 5), the source address (6 to 11) and,
+if bytes 12 and 13 are ``0x8100``, the tag control information (14 and 15). A frame's VID is
+the tag's VID, or ``DEFAULT_VID`` of its ingress port when the frame is untagged or the tag
+carries VID 0. Its PCP is the tag's, or ``DEFAULT_PCP`` when untagged. Bit PCP of
+``CLASS_MAP`` of the ingress port gives the class: 1 is the scheduled class and 0 best effort.
+
+The destination address and VID are looked up in the address table.
+
+- A unicast address found in the table goes to the port of its entry. If that is the ingress
+  port, the frame is filtered and counted as a drop.
+- A multicast or broadcast address (bit 0 of byte 0 set), or an address not in the table, is
+  flooded to every port but the ingress port.
+
+For each destination, the frame is forwarded cut-through when the egress is idle, the gate of
+the frame's class is open with enough time left, the class buffer of that egress holds no frame,
+the transmit clock is not being stopped, and the ingress port is not in store-and-forward mode.
+Otherwise it is written into the egress port's buffer for its class when that buffer is free,
+and sent once the whole frame is in. A line ingress drops the copy when the buffer is not free.
+The host ingress never drops a copy for that reason: it holds ``host_in_tready`` low until every
+destination can take the frame. Destinations that are in reset or stopped are left out. Frames
+of one class leave an egress port in the order in which they arrived.
+
+Every frame to the host port goes through the host's class buffer and is read out as soon as
+its first word is in, at the pace of ``host_out_tready``. A frame stored with a bad FCS is
+discarded. A cut-through frame with a bad FCS leaves with ``txN_error`` (line) or
+``host_out_tuser`` (host) on its end.
+
+Learning
+   When a frame ends without an error and its source address is unicast, the pair of source
+   address and VID is learned on the ingress port. A frame with an error, a runt, or a frame cut
+   short by a port reset changes nothing in the table.
+
+Store-and-forward mode
+   An ingress port enters this mode after ``SAF_LIMIT`` frames in a row have ended with an
+   error, and leaves it after ``SAF_LIMIT`` frames in a row without one. In this mode its frames
+   are never cut through. ``SAF_LIMIT`` 0 keeps every port out of the mode.
+
+Transmit underrun
+   If a line port's transmit buffer is empty when a byte of an open frame is due, the port sends
+   ``txN_end`` with ``txN_error`` in that cycle and drops the rest of the frame.
+
+Address table
+-------------
+
+The table has two ways of 256 entries. An entry is 64 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - ``VALID``
+     - entry in use
+   * - 62
+     - ``RECENT``
+     - used since the last aging pass over its index
+   * - 61:60
+     - ``PORT``
+     - port of the station
+   * - 59:48
+     - ``VID``
+     - VLAN
+   * - 47:0
+     - ``MAC``
+     - station address, byte 0 of the frame's field in bits 47:40
+
+Both ways are read at the same index, the XOR of the six address bytes, ``VID[7:0]`` and
+``VID[11:8]``. A look-up hits in the way whose valid entry has the same ``MAC`` and ``VID``,
+way 0 first. Learning a pair that hits on the same port sets ``RECENT`` if it was clear. A hit on
+another port rewrites ``PORT`` and sets ``RECENT``. A miss writes the first invalid way, else the
+first way with ``RECENT`` clear, else way 0.
+
+Aging steps through the indices, one every ``AGE_PERIOD`` times 256 core cycles. At each step
+every valid entry of that index with ``RECENT`` set has it cleared, and every valid entry with
+``RECENT`` clear is removed. An entry unused for two passes of 256 steps is therefore gone.
+
+Gate schedule
+-------------
+
+Each egress port has a gate list of ``GATE_LIST_DEPTH`` entries (8 in this build). While
+``GATE_CONTROL.ENABLE`` is 0 both gates of the port are open and a window never ends. While it is
+1 the list runs from entry 0 to entry ``LENGTH`` - 1 and wraps. Each entry holds its gates for
+``INTERVAL`` core cycles (0 counts as 1). A rising edge on ``cycle_start`` restarts every enabled
+list at entry 0 within four core cycles. Setting ``ENABLE`` starts the list at entry 0.
+
+A frame of class ``c`` may start on a line egress only if the gate of ``c`` is open and the time
+left in the current entry, in core cycles, is at least ``F(b) + 44``. ``F(b) = b + (b >> 4) + (b
+>> 6)`` is at least the time of ``b`` bytes on the wire, and 44 cycles cover the worst delay from
+the grant to the last byte on the wire, including the gap after the previous frame. ``b`` is the
+class's ``MAX_FRAME`` for a cut-through frame, and the frame's own length for a stored frame. On
+the host port the gate decides only when a stored frame may start to be read out.
+
+Registers
+---------
+
+Registers are 32 bits wide at word-aligned addresses. Fields not listed read 0 and ignore
+writes. Writes honour ``cfg_wstrb``. An address that is not listed answers ``DECERR``.
+
+The first two registers belong to the control port itself. All others are behind the core.
+While the core is in reset, the control port holds ``cfg_awready``, ``cfg_wready`` and
+``cfg_arready`` low for addresses behind the core. An access behind the core that is accepted and
+still outstanding when ``rst_core_n`` asserts ends with ``SLVERR``. The first access after the
+core leaves reset is served normally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x53574601``
+     - block identifier
+   * - ``0x004``
+     - ``PORT_STATUS``
+     - RO
+     - 1 during core reset
+     - [0] ``CORE_RESET``: the core is in reset, as seen on ``clk_cfg``
+   * - ``0x010``
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``TX_STOP``, [3:1] ``RX_RESET`` (bit 1 + N for line port N), [4] ``TX_RESET``
+   * - ``0x014``
+     - ``STATE``
+     - RO
+     -
+     - [0] ``TX_STOPPED``, [3:1] ``RX_CLOCK_LOST``, [4] ``TX_CLOCK_LOST``, [7:5] ``RX_IN_RESET``,
+       [8] ``TX_IN_RESET``, [12:9] ``SAF_MODE`` of ingress ports 0 to 3
+   * - ``0x018``
+     - ``SAF_LIMIT``
+     - RW
+     - 4
+     - [3:0] frames in a row
+   * - ``0x01C``
+     - ``AGE_PERIOD``
+     - RW
+     - 0
+     - [15:0] aging step interval in units of 256 core cycles, 0 stops aging
+   * - ``0x020``
+     - ``MAX_FRAME``
+     - RW
+     - ``0x05F205F2``
+     - [10:0] largest best-effort frame, [26:16] largest scheduled frame, in bytes
+   * - ``0x030 + 4p``
+     - ``PORT_CONFIG``
+     - RW
+     - ``0x00C00001``
+     - [11:0] ``DEFAULT_VID``, [14:12] ``DEFAULT_PCP``, [23:16] ``CLASS_MAP``
+   * - ``0x040``
+     - ``TABLE_INDEX``
+     - RW
+     - 0
+     - [7:0] index, [8] way
+   * - ``0x044``
+     - ``TABLE_DATA_LOW``
+     - RW
+     - 0
+     - entry bits 31:0
+   * - ``0x048``
+     - ``TABLE_DATA_HIGH``
+     - RW
+     - 0
+     - entry bits 63:32
+   * - ``0x04C``
+     - ``TABLE_COMMAND``
+     - WO
+     -
+     - write 1 reads the entry into ``TABLE_DATA``, write 2 writes ``TABLE_DATA`` into the entry
+   * - ``0x080 + 4p``
+     - ``GATE_CONTROL``
+     - RW
+     - ``0x00000100``
+     - [0] ``ENABLE``, [12:8] ``LENGTH`` (1 to ``GATE_LIST_DEPTH``)
+   * - ``0x100 + 64p + 4e``
+     - ``GATE_ENTRY``
+     - RW
+     - 0
+     - [19:0] ``INTERVAL``, [24] best-effort gate open, [25] scheduled gate open
+   * - ``0x200 + 32p + 4k``
+     - ``COUNTER``
+     - RO
+     - 0
+     - 32-bit counter ``k`` of port ``p``, wrapping
+
+``p`` is the port (0 to 3) and ``e`` the entry. Gate entries at or beyond ``GATE_LIST_DEPTH`` read
+0 and ignore writes. A ``LENGTH`` of 0 is taken as 1, and one above the depth as the depth. The
+response to a ``TABLE_COMMAND`` write is returned once the table operation is done, so the data
+can be read straight after.
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - k
+     - Name
+     - Counts, for port p
+   * - 0
+     - ``FRAMES_IN``
+     - frames that started at ingress p, runts included
+   * - 1
+     - ``ERRORS_IN``
+     - frames at ingress p that ended with ``rxN_error`` or ``host_in_tuser``
+   * - 2
+     - ``DROPS``
+     - copies of frames from ingress p dropped (buffer not free, filtered, runt, port reset,
+       receive overflow), one for each destination
+   * - 3
+     - ``CUT_THROUGH``
+     - frames forwarded cut-through to egress p
+   * - 4
+     - ``STORED``
+     - frames written into a class buffer of egress p
+   * - 5
+     - ``STOMPS``
+     - frames that egress p ended with ``txN_error`` or ``host_out_tuser``
+   * - 6
+     - ``DISCARDS``
+     - stored frames that egress p threw away (bad FCS, too long, egress reset)
+   * - 7
+     - ``RULE_BREAKS``
+     - port 3: frames with a ``host_in_tvalid`` gap. Line ports: receive buffer overflows
+
+Control bits
+------------
+
+``TX_STOP``
+   Set, it stops ``tx_clk`` inside the block once every line port is idle. From then on no new
+   frame starts on a line egress (frames may still be stored). The request reaches the
+   ``tx_clk`` domain once every frame already granted to a line egress has been handed to its
+   transmit port. The gate closes when all three transmit ports are idle (buffer, unpacker and
+   output register empty, no frame open, ``txN_valid`` low). ``TX_STOPPED`` is then set.
+   Cleared, the clock runs again, ``TX_STOPPED`` falls and frames start again.
+
+``RX_RESET`` and ``TX_RESET``
+   Hold a port domain in reset while set, like a lost clock.
+
+Resets and lost clocks
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles (60 ns)
+     - the core, the four port domains, counters and every register behind the core
+   * - ``rst_cfg_n``
+     - 4 ``clk_cfg`` cycles (60 ns)
+     - the control port alone, an access in progress is lost
+   * - lost receive clock N
+     - automatic
+     - receive domain N and its side of the core
+   * - lost ``tx_clk``
+     - automatic
+     - the transmit domain and the core side of the three transmit buffers
+
+A port clock counts as lost after 16 core cycles without a toggle. A port domain in reset takes no
+frame: receive bytes are ignored, and an egress in reset takes and discards every word granted to
+it. A frame that was being stored when its port domain reset is dropped. A frame that had started
+to leave on a line port is stomped: the port sends one byte with ``txN_end`` and ``txN_error`` at
+the next ``tx_clk`` edge (after the clock returns, if it was lost). A receive port forwards again
+from the first frame that starts after its clock returns and its reset is released, within 2 us.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A stored-frame start and a cut-through grant for one egress in one cycle
+     - one frame starts per egress and cycle, in this order: scheduled stored, scheduled
+       cut-through, best-effort stored, best-effort cut-through. The loser is stored if its
+       buffer is free, else dropped (line) or held (host)
+   * - Two ingress ports for one egress in one cycle
+     - round robin among ingress ports, per egress. The same applies to two copies for one class
+       buffer
+   * - Host ``TABLE_COMMAND`` write and learning of the same entry
+     - the table performs one operation at a time. The one performed last stands, and the order
+       is free
+   * - Learning and a look-up of the same entry
+     - the look-up sees the entry before or after the write. The order is free
+   * - Gate entry write while the list runs
+     - an entry's gates and interval are taken when the entry starts. A write to the running
+       entry takes effect the next time it starts
+   * - ``GATE_CONTROL.LENGTH`` write while the list runs
+     - taken at the next wrap or ``cycle_start``
+   * - ``cycle_start`` in the middle of an entry
+     - the list restarts at entry 0. A frame already granted is not affected
+   * - ``PORT_CONFIG`` or ``MAX_FRAME`` write during traffic
+     - applies to frames whose header is parsed, or checks made, after the write
+   * - Read and write requests waiting on the control port together
+     - the write is served first
+   * - ``TX_STOP`` cleared before ``TX_STOPPED`` is set
+     - the stop is abandoned and frames start again

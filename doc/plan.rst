@@ -1,0 +1,432 @@
+Saraburi-SWF plan
+=================
+
+Saraburi-SWF is the switch fabric of a motion-control Ethernet switch. It forwards frames
+between two 1 Gb/s ring ports (0 and 1), a branch port (2) and a host CPU port (3). A frame cuts
+through as soon as its destination address and VLAN tag have been parsed and looked up. It is
+stored and forwarded instead when its egress is busy, when the 802.1Qbv gate of its class is
+closed or too short for the class's largest frame, or when its ingress port has seen repeated
+FCS errors. The block is one flat level, ``swf``, with the top module ``swf_top``, built on IHP
+SG13G2 at 133.3 MHz. What is seen at the ports and registers is specified in the interface note
+(Saraburi-SWF interface). This note covers the structure, the clocking, the budgets and the
+floorplan.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Contents
+   * - ``clk_core``
+     - 7.5 ns
+     - ``clk_core``, west edge
+     - parsers, lookup, gate schedulers, arbiter, crossbar, egress, host port, register block,
+       core sides of the crossing buffers, clock monitors
+   * - ``clk_cfg``
+     - 15.0 ns
+     - ``clk_cfg``, west edge, ``clk_core`` divided by two, edge-aligned
+     - AXI4-Lite slave
+   * - ``rx_clk0`` to ``rx_clk2``
+     - 7.999 ns (125 MHz + 100 ppm)
+     - ``rx_clkN``, south edge
+     - input register, packer, write side of the receive buffer
+   * - ``tx_clk``
+     - 7.999 ns
+     - ``tx_clk``, south edge
+     - read sides of the transmit buffers, unpackers, output registers
+
+``clk_cfg`` is timed as a clock synchronous to ``clk_core``. Every exchange between the two uses
+a four-phase handshake on levels: the slave holds a request until the core answers, and the core
+holds its answer until the request falls. A value crossing either way is therefore held for at
+least one ``clk_cfg`` cycle, and no phase register is needed. The receive and transmit clocks are
+asynchronous to each other and to the core.
+
+The transmit clock passes a clock gate at its root. The fabric closes the gate on a stop request
+once every line egress is idle. The idle report, the stop handshake and the clock monitor run on
+the ungated clock.
+
+Modes
+~~~~~
+
+- ``func``: ``scan_mode`` and ``scan_en`` at 0.
+- ``shift``: ``scan_mode`` and ``scan_en`` at 1. The test clock ``clk_test`` enters on the
+  ``clk_core`` pin at 20 ns. A test-clock mux (``swf_clock_mux``) at each other root selects it,
+  and every synchronized reset is held deasserted.
+
+Resets
+------
+
+Every domain asserts its reset asynchronously and releases it through ``swf_reset_sync`` on its
+own clock. ``rst_core_n`` resets the core and, through the port reset requests, the four port
+domains (receive 0 to 2 and transmit). ``rst_cfg_n`` resets the AXI4-Lite slave alone.
+
+Each port domain has one reset request in the core domain. It is set by the core reset, by the
+port's clock monitor and by the port's bit in ``CONTROL``. The request resets both sides of the
+port's crossing buffer together. The port side is reset asynchronously through a reset
+synchronizer on the port clock. The core side is held in reset for as long as the request is set,
+and then until its synchronized copy of the far pointer reads zero, so that no stale pointer is
+ever taken for data.
+
+A clock monitor holds a toggle register on the port clock and a synchronizer on ``clk_core``. It
+sets ``clock lost`` once 16 core cycles pass without a toggle, and clears it at the first toggle
+seen. The toggle register takes only the chip reset, never the reset that it triggers.
+
+The transmit output stage (``txN_*`` registers and the frame-open flag) is the one place that is
+reset synchronously. A frame that is open when the transmit domain is reset must still be ended
+with ``txN_end`` and ``txN_error``, so the stage sends that byte at the next ``tx_clk`` edge and
+only then clears. An asynchronous clear would cut the frame with no end.
+
+The request lines from the AXI4-Lite slave to the core are also cleared synchronously, two
+``clk_cfg`` cycles after ``rst_cfg_n`` asserts. The core samples them as synchronous signals, and
+a clear at an arbitrary time could be caught half-way. The rest of the slave is cleared at once.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``rst_core_n``: 8 ``clk_core`` cycles (60 ns). Two cycles reach the core through its reset
+  synchronizer and two more the slave through its copy on ``clk_cfg``. The port domains are
+  reset asynchronously and need no edge of their own clock during the reset.
+- ``rst_cfg_n``: 4 ``clk_cfg`` cycles (60 ns), two for the synchronous clear of the request lines
+  and two for the synchronizer.
+
+What a reset of one domain does alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rst_core_n`` alone: all frames in flight are lost, open transmit frames are stomped, the
+  table, counters and registers behind the core return to their reset values. The slave holds
+  off new accesses behind the core and ends an outstanding one with ``SLVERR``.
+- ``rst_cfg_n`` alone: the slave drops its state. An access in progress gets no response, and
+  the master must reset its own side too. Forwarding and the registers behind the core are not
+  touched.
+- A receive port reset: the frame being received is dropped if it was being stored and ends
+  with an error word if it was cutting through, so its copies are stomped or discarded.
+- The transmit reset: frames being sent are stomped, words granted to the line egresses are taken
+  and discarded until the reset ends, and stored frames in the line class buffers are discarded.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Clock
+     - Storage
+   * - ``swf_rx_port``
+     - 3
+     - ``rx_clkN``, ``clk_core``
+     - crossing buffer ``swf_cross_fifo``, 8 words
+   * - ``swf_host_rx``
+     - 1
+     - ``clk_core``
+     - input register, 32-to-64 packer, 4-word buffer
+   * - ``swf_parser``
+     - 4
+     - ``clk_core``
+     - two header words
+   * - ``swf_lookup``
+     - 1
+     - ``clk_core``
+     - two table macros
+   * - ``swf_gate_sched``
+     - 4
+     - ``clk_core``
+     - gate list of ``GATE_LIST_DEPTH`` entries
+   * - ``swf_arbiter``
+     - 1
+     - ``clk_core``
+     - busy and reservation flags
+   * - ``swf_crossbar``
+     - 1
+     - ``clk_core``
+     - output registers
+   * - ``swf_egress``
+     - 4
+     - ``clk_core``
+     - two class macros
+   * - ``swf_tx_port``
+     - 3
+     - ``clk_core``, ``tx_clk``
+     - crossing buffer, 8 words
+   * - ``swf_host_tx``
+     - 1
+     - ``clk_core``
+     - 64-to-32 unpacker, output register
+   * - ``swf_cfg``
+     - 1
+     - ``clk_cfg``
+     - AXI4-Lite slave
+   * - ``swf_regs``
+     - 1
+     - ``clk_core``
+     - registers and counters
+   * - ``swf_reset_ctrl``, ``swf_clock_monitor``, ``swf_tx_clock_ctrl``
+     - 1, 4, 1
+     - all
+     - synchronizers
+
+The wrappers are ``swf_sram_256x64`` (the macro with BIST inputs tied off, ``A_DLY`` at 1 and
+``A_BM`` at all ones), ``swf_clock_gate``, ``swf_clock_mux``, ``swf_sync`` and
+``swf_reset_sync``. Shared types and sizes are in ``swf_pkg``.
+
+Words
+~~~~~
+
+Between units a frame moves as 64-bit words (``word_t``). Byte 0 of a word is ``data[7:0]`` and
+goes first on the wire. ``first`` marks a frame's first word, ``last`` its last, and with
+``last``, ``count`` gives the valid bytes minus one and ``error`` a bad frame.
+
+Receive
+~~~~~~~
+
+The packer gathers bytes into a word and writes it into the crossing buffer. If the buffer is
+full when a word is due, the rest of the frame is dropped and an error word ends it as soon as
+there is room (``RULE_BREAKS``). The host packer accepts ``host_in_tdata`` into a registered skid
+stage, so ``host_in_tready`` is a register. While the parser's frame cuts through to a line port
+(``pace``), the host packer takes at most two words in 17 core cycles, which is 0.4% above the
+line rate. The packer counts a frame whose ``host_in_tvalid`` falls before ``tlast``.
+
+The parser reads the two header words, takes the destination, source and tag, and asks the lookup
+for the destinations. It then asks the arbiter for a grant and streams the frame into the
+crossbar. It handles one frame at a time. A runt, a frame with no destination left, or a frame
+whose port goes down is read out and dropped. If the port goes down while the frame streams, the
+parser ends it at once with an error word.
+
+Lookup
+~~~~~~
+
+One pipelined engine serves the four ports, one table operation a cycle. The order of service is
+destination reads (round robin among ports), then learning, then table commands from the
+registers, then aging. The stages are:
+
+#. select the operation, hash, register the table address at the macro pins
+#. read both ways (the macros' clock-to-output is 5.2 ns at the slow corner, so the data goes
+   straight into registers beside the pins)
+#. compare both ways and register the answer
+
+A learning or aging operation that must change an entry writes it back in a later cycle. The
+write takes the table for one cycle, ahead of a new operation. An entry read while its write-back
+is pending may be seen before the write, which the interface allows.
+
+Arbiter
+~~~~~~~
+
+In one cycle the arbiter takes the requests of the four parsers and the stored-frame starts of
+the line egresses, checks each against the gate flags, the busy flag of the egress, the class
+buffer reservations and the stop request, and registers its answers together with the new busy
+and reservation flags. One frame starts per egress and cycle. The order is scheduled stored,
+scheduled cut-through, best-effort stored and best-effort cut-through, with round robin among
+ingress ports. A line request that cannot cut through to a destination is stored if the class
+buffer is free and dropped otherwise. A host request is answered only when every destination that
+is up can take it.
+
+The gate schedulers register three flags per class and egress: gate open, cut-through fits
+(``F(MAX_FRAME) + 44`` cycles left) and stored frame fits (``F(stored length) + 44``). The flags are
+one cycle old when used, which the allowance covers.
+
+A line egress is busy from its grant until the frame's last word is in the transmit buffer and
+that buffer holds at most one word. The transmit port then keeps 20 byte times from the last byte
+to the next start by itself. Granting this early lets back-to-back frames at line rate cut
+through. The 44-cycle allowance covers the residue of the previous frame (at most 16 bytes), the
+gap (20 bytes) and the path from grant to the wire (about 12 cycles).
+
+Crossbar
+~~~~~~~~
+
+Each of the four outputs moves one word per core cycle. An output serves, round robin, the
+ingress ports whose current word still has it as a destination, and registers the word with its
+ingress port and target (bypass, or the buffer of the frame's class). The parser keeps a word
+until every destination has taken it.
+
+Egress
+~~~~~~
+
+A line egress writes bypass words straight into the transmit buffer and buffer words into the
+macro of their class. A stored frame with a bad end, or one longer than the buffer, is
+discarded. A complete good frame is offered to the arbiter and read out once it is granted, at
+most as fast as the transmit buffer drains. The host egress uses each class macro as a ring. It
+accepts a new frame while the ring has 192 free words, and reads frames out as soon as their first
+word is in, scheduled class first, whenever the host port's gate of that class is open. A line
+egress whose transmit domain is in reset takes and discards its words.
+
+Transmit
+~~~~~~~~
+
+The transmit port unpacks words into bytes. It starts a frame only when its first word is in and
+20 byte times have passed since the last byte of the previous frame. If the buffer is empty when a
+byte of an open frame is due, it stomps the frame in that cycle and discards the rest.
+
+Internal handshakes
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Between
+     - Signals
+     - Rule
+   * - receive buffer to parser
+     - ``in_valid``, ``in_word``, ``in_read``
+     - show-ahead; ``in_read`` pops the head word
+   * - parser to lookup
+     - ``lookup_valid``, ``lookup_accept``, then ``lookup_done`` with ``lookup_mask``
+     - valid and ready; one request outstanding per port; the mask leaves out the ingress port
+   * - parser to lookup
+     - ``learn_valid``, ``learn_accept``
+     - valid and ready, no answer
+   * - parser to arbiter
+     - ``request_valid`` with mask and class, then ``response_valid`` with ``response_bypass`` and
+       ``response_store``
+     - the request is held until the response, which comes a cycle or more later
+   * - parser to crossbar
+     - ``xbar_valid``, ``xbar_word``, ``xbar_dest``, ``xbar_bypass``, ``xbar_class``, ``xbar_taken``
+     - ``xbar_dest`` lists the outputs still to take the word; ``xbar_taken`` is given in the
+       cycle an output takes it
+   * - crossbar to egress
+     - ``out_valid``, ``out_word``, ``out_target``, ``out_ingress``
+     - registered, one word a cycle, no back-pressure
+   * - egress to arbiter
+     - ``egress_done``, ``buffer_release``, ``stored_ready``, ``stored_bytes``, ``host_accept``, and
+       ``grant_start`` back
+     - ``egress_done`` clears busy; ``buffer_release`` clears a reservation (host: the last word
+       of a frame is in the ring)
+   * - egress to transmit port
+     - ``tx_write``, ``tx_word``, ``tx_level``
+     - ``tx_level`` is the fill seen by the core side, 0 to 8
+   * - slave to register block
+     - ``request_valid``, ``request_write``, address, data, strobes, then ``response_valid`` with
+       data and code
+     - four-phase; after a core reset a request already high is ignored until it has fallen
+
+Latency and throughput
+----------------------
+
+Cut-through latency counts from the ``rx_clk`` edge that captures the last VLAN tag byte (byte
+15) to the ``tx_clk`` edge that launches the first byte out, with the egress idle and the gate
+open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Cycles
+     - ns
+   * - packer and buffer write
+     - rx
+     - 2
+     - 16.0
+   * - write pointer synchronizer
+     - core
+     - 3
+     - 22.5
+   * - buffer read and parse
+     - core
+     - 1
+     - 7.5
+   * - wait for the destination reads of three other ports
+     - core
+     - 3
+     - 22.5
+   * - hash and table address register
+     - core
+     - 1
+     - 7.5
+   * - table read into the pin registers
+     - core
+     - 1
+     - 7.5
+   * - way compare and decision
+     - core
+     - 1
+     - 7.5
+   * - arbiter grant
+     - core
+     - 1
+     - 7.5
+   * - head word, crossbar, egress
+     - core
+     - 3
+     - 22.5
+   * - wait for a crossbar slot
+     - core
+     - 1
+     - 7.5
+   * - read side synchronizer
+     - tx
+     - 3
+     - 24.0
+   * - unpacker and output register
+     - tx
+     - 2
+     - 16.0
+   * - Total
+     -
+     -
+     - 168.5
+
+The specification allows 190 ns, which leaves 21.5 ns, or two core cycles, for stages that
+placement may call for. The stages through the table read are fixed.
+
+A minimum frame at line rate takes 84 byte times (672 ns), so each line port needs a decision
+every 89 core cycles. A destination read waits at most three cycles behind the other ports, and
+the decision follows four cycles after the read is issued. The bench measures the decision time
+at the ports: for each cut-through frame it takes the latency less the 123.5 ns of fixed steps
+before the lookup request (46 ns) and after the decision (77.5 ns), rounded up to core cycles,
+and prints the largest as ``FIGURE decision_cycles``.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long edge south. With the first estimate of 0.56 mm2 of
+standard cells and 0.93 mm2 of macros at 52% utilization, the core is about 2,400 by 1,200 um. The
+figures from the first synthesis replace this estimate in the flow.
+
+The ten macros (784.5 by 118.8 um each) stand R0 in two columns of five along the west and east
+core edges, with their pins facing down into channels of about 80 um that open toward the centre.
+Egress ports 0 and 1 are in the west column and 2 and 3 in the east, above their own south pins.
+The table ways top the columns, next to the lookup in the centre. The centre holds the parsers,
+lookup, arbiter, crossbar and gate schedulers, and stays open to the south band, which holds the
+receive and transmit ports, the host port and the slave. Metal1 to Metal4 cannot cross a macro,
+so every macro keeps an open pin edge.
+
+Pins follow the MAC row's frozen order along the south edge, west to east: port 0 (``rx_clk0``,
+``rx0_*``, ``tx0_*``), port 1, ``tx_clk``, port 2, ``host_in_*``, ``host_out_*``, ``cfg_*``. The
+clocks, resets, ``cycle_start`` and the scan pins are on the south part of the west edge. The
+order is one committed file that the pin script reads.
+
+Power and routing
+-----------------
+
+Signals use Metal1 to Metal5. The block's grid is Metal1 rails under TopMetal1 straps over the
+whole core, with Metal5 straps over each macro that cross its Metal4 supply pins. ``VDDARRAY!``
+joins ``VDD``. The supply pins are on TopMetal1, and TopMetal2 is left to the chip. The chip's
+grid shares the 3% IR-drop limit with the block, so the block keeps its own drop well below it.
+
+Clock structure
+---------------
+
+``clk_core`` and ``clk_cfg`` enter at the south end of the west edge. Each has a trunk to the
+middle of the core and a balanced tree below it, and the two trees are balanced to each other.
+Skew is at most 0.6 ns in each domain and between ``clk_core`` and ``clk_cfg``, and insertion at
+most 3.0 ns at the slow corner. The receive and transmit trees stay in the south band. The
+test-clock muxes and the ``tx_clk`` stop gate sit next to their root pins.
+
+Scan
+----
+
+Every flop is a mux-D scan flop. The eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) are
+declared in the RTL with the outputs tied low, and stitched by location after the first global
+placement. A chain keeps to one clock tree or crosses to another through a lockup latch, and no
+chain ends on the first stage of a synchronizer. Shift runs at 50 MHz.
+
+Sizing
+------
+
+``GATE_LIST_DEPTH`` sets the gate-list entries per port, 8 by default, 4 to 16 allowed. It is set
+after the first synthesis to bring the cell count nearest 31,000.
