@@ -1,0 +1,15 @@
+# Repair buffers and sizes with plain logic cells only: no pads, flops, latches, clock gates, three-state cells,
+# bus keepers, diodes, delay cells or fill.
+set_dont_use {
+  sg13g2_IOPad*
+  sg13g2_*df*
+  sg13g2_dl*
+  sg13g2_lgcp_*
+  sg13g2_slgcp_*
+  sg13g2_ebufn_*
+  sg13g2_einvn_*
+  sg13g2_sighold
+  sg13g2_antennanp
+  sg13g2_fill_*
+  sg13g2_decap_*
+}
