@@ -408,7 +408,9 @@ can be read straight after.
      - frames written into a class buffer of egress p
    * - 5
      - ``STOMPS``
-     - frames that egress p ended with ``txN_error`` or ``host_out_tuser``
+     - frames that egress p ended with ``txN_error`` or ``host_out_tuser`` because of a bad FCS,
+       an ingress port reset or a transmit underrun (a stomp caused by a transmit reset is not
+       counted, since the counter's event is lost with that reset)
    * - 6
      - ``DISCARDS``
      - stored frames that egress p threw away (bad FCS, too long, egress reset)
