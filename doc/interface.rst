@@ -282,6 +282,10 @@ the grant to the last byte on the wire, including the gap after the previous fra
 class's ``MAX_FRAME`` for a cut-through frame, and the frame's own length for a stored frame. On
 the host port the gate decides only when a stored frame may start to be read out.
 
+Note that a stored frame waits for a window long enough for it. A list whose windows for a class
+are all shorter than ``F(b) + 44`` for the frame in that class's buffer holds the frame, and every
+later frame of the class, until the list is changed or disabled.
+
 Registers
 ---------
 
@@ -398,8 +402,9 @@ can be read straight after.
      - frames at ingress p that ended with ``rxN_error`` or ``host_in_tuser``
    * - 2
      - ``DROPS``
-     - copies of frames from ingress p dropped (buffer not free, filtered, runt, port reset,
-       receive overflow), one for each destination
+     - copies of frames from ingress p dropped (buffer not free, filtered, runt, port reset),
+       one for each destination. A frame cut by a receive overflow leaves with an error instead
+       and is counted in ``ERRORS_IN`` and ``RULE_BREAKS``
    * - 3
      - ``CUT_THROUGH``
      - frames forwarded cut-through to egress p
