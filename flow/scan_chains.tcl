@@ -81,9 +81,12 @@ foreach inst $flops {
   lassign [data_source [[$inst findITerm D] getNet]] kind source
   set receiver($inst) [expr {$kind in {port tie none} || ($kind eq "flop" && $domain($source) ne $domain($inst))}]
 }
+# Nor may it end on a flop whose reset pin is tied off, because scan_out would then be unknown after a reset in the
+# functional mode.
 foreach inst $flops {
   lassign [data_source [[$inst findITerm D] getNet]] kind source
-  set no_end($inst) [expr {$receiver($inst) || ($kind eq "flop" && $receiver($source))}]
+  set reset_kind [lindex [data_source [[$inst findITerm RESET_B] getNet]] 0]
+  set no_end($inst) [expr {$receiver($inst) || ($kind eq "flop" && $receiver($source)) || $reset_kind eq "tie"}]
 }
 
 # ORDER
@@ -181,7 +184,7 @@ for {set k 0} {$k < $chains} {incr k} {
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
       [$latch findITerm D] connect $link
-      set link [new_net $name]
+      set link [new_net ${name}_q]
       [$latch findITerm Q] connect $link
       lappend names $name
       incr chain_lockups
