@@ -262,6 +262,10 @@ way 0 first. Learning a pair that hits on the same port sets ``RECENT`` if it wa
 another port rewrites ``PORT`` and sets ``RECENT``. A miss writes the first invalid way, else the
 first way with ``RECENT`` clear, else way 0.
 
+The macros keep no reset state, so after a core reset the table clears both ways, one index a
+cycle, in 256 core cycles. Until then every look-up answers as a miss, and learning and
+``TABLE_COMMAND`` wait.
+
 Aging steps through the indices, one every ``AGE_PERIOD`` times 256 core cycles. At each step
 every valid entry of that index with ``RECENT`` set has it cleared, and every valid entry with
 ``RECENT`` clear is removed. An entry unused for two passes of 256 steps is therefore gone.

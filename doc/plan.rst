@@ -209,7 +209,9 @@ registers, then aging. The stages are:
    straight into registers beside the pins)
 #. compare both ways and register the answer
 
-A learning or aging operation that must change an entry writes it back in a later cycle. The
+After a core reset the engine first writes empty entries into both ways, one index a cycle,
+and answers destination reads as misses without reading the macros. A learning or aging
+operation that must change an entry writes it back in a later cycle. The
 write takes the table for one cycle, ahead of a new operation. An entry read while its write-back
 is pending may be seen before the write, which the interface allows.
 

@@ -83,6 +83,8 @@ module swf_lookup (
   logic [7:0]  age_index;
   logic [7:0]  age_prescale;
   logic [15:0] age_count;           // prescaler ticks to the next aging step
+  logic        clearing;            // table being cleared after reset
+  logic [7:0]  clear_index;
 
   // SELECT
   // Destination reads go first, so a write-back waits behind them and a port
@@ -106,7 +108,7 @@ module swf_lookup (
 
   assign destination_request = |lookup_valid;
   assign learn_request = |learn_valid;
-  assign maintenance_free = !destination_request && !maintenance_busy;
+  assign maintenance_free = !destination_request && !maintenance_busy && !clearing;
 
   assign issue_write_back = !destination_request && write_back_pending;
   assign issue_learn = maintenance_free && learn_request;
@@ -129,7 +131,9 @@ module swf_lookup (
 
   always_comb begin
     issue_index = table_hash(issue_key);
-    if (issue_write_back) begin
+    if (clearing) begin
+      issue_index = clear_index;
+    end else if (issue_write_back) begin
       issue_index = maintenance_index;
     end else if (issue_command) begin
       issue_index = table_index;
@@ -153,11 +157,13 @@ module swf_lookup (
     end
   end
 
-  assign issue_read = destination_request || issue_learn || issue_age || (issue_command && !table_write);
+  assign issue_read = !clearing && (destination_request || issue_learn || issue_age || (issue_command && !table_write));
 
   always_comb begin
     issue_write = '0;
-    if (issue_write_back) begin
+    if (clearing) begin
+      issue_write = 2'b11;
+    end else if (issue_write_back) begin
       issue_write = write_back_ways;
     end else if (issue_command && table_write) begin
       issue_write[table_way] = 1'b1;
@@ -188,6 +194,9 @@ module swf_lookup (
   logic [59:0] stage1_key;
   logic [59:0] stage2_key;
   logic [59:0] stage3_key;
+  logic        stage1_blank;        // destination read answered as a miss while clearing
+  logic        stage2_blank;
+  logic        stage3_blank;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -200,6 +209,9 @@ module swf_lookup (
       stage1_key <= '0;
       stage2_key <= '0;
       stage3_key <= '0;
+      stage1_blank <= 1'b0;
+      stage2_blank <= 1'b0;
+      stage3_blank <= 1'b0;
     end else begin
       stage1_operation <= issue_operation;
       stage2_operation <= stage1_operation;
@@ -210,6 +222,9 @@ module swf_lookup (
       stage1_key <= issue_key;
       stage2_key <= stage1_key;
       stage3_key <= stage2_key;
+      stage1_blank <= clearing;
+      stage2_blank <= stage1_blank;
+      stage3_blank <= stage2_blank;
     end
   end
 
@@ -244,6 +259,8 @@ module swf_lookup (
     // load it meanwhile, because commands wait for the write-back.
     always_ff @(posedge clk_core or negedge core_rst_n) begin
       if (!core_rst_n) begin
+        way_write_data[way] <= '0;
+      end else if (clearing) begin
         way_write_data[way] <= '0;
       end else if (issue_command && table_write) begin
         way_write_data[way] <= table_wdata;
@@ -294,7 +311,7 @@ module swf_lookup (
   logic       age_write_back;
 
   for (genvar way = 0; way < 2; way++) begin : g_compare
-    assign hit[way] = way_entry[way].valid && way_entry[way].key == stage3_key;
+    assign hit[way] = !stage3_blank && way_entry[way].valid && way_entry[way].key == stage3_key;
     assign same_port[way] = way_entry[way].port == stage3_port;
   end
 
@@ -385,6 +402,21 @@ module swf_lookup (
       if (issue_write_back) begin
         maintenance_busy <= 1'b0;
         write_back_pending <= 1'b0;
+      end
+    end
+  end
+
+  // CLEARING
+  // The macros hold no reset state, so after a core reset both ways are written
+  // with empty entries, one index a cycle, before any learning or command.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      clearing <= 1'b1;
+      clear_index <= '0;
+    end else if (clearing) begin
+      clear_index <= clear_index + 8'd1;
+      if (&clear_index) begin
+        clearing <= 1'b0;
       end
     end
   end
