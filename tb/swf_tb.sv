@@ -1,0 +1,2774 @@
+// Self-checking top-level testbench of the switch fabric.
+module swf_tb;
+
+  timeunit 1ns;
+  timeprecision 10fs;
+
+  import swf_model_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic clk_core = 0;
+  logic clk_cfg = 0;
+  logic rst_core_n = 0;
+  logic rst_cfg_n = 0;
+  logic cycle_start = 0;
+  logic rx_clk [3] = '{0, 0, 0};
+  logic tx_clk = 0;
+
+  real core_period = 7.5;
+  real rx_period [3] = '{7.9990, 7.9984, 7.9996};
+  real tx_period = 7.9992;
+  real rx_phase [3] = '{0.0, 0.0, 0.0};
+  real tx_phase = 0.0;
+  real core_phase = 0.0;
+  bit rx_run [3] = '{1, 1, 1};
+  bit tx_run = 1;
+  bit clocks_go = 0;
+
+  // LINE PORTS
+  logic [7:0] rx_data [3];
+  logic rx_valid [3];
+  logic rx_start [3];
+  logic rx_end [3];
+  logic rx_error [3];
+  logic [7:0] tx_data [3];
+  logic tx_valid [3];
+  logic tx_start [3];
+  logic tx_end [3];
+  logic tx_error [3];
+
+  // HOST PORT
+  logic [31:0] host_in_tdata = '0;
+  logic [3:0] host_in_tkeep = '0;
+  logic host_in_tlast = 0;
+  logic host_in_tuser = 0;
+  logic host_in_tvalid = 0;
+  logic host_in_tready;
+  logic [31:0] host_out_tdata;
+  logic [3:0] host_out_tkeep;
+  logic host_out_tlast;
+  logic host_out_tuser;
+  logic host_out_tvalid;
+  logic host_out_tready = 0;
+
+  // CONTROL PORT
+  logic [11:0] cfg_awaddr = '0;
+  logic cfg_awvalid = 0;
+  logic cfg_awready;
+  logic [31:0] cfg_wdata = '0;
+  logic [3:0] cfg_wstrb = '0;
+  logic cfg_wvalid = 0;
+  logic cfg_wready;
+  logic [1:0] cfg_bresp;
+  logic cfg_bvalid;
+  logic cfg_bready = 0;
+  logic [11:0] cfg_araddr = '0;
+  logic cfg_arvalid = 0;
+  logic cfg_arready;
+  logic [31:0] cfg_rdata;
+  logic [1:0] cfg_rresp;
+  logic cfg_rvalid;
+  logic cfg_rready = 0;
+
+  logic [7:0] scan_out;
+
+  // DESIGN
+  swf_top dut (
+    .clk_core        (clk_core),
+    .clk_cfg         (clk_cfg),
+    .rst_core_n      (rst_core_n),
+    .rst_cfg_n       (rst_cfg_n),
+    .cycle_start     (cycle_start),
+    .scan_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (8'h00),
+    .scan_out        (scan_out),
+    .rx_clk0         (rx_clk[0]),
+    .rx0_data        (rx_data[0]),
+    .rx0_valid       (rx_valid[0]),
+    .rx0_start       (rx_start[0]),
+    .rx0_end         (rx_end[0]),
+    .rx0_error       (rx_error[0]),
+    .tx0_data        (tx_data[0]),
+    .tx0_valid       (tx_valid[0]),
+    .tx0_start       (tx_start[0]),
+    .tx0_end         (tx_end[0]),
+    .tx0_error       (tx_error[0]),
+    .rx_clk1         (rx_clk[1]),
+    .rx1_data        (rx_data[1]),
+    .rx1_valid       (rx_valid[1]),
+    .rx1_start       (rx_start[1]),
+    .rx1_end         (rx_end[1]),
+    .rx1_error       (rx_error[1]),
+    .tx1_data        (tx_data[1]),
+    .tx1_valid       (tx_valid[1]),
+    .tx1_start       (tx_start[1]),
+    .tx1_end         (tx_end[1]),
+    .tx1_error       (tx_error[1]),
+    .tx_clk          (tx_clk),
+    .rx_clk2         (rx_clk[2]),
+    .rx2_data        (rx_data[2]),
+    .rx2_valid       (rx_valid[2]),
+    .rx2_start       (rx_start[2]),
+    .rx2_end         (rx_end[2]),
+    .rx2_error       (rx_error[2]),
+    .tx2_data        (tx_data[2]),
+    .tx2_valid       (tx_valid[2]),
+    .tx2_start       (tx_start[2]),
+    .tx2_end         (tx_end[2]),
+    .tx2_error       (tx_error[2]),
+    .host_in_tdata   (host_in_tdata),
+    .host_in_tkeep   (host_in_tkeep),
+    .host_in_tlast   (host_in_tlast),
+    .host_in_tuser   (host_in_tuser),
+    .host_in_tvalid  (host_in_tvalid),
+    .host_in_tready  (host_in_tready),
+    .host_out_tdata  (host_out_tdata),
+    .host_out_tkeep  (host_out_tkeep),
+    .host_out_tlast  (host_out_tlast),
+    .host_out_tuser  (host_out_tuser),
+    .host_out_tvalid (host_out_tvalid),
+    .host_out_tready (host_out_tready),
+    .cfg_awaddr      (cfg_awaddr),
+    .cfg_awvalid     (cfg_awvalid),
+    .cfg_awready     (cfg_awready),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_wstrb       (cfg_wstrb),
+    .cfg_wvalid      (cfg_wvalid),
+    .cfg_wready      (cfg_wready),
+    .cfg_bresp       (cfg_bresp),
+    .cfg_bvalid      (cfg_bvalid),
+    .cfg_bready      (cfg_bready),
+    .cfg_araddr      (cfg_araddr),
+    .cfg_arvalid     (cfg_arvalid),
+    .cfg_arready     (cfg_arready),
+    .cfg_rdata       (cfg_rdata),
+    .cfg_rresp       (cfg_rresp),
+    .cfg_rvalid      (cfg_rvalid),
+    .cfg_rready      (cfg_rready)
+  );
+
+  // OUTPUT SAMPLING
+  // Outputs are registered on rising edges and read here at the falling edge, so the processes
+  // below see the values from before each rising edge. Verilator resumes a process waiting on
+  // a rising edge only after the design's flops have taken that edge.
+  logic [7:0] tx_data_sampled [3];
+  logic tx_valid_sampled [3];
+  logic tx_start_sampled [3];
+  logic tx_end_sampled [3];
+  logic tx_error_sampled [3];
+  logic host_in_tready_sampled;
+  logic [31:0] host_out_tdata_sampled;
+  logic [3:0] host_out_tkeep_sampled;
+  logic host_out_tlast_sampled;
+  logic host_out_tuser_sampled;
+  logic host_out_tvalid_sampled;
+  logic cfg_awready_sampled;
+  logic cfg_wready_sampled;
+  logic [1:0] cfg_bresp_sampled;
+  logic cfg_bvalid_sampled;
+  logic cfg_arready_sampled;
+  logic [31:0] cfg_rdata_sampled;
+  logic [1:0] cfg_rresp_sampled;
+  logic cfg_rvalid_sampled;
+
+  always @(negedge tx_clk) begin
+    for (int n = 0; n < 3; n++) begin
+      tx_data_sampled[n] = tx_data[n];
+      tx_valid_sampled[n] = tx_valid[n];
+      tx_start_sampled[n] = tx_start[n];
+      tx_end_sampled[n] = tx_end[n];
+      tx_error_sampled[n] = tx_error[n];
+    end
+  end
+
+  always @(negedge clk_core) begin
+    host_in_tready_sampled = host_in_tready;
+    host_out_tdata_sampled = host_out_tdata;
+    host_out_tkeep_sampled = host_out_tkeep;
+    host_out_tlast_sampled = host_out_tlast;
+    host_out_tuser_sampled = host_out_tuser;
+    host_out_tvalid_sampled = host_out_tvalid;
+  end
+
+  always @(negedge clk_cfg) begin
+    cfg_awready_sampled = cfg_awready;
+    cfg_wready_sampled = cfg_wready;
+    cfg_bresp_sampled = cfg_bresp;
+    cfg_bvalid_sampled = cfg_bvalid;
+    cfg_arready_sampled = cfg_arready;
+    cfg_rdata_sampled = cfg_rdata;
+    cfg_rresp_sampled = cfg_rresp;
+    cfg_rvalid_sampled = cfg_rvalid;
+  end
+
+  // Inputs change this long after the clock edge. The design's port clocks pass through clock
+  // cells, and an input changed at the edge itself could be taken at that edge.
+  localparam real DRIVE_DELAY = 1.0;
+
+  // BENCH STATE
+  swf_model model;
+  swf_scoreboard sb;
+  swf_random random;
+  string test_name = "workload";
+  int unsigned seed = 1;
+  bit monitors_on = 0;
+  realtime watchdog_ns = 400_000.0;
+
+  swf_frame_queue rx_queue [3];
+  swf_frame host_queue [$];
+  bit rx_in_frame [3] = '{0, 0, 0};
+  bit rx_abort [3] = '{0, 0, 0};
+  bit host_in_frame = 0;
+  bit host_abort = 0;
+  bit host_sink_abort = 0;
+  int host_gap_after_beat = -1;
+  int host_gap_length = 0;
+
+  bit tx_open [3] = '{0, 0, 0};
+  byte unsigned tx_bytes [3][$];
+  int rx_index [3] = '{0, 0, 0};
+  int last_out_length [3] = '{0, 0, 0};
+  bit last_out_error [3] = '{0, 0, 0};
+  realtime last_out_end [3];
+  realtime tx_start_time [3];
+  bit host_out_open = 0;
+
+  int host_ready_mode = 0;          // 0 always, 1 random, 2 held low
+  int host_ready_percent = 100;
+
+  bit [31:0] shadow [bit [11:0]];   // written values of the registers behind the core
+  bit stop_watch = 0;               // TX_STOPPED seen: no frame may start
+
+  // CLOCK GENERATION
+  // clk_cfg toggles on every rising edge of clk_core in the same step, so both rise together.
+  initial begin
+    wait (clocks_go);
+    #(core_phase);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+      if (clk_core) clk_cfg = ~clk_cfg;
+    end
+  end
+
+  for (genvar n = 0; n < 3; n++) begin : g_rx_clock
+    initial begin
+      wait (clocks_go);
+      #(rx_phase[n]);
+      forever begin
+        #(rx_period[n] / 2.0);
+        if (rx_clk[n]) rx_clk[n] = 0;
+        else begin
+          if (!rx_run[n]) begin
+            wait (rx_run[n]);
+            #(rx_period[n] / 2.0);
+          end
+          rx_clk[n] = 1;
+        end
+      end
+    end
+  end
+
+  initial begin
+    wait (clocks_go);
+    #(tx_phase);
+    forever begin
+      #(tx_period / 2.0);
+      if (tx_clk) tx_clk = 0;
+      else begin
+        if (!tx_run) begin
+          wait (tx_run);
+          #(tx_period / 2.0);
+        end
+        tx_clk = 1;
+      end
+    end
+  end
+
+  // LINE RECEIVE DRIVERS
+  for (genvar n = 0; n < 3; n++) begin : g_rx_driver
+    initial begin
+      swf_frame frame;
+      int index;
+      int idle;
+      int gap_left;
+      bit driven;
+      int driven_index;
+      logic [7:0] next_data;
+      logic next_valid;
+      logic next_start;
+      logic next_end;
+      logic next_error;
+
+      frame = null;
+      index = 0;
+      idle = 1000;
+      gap_left = 0;
+      driven = 0;
+      driven_index = 0;
+      rx_data[n] = 8'h00;
+      rx_valid[n] = 0;
+      rx_start[n] = 0;
+      rx_end[n] = 0;
+      rx_error[n] = 0;
+
+      forever begin
+        @(posedge rx_clk[n]);
+
+        // bookkeeping for the byte captured at this edge
+        if (driven && frame != null) begin
+          if (driven_index == 0) sb.frame_start(frame);
+          if (driven_index == 15) sb.frame_header(frame);
+          if (driven_index == frame.data.size() - 1) begin
+            sb.frame_end(frame);
+            frame = null;
+            rx_in_frame[n] = 0;
+            idle = 0;
+          end
+        end
+        driven = 0;
+
+        // a frame cut short by its source: the next frame may follow at once
+        if (frame != null && index == frame.truncate_after) begin
+          frame = null;
+          rx_in_frame[n] = 0;
+          idle = 0;
+        end
+
+        // a lost link ends the frame without its end byte
+        if (rx_abort[n]) begin
+          rx_abort[n] = 0;
+          if (frame != null) begin
+            frame = null;
+            rx_in_frame[n] = 0;
+            idle = 0;
+          end
+        end
+
+        if (frame == null && rx_queue[n].size() > 0 && idle >= rx_queue[n].head().idle_before &&
+            $realtime >= rx_queue[n].head().not_before) begin
+          frame = rx_queue[n].pop();
+          rx_in_frame[n] = 1;
+          rx_index[n] = -1;
+          index = 0;
+          gap_left = 0;
+        end
+
+        if (frame != null && gap_left == 0) begin
+          next_data = frame.data[index];
+          next_valid = 1;
+          next_start = index == 0;
+          next_end = index == frame.data.size() - 1;
+          next_error = index == frame.data.size() - 1 && frame.bad;
+          driven = 1;
+          driven_index = index;
+          rx_index[n] = index;
+          foreach (frame.gap_after[k]) begin
+            if (frame.gap_after[k] == index) gap_left = frame.gap_cycles[k];
+          end
+          index++;
+        end else begin
+          if (gap_left > 0) gap_left--;
+          next_data = 8'(random.next());
+          next_valid = 0;
+          next_start = 0;
+          next_end = 0;
+          next_error = 0;
+          if (frame == null) idle++;
+        end
+
+        #(DRIVE_DELAY);
+        rx_data[n] = next_data;
+        rx_valid[n] = next_valid;
+        rx_start[n] = next_start;
+        rx_end[n] = next_end;
+        rx_error[n] = next_error;
+      end
+    end
+  end
+
+  // LINE TRANSMIT MONITORS
+  for (genvar n = 0; n < 3; n++) begin : g_tx_monitor
+    initial begin
+      int idle;
+      realtime previous_edge;
+
+      idle = 1000;
+      previous_edge = 0;
+      forever begin
+        @(posedge tx_clk);
+        if (!monitors_on) begin
+          tx_open[n] = 0;
+          idle = 1000;
+          tx_bytes[n].delete();
+        end else if ($isunknown({tx_valid_sampled[n], tx_start_sampled[n], tx_end_sampled[n],
+                                 tx_error_sampled[n]})) begin
+          fail($sformatf("tx%0d: unknown control output", n));
+        end else begin
+          if (tx_error_sampled[n] && !(tx_end_sampled[n] && tx_valid_sampled[n])) begin
+            fail($sformatf("tx%0d: error without end", n));
+          end
+          if (tx_open[n]) begin
+            if (!tx_valid_sampled[n]) begin
+              fail($sformatf("tx%0d: valid dropped inside a frame after %0d bytes", n,
+                             tx_bytes[n].size()));
+              tx_open[n] = 0;
+              tx_bytes[n].delete();
+            end else begin
+              if (tx_start_sampled[n]) fail($sformatf("tx%0d: start inside a frame", n));
+              tx_bytes[n].push_back(tx_data_sampled[n]);
+            end
+          end else if (tx_valid_sampled[n]) begin
+            if (!tx_start_sampled[n]) begin
+              fail($sformatf("tx%0d: byte outside a frame", n));
+            end else begin
+              if (idle < 20) fail($sformatf("tx%0d: %0d idle cycles between frames", n, idle));
+              if (stop_watch) fail($sformatf("tx%0d: frame starts while TX_STOPPED", n));
+              tx_open[n] = 1;
+              tx_start_time[n] = previous_edge;
+              tx_bytes[n].delete();
+              tx_bytes[n].push_back(tx_data_sampled[n]);
+            end
+          end else begin
+            idle++;
+          end
+          if (tx_open[n] && tx_valid_sampled[n] && tx_end_sampled[n]) begin
+            tx_open[n] = 0;
+            last_out_length[n] = tx_bytes[n].size();
+            last_out_error[n] = tx_error_sampled[n];
+            last_out_end[n] = previous_edge;
+            idle = 0;
+            sb.frame_out(n, tx_bytes[n], tx_error_sampled[n], tx_start_time[n]);
+            tx_bytes[n].delete();
+          end
+        end
+        previous_edge = $realtime;
+      end
+    end
+  end
+
+  // HOST DRIVER
+  // A frame goes out in 32-bit beats with byte 0 in the low byte, and tvalid stays high inside it.
+  initial begin
+    swf_frame frame;
+    int beat;
+    int beats;
+    int gap_left;
+    bit gap_done;
+    int idle;
+    logic [31:0] next_data;
+    logic [3:0] next_keep;
+    logic next_last;
+    logic next_user;
+    logic next_valid;
+
+    frame = null;
+    beat = 0;
+    beats = 0;
+    gap_left = 0;
+    gap_done = 0;
+    idle = 100;
+    forever begin
+      @(posedge clk_core);
+
+      // handshake at this edge
+      if (host_in_tvalid && host_in_tready_sampled === 1'b1 && frame != null) begin
+        if (beat == 0) sb.frame_start(frame);
+        if (beat == 3) sb.frame_header(frame);
+        beat++;
+        if (beat == beats) begin
+          sb.frame_end(frame);
+          frame = null;
+          host_in_frame = 0;
+          idle = 0;
+        end else if (host_gap_after_beat >= 0 && beat == host_gap_after_beat && !gap_done) begin
+          gap_left = host_gap_length;
+          gap_done = 1;
+        end
+      end
+
+      // the host drops its frame when the fabric's core is reset, as AXI4-Stream has no start mark
+      if (host_abort) begin
+        host_abort = 0;
+        if (frame != null) begin
+          frame = null;
+          host_in_frame = 0;
+          idle = 0;
+          gap_left = 0;
+        end
+      end
+
+      if (frame == null && host_queue.size() > 0 && idle >= host_queue[0].idle_before &&
+          $realtime >= host_queue[0].not_before) begin
+        frame = host_queue.pop_front();
+        beat = 0;
+        beats = (frame.data.size() + 3) / 4;
+        host_in_frame = 1;
+        gap_done = 0;
+      end
+
+      if (frame != null && gap_left == 0) begin
+        bit [31:0] word;
+        bit [3:0] keep;
+        word = '0;
+        keep = '0;
+        for (int k = 0; k < 4; k++) begin
+          if (4 * beat + k < frame.data.size()) begin
+            word[8 * k +: 8] = frame.data[4 * beat + k];
+            keep[k] = 1;
+          end else begin
+            word[8 * k +: 8] = 8'(random.next());
+          end
+        end
+        next_data = word;
+        next_keep = keep;
+        next_last = beat == beats - 1;
+        next_user = beat == beats - 1 && frame.bad;
+        next_valid = 1;
+      end else begin
+        if (gap_left > 0) gap_left--;
+        next_valid = 0;
+        next_last = 0;
+        next_user = 0;
+        next_data = random.next();
+        next_keep = 4'(random.next());
+        if (frame == null) idle++;
+      end
+
+      #(DRIVE_DELAY);
+      host_in_tdata = next_data;
+      host_in_tkeep = next_keep;
+      host_in_tlast = next_last;
+      host_in_tuser = next_user;
+      host_in_tvalid = next_valid;
+    end
+  end
+
+  // HOST SINK
+  initial begin
+    byte unsigned bytes [$];
+    realtime first_time;
+    bit waiting;
+    logic [38:0] held;
+    logic [38:0] current;
+    logic next_ready;
+
+    waiting = 0;
+    held = '0;
+    first_time = 0;
+    forever begin
+      @(posedge clk_core);
+      // the host side is reset with the core and drops a partial frame
+      if (!monitors_on || host_sink_abort) begin
+        host_sink_abort = 0;
+        host_out_open = 0;
+        waiting = 0;
+        bytes.delete();
+      end else if ($isunknown(host_out_tvalid_sampled)) begin
+        fail("host out: unknown tvalid");
+      end else begin
+        current = {host_out_tdata_sampled, host_out_tkeep_sampled, host_out_tlast_sampled,
+                   host_out_tuser_sampled, host_out_tvalid_sampled};
+        if (waiting && current != held) begin
+          fail("host out: transfer changed before it was taken");
+        end
+        if (host_out_tvalid_sampled && host_out_tready) begin
+          bit [3:0] keep;
+          keep = host_out_tkeep_sampled;
+          waiting = 0;
+          if (!host_out_open) first_time = $realtime;
+          host_out_open = 1;
+          if (!host_out_tlast_sampled && keep != 4'b1111) begin
+            fail($sformatf("host out: tkeep %b inside a frame", keep));
+          end
+          if (host_out_tlast_sampled && !(keep inside {4'b0001, 4'b0011, 4'b0111, 4'b1111})) begin
+            fail($sformatf("host out: tkeep %b on tlast", keep));
+          end
+          for (int k = 0; k < 4; k++) begin
+            if (keep[k]) bytes.push_back(host_out_tdata_sampled[8 * k +: 8]);
+          end
+          if (host_out_tlast_sampled) begin
+            host_out_open = 0;
+            sb.frame_out(HOST, bytes, host_out_tuser_sampled, first_time);
+            bytes.delete();
+          end
+        end else if (host_out_tvalid_sampled) begin
+          waiting = 1;
+          held = current;
+        end
+      end
+      case (host_ready_mode)
+        0: next_ready = 1;
+        1: next_ready = random.chance(host_ready_percent);
+        default: next_ready = 0;
+      endcase
+      if (next_ready !== host_out_tready) host_out_tready <= #(DRIVE_DELAY) next_ready;
+    end
+  end
+
+  // CONTROL PORT MASTER
+  bit cfg_reset_seen = 0;
+  bit cfg_immediate = 0;            // next access drives its request at once, off the clock edge
+  bit cfg_accepted = 0;             // the request of the running access has been taken
+  always @(negedge rst_cfg_n) cfg_reset_seen = 1;
+
+  // One process performs every access in turn, so the bus sequence exists once. Callers queue
+  // a job and wait for its ticket.
+  typedef struct {
+    bit write;
+    bit [11:0] address;
+    bit [31:0] wdata;
+    bit [3:0] strobe;
+    int limit;
+  } cfg_job_t;
+
+  typedef struct {
+    bit [31:0] data;
+    bit [1:0] response;
+    bit lost;
+  } cfg_answer_t;
+
+  cfg_job_t cfg_jobs [$];
+  cfg_answer_t cfg_answers [int];
+  int cfg_posted = 0;
+  int cfg_finished = 0;
+
+  initial begin
+    forever begin
+      int cycles;
+      bit address_done;
+      bit data_done;
+      cfg_job_t job;
+      cfg_answer_t answer;
+
+      wait (cfg_jobs.size() > 0);
+      job = cfg_jobs.pop_front();
+      cycles = 0;
+      address_done = 0;
+      data_done = 0;
+      cfg_reset_seen = 0;
+      cfg_accepted = 0;
+      answer.lost = 0;
+      answer.data = '0;
+      answer.response = 2'b01;
+      if (cfg_immediate) cfg_immediate = 0;
+      else @(posedge clk_cfg);
+      if (job.write) begin
+        cfg_awaddr <= #(DRIVE_DELAY) job.address;
+        cfg_awvalid <= #(DRIVE_DELAY) 1;
+        cfg_wdata <= #(DRIVE_DELAY) job.wdata;
+        cfg_wstrb <= #(DRIVE_DELAY) job.strobe;
+        cfg_wvalid <= #(DRIVE_DELAY) 1;
+        cfg_bready <= #(DRIVE_DELAY) 1;
+      end else begin
+        cfg_araddr <= #(DRIVE_DELAY) job.address;
+        cfg_arvalid <= #(DRIVE_DELAY) 1;
+        cfg_rready <= #(DRIVE_DELAY) 1;
+      end
+
+      // request phase
+      while (!(address_done && (data_done || !job.write))) begin
+        @(posedge clk_cfg);
+        cycles++;
+        if (cfg_reset_seen || cycles > job.limit) break;
+        if (job.write && cfg_awvalid && cfg_awready_sampled) begin
+          address_done = 1;
+          cfg_awvalid <= #(DRIVE_DELAY) 0;
+        end
+        if (job.write && cfg_wvalid && cfg_wready_sampled) begin
+          data_done = 1;
+          cfg_wvalid <= #(DRIVE_DELAY) 0;
+        end
+        if (!job.write && cfg_arvalid && cfg_arready_sampled) begin
+          address_done = 1;
+          cfg_arvalid <= #(DRIVE_DELAY) 0;
+        end
+        cfg_accepted = address_done && (data_done || !job.write);
+      end
+
+      // response phase
+      while (cfg_accepted) begin
+        @(posedge clk_cfg);
+        cycles++;
+        if (cfg_reset_seen || cycles > job.limit) break;
+        if (job.write && cfg_bvalid_sampled) begin
+          answer.response = cfg_bresp_sampled;
+          break;
+        end
+        if (!job.write && cfg_rvalid_sampled) begin
+          answer.response = cfg_rresp_sampled;
+          answer.data = cfg_rdata_sampled;
+          break;
+        end
+      end
+      cfg_awvalid <= #(DRIVE_DELAY) 0;
+      cfg_wvalid <= #(DRIVE_DELAY) 0;
+      cfg_bready <= #(DRIVE_DELAY) 0;
+      cfg_arvalid <= #(DRIVE_DELAY) 0;
+      cfg_rready <= #(DRIVE_DELAY) 0;
+      cfg_accepted = 0;
+      if (cfg_reset_seen) answer.lost = 1;
+      else if (cycles > job.limit) begin
+        if (job.write) fail($sformatf("control port: write of 0x%03x got no answer", job.address));
+        else fail($sformatf("control port: read of 0x%03x got no answer", job.address));
+        answer.lost = 1;
+      end
+      if (job.write && !answer.lost && answer.response == RESP_OKAY) begin
+        shadow_write(job.address, job.wdata, job.strobe);
+      end
+      cfg_finished++;
+      cfg_answers[cfg_finished] = answer;
+    end
+  end
+
+  function automatic int cfg_post(bit write, bit [11:0] address, bit [31:0] wdata,
+                                  bit [3:0] strobe, int limit);
+    cfg_job_t job;
+    job.write = write;
+    job.address = address;
+    job.wdata = wdata;
+    job.strobe = strobe;
+    job.limit = limit;
+    cfg_jobs.push_back(job);
+    cfg_posted++;
+    return cfg_posted;
+  endfunction
+
+  // One access; lost is set when rst_cfg_n cut it.
+  task automatic cfg_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            input bit [3:0] strobe, output bit [31:0] rdata,
+                            output bit [1:0] response, output bit lost,
+                            input int limit = 4000);
+    int ticket;
+    ticket = cfg_post(write, address, wdata, strobe, limit);
+    wait (cfg_finished >= ticket);
+    rdata = cfg_answers[ticket].data;
+    response = cfg_answers[ticket].response;
+    lost = cfg_answers[ticket].lost;
+    cfg_answers.delete(ticket);
+  endtask
+
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] data,
+                           input bit [3:0] strobe = 4'hF,
+                           input bit [1:0] expect_response = RESP_OKAY);
+    bit [31:0] rdata;
+    bit [1:0] response;
+    bit lost;
+    cfg_access(1, address, data, strobe, rdata, response, lost);
+    if (lost) return;
+    if (response !== expect_response) begin
+      fail($sformatf("write 0x%03x: response %b, expected %b", address, response, expect_response));
+    end
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] data,
+                          input bit [1:0] expect_response = RESP_OKAY);
+    bit [1:0] response;
+    bit lost;
+    cfg_access(0, address, '0, '0, data, response, lost);
+    if (lost) return;
+    if (response !== expect_response) begin
+      fail($sformatf("read 0x%03x: response %b, expected %b", address, response, expect_response));
+    end
+  endtask
+
+  task automatic reg_expect(input bit [11:0] address, input bit [31:0] expected,
+                            input bit [31:0] mask = 32'hFFFF_FFFF, input string what = "");
+    bit [31:0] data;
+    reg_read(address, data);
+    swf_log::check_register(address, data, expected, mask, what);
+  endtask
+
+  // REGISTER SHADOW
+  function automatic bit [31:0] field_mask(bit [11:0] address);
+    if (address == REG_CONTROL) return 32'h0000_001F;
+    if (address == REG_SAF_LIMIT) return 32'h0000_000F;
+    if (address == REG_AGE_PERIOD) return 32'h0000_FFFF;
+    if (address == REG_MAX_FRAME) return 32'h07FF_07FF;
+    if (address >= REG_PORT_CONFIG && address < REG_PORT_CONFIG + 16) return 32'h00FF_7FFF;
+    if (address == REG_TABLE_INDEX) return 32'h0000_01FF;
+    if (address == REG_TABLE_DATA_LOW || address == REG_TABLE_DATA_HIGH) return 32'hFFFF_FFFF;
+    if (address >= REG_GATE_CONTROL && address < REG_GATE_CONTROL + 16) return 32'h0000_1F01;
+    if (address >= REG_GATE_ENTRY && address < REG_COUNTER && address[5:2] < GATE_DEPTH) begin
+      return 32'h030F_FFFF;
+    end
+    return 32'h0;
+  endfunction
+
+  function automatic bit [31:0] reset_value(bit [11:0] address);
+    if (address == REG_ID) return ID_VALUE;
+    if (address == REG_SAF_LIMIT) return 32'h4;
+    if (address == REG_MAX_FRAME) return MAX_FRAME_RESET;
+    if (address >= REG_PORT_CONFIG && address < REG_PORT_CONFIG + 16) return PORT_CONFIG_RESET;
+    if (address >= REG_GATE_CONTROL && address < REG_GATE_CONTROL + 16) return GATE_CONTROL_RESET;
+    return 32'h0;
+  endfunction
+
+  function automatic bit [31:0] shadow_value(bit [11:0] address);
+    if (shadow.exists(address)) return shadow[address];
+    return reset_value(address);
+  endfunction
+
+  function automatic void shadow_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+    bit [31:0] mask;
+    bit [31:0] value;
+    mask = field_mask(address);
+    value = shadow_value(address);
+    for (int k = 0; k < 4; k++) begin
+      if (strobe[k]) value[8 * k +: 8] = data[8 * k +: 8];
+    end
+    value &= mask;
+    if (mask != 0) shadow[address] = value;
+    if (address == REG_SAF_LIMIT) model.saf_limit = value[3:0];
+    if (address == REG_AGE_PERIOD) model.age_period = value[15:0];
+    if (address == REG_MAX_FRAME) model.max_frame = value;
+    if (address >= REG_PORT_CONFIG && address < REG_PORT_CONFIG + 16) begin
+      model.port_config[address[3:2]] = value;
+    end
+    if (address == REG_SAF_LIMIT && value[3:0] == 0) begin
+      foreach (model.saf_mode[p]) model.saf_mode[p] = 0;
+    end
+  endfunction
+
+  function automatic void shadow_reset();
+    shadow.delete();
+  endfunction
+
+  // TABLE ACCESS
+  task automatic table_read(input int way, input int index, output bit [63:0] value);
+    bit [31:0] low;
+    bit [31:0] high;
+    reg_write(REG_TABLE_INDEX, {23'h0, 1'(way), 8'(index)});
+    reg_write(REG_TABLE_COMMAND, 32'h1);
+    reg_read(REG_TABLE_DATA_LOW, low);
+    reg_read(REG_TABLE_DATA_HIGH, high);
+    value = {high, low};
+  endtask
+
+  task automatic table_write(input int way, input int index, input bit [63:0] value);
+    reg_write(REG_TABLE_INDEX, {23'h0, 1'(way), 8'(index)});
+    reg_write(REG_TABLE_DATA_LOW, value[31:0]);
+    reg_write(REG_TABLE_DATA_HIGH, value[63:32]);
+    reg_write(REG_TABLE_COMMAND, 32'h2);
+    model.address_table.write(way, index, value);
+  endtask
+
+  task automatic table_check(input int way, input int index, input string what);
+    bit [63:0] value;
+    table_read(way, index, value);
+    if (!model.address_table.agrees(way, index, value)) begin
+      fail($sformatf("table way %0d index %0d (%s): read 0x%016x, expected 0x%016x", way, index,
+                     what, value, model.address_table.entry[way][index]));
+    end
+  endtask
+
+  // COUNTERS
+  bit counter_request = 0;
+  string counter_where;
+
+  initial begin
+    forever begin
+      bit [31:0] value [8];
+      wait (counter_request);
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        for (int k = 0; k < 8; k++) begin
+          reg_read(REG_COUNTER + 12'(32 * port + 4 * k), value[k]);
+          if (value[k] < sb.count_low[port][k] || value[k] > sb.count_high[port][k]) begin
+            fail($sformatf("%s: counter %s of port %0d is %0d, expected %0d to %0d",
+                           counter_where, COUNTER_NAME[k], port, value[k],
+                           sb.count_low[port][k], sb.count_high[port][k]));
+          end
+        end
+        if (value[CUT_THROUGH] + value[STORED] < sb.count_low[port][FORWARDED] ||
+            value[CUT_THROUGH] + value[STORED] > sb.count_high[port][FORWARDED]) begin
+          fail($sformatf("%s: CUT_THROUGH+STORED of port %0d is %0d, expected %0d to %0d",
+                         counter_where, port, value[CUT_THROUGH] + value[STORED],
+                         sb.count_low[port][FORWARDED], sb.count_high[port][FORWARDED]));
+        end
+      end
+      counter_request = 0;
+    end
+  end
+
+  task automatic check_counters(input string where);
+    counter_where = where;
+    counter_request = 1;
+    wait (!counter_request);
+  endtask
+
+  // Takes the read counters as the new expectation, after a phase whose split was not known.
+  task automatic adopt_counters();
+    bit [31:0] value;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      for (int k = 0; k < 8; k++) begin
+        reg_read(REG_COUNTER + 12'(32 * port + 4 * k), value);
+        sb.count_low[port][k] = value;
+        sb.count_high[port][k] = value;
+      end
+      sb.count_low[port][FORWARDED] = sb.count_low[port][CUT_THROUGH] + sb.count_low[port][STORED];
+      sb.count_high[port][FORWARDED] = sb.count_low[port][FORWARDED];
+    end
+  endtask
+
+  task automatic check_state_saf();
+    bit [31:0] value;
+    reg_read(REG_STATE, value);
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      if (value[9 + p] !== model.saf_mode[p]) begin
+        fail($sformatf("STATE.SAF_MODE of port %0d is %b, expected %b", p, value[9 + p],
+                       model.saf_mode[p]));
+      end
+    end
+  endtask
+
+  // FRAME HELPERS
+  function automatic bit [47:0] home(int port, int number = 0);
+    return station(port, 16 * port + number);
+  endfunction
+
+  function automatic swf_frame frame_to(int ingress, int egress, int length, int number = 0,
+                                        bit has_tag = 0, bit [2:0] pcp = 0, bit [11:0] vid = 0,
+                                        bit bad = 0);
+    bit [47:0] destination;
+    destination = egress < 0 ? BROADCAST : home(egress);
+    return make_frame(ingress, destination, home(ingress, number), length, has_tag, pcp, vid, bad);
+  endfunction
+
+  task automatic send(input swf_frame frame);
+    if (frame.ingress == HOST) host_queue.push_back(frame);
+    else rx_queue[frame.ingress].push(frame);
+  endtask
+
+  function automatic bit inputs_idle();
+    for (int n = 0; n < 3; n++) begin
+      if (rx_queue[n].size() > 0 || rx_in_frame[n]) return 0;
+    end
+    return host_queue.size() == 0 && !host_in_frame;
+  endfunction
+
+  function automatic bit outputs_idle();
+    return !tx_open[0] && !tx_open[1] && !tx_open[2] && !host_out_open;
+  endfunction
+
+  task automatic wait_inputs(input realtime limit = 300_000.0);
+    realtime start;
+    start = $realtime;
+    while (!inputs_idle()) begin
+      #50;
+      if ($realtime - start > limit) begin
+        fail("inputs did not drain");
+        return;
+      end
+    end
+  endtask
+
+  // Waits until every frame that has to arrive is out, then settles the rest.
+  bit quiet_request = 0;
+  realtime quiet_settle;
+  realtime quiet_limit;
+
+  initial begin
+    forever begin
+      realtime start;
+      wait (quiet_request);
+      wait_inputs();
+      start = $realtime;
+      while (sb.must_pending() > 0) begin
+        #50;
+        if ($realtime - start > quiet_limit) begin
+          report_pending();
+          break;
+        end
+      end
+      #(quiet_settle);
+      while (!outputs_idle()) begin
+        #50;
+        if ($realtime - start > quiet_limit + quiet_settle) begin
+          fail("an egress frame did not end");
+          break;
+        end
+      end
+      sb.settle();
+      quiet_request = 0;
+    end
+  end
+
+  task automatic wait_quiet(input realtime settle_ns = 2000.0, input realtime limit = 60_000.0);
+    quiet_settle = settle_ns;
+    quiet_limit = limit;
+    quiet_request = 1;
+    wait (!quiet_request);
+  endtask
+
+  task automatic report_pending();
+    for (int egress = 0; egress < PORT_COUNT; egress++) begin
+      for (int k = 0; k < sb.pending[egress].size(); k++) begin
+        if (sb.pending[egress][k].must) begin
+          fail($sformatf("egress %0d: %s never arrived", egress,
+                         sb.pending[egress][k].frame.describe()));
+        end
+      end
+    end
+  endtask
+
+  // Each port's home station announces itself with a broadcast, one at a time.
+  task automatic learn_homes(input int count = 1);
+    for (int number = 0; number < count; number++) begin
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        swf_frame frame;
+        frame = frame_to(port, -1, 64, number);
+        send(frame);
+        wait_inputs();
+        #1500;
+      end
+    end
+    wait_quiet(1000.0);
+  endtask
+
+  function automatic void phase(string text);
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
+  endfunction
+
+  // RESET PULSES
+  task automatic pulse_core_reset(input realtime length);
+    phase($sformatf("rst_core_n low for %0.1f ns", length));
+    rst_core_n = 0;
+    host_abort = 1;
+    host_sink_abort = 1;
+    sb.core_reset($realtime + length + 600.0);
+    shadow_reset();
+    #(length);
+    rst_core_n = 1;
+  endtask
+
+  task automatic pulse_cfg_reset(input realtime length);
+    phase($sformatf("rst_cfg_n low for %0.1f ns", length));
+    rst_cfg_n = 0;
+    #(length);
+    rst_cfg_n = 1;
+  endtask
+
+  // Random offset inside a clock period, kept off the edges.
+  function automatic realtime jitter(real period);
+    return period * (0.1 + 0.8 * real'(random.range(0, 1000)) / 1000.0);
+  endfunction
+
+  // TESTS
+  // BACKGROUND TRAFFIC
+  // Each ingress sends to its own egress, so no two streams meet and nothing may be lost.
+  bit traffic_on = 0;
+  int traffic_map [4] = '{1, 2, 3, 0};
+  int traffic_min = 64;
+  int traffic_max = 600;
+  int traffic_idle_max = 40;
+  int traffic_tag_percent = 30;
+
+  task automatic pick_cycle(output int next [4]);
+    int order [4];
+    order = '{0, 1, 2, 3};
+    for (int k = 3; k > 0; k--) begin
+      int j;
+      int t;
+      j = random.range(0, k);
+      t = order[k];
+      order[k] = order[j];
+      order[j] = t;
+    end
+    for (int k = 0; k < 4; k++) next[order[k]] = order[(k + 1) % 4];
+  endtask
+
+  function automatic swf_frame traffic_frame(int port, int egress, int length);
+    bit has_tag;
+    bit [2:0] pcp;
+    bit [11:0] vid;
+    has_tag = random.chance(traffic_tag_percent);
+    pcp = 3'(random.range(0, 7));
+    vid = random.chance(50) ? 12'd0 : model.default_vid(port);
+    return frame_to(port, egress, length, 0, has_tag, pcp, vid);
+  endfunction
+
+  task automatic traffic_source(input int port);
+    while (traffic_on) begin
+      bit empty;
+      swf_frame frame;
+      empty = port == HOST ? host_queue.size() == 0 : rx_queue[port].size() == 0;
+      if (empty) begin
+        frame = traffic_frame(port, traffic_map[port], random.range(traffic_min, traffic_max));
+        frame.idle_before = 20 + random.range(0, traffic_idle_max);
+        send(frame);
+      end
+      #(40.0);
+    end
+  endtask
+
+  task automatic traffic_start();
+    traffic_on = 1;
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      fork
+        automatic int port = p;
+        traffic_source(port);
+      join_none
+    end
+  endtask
+
+  task automatic traffic_stop();
+    traffic_on = 0;
+    #(100.0);
+  endtask
+
+  task automatic drop_queued();
+    for (int n = 0; n < 3; n++) rx_queue[n].clear();
+    host_queue.delete();
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int next [4];
+    int frames;
+    realtime start;
+    real decision;
+    int cycles;
+    frames = 44;
+
+    pick_cycle(next);
+    $display("workload: ingress 0 to 3 send to egress %0d %0d %0d %0d", next[0], next[1], next[2],
+             next[3]);
+    learn_homes();
+
+    start = $realtime + 100.0;
+    for (int k = 0; k < frames; k++) begin
+      for (int p = 0; p < 3; p++) begin
+        swf_frame frame;
+        frame = traffic_frame(p, next[p], 64);
+        send(frame);
+      end
+      begin
+        swf_frame frame;
+        frame = traffic_frame(HOST, next[HOST], 64);
+        frame.not_before = start + k * 672.0;
+        send(frame);
+      end
+    end
+    wait_quiet(1500.0);
+    check_counters("workload");
+    if (sb.count_high[0][DROPS] + sb.count_high[1][DROPS] + sb.count_high[2][DROPS] +
+        sb.count_high[3][DROPS] != 0) fail("workload: a frame was allowed to drop");
+
+    if (sb.latency_samples == 0) begin
+      fail("workload: no cut-through frame between line ports");
+      return;
+    end
+    decision = (sb.worst_latency - 123.5) / 7.5;
+    cycles = int'($ceil(decision));
+    $display("workload: %0d line-to-line samples, worst latency %0.3f ns", sb.latency_samples,
+             sb.worst_latency);
+    $display("FIGURE decision_cycles %0d", cycles);
+    if (cycles > 89) fail($sformatf("decision takes %0d core cycles, above 89", cycles));
+  endtask
+
+  // LATENCY
+  // Byte 15 is captured on all three line ports at one edge, and the host's word holding
+  // byte 15 lands within a few core cycles of it, so all four look-ups meet.
+  task automatic test_latency();
+    int next [4];
+    real worst;
+    int rounds;
+    rounds = 24;
+
+    learn_homes();
+    for (int round = 0; round < rounds; round++) begin
+      realtime start;
+      int offset;
+      offset = (round % 12) - 4;
+      pick_cycle(next);
+      start = $realtime + 50.0 + jitter(8.0);
+      for (int p = 0; p < 3; p++) begin
+        swf_frame frame;
+        frame = frame_to(p, next[p], 64 + random.range(0, 64));
+        frame.not_before = start;
+        send(frame);
+      end
+      begin
+        swf_frame frame;
+        frame = frame_to(HOST, next[HOST], 64 + random.range(0, 64));
+        frame.not_before = start + 16 * rx_period[0] - 4 * core_period + offset * core_period;
+        send(frame);
+      end
+      wait_quiet(300.0);
+    end
+    check_counters("latency");
+    if (sb.latency_samples < rounds * 2) begin
+      fail($sformatf("latency: only %0d cut-through samples", sb.latency_samples));
+    end
+    worst = sb.worst_latency;
+    $display("latency: %0d samples, worst %0.3f ns", sb.latency_samples, worst);
+    $display("FIGURE cut_through_ns %0d", int'($ceil(worst)));
+    if (worst > 190.0) fail($sformatf("cut-through latency %0.3f ns above 190 ns", worst));
+  endtask
+
+  // FORWARDING
+  task automatic test_forwarding();
+    swf_frame frame;
+    swf_frame held;
+    swf_frame dropped;
+    bit [47:0] multicast;
+    bit [47:0] unknown;
+    bit [47:0] vlan_station;
+    int sizes [8] = '{16, 17, 31, 63, 65, 129, 1001, 2048};
+    multicast = 48'h0100_5E00_0001;
+    unknown = station(0, 200);
+    vlan_station = station(2, 40);
+
+    learn_homes(2);
+
+    phase("unicast between every pair");
+    for (int shift = 1; shift < 4; shift++) begin
+      for (int p = 0; p < PORT_COUNT; p++) begin
+        frame = frame_to(p, (p + shift) % 4, random.range(64, 300), 1, random.chance(50),
+                         3'(random.range(0, 7)), random.chance(50) ? 12'd0 : 12'd1);
+        send(frame);
+      end
+      wait_quiet(500.0);
+    end
+
+    phase("filtered, unknown and multicast");
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      frame = make_frame(p, home(p, 1), home(p), 80);
+      send(frame);
+      wait_inputs();
+      #(600.0);
+      frame = make_frame(p, unknown, home(p), 90 + p);
+      send(frame);
+      wait_inputs();
+      #(600.0);
+      frame = make_frame(p, multicast, home(p), 100 + p, 1, 3'd5, 12'd0);
+      send(frame);
+      wait_inputs();
+      #(900.0);
+    end
+    wait_quiet(500.0);
+
+    phase("VLANs");
+    frame = make_frame(2, home(0), vlan_station, 120, 1, 3'd0, 12'd5);
+    send(frame);
+    wait_quiet(500.0);
+    frame = make_frame(0, vlan_station, home(0), 120, 1, 3'd0, 12'd5);
+    send(frame);
+    wait_quiet(500.0);
+    frame = make_frame(0, vlan_station, home(0), 121);
+    send(frame);
+    wait_quiet(500.0);
+    frame = make_frame(1, vlan_station, home(1), 122, 1, 3'd2, 12'd0);
+    send(frame);
+    wait_quiet(500.0);
+    frame = make_frame(1, home(2), home(1), 122, 1, 3'd2, 12'd0);
+    send(frame);
+    wait_quiet(500.0);
+    reg_write(REG_PORT_CONFIG + 4, 32'h00C0_0005);
+    frame = make_frame(1, vlan_station, home(1, 3), 123);
+    send(frame);
+    wait_quiet(500.0);
+    frame = make_frame(3, home(1, 3), home(3), 124, 1, 3'd1, 12'd5);
+    send(frame);
+    wait_quiet(500.0);
+    reg_write(REG_PORT_CONFIG + 4, PORT_CONFIG_RESET);
+
+    phase("traffic class seen through a shut gate");
+    reg_write(REG_GATE_ENTRY + 12'(64 * 2), {6'b0, 1'b0, 1'b1, 4'h0, 20'hFFFFF});
+    reg_write(REG_GATE_CONTROL + 8, 32'h0000_0101);
+    #(200.0);
+    frame = make_frame(0, home(2), home(0), 70);
+    send(frame);
+    wait_quiet(300.0);
+    held = make_frame(0, home(2), home(0), 71, 1, 3'd7, 12'd1);
+    send(held);
+    wait_inputs();
+    #(300.0);
+    reg_write(REG_PORT_CONFIG, 32'h0040_0001);
+    frame = make_frame(0, home(2), home(0), 72, 1, 3'd7, 12'd1);
+    send(frame);
+    wait_inputs();
+    #(600.0);
+    reg_write(REG_PORT_CONFIG, 32'h0040_6001);
+    dropped = make_frame(0, home(2), home(0), 73);
+    dropped.drop_expected = 1;
+    send(dropped);
+    wait_inputs();
+    #(3000.0);
+    if (held.seen) fail("forwarding: a scheduled frame left through a shut gate");
+    if (!frame.seen) fail("forwarding: best-effort frame with PCP 7 did not pass");
+    reg_write(REG_GATE_CONTROL + 8, GATE_CONTROL_RESET);
+    wait_quiet(500.0);
+    if (!held.seen) fail("forwarding: held frame did not leave after the gate opened");
+    reg_write(REG_PORT_CONFIG, PORT_CONFIG_RESET);
+    reg_write(REG_GATE_ENTRY + 12'(64 * 2), 32'h0);
+
+    phase("line-rate maximum frames cut through");
+    for (int k = 0; k < 3; k++) begin
+      frame = frame_to(0, 1, 1522, 0, 1, 3'd0, 12'd1);
+      frame.idle_before = 20;
+      send(frame);
+    end
+    wait_quiet(500.0);
+    check_counters("forwarding, line-rate maximum frames");
+
+    phase("host frames of every tail length");
+    host_ready_mode = 1;
+    host_ready_percent = 60;
+    for (int k = 0; k < 8; k++) begin
+      frame = frame_to(HOST, k % 3, 60 + k * 37 + k % 4, 0, k[0], 3'(k), 12'd0);
+      send(frame);
+      wait_quiet(200.0);
+    end
+    frame = frame_to(HOST, -1, 333);
+    send(frame);
+    frame = make_frame(HOST, unknown, home(3), 161);
+    send(frame);
+    wait_quiet(500.0);
+
+    phase("receive gaps on frames to the host");
+    for (int k = 0; k < 3; k++) begin
+      frame = frame_to(k, HOST, 150 + 50 * k);
+      frame.gap_after.push_back(20 + 10 * k);
+      frame.gap_cycles.push_back(3 + k);
+      frame.gap_after.push_back(100);
+      frame.gap_cycles.push_back(1);
+      send(frame);
+      wait_quiet(300.0);
+    end
+    host_ready_mode = 0;
+
+    phase("smallest to largest switched frames");
+    foreach (sizes[k]) begin
+      frame = frame_to(2, 0, sizes[k], 0, k == 2, 3'd0, 12'd1);
+      send(frame);
+      wait_quiet(300.0);
+    end
+    check_counters("forwarding");
+  endtask
+
+  // HOST OUTPUT STALL
+  task automatic test_host_stall();
+    swf_frame frame;
+    learn_homes();
+    for (int round = 0; round < 2; round++) begin
+      frame = frame_to(0, -1, 1000 - 300 * round);
+      send(frame);
+      frame = frame_to(0, -1, 900);
+      send(frame);
+      frame = frame_to(0, -1, 64);
+      send(frame);
+      wait (rx_in_frame[0]);
+      #(150.0 + 200.0 * round);
+      host_ready_mode = 2;
+      #(1000.0);
+      host_ready_mode = 0;
+      wait_quiet(1000.0);
+    end
+
+    // host output at a random pace under line-rate traffic to it
+    host_ready_mode = 1;
+    host_ready_percent = 40;
+    for (int k = 0; k < 6; k++) begin
+      frame = frame_to(k % 3, HOST, random.range(64, 700));
+      send(frame);
+      wait_inputs();
+      #(2000.0);
+    end
+    wait_quiet(1000.0);
+    host_ready_mode = 0;
+    check_counters("host_stall");
+  endtask
+
+  // HOST INPUT GAP AND HOLD-OFF
+  int host_held_cycles = 0;
+  always @(posedge clk_core) begin
+    if (host_in_tvalid && host_in_tready_sampled === 1'b0) host_held_cycles <= host_held_cycles + 1;
+  end
+
+  task automatic test_host_gap();
+    swf_frame frame;
+    swf_frame long_frame;
+    bit [31:0] breaks;
+
+    learn_homes();
+
+    phase("host gap in a cut-through frame");
+    frame = frame_to(HOST, 0, 1518);
+    frame.stomp_expected = 1;
+    host_gap_after_beat = 50;
+    host_gap_length = 134;
+    send(frame);
+    wait_quiet(1000.0);
+    host_gap_after_beat = -1;
+    sb.count(HOST, RULE_BREAKS, 1);
+    frame = frame_to(HOST, 0, 300);
+    send(frame);
+    wait_quiet(500.0);
+    check_counters("host_gap, gap in a cut-through frame");
+
+    phase("host gap in a stored frame");
+    long_frame = frame_to(2, 1, 1200);
+    send(long_frame);
+    wait (rx_in_frame[2] && rx_index[2] > 100);
+    frame = frame_to(HOST, 1, 400);
+    host_gap_after_beat = 20;
+    host_gap_length = 40;
+    send(frame);
+    wait_quiet(1000.0);
+    host_gap_after_beat = -1;
+    sb.count(HOST, RULE_BREAKS, 1);
+    check_counters("host_gap, gap in a stored frame");
+
+    phase("host held off, nothing lost");
+    host_held_cycles = 0;
+    for (int k = 0; k < 3; k++) begin
+      frame = frame_to(HOST, 0, 1518);
+      frame.idle_before = 0;
+      send(frame);
+    end
+    wait_quiet(1000.0);
+    if (host_held_cycles == 0) fail("host_gap: host_in_tready never held the host off");
+    for (int k = 0; k < 3; k++) begin
+      frame = frame_to(HOST, -1, 700, 0, 1, 3'd7, 12'd1);
+      frame.idle_before = 0;
+      send(frame);
+    end
+    wait_quiet(1000.0);
+    check_counters("host_gap");
+    reg_read(REG_COUNTER + 12'(32 * HOST + 4 * RULE_BREAKS), breaks);
+    if (breaks != 2) fail($sformatf("host_gap: RULE_BREAKS of port 3 is %0d, expected 2", breaks));
+  endtask
+
+  // TRANSMIT STOP
+  task automatic poll_stopped(input bit expected, input realtime limit, output bit reached);
+    bit [31:0] value;
+    realtime start;
+    start = $realtime;
+    reached = 0;
+    while ($realtime - start < limit) begin
+      reg_read(REG_STATE, value);
+      if (value[0] && !outputs_idle_line()) begin
+        fail("TX_STOPPED set while a line port sends a frame");
+      end
+      if (value[0] == expected) begin
+        reached = 1;
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit outputs_idle_line();
+    return !tx_open[0] && !tx_open[1] && !tx_open[2];
+  endfunction
+
+  task automatic set_store_only(input bit value);
+    for (int e = 0; e < 3; e++) sb.store_only[e] = value;
+  endtask
+
+  task automatic stop_and_restart(input realtime hold);
+    bit reached;
+    set_store_only(1);
+    for (int e = 0; e < 3; e++) sb.disturb_egress(e, 0);
+    reg_write(REG_CONTROL, 32'h1);
+    poll_stopped(1, 40_000.0, reached);
+    if (!reached) begin
+      fail("TX_STOPPED not set");
+    end else begin
+      if (!outputs_idle_line()) fail("TX_STOPPED set with a frame on the wire");
+      stop_watch = 1;
+      #(hold);
+    end
+    stop_watch = 0;
+    reg_write(REG_CONTROL, 32'h0);
+    poll_stopped(0, 2000.0, reached);
+    if (!reached) fail("TX_STOPPED still set after TX_STOP was cleared");
+    set_store_only(0);
+
+    // frames stored during the stop drain first, and a frame meeting a full buffer is dropped
+    for (int e = 0; e < 3; e++) sb.disturb_egress(e, $realtime + 8000.0);
+  endtask
+
+  task automatic test_tx_stop();
+    swf_frame frame;
+    swf_frame late;
+    bit reached;
+    bit [31:0] value;
+    int left_before;
+    int left_after;
+    left_before = 0;
+    left_after = 0;
+
+    learn_homes();
+
+    phase("stops at random points of frames");
+    traffic_map = '{1, 2, 3, 0};
+    traffic_min = 64;
+    traffic_max = 700;
+    traffic_start();
+    for (int k = 0; k < 5; k++) begin
+      #(500.0 + real'(random.range(0, 3000)));
+      stop_and_restart(1000.0 + real'(random.range(0, 1000)));
+    end
+    traffic_stop();
+    wait_quiet(2000.0);
+    if (sb.delivered_error[0] + sb.delivered_error[1] + sb.delivered_error[2] != 0) begin
+      fail("tx_stop: a line frame was stomped");
+    end
+    adopt_counters();
+
+    phase("stop right after a cut-through grant");
+    for (int k = 0; k < 10; k++) begin
+      realtime stopped_at;
+      frame = frame_to(0, 1, 300);
+      send(frame);
+      wait (rx_in_frame[0] && rx_index[0] >= 4 + 4 * k);
+      #(jitter(7.5));
+      reg_write(REG_CONTROL, 32'h1);
+      poll_stopped(1, 40_000.0, reached);
+      stopped_at = $realtime;
+      if (!reached) fail("tx_stop: TX_STOPPED not set after a granted frame");
+      else begin
+        stop_watch = 1;
+        #(300.0);
+      end
+      stop_watch = 0;
+      reg_write(REG_CONTROL, 32'h0);
+      wait_quiet(500.0);
+      if (frame.seen && frame.t_out < stopped_at) left_before++;
+      else left_after++;
+    end
+    $display("tx_stop: the frame left before the stop %0d times and after the restart %0d times",
+             left_before, left_after);
+    if (left_before == 0 || left_after == 0) fail("tx_stop: the stop did not meet the grant");
+
+    phase("stop around a stored-frame start");
+    for (int k = 0; k < 4; k++) begin
+      frame = frame_to(2, 1, 500);
+      late = frame_to(0, 1, 200);
+      send(frame);
+      wait (rx_in_frame[2] && rx_index[2] > 40);
+      send(late);
+      wait (tx_open[1] && tx_bytes[1].size() >= 380 + 6 * k);
+      #(jitter(8.0));
+      reg_write(REG_CONTROL, 32'h1);
+      poll_stopped(1, 40_000.0, reached);
+      if (!reached) fail("tx_stop: TX_STOPPED not set around a stored start");
+      stop_watch = reached;
+      #(500.0);
+      stop_watch = 0;
+      reg_write(REG_CONTROL, 32'h0);
+      wait_quiet(500.0);
+    end
+
+    phase("stop abandoned");
+    frame = frame_to(0, 1, 1522);
+    send(frame);
+    wait (tx_open[1] && tx_bytes[1].size() > 300);
+    reg_write(REG_CONTROL, 32'h1);
+    #(200.0);
+    reg_write(REG_CONTROL, 32'h0);
+    reg_read(REG_STATE, value);
+    if (value[0]) fail("tx_stop: TX_STOPPED set while a frame was open");
+    wait_quiet(500.0);
+    #(1000.0);
+    reg_read(REG_STATE, value);
+    if (value[0]) fail("tx_stop: TX_STOPPED set after the stop was abandoned");
+    for (int p = 0; p < 3; p++) begin
+      frame = frame_to(p, (p + 1) % 3, 200);
+      send(frame);
+    end
+    wait_quiet(500.0);
+    check_counters("tx_stop");
+  endtask
+
+  // CONTENTION
+  // Egress 1 runs a list whose entry 0 keeps the scheduled gate shut for a known time after
+  // cycle_start, so a stored scheduled frame is released in a known cycle.
+  task automatic pulse_cycle_start(output realtime when);
+    @(posedge clk_core);
+    #(jitter(core_period));
+    cycle_start = 1;
+    when = $realtime;
+    #(3 * core_period);
+    cycle_start = 0;
+  endtask
+
+  task automatic test_contention();
+    swf_frame stored;
+    swf_frame rival;
+    realtime restart;
+    realtime open_time;
+    int closed_cycles;
+    closed_cycles = 260;
+
+    learn_homes();
+    reg_write(REG_GATE_ENTRY + 12'(64 * 1) + 0, {6'b0, 1'b0, 1'b1, 4'h0, 20'(closed_cycles)});
+    reg_write(REG_GATE_ENTRY + 12'(64 * 1) + 4, {6'b0, 1'b1, 1'b1, 4'h0, 20'hFFFFF});
+    reg_write(REG_GATE_CONTROL + 4, 32'h0000_0201);
+
+    // The rival's look-up is swept across the cycle in which the scheduled gate opens. A
+    // best-effort rival cannot cut through in the short entry 0, and from the opening on the
+    // stored scheduled frame wins, so it is always stored and leaves second. A scheduled rival
+    // finds its class buffer holding the stored frame and is dropped.
+    for (int k = 0; k < 12; k++) begin
+      int offset;
+      bit scheduled_rival;
+      offset = 2 * (k % 9) - 8;
+      scheduled_rival = k >= 9;
+      pulse_cycle_start(restart);
+      open_time = restart + closed_cycles * core_period;
+      stored = frame_to(0, 1, 90 + 4 * k, 0, 1, 3'd7, 12'd1);
+      stored.stored_expected = 1;
+      send(stored);
+      rival = frame_to(2, 1, 120, 0, scheduled_rival, 3'd7, 12'd1);
+      rival.not_before = open_time - 16 * rx_period[2] - 60.0 + offset * core_period;
+      if (scheduled_rival) rival.drop_expected = 1;
+      else rival.stored_expected = 1;
+      send(rival);
+      wait_quiet(1500.0);
+      if (!stored.seen) fail("contention: stored scheduled frame lost");
+      else if (stored.t_out < open_time) begin
+        fail($sformatf("contention: stored frame left at %0.1f ns, gate opened at %0.1f ns",
+                       stored.t_out, open_time));
+      end
+      if (!scheduled_rival) begin
+        if (!rival.seen) fail("contention: best-effort rival lost");
+        else if (stored.seen && rival.t_out < stored.t_out) begin
+          fail("contention: best-effort rival went ahead of the stored scheduled frame");
+        end
+      end
+    end
+    reg_write(REG_GATE_CONTROL + 4, GATE_CONTROL_RESET);
+    adopt_counters();
+
+    phase("three ingress ports meeting on one egress");
+    for (int k = 0; k < 8; k++) begin
+      realtime start;
+      swf_frame first;
+      swf_frame second;
+      swf_frame third;
+      start = $realtime + 100.0;
+      first = frame_to(0, 2, 200 + k);
+      second = frame_to(1, 2, 180 + k);
+      third = frame_to(HOST, 2, 150 + k);
+      first.not_before = start;
+      second.not_before = start + (k % 4) * 2.0;
+      third.not_before = start + 16 * rx_period[1] + (k % 6 - 1) * core_period;
+      first.droppable = 1;
+      second.droppable = 1;
+      third.droppable = 1;
+      send(first);
+      send(second);
+      if (k % 2 == 0) send(third);
+      wait_quiet(1000.0);
+      if (!third.seen && k % 2 == 0) fail("contention: host frame lost");
+    end
+    check_counters("contention");
+  endtask
+
+  // GATES
+  // Windows of one egress list, computed from the cycle_start edge.
+  realtime window_start [$];
+  realtime window_end [$];
+  bit window_open [$][2];
+
+  // The first period can differ from the later ones after a write to a running entry.
+  task automatic plan_windows(input realtime restart, input int first [], input int intervals [],
+                              input bit open [][2], input realtime horizon);
+    realtime time_now;
+    bit first_period;
+    time_now = restart;
+    first_period = 1;
+    window_start.delete();
+    window_end.delete();
+    window_open.delete();
+    while (time_now < horizon) begin
+      foreach (intervals[e]) begin
+        window_start.push_back(time_now);
+        time_now += (first_period ? first[e] : intervals[e]) * core_period;
+        window_end.push_back(time_now);
+        window_open.push_back(open[e]);
+      end
+      first_period = 0;
+    end
+  endtask
+
+  // A granted frame lies inside the one entry that granted it, and that entry keeps its class
+  // open. The list restarts up to four core cycles after cycle_start, so that shift is tried.
+  function automatic void check_window(swf_frame frame, realtime from, realtime last_byte);
+    for (int step = 0; step <= 8; step++) begin
+      realtime shift;
+      shift = step * core_period / 2.0;
+      for (int w = 0; w < window_start.size(); w++) begin
+        if (from - shift >= window_start[w] && from - shift < window_end[w]) begin
+          if (window_open[w][frame.traffic_class] &&
+              last_byte + tx_period - shift <= window_end[w]) return;
+          break;
+        end
+      end
+    end
+    fail($sformatf("gates: %s from %0.1f to %0.1f ns is not inside a window open to its class",
+                   frame.describe(), from, last_byte + tx_period));
+    for (int w = 0; w < window_start.size(); w++) begin
+      if (window_end[w] > from - 2000.0 && window_start[w] < last_byte + 2000.0) begin
+        $display("  window %0.1f to %0.1f ns, best effort %b, scheduled %b", window_start[w],
+                 window_end[w], window_open[w][0], window_open[w][1]);
+      end
+    end
+  endfunction
+
+  swf_frame gate_frames [$];
+
+  task automatic check_gate_frames(input realtime valid_from, input realtime valid_to);
+    int checked;
+    checked = 0;
+    foreach (gate_frames[k]) begin
+      swf_frame frame;
+      frame = gate_frames[k];
+      if (frame.seen && frame.t_out >= valid_from && frame.t_out < valid_to) begin
+        check_window(frame, frame.t_out, frame.t_out + (frame.data.size() - 1) * tx_period);
+        checked++;
+      end
+    end
+    $display("gates: %0d of %0d frames checked against the windows", checked, gate_frames.size());
+    if (checked < gate_frames.size() / 3) fail("gates: too few frames left to check the windows");
+    gate_frames.delete();
+  endtask
+
+  task automatic test_gates();
+    swf_frame frame;
+    int edge_cut;
+    int edge_stored;
+    realtime restart;
+    realtime phase_end;
+    int intervals [];
+    bit open [][2];
+    bit [31:0] value;
+    edge_cut = 0;
+    edge_stored = 0;
+
+    learn_homes();
+
+    phase("short windows on egress 0");
+    reg_write(REG_MAX_FRAME, {5'h0, 11'd128, 5'h0, 11'd256});
+    intervals = new[4];
+    open = new[4];
+    intervals = '{600, 100, 300, 500};
+    open[0] = '{1, 0};
+    open[1] = '{0, 0};
+    open[2] = '{0, 1};
+    open[3] = '{1, 1};
+    foreach (intervals[e]) begin
+      reg_write(REG_GATE_ENTRY + 12'(4 * e),
+                {6'b0, open[e][1], open[e][0], 4'h0, 20'(intervals[e])});
+    end
+    reg_write(REG_GATE_CONTROL, 32'h0000_0401);
+    pulse_cycle_start(restart);
+    phase_end = restart + 24_000.0;
+    plan_windows(restart, intervals, intervals, open, phase_end + 20_000.0);
+
+    while ($realtime < phase_end) begin
+      int source;
+      bit scheduled;
+      int length;
+      source = random.range(1, 3);
+      scheduled = random.chance(40);
+      length = scheduled ? random.range(64, 128) : random.range(64, 256);
+      frame = frame_to(source, 0, length, 0, scheduled, scheduled ? 3'd7 : 3'd0, 12'd1);
+      frame.droppable = 1;
+      gate_frames.push_back(frame);
+      send(frame);
+      #(real'(random.range(300, 1500)));
+    end
+    wait_quiet(6000.0);
+    check_gate_frames(restart + 5 * core_period, 1.0e12);
+
+    phase("entry writes while the list runs");
+    begin
+      int first [];
+      first = new[4];
+      first = intervals;
+      pulse_cycle_start(restart);
+      reg_write(REG_GATE_ENTRY + 12'(4 * 0), {6'b0, 1'b0, 1'b1, 4'h0, 20'd700});
+      reg_write(REG_GATE_ENTRY + 12'(4 * 3), {6'b0, 1'b1, 1'b1, 4'h0, 20'd800});
+      first[3] = 800;
+      intervals[0] = 700;
+      intervals[3] = 800;
+      plan_windows(restart, first, intervals, open, restart + 40_000.0);
+      reg_read(REG_GATE_ENTRY + 12'(4 * 3), value);
+      if (value != {6'b0, 1'b1, 1'b1, 4'h0, 20'd800}) fail("gates: entry write not read back");
+      phase_end = restart + 16_000.0;
+        while ($realtime < phase_end) begin
+        bit scheduled;
+        scheduled = random.chance(50);
+        frame = frame_to(random.range(1, 3), 0, random.range(64, 128), 0, scheduled,
+                         scheduled ? 3'd7 : 3'd0, 12'd1);
+        frame.droppable = 1;
+      gate_frames.push_back(frame);
+        send(frame);
+        #(real'(random.range(400, 1500)));
+      end
+        wait_quiet(6000.0);
+      check_gate_frames(restart + 5 * core_period, 1.0e12);
+    end
+
+    phase("restart in the middle of an entry");
+    pulse_cycle_start(restart);
+    #(2000.0 + jitter(100.0));
+    pulse_cycle_start(restart);
+    plan_windows(restart, intervals, intervals, open, restart + 30_000.0);
+    for (int k = 0; k < 10; k++) begin
+      frame = frame_to(1 + k % 2, 0, 100, 0, k % 3 == 0, 3'd7, 12'd1);
+      frame.droppable = 1;
+      gate_frames.push_back(frame);
+      send(frame);
+      #(900.0);
+    end
+    wait_quiet(6000.0);
+    check_gate_frames(restart + 5 * core_period, 1.0e12);
+    reg_write(REG_GATE_CONTROL, GATE_CONTROL_RESET);
+    reg_write(REG_MAX_FRAME, MAX_FRAME_RESET);
+    adopt_counters();
+
+    // A frame of the class's largest size near the end of a best-effort window cuts through
+    // only with F(MAX_FRAME) + 44 cycles left, and is stored for the next window otherwise.
+    phase("largest frames at the end of a window");
+    for (int k = 0; k < 4; k++) begin
+      int length;
+      int window;
+      realtime edge_time;
+      length = k < 2 ? 1522 : 512;
+      window = wire_cycles(length) + 44 + 120;
+      intervals = new[2];
+      open = new[2];
+      intervals = '{window, 100};
+      open[0] = '{1, 0};
+      open[1] = '{0, 0};
+      reg_write(REG_MAX_FRAME, {5'h0, 11'd1522, 5'h0, 11'(length)});
+      reg_write(REG_GATE_ENTRY + 12'(64 * 1) + 0, {6'b0, 1'b0, 1'b1, 4'h0, 20'(window)});
+      reg_write(REG_GATE_ENTRY + 12'(64 * 1) + 4, {6'b0, 1'b0, 1'b0, 4'h0, 20'd100});
+      reg_write(REG_GATE_CONTROL + 4, 32'h0000_0201);
+      pulse_cycle_start(restart);
+      plan_windows(restart, intervals, intervals, open, restart + 80_000.0);
+      edge_time = restart + 120 * core_period;
+      frame = frame_to(0, 1, length);
+      frame.not_before = edge_time - 16 * rx_period[0] - 80.0 + (k % 2 == 0 ? -8 : 8) * core_period
+                         + (k / 2) * core_period;
+      send(frame);
+      wait_quiet(1000.0, 100_000.0);
+      if (!frame.seen) fail("gates: frame at the window edge lost");
+      else begin
+        check_window(frame, frame.t_out, frame.t_out + (length - 1) * tx_period);
+        if (frame.t_out < frame.t_end) edge_cut++;
+        else edge_stored++;
+      end
+      reg_write(REG_GATE_CONTROL + 4, GATE_CONTROL_RESET);
+    end
+    reg_write(REG_MAX_FRAME, MAX_FRAME_RESET);
+    $display("gates: at the window edge %0d frames cut through and %0d were stored", edge_cut,
+             edge_stored);
+    if (edge_cut == 0 || edge_stored == 0) fail("gates: the window edge was met from one side only");
+
+    phase("host port gate");
+    reg_write(REG_GATE_ENTRY + 12'(64 * 3), {6'b0, 1'b0, 1'b0, 4'h0, 20'hFFFFF});
+    reg_write(REG_GATE_CONTROL + 12, 32'h0000_0101);
+    frame = frame_to(1, HOST, 200);
+    send(frame);
+    wait_inputs();
+    #(3000.0);
+    if (frame.seen) fail("gates: host port read out a frame through a shut gate");
+    reg_write(REG_GATE_CONTROL + 12, GATE_CONTROL_RESET);
+    wait_quiet(1000.0);
+    if (!frame.seen) fail("gates: host frame not read out after the gate opened");
+    check_counters("gates");
+  endtask
+
+  // REGISTERS
+  task automatic check_reset_values();
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_PORT_STATUS, 32'h0);
+    reg_expect(REG_CONTROL, 32'h0);
+    reg_expect(REG_STATE, 32'h0);
+    reg_expect(REG_SAF_LIMIT, 32'h4);
+    reg_expect(REG_AGE_PERIOD, 32'h0);
+    reg_expect(REG_MAX_FRAME, MAX_FRAME_RESET);
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      reg_expect(REG_PORT_CONFIG + 12'(4 * p), PORT_CONFIG_RESET);
+      reg_expect(REG_GATE_CONTROL + 12'(4 * p), GATE_CONTROL_RESET);
+      for (int e = 0; e < 16; e++) reg_expect(REG_GATE_ENTRY + 12'(64 * p + 4 * e), 32'h0);
+      for (int k = 0; k < 8; k++) reg_expect(REG_COUNTER + 12'(32 * p + 4 * k), 32'h0);
+    end
+    reg_expect(REG_TABLE_INDEX, 32'h0);
+    reg_expect(REG_TABLE_DATA_LOW, 32'h0);
+    reg_expect(REG_TABLE_DATA_HIGH, 32'h0);
+    reg_expect(REG_TABLE_COMMAND, 32'h0);
+  endtask
+
+  function automatic bit listed(bit [11:0] address);
+    if (address inside {REG_ID, REG_PORT_STATUS, REG_CONTROL, REG_STATE, REG_SAF_LIMIT,
+                        REG_AGE_PERIOD, REG_MAX_FRAME, REG_TABLE_INDEX, REG_TABLE_DATA_LOW,
+                        REG_TABLE_DATA_HIGH, REG_TABLE_COMMAND}) return 1;
+    if (address >= REG_PORT_CONFIG && address < REG_PORT_CONFIG + 16) return 1;
+    if (address >= REG_GATE_CONTROL && address < REG_GATE_CONTROL + 16) return 1;
+    if (address >= REG_GATE_ENTRY && address < REG_GATE_ENTRY + 256) return 1;
+    if (address >= REG_COUNTER && address < REG_COUNTER + 128) return 1;
+    return 0;
+  endfunction
+
+  // Registers that can be written freely without side effects on an idle fabric.
+  bit [11:0] plain_registers [$];
+
+  task automatic list_plain_registers();
+    plain_registers = '{REG_SAF_LIMIT, REG_AGE_PERIOD, REG_MAX_FRAME, REG_TABLE_INDEX,
+                        REG_TABLE_DATA_LOW, REG_TABLE_DATA_HIGH};
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      plain_registers.push_back(REG_PORT_CONFIG + 12'(4 * p));
+      for (int e = 0; e < GATE_DEPTH; e++) begin
+        plain_registers.push_back(REG_GATE_ENTRY + 12'(64 * p + 4 * e));
+      end
+    end
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] pattern;
+    bit [63:0] entry;
+    bit [1:0] response;
+    bit lost;
+    int index;
+    swf_frame frame;
+    bit [11:0] unlisted [] = '{12'h008, 12'h00C, 12'h024, 12'h028, 12'h02C, 12'h050, 12'h07C,
+                               12'h090, 12'h0FC, 12'h280, 12'h2FC, 12'h300, 12'h5A4, 12'h800,
+                               12'hFFC};
+
+    phase("reset values");
+    check_reset_values();
+
+    phase("writes with every strobe pattern");
+    list_plain_registers();
+    foreach (plain_registers[k]) begin
+      bit [11:0] address;
+      address = plain_registers[k];
+      pattern = random.next();
+      reg_write(address, pattern);
+      reg_expect(address, shadow_value(address), 32'hFFFF_FFFF, "after a full write");
+      reg_write(address, ~pattern, 4'(k % 15 + 1));
+      reg_expect(address, shadow_value(address), 32'hFFFF_FFFF, "after a partial write");
+      reg_write(address, 32'hFFFF_FFFF);
+      reg_expect(address, field_mask(address), 32'hFFFF_FFFF, "with every bit written");
+    end
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      bit [11:0] address;
+      address = REG_GATE_CONTROL + 12'(4 * p);
+      reg_write(address, 32'hFFFF_E0FE);
+      reg_expect(address, 32'h0000_0000, 32'h0000_0001, "gate control ENABLE");
+      reg_write(address, 32'h0000_0300, 4'b0010);
+      reg_expect(address, 32'h0000_0300, 32'hFFFF_FFFF, "gate control LENGTH");
+      reg_write(address, 32'h0000_0000, 4'b0001);
+      reg_expect(address, 32'h0000_0300, 32'hFFFF_FFFF, "gate control LENGTH kept");
+      reg_write(address, GATE_CONTROL_RESET);
+    end
+
+    phase("entries beyond the depth, read-only registers");
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      for (int e = GATE_DEPTH; e < 16; e++) begin
+        reg_write(REG_GATE_ENTRY + 12'(64 * p + 4 * e), 32'hFFFF_FFFF);
+        reg_expect(REG_GATE_ENTRY + 12'(64 * p + 4 * e), 32'h0);
+      end
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_write(REG_STATE, 32'hFFFF_FFFF);
+    reg_expect(REG_STATE, 32'h0);
+    reg_write(REG_COUNTER + 12'h04, 32'hFFFF_FFFF);
+    reg_expect(REG_COUNTER + 12'h04, 32'h0);
+    reg_write(REG_PORT_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_PORT_STATUS, 32'h0);
+
+    phase("unlisted addresses");
+    foreach (unlisted[k]) begin
+      if (listed(unlisted[k])) fail("bench: unlisted address list is wrong");
+      reg_write(unlisted[k], 32'hFFFF_FFFF, 4'hF, RESP_DECERR);
+      reg_read(unlisted[k], value, RESP_DECERR);
+    end
+
+    phase("control and state");
+    reg_write(REG_CONTROL, 32'hFFFF_FFE0);
+    reg_expect(REG_CONTROL, 32'h0);
+    reg_write(REG_CONTROL, 32'h0000_001E);
+    #(300.0);
+    reg_expect(REG_CONTROL, 32'h0000_001E);
+    reg_expect(REG_STATE, 32'h0000_01E0, 32'h0000_1FFF, "with every port held in reset");
+    reg_write(REG_CONTROL, 32'h0);
+    #(300.0);
+    reg_expect(REG_STATE, 32'h0, 32'h0000_1FFF, "after the port resets");
+
+    phase("back to reset values before traffic");
+    foreach (plain_registers[k]) reg_write(plain_registers[k], reset_value(plain_registers[k]));
+    check_reset_values();
+
+    phase("table commands");
+    index = 8'h37;
+    table_write(0, index, {1'b1, 1'b0, 2'd2, 12'h123, 48'h0A1B_2C3D_4E5F});
+    table_write(1, index, {1'b0, 1'b1, 2'd1, 12'hFED, 48'h1122_3344_5566});
+    table_check(0, index, "written way 0");
+    table_check(1, index, "written way 1");
+    reg_expect(REG_TABLE_INDEX, {23'h0, 1'b1, 8'h37});
+    table_write(0, index, 64'h0);
+    table_write(1, index, 64'h0);
+
+    phase("learning seen in the table");
+    learn_homes();
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      index = swf_table::hash(home(p), 12'd1);
+      table_check(0, index, $sformatf("home station of port %0d", p));
+      table_check(1, index, $sformatf("home station of port %0d", p));
+    end
+
+    phase("a static entry steers a unicast frame");
+    begin
+      bit [47:0] fixed;
+      fixed = station(1, 99);
+      index = swf_table::hash(fixed, 12'd1);
+      table_write(1, index, swf_table::pack(1, 1, 2, 12'd1, fixed));
+      frame = make_frame(0, fixed, home(0), 90);
+      send(frame);
+      wait_quiet(500.0);
+    end
+
+    phase("hash collisions: three stations of one index");
+    begin
+      bit [47:0] first;
+      bit [47:0] second;
+      bit [47:0] third;
+      first = station(0, 100);
+      second = first ^ 48'h0000_0000_0101;
+      third = first ^ 48'h0000_0000_0202;
+      index = swf_table::hash(first, 12'd1);
+      if (swf_table::hash(second, 12'd1) != index || swf_table::hash(third, 12'd1) != index) begin
+        fail("bench: collision stations do not collide");
+      end
+      frame = make_frame(0, BROADCAST, first, 64);
+      send(frame);
+      wait_quiet(300.0);
+      frame = make_frame(1, BROADCAST, second, 64);
+      send(frame);
+      wait_quiet(300.0);
+      table_check(0, index, "first of a collision");
+      table_check(1, index, "second of a collision");
+      frame = make_frame(2, BROADCAST, first, 64);
+      send(frame);
+      wait_quiet(300.0);
+      table_check(0, index, "station moved to another port");
+      table_write(1, index, {1'b1, 1'b0, model.address_table.entry[1][index][61:0]});
+      frame = make_frame(2, BROADCAST, third, 64);
+      send(frame);
+      wait_quiet(300.0);
+      table_check(0, index, "collision after replacement");
+      table_check(1, index, "replaced way without RECENT");
+      frame = make_frame(1, second, home(1), 70);
+      send(frame);
+      wait_quiet(300.0);
+    end
+
+    // Where an aging pass starts is not specified, so the entries sit at indices 2 to 5, which
+    // eight steps from index 0 or 1 both cover.
+    phase("aging with the shortest period");
+    for (int k = 2; k < 6; k++) begin
+      bit [47:0] mac;
+      mac = station(3, 160 + k);
+      mac[7:0] = mac[7:0] ^ swf_table::hash(mac, 12'd1) ^ 8'(k);
+      table_write(k % 2, k, swf_table::pack(1, k < 4, 3, 12'd1, mac));
+      table_write(1 - k % 2, k, swf_table::pack(1, k >= 4, 0, 12'd1, mac ^ 48'h0101));
+    end
+    table_write(0, 8'hF0, swf_table::pack(1, 0, 1, 12'd7, 48'h0200_0000_00F6));
+    reg_write(REG_AGE_PERIOD, 32'h1);
+    #(8.5 * 256 * core_period);
+    reg_write(REG_AGE_PERIOD, 32'h0);
+    for (int k = 2; k < 6; k++) model.address_table.age(k);
+    for (int k = 2; k < 6; k++) begin
+      table_check(0, k, "after one aging pass");
+      table_check(1, k, "after one aging pass");
+    end
+    table_check(0, 8'hF0, "not reached by aging");
+
+    phase("rst_cfg_n alone in traffic");
+    traffic_map = '{1, 2, 3, 0};
+    traffic_max = 300;
+    traffic_start();
+    #(2000.0 + jitter(15.0));
+    pulse_cfg_reset(4 * 2 * core_period);
+    access_first_cycle(REG_PORT_CONFIG + 12'h4, PORT_CONFIG_RESET);
+    #(3000.0);
+    traffic_stop();
+    wait_quiet(1000.0);
+    check_counters("registers, rst_cfg_n in traffic");
+
+    phase("rst_core_n in each cycle of a read");
+    for (int k = 0; k < 8; k++) begin
+      bit [31:0] data;
+      reg_write(REG_SAF_LIMIT, 32'h9);
+      fork
+        cfg_access(0, REG_SAF_LIMIT, '0, '0, data, response, lost);
+        begin
+          @(posedge clk_cfg);
+          repeat (k) @(posedge clk_cfg);
+          #(jitter(2 * core_period));
+          pulse_core_reset(8 * core_period);
+        end
+      join
+      if (lost) fail($sformatf("read lost to rst_core_n in cycle %0d", k));
+      else if (!(response === RESP_SLVERR ||
+                 (response === RESP_OKAY && (data == 32'h9 || data == 32'h4)))) begin
+        fail($sformatf("read with rst_core_n in cycle %0d: response %b, data 0x%08x", k, response,
+                       data));
+      end
+      reg_expect(REG_SAF_LIMIT, 32'h4, 32'hFFFF_FFFF, "after rst_core_n");
+    end
+
+    phase("access outstanding at rst_core_n");
+    for (int k = 0; k < 2; k++) begin
+      fork
+        begin
+          bit [31:0] data;
+          cfg_access(k == 0, k == 0 ? REG_TABLE_COMMAND : REG_SAF_LIMIT, 32'h1, 4'hF, data,
+                     response, lost);
+        end
+        begin
+          wait (cfg_accepted);
+          #(1.0);
+          rst_core_n = 0;
+          host_abort = 1;
+          host_sink_abort = 1;
+          sb.core_reset($realtime + 1000.0);
+          shadow_reset();
+        end
+      join
+      if (lost || response !== RESP_SLVERR) begin
+        string kind;
+        kind = k == 0 ? "write" : "read";
+        fail($sformatf("%s outstanding at rst_core_n: response %b, expected SLVERR", kind,
+                       response));
+      end
+
+      phase("control port during core reset");
+      reg_expect(REG_PORT_STATUS, 32'h1, 32'h1, "during core reset");
+      reg_expect(REG_ID, ID_VALUE);
+      fork
+        begin
+          bit [31:0] data;
+          cfg_access(0, REG_MAX_FRAME, 32'h0, 4'hF, data, response, lost);
+          if (lost || response !== RESP_OKAY || data !== MAX_FRAME_RESET) begin
+            fail($sformatf("read held over core reset: response %b, data 0x%08x", response, data));
+          end
+        end
+        begin
+          repeat (20) begin
+            @(posedge clk_cfg);
+            if (cfg_arready_sampled) fail("cfg_arready high during core reset");
+          end
+          rst_core_n = 1;
+        end
+      join
+      reg_expect(REG_PORT_STATUS, 32'h0, 32'h1, "after core reset");
+    end
+    check_counters("registers, after core reset");
+  endtask
+
+  // ERRORS
+  task automatic test_errors();
+    swf_frame frame;
+    swf_frame busy;
+    bit [47:0] liar;
+    int index;
+    liar = station(0, 77);
+
+    learn_homes();
+
+    phase("bad FCS on a cut-through frame");
+    frame = make_frame(0, home(1), liar, 200, 0, 0, 0, 1);
+    frame.stomp_expected = 1;
+    send(frame);
+    wait_quiet(500.0);
+    index = swf_table::hash(liar, 12'd1);
+    table_check(0, index, "after a bad frame");
+    table_check(1, index, "after a bad frame");
+    frame = make_frame(1, liar, home(1), 100);
+    send(frame);
+    wait_quiet(500.0);
+
+    phase("bad frames to and from the host");
+    frame = make_frame(HOST, home(2), home(3), 150, 0, 0, 0, 1);
+    frame.stomp_expected = 1;
+    send(frame);
+    wait_quiet(500.0);
+    frame = make_frame(2, home(3), home(2), 150, 0, 0, 0, 1);
+    frame.stomp_expected = 1;
+    send(frame);
+    wait_quiet(500.0);
+
+    phase("bad FCS on a stored frame");
+    for (int k = 0; k < 2; k++) begin
+      busy = frame_to(2, 1, 1000);
+      send(busy);
+      wait (rx_in_frame[2] && rx_index[2] > 80);
+      frame = make_frame(k == 0 ? 0 : HOST, home(1), k == 0 ? home(0) : home(3), 200, 0, 0, 0, 1);
+      frame.discard_expected = 1;
+      send(frame);
+      wait_quiet(1000.0);
+    end
+    check_counters("errors, bad frames");
+    check_state_saf();
+
+    phase("store-and-forward mode");
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      frame = frame_to(p, (p + 1) % 4, 80);
+      send(frame);
+      wait_quiet(200.0);
+    end
+    reg_write(REG_SAF_LIMIT, 32'h2);
+    for (int k = 0; k < 2; k++) begin
+      frame = frame_to(0, 1, 100, 0, 0, 0, 0, 1);
+      frame.stomp_expected = 1;
+      send(frame);
+      wait_quiet(300.0);
+    end
+    check_state_saf();
+    frame = frame_to(0, 1, 100, 0, 0, 0, 0, 1);
+    frame.discard_expected = 1;
+    send(frame);
+    wait_quiet(300.0);
+    for (int k = 0; k < 3; k++) begin
+      frame = frame_to(0, 1, 120);
+      if (k < 2) frame.stored_expected = 1;
+      send(frame);
+      wait_quiet(300.0);
+      if (k == 0) check_state_saf();
+    end
+    check_state_saf();
+    check_counters("errors, store-and-forward mode");
+
+    phase("host port mode, SAF_LIMIT 0");
+    reg_write(REG_SAF_LIMIT, 32'h1);
+    frame = make_frame(HOST, home(1), home(3), 100, 0, 0, 0, 1);
+    frame.stomp_expected = 1;
+    send(frame);
+    wait_quiet(300.0);
+    check_state_saf();
+    frame = make_frame(HOST, home(1), home(3), 700);
+    frame.stored_expected = 1;
+    send(frame);
+    wait_quiet(300.0);
+    check_state_saf();
+    reg_write(REG_SAF_LIMIT, 32'h0);
+    for (int k = 0; k < 3; k++) begin
+      frame = frame_to(2, 0, 100, 0, 0, 0, 0, 1);
+      frame.stomp_expected = 1;
+      send(frame);
+      wait_quiet(300.0);
+    end
+    frame = frame_to(2, 0, 120);
+    send(frame);
+    wait_quiet(300.0);
+    check_state_saf();
+    reg_write(REG_SAF_LIMIT, 32'h4);
+
+    phase("runts");
+    for (int length = 1; length <= 16; length += 1) begin
+      int port;
+      bit [47:0] source;
+      port = length % 4;
+      source = station(port, 120 + length);
+      frame = make_frame(port, BROADCAST, source, length, 0, 0, 0, length == 9);
+      send(frame);
+      wait_quiet(200.0);
+      if (length >= 12 && length < 16) begin
+        index = swf_table::hash(source, 12'd1);
+        table_check(0, index, "after a runt");
+      end
+    end
+    check_counters("errors, runts");
+
+    // a start byte inside a frame ends that frame, and the new frame is forwarded
+    phase("frame cut short by the next start");
+    for (int k = 0; k < 3; k++) begin
+      swf_frame next;
+      frame = frame_to(2, k == 1 ? 3 : 0, 300);
+      frame.truncate_after = 60 + 40 * k;
+      frame.disturbed = 1;
+      sb.count_high[2][ERRORS_IN] += 1;
+      next = frame_to(2, k == 1 ? 3 : 0, 150 + k);
+      next.idle_before = k;
+      send(frame);
+      send(next);
+      wait_quiet(500.0);
+    end
+
+    // a stored frame longer than the class buffer is discarded
+    phase("stored frame longer than the buffer");
+    busy = frame_to(2, 1, 1500);
+    send(busy);
+    wait (rx_in_frame[2] && rx_index[2] > 60);
+    frame = frame_to(0, 1, 2100);
+    frame.discard_expected = 1;
+    send(frame);
+    wait_quiet(1000.0);
+    check_counters("errors, frames cut short");
+
+    // back-to-back minimum frames with no idle cycle can overflow a receive buffer
+    phase("back-to-back minimum frames");
+    for (int k = 0; k < 40; k++) begin
+      frame = frame_to(1, 0, 16 + k % 3);
+      frame.idle_before = 0;
+      frame.droppable = 1;
+      send(frame);
+    end
+    wait_quiet(1000.0);
+    sb.count_high[1][RULE_BREAKS] += 40;
+    sb.count_high[1][ERRORS_IN] += 40;
+    begin
+      bit [31:0] breaks;
+      bit [31:0] drops;
+      reg_read(REG_COUNTER + 12'(32 * 1 + 4 * RULE_BREAKS), breaks);
+      reg_read(REG_COUNTER + 12'(32 * 1 + 4 * DROPS), drops);
+      $display("errors: after a burst of 40 minimum frames port 1 has %0d overflows and %0d drops",
+               breaks, drops);
+    end
+    check_counters("errors");
+  endtask
+
+  // RESETS
+  task automatic wait_tx_byte(input int port, input int count);
+    wait (tx_open[port] && tx_bytes[port].size() >= count);
+  endtask
+
+  task automatic access_first_cycle(input bit [11:0] address, input bit [31:0] expected);
+    bit [31:0] data;
+    bit [1:0] response;
+    bit lost;
+    cfg_immediate = 1;
+    cfg_access(0, address, '0, '0, data, response, lost);
+    if (lost || response !== RESP_OKAY || data !== expected) begin
+      fail($sformatf("first access after a reset: 0x%03x gave %b, 0x%08x, expected 0x%08x", address,
+                     response, data, expected));
+    end
+  endtask
+
+  task automatic relearn();
+    traffic_stop();
+    drop_queued();
+    #(1500.0);
+    wait_quiet(1000.0);
+    learn_homes();
+  endtask
+
+  task automatic stomp_at_byte_200(input int how);
+    swf_frame frame;
+    realtime back;
+    frame = frame_to(0, 1, 600);
+    send(frame);
+    wait_tx_byte(1, 200);
+    case (how)
+      0: begin
+        sb.egress_down[0] = 1;
+        sb.egress_down[1] = 1;
+        sb.egress_down[2] = 1;
+        for (int e = 0; e < 3; e++) sb.disturb_egress(e, 0);
+        reg_write(REG_CONTROL, 32'h10);
+        #(300.0);
+        reg_write(REG_CONTROL, 32'h0);
+        for (int e = 0; e < 3; e++) begin
+          sb.egress_down[e] = 0;
+          sb.disturb_egress(e, $realtime + 2000.0);
+        end
+      end
+      1: begin
+        drop_queued();
+        pulse_core_reset(8 * core_period);
+        access_first_cycle(REG_SAF_LIMIT, 32'h4);
+      end
+      default: begin
+        for (int e = 0; e < 3; e++) sb.disturb_egress(e, $realtime + 1.0e6);
+        tx_run = 0;
+        #(1000.0);
+        back = $realtime;
+        tx_run = 1;
+        for (int e = 0; e < 3; e++) begin
+          sb.egress_unsafe_until[e] = 0;
+          sb.disturb_egress(e, back + 2000.0);
+        end
+        @(posedge tx_clk);
+        @(posedge tx_clk);
+        if (!(last_out_end[1] > back && last_out_end[1] < back + tx_period)) begin
+          fail($sformatf("tx1 stomp after the clock returned came at %0.1f ns, first edge %0.1f ns",
+                         last_out_end[1], back + tx_period / 2));
+        end
+      end
+    endcase
+    #(200.0);
+    if (tx_open[1]) fail("tx1 frame still open after a transmit reset");
+    if (!last_out_error[1] || last_out_length[1] < 200 || last_out_length[1] > 200 + 40) begin
+      fail($sformatf("transmit reset at byte 200 (%0d): tx1 ended after %0d bytes, error %b", how,
+                     last_out_length[1], last_out_error[1]));
+    end
+    if (how != 0 && last_out_length[1] > 203) begin
+      fail($sformatf("transmit reset (%0d): stomp after %0d bytes, not at the next edge", how,
+                     last_out_length[1]));
+    end
+  endtask
+
+  task automatic test_resets();
+    swf_frame frame;
+    bit [31:0] value;
+    bit [1:0] response;
+    bit lost;
+
+    learn_homes();
+    traffic_map = '{1, 2, 3, 0};
+    traffic_max = 500;
+
+    phase("rst_cfg_n alone");
+    traffic_start();
+    reg_write(REG_SAF_LIMIT, 32'h7);
+    #(1000.0);
+    fork
+      cfg_access(0, REG_TABLE_DATA_LOW, '0, '0, value, response, lost);
+      begin
+        @(posedge clk_cfg);
+        @(posedge clk_cfg);
+        #(jitter(15.0));
+        pulse_cfg_reset(4 * 2 * core_period);
+      end
+    join
+    access_first_cycle(REG_SAF_LIMIT, 32'h7);
+    #(2000.0);
+    traffic_stop();
+    wait_quiet(1000.0);
+    check_counters("resets, rst_cfg_n");
+
+    // The write is cut in each cycle of its transfer. The register then holds the old or the
+    // new value, never a part of it, and the next access is served.
+    phase("rst_cfg_n in each cycle of a write");
+    for (int k = 0; k < 8; k++) begin
+      bit [31:0] before_value;
+      bit [31:0] written;
+      bit [31:0] data;
+      before_value = shadow_value(REG_PORT_CONFIG + 12);
+      written = {8'h00, 8'hC0 ^ 8'(k), 1'b0, 3'(k), 12'(k + 2)};
+      fork
+        cfg_access(1, REG_PORT_CONFIG + 12, written, 4'hF, data, response, lost);
+        begin
+          @(posedge clk_cfg);
+          repeat (k) @(posedge clk_cfg);
+          #(jitter(2 * core_period));
+          pulse_cfg_reset(4 * 2 * core_period);
+        end
+      join
+      reg_read(REG_PORT_CONFIG + 12, data);
+      if (data != before_value && data != written) begin
+        fail($sformatf("write cut by rst_cfg_n in cycle %0d left 0x%08x (old 0x%08x, new 0x%08x)", k,
+                       data, before_value, written));
+      end
+      if (!lost && response === RESP_OKAY && data != written) begin
+        fail($sformatf("write answered OKAY before rst_cfg_n in cycle %0d was lost", k));
+      end
+      shadow_write(REG_PORT_CONFIG + 12, data, 4'hF);
+    end
+    reg_write(REG_PORT_CONFIG + 12, PORT_CONFIG_RESET);
+
+    phase("rst_core_n alone");
+    reg_write(REG_PORT_CONFIG + 8, 32'h0080_2001);
+    traffic_start();
+    #(1500.0 + jitter(7.5));
+    traffic_on = 0;
+    drop_queued();
+    pulse_core_reset(8 * core_period);
+    access_first_cycle(REG_PORT_CONFIG + 8, PORT_CONFIG_RESET);
+    reg_expect(REG_SAF_LIMIT, 32'h4, 32'hFFFF_FFFF, "after rst_core_n");
+    traffic_stop();
+    drop_queued();
+    #(1500.0);
+    wait_quiet(1000.0);
+
+    // the table is empty again: learned entries are gone and their stations are flooded
+    phase("address table after rst_core_n");
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      int index;
+      index = swf_table::hash(home(p), model.default_vid(p));
+      table_check(0, index, "after rst_core_n");
+      table_check(1, index, "after rst_core_n");
+    end
+    frame = make_frame(0, home(2), home(0, 5), 100);
+    send(frame);
+    wait_quiet(500.0);
+    relearn();
+    check_counters("resets, rst_core_n");
+
+    phase("both resets together");
+    traffic_start();
+    #(1500.0 + jitter(7.5));
+    traffic_on = 0;
+    drop_queued();
+    rst_cfg_n = 0;
+    pulse_core_reset(8 * core_period);
+    rst_cfg_n = 1;
+    access_first_cycle(REG_MAX_FRAME, MAX_FRAME_RESET);
+    relearn();
+    check_counters("resets, both resets");
+
+    phase("receive resets at each buffer pointer");
+    traffic_map = '{2, 0, 1, 0};
+    for (int k = 0; k < 16; k++) begin
+      int port;
+      port = k % 3;
+      frame = frame_to(port, (port + 1) % 3, 150);
+      send(frame);
+      wait (rx_in_frame[port] && rx_index[port] >= 7 * k + k % 3);
+      sb.disturb_ingress(port, 1.0e12);
+      sb.ingress_down[port] = 1;
+      reg_write(REG_CONTROL, 32'h2 << port);
+      reg_expect(REG_STATE, 32'h20 << port, 32'h0000_00E0, "receive port in reset");
+      reg_write(REG_CONTROL, 32'h0);
+      sb.ingress_down[port] = 0;
+      sb.ingress_unsafe_until[port] = 0;
+      sb.disturb_ingress(port, $realtime + 2000.0);
+      wait_inputs();
+      #(2000.0);
+      frame = frame_to(port, (port + 1) % 3, 100 + k);
+      send(frame);
+      wait_quiet(500.0);
+    end
+    check_counters("resets, receive port resets");
+
+    phase("receive reset in traffic");
+    traffic_map = '{1, 2, 3, 0};
+    for (int port = 0; port < 3; port++) begin
+      traffic_start();
+      #(1200.0 + jitter(8.0));
+      sb.disturb_ingress(port, 1.0e12);
+      sb.ingress_down[port] = 1;
+      reg_write(REG_CONTROL, 32'h2 << port);
+      #(500.0);
+      reg_write(REG_CONTROL, 32'h0);
+      sb.ingress_down[port] = 0;
+      sb.ingress_unsafe_until[port] = 0;
+      sb.disturb_ingress(port, $realtime + 2000.0);
+      #(3000.0);
+      traffic_stop();
+      wait_quiet(1000.0);
+    end
+    adopt_counters();
+
+    phase("transmit reset in traffic");
+    traffic_start();
+    #(1500.0 + jitter(8.0));
+    for (int e = 0; e < 3; e++) begin
+      sb.egress_down[e] = 1;
+      sb.disturb_egress(e, 0);
+    end
+    reg_write(REG_CONTROL, 32'h10);
+    reg_expect(REG_STATE, 32'h100, 32'h100, "transmit port in reset");
+    #(400.0);
+    reg_write(REG_CONTROL, 32'h0);
+    for (int e = 0; e < 3; e++) begin
+      sb.egress_down[e] = 0;
+      sb.disturb_egress(e, $realtime + 2000.0);
+    end
+    #(4000.0);
+    traffic_stop();
+    wait_quiet(1000.0);
+    adopt_counters();
+
+    phase("transmit reset at byte 200");
+    stomp_at_byte_200(0);
+    wait_quiet(500.0);
+    stomp_at_byte_200(2);
+    wait_quiet(500.0);
+    adopt_counters();
+    stomp_at_byte_200(1);
+    relearn();
+    check_counters("resets");
+  endtask
+
+  // CLOCK STOPS
+  // Every clock stops five times, each time at its own point in a frame and for its own length.
+  task automatic test_clock_stop();
+    int order [20];
+    int next [4];
+    realtime back;
+
+    learn_homes();
+    pick_cycle(next);
+    traffic_map = next;
+    traffic_min = 64;
+    traffic_max = 800;
+    traffic_idle_max = 30;
+    for (int k = 0; k < 20; k++) order[k] = k % 4;
+    for (int k = 19; k > 0; k--) begin
+      int j;
+      int t;
+      j = random.range(0, k);
+      t = order[k];
+      order[k] = order[j];
+      order[j] = t;
+    end
+    traffic_start();
+    #(1000.0);
+
+    for (int k = 0; k < 20; k++) begin
+      int clock;
+      realtime hold;
+      clock = order[k];
+      hold = real'(random.range(150, 2500));
+      if (clock < 3) phase($sformatf("stop %0d, rx_clk%0d for %0.0f ns", k, clock, hold));
+      else phase($sformatf("stop %0d, tx_clk for %0.0f ns", k, hold));
+      if (clock < 3) begin
+        int point;
+        point = 8 * ((k * 7) % 16) + random.range(0, 7);
+        if (random.chance(80)) begin
+          wait (rx_in_frame[clock] && rx_index[clock] >= point);
+        end
+        #(jitter(rx_period[clock]));
+        sb.disturb_ingress(clock, 1.0e12);
+        sb.ingress_down[clock] = 1;
+        rx_run[clock] = 0;
+        #(hold);
+        rx_abort[clock] = random.chance(50);
+        back = $realtime;
+        rx_run[clock] = 1;
+        sb.ingress_down[clock] = 0;
+        sb.ingress_unsafe_until[clock] = 0;
+        sb.disturb_ingress(clock, back + 2000.0);
+      end else begin
+        bit [2:0] open;
+        int line;
+        line = random.range(0, 2);
+        if (random.chance(80)) begin
+          realtime give_up;
+          give_up = $realtime + 20_000.0;
+          while (!((tx_open[0] && tx_bytes[0].size() > 8) ||
+                   (tx_open[1] && tx_bytes[1].size() > 8) ||
+                   (tx_open[2] && tx_bytes[2].size() > 8)) && $realtime < give_up) begin
+            #(4.0);
+          end
+        end
+        #(jitter(tx_period));
+        for (int e = 0; e < 3; e++) begin
+          sb.disturb_egress(e, 1.0e12);
+          sb.egress_down[e] = 1;
+        end
+        tx_run = 0;
+        #(tx_period);
+
+        // the byte launched at the last edge tells whether a frame is still open
+        for (int e = 0; e < 3; e++) begin
+          if (tx_valid_sampled[e] && !tx_end_sampled[e]) open[e] = 1;
+          else open[e] = 0;
+        end
+        #(hold - tx_period);
+        back = $realtime;
+        tx_run = 1;
+        for (int e = 0; e < 3; e++) begin
+          sb.egress_down[e] = 0;
+          sb.egress_unsafe_until[e] = 0;
+          sb.disturb_egress(e, back + 2000.0);
+        end
+        if (hold > 16 * core_period + 40.0) begin
+          @(posedge tx_clk);
+          @(posedge tx_clk);
+          for (int e = 0; e < 3; e++) begin
+            if (open[e] && !(last_out_error[e] && last_out_end[e] > back &&
+                             last_out_end[e] < back + tx_period)) begin
+              fail($sformatf("tx%0d: open frame not stomped at the first edge after the clock",
+                             e));
+            end
+          end
+        end
+      end
+      #(2500.0 + real'(random.range(0, 2000)));
+    end
+    #(2000.0);
+    traffic_stop();
+    wait_quiet(2000.0);
+    check_counters("clock_stop");
+  endtask
+
+  // MAIN
+  initial begin
+    real period;
+    int verbose_flag;
+
+    if ($value$plusargs("test=%s", test_name)) begin end
+    if ($value$plusargs("seed=%d", seed)) begin end
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    if ($value$plusargs("verbose=%d", verbose_flag)) verbose = verbose_flag != 0;
+    random = new(seed);
+    model = new();
+    sb = new(model);
+    foreach (rx_queue[n]) rx_queue[n] = new();
+
+    rx_phase[0] = jitter(8.0);
+    rx_phase[1] = jitter(8.0);
+    rx_phase[2] = jitter(8.0);
+    tx_phase = jitter(8.0);
+    core_phase = 1.0;
+    if (test_name == "latency") begin
+      foreach (rx_period[n]) rx_period[n] = 7.9983;
+      tx_period = 7.9997;
+      rx_phase[1] = rx_phase[0];
+      rx_phase[2] = rx_phase[0];
+    end
+    $display("test %s, seed %0d, clk_core %0.3f ns, rx %0.4f %0.4f %0.4f ns, tx %0.4f ns",
+             test_name, seed, core_period, rx_period[0], rx_period[1], rx_period[2], tx_period);
+
+    // power-on reset, released between clock edges
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    clocks_go = 1;
+    #(30 * core_period + 0.3);
+    rst_cfg_n = 1;
+    #(2.1);
+    rst_core_n = 1;
+    #(400.0);
+    monitors_on = 1;
+    #(200.0);
+
+    // each run in its own process keeps the generated code of one run apart from the others
+    case (test_name)
+      "workload": fork test_workload(); join
+      "latency": fork test_latency(); join
+      "forwarding": fork test_forwarding(); join
+      "host_stall": fork test_host_stall(); join
+      "host_gap": fork test_host_gap(); join
+      "tx_stop": fork test_tx_stop(); join
+      "contention": fork test_contention(); join
+      "gates": fork test_gates(); join
+      "registers": fork test_registers(); join
+      "errors": fork test_errors(); join
+      "resets": fork test_resets(); join
+      "clock_stop": fork test_clock_stop(); join
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (sb.copies_pending() > 0) sb.settle();
+    $display("%s: %0d frames out (tx0 %0d, tx1 %0d, tx2 %0d, host %0d), %0d copies allowed lost",
+             test_name, sb.delivered[0] + sb.delivered[1] + sb.delivered[2] + sb.delivered[3],
+             sb.delivered[0], sb.delivered[1], sb.delivered[2], sb.delivered[3],
+             sb.lost_allowed);
+    if (fail_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failures", fail_count);
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    wait (clocks_go);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: %s still running at %0.0f ns", test_name, $realtime));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
