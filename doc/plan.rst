@@ -377,10 +377,11 @@ placement may call for. The stages through the table read are fixed.
 
 A minimum frame at line rate takes 84 byte times (672 ns), so each line port needs a decision
 every 89 core cycles. A destination read waits at most three cycles behind the other ports, and
-the decision follows four cycles after the read is issued. The bench measures the decision time
-at the ports: for each cut-through frame it takes the latency less the 123.5 ns of fixed steps
-before the lookup request (46 ns) and after the decision (77.5 ns), rounded up to core cycles,
-and prints the largest as ``FIGURE decision_cycles``.
+the decision follows four cycles after the read is issued. The bench cannot see the lookup
+request or the decision, so it bounds the decision time from above at the ports: for each frame
+that cuts through under the sustained workload it takes the whole latency from byte 15 in to the
+first byte out, in core cycles rounded up, and prints the largest as ``FIGURE decision_cycles``.
+The true decision time is shorter by the fixed steps before the request and after the decision.
 
 Floorplan
 ---------
