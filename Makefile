@@ -5,25 +5,22 @@ export FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/flow
 RTL ?= rtl/swf_pkg.sv $(filter-out rtl/swf_pkg.sv,$(sort $(wildcard rtl/swf_*.sv)))
 FUNC_SDC := constraints/swf_func.sdc
+SHIFT_SDC := constraints/swf_shift.sdc
 PINS := flow/swf_pins.txt
 SIGNOFF := signoff/swf.toml
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 PLACED := $(BUILD)/8_detail_place.def
-FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_DIR=flow FLOW_SDC=$(FUNC_SDC) FLOW_PINS=$(PINS) \
+FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_DIR=flow FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_PINS=$(PINS) \
             FLOW_NETLIST=$(BUILD)/1_synth.v
 COMMON := flow/platform.tcl tools/tools.mk
 
-.PHONY: ci synth floorplan place early equivalence check-floorplan check-floorplan-fails clean FORCE
+.PHONY: ci synth floorplan place cts route early equivalence check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench
-	$(MAKE) place
-	$(MAKE) check-floorplan check-floorplan-fails
-	$(MAKE) eqcheck
-	$(MAKE) early
+	scripts/ci.sh
 
 # STAMPS
 # A stamp holds the md5 sums of a stage's inputs and is rewritten only when they change, so a stage runs again
@@ -34,9 +31,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+define summary
+for report in $(BUILD)/reports/$(1)_timing.rpt $(BUILD)/reports/$(1)_scenes.rpt; do sed -n '1,/^$$/p' $$report; done
+endef
+
 define layout
 	@mkdir -p $(LOGS)
-	$(FLOW_ENV) $(LAYOUT) $(1) > $(LOGS)/$(notdir $(basename $@)).log 2>&1 \
+	$(FLOW_ENV) $(or $(2),$(LAYOUT)) $(1) > $(LOGS)/$(notdir $(basename $@)).log 2>&1 \
 	  || { tail -20 $(LOGS)/$(notdir $(basename $@)).log; exit 1; }
 endef
 
@@ -108,6 +109,37 @@ $(BUILD)/8_detail_place.odb: $(STAMPS)/detail_place.md5
 
 $(PLACED) $(BUILD)/8_detail_place.v: $(BUILD)/8_detail_place.odb
 
+# CLOCK TREE
+MODES := $(FUNC_SDC) $(SHIFT_SDC) flow/modes.tcl
+CHECKS := flow/check_macros.tcl flow/check_supply.tcl flow/dont_use.tcl flow/report_timing.tcl flow/report_hold.tcl \
+          $(COMMON)
+
+cts: $(BUILD)/9_clock_tree.odb
+
+$(STAMPS)/clock_tree.md5: $(BUILD)/8_detail_place.odb $(MODES) flow/clock_tree.tcl flow/sram_hold.tcl $(CHECKS) FORCE
+	$(stamp)
+
+$(BUILD)/9_clock_tree.odb: $(STAMPS)/clock_tree.md5
+	$(call layout,flow/clock_tree.tcl)
+	@$(call summary,clock_tree)
+
+# ROUTING
+route: $(BUILD)/11_detail_route.odb
+
+$(STAMPS)/global_route.md5: $(BUILD)/9_clock_tree.odb $(MODES) flow/global_route.tcl flow/sram_hold.tcl $(CHECKS) FORCE
+	$(stamp)
+
+$(BUILD)/10_global_route.odb: $(STAMPS)/global_route.md5
+	$(call layout,flow/global_route.tcl)
+	@$(call summary,global_route)
+
+$(STAMPS)/detail_route.md5: $(BUILD)/10_global_route.odb $(MODES) flow/detail_route.tcl $(CHECKS) FORCE
+	$(stamp)
+
+$(BUILD)/11_detail_route.odb: $(STAMPS)/detail_route.md5
+	$(call layout,flow/detail_route.tcl,$(LAYOUT_ROUTE))
+	@$(call summary,detail_route)
+
 # SIGN-OFF BEFORE ROUTING
 early: $(PLACED)
 	signoff run $(SIGNOFF) --early $(PLACED)
@@ -134,6 +166,73 @@ check-floorplan-fails:
 	@for fault in $(BAD_FAULTS); do \
 	  grep -q "^FAIL $$fault" $(BUILD)/bad_case.txt || { echo "the check missed: $$fault"; exit 1; }; done
 	@echo "the check failed $(BAD_CASE) on each of its faults"
+
+# SCAN SHIFT
+# Every chain of the placed netlist is flushed in shift mode in Verilator. The cell models are written from the
+# kit's Liberty at build time, and the clock gate, which read_liberty leaves out, comes from tests/cells.
+DFT := build/dft
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_MODELS := $(DFT)/models/sg13g2_stdcell.v
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SCAN_MODELS := $(CELL_MODELS) tests/cells/sg13g2_slgcp_1.v $(SRAM_MODELS)
+SCAN_SHIFT := python3 scripts/scan_shift.py --bench tests/scan_shift_tb.sv --chains $(BUILD)/scan_chains.txt \
+              --threads $(THREADS)
+SCAN_INPUTS := $(BUILD)/8_detail_place.v $(BUILD)/scan_chains.txt $(CELL_MODELS) tests/scan_shift_tb.sv \
+               tests/cells/sg13g2_slgcp_1.v scripts/scan_shift.py
+
+.PHONY: scan-shift scan-shift-fails
+
+$(CELL_MODELS): $(CELL_LIBERTY)
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/models.log -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > /dev/null \
+	  || { tail -20 $(@D)/models.log; exit 1; }
+
+$(BUILD)/scan_chains.txt: $(BUILD)/7_scan_chains.odb
+
+scan-shift: $(SCAN_INPUTS)
+	$(SCAN_SHIFT) --netlist $(BUILD)/8_detail_place.v --work $(DFT)/shift $(SCAN_MODELS)
+
+# The bad case is a copy of the netlist in which one flop of chain 3 is bypassed, and the check must find that
+# chain one flop short and every other chain intact.
+BROKEN_NETLIST := $(DFT)/broken/broken.v
+
+scan-shift-fails: $(SCAN_INPUTS) scripts/break_scan_chain.py
+	@mkdir -p $(dir $(BROKEN_NETLIST))
+	python3 scripts/break_scan_chain.py $(BUILD)/8_detail_place.v $(BUILD)/scan_chains.txt $(BROKEN_NETLIST) \
+	  --chain 3 --position 600
+	@if $(SCAN_SHIFT) --netlist $(BROKEN_NETLIST) --work $(DFT)/broken $(SCAN_MODELS) > $(DFT)/broken/result.txt; then \
+	  cat $(DFT)/broken/result.txt; echo "the check passed $(BROKEN_NETLIST)"; exit 1; fi
+	@grep -q "^FAIL  *3 .* comes back after" $(DFT)/broken/result.txt \
+	  && grep -q "^chains: 7 passed, 1 failed$$" $(DFT)/broken/result.txt \
+	  || { cat $(DFT)/broken/result.txt; echo "the check did not fail on chain 3 alone"; exit 1; }
+	@grep "^FAIL" $(DFT)/broken/result.txt
+	@echo "the check failed $(BROKEN_NETLIST) on chain 3"
+
+# FOUR-STATE RESET CHECK
+# From an unknown start, both resets are held for their minimum lengths with every clock running, and no control
+# output may be unknown in the 5 us after the release. The rules are in the simulator's include under tools/.
+XCHECK := build/xcheck
+XCHECK_BENCH := tests/reset_xcheck_tb.sv
+XCHECK_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(SRAM_MODELS)
+
+# The bad case is the control slave without the reset of cfg_bvalid, and it must fail on that output alone.
+XCHECK_CUT_SOURCE := rtl/swf_cfg.sv
+XCHECK_CUT := $(XCHECK)/cut/swf_cfg.sv
+XCHECK_CUT_OUTPUT := cfg_bvalid
+
+$(XCHECK_CUT): $(XCHECK_CUT_SOURCE)
+	@mkdir -p $(@D)
+	sed "0,/^      cfg_bvalid <= 1'b0;$$/{//d}" $< > $@
+	@test "$$(diff $< $@ | grep -c '^<')" = 1 || { rm -f $@; echo "no reset of cfg_bvalid found in $<"; exit 1; }
+
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-placed xcheck-fails
+
+xcheck: xcheck-rtl xcheck-netlist
+
+include tools/poppy.mk
 
 clean:
 	rm -rf $(BUILD)

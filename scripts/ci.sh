@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Runs the landing checks in order, goes on after a failure, and ends with the count of passes and failures.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci-logs
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci-logs/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    printf 'PASS %-22s %5d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    printf 'FAIL %-22s %5d s\n' "$name" $((SECONDS - start))
+    tail -25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# FUNCTION
+step signoff-function signoff run signoff/swf.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+# FLOW THROUGH PLACEMENT
+step place make place
+step check-floorplan make check-floorplan
+step check-floorplan-fails make check-floorplan-fails
+step equivalence make equivalence
+step signoff-early make early
+
+# OWN CHECKS
+step scan-shift make scan-shift
+step scan-shift-fails make scan-shift-fails
+step xcheck make xcheck
+step xcheck-fails make xcheck-fails
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
