@@ -472,8 +472,10 @@ package swf_model_pkg;
     int delivered [PORT_COUNT];
     int delivered_error [PORT_COUNT];
     int lost_allowed;
-    real worst_latency;
+    real worst_latency;            // line ingress to line egress
     int latency_samples;
+    real worst_any_latency;        // every cut-through frame, host ingress included
+    int any_latency_samples;
 
     function new(swf_model model);
       this.model = model;
@@ -489,6 +491,8 @@ package swf_model_pkg;
       end
       worst_latency = 0;
       latency_samples = 0;
+      worst_any_latency = 0;
+      any_latency_samples = 0;
     endfunction
 
     function void clear_counters();
@@ -796,6 +800,8 @@ package swf_model_pkg;
     function void latency_sample(swf_frame frame, int egress, realtime t_first);
       real latency;
       latency = t_first - frame.t_byte15;
+      any_latency_samples++;
+      if (latency > worst_any_latency) worst_any_latency = latency;
       if (frame.ingress == HOST) return;
       latency_samples++;
       if (latency > worst_latency) worst_latency = latency;

@@ -23,7 +23,25 @@ module swf_tb;
   real core_phase = 0.0;
   bit rx_run [3] = '{1, 1, 1};
   bit tx_run = 1;
+  bit cfg_run = 1;
   bit clocks_go = 0;
+
+  // TEST MODE
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  bit test_clocks = 0;              // the bench follows clk_core on every port
+
+  // In scan mode every clock root takes clk_core, so the drivers and monitors step on it
+  // while the port clock pins stand still.
+  logic rx_beat [3];
+  logic tx_beat;
+  logic bus_clock;
+
+  for (genvar n = 0; n < 3; n++) begin : g_rx_beat
+    assign rx_beat[n] = test_clocks ? clk_core : rx_clk[n];
+  end
+  assign tx_beat = test_clocks ? clk_core : tx_clk;
+  assign bus_clock = test_clocks ? clk_core : clk_cfg;
 
   // LINE PORTS
   logic [7:0] rx_data [3];
@@ -79,8 +97,8 @@ module swf_tb;
     .rst_core_n      (rst_core_n),
     .rst_cfg_n       (rst_cfg_n),
     .cycle_start     (cycle_start),
-    .scan_mode       (1'b0),
-    .scan_en         (1'b0),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .scan_in         (8'h00),
     .scan_out        (scan_out),
     .rx_clk0         (rx_clk[0]),
@@ -172,7 +190,7 @@ module swf_tb;
   logic [1:0] cfg_rresp_sampled;
   logic cfg_rvalid_sampled;
 
-  always @(negedge tx_clk) begin
+  always @(negedge tx_beat) begin
     for (int n = 0; n < 3; n++) begin
       tx_data_sampled[n] = tx_data[n];
       tx_valid_sampled[n] = tx_valid[n];
@@ -191,7 +209,7 @@ module swf_tb;
     host_out_tvalid_sampled = host_out_tvalid;
   end
 
-  always @(negedge clk_cfg) begin
+  always @(negedge bus_clock) begin
     cfg_awready_sampled = cfg_awready;
     cfg_wready_sampled = cfg_wready;
     cfg_bresp_sampled = cfg_bresp;
@@ -248,7 +266,7 @@ module swf_tb;
     forever begin
       #(core_period / 2.0);
       clk_core = ~clk_core;
-      if (clk_core) clk_cfg = ~clk_cfg;
+      if (clk_core && (cfg_run || clk_cfg)) clk_cfg = ~clk_cfg;
     end
   end
 
@@ -314,7 +332,7 @@ module swf_tb;
       rx_error[n] = 0;
 
       forever begin
-        @(posedge rx_clk[n]);
+        @(posedge rx_beat[n]);
 
         // bookkeeping for the byte captured at this edge
         if (driven && frame != null) begin
@@ -397,7 +415,7 @@ module swf_tb;
       idle = 1000;
       previous_edge = 0;
       forever begin
-        @(posedge tx_clk);
+        @(posedge tx_beat);
         if (!monitors_on) begin
           tx_open[n] = 0;
           idle = 1000;
@@ -653,7 +671,7 @@ module swf_tb;
       answer.data = '0;
       answer.response = 2'b01;
       if (cfg_immediate) cfg_immediate = 0;
-      else @(posedge clk_cfg);
+      else @(posedge bus_clock);
       if (job.write) begin
         cfg_awaddr <= #(DRIVE_DELAY) job.address;
         cfg_awvalid <= #(DRIVE_DELAY) 1;
@@ -669,7 +687,7 @@ module swf_tb;
 
       // request phase
       while (!(address_done && (data_done || !job.write))) begin
-        @(posedge clk_cfg);
+        @(posedge bus_clock);
         cycles++;
         if (cfg_reset_seen || cycles > job.limit) break;
         if (job.write && cfg_awvalid && cfg_awready_sampled) begin
@@ -689,7 +707,7 @@ module swf_tb;
 
       // response phase
       while (cfg_accepted) begin
-        @(posedge clk_cfg);
+        @(posedge bus_clock);
         cycles++;
         if (cfg_reset_seen || cycles > job.limit) break;
         if (job.write && cfg_bvalid_sampled) begin
@@ -863,6 +881,28 @@ module swf_tb;
     end
   endtask
 
+  // Two stations of one index learned close together: each takes its own way, in the order
+  // the table served them.
+  task automatic check_learned_pair(input swf_frame first, input swf_frame second);
+    bit [63:0] found [2];
+    bit [63:0] wanted [2];
+    int index;
+    index = swf_table::hash(first.source, first.vid);
+    wanted[0] = swf_table::pack(1, 1, first.ingress, first.vid, first.source);
+    wanted[1] = swf_table::pack(1, 1, second.ingress, second.vid, second.source);
+    table_read(0, index, found[0]);
+    table_read(1, index, found[1]);
+    if ((found[0] == wanted[0] && found[1] == wanted[1]) ||
+        (found[0] == wanted[1] && found[1] == wanted[0])) begin
+      model.address_table.write(0, index, found[0]);
+      model.address_table.write(1, index, found[1]);
+    end else begin
+      fail($sformatf({"learns meeting at index %0d: ways hold 0x%016x and 0x%016x, ",
+                      "expected 0x%016x and 0x%016x"}, index, found[0], found[1], wanted[0],
+                     wanted[1]));
+    end
+  endtask
+
   // COUNTERS
   bit counter_request = 0;
   string counter_where;
@@ -895,6 +935,19 @@ module swf_tb;
     counter_where = where;
     counter_request = 1;
     wait (!counter_request);
+  endtask
+
+  task automatic check_counters_zero(input string where);
+    bit [31:0] value;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      for (int k = 0; k < 8; k++) begin
+        reg_read(REG_COUNTER + 12'(32 * port + 4 * k), value);
+        if (value != 0) begin
+          fail($sformatf("%s: counter %s of port %0d is %0d, expected 0", where, COUNTER_NAME[k],
+                         port, value));
+        end
+      end
+    end
   endtask
 
   // Takes the read counters as the new expectation, after a phase whose split was not known.
@@ -1159,10 +1212,14 @@ module swf_tb;
       fail("workload: no cut-through frame between line ports");
       return;
     end
-    decision = (sb.worst_latency - 123.5) / 7.5;
-    cycles = int'($ceil(decision));
+
+    // the whole latency from byte 15 in to the first byte out bounds the decision from above
+    decision = sb.worst_any_latency / core_period;
+    cycles = int'($ceil(decision - 1.0e-6));
     $display("workload: %0d line-to-line samples, worst latency %0.3f ns", sb.latency_samples,
              sb.worst_latency);
+    $display("workload: %0d cut-through samples in all, worst latency %0.3f ns",
+             sb.any_latency_samples, sb.worst_any_latency);
     $display("FIGURE decision_cycles %0d", cycles);
     if (cycles > 89) fail($sformatf("decision takes %0d core cycles, above 89", cycles));
   endtask
@@ -1205,6 +1262,74 @@ module swf_tb;
     $display("latency: %0d samples, worst %0.3f ns", sb.latency_samples, worst);
     $display("FIGURE cut_through_ns %0d", int'($ceil(worst)));
     if (worst > 190.0) fail($sformatf("cut-through latency %0.3f ns above 190 ns", worst));
+
+    test_scan_mode();
+  endtask
+
+  // SCAN MODE
+  // With scan_mode high every clock root takes clk_core and the synchronized resets stay
+  // released. The port clock pins are held, so a port clock monitor that still sees its clock
+  // sees the test clock. No frames are sent, because the word gates of the crossing buffers are
+  // open in this mode and forwarding is not defined there.
+  task automatic test_scan_mode();
+    bit [31:0] value;
+    bit [31:0] frames;
+    bit reached;
+
+    phase("scan mode with the test clock");
+    wait_quiet(500.0);
+    reg_write(REG_SAF_LIMIT, 32'h9);
+    reg_read(REG_COUNTER + 12'(4 * FRAMES_IN), frames);
+    @(negedge clk_core);
+    #(1.0);
+    scan_mode = 1;
+    test_clocks = 1;
+    foreach (rx_run[n]) rx_run[n] = 0;
+    tx_run = 0;
+    cfg_run = 0;
+    #(400.0);
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "in scan mode");
+    reg_expect(REG_STATE, 32'h0, 32'h0000_01FF, "in scan mode, port clock pins held");
+
+    // the stop handshake runs on the ungated transmit root
+    reg_write(REG_CONTROL, 32'h1);
+    poll_stopped(1, 2000.0, reached);
+    if (!reached) fail("scan mode: TX_STOPPED not set on the test clock");
+    reg_write(REG_CONTROL, 32'h0);
+    poll_stopped(0, 2000.0, reached);
+    if (!reached) fail("scan mode: TX_STOPPED still set after TX_STOP was cleared");
+
+    // reset pins low without effect
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    #(16 * core_period);
+    rst_cfg_n = 1;
+    reg_expect(REG_PORT_STATUS, 32'h0, 32'h1, "rst_core_n low in scan mode");
+    reg_expect(REG_SAF_LIMIT, 32'h9, 32'hFFFF_FFFF, "rst_core_n low in scan mode");
+    reg_expect(REG_STATE, 32'h0, 32'h0000_01FF, "rst_core_n low in scan mode");
+    rst_core_n = 1;
+    reg_expect(REG_COUNTER + 12'(4 * FRAMES_IN), frames, 32'hFFFF_FFFF,
+               "after resets in scan mode");
+
+    // back to functional mode, then a full reset
+    foreach (rx_run[n]) rx_run[n] = 1;
+    tx_run = 1;
+    cfg_run = 1;
+    @(negedge clk_core);
+    #(1.0);
+    test_clocks = 0;
+    scan_mode = 0;
+    rst_cfg_n = 0;
+    pulse_core_reset(8 * core_period);
+    rst_cfg_n = 1;
+    #(1000.0);
+    reg_expect(REG_SAF_LIMIT, 32'h4, 32'hFFFF_FFFF, "after scan mode and a full reset");
+    for (int p = 0; p < 3; p++) begin
+      send(frame_to(p, (p + 1) % 3, 100));
+      wait_inputs();
+    end
+    wait_quiet(500.0);
+    check_counters("after scan mode");
   endtask
 
   // FORWARDING
@@ -1379,6 +1504,55 @@ module swf_tb;
     wait_quiet(1000.0);
     host_ready_mode = 0;
     check_counters("host_stall");
+
+    // a transfer held by the host is dropped by a core reset, and tvalid stays low after it
+    phase("core reset while the host holds a transfer");
+    host_ready_mode = 2;
+    frame = frame_to(1, HOST, 400);
+    send(frame);
+    wait (host_out_tvalid_sampled === 1'b1);
+    #(10 * core_period + jitter(core_period));
+    drop_queued();
+    pulse_core_reset(8 * core_period);
+    repeat (40) begin
+      @(negedge clk_core);
+      if (host_out_tvalid !== 1'b0) begin
+        fail("host out: tvalid high after a core reset");
+        break;
+      end
+    end
+    host_ready_mode = 0;
+    #(1500.0);
+    wait_quiet(500.0);
+    for (int k = 0; k < 3; k++) begin
+      send(frame_to(k, HOST, 100 + 7 * k));
+      wait_inputs();
+    end
+    wait_quiet(500.0);
+    check_counters("host_stall, after a core reset");
+
+    // words of a host frame cut by a core reset must not come back as a frame
+    phase("core reset early in a host frame");
+    for (int k = 0; k < 3; k++) begin
+      bit [31:0] frames;
+      send(frame_to(HOST, 1, 300));
+      wait (host_in_frame);
+      repeat (4 + 2 * k) @(posedge clk_core);
+      #(jitter(core_period));
+      pulse_core_reset(8 * core_period);
+      #(800.0);
+      reg_read(REG_COUNTER + 12'(32 * HOST + 4 * FRAMES_IN), frames);
+      if (frames != 0) begin
+        fail($sformatf("host_stall: FRAMES_IN of port 3 is %0d after a reset early in a frame",
+                       frames));
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      send(frame_to(HOST, k, 100 + k));
+      wait_inputs();
+    end
+    wait_quiet(500.0);
+    check_counters("host_stall, after resets early in host frames");
   endtask
 
   // HOST INPUT GAP AND HOLD-OFF
@@ -1581,6 +1755,32 @@ module swf_tb;
     end
     wait_quiet(500.0);
     check_counters("tx_stop");
+
+    // The transmit reset opens the stopped gate while it lasts, and the stop returns after it.
+    // A core reset clears TX_STOP, so the clock runs again.
+    phase("stop with a transmit reset and a core reset");
+    reg_write(REG_CONTROL, 32'h1);
+    poll_stopped(1, 5000.0, reached);
+    if (!reached) fail("tx_stop: TX_STOPPED not set on an idle fabric");
+    stop_watch = 1;
+    reg_write(REG_CONTROL, 32'h11);
+    poll_stopped(0, 2000.0, reached);
+    if (!reached) fail("tx_stop: TX_STOPPED still set while the transmit domain is in reset");
+    reg_expect(REG_STATE, 32'h100, 32'h101, "TX_STOP with TX_RESET");
+    reg_write(REG_CONTROL, 32'h1);
+    poll_stopped(1, 5000.0, reached);
+    if (!reached) fail("tx_stop: TX_STOPPED not set again after the transmit reset");
+    pulse_core_reset(8 * core_period);
+    stop_watch = 0;
+    #(1000.0);
+    reg_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "after a core reset in a stop");
+    reg_expect(REG_STATE, 32'h0, 32'h0000_01FF, "after a core reset in a stop");
+    for (int p = 0; p < 3; p++) begin
+      send(frame_to(p, (p + 1) % 3, 150 + p));
+      wait_inputs();
+    end
+    wait_quiet(500.0);
+    check_counters("tx_stop, after a core reset in a stop");
   endtask
 
   // CONTENTION
@@ -1666,6 +1866,36 @@ module swf_tb;
       if (!third.seen && k % 2 == 0) fail("contention: host frame lost");
     end
     check_counters("contention");
+
+    // Without a rising edge there is no restart, and the list starts with its ENABLE write.
+    phase("cycle_start held high across a core reset");
+    cycle_start = 1;
+    #(10 * core_period);
+    pulse_core_reset(8 * core_period);
+    #(1000.0);
+    table_write(0, swf_table::hash(home(1), 12'd1), swf_table::pack(1, 1, 1, 12'd1, home(1)));
+    reg_write(REG_GATE_ENTRY + 12'(64 * 1) + 0, {6'b0, 1'b0, 1'b1, 4'h0, 20'(closed_cycles)});
+    reg_write(REG_GATE_ENTRY + 12'(64 * 1) + 4, {6'b0, 1'b1, 1'b1, 4'h0, 20'hFFFFF});
+    begin
+      realtime enable_from;
+      realtime enable_to;
+      stored = frame_to(0, 1, 90, 0, 1, 3'd7, 12'd1);
+      stored.stored_expected = 1;
+      enable_from = $realtime;
+      reg_write(REG_GATE_CONTROL + 4, 32'h0000_0201);
+      enable_to = $realtime;
+      send(stored);
+      wait_quiet(1000.0);
+      if (!stored.seen) fail("contention: frame behind a gate enabled after the reset lost");
+      else if (stored.t_out < enable_from + closed_cycles * core_period ||
+               stored.t_out > enable_to + closed_cycles * core_period + 1500.0) begin
+        fail($sformatf("contention: list enabled at %0.1f to %0.1f ns, frame out at %0.1f ns",
+                       enable_from, enable_to, stored.t_out));
+      end
+    end
+    cycle_start = 0;
+    reg_write(REG_GATE_CONTROL + 4, GATE_CONTROL_RESET);
+    check_counters("contention, cycle_start across a core reset");
   endtask
 
   // GATES
@@ -1739,15 +1969,15 @@ module swf_tb;
 
   task automatic test_gates();
     swf_frame frame;
-    int edge_cut;
-    int edge_stored;
+    int edge_cut [2];
+    int edge_stored [2];
     realtime restart;
     realtime phase_end;
     int intervals [];
     bit open [][2];
     bit [31:0] value;
-    edge_cut = 0;
-    edge_stored = 0;
+    edge_cut = '{0, 0};
+    edge_stored = '{0, 0};
 
     learn_homes();
 
@@ -1838,8 +2068,10 @@ module swf_tb;
     for (int k = 0; k < 4; k++) begin
       int length;
       int window;
+      int egress;
       realtime edge_time;
       length = k < 2 ? 1522 : 512;
+      egress = k < 2 ? 1 : 2;
       window = wire_cycles(length) + 44 + 120;
       intervals = new[2];
       open = new[2];
@@ -1847,13 +2079,13 @@ module swf_tb;
       open[0] = '{1, 0};
       open[1] = '{0, 0};
       reg_write(REG_MAX_FRAME, {5'h0, 11'd1522, 5'h0, 11'(length)});
-      reg_write(REG_GATE_ENTRY + 12'(64 * 1) + 0, {6'b0, 1'b0, 1'b1, 4'h0, 20'(window)});
-      reg_write(REG_GATE_ENTRY + 12'(64 * 1) + 4, {6'b0, 1'b0, 1'b0, 4'h0, 20'd100});
-      reg_write(REG_GATE_CONTROL + 4, 32'h0000_0201);
+      reg_write(REG_GATE_ENTRY + 12'(64 * egress) + 0, {6'b0, 1'b0, 1'b1, 4'h0, 20'(window)});
+      reg_write(REG_GATE_ENTRY + 12'(64 * egress) + 4, {6'b0, 1'b0, 1'b0, 4'h0, 20'd100});
+      reg_write(REG_GATE_CONTROL + 12'(4 * egress), 32'h0000_0201);
       pulse_cycle_start(restart);
       plan_windows(restart, intervals, intervals, open, restart + 80_000.0);
       edge_time = restart + 120 * core_period;
-      frame = frame_to(0, 1, length);
+      frame = frame_to(0, egress, length);
       frame.not_before = edge_time - 16 * rx_period[0] - 80.0 + (k % 2 == 0 ? -8 : 8) * core_period
                          + (k / 2) * core_period;
       send(frame);
@@ -1861,15 +2093,19 @@ module swf_tb;
       if (!frame.seen) fail("gates: frame at the window edge lost");
       else begin
         check_window(frame, frame.t_out, frame.t_out + (length - 1) * tx_period);
-        if (frame.t_out < frame.t_end) edge_cut++;
-        else edge_stored++;
+        if (frame.t_out < frame.t_end) edge_cut[k / 2]++;
+        else edge_stored[k / 2]++;
       end
-      reg_write(REG_GATE_CONTROL + 4, GATE_CONTROL_RESET);
+      reg_write(REG_GATE_CONTROL + 12'(4 * egress), GATE_CONTROL_RESET);
     end
     reg_write(REG_MAX_FRAME, MAX_FRAME_RESET);
-    $display("gates: at the window edge %0d frames cut through and %0d were stored", edge_cut,
-             edge_stored);
-    if (edge_cut == 0 || edge_stored == 0) fail("gates: the window edge was met from one side only");
+    for (int e = 0; e < 2; e++) begin
+      $display("gates: at the window edge of egress %0d %0d frames cut through and %0d were stored",
+               e + 1, edge_cut[e], edge_stored[e]);
+      if (edge_cut[e] == 0 || edge_stored[e] == 0) begin
+        fail($sformatf("gates: the window edge of egress %0d was met from one side only", e + 1));
+      end
+    end
 
     phase("host port gate");
     reg_write(REG_GATE_ENTRY + 12'(64 * 3), {6'b0, 1'b0, 1'b0, 4'h0, 20'hFFFFF});
@@ -1877,10 +2113,24 @@ module swf_tb;
     frame = frame_to(1, HOST, 200);
     send(frame);
     wait_inputs();
-    #(3000.0);
-    if (frame.seen) fail("gates: host port read out a frame through a shut gate");
-    reg_write(REG_GATE_CONTROL + 12, GATE_CONTROL_RESET);
-    wait_quiet(1000.0);
+
+    // Frames held whole in both rings are read out from their headers. Each ring takes a new
+    // frame only while 192 words are free, so the eight tail lengths come in two rounds.
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0) reg_write(REG_GATE_CONTROL + 12, 32'h0000_0101);
+      for (int k = 0; k < 4; k++) begin
+        send(frame_to(0, HOST, 64 + 4 * round + k));
+        send(frame_to(2, HOST, 64 + 4 * round + k, 0, 1, 3'd7, 12'd1));
+      end
+
+      // a long frame held behind them spans more than half the ring
+      if (round > 0) send(frame_to(2, HOST, 700, 0, 1, 3'd7, 12'd1));
+      wait_inputs();
+      #(1500.0);
+      if (round == 0 && frame.seen) fail("gates: host port read out a frame through a shut gate");
+      reg_write(REG_GATE_CONTROL + 12, GATE_CONTROL_RESET);
+      wait_quiet(1000.0);
+    end
     if (!frame.seen) fail("gates: host frame not read out after the gate opened");
     check_counters("gates");
   endtask
@@ -2071,10 +2321,34 @@ module swf_tb;
       frame = make_frame(1, second, home(1), 70);
       send(frame);
       wait_quiet(300.0);
+
+      // a hit in way 1 on its own port sets RECENT again
+      table_write(1, index, {1'b1, 1'b0, model.address_table.entry[1][index][61:0]});
+      frame = make_frame(2, BROADCAST, third, 64);
+      send(frame);
+      wait_quiet(300.0);
+      table_check(0, index, "hit in way 1");
+      table_check(1, index, "hit in way 1 on its own port");
     end
 
-    // Where an aging pass starts is not specified, so the entries sit at indices 2 to 5, which
-    // eight steps from index 0 or 1 both cover.
+    phase("two learns of one index meeting");
+    for (int k = 0; k < 6; k++) begin
+      swf_frame first;
+      swf_frame second;
+      realtime start;
+      first = make_frame(0, home(2), station(0, 180 + k), 64);
+      second = make_frame(1, home(0), station(0, 180 + k) ^ 48'h0000_0000_0303, 64);
+      start = $realtime + 100.0;
+      first.not_before = start;
+      second.not_before = start + k * core_period;
+      send(first);
+      send(second);
+      wait_quiet(300.0);
+      check_learned_pair(first, second);
+    end
+
+    // Where an aging pass starts is not specified, so the entries sit at indices 2 to 7, which
+    // eight steps from index 0 or 1 both cover. Indices 6 and 7 have way 1 alone in use.
     phase("aging with the shortest period");
     for (int k = 2; k < 6; k++) begin
       bit [47:0] mac;
@@ -2083,12 +2357,18 @@ module swf_tb;
       table_write(k % 2, k, swf_table::pack(1, k < 4, 3, 12'd1, mac));
       table_write(1 - k % 2, k, swf_table::pack(1, k >= 4, 0, 12'd1, mac ^ 48'h0101));
     end
+    for (int k = 6; k < 8; k++) begin
+      bit [47:0] mac;
+      mac = station(2, 170 + k);
+      mac[7:0] = mac[7:0] ^ swf_table::hash(mac, 12'd1) ^ 8'(k);
+      table_write(1, k, swf_table::pack(1, k == 6, 2, 12'd1, mac));
+    end
     table_write(0, 8'hF0, swf_table::pack(1, 0, 1, 12'd7, 48'h0200_0000_00F6));
     reg_write(REG_AGE_PERIOD, 32'h1);
     #(8.5 * 256 * core_period);
     reg_write(REG_AGE_PERIOD, 32'h0);
-    for (int k = 2; k < 6; k++) model.address_table.age(k);
-    for (int k = 2; k < 6; k++) begin
+    for (int k = 2; k < 8; k++) model.address_table.age(k);
+    for (int k = 2; k < 8; k++) begin
       table_check(0, k, "after one aging pass");
       table_check(1, k, "after one aging pass");
     end
@@ -2219,6 +2499,27 @@ module swf_tb;
       send(frame);
       wait_quiet(1000.0);
     end
+
+    // scheduled class on egresses 0 and 2, a bad frame and then a good one behind it
+    for (int k = 0; k < 3; k++) begin
+      int egress;
+      int source;
+      int rival;
+      swf_frame good;
+      egress = k == 0 ? 0 : 2;
+      rival = 2 - k;
+      source = k == 1 ? HOST : 1;
+      busy = frame_to(rival, egress, 400);
+      send(busy);
+      wait (rx_in_frame[rival] && rx_index[rival] > 80);
+      frame = make_frame(source, home(egress), home(source), 120, 1, 3'd7, 12'd1, 1);
+      frame.discard_expected = 1;
+      send(frame);
+      good = frame_to(source, egress, 100 + k, 0, 1, 3'd7, 12'd1);
+      good.stored_expected = 1;
+      send(good);
+      wait_quiet(1000.0);
+    end
     check_counters("errors, bad frames");
     check_state_saf();
 
@@ -2337,6 +2638,19 @@ module swf_tb;
                breaks, drops);
     end
     check_counters("errors");
+
+    phase("core reset in traffic clears every counter");
+    traffic_map = '{1, 2, 3, 0};
+    traffic_max = 300;
+    traffic_start();
+    #(1500.0 + jitter(7.5));
+    traffic_on = 0;
+    drop_queued();
+    pulse_core_reset(8 * core_period);
+    traffic_stop();
+    #(1500.0);
+    wait_quiet(1000.0);
+    check_counters_zero("errors, core reset in traffic");
   endtask
 
   // RESETS
