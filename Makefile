@@ -12,11 +12,13 @@ SIGNOFF := signoff/swf.toml
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 PLACED := $(BUILD)/8_detail_place.def
+FINAL := $(BUILD)/13_final.def
 FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_DIR=flow FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_PINS=$(PINS) \
-            FLOW_NETLIST=$(BUILD)/1_synth.v
+            FLOW_NETLIST=$(BUILD)/1_synth.v FLOW_HOOKS=$(FLOW_HOOKS)
 COMMON := flow/platform.tcl tools/tools.mk
 
-.PHONY: ci synth floorplan place cts route early equivalence check-floorplan check-floorplan-fails clean FORCE
+.PHONY: ci synth floorplan place cts route gds layout clock-report clock-report-fails layout-picture early equivalence \
+        check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 ci:
@@ -116,7 +118,8 @@ CHECKS := flow/check_macros.tcl flow/check_supply.tcl flow/dont_use.tcl flow/rep
 
 cts: $(BUILD)/9_clock_tree.odb
 
-$(STAMPS)/clock_tree.md5: $(BUILD)/8_detail_place.odb $(MODES) flow/clock_tree.tcl flow/sram_hold.tcl $(CHECKS) FORCE
+$(STAMPS)/clock_tree.md5: $(BUILD)/8_detail_place.odb $(MODES) flow/clock_tree.tcl flow/sram_hold.tcl \
+                          $(FLOW_HOOKS)/clock_tree.tcl $(CHECKS) FORCE
 	$(stamp)
 
 $(BUILD)/9_clock_tree.odb: $(STAMPS)/clock_tree.md5
@@ -124,21 +127,83 @@ $(BUILD)/9_clock_tree.odb: $(STAMPS)/clock_tree.md5
 	@$(call summary,clock_tree)
 
 # ROUTING
-route: $(BUILD)/11_detail_route.odb
+route: $(BUILD)/13_final.odb
 
-$(STAMPS)/global_route.md5: $(BUILD)/9_clock_tree.odb $(MODES) flow/global_route.tcl flow/sram_hold.tcl $(CHECKS) FORCE
+$(STAMPS)/global_route.md5: $(BUILD)/9_clock_tree.odb $(MODES) flow/global_route.tcl flow/sram_hold.tcl \
+                            $(FLOW_HOOKS)/global_route.tcl $(CHECKS) FORCE
 	$(stamp)
 
 $(BUILD)/10_global_route.odb: $(STAMPS)/global_route.md5
 	$(call layout,flow/global_route.tcl)
 	@$(call summary,global_route)
 
-$(STAMPS)/detail_route.md5: $(BUILD)/10_global_route.odb $(MODES) flow/detail_route.tcl $(CHECKS) FORCE
+$(STAMPS)/detail_route.md5: $(BUILD)/10_global_route.odb $(MODES) flow/detail_route.tcl flow/sram_hold.tcl \
+                            $(CHECKS) FORCE
 	$(stamp)
 
 $(BUILD)/11_detail_route.odb: $(STAMPS)/detail_route.md5
 	$(call layout,flow/detail_route.tcl,$(LAYOUT_ROUTE))
 	@$(call summary,detail_route)
+
+# FILL AND FINAL VIEWS
+$(STAMPS)/fill.md5: $(BUILD)/11_detail_route.odb flow/fill.tcl flow/check_supply.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/12_fill.odb: $(STAMPS)/fill.md5
+	$(call layout,flow/fill.tcl)
+
+$(STAMPS)/final.md5: $(BUILD)/12_fill.odb $(MODES) flow/final.tcl $(CHECKS) FORCE
+	$(stamp)
+
+$(BUILD)/13_final.odb: $(STAMPS)/final.md5
+	$(call layout,flow/final.tcl)
+	@$(call summary,final)
+
+# GDS
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS := $(BUILD)/13_final.gds
+
+gds: $(GDS)
+
+$(GDS): $(BUILD)/13_final.odb scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(FINAL) --top swf_top --out $@ \
+	  --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --lef $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+	  > $(LOGS)/13_gds.log 2>&1 || { tail -20 $(LOGS)/13_gds.log; exit 1; }
+	@tail -1 $(LOGS)/13_gds.log
+
+layout: $(GDS) clock-report layout-picture
+
+# CLOCK TREE REPORT
+# Skew and insertion of every tree on the extracted final layout, at both corners. The bad case runs the report on
+# the same layout with bounds of 0.05 and 1.0 ns, which no tree here meets, and it must report a miss of each.
+OPENROAD ?= openroad
+REPORTS := $(BUILD)/reports
+CLOCK_REPORT = CLOCK_DEF=$(FINAL) CLOCK_SDC=$(FUNC_SDC) $(OPENROAD) -no_splash -threads $(THREADS) \
+               -exit scripts/clock_report.tcl
+
+clock-report: $(BUILD)/13_final.odb
+	@status=0; for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_TABLE=$(REPORTS)/clock_$$corner.txt CLOCK_MAX_SKEW=0.6 CLOCK_MAX_INSERTION=3.0 \
+	    $(CLOCK_REPORT) > $(LOGS)/clock_$$corner.log 2>&1 || status=1; \
+	  grep -v '^\[' $(LOGS)/clock_$$corner.log; done; exit $$status
+
+clock-report-fails: $(BUILD)/13_final.odb
+	@if CLOCK_CORNER=slow CLOCK_TABLE=$(REPORTS)/clock_bad.txt CLOCK_MAX_SKEW=0.05 CLOCK_MAX_INSERTION=1.0 \
+	  $(CLOCK_REPORT) > $(LOGS)/clock_bad.log 2>&1; then echo "the report passed bounds of 0.05 and 1.0 ns"; exit 1; fi
+	@grep -q 'FAIL skew over 0.05, insertion over 1.0' $(REPORTS)/clock_bad.txt \
+	  || { echo "the report missed a bound"; exit 1; }
+	@grep -v '^\[' $(LOGS)/clock_bad.log
+
+# PICTURE
+layout-picture: $(BUILD)/layout.png
+
+$(BUILD)/layout.png: $(BUILD)/13_final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL) PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl \
+	  > $(LOGS)/layout_picture.log 2>&1 || { tail -20 $(LOGS)/layout_picture.log; exit 1; }
 
 # SIGN-OFF BEFORE ROUTING
 early: $(PLACED)

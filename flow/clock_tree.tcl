@@ -1,0 +1,183 @@
+source $::env(FLOW_DIR)/platform.tcl
+
+foreach lib $fast_libs {
+  read_liberty $lib
+}
+read_db $build/8_detail_place.odb
+source $::env(FLOW_DIR)/constraints.tcl
+source $::env(FLOW_DIR)/dont_use.tcl
+
+# ROOT CELLS
+# Each test-clock mux and the stop gate of tx_clk stand next to their root pins.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+proc root_site {port} {
+  global core
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin] + 2000), [$core xMax] - 8000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+set root_cells {}
+foreach mux [get_cells -hierarchical *_clock_mux.u_cell] {
+  set port [get_name [get_nets -of_objects [get_pins -of_objects $mux -filter "name == A0"]]]
+  place_inst -name [get_full_name $mux] -location [root_site $port] -status PLACED
+  lappend root_cells [get_full_name $mux]
+}
+place_inst -name u_tx_clock_ctrl.u_gate.u_cell -location [root_site tx_clk] -status PLACED
+detailed_placement
+
+# TRUNKS
+# clk_core and clk_cfg run from the south end of the west edge to the middle of the core, where their trees start, so
+# that both reach the core and the south band alike. The trunk is built from its far end back to the root, with strong
+# buffers at the root and every 460 um or so along an L, and is kept out of the builder's reach. The test muxes stay on
+# the pin side of the clk_core trunk.
+set centre_x [ord::dbu_to_microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+set centre_y [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+set trunk_stages 4
+set trunk_cells {}
+set cfg_root [get_nets -of_objects [get_pins u_cfg_clock_mux.u_cell/X]]
+foreach {clock root offset} [list clk_core [get_nets clk_core] 0 clk_cfg $cfg_root 12] {
+  set loads {}
+  foreach pin [get_pins -of_objects $root -filter "direction == input"] {
+    if {[get_full_name [get_cells -of_objects $pin]] ni $root_cells} {
+      lappend loads $pin
+    }
+  }
+  lassign [root_site $clock] start_x start_y
+  set end_x [expr {$centre_x + $offset}]
+  set along_x [expr {$end_x - $start_x}]
+  set length [expr {$along_x + abs($centre_y - $start_y)}]
+  for {set stage $trunk_stages} {$stage >= 0} {incr stage -1} {
+    set distance [expr {$length * $stage / $trunk_stages}]
+    if {$distance <= $along_x} {
+      set location [list [expr {$start_x + $distance}] $start_y]
+    } else {
+      set location [list $end_x [expr {$start_y + ($distance - $along_x) * ($centre_y > $start_y ? 1 : -1)}]]
+    }
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location $location \
+      -buffer_name ${clock}_trunk_$stage -net_name ${clock}_trunk_$stage]
+    set loads [get_pins -of_objects $buffer -filter "direction == input"]
+    lappend trunk_cells $buffer
+  }
+}
+detailed_placement
+set_dont_touch $trunk_cells
+
+# SRAM CLOCK PINS
+# The builder gives the SRAMs a tree of their own, clocked about 0.5 ns ahead of the flops. Their clock pins are
+# taken off before the tree is built and hung on nearby leaves of the register tree after it.
+set sram_insts [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $macro_master ? $inst : [continue]}}]
+foreach inst $sram_insts {
+  [$inst findITerm A_CLK] disconnect
+}
+
+# TREES
+# The kit's fanout limit of 8 holds on clock nets too. Clusters of 7 leave each leaf room for an SRAM. Options that
+# only the tool in use knows, such as a skew bound, come from its hook.
+set tree_options {}
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/clock_tree.tcl]} {
+  source $::env(FLOW_HOOKS)/clock_tree.tcl
+}
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 7 {*}$tree_options
+report_cts -out_file $reports/clock_tree_cts.rpt
+
+# Each SRAM takes the nearest leaf of clk_core that drives only flops and has room under the fanout limit.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*clk_core_trunk* [$inst getName]]} continue
+  set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set pins [lmap iterm $loads {[$iterm getMTerm] getName}]
+  if {[llength $loads] < 8 && ![llength [lsearch -all -inline -not $pins CLK]]} {
+    lappend leaves [list $inst $net]
+  }
+}
+foreach inst $sram_insts {
+  set pin [$inst findITerm A_CLK]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf $leaves {
+    lassign [[lindex $leaf 0] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of clk_core is free for [$inst getName]"
+  }
+  $pin connect [lindex $best 1]
+  set leaves [lsearch -all -inline -not -exact $leaves $best]
+  puts [format "%s hangs on %s, %.0f um away" [$inst getName] [[lindex $best 0] getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# BALANCE
+# The builder balances each tree alone. The earlier of clk_core and clk_cfg gets buffers at the end of its trunk
+# until their mean arrivals at the slow corner lie within 0.1 ns.
+proc mean_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+    if {[get_name [get_property $pin clocks]] eq $clock} {
+      set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+set balance_cells {}
+for {set added 0} {$added < 24} {incr added} {
+  estimate_parasitics -placement
+  set lead [expr {[mean_arrival clk_core] - [mean_arrival clk_cfg]}]
+  puts [format "clk_core arrives %.3f ns after clk_cfg" $lead]
+  if {abs($lead) <= 0.1} break
+  set early [expr {$lead > 0 ? "clk_cfg" : "clk_core"}]
+  set trunk_end [get_pins -of_objects [get_cells ${early}_trunk_$trunk_stages*] -filter "direction == output"]
+  set trunk_end [get_nets -of_objects $trunk_end]
+  set loads [get_pins -of_objects $trunk_end -filter "direction == input"]
+  lappend balance_cells [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -buffer_name ${early}_balance \
+    -net_name ${early}_balance]
+}
+detailed_placement
+set_dont_touch $balance_cells
+
+# TIMING BEHIND THE TREE
+# Port budgets count from the tree's mean arrival, so the constraints are read again now that it stands.
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/modes.tcl
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# SETUP AND HOLD
+source $::env(FLOW_DIR)/sram_hold.tcl
+sram_hold_margin 0.12
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.03
+detailed_placement
+sram_hold_margin off
+
+# CHECKS
+check_placement -verbose -report_file_name $reports/clock_tree_placement.rpt
+source $::env(FLOW_DIR)/check_macros.tcl
+global_connect
+source $::env(FLOW_DIR)/check_supply.tcl
+
+estimate_parasitics -placement
+set stage clock_tree
+source $::env(FLOW_DIR)/report_timing.tcl
+source $::env(FLOW_DIR)/report_hold.tcl
+tee -file $reports/clock_tree_area.rpt {report_design_area}
+
+write_db $build/9_clock_tree.odb

@@ -1,0 +1,13 @@
+run,date,commit,stage,wns_ns,tns_ns,worst_clock,worst_hold_ns,overflow_tracks,drc,cell_area_um2,utilization_pct
+cts_builder,2026-12-23,uncommitted,clock tree,0.935,0.000,clk_cfg,0.033,-,-,-,-
+cts_trunk8,2026-12-23,uncommitted,clock tree,0.885,0.000,clk_core,0.062,-,-,-,-
+cts_trunk4,2026-12-23,uncommitted,clock tree,0.858,0.000,clk_core,0.061,-,-,-,-
+cts_sram_leaves,2026-12-23,uncommitted,clock tree,1.060,0.000,clk_core,0.045,-,-,-,-
+gr_first,2026-12-23,uncommitted,global route,0.689,0.000,clk_core,0.067,9177,-,946424,61
+gr_channels_kept,2026-12-23,uncommitted,global route,-1.470,-115.257,clk_core,0.074,23429,-,-,-
+gr_channels,2026-12-23,uncommitted,global route,0.955,0.000,clk_core,0.058,295,-,-,-
+route_1,2026-12-23,uncommitted,final,0.797,0.000,clk_core,0.067,0,0,924051,61
+south_band,2026-12-23,uncommitted,global route,-,-,-,-,13248,-,-,-
+south_band_rx,2026-12-23,uncommitted,global route,-,-,-,-,14847,-,-,-
+route_2,2026-12-23,uncommitted,final,0.808,0.000,clk_core,0.073,0,0,926531,61
+route_3,2026-12-23,uncommitted,final,1.109,0.000,clk_core,0.086,0,0,922000,52

@@ -1,0 +1,61 @@
+Whole sign-off on the routed layout
+===================================
+
+The whole sign-off read the final DEF and GDS of ``route_2`` with the synthesis netlist. Its first run ended in
+SIGNOFF FAIL with 25 checks passed and five failed. Every layout check passed.
+
+Figures of the first run
+------------------------
+
+====================  ===============
+Figure                Value
+====================  ===============
+setup slack           0.695 ns
+hold slack            0.078 ns
+cell area             926,530 um2
+core area             3,055,100 um2
+wire length           3,736,400 um
+power                 52.3 mW
+drc                   pass, 1,977 s
+lvs                   pass
+ir, grid, antenna     pass
+====================  ===============
+
+Failed checks
+-------------
+
+==========  =============================================================================================
+Check       Item
+==========  =============================================================================================
+structure   5 unread inputs not listed: ``cfg_araddr[1:0]``, ``cfg_awaddr[1:0]``, ``host_in_tkeep[0]``
+crossings   36,084 crossings with no entry, most of them FIFO words and the slave's requests to the core
+gatesim     final netlist, runs ``latency`` and ``tx_stop,seed=5``: a frame to egress 3 never arrived
+mutants     the pending row for mutants has nothing failing under it
+record      the run list of sign-off has no row for the block yet
+==========  =============================================================================================
+
+Follow-up
+---------
+
+- We listed the unread inputs under an allowance each, with the reason from the register map and the host stream
+  rules, and the crossings by scheme: synchronizers, the qualified words of the crossing buffers, the resets, the
+  scan outputs and the handshake between ``clk_cfg`` and ``clk_core``. A run of structure and crossings alone then
+  passed both (7 of 7 and 10 of 10). Three entries rest on their reason alone and are printed as not verified. The
+  check also suggests declaring ``clk_cfg`` and ``clk_core`` as related clocks, which would replace the handshake
+  entry.
+- gatesim was run again on the same layout alone and passed 24 of 24. We also ran it on the netlists of detailed
+  placement, the clock tree, global routing and detailed routing, and all passed. The flattened netlist of the final
+  layout was byte for byte that of detailed routing, since fill adds no signal cell. The first run used the
+  testbench from before a commit of the bench that landed while it ran, and with the current one the same netlist
+  passes.
+- The mutants row and the run list are not layout matters. That commit of the bench added tests for the surviving
+  mutants and took the pending row out, and the run list was written by a second whole run with recording on.
+
+Second run
+----------
+
+The second whole run, with the allowances and crossing entries above, the current testbench and recording on, read
+the same final DEF and a GDS streamed again from it. It ended in SIGNOFF PASS with 29 checks passed. Frozen,
+rebuilt, levels and faults had nothing to judge, and record wrote its 15 figures to the run list without a
+comparison. Its figures equal those of the first run (setup slack 0.695 ns, hold slack 0.078 ns, power 52.3 mW).
+DRC passed 3 of 3 without density, which the configuration does not ask for.

@@ -1,0 +1,115 @@
+# SETTINGS
+foreach {name key} {corner CORNER def DEF sdc SDC table TABLE max_skew MAX_SKEW max_insertion MAX_INSERTION} {
+  if {![info exists ::env(CLOCK_$key)]} {
+    puts "FAIL settings: CLOCK_$key is not set"
+    exit 1
+  }
+  set $name $::env(CLOCK_$key)
+}
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macro RM_IHPSG13_1P_256x64_c2_bm_bist
+set corners(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib]
+set corners(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib]
+
+# DESIGN
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/$macro.lef
+foreach lib $corners($corner) {
+  read_liberty $lib
+}
+read_def $def
+
+# TIMING
+# The tree is measured in the functional mode on extracted wires. The derates of the constraints are taken off, so
+# that skew and insertion are the tree's own.
+set ::clock_tree_built 1
+read_sdc $sdc
+unset_timing_derate
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef [file rootname $table].spef
+read_spef [file rootname $table].spef
+
+# SINKS
+# A sink is a clock pin of a flop, latch or macro. The gating cells sit inside the trees and are left out.
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+foreach clock $clocks {
+  set count($clock) 0
+}
+foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match sg13g2_*lgcp_* $master]} continue
+  set reached [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {[llength $reached] != 1} {
+    puts "FAIL sinks: [get_full_name $pin] is reached by [llength $reached] clocks"
+    exit 1
+  }
+  set clock [lindex $reached 0]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival > 1e6} {
+    puts "FAIL sinks: [get_full_name $pin] has no clock arrival"
+    exit 1
+  }
+  if {!$count($clock)} {
+    set earliest($clock) [list $arrival [get_full_name $pin]]
+    set latest($clock) [list $arrival [get_full_name $pin]]
+  }
+  if {$arrival < [lindex $earliest($clock) 0]} {
+    set earliest($clock) [list $arrival [get_full_name $pin]]
+  }
+  if {$arrival > [lindex $latest($clock) 0]} {
+    set latest($clock) [list $arrival [get_full_name $pin]]
+  }
+  incr count($clock)
+}
+
+# TABLE
+set failures 0
+set channel [open $table w]
+set header [format "%-16s %-6s %7s %9s %9s %9s  %s" domain corner sinks earliest latest skew result]
+puts $channel $header
+puts $header
+proc row {name sinks first last} {
+  global corner max_skew max_insertion failures channel
+  set skew [expr {$last - $first}]
+  set misses {}
+  if {$skew > $max_skew} {
+    lappend misses "skew over $max_skew"
+  }
+  if {$corner eq "slow" && $last > $max_insertion && ![string match *+* $name]} {
+    lappend misses "insertion over $max_insertion"
+  }
+  set result [expr {[llength $misses] ? "FAIL [join $misses {, }]" : "pass"}]
+  set line [format "%-16s %-6s %7d %9.3f %9.3f %9.3f  %s" $name $corner $sinks $first $last $skew $result]
+  puts $channel $line
+  puts $line
+  incr failures [llength $misses]
+}
+
+foreach clock $clocks {
+  if {!$count($clock)} {
+    puts "FAIL sinks: $clock reaches no sink"
+    exit 1
+  }
+  row $clock $count($clock) [lindex $earliest($clock) 0] [lindex $latest($clock) 0]
+}
+row clk_core+clk_cfg [expr {$count(clk_core) + $count(clk_cfg)}] \
+  [expr {min([lindex $earliest(clk_core) 0], [lindex $earliest(clk_cfg) 0])}] \
+  [expr {max([lindex $latest(clk_core) 0], [lindex $latest(clk_cfg) 0])}]
+
+puts $channel ""
+foreach clock $clocks {
+  puts $channel [format "%-16s earliest %s" $clock [lindex $earliest($clock) 1]]
+  puts $channel [format "%-16s latest   %s" $clock [lindex $latest($clock) 1]]
+}
+close $channel
+
+if {$failures} {
+  puts "FAIL clock trees: $failures misses at the $corner corner"
+  exit 1
+}
+puts "clock trees pass at the $corner corner"

@@ -1,0 +1,7 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_def $::env(PICTURE_DEF)
+
+save_image -width 1200 $::env(PICTURE_PNG)
