@@ -386,9 +386,12 @@ The true decision time is shorter by the fixed steps before the request and afte
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle with its long edge south. With the first estimate of 0.56 mm2 of
-standard cells and 0.93 mm2 of macros at 52% utilization, the core is about 2,400 by 1,200 um. The
-figures from the first synthesis replace this estimate in the flow.
+The outline is a 2:1 rectangle with its long edge south, sized so that the cells and macros as
+placed fill 52% of the core. The first routed layout (run route_2) held 926,531 um2 of standard
+cells without fill, 41% more than synthesis gave, after scan, clock trees and repair. With the
+macros' 931,805 um2 that asks for a core of 3.574 mm2. On whole sites (0.48 um) and rows (3.78
+um), with margins of 7.68 and 7.56 um, the core is 2,683.68 by 1,334.34 um and the die 2,699.04
+by 1,349.46 um (3.642 mm2). This outline is frozen in the floorplan script.
 
 The ten macros (784.5 by 118.8 um each) stand R0 in two columns of five along the west and east
 core edges, with their pins facing down into channels of about 80 um that open toward the centre.
@@ -417,8 +420,14 @@ Clock structure
 ``clk_core`` and ``clk_cfg`` enter at the south end of the west edge. Each has a trunk to the
 middle of the core and a balanced tree below it, and the two trees are balanced to each other.
 Skew is at most 0.6 ns in each domain and between ``clk_core`` and ``clk_cfg``, and insertion at
-most 3.0 ns at the slow corner. The receive and transmit trees stay in the south band. The
-test-clock muxes and the ``tx_clk`` stop gate sit next to their root pins.
+most 3.0 ns at the slow corner. The test-clock muxes and the ``tx_clk`` stop gate sit next to
+their root pins.
+
+The receive and transmit trees were planned to stay in the south band. In the layout the placer
+spreads the receive and transmit logic up to about 1,000 um from the south edge, next to the
+egress channels it talks to, and the trees follow it. A fence that held the port units in the band
+made global routing fail (run south_band), so the trees are left as placed. Their skew is still
+under 0.15 ns.
 
 Scan
 ----
@@ -428,8 +437,70 @@ declared in the RTL with the outputs tied low, and stitched by location after th
 placement. A chain keeps to one clock tree or crosses to another through a lockup latch, and no
 chain ends on the first stage of a synchronizer. Shift runs at 50 MHz.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that last changed ``rtl/`` ("Clear the address table after a core
+reset"). A later change to the RTL needs a reason from a report, a review or a failing test.
+
 Sizing
 ------
 
-``GATE_LIST_DEPTH`` sets the gate-list entries per port, 8 by default, 4 to 16 allowed. It is set
-after the first synthesis to bring the cell count nearest 31,000.
+``GATE_LIST_DEPTH`` sets the gate-list entries per port, 4 to 16 allowed. The first synthesis at
+the default of 8 came to 30,918 cells (make synth, counted by unit below), 82 from the planned
+31,000, and a depth of 4 or 12 moves the count by about 900 cells. We keep 8. The count is the
+synthesized netlist. The routed layout holds about 46,800 standard cells without fill, because
+the clock trees, hold repair, port and fanout buffers and the tie cells of the macros' BIST and
+mask pins (2,067) come on top, and no depth from 4 to 16 brings that figure near 31,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells, all instances
+   * - ``swf_gate_sched``
+     - 4
+     - 4,951
+   * - ``swf_tx_port``
+     - 3
+     - 4,329
+   * - ``swf_regs``
+     - 1
+     - 4,015
+   * - ``swf_egress``
+     - 4
+     - 3,475
+   * - ``swf_rx_port``
+     - 3
+     - 3,122
+   * - logic kept at the top level
+     -
+     - 2,750
+   * - ``swf_parser``
+     - 4
+     - 2,012
+   * - ``swf_lookup``
+     - 1
+     - 1,917
+   * - ``swf_crossbar``
+     - 1
+     - 1,631
+   * - ``swf_host_rx``
+     - 1
+     - 1,078
+   * - ``swf_arbiter``
+     - 1
+     - 696
+   * - ``swf_host_tx``
+     - 1
+     - 410
+   * - ``swf_cfg``
+     - 1
+     - 390
+   * - monitors, reset control, stop control, clock muxes
+     - 11
+     - 142
+   * - Total
+     -
+     - 30,918

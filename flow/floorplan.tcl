@@ -37,8 +37,11 @@ set site_width 0.48
 set row_height 3.78
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
+# The outline is frozen on the cells as placed, not as synthesized: the routed layout of run route_2 held
+# 926,531 um2 of standard cells without fill, after scan, clock trees and repair had added 41% to the netlist.
 set utilization 0.52
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set placed_cell_area 926531.0
+set core_area [expr {($placed_cell_area + $macro_area) / $utilization}]
 set excess [expr {4 * $margin_y - 2 * $margin_x}]
 set core_height [expr {(-$excess + sqrt($excess * $excess + 8 * $core_area)) / 4}]
 set rows [expr {round($core_height / $row_height)}]
@@ -104,7 +107,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14.0
 source $::env(FLOW_DIR)/check_macros.tcl
 
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-set summary [format "die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.2f%%" \
+set summary [format "die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.2f%% as synthesized" \
   $die_width $die_height $core_width $core_height $cell_area $macro_area [expr {100 * $utilization}]]
 puts $summary
 set report [open $reports/floorplan.rpt w]

@@ -170,22 +170,43 @@ def check_outline(design, failures):
     return width, height
 
 
-def check_utilization(design, sizes, failures):
-    core = core_box(design)
+def check_utilization(floorplan, placed, sizes, settings, failures):
+    # The core is sized for the cells as placed after routing, which the flow keeps as a frozen area. The placed
+    # design, ahead of the clock trees and hold repair, must not fill more than that.
+    core = core_box(floorplan)
     if core is None:
         failures.add("utilization: the floorplan has no rows")
-        return 0.0
-    area = 0.0
-    for name, component in design["components"].items():
+        return 0.0, 0.0
+    frozen = re.search(r"^set placed_cell_area ([0-9.]+)", settings, re.M)
+    target = re.search(r"^set utilization ([0-9.]+)", settings, re.M)
+    if not frozen or not target:
+        failures.add("utilization: the flow sets no frozen cell area or utilization")
+        return 0.0, 0.0
+    if abs(float(target.group(1)) - UTILIZATION) > 1e-9:
+        failures.add(f"utilization: the flow aims at {target.group(1)}, not {UTILIZATION}")
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    macro_area = 0.0
+    cell_area = 0.0
+    for name, component in placed["components"].items():
         if component["master"] not in sizes:
             failures.add(f"utilization: {name} is a {component['master']}, which the kit's LEF lacks")
             continue
+        if component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
         width, height = sizes[component["master"]]
-        area += width * height
-    utilization = area / ((core[2] - core[0]) * (core[3] - core[1]))
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        failures.add(f"utilization: {100 * utilization:.2f}% at the floorplan, against {100 * UTILIZATION:.0f}%")
-    return utilization
+        if component["master"] == MACRO:
+            macro_area += width * height
+        else:
+            cell_area += width * height
+    frozen_utilization = (float(frozen.group(1)) + macro_area) / core_area
+    placed_utilization = (cell_area + macro_area) / core_area
+    if abs(frozen_utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        failures.add(f"utilization: {100 * frozen_utilization:.2f}% for the frozen cell area, against "
+                     f"{100 * UTILIZATION:.0f}%")
+    if placed_utilization > UTILIZATION + UTILIZATION_TOLERANCE:
+        failures.add(f"utilization: {100 * placed_utilization:.2f}% already at placement, against "
+                     f"{100 * UTILIZATION:.0f}%")
+    return frozen_utilization, placed_utilization
 
 
 def check_macros(design, sizes, failures):
@@ -383,14 +404,15 @@ def main():
     failures = Failures()
 
     width, height = check_outline(placed, failures)
-    utilization = check_utilization(floorplan, sizes, failures)
+    frozen_utilization, placed_utilization = check_utilization(floorplan, placed, sizes, settings, failures)
     macros = check_macros(placed, sizes, failures)
     check_keepouts(placed, sizes, settings, failures, macros)
     check_pins(placed, arguments.pins, failures, macros)
     check_layers(placed, settings, failures)
     lengths = check_scan(placed, arguments.chains, failures)
 
-    print(f"outline {width:.2f} x {height:.2f} um, utilization at the floorplan {100 * utilization:.2f}%")
+    print(f"outline {width:.2f} x {height:.2f} um, utilization {100 * frozen_utilization:.2f}% for the frozen cell area, "
+          f"{100 * placed_utilization:.2f}% at placement")
     print(f"macros {len(macros)}, scan chains {len(lengths)} of {' '.join(str(length) for length in lengths)} flops")
     for text in failures.items:
         print(f"FAIL {text}")
