@@ -156,15 +156,17 @@ repair_design
 detailed_placement
 
 # SETUP AND HOLD
+# Repair keeps every buffer that it finds, since taking one out put two scan inputs straight on a flop's pin with no
+# port buffer left.
 source $::env(FLOW_DIR)/sram_hold.tcl
 sram_hold_margin 0.12
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.03
+repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.03 -skip_buffer_removal
 detailed_placement
 sram_hold_margin off
 

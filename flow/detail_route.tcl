@@ -23,7 +23,7 @@ source $::env(FLOW_DIR)/sram_hold.tcl
 sram_hold_margin 0.12
 global_route -start_incremental
 repair_design -cap_margin 15 -slew_margin 15
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental
 sram_hold_margin off

@@ -41,7 +41,7 @@ foreach round {1 2} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design -cap_margin 15 -slew_margin 15
-  repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.03
+  repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.03 -skip_buffer_removal
   detailed_placement
   tee -variable update_log {global_route -end_incremental}
 }
