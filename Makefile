@@ -232,6 +232,21 @@ check-floorplan-fails:
 	  grep -q "^FAIL $$fault" $(BUILD)/bad_case.txt || { echo "the check missed: $$fault"; exit 1; }; done
 	@echo "the check failed $(BAD_CASE) on each of its faults"
 
+# HAND-OFF VIEWS
+# GDS, abstract, timing views and parasitics at three corners, the routed netlist, the constraints and the pin order.
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(GDS)
+	@mkdir -p $(HANDOFF) $(LOGS)
+	for corner in slow typ fast; do \
+	  HANDOFF_CORNER=$$corner $(FLOW_ENV) $(LAYOUT) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(GDS) $(HANDOFF)/swf_top.gds
+	cp $(BUILD)/13_final.v $(HANDOFF)/swf_top.v
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(PINS) $(HANDOFF)/
+	ls $(HANDOFF)
+
 # SCAN SHIFT
 # Every chain of the placed netlist is flushed in shift mode in Verilator. The cell models are written from the
 # kit's Liberty at build time, and the clock gate, which read_liberty leaves out, comes from tests/cells.
