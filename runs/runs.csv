@@ -11,3 +11,4 @@ south_band,2026-12-23,uncommitted,global route,-,-,-,-,13248,-,-,-
 south_band_rx,2026-12-23,uncommitted,global route,-,-,-,-,14847,-,-,-
 route_2,2026-12-23,uncommitted,final,0.808,0.000,clk_core,0.073,0,0,926531,61
 route_3,2026-12-23,uncommitted,final,1.109,0.000,clk_core,0.086,0,0,922000,52
+route_4,2026-12-23,uncommitted,final,0.997,0.000,clk_core,0.086,0,0,926348,52

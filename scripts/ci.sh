@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs the landing checks in order, goes on after a failure, and ends with the count of passes and failures.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
