@@ -59,3 +59,34 @@ the same final DEF and a GDS streamed again from it. It ended in SIGNOFF PASS wi
 rebuilt, levels and faults had nothing to judge, and record wrote its 15 figures to the run list without a
 comparison. Its figures equal those of the first run (setup slack 0.695 ns, hold slack 0.078 ns, power 52.3 mW).
 DRC passed 3 of 3 without density, which the configuration does not ask for.
+
+Run on the frozen outline
+-------------------------
+
+The outline was then frozen at 52% as placed (``runs/outline.rst``), and the whole run was repeated on ``route_4``
+from commit 765676c, with recording on. It ended::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS swf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==================  ==========  ==========
+Figure              route_2     route_4
+==================  ==========  ==========
+die (um)            2,495x1,247 2,699x1,349
+utilization         60.8%       51.9%
+setup slack         0.695 ns    0.868 ns
+hold slack          0.078 ns    0.079 ns
+IR drop             0.11%       0.08%
+power               52.3 mW     51.8 mW
+placed cells        46,847      46,411
+wire length         3.74 m      3.83 m
+==================  ==========  ==========
+
+Sign-off's ``clock_skew_ns`` of 0.617 ns is the spread of ``clk_test`` over every root in the shift mode. The
+functional domains spread 0.214 ns at most. The shift-mode figure is not judged by the command and stands open in
+the pending list.
