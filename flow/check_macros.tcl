@@ -1,4 +1,4 @@
-# A macro must lie inside the core, on the manufacturing grid, in R0, placed and clear of every other macro.
+# MACRO RULES
 set core [[ord::get_db_block] getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macro_boxes {}

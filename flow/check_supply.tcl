@@ -1,4 +1,4 @@
-# Every supply pin must sit on its net, and each net must form one connected grid.
+# SUPPLY PINS
 set unconnected {}
 foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$inst getITerms] {

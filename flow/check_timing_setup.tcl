@@ -1,4 +1,4 @@
-# Unconstrained endpoints, unclocked registers and inputs without a delay stop the stage.
+# UNTIMED PATHS
 tee -variable setup_report {check_setup -verbose}
 if {[string trim $setup_report] ne ""} {
   error "the constraints leave paths untimed"

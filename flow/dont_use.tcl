@@ -1,5 +1,4 @@
-# Repair buffers and sizes with plain logic cells only: no pads, flops, latches, clock gates, three-state cells,
-# bus keepers, diodes, delay cells or fill.
+# REPAIR CELLS
 set_dont_use {
   sg13g2_IOPad*
   sg13g2_*df*

@@ -1,4 +1,4 @@
-# Worst setup and hold slack in each scene, and the worst hold paths.
+# SCENES
 set report [open $reports/${stage}_scenes.rpt w]
 puts $report [format "%-12s %10s %10s %10s" scene setup hold "hold tns"]
 foreach scene $scenes {

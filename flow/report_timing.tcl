@@ -1,4 +1,4 @@
-# Setup slack of each path group, worst and total, and the worst paths, at this stage's parasitics.
+# PATH GROUPS
 set clocks [lmap clock [all_clocks] {get_name $clock}]
 set report [open $reports/${stage}_timing.rpt w]
 puts $report [format "%-12s %10s %10s %10s %8s" group period wns tns failing]
