@@ -312,7 +312,7 @@ $(XCHECK_CUT): $(XCHECK_CUT_SOURCE)
 
 xcheck: xcheck-rtl xcheck-netlist
 
-include tools/poppy.mk
+include tools/four_state.mk
 
 clean:
 	rm -rf $(BUILD)
