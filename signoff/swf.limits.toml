@@ -85,3 +85,12 @@ max = 89
 [[goal]]
 figure = "bench_max_cut_through_ns"
 max = 190
+
+[[goal]]
+figure = "die_area_um2"
+min = 3638600
+max = 3645900
+
+[[goal]]
+figure = "bench_max_recovery_ns"
+max = 2000
