@@ -122,9 +122,10 @@ fixed in the plan and the interface note.
      - A transmit reset asserts while port 1 sends byte 200. ``txN_valid`` falls at once and the
        frame has no end.
      - high
-     - The output stage and its frame-open flag are reset synchronously. With a frame open, the
-       next ``tx_clk`` edge sends one byte with ``txN_end`` and ``txN_error``, also after a lost
-       clock returns.
+     - The output stage and its frame-open flag are reset synchronously, from the request after
+       two ``tx_clk`` stages. With a frame open, one of the first three ``tx_clk`` edges after the
+       request sends one byte with ``txN_end`` and ``txN_error``, also after a lost clock
+       returns.
      - ``resets``, ``clock_stop``
    * - S4
      - A frame is granted in the cycle before ``TX_STOP`` takes effect. The stop reaches the

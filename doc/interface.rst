@@ -466,8 +466,11 @@ Resets and lost clocks
 A port clock counts as lost after 16 core cycles without a toggle. A port domain in reset takes no
 frame: receive bytes are ignored, and an egress in reset takes and discards every word granted to
 it. A frame that was being stored when its port domain reset is dropped. A frame that had started
-to leave on a line port is stomped: the port sends one byte with ``txN_end`` and ``txN_error`` at
-the next ``tx_clk`` edge (after the clock returns, if it was lost). A receive port forwards again
+to leave on a line port is stomped: it ends with one byte that carries both ``txN_end`` and
+``txN_error``, at one of the first three ``tx_clk`` edges after the request reaches the transmit
+domain (after the clock returns, if it was lost). Two ``tx_clk`` stages pass the request on, so
+that it clears the transmit buffer just after an edge and never in the setup window of one, and
+the frame may send up to two more of its bytes before the stomp. No frame starts in those edges. A receive port forwards again
 from the first frame that starts after its clock returns and its reset is released, within 2 us.
 
 Where requests meet

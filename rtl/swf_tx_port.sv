@@ -29,8 +29,18 @@ module swf_tx_port
   localparam logic [4:0] GAP_CYCLES = 5'd20;  // 12 of gap and 8 of preamble
 
   // PORT RESET
-  // The synchronizer runs on the free clock so that it releases whatever the gate does.
-  logic tx_rst_n;
+  // The synchronizer runs on the free clock so that it releases whatever the gate does. It
+  // asserts at once, at any point of the clock period. Two more stages on the free clock pass
+  // the request on just after an edge, and every flop of this domain is reset from them: the
+  // buffer's read side and the byte index by their clear pins, the output stage synchronously
+  // at the next edge. An assertion can then no longer clear the buffer in the setup window of
+  // an edge at which the output stage still samples it, so all output flops decide on the same
+  // values and an open frame always ends with both end and error. The first stage already
+  // holds off a frame start, so that no word left over from before the request starts a frame
+  // in the edge before the reset acts.
+  logic       tx_rst_n;
+  logic [1:0] request_stages;
+  logic       domain_rst_n;
 
   swf_reset_sync u_reset_sync (
     .clock       (tx_clock_free),
@@ -38,6 +48,12 @@ module swf_tx_port
     .scan_mode   (scan_mode),
     .reset_out_n (tx_rst_n)
   );
+
+  always_ff @(posedge tx_clock_free) begin
+    request_stages <= {request_stages[0], tx_rst_n};
+  end
+
+  assign domain_rst_n = request_stages[1] | scan_mode;
 
   // CROSSING BUFFER
   logic       head_valid;
@@ -57,7 +73,7 @@ module swf_tx_port
     .write_full   (unused_full),
     .write_level  (tx_level),
     .read_clock   (tx_clock),
-    .read_rst_n   (tx_rst_n),
+    .read_rst_n   (domain_rst_n),
     .read_enable  (pop),
     .read_valid   (head_valid),
     .read_data    (head),
@@ -84,7 +100,8 @@ module swf_tx_port
   // frame. A first word at a word boundary of an open frame means the rest of that frame is
   // gone, and the open frame is stomped.
   assign byte_available = head_valid & ~(head.first & (byte_index == 3'd0));
-  assign start_now      = ~frame_open & head_valid & head.first & (gap_count == GAP_CYCLES);
+  assign start_now      = ~frame_open & head_valid & head.first & (gap_count == GAP_CYCLES) &
+                          request_stages[0];
   assign send_now       = start_now | (frame_open & byte_available);
   assign stomp_now      = frame_open & ~byte_available;
   assign stray_word     = ~frame_open & head_valid & ~head.first;
@@ -93,8 +110,8 @@ module swf_tx_port
   assign word_end       = last_byte | (byte_index == 3'd7);
   assign pop            = stray_word | (send_now & word_end);
 
-  always_ff @(posedge tx_clock or negedge tx_rst_n) begin
-    if (!tx_rst_n) begin
+  always_ff @(posedge tx_clock or negedge domain_rst_n) begin
+    if (!domain_rst_n) begin
       byte_index <= 3'd0;
     end else if (send_now) begin
       byte_index <= word_end ? 3'd0 : byte_index + 3'd1;
@@ -104,11 +121,11 @@ module swf_tx_port
   // OUTPUT STAGE
   // This stage is reset synchronously. A frame that is open when the reset arrives gets one
   // byte with end and error at the next edge, since an asynchronous clear would cut the
-  // frame with no end. A reset just ahead of that edge may reach the buffer but not this
-  // stage, which then stomps through the underrun path and ends the frame the same way.
-  // The gap count restarts in reset, so the 20 cycles also follow a reset stomp.
+  // frame with no end. The buffer was cleared just after the edge before, so the stage reads
+  // settled values. The gap count restarts in reset, so the 20 cycles also follow a reset
+  // stomp.
   always_ff @(posedge tx_clock) begin
-    if (!tx_rst_n) begin
+    if (!domain_rst_n) begin
       tx_valid   <= frame_open;
       tx_start   <= 1'b0;
       tx_end     <= frame_open;
@@ -141,8 +158,8 @@ module swf_tx_port
   logic underrun_synced;
   logic underrun_seen;
 
-  always_ff @(posedge tx_clock or negedge tx_rst_n) begin
-    if (!tx_rst_n) begin
+  always_ff @(posedge tx_clock or negedge domain_rst_n) begin
+    if (!domain_rst_n) begin
       underrun_toggle <= 1'b0;
     end else if (stomp_now) begin
       underrun_toggle <= ~underrun_toggle;
