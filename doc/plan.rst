@@ -399,8 +399,10 @@ macros' 931,805 um2 that asks for a core of 3.574 mm2. On whole sites (0.48 um) 
 um), with margins of 7.68 and 7.56 um, the core is 2,683.68 by 1,334.34 um and the die 2,699.04
 by 1,349.46 um (3.642 mm2). This outline is frozen in the floorplan script.
 
-The ten macros (784.5 by 118.8 um each) stand R0 in two columns of five along the west and east
-core edges, with their pins facing down into channels of about 80 um that open toward the centre.
+The ten macros (784.5 by 118.8 um each) stand R0 in two columns of five, 10 um in from the west
+and east core edges, with their pins facing down into channels of about 80 um that open toward the
+centre. The 10 um strip holds no row and, with the die margin, carries the vertical wires that pass
+a column between its channels.
 Egress ports 0 and 1 are in the west column and 2 and 3 in the east, above their own south pins.
 The table ways top the columns, next to the lookup in the centre. The centre holds the parsers,
 lookup, arbiter, crossbar and gate schedulers, and stays open to the south band, which holds the

@@ -79,6 +79,12 @@ proc macro_slot {name} {
 }
 
 set channel 80.0
+
+# The macros block Metal1 to Metal4, so vertical wires between the channels of a column pass beside it. Flush with
+# the core edge, only the 7.7 um die margin carried them, and the global route overflowed there by one Metal4 track
+# beside the west column. Each column stands 10 um in from the core edge, where the halo and the row minimum leave
+# no row, which doubles that corridor.
+set corridor 10.0
 set macro_width [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getWidth]]
 set macro_height [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getHeight]]
 set core_top [expr {$margin_y + $core_height}]
@@ -90,7 +96,7 @@ foreach inst $macros {
     error "macros $name and [dict get $taken $column,$level] claim one slot"
   }
   dict set taken $column,$level $name
-  set x [expr {$column == 0 ? $margin_x : $margin_x + $core_width - $macro_width}]
+  set x [expr {$column == 0 ? $margin_x + $corridor : $margin_x + $core_width - $macro_width - $corridor}]
   set top [expr {$core_top - $level * ($macro_height + $channel)}]
   set row [expr {floor(($top - $macro_height - $margin_y) / $row_height)}]
   set y [expr {$margin_y + $row * $row_height}]

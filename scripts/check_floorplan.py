@@ -209,9 +209,14 @@ def check_utilization(floorplan, placed, sizes, settings, failures):
     return frozen_utilization, placed_utilization
 
 
-def check_macros(design, sizes, failures):
+def check_macros(design, sizes, settings, failures):
     core = core_box(design)
     macros = macros_of(design, sizes)
+    match = re.search(r"^set corridor ([0-9.]+)", settings, re.M)
+    if not match:
+        failures.add("macros: the floorplan settings give no corridor")
+        return macros
+    corridor = float(match.group(1))
     if len(macros) != MACRO_COUNT:
         failures.add(f"macros: {len(macros)} found, {MACRO_COUNT} planned")
     columns = {"west": [], "east": []}
@@ -222,9 +227,9 @@ def check_macros(design, sizes, failures):
             failures.add(f"macros: {name} is not fixed")
         if core and (box[0] < core[0] - 1e-3 or box[2] > core[2] + 1e-3 or box[1] < core[1] - 1e-3 or box[3] > core[3] + 1e-3):
             failures.add(f"macros: {name} lies outside the core")
-        if core and abs(box[0] - core[0]) < 1e-3:
+        if core and abs(box[0] - core[0] - corridor) < 1e-3:
             columns["west"].append((box[1], name))
-        elif core and abs(box[2] - core[2]) < 1e-3:
+        elif core and abs(core[2] - box[2] - corridor) < 1e-3:
             columns["east"].append((box[1], name))
         else:
             failures.add(f"macros: {name} stands in neither column")
@@ -405,7 +410,7 @@ def main():
 
     width, height = check_outline(placed, failures)
     frozen_utilization, placed_utilization = check_utilization(floorplan, placed, sizes, settings, failures)
-    macros = check_macros(placed, sizes, failures)
+    macros = check_macros(placed, sizes, settings, failures)
     check_keepouts(placed, sizes, settings, failures, macros)
     check_pins(placed, arguments.pins, failures, macros)
     check_layers(placed, settings, failures)
