@@ -17,12 +17,18 @@ FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_DIR=flow FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SD
             FLOW_NETLIST=$(BUILD)/1_synth.v FLOW_HOOKS=$(FLOW_HOOKS)
 COMMON := flow/platform.tcl tools/tools.mk
 
-.PHONY: ci synth floorplan place cts route gds layout clock-report clock-report-fails layout-picture early equivalence \
+.PHONY: ci signoff synth floorplan place cts route eco gds layout clock-report clock-report-fails layout-picture early equivalence \
         check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 ci:
 	scripts/ci.sh
+
+# SIGN-OFF
+# Rebuilds every stage, runs the sign-off command and the project's own checks, and ends with one summary line.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+signoff:
+	scripts/signoff.sh
 
 # STAMPS
 # A stamp holds the md5 sums of a stage's inputs and is rewritten only when they change, so a stage runs again
@@ -145,8 +151,20 @@ $(BUILD)/11_detail_route.odb: $(STAMPS)/detail_route.md5
 	$(call layout,flow/detail_route.tcl,$(LAYOUT_ROUTE))
 	@$(call summary,detail_route)
 
+# ECO
+# The last fixes are made on the routed database, and only the nets that they touch are routed again.
+eco: $(BUILD)/11_eco.odb
+
+$(STAMPS)/eco.md5: $(BUILD)/11_detail_route.odb $(MODES) flow/eco.tcl $(CHECKS) FORCE
+	$(stamp)
+
+$(BUILD)/11_eco.odb: $(STAMPS)/eco.md5
+	$(call layout,flow/eco.tcl,$(LAYOUT_ROUTE))
+	@cat $(BUILD)/reports/eco.rpt
+	@$(call summary,eco)
+
 # FILL AND FINAL VIEWS
-$(STAMPS)/fill.md5: $(BUILD)/11_detail_route.odb flow/fill.tcl flow/check_supply.tcl $(COMMON) FORCE
+$(STAMPS)/fill.md5: $(BUILD)/11_eco.odb flow/fill.tcl flow/check_supply.tcl $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/12_fill.odb: $(STAMPS)/fill.md5
@@ -178,18 +196,22 @@ $(GDS): $(BUILD)/13_final.odb scripts/gds_merge.py
 layout: $(GDS) clock-report layout-picture
 
 # CLOCK TREE REPORT
-# Skew and insertion of every tree on the extracted final layout, at both corners. The bad case runs the report on
+# Skew and insertion of every tree on the extracted final layout, in both modes and at both corners. The bad case runs the report on
 # the same layout with bounds of 0.05 and 1.0 ns, which no tree here meets, and it must report a miss of each.
 OPENROAD ?= openroad
 REPORTS := $(BUILD)/reports
-CLOCK_REPORT = CLOCK_DEF=$(FINAL) CLOCK_SDC=$(FUNC_SDC) $(OPENROAD) -no_splash -threads $(THREADS) \
+CLOCK_REPORT = CLOCK_DEF=$(FINAL) CLOCK_SDC=$${CLOCK_SDC:-$(FUNC_SDC)} $(OPENROAD) -no_splash -threads $(THREADS) \
                -exit scripts/clock_report.tcl
 
 clock-report: $(BUILD)/13_final.odb
 	@status=0; for corner in slow fast; do \
 	  CLOCK_CORNER=$$corner CLOCK_TABLE=$(REPORTS)/clock_$$corner.txt CLOCK_MAX_SKEW=0.6 CLOCK_MAX_INSERTION=3.0 \
 	    $(CLOCK_REPORT) > $(LOGS)/clock_$$corner.log 2>&1 || status=1; \
-	  grep -v '^\[' $(LOGS)/clock_$$corner.log; done; exit $$status
+	  grep -v '^\[' $(LOGS)/clock_$$corner.log; \
+	  CLOCK_MODE=shift CLOCK_SDC=$(SHIFT_SDC) CLOCK_DOMAINS=$(REPORTS)/clock_$$corner.domains \
+	    CLOCK_CORNER=$$corner CLOCK_TABLE=$(REPORTS)/clock_shift_$$corner.txt CLOCK_MAX_SKEW=0.6 \
+	    CLOCK_MAX_INSERTION=3.0 $(CLOCK_REPORT) > $(LOGS)/clock_shift_$$corner.log 2>&1 || status=1; \
+	  grep -v '^\[' $(LOGS)/clock_shift_$$corner.log; done; exit $$status
 
 clock-report-fails: $(BUILD)/13_final.odb
 	@if CLOCK_CORNER=slow CLOCK_TABLE=$(REPORTS)/clock_bad.txt CLOCK_MAX_SKEW=0.05 CLOCK_MAX_INSERTION=1.0 \
@@ -262,7 +284,7 @@ SCAN_SHIFT := python3 scripts/scan_shift.py --bench tests/scan_shift_tb.sv --cha
 SCAN_INPUTS := $(BUILD)/8_detail_place.v $(BUILD)/scan_chains.txt $(CELL_MODELS) tests/scan_shift_tb.sv \
                tests/cells/sg13g2_slgcp_1.v scripts/scan_shift.py
 
-.PHONY: scan-shift scan-shift-fails
+.PHONY: scan-shift scan-shift-final scan-shift-fails
 
 $(CELL_MODELS): $(CELL_LIBERTY)
 	@mkdir -p $(@D)
@@ -273,6 +295,13 @@ $(BUILD)/scan_chains.txt: $(BUILD)/7_scan_chains.odb
 
 scan-shift: $(SCAN_INPUTS)
 	$(SCAN_SHIFT) --netlist $(BUILD)/8_detail_place.v --work $(DFT)/shift $(SCAN_MODELS)
+
+# The final netlist holds the clock trees, hold buffers and ECO cells on top of the placed one.
+scan-shift-final: $(BUILD)/13_final.v $(BUILD)/scan_chains.txt $(CELL_MODELS) tests/scan_shift_tb.sv \
+                  tests/cells/sg13g2_slgcp_1.v scripts/scan_shift.py
+	$(SCAN_SHIFT) --netlist $(BUILD)/13_final.v --work $(DFT)/shift-final $(SCAN_MODELS)
+
+$(BUILD)/13_final.v: $(BUILD)/13_final.odb
 
 # The bad case is a copy of the netlist in which one flop of chain 3 is bypassed, and the check must find that
 # chain one flop short and every other chain intact.

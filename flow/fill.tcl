@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/platform.tcl
 
-read_db $build/11_detail_route.odb
+read_db $build/11_eco.odb
 
 # FILLERS
 # Plain fill cells only, since the kit's decap cells break rule M1.b.

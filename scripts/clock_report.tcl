@@ -24,8 +24,29 @@ foreach lib $corners($corner) {
 read_def $def
 
 # TIMING
-# The tree is measured in the functional mode on extracted wires. The derates of the constraints are taken off, so
-# that skew and insertion are the tree's own.
+# The tree is measured on extracted wires. The derates of the constraints are taken off, so that skew and insertion
+# are the tree's own. In the shift mode the test clock reaches every sink, and each sink keeps the name of the
+# functional domain that a run in the functional mode wrote to the domain file, so that the legs through the
+# test-clock muxes show apart.
+set mode func
+if {[info exists ::env(CLOCK_MODE)]} {
+  set mode $::env(CLOCK_MODE)
+}
+set domain_file [file rootname $table].domains
+if {$mode eq "shift"} {
+  if {![info exists ::env(CLOCK_DOMAINS)] || ![file exists $::env(CLOCK_DOMAINS)]} {
+    puts "FAIL settings: the shift mode needs CLOCK_DOMAINS, a domain file of a functional run"
+    exit 1
+  }
+  set domain_channel [open $::env(CLOCK_DOMAINS)]
+  while {[gets $domain_channel line] >= 0} {
+    set domain_of([lindex $line 0]) [lindex $line 1]
+  }
+  close $domain_channel
+} elseif {$mode ne "func"} {
+  puts "FAIL settings: CLOCK_MODE is $mode, not func or shift"
+  exit 1
+}
 set ::clock_tree_built 1
 read_sdc $sdc
 unset_timing_derate
@@ -49,6 +70,19 @@ foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
     exit 1
   }
   set clock [lindex $reached 0]
+  if {$mode eq "shift"} {
+    if {![info exists domain_of([get_full_name $pin])]} {
+      puts "FAIL sinks: [get_full_name $pin] has no functional domain in $::env(CLOCK_DOMAINS)"
+      exit 1
+    }
+    set clock $domain_of([get_full_name $pin])
+    if {![info exists count($clock)]} {
+      set count($clock) 0
+      lappend clocks $clock
+    }
+  } else {
+    lappend domain_lines [list [get_full_name $pin] $clock]
+  }
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || $arrival > 1e6} {
     puts "FAIL sinks: [get_full_name $pin] has no clock arrival"
@@ -90,16 +124,32 @@ proc row {name sinks first last} {
   incr failures [llength $misses]
 }
 
+if {$mode eq "shift"} {
+  set clocks [lsearch -all -inline -not -exact $clocks clk_test]
+}
 foreach clock $clocks {
   if {!$count($clock)} {
     puts "FAIL sinks: $clock reaches no sink"
     exit 1
   }
-  row $clock $count($clock) [lindex $earliest($clock) 0] [lindex $latest($clock) 0]
+  row [expr {$mode eq "shift" ? "test:$clock" : $clock}] $count($clock) [lindex $earliest($clock) 0] \
+    [lindex $latest($clock) 0]
 }
-row clk_core+clk_cfg [expr {$count(clk_core) + $count(clk_cfg)}] \
-  [expr {min([lindex $earliest(clk_core) 0], [lindex $earliest(clk_cfg) 0])}] \
-  [expr {max([lindex $latest(clk_core) 0], [lindex $latest(clk_cfg) 0])}]
+if {$mode eq "shift"} {
+  set total 0
+  foreach clock $clocks {
+    incr total $count($clock)
+  }
+  row clk_test+all $total [tcl::mathfunc::min {*}[lmap clock $clocks {lindex $earliest($clock) 0}]] \
+    [tcl::mathfunc::max {*}[lmap clock $clocks {lindex $latest($clock) 0}]]
+} else {
+  row clk_core+clk_cfg [expr {$count(clk_core) + $count(clk_cfg)}] \
+    [expr {min([lindex $earliest(clk_core) 0], [lindex $earliest(clk_cfg) 0])}] \
+    [expr {max([lindex $latest(clk_core) 0], [lindex $latest(clk_cfg) 0])}]
+  set domain_channel [open $domain_file w]
+  puts $domain_channel [join $domain_lines "\n"]
+  close $domain_channel
+}
 
 puts $channel ""
 foreach clock $clocks {

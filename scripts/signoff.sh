@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/signoff-logs
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    printf 'PASS %-16s %5d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    printf 'FAIL %-16s %5d s\n' "$name" $((SECONDS - start))
+    tail -25 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# SIGN-OFF RUN
+# The command exits 0 on an open verdict too, so only its PASS line passes this step.
+signoff_run() {
+  signoff run signoff/swf.toml ${SIGNOFF_ARGS:-} || return 1
+}
+verdict() {
+  signoff_run | tee "$logs/verdict.txt"
+  grep -q '^SIGNOFF PASS' "$logs/verdict.txt"
+}
+
+# LAYOUT
+# Every stage to the final GDS, the ECO included, rebuilt where its inputs changed.
+step layout make gds layout-picture
+step signoff verdict
+
+# OWN CHECKS
+step scan-shift make scan-shift-final
+step xcheck make xcheck
+step clock-report make clock-report
+step stop-restart make stop-restart
+
+summary="make signoff: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  summary="$summary (${failures[*]})"
+fi
+echo "$summary; $(grep '^SIGNOFF' "$logs/verdict.txt" 2>/dev/null | tail -1 || echo 'no sign-off verdict')"
+[ "$failed" -eq 0 ]
