@@ -255,19 +255,105 @@ check-floorplan-fails:
 	@echo "the check failed $(BAD_CASE) on each of its faults"
 
 # HAND-OFF VIEWS
-# GDS, abstract, timing views and parasitics at three corners, the routed netlist, the constraints and the pin order.
+# The views are made from the final layout as it stands, which this section never rebuilds: run make layout first.
+# A stamp of the final files' content stands in for the stage chain, so that a build folder whose stamps predate the
+# current RTL still hands off the layout that it holds (make handoff BUILD=build/route4).
 HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff-work
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_ENV := $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
+HANDOFF_SDC := $(HANDOFF)/swf_func.sdc $(HANDOFF)/swf_shift.sdc
+HANDOFF_VIEWS := $(HANDOFF)/swf_top.gds $(HANDOFF)/swf_top.lef $(HANDOFF)/swf_top.v $(HANDOFF)/swf_pins.txt \
+                 $(HANDOFF_SDC) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/swf_top_$(corner).lib \
+                 $(HANDOFF)/swf_top_$(corner).spef)
+FINAL_FILES := $(BUILD)/13_final.odb $(FINAL) $(BUILD)/13_final.v $(GDS)
+CELL_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+ANTENNA_PINS := python3 scripts/antenna_pins.py --def $(FINAL) --tech $(PLATFORM)/lef/sg13g2_tech.lef
+SIGNOFF_INSTALLATION := /opt/signoff
 
-handoff: $(GDS)
-	@mkdir -p $(HANDOFF) $(LOGS)
-	for corner in slow typ fast; do \
-	  HANDOFF_CORNER=$$corner $(FLOW_ENV) $(LAYOUT) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
-	done
+define handoff_session
+	@mkdir -p $(LOGS)
+	$(1) $(HANDOFF_ENV) $(LAYOUT) $(2) > $(LOGS)/$(3).log 2>&1 || { tail -20 $(LOGS)/$(3).log; exit 1; }
+endef
+
+define check_sdc
+SDC_FILE=$(1) SDC_NETLIST=$(HANDOFF)/swf_top.v SDC_INSTALLATION=$(SIGNOFF_INSTALLATION) $(LAYOUT) scripts/check_sdc.tcl
+endef
+
+define check_views
+VIEW_SIDE=block VIEW_DIR=$(1) VIEW_WORK=$(2) $(LAYOUT) scripts/check_views.tcl > $(2)/views_block.log 2>&1 \
+  && VIEW_SIDE=model VIEW_DIR=$(1) VIEW_WORK=$(2) $(LAYOUT) scripts/check_views.tcl > $(2)/views_model.log 2>&1
+endef
+
+.PHONY: handoff handoff-check-sdc handoff-check-views handoff-fails
+
+handoff: $(HANDOFF_VIEWS) handoff-check-sdc handoff-check-views
+	@ls $(HANDOFF)
+
+$(HANDOFF_WORK)/final.md5: FORCE
+	@mkdir -p $(@D)
+	@for file in $(FINAL_FILES); do test -f $$file || { echo "$$file is missing: run make layout first"; exit 1; }; done
+	@md5sum $(FINAL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Constraints with every value resolved, read as the flow reads them from the final database.
+$(HANDOFF_SDC) &: $(HANDOFF_WORK)/final.md5 scripts/resolve_sdc.tcl $(MODES) $(COMMON)
+	$(call handoff_session,,scripts/resolve_sdc.tcl,handoff_constraints)
+
+# Timing view and parasitics of one corner, in a session of its own. The slow one also writes the abstract.
+$(HANDOFF)/swf_top_%.lib $(HANDOFF)/swf_top_%.spef: $(HANDOFF)/swf_func.sdc flow/handoff.tcl $(COMMON)
+	$(call handoff_session,HANDOFF_CORNER=$*,flow/handoff.tcl,handoff_$*)
+
+$(HANDOFF_WORK)/swf_top_abstract.lef: $(HANDOFF)/swf_top_slow.lib
+
+$(HANDOFF)/swf_top.lef: $(HANDOFF_WORK)/swf_top_abstract.lef $(CELL_LEFS) scripts/antenna_pins.py
+	$(ANTENNA_PINS) $(foreach lef,$(CELL_LEFS),--lef $(lef)) --abstract $< --out $@ \
+	  --table $(HANDOFF_WORK)/antenna_pins.txt
+
+$(HANDOFF)/swf_top.gds $(HANDOFF)/swf_top.v &: $(HANDOFF_WORK)/final.md5
 	cp $(GDS) $(HANDOFF)/swf_top.gds
 	cp $(BUILD)/13_final.v $(HANDOFF)/swf_top.v
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(PINS) $(HANDOFF)/
-	ls $(HANDOFF)
+
+$(HANDOFF)/swf_pins.txt: $(PINS)
+	cp $< $@
+
+# Each file is read alone into a fresh timer session with the netlist and must raise no message.
+handoff-check-sdc: $(HANDOFF_SDC) $(HANDOFF)/swf_top.v scripts/check_sdc.tcl
+	@for sdc in $(HANDOFF_SDC); do \
+	  $(call check_sdc,$$sdc) > $(HANDOFF_WORK)/check_$$(basename $$sdc .sdc).log 2>&1; status=$$?; \
+	  grep '^PASS\|^FAIL' $(HANDOFF_WORK)/check_$$(basename $$sdc .sdc).log; test $$status = 0 || exit 1; done
+
+# The abstract, the slow timing view and the netlist in a top that holds the block alone, against the block's own
+# timing at the slow corner.
+handoff-check-views: $(HANDOFF_VIEWS) scripts/check_views.tcl
+	@$(call check_views,$(HANDOFF),$(HANDOFF_WORK)) || { grep '^FAIL' $(HANDOFF_WORK)/views_*.log; exit 1; }
+	@grep -v '^\[\|^read \|^generated-by' $(HANDOFF_WORK)/views_model.log
+
+# Bad cases: the project's own constraints, which source the sign-off procedures; a resolved copy that names a port
+# the block lacks; the antenna figures without the cells' LEF; the views with one pin taken off the abstract. Each
+# check must fail on its own fault.
+BAD_HANDOFF := $(HANDOFF_WORK)/bad
+
+handoff-fails: $(HANDOFF_VIEWS)
+	@rm -rf $(BAD_HANDOFF) && mkdir -p $(BAD_HANDOFF)/views
+	@sed 's/\brx0_valid\b/rx0_ready/g' $(HANDOFF)/swf_func.sdc > $(BAD_HANDOFF)/swf_func_port.sdc
+	@for case in $(FUNC_SDC):"names $(SIGNOFF_INSTALLATION)" $(BAD_HANDOFF)/swf_func_port.sdc:"port 'rx0_ready' not found"; do \
+	  sdc=$${case%%:*}; fault=$${case#*:}; \
+	  if $(call check_sdc,$$sdc) > $(BAD_HANDOFF)/check_sdc.log 2>&1; then echo "the check passed $$sdc"; exit 1; fi; \
+	  grep "^FAIL .*$$fault" $(BAD_HANDOFF)/check_sdc.log | head -1 | grep . \
+	    || { echo "the check of $$sdc missed: $$fault"; exit 1; }; done
+	@if $(ANTENNA_PINS) --lef $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  --abstract $(HANDOFF_WORK)/swf_top_abstract.lef --out $(BAD_HANDOFF)/swf_top.lef \
+	  --table $(BAD_HANDOFF)/antenna_pins.txt > $(BAD_HANDOFF)/antenna.log; then \
+	  echo "the antenna figures were written without the cells' LEF"; exit 1; fi
+	@grep -m1 '^FAIL cells: sg13g2_' $(BAD_HANDOFF)/antenna.log || { echo "the antenna script missed the cells"; exit 1; }
+	@for view in $(HANDOFF_VIEWS); do ln -sf $$(readlink -f $$view) $(BAD_HANDOFF)/views/; done
+	@rm $(BAD_HANDOFF)/views/swf_top.lef
+	@sed '/^  PIN tx0_valid$$/,/^  END tx0_valid$$/d' $(HANDOFF)/swf_top.lef > $(BAD_HANDOFF)/views/swf_top.lef
+	@if $(call check_views,$(BAD_HANDOFF)/views,$(BAD_HANDOFF)); then echo "the view check passed without tx0_valid"; exit 1; fi
+	@grep '^FAIL pins: tx0_valid ' $(BAD_HANDOFF)/views_model.log \
+	  || { echo "the view check missed tx0_valid"; exit 1; }
+	@echo "every hand-off check failed on its bad case"
 
 # SCAN SHIFT
 # Every chain of the placed netlist is flushed in shift mode in Verilator. The cell models are written from the

@@ -1,69 +1,326 @@
 Saraburi-SWF integration notes
 ==============================
 
-The block ``swf`` (top module ``swf_top``) is delivered as a hard macro for the chip's top level.
-These notes list what the chip must provide and what it gets. The ports and registers are in the
-interface note (Saraburi-SWF interface), and the structure and budgets in the plan (Saraburi-SWF
-plan).
+The block ``swf`` (top module ``swf_top``) goes to the chip's top level as a hard macro of 2,699.04 by 1,349.46 um
+on IHP SG13G2. Its signal pins sit on the south and west edges, its supply pins are straps on TopMetal1, and
+TopMetal2 is left free for the chip's grid. These notes give what the chip must provide and what it gets. The ports
+and registers are in the interface note (Saraburi-SWF interface), and the clocks, floorplan and budgets in the plan
+(Saraburi-SWF plan).
+
+Figures below come from the hand-off of run ``route_4`` (``make handoff BUILD=build/route4``, recorded in the run
+record "Hand-off views of route_4"). The final layout will be handed off from ``build/flow`` by the same command.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views in ``build/flow/handoff/``. They are built from the checkout and
-are never committed.
+``make handoff`` builds the views from the final layout of ``$(BUILD)`` (``build/flow`` unless ``BUILD`` is given)
+and puts them in ``$(BUILD)/handoff``. It reads the final database as it stands and never rebuilds the layout, so
+``make layout`` comes first. Nothing under ``build/`` is committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
    * - ``swf_top.gds``
-     - the routed block with fill, cells and macros merged
+     - the routed block with filler cells, standard cells and macros merged
    * - ``swf_top.lef``
-     - abstract with signal pins on Metal2 to Metal5 and the supply straps on TopMetal1
-   * - ``swf_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing views, each written in a session of its own with an ideal input edge in place of the
-       boundary's driving cell
+     - abstract with the pins, their antenna areas and an obstruction over the whole die on Metal1 to TopMetal1
+   * - ``swf_top_slow.lib``, ``swf_top_typ.lib``, ``swf_top_fast.lib``
+     - timing models of the functional mode at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C
    * - ``swf_top.v``
-     - the routed netlist with scan chains and clock trees
-   * - ``swf_top_*.spef``
-     - parasitics of the routed layout. The platform's extraction rules have one RC set, so the
-       three files are the same
+     - the routed netlist with scan chains, clock trees and repair buffers, without filler cells
+   * - ``swf_top_slow.spef``, ``swf_top_typ.spef``, ``swf_top_fast.spef``
+     - parasitics of the routed layout, one file for each model
    * - ``swf_func.sdc``, ``swf_shift.sdc``
-     - the constraints of the two modes
+     - the block's constraints of the functional and the shift mode, with every value resolved
    * - ``swf_pins.txt``
-     - the pin order that the pin script places
+     - the pin order that the pin script placed
 
-The timing views leave out the path exceptions that end inside the block (the bounds on its
-crossings and asynchronous inputs), so they can be tighter than the block's own constraints.
+Each timing model is written in a session of its own that holds only the libraries of its corner. With several
+corners loaded, the fast model would take the slow corner's clock-to-output and hide hold misses at the top.
 
-Clocks and resets
------------------
+The same command runs three checks and stops if one fails:
 
-- ``clk_core`` (133.3 MHz) and ``clk_cfg`` (``clk_core`` divided by two) must come from one source
-  with their rising edges aligned. The block balances its own trees to each other, and the chip
-  balances its clock to the block's registers, since port delays count from the mean clock
-  arrival there.
-- ``rx_clk0`` to ``rx_clk2`` come from the PHYs and ``tx_clk`` from the transmit reference. They may
-  stop at any time. The block detects a stopped clock within 16 core cycles and resets that port
-  by itself.
-- ``rst_core_n`` and ``rst_cfg_n`` may assert at any time without a clock. They must stay low for at
-  least 8 ``clk_core`` cycles and 4 ``clk_cfg`` cycles, with both clocks running, so that the
-  synchronizers and the table clear see them. After ``rst_core_n`` the table takes 256 core cycles
-  to clear, during which frames are flooded.
-- ``cycle_start`` is asynchronous. A pulse must be high for at least two core cycles.
+- Each SDC file is read alone, with the netlist, into a fresh timer session. It must name no file of the sign-off
+  installation, source nothing, and raise no warning.
+- The abstract, the slow model and the netlist must name the same 285 signal pins.
+- The slow model is placed alone in a small top, under the block's own port constraints, and its boundary timing is
+  compared with the block's netlist and parasitics at the slow corner (see Timing model).
 
-Scan
+``make handoff-fails`` feeds each check a bad input (the project's own SDC, which sources the sign-off procedures,
+an SDC that names a missing port, the antenna areas without the cells' LEF, and an abstract without ``tx0_valid``)
+and passes only if every check fails on its fault.
+
+Constraints
+-----------
+
+The two SDC files are for timing the block's netlist with its parasitics, for example in a flat run of the chip.
+They were written from the final database after both modes had been read as the flow reads them, with the clock
+trees built and the clocks propagated, so they hold numbers only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Mode
+     - Clocks
+     - Port budgets
+   * - ``swf_func.sdc``
+     - functional, ``scan_mode`` and ``scan_en`` at 0 by case analysis
+     - ``clk_core`` 7.5 ns, ``clk_cfg`` 15.0 ns, ``rx_clk0`` to ``rx_clk2`` and ``tx_clk`` 7.999 ns
+     - line 3.2 ns, host 3.4 ns, AXI4-Lite 7.5 ns
+   * - ``swf_shift.sdc``
+     - scan shift, ``scan_mode`` and ``scan_en`` at 1
+     - ``clk_test`` 20.0 ns on the ``clk_core`` pin
+     - 8.0 ns on every timed input and output
+
+The port delays count from the mean clock arrival at the block's registers. In the files this is written as
+``-reference_pin`` on the clock pin of the register nearest that mean at both corners. Both files keep the block's
+own boundary (``sg13g2_buf_4`` as driver, 20 fF of load) and its 5% on-chip variation derate. Read with the netlist
+and ``swf_top_slow.spef``, they give the flow's own slack at the slow corner (route_4: functional setup 0.997 ns and
+hold 0.289 ns, shift setup 3.756 ns and hold 0.309 ns).
+
+Pins
 ----
 
-In the shift mode (``scan_mode`` and ``scan_en`` high) every clock root takes ``clk_core`` as the
-test clock, at most 50 MHz, and the synchronized resets are held off. The eight chains run from
-``scan_in[k]`` to ``scan_out[k]``. In the functional mode both scan controls must be tied low.
+Signal pins are 0.20 by 0.72 um, on Metal2 along the south edge and on Metal3 along the west edge. Each group is
+spread evenly over its span. Within a group the pins follow the order below, with bus bits from 0 upward.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge, layer
+     - Span (um)
+     - Pins in order
+   * - south, Metal2
+     - 53.76 to 404.64
+     - ``rx_clk0``, ``rx0_data[7:0]``, ``rx0_valid``, ``rx0_start``, ``rx0_end``, ``rx0_error``,
+       ``tx0_data[7:0]``, ``tx0_valid``, ``tx0_start``, ``tx0_end``, ``tx0_error``
+   * - south, Metal2
+     - 458.88 to 809.76
+     - the same for port 1
+   * - south, Metal2
+     - 971.52
+     - ``tx_clk``
+   * - south, Metal2
+     - 1,133.76 to 1,484.64
+     - the same for port 2
+   * - south, Metal2
+     - 1,538.40 to 1,835.52
+     - ``host_in_tdata[31:0]``, ``host_in_tkeep[3:0]``, ``host_in_tlast``, ``host_in_tuser``,
+       ``host_in_tvalid``, ``host_in_tready``
+   * - south, Metal2
+     - 1,889.28 to 2,186.40
+     - ``host_out_tdata[31:0]``, ``host_out_tkeep[3:0]``, ``host_out_tlast``, ``host_out_tuser``,
+       ``host_out_tvalid``, ``host_out_tready``
+   * - south, Metal2
+     - 2,240.16 to 2,645.28
+     - ``cfg_awaddr[11:0]``, ``cfg_awvalid``, ``cfg_awready``, ``cfg_wdata[31:0]``, ``cfg_wstrb[3:0]``,
+       ``cfg_wvalid``, ``cfg_wready``, ``cfg_bresp[1:0]``, ``cfg_bvalid``, ``cfg_bready``, ``cfg_araddr[11:0]``,
+       ``cfg_arvalid``, ``cfg_arready``, ``cfg_rdata[31:0]``, ``cfg_rresp[1:0]``, ``cfg_rvalid``, ``cfg_rready``
+   * - west, Metal3
+     - 26.88 to 134.82
+     - ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``, ``cycle_start``, ``scan_mode``, ``scan_en``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+
+South spans are measured from the west edge and the west span from the south edge. ``swf_pins.txt`` gives each
+group as a line with its edge and span as fractions of the edge, followed by its pins one to a line.
+
+Five inputs reach no gate inside the block: ``cfg_awaddr[1:0]`` and ``cfg_araddr[1:0]`` (byte lanes of a word
+address) and ``host_in_tkeep[0]``. They may be driven or tied.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are straps on TopMetal1, and ``VDDARRAY!`` of the macros is
-joined to ``VDD`` inside the block. TopMetal2 is free for the chip's
-grid. The specification allows 3% static drop on each rail for the chip and the block together,
-so the chip's grid must leave the block's own share.
+``VDD`` and ``VSS`` are upright straps on TopMetal1, 2.2 um wide and 75.6 um apart on each net, from about 7 um
+above the south edge to 1,342.12 um. The ``VSS`` straps are centred at x = 21.28 + 75.6 k um (36 straps) and the
+``VDD`` straps at x = 59.08 + 75.6 k um (35 straps). ``VDDARRAY!`` of the macros is joined to ``VDD`` inside the
+block.
+
+The chip's grid must cross the straps on TopMetal2 and join them through TopVia2. The block uses Metal1 to
+TopMetal1 itself, and the abstract blocks these layers over the whole die, so no chip wire may enter the block on
+them except at its pins. The specification allows 3% static drop on each rail for the chip and the block together.
+The block dropped 0.08% (1.0 mV) when fed at every TopMetal1 pin (sign-off ``ir`` on route_4), so the chip's grid
+has almost all of the allowance.
+
+Antennas
+--------
+
+The abstract gives, on every signal pin, the gate area (``ANTENNAGATEAREA``) and the diffusion area
+(``ANTENNADIFFAREA``) that the pin's net reaches inside the block. They are summed from the antenna areas of the
+cells' LEF views over the routed nets, and the block's own metal on each pin net is kept as
+``ANTENNAPARTIALMETALAREA``. A router that reads antenna areas from macro pins can then check and repair the chip's
+nets into the block like any other.
+
+Almost every input meets a single buffer near its pin, and no input net but that of ``scan_en`` reaches a
+diffusion. The
+kit allows a cumulative metal area of 200 times the gate area on a net that reaches less than 0.16 um2 of diffusion
+(rules Ant.b and Ant.g), and 20 times the gate area of vias (Ant.d). The smallest gate area on an input is
+0.1807 um2, which allows 36.1 um2. The block's own wire on the input nets is up to 34.4 um2 (``rst_core_n``, on a
+larger gate), and the tightest input is ``cfg_wdata[25]``, where 33.2 um2 are left (route_4).
+
+The rule for the chip is therefore that an input net of the block may carry at most 33 um2 of metal, summed over all
+layers, before a diffusion of 0.16 um2 or more joins it. That is about 160 um of minimum-width wire on Metal2 to
+Metal5. A longer net needs a diode (``sg13g2_antennanp``, 2.0 um2 of diffusion) next to the block's pin, or its driver
+joined on a layer no higher than the block's pin. The kit's antenna deck counts a driver anywhere on the net, even
+one that only a higher metal joins, so it passes some nets that break this rule, and the chip's own check must not
+rest on it alone. Every output pin has its driver's diffusion (0.71 um2), so nets driven by the block need nothing
+beyond the chip's usual rules.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mean insertion, slow (ns)
+     - Mean insertion, fast (ns)
+   * - ``clk_core``
+     - 7.5 ns
+     - 1.413
+     - 0.619
+   * - ``clk_cfg``
+     - 15.0 ns
+     - 1.526
+     - 0.662
+   * - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
+     - 7.999 ns
+     - 1.121, 1.010, 0.939
+     - 0.487, 0.439, 0.403
+   * - ``tx_clk``
+     - 7.999 ns
+     - 0.911
+     - 0.390
+   * - ``clk_test`` (shift, on ``clk_core``)
+     - 20.0 ns
+     - 1.499
+     - 0.654
+
+Insertion is the mean clock arrival at the block's registers from its pin (route_4). The timing models hold these
+delays in their arcs.
+
+- ``clk_cfg`` is ``clk_core`` divided by two. Both must come from one source with their rising edges aligned at the
+  block's pins, because the block times them as synchronous clocks and balances its two trees to each other.
+- ``rx_clk0`` to ``rx_clk2`` come from the PHYs and ``tx_clk`` from the transmit reference. They are asynchronous to
+  each other and to the core and may stop at any time. A port clock counts as lost after 16 core cycles without a
+  toggle, and the block then resets that port domain by itself. Forwarding resumes within 2 us of the clock's
+  return.
+- ``rst_core_n`` and ``rst_cfg_n`` assert asynchronously at any time, with or without clocks, and are released
+  inside the block through synchronizers. ``rst_core_n`` must stay low for at least 8
+  ``clk_core`` cycles and ``rst_cfg_n`` for 4 ``clk_cfg`` cycles (60 ns each), with the clocks running. After ``rst_core_n`` the address table takes 256 core cycles to
+  clear, during which frames are flooded.
+- ``cycle_start`` is asynchronous and enters through a two-stage synchronizer on ``clk_core``. A pulse must be high
+  for at least two core cycles.
+
+Transmit clock stop
+~~~~~~~~~~~~~~~~~~~
+
+``tx_clk`` passes a clock gate at its root inside the block. The chip keeps ``tx_clk`` running and stops the block's
+transmit tree through two register bits:
+
+#. Set ``TX_STOP`` (bit 0 of ``CONTROL``, ``0x010``). No new frame then starts on a line egress.
+#. Wait for ``TX_STOPPED`` (bit 0 of ``STATE``, ``0x014``). It is set once every frame already granted has reached
+   its transmit port and all three transmit ports are idle, and the gate is then closed.
+#. Clear ``TX_STOP`` to restart. The gate opens, ``TX_STOPPED`` falls and frames start again.
+
+The stop request, the idle check and the clock monitor run on the ungated ``tx_clk``. If the chip stops ``tx_clk``
+itself, the block takes it as a lost clock after 16 core cycles and resets the transmit domain. A frame that was
+leaving is then ended with ``txN_end`` and ``txN_error`` once the clock returns.
+
+Scan
+----
+
+In the shift mode ``scan_mode`` and ``scan_en`` are high, and the test clock enters on ``clk_core`` at up to
+50 MHz. A test-clock mux at each other clock root selects it, and every synchronized reset is held off. Every flop is
+a mux-D scan flop, in eight chains from ``scan_in[k]`` to ``scan_out[k]``, each with a buffer at both ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops per chain
+     - Lockup latches
+   * - 0 to 5
+     - 1,176 or 1,177
+     - none
+   * - 6
+     - 1,176
+     - 3
+   * - 7
+     - 1,177
+     - 2
+
+The chains hold 9,411 flops in all (route_4). A lockup latch stands where a chain crosses from one clock tree to
+another. The chains end on no synchronizer's first stage.
+
+In the functional mode both scan controls must be tied low. ``scan_in`` is then idle, while ``scan_out`` follows
+the last flop of each chain and toggles with it. Nothing outside may sample it.
+
+Timing model
+------------
+
+Each model is one cell, ``swf_top``, written from the routed netlist and its parasitics under ``swf_func.sdc``
+without the driving cell, so its input arcs start from an ideal edge and the chip times its own driver and wire. The
+SRAM views at the fast corner are characterized at -55 C, the cells at -40 C.
+
+The slow model was checked in a top that holds the block alone, with the block's port delays counted from the clock
+pins (route_4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Model less block, setup (ns)
+     - Model less block, hold (ns)
+   * - inputs with a port budget
+     - 136
+     - -0.001
+     - 0.000
+   * - outputs with a port budget
+     - 117
+     - -0.003
+     - -0.003
+   * - inputs under ``set_max_delay`` (``scan_in``, resets, ``cycle_start``)
+     - 11
+     - +1.868
+     - no hold check
+   * - outputs under ``set_max_delay`` (``scan_out``)
+     - 8
+     - -2.062
+     - no hold check
+
+A positive difference means the model shows more slack than the block. Known limits:
+
+- The models hold plain delays. The block's own figures include a derate of 0.95 on early and 1.05 on late delays,
+  and the chip must apply the same derate to the block's arcs to reproduce them.
+- Path exceptions that end inside the block (the bounds and false paths on its clock crossings) are left out.
+  The bounds of ``set_max_delay -ignore_clock_latency`` on ``scan_in``, ``scan_out``, the resets and
+  ``cycle_start`` are modeled against the clock pin, so the model is optimistic at those inputs by about the clock
+  insertion and pessimistic at ``scan_out`` by as much. For these pins the chip must keep the wire within the bound
+  of the SDC (7.5 ns from the pin to the first stage), not the model's arc.
+- There is no model of the shift mode. Shift timing across the boundary is checked on the netlist with
+  ``swf_shift.sdc``.
+- The platform's extraction rules hold one RC set, so the three SPEF files differ only in the last digit of a few
+  coupling values. The corners differ in their libraries alone.
+- Output arcs are tabulated up to 0.3 pF of load and inputs up to 2.5 ns of transition.
+
+Open items
+----------
+
+- The views described here are those of route_4, which was built before the change that resets the ``tx_clk``
+  domain from two stages after the request. The final layout must be handed off from ``build/flow`` and the figures
+  in these notes replaced by that run's.
+- The block has no metal or active fill, only filler cells. The kit's density rules, run once on the GDS of
+  route_4, failed 13 rules: the global minimum on Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and the 800 by
+  800 um window minimum on Metal1 to Metal5 (run record "Hand-off views of route_4", section Density). TopMetal2 is
+  the chip's to fill. The others need fill in the block's GDS, or an agreement that the chip's fill generator covers
+  the block, before the final hand-off.
+- The chip's antenna check must use the areas in the abstract, or a deck that does not count a driver joined above
+  the block's pin.
+- No capture mode is constrained. Capture with ``scan_en`` low runs at the functional clocks and was not timed.
+- The shift-mode test clock spreads over 0.617 ns at the slow corner, against 0.6 ns per domain, which stands open
+  in the block's own sign-off.

@@ -1,35 +1,59 @@
+# The platform file reads the slow libraries as soon as it is sourced. Its paths are taken here with read_liberty
+# held off, so that each session loads only the libraries of its own corner.
+rename read_liberty read_liberty_held
+proc read_liberty {args} {}
 source $::env(FLOW_DIR)/platform.tcl
+rename read_liberty {}
+rename read_liberty_held read_liberty
+
+set corner $::env(HANDOFF_CORNER)
+set handoff $::env(HANDOFF_DIR)
+set work $::env(HANDOFF_WORK)
+file mkdir $handoff $work
 
 # CORNER
-# Each timing view is written in a session of its own, because with several corners loaded the fast view takes the
-# slow corner's clock-to-output and hides hold misses at the chip's top level.
-set corner $::env(HANDOFF_CORNER)
 set corner_libs [dict create \
   slow $slow_libs \
   typ [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_libs/${macro_master}_typ_1p20V_25C.lib] \
   fast $fast_libs]
-if {$corner ne "slow"} {
-  foreach lib [dict get $corner_libs $corner] {
-    read_liberty $lib
-  }
+
+if {![dict exists $corner_libs $corner]} {
+  error "no corner named $corner"
+}
+foreach lib [dict get $corner_libs $corner] {
+  read_liberty $lib
+}
+set loaded [lsort [lmap lib [get_libs *] {get_name $lib}]]
+set wanted [lsort [lmap lib [dict get $corner_libs $corner] {file rootname [file tail $lib]}]]
+if {$loaded ne $wanted} {
+  error "the $corner session holds the libraries $loaded"
 }
 
 read_db $build/13_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+
+# The model is made from the resolved functional constraints. A driving cell there would add its delay to every input
+# arc, on top of the chip's own driver, so the inputs get an ideal edge instead.
+set source [open $handoff/swf_func.sdc]
+set lines [split [read $source] \n]
+close $source
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+if {[llength $kept] == [llength $lines]} {
+  error "$handoff/swf_func.sdc has no set_driving_cell line to take out"
+}
+set model_sdc $work/swf_func_$corner.sdc
+set target [open $model_sdc w]
+puts $target [join $kept \n]
+close $target
+read_sdc $model_sdc
 source $platform/setRC.tcl
 
-# The view must not carry the boundary's driving cell into every arc, so inputs get an ideal edge instead.
-set_input_transition 0.0 [all_inputs]
-
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set handoff $build/handoff
-file mkdir $handoff
 write_spef $handoff/swf_top_$corner.spef
 read_spef $handoff/swf_top_$corner.spef
 write_timing_model -library_name swf_top_$corner $handoff/swf_top_$corner.lib
 
 # ABSTRACT
+# The pins' antenna figures are written into the handed-over copy afterwards.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/swf_top.lef
+  write_abstract_lef -bloat_occupied_layers $work/swf_top_abstract.lef
 }
