@@ -12,3 +12,8 @@ south_band_rx,2026-12-23,uncommitted,global route,-,-,-,-,14847,-,-,-
 route_2,2026-12-23,uncommitted,final,0.808,0.000,clk_core,0.073,0,0,926531,61
 route_3,2026-12-23,uncommitted,final,1.109,0.000,clk_core,0.086,0,0,922000,52
 route_4,2026-12-23,uncommitted,final,0.997,0.000,clk_core,0.086,0,0,926348,52
+route_5,2026-12-23,b444b0e,global route,-,-,-,-,1,-,-,-
+route_6,2026-12-23,uncommitted,final,1.065,0.000,clk_core,0.092,0,0,-,-
+route_9,2026-12-23,uncommitted,global route,-,-,-,-,1,-,-,-
+route_10,2026-12-23,b00f268,final,1.113,0.000,clk_core,0.092,0,0,910855,51
+route_11,2026-12-23,2b93ea7,final,1.113,0.000,clk_core,0.092,0,0,910855,51
