@@ -8,7 +8,7 @@ Global route overflow
 ---------------------
 
 ``route_5`` stopped at global routing with one edge over its capacity. A route of our own from the
-tree stage's database, with a fresh congestion report, placed it on Metal4 in the die margin west
+tree stage's database, with a fresh congestion report, placed it (for ``route_9``) on Metal4 in the die margin west
 of the west macro column (gcell 0 to 7.2 um, 424.8 to 432 um)::
 
     Metal4          627809        111422           17.75%             0 /  1 /  1
@@ -17,8 +17,8 @@ of the west macro column (gcell 0 to 7.2 um, 424.8 to 432 um)::
 The guides through that gcell belong to the crossing buffer of transmit port 0 and its neighbours,
 which sit in the channel between the two egress 0 macros and reach the south band. The macros
 block Metal1 to Metal4, so vertical wires between the channels of a column can only pass in the
-7.7 um margin or at the column's inner end. The router's extra rounds (``route_6`` without the
-early end) left the edge over. ``route_6``, the same netlist with the tie cells still split by
+7.7 um margin or at the column's inner end. A route of the ``route_9`` database with 100 rounds
+and no early end left the same edge over. ``route_6``, the same netlist with the tie cells still split by
 repair, happened to route, which shows how thin the margin was.
 
 From ``route_10`` on, each column stands 10 um in from the core edge. The strip holds no row
