@@ -467,11 +467,21 @@ A port clock counts as lost after 16 core cycles without a toggle. A port domain
 frame: receive bytes are ignored, and an egress in reset takes and discards every word granted to
 it. A frame that was being stored when its port domain reset is dropped. A frame that had started
 to leave on a line port is stomped: it ends with one byte that carries both ``txN_end`` and
-``txN_error``, at one of the first three ``tx_clk`` edges after the request reaches the transmit
-domain (after the clock returns, if it was lost). Two ``tx_clk`` stages pass the request on, so
-that it clears the transmit buffer just after an edge and never in the setup window of one, and
-the frame may send up to two more of its bytes before the stomp. No frame starts in those edges. A receive port forwards again
-from the first frame that starts after its clock returns and its reset is released, within 2 us.
+``txN_error``, at one of the first three ``tx_clk`` edges after the edge that samples the request
+(the first edge after the clock returns, if it was lost). Two ``tx_clk`` stages pass the request
+on, so that it clears the transmit buffer just after an edge and never in the setup window of
+one, and the frame may send up to two more of its bytes before the stomp. No frame starts in
+those three edges. A frame may still start at the sampling edge itself, and it is then stomped
+in the same way. A frame whose last byte is one of the two bytes that may still go out ends
+normally and whole.
+
+A receive port forwards again from the first frame that starts after its clock returns and its
+reset is released, and frames that start before that are dropped. Its recovery time runs from
+the first rising edge of ``rx_clkN`` after the clock returns to the launch of the first byte of
+that frame at its egress (the first transfer on the host port), with frames offered from that
+edge on. For ``tx_clk`` it runs from the first rising edge after the clock returns to the launch
+of the next start byte on a line port, with frames waiting for the line egresses. Both recovery
+times are at most 2 us.
 
 Where requests meet
 -------------------
