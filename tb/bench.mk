@@ -41,13 +41,14 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES)
 # A run passes when its last line is BENCH PASS and nothing failed on the way. The lines that
 # Verilator adds after $finish start with "- " and are left out.
 bench: $(BENCH_BINARY)
-	@passed=0; failed=0; \
+	@passed=0; failed=0; total=0; \
 	for run in $(BENCH_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
 	  start=$$(date +%s%N); \
 	  $(BENCH_BINARY) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  total=$$((total + milliseconds)); \
 	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
 	     ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $$log; then \
 	    passed=$$((passed + 1)); verdict=PASS; \
@@ -57,6 +58,7 @@ bench: $(BENCH_BINARY)
 	  printf "%-4s %-24s %6d ms  %s\n" $$verdict "$$run" $$milliseconds \
 	    "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
+	printf "%-29s %6d ms\n" "total" $$total; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

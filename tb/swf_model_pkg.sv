@@ -472,6 +472,7 @@ package swf_model_pkg;
     int delivered [PORT_COUNT];
     int delivered_error [PORT_COUNT];
     int lost_allowed;
+    int losses;                    // frames lost or corrupted
     real worst_latency;            // line ingress to line egress
     int latency_samples;
     real worst_any_latency;        // every cut-through frame, host ingress included
@@ -723,6 +724,7 @@ package swf_model_pkg;
       if (found < 0) begin
         string mark;
         mark = error ? " with error" : "";
+        losses++;
         fail($sformatf("egress %0d: unexpected %0d-byte frame%s (%s), %0d copies pending",
                        egress, data.size(), mark, head_text(data), pending[egress].size()));
         return;
@@ -761,6 +763,7 @@ package swf_model_pkg;
       delivered[egress]++;
       if (error) delivered_error[egress]++;
       if (error && copy.must && !frame.stomp_expected) begin
+        losses++;
         fail($sformatf("egress %0d: %s stomped (%0d of %0d bytes)", egress, frame.describe(),
                        data.size(), frame.data.size()));
       end
@@ -812,6 +815,7 @@ package swf_model_pkg;
       int egress;
       egress = copy.egress;
       if (copy.must) begin
+        losses++;
         fail($sformatf("egress %0d: %s lost", egress, copy.frame.describe()));
         return;
       end

@@ -257,6 +257,9 @@ module swf_tb;
 
   bit [31:0] shadow [bit [11:0]];   // written values of the registers behind the core
   bit stop_watch = 0;               // TX_STOPPED seen: no frame may start
+  bit tx_recovery_armed = 0;        // the next frame start after tx_recovery_from is taken
+  realtime tx_recovery_from;
+  realtime tx_recovery_at;
 
   // CLOCK GENERATION
   // clk_cfg toggles on every rising edge of clk_core in the same step, so both rise together.
@@ -445,6 +448,10 @@ module swf_tb;
               if (stop_watch) fail($sformatf("tx%0d: frame starts while TX_STOPPED", n));
               tx_open[n] = 1;
               tx_start_time[n] = previous_edge;
+              if (tx_recovery_armed && previous_edge > tx_recovery_from) begin
+                tx_recovery_armed = 0;
+                tx_recovery_at = previous_edge;
+              end
               tx_bytes[n].delete();
               tx_bytes[n].push_back(tx_data_sampled[n]);
             end
@@ -760,7 +767,8 @@ module swf_tb;
                             input int limit = 4000);
     int ticket;
     ticket = cfg_post(write, address, wdata, strobe, limit);
-    wait (cfg_finished >= ticket);
+    // One shared event keeps a single trigger for every call site of this task.
+    while (cfg_finished < ticket) @(cfg_finished);
     rdata = cfg_answers[ticket].data;
     response = cfg_answers[ticket].response;
     lost = cfg_answers[ticket].lost;
@@ -1058,6 +1066,7 @@ module swf_tb;
     for (int egress = 0; egress < PORT_COUNT; egress++) begin
       for (int k = 0; k < sb.pending[egress].size(); k++) begin
         if (sb.pending[egress][k].must) begin
+          sb.losses++;
           fail($sformatf("egress %0d: %s never arrived", egress,
                          sb.pending[egress][k].frame.describe()));
         end
@@ -1083,10 +1092,106 @@ module swf_tb;
     $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
   endfunction
 
+  // TRANSMIT RESET WATCH
+  // The first tx_clk edge at which the request is known is the sampling edge. A frame may
+  // still start there, but not in edges 1 to 3 after it. A frame open at that edge, or started
+  // at it, sends at most two more of its bytes and is then stomped, by edge 3. If its last byte
+  // is one of those two it ends without error, and the scoreboard holds it to its full length.
+  // The outputs launched at an edge are read at the falling edge after it.
+  bit tx_request_known = 0;         // the request has certainly reached the transmit domain
+  bit tx_watching = 0;
+  int tx_watches = 0;
+  int tx_watch_stomps = 0;          // open frames the last watch saw stomped
+  realtime tx_sampling_edge;        // of the last watch
+  int stomp_edge_count [4] = '{0, 0, 0, 0};   // up to the sampling edge, edge 1, 2, 3 after it
+  int sampling_edge_starts = 0;     // frames that started at the sampling edge
+  int whole_in_reset = 0;           // frames whose last byte left after the sampling edge
+
+  task automatic watch_tx_reset(input string what);
+    bit open [3];
+    bit done [3];
+    int sent [3];
+    int counted;
+    for (int n = 0; n < 3; n++) begin
+      open[n] = tx_valid[n] === 1'b1 && tx_end[n] !== 1'b1;
+      done[n] = 0;
+      sent[n] = 0;
+    end
+
+    // edge -1 until the request is known, then 0 for the sampling edge
+    counted = -1;
+    while (counted < 3) begin
+      bit known;
+      realtime rising;
+      @(posedge tx_clk);
+      rising = $realtime;
+      known = tx_request_known;
+      @(negedge tx_clk);
+      if (known) begin
+        counted++;
+        if (counted == 0) tx_sampling_edge = rising;
+      end
+      for (int n = 0; n < 3; n++) begin
+        if (tx_valid[n] !== 1'b1) continue;
+        if (tx_start[n] === 1'b1) begin
+          if (counted > 0) begin
+            fail($sformatf("tx%0d: frame starts at edge %0d after the sampling edge (%s)", n,
+                           counted, what));
+          end
+          if (counted == 0) sampling_edge_starts++;
+          open[n] = 1;
+          done[n] = 0;
+          sent[n] = 0;
+        end
+        if (!open[n] || done[n]) continue;
+        if (tx_end[n] === 1'b1 && tx_error[n] === 1'b1) begin
+          done[n] = 1;
+          tx_watch_stomps++;
+          stomp_edge_count[counted < 0 ? 0 : counted]++;
+          continue;
+        end
+        if (tx_end[n] === 1'b1) done[n] = 1;
+        if (counted < 0) continue;
+        sent[n]++;
+        if (sent[n] > 2) begin
+          fail($sformatf("tx%0d: byte %0d from the sampling edge at edge %0d, no stomp (%s)", n,
+                         sent[n], counted, what));
+        end else if (done[n]) begin
+          whole_in_reset++;
+        end
+      end
+    end
+
+    for (int n = 0; n < 3; n++) begin
+      if (open[n] && !done[n]) begin
+        fail($sformatf("tx%0d: open frame not stomped by edge 3 after the sampling edge (%s)", n,
+                       what));
+      end
+    end
+    tx_request_known = 0;
+    tx_watching = 0;
+    tx_watches++;
+  endtask
+
+  task automatic start_tx_watch(input string what, input bit known_now);
+    if (!monitors_on || test_clocks || tx_watching) return;
+    tx_watching = 1;
+    tx_watch_stomps = 0;
+    tx_request_known = known_now;
+    fork
+      watch_tx_reset(what);
+    join_none
+  endtask
+
+  task automatic wait_tx_watch();
+    while (tx_watching) @(tx_watches);
+  endtask
+
   // RESET PULSES
-  task automatic pulse_core_reset(input realtime length);
-    phase($sformatf("rst_core_n low for %0.1f ns", length));
+  task automatic pulse_core_reset(input realtime length, input bit quiet = 0);
+    if (!quiet) phase($sformatf("rst_core_n low for %0.1f ns", length));
     rst_core_n = 0;
+    start_tx_watch("rst_core_n", 1);
     host_abort = 1;
     host_sink_abort = 1;
     sb.core_reset($realtime + length + 600.0);
@@ -2690,7 +2795,11 @@ module swf_tb;
         sb.egress_down[1] = 1;
         sb.egress_down[2] = 1;
         for (int e = 0; e < 3; e++) sb.disturb_egress(e, 0);
+
+        // the request is set once the write is answered
+        start_tx_watch("TX_RESET", 0);
         reg_write(REG_CONTROL, 32'h10);
+        tx_request_known = 1;
         #(300.0);
         reg_write(REG_CONTROL, 32'h0);
         for (int e = 0; e < 3; e++) begin
@@ -2709,27 +2818,97 @@ module swf_tb;
         #(1000.0);
         back = $realtime;
         tx_run = 1;
+        start_tx_watch("tx_clk returned", 1);
         for (int e = 0; e < 3; e++) begin
           sb.egress_unsafe_until[e] = 0;
           sb.disturb_egress(e, back + 2000.0);
         end
-        @(posedge tx_clk);
-        @(posedge tx_clk);
-        if (!(last_out_end[1] > back && last_out_end[1] < back + tx_period)) begin
-          fail($sformatf("tx1 stomp after the clock returned came at %0.1f ns, first edge %0.1f ns",
-                         last_out_end[1], back + tx_period / 2));
-        end
       end
     endcase
+    wait_tx_watch();
+    if (tx_watch_stomps == 0) fail($sformatf("transmit reset at byte 200 (%0d): no stomp seen", how));
     #(200.0);
+    if (how == 2 && !(tx_sampling_edge > back && tx_sampling_edge < back + tx_period &&
+                      last_out_end[1] > tx_sampling_edge &&
+                      last_out_end[1] < tx_sampling_edge + 3.5 * tx_period)) begin
+      fail($sformatf("tx1 stomp after the clock returned came at %0.1f ns, sampling edge %0.1f ns",
+                     last_out_end[1], tx_sampling_edge));
+    end
     if (tx_open[1]) fail("tx1 frame still open after a transmit reset");
     if (!last_out_error[1] || last_out_length[1] < 200 || last_out_length[1] > 200 + 40) begin
       fail($sformatf("transmit reset at byte 200 (%0d): tx1 ended after %0d bytes, error %b", how,
                      last_out_length[1], last_out_error[1]));
     end
-    if (how != 0 && last_out_length[1] > 203) begin
-      fail($sformatf("transmit reset (%0d): stomp after %0d bytes, not at the next edge", how,
-                     last_out_length[1]));
+
+    // Byte 200 is counted one edge after its launch, so byte 201 may leave before the request.
+    // Two more bytes and the stomp follow at most.
+    if (how != 0 && last_out_length[1] > 204) begin
+      fail($sformatf("transmit reset (%0d): stomp after %0d bytes, more than two after the request",
+                     how, last_out_length[1]));
+    end
+  endtask
+
+  // Broadcast frames from port 0 are open on tx1 and tx2 when rst_core_n falls, at offsets
+  // spread over one tx_clk period and four within 50 ps of an edge. A frame from port 1 to an
+  // unknown station is flooded to tx0 and timed so that its start falls from six cycles before
+  // the reset to five after it, which meets the edges in which no frame may start.
+  task automatic stomp_at_every_phase();
+    real near [4];
+    int steps;
+    int stomps;
+    steps = 24;
+    stomps = 0;
+    near = '{0.005, 0.05, tx_period - 0.05, tx_period - 0.005};
+    stomp_edge_count = '{0, 0, 0, 0};
+    sampling_edge_starts = 0;
+    whole_in_reset = 0;
+    for (int k = 0; k < steps; k++) begin
+      swf_frame wide;
+      swf_frame flooded;
+      real offset;
+      bit reached;
+      offset = k < 20 ? tx_period * (k + 0.5) / 20.0 : near[k - 20];
+      wide = make_frame(0, BROADCAST, home(0, 8), 200);
+      send(wide);
+      wait_open(1, 16, 5000.0, reached);
+      if (reached) wait_open(2, 16, 1000.0, reached);
+      if (!reached) begin
+        fail($sformatf("resets: broadcast frame not open on tx1 and tx2 before phase %0d", k));
+        continue;
+      end
+      flooded = make_frame(1, station(0, 230 + k), home(1, 9), 160);
+      flooded.idle_before = 0;
+      send(flooded);
+      while (!(flooded.started && rx_in_frame[1] && rx_index[1] >= 15)) @(posedge rx_clk[1]);
+      #(100.0 + 8.0 * (k % 12));
+      @(posedge tx_clk);
+      #(offset);
+      pulse_core_reset(8 * core_period, 1);
+      wait_tx_watch();
+      stomps += tx_watch_stomps;
+      drop_queued();
+      #(1000.0);
+    end
+    $display("resets: %0d frames stomped over %0d phases of tx_clk", stomps, steps);
+    $display("resets: stomps %0d up to the sampling edge, %0d at edge 1, %0d at edge 2, %0d at edge 3",
+             stomp_edge_count[0], stomp_edge_count[1], stomp_edge_count[2], stomp_edge_count[3]);
+    $display("resets: %0d frames started at the sampling edge, %0d ended whole after it",
+             sampling_edge_starts, whole_in_reset);
+    if (stomps < 2 * steps) fail($sformatf("resets: %0d stomps over %0d phases, expected at least %0d",
+                                           stomps, steps, 2 * steps));
+  endtask
+
+  task automatic wait_open(input int port, input int count, input realtime limit,
+                           output bit reached);
+    realtime give_up;
+    give_up = $realtime + limit;
+    reached = 0;
+    while ($realtime < give_up) begin
+      if (tx_open[port] && tx_bytes[port].size() >= count) begin
+        reached = 1;
+        return;
+      end
+      @(posedge tx_clk);
     end
   endtask
 
@@ -2882,7 +3061,9 @@ module swf_tb;
       sb.egress_down[e] = 1;
       sb.disturb_egress(e, 0);
     end
+    start_tx_watch("TX_RESET in traffic", 0);
     reg_write(REG_CONTROL, 32'h10);
+    tx_request_known = 1;
     reg_expect(REG_STATE, 32'h100, 32'h100, "transmit port in reset");
     #(400.0);
     reg_write(REG_CONTROL, 32'h0);
@@ -2901,6 +3082,10 @@ module swf_tb;
     stomp_at_byte_200(2);
     wait_quiet(500.0);
     adopt_counters();
+
+    phase("rst_core_n at every phase of tx_clk");
+    stomp_at_every_phase();
+    relearn();
     stomp_at_byte_200(1);
     relearn();
     check_counters("resets");
@@ -2908,11 +3093,77 @@ module swf_tb;
 
   // CLOCK STOPS
   // Every clock stops five times, each time at its own point in a frame and for its own length.
+  // Short frames at the line rate are offered to a receive port from the first edge after its
+  // clock returns, and wait at every source of a line egress across a tx_clk stop, so that the
+  // recovery measures the fabric and not a gap in the traffic.
+  int max_recovery_ns = 2000;
+  swf_frame probes [$];
+  int probe_stop [$];
+  realtime stop_begin [$];
+
+  task automatic offer_probes(input int port, input int count, input int stop);
+    if (port == HOST) host_queue.delete();
+    else rx_queue[port].clear();
+    for (int k = 0; k < count; k++) begin
+      swf_frame frame;
+      frame = frame_to(port, traffic_map[port], 16);
+      frame.idle_before = k == 0 ? 0 : (port == HOST ? 30 : 24);
+      send(frame);
+      probes.push_back(frame);
+      probe_stop.push_back(stop);
+    end
+  endtask
+
+  // First launch at its egress of a probe of this stop that started after the clock returned.
+  function automatic realtime first_forwarded(int stop, realtime from);
+    realtime first;
+    first = -1.0;
+    foreach (probes[k]) begin
+      if (probe_stop[k] == stop && probes[k].seen && probes[k].t_start >= from &&
+          (first < 0.0 || probes[k].t_out < first)) first = probes[k].t_out;
+    end
+    return first;
+  endfunction
+
+  // Once a stream of probes forwards again, every later probe of it must arrive, unless a
+  // later stop cut it.
+  function automatic int probes_lost(int stop, realtime from);
+    int lost;
+    lost = 0;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      realtime first_start;
+      first_start = -1.0;
+      foreach (probes[k]) begin
+        swf_frame frame;
+        frame = probes[k];
+        if (probe_stop[k] != stop || frame.ingress != port || !frame.started ||
+            frame.t_start < from) continue;
+        if (first_start < 0.0) begin
+          if (frame.seen) first_start = frame.t_start;
+          continue;
+        end
+        if (frame.seen) continue;
+        if (stop + 1 < stop_begin.size() &&
+            (!frame.ended || stop_begin[stop + 1] < frame.t_end + 1500.0)) continue;
+        fail($sformatf("clock_stop: %s lost after its stream forwarded again from stop %0d",
+                       frame.describe(), stop));
+        lost++;
+      end
+    end
+    return lost;
+  endfunction
+
   task automatic test_clock_stop();
     int order [20];
     int next [4];
     realtime back;
+    realtime edge_time;
+    realtime recovery;
+    realtime worst;
+    realtime stop_edge [20];
+    int losses;
 
+    if ($value$plusargs("max_recovery_ns=%d", max_recovery_ns)) begin end
     learn_homes();
     pick_cycle(next);
     traffic_map = next;
@@ -2931,9 +3182,11 @@ module swf_tb;
     traffic_start();
     #(1000.0);
 
+    worst = 0.0;
     for (int k = 0; k < 20; k++) begin
       int clock;
       realtime hold;
+      realtime give_up;
       clock = order[k];
       hold = real'(random.range(150, 2500));
       if (clock < 3) phase($sformatf("stop %0d, rx_clk%0d for %0.0f ns", k, clock, hold));
@@ -2945,61 +3198,91 @@ module swf_tb;
           wait (rx_in_frame[clock] && rx_index[clock] >= point);
         end
         #(jitter(rx_period[clock]));
+        stop_begin.push_back($realtime);
         sb.disturb_ingress(clock, 1.0e12);
         sb.ingress_down[clock] = 1;
         rx_run[clock] = 0;
         #(hold);
-        rx_abort[clock] = random.chance(50);
+
+        // the link drops the cut frame, and the probes start at the first edge
+        rx_abort[clock] = 1;
+        offer_probes(clock, 10, k);
         back = $realtime;
         rx_run[clock] = 1;
         sb.ingress_down[clock] = 0;
         sb.ingress_unsafe_until[clock] = 0;
         sb.disturb_ingress(clock, back + 2000.0);
+        case (clock)
+          0: @(posedge rx_clk[0]);
+          1: @(posedge rx_clk[1]);
+          default: @(posedge rx_clk[2]);
+        endcase
+        edge_time = $realtime;
+        give_up = $realtime + 20_000.0;
+        while (first_forwarded(k, edge_time) < 0.0 && $realtime < give_up) #(40.0);
+        recovery = first_forwarded(k, edge_time) - edge_time;
       end else begin
-        bit [2:0] open;
-        int line;
-        line = random.range(0, 2);
+        // every source of a line egress runs probes across the stop
+        for (int p = 0; p < PORT_COUNT; p++) begin
+          if (traffic_map[p] < 3) offer_probes(p, 20, k);
+        end
+        give_up = $realtime + 20_000.0;
+        begin
+          bit running;
+          running = 0;
+          while (!running && $realtime < give_up) begin
+            foreach (probes[j]) begin
+              if (probe_stop[j] == k && probes[j].started) running = 1;
+            end
+            if (!running) #(40.0);
+          end
+          if (!running) fail($sformatf("clock_stop: no probe started before stop %0d", k));
+        end
         if (random.chance(80)) begin
-          realtime give_up;
           give_up = $realtime + 20_000.0;
           while (!((tx_open[0] && tx_bytes[0].size() > 8) ||
                    (tx_open[1] && tx_bytes[1].size() > 8) ||
                    (tx_open[2] && tx_bytes[2].size() > 8)) && $realtime < give_up) begin
-            #(4.0);
+            @(posedge tx_clk);
           end
         end
         #(jitter(tx_period));
+        stop_begin.push_back($realtime);
         for (int e = 0; e < 3; e++) begin
           sb.disturb_egress(e, 1.0e12);
           sb.egress_down[e] = 1;
         end
         tx_run = 0;
-        #(tx_period);
-
-        // the byte launched at the last edge tells whether a frame is still open
-        for (int e = 0; e < 3; e++) begin
-          if (tx_valid_sampled[e] && !tx_end_sampled[e]) open[e] = 1;
-          else open[e] = 0;
-        end
-        #(hold - tx_period);
+        #(hold);
         back = $realtime;
         tx_run = 1;
+
+        // a stop shorter than the monitor's 16 core cycles and its synchronizer may pass unseen
+        if (hold > 16 * core_period + 40.0) start_tx_watch("tx_clk returned", 1);
+        tx_recovery_from = back;
+        tx_recovery_armed = 1;
         for (int e = 0; e < 3; e++) begin
           sb.egress_down[e] = 0;
           sb.egress_unsafe_until[e] = 0;
           sb.disturb_egress(e, back + 2000.0);
         end
-        if (hold > 16 * core_period + 40.0) begin
-          @(posedge tx_clk);
-          @(posedge tx_clk);
-          for (int e = 0; e < 3; e++) begin
-            if (open[e] && !(last_out_error[e] && last_out_end[e] > back &&
-                             last_out_end[e] < back + tx_period)) begin
-              fail($sformatf("tx%0d: open frame not stomped at the first edge after the clock",
-                             e));
-            end
-          end
-        end
+        @(posedge tx_clk);
+        edge_time = $realtime;
+        give_up = $realtime + 20_000.0;
+        while (tx_recovery_armed && $realtime < give_up) #(40.0);
+        recovery = tx_recovery_armed ? -1.0 : tx_recovery_at - edge_time;
+        tx_recovery_armed = 0;
+      end
+      stop_edge[k] = edge_time;
+      if (recovery < 0.0) begin
+        fail($sformatf("clock_stop: stop %0d, the port did not forward again within 20 us", k));
+        recovery = 20_000.0;
+      end
+      phase($sformatf("stop %0d, forwarding again %0.1f ns after the first edge", k, recovery));
+      if (recovery > worst) worst = recovery;
+      if (recovery > real'(max_recovery_ns)) begin
+        fail($sformatf("clock_stop: stop %0d took %0.1f ns to forward again, above %0d ns", k,
+                       recovery, max_recovery_ns));
       end
       #(2500.0 + real'(random.range(0, 2000)));
     end
@@ -3007,6 +3290,13 @@ module swf_tb;
     traffic_stop();
     wait_quiet(2000.0);
     check_counters("clock_stop");
+
+    losses = sb.losses;
+    for (int k = 0; k < 20; k++) losses += probes_lost(k, stop_edge[k]);
+    $display("clock_stop: %0d frames ended whole after the sampling edge of a tx_clk return",
+             whole_in_reset);
+    $display("clock_stop: 20 stops, %0d losses, worst recovery %0.1f ns", losses, worst);
+    $display("FIGURE recovery_ns %0d", int'($ceil(worst)));
   endtask
 
   // MAIN
