@@ -311,10 +311,12 @@ $(HANDOFF)/swf_top.lef: $(HANDOFF_WORK)/swf_top_abstract.lef $(CELL_LEFS) script
 	  --table $(HANDOFF_WORK)/antenna_pins.txt
 
 $(HANDOFF)/swf_top.gds $(HANDOFF)/swf_top.v &: $(HANDOFF_WORK)/final.md5
+	@mkdir -p $(HANDOFF)
 	cp $(GDS) $(HANDOFF)/swf_top.gds
 	cp $(BUILD)/13_final.v $(HANDOFF)/swf_top.v
 
 $(HANDOFF)/swf_pins.txt: $(PINS)
+	@mkdir -p $(HANDOFF)
 	cp $< $@
 
 # Each file is read alone into a fresh timer session with the netlist and must raise no message.
@@ -428,6 +430,7 @@ $(XCHECK_CUT): $(XCHECK_CUT_SOURCE)
 xcheck: xcheck-rtl xcheck-netlist
 
 include tools/four_state.mk
+include tb/stop_restart.mk
 
 clean:
 	rm -rf $(BUILD)

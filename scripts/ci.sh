@@ -36,6 +36,8 @@ step scan-shift make scan-shift
 step scan-shift-fails make scan-shift-fails
 step xcheck make xcheck
 step xcheck-fails make xcheck-fails
+step stop-restart-rtl make stop-restart-rtl
+step stop-restart-fails make stop-restart-fails
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
