@@ -73,6 +73,14 @@ foreach inst $sram_insts {
   [$inst findITerm A_CLK] disconnect
 }
 
+# TEST LEG OF clk_cfg
+# clk_cfg is balanced against clk_core in the functional mode, so its test leg may add no more than the short wire
+# from the clk_core pin to its mux. The builder would hang that input on the tree that it builds to reach the far
+# muxes of the port clocks, which made clk_cfg 0.5 to 0.8 ns late in the shift mode. The input is taken off before
+# the tree and put back on the pin's own net after it.
+set cfg_test_pin [[$block findInst u_cfg_clock_mux.u_cell] findITerm A1]
+$cfg_test_pin disconnect
+
 # TREES
 # The kit's fanout limit of 8 holds on clock nets too. Clusters of 7 leave each leaf room for an SRAM. Options that
 # only the tool in use knows, such as a skew bound, come from its hook.
@@ -83,6 +91,8 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/clock_tre
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 7 {*}$tree_options
 report_cts -out_file $reports/clock_tree_cts.rpt
+
+$cfg_test_pin connect [$block findNet clk_core]
 
 # Each SRAM takes the nearest leaf of clk_core that drives only flops and has room under the fanout limit.
 set leaves {}

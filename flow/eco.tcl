@@ -45,7 +45,8 @@ foreach port [$block getBTerms] {
 # TEST-CLOCK LEGS
 # In the shift mode the test clock reaches the receive, transmit and control trees through the test input of their
 # root muxes. A leg whose domain arrives more than 0.1 ns ahead of the clk_core tree gets delay cells at its mux
-# until it no longer does, so that the functional trees are left as they are.
+# until it no longer does, so that the functional trees are left as they are. The smallest delay cell adds about
+# 0.2 ns at the slow corner, so each one leaves the leg nearer to clk_core than it was.
 set_mode func
 foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
   set domain([get_full_name $pin]) [get_name [lindex [get_property $pin clocks] 0]]
@@ -84,7 +85,7 @@ dict for {clock mux} $legs {
   set added 0
   while {$lead > 0.1 && $added < 8} {
     set pin [get_pins $mux/A1]
-    set buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name eco_leg_${clock} \
+    set buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name eco_leg_${clock} \
       -net_name eco_leg_${clock}]
     lappend touched [get_full_name [get_nets -of_objects $pin]] [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]]
     incr added

@@ -117,10 +117,122 @@ foreach blockage $channels {
   odb::dbBlockage_destroy $blockage
 }
 
+# TIE CELLS AT THE REGISTERS
+# The registers without a reset hold RESET_B high from the one tie cell that synthesis left, and timing-driven
+# placement hangs those 4,070 pins on a tree of inverters, which repair then grows to about 700 cells across the core.
+# Now that the registers stand near their places, each tied pin is followed back through the tree to its level, and
+# the pins, taken in turn along bands of 40 um, are cut into groups of at most 8 within 100 um of the first, each
+# with a tie cell at its middle. The registers stand about 2 to a 40 um square, so a shorter reach leaves most
+# groups short of 8. A constant net has no timing, and 100 um of wire is far inside the tie cell's load limit.
+set tie_band [ord::microns_to_dbu 40]
+set tie_span [ord::microns_to_dbu 100]
+set db [ord::get_db]
+set tie_masters [dict create 1 [list [$db findMaster sg13g2_tiehi] L_HI] 0 [list [$db findMaster sg13g2_tielo] L_LO]]
+set buffers {}
+set bands [dict create]
+foreach tie [lmap inst [$block getInsts] {expr {[string match sg13g2_tie* [[$inst getMaster] getName]] ? $inst : [continue]}}] {
+  if {[$tie isDoNotTouch]} continue
+  set output [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set level [string match sg13g2_tiehi [[$tie getMaster] getName]]
+  set nets [list [list [$output getNet] $level]]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net level
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        set driven [[lindex [lmap pin [$load getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getNet]
+        lappend nets [list $driven [expr {[string match sg13g2_inv_* $master] ? !$level : $level}]]
+        lappend buffers [list $load $driven]
+      } elseif {![[$load getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend bands [list $level [expr {$x / $tie_band}] [expr {$y / $tie_band}]] [list $x $y $iterm]
+      }
+    }
+  }
+}
+
+set count 0
+set pins 0
+foreach level [lsort -unique [lmap key [dict keys $bands] {lindex $key 0}]] {
+  lassign [dict get $tie_masters $level] master pin
+  set loads {}
+  foreach row [lsort -integer -unique [lmap key [dict keys $bands] {lindex $key 2}]] {
+    set line {}
+    foreach key [dict keys $bands] {
+      if {[lindex $key 0] == $level && [lindex $key 2] == $row} {
+        lappend line {*}[dict get $bands $key]
+      }
+    }
+    lappend loads {*}[lsort -integer [expr {$row % 2 ? "-decreasing" : "-increasing"}] -index 0 $line]
+  }
+
+  set groups {}
+  set group {}
+  foreach load $loads {
+    if {[llength $group]} {
+      set distance [expr {abs([lindex $load 0] - [lindex $group 0 0]) + abs([lindex $load 1] - [lindex $group 0 1])}]
+    }
+    if {[llength $group] == $tie_group || ([llength $group] && $distance > $tie_span)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set name tie_cell_[incr count]
+    set new_tie [odb::dbInst_create $block $master $name]
+    $new_tie setLocation $x $y
+    $new_tie setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    [$new_tie findITerm $pin] connect $net
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $net
+      incr pins
+    }
+    $new_tie setDoNotTouch 1
+    $net setDoNotTouch 1
+  }
+}
+puts "$pins cell pins on $count tie cells"
+
+# The emptied trees go from the leaves up, and a tie cell that drives nothing goes with them.
+foreach entry [lreverse $buffers] {
+  lassign $entry buffer driven
+  if {[$buffer isDoNotTouch]} continue
+  set inputs [lmap iterm [$driven getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $inputs] && ![llength [$driven getBTerms]]} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $driven
+  }
+}
+foreach tie [lmap inst [$block getInsts] {expr {[string match sg13g2_tie* [[$inst getMaster] getName]] ? $inst : [continue]}}] {
+  set net [[lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  if {$net eq "NULL"} {
+    odb::dbInst_destroy $tie
+  } elseif {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $tie
+  }
+}
+global_connect
+
 # PORTS AND DRIVE LIMITS
-# The scan and mode pins are under case analysis, so their nets are buffered on request.
+# The scan and mode pins are under case analysis, so their nets are buffered on request. Setup repair would later take
+# out or move some port buffers, which left long bare wires on inputs, so they are kept from it.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+set_dont_touch [get_cells {input* output*}]
 repair_design -case_ports
 
 set stage global_place

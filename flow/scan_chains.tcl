@@ -224,4 +224,11 @@ close $summary
 
 global_connect
 
+# Setup repair would take out or move the port buffers of the chains, which left bare wires across the core.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_*_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 write_db $build/7_scan_chains.odb
