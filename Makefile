@@ -227,6 +227,22 @@ $(BUILD)/layout.png: $(BUILD)/13_final.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL) PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl \
 	  > $(LOGS)/layout_picture.log 2>&1 || { tail -20 $(LOGS)/layout_picture.log; exit 1; }
 
+# RECORDS
+# Cell classes of the final layout, and the worst paths and port budgets of the last whole sign-off run.
+SIGNOFF_OUT ?= build/signoff/swf
+RUN ?= unnamed
+FAST_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+.PHONY: cell-classes worst-paths
+
+cell-classes: $(FINAL) $(BUILD)/8_detail_place.def scripts/cell_classes.py
+	python3 scripts/cell_classes.py --def $(FINAL) --synth $(BUILD)/1_synth.v --stage-defs $(BUILD)/8_detail_place.def \
+	  --liberty $(FAST_LIBERTY) --flow flow --run $(RUN) --out runs/cells.rst
+
+worst-paths: scripts/worst_paths.py
+	python3 scripts/worst_paths.py --signoff $(SIGNOFF_OUT) --out runs/paths.rst
+
 # SIGN-OFF BEFORE ROUTING
 early: $(PLACED)
 	signoff run $(SIGNOFF) --early $(PLACED)

@@ -17,3 +17,8 @@ route_6,2026-12-23,uncommitted,final,1.065,0.000,clk_core,0.092,0,0,-,-
 route_9,2026-12-23,uncommitted,global route,-,-,-,-,1,-,-,-
 route_10,2026-12-23,b00f268,final,1.113,0.000,clk_core,0.092,0,0,910855,51
 route_11,2026-12-23,2b93ea7,final,1.113,0.000,clk_core,0.092,0,0,910855,51
+ties_40um,2026-12-23,uncommitted,global place,-,-,-,-,-,-,-,-
+ties_100um,2026-12-23,uncommitted,global route,-,-,-,-,1,-,-,-
+ties_ports,2026-12-23,uncommitted,final,-,-,-,-,0,0,-,-
+cfg_leg_sd3,2026-12-23,uncommitted,final,0.833,0.000,clk_core,0.099,0,0,-,-
+route_12,2026-12-23,27eb585,final,0.833,0.000,clk_core,0.099,0,0,893004,51
