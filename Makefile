@@ -241,7 +241,7 @@ cell-classes: $(FINAL) $(BUILD)/8_detail_place.def scripts/cell_classes.py
 	  --liberty $(FAST_LIBERTY) --flow flow --run $(RUN) --out runs/cells.rst
 
 worst-paths: scripts/worst_paths.py
-	python3 scripts/worst_paths.py --signoff $(SIGNOFF_OUT) --out runs/paths.rst
+	python3 scripts/worst_paths.py --signoff $(SIGNOFF_OUT) --run $(RUN) --out runs/paths.rst
 
 # SIGN-OFF BEFORE ROUTING
 early: $(PLACED)

@@ -1,6 +1,67 @@
 Whole sign-off on the routed layout
 ===================================
 
+make signoff on route_12
+------------------------
+
+``SIGNOFF_ARGS=--record make signoff`` ran at commit 65217af on the layout ``route_12`` and wrote
+the run list ``runs/signoff.csv``. It rebuilt nothing, since every stage was current, and took
+75 minutes, 69 of them in the sign-off run (DRC alone 4,112 s, with a second DRC run beside it).
+It ended::
+
+    PASS layout               1 s
+    PASS signoff           4121 s
+    PASS scan-shift          55 s
+    PASS xcheck               1 s
+    PASS clock-report       240 s
+    PASS stop-restart        26 s
+    make signoff: 6 passed, 0 failed; SIGNOFF PASS swf: 29 passed; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+The sign-off run's own lines for the checks that the closure changed::
+
+    PASS  clocks       25 of 25 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 16 (all): rtl/swf_reset_ctrl.sv:58: u_reset_ctrl.cycle_start_seen is never reset
+            note: survivor 99 (control): rtl/swf_cross_fifo.sv:138: u_rx_port2.u_buffer.read_hold stuck at 0 ...
+    PASS  drc          3 of 3 items passed, 4112 s
+    PASS  goals        5 of 5 items passed, 0 s
+
+The worst paths and the port budgets of this run are in the record *Worst paths and port
+budgets*. Its figures against the earlier signed-off layout:
+
+======================  ===============  ===============
+Figure                  ``route_4``      ``route_12``
+======================  ===============  ===============
+placed cells            46,411           41,629
+cell area               926,073 um2      893,004 um2
+utilization             51.9%            51.0%
+setup slack             0.868 ns         0.767 ns
+hold slack              0.079 ns         0.097 ns
+clock_skew_ns           0.617 ns         0.326 ns
+IR drop                 0.08%            0.09% (1.09 mV)
+power, workload         51.8 mW          51.3 mW
+wire length             3.83 m           3.49 m
+bench run time          25 to 45 s       14.3 s
+======================  ===============  ===============
+
+The step ``xcheck`` took one second because its results were current. The scan shift and the
+stop-restart simulation ran on the final netlist of ``route_12`` (8 of 8 chains, and 20 seeds,
+400 stops, no loss and a worst recovery of 616 ns on each of the RTL and the netlist).
+
+The two surviving mutants were compared with the design outside the sign-off command, with the
+receive port and parser (mutant 99) and the reset control (mutant 16) proved equal at every
+output by a model checker and, for mutant 16, also by the equivalence program, each check shown
+to fail on a deliberately different copy. Mutant 16 changes a register that its only reader
+ignores while the core reset is low, and mutant 99 changes ``read_valid`` only while the port is
+down, when the parser ignores it. Neither can be seen at the block's pins, so no test can catch
+them. The sign-off command's own proof has 20 s a mutant on the whole block, which was not enough
+to settle them, so it counts them as survivors. These proof scripts are not in the repository.
+
+Earlier runs
+------------
+
 The whole sign-off read the final DEF and GDS of ``route_2`` with the synthesis netlist. Its first run ended in
 SIGNOFF FAIL with 25 checks passed and five failed. Every layout check passed.
 

@@ -272,6 +272,7 @@ def title(text, underline):
 def main():
     parser = argparse.ArgumentParser(description="Writes the worst paths and port budgets of a sign-off run.")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off run")
+    parser.add_argument("--run", default=None, help="name of the run that built the layout")
     parser.add_argument("--out", required=True, help="record to write")
     arguments = parser.parse_args()
 
@@ -332,7 +333,8 @@ def worst_of(paths, checks):
 
 def write_record(arguments, folder, modes, corners, data):
     relative = os.path.relpath(os.path.abspath(folder))
-    lines = [f"Written by scripts/worst_paths.py from {relative}.", ""]
+    run = f" (run {arguments.run})" if arguments.run else ""
+    lines = [f"Written by scripts/worst_paths.py from {relative}{run}.", ""]
     lines += title("Worst paths and port budgets", "=")
     lines += [f"The figures come from the timing reports of the sign-off run in {relative}, which time the routed "
               "layout on its extracted wires with propagated clocks. Each path report holds the five worst paths of "
@@ -374,7 +376,8 @@ def write_record(arguments, folder, modes, corners, data):
     lines += table(["Mode", "Corner", "Check", "Group", "Slack", "Start", "End"], rows)
     missing = [row for row in rows if row[4] == "no such path in the reports"]
     if missing:
-        lines += [", ".join(sorted({f"{row[2]} in mode {row[0]} at {row[1]}" for row in missing})).capitalize()
+        listed = ", ".join(sorted({f"{row[2]} in mode {row[0]} at {row[1]}" for row in missing}))
+        lines += [listed[:1].upper() + listed[1:]
                   + ": the reports hold no such path, because no endpoint of that check is timed there.", ""]
 
     # EXCERPTS
