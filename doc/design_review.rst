@@ -124,9 +124,10 @@ fixed in the plan and the interface note.
      - high
      - The output stage and its frame-open flag are reset synchronously, from the request after
        two ``tx_clk`` stages. With a frame open, one of the first three ``tx_clk`` edges after the
-       request sends one byte with ``txN_end`` and ``txN_error``, also after a lost clock
-       returns.
-     - ``resets``, ``clock_stop``
+       edge that samples the request sends one byte with ``txN_end`` and ``txN_error``, also after
+       a lost clock returns.
+     - ``resets`` (the request on 24 phases of ``tx_clk``, four of them within 50 ps of an edge),
+       ``clock_stop``, the 20-seed stop-restart run
    * - S4
      - A frame is granted in the cycle before ``TX_STOP`` takes effect. The stop reaches the
        ``tx_clk`` domain before the head word, every port reads idle, and the gate closes on the

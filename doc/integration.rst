@@ -7,8 +7,8 @@ TopMetal2 is left free for the chip's grid. These notes give what the chip must 
 and registers are in the interface note (Saraburi-SWF interface), and the clocks, floorplan and budgets in the plan
 (Saraburi-SWF plan).
 
-Figures below come from the hand-off of run ``route_4`` (``make handoff BUILD=build/route4``, recorded in the run
-record "Hand-off views of route_4"). The final layout will be handed off from ``build/flow`` by the same command.
+Figures below come from the hand-off of the final layout, run ``route_12`` (``make handoff`` on ``build/flow``),
+recorded in the run record "Hand-off views".
 
 Hand-off views
 --------------
@@ -77,9 +77,7 @@ trees built and the clocks propagated, so they hold numbers only.
 
 The port delays count from the mean clock arrival at the block's registers. In the files this is written as
 ``-reference_pin`` on the clock pin of the register nearest that mean at both corners. Both files keep the block's
-own boundary (``sg13g2_buf_4`` as driver, 20 fF of load) and its 5% on-chip variation derate. Read with the netlist
-and ``swf_top_slow.spef``, they give the flow's own slack at the slow corner (route_4: functional setup 0.997 ns and
-hold 0.289 ns, shift setup 3.756 ns and hold 0.309 ns).
+own boundary (``sg13g2_buf_4`` as driver, 20 fF of load) and its 5% on-chip variation derate.
 
 Pins
 ----
@@ -141,7 +139,7 @@ block.
 The chip's grid must cross the straps on TopMetal2 and join them through TopVia2. The block uses Metal1 to
 TopMetal1 itself, and the abstract blocks these layers over the whole die, so no chip wire may enter the block on
 them except at its pins. The specification allows 3% static drop on each rail for the chip and the block together.
-The block dropped 0.08% (1.0 mV) when fed at every TopMetal1 pin (sign-off ``ir`` on route_4), so the chip's grid
+The block dropped 0.09% (1.09 mV) when fed at every TopMetal1 pin (sign-off ``ir`` on route_12), so the chip's grid
 has almost all of the allowance.
 
 Antennas
@@ -157,8 +155,8 @@ Almost every input meets a single buffer near its pin, and no input net but that
 diffusion. The
 kit allows a cumulative metal area of 200 times the gate area on a net that reaches less than 0.16 um2 of diffusion
 (rules Ant.b and Ant.g), and 20 times the gate area of vias (Ant.d). The smallest gate area on an input is
-0.1807 um2, which allows 36.1 um2. The block's own wire on the input nets is up to 34.4 um2 (``rst_core_n``, on a
-larger gate), and the tightest input is ``cfg_wdata[25]``, where 33.2 um2 are left (route_4).
+0.1807 um2, which allows 36.1 um2. The block's own wire on the input nets is up to 31.3 um2 (``rst_core_n``, on a
+larger gate), and the tightest input is ``rx2_data[4]``, where 33.3 um2 are left (route_12).
 
 The rule for the chip is therefore that an input net of the block may carry at most 33 um2 of metal, summed over all
 layers, before a diffusion of 0.16 um2 or more joins it. That is about 160 um of minimum-width wire on Metal2 to
@@ -180,26 +178,26 @@ Clocks and resets
      - Mean insertion, fast (ns)
    * - ``clk_core``
      - 7.5 ns
-     - 1.413
-     - 0.619
+     - 1.622
+     - 0.708
    * - ``clk_cfg``
      - 15.0 ns
-     - 1.526
-     - 0.662
+     - 1.724
+     - 0.751
    * - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
      - 7.999 ns
-     - 1.121, 1.010, 0.939
-     - 0.487, 0.439, 0.403
+     - 0.886, 0.822, 0.721
+     - 0.385, 0.356, 0.308
    * - ``tx_clk``
      - 7.999 ns
-     - 0.911
-     - 0.390
+     - 0.765
+     - 0.328
    * - ``clk_test`` (shift, on ``clk_core``)
      - 20.0 ns
-     - 1.499
-     - 0.654
+     - 1.668
+     - 0.726
 
-Insertion is the mean clock arrival at the block's registers from its pin (route_4). The timing models hold these
+Insertion is the mean clock arrival at the block's registers from its pin (route_12). The timing models hold these
 delays in their arcs.
 
 - ``clk_cfg`` is ``clk_core`` divided by two. Both must come from one source with their rising edges aligned at the
@@ -244,16 +242,16 @@ a mux-D scan flop, in eight chains from ``scan_in[k]`` to ``scan_out[k]``, each 
      - Flops per chain
      - Lockup latches
    * - 0 to 5
-     - 1,176 or 1,177
+     - 1,177
      - none
    * - 6
-     - 1,176
+     - 1,177
      - 3
    * - 7
-     - 1,177
+     - 1,178
      - 2
 
-The chains hold 9,411 flops in all (route_4). A lockup latch stands where a chain crosses from one clock tree to
+The chains hold 9,417 flops in all (route_12). A lockup latch stands where a chain crosses from one clock tree to
 another. The chains end on no synchronizer's first stage.
 
 In the functional mode both scan controls must be tied low. ``scan_in`` is then idle, while ``scan_out`` follows
@@ -267,7 +265,7 @@ without the driving cell, so its input arcs start from an ideal edge and the chi
 SRAM views at the fast corner are characterized at -55 C, the cells at -40 C.
 
 The slow model was checked in a top that holds the block alone, with the block's port delays counted from the clock
-pins (route_4):
+pins (route_12):
 
 .. list-table::
    :header-rows: 1
@@ -279,18 +277,18 @@ pins (route_4):
    * - inputs with a port budget
      - 136
      - -0.001
-     - 0.000
+     - +0.001
    * - outputs with a port budget
      - 117
      - -0.003
      - -0.003
    * - inputs under ``set_max_delay`` (``scan_in``, resets, ``cycle_start``)
      - 11
-     - +1.868
+     - +2.084
      - no hold check
    * - outputs under ``set_max_delay`` (``scan_out``)
      - 8
-     - -2.062
+     - -2.232
      - no hold check
 
 A positive difference means the model shows more slack than the block. Known limits:
@@ -311,16 +309,13 @@ A positive difference means the model shows more slack than the block. Known lim
 Open items
 ----------
 
-- The views described here are those of route_4, which was built before the change that resets the ``tx_clk``
-  domain from two stages after the request. The final layout must be handed off from ``build/flow`` and the figures
-  in these notes replaced by that run's.
-- The block has no metal or active fill, only filler cells. The kit's density rules, run once on the GDS of
-  route_4, failed 13 rules: the global minimum on Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and the 800 by
-  800 um window minimum on Metal1 to Metal5 (run record "Hand-off views of route_4", section Density). TopMetal2 is
-  the chip's to fill. The others need fill in the block's GDS, or an agreement that the chip's fill generator covers
-  the block, before the final hand-off.
+- The block has no metal or active fill, only filler cells. The kit's density rules, run once on the final GDS,
+  fail 13 rules (run record "Hand-off views", section Final layout, route_12): the global minimum on Activ
+  (32.4% against 35%), Metal1 to Metal5 (10.8% to 25.5% against 35%), TopMetal1 (5.7% against 25%) and TopMetal2,
+  and the 800 by 800 um window minimum of 25% on Metal1 to Metal5 (lowest window 7.1%, on Metal2). TopMetal2 is the
+  chip's to fill. The others need fill in the block's GDS, or an agreement that the chip's fill generator covers
+  the block.
 - The chip's antenna check must use the areas in the abstract, or a deck that does not count a driver joined above
   the block's pin.
 - No capture mode is constrained. Capture with ``scan_en`` low runs at the functional clocks and was not timed.
-- The shift-mode test clock spreads over 0.617 ns at the slow corner, against 0.6 ns per domain, which stands open
-  in the block's own sign-off.
+- The timing models cover the functional mode only.

@@ -431,6 +431,13 @@ Skew is at most 0.6 ns in each domain and between ``clk_core`` and ``clk_cfg``, 
 most 3.0 ns at the slow corner. The test-clock muxes and the ``tx_clk`` stop gate sit next to
 their root pins.
 
+In the shift mode the test clock reaches the receive and transmit trees through a small tree from
+the ``clk_core`` pin to their muxes, which the builder balances to the farthest mux. That brings
+the shallow port-clock trees level with ``clk_core``. The ``clk_cfg`` tree is already balanced to
+``clk_core`` in the functional mode, so its mux takes the test clock straight from the pin. The
+ECO stage adds a delay cell to any test leg that leads ``clk_core`` by more than 0.1 ns, which
+leaves the functional trees as they are.
+
 The receive and transmit trees were planned to stay in the south band. In the layout the placer
 spreads the receive and transmit logic up to about 1,000 um from the south edge, next to the
 egress channels it talks to, and the trees follow it. A fence that held the port units in the band
@@ -448,8 +455,11 @@ chain ends on the first stage of a synchronizer. Shift runs at 50 MHz.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that last changed ``rtl/`` ("Clear the address table after a core
-reset"). A later change to the RTL needs a reason from a report, a review or a failing test.
+The RTL was frozen at the commit "Clear the address table after a core reset". It changed once
+since, in "Transmit port: reset the tx_clk domain from two stages after the request", for the
+design review's finding that a transmit reset in the setup window of a ``tx_clk`` edge could end
+a frame without ``txN_error``. A later change to the RTL needs a reason from a report, a review or
+a failing test.
 
 Sizing
 ------
@@ -457,9 +467,14 @@ Sizing
 ``GATE_LIST_DEPTH`` sets the gate-list entries per port, 4 to 16 allowed. The first synthesis at
 the default of 8 came to 30,918 cells (make synth, counted by unit below), 82 from the planned
 31,000, and a depth of 4 or 12 moves the count by about 900 cells. We keep 8. The count is the
-synthesized netlist. The routed layout holds about 46,800 standard cells without fill, because
-the clock trees, hold repair, port and fanout buffers and the tie cells of the macros' BIST and
-mask pins (2,067) come on top, and no depth from 4 to 16 brings that figure near 31,000.
+synthesized netlist, which holds 30,961 standard cells since the transmit reset was moved to two
+``tx_clk`` stages. The routed layout ``route_12`` holds 41,629 standard cells without fill. Scan
+adds no cells, since the flops are swapped for their scan twins, and on top come 7,383 fanout and
+repair buffers, 2,554 clock tree cells, 1,786 hold buffers and delay cells, 901 tie cells at the
+SRAM test and mask pins and at the registers without a reset, and 271 port buffers, while repair
+takes out about 2,200 of the buffers that synthesis placed. No depth from 4 to 16 brings the
+routed figure near 31,000. The causes of each class are traced in the run record *Standard cells
+by class*.
 
 .. list-table::
    :header-rows: 1

@@ -1,12 +1,76 @@
-Hand-off views of route_4
-=========================
+Hand-off views
+==============
+
+Final layout, route_12
+----------------------
+
+``make handoff`` built the views from ``build/flow`` after the layout ``route_12`` had been signed
+off. Both SDC files passed their stand-alone read, the pins agree between the abstract, the slow
+model and the netlist (285), and the model's boundary timing differs from the block's by at most
+3 ps on every port with a budget::
+
+    PASS swf_func.sdc: read alone with the netlist, clocks clk_cfg, clk_core, rx_clk0, rx_clk1, rx_clk2, tx_clk
+    PASS swf_shift.sdc: read alone with the netlist, clocks clk_test
+    group                       ports  model-own  port
+    input hold, budgeted          136      0.001  cfg_awaddr[11]
+    input setup, bounded           11      2.084  scan_in[1]
+    input setup, budgeted         136     -0.001  cfg_awaddr[9]
+    output hold, budgeted         117     -0.003  cfg_rdata[9]
+    output setup, bounded           8     -2.232  scan_out[2]
+    output setup, budgeted        117     -0.003  tx1_data[6]
+
+The bounded ports (``scan_in``, ``scan_out``, the resets and ``cycle_start``) differ by about the
+clock insertion, as explained for route_4 below.
+
+The antenna table of the abstract::
+
+    pins: 285 signal pins, 154 inputs without a diode, 5 inputs that reach no gate
+    gate: smallest 0.1807 um2 on cfg_araddr[10], largest block wire on a bare input 31.28 um2
+    rule: ratio 200 without a diode of 0.16 um2 or more, top metal at most 33.31 um2 (rx2_data[4])
+
+A first hand-off of the layout before ``route_12`` showed 320.68 um2 of block wire on
+``scan_in[4]``, whose port buffer setup repair had moved 1.6 mm from the pin. That table gave
+the chip a negative allowance (-284.54 um2) on the pin and led to the port buffers being kept
+from repair (run record *Cell growth from synthesis to the routed layout*).
+
+The density rules ran once on the final GDS, as for route_4 below, with
+``signoff run signoff/swf_density.toml -D build=build/flow --only drc --out
+build/signoff-handoff-density``. They took 4,000 s beside the whole sign-off run and failed the
+same 13 rules, with the figures of the marker file::
+
+    FAIL  drc          3 of 16 items passed, 4000 s
+
+========  ===============  ==========  =====  ================  ===========================
+Rule      Windows failing  Lowest      Limit  Area short (um2)  Lowest window (um)
+========  ===============  ==========  =====  ================  ===========================
+AFil.g    die              32.44%      35%    93,121
+M1.j      die              25.53%      35%    345,110
+M2.j      die              13.75%      35%    773,866
+M3.j      die              16.82%      35%    662,046
+M4.j      die              16.10%      35%    688,543
+M5.j      die              10.78%      35%    882,161
+TM1.c     die               5.73%      25%    702,023
+TM2.c     die               0.00%      25%    910,562
+M1Fil.h   4                22.53%      25%    15,828            (0, 0) to (800, 800)
+M2Fil.h   18                7.06%      25%    114,832           (800, 549) to (1,600, 1,349)
+M3Fil.h   14               10.61%      25%    92,093            (800, 549) to (1,600, 1,349)
+M4Fil.h   14                7.49%      25%    112,060           (800, 549) to (1,600, 1,349)
+M5Fil.h   18                7.51%      25%    111,960           (800, 549) to (1,600, 1,349)
+========  ===============  ==========  =====  ================  ===========================
+
+TM2.c is the chip's layer. The others need metal and active fill, which the block does not have.
+We list them as open. No other check beyond the view checks and density was run on the
+hand-off files, which are the signed-off files copied.
+
+First hand-off, route_4
+-----------------------
 
 We built the hand-off views from the copy of the signed-off layout ``route_4`` with ``make handoff
 BUILD=build/route4``, which took 37 s. The views, their checks and the density rules are recorded here. Every
-figure below is from this run.
+figure in this section is from that run.
 
 Timing views at one corner each
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The earlier script sourced the platform file, which reads the slow libraries, and then read the typical or fast
 ones on top. The typical and fast sessions therefore held two corners::
@@ -32,7 +96,7 @@ another layout. The target now reads the final files of ``BUILD`` alone, through
 never starts the layout stages.
 
 Stand-alone constraints
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The copies handed over before were the project's own SDC files, which source the sign-off procedures for the port
 budgets. The new files are written by ``write_sdc`` after both modes have been read as the flow reads them, with the
@@ -52,7 +116,7 @@ Read with the netlist and the slow SPEF, the new files give the flow's final fig
 picosecond: functional setup 0.997 ns and hold 0.289 ns, shift setup 3.756 ns and hold 0.309 ns.
 
 Antenna areas
--------------
+~~~~~~~~~~~~~
 
 The router's abstract already carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on every pin whose net reaches a
 gate or a diffusion. Our own sum over the routed DEF and the cells' LEF agrees with it on all 285 signal pins, and the
@@ -70,7 +134,7 @@ The same script without the cells' LEF stops with ``FAIL cells: sg13g2_buf_2 pin
 view``. Our wire area leaves out via pads, and for ``scan_en`` it gives 124.5 um2 against the router's 128.5.
 
 Views against the block
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The abstract, the slow model and a top that holds the block alone were read into the timer and timed under the
 functional SDC with the port delays counted from the clock pins. The block's netlist with ``swf_top_slow.spef`` was
@@ -97,7 +161,7 @@ copy of the abstract without ``tx0_valid`` fails the check with ``FAIL pins: tx0
 and the model``.
 
 Density
--------
+~~~~~~~
 
 ``signoff/swf.toml`` cannot be included with another layout: a configuration that included it and named the
 route_4 files was refused with ``SIGNOFF ERROR: ... files.gds is already set, to another value, by an included
@@ -139,7 +203,7 @@ maximum. TM2.c is the chip's layer and is left empty by design. The others need 
 GDS.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - The views were checked at the slow corner only, and the typical and fast models at two ports each.
 - The shift mode has no model, and its SDC was read but not compared with a model.
