@@ -7,8 +7,8 @@ TopMetal2 is left free for the chip's grid. These notes give what the chip must 
 and registers are in the interface note (Saraburi-SWF interface), and the clocks, floorplan and budgets in the plan
 (Saraburi-SWF plan).
 
-Figures below come from the hand-off of the final layout, run ``route_12`` (``make handoff`` on ``build/flow``),
-recorded in the run record "Hand-off views".
+These notes describe release 1.0. Figures below come from the hand-off of its layout, run ``route_12``
+(``make handoff`` on ``build/flow``), recorded in the run record "Hand-off views".
 
 Hand-off views
 --------------

@@ -527,3 +527,11 @@ by class*.
    * - Total
      -
      - 30,918
+
+Release
+-------
+
+Release 1.0 is the layout ``route_12``, built from the design files of commit 65217af. Its whole
+sign-off run and the release run (``--release``) both ended in SIGNOFF PASS, the latter with 30
+checks passed and its figures within 2% of the recorded run list. The README gives the figures,
+the open items and the hand-off views of the release.

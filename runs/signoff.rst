@@ -59,6 +59,16 @@ down, when the parser ignores it. Neither can be seen at the block's pins, so no
 them. The sign-off command's own proof has 20 s a mutant on the whole block, which was not enough
 to settle them, so it counts them as survivors. These proof scripts are not in the repository.
 
+Release run
+-----------
+
+``signoff run signoff/swf.toml --release --out build/signoff-release`` read the files of commit
+b73f61d, which differ from the run above only in the run list that it wrote. It took 31 minutes
+on an otherwise idle machine (DRC 1,139 s) and ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS swf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Earlier runs
 ------------
 
