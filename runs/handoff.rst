@@ -59,7 +59,38 @@ M5Fil.h   18                7.51%      25%    111,960           (800, 549) to (1
 ========  ===============  ==========  =====  ================  ===========================
 
 TM2.c is the chip's layer. The others need metal and active fill, which the block does not have.
-We list them as open. No other check beyond the view checks and density was run on the
+We list them as open.
+
+Fill trial, not adopted
+~~~~~~~~~~~~~~~~~~~~~~~
+
+To size the fix, we rebuilt the layout in ``build/filltrial`` with one added step at the end of the
+fill stage, ``density_fill -rules $platform/fill.json`` (the router's fill with the platform's
+rules: 2 by 5 um shapes, 1.0 um from other metal, on every layer up to TopMetal2). It added
+289,565 shapes and moved setup by -0.011 ns (0.822 ns at the router's final report). The density
+rules on that GDS then read:
+
+========  ===============  ==========  ================
+Rule      Windows failing  Lowest      Area short (um2)
+========  ===============  ==========  ================
+AFil.g    die              32.44%      93,121
+M1.j      die              26.76%      299,990
+M2.j      die              26.11%      323,796
+M3.j      die              28.35%      242,146
+M4.j      die              32.33%      97,383
+M5.j      die              33.52%      54,041
+M1Fil.h   2                24.05%      6,099
+M2Fil.h   8                15.06%      63,606
+M3Fil.h   7                19.28%      36,612
+M4Fil.h   6                20.43%      29,225
+M5Fil.h   1                24.06%      6,023
+========  ===============  ==========  ================
+
+TopMetal1 and TopMetal2 passed, but TopMetal2 is the chip's and must stay empty in the block,
+and 11 rules still failed, so the step was not adopted and the released layout has no metal fill.
+The next attempt needs rules of our own: no TopMetal2, smaller shapes and a smaller distance to
+other metal where the kit allows it, and Activ fill, which this step does not draw. The rest of
+the kit's deck on the filled GDS had not finished when this record was written. No other check beyond the view checks and density was run on the
 hand-off files, which are the signed-off files copied.
 
 First hand-off, route_4

@@ -22,3 +22,4 @@ ties_100um,2026-12-23,uncommitted,global route,-,-,-,-,1,-,-,-
 ties_ports,2026-12-23,uncommitted,final,-,-,-,-,0,0,-,-
 cfg_leg_sd3,2026-12-23,uncommitted,final,0.833,0.000,clk_core,0.099,0,0,-,-
 route_12,2026-12-23,27eb585,final,0.833,0.000,clk_core,0.099,0,0,893004,51
+fill_trial,2026-12-23,uncommitted,final,0.822,0.000,clk_core,0.099,0,-,-,-
