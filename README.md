@@ -76,7 +76,9 @@ outputs over the three corners of the functional mode, setup at the slow corner 
   the final GDS outside the sign-off configuration, fail 13 rules: the global minimum on Activ
   (32.4% against 35%), Metal1 to Metal5 (10.8% to 25.5% against 35%), TopMetal1 (5.7% against
   25%) and TopMetal2 (the chip's layer), and the window minimum of 25% on Metal1 to Metal5
-  (lowest window 7.1%, Metal2). See `runs/handoff.rst`, section Final layout, route_12.
+  (lowest window 7.1%, Metal2). See `runs/handoff.rst`, section Final layout, route_12. A trial
+  with the router's fill step and the platform's rules still failed 11 of them and filled
+  TopMetal2, so it was not adopted (same record, section Fill trial).
 - The specification's limits plan 62,000 cells (sign-off `size`), where the requirements ask for
   about 31,000. The synthesized netlist has 30,961, so the check passes either way.
 - Two mutants survive in sign-off (16 and 99). Both were shown equal to the design at every pin
