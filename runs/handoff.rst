@@ -59,7 +59,8 @@ M5Fil.h   18                7.51%      25%    111,960           (800, 549) to (1
 ========  ===============  ==========  =====  ================  ===========================
 
 TM2.c is the chip's layer. The others need metal and active fill, which the block does not have.
-We list them as open.
+We list them as open. No other check beyond the view checks and density was run on the hand-off
+files, which are the signed-off files copied.
 
 Fill trial, not adopted
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -89,10 +90,11 @@ M5Fil.h   1                24.06%      6,023
 TopMetal1 and TopMetal2 passed, but TopMetal2 is the chip's and must stay empty in the block,
 and 11 rules still failed, so the step was not adopted and the released layout has no metal fill.
 The next attempt needs rules of our own: no TopMetal2, smaller shapes and a smaller distance to
-other metal where the kit allows it, and Activ fill, which this step does not draw. On the filled GDS the kit's main rule decks and five of the six groups of extra rules wrote no
+other metal where the kit allows it, and Activ fill, which this step does not draw.
+
+On the filled GDS the kit's main rule decks and five of the six groups of extra rules wrote no
 marker. The last group of extra rules had not finished when this record was written, so the
-trial is not known to be clean. No other check beyond the view checks and density was run on the
-hand-off files, which are the signed-off files copied.
+trial is not known to be clean.
 
 First hand-off, route_4
 -----------------------
