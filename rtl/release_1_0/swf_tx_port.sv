@@ -1,0 +1,186 @@
+// Line transmit port: crossing buffer from the core, unpacker and output register.
+module swf_tx_port
+  import swf_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  // CORE SIDE
+  input  logic       clk_core,
+  input  logic       core_rst_n,
+  input  logic       port_reset,
+  input  logic       scan_mode,
+  input  logic       tx_write,
+  input  word_t      tx_word,
+  output logic [3:0] tx_level,
+
+  // LINE SIDE
+  input  logic       tx_clock,
+  input  logic       tx_clock_free,
+  output logic [7:0] tx_data,
+  output logic       tx_valid,
+  output logic       tx_start,
+  output logic       tx_end,
+  output logic       tx_error,
+  output logic       tx_idle,
+  output logic       port_down,
+  output logic       underrun
+);
+
+  localparam logic [4:0] GAP_CYCLES = 5'd20;  // 12 of gap and 8 of preamble
+
+  // PORT RESET
+  // The synchronizer runs on the free clock so that it releases whatever the gate does. It
+  // asserts at once, at any point of the clock period. Two more stages on the free clock pass
+  // the request on just after an edge, and every flop of this domain is reset from them: the
+  // buffer's read side and the byte index by their clear pins, the output stage synchronously
+  // at the next edge. An assertion can then no longer clear the buffer in the setup window of
+  // an edge at which the output stage still samples it, so all output flops decide on the same
+  // values and an open frame always ends with both end and error. The first stage already
+  // holds off a frame start, so that no word left over from before the request starts a frame
+  // in the edge before the reset acts.
+  logic       tx_rst_n;
+  logic [1:0] request_stages;
+  logic       domain_rst_n;
+
+  swf_reset_sync u_reset_sync (
+    .clock       (tx_clock_free),
+    .reset_n     (~port_reset),
+    .scan_mode   (scan_mode),
+    .reset_out_n (tx_rst_n)
+  );
+
+  always_ff @(posedge tx_clock_free) begin
+    request_stages <= {request_stages[0], tx_rst_n};
+  end
+
+  assign domain_rst_n = request_stages[1] | scan_mode;
+
+  // CROSSING BUFFER
+  logic       head_valid;
+  word_t      head;
+  logic       pop;
+  logic       unused_full;
+  logic [3:0] unused_read_level;
+
+  swf_cross_fifo #(
+    .WIDTH      ($bits(word_t)),
+    .CORE_READS (1'b0)
+  ) u_buffer (
+    .write_clock  (clk_core),
+    .write_rst_n  (core_rst_n),
+    .write_enable (tx_write),
+    .write_data   (tx_word),
+    .write_full   (unused_full),
+    .write_level  (tx_level),
+    .read_clock   (tx_clock),
+    .read_rst_n   (domain_rst_n),
+    .read_enable  (pop),
+    .read_valid   (head_valid),
+    .read_data    (head),
+    .read_level   (unused_read_level),
+    .core_request (port_reset),
+    .core_down    (port_down),
+    .test_enable  (scan_mode)
+  );
+
+  // UNPACKER
+  logic       frame_open;
+  logic [4:0] gap_count;
+  logic [2:0] byte_index;
+  logic [7:0] head_byte;
+  logic       byte_available;
+  logic       start_now;
+  logic       send_now;
+  logic       stomp_now;
+  logic       stray_word;
+  logic       last_byte;
+  logic       word_end;
+
+  // The rest of a stomped frame arrives without a first flag and is dropped outside a
+  // frame. A first word at a word boundary of an open frame means the rest of that frame is
+  // gone, and the open frame is stomped.
+  assign byte_available = head_valid & ~(head.first & (byte_index == 3'd0));
+  assign start_now      = ~frame_open & head_valid & head.first & (gap_count == GAP_CYCLES) &
+                          request_stages[0];
+  assign send_now       = start_now | (frame_open & byte_available);
+  assign stomp_now      = frame_open & ~byte_available;
+  assign stray_word     = ~frame_open & head_valid & ~head.first;
+  assign head_byte      = head.data[8*byte_index +: 8];
+  assign last_byte      = head.last & (byte_index == head.count);
+  assign word_end       = last_byte | (byte_index == 3'd7);
+  assign pop            = stray_word | (send_now & word_end);
+
+  always_ff @(posedge tx_clock or negedge domain_rst_n) begin
+    if (!domain_rst_n) begin
+      byte_index <= 3'd0;
+    end else if (send_now) begin
+      byte_index <= word_end ? 3'd0 : byte_index + 3'd1;
+    end
+  end
+
+  // OUTPUT STAGE
+  // This stage is reset synchronously. A frame that is open when the reset arrives gets one
+  // byte with end and error at the next edge, since an asynchronous clear would cut the
+  // frame with no end. The buffer was cleared just after the edge before, so the stage reads
+  // settled values. The gap count restarts in reset, so the 20 cycles also follow a reset
+  // stomp.
+  always_ff @(posedge tx_clock) begin
+    if (!domain_rst_n) begin
+      tx_valid   <= frame_open;
+      tx_start   <= 1'b0;
+      tx_end     <= frame_open;
+      tx_error   <= frame_open;
+      tx_data    <= 8'd0;
+      frame_open <= 1'b0;
+      gap_count  <= 5'd0;
+    end else begin
+      tx_valid   <= send_now | stomp_now;
+      tx_start   <= start_now;
+      tx_end     <= stomp_now | (send_now & last_byte);
+      tx_error   <= stomp_now | (send_now & last_byte & head.error);
+      tx_data    <= send_now ? head_byte : 8'd0;
+      frame_open <= send_now & ~last_byte;
+
+      if (send_now || stomp_now) begin
+        gap_count <= 5'd0;
+      end else if (gap_count != GAP_CYCLES) begin
+        gap_count <= gap_count + 5'd1;
+      end
+    end
+  end
+
+  assign tx_idle = ~head_valid & (byte_index == 3'd0) & ~frame_open & ~tx_valid;
+
+  // UNDERRUN PULSE
+  // As on the receive side, the edge from a cleared toggle arrives while the core side is
+  // down and is not counted.
+  logic underrun_toggle;
+  logic underrun_synced;
+  logic underrun_seen;
+
+  always_ff @(posedge tx_clock or negedge domain_rst_n) begin
+    if (!domain_rst_n) begin
+      underrun_toggle <= 1'b0;
+    end else if (stomp_now) begin
+      underrun_toggle <= ~underrun_toggle;
+    end
+  end
+
+  swf_sync u_underrun_sync (
+    .clock    (clk_core),
+    .reset_n  (core_rst_n),
+    .data_in  (underrun_toggle),
+    .data_out (underrun_synced)
+  );
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      underrun_seen <= 1'b0;
+    end else begin
+      underrun_seen <= underrun_synced;
+    end
+  end
+
+  assign underrun = (underrun_synced ^ underrun_seen) & ~port_down;
+
+endmodule
