@@ -1,5 +1,5 @@
 # SETTINGS
-foreach {name key} {side SIDE handoff DIR work WORK} {
+foreach {name key} {side SIDE corner CORNER handoff DIR work WORK} {
   if {![info exists ::env(VIEW_$key)]} {
     puts "FAIL settings: VIEW_$key is not set"
     exit 1
@@ -7,26 +7,62 @@ foreach {name key} {side SIDE handoff DIR work WORK} {
   set $name $::env(VIEW_$key)
 }
 
+# The same libraries as flow/handoff.tcl reads for each model.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macro RM_IHPSG13_1P_256x64_c2_bm_bist
-set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib]
-set block_table $work/view_block.txt
-set check_table $work/view_check.txt
+set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set corner_libs [dict create \
+  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_libs/${macro}_slow_1p08V_125C.lib] \
+  typ [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_libs/${macro}_typ_1p20V_25C.lib] \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_libs/${macro}_fast_1p32V_m55C.lib]]
+if {![dict exists $corner_libs $corner]} {
+  puts "FAIL settings: no corner named $corner"
+  exit 1
+}
+set block_table $work/view_block_$corner.txt
+set check_table $work/view_check_$corner.txt
+
+# Largest difference allowed between the model's slack and the block's at any port, check and edge, in ns. See
+# runs/views.rst for how it was chosen.
+set bound 0.005
+
+# Interfaces by port name, first match wins
+set interfaces {
+  rx0 {^rx0_} rx1 {^rx1_} rx2 {^rx2_}
+  tx0 {^tx0_} tx1 {^tx1_} tx2 {^tx2_}
+  host_in {^host_in_} host_out {^host_out_}
+  cfg {^cfg_}
+  cycle_start {^cycle_start$}
+  rst {^rst_}
+  scan {^scan_}
+}
 
 # CONSTRAINTS
 # The model has no register to refer to, so in the copy that both sides read the port delays count from the clock
-# pins. The driving cell is taken out as it was for the model, and current_design too, since the model's top is
-# another module.
+# pins. The model's arcs hold the block's clock insertion, so -ignore_clock_latency is taken off the bounds too, and
+# both sides then time the same quantity at scan_in, scan_out, the resets and cycle_start. The driving cell is taken
+# out as it was for the model, and current_design too, since the model's top is another module.
 set source [open $handoff/swf_func.sdc]
 set text [read $source]
 close $source
 regsub -all -- {-reference_pin \[get_pins \{[^\}]*\}\] } $text {} text
+regsub -all -- {-ignore_clock_latency} $text {} text
 set lines [lsearch -all -inline -not -regexp [split $text \n] {^\s*(set_driving_cell|current_design)\s}]
-set check_sdc $work/view_check_$side.sdc
+set check_sdc $work/view_check_${side}_$corner.sdc
 set target [open $check_sdc w]
 puts $target [join $lines \n]
 close $target
+
+# Every port that the resolved file gives an input or output delay is budgeted and must be compared.
+regsub -all -- {\\\n\s*} $text { } joined
+set budgeted {}
+foreach line [split $joined \n] {
+  if {[regexp {^\s*set_(input|output)_delay\s} $line]} {
+    foreach {match port} [regexp -all -inline {get_ports \{([^\}]+)\}} $line] {
+      dict set budgeted $port 1
+    }
+  }
+}
 
 proc read_constraints {sdc} {
   tee -variable messages [list read_sdc $sdc]
@@ -38,8 +74,18 @@ proc read_constraints {sdc} {
   }
 }
 
-# Worst setup and hold slack of the paths from each input and to each output, in ns, or - where none is timed. A port
-# whose worst setup path ends on a set_max_delay is marked as bounded, the others as budgeted.
+# Worst slack in ns of the paths that start or end at a port on one edge, or - where none is timed, and whether that
+# path ends on a set_max_delay.
+proc worst_path {args} {
+  set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    return {- 0}
+  }
+  set end [lindex $ends 0]
+  return [list [format %.4f [sta::time_sta_ui [$end slack]]] [$end is_path_delay]]
+}
+
+# One row a port: name, direction, kind, loads on its net, then setup rise, setup fall, hold rise and hold fall.
 proc port_timing {} {
   set sources {}
   foreach clock [all_clocks] {
@@ -50,47 +96,48 @@ proc port_timing {} {
   set rows {}
   foreach port [lsort [lmap port [get_ports *] {get_full_name $port}]] {
     set object [get_ports $port]
-    set direction [get_property $object direction]
     if {$port in $sources} {
-      lappend rows [list $port clock - - -]
+      lappend rows [list $port clock - - - - - -]
       continue
     }
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    set row [list $port $direction]
-    set kind -
+    set direction [get_property $object direction]
+    set net [get_nets -quiet -of_objects $object]
+    set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net]] : 0}]
+    set side [expr {$direction eq "input" ? "from" : "to"}]
+    set kind budgeted
+    set slacks {}
     foreach delay {max min} {
-      set ends [find_timing_paths $side $object -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-      if {![llength $ends]} {
-        lappend row -
-        continue
-      }
-      set end [lindex $ends 0]
-      lappend row [format %.3f [sta::time_sta_ui [$end slack]]]
-      if {$delay eq "max"} {
-        set kind [expr {[$end is_path_delay] ? "bounded" : "budgeted"}]
+      foreach edge {rise fall} {
+        lassign [worst_path -${edge}_$side $object -path_delay $delay] slack bounded
+        lappend slacks $slack
+        if {$bounded} {
+          set kind bounded
+        }
       }
     }
-    lappend rows [concat $row $kind]
+    lappend rows [list $port $direction $kind $loads {*}$slacks]
   }
   return $rows
 }
 
 # BLOCK
+# The netlist with this corner's libraries and parasitics, as the model was written.
 if {$side eq "block"} {
-  foreach lib $slow_libs {
+  foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
   }
   read_verilog $handoff/swf_top.v
   link_design swf_top
   read_constraints $check_sdc
-  read_spef $handoff/swf_top_slow.spef
+  read_spef $handoff/swf_top_$corner.spef
 
   set table [open $block_table w]
+  puts $table "# corner $corner"
   foreach row [port_timing] {
     puts $table [join $row " "]
   }
   close $table
-  puts "block: [llength [get_ports *]] ports timed at the slow corner"
+  puts "block: [llength [get_ports *]] ports timed at the $corner corner"
   exit 0
 }
 
@@ -116,7 +163,11 @@ close $wrapper
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $handoff/swf_top.lef
-read_liberty $handoff/swf_top_slow.lib
+read_liberty $handoff/swf_top_$corner.lib
+if {![llength [get_libs -quiet swf_top_$corner]]} {
+  puts "FAIL model: $handoff/swf_top_$corner.lib holds [lmap lib [get_libs *] {get_name $lib}]"
+  exit 1
+}
 read_verilog $work/view_top.v
 link_design swf_view_top
 
@@ -135,6 +186,11 @@ if {![file exists $block_table]} {
 }
 set block {}
 set source [open $block_table]
+gets $source header
+if {$header ne "# corner $corner"} {
+  puts "FAIL block: $block_table was written for another corner ($header)"
+  exit 1
+}
 while {[gets $source line] >= 0} {
   dict set block [lindex $line 0] [lrange $line 1 end]
 }
@@ -154,45 +210,81 @@ if {$failed} {
 }
 
 # BOUNDARY TIMING
+# The difference is the model's slack less the block's own, so a positive one is where the model is optimistic. Each
+# port keeps the difference of largest size over its two edges.
 read_constraints $check_sdc
-set groups {}
-set unmatched {}
+set checks {setup_rise setup_fall hold_rise hold_fall}
+set failures {}
+set compared {}
+set unloaded {}
 set table [open $check_table w]
-puts $table [format "%-20s %-6s %-8s %9s %9s %9s %9s" port dir kind setup model hold model]
+puts $table "# corner $corner bound $bound interfaces [dict keys $interfaces]"
+puts $table [format "%-20s %-12s %-6s %-8s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s" port interface dir kind \
+  {*}[concat {*}[lmap check $checks {list $check model}]] setup hold]
 foreach row [port_timing] {
-  lassign $row port direction setup hold kind
-  lassign [dict get $block $port] block_direction block_setup block_hold block_kind
-  puts $table [format "%-20s %-6s %-8s %9s %9s %9s %9s" $port $direction $block_kind $block_setup $setup \
-    $block_hold $hold]
-  foreach check {setup hold} own [list $block_setup $block_hold] view [list $setup $hold] {
+  set port [lindex $row 0]
+  set model_slacks [lrange $row 4 end]
+  lassign [dict get $block $port] direction kind loads
+  set block_slacks [lrange [dict get $block $port] 3 end]
+  if {$direction eq "clock"} continue
+  set interface -
+  foreach {name pattern} $interfaces {
+    if {[regexp $pattern $port]} {
+      set interface $name
+      break
+    }
+  }
+  set largest {setup - hold -}
+  set timed 0
+  foreach check $checks own $block_slacks view $model_slacks {
     if {$own eq "-" && $view eq "-"} continue
     if {$own eq "-" || $view eq "-"} {
-      lappend unmatched "$port $check"
+      lappend failures "$port [string map {_ " "} $check] is timed on one side only"
       continue
     }
-    set group "$direction $check, $block_kind"
+    incr timed
     set difference [expr {$view - $own}]
-    if {![dict exists $groups $group]} {
-      dict set groups $group [list 0 0.0 -]
+    set type [lindex [split $check _] 0]
+    set previous [dict get $largest $type]
+    if {$previous eq "-" || abs($difference) > abs($previous)} {
+      dict set largest $type [format %+.4f $difference]
     }
-    lassign [dict get $groups $group] count largest largest_port
-    if {abs($difference) >= abs($largest)} {
-      set largest $difference
-      set largest_port $port
+    if {abs($difference) > $bound + 1e-6} {  ;# slacks are read to 0.1 ps
+      lappend failures [format "%s %s differs by %+.4f ns, over the bound of %.3f" $port \
+        [string map {_ " "} $check] $difference $bound]
     }
-    dict set groups $group [list [incr count] $largest $largest_port]
   }
+  if {[dict exists $budgeted $port]} {
+    if {$interface eq "-"} {
+      lappend failures "$port belongs to no interface"
+    }
+    if {!$timed && $loads} {
+      lappend failures "$port has $loads loads and a port delay but no timed path on either side"
+    } elseif {!$timed} {
+      lappend unloaded $port
+    }
+    lappend compared $port
+  } elseif {!$timed} {
+    continue
+  }
+  puts $table [format "%-20s %-12s %-6s %-8s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s" $port $interface $direction \
+    $kind {*}[concat {*}[lmap own $block_slacks view $model_slacks {list $own $view}]] {*}[dict values $largest]]
 }
 close $table
+foreach port [dict keys $budgeted] {
+  if {$port ni $compared} {
+    lappend failures "$port has a port delay but was not compared"
+  }
+}
 
-# The difference is the model's slack less the block's own, so a positive one is where the model is optimistic.
-puts [format "%-26s %6s %10s  %s" group ports model-own port]
-foreach group [lsort [dict keys $groups]] {
-  puts [format "%-26s %6d %10.3f  %s" $group {*}[dict get $groups $group]]
+puts "corner $corner: [llength $compared] budgeted ports compared, bound $bound ns"
+if {[llength $unloaded]} {
+  puts "no load on the block's net, so no path on either side: [join $unloaded {, }]"
 }
-foreach item $unmatched {
-  puts "FAIL timing: $item is timed on one side only"
+foreach item $failures {
+  puts "FAIL timing: $item"
 }
-if {[llength $unmatched]} {
+if {[llength $failures]} {
   exit 1
 }
+puts "PASS corner $corner"
