@@ -2,22 +2,34 @@ include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-BUILD ?= build/flow
+# RELEASES
+# Release 1.0 is laid out from the RTL with its own transmit port kept in rtl/release_1_0. Release 1.1 is that
+# layout with the ECO stage applied to its routed database. BUILD is the layout that the checks and views read.
+RELEASE ?= 1.1
+BASE := build/flow
+ECO_BUILD := build/eco
+ifeq ($(RELEASE),1.0)
+BUILD ?= $(BASE)
+else
+BUILD ?= $(ECO_BUILD)
+endif
 RTL ?= rtl/swf_pkg.sv $(filter-out rtl/swf_pkg.sv,$(sort $(wildcard rtl/swf_*.sv)))
+BASE_RTL := $(filter-out rtl/swf_tx_port.sv,$(RTL)) rtl/release_1_0/swf_tx_port.sv
 FUNC_SDC := constraints/swf_func.sdc
 SHIFT_SDC := constraints/swf_shift.sdc
 PINS := flow/swf_pins.txt
 SIGNOFF := signoff/swf.toml
 
-STAMPS := $(BUILD)/stamps
+STAMPS := $(BASE)/stamps
 LOGS := $(BUILD)/logs
-PLACED := $(BUILD)/8_detail_place.def
+PLACED := $(BASE)/8_detail_place.def
 FINAL := $(BUILD)/13_final.def
-FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_DIR=flow FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_PINS=$(PINS) \
-            FLOW_NETLIST=$(BUILD)/1_synth.v FLOW_HOOKS=$(FLOW_HOOKS)
+flow_env = FLOW_BUILD=$(1) FLOW_DIR=flow FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_PINS=$(PINS) \
+           FLOW_NETLIST=$(1)/1_synth.v FLOW_HOOKS=$(FLOW_HOOKS) FLOW_BASE=$(BASE)
+FLOW_ENV := $(call flow_env,$(BUILD))
 COMMON := flow/platform.tcl tools/tools.mk
 
-.PHONY: ci signoff synth floorplan place cts route eco gds layout clock-report clock-report-fails layout-picture early equivalence \
+.PHONY: ci signoff synth floorplan place cts route eco eco-patch gds layout clock-report clock-report-fails layout-picture early equivalence \
         check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
@@ -40,140 +52,140 @@ define stamp
 endef
 
 define summary
-for report in $(BUILD)/reports/$(1)_timing.rpt $(BUILD)/reports/$(1)_scenes.rpt; do sed -n '1,/^$$/p' $$report; done
+for report in $(@D)/reports/$(1)_timing.rpt $(@D)/reports/$(1)_scenes.rpt; do sed -n '1,/^$$/p' $$report; done
 endef
 
 define layout
-	@mkdir -p $(LOGS)
-	$(FLOW_ENV) $(or $(2),$(LAYOUT)) $(1) > $(LOGS)/$(notdir $(basename $@)).log 2>&1 \
-	  || { tail -20 $(LOGS)/$(notdir $(basename $@)).log; exit 1; }
+	@mkdir -p $(@D)/logs
+	$(call flow_env,$(@D)) $(or $(2),$(LAYOUT)) $(1) > $(@D)/logs/$(notdir $(basename $@)).log 2>&1 \
+	  || { tail -20 $(@D)/logs/$(notdir $(basename $@)).log; exit 1; }
 endef
 
 # SYNTHESIS
-synth: $(BUILD)/1_synth.v
+synth: $(BASE)/1_synth.v
 
-$(STAMPS)/synth.md5: $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(STAMPS)/synth.md5: $(BASE_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
-$(BUILD)/1_synth.v: $(STAMPS)/synth.md5
-	@mkdir -p $(LOGS) $(BUILD)/reports
-	rm -rf $(BUILD)/synth_stages
-	$(SYNTHESIS) $@ $(BUILD)/synth_stages $(BUILD)/reports $(FUNC_SDC) $(RTL) > $(LOGS)/1_synth.log 2>&1 \
-	  || { tail -20 $(LOGS)/1_synth.log; exit 1; }
-	@cat $(BUILD)/reports/synth_units.rpt
+$(BASE)/1_synth.v: $(STAMPS)/synth.md5
+	@mkdir -p $(BASE)/logs $(BASE)/reports
+	rm -rf $(BASE)/synth_stages
+	$(SYNTHESIS) $@ $(BASE)/synth_stages $(BASE)/reports $(FUNC_SDC) $(BASE_RTL) > $(BASE)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(BASE)/logs/1_synth.log; exit 1; }
+	@cat $(BASE)/reports/synth_units.rpt
 
 # FLOORPLAN
-floorplan: $(BUILD)/5_power.odb
+floorplan: $(BASE)/5_power.odb
 
-$(STAMPS)/floorplan.md5: $(BUILD)/1_synth.v $(FUNC_SDC) flow/floorplan.tcl flow/constraints.tcl \
+$(STAMPS)/floorplan.md5: $(BASE)/1_synth.v $(FUNC_SDC) flow/floorplan.tcl flow/constraints.tcl \
                          flow/check_timing_setup.tcl flow/check_macros.tcl $(COMMON) FORCE
 	$(stamp)
 
-$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.md5
+$(BASE)/2_floorplan.odb: $(STAMPS)/floorplan.md5
 	$(call layout,flow/floorplan.tcl)
 
-$(STAMPS)/pins.md5: $(BUILD)/2_floorplan.odb $(PINS) flow/pins.tcl $(COMMON) FORCE
+$(STAMPS)/pins.md5: $(BASE)/2_floorplan.odb $(PINS) flow/pins.tcl $(COMMON) FORCE
 	$(stamp)
 
-$(BUILD)/3_pins.odb: $(STAMPS)/pins.md5
+$(BASE)/3_pins.odb: $(STAMPS)/pins.md5
 	$(call layout,flow/pins.tcl)
 
-$(STAMPS)/scan.md5: $(BUILD)/3_pins.odb flow/scan_swap.tcl $(COMMON) FORCE
+$(STAMPS)/scan.md5: $(BASE)/3_pins.odb flow/scan_swap.tcl $(COMMON) FORCE
 	$(stamp)
 
-$(BUILD)/4_scan.odb: $(STAMPS)/scan.md5
+$(BASE)/4_scan.odb: $(STAMPS)/scan.md5
 	$(call layout,flow/scan_swap.tcl)
 
-$(STAMPS)/power.md5: $(BUILD)/4_scan.odb flow/power.tcl flow/check_supply.tcl $(COMMON) FORCE
+$(STAMPS)/power.md5: $(BASE)/4_scan.odb flow/power.tcl flow/check_supply.tcl $(COMMON) FORCE
 	$(stamp)
 
-$(BUILD)/5_power.odb: $(STAMPS)/power.md5
+$(BASE)/5_power.odb: $(STAMPS)/power.md5
 	$(call layout,flow/power.tcl)
 
 # PLACEMENT
-place: $(BUILD)/8_detail_place.odb
+place: $(BASE)/8_detail_place.odb
 
-$(STAMPS)/global_place.md5: $(BUILD)/5_power.odb $(FUNC_SDC) flow/global_place.tcl flow/constraints.tcl \
+$(STAMPS)/global_place.md5: $(BASE)/5_power.odb $(FUNC_SDC) flow/global_place.tcl flow/constraints.tcl \
                             flow/check_timing_setup.tcl flow/dont_use.tcl flow/report_timing.tcl $(COMMON) FORCE
 	$(stamp)
 
-$(BUILD)/6_global_place.odb: $(STAMPS)/global_place.md5
+$(BASE)/6_global_place.odb: $(STAMPS)/global_place.md5
 	$(call layout,flow/global_place.tcl)
 
-$(STAMPS)/scan_chains.md5: $(BUILD)/6_global_place.odb flow/scan_chains.tcl $(COMMON) FORCE
+$(STAMPS)/scan_chains.md5: $(BASE)/6_global_place.odb flow/scan_chains.tcl $(COMMON) FORCE
 	$(stamp)
 
-$(BUILD)/7_scan_chains.odb: $(STAMPS)/scan_chains.md5
+$(BASE)/7_scan_chains.odb: $(STAMPS)/scan_chains.md5
 	$(call layout,flow/scan_chains.tcl)
 
-$(STAMPS)/detail_place.md5: $(BUILD)/7_scan_chains.odb $(FUNC_SDC) flow/detail_place.tcl flow/constraints.tcl \
+$(STAMPS)/detail_place.md5: $(BASE)/7_scan_chains.odb $(FUNC_SDC) flow/detail_place.tcl flow/constraints.tcl \
                             flow/check_timing_setup.tcl flow/check_macros.tcl flow/check_supply.tcl \
                             flow/dont_use.tcl flow/report_timing.tcl $(COMMON) FORCE
 	$(stamp)
 
-$(BUILD)/8_detail_place.odb: $(STAMPS)/detail_place.md5
+$(BASE)/8_detail_place.odb: $(STAMPS)/detail_place.md5
 	$(call layout,flow/detail_place.tcl)
-	@sed -n '1,/^$$/p' $(BUILD)/reports/detail_place_timing.rpt
+	@sed -n '1,/^$$/p' $(BASE)/reports/detail_place_timing.rpt
 
-$(PLACED) $(BUILD)/8_detail_place.v: $(BUILD)/8_detail_place.odb
+$(PLACED) $(BASE)/8_detail_place.v: $(BASE)/8_detail_place.odb
 
 # CLOCK TREE
 MODES := $(FUNC_SDC) $(SHIFT_SDC) flow/modes.tcl
 CHECKS := flow/check_macros.tcl flow/check_supply.tcl flow/dont_use.tcl flow/report_timing.tcl flow/report_hold.tcl \
           $(COMMON)
 
-cts: $(BUILD)/9_clock_tree.odb
+cts: $(BASE)/9_clock_tree.odb
 
-$(STAMPS)/clock_tree.md5: $(BUILD)/8_detail_place.odb $(MODES) flow/clock_tree.tcl flow/sram_hold.tcl \
+$(STAMPS)/clock_tree.md5: $(BASE)/8_detail_place.odb $(MODES) flow/clock_tree.tcl flow/sram_hold.tcl \
                           $(FLOW_HOOKS)/clock_tree.tcl $(CHECKS) FORCE
 	$(stamp)
 
-$(BUILD)/9_clock_tree.odb: $(STAMPS)/clock_tree.md5
+$(BASE)/9_clock_tree.odb: $(STAMPS)/clock_tree.md5
 	$(call layout,flow/clock_tree.tcl)
 	@$(call summary,clock_tree)
 
 # ROUTING
-route: $(BUILD)/13_final.odb
+route: $(BASE)/13_final.odb
 
-$(STAMPS)/global_route.md5: $(BUILD)/9_clock_tree.odb $(MODES) flow/global_route.tcl flow/sram_hold.tcl \
+$(STAMPS)/global_route.md5: $(BASE)/9_clock_tree.odb $(MODES) flow/global_route.tcl flow/sram_hold.tcl \
                             $(FLOW_HOOKS)/global_route.tcl $(CHECKS) FORCE
 	$(stamp)
 
-$(BUILD)/10_global_route.odb: $(STAMPS)/global_route.md5
+$(BASE)/10_global_route.odb: $(STAMPS)/global_route.md5
 	$(call layout,flow/global_route.tcl)
 	@$(call summary,global_route)
 
-$(STAMPS)/detail_route.md5: $(BUILD)/10_global_route.odb $(MODES) flow/detail_route.tcl flow/sram_hold.tcl \
+$(STAMPS)/detail_route.md5: $(BASE)/10_global_route.odb $(MODES) flow/detail_route.tcl flow/sram_hold.tcl \
                             $(CHECKS) FORCE
 	$(stamp)
 
-$(BUILD)/11_detail_route.odb: $(STAMPS)/detail_route.md5
+$(BASE)/11_detail_route.odb: $(STAMPS)/detail_route.md5
 	$(call layout,flow/detail_route.tcl,$(LAYOUT_ROUTE))
 	@$(call summary,detail_route)
 
 # ECO
 # The last fixes are made on the routed database, and only the nets that they touch are routed again.
-eco: $(BUILD)/11_eco.odb
+eco: $(BASE)/11_eco.odb
 
-$(STAMPS)/eco.md5: $(BUILD)/11_detail_route.odb $(MODES) flow/eco.tcl $(CHECKS) FORCE
+$(STAMPS)/eco.md5: $(BASE)/11_detail_route.odb $(MODES) flow/eco.tcl $(CHECKS) FORCE
 	$(stamp)
 
-$(BUILD)/11_eco.odb: $(STAMPS)/eco.md5
+$(BASE)/11_eco.odb: $(STAMPS)/eco.md5
 	$(call layout,flow/eco.tcl,$(LAYOUT_ROUTE))
-	@cat $(BUILD)/reports/eco.rpt
+	@cat $(BASE)/reports/eco.rpt
 	@$(call summary,eco)
 
 # FILL AND FINAL VIEWS
-$(STAMPS)/fill.md5: $(BUILD)/11_eco.odb flow/fill.tcl flow/check_supply.tcl $(COMMON) FORCE
+$(STAMPS)/fill.md5: $(BASE)/11_eco.odb flow/fill.tcl flow/check_supply.tcl $(COMMON) FORCE
 	$(stamp)
 
-$(BUILD)/12_fill.odb: $(STAMPS)/fill.md5
+$(BASE)/12_fill.odb: $(STAMPS)/fill.md5
 	$(call layout,flow/fill.tcl)
 
-$(STAMPS)/final.md5: $(BUILD)/12_fill.odb $(MODES) flow/final.tcl $(CHECKS) FORCE
+$(STAMPS)/final.md5: $(BASE)/12_fill.odb $(MODES) flow/final.tcl $(CHECKS) FORCE
 	$(stamp)
 
-$(BUILD)/13_final.odb: $(STAMPS)/final.md5
+$(BASE)/13_final.odb: $(STAMPS)/final.md5
 	$(call layout,flow/final.tcl)
 	@$(call summary,final)
 
@@ -182,16 +194,88 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 GDS := $(BUILD)/13_final.gds
 
-gds: $(GDS)
-
-$(GDS): $(BUILD)/13_final.odb scripts/gds_merge.py
-	$(PYTHON_EXE) scripts/gds_merge.py --def $(FINAL) --top swf_top --out $@ \
+define gds_merge
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(@D)/13_final.def --top swf_top --out $@ \
 	  --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
 	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  --lef $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
-	  > $(LOGS)/13_gds.log 2>&1 || { tail -20 $(LOGS)/13_gds.log; exit 1; }
-	@tail -1 $(LOGS)/13_gds.log
+	  > $(@D)/logs/13_gds.log 2>&1 || { tail -20 $(@D)/logs/13_gds.log; exit 1; }
+	@tail -1 $(@D)/logs/13_gds.log
+endef
+
+gds: $(GDS)
+
+$(BASE)/13_final.gds: $(BASE)/13_final.odb scripts/gds_merge.py
+	$(gds_merge)
+
+# RELEASE 1.1 ECO
+# The RTL of 1.1 is synthesized with the settings of 1.0, and the cones of the register pins whose function changed
+# are patched into the routed database of 1.0. Fill, final views and GDS follow as for 1.0.
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+$(ECO_STAMPS)/synth.md5: $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth.md5
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	rm -rf $(ECO_BUILD)/synth_stages
+	$(SYNTHESIS) $@ $(ECO_BUILD)/synth_stages $(ECO_BUILD)/reports $(FUNC_SDC) $(RTL) > $(ECO_BUILD)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/1_synth.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/synth_units.rpt
+
+$(ECO_STAMPS)/patch.md5: $(BASE)/13_final.v $(ECO_BUILD)/1_synth.v scripts/eco_patch.py FORCE
+	$(stamp)
+
+$(ECO_BUILD)/eco_patch.tcl: $(ECO_STAMPS)/patch.md5
+	python3 scripts/eco_patch.py --old $(BASE)/13_final.v --new $(ECO_BUILD)/1_synth.v \
+	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) --inserted scan_out --patch $@ --report $(ECO_BUILD)/reports/eco_patch.txt
+
+eco-patch: $(ECO_BUILD)/eco_patch.tcl
+
+$(ECO_STAMPS)/rtl_eco.md5: $(BASE)/11_eco.odb $(BASE)/scan_chains.txt $(ECO_BUILD)/eco_patch.tcl flow/rtl_eco.tcl \
+                           $(MODES) $(CHECKS) FORCE
+	$(stamp)
+
+$(ECO_BUILD)/11_eco.odb $(ECO_BUILD)/scan_chains.txt &: $(ECO_STAMPS)/rtl_eco.md5
+	$(call layout,flow/rtl_eco.tcl,$(LAYOUT_ROUTE))
+	@grep -v '^removed\|^added\|^resized' $(ECO_BUILD)/reports/rtl_eco.rpt
+	@$(call summary,rtl_eco)
+
+$(ECO_STAMPS)/fill.md5: $(ECO_BUILD)/11_eco.odb flow/fill.tcl flow/check_supply.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(ECO_BUILD)/12_fill.odb: $(ECO_STAMPS)/fill.md5
+	$(call layout,flow/fill.tcl)
+
+$(ECO_STAMPS)/final.md5: $(ECO_BUILD)/12_fill.odb $(MODES) flow/final.tcl $(CHECKS) FORCE
+	$(stamp)
+
+$(ECO_BUILD)/13_final.odb: $(ECO_STAMPS)/final.md5
+	$(call layout,flow/final.tcl)
+	@$(call summary,final)
+
+$(ECO_BUILD)/13_final.def $(ECO_BUILD)/13_final.v: $(ECO_BUILD)/13_final.odb
+
+$(ECO_BUILD)/13_final.gds: $(ECO_BUILD)/13_final.odb scripts/gds_merge.py
+	$(gds_merge)
+
+# The sign-off configuration lists the cells that the ECO stage removed. The list is written from the stage's report
+# and must equal the committed one, which frozen-except-check confirms after every layout.
+FROZEN_EXCEPT := python3 scripts/frozen_except.py --report $(ECO_BUILD)/reports/rtl_eco.rpt --start $(BASE)/13_final.def
+
+.PHONY: frozen-except frozen-except-check
+
+frozen-except: $(ECO_BUILD)/11_eco.odb scripts/frozen_except.py
+	$(FROZEN_EXCEPT) --out signoff/swf_frozen.toml
+
+frozen-except-check: $(ECO_BUILD)/11_eco.odb scripts/frozen_except.py
+	@$(FROZEN_EXCEPT) --out $(ECO_BUILD)/swf_frozen.toml > /dev/null
+	@diff signoff/swf_frozen.toml $(ECO_BUILD)/swf_frozen.toml > $(ECO_BUILD)/swf_frozen.diff \
+	  || { head -20 $(ECO_BUILD)/swf_frozen.diff; echo "the ECO removed other cells than signoff/swf_frozen.toml lists"; exit 1; }
+	@echo "the ECO removed the $$(grep -c '^  \"' signoff/swf_frozen.toml) cells that signoff/swf_frozen.toml lists"
 
 layout: $(GDS) clock-report layout-picture
 
@@ -236,8 +320,8 @@ FAST_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 .PHONY: cell-classes worst-paths
 
-cell-classes: $(FINAL) $(BUILD)/8_detail_place.def scripts/cell_classes.py
-	python3 scripts/cell_classes.py --def $(FINAL) --synth $(BUILD)/1_synth.v --stage-defs $(BUILD)/8_detail_place.def \
+cell-classes: $(FINAL) $(BASE)/8_detail_place.def scripts/cell_classes.py
+	python3 scripts/cell_classes.py --def $(FINAL) --synth $(BUILD)/1_synth.v --stage-defs $(BASE)/8_detail_place.def \
 	  --liberty $(FAST_LIBERTY) --flow flow --run $(RUN) --out runs/cells.rst
 
 worst-paths: scripts/worst_paths.py
@@ -248,8 +332,8 @@ early: $(PLACED)
 	signoff run $(SIGNOFF) --early $(PLACED)
 
 # EQUIVALENCE
-equivalence: $(BUILD)/8_detail_place.v
-	$(EQUIVALENCE) $< $(BUILD)/equivalence $(BUILD)/synth_stages $(RTL)
+equivalence: $(BASE)/8_detail_place.v
+	$(EQUIVALENCE) $< $(BASE)/equivalence $(BASE)/synth_stages $(BASE_RTL)
 
 # FLOORPLAN AND SCAN TARGETS
 CHECK := python3 scripts/check_floorplan.py --pins $(PINS) --settings flow
@@ -297,11 +381,13 @@ SDC_FILE=$(1) SDC_NETLIST=$(HANDOFF)/swf_top.v SDC_INSTALLATION=$(SIGNOFF_INSTAL
 endef
 
 define check_views
-VIEW_SIDE=block VIEW_DIR=$(1) VIEW_WORK=$(2) $(LAYOUT) scripts/check_views.tcl > $(2)/views_block.log 2>&1 \
-  && VIEW_SIDE=model VIEW_DIR=$(1) VIEW_WORK=$(2) $(LAYOUT) scripts/check_views.tcl > $(2)/views_model.log 2>&1
+VIEW_SIDE=block VIEW_CORNER=$(3) VIEW_DIR=$(1) VIEW_WORK=$(2) $(LAYOUT) scripts/check_views.tcl \
+  > $(2)/views_block_$(3).log 2>&1 \
+  && VIEW_SIDE=model VIEW_CORNER=$(3) VIEW_DIR=$(1) VIEW_WORK=$(2) $(LAYOUT) scripts/check_views.tcl \
+  > $(2)/views_model_$(3).log 2>&1
 endef
 
-.PHONY: handoff handoff-check-sdc handoff-check-views handoff-fails
+.PHONY: handoff handoff-check-sdc handoff-check-views handoff-fails views-record
 
 handoff: $(HANDOFF_VIEWS) handoff-check-sdc handoff-check-views
 	@ls $(HANDOFF)
@@ -341,15 +427,23 @@ handoff-check-sdc: $(HANDOFF_SDC) $(HANDOFF)/swf_top.v scripts/check_sdc.tcl
 	  $(call check_sdc,$$sdc) > $(HANDOFF_WORK)/check_$$(basename $$sdc .sdc).log 2>&1; status=$$?; \
 	  grep '^PASS\|^FAIL' $(HANDOFF_WORK)/check_$$(basename $$sdc .sdc).log; test $$status = 0 || exit 1; done
 
-# The abstract, the slow timing view and the netlist in a top that holds the block alone, against the block's own
-# timing at the slow corner.
-handoff-check-views: $(HANDOFF_VIEWS) scripts/check_views.tcl
-	@$(call check_views,$(HANDOFF),$(HANDOFF_WORK)) || { grep '^FAIL' $(HANDOFF_WORK)/views_*.log; exit 1; }
-	@grep -v '^\[\|^read \|^generated-by' $(HANDOFF_WORK)/views_model.log
+# Each timing view with the abstract in a top that holds the block alone, against the block's own timing at the
+# view's corner, one corner a session. Every corner runs before the verdict, so that the table covers all three.
+handoff-check-views: $(HANDOFF_VIEWS) scripts/check_views.tcl scripts/views_table.py
+	@rm -f $(HANDOFF_WORK)/view_block_*.txt $(HANDOFF_WORK)/view_check_*.txt
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  $(call check_views,$(HANDOFF),$(HANDOFF_WORK),$$corner) \
+	    || { grep -h -m 10 '^FAIL' $(HANDOFF_WORK)/views_*_$$corner.log; status=1; }; done; \
+	  python3 scripts/views_table.py $(HANDOFF_WORK) $(HANDOFF_CORNERS) && test $$status = 0
+
+# The record of the comparison, from the table of the last hand-off in BUILD (make views-record RUN=route_12).
+views-record: scripts/views_record.py
+	@test -n "$(RUN)" || { echo "name the layout that $(BUILD) holds: make views-record RUN=..."; exit 1; }
+	python3 scripts/views_record.py --work $(HANDOFF_WORK) --build $(BUILD) --run $(RUN) --out runs/views.rst
 
 # Bad cases: the project's own constraints, which source the sign-off procedures; a resolved copy that names a port
-# the block lacks; the antenna figures without the cells' LEF; the views with one pin taken off the abstract. Each
-# check must fail on its own fault.
+# the block lacks; the antenna figures without the cells' LEF; the views with one pin taken off the abstract; the fast
+# model given as the slow one, under the slow one's library name. Each check must fail on its own fault.
 BAD_HANDOFF := $(HANDOFF_WORK)/bad
 
 handoff-fails: $(HANDOFF_VIEWS)
@@ -368,9 +462,19 @@ handoff-fails: $(HANDOFF_VIEWS)
 	@for view in $(HANDOFF_VIEWS); do ln -sf $$(readlink -f $$view) $(BAD_HANDOFF)/views/; done
 	@rm $(BAD_HANDOFF)/views/swf_top.lef
 	@sed '/^  PIN tx0_valid$$/,/^  END tx0_valid$$/d' $(HANDOFF)/swf_top.lef > $(BAD_HANDOFF)/views/swf_top.lef
-	@if $(call check_views,$(BAD_HANDOFF)/views,$(BAD_HANDOFF)); then echo "the view check passed without tx0_valid"; exit 1; fi
-	@grep '^FAIL pins: tx0_valid ' $(BAD_HANDOFF)/views_model.log \
+	@if $(call check_views,$(BAD_HANDOFF)/views,$(BAD_HANDOFF),slow); then \
+	  echo "the view check passed without tx0_valid"; exit 1; fi
+	@grep '^FAIL pins: tx0_valid ' $(BAD_HANDOFF)/views_model_slow.log \
 	  || { echo "the view check missed tx0_valid"; exit 1; }
+	@mkdir -p $(BAD_HANDOFF)/corner/views
+	@for view in $(HANDOFF_VIEWS); do ln -sf $$(readlink -f $$view) $(BAD_HANDOFF)/corner/views/; done
+	@rm $(BAD_HANDOFF)/corner/views/swf_top_slow.lib
+	@sed 's/^library (swf_top_fast)/library (swf_top_slow)/' $(HANDOFF)/swf_top_fast.lib \
+	  > $(BAD_HANDOFF)/corner/views/swf_top_slow.lib
+	@if $(call check_views,$(BAD_HANDOFF)/corner/views,$(BAD_HANDOFF)/corner,slow); then \
+	  echo "the view check passed the fast model as the slow one"; exit 1; fi
+	@grep -m 3 '^FAIL timing: .* over the bound' $(BAD_HANDOFF)/corner/views_model_slow.log \
+	  || { echo "the view check missed the fast model"; exit 1; }
 	@echo "every hand-off check failed on its bad case"
 
 # SCAN SHIFT
@@ -383,9 +487,9 @@ CELL_MODELS := $(DFT)/models/sg13g2_stdcell.v
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SCAN_MODELS := $(CELL_MODELS) tests/cells/sg13g2_slgcp_1.v $(SRAM_MODELS)
-SCAN_SHIFT := python3 scripts/scan_shift.py --bench tests/scan_shift_tb.sv --chains $(BUILD)/scan_chains.txt \
+SCAN_SHIFT := python3 scripts/scan_shift.py --bench tests/scan_shift_tb.sv \
               --threads $(THREADS)
-SCAN_INPUTS := $(BUILD)/8_detail_place.v $(BUILD)/scan_chains.txt $(CELL_MODELS) tests/scan_shift_tb.sv \
+SCAN_INPUTS := $(BASE)/8_detail_place.v $(BASE)/scan_chains.txt $(CELL_MODELS) tests/scan_shift_tb.sv \
                tests/cells/sg13g2_slgcp_1.v scripts/scan_shift.py
 
 .PHONY: scan-shift scan-shift-final scan-shift-fails
@@ -395,15 +499,15 @@ $(CELL_MODELS): $(CELL_LIBERTY)
 	yosys -q -l $(@D)/models.log -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > /dev/null \
 	  || { tail -20 $(@D)/models.log; exit 1; }
 
-$(BUILD)/scan_chains.txt: $(BUILD)/7_scan_chains.odb
+$(BASE)/scan_chains.txt: $(BASE)/7_scan_chains.odb
 
 scan-shift: $(SCAN_INPUTS)
-	$(SCAN_SHIFT) --netlist $(BUILD)/8_detail_place.v --work $(DFT)/shift $(SCAN_MODELS)
+	$(SCAN_SHIFT) --chains $(BASE)/scan_chains.txt --netlist $(BASE)/8_detail_place.v --work $(DFT)/shift $(SCAN_MODELS)
 
 # The final netlist holds the clock trees, hold buffers and ECO cells on top of the placed one.
 scan-shift-final: $(BUILD)/13_final.v $(BUILD)/scan_chains.txt $(CELL_MODELS) tests/scan_shift_tb.sv \
                   tests/cells/sg13g2_slgcp_1.v scripts/scan_shift.py
-	$(SCAN_SHIFT) --netlist $(BUILD)/13_final.v --work $(DFT)/shift-final $(SCAN_MODELS)
+	$(SCAN_SHIFT) --chains $(BUILD)/scan_chains.txt --netlist $(BUILD)/13_final.v --work $(DFT)/shift-final $(SCAN_MODELS)
 
 $(BUILD)/13_final.v: $(BUILD)/13_final.odb
 
@@ -413,9 +517,9 @@ BROKEN_NETLIST := $(DFT)/broken/broken.v
 
 scan-shift-fails: $(SCAN_INPUTS) scripts/break_scan_chain.py
 	@mkdir -p $(dir $(BROKEN_NETLIST))
-	python3 scripts/break_scan_chain.py $(BUILD)/8_detail_place.v $(BUILD)/scan_chains.txt $(BROKEN_NETLIST) \
+	python3 scripts/break_scan_chain.py $(BASE)/8_detail_place.v $(BASE)/scan_chains.txt $(BROKEN_NETLIST) \
 	  --chain 3 --position 600
-	@if $(SCAN_SHIFT) --netlist $(BROKEN_NETLIST) --work $(DFT)/broken $(SCAN_MODELS) > $(DFT)/broken/result.txt; then \
+	@if $(SCAN_SHIFT) --chains $(BASE)/scan_chains.txt --netlist $(BROKEN_NETLIST) --work $(DFT)/broken $(SCAN_MODELS) > $(DFT)/broken/result.txt; then \
 	  cat $(DFT)/broken/result.txt; echo "the check passed $(BROKEN_NETLIST)"; exit 1; fi
 	@grep -q "^FAIL  *3 .* comes back after" $(DFT)/broken/result.txt \
 	  && grep -q "^chains: 7 passed, 1 failed$$" $(DFT)/broken/result.txt \
