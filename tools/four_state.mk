@@ -20,7 +20,7 @@ xcheck-rtl: $(RTL) $(XCHECK_BENCH)
 xcheck-netlist: $(BUILD)/1_synth.v $(XCHECK_BENCH)
 	$(call four_state,netlist,$<)
 
-xcheck-placed: $(BUILD)/8_detail_place.v $(XCHECK_BENCH)
+xcheck-placed: $(BASE)/8_detail_place.v $(XCHECK_BENCH)
 	$(call four_state,placed,$<)
 
 xcheck-fails: $(XCHECK_CUT) $(RTL) $(XCHECK_BENCH)
