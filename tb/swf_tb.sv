@@ -1115,7 +1115,8 @@ module swf_tb;
   int tx_watches = 0;
   int tx_watch_stomps = 0;          // open frames the last watch saw stomped
   bit tx_stomped_early [3];         // by the last watch, one edge early
-  int early_stomps = 0;             // one edge early after a write side clear
+  int watched_stomps = 0;           // over all watches
+  int early_stomps = 0;             // of those, one edge early after a write side clear
   realtime tx_sampling_edge;        // of the last watch
   int late_starts [TX_LAST_START_EDGE + 1];   // frames started at the sampling edge and after it
   int whole_in_reset = 0;           // frames whose last byte left after the sampling edge
@@ -1234,6 +1235,7 @@ module swf_tb;
       end
     end
 
+    watched_stomps += tx_watch_stomps;
     tx_request_known = 0;
     tx_watching = 0;
     tx_watches++;
@@ -2969,6 +2971,10 @@ module swf_tb;
     $display("resets: %0d frames ended whole after the sampling edge", whole_in_reset);
     if (stomps < 2 * steps) fail($sformatf("resets: %0d stomps over %0d phases, expected at least %0d",
                                            stomps, steps, 2 * steps));
+    if (late_starts[TX_LAST_START_EDGE] == 0) begin
+      fail($sformatf("resets: no frame started at edge %0d, so the sweep missed the hold-off",
+                     TX_LAST_START_EDGE));
+    end
   endtask
 
   task automatic wait_open(input int port, input int count, input realtime limit,
@@ -3366,6 +3372,8 @@ module swf_tb;
 
     losses = sb.losses;
     for (int k = 0; k < 20; k++) losses += probes_lost(k, stop_edge[k]);
+    $display("clock_stop: %0d frames stomped after a tx_clk return, %0d of them one edge early",
+             watched_stomps, early_stomps);
     $display("clock_stop: %0d frames ended whole after the sampling edge of a tx_clk return",
              whole_in_reset);
     $display("clock_stop: 20 stops, %0d losses, worst recovery %0.1f ns", losses, worst);
