@@ -5,7 +5,14 @@ import hashlib
 import re
 import sys
 
-WIDTH = 2048
+# Each leaf gets 8 words of 1024 bits, with a one in a bit at a rate of 1/2, 1/4, 3/4, 1/8, 7/8, 1/16, 15/16 and 1/2,
+# so that conditions on wide compares also see both values.
+# A pin whose cone reads other leaves than before is compared again on 32 times as many words, which settles
+# conditions as narrow as a 5-bit count compare behind a pointer compare.
+SEGMENT = 1024
+DEEP_SEGMENT = 32768
+RATES = [(1, False), (2, False), (2, True), (3, False), (3, True), (4, False), (4, True), (1, False)]
+WIDTH = SEGMENT * len(RATES)
 MASK = (1 << WIDTH) - 1
 
 
@@ -161,15 +168,15 @@ def parse_function(text):
     return tree
 
 
-def evaluate(tree, values):
+def evaluate(tree, values, mask=MASK):
     kind = tree[0]
     if kind == "pin":
         return values[tree[1]]
     if kind == "const":
-        return MASK if tree[1] else 0
+        return mask if tree[1] else 0
     if kind == "not":
-        return evaluate(tree[1], values) ^ MASK
-    left, right = evaluate(tree[1], values), evaluate(tree[2], values)
+        return evaluate(tree[1], values, mask) ^ mask
+    left, right = evaluate(tree[1], values, mask), evaluate(tree[2], values, mask)
     return {"and": left & right, "or": left | right, "xor": left ^ right}[kind]
 
 
@@ -256,6 +263,8 @@ class Design:
             if direction == "input":
                 self.driver[port] = ("port", port)
         self.values = {}
+        self.deep_values = {}
+        self.supports = {}
         self.trees = {}
 
     def is_leaf_cell(self, master):
@@ -271,31 +280,45 @@ class Design:
             self.trees[key] = parse_function(function)
         return self.trees[key]
 
-    def leaf_value(self, key):
-        digest = hashlib.shake_256(key.encode()).digest(WIDTH // 8)
-        return int.from_bytes(digest, "little")
+    def leaf_value(self, key, segment=SEGMENT):
+        digest = hashlib.shake_256(f"{key} {segment}".encode()).digest(segment // 8 * 4 * len(RATES))
+        words = [int.from_bytes(digest[index * segment // 8:(index + 1) * segment // 8], "little")
+                 for index in range(4 * len(RATES))]
+        value = 0
+        segment_mask = (1 << segment) - 1
+        for index, (terms, inverted) in enumerate(RATES):
+            word = segment_mask
+            for term in range(terms):
+                word &= words[4 * index + term]
+            if inverted:
+                word ^= segment_mask
+            value |= word << (segment * index)
+        return value
 
-    def value(self, net):
-        if net in self.values:
-            return self.values[net]
+    def value(self, net, deep=False):
+        values = self.deep_values if deep else self.values
+        segment = DEEP_SEGMENT if deep else SEGMENT
+        mask = (1 << (segment * len(RATES))) - 1
+        if net in values:
+            return values[net]
         visiting = set()
         stack = [(net, False)]
         while stack:
             current, expanded = stack.pop()
-            if current in self.values:
+            if current in values:
                 continue
             if current not in self.driver:
                 if re.fullmatch(r"\d+'b[01]", current):
-                    self.values[current] = MASK if current.endswith("1") else 0
+                    values[current] = mask if current.endswith("1") else 0
                     continue
                 fail(f"net {current} has no driver")
             instance_name, pin = self.driver[current]
             if instance_name == "port":
-                self.values[current] = self.leaf_value("port " + pin)
+                values[current] = self.leaf_value("port " + pin, segment)
                 continue
             instance = self.instances[instance_name]
             if self.is_leaf_cell(instance["master"]):
-                self.values[current] = self.leaf_value(f"{instance_name}/{pin}")
+                values[current] = self.leaf_value(f"{instance_name}/{pin}", segment)
                 continue
             tree = self.tree(instance["master"], pin)
             inputs = self.tree_pins(tree)
@@ -303,7 +326,7 @@ class Design:
                 fail(f"{instance_name}: an input of {pin} is not connected")
             if expanded:
                 visiting.discard(current)
-                self.values[current] = evaluate(tree, {name: self.values[instance["pins"][name]] for name in inputs})
+                values[current] = evaluate(tree, {name: values[instance["pins"][name]] for name in inputs}, mask)
                 continue
             if current in visiting:
                 fail(f"combinational loop through {instance_name}")
@@ -311,11 +334,40 @@ class Design:
             stack.append((current, True))
             for name in inputs:
                 input_net = instance["pins"][name]
-                if input_net not in self.values:
+                if input_net not in values:
                     if input_net in visiting:
                         fail(f"combinational loop through {instance_name}")
                     stack.append((input_net, False))
-        return self.values[net]
+        return values[net]
+
+    def support(self, net):
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in self.supports:
+                continue
+            driver = self.driver.get(current)
+            if driver is None:
+                self.supports[current] = frozenset()
+                continue
+            instance_name, pin = driver
+            if instance_name == "port":
+                self.supports[current] = frozenset(["port " + pin])
+                continue
+            instance = self.instances[instance_name]
+            if self.is_leaf_cell(instance["master"]):
+                self.supports[current] = frozenset([f"{instance_name}/{pin}"])
+                continue
+            inputs = [instance["pins"][name] for name in self.tree_pins(self.tree(instance["master"], pin))]
+            if expanded:
+                self.supports[current] = frozenset().union(*(self.supports[name] for name in inputs))
+                continue
+            stack.append((current, True))
+            stack.extend((name, False) for name in inputs if name not in self.supports)
+        return self.supports[net]
+
+    def signature(self, net):
+        return (self.value(net), self.support(net))
 
     @staticmethod
     def tree_pins(tree):
@@ -338,6 +390,14 @@ class Design:
             if direction == "output":
                 result[("port", port, "")] = port
         return result
+
+
+def same_function(old, old_net, new, new_net):
+    if old.value(old_net) != new.value(new_net):
+        return False
+    if old.support(old_net) == new.support(new_net):
+        return True
+    return old.value(old_net, deep=True) == new.value(new_net, deep=True)
 
 
 # PATCH
@@ -378,7 +438,7 @@ def main():
             continue
         if key not in old_sinks:
             changed.append((key, "new"))
-        elif new.value(net) != old.value(old_sinks[key]):
+        elif not same_function(old, old_sinks[key], new, net):
             changed.append((key, "changed"))
     missing = sorted(key for key in old_sinks if key not in new_sinks and key[1] in new.instances)
     missing = [key for key in missing if key[2] not in ("SCD", "SCE")]
@@ -400,8 +460,8 @@ def main():
             continue
         master = old.instances[instance_name]["master"]
         rank = 1 if re.match(r"sg13g2_(buf|dlygate|inv)", master) else 0
-        signature = old.value(net)
-        if signature in (0, MASK):
+        signature = old.signature(net)
+        if signature[0] in (0, MASK):
             continue
         if signature not in existing or rank < existing[signature][0]:
             existing[signature] = (rank, net)
@@ -445,8 +505,8 @@ def main():
             return leaf_reference(net)
         if constant(net):
             return constant(net)
-        if new.value(net) in existing:
-            return ["old", database_name(existing[new.value(net)][1])]
+        if new.signature(net) in existing:
+            return ["old", database_name(existing[new.signature(net)][1])]
         if net not in net_names:
             net_names[net] = f"eco_net_{len(net_names)}"
         stack = [instance_name]
@@ -465,7 +525,7 @@ def main():
                 if driver is None:
                     fail(f"net {cell_net} has no driver")
                 if driver[0] != "port" and not new.is_leaf_cell(new.instances[driver[0]]["master"]) \
-                        and new.value(cell_net) not in existing and not constant(cell_net):
+                        and new.signature(cell_net) not in existing and not constant(cell_net):
                     stack.append(driver[0])
         return ["net", net_names[net]]
 
@@ -515,8 +575,8 @@ def main():
                     connections.append([pin, leaf_reference(net)])
                 elif constant(net):
                     connections.append([pin, constant(net)])
-                elif new.value(net) in existing:
-                    connections.append([pin, ["old", database_name(existing[new.value(net)][1])]])
+                elif new.signature(net) in existing:
+                    connections.append([pin, ["old", database_name(existing[new.signature(net)][1])]])
                 else:
                     connections.append([pin, ["net", net_names[net]]])
         cell_lines.append([f"eco_cell_{index}", instance["master"], connections, name])
