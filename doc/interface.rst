@@ -466,14 +466,37 @@ Resets and lost clocks
 A port clock counts as lost after 16 core cycles without a toggle. A port domain in reset takes no
 frame: receive bytes are ignored, and an egress in reset takes and discards every word granted to
 it. A frame that was being stored when its port domain reset is dropped. A frame that had started
-to leave on a line port is stomped: it ends with one byte that carries both ``txN_end`` and
-``txN_error``, at one of the first three ``tx_clk`` edges after the edge that samples the request
-(the first edge after the clock returns, if it was lost). Two ``tx_clk`` stages pass the request
-on, so that it clears the transmit buffer just after an edge and never in the setup window of
-one, and the frame may send up to two more of its bytes before the stomp. No frame starts in
-those three edges. A frame may still start at the sampling edge itself, and it is then stomped
-in the same way. A frame whose last byte is one of the two bytes that may still go out ends
-normally and whole.
+to leave on a line port is stomped, which means that it ends with one byte that carries both
+``txN_end`` and ``txN_error``.
+
+Three stages on the free ``tx_clk`` pass a transmit reset request on, so that it clears the
+transmit buffer just after an edge and never in the setup window of one. We count the ``tx_clk``
+edges from the sampling edge, the first edge that takes the request (the first edge after the
+clock returns, if it was lost).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tx_clk`` edge
+     - Line transmit ports
+   * - the sampling edge and the first edge after it
+     - send as usual, and a frame may still start
+   * - the second edge after the sampling edge
+     - send as usual, but no frame starts. The buffer is cleared just after this edge
+   * - the third edge after the sampling edge
+     - a frame that is still open is stomped
+   * - every later edge until the domain leaves reset
+     - ``txN_valid`` stays low
+
+A frame that is open at the sampling edge can thus send three more bytes before the stomp, and a
+frame whose last byte is one of them ends normally and whole. A frame that starts at the sampling
+edge or the edge after it is stomped in the same way. Release 1.1 adds one ``tx_clk`` cycle before
+the stomp compared with release 1.0.
+
+Note that ``rst_core_n`` and a lost ``tx_clk`` clear the core side of the transmit buffers at
+once, and the transmit side reads the cleared pointer at the second edge after the sampling edge,
+one edge before its own clear. If the buffer then reads as empty, an open frame underruns and is
+stomped at that edge instead.
 
 A receive port forwards again from the first frame that starts after its clock returns and its
 reset is released, and frames that start before that are dropped. Its recovery time runs from
@@ -481,7 +504,9 @@ the first rising edge of ``rx_clkN`` after the clock returns to the launch of th
 that frame at its egress (the first transfer on the host port), with frames offered from that
 edge on. For ``tx_clk`` it runs from the first rising edge after the clock returns to the launch
 of the next start byte on a line port, with frames waiting for the line egresses. Both recovery
-times are at most 2 us.
+times are at most 2 us. Once a transmit reset request is released, the transmit domain leaves
+reset after five ``tx_clk`` edges, two in the reset synchronizer and three in the stages, which is
+one edge later than in release 1.0.
 
 Where requests meet
 -------------------
