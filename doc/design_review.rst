@@ -123,9 +123,9 @@ fixed in the plan and the interface note.
        frame has no end.
      - high
      - The output stage and its frame-open flag are reset synchronously, from the request after
-       two ``tx_clk`` stages. With a frame open, one of the first three ``tx_clk`` edges after the
-       edge that samples the request sends one byte with ``txN_end`` and ``txN_error``, also after
-       a lost clock returns.
+       three ``tx_clk`` stages. With a frame open, the third ``tx_clk`` edge after the edge that
+       samples the request sends one byte with ``txN_end`` and ``txN_error``, also after a lost
+       clock returns.
      - ``resets`` (the request on 24 phases of ``tx_clk``, four of them within 50 ps of an edge),
        ``clock_stop``, the 20-seed stop-restart run
    * - S4

@@ -79,12 +79,13 @@ The transmit output stage (``txN_*`` registers and the frame-open flag) is the o
 reset synchronously. A frame that is open when the transmit domain is reset must still be ended
 with ``txN_end`` and ``txN_error``, so the stage sends that byte at an edge and only then clears.
 An asynchronous clear would cut the frame with no end. The reset request asserts at any point of
-the ``tx_clk`` period, so two more stages on the free ``tx_clk`` pass it on just after an edge.
-They reset the whole transmit domain, the buffer's read side by its clear pins and the output
-stage at the next edge. A request that cleared the buffer in the setup window of an edge could
-otherwise leave ``txN_end`` set without ``txN_error``, because the output flops would sample the
-buffer before and after the clear. The stomp thus comes at one of the first three ``tx_clk``
-edges after the request.
+the ``tx_clk`` period, so three more stages on the free ``tx_clk`` pass it on just after an edge.
+The first stage may go metastable and feeds only the second. The second holds off frame starts,
+and the third resets the whole transmit domain, the buffer's read side by its clear pins and the
+output stage at the next edge. A request that cleared the buffer in the setup window of an edge
+could otherwise leave ``txN_end`` set without ``txN_error``, because the output flops would sample
+the buffer before and after the clear. The stomp thus comes at the third ``tx_clk`` edge after the
+edge that samples the request, and the interface note gives the edges.
 
 The request lines from the AXI4-Lite slave to the core are also cleared synchronously, two
 ``clk_cfg`` cycles after ``rst_cfg_n`` asserts. The core samples them as synchronous signals, and
