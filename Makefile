@@ -3,7 +3,7 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 
 # RELEASES
-# Release 1.0 is laid out from the RTL with its own transmit port kept in rtl/release_1_0. Release 1.1 is that
+# Release 1.0 is laid out from the RTL with its own control slave and transmit port, kept in rtl/release_1_0. Release 1.1 is that
 # layout with the ECO stage applied to its routed database. BUILD is the layout that the checks and views read.
 RELEASE ?= 1.1
 BASE := build/flow
@@ -14,7 +14,7 @@ else
 BUILD ?= $(ECO_BUILD)
 endif
 RTL ?= rtl/swf_pkg.sv $(filter-out rtl/swf_pkg.sv,$(sort $(wildcard rtl/swf_*.sv)))
-BASE_RTL := $(filter-out rtl/swf_tx_port.sv,$(RTL)) rtl/release_1_0/swf_tx_port.sv
+BASE_RTL := $(foreach file,$(RTL),$(if $(filter rtl/swf_cfg.sv rtl/swf_tx_port.sv,$(file)),$(file:rtl/%=rtl/release_1_0/%),$(file)))
 FUNC_SDC := constraints/swf_func.sdc
 SHIFT_SDC := constraints/swf_shift.sdc
 PINS := flow/swf_pins.txt
