@@ -426,6 +426,26 @@ def main():
     cells = liberty_cells(arguments.liberty)
     old = Design(arguments.old, cells)
     new = Design(arguments.new, cells)
+
+    # REGISTER NAMES
+    # Synthesis appends the register's inferred kind to its name, which can change with its logic (a set flop that
+    # becomes a plain one), so a register of the new netlist takes the layout's name where only that suffix differs.
+    def register_name(name):
+        return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+    layout_names = {register_name(name): name for name, instance in old.instances.items()
+                    if cells[instance["master"]]["sequential"]}
+    renamed = {}
+    for name in list(new.instances):
+        if not cells[new.instances[name]["master"]]["sequential"] or name in old.instances:
+            continue
+        layout_name = layout_names.get(register_name(name))
+        if layout_name and layout_name not in new.instances:
+            new.instances[layout_name] = new.instances.pop(name)
+            renamed[name] = layout_name
+    for net, (instance_name, pin) in list(new.driver.items()):
+        if instance_name in renamed:
+            new.driver[net] = (renamed[instance_name], pin)
     old_sinks, new_sinks = old.sinks(), new.sinks()
 
     # CHANGED SINKS
@@ -608,6 +628,8 @@ def main():
         report.write(f"new netlist: {arguments.new}, {len(new.instances)} cells, {len(new_sinks)} sinks\n")
         report.write(f"changed sinks: {sum(1 for _, kind in changed if kind == 'changed')}\n")
         report.write(f"new registers: {len(new_registers)}\n")
+        for name, layout_name in sorted(renamed.items()):
+            report.write(f"renamed {name} as {layout_name}\n")
         report.write(f"cone cells: {len(cell_lines)}\n")
         for (kind, name, pin), change in changed:
             report.write(f"{change} {name}{'/' + pin if pin else ''}\n")
