@@ -554,3 +554,4 @@ include tb/stop_restart.mk
 
 clean:
 	rm -rf $(BUILD)
+include tests/sync_stages.mk

@@ -38,6 +38,8 @@ step xcheck make xcheck
 step xcheck-fails make xcheck-fails
 step stop-restart-rtl make stop-restart-rtl
 step stop-restart-fails make stop-restart-fails
+step sync-stages-synth make check-sync-stages-synth
+step sync-stages-fails make check-sync-stages-fails
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

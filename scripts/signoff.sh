@@ -34,8 +34,10 @@ verdict() {
 }
 
 # LAYOUT
-# Every stage to the final GDS, the ECO included, rebuilt where its inputs changed.
+# Release 1.0 to its final GDS, then the ECO stage of 1.1 on its routed database, each stage rebuilt where its
+# inputs changed.
 step layout make gds layout-picture
+step frozen-list make frozen-except-check
 step signoff verdict
 
 # OWN CHECKS
@@ -43,6 +45,8 @@ step scan-shift make scan-shift-final
 step xcheck make xcheck
 step clock-report make clock-report
 step stop-restart make stop-restart
+step sync-stages make check-sync-stages
+step sync-stages-1.0 make check-sync-stages-1.0
 
 summary="make signoff: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

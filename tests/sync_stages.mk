@@ -10,9 +10,10 @@ SYNC_LIBERTY = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 SYNC_STAGES = python3 scripts/check_sync_stages.py $(addprefix --liberty ,$(SYNC_LIBERTY)) --sdc $(FUNC_SDC)
 
-# The 1.0 transmit port held off a frame start from the first request stage.
+# The 1.0 transmit port held off a frame start from the first request stage, and the 1.0 control slave cleared its
+# request lines from the first flop behind cfg_rst_n.
 SYNC_FAULTS_1_0 := g_tx_port[0].u_tx_port.request_stages[0] g_tx_port[1].u_tx_port.request_stages[0] \
-                   g_tx_port[2].u_tx_port.request_stages[0]
+                   g_tx_port[2].u_tx_port.request_stages[0] u_cfg.reset_seen
 SYNC_CASE := tests/cases/sync_first_stage_1_0.v
 SYNC_TWIN := tests/cases/sync_first_stage_moved.v
 
@@ -24,7 +25,7 @@ failed=$$(sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(2) | LC_ALL=C sort | tr '\n' ' ')
 echo "$(1): $$(tail -1 $(2))"; grep '^FAIL\|^ERROR' $(2) | cut -c1-200
 endef
 
-.PHONY: check-sync-stages check-sync-stages-1.0 check-sync-stages-fails sync-case
+.PHONY: check-sync-stages check-sync-stages-1.0 check-sync-stages-fails check-sync-stages-synth sync-case
 
 check-sync-stages:
 	@mkdir -p $(SYNC_REPORTS)
@@ -53,3 +54,8 @@ check-sync-stages-fails:
 sync-case:
 	python3 scripts/sync_case.py $(BASE)/1_synth.v $(addprefix --liberty ,$(SYNC_LIBERTY)) --sdc $(FUNC_SDC) \
 	  --stage 'g_tx_port[0].u_tx_port.request_stages[0]' --out $(SYNC_CASE) --moved $(SYNC_TWIN)
+
+# The synthesized netlist of the current RTL alone, which needs no layout.
+check-sync-stages-synth: $(ECO_BUILD)/1_synth.v
+	@mkdir -p $(SYNC_REPORTS)
+	@$(call sync_run,$<,$(SYNC_REPORTS)/synth.txt); exit $$result
