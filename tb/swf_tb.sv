@@ -409,6 +409,46 @@ module swf_tb;
     end
   end
 
+  // TRANSMIT WORD COUNT
+  // Words each transmit port has taken from its buffer since its read side was last cleared,
+  // which is its read pointer. A word is taken with its eighth byte and with a frame's last
+  // byte. An end with error is either a stomp, which takes none, or the last byte of a bad
+  // frame, which takes one, and stray words are taken unseen after a stomp, so the count is
+  // lost at every end with error until a core reset clears the read side again.
+  typedef struct packed {
+    bit valid;
+    bit start;
+    bit ending;
+    bit error;
+  } tx_outputs_t;
+
+  typedef struct packed {
+    int words;
+    int bytes;                      // of the open frame
+    bit known;
+  } tx_word_count_t;
+
+  localparam tx_word_count_t CLEARED_COUNT = '{words: 0, bytes: 0, known: 1};
+
+  tx_word_count_t tx_count [3] = '{CLEARED_COUNT, CLEARED_COUNT, CLEARED_COUNT};
+
+  function automatic tx_word_count_t count_words(tx_word_count_t count, tx_outputs_t now);
+    if (!now.valid) return count;
+    if (now.ending && now.error) begin
+      count.known = 0;
+      count.bytes = 0;
+      return count;
+    end
+    count.bytes = now.start ? 1 : count.bytes + 1;
+    if (now.ending || count.bytes % 8 == 0) count.words++;
+    if (now.ending) count.bytes = 0;
+    return count;
+  endfunction
+
+  function automatic void forget_words();
+    for (int n = 0; n < 3; n++) tx_count[n].known = 0;
+  endfunction
+
   // LINE TRANSMIT MONITORS
   for (genvar n = 0; n < 3; n++) begin : g_tx_monitor
     initial begin
@@ -426,7 +466,11 @@ module swf_tb;
         end else if ($isunknown({tx_valid_sampled[n], tx_start_sampled[n], tx_end_sampled[n],
                                  tx_error_sampled[n]})) begin
           fail($sformatf("tx%0d: unknown control output", n));
+          tx_count[n].known = 0;
         end else begin
+          if (test_clocks) tx_count[n].known = 0;
+          tx_count[n] = count_words(tx_count[n], {tx_valid_sampled[n], tx_start_sampled[n],
+                                                  tx_end_sampled[n], tx_error_sampled[n]});
           if (tx_error_sampled[n] && !(tx_end_sampled[n] && tx_valid_sampled[n])) begin
             fail($sformatf("tx%0d: error without end", n));
           end
@@ -1098,17 +1142,13 @@ module swf_tb;
   // and one whose last byte leaves before ends normally and is held to its full length by the
   // scoreboard. The outputs launched at an edge are read at the falling edge after it.
   // A core reset or a lost tx_clk also clears the buffer's write side at once, and the read
-  // side takes that pointer one edge before its own clear. Where the buffer then reads empty,
-  // the frame underruns and is stomped one edge early, so that edge is allowed for these two.
+  // side takes that pointer one edge before its own clear. If its read pointer is then 0, the
+  // buffer reads empty and the open frame underruns, so it is stomped one edge early. Where the
+  // word count is known that edge is required, elsewhere either edge is taken.
   // A register write is known to have set the request only once it is answered. There the
   // first stomp gives the sampling edge, which must lie between the watch's start and the
   // answer, so every edge is recorded first and judged at the end.
-  typedef struct packed {
-    bit valid;
-    bit start;
-    bit ending;
-    bit error;
-  } tx_outputs_t;
+  typedef enum {REGISTER_REQUEST, CORE_RESET, CLOCK_RETURN} tx_request_t;
 
   bit tx_request_known = 0;         // the request has certainly reached the transmit domain
   bit tx_watching = 0;
@@ -1116,7 +1156,8 @@ module swf_tb;
   int tx_watch_stomps = 0;          // open frames the last watch saw stomped
   bit tx_stomped_early [3];         // by the last watch, one edge early
   int watched_stomps = 0;           // over all watches
-  int early_stomps = 0;             // of those, one edge early after a write side clear
+  int early_stomps = 0;             // of those, one edge early
+  int stomps_counted = 0;           // of those, with the word count known
   realtime tx_sampling_edge;        // of the last watch
   int late_starts [TX_LAST_START_EDGE + 1];   // frames started at the sampling edge and after it
   int whole_in_reset = 0;           // frames whose last byte left after the sampling edge
@@ -1134,16 +1175,24 @@ module swf_tb;
     return -1;
   endfunction
 
-  task automatic watch_tx_reset(input string what, input bit known_now, input bit write_cleared);
+  task automatic watch_tx_reset(input string what, input tx_request_t request);
     bit open_before [3];
     tx_outputs_t [2:0] record [$];      // port n at [n]
     tx_outputs_t [2:0] outputs;
     realtime rising [$];
+    tx_word_count_t count [3];
     int known_at;
     int last;
     int sampling;
 
-    for (int n = 0; n < 3; n++) open_before[n] = tx_valid[n] === 1'b1 && tx_end[n] !== 1'b1;
+    // the monitors have not yet counted the outputs of the last edge
+    for (int n = 0; n < 3; n++) begin
+      outputs[n] = {tx_valid[n] === 1'b1, tx_start[n] === 1'b1, tx_end[n] === 1'b1,
+                    tx_error[n] === 1'b1};
+      open_before[n] = outputs[n].valid && !outputs[n].ending;
+      count[n] = count_words(tx_count[n], outputs[n]);
+    end
+    forget_words();
 
     // record to one edge past the latest possible stomp
     known_at = -1;
@@ -1165,7 +1214,7 @@ module swf_tb;
 
     // sampling edge
     sampling = known_at;
-    if (!known_now) begin
+    if (request == REGISTER_REQUEST) begin
       int stomp_at;
       stomp_at = -1;
       for (int n = 0; n < 3; n++) begin
@@ -1183,6 +1232,13 @@ module swf_tb;
       end
     end
     tx_sampling_edge = rising[sampling];
+
+    // word count at the edge before the stomp edge
+    for (int n = 0; n < 3; n++) begin
+      for (int index = 0; index < sampling + TX_STOMP_EDGE - 1; index++) begin
+        count[n] = count_words(count[n], record[index][n]);
+      end
+    end
 
     // each port against the sampling edge
     for (int n = 0; n < 3; n++) begin
@@ -1208,14 +1264,24 @@ module swf_tb;
         end
         if (!open) continue;
         if (now.ending && now.error) begin
+          int due;
           open = 0;
           tx_watch_stomps++;
-          if (write_cleared && after == TX_STOMP_EDGE - 1) begin
+          due = TX_STOMP_EDGE;
+          if (request != REGISTER_REQUEST) begin
+            if (count[n].known) begin
+              stomps_counted++;
+              if (count[n].words % 16 == 0) due = TX_STOMP_EDGE - 1;
+            end else if (after == TX_STOMP_EDGE - 1) begin
+              due = after;
+            end
+          end
+          if (after != due) begin
+            fail($sformatf("tx%0d: stomp at edge %0d after the sampling edge, not %0d (%s)", n,
+                           after, due, what));
+          end else if (due < TX_STOMP_EDGE) begin
             early_stomps++;
             tx_stomped_early[n] = 1;
-          end else if (after != TX_STOMP_EDGE) begin
-            fail($sformatf("tx%0d: stomp at edge %0d after the sampling edge, not %0d (%s)", n,
-                           after, TX_STOMP_EDGE, what));
           end
           continue;
         end
@@ -1235,20 +1301,25 @@ module swf_tb;
       end
     end
 
+    // the read sides are cleared, and after a core reset no stray word follows
+    if (request == CORE_RESET) tx_count = '{CLEARED_COUNT, CLEARED_COUNT, CLEARED_COUNT};
     watched_stomps += tx_watch_stomps;
     tx_request_known = 0;
     tx_watching = 0;
     tx_watches++;
   endtask
 
-  task automatic start_tx_watch(input string what, input bit known_now, input bit write_cleared);
-    if (!monitors_on || test_clocks || tx_watching) return;
+  task automatic start_tx_watch(input string what, input tx_request_t request);
+    if (!monitors_on || test_clocks || tx_watching) begin
+      forget_words();
+      return;
+    end
     tx_watching = 1;
     tx_watch_stomps = 0;
     tx_stomped_early = '{0, 0, 0};
-    tx_request_known = known_now;
+    tx_request_known = request != REGISTER_REQUEST;
     fork
-      watch_tx_reset(what, known_now, write_cleared);
+      watch_tx_reset(what, request);
     join_none
   endtask
 
@@ -1260,7 +1331,7 @@ module swf_tb;
   task automatic pulse_core_reset(input realtime length, input bit quiet = 0);
     if (!quiet) phase($sformatf("rst_core_n low for %0.1f ns", length));
     rst_core_n = 0;
-    start_tx_watch("rst_core_n", 1, 1);
+    start_tx_watch("rst_core_n", CORE_RESET);
     host_abort = 1;
     host_sink_abort = 1;
     sb.core_reset($realtime + length + 600.0);
@@ -2867,7 +2938,7 @@ module swf_tb;
         for (int e = 0; e < 3; e++) sb.disturb_egress(e, 0);
 
         // the request is set once the write is answered
-        start_tx_watch("TX_RESET", 0, 0);
+        start_tx_watch("TX_RESET", REGISTER_REQUEST);
         reg_write(REG_CONTROL, 32'h10);
         tx_request_known = 1;
         #(300.0);
@@ -2890,7 +2961,7 @@ module swf_tb;
         #(1000.0);
         back = $realtime;
         tx_run = 1;
-        start_tx_watch("tx_clk returned", 1, 1);
+        start_tx_watch("tx_clk returned", CLOCK_RETURN);
         for (int e = 0; e < 3; e++) begin
           sb.egress_unsafe_until[e] = 0;
           sb.disturb_egress(e, back + 2000.0);
@@ -2934,6 +3005,7 @@ module swf_tb;
     near = '{0.005, 0.05, tx_period - 0.05, tx_period - 0.005};
     late_starts = '{default: 0};
     early_stomps = 0;
+    stomps_counted = 0;
     whole_in_reset = 0;
     for (int k = 0; k < steps; k++) begin
       swf_frame wide;
@@ -2962,8 +3034,8 @@ module swf_tb;
       drop_queued();
       #(1000.0);
     end
-    $display("resets: %0d frames stomped over %0d phases of tx_clk, %0d of them one edge early",
-             stomps, steps, early_stomps);
+    $display("resets: %0d frames stomped over %0d phases of tx_clk, %0d one edge early, %0d %s",
+             stomps, steps, early_stomps, stomps_counted, "with the word count known");
     for (int after = 0; after <= TX_LAST_START_EDGE; after++) begin
       $display("resets: %0d frames started at edge %0d after the sampling edge", late_starts[after],
                after);
@@ -3140,7 +3212,7 @@ module swf_tb;
       sb.egress_down[e] = 1;
       sb.disturb_egress(e, 0);
     end
-    start_tx_watch("TX_RESET in traffic", 0, 0);
+    start_tx_watch("TX_RESET in traffic", REGISTER_REQUEST);
     reg_write(REG_CONTROL, 32'h10);
     tx_request_known = 1;
     reg_expect(REG_STATE, 32'h100, 32'h100, "transmit port in reset");
@@ -3337,7 +3409,8 @@ module swf_tb;
         tx_run = 1;
 
         // a stop shorter than the monitor's 16 core cycles and its synchronizer may pass unseen
-        if (hold > 16 * core_period + 40.0) start_tx_watch("tx_clk returned", 1, 1);
+        if (hold > 16 * core_period + 40.0) start_tx_watch("tx_clk returned", CLOCK_RETURN);
+        else forget_words();
         tx_recovery_from = back;
         tx_recovery_armed = 1;
         for (int e = 0; e < 3; e++) begin
@@ -3372,8 +3445,8 @@ module swf_tb;
 
     losses = sb.losses;
     for (int k = 0; k < 20; k++) losses += probes_lost(k, stop_edge[k]);
-    $display("clock_stop: %0d frames stomped after a tx_clk return, %0d of them one edge early",
-             watched_stomps, early_stomps);
+    $display("clock_stop: %0d frames stomped after a tx_clk return, %0d one edge early, %0d %s",
+             watched_stomps, early_stomps, stomps_counted, "with the word count known");
     $display("clock_stop: %0d frames ended whole after the sampling edge of a tx_clk return",
              whole_in_reset);
     $display("clock_stop: 20 stops, %0d losses, worst recovery %0.1f ns", losses, worst);
