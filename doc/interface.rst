@@ -495,8 +495,11 @@ the stomp compared with release 1.0.
 
 Note that ``rst_core_n`` and a lost ``tx_clk`` clear the core side of the transmit buffers at
 once, and the transmit side reads the cleared pointer at the second edge after the sampling edge,
-one edge before its own clear. If the buffer then reads as empty, an open frame underruns and is
-stomped at that edge instead.
+one edge before its own clear. A buffer word holds up to eight bytes of one frame, and the buffer
+then reads as empty if the port has taken a multiple of 16 words since the transmit domain was
+last reset. An open frame then underruns and is stomped at that edge instead, after two more
+bytes. Otherwise the frame is stomped at the third edge as usual, and the byte sent before the
+stomp can come from a stale word.
 
 A receive port forwards again from the first frame that starts after its clock returns and its
 reset is released, and frames that start before that are dropped. Its recovery time runs from
