@@ -125,7 +125,8 @@ fixed in the plan and the interface note.
      - The output stage and its frame-open flag are reset synchronously, from the request after
        three ``tx_clk`` stages. With a frame open, the third ``tx_clk`` edge after the edge that
        samples the request sends one byte with ``txN_end`` and ``txN_error``, also after a lost
-       clock returns.
+       clock returns. After ``rst_core_n`` or a lost clock it can come one edge earlier, when the
+       buffer reads empty (interface note).
      - ``resets`` (the request on 24 phases of ``tx_clk``, four of them within 50 ps of an edge),
        ``clock_stop``, the 20-seed stop-restart run
    * - S4

@@ -85,7 +85,8 @@ and the third resets the whole transmit domain, the buffer's read side by its cl
 output stage at the next edge. A request that cleared the buffer in the setup window of an edge
 could otherwise leave ``txN_end`` set without ``txN_error``, because the output flops would sample
 the buffer before and after the clear. The stomp thus comes at the third ``tx_clk`` edge after the
-edge that samples the request, and the interface note gives the edges.
+edge that samples the request, or one edge earlier where a buffer cleared from the core side reads
+empty, and the interface note gives the edges.
 
 The request lines from the AXI4-Lite slave to the core are also cleared synchronously, two
 ``clk_cfg`` cycles after ``rst_cfg_n`` asserts. The core samples them as synchronous signals, and
