@@ -3,22 +3,28 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 
 # RELEASES
-# Release 1.0 is laid out from the RTL with its own control slave and transmit port, kept in rtl/release_1_0. Release 1.1 is that
-# layout with the ECO stage applied to its routed database. BUILD is the layout that the checks and views read.
+# Release 1.0 is laid out from rtl/ and tested with tb/, which stay as they were released. Release 1.1 is the RTL and
+# testbench with the patches in eco/ applied to a copy, and its layout is the 1.0 layout with the ECO stage applied
+# to its routed database. BUILD is the layout that the checks and views read.
 RELEASE ?= 1.1
 BASE := build/flow
 ECO_BUILD := build/eco
+ECO_SOURCES := $(ECO_BUILD)/src
+BASE_RTL := rtl/swf_pkg.sv $(filter-out rtl/swf_pkg.sv,$(sort $(wildcard rtl/swf_*.sv)))
+ECO_RTL := $(BASE_RTL:%=$(ECO_SOURCES)/%)
+ECO_TB := $(ECO_SOURCES)/tb/swf_model_pkg.sv $(ECO_SOURCES)/tb/swf_tb.sv
 ifeq ($(RELEASE),1.0)
 BUILD ?= $(BASE)
+RTL ?= $(BASE_RTL)
+SIGNOFF ?= signoff/swf.toml
 else
 BUILD ?= $(ECO_BUILD)
+RTL ?= $(ECO_RTL)
+SIGNOFF ?= signoff/swf_1_1.toml
 endif
-RTL ?= rtl/swf_pkg.sv $(filter-out rtl/swf_pkg.sv,$(sort $(wildcard rtl/swf_*.sv)))
-BASE_RTL := $(foreach file,$(RTL),$(if $(filter rtl/swf_cfg.sv rtl/swf_tx_port.sv,$(file)),$(file:rtl/%=rtl/release_1_0/%),$(file)))
 FUNC_SDC := constraints/swf_func.sdc
 SHIFT_SDC := constraints/swf_shift.sdc
 PINS := flow/swf_pins.txt
-SIGNOFF := signoff/swf.toml
 
 STAMPS := $(BASE)/stamps
 LOGS := $(BUILD)/logs
@@ -29,7 +35,8 @@ flow_env = FLOW_BUILD=$(1) FLOW_DIR=flow FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(S
 FLOW_ENV := $(call flow_env,$(BUILD))
 COMMON := flow/platform.tcl tools/tools.mk
 
-.PHONY: ci signoff synth floorplan place cts route eco eco-patch gds layout clock-report clock-report-fails layout-picture early equivalence \
+.PHONY: ci signoff synth floorplan place cts route eco eco-patch eco-sources eco-tb-patch bench-1.1 stop-restart-1.1 \
+        stop-restart-rtl-1.1 gds layout clock-report clock-report-fails layout-picture early equivalence \
         check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
@@ -213,16 +220,37 @@ $(BASE)/13_final.gds: $(BASE)/13_final.odb scripts/gds_merge.py
 # The RTL of 1.1 is synthesized with the settings of 1.0, and the cones of the register pins whose function changed
 # are patched into the routed database of 1.0. Fill, final views and GDS follow as for 1.0.
 ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+
+# SOURCES OF 1.1
+# A copy of rtl/ and tb/ with the patches applied, and a design description that names the copy.
+$(ECO_STAMPS)/sources.md5: $(ECO_PATCHES) $(BASE_RTL) $(wildcard tb/*.sv tb/*.mk tb/cells/*) design.json \
+                           scripts/eco_design.py FORCE
+	$(stamp)
+
+$(ECO_SOURCES)/design.json $(ECO_RTL) $(ECO_TB) &: $(ECO_STAMPS)/sources.md5
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES) && cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json --sources $(ECO_SOURCES) --out $(ECO_SOURCES)/design.json
+
+eco-sources: $(ECO_SOURCES)/design.json
+
+# The patch of the testbench written again from an edited copy (make eco-tb-patch after editing $(ECO_SOURCES)/tb).
+eco-tb-patch:
+	@for file in $(ECO_TB:$(ECO_SOURCES)/%=%); do diff -u $$file $(ECO_SOURCES)/$$file \
+	  --label a/$$file --label b/$$file; test $$? -le 1 || exit 1; done > eco/tb.patch
+	@grep -c '^+++ ' eco/tb.patch
+
 ECO_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-$(ECO_STAMPS)/synth.md5: $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(ECO_STAMPS)/synth.md5: $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
 $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth.md5
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	rm -rf $(ECO_BUILD)/synth_stages
-	$(SYNTHESIS) $@ $(ECO_BUILD)/synth_stages $(ECO_BUILD)/reports $(FUNC_SDC) $(RTL) > $(ECO_BUILD)/logs/1_synth.log 2>&1 \
+	$(SYNTHESIS) $@ $(ECO_BUILD)/synth_stages $(ECO_BUILD)/reports $(FUNC_SDC) $(ECO_RTL) > $(ECO_BUILD)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/1_synth.log; exit 1; }
 	@cat $(ECO_BUILD)/reports/synth_units.rpt
 
@@ -269,13 +297,13 @@ FROZEN_EXCEPT := python3 scripts/frozen_except.py --report $(ECO_BUILD)/reports/
 .PHONY: frozen-except frozen-except-check
 
 frozen-except: $(ECO_BUILD)/11_eco.odb scripts/frozen_except.py
-	$(FROZEN_EXCEPT) --out signoff/swf_frozen.toml
+	$(FROZEN_EXCEPT) --out signoff/swf_1_1_frozen.toml
 
 frozen-except-check: $(ECO_BUILD)/11_eco.odb scripts/frozen_except.py
-	@$(FROZEN_EXCEPT) --out $(ECO_BUILD)/swf_frozen.toml > /dev/null
-	@diff signoff/swf_frozen.toml $(ECO_BUILD)/swf_frozen.toml > $(ECO_BUILD)/swf_frozen.diff \
-	  || { head -20 $(ECO_BUILD)/swf_frozen.diff; echo "the ECO removed other cells than signoff/swf_frozen.toml lists"; exit 1; }
-	@echo "the ECO removed the $$(grep -c '^  \"' signoff/swf_frozen.toml) cells that signoff/swf_frozen.toml lists"
+	@$(FROZEN_EXCEPT) --out $(ECO_BUILD)/swf_1_1_frozen.toml > /dev/null
+	@diff signoff/swf_1_1_frozen.toml $(ECO_BUILD)/swf_1_1_frozen.toml > $(ECO_BUILD)/swf_1_1_frozen.diff \
+	  || { head -20 $(ECO_BUILD)/swf_1_1_frozen.diff; echo "the ECO removed other cells than signoff/swf_1_1_frozen.toml lists"; exit 1; }
+	@echo "the ECO removed the $$(grep -c '^  \"' signoff/swf_1_1_frozen.toml) cells that signoff/swf_1_1_frozen.toml lists"
 
 layout: $(GDS) clock-report layout-picture
 
@@ -313,7 +341,7 @@ $(BUILD)/layout.png: $(BUILD)/13_final.odb scripts/layout_picture.tcl
 
 # RECORDS
 # Cell classes of the final layout, and the worst paths and port budgets of the last whole sign-off run.
-SIGNOFF_OUT ?= build/signoff/swf
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF)))
 RUN ?= unnamed
 FAST_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                 $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
@@ -329,7 +357,7 @@ worst-paths: scripts/worst_paths.py
 
 # SIGN-OFF BEFORE ROUTING
 early: $(PLACED)
-	signoff run $(SIGNOFF) --early $(PLACED)
+	signoff run signoff/swf.toml --early $(PLACED)
 
 # EQUIVALENCE
 equivalence: $(BASE)/8_detail_place.v
@@ -536,7 +564,7 @@ XCHECK_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_st
                  $(SRAM_MODELS)
 
 # The bad case is the control slave without the reset of cfg_bvalid, and it must fail on that output alone.
-XCHECK_CUT_SOURCE := rtl/swf_cfg.sv
+XCHECK_CUT_SOURCE := $(filter %/swf_cfg.sv,$(RTL))
 XCHECK_CUT := $(XCHECK)/cut/swf_cfg.sv
 XCHECK_CUT_OUTPUT := cfg_bvalid
 
@@ -550,7 +578,20 @@ $(XCHECK_CUT): $(XCHECK_CUT_SOURCE)
 xcheck: xcheck-rtl xcheck-netlist
 
 include tools/four_state.mk
+
+# STOP-RESTART AND TESTBENCH OF 1.1
+# The plain targets run the 1.0 testbench on the 1.0 RTL and netlist. Those of 1.1 run its patched copy on the 1.1
+# RTL and netlist.
+STOP_RESTART_NETLIST := $(BASE)/13_final.v
 include tb/stop_restart.mk
+STOP_RESTART_1_1 := STOP_RESTART_RTL="$(ECO_RTL) tb/cells/sg13g2_cells.sv" STOP_RESTART_BENCH="$(ECO_TB)" \
+                    STOP_RESTART_DIR=$(ECO_BUILD)/stop-restart STOP_RESTART_NETLIST=$(ECO_BUILD)/13_final.v
+
+stop-restart-1.1 stop-restart-rtl-1.1: $(ECO_SOURCES)/design.json
+	$(MAKE) $(@:-1.1=) $(STOP_RESTART_1_1)
+
+bench-1.1: $(ECO_SOURCES)/design.json
+	$(MAKE) -f tb/bench.mk bench BENCH_DIR=$(ECO_BUILD)/bench BENCH_RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_TB)"
 
 clean:
 	rm -rf $(BUILD)

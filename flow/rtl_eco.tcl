@@ -366,7 +366,8 @@ global_connect
 
 # REPAIR OF THE NEW NETS
 # The patch gives a new gate every load of its function, a reset net for instance, so drive strength and fanout are
-# mended by buffering, and the new cells are legalized again. The cells of 1.0 are held as they are meanwhile.
+# mended by buffering, and paths through the new gates are sized up to 0.5 ns of margin, since a weak gate of 1.0
+# can now drive several new loads. The new cells are legalized again. The cells of 1.0, and the nets that reach no new cell, are held as they are meanwhile.
 estimate_parasitics -placement
 array set existing_cell {}
 set held {}
@@ -377,19 +378,45 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  set patched 0
+  foreach iterm [$net getITerms] {
+    if {[info exists new_cell([[$iterm getInst] getName])]} {
+      set patched 1
+      break
+    }
+  }
+  if {!$patched} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.5 -skip_pin_swap
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+foreach net $held_nets {
+  if {![catch {$net getName}]} {
+    $net setDoNotTouch 0
+  }
+}
+# Repair may also take out or replace new cells, so the list of new cells is read again by name.
 set repaired {}
+set added {}
 foreach inst [$block getInsts] {
   if {![info exists existing_cell([$inst getName])]} {
     lappend repaired $inst
     lappend added $inst
+  } elseif {[info exists new_cell([$inst getName])]} {
+    lappend added $inst
   }
 }
-if {[llength $repaired]} {
-  legalize_new $repaired
+if {[llength $added]} {
+  legalize_new $added
 }
 set resized {}
 foreach inst [$block getInsts] {

@@ -30,18 +30,16 @@ module swf_tx_port
 
   // PORT RESET
   // The synchronizer runs on the free clock so that it releases whatever the gate does. It
-  // asserts at once, at any point of the clock period. Three more stages on the free clock pass
-  // the request on just after an edge, and every flop of this domain is reset from the last of
-  // them: the buffer's read side and the byte index by their clear pins, the output stage
-  // synchronously at the next edge. An assertion can then no longer clear the buffer in the
-  // setup window of an edge at which the output stage still samples it, so all output flops
-  // decide on the same values and an open frame always ends with both end and error. The
-  // first stage samples a signal that falls at any time and feeds nothing but the second. The
-  // second stage, resolved, holds off a frame start one edge before the third resets the
-  // domain, so that no word left over from before the request starts a frame in the edge
-  // before the reset acts. On release the hold-off ends one edge before the domain reset.
+  // asserts at once, at any point of the clock period. Two more stages on the free clock pass
+  // the request on just after an edge, and every flop of this domain is reset from them: the
+  // buffer's read side and the byte index by their clear pins, the output stage synchronously
+  // at the next edge. An assertion can then no longer clear the buffer in the setup window of
+  // an edge at which the output stage still samples it, so all output flops decide on the same
+  // values and an open frame always ends with both end and error. The first stage already
+  // holds off a frame start, so that no word left over from before the request starts a frame
+  // in the edge before the reset acts.
   logic       tx_rst_n;
-  logic [2:0] request_stages;
+  logic [1:0] request_stages;
   logic       domain_rst_n;
 
   swf_reset_sync u_reset_sync (
@@ -52,10 +50,10 @@ module swf_tx_port
   );
 
   always_ff @(posedge tx_clock_free) begin
-    request_stages <= {request_stages[1:0], tx_rst_n};
+    request_stages <= {request_stages[0], tx_rst_n};
   end
 
-  assign domain_rst_n = request_stages[2] | scan_mode;
+  assign domain_rst_n = request_stages[1] | scan_mode;
 
   // CROSSING BUFFER
   logic       head_valid;
@@ -103,7 +101,7 @@ module swf_tx_port
   // gone, and the open frame is stomped.
   assign byte_available = head_valid & ~(head.first & (byte_index == 3'd0));
   assign start_now      = ~frame_open & head_valid & head.first & (gap_count == GAP_CYCLES) &
-                          request_stages[1];
+                          request_stages[0];
   assign send_now       = start_now | (frame_open & byte_available);
   assign stomp_now      = frame_open & ~byte_available;
   assign stray_word     = ~frame_open & head_valid & ~head.first;

@@ -26,7 +26,7 @@ step() {
 # SIGN-OFF RUN
 # The command exits 0 on an open verdict too, so only its PASS line passes this step.
 signoff_run() {
-  signoff run signoff/swf.toml ${SIGNOFF_ARGS:-} || return 1
+  signoff run signoff/swf_1_1.toml ${SIGNOFF_ARGS:-} || return 1
 }
 verdict() {
   signoff_run | tee "$logs/verdict.txt"
@@ -44,7 +44,7 @@ step signoff verdict
 step scan-shift make scan-shift-final
 step xcheck make xcheck
 step clock-report make clock-report
-step stop-restart make stop-restart
+step stop-restart make stop-restart-1.1
 step sync-stages make check-sync-stages
 step sync-stages-1.0 make check-sync-stages-1.0
 

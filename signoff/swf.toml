@@ -1,12 +1,12 @@
-include = ["signoff/swf.limits.toml", "signoff/swf_frozen.toml"]
+include = "signoff/swf.limits.toml"
 design = "design.json"
 # clk_cfg is clk_core divided by two with rising edges aligned, and the constraints time the two as synchronous clocks.
 related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
-synth = "build/eco/1_synth.v"
-def = "build/eco/13_final.def"
-gds = "build/eco/13_final.gds"
+synth = "build/flow/1_synth.v"
+def = "build/flow/13_final.def"
+gds = "build/flow/13_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
