@@ -463,6 +463,13 @@ design review's finding that a transmit reset in the setup window of a ``tx_clk`
 a frame without ``txN_error``. A later change to the RTL needs a reason from a report, a review or
 a failing test.
 
+Release 1.1 changes the RTL as an ECO on the released layout, and ``rtl/`` stays as released. Its
+changes are the patch ``eco/rtl.patch``, which make applies to a copy. The reason is the open item
+of 1.0 that the first stage sampling the transmit reset request fed the frame-start logic, and
+the project's synchronizer check then found the same fault at ``reset_seen`` in the control slave.
+The transmit port has a third request stage, and the second one holds off frame starts and hides
+the buffer from the unpacker. The control slave clears its request lines through a second flop.
+
 Sizing
 ------
 
@@ -477,6 +484,11 @@ SRAM test and mask pins and at the registers without a reset, and 271 port buffe
 takes out about 2,200 of the buffers that synthesis placed. No depth from 4 to 16 brings the
 routed figure near 31,000. The causes of each class are traced in the run record *Standard cells
 by class*.
+
+The size check of the specification's limits bounds the block at 62,000 cells. That figure is a
+ceiling at twice the planned count, because synthesis settings alone move the count by about half.
+The planned size, about 31,000, is met by the synthesized count: 30,961 standard cells in release
+1.0 and 31,004 in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -532,6 +544,11 @@ by class*.
 
 Release
 -------
+
+Release 1.1 is the layout of release 1.0 with the ECO stage ``flow/rtl_eco.tcl`` applied to its
+routed database, and ``make signoff`` builds it from the committed files with
+``signoff/swf_1_1.toml`` as its configuration. The README gives its figures and the changes at the
+pins, and the run record *Release 1.1 ECO* the patch and its frozen figures.
 
 Release 1.0 is the layout ``route_12``, built from the design files of commit 65217af. Its whole
 sign-off run and the release run (``--release``) both ended in SIGNOFF PASS, the latter with 30
