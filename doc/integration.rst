@@ -7,8 +7,26 @@ TopMetal2 is left free for the chip's grid. These notes give what the chip must 
 and registers are in the interface note (Saraburi-SWF interface), and the clocks, floorplan and budgets in the plan
 (Saraburi-SWF plan).
 
-These notes describe release 1.0. Figures below come from the hand-off of its layout, run ``route_12``
-(``make handoff`` on ``build/flow``), recorded in the run record "Hand-off views".
+These notes describe release 1.1, the layout of release 1.0 with an ECO applied to its routed database (run record
+"Release 1.1 ECO"). Figures that the ECO changed come from the hand-off of 1.1 (``make handoff`` on ``build/eco``).
+The others come from the hand-off of 1.0, run ``route_12``, recorded in the run record "Hand-off views", and name
+that run.
+
+Changes in release 1.1
+----------------------
+
+- The pins, their shapes and order, the outline and the placement of every cell that 1.1 keeps are those of 1.0,
+  as the sign-off command's frozen check confirms. The SDC files, the abstract with its antenna areas and the pin
+  list are equal byte for byte to those of 1.0.
+- A transmit reset request now passes three ``tx_clk`` stages, and the transmit ports stop reading their buffers
+  from the second. The edges at which a frame may still start, and the edge of the stomp, are given in the
+  interface note (Saraburi-SWF interface, section Resets and lost clocks). The transmit domain leaves reset one
+  ``tx_clk`` edge later than in 1.0.
+- The control port clears its request lines to the core at the third ``clk_cfg`` edge after ``rst_cfg_n`` asserts,
+  one edge later than in 1.0. The minimum length of ``rst_cfg_n`` stays 4 ``clk_cfg`` cycles.
+- The GDS, the netlist, the three timing models and the three SPEF files are new. The models were compared with
+  the block at every budgeted port and corner (see Timing model).
+- Four flops were added to the scan chains, one to chain 6 and three to chain 7.
 
 Hand-off views
 --------------
@@ -45,12 +63,13 @@ The same command runs three checks and stops if one fails:
 - Each SDC file is read alone, with the netlist, into a fresh timer session. It must name no file of the sign-off
   installation, source nothing, and raise no warning.
 - The abstract, the slow model and the netlist must name the same 285 signal pins.
-- The slow model is placed alone in a small top, under the block's own port constraints, and its boundary timing is
-  compared with the block's netlist and parasitics at the slow corner (see Timing model).
+- Each of the three models is placed alone in a small top, under the block's own port constraints, and its
+  boundary timing is compared with the block's netlist and parasitics at the model's corner, one session a corner
+  (see Timing model).
 
 ``make handoff-fails`` feeds each check a bad input (the project's own SDC, which sources the sign-off procedures,
-an SDC that names a missing port, the antenna areas without the cells' LEF, and an abstract without ``tx0_valid``)
-and passes only if every check fails on its fault.
+an SDC that names a missing port, the antenna areas without the cells' LEF, an abstract without ``tx0_valid``, and
+the fast model given as the slow one) and passes only if every check fails on its fault.
 
 Constraints
 -----------
@@ -245,13 +264,13 @@ a mux-D scan flop, in eight chains from ``scan_in[k]`` to ``scan_out[k]``, each 
      - 1,177
      - none
    * - 6
-     - 1,177
+     - 1,178
      - 3
    * - 7
-     - 1,178
+     - 1,181
      - 2
 
-The chains hold 9,417 flops in all (route_12). A lockup latch stands where a chain crosses from one clock tree to
+The chains hold 9,421 flops in all (release 1.1; route_12 had 9,417). A lockup latch stands where a chain crosses from one clock tree to
 another. The chains end on no synchronizer's first stage.
 
 In the functional mode both scan controls must be tied low. ``scan_in`` is then idle, while ``scan_out`` follows
@@ -264,32 +283,25 @@ Each model is one cell, ``swf_top``, written from the routed netlist and its par
 without the driving cell, so its input arcs start from an ideal edge and the chip times its own driver and wire. The
 SRAM views at the fast corner are characterized at -55 C, the cells at -40 C.
 
-The slow model was checked in a top that holds the block alone, with the block's port delays counted from the clock
-pins (route_12):
+Each model was checked in a top that holds the block alone, against the block's netlist and parasitics at the same
+corner, at all 277 budgeted ports, for setup and hold and for a rising and a falling edge apart. Every difference
+must stay within 5 ps (run record "Timing views at three corners", release 1.1):
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Count
-     - Model less block, setup (ns)
-     - Model less block, hold (ns)
-   * - inputs with a port budget
-     - 136
-     - -0.001
-     - +0.001
-   * - outputs with a port budget
-     - 117
-     - -0.003
-     - -0.003
-   * - inputs under ``set_max_delay`` (``scan_in``, resets, ``cycle_start``)
-     - 11
-     - +2.084
-     - no hold check
-   * - outputs under ``set_max_delay`` (``scan_out``)
-     - 8
-     - -2.232
-     - no hold check
+   * - Corner
+     - Largest difference, setup (ps)
+     - Largest difference, hold (ps)
+   * - slow
+     - -2.4 (``tx1_data[0]``)
+     - -2.6 (``cfg_bresp[0]``)
+   * - typ
+     - -1.5 (``cfg_awaddr[10]``)
+     - -1.4 (``host_out_tdata[14]``)
+   * - fast
+     - -1.9 (``cfg_awaddr[4]``)
+     - -0.9 (``cfg_awready``)
 
 A positive difference means the model shows more slack than the block. Known limits:
 
@@ -297,9 +309,9 @@ A positive difference means the model shows more slack than the block. Known lim
   and the chip must apply the same derate to the block's arcs to reproduce them.
 - Path exceptions that end inside the block (the bounds and false paths on its clock crossings) are left out.
   The bounds of ``set_max_delay -ignore_clock_latency`` on ``scan_in``, ``scan_out``, the resets and
-  ``cycle_start`` are modeled against the clock pin, so the model is optimistic at those inputs by about the clock
-  insertion and pessimistic at ``scan_out`` by as much. For these pins the chip must keep the wire within the bound
-  of the SDC (7.5 ns from the pin to the first stage), not the model's arc.
+  ``cycle_start`` are modeled against the clock pin, and the view check compares the arcs there with the clock
+  insertion counted on both sides. For these pins the chip must keep the wire within the bound of the SDC (7.5 ns
+  from the pin to the first stage), not the model's arc.
 - There is no model of the shift mode. Shift timing across the boundary is checked on the netlist with
   ``swf_shift.sdc``.
 - The platform's extraction rules hold one RC set, so the three SPEF files differ only in the last digit of a few
