@@ -1,83 +1,20 @@
-diff --git a/tb/swf_model_pkg.sv b/tb/swf_model_pkg.sv
-index b273116..904b6d9 100644
 --- a/tb/swf_model_pkg.sv
 +++ b/tb/swf_model_pkg.sv
-@@ -50,6 +50,11 @@ package swf_model_pkg;
+@@ -50,6 +50,11 @@
                                           "STORED", "STOMPS", "DISCARDS", "RULE_BREAKS",
                                           "CUT_THROUGH+STORED"};
  
 +  // TRANSMIT RESET
 +  // tx_clk edges after the one that first samples a transmit reset request
 +  localparam int TX_LAST_START_EDGE = 1;   // latest edge at which a frame may start
-+  localparam int TX_STOMP_EDGE = 3;        // an open frame ends with end and error
++  localparam int TX_STOMP_EDGE = 2;        // an open frame ends with end and error
 +
    // FAILURE REPORTING
    int unsigned fail_count = 0;
    bit verbose = 0;
-diff --git a/tb/swf_tb.sv b/tb/swf_tb.sv
-index 0310714..7e35d55 100644
 --- a/tb/swf_tb.sv
 +++ b/tb/swf_tb.sv
-@@ -409,6 +409,46 @@ module swf_tb;
-     end
-   end
- 
-+  // TRANSMIT WORD COUNT
-+  // Words each transmit port has taken from its buffer since its read side was last cleared,
-+  // which is its read pointer. A word is taken with its eighth byte and with a frame's last
-+  // byte. An end with error is either a stomp, which takes none, or the last byte of a bad
-+  // frame, which takes one, and stray words are taken unseen after a stomp, so the count is
-+  // lost at every end with error until a core reset clears the read side again.
-+  typedef struct packed {
-+    bit valid;
-+    bit start;
-+    bit ending;
-+    bit error;
-+  } tx_outputs_t;
-+
-+  typedef struct packed {
-+    int words;
-+    int bytes;                      // of the open frame
-+    bit known;
-+  } tx_word_count_t;
-+
-+  localparam tx_word_count_t CLEARED_COUNT = '{words: 0, bytes: 0, known: 1};
-+
-+  tx_word_count_t tx_count [3] = '{CLEARED_COUNT, CLEARED_COUNT, CLEARED_COUNT};
-+
-+  function automatic tx_word_count_t count_words(tx_word_count_t count, tx_outputs_t now);
-+    if (!now.valid) return count;
-+    if (now.ending && now.error) begin
-+      count.known = 0;
-+      count.bytes = 0;
-+      return count;
-+    end
-+    count.bytes = now.start ? 1 : count.bytes + 1;
-+    if (now.ending || count.bytes % 8 == 0) count.words++;
-+    if (now.ending) count.bytes = 0;
-+    return count;
-+  endfunction
-+
-+  function automatic void forget_words();
-+    for (int n = 0; n < 3; n++) tx_count[n].known = 0;
-+  endfunction
-+
-   // LINE TRANSMIT MONITORS
-   for (genvar n = 0; n < 3; n++) begin : g_tx_monitor
-     initial begin
-@@ -426,7 +466,11 @@ module swf_tb;
-         end else if ($isunknown({tx_valid_sampled[n], tx_start_sampled[n], tx_end_sampled[n],
-                                  tx_error_sampled[n]})) begin
-           fail($sformatf("tx%0d: unknown control output", n));
-+          tx_count[n].known = 0;
-         end else begin
-+          if (test_clocks) tx_count[n].known = 0;
-+          tx_count[n] = count_words(tx_count[n], {tx_valid_sampled[n], tx_start_sampled[n],
-+                                                  tx_end_sampled[n], tx_error_sampled[n]});
-           if (tx_error_sampled[n] && !(tx_end_sampled[n] && tx_valid_sampled[n])) begin
-             fail($sformatf("tx%0d: error without end", n));
-           end
-@@ -1093,93 +1137,189 @@ module swf_tb;
+@@ -1093,93 +1093,165 @@
    endfunction
  
    // TRANSMIT RESET WATCH
@@ -87,26 +24,27 @@ index 0310714..7e35d55 100644
 -  // is one of those two it ends without error, and the scoreboard holds it to its full length.
 -  // The outputs launched at an edge are read at the falling edge after it.
 +  // Edges count from the sampling edge, the first tx_clk edge that takes the request. A frame
-+  // may start up to edge TX_LAST_START_EDGE. A frame still open is stomped at TX_STOMP_EDGE,
-+  // and one whose last byte leaves before ends normally and is held to its full length by the
-+  // scoreboard. The outputs launched at an edge are read at the falling edge after it.
-+  // A core reset or a lost tx_clk also clears the buffer's write side at once, and the read
-+  // side takes that pointer one edge before its own clear. If its read pointer is then 0, the
-+  // buffer reads empty and the open frame underruns, so it is stomped one edge early. Where the
-+  // word count is known that edge is required, elsewhere either edge is taken.
++  // may start up to edge TX_LAST_START_EDGE. A frame still open at TX_STOMP_EDGE is stomped
++  // there, whatever set the request, and valid stays low after it. A frame whose last byte
++  // leaves before ends normally and is held to its full length by the scoreboard. The outputs
++  // launched at an edge are read at the falling edge after it.
 +  // A register write is known to have set the request only once it is answered. There the
 +  // first stomp gives the sampling edge, which must lie between the watch's start and the
 +  // answer, so every edge is recorded first and judged at the end.
 +  typedef enum {REGISTER_REQUEST, CORE_RESET, CLOCK_RETURN} tx_request_t;
 +
++  typedef struct packed {
++    bit valid;
++    bit start;
++    bit ending;
++    bit error;
++  } tx_outputs_t;
++
    bit tx_request_known = 0;         // the request has certainly reached the transmit domain
    bit tx_watching = 0;
    int tx_watches = 0;
    int tx_watch_stomps = 0;          // open frames the last watch saw stomped
-+  bit tx_stomped_early [3];         // by the last watch, one edge early
 +  int watched_stomps = 0;           // over all watches
-+  int early_stomps = 0;             // of those, one edge early
-+  int stomps_counted = 0;           // of those, with the word count known
    realtime tx_sampling_edge;        // of the last watch
 -  int stomp_edge_count [4] = '{0, 0, 0, 0};   // up to the sampling edge, edge 1, 2, 3 after it
 -  int sampling_edge_starts = 0;     // frames that started at the sampling edge
@@ -118,6 +56,18 @@ index 0310714..7e35d55 100644
 -    bit done [3];
 -    int sent [3];
 -    int counted;
++  function automatic tx_outputs_t [2:0] tx_outputs_now();
++    tx_outputs_t [2:0] outputs;
+     for (int n = 0; n < 3; n++) begin
+-      open[n] = tx_valid[n] === 1'b1 && tx_end[n] !== 1'b1;
+-      done[n] = 0;
+-      sent[n] = 0;
++      outputs[n] = {tx_valid[n] === 1'b1, tx_start[n] === 1'b1, tx_end[n] === 1'b1,
++                    tx_error[n] === 1'b1};
++    end
++    return outputs;
++  endfunction
++
 +  // Edge of the first stomp on port n, -1 without one.
 +  function automatic int first_stomp(int n, bit open, tx_outputs_t [2:0] record [$]);
 +    foreach (record[index]) begin
@@ -127,58 +77,45 @@ index 0310714..7e35d55 100644
 +      if (now.start) open = 1;
 +      if (open && now.ending && now.error) return index;
 +      if (now.ending) open = 0;
-+    end
+     end
 +    return -1;
 +  endfunction
-+
-+  task automatic watch_tx_reset(input string what, input tx_request_t request);
-+    bit open_before [3];
-+    tx_outputs_t [2:0] record [$];      // port n at [n]
-+    tx_outputs_t [2:0] outputs;
-+    realtime rising [$];
-+    tx_word_count_t count [3];
-+    int known_at;
-+    int last;
-+    int sampling;
-+
-+    // the monitors have not yet counted the outputs of the last edge
-     for (int n = 0; n < 3; n++) begin
--      open[n] = tx_valid[n] === 1'b1 && tx_end[n] !== 1'b1;
--      done[n] = 0;
--      sent[n] = 0;
-+      outputs[n] = {tx_valid[n] === 1'b1, tx_start[n] === 1'b1, tx_end[n] === 1'b1,
-+                    tx_error[n] === 1'b1};
-+      open_before[n] = outputs[n].valid && !outputs[n].ending;
-+      count[n] = count_words(tx_count[n], outputs[n]);
-     end
-+    forget_words();
  
 -    // edge -1 until the request is known, then 0 for the sampling edge
 -    counted = -1;
 -    while (counted < 3) begin
 -      bit known;
 -      realtime rising;
-+    // record to one edge past the latest possible stomp
++  task automatic watch_tx_reset(input string what, input tx_request_t request);
++    bit open_before [3];
++    tx_outputs_t [2:0] record [$];      // port n at [n]
++    tx_outputs_t [2:0] outputs;
++    realtime rising [$];
++    int known_at;
++    int last;
++    int sampling;
++
++    outputs = tx_outputs_now();
++    for (int n = 0; n < 3; n++) open_before[n] = outputs[n].valid && !outputs[n].ending;
++
++    // record to one edge past the stomp edge
 +    known_at = -1;
 +    last = 0;
 +    for (int index = 0; known_at < 0 || index <= last; index++) begin
        @(posedge tx_clk);
 -      rising = $realtime;
 -      known = tx_request_known;
+-      @(negedge tx_clk);
+-      if (known) begin
+-        counted++;
+-        if (counted == 0) tx_sampling_edge = rising;
 +      rising.push_back($realtime);
 +      if (known_at < 0 && tx_request_known) begin
 +        known_at = index;
 +        last = index + TX_STOMP_EDGE + 1;
-+      end
-       @(negedge tx_clk);
--      if (known) begin
--        counted++;
--        if (counted == 0) tx_sampling_edge = rising;
-+      for (int n = 0; n < 3; n++) begin
-+        outputs[n] = {tx_valid[n] === 1'b1, tx_start[n] === 1'b1, tx_end[n] === 1'b1,
-+                      tx_error[n] === 1'b1};
        end
-+      record.push_back(outputs);
++      @(negedge tx_clk);
++      record.push_back(tx_outputs_now());
 +    end
 +
 +    // sampling edge
@@ -205,13 +142,6 @@ index 0310714..7e35d55 100644
 +    end
 +    tx_sampling_edge = rising[sampling];
 +
-+    // word count at the edge before the stomp edge
-+    for (int n = 0; n < 3; n++) begin
-+      for (int index = 0; index < sampling + TX_STOMP_EDGE - 1; index++) begin
-+        count[n] = count_words(count[n], record[index][n]);
-+      end
-+    end
-+
 +    // each port against the sampling edge
 +    for (int n = 0; n < 3; n++) begin
 +      bit open;
@@ -224,6 +154,9 @@ index 0310714..7e35d55 100644
 +        now = record[index][n];
 +        after = index - sampling;
 +        if (!now.valid) continue;
++        if (after > TX_STOMP_EDGE) begin
++          fail($sformatf("tx%0d: valid at edge %0d after the sampling edge (%s)", n, after, what));
++        end
 +        if (now.start) begin
 +          if (after > TX_LAST_START_EDGE) begin
              fail($sformatf("tx%0d: frame starts at edge %0d after the sampling edge (%s)", n,
@@ -236,33 +169,21 @@ index 0310714..7e35d55 100644
 -          open[n] = 1;
 -          done[n] = 0;
 -          sent[n] = 0;
-+          open = 1;
-+          sent = 0;
-         end
+-        end
 -        if (!open[n] || done[n]) continue;
 -        if (tx_end[n] === 1'b1 && tx_error[n] === 1'b1) begin
 -          done[n] = 1;
++          open = 1;
++          sent = 0;
++        end
 +        if (!open) continue;
 +        if (now.ending && now.error) begin
-+          int due;
 +          open = 0;
            tx_watch_stomps++;
 -          stomp_edge_count[counted < 0 ? 0 : counted]++;
-+          due = TX_STOMP_EDGE;
-+          if (request != REGISTER_REQUEST) begin
-+            if (count[n].known) begin
-+              stomps_counted++;
-+              if (count[n].words % 16 == 0) due = TX_STOMP_EDGE - 1;
-+            end else if (after == TX_STOMP_EDGE - 1) begin
-+              due = after;
-+            end
-+          end
-+          if (after != due) begin
++          if (after != TX_STOMP_EDGE) begin
 +            fail($sformatf("tx%0d: stomp at edge %0d after the sampling edge, not %0d (%s)", n,
-+                           after, due, what));
-+          end else if (due < TX_STOMP_EDGE) begin
-+            early_stomps++;
-+            tx_stomped_early[n] = 1;
++                           after, TX_STOMP_EDGE, what));
 +          end
            continue;
          end
@@ -294,8 +215,6 @@ index 0310714..7e35d55 100644
        end
      end
 +
-+    // the read sides are cleared, and after a core reset no stray word follows
-+    if (request == CORE_RESET) tx_count = '{CLEARED_COUNT, CLEARED_COUNT, CLEARED_COUNT};
 +    watched_stomps += tx_watch_stomps;
      tx_request_known = 0;
      tx_watching = 0;
@@ -303,16 +222,11 @@ index 0310714..7e35d55 100644
    endtask
  
 -  task automatic start_tx_watch(input string what, input bit known_now);
--    if (!monitors_on || test_clocks || tx_watching) return;
 +  task automatic start_tx_watch(input string what, input tx_request_t request);
-+    if (!monitors_on || test_clocks || tx_watching) begin
-+      forget_words();
-+      return;
-+    end
+     if (!monitors_on || test_clocks || tx_watching) return;
      tx_watching = 1;
      tx_watch_stomps = 0;
 -    tx_request_known = known_now;
-+    tx_stomped_early = '{0, 0, 0};
 +    tx_request_known = request != REGISTER_REQUEST;
      fork
 -      watch_tx_reset(what);
@@ -320,7 +234,7 @@ index 0310714..7e35d55 100644
      join_none
    endtask
  
-@@ -1191,7 +1331,7 @@ module swf_tb;
+@@ -1191,7 +1263,7 @@
    task automatic pulse_core_reset(input realtime length, input bit quiet = 0);
      if (!quiet) phase($sformatf("rst_core_n low for %0.1f ns", length));
      rst_core_n = 0;
@@ -329,15 +243,7 @@ index 0310714..7e35d55 100644
      host_abort = 1;
      host_sink_abort = 1;
      sb.core_reset($realtime + length + 600.0);
-@@ -2786,6 +2926,7 @@ module swf_tb;
-   task automatic stomp_at_byte_200(input int how);
-     swf_frame frame;
-     realtime back;
-+    int stomp_edge;
-     frame = frame_to(0, 1, 600);
-     send(frame);
-     wait_tx_byte(1, 200);
-@@ -2797,7 +2938,7 @@ module swf_tb;
+@@ -2797,7 +2869,7 @@
          for (int e = 0; e < 3; e++) sb.disturb_egress(e, 0);
  
          // the request is set once the write is answered
@@ -346,7 +252,7 @@ index 0310714..7e35d55 100644
          reg_write(REG_CONTROL, 32'h10);
          tx_request_known = 1;
          #(300.0);
-@@ -2808,7 +2949,9 @@ module swf_tb;
+@@ -2808,7 +2880,9 @@
          end
        end
        1: begin
@@ -356,7 +262,7 @@ index 0310714..7e35d55 100644
          pulse_core_reset(8 * core_period);
          access_first_cycle(REG_SAF_LIMIT, 32'h4);
        end
-@@ -2818,7 +2961,7 @@ module swf_tb;
+@@ -2818,7 +2892,7 @@
          #(1000.0);
          back = $realtime;
          tx_run = 1;
@@ -365,21 +271,18 @@ index 0310714..7e35d55 100644
          for (int e = 0; e < 3; e++) begin
            sb.egress_unsafe_until[e] = 0;
            sb.disturb_egress(e, back + 2000.0);
-@@ -2827,10 +2970,11 @@ module swf_tb;
-     endcase
-     wait_tx_watch();
+@@ -2829,8 +2903,8 @@
      if (tx_watch_stomps == 0) fail($sformatf("transmit reset at byte 200 (%0d): no stomp seen", how));
-+    stomp_edge = TX_STOMP_EDGE - int'(tx_stomped_early[1]);
      #(200.0);
      if (how == 2 && !(tx_sampling_edge > back && tx_sampling_edge < back + tx_period &&
 -                      last_out_end[1] > tx_sampling_edge &&
 -                      last_out_end[1] < tx_sampling_edge + 3.5 * tx_period)) begin
-+                      last_out_end[1] > tx_sampling_edge + (stomp_edge - 0.5) * tx_period &&
-+                      last_out_end[1] < tx_sampling_edge + (stomp_edge + 0.5) * tx_period)) begin
++                      last_out_end[1] > tx_sampling_edge + (TX_STOMP_EDGE - 0.5) * tx_period &&
++                      last_out_end[1] < tx_sampling_edge + (TX_STOMP_EDGE + 0.5) * tx_period)) begin
        fail($sformatf("tx1 stomp after the clock returned came at %0.1f ns, sampling edge %0.1f ns",
                       last_out_end[1], tx_sampling_edge));
      end
-@@ -2840,11 +2984,11 @@ module swf_tb;
+@@ -2840,11 +2914,11 @@
                       last_out_length[1], last_out_error[1]));
      end
  
@@ -390,35 +293,30 @@ index 0310714..7e35d55 100644
 -                     how, last_out_length[1]));
 +    // Byte 200 is counted one edge after its launch, so byte 201 leaves before the request. A
 +    // byte at each edge before the stomp edge follows, then the stomp.
-+    if (how != 0 && last_out_length[1] != 201 + stomp_edge + 1) begin
++    if (how != 0 && last_out_length[1] != 201 + TX_STOMP_EDGE + 1) begin
 +      fail($sformatf("transmit reset (%0d): %0d bytes with the stomp, expected %0d", how,
-+                     last_out_length[1], 201 + stomp_edge + 1));
++                     last_out_length[1], 201 + TX_STOMP_EDGE + 1));
      end
    endtask
  
-@@ -2859,8 +3003,9 @@ module swf_tb;
+@@ -2859,8 +2933,7 @@
      steps = 24;
      stomps = 0;
      near = '{0.005, 0.05, tx_period - 0.05, tx_period - 0.005};
 -    stomp_edge_count = '{0, 0, 0, 0};
 -    sampling_edge_starts = 0;
 +    late_starts = '{default: 0};
-+    early_stomps = 0;
-+    stomps_counted = 0;
      whole_in_reset = 0;
      for (int k = 0; k < steps; k++) begin
        swf_frame wide;
-@@ -2889,13 +3034,19 @@ module swf_tb;
-       drop_queued();
+@@ -2890,12 +2963,17 @@
        #(1000.0);
      end
--    $display("resets: %0d frames stomped over %0d phases of tx_clk", stomps, steps);
+     $display("resets: %0d frames stomped over %0d phases of tx_clk", stomps, steps);
 -    $display("resets: stomps %0d up to the sampling edge, %0d at edge 1, %0d at edge 2, %0d at edge 3",
 -             stomp_edge_count[0], stomp_edge_count[1], stomp_edge_count[2], stomp_edge_count[3]);
 -    $display("resets: %0d frames started at the sampling edge, %0d ended whole after it",
 -             sampling_edge_starts, whole_in_reset);
-+    $display("resets: %0d frames stomped over %0d phases of tx_clk, %0d one edge early, %0d %s",
-+             stomps, steps, early_stomps, stomps_counted, "with the word count known");
 +    for (int after = 0; after <= TX_LAST_START_EDGE; after++) begin
 +      $display("resets: %0d frames started at edge %0d after the sampling edge", late_starts[after],
 +               after);
@@ -433,7 +331,7 @@ index 0310714..7e35d55 100644
    endtask
  
    task automatic wait_open(input int port, input int count, input realtime limit,
-@@ -3061,7 +3212,7 @@ module swf_tb;
+@@ -3061,7 +3139,7 @@
        sb.egress_down[e] = 1;
        sb.disturb_egress(e, 0);
      end
@@ -442,22 +340,20 @@ index 0310714..7e35d55 100644
      reg_write(REG_CONTROL, 32'h10);
      tx_request_known = 1;
      reg_expect(REG_STATE, 32'h100, 32'h100, "transmit port in reset");
-@@ -3258,7 +3409,8 @@ module swf_tb;
+@@ -3258,7 +3336,7 @@
          tx_run = 1;
  
          // a stop shorter than the monitor's 16 core cycles and its synchronizer may pass unseen
 -        if (hold > 16 * core_period + 40.0) start_tx_watch("tx_clk returned", 1);
 +        if (hold > 16 * core_period + 40.0) start_tx_watch("tx_clk returned", CLOCK_RETURN);
-+        else forget_words();
          tx_recovery_from = back;
          tx_recovery_armed = 1;
          for (int e = 0; e < 3; e++) begin
-@@ -3293,6 +3445,8 @@ module swf_tb;
+@@ -3293,6 +3371,7 @@
  
      losses = sb.losses;
      for (int k = 0; k < 20; k++) losses += probes_lost(k, stop_edge[k]);
-+    $display("clock_stop: %0d frames stomped after a tx_clk return, %0d one edge early, %0d %s",
-+             watched_stomps, early_stomps, stomps_counted, "with the word count known");
++    $display("clock_stop: %0d frames stomped after a tx_clk return", watched_stomps);
      $display("clock_stop: %0d frames ended whole after the sampling edge of a tx_clk return",
               whole_in_reset);
      $display("clock_stop: 20 stops, %0d losses, worst recovery %0.1f ns", losses, worst);
