@@ -122,11 +122,11 @@ fixed in the plan and the interface note.
      - A transmit reset asserts while port 1 sends byte 200. ``txN_valid`` falls at once and the
        frame has no end.
      - high
-     - The output stage and its frame-open flag are reset synchronously, from the request after
-       three ``tx_clk`` stages. With a frame open, the third ``tx_clk`` edge after the edge that
-       samples the request sends one byte with ``txN_end`` and ``txN_error``, also after a lost
-       clock returns. After ``rst_core_n`` or a lost clock it can come one edge earlier, when the
-       buffer reads empty (interface note).
+     - Three ``tx_clk`` stages pass the request on. From the second, the unpacker no longer reads
+       the buffer, so an open frame ends at the second ``tx_clk`` edge after the edge that samples
+       the request with one byte that carries ``txN_end`` and ``txN_error``, whatever set the
+       request and also after a lost clock returns. The third resets the domain, and the output
+       stage and its frame-open flag are reset synchronously (interface note).
      - ``resets`` (the request on 24 phases of ``tx_clk``, four of them within 50 ps of an edge),
        ``clock_stop``, the 20-seed stop-restart run
    * - S4

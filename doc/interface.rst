@@ -471,35 +471,30 @@ to leave on a line port is stomped, which means that it ends with one byte that 
 
 Three stages on the free ``tx_clk`` pass a transmit reset request on, so that it clears the
 transmit buffer just after an edge and never in the setup window of one. We count the ``tx_clk``
-edges from the sampling edge, the first edge that takes the request (the first edge after the
-clock returns, if it was lost).
+edges from the sampling edge (edge 0), the first edge that takes the request, or the first edge
+after the clock returns if it was lost. The edges are the same whether the request comes from
+``TX_RESET``, ``rst_core_n`` or a lost ``tx_clk``.
 
 .. list-table::
    :header-rows: 1
 
    * - ``tx_clk`` edge
      - Line transmit ports
-   * - the sampling edge and the first edge after it
+   * - edges 0 and 1
      - send as usual, and a frame may still start
-   * - the second edge after the sampling edge
-     - send as usual, but no frame starts. The buffer is cleared just after this edge
-   * - the third edge after the sampling edge
-     - a frame that is still open is stomped
-   * - every later edge until the domain leaves reset
+   * - edge 2
+     - no frame starts, and a frame that is still open is stomped
+   * - edge 3 and every later edge until the domain leaves reset
      - ``txN_valid`` stays low
 
-A frame that is open at the sampling edge can thus send three more bytes before the stomp, and a
-frame whose last byte is one of them ends normally and whole. A frame that starts at the sampling
-edge or the edge after it is stomped in the same way. Release 1.1 adds one ``tx_clk`` cycle before
-the stomp compared with release 1.0.
+A frame that is open at edge 0 sends one byte at edge 0 and one at edge 1, and is stomped at
+edge 2. A frame whose last byte goes out at edge 0 or 1 ends normally and whole, and a frame that
+starts at edge 0 or 1 is stomped at edge 2 like any other.
 
-Note that ``rst_core_n`` and a lost ``tx_clk`` clear the core side of the transmit buffers at
-once, and the transmit side reads the cleared pointer at the second edge after the sampling edge,
-one edge before its own clear. A buffer word holds up to eight bytes of one frame, and the buffer
-then reads as empty if the port has taken a multiple of 16 words since the transmit domain was
-last reset. An open frame then underruns and is stomped at that edge instead, after two more
-bytes. Otherwise the frame is stomped at the third edge as usual, and the byte sent before the
-stomp can come from a stale word.
+Compared with release 1.0, the stomp still comes at edge 2 and ``txN_valid`` is still low from
+edge 3 on. Release 1.1 changes two things at the pins. A frame may now also start at edge 1, where
+1.0 let a frame start at edge 0 only, and the transmit domain leaves reset one ``tx_clk`` edge
+later once the request is released.
 
 A receive port forwards again from the first frame that starts after its clock returns and its
 reset is released, and frames that start before that are dropped. Its recovery time runs from
@@ -508,8 +503,7 @@ that frame at its egress (the first transfer on the host port), with frames offe
 edge on. For ``tx_clk`` it runs from the first rising edge after the clock returns to the launch
 of the next start byte on a line port, with frames waiting for the line egresses. Both recovery
 times are at most 2 us. Once a transmit reset request is released, the transmit domain leaves
-reset after five ``tx_clk`` edges, two in the reset synchronizer and three in the stages, which is
-one edge later than in release 1.0.
+reset after five ``tx_clk`` edges, two in the reset synchronizer and three in the stages.
 
 Where requests meet
 -------------------

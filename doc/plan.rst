@@ -76,21 +76,28 @@ sets ``clock lost`` once 16 core cycles pass without a toggle, and clears it at 
 seen. The toggle register takes only the chip reset, never the reset that it triggers.
 
 The transmit output stage (``txN_*`` registers and the frame-open flag) is the one place that is
-reset synchronously. A frame that is open when the transmit domain is reset must still be ended
-with ``txN_end`` and ``txN_error``, so the stage sends that byte at an edge and only then clears.
-An asynchronous clear would cut the frame with no end. The reset request asserts at any point of
-the ``tx_clk`` period, so three more stages on the free ``tx_clk`` pass it on just after an edge.
-The first stage may go metastable and feeds only the second. The second holds off frame starts,
-and the third resets the whole transmit domain, the buffer's read side by its clear pins and the
-output stage at the next edge. A request that cleared the buffer in the setup window of an edge
-could otherwise leave ``txN_end`` set without ``txN_error``, because the output flops would sample
-the buffer before and after the clear. The stomp thus comes at the third ``tx_clk`` edge after the
-edge that samples the request, or one edge earlier where a buffer cleared from the core side reads
-empty, and the interface note gives the edges.
+reset synchronously, because an asynchronous clear would cut an open frame with no end. The reset
+request asserts at any point of the ``tx_clk`` period, so three more stages on the free ``tx_clk``
+pass it on just after an edge. The first stage may go metastable and feeds only the second. Once
+the second is low, the unpacker no longer sees the buffer. No frame starts then, and a frame that
+is still open underruns and is stomped with one byte that carries ``txN_end`` and ``txN_error``.
+The third stage resets the whole transmit domain one edge later, the buffer's read side and the
+byte index by their clear pins and the output stage at the next edge. A request that cleared the
+buffer in the setup window of an edge could otherwise leave ``txN_end`` set without
+``txN_error``, because the output flops would sample the buffer before and after the clear.
 
-The request lines from the AXI4-Lite slave to the core are also cleared synchronously, two
-``clk_cfg`` cycles after ``rst_cfg_n`` asserts. The core samples them as synchronous signals, and
-a clear at an arbitrary time could be caught half-way. The rest of the slave is cleared at once.
+``rst_core_n`` and a lost ``tx_clk`` also clear the buffer's write side at once. The zero pointer
+crosses to the read side through two flops while the request passes the first two stages, so it
+arrives at the edge at which the unpacker stops reading, one edge ahead of the read side's own
+clear, and no stale word is read. The stomp therefore comes at the second ``tx_clk`` edge after
+the edge that samples the request whatever set it, and the interface note gives the edges. On
+release the second stage ends the hold-off one edge before the third releases the domain, while
+the buffer's read side is still clear.
+
+The request lines from the AXI4-Lite slave to the core are also cleared synchronously, at the
+third ``clk_cfg`` edge after ``rst_cfg_n`` asserts. The core samples them as synchronous signals,
+and a clear at an arbitrary time could be caught half-way. The reset reaches them through two
+flops, because the first can go metastable. The rest of the slave is cleared at once.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -98,8 +105,8 @@ Minimum reset lengths
 - ``rst_core_n``: 8 ``clk_core`` cycles (60 ns). Two cycles reach the core through its reset
   synchronizer and two more the slave through its copy on ``clk_cfg``. The port domains are
   reset asynchronously and need no edge of their own clock during the reset.
-- ``rst_cfg_n``: 4 ``clk_cfg`` cycles (60 ns), two for the synchronous clear of the request lines
-  and two for the synchronizer.
+- ``rst_cfg_n``: 4 ``clk_cfg`` cycles (60 ns). The request lines are cleared at the third edge,
+  within that length, and the synchronizer releases the slave two edges after the reset ends.
 
 What a reset of one domain does alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -469,6 +476,9 @@ of 1.0 that the first stage sampling the transmit reset request fed the frame-st
 the project's synchronizer check then found the same fault at ``reset_seen`` in the control slave.
 The transmit port has a third request stage, and the second one holds off frame starts and hides
 the buffer from the unpacker. The control slave clears its request lines through a second flop.
+At the pins, a frame may now start one ``tx_clk`` edge later in a transmit reset and the transmit
+domain leaves reset one edge later, while the stomp comes at the same edge as in 1.0 (interface
+note, section Resets and lost clocks).
 
 Sizing
 ------
