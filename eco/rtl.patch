@@ -92,3 +92,19 @@
    assign head_byte      = head.data[8*byte_index +: 8];
    assign last_byte      = head.last & (byte_index == head.count);
    assign word_end       = last_byte | (byte_index == 3'd7);
+@@ -119,11 +125,10 @@
+   end
+ 
+   // OUTPUT STAGE
+-  // This stage is reset synchronously. A frame that is open when the reset arrives gets one
+-  // byte with end and error at the next edge, since an asynchronous clear would cut the
+-  // frame with no end. The buffer was cleared just after the edge before, so the stage reads
+-  // settled values. The gap count restarts in reset, so the 20 cycles also follow a reset
+-  // stomp.
++  // This stage is reset synchronously, since an asynchronous clear would cut an open frame
++  // with no end. A transmit reset hides the buffer one edge before it acts, so an open frame
++  // is stomped as an underrun at that edge, and the reset branch ends a frame only if one is
++  // still open. The gap count restarts in reset, so the 20 cycles also follow a reset stomp.
+   always_ff @(posedge tx_clock) begin
+     if (!domain_rst_n) begin
+       tx_valid   <= frame_open;
