@@ -596,3 +596,4 @@ bench-1.1: $(ECO_SOURCES)/design.json
 clean:
 	rm -rf $(BUILD)
 include tests/sync_stages.mk
+include tools/mutants.mk
