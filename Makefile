@@ -339,6 +339,11 @@ $(BUILD)/layout.png: $(BUILD)/13_final.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL) PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl \
 	  > $(LOGS)/layout_picture.log 2>&1 || { tail -20 $(LOGS)/layout_picture.log; exit 1; }
 
+# ECO PICTURE
+# The cells that the ECO added (red) and removed (blue) over the 1.0 layout, for doc/eco_cells.png.
+eco-picture: $(ECO_BUILD)/13_final.def $(BASE)/13_final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --start $(BASE)/13_final.def --final $(ECO_BUILD)/13_final.def --out doc/eco_cells.png
+
 # RECORDS
 # Cell classes of the final layout, and the worst paths and port budgets of the last whole sign-off run.
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF)))
@@ -346,7 +351,7 @@ RUN ?= unnamed
 FAST_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                 $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 
-.PHONY: cell-classes worst-paths
+.PHONY: cell-classes worst-paths eco-picture
 
 cell-classes: $(FINAL) $(BASE)/8_detail_place.def scripts/cell_classes.py
 	python3 scripts/cell_classes.py --def $(FINAL) --synth $(BUILD)/1_synth.v --stage-defs $(BASE)/8_detail_place.def \
