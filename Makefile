@@ -196,6 +196,8 @@ $(BASE)/13_final.odb: $(STAMPS)/final.md5
 	$(call layout,flow/final.tcl)
 	@$(call summary,final)
 
+$(BASE)/13_final.def $(BASE)/13_final.v: $(BASE)/13_final.odb
+
 # GDS
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
