@@ -374,7 +374,7 @@ equivalence: $(BASE)/8_detail_place.v
 CHECK := python3 scripts/check_floorplan.py --pins $(PINS) --settings flow
 
 check-floorplan: $(PLACED)
-	$(CHECK) --floorplan $(BUILD)/2_floorplan.def --placed $(PLACED) --chains 8
+	$(CHECK) --floorplan $(BASE)/2_floorplan.def --placed $(PLACED) --chains 8
 
 # The bad case holds one fault of each kind, and the check must report every one of them.
 BAD_CASE := tests/cases/bad_floorplan.def
