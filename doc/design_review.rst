@@ -151,3 +151,51 @@ fixed in the plan and the interface note.
      - medium
      - Learning is issued only when the frame ends without an error.
      - ``errors``
+
+Review of release 1.0
+---------------------
+
+The released layout and its records were read against the requirements once more. Each finding
+is cleared in release 1.1, and the last column names the check or record that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 20
+
+   * - ID
+     - Finding
+     - Fix
+     - Covered by
+   * - V1
+     - The frame-start hold-off of the transmit port read ``request_stages[0]``, the first flop
+       that samples the asynchronous reset request. A request in its setup window can leave
+       ``tx_start`` and ``tx_valid`` set and ``frame_open`` clear, and the line then sees a start
+       and never an end.
+     - The hold-off reads the second of three request stages, which also hides the buffer from
+       the unpacker, and the third resets the domain. A check of our own requires that every
+       first stage of a synchronizer feeds only the next stage. It found the same fault at
+       ``reset_seen`` in the control slave, which now has a second flop.
+     - ``make check-sync-stages`` (1.1 passes), ``make check-sync-stages-1.0`` (1.0 fails on
+       exactly its four sites), ``make check-sync-stages-fails``
+   * - V2
+     - The size bound of 62,000 cells was listed as an open item.
+     - The bound is a ceiling at twice the planned count, because synthesis settings alone move
+       the count by about half. The planned size, about 31,000, is met by the synthesized count
+       (plan, section Sizing).
+     - sign-off ``size``
+   * - V3
+     - The two surviving mutants were said to be equal to the design at every pin by proofs that
+       the repository did not hold.
+     - The proofs and a deliberately different copy for each are committed and run by a make
+       target (run record *Mutant proofs*).
+     - ``make mutant-proofs``
+   * - V4
+     - The typical and fast timing models were compared with the block at two ports only, on an
+       older layout.
+     - All three models are compared with the block at their own corner at every budgeted port,
+       within 5 ps, inside the hand-off (run record *Timing views at three corners*).
+     - ``make handoff``, ``make handoff-fails``
+   * - V5
+     - A release must sign off from a clean checkout.
+     - ``make signoff`` builds 1.0 and then the ECO of 1.1 from the committed files alone.
+     - ``make signoff`` on a clean clone (README, section Release 1.1)
