@@ -50,14 +50,10 @@ The step ``xcheck`` took one second because its results were current. The scan s
 stop-restart simulation ran on the final netlist of ``route_12`` (8 of 8 chains, and 20 seeds,
 400 stops, no loss and a worst recovery of 616 ns on each of the RTL and the netlist).
 
-The two surviving mutants were compared with the design outside the sign-off command, with the
-receive port and parser (mutant 99) and the reset control (mutant 16) proved equal at every
-output by a model checker and, for mutant 16, also by the equivalence program, each check shown
-to fail on a deliberately different copy. Mutant 16 changes a register that its only reader
-ignores while the core reset is low, and mutant 99 changes ``read_valid`` only while the port is
-down, when the parser ignores it. Neither can be seen at the block's pins, so no test can catch
-them. The sign-off command's own proof has 20 s a mutant on the whole block, which was not enough
-to settle them, so it counts them as survivors. These proof scripts are not in the repository.
+The two surviving mutants (16 and 99) change nothing at the block's pins. The proofs of this
+were first run outside the repository; they are now committed and repeated by ``make
+mutant-proofs`` (run record *Surviving mutants*). The sign-off command's own proof has 20 s a
+mutant on the whole block, which is not enough to settle them, so it counts them as survivors.
 
 Release run
 -----------
