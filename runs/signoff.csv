@@ -15,3 +15,19 @@ swf,setup_slack_ns,0.767226
 swf,synth_cells,30961
 swf,timed_endpoints,44774
 swf,wire_length_um,3.49415e+06
+swf_1_1,bench_cut_through_ns,140
+swf_1_1,bench_decision_cycles,18
+swf_1_1,bench_recovery_ns,613
+swf_1_1,cell_area_um2,894372
+swf_1_1,core_area_um2,3.58094e+06
+swf_1_1,die_area_um2,3.64225e+06
+swf_1_1,excepted_endpoints,2296
+swf_1_1,exceptions,14
+swf_1_1,hold_slack_ns,0.097119
+swf_1_1,max_delays_ns,7.5
+swf_1_1,period_ns,7.5
+swf_1_1,power_mw,51.3316
+swf_1_1,setup_slack_ns,0.769195
+swf_1_1,synth_cells,31004
+swf_1_1,timed_endpoints,44790
+swf_1_1,wire_length_um,3.51942e+06
