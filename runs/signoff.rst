@@ -1,6 +1,19 @@
 Whole sign-off on the routed layout
 ===================================
 
+Release 1.1
+-----------
+
+``make signoff`` on a clean clone of commit 1491a51 built release 1.0, the ECO of 1.1 and ran
+``signoff/swf_1_1.toml`` with ``--record``. It took 86 minutes (DRC 4,212 s with other runs on the
+machine) and ended::
+
+    make signoff: 9 passed, 0 failed; SIGNOFF PASS swf_1_1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Setup +0.769 ns, hold +0.097 ns, clock skew in the shift mode 0.324 ns, IR drop 0.09%, power
+51.3 mW, 41,715 placed cells. The release run ``signoff run signoff/swf_1_1.toml --release`` at
+commit 4819db9 gave SIGNOFF PASS with 31 checks, the lock included, and record 18 of 18 within 2%.
+
 make signoff on route_12
 ------------------------
 
