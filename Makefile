@@ -3,25 +3,13 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 
 # RELEASES
-# Release 1.0 is laid out from rtl/ and tested with tb/, which stay as they were released. Release 1.1 is the RTL and
-# testbench with the patches in eco/ applied to a copy, and its layout is the 1.0 layout with the ECO stage applied
-# to its routed database. BUILD is the layout that the checks and views read.
-RELEASE ?= 1.1
+# The tree holds release 1.2, a new layout of the 1.1 function from rtl/, tested with tb/. Releases 1.0 and 1.1 are
+# built from the commit that holds them as released (make release, below), never from copies kept here.
 BASE := build/flow
-ECO_BUILD := build/eco
-ECO_SOURCES := $(ECO_BUILD)/src
-BASE_RTL := rtl/swf_pkg.sv $(filter-out rtl/swf_pkg.sv,$(sort $(wildcard rtl/swf_*.sv)))
-ECO_RTL := $(BASE_RTL:%=$(ECO_SOURCES)/%)
-ECO_TB := $(ECO_SOURCES)/tb/swf_model_pkg.sv $(ECO_SOURCES)/tb/swf_tb.sv
-ifeq ($(RELEASE),1.0)
 BUILD ?= $(BASE)
+BASE_RTL := rtl/swf_pkg.sv $(filter-out rtl/swf_pkg.sv,$(sort $(wildcard rtl/swf_*.sv)))
 RTL ?= $(BASE_RTL)
-SIGNOFF ?= signoff/swf.toml
-else
-BUILD ?= $(ECO_BUILD)
-RTL ?= $(ECO_RTL)
-SIGNOFF ?= signoff/swf_1_1.toml
-endif
+SIGNOFF ?= signoff/swf_1_2.toml
 FUNC_SDC := constraints/swf_func.sdc
 SHIFT_SDC := constraints/swf_shift.sdc
 PINS := flow/swf_pins.txt
@@ -35,13 +23,33 @@ flow_env = FLOW_BUILD=$(1) FLOW_DIR=flow FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(S
 FLOW_ENV := $(call flow_env,$(BUILD))
 COMMON := flow/platform.tcl tools/tools.mk
 
-.PHONY: ci signoff synth floorplan place cts route eco eco-patch eco-sources eco-tb-patch bench-1.1 stop-restart-1.1 \
-        stop-restart-rtl-1.1 gds layout clock-report clock-report-fails layout-picture early equivalence \
+.PHONY: ci signoff synth floorplan place cts route eco gds layout clock-report clock-report-fails layout-picture early equivalence \
         check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 ci:
 	scripts/ci.sh
+
+# RELEASES 1.0 AND 1.1
+# The commit that holds a release as it was signed off is exported whole from git into its own folder, and that
+# commit's own make builds the release there: make release RELEASE=1.1 (or 1.0). Release 1.1's final files are then
+# in $(RELEASE_DIR)/build/eco, and release 1.0's in $(RELEASE_DIR)/build/flow. The export is laid anew only when the
+# commit changes. RELEASE_RUN=signoff runs that commit's own sign-off in place of the layout.
+RELEASE ?= 1.1
+RELEASE_COMMIT ?= fb682e2
+RELEASE_DIR := build/release-$(RELEASE_COMMIT)
+RELEASE_RUN ?= layout
+
+.PHONY: release release-export
+
+release-export:
+	@test "$$(cat $(RELEASE_DIR)/.commit 2>/dev/null)" = "$$(git rev-parse $(RELEASE_COMMIT))" || { \
+	  rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR) && git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR) \
+	  && git rev-parse $(RELEASE_COMMIT) > $(RELEASE_DIR)/.commit; }
+	@echo "$(RELEASE_DIR) holds commit $$(cat $(RELEASE_DIR)/.commit)"
+
+release: release-export
+	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_RUN) RELEASE=$(RELEASE)
 
 # SIGN-OFF
 # Rebuilds every stage, runs the sign-off command and the project's own checks, and ends with one summary line.
@@ -218,95 +226,6 @@ gds: $(GDS)
 $(BASE)/13_final.gds: $(BASE)/13_final.odb scripts/gds_merge.py
 	$(gds_merge)
 
-# RELEASE 1.1 ECO
-# The RTL of 1.1 is synthesized with the settings of 1.0, and the cones of the register pins whose function changed
-# are patched into the routed database of 1.0. Fill, final views and GDS follow as for 1.0.
-ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-
-# SOURCES OF 1.1
-# A copy of rtl/ and tb/ with the patches applied, and a design description that names the copy.
-$(ECO_STAMPS)/sources.md5: $(ECO_PATCHES) $(BASE_RTL) $(wildcard tb/*.sv tb/*.mk tb/cells/*) design.json \
-                           scripts/eco_design.py FORCE
-	$(stamp)
-
-$(ECO_SOURCES)/design.json $(ECO_RTL) $(ECO_TB) &: $(ECO_STAMPS)/sources.md5
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES) && cp -r rtl tb $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json --sources $(ECO_SOURCES) --out $(ECO_SOURCES)/design.json
-
-eco-sources: $(ECO_SOURCES)/design.json
-
-# The patch of the testbench written again from an edited copy (make eco-tb-patch after editing $(ECO_SOURCES)/tb).
-eco-tb-patch:
-	@for file in $(ECO_TB:$(ECO_SOURCES)/%=%); do diff -u $$file $(ECO_SOURCES)/$$file \
-	  --label a/$$file --label b/$$file; test $$? -le 1 || exit 1; done > eco/tb.patch
-	@grep -c '^+++ ' eco/tb.patch
-
-ECO_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-               $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-
-$(ECO_STAMPS)/synth.md5: $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
-	$(stamp)
-
-$(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth.md5
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	rm -rf $(ECO_BUILD)/synth_stages
-	$(SYNTHESIS) $@ $(ECO_BUILD)/synth_stages $(ECO_BUILD)/reports $(FUNC_SDC) $(ECO_RTL) > $(ECO_BUILD)/logs/1_synth.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/logs/1_synth.log; exit 1; }
-	@cat $(ECO_BUILD)/reports/synth_units.rpt
-
-$(ECO_STAMPS)/patch.md5: $(BASE)/13_final.v $(ECO_BUILD)/1_synth.v scripts/eco_patch.py FORCE
-	$(stamp)
-
-$(ECO_BUILD)/eco_patch.tcl: $(ECO_STAMPS)/patch.md5
-	python3 scripts/eco_patch.py --old $(BASE)/13_final.v --new $(ECO_BUILD)/1_synth.v \
-	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) --inserted scan_out --patch $@ --report $(ECO_BUILD)/reports/eco_patch.txt
-
-eco-patch: $(ECO_BUILD)/eco_patch.tcl
-
-$(ECO_STAMPS)/rtl_eco.md5: $(BASE)/11_eco.odb $(BASE)/scan_chains.txt $(ECO_BUILD)/eco_patch.tcl flow/rtl_eco.tcl \
-                           $(MODES) $(CHECKS) FORCE
-	$(stamp)
-
-$(ECO_BUILD)/11_eco.odb $(ECO_BUILD)/scan_chains.txt &: $(ECO_STAMPS)/rtl_eco.md5
-	$(call layout,flow/rtl_eco.tcl,$(LAYOUT_ROUTE))
-	@grep -v '^removed\|^added\|^resized' $(ECO_BUILD)/reports/rtl_eco.rpt
-	@$(call summary,rtl_eco)
-
-$(ECO_STAMPS)/fill.md5: $(ECO_BUILD)/11_eco.odb flow/fill.tcl flow/check_supply.tcl $(COMMON) FORCE
-	$(stamp)
-
-$(ECO_BUILD)/12_fill.odb: $(ECO_STAMPS)/fill.md5
-	$(call layout,flow/fill.tcl)
-
-$(ECO_STAMPS)/final.md5: $(ECO_BUILD)/12_fill.odb $(MODES) flow/final.tcl $(CHECKS) FORCE
-	$(stamp)
-
-$(ECO_BUILD)/13_final.odb: $(ECO_STAMPS)/final.md5
-	$(call layout,flow/final.tcl)
-	@$(call summary,final)
-
-$(ECO_BUILD)/13_final.def $(ECO_BUILD)/13_final.v: $(ECO_BUILD)/13_final.odb
-
-$(ECO_BUILD)/13_final.gds: $(ECO_BUILD)/13_final.odb scripts/gds_merge.py
-	$(gds_merge)
-
-# The sign-off configuration lists the cells that the ECO stage removed. The list is written from the stage's report
-# and must equal the committed one, which frozen-except-check confirms after every layout.
-FROZEN_EXCEPT := python3 scripts/frozen_except.py --report $(ECO_BUILD)/reports/rtl_eco.rpt --start $(BASE)/13_final.def
-
-.PHONY: frozen-except frozen-except-check
-
-frozen-except: $(ECO_BUILD)/11_eco.odb scripts/frozen_except.py
-	$(FROZEN_EXCEPT) --out signoff/swf_1_1_frozen.toml
-
-frozen-except-check: $(ECO_BUILD)/11_eco.odb scripts/frozen_except.py
-	@$(FROZEN_EXCEPT) --out $(ECO_BUILD)/swf_1_1_frozen.toml > /dev/null
-	@diff signoff/swf_1_1_frozen.toml $(ECO_BUILD)/swf_1_1_frozen.toml > $(ECO_BUILD)/swf_1_1_frozen.diff \
-	  || { head -20 $(ECO_BUILD)/swf_1_1_frozen.diff; echo "the ECO removed other cells than signoff/swf_1_1_frozen.toml lists"; exit 1; }
-	@echo "the ECO removed the $$(grep -c '^  \"' signoff/swf_1_1_frozen.toml) cells that signoff/swf_1_1_frozen.toml lists"
-
 layout: $(GDS) clock-report layout-picture
 
 # CLOCK TREE REPORT
@@ -341,11 +260,6 @@ $(BUILD)/layout.png: $(BUILD)/13_final.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL) PICTURE_PNG=$@ $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl \
 	  > $(LOGS)/layout_picture.log 2>&1 || { tail -20 $(LOGS)/layout_picture.log; exit 1; }
 
-# ECO PICTURE
-# The cells that the ECO added (red) and removed (blue) over the 1.0 layout, for doc/eco_cells.png.
-eco-picture: $(ECO_BUILD)/13_final.def $(BASE)/13_final.def scripts/eco_picture.py
-	python3 scripts/eco_picture.py --start $(BASE)/13_final.def --final $(ECO_BUILD)/13_final.def --out doc/eco_cells.png
-
 # RECORDS
 # Cell classes of the final layout, and the worst paths and port budgets of the last whole sign-off run.
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF)))
@@ -353,7 +267,7 @@ RUN ?= unnamed
 FAST_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                 $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 
-.PHONY: cell-classes worst-paths eco-picture
+.PHONY: cell-classes worst-paths
 
 cell-classes: $(FINAL) $(BASE)/8_detail_place.def scripts/cell_classes.py
 	python3 scripts/cell_classes.py --def $(FINAL) --synth $(BUILD)/1_synth.v --stage-defs $(BASE)/8_detail_place.def \
@@ -364,7 +278,7 @@ worst-paths: scripts/worst_paths.py
 
 # SIGN-OFF BEFORE ROUTING
 early: $(PLACED)
-	signoff run signoff/swf.toml --early $(PLACED)
+	signoff run $(SIGNOFF) --early $(PLACED)
 
 # EQUIVALENCE
 equivalence: $(BASE)/8_detail_place.v
@@ -586,19 +500,9 @@ xcheck: xcheck-rtl xcheck-netlist
 
 include tools/four_state.mk
 
-# STOP-RESTART AND TESTBENCH OF 1.1
-# The plain targets run the 1.0 testbench on the 1.0 RTL and netlist. Those of 1.1 run its patched copy on the 1.1
-# RTL and netlist.
-STOP_RESTART_NETLIST := $(BASE)/13_final.v
+# STOP-RESTART
+STOP_RESTART_NETLIST := $(BUILD)/13_final.v
 include tb/stop_restart.mk
-STOP_RESTART_1_1 := STOP_RESTART_RTL="$(ECO_RTL) tb/cells/sg13g2_cells.sv" STOP_RESTART_BENCH="$(ECO_TB)" \
-                    STOP_RESTART_DIR=$(ECO_BUILD)/stop-restart STOP_RESTART_NETLIST=$(ECO_BUILD)/13_final.v
-
-stop-restart-1.1 stop-restart-rtl-1.1: $(ECO_SOURCES)/design.json
-	$(MAKE) $(@:-1.1=) $(STOP_RESTART_1_1)
-
-bench-1.1: $(ECO_SOURCES)/design.json
-	$(MAKE) -f tb/bench.mk bench BENCH_DIR=$(ECO_BUILD)/bench BENCH_RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_TB)"
 
 clean:
 	rm -rf $(BUILD)

@@ -165,14 +165,17 @@ module swf_cfg (
 
   // REQUEST LINES
   // The core samples these lines on its own edges, so they never clear
-  // asynchronously. The reset is taken through one flop and clears them on the
-  // second edge after cfg_rst_n asserts.
+  // asynchronously. The reset is taken through two flops, since cfg_rst_n falls
+  // at any time and the first flop can go metastable, and clears them on the
+  // third edge after cfg_rst_n asserts.
+  logic reset_request;
   logic reset_seen;
   logic request_start;
   logic request_end;
 
   always_ff @(posedge cfg_clock) begin
-    reset_seen <= !cfg_rst_n;
+    reset_request <= !cfg_rst_n;
+    reset_seen <= reset_request;
   end
 
   assign request_start = (phase == ACCEPT_WRITE && !write_local) || (phase == ACCEPT_READ && !read_local);

@@ -22,10 +22,7 @@ step() {
 }
 
 # FUNCTION
-step signoff-function signoff run signoff/swf.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
-step eco-sources make eco-sources
-step signoff-function-1.1 signoff run signoff/swf_1_1.toml --only lock,design,bench,coverage,mutants \
-  --out build/signoff-ci-1.1
+step signoff-function signoff run signoff/swf_1_2.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # FLOW THROUGH PLACEMENT
 step place make place
@@ -41,7 +38,6 @@ step xcheck make xcheck
 step xcheck-fails make xcheck-fails
 step stop-restart-rtl make stop-restart-rtl
 step stop-restart-fails make stop-restart-fails
-step stop-restart-rtl-1.1 make stop-restart-rtl-1.1
 step sync-stages-synth make check-sync-stages-synth
 step sync-stages-fails make check-sync-stages-fails
 

@@ -26,7 +26,7 @@ step() {
 # SIGN-OFF RUN
 # The command exits 0 on an open verdict too, so only its PASS line passes this step.
 signoff_run() {
-  signoff run signoff/swf_1_1.toml ${SIGNOFF_ARGS:-} || return 1
+  signoff run signoff/swf_1_2.toml ${SIGNOFF_ARGS:-} || return 1
 }
 verdict() {
   signoff_run | tee "$logs/verdict.txt"
@@ -34,19 +34,16 @@ verdict() {
 }
 
 # LAYOUT
-# Release 1.0 to its final GDS, then the ECO stage of 1.1 on its routed database, each stage rebuilt where its
-# inputs changed.
+# Release 1.2 to its final GDS, each stage rebuilt where its inputs changed.
 step layout make gds layout-picture
-step frozen-list make frozen-except-check
 step signoff verdict
 
 # OWN CHECKS
 step scan-shift make scan-shift-final
 step xcheck make xcheck
 step clock-report make clock-report
-step stop-restart make stop-restart-1.1
+step stop-restart make stop-restart
 step sync-stages make check-sync-stages
-step sync-stages-1.0 make check-sync-stages-1.0
 
 summary="make signoff: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

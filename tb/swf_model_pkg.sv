@@ -50,6 +50,11 @@ package swf_model_pkg;
                                          "STORED", "STOMPS", "DISCARDS", "RULE_BREAKS",
                                          "CUT_THROUGH+STORED"};
 
+  // TRANSMIT RESET
+  // tx_clk edges after the one that first samples a transmit reset request
+  localparam int TX_LAST_START_EDGE = 1;   // latest edge at which a frame may start
+  localparam int TX_STOMP_EDGE = 2;        // an open frame ends with end and error
+
   // FAILURE REPORTING
   int unsigned fail_count = 0;
   bit verbose = 0;

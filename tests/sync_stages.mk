@@ -15,6 +15,8 @@ SYNC_STAGES = python3 scripts/check_sync_stages.py $(addprefix --liberty ,$(SYNC
 SYNC_FAULTS_1_0 := g_tx_port[0].u_tx_port.request_stages[0] g_tx_port[1].u_tx_port.request_stages[0] \
                    g_tx_port[2].u_tx_port.request_stages[0] u_cfg.reset_seen
 SYNC_CASE := tests/cases/sync_first_stage_1_0.v
+# Release 1.0's netlists, as make release RELEASE=1.0 builds them from its release commit.
+SYNC_1_0 ?= $(RELEASE_DIR)/build/flow
 SYNC_TWIN := tests/cases/sync_first_stage_moved.v
 
 # $(1) netlist, $(2) report; sets result to the check's exit status and failed to the sorted failing registers.
@@ -36,9 +38,9 @@ check-sync-stages:
 check-sync-stages-1.0:
 	@mkdir -p $(SYNC_REPORTS)
 	@status=0; for stage in 1_synth 13_final; do \
-	  $(call sync_run,$(BASE)/$$stage.v,$(SYNC_REPORTS)/$(notdir $(BASE))_$$stage.txt); \
+	  $(call sync_run,$(SYNC_1_0)/$$stage.v,$(SYNC_REPORTS)/release_1_0_$$stage.txt); \
 	  if [ $$result != 1 ] || [ "$$failed" != "$(sort $(SYNC_FAULTS_1_0)) " ]; then \
-	    echo "$(BASE)/$$stage.v must fail on exactly $(sort $(SYNC_FAULTS_1_0))"; status=1; fi; done; exit $$status
+	    echo "$(SYNC_1_0)/$$stage.v must fail on exactly $(sort $(SYNC_FAULTS_1_0))"; status=1; fi; done; exit $$status
 
 check-sync-stages-fails:
 	@mkdir -p $(SYNC_REPORTS)
@@ -52,10 +54,10 @@ check-sync-stages-fails:
 
 # Cuts both cases again from the 1.0 synthesized netlist.
 sync-case:
-	python3 scripts/sync_case.py $(BASE)/1_synth.v $(addprefix --liberty ,$(SYNC_LIBERTY)) --sdc $(FUNC_SDC) \
+	python3 scripts/sync_case.py $(SYNC_1_0)/1_synth.v $(addprefix --liberty ,$(SYNC_LIBERTY)) --sdc $(FUNC_SDC) \
 	  --stage 'g_tx_port[0].u_tx_port.request_stages[0]' --out $(SYNC_CASE) --moved $(SYNC_TWIN)
 
 # The synthesized netlist of the current RTL alone, which needs no layout.
-check-sync-stages-synth: $(ECO_BUILD)/1_synth.v
+check-sync-stages-synth: $(BASE)/1_synth.v
 	@mkdir -p $(SYNC_REPORTS)
 	@$(call sync_run,$<,$(SYNC_REPORTS)/synth.txt); exit $$result

@@ -14,6 +14,11 @@ integration notes (`doc/integration.rst`).
 
 ## Status
 
+The tree now holds the 1.1 function in `rtl/` and `tb/`, and release 1.2 is being built from it
+as a new layout (a power and area recovery release with the 1.1 outline and pins). Releases 1.0
+and 1.1 build from commit fb682e2, which holds them as released (`make release`, section
+Building and testing). Until 1.2 is signed off, the figures below are those of 1.1.
+
 Release 1.1 is signed off. It is the routed layout of release 1.0 with a functional ECO applied
 to its database, and it changes two places where a flop that samples an asynchronous signal fed
 more than the next flop:
@@ -39,7 +44,7 @@ recovery 616 ns), and the synchronizer check on 1.1 (79 first stages, none faile
 (exactly its four sites failed). Its figures are recorded in `runs/signoff.csv` under `swf_1_1`.
 The release run is in section Release 1.1. The pending list (`signoff/pending`) is empty.
 
-Release 1.0 still builds from this tree: `make layout RELEASE=1.0` gave a synthesized netlist,
+Release 1.0 built from commit fb682e2 with `make layout RELEASE=1.0` gave a synthesized netlist,
 final netlist, final DEF and routed database equal byte for byte to those of the release.
 
 Closed in this round:
@@ -134,12 +139,14 @@ corner and hold at the fast one.
 
 ## Release 1.1
 
-Release 1.1 is signed off with its own configuration, `signoff/swf_1_1.toml`, which includes the
-specification's limits and a frozen table (`signoff/swf_1_1_frozen.toml`, written by
-`make frozen-except` from the ECO stage's report). Its RTL and testbench are the patches in
-`eco/` applied by make to a copy in `build/eco/src`, while `rtl/` and `tb/` stay as released in
-1.0. Its layout is built by `make layout` (or `make signoff`) as release 1.0 in `build/flow`
-followed by the ECO stage (`flow/rtl_eco.tcl`), fill, final views and GDS in `build/eco`.
+Release 1.1 is signed off with its own configuration, `signoff/swf_1_1.toml` of commit fb682e2,
+which includes the specification's limits and a frozen table (`signoff/swf_1_1_frozen.toml`,
+written by `make frozen-except` from the ECO stage's report). In that commit its RTL and testbench
+are the patches in `eco/` applied by make to a copy in `build/eco/src`, and its layout is release
+1.0 in `build/flow` followed by the ECO stage (`flow/rtl_eco.tcl`), fill, final views and GDS in
+`build/eco`. The tree now holds those patched files in `rtl/` and `tb/`. `make release` exports
+commit fb682e2 whole into `build/release-fb682e2` and runs its own `make layout` there, and
+`make release RELEASE_RUN=signoff` its own `make signoff`.
 
 ![Cells added (red) and removed (blue) by the ECO of 1.1](doc/eco_cells.png)
 
@@ -189,9 +196,9 @@ The record check compared the run's 18 figures with `runs/signoff.csv` and found
 Release 1.0 is therefore signed off. The open items above stand beside it, and the density rules
 in particular are not part of that verdict.
 
-Its configuration is `signoff/swf.toml`, which still reads the 1.0 layout. `make layout
-RELEASE=1.0` builds that layout from the committed files into `build/flow`, and `make handoff
-RELEASE=1.0` writes its views to `build/flow/handoff/`:
+Its configuration is `signoff/swf.toml` of commit fb682e2. `make release RELEASE=1.0` exports
+that commit and builds the 1.0 layout in `build/release-fb682e2/build/flow`, where that commit's
+`make handoff RELEASE=1.0` writes its views to `build/flow/handoff/`:
 
 | View | Built by |
 |---|---|
@@ -212,39 +219,36 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on both
-releases, the flow of 1.0 through detailed placement, the floorplan and scan check and its failing
-case, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the
-scan shift simulation, the four-state reset check and its failing case, the stop-restart
-simulation on the RTL of 1.0 and of 1.1 with its failing case, and the synchronizer check on the
-1.1 synthesized netlist and on its small failing case. It ends with a count of passes and
-failures, and took 18 minutes on a clean clone of 05c2785 while other runs shared the machine.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the flow
+through detailed placement, the floorplan and scan check and its failing case, equivalence of the
+placed netlist with the RTL, the early sign-off on the placed layout, the scan shift simulation,
+the four-state reset check and its failing case, the stop-restart simulation on the RTL with its
+failing case, and the synchronizer check on the synthesized netlist and on its small failing
+case. It ends with a count of passes and failures.
 
-The whole sign-off of release 1.1 is:
+The whole sign-off of the tree's release is:
 
     make signoff
 
-It builds release 1.0 to its final GDS and then the ECO stage of 1.1, each stage only where its
-inputs changed, checks the frozen list, runs `signoff run signoff/swf_1_1.toml`
-(`SIGNOFF_ARGS=--record` writes its figures to `runs/signoff.csv`), then the scan shift simulation
-on the final netlist, the four-state reset check, the clock report, the stop-restart simulation on
-the 1.1 RTL and netlist, and the synchronizer check on both releases. It ends with one summary line
-and fails if any step fails. From a clean checkout it took 86 minutes, most of it in the DRC.
+It builds the layout to its final GDS, each stage only where its inputs changed, runs
+`signoff run signoff/swf_1_2.toml` (`SIGNOFF_ARGS=--record` writes its figures to
+`runs/signoff.csv`), then the scan shift simulation on the final netlist, the four-state reset
+check, the clock report, the stop-restart simulation on the RTL and netlist, and the synchronizer
+check. It ends with one summary line and fails if any step fails.
 
 | Command | Release | What it does |
 |---|---|---|
-| `make layout RELEASE=1.0` | 1.0 | the 1.0 layout in `build/flow`, its clock report and picture |
-| `make layout` | 1.1 | the same, then the ECO stage and the 1.1 layout in `build/eco` |
-| `make eco-sources`, `make eco-patch` | 1.1 | the patched copy of the RTL and testbench, and the ECO's patch of the layout |
-| `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make gds` | 1.0 | the stages of the 1.0 layout (`gds` builds the current release's) |
-| `make clock-report` | either | skew and insertion of every tree, both modes, both corners |
-| `make stop-restart`, `make stop-restart-1.1` | 1.0, 1.1 | the stop-restart simulation, 20 seeds on the RTL and on the final netlist |
-| `make -f tb/bench.mk bench`, `make bench-1.1` | 1.0, 1.1 | the twelve testbench runs in Verilator |
-| `make check-sync-stages`, `check-sync-stages-1.0`, `check-sync-stages-fails` | both | the synchronizer check and its failing cases |
-| `make mutant-proofs` | 1.1 | the proofs of the two surviving mutants and their failing copies |
-| `make handoff` | either | the hand-off views in `$(BUILD)/handoff/` and their checks |
-| `make frozen-except`, `make eco-picture` | 1.1 | the frozen list and `doc/eco_cells.png`, written from the ECO |
-| `make cell-classes RUN=name`, `make worst-paths RUN=name` | either | the records `runs/cells.rst` and `runs/paths.rst` |
+| `make layout` | tree | the layout in `build/flow`, its clock report and picture |
+| `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make gds` | tree | the stages of the layout |
+| `make release RELEASE=1.1`, `make release RELEASE=1.0` | 1.1, 1.0 | commit fb682e2 exported into `build/release-fb682e2` and its own `make layout` run there (`RELEASE_RUN=signoff` for its sign-off) |
+| `make clock-report` | tree | skew and insertion of every tree, both modes, both corners |
+| `make stop-restart` | tree | the stop-restart simulation, 20 seeds on the RTL and on the final netlist |
+| `make -f tb/bench.mk bench` | tree | the twelve testbench runs in Verilator |
+| `make check-sync-stages`, `check-sync-stages-fails` | tree | the synchronizer check and its failing cases |
+| `make check-sync-stages-1.0` | 1.0 | the same check on the 1.0 netlists from `make release RELEASE=1.0`, which must fail on exactly its four sites |
+| `make mutant-proofs` | tree | the proofs of the two surviving mutants and their failing copies |
+| `make handoff` | tree | the hand-off views in `$(BUILD)/handoff/` and their checks |
+| `make cell-classes RUN=name`, `make worst-paths RUN=name` | tree | the records `runs/cells.rst` and `runs/paths.rst` |
 
 Every build goes to `build/`, which is never committed. A stage runs again only when the content
 of its inputs changes.
