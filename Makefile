@@ -5,7 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 # RELEASES
 # The tree holds release 1.2, a new layout of the 1.1 function from rtl/, tested with tb/. Releases 1.0 and 1.1 are
 # built from the commit that holds them as released (make release, below), never from copies kept here.
-BASE := build/flow
+BASE ?= build/flow
 BUILD ?= $(BASE)
 BASE_RTL := rtl/swf_pkg.sv $(filter-out rtl/swf_pkg.sv,$(sort $(wildcard rtl/swf_*.sv)))
 RTL ?= $(BASE_RTL)

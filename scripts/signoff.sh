@@ -34,8 +34,10 @@ verdict() {
 }
 
 # LAYOUT
-# Release 1.2 to its final GDS, each stage rebuilt where its inputs changed.
+# Release 1.2 to its final GDS, each stage rebuilt where its inputs changed, and release 1.1 from its release
+# commit, whose final DEF is the start of the frozen check.
 step layout make gds layout-picture
+step release-1.1 make release RELEASE=1.1
 step signoff verdict
 
 # OWN CHECKS

@@ -8,6 +8,12 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/13_final.def"
 gds = "build/flow/13_final.gds"
 
+# Release 1.2 drops in for 1.1 at the chip, so its ports, pin shapes, pin order and outline are held to those of the
+# 1.1 layout. Its final DEF is built from the 1.1 release commit by make release RELEASE=1.1.
+[frozen]
+start = "build/release-fb682e2/build/eco/13_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
