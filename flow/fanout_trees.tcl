@@ -7,11 +7,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set fanout 8
 set sizes {1 2 4 8 16}
-# Each unit of drive takes 0.05 pF of pins and wire, which keeps the slow corner's output slew near 0.33 ns
-# (6.3 ns/pF for sg13g2_buf_1). A cell whose net is still slower than 0.5 ns on the placement's estimate is sized
-# up. A tree is kept from later repair if it uses at most half of each slew and capacitance limit.
-set unit_load 0.05
-set slew_target 0.5
+# Each unit of drive takes 0.05 pF of pins and wire on a reset tree, which keeps the slow corner's output slew near
+# 0.33 ns (6.3 ns/pF for sg13g2_buf_1), and 0.1 pF on a scan tree, whose nets switch only between shift and capture.
+# A cell whose net is still slower than 0.5 ns (reset) or 1.0 ns (scan) on the placement's estimate is sized up. A
+# tree is kept from later repair if it uses at most half of each slew and capacitance limit.
+set unit_loads {reset 0.05 scan 0.1}
+set slew_targets {reset 0.5 scan 1.0}
 set limit_share 0.5
 set channel [open $platform/setRC.tcl]
 regexp {set_wire_rc -signal -resistance \S+ -capacitance (\S+)} [read $channel] unmatched wire_cap
@@ -304,6 +305,7 @@ set tree_of {}
 foreach control $controls {
   lassign $control prefix root
   set quiet [string match reset_* $prefix]
+  set unit_load [dict get $unit_loads [expr {$quiet ? "reset" : "scan"}]]
   lassign [fanout_cone $root] repeaters inner sinks
   set removed [llength $repeaters]
   foreach inst $repeaters {
@@ -398,6 +400,7 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set resized 0
   dict for {prefix tree} $tree_of {
+    set slew_target [dict get $slew_targets [expr {[string match reset_* $prefix] ? "reset" : "scan"}]]
     foreach inst [lindex $tree 4] net [lindex $tree 5] {
       set size [drive_of $inst]
       if {$size == [lindex $sizes end]} continue
