@@ -226,8 +226,8 @@ proc span_of {x y loads} {
   wire_length [concat [list [list $x $y]] [lmap load $loads {lrange $load 0 1}]]
 }
 
-# A reset net also takes a unit of drive for every 50 um of its wire. The router's crosstalk estimate finds a long
-# reset net that a weak cell holds likely to flip (RSZ-9971), and would buffer it again.
+# A reset net also takes a unit of drive for every 50 um of its wire. The router's crosstalk estimate takes a long
+# reset net held by a weak cell as likely to flip, and would buffer it again.
 proc size_for {x y loads} {
   global sizes unit_load quiet
   set load [load_of $x $y $loads]
