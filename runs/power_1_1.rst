@@ -29,29 +29,29 @@ clock gates to a port. The load share is the rate of Q transitions against the c
 counts cycles in which the flop took a new value. A load of the same value is not seen, so a register that shifts
 zeros every cycle reads 0%. The clocked share is the rate of the flop's own clock pin against the same cycles.
 
-==========================  =====  ======  =====  ==================  =========  ===========  ============
-Unit                        Flops  Enable  Gated  Clock               Loads (%)  Clocked (%)  Held 90% (%)
-==========================  =====  ======  =====  ==================  =========  ===========  ============
-u_regs                      1,395     568      0  clk_core                  0.1        100.0          99.7
-g_gate[0..2].u_gate_sched     795     605      0  clk_core                  0.0        100.0         100.0
-g_gate[3].u_gate_sched        205     204      0  clk_core                  0.0        100.0         100.0
-g_tx_port[0..2].u_tx_port   1,875      55  1,794  clk_core, tx_clk          0.7         11.0          98.1
-u_rx_port0..2               2,076     243  1,680  rx_clkN, clk_core         1.3         19.6          97.8
-g_egress[0..2].u_egress       828     186      0  clk_core                  1.1        100.0         100.0
-g_egress[3].u_egress          314     232      0  clk_core                  1.7        100.0         100.0
-u_lookup                      542     190      0  clk_core                  1.2        100.0          99.3
-g_parser[0..2].u_parser       327     315      0  clk_core                  0.2        100.0         100.0
-g_parser[3].u_parser          116     112      0  clk_core                  1.9        100.0          95.7
-u_host_rx                     337     297      0  clk_core                  5.3        100.0          87.8
-u_crossbar                    300       8      0  clk_core                  4.0        100.0         100.0
-u_cfg                          93      89      0  clk_cfg                   0.2        100.0         100.0
-u_host_tx                      79      79      0  clk_core                  3.1        100.0          98.7
-u_arbiter                      76      35      0  clk_core                  0.2        100.0         100.0
-clock monitors (4)             44      24      0  clk_core, port             35.6        100.0          54.5
-u_reset_ctrl                   11       0      0  clk_core, clk_cfg          0.0        100.0         100.0
-u_tx_clock_ctrl                 8       1      0  tx_clk, clk_core           0.0        100.0         100.0
-**total**                   9,421   3,243  3,474  all six                   1.2         64.6          98.3
-==========================  =====  ======  =====  ==================  =========  ===========  ============
+=========================  =====  ======  =====  =================  =========  ===========  ============
+Unit                       Flops  Enable  Gated  Clock              Loads (%)  Clocked (%)  Held 90% (%)
+=========================  =====  ======  =====  =================  =========  ===========  ============
+u_regs                     1,395     568      0  clk_core                 0.1        100.0          99.7
+g_gate[0..2].u_gate_sched    795     605      0  clk_core                 0.0        100.0         100.0
+g_gate[3].u_gate_sched       205     204      0  clk_core                 0.0        100.0         100.0
+g_tx_port[0..2].u_tx_port  1,875      55  1,794  clk_core, tx_clk         0.7         11.0          98.1
+u_rx_port0..2              2,076     243  1,680  rx_clkN, clk_core        1.3         19.6          97.8
+g_egress[0..2].u_egress      828     186      0  clk_core                 1.1        100.0         100.0
+g_egress[3].u_egress         314     232      0  clk_core                 1.7        100.0         100.0
+u_lookup                     542     190      0  clk_core                 1.2        100.0          99.3
+g_parser[0..2].u_parser      327     315      0  clk_core                 0.2        100.0         100.0
+g_parser[3].u_parser         116     112      0  clk_core                 1.9        100.0          95.7
+u_host_rx                    337     297      0  clk_core                 5.3        100.0          87.8
+u_crossbar                   300       8      0  clk_core                 4.0        100.0         100.0
+u_cfg                         93      89      0  clk_cfg                  0.2        100.0         100.0
+u_host_tx                     79      79      0  clk_core                 3.1        100.0          98.7
+u_arbiter                     76      35      0  clk_core                 0.2        100.0         100.0
+clock monitors (4)            44      24      0  clk_core, port          35.6        100.0          54.5
+u_reset_ctrl                  11       0      0  clk_core, clk_cfg        0.0        100.0         100.0
+u_tx_clock_ctrl                8       1      0  tx_clk, clk_core         0.0        100.0         100.0
+**total**                  9,421   3,243  3,474  all six                  1.2         64.6          98.3
+=========================  =====  ======  =====  =================  =========  ===========  ============
 
 Units of one kind are summed (their rows differ by one or two flops). The 49 gates hold 3,474 flops: the 48 word
 gates of the crossing buffers (560 word bits in each receive and each transmit port) and the transmit
@@ -97,4 +97,109 @@ them:
 - ``g_egress[*].u_egress.word`` and ``u_crossbar.out_word`` (280 each): data pipeline words without an enable, which
   change in 4.2% of the cycles. A gate on the pipeline's valid would cover them.
 
+With the clock pin power of part Power below, the 5,829 flops of these groups draw 32.9 mW at their clock pins,
+and the sixteen largest groups (3,974 flops) draw 22.6 mW of it:
+
+===========================================  =====  =========  ===============
+Group                                        Flops  Loads (%)  Clock pins (mW)
+===========================================  =====  =========  ===============
+u_regs.g_port_counters[*].g_counter[*].ring    800        0.0             4.57
+g_gate[*].u_gate_sched.list                    704        0.0             4.02
+g_egress[*].u_egress.read_data                 512        0.3             2.93
+g_egress[*].u_egress.word                      280        4.2             1.60
+u_crossbar.out_word                            280        4.2             1.60
+g_parser[*].u_parser.head                      256        0.2             1.46
+u_regs.counter_low                             224        0.0             1.28
+u_host_rx.high_data, low_data                  256        0.6             1.46
+u_lookup.way_entry, way_write_data             256        0.2             1.46
+u_regs.port_config                              92        0.0             0.52
+g_gate[*].u_gate_sched.*_threshold            168        0.0             0.96
+g_gate[*].u_gate_sched.time_left                80        0.0             0.46
+g_egress[*].u_egress.g_line.frame_end           66        0.0             0.38
+===========================================  =====  =========  ===============
+
 The full list is printed by ``make records-census`` (one line per flop with ``--tsv``).
+
+Power on the workload
+---------------------
+
+``scripts/power_groups.py`` sums ``power/instances.tsv`` of the sign-off run by group, clock and unit. The split of
+each register's internal power into its clock pin and the rest comes from ``scripts/power_split.tcl``, which reads the
+run's own database, parasitics, port loads and activity into OpenROAD, as sign-off power does, and then sets every
+register pin but the clock quiet at its level. What a register still draws then is the cost of its clock edge. The
+clock and unit of a logic or repair cell are those of the nearest register or macro that it feeds.
+
+=============================  =============  ==============  ============  ==========  =========
+Group                          Internal (mW)  Switching (mW)  Leakage (uW)  Total (mW)  Share (%)
+=============================  =============  ==============  ============  ==========  =========
+clock tree cells                        5.82            8.44           0.7       14.26       27.8
+clock gates (49)                        0.10            0.00           0.0        0.10        0.2
+register clock pins (9,426)            34.31            0.00           0.0       34.31       66.8
+registers, data and leakage             0.05            0.34           6.4        0.40        0.8
+logic from synthesis                    0.14            0.42           2.3        0.56        1.1
+repair buffers                          0.11            0.61           1.0        0.73        1.4
+hold buffers and delay cells            0.12            0.04           0.4        0.17        0.3
+tie cells                               0.00            0.00           0.1        0.00        0.0
+macros (10)                             0.68            0.00           2.0        0.68        1.3
+port buffers                            0.03            0.09           0.0        0.12        0.2
+**total**                              41.36            9.96          12.9       51.33      100.0
+=============================  =============  ==============  ============  ==========  =========
+
+The switching power of the clock nets, wires and register clock pins alike, is booked to the tree cells that drive
+them. The total equals sign-off's 51.332 mW, since both read the same table, and the groups match its own figures:
+tree cells and gates 14.36 mW (``clock_power_mw`` 14.363), registers 34.71 mW (``sequential_power_mw`` 34.711), logic,
+buffers, ties and port buffers 1.58 mW (``combinational_power_mw`` 1.575) and macros 0.68 mW. The split run gave
+each register's full internal power back within 0.1%, which the script checks.
+
+=========  =============  ==============  ============  ==========  =========
+Clock      Internal (mW)  Switching (mW)  Leakage (uW)  Total (mW)  Share (%)
+=========  =============  ==============  ============  ==========  =========
+clk_core           37.43            8.30          10.5       45.74       89.1
+tx_clk              0.92            0.53           0.4        1.45        2.8
+rx_clk0             0.88            0.40           0.6        1.28        2.5
+rx_clk1             0.87            0.30           0.6        1.16        2.3
+rx_clk2             0.85            0.25           0.6        1.10        2.1
+clk_cfg             0.39            0.17           0.2        0.57        1.1
+none                0.02            0.01           0.0        0.03        0.1
+=========  =============  ==============  ============  ==========  =========
+
+``none`` holds cells that reach no register, such as the scan output buffers. The transmit word gates hang on
+``clk_core`` and are counted there.
+
+===============================  =============  ==============  ============  ==========  =========
+Unit                             Internal (mW)  Switching (mW)  Leakage (uW)  Total (mW)  Share (%)
+===============================  =============  ==============  ============  ==========  =========
+clock network (tree cells)                5.82            8.44           0.7       14.26       27.8
+u_regs                                    7.93            0.01           1.3        7.94       15.5
+g_egress[0..3].u_egress                   7.08            0.27           3.1        7.36       14.3
+g_gate[0..3].u_gate_sched                 5.71            0.00           1.1        5.71       11.1
+u_lookup                                  3.22            0.06           1.1        3.28        6.4
+u_rx_port0..2                             2.41            0.24           1.7        2.65        5.2
+g_parser[0..3].u_parser                   2.47            0.06           0.5        2.53        4.9
+u_crossbar                                1.80            0.15           0.4        1.95        3.8
+u_host_rx                                 1.72            0.17           0.3        1.88        3.7
+g_tx_port[0..2].u_tx_port                 1.56            0.27           1.8        1.83        3.6
+u_host_tx                                 0.44            0.08           0.1        0.51        1.0
+u_arbiter                                 0.43            0.00           0.1        0.43        0.8
+clock monitors (4)                        0.33            0.03           0.1        0.37        0.7
+u_cfg                                     0.26            0.00           0.1        0.27        0.5
+other units, top logic, ports             0.17            0.18           0.4        0.36        0.7
+===============================  =============  ==============  ============  ==========  =========
+
+Two thirds of the power is the clock edge at the registers, and another 28% is the tree that carries it. Data
+hardly moves: the flops change in 1.2% of their cycles on average, and logic, buffers and ports together draw
+1.6 mW. An ungated ``clk_core`` flop costs 5.71 uW at its clock pin (43 fJ a cycle), and one behind a word gate
+0.21 uW. Each of the 49 gates costs about 2 uW.
+
+What a fix should save
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Clock gates on the groups of the census that hold their value in most cycles. The 5,829 ungated flops that load in
+  under 10% of the cycles draw 32.9 mW at their clock pins. Gated by their load condition, and clocked in at most 5%
+  of the cycles, they would draw under 2 mW, with about 0.5 mW for some 250 gates of 16 flops each, so we expect
+  about 30 mW less at the pins. The sixteen groups listed above hold 22.6 mW of it. The leaf nets behind each gate
+  stop too, which takes part of the tree's 8.4 mW of switching on top, not counted here.
+- The ring counters of ``u_regs`` (4.6 mW) shift by design, and need a gate that stops the ring while no count is
+  pending. Their figure here holds only because the workload counts no event.
+- Fewer tree levels (section Cells by cause) save tree cells, but at 5.82 mW of internal power in 2,483 cells the
+  tree's own cells are not where the clock power is.

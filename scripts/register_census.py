@@ -95,7 +95,23 @@ def has_feedback(netlist, flop):
     return any(net == own for net in frontier)
 
 
-def census(netlist, activity, clocks):
+def read_clock_power(path):
+    power = {}
+    try:
+        with open(path) as channel:
+            header = channel.readline().rstrip("\n").split("\t")
+            column = header.index("clock_internal_w")
+            for number, line in enumerate(channel, 2):
+                fields = line.rstrip("\n").split("\t")
+                power[fields[0]] = float(fields[column])
+    except (OSError, ValueError, IndexError) as error:
+        fail(TOOL, f"cannot read {path}: {error}")
+    if not power:
+        fail(TOOL, f"{path}: no registers")
+    return power
+
+
+def census(netlist, activity, clocks, clock_power):
     flops = []
     for instance in netlist.instances.values():
         if not FLOP.match(instance.master):
@@ -112,6 +128,8 @@ def census(netlist, activity, clocks):
         clock_pin = activity.get(f"{instance.name}.CLK")
         if output is None or clock_pin is None:
             fail(TOOL, f"no activity for {instance.name}")
+        if clock_power is not None and instance.name not in clock_power:
+            fail(TOOL, f"{instance.name} has no clock pin power")
         period, _ = clocks[root]
         frequency = 1e9 / period
         flops.append({
@@ -125,6 +143,7 @@ def census(netlist, activity, clocks):
             "feedback": feedback,
             "load": output[0] / frequency,
             "clocked": clock_pin[0] / 2 / frequency,
+            "power": clock_power[instance.name] if clock_power is not None else 0.0,
         })
     if not flops:
         fail(TOOL, "no flops in the netlist")
@@ -135,13 +154,15 @@ def summary(rows, key):
     table = collections.OrderedDict()
     for flop in sorted(rows, key=lambda flop: flop[key]):
         entry = table.setdefault(flop[key], {"flops": 0, "enable": 0, "named": 0, "gated": 0, "load": 0.0,
-                                             "clocked": 0.0, "clocks": collections.Counter(), "held": 0})
+                                             "clocked": 0.0, "clocks": collections.Counter(), "held": 0,
+                                             "power": 0.0})
         entry["flops"] += 1
         entry["enable"] += flop["enable"]
         entry["named"] += flop["named"]
         entry["gated"] += bool(flop["gate"])
         entry["load"] += flop["load"]
         entry["clocked"] += flop["clocked"]
+        entry["power"] += flop["power"]
         entry["held"] += flop["load"] < 1 - HOLD_SHARE
         entry["clocks"][flop["clock"]] += 1
     return table
@@ -167,10 +188,12 @@ def row(name, entry):
     count = entry["flops"]
     clocks = ", ".join(clock for clock, _ in entry["clocks"].most_common())
     return [name, f"{count:,}", f"{entry['enable']:,}", f"{entry['gated']:,}", clocks,
-            percent(entry["load"] / count), percent(entry["clocked"] / count), percent(entry["held"] / count)]
+            percent(entry["load"] / count), percent(entry["clocked"] / count), percent(entry["held"] / count),
+            f"{entry['power'] * 1e3:.2f}"]
 
 
-HEADERS = ["Unit", "Flops", "Enable", "Gated", "Clock", "Loads (%)", "Clocked (%)", "Held 90% (%)"]
+HEADERS = ["Unit", "Flops", "Enable", "Gated", "Clock", "Loads (%)", "Clocked (%)", "Held 90% (%)",
+           "Clock pins (mW)"]
 
 
 def write(flops, gates, limit, output):
@@ -197,8 +220,9 @@ def write(flops, gates, limit, output):
                   if entry["gated"] == 0 and entry["load"] / entry["flops"] < 1 - HOLD_SHARE]
     candidates.sort(key=lambda item: -item[1]["flops"])
     held = sum(entry["flops"] for _, entry in candidates)
+    power = sum(entry["power"] for _, entry in candidates)
     print(f"Ungated groups that load in under {percent(1 - HOLD_SHARE)}% of cycles "
-          f"({len(candidates)} groups, {held:,} flops)", file=output)
+          f"({len(candidates)} groups, {held:,} flops, clock pins {power * 1e3:.2f} mW)", file=output)
     print(file=output)
     print(table(["Group"] + HEADERS[1:], [row(name, entry) for name, entry in candidates[:limit]]), file=output)
 
@@ -210,6 +234,7 @@ def main():
     parser.add_argument("--liberty", nargs="*", default=None)
     parser.add_argument("--limit", type=int, default=25)
     parser.add_argument("--tsv", help="one line per flop")
+    parser.add_argument("--split", help="register table from power_split.tcl, for the clock pin power")
     arguments = parser.parse_args()
 
     outputs = with_sram_buses(liberty_outputs(arguments.liberty or default_liberty(), TOOL))
@@ -220,15 +245,16 @@ def main():
     activity = read_activity(arguments.run, TOOL)
     clocks = read_clocks(arguments.run, TOOL)
     gates = [instance for instance in netlist.instances.values() if GATE.match(instance.master)]
-    flops = census(netlist, activity, clocks)
+    clock_power = read_clock_power(arguments.split) if arguments.split else None
+    flops = census(netlist, activity, clocks, clock_power)
     write(flops, gates, arguments.limit, sys.stdout)
     if arguments.tsv:
         with open(arguments.tsv, "w") as channel:
-            channel.write("flop\tunit\tgroup\tclock\tgate\tenable\tnamed\tfeedback\tload\tclocked\n")
+            channel.write("flop\tunit\tgroup\tclock\tgate\tenable\tnamed\tfeedback\tload\tclocked\tclock_pin_w\n")
             for flop in flops:
                 channel.write("\t".join(str(flop[key]) for key in
                                         ("name", "unit", "group", "clock", "gate", "enable", "named", "feedback",
-                                         "load", "clocked")) + "\n")
+                                         "load", "clocked", "power")) + "\n")
 
 
 if __name__ == "__main__":
