@@ -97,7 +97,7 @@ them:
 - ``g_egress[*].u_egress.word`` and ``u_crossbar.out_word`` (280 each): data pipeline words without an enable, which
   change in 4.2% of the cycles. A gate on the pipeline's valid would cover them.
 
-With the clock pin power of part Power below, the 5,829 flops of these groups draw 32.9 mW at their clock pins,
+With the clock pin power of section Power on the workload, the 5,829 flops of these groups draw 32.9 mW at their clock pins,
 and the sixteen largest groups (3,974 flops) draw 22.6 mW of it:
 
 ===========================================  =====  =========  ===============
@@ -203,3 +203,191 @@ What a fix should save
   pending. Their figure here holds only because the workload counts no event.
 - Fewer tree levels (section Cells by cause) save tree cells, but at 5.82 mW of internal power in 2,483 cells the
   tree's own cells are not where the clock power is.
+
+Cells by cause
+--------------
+
+``scripts/cell_causes.py`` follows the classes of the record *Standard cells by class* (it uses that record's own
+tracing from ``scripts/cell_classes.py``) and adds the timing that each class keeps. ``scripts/cell_causes.tcl`` reads
+the final database and SPEF in the router, with the flow's own platform and functional constraints, once at each
+corner. The tree and placement trials below ran the 1.1 flow scripts of the export from a copy of its database,
+one stage file changed at a time, in folders under ``build/measure`` that are not kept.
+
+Repair buffers
+~~~~~~~~~~~~~~
+
+=============================================  =====  =======  =========  ===========  ================  =============  ================
+Original nets                                   Nets  Buffers  rebuffer*  Fewest at 8  Median span (um)  Unconstrained  Slack under 1.5 ns
+=============================================  =====  =======  =========  ===========  ================  =============  ================
+nets under 64 loads spanning 200 um or more    1,376    3,027      2,641          640               564              0               136
+nets under 64 loads spanning less than 200 um  1,001    1,370      1,169          224               104              0                65
+scan enable pins (SCE)                             2    1,655      1,595        1,355             3,549          1,655                 0
+reset nets                                        11    1,205        948          753               290              0                 0
+other nets of 64 loads or more                    22      320        274          210               570              0                41
+=============================================  =====  =======  =========  ===========  ================  =============  ================
+
+The slack is the worst setup slack at the slow corner through the buffer's output. No repair buffer lies on a path
+with less than 0.5 ns of slack, and 7,335 of the 7,577 are unconstrained or keep 1.5 ns or more. 6,617 of the 6,627
+``rebuffer*`` cells were already in the database after detailed placement, and the log of global placement shows
+where they come from::
+
+    [INFO GPL-0107] Timing-driven: repair_design delta area: 57193.519 um^2 (+7.31%)
+    [INFO GPL-0100] Timing-driven iteration at 177, virtual: false.
+    [INFO GPL-1013] Total timing-driven delta area: 55126.92 (+7.05%)
+
+The timing-driven iterations of global placement run repair on the estimated wires of a placement that is still
+spreading (overflow 0.15 to 0.19), and they keep what they add. The later repairs run with ``-skip_buffer_removal``,
+so nothing takes a buffer out once timing no longer needs it. We ran global placement with its timing-driven
+iterations kept virtual (``-keep_resize_below_overflow 0``), which leaves the buffering to repair on the spread
+placement:
+
+=================================  ============  ================
+After detailed placement           1.1 flow      virtual trial
+=================================  ============  ================
+rebuffer, fanout, load_slew, cap   7,275         6,004
+clk_core setup slack (router)      +1.096 ns     +1.176 ns
+clk_cfg setup slack (router)       +1.540 ns     +2.009 ns
+=================================  ============  ================
+
+That saves about 1,270 repair buffers (about 9,000 um2 at the 7.2 um2 of a ``rebuffer`` cell on average) and keeps
+better slack. Repair then adds 3,199 ``load_slew`` buffers for slew on the real wires, so most of the class is
+needed by the slew limits and not by timing. The repair buffers draw 0.73 mW, so the saving in power is under
+0.15 mW. The trial was not routed.
+
+Scan enable and reset
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``scan_en`` drives all 9,421 SCE pins over 3,851 um. It holds 1,600 buffers (1,576 ``rebuffer``, 24 ``fanout``)
+  where a tree at a fanout of 8 needs 1,345, and ``scan_mode`` holds 55 for 74 loads (10 would do). Scan enable is
+  under case analysis, so every one of these buffers is unconstrained. They were put in for slew and length by the
+  timing-driven placement repair, piece by piece while the cells still moved.
+- The core reset (``_08173_``, the output of the core reset synchronizer) drives 5,129 RESET_B pins over 3,824 um and
+  holds 1,137 buffers (917 ``rebuffer``, 116 ``fanout``, 104 ``load_slew``) where 733 would do. All of them keep
+  1.5 ns or more of recovery slack.
+
+A fanout tree for each net built once at the limit after detailed placement, and kept from later repair, should
+save about 255 cells on scan enable, 45 on ``scan_mode`` and 400 on the reset, about 700 cells and 0.1 mW. The
+scan enable tree has no timing in the functional mode, so its cells only add area and leakage there.
+
+Clock tree depth
+~~~~~~~~~~~~~~~~
+
+Counted from the ``clk_core`` pin, the registers of the final layout sit behind 15 (1,008) or 16 (4,492) buffers and
+inverters. The builder's own figures for the stage, from the same placement, with trials that change one stage file
+of the 1.1 flow or of commit 2b93ea7 (layout ``route_11``, the last with the shallow tree):
+
+============================================  ===========  =======  ==========  ===========  ============
+Placement and tree                            clk_core     Buffers  Path depth  Leaves       Latency (ps)
+                                              sinks
+============================================  ===========  =======  ==========  ===========  ============
+1.1 flow (release layout)                     9,327        2,452    15 to 19    1,730        1,048-1,102
+1.1, clk_cfg test leg left on the tree        9,422        2,479    15 to 19                 1,035-1,089
+1.1, delay cells barred (tree stage only)     9,327        2,452    15 to 19                 1,048-1,102
+1.1, without the register tie cells           9,327        2,417    15 to 19    1,734        1,015-1,083
+1.1, delay cells barred in every stage        9,327        2,081    15 to 20    1,440        1,040-1,088
+1.1, placement stages of 2b93ea7              9,327        1,997    13 to 18    1,457          909-971
+2b93ea7 (route_11 flow)                       9,422        2,028    13 to 17    1,477          916-979
+2b93ea7 with the register tie cells           9,422        2,106    15 to 20    1,456        1,040-1,099
+============================================  ===========  =======  ==========  ===========  ============
+
+Neither the ``clk_cfg`` test leg nor the cell list of the tree stage changes the tree. Two changes of 1.1 to the
+placement stages each add two levels on their own: the register tie cells of global placement, and the kit's delay
+cells allowed in repair, which changes what timing-driven global placement keeps (55,127 um2 against 51,705 um2 of
+buffers) and so where the registers stand. With the delay cells the builder's leaves mostly drive 5 registers
+(``1:8, 2:14, 3:65, 4:135, 5:770, 6:306, 7:410``) where they drove 7 (``7:1079``), so it needs 1,730 leaves and two
+more levels above them. With the tie cells the leaves stay full, and the depth grows at the top. The builder is
+placement-sensitive here, and 1.1 lost its shallow tree to two unrelated placement changes. We did not find what
+in the register spacing makes the leaves drive 5.
+
+A placement with both changes and a 13-level tree (as the 1.1 placement stages of 2b93ea7 give) should save about
+450 tree cells and about 0.14 ns of insertion delay. At 2.3 uW of internal power for each tree cell, that is about
+1 mW. The route to it that we would try first is to place the register tie cells after detailed placement, where
+they no longer move the registers, and to keep delay cells out of the placement stages' repair while hold repair
+still has them.
+
+Tie cells
+~~~~~~~~~
+
+=========  =====  =====  =========  ===========  ============  ============
+Tied pins  Level  Pins   Tie cells  Fewest at 8  Under 8 pins  Pins per tie
+=========  =====  =====  =========  ===========  ============  ============
+SRAM pins  high     650        170           90           170          3.82
+SRAM pins  low    1,410        180          180            20          7.83
+cell pins  high   4,092        547          512            63          7.48
+cell pins  low       35          7            5             4          5.00
+=========  =====  =====  =========  ===========  ============  ============
+
+Grouped by level into neighbours of up to 8 (per macro for the SRAM pins), the 6,187 tied pins need 787 tie cells
+where the layout holds 904. The extra 117 come from two places in ``flow/global_place.tcl``:
+
+- 80 at the SRAMs: the 64 ``A_BM`` pins and ``A_DLY`` of each macro (tied high) are grouped in the order of their
+  position, and a group closes once a pin lies more than 40 um from its first. The mask pins are spread along the
+  macro edge, so each tie holds 3.8 pins on average and none holds 8. The low-tied BIST pins stand close and fill
+  their groups.
+- 35 at the registers: the pins are taken along bands of 40 um and a group closes at 100 um from its first pin, so
+  63 groups end short.
+
+A reach of the macro's width for SRAM pins, or groups cut by count alone per macro, should save 80 cells; the
+register grouping is within 7% of its bound. The saving is about 850 um2 and no power to speak of.
+
+Hold buffers at the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 1,785 hold buffers, 1,373 serve SRAM inputs (record *Standard cells by class*). At the fast corner
+(``fast_1p32V_m40C`` cells, ``fast_1p32V_m55C`` SRAM):
+
+========  ====  ===================  ==============  ======================  ==============  =================
+SRAM pin  Pins  Buffers next to pin  Hold time (ps)  SRAM clock later (ps)   Range (ps)      Worst hold slack
+========  ====  ===================  ==============  ======================  ==============  =================
+A_DIN      640                  844             410                       7  -14 to 39       194 ps
+A_ADDR      80                  158             341                      16  -11 to 28       230 ps
+A_REN       10                    8             189                                          182 ps
+A_WEN       10                    8             177                                          226 ps
+A_MEN       10                    2             177                                          181 ps
+========  ====  ===================  ==============  ======================  ==============  =================
+
+The SRAM clock pins hang on leaves of the register tree (``flow/clock_tree.tcl``), and arrive 896 to 947 ps after
+the pin, within a few picoseconds of the registers that launch into them (median 896 ps). Skew is therefore not the
+cause. The cause is the macro's own hold time of 410 ps on ``A_DIN`` and ``A_BM`` and 341 ps on ``A_ADDR`` at the
+smallest slews, which a register's clock-to-output delay and a short wire do not cover at the fast corner. The flow
+then adds 0.12 ns of hold uncertainty on the SRAM clock pins for the repair, and the chains close with 180 to 230 ps
+of slack, well above what the repair aimed for, since the delay cells come in steps of 86, 124 and 249 ps.
+
+The builder first put the SRAMs on a tree of their own, about 0.5 ns ahead of the registers, and the flow moved
+them onto register leaves (record *Clock trees: trunks, balance and the SRAM clock pins*). An SRAM clock that leads its launching registers by 0.3 ns would cover most of the hold
+time and should save most of the 1,373 cells (about 15,000 um2) and their 0.17 mW, at the price of 0.3 ns on the
+SRAM read paths. We did not measure the setup slack of those read paths, so this is not yet known to fit.
+
+Commands
+--------
+
+The figures come from ``scripts/records.mk``, run from the project's root on the export (the defaults)::
+
+    make records-census       # register census, with the clock pin power of each group
+    make records-power        # power by group, clock and unit
+    make records-cells        # repair, tie, depth and hold tables, with timing from the router at both corners
+    make records              # all three
+    make records-bad-input    # every script on a truncated or broken copy of its input, which must stop it
+
+``RECORDS_ROOT``, ``RECORDS_BUILD``, ``RECORDS_BASE`` and ``RECORDS_POWER`` name another export, layout or power run,
+and the tables go to ``RECORDS_OUT`` (``build/measure``). The power split runs in OpenROAD like sign-off power, the
+timing tables in the router. ``records-bad-input`` ended with each script stopped on its bad copy::
+
+    register_census: build/measure/bad/13_final.v: no complete module
+    register_census: build/measure/bad/activity/activity.tcl:1001: cannot parse 'set "::so::activity(broken'
+    power_groups: build/measure/bad/power/instances.tsv:1001: cannot parse {'instance': 'broken', ...}
+    cell_causes: build/measure/bad/causes_slow.tsv:18405: cannot parse {'kind': 'repair', ...}
+    records-bad-input: every script stopped on its bad input
+
+Not measured
+------------
+
+- Glitch power: the workload activity comes from a simulation without cell delays, as in sign-off.
+- The savings of clock gating assume that a gated group is clocked in at most 5% of its cycles. The enables of the
+  RTL were not simulated as gate conditions, and the leaf tree power behind new gates was not counted.
+- The trials of the placement stages ran through the tree stage only. Their trees were not routed, and the virtual
+  timing-driven placement was not taken through hold repair, routing or sign-off.
+- We did not find what in the register placement makes the builder's leaves drive 5 registers, nor did we try a
+  placement with both 1.1 changes and a shallow tree.
+- Setup slack of the SRAM read paths with an earlier SRAM clock.
+- The load share counts value changes of Q. A load of the same value, and a register that shifts zeros, read as held.
