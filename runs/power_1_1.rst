@@ -97,8 +97,8 @@ them:
 - ``g_egress[*].u_egress.word`` and ``u_crossbar.out_word`` (280 each): data pipeline words without an enable, which
   change in 4.2% of the cycles. A gate on the pipeline's valid would cover them.
 
-With the clock pin power of section Power on the workload, the 5,829 flops of these groups draw 32.9 mW at their clock pins,
-and the sixteen largest groups (3,974 flops) draw 22.6 mW of it:
+With the clock pin power of section Power on the workload, the 5,829 flops of these groups draw 32.9 mW at their
+clock pins, and the sixteen largest groups (3,974 flops) draw 22.7 mW of it:
 
 ===========================================  =====  =========  ===============
 Group                                        Flops  Loads (%)  Clock pins (mW)
@@ -197,7 +197,7 @@ What a fix should save
 - Clock gates on the groups of the census that hold their value in most cycles. The 5,829 ungated flops that load in
   under 10% of the cycles draw 32.9 mW at their clock pins. Gated by their load condition, and clocked in at most 5%
   of the cycles, they would draw under 2 mW, with about 0.5 mW for some 250 gates of 16 flops each, so we expect
-  about 30 mW less at the pins. The sixteen groups listed above hold 22.6 mW of it. The leaf nets behind each gate
+  about 30 mW less at the pins. The sixteen groups listed above hold 22.7 mW of it. The leaf nets behind each gate
   stop too, which takes part of the tree's 8.4 mW of switching on top, not counted here.
 - The ring counters of ``u_regs`` (4.6 mW) shift by design, and need a gate that stops the ring while no count is
   pending. Their figure here holds only because the workload counts no event.
