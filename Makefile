@@ -23,7 +23,7 @@ flow_env = FLOW_BUILD=$(1) FLOW_DIR=flow FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(S
 FLOW_ENV := $(call flow_env,$(BUILD))
 COMMON := flow/platform.tcl tools/tools.mk
 
-.PHONY: ci signoff synth floorplan place cts route eco gds layout clock-report clock-report-fails layout-picture early equivalence \
+.PHONY: ci signoff synth floorplan place fanout spares cts route eco gds layout clock-report clock-report-fails layout-picture early equivalence \
         check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
@@ -119,6 +119,8 @@ $(BASE)/5_power.odb: $(STAMPS)/power.md5
 
 # PLACEMENT
 place: $(BASE)/8_detail_place.odb
+fanout: $(BASE)/7_fanout.odb
+spares: $(BASE)/7_spares.odb
 
 $(STAMPS)/global_place.md5: $(BASE)/5_power.odb $(FUNC_SDC) flow/global_place.tcl flow/constraints.tcl \
                             flow/check_timing_setup.tcl flow/dont_use.tcl flow/report_timing.tcl $(COMMON) FORCE
@@ -133,7 +135,23 @@ $(STAMPS)/scan_chains.md5: $(BASE)/6_global_place.odb flow/scan_chains.tcl $(COM
 $(BASE)/7_scan_chains.odb: $(STAMPS)/scan_chains.md5
 	$(call layout,flow/scan_chains.tcl)
 
-$(STAMPS)/detail_place.md5: $(BASE)/7_scan_chains.odb $(FUNC_SDC) flow/detail_place.tcl flow/constraints.tcl \
+# The scan enable and the resets get buffer trees of their own, and the spare cells are added, before legalization.
+$(STAMPS)/fanout_trees.md5: $(BASE)/7_scan_chains.odb $(FUNC_SDC) flow/fanout_trees.tcl flow/constraints.tcl \
+                            $(COMMON) FORCE
+	$(stamp)
+
+$(BASE)/7_fanout.odb: $(STAMPS)/fanout_trees.md5
+	$(call layout,flow/fanout_trees.tcl)
+	@cat $(BASE)/reports/fanout_trees.rpt
+
+$(STAMPS)/spares.md5: $(BASE)/7_fanout.odb $(FUNC_SDC) flow/spares.tcl flow/constraints.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(BASE)/7_spares.odb: $(STAMPS)/spares.md5
+	$(call layout,flow/spares.tcl)
+	@sed -n '/^cell/,/^spares:/p' $(BASE)/reports/spares.rpt
+
+$(STAMPS)/detail_place.md5: $(BASE)/7_spares.odb $(FUNC_SDC) flow/detail_place.tcl flow/constraints.tcl \
                             flow/check_timing_setup.tcl flow/check_macros.tcl flow/check_supply.tcl \
                             flow/dont_use.tcl flow/report_timing.tcl $(COMMON) FORCE
 	$(stamp)
@@ -229,28 +247,35 @@ $(BASE)/13_final.gds: $(BASE)/13_final.odb scripts/gds_merge.py
 layout: $(GDS) clock-report layout-picture
 
 # CLOCK TREE REPORT
-# Skew and insertion of every tree on the extracted final layout, in both modes and at both corners. The bad case runs the report on
-# the same layout with bounds of 0.05 and 1.0 ns, which no tree here meets, and it must report a miss of each.
+# Skew and insertion of every tree on the extracted final layout, in both modes and at both corners, and the lead of
+# the SRAM taps over the registers. The bound of the lead is what the SRAM input paths' setup slack allows at each
+# corner. The bad case runs the report on the same layout with bounds of 0.05, 1.0 and 0.1 ns, which no tree here
+# meets, and it must report a miss of each.
 OPENROAD ?= openroad
 REPORTS := $(BUILD)/reports
 CLOCK_REPORT = CLOCK_DEF=$(FINAL) CLOCK_SDC=$${CLOCK_SDC:-$(FUNC_SDC)} $(OPENROAD) -no_splash -threads $(THREADS) \
                -exit scripts/clock_report.tcl
+CLOCK_MACRO_LEAD_slow := 1.6
+CLOCK_MACRO_LEAD_fast := 0.8
 
 clock-report: $(BUILD)/13_final.odb
 	@status=0; for corner in slow fast; do \
+	  lead=$$(test $$corner = slow && echo $(CLOCK_MACRO_LEAD_slow) || echo $(CLOCK_MACRO_LEAD_fast)); \
 	  CLOCK_CORNER=$$corner CLOCK_TABLE=$(REPORTS)/clock_$$corner.txt CLOCK_MAX_SKEW=0.6 CLOCK_MAX_INSERTION=3.0 \
-	    $(CLOCK_REPORT) > $(LOGS)/clock_$$corner.log 2>&1 || status=1; \
+	    CLOCK_MACRO_LEAD=$$lead $(CLOCK_REPORT) > $(LOGS)/clock_$$corner.log 2>&1 || status=1; \
 	  grep -v '^\[' $(LOGS)/clock_$$corner.log; \
 	  CLOCK_MODE=shift CLOCK_SDC=$(SHIFT_SDC) CLOCK_DOMAINS=$(REPORTS)/clock_$$corner.domains \
 	    CLOCK_CORNER=$$corner CLOCK_TABLE=$(REPORTS)/clock_shift_$$corner.txt CLOCK_MAX_SKEW=0.6 \
-	    CLOCK_MAX_INSERTION=3.0 $(CLOCK_REPORT) > $(LOGS)/clock_shift_$$corner.log 2>&1 || status=1; \
+	    CLOCK_MAX_INSERTION=3.0 CLOCK_MACRO_LEAD=$$lead $(CLOCK_REPORT) > $(LOGS)/clock_shift_$$corner.log 2>&1 \
+	    || status=1; \
 	  grep -v '^\[' $(LOGS)/clock_shift_$$corner.log; done; exit $$status
 
 clock-report-fails: $(BUILD)/13_final.odb
 	@if CLOCK_CORNER=slow CLOCK_TABLE=$(REPORTS)/clock_bad.txt CLOCK_MAX_SKEW=0.05 CLOCK_MAX_INSERTION=1.0 \
-	  $(CLOCK_REPORT) > $(LOGS)/clock_bad.log 2>&1; then echo "the report passed bounds of 0.05 and 1.0 ns"; exit 1; fi
+	  CLOCK_MACRO_LEAD=0.1 $(CLOCK_REPORT) > $(LOGS)/clock_bad.log 2>&1; then \
+	  echo "the report passed bounds of 0.05, 1.0 and 0.1 ns"; exit 1; fi
 	@grep -q 'FAIL skew over 0.05, insertion over 1.0' $(REPORTS)/clock_bad.txt \
-	  || { echo "the report missed a bound"; exit 1; }
+	  && grep -q 'FAIL lead over 0.1' $(REPORTS)/clock_bad.txt || { echo "the report missed a bound"; exit 1; }
 	@grep -v '^\[' $(LOGS)/clock_bad.log
 
 # PICTURE

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/platform.tcl
 
-read_db $build/7_scan_chains.odb
+read_db $build/7_spares.odb
 source $::env(FLOW_DIR)/constraints.tcl
 source $::env(FLOW_DIR)/check_timing_setup.tcl
 source $::env(FLOW_DIR)/dont_use.tcl

@@ -49,7 +49,10 @@ foreach port [$block getBTerms] {
 # 0.2 ns at the slow corner, so each one leaves the leg nearer to clk_core than it was.
 set_mode func
 foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
-  set domain([get_full_name $pin]) [get_name [lindex [get_property $pin clocks] 0]]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks]} {
+    set domain([get_full_name $pin]) [get_name [lindex $clocks 0]]
+  }
 }
 set_mode shift
 proc shift_means {} {

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/platform.tcl
 
-read_db $build/7_scan_chains.odb
+read_db $build/7_fanout.odb
 source $::env(FLOW_DIR)/constraints.tcl
 
 set block [ord::get_db_block]
@@ -246,7 +246,14 @@ foreach port $tx_ports {
     set y [expr {[tcl::mathop::+ {*}[lmap point $near {lindex $point 1}]] / [llength $near]}]
     lappend anchors [list {*}[nearest_candidate $x $y] "transmit port $port"]
     if {[llength [out_of_reach $open]] == [llength $open]} {
-      error "no group fits within reach of transmit port $port near [lrange $best 0 1]"
+      # A logic cell that no legal group place reaches is left out of the share, with a note. A pin or write-side
+      # register stops the stage.
+      set anchors [lrange $anchors 0 end-1]
+      if {[lindex $best 2] ne "cell"} {
+        error "no group fits within reach of transmit port $port near [lrange $best 0 1]"
+      }
+      puts "transmit port $port: no group fits within reach of the cell at [lrange $best 0 1], left out of the share"
+      set points [lsearch -all -inline -not -exact $points $best]
     }
   }
 }
