@@ -111,8 +111,10 @@ global_connect
 
 # PLACEMENT
 # The cells fill about 43% of the rows that the macros leave free. A target density of 0.60 keeps each unit together
-# rather than spreading it over the whole core.
-global_placement -timing_driven -density 0.60
+# rather than spreading it over the whole core. Timing-driven placement repairs the netlist to judge its paths, and
+# kept that repair, about 6,600 buffers of which none stood on a path with less than 0.5 ns of slack. It now only
+# judges with it, and the repairs after placement buffer what the limits and timing need.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60
 foreach blockage $channels {
   odb::dbBlockage_destroy $blockage
 }
