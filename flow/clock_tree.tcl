@@ -66,8 +66,8 @@ detailed_placement
 set_dont_touch $trunk_cells
 
 # SRAM CLOCK PINS
-# The builder gives the SRAMs a tree of their own, clocked about 0.5 ns ahead of the flops. Their clock pins are
-# taken off before the tree is built and hung on nearby leaves of the register tree after it.
+# The builder would give the SRAMs a tree of their own. Their clock pins are taken off before the tree is built and
+# hung on taps of the register tree after it.
 set sram_insts [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $macro_master ? $inst : [continue]}}]
 foreach inst $sram_insts {
   [$inst findITerm A_CLK] disconnect
@@ -94,38 +94,6 @@ report_cts -out_file $reports/clock_tree_cts.rpt
 
 $cfg_test_pin connect [$block findNet clk_core]
 
-# Each SRAM takes the nearest leaf of clk_core that drives only flops and has room under the fanout limit.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_*clk_core_trunk* [$inst getName]]} continue
-  set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set pins [lmap iterm $loads {[$iterm getMTerm] getName}]
-  if {[llength $loads] < 8 && ![llength [lsearch -all -inline -not $pins CLK]]} {
-    lappend leaves [list $inst $net]
-  }
-}
-foreach inst $sram_insts {
-  set pin [$inst findITerm A_CLK]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  foreach leaf $leaves {
-    lassign [[lindex $leaf 0] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf of clk_core is free for [$inst getName]"
-  }
-  $pin connect [lindex $best 1]
-  set leaves [lsearch -all -inline -not -exact $leaves $best]
-  puts [format "%s hangs on %s, %.0f um away" [$inst getName] [[lindex $best 0] getName] \
-    [ord::dbu_to_microns $best_distance]]
-}
-
 # BALANCE
 # The builder balances each tree alone. The earlier of clk_core and clk_cfg gets buffers at the end of its trunk
 # until their mean arrivals at the slow corner lie within 0.1 ns.
@@ -133,7 +101,8 @@ proc mean_arrival {clock} {
   set total 0.0
   set count 0
   foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
-    if {[get_name [get_property $pin clocks]] eq $clock} {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] && [get_name $clocks] eq $clock} {
       set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
       incr count
     }
@@ -162,6 +131,104 @@ set_dont_touch $balance_cells
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/modes.tcl
 estimate_parasitics -placement
+
+# SRAM CLOCK TAPS
+# The SRAMs ask for 0.35 to 0.40 ns of hold on their inputs at the fast corner. Clocked with the registers, that took
+# two delay cells on each of about 1,400 input pins. Each SRAM is clocked instead from a net of the clk_core tree that
+# arrives ahead of the registers' mean at the fast corner, carries the clock's own polarity, is driven by a cell of
+# drive 4 or more and has room under the fanout limit. Few nets stand that high, so an SRAM can lie 500 um from its
+# tap, and the tap is the one whose lead, less 0.3 ns for each mm of wire, comes nearest to 0.45 ns. A buffer of the
+# SRAM's own beside its clock pin was tried and cost 0.2 ns of lead. The read paths, which bind, gain the lead, and
+# the input paths give it up from at least 1.7 ns of slack at the slow corner. Arrivals come from the extremes over
+# the scenes, the earliest being the fast corner's.
+set sram_lead_min 0.30
+set sram_lead_max 0.80
+set sram_lead_aim 0.45
+set sram_lead_per_mm 0.3
+set sram_lead_bounds {0.15 0.85}
+proc mean_fast_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] && [get_name $clocks] eq $clock && ![get_property [get_cells -of_objects $pin] is_macro]} {
+      set total [expr {$total + [get_property $pin arrival_min_rise]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+proc inverted {net} {
+  set count 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_*inv_* [[$driver getMaster] getName]] && \
+        ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return [expr {$count % 2}]
+    }
+    if {[string match sg13g2_*inv_* [[$driver getMaster] getName]]} {
+      incr count
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set core_mean [mean_fast_arrival clk_core]
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*clk_core_trunk* [$inst getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [$output getNet]
+  set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+  set lead [expr {$core_mean - [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_min_rise]}]
+  set strong [regexp {_(4|8|16)$} [[$inst getMaster] getName]]
+  if {$strong && $loads < 8 && $lead >= $sram_lead_min && $lead <= $sram_lead_max && ![inverted $net]} {
+    lappend taps [list $inst $net $loads $lead]
+  }
+}
+puts "[llength $taps] nets of clk_core arrive $sram_lead_min to $sram_lead_max ns ahead of its registers"
+
+foreach inst $sram_insts {
+  set pin [$inst findITerm A_CLK]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  foreach tap $taps {
+    lassign [[lindex $tap 0] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set miss [expr {abs([lindex $tap 3] - $sram_lead_per_mm * [ord::dbu_to_microns $distance] / 1000.0 - $sram_lead_aim)}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $tap
+      set best_distance $distance
+      set best_miss $miss
+    }
+  }
+  if {$best eq ""} {
+    error "no net of clk_core is free for [$inst getName]"
+  }
+  $pin connect [lindex $best 1]
+  set taps [lsearch -all -inline -not -exact $taps $best]
+  if {[lindex $best 2] < 7} {
+    lappend taps [lreplace $best 2 2 [expr {[lindex $best 2] + 1}]]
+  }
+  puts [format "%s hangs on %s, %.0f um away" [$inst getName] [[lindex $best 0] getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+detailed_placement
+
+estimate_parasitics -placement
+set core_mean [mean_fast_arrival clk_core]
+foreach inst $sram_insts {
+  set lead [expr {$core_mean - [get_property [get_pins [$inst getName]/A_CLK] arrival_min_rise]}]
+  puts [format "%s is clocked %.3f ns ahead of the registers at the fast corner" [$inst getName] $lead]
+  if {$lead < [lindex $sram_lead_bounds 0] || $lead > [lindex $sram_lead_bounds 1]} {
+    error "[$inst getName] is clocked $lead ns ahead of the registers, outside $sram_lead_bounds"
+  }
+}
 repair_design
 detailed_placement
 
