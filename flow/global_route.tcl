@@ -10,9 +10,11 @@ source $::env(FLOW_DIR)/dont_use.tcl
 
 # LAYERS
 # Metal2 carries the pin access of every row and is kept the least full, since crowding it slows detailed routing
-# most. The upper layers keep nearly all their tracks.
+# most. The upper layers keep nearly all their tracks. At 0.25 on Metal2, the strips between the die edge and the
+# macro columns, which hold no rows and carry the nets of the west and east pins past the macros, overflowed by one
+# track in three layouts of release 1.2, so Metal2 keeps 0.20.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal2 0.20
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
@@ -21,7 +23,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.1
 # an earlier route, so the total of each whole route's congestion table decides, and any overflow stops the stage.
 proc route_without_overflow {} {
   global reports
-  tee -variable route_log {global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose}
+  tee -variable route_log [list global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose]
   if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ / +\d+ / +(\d+)$} $route_log -> overflow]} {
     error "the global route printed no congestion table"
   }
