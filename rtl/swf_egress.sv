@@ -6,6 +6,7 @@ module swf_egress
 ) (
   input  logic             clk_core,
   input  logic             core_rst_n,
+  input  logic             scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input  logic             egress_down,    // the host egress never goes down
   // verilator lint_on UNUSEDSIGNAL
@@ -95,15 +96,33 @@ module swf_egress
 
   // READ DATA REGISTERS
   // The macro output is valid late in the cycle, so it goes straight into
-  // registers beside the pins.
+  // registers beside the pins. A line egress loads them in every cycle, and the
+  // host egress through a clock gate, which is open in reset as well, so that the
+  // reset value is taken at the clock edges even where core_rst_n has no falling edge.
   logic [1:0]       read_load;
   logic [1:0][63:0] read_data;
 
   for (genvar c = 0; c < CLASSES; c++) begin : g_pins
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
+    logic read_clock;
+
+    if (PORT == HOST_PORT) begin : g_gated
+      swf_clock_gate u_read_gate (
+        .clock       (clk_core),
+        .enable      (read_load[c] || !core_rst_n),
+        .test_enable (scan_en),
+        .gated_clock (read_clock)
+      );
+    end else begin : g_free
+      logic unused_load;
+
+      assign unused_load = read_load[c];
+      assign read_clock = clk_core;
+    end
+
+    always_ff @(posedge read_clock or negedge core_rst_n) begin
       if (!core_rst_n) begin
         read_data[c] <= '0;
-      end else if (read_load[c]) begin
+      end else begin
         read_data[c] <= macro_rdata[c];
       end
     end

@@ -8,6 +8,7 @@ module swf_gate_sched
 ) (
   input  logic             clk_core,
   input  logic             core_rst_n,
+  input  logic             scan_en,
   input  logic             cycle_start_pulse,
   input  logic             enable,
   input  logic [4:0]       length,
@@ -27,11 +28,23 @@ module swf_gate_sched
   // GATE LIST
   gate_entry_t [GATE_LIST_DEPTH-1:0] list;
 
+  // Each entry has its own clock gate, so the entries need no hold path. The gates are
+  // open while the core is in reset, so that a simulation that starts in reset, with no
+  // falling edge of core_rst_n, clears the entries at the clock edges.
   for (genvar e = 0; e < GATE_LIST_DEPTH; e++) begin : g_entry
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
+    logic entry_clock;
+
+    swf_clock_gate u_entry_gate (
+      .clock       (clk_core),
+      .enable      ((entry_write && entry_index == 4'(e)) || !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge core_rst_n) begin
       if (!core_rst_n) begin
         list[e] <= '0;
-      end else if (entry_write && entry_index == 4'(e)) begin
+      end else begin
         list[e] <= entry_data;
       end
     end

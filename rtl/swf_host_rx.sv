@@ -4,6 +4,7 @@ module swf_host_rx
 (
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   // AXI4-STREAM SLAVE
   input  logic [31:0] host_in_tdata,
@@ -89,16 +90,32 @@ module swf_host_rx
   logic [ENTRIES-1:0][31:0]                  high_data;
   logic [ENTRIES-1:0][$bits(word_t)-65:0]    side;   // first, last, error, count
 
+  // Each half of an entry has its own clock gate, so the buffer needs no hold path.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    always_ff @(posedge clk_core) begin
-      if (low_write && write_pointer[1:0] == 2'(i)) begin
-        low_data[i] <= data_q;
-      end
+    logic low_clock;
+    logic high_clock;
 
-      if (high_write && write_pointer[1:0] == 2'(i)) begin
-        high_data[i] <= data_q;
-        side[i]      <= {word_first, last_q, last_q & user_q, high_half, keep_count};
-      end
+    swf_clock_gate u_low_gate (
+      .clock       (clk_core),
+      .enable      (low_write && write_pointer[1:0] == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clock (low_clock)
+    );
+
+    swf_clock_gate u_high_gate (
+      .clock       (clk_core),
+      .enable      (high_write && write_pointer[1:0] == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clock (high_clock)
+    );
+
+    always_ff @(posedge low_clock) begin
+      low_data[i] <= data_q;
+    end
+
+    always_ff @(posedge high_clock) begin
+      high_data[i] <= data_q;
+      side[i]      <= {word_first, last_q, last_q & user_q, high_half, keep_count};
     end
   end
 

@@ -2,6 +2,7 @@
 module swf_lookup (
   input  logic             clk_core,
   input  logic             core_rst_n,
+  input  logic             scan_en,
 
   // DESTINATION READS
   input  logic [3:0]       lookup_valid,
@@ -239,6 +240,9 @@ module swf_lookup (
   logic [1:0][63:0] way_write_data;
   logic [1:0][63:0] way_read_data;
   entry_t [1:0]     way_entry;
+  logic             write_data_load;
+
+  assign write_data_load = clearing || (issue_command && table_write) || stage3_operation == LEARN || stage3_operation == AGE;
 
   for (genvar way = 0; way < 2; way++) begin : g_pins
     always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -256,8 +260,18 @@ module swf_lookup (
     end
 
     // The write-back data waits here until the table is free. No command can
-    // load it meanwhile, because commands wait for the write-back.
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
+    // load it meanwhile, because commands wait for the write-back. The gate is
+    // open in reset through clearing, which resets high.
+    logic write_data_clock;
+
+    swf_clock_gate u_write_data_gate (
+      .clock       (clk_core),
+      .enable      (write_data_load),
+      .test_enable (scan_en),
+      .gated_clock (write_data_clock)
+    );
+
+    always_ff @(posedge write_data_clock or negedge core_rst_n) begin
       if (!core_rst_n) begin
         way_write_data[way] <= '0;
       end else if (clearing) begin

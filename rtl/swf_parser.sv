@@ -6,6 +6,7 @@ module swf_parser
 ) (
   input  logic         clk_core,
   input  logic         core_rst_n,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  word_t        in_word,
   output logic         in_read,
@@ -224,10 +225,7 @@ module swf_parser
     if (!core_rst_n) begin
       state           <= IDLE;
       phase           <= SEND_HEAD;
-      head            <= '0;
       source_pending  <= 1'b0;
-      vid             <= '0;
-      frame_class     <= 1'b0;
       cut             <= 1'b0;
       mask            <= '0;
       bypass          <= '0;
@@ -261,7 +259,6 @@ module swf_parser
       end
 
       if (in_read && state != IDLE && source_pending) begin
-        head[31:0]     <= in_word.data[31:0];
         source_pending <= 1'b0;
       end
 
@@ -275,7 +272,6 @@ module swf_parser
       case (state)
         IDLE: begin
           if (in_read && in_word.first) begin
-            head            <= in_word.data;
             source_pending  <= 1'b1;
             cut             <= 1'b0;
             count_frames_in <= 1'b1;
@@ -292,8 +288,6 @@ module swf_parser
             count_drops <= 2'd1;
             state       <= IDLE;
           end else if (in_valid) begin
-            vid         <= has_tag && tag_vid != 12'd0 ? tag_vid : port_config.default_vid;
-            frame_class <= port_config.class_map[pcp];
             if (runt) begin
               count_drops <= 2'd1;
               state       <= IDLE;
@@ -382,6 +376,53 @@ module swf_parser
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // HEAD WORD
+  // The head loads only while a word waits in IDLE or while the source address is
+  // still to come, and it holds through the rest of the frame. This gate and the tag
+  // gate below are open in reset too, so that the reset values are taken at the clock
+  // edges even where core_rst_n has no falling edge.
+  logic head_clock;
+
+  swf_clock_gate u_head_gate (
+    .clock       (clk_core),
+    .enable      ((in_valid && (state == IDLE || source_pending)) || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clock (head_clock)
+  );
+
+  always_ff @(posedge head_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      head <= '0;
+    end else if (state == IDLE) begin
+      if (in_read && in_word.first) begin
+        head <= in_word.data;
+      end
+    end else if (in_read && source_pending) begin
+      head[31:0] <= in_word.data[31:0];
+    end
+  end
+
+  // FRAME TAG
+  // The VID and class are taken from the second header word, in HEADER alone.
+  logic tag_clock;
+
+  swf_clock_gate u_tag_gate (
+    .clock       (clk_core),
+    .enable      (state == HEADER || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clock (tag_clock)
+  );
+
+  always_ff @(posedge tag_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      vid         <= '0;
+      frame_class <= 1'b0;
+    end else if (state == HEADER && !down && in_valid) begin
+      vid         <= has_tag && tag_vid != 12'd0 ? tag_vid : port_config.default_vid;
+      frame_class <= port_config.class_map[pcp];
     end
   end
 

@@ -4,6 +4,7 @@ module swf_regs
 (
   input  logic                          clk_core,
   input  logic                          core_rst_n,
+  input  logic                          scan_en,
 
   // REQUESTS FROM THE CONTROL PORT
   input  logic                          request_valid,
@@ -186,7 +187,19 @@ module swf_regs
   end
 
   // CONFIGURATION WRITES
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  // Every clock gate of this block is also open while the core is in reset. A simulation
+  // that starts in reset sees no falling edge of core_rst_n, and the gated registers then
+  // take their reset values at the clock edges, as the others do.
+  logic write_clock;
+
+  swf_clock_gate u_write_gate (
+    .clock       (clk_core),
+    .enable      (write_start || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clock (write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tx_stop <= 1'b0;
       port_reset_bits <= '0;
@@ -233,7 +246,7 @@ module swf_regs
     assign write_port_config = write_start && select_port_config && bank_port == 2'(p);
     assign write_gate_control = write_start && select_gate_control && bank_port == 2'(p);
 
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
+    always_ff @(posedge write_clock or negedge core_rst_n) begin
       if (!core_rst_n) begin
         port_config[p].default_vid <= 12'd1;
         port_config[p].default_pcp <= 3'd0;
@@ -297,9 +310,6 @@ module swf_regs
     if (!core_rst_n) begin
       table_valid <= 1'b0;
       table_write <= 1'b0;
-      table_way <= 1'b0;
-      table_index <= '0;
-      table_wdata <= '0;
     end else begin
       if (command_start) begin
         table_valid <= 1'b1;
@@ -308,7 +318,25 @@ module swf_regs
       if (command_finish) begin
         table_valid <= 1'b0;
       end
+    end
+  end
 
+  // The table registers load on a write or when a read command ends.
+  logic table_clock;
+
+  swf_clock_gate u_table_gate (
+    .clock       (clk_core),
+    .enable      (write_start || command_finish || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clock (table_clock)
+  );
+
+  always_ff @(posedge table_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      table_way <= 1'b0;
+      table_index <= '0;
+      table_wdata <= '0;
+    end else begin
       if (write_start && select_table_index && request_wstrb[0]) begin
         table_index <= request_wdata[7:0];
       end
@@ -358,7 +386,17 @@ module swf_regs
     end
   end
 
+  // The low parts of a port's counters move only in a cycle with an event of that port.
   for (genvar p = 0; p < 4; p++) begin : g_port_counters
+    logic count_clock;
+
+    swf_clock_gate u_count_gate (
+      .clock       (clk_core),
+      .enable      (|count_add[p] || !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clock (count_clock)
+    );
+
     for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
       logic [LOW_BITS:0]    low_next;
       logic                 carry_pending;     // low part overflowed since the turn began
@@ -370,14 +408,20 @@ module swf_regs
       assign carry_in = turn_start ? carry_pending : carry;
       assign ring_sum[p][k] = ring[0] ^ carry_in;
 
-      always_ff @(posedge clk_core or negedge core_rst_n) begin
+      always_ff @(posedge count_clock or negedge core_rst_n) begin
         if (!core_rst_n) begin
           counter_low[p][k] <= '0;
+        end else begin
+          counter_low[p][k] <= low_next[LOW_BITS-1:0];
+        end
+      end
+
+      always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
           carry_pending <= 1'b0;
           carry <= 1'b0;
           ring <= '0;
         end else begin
-          counter_low[p][k] <= low_next[LOW_BITS-1:0];
           carry_pending <= low_next[LOW_BITS] || (carry_pending && !turn_start);
           carry <= ring[0] && carry_in;
           ring <= {ring_sum[p][k], ring[RING_BITS-1:1]};
@@ -420,11 +464,25 @@ module swf_regs
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       response_valid <= 1'b0;
+    end else begin
+      response_valid <= request_valid && (response_valid || response_now);
+    end
+  end
+
+  logic response_clock;
+
+  swf_clock_gate u_response_gate (
+    .clock       (clk_core),
+    .enable      (start || counter_capture || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clock (response_clock)
+  );
+
+  always_ff @(posedge response_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       response_rdata <= '0;
       response_code <= OKAY;
     end else begin
-      response_valid <= request_valid && (response_valid || response_now);
-
       if (start) begin
         response_rdata <= read_word;
         response_code <= listed ? OKAY : DECERR;

@@ -17,6 +17,7 @@ module swf_rx_port
   input  logic       core_rst_n,
   input  logic       port_reset,
   input  logic       scan_mode,
+  input  logic       scan_en,
   output logic       in_valid,
   output word_t      in_word,
   input  logic       in_read,
@@ -79,8 +80,24 @@ module swf_rx_port
   logic            ready_error;
   logic [2:0]      ready_count;
 
+  // The slot gates leave out the overflow term of keep_byte, which comes through the
+  // buffer's full flag, so that their enables come from flops alone. Each slot still
+  // checks keep_byte itself.
+  logic slot_open;
+
+  assign slot_open = start_byte | (frame_byte & ~dropping);
+
   for (genvar k = 0; k < 8; k++) begin : g_slot
-    always_ff @(posedge rx_clock) begin
+    logic slot_clock;
+
+    swf_clock_gate u_slot_gate (
+      .clock       (rx_clock),
+      .enable      (slot_open && index == 3'(k)),
+      .test_enable (scan_en),
+      .gated_clock (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
       if (keep_byte && index == 3'(k)) begin
         slots[k] <= data_q;
       end

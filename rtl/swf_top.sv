@@ -244,6 +244,7 @@ module swf_top (
   swf_regs u_regs (
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
     .request_valid    (request_valid),
     .request_write    (request_write),
     .request_address  (request_address),
@@ -297,6 +298,7 @@ module swf_top (
     .core_rst_n (core_rst_n),
     .port_reset (port_reset[0]),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .in_valid   (in_valid[0]),
     .in_word    (in_word[0]),
     .in_read    (in_read[0]),
@@ -315,6 +317,7 @@ module swf_top (
     .core_rst_n (core_rst_n),
     .port_reset (port_reset[1]),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .in_valid   (in_valid[1]),
     .in_word    (in_word[1]),
     .in_read    (in_read[1]),
@@ -333,6 +336,7 @@ module swf_top (
     .core_rst_n (core_rst_n),
     .port_reset (port_reset[2]),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .in_valid   (in_valid[2]),
     .in_word    (in_word[2]),
     .in_read    (in_read[2]),
@@ -343,6 +347,7 @@ module swf_top (
   swf_host_rx u_host_rx (
     .clk_core       (clk_core),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .host_in_tdata  (host_in_tdata),
     .host_in_tkeep  (host_in_tkeep),
     .host_in_tlast  (host_in_tlast),
@@ -391,6 +396,7 @@ module swf_top (
     swf_parser #(.PORT(p)) u_parser (
       .clk_core        (clk_core),
       .core_rst_n      (core_rst_n),
+      .scan_en         (scan_en),
       .in_valid        (in_valid[p]),
       .in_word         (in_word[p]),
       .in_read         (in_read[p]),
@@ -434,6 +440,7 @@ module swf_top (
   swf_lookup u_lookup (
     .clk_core      (clk_core),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .lookup_valid  (lookup_valid),
     .lookup_mac    (lookup_mac),
     .lookup_vid    (lookup_vid),
@@ -464,6 +471,7 @@ module swf_top (
     swf_gate_sched #(.PORT(p)) u_gate_sched (
       .clk_core          (clk_core),
       .core_rst_n        (core_rst_n),
+      .scan_en           (scan_en),
       .cycle_start_pulse (cycle_start_pulse),
       .enable            (gate_enable[p]),
       .length            (gate_length[p]),
@@ -556,6 +564,7 @@ module swf_top (
     swf_egress #(.PORT(p)) u_egress (
       .clk_core          (clk_core),
       .core_rst_n        (core_rst_n),
+      .scan_en           (scan_en),
       .egress_down       (egress_down[p]),
       .in_valid          (out_valid[p]),
       .in_word           (out_word[p]),
