@@ -28,7 +28,10 @@ module swf_lookup (
   output logic [63:0]      table_rdata,
 
   // AGING
-  input  logic [15:0]      age_period
+  input  logic [15:0]      age_period,
+
+  // CLEARING
+  output logic             table_clearing
 );
 
   // TYPES
@@ -434,6 +437,8 @@ module swf_lookup (
       end
     end
   end
+
+  assign table_clearing = clearing;
 
   // AGING
   // The countdown restarts at once when AGE_PERIOD is lowered below it, so a

@@ -5,6 +5,7 @@ module swf_regs
   input  logic                          clk_core,
   input  logic                          core_rst_n,
   input  logic                          scan_en,
+  input  logic                          table_clearing,    // core reset and the table clear after it
 
   // REQUESTS FROM THE CONTROL PORT
   input  logic                          request_valid,
@@ -187,14 +188,16 @@ module swf_regs
   end
 
   // CONFIGURATION WRITES
-  // Every clock gate of this block is also open while the core is in reset. A simulation
-  // that starts in reset sees no falling edge of core_rst_n, and the gated registers then
-  // take their reset values at the clock edges, as the others do.
+  // Every clock gate of this block is also open while the address table clears, which
+  // starts in reset. A simulation that starts in reset sees no falling edge of core_rst_n,
+  // and the gated registers then take their reset values at the clock edges, as the others
+  // do. The reset itself is kept out of the enables, where the gate's latch would sample it
+  // as it falls at any time.
   logic write_clock;
 
   swf_clock_gate u_write_gate (
     .clock       (clk_core),
-    .enable      (write_start || !core_rst_n),
+    .enable      (write_start || table_clearing),
     .test_enable (scan_en),
     .gated_clock (write_clock)
   );
@@ -326,7 +329,7 @@ module swf_regs
 
   swf_clock_gate u_table_gate (
     .clock       (clk_core),
-    .enable      (write_start || command_finish || !core_rst_n),
+    .enable      (write_start || command_finish || table_clearing),
     .test_enable (scan_en),
     .gated_clock (table_clock)
   );
@@ -392,7 +395,7 @@ module swf_regs
 
     swf_clock_gate u_count_gate (
       .clock       (clk_core),
-      .enable      (|count_add[p] || !core_rst_n),
+      .enable      (|count_add[p] || table_clearing),
       .test_enable (scan_en),
       .gated_clock (count_clock)
     );
@@ -473,7 +476,7 @@ module swf_regs
 
   swf_clock_gate u_response_gate (
     .clock       (clk_core),
-    .enable      (start || counter_capture || !core_rst_n),
+    .enable      (start || counter_capture || table_clearing),
     .test_enable (scan_en),
     .gated_clock (response_clock)
   );

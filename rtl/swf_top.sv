@@ -209,6 +209,7 @@ module swf_top (
   logic [3:0]                port_in_reset;
   logic [3:0]                saf_mode;
   logic [3:0][7:0][1:0]      count_add;
+  logic                      table_clearing;
 
   swf_cfg u_cfg (
     .cfg_clock        (cfg_clock),
@@ -245,6 +246,7 @@ module swf_top (
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
     .scan_en          (scan_en),
+    .table_clearing   (table_clearing),
     .request_valid    (request_valid),
     .request_write    (request_write),
     .request_address  (request_address),
@@ -397,6 +399,7 @@ module swf_top (
       .clk_core        (clk_core),
       .core_rst_n      (core_rst_n),
       .scan_en         (scan_en),
+      .table_clearing  (table_clearing),
       .in_valid        (in_valid[p]),
       .in_word         (in_word[p]),
       .in_read         (in_read[p]),
@@ -458,7 +461,8 @@ module swf_top (
     .table_wdata   (table_wdata),
     .table_done    (table_done),
     .table_rdata   (table_rdata),
-    .age_period    (age_period)
+    .age_period    (age_period),
+    .table_clearing (table_clearing)
   );
 
   // GATE SCHEDULERS
@@ -472,6 +476,7 @@ module swf_top (
       .clk_core          (clk_core),
       .core_rst_n        (core_rst_n),
       .scan_en           (scan_en),
+      .table_clearing    (table_clearing),
       .cycle_start_pulse (cycle_start_pulse),
       .enable            (gate_enable[p]),
       .length            (gate_length[p]),
@@ -565,6 +570,7 @@ module swf_top (
       .clk_core          (clk_core),
       .core_rst_n        (core_rst_n),
       .scan_en           (scan_en),
+      .table_clearing    (table_clearing),
       .egress_down       (egress_down[p]),
       .in_valid          (out_valid[p]),
       .in_word           (out_word[p]),
