@@ -508,3 +508,4 @@ clean:
 	rm -rf $(BUILD)
 include tests/sync_stages.mk
 include tools/mutants.mk
+include tools/rtl_proof.mk
