@@ -209,6 +209,7 @@ module swf_top (
   logic [3:0]                port_in_reset;
   logic [3:0]                saf_mode;
   logic [3:0][7:0][1:0]      count_add;
+  logic                      table_clearing;
 
   swf_cfg u_cfg (
     .cfg_clock        (cfg_clock),
@@ -244,6 +245,8 @@ module swf_top (
   swf_regs u_regs (
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
+    .table_clearing   (table_clearing),
     .request_valid    (request_valid),
     .request_write    (request_write),
     .request_address  (request_address),
@@ -297,6 +300,7 @@ module swf_top (
     .core_rst_n (core_rst_n),
     .port_reset (port_reset[0]),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .in_valid   (in_valid[0]),
     .in_word    (in_word[0]),
     .in_read    (in_read[0]),
@@ -315,6 +319,7 @@ module swf_top (
     .core_rst_n (core_rst_n),
     .port_reset (port_reset[1]),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .in_valid   (in_valid[1]),
     .in_word    (in_word[1]),
     .in_read    (in_read[1]),
@@ -333,6 +338,7 @@ module swf_top (
     .core_rst_n (core_rst_n),
     .port_reset (port_reset[2]),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .in_valid   (in_valid[2]),
     .in_word    (in_word[2]),
     .in_read    (in_read[2]),
@@ -343,6 +349,7 @@ module swf_top (
   swf_host_rx u_host_rx (
     .clk_core       (clk_core),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .host_in_tdata  (host_in_tdata),
     .host_in_tkeep  (host_in_tkeep),
     .host_in_tlast  (host_in_tlast),
@@ -391,6 +398,8 @@ module swf_top (
     swf_parser #(.PORT(p)) u_parser (
       .clk_core        (clk_core),
       .core_rst_n      (core_rst_n),
+      .scan_en         (scan_en),
+      .table_clearing  (table_clearing),
       .in_valid        (in_valid[p]),
       .in_word         (in_word[p]),
       .in_read         (in_read[p]),
@@ -434,6 +443,7 @@ module swf_top (
   swf_lookup u_lookup (
     .clk_core      (clk_core),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .lookup_valid  (lookup_valid),
     .lookup_mac    (lookup_mac),
     .lookup_vid    (lookup_vid),
@@ -451,7 +461,8 @@ module swf_top (
     .table_wdata   (table_wdata),
     .table_done    (table_done),
     .table_rdata   (table_rdata),
-    .age_period    (age_period)
+    .age_period    (age_period),
+    .table_clearing (table_clearing)
   );
 
   // GATE SCHEDULERS
@@ -464,6 +475,8 @@ module swf_top (
     swf_gate_sched #(.PORT(p)) u_gate_sched (
       .clk_core          (clk_core),
       .core_rst_n        (core_rst_n),
+      .scan_en           (scan_en),
+      .table_clearing    (table_clearing),
       .cycle_start_pulse (cycle_start_pulse),
       .enable            (gate_enable[p]),
       .length            (gate_length[p]),
@@ -556,6 +569,8 @@ module swf_top (
     swf_egress #(.PORT(p)) u_egress (
       .clk_core          (clk_core),
       .core_rst_n        (core_rst_n),
+      .scan_en           (scan_en),
+      .table_clearing    (table_clearing),
       .egress_down       (egress_down[p]),
       .in_valid          (out_valid[p]),
       .in_word           (out_word[p]),
