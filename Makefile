@@ -534,3 +534,4 @@ clean:
 include tests/sync_stages.mk
 include tools/mutants.mk
 include tools/rtl_proof.mk
+include scripts/records.mk

@@ -82,14 +82,14 @@ set cfg_test_pin [[$block findInst u_cfg_clock_mux.u_cell] findITerm A1]
 $cfg_test_pin disconnect
 
 # TREES
-# The kit's fanout limit of 8 holds on clock nets too. Clusters of 7 leave each leaf room for an SRAM. Options that
+# The kit's fanout limit of 8 holds on clock nets too, so leaves take 8 sinks at most. Options that
 # only the tool in use knows, such as a skew bound, come from its hook.
 set tree_options {}
 if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/clock_tree.tcl]} {
   source $::env(FLOW_HOOKS)/clock_tree.tcl
 }
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 7 {*}$tree_options
+clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
 report_cts -out_file $reports/clock_tree_cts.rpt
 
 $cfg_test_pin connect [$block findNet clk_core]
@@ -132,20 +132,14 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/modes.tcl
 estimate_parasitics -placement
 
-# SRAM CLOCK TAPS
+# SRAM CLOCK BRANCH
 # The SRAMs ask for 0.35 to 0.40 ns of hold on their inputs at the fast corner. Clocked with the registers, that took
-# two delay cells on each of about 1,400 input pins. Each SRAM is clocked instead from a net of the clk_core tree that
-# arrives ahead of the registers' mean at the fast corner, carries the clock's own polarity, is driven by a cell of
-# drive 4 or more and has room under the fanout limit. Few nets stand that high, so an SRAM can lie 500 um from its
-# tap, and the tap is the one whose lead, less 0.3 ns for each mm of wire, comes nearest to 0.45 ns. A buffer of the
-# SRAM's own beside its clock pin was tried and cost 0.2 ns of lead. The read paths, which bind, gain the lead, and
-# the input paths give it up from at least 1.7 ns of slack at the slow corner. Arrivals come from the extremes over
-# the scenes, the earliest being the fast corner's.
-set sram_lead_min 0.30
-set sram_lead_max 0.80
-set sram_lead_aim 0.45
-set sram_lead_per_mm 0.3
-set sram_lead_bounds {0.15 0.85}
+# two delay cells on each of about 1,400 input pins. The SRAMs are clocked instead from the end of the clk_core
+# trunk, ahead of the register tree, through a branch of their own: a buffer beside each SRAM's clock pin, fed by one
+# strong buffer on the inner side of each macro column. The read paths, which bind, gain the lead, and the input
+# paths give it up from at least 1.7 ns of slack at the slow corner. The branch is checked against a lead window at
+# the fast corner, whose earliest arrivals are the extremes over the scenes.
+set sram_lead_bounds {0.25 0.85}
 proc mean_fast_arrival {clock} {
   set total 0.0
   set count 0
@@ -158,67 +152,36 @@ proc mean_fast_arrival {clock} {
   }
   return [expr {$total / $count}]
 }
-proc inverted {net} {
-  set count 0
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match sg13g2_*inv_* [[$driver getMaster] getName]] && \
-        ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      return [expr {$count % 2}]
-    }
-    if {[string match sg13g2_*inv_* [[$driver getMaster] getName]]} {
-      incr count
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
 
-set core_mean [mean_fast_arrival clk_core]
-set taps {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_*clk_core_trunk* [$inst getName]]} continue
-  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  set net [$output getNet]
-  set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-  set lead [expr {$core_mean - [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_min_rise]}]
-  set strong [regexp {_(4|8|16)$} [[$inst getMaster] getName]]
-  if {$strong && $loads < 8 && $lead >= $sram_lead_min && $lead <= $sram_lead_max && ![inverted $net]} {
-    lappend taps [list $inst $net $loads $lead]
-  }
-}
-puts "[llength $taps] nets of clk_core arrive $sram_lead_min to $sram_lead_max ns ahead of its registers"
-
+set trunk_end [get_cells clk_core_trunk_$trunk_stages*]
+set trunk_net [[[$block findInst [get_full_name $trunk_end]] findITerm X] getNet]
 foreach inst $sram_insts {
-  set pin [$inst findITerm A_CLK]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  foreach tap $taps {
-    lassign [[lindex $tap 0] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set miss [expr {abs([lindex $tap 3] - $sram_lead_per_mm * [ord::dbu_to_microns $distance] / 1000.0 - $sram_lead_aim)}]
-    if {$best eq "" || $miss < $best_miss} {
-      set best $tap
-      set best_distance $distance
-      set best_miss $miss
-    }
-  }
-  if {$best eq ""} {
-    error "no net of clk_core is free for [$inst getName]"
-  }
-  $pin connect [lindex $best 1]
-  set taps [lsearch -all -inline -not -exact $taps $best]
-  if {[lindex $best 2] < 7} {
-    lappend taps [lreplace $best 2 2 [expr {[lindex $best 2] + 1}]]
-  }
-  puts [format "%s hangs on %s, %.0f um away" [$inst getName] [[lindex $best 0] getName] \
-    [ord::dbu_to_microns $best_distance]]
+  [$inst findITerm A_CLK] connect $trunk_net
+}
+set branch_cells {}
+set columns [dict create]
+foreach inst $sram_insts {
+  lassign [[$inst findITerm A_CLK] getAvgXY] found pin_x pin_y
+  set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns [expr {$pin_y - 6000}]]]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/A_CLK] \
+    -location $location -buffer_name sram_clock -net_name sram_clock]
+  lappend branch_cells $buffer
+  set box [$inst getBBox]
+  set side [expr {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax] ? "west" : "east"}]
+  dict lappend columns $side [list $buffer [expr {$side eq "west" ? [$box xMax] : [$box xMin]}] $pin_y]
+}
+dict for {side entries} $columns {
+  set edge [expr {$side eq "west" ? [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]] \
+                                  : [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]}]
+  set x [expr {$edge + ($side eq "west" ? 15000 : -15000)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]
+  set loads [get_pins -of_objects [lmap entry $entries {lindex $entry 0}] -filter "direction == input"]
+  lappend branch_cells [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_clock_$side \
+    -net_name sram_clock_$side]
 }
 detailed_placement
+set_dont_touch $branch_cells
 
 estimate_parasitics -placement
 set core_mean [mean_fast_arrival clk_core]
