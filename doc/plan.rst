@@ -552,6 +552,59 @@ The planned size, about 31,000, is met by the synthesized count: 30,961 standard
      -
      - 30,918
 
+Power and area
+--------------
+
+Release 1.2 is a new layout of the 1.1 function that drops in for 1.1 at the chip: the same outline, pins, pin
+shapes and pin order, with new timing models. Its aim is to recover power and cells. The run record *Power and
+cells of release 1.1* measured where they went, and each fix below is made at its cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause in 1.1
+     - Fix in 1.2
+     - Expected saving
+   * - 5,947 flops on free-running clocks, 5,829 of which load a new value in under 10% of the cycles, draw
+       32.9 mW at their clock pins (two thirds of the 51.3 mW)
+     - clock gates in the RTL on the register groups that hold their value, behind ``swf_clock_gate`` with
+       ``scan_en`` as test enable, enables from the load conditions that the RTL already has
+     - about 12 mW for the 2,234 flops gated
+   * - timing-driven placement kept the buffers of its trial repair, 6,600 ``rebuffer`` cells of which none sat on
+       a path with less than 0.5 ns of slack
+     - placement judges with the repair but keeps none of it, and the repairs after placement buffer what the
+       limits and timing need
+     - about 5,000 cells, under 0.2 mW
+   * - the SRAMs, clocked with the registers, need 0.34 to 0.41 ns of hold at the fast corner, which took 1,373 delay
+       cells on their inputs
+     - the SRAMs are clocked from a branch of their own at the end of the ``clk_core`` trunk, about 0.35 ns ahead
+       of the registers at the fast corner, which the read paths (the binding ones) gain and the input paths give up
+       from their slack
+     - about 1,300 cells
+   * - the scan enable (1,653 buffers) and the resets (1,209) were buffered by repair passes at several stages
+     - buffer trees at a fanout of 8, built by location in a stage of their own after scan stitching and kept from
+       later repair
+     - about 700 cells
+   * - the tree builder aims its leaves at the libraries' pace of 40 ps, which took ``clk_core`` to 16 levels and
+       about 2,300 cells, with leaves of 7 sinks to leave room for an SRAM
+     - leaves at 80 ps and 8 sinks, since the SRAMs have their own branch
+     - about 450 cells and 1 mW
+   * - tie cells at the SRAM mask pins reach 40 um, which leaves 3.8 pins to a tie cell
+     - left as it is (the saving is under 100 cells)
+     - none
+
+The goals of 1.2 are the project's own, beside the specification's limits: at most 46.0 mW on the sign-off
+workload at the typical corner (10% below 1.1), at most 37,500 placed standard cells without fill and spare cells
+(10% below 1.1's 41,715), and every target of the specification met as in 1.1. The power goal is a ``[[goal]]`` of
+the sign-off configuration. Sign-off has no figure of placed cells, so ``make cell-classes`` counts them.
+
+A new set of base layers also carries spare cells for later metal-only fixes: 25 groups of 16 cells (two scan
+flops with reset, two-input NAND, NOR, AND, OR, a mux, an XOR, two inverters, two buffers and four tie cells), named
+``spare_*``, about 1% of the cells. Groups are placed by query over the core in proportion to the logic, with
+groups in reach of every transmit port's write-side registers and pins, so that a synchronous clear of a transmit
+buffer's write side can be made in metal alone. Their inputs are tied low, their outputs open, and they are outside
+the scan chains.
+
 Release
 -------
 

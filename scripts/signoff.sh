@@ -46,6 +46,7 @@ step xcheck make xcheck
 step clock-report make clock-report
 step stop-restart make stop-restart
 step sync-stages make check-sync-stages
+step rtl-proof make rtl-proof
 
 summary="make signoff: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

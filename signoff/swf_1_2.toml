@@ -14,6 +14,13 @@ gds = "build/flow/13_final.gds"
 start = "build/release-fb682e2/build/eco/13_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# GOALS OF RELEASE 1.2
+# The power and area recovery of release 1.2 aims at 10% below release 1.1's 51.3 mW on the same workload at the
+# typical corner. These goals are the project's own, beside the specification's limits.
+[[goal]]
+figure = "power_mw"
+max = 46.0
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
