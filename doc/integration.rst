@@ -7,26 +7,55 @@ TopMetal2 is left free for the chip's grid. These notes give what the chip must 
 and registers are in the interface note (Saraburi-SWF interface), and the clocks, floorplan and budgets in the plan
 (Saraburi-SWF plan).
 
-These notes describe release 1.1, the layout of release 1.0 with an ECO applied to its routed database (run record
-"Release 1.1 ECO"). Figures that the ECO changed come from the hand-off of 1.1 (``make handoff`` on ``build/eco``).
-The others come from the hand-off of 1.0, run ``route_12``, recorded in the run record "Hand-off views", and name
-that run.
+These notes describe release 1.2, a new layout of the 1.1 function made to recover power and cells (plan, section
+Power and area). It drops in for 1.1 at the chip. Figures of the block come from the hand-off of layout
+``release_1_2`` (``make handoff`` on ``build/flow``, final database md5 ``9428659168e76e4981376eac2f7b6b04``), from
+the whole sign-off run of the same layout (configuration ``swf_1_2``), and from the run record "Timing views at three
+corners". Each figure names its run.
 
-Changes in release 1.1
+Changes in release 1.2
 ----------------------
 
-- The pins, their shapes and order, the outline and the placement of every cell that 1.1 keeps are those of 1.0,
-  as the sign-off command's frozen check confirms. The SDC files, the abstract with its antenna areas and the pin
-  list are equal byte for byte to those of 1.0.
-- A transmit reset request now passes three ``tx_clk`` stages, and the transmit ports stop reading their buffers
-  from the second. The edges at which a frame may still start, and the edge of the stomp, are given in the
-  interface note (Saraburi-SWF interface, section Resets and lost clocks). The transmit domain leaves reset one
-  ``tx_clk`` edge later than in 1.0.
-- The control port clears its request lines to the core at the third ``clk_cfg`` edge after ``rst_cfg_n`` asserts,
-  one edge later than in 1.0. The minimum length of ``rst_cfg_n`` stays 4 ``clk_cfg`` cycles.
+- The outline, the signal and supply pins, their shapes and their order are those of 1.1. The sign-off's frozen
+  check holds ports, pins, pin order and outline to the 1.1 layout, and it passed on ``release_1_2``. The pin list is
+  equal to that of 1.1 byte for byte, and the abstract differs only in the antenna figures of 64 pins.
+- The SDC files hold the same clocks, budgets, exceptions, boundary and derates as in 1.1. Only the register named
+  by ``-reference_pin`` differs, because the layout's mean clock arrival moved (see Constraints).
+- The function, the registers and the reset and clock rules at the pins are those of 1.1, so the interface note
+  applies unchanged. The RTL is proved equal to that of 1.1 register by register (``make rtl-proof``). Inside, 83
+  new clock gates (132 in all) stop the clock of 2,234 flops that hold their value.
+- The block draws 35.7 mW on the sign-off workload at the typical corner, where 1.1 drew 51.3 mW (sign-off
+  ``power`` on ``release_1_2``). It holds 38,574 placed standard cells without fill and spare cells (41,715 in 1.1).
 - The GDS, the netlist, the three timing models and the three SPEF files are new. The models were compared with
-  the block at every budgeted port and corner (see Timing model).
-- Four flops were added to the scan chains, one to chain 6 and three to chain 7.
+  the block at every budgeted port and corner (see Timing model). Their port arcs moved by up to 1.1 ns at the slow
+  corner against 1.1, so the chip must be timed again with the new models.
+- In the slow model three inputs present a different load: ``scan_en`` 3.0 fF (89.0 fF in 1.1) and ``rst_core_n``
+  3.0 fF (22.3 fF), since each now meets one buffer of its own tree, and ``clk_core`` 55.4 fF (36.9 fF).
+- The scan chains were stitched again. They hold the same 9,421 flops, now 1,177 or 1,178 to a chain with six
+  lockup latches (see Scan).
+- The layout carries 400 spare cells in 25 groups named ``spare_*`` for later metal-only fixes. Their inputs are
+  tied low, their outputs are open, and they are outside the scan chains.
+
+The views against those of 1.1 (``make handoff`` of the 1.1 release commit on ``build/eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2 against 1.1
+   * - ``swf_pins.txt``
+     - equal
+   * - ``swf_top.lef``
+     - antenna figures new on 64 pins (see Antennas), and the outline, pin shapes, pin order, supply straps and
+       obstructions equal
+   * - ``swf_func.sdc``, ``swf_shift.sdc``
+     - equal but for the reference registers of the port delays (six in the functional file, one in the shift file)
+   * - ``swf_top_slow.lib``, ``swf_top_typ.lib``, ``swf_top_fast.lib``
+     - the same pins, directions and kinds of arc in each corner, with new delays, constraints, clock-tree paths and
+       pin loads. ``scan_out[6]`` is now timed from ``rx_clk0`` in place of ``rx_clk1``, because chain 6 now ends on a
+       flop clocked by ``rx_clk0``.
+   * - ``swf_top.gds``, ``swf_top.v``, SPEF files
+     - new
 
 Hand-off views
 --------------
@@ -47,7 +76,8 @@ and puts them in ``$(BUILD)/handoff``. It reads the final database as it stands 
    * - ``swf_top_slow.lib``, ``swf_top_typ.lib``, ``swf_top_fast.lib``
      - timing models of the functional mode at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C
    * - ``swf_top.v``
-     - the routed netlist with scan chains, clock trees and repair buffers, without filler cells
+     - the routed netlist with scan chains, clock gates and trees, repair buffers and spare cells, without filler
+       cells
    * - ``swf_top_slow.spef``, ``swf_top_typ.spef``, ``swf_top_fast.spef``
      - parasitics of the routed layout, one file for each model
    * - ``swf_func.sdc``, ``swf_shift.sdc``
@@ -97,6 +127,10 @@ trees built and the clocks propagated, so they hold numbers only.
 The port delays count from the mean clock arrival at the block's registers. In the files this is written as
 ``-reference_pin`` on the clock pin of the register nearest that mean at both corners. Both files keep the block's
 own boundary (``sg13g2_buf_4`` as driver, 20 fF of load) and its 5% on-chip variation derate.
+
+The budgets are those of 1.1. Because they count from the block's mean clock arrival, which moved with the new
+clock trees (see Clocks and resets), the chip sees the same budgets against a different arrival, and the new models
+carry the difference.
 
 Pins
 ----
@@ -158,8 +192,8 @@ block.
 The chip's grid must cross the straps on TopMetal2 and join them through TopVia2. The block uses Metal1 to
 TopMetal1 itself, and the abstract blocks these layers over the whole die, so no chip wire may enter the block on
 them except at its pins. The specification allows 3% static drop on each rail for the chip and the block together.
-The block dropped 0.09% (1.09 mV) when fed at every TopMetal1 pin (sign-off ``ir`` on route_12), so the chip's grid
-has almost all of the allowance.
+The block dropped at most 0.15% (1.80 mV on ``VSS``, 1.67 mV on ``VDD``) when fed at every TopMetal1 pin, at the
+35.7 mW of the workload (sign-off ``ir`` on ``release_1_2``), so the chip's grid has almost all of the allowance.
 
 Antennas
 --------
@@ -170,12 +204,13 @@ cells' LEF views over the routed nets, and the block's own metal on each pin net
 ``ANTENNAPARTIALMETALAREA``. A router that reads antenna areas from macro pins can then check and repair the chip's
 nets into the block like any other.
 
-Almost every input meets a single buffer near its pin, and no input net but that of ``scan_en`` reaches a
-diffusion. The
-kit allows a cumulative metal area of 200 times the gate area on a net that reaches less than 0.16 um2 of diffusion
-(rules Ant.b and Ant.g), and 20 times the gate area of vias (Ant.d). The smallest gate area on an input is
-0.1807 um2, which allows 36.1 um2. The block's own wire on the input nets is up to 31.3 um2 (``rst_core_n``, on a
-larger gate), and the tightest input is ``rx2_data[4]``, where 33.3 um2 are left (route_12).
+Almost every input meets a single buffer near its pin, and no input net reaches a diffusion. In 1.1 the net of
+``scan_en`` did, and it now meets the first buffer of its tree like the others. The kit allows a cumulative metal
+area of 200 times the gate area on a net that reaches less than 0.16 um2 of diffusion (rules Ant.b and Ant.g), and
+20 times the gate area of vias (Ant.d). The smallest gate area on an input is 0.1807 um2, which allows 36.1 um2.
+The block's own wire on the input nets is at most 6.3 um2 (``clk_cfg``), except on ``clk_core``, whose pin reaches
+its first gates (1.89 um2) through 81.9 um2 of metal, mostly Metal5, and keeps 296 um2 in hand. The tightest input
+is ``host_out_tready``, where 33.2 um2 are left (``release_1_2``). In 1.1 it was ``rx2_data[4]``, with 33.3 um2.
 
 The rule for the chip is therefore that an input net of the block may carry at most 33 um2 of metal, summed over all
 layers, before a diffusion of 0.16 um2 or more joins it. That is about 160 um of minimum-width wire on Metal2 to
@@ -197,27 +232,37 @@ Clocks and resets
      - Mean insertion, fast (ns)
    * - ``clk_core``
      - 7.5 ns
-     - 1.622
-     - 0.708
+     - 1.324 (1.622)
+     - 0.578 (0.708)
    * - ``clk_cfg``
      - 15.0 ns
-     - 1.724
-     - 0.751
+     - 1.568 (1.724)
+     - 0.677 (0.751)
    * - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
      - 7.999 ns
-     - 0.886, 0.822, 0.721
-     - 0.385, 0.356, 0.308
+     - 1.087, 0.872, 0.965 (0.886, 0.822, 0.721)
+     - 0.470, 0.379, 0.415 (0.385, 0.356, 0.308)
    * - ``tx_clk``
      - 7.999 ns
-     - 0.765
-     - 0.328
+     - 0.944 (0.766)
+     - 0.407 (0.329)
    * - ``clk_test`` (shift, on ``clk_core``)
      - 20.0 ns
-     - 1.668
-     - 0.726
+     - 1.345 (1.668)
+     - 0.586 (0.726)
 
-Insertion is the mean clock arrival at the block's registers from its pin (route_12). The timing models hold these
-delays in their arcs.
+Insertion is the mean clock arrival at the block's registers from its pin (``release_1_2``, with the figures of the
+1.1 hand-off in parentheses). It is the arrival that the port budgets count from. The hand-off measures it in its
+constraint session, which reads the final database without parasitics, so wire delay is left out of these figures.
+On extracted wires the clock report places the ``clk_core`` registers 1.98 to 2.32 ns after the pin at the slow corner
+and 0.94 to 1.05 ns at the fast corner (``release_1_2``). The timing models hold the extracted delays in their arcs.
+
+The ``clk_core`` tree now clocks the ten SRAMs from a branch of its own, ahead of the registers (1.26 to 1.39 ns at
+the slow corner on extracted wires, 0.62 to 0.72 ns at the fast corner, ``release_1_2``), to save hold buffers on
+their inputs. The minimum clock-tree path of ``clk_core`` in the models (1.07 ns slow, 0.49 ns fast, at an ideal
+input edge) is that of this branch. The spread between the minimum and maximum paths is therefore not the block's
+skew, which is 0.34 ns over the registers at the slow corner and 0.11 ns at the fast corner (clock report,
+``release_1_2``).
 
 - ``clk_cfg`` is ``clk_core`` divided by two. Both must come from one source with their rising edges aligned at the
   block's pins, because the block times them as synchronous clocks and balances its two trees to each other.
@@ -250,9 +295,10 @@ leaving is then ended with ``txN_end`` and ``txN_error`` once the clock returns.
 Scan
 ----
 
-In the shift mode ``scan_mode`` and ``scan_en`` are high, and the test clock enters on ``clk_core`` at up to
-50 MHz. A test-clock mux at each other clock root selects it, and every synchronized reset is held off. Every flop is
-a mux-D scan flop, in eight chains from ``scan_in[k]`` to ``scan_out[k]``, each with a buffer at both ports.
+In the shift mode ``scan_mode`` and ``scan_en`` are high, and the test clock enters on ``clk_core`` at up to 50 MHz.
+A test-clock mux at each other clock root selects it, every synchronized reset is held off, and all 132 clock gates
+are held open. Every functional flop is a mux-D scan flop, in eight chains from ``scan_in[k]`` to ``scan_out[k]``,
+each with a buffer at both ports. The 50 spare flops are not in the chains.
 
 .. list-table::
    :header-rows: 1
@@ -260,18 +306,22 @@ a mux-D scan flop, in eight chains from ``scan_in[k]`` to ``scan_out[k]``, each 
    * - Chains
      - Flops per chain
      - Lockup latches
-   * - 0 to 5
+   * - 0, 2, 5
      - 1,177
+     - none
+   * - 1, 3, 4
+     - 1,178
      - none
    * - 6
      - 1,178
-     - 3
+     - 4
    * - 7
-     - 1,181
+     - 1,178
      - 2
 
-The chains hold 9,421 flops in all (release 1.1; route_12 had 9,417). A lockup latch stands where a chain crosses from one clock tree to
-another. The chains end on no synchronizer's first stage.
+The chains hold 9,421 flops in all, as in 1.1, with six lockup latches where 1.1 had five (``release_1_2``). A
+lockup latch stands where a chain crosses from one clock tree to another. The chains end on no synchronizer's first
+stage.
 
 In the functional mode both scan controls must be tied low. ``scan_in`` is then idle, while ``scan_out`` follows
 the last flop of each chain and toggles with it. Nothing outside may sample it.
@@ -285,7 +335,7 @@ SRAM views at the fast corner are characterized at -55 C, the cells at -40 C.
 
 Each model was checked in a top that holds the block alone, against the block's netlist and parasitics at the same
 corner, at all 277 budgeted ports, for setup and hold and for a rising and a falling edge apart. Every difference
-must stay within 5 ps (run record "Timing views at three corners", release 1.1):
+must stay within 5 ps (run record "Timing views at three corners", ``release_1_2``):
 
 .. list-table::
    :header-rows: 1
@@ -294,16 +344,18 @@ must stay within 5 ps (run record "Timing views at three corners", release 1.1):
      - Largest difference, setup (ps)
      - Largest difference, hold (ps)
    * - slow
-     - -2.4 (``tx1_data[0]``)
-     - -2.6 (``cfg_bresp[0]``)
+     - -3.4 (``scan_out[6]``)
+     - -2.7 (``cfg_rdata[21]``)
    * - typ
-     - -1.5 (``cfg_awaddr[10]``)
-     - -1.4 (``host_out_tdata[14]``)
+     - -1.3 (``scan_out[5]``)
+     - -1.8 (``cfg_rdata[7]``)
    * - fast
-     - -1.9 (``cfg_awaddr[4]``)
-     - -0.9 (``cfg_awready``)
+     - -0.8 (``scan_out[0]``)
+     - -1.0 (``cfg_awready``)
 
-A positive difference means the model shows more slack than the block. Known limits:
+A positive difference means the model shows more slack than the block. No difference is positive by more than
+0.1 ps. In 1.1 the largest were -2.6 ps (slow), -1.5 ps (typ) and -1.9 ps (fast). The bad cases of
+``make handoff-fails`` were not run on the 1.2 views. Known limits:
 
 - The models hold plain delays. The block's own figures include a derate of 0.95 on early and 1.05 on late delays,
   and the chip must apply the same derate to the block's arcs to reproduce them.
@@ -321,12 +373,15 @@ A positive difference means the model shows more slack than the block. Known lim
 Open items
 ----------
 
-- The block has no metal or active fill, only filler cells. The kit's density rules, run once on the final GDS,
-  fail 13 rules (run record "Hand-off views", section Final layout, route_12): the global minimum on Activ
+- The block has no metal or active fill, only filler cells. The kit's density rules were not run on the 1.2 GDS.
+  Run once on the final GDS of 1.0, they failed 13 rules (run record "Hand-off views", section Final layout,
+  route_12): the global minimum on Activ
   (32.4% against 35%), Metal1 to Metal5 (10.8% to 25.5% against 35%), TopMetal1 (5.7% against 25%) and TopMetal2,
   and the 800 by 800 um window minimum of 25% on Metal1 to Metal5 (lowest window 7.1%, on Metal2). TopMetal2 is the
   chip's to fill. The others need fill in the block's GDS, or an agreement that the chip's fill generator covers
-  the block.
+  the block. Release 1.2 adds no fill, so we expect the same rules to fail.
+- The design rule check of the whole sign-off run on ``release_1_2`` had not finished when these notes were
+  written. Every other check of that run passed.
 - The chip's antenna check must use the areas in the abstract, or a deck that does not count a driver joined above
   the block's pin.
 - No capture mode is constrained. Capture with ``scan_en`` low runs at the functional clocks and was not timed.

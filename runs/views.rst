@@ -1,11 +1,11 @@
 Timing views at three corners
 =============================
 
-The timing models of layout release_1_1 (``swf_top_slow.lib``, ``swf_top_typ.lib`` and ``swf_top_fast.lib``) were
-compared with the block's own netlist at each model's corner. The views were handed off from ``build/eco``, whose
-``13_final.odb`` has the md5 sum ``41661125d1e3a1df624675f74e9d2180``. This record is written by
-``scripts/views_record.py`` with ``make views-record RUN=release_1_1 BUILD=build/eco``, from the table that ``make
-handoff`` left in ``build/eco/handoff-work/views_table.txt``.
+The timing models of layout release_1_2 (``swf_top_slow.lib``, ``swf_top_typ.lib`` and ``swf_top_fast.lib``) were
+compared with the block's own netlist at each model's corner. The views were handed off from ``build/flow``, whose
+``13_final.odb`` has the md5 sum ``9428659168e76e4981376eac2f7b6b04``. This record is written by
+``scripts/views_record.py`` with ``make views-record RUN=release_1_2 BUILD=build/flow``, from the table that ``make
+handoff`` left in ``build/flow/handoff-work/views_table.txt``.
 
 Comparison
 ----------
@@ -33,10 +33,7 @@ Bound
 The slow-corner check that came before had no bound. It failed only on a pin missing from a view or a port timed on
 one side, and printed the largest difference of each group for the reader to judge. We set the bound to 5 ps on
 every port, check and edge. On route_4 and route_12 the slow model differed from the block by at most 3 ps at the
-budgeted ports, and here no difference at any corner is larger than 2.6 ps. We have not traced what remains.
-
-A model of the wrong corner moves every port by far more on its worst edge, at least 80 ps (``scan_in[7]``, see Bad
-cases), so the bound lies well between the two.
+budgeted ports, and here no difference at any corner is larger than 3.4 ps. We have not traced what remains.
 
 Results
 -------
@@ -46,30 +43,30 @@ The largest difference in ps of each interface at each corner, over 277 budgeted
 ================================  =====  ==========  =========  =========  ========  ==========  =========
 Interface                         Ports  slow setup  slow hold  typ setup  typ hold  fast setup  fast hold
 ================================  =====  ==========  =========  =========  ========  ==========  =========
-receive line port 0               12     -0.1        -0.1       -0.1       +0.1      +0.0        +0.1
-receive line port 1               12     -0.1        -0.1       +0.1       +0.1      +0.1        +0.0
-receive line port 2               12     +0.1        -0.1       +0.0       +0.1      +0.0        +0.1
-transmit line port 0              12     -0.7        -1.6       -0.6       -0.1      -0.4        -0.1
-transmit line port 1              12     -2.4        -0.6       -0.6       -0.3      -0.5        -0.6
-transmit line port 2              12     -2.4        -1.6       -0.6       -1.1      -0.4        -0.6
-host in                           40     -0.7        -0.2       -0.6       -0.1      -0.4        -0.2
-host out                          40     -1.0        -2.3       -0.6       -1.4      -0.6        +0.1
-control port (``cfg_``)           106    -1.2        -2.6       -1.5       -1.1      -1.9        -0.9
-``cycle_start``                   1      -0.1        -          +0.0       -         +0.0        -
+receive line port 0               12     -0.1        +0.1       -0.1       +0.1      +0.1        +0.0
+receive line port 1               12     +0.1        +0.0       +0.1       +0.0      +0.1        +0.1
+receive line port 2               12     -0.1        -0.1       +0.1       +0.1      -0.1        +0.0
+transmit line port 0              12     -3.0        -1.6       -0.4       -1.1      -0.3        -0.8
+transmit line port 1              12     -2.9        -1.6       -0.6       -1.0      -0.4        -0.9
+transmit line port 2              12     -3.2        -1.6       -0.5       -1.1      -0.5        -0.9
+host in                           40     -0.6        -0.3       -0.6       -0.2      -0.4        -0.4
+host out                          40     -1.0        -0.2       -0.7       -0.1      -0.7        -0.3
+control port (``cfg_``)           106    -3.3        -2.7       -0.5       -1.8      -0.5        -1.0
+``cycle_start``                   1      +0.0        -          +0.0       -         +0.0        -
 resets                            2      +0.0        -          +0.0       -         +0.0        -
-scan (``scan_in``, ``scan_out``)  16     -1.1        -          -0.9       -         -0.8        -
+scan (``scan_in``, ``scan_out``)  16     -3.4        -          -1.3       -         -0.8        -
 ================================  =====  ==========  =========  =========  ========  ==========  =========
 
 A dash stands where no path is timed, as for hold at the inputs and outputs under ``set_false_path -hold``. The
 largest of each corner, in ps:
 
-======  =====  ==================  ====  ======================
-Corner  Setup  Port                Hold  Port
-======  =====  ==================  ====  ======================
-slow    -2.4   ``tx1_data[0]``     -2.6  ``cfg_bresp[0]``
-typ     -1.5   ``cfg_awaddr[10]``  -1.4  ``host_out_tdata[14]``
-fast    -1.9   ``cfg_awaddr[4]``   -0.9  ``cfg_awready``
-======  =====  ==================  ====  ======================
+======  =====  ===============  ====  =================
+Corner  Setup  Port             Hold  Port
+======  =====  ===============  ====  =================
+slow    -3.4   ``scan_out[6]``  -2.7  ``cfg_rdata[21]``
+typ     -1.3   ``scan_out[5]``  -1.8  ``cfg_rdata[7]``
+fast    -0.8   ``scan_out[0]``  -1.0  ``cfg_awready``
+======  =====  ===============  ====  =================
 
 The block's nets of 5 budgeted inputs have no load, so neither side times them (``cfg_araddr[0]``,
 ``cfg_araddr[1]``, ``cfg_awaddr[0]``, ``cfg_awaddr[1]``, ``host_in_tkeep[0]``). The check lets them pass only
@@ -78,28 +75,20 @@ because it finds no load.
 Bad cases
 ---------
 
-``make handoff-fails`` gives the check two faulty sets of views. With ``tx0_valid`` taken off the abstract it stops
-with ``FAIL pins: tx0_valid is not in both the abstract and the model``. With the fast model copied in as
-``swf_top_slow.lib`` under the slow library's name, so that only the timing can tell, 1,044 of the 1,048 timed
-checks (port, edge, setup or hold) are over the bound. The interface that moves least is receive line port 1, by
-+140.8 ps at ``rx1_data[5]``. The first lines of the log::
-
-    FAIL timing: cfg_araddr[10] setup rise differs by +1.5818 ns, over the bound of 0.005
-    FAIL timing: cfg_araddr[10] setup fall differs by +1.7897 ns, over the bound of 0.005
-    FAIL timing: cfg_araddr[10] hold rise differs by +0.1616 ns, over the bound of 0.005
+``make handoff-fails`` has not run on this layout since its hand-off, so no bad case is recorded.
 
 Before and after
 ----------------
 
 =======================  ===================================  ===================
-Item                     Before (route_12, runs/handoff.rst)  After (release_1_1)
+Item                     Before (route_12, runs/handoff.rst)  After (release_1_2)
 =======================  ===================================  ===================
 Corners at every port    slow                                 slow, typ, fast
 Typical and fast models  two ports, on route_4                every budgeted port
 Edges                    worst of rise and fall               rise and fall apart
 Bound                    none                                 5 ps
-Bounded ports            +2.084 and -2.232 ns                 at most 1.1 ps
-Other budgeted ports     at most 3 ps                         at most 2.6 ps
+Bounded ports            +2.084 and -2.232 ns                 at most 3.4 ps
+Other budgeted ports     at most 3 ps                         at most 3.3 ps
 =======================  ===================================  ===================
 
 The bounded ports are ``scan_in``, ``scan_out``, the resets and ``cycle_start``. Before, they differed by about the
