@@ -30,6 +30,9 @@ ECO_LEG_NAME = re.compile(r"^eco_leg_\w+?\d*$")
 ECO_PORT_NAME = re.compile(r"^eco_port_buffer\d+$")
 SRAM_TIE_NAME = re.compile(r"^_\d+__\d+$")
 REGISTER_TIE_NAME = re.compile(r"^tie_cell_\d+$")
+SPARE_NAME = re.compile(r"^spare_")
+SRAM_BRANCH_NAME = re.compile(r"^sram_clock")
+CONTROL_TREE_NAME = re.compile(r"^(scan_en|scan_mode|reset)_tree_")
 
 LEVEL = {"sg13g2_tielo": "low", "sg13g2_tiehi": "high"}
 
@@ -189,6 +192,10 @@ ROWS = [
     ("clock tree", "test-leg delay cells (ECO)"),
     ("clock tree", "root muxes"),
     ("clock tree", "clock gates"),
+    ("clock tree", "SRAM clock branch"),
+    ("scan enable and reset trees", "scan enable"),
+    ("scan enable and reset trees", "scan mode"),
+    ("scan enable and reset trees", "resets"),
     ("fanout and repair buffers", "rebuffer*"),
     ("fanout and repair buffers", "fanout*"),
     ("fanout and repair buffers", "load_slew*"),
@@ -208,7 +215,7 @@ ROWS = [
     ("tie cells", "scan lockup ties"),
     ("antenna diodes", "diodes"),
 ]
-APART = [("apart", "macros"), ("apart", "fill"), ("apart", "decap"), ("apart", "tap")]
+APART = [("apart", "macros"), ("apart", "fill"), ("apart", "decap"), ("apart", "tap"), ("apart", "spare cells")]
 
 
 def is_buffer(master):
@@ -243,6 +250,8 @@ def classify(name, master, views, synthesized):
         return APART[2]
     if "tap" in master.lower():
         return APART[3]
+    if SPARE_NAME.match(name):
+        return APART[4]
     if view.kind == "antenna" or ANTENNA_NAME.match(name):
         return ("antenna diodes", "diodes")
     if master in LEVEL:
@@ -271,6 +280,11 @@ def classify(name, master, views, synthesized):
         return ("clock tree", "test-leg delay cells (ECO)")
     if ECO_PORT_NAME.match(name):
         return ("port buffers", "ECO port buffers")
+    if SRAM_BRANCH_NAME.match(name):
+        return ("clock tree", "SRAM clock branch")
+    if CONTROL_TREE_NAME.match(name):
+        tree = CONTROL_TREE_NAME.match(name).group(1)
+        return ("scan enable and reset trees", {"scan_en": "scan enable", "scan_mode": "scan mode"}.get(tree, "resets"))
     if ROOT_MUX_NAME.search(name):
         return ("clock tree", "root muxes")
     if is_gate(master):
@@ -922,7 +936,8 @@ def write_record(arguments, stages, counted, graph, causes, flow_text, liberty):
     lines += [f"The layout in {folder} holds {number(totals[-1])} placed standard cells without fill, against "
               f"{number(totals[0])} in the synthesized netlist. Each cell is classed by its master and by the name "
               "that the step which added it gives it, and a cell that fits no class is listed by its name pattern. "
-              "Fill, decap and tap cells and the macros are counted apart. Areas are those of the final layout.", ""]
+              "Fill, decap and tap cells, the spare cells and the macros are counted apart. Areas are those of the final "
+              "layout.", ""]
 
     # CLASS TABLE
     rows = []
