@@ -55,9 +55,12 @@ class Path:
     @property
     def check(self):
         text = self.end_text or ""
-        if "recovery check" in text:
+        # A reset input under a max or min delay ends on a recovery or removal check too, which only the library's
+        # line of the path names.
+        library = " ".join(description for _, _, description in self.rows)
+        if "recovery check" in text or "library recovery time" in library:
             return "recovery"
-        if "removal check" in text:
+        if "removal check" in text or "library removal time" in library:
             return "removal"
         if self.group == "path delay":
             return "max delay" if self.type == "max" else "min delay"
