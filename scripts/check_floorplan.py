@@ -386,8 +386,13 @@ def check_scan(design, count, failures):
                 failures.add(f"scan: the output of {name} drives nothing")
                 break
         lengths.append(length)
+    # The spare flops wait, tied, for a metal-only fix and stay off the chains.
     flops = [name for name, component in components.items() if SCAN_CELL.match(component["master"])]
-    missing = [name for name in flops if name not in chained]
+    spares = [name for name in flops if name.startswith("spare_")]
+    for name in spares:
+        if name in chained:
+            failures.add(f"scan: the spare flop {name} stands in a chain")
+    missing = [name for name in flops if name not in chained and name not in spares]
     if missing:
         failures.add(f"scan: {len(missing)} flops are on no chain, such as {missing[0]}")
     return lengths
