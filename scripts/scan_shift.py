@@ -56,7 +56,11 @@ def prepare_netlist(source, target, chains):
         fail(f"{len(missing)} flops of the chain order are not scan flops of the netlist, first {missing[0]}")
     if len(set(listed)) != len(listed):
         fail("a flop stands twice in the chain order")
-    unchained = flops - set(listed)
+    # The spare flops wait, tied, for a metal-only fix and stay off the chains.
+    spares = {name for name in flops if name.startswith("spare_")}
+    if spares & set(listed):
+        fail(f"the spare flop {sorted(spares & set(listed))[0]} stands in a chain")
+    unchained = flops - set(listed) - spares
     if unchained:
         fail(f"{len(unchained)} scan flops of the netlist are in no chain, first {sorted(unchained)[0]}")
 
