@@ -32,11 +32,12 @@ foreach inst $macros {
 # TIE CELLS
 # Synthesis leaves one tie cell of each level for the whole block. Placement and repair would put buffers behind them
 # and then give each of the 2,060 SRAM test and mask pins a tie cell of its own, packed into the channel mouths below
-# the macros. The macro pins, found through the buffers that synthesis put behind the tie cells, are cut instead into groups of at most 8 neighbours, each with one tie cell at its
-# middle, which keeps the kit's fanout limit and a short wire. Repair splits every tie net that it may touch, so these
-# are kept from it.
+# the macros. The macro pins, found through the buffers that synthesis put behind the tie cells, are cut instead into
+# groups of at most 8 neighbours within 100 um, each with one tie cell at its middle, which keeps the kit's fanout
+# limit and a short wire. The mask pins stand about 12 um apart, so a reach of 40 um left 3.8 pins to a tie cell.
+# Repair splits every tie net that it may touch, so these are kept from it.
 set tie_group 8
-set tie_reach [ord::microns_to_dbu 40]
+set tie_reach [ord::microns_to_dbu 100]
 set buffers {}
 foreach tie [lmap inst [$block getInsts] {expr {[string match sg13g2_tie* [[$inst getMaster] getName]] ? $inst : [continue]}}] {
   set output [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
