@@ -1297,7 +1297,7 @@ class Design:
                 # Harmless only to a register that the same event clears.
                 elif tag[0] == "falls":
                     source = self.active[tag[1]]
-                    if source.domain == register.domain and not self.direct[tag[1]] <= self.roots(register):
+                    if source.domain == register.domain and not self.cleared_with(register, self.direct[tag[1]]):
                         reasons.append(f"{display(source.instance.name)}, cleared from "
                                        f"{self.sources_text(self.direct[tag[1]])}")
 
@@ -1307,6 +1307,35 @@ class Design:
             if reasons:
                 stages.append(self.judge(register, reasons, domains))
         return sorted(stages, key=lambda stage: stage["name"])
+
+    # A clock gate's latch may sample such a register only when every register behind the gate is cleared by
+    # the same sources, since a runt clock as the reset asserts then reaches registers that are being cleared.
+    def cleared_with(self, register, sources):
+        if register.cell.kind != "gate":
+            return sources <= self.roots(register)
+        behind = self.gated_registers(register)
+        return bool(behind) and all(sources <= self.roots(target) for target in behind)
+
+    # Registers clocked through a gate, through buffers and further gates, or None where the gated clock also
+    # reaches a port or a pin other than a clock.
+    def gated_registers(self, gate):
+        found = []
+        stack = [gate]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current.index in seen:
+                continue
+            seen.add(current.index)
+            for load in self.fanout[current.index]:
+                target = self.active.get(load[1]) if load[0] == "pin" else None
+                if target is None or load[2] not in target.clock_pins:
+                    return None
+                if target.cell.kind == "gate":
+                    stack.append(target)
+                else:
+                    found.append(target)
+        return found
 
     def held(self, register):
         return register.cell.kind == "flop" and register.gated and not register.clear_pins

@@ -18,6 +18,10 @@ SYNC_CASE := tests/cases/sync_first_stage_1_0.v
 # Release 1.0's netlists, as make release RELEASE=1.0 builds them from its release commit.
 SYNC_1_0 ?= $(RELEASE_DIR)/build/flow
 SYNC_TWIN := tests/cases/sync_first_stage_moved.v
+# A clock gate that opens on the core reset clocks one register that the reset does not clear, and its twin has
+# that register cleared as well. Only the twin may pass.
+SYNC_GATE_CASE := tests/cases/sync_reset_gate_unreset.v
+SYNC_GATE_TWIN := tests/cases/sync_reset_gate_cleared.v
 
 # $(1) netlist, $(2) report; sets result to the check's exit status and failed to the sorted failing registers.
 define sync_run
@@ -50,7 +54,13 @@ check-sync-stages-fails:
 	@$(call sync_run,$(SYNC_TWIN),$(SYNC_REPORTS)/twin.txt); \
 	  if [ $$result != 0 ] || ! grep -q '^PASS .*request_stages\[0\] -> .*request_stages\[1\]$$' $(SYNC_REPORTS)/twin.txt; then \
 	    echo "the check must pass $(SYNC_TWIN) on request_stages[0]"; exit 1; fi
-	@echo "the check failed $(SYNC_CASE) on request_stages[0] and passed $(SYNC_TWIN)"
+	@$(call sync_run,$(SYNC_GATE_CASE),$(SYNC_REPORTS)/gate_case.txt); \
+	  if [ $$result != 1 ] || ! grep -q '^FAIL u_gate\.u_cell:' $(SYNC_REPORTS)/gate_case.txt; then \
+	    echo "the check must fail $(SYNC_GATE_CASE) on u_gate.u_cell"; exit 1; fi
+	@$(call sync_run,$(SYNC_GATE_TWIN),$(SYNC_REPORTS)/gate_twin.txt); \
+	  if [ $$result != 0 ] || grep -q 'u_gate\.u_cell' $(SYNC_REPORTS)/gate_twin.txt; then \
+	    echo "the check must pass $(SYNC_GATE_TWIN) with no first stage at u_gate.u_cell"; exit 1; fi
+	@echo "the check failed $(SYNC_CASE) on request_stages[0] and $(SYNC_GATE_CASE) on u_gate.u_cell, and passed their twins"
 
 # Cuts both cases again from the 1.0 synthesized netlist.
 sync-case:

@@ -1,0 +1,32 @@
+module sync_case (clk_core, rst_core_n, scan_mode);
+  input clk_core;
+  input rst_core_n;
+  input scan_mode;
+  wire reset_in_n;
+  wire stage1;
+  wire stage2;
+  wire core_rst_n;
+  wire core_in_reset;
+  wire load;
+  wire enable;
+  wire gated_clock;
+  wire data;
+  wire kept;
+  wire held;
+  wire high;
+  wire low;
+
+  sg13g2_tiehi tie_high (.L_HI(high));
+  sg13g2_tielo tie_low (.L_LO(low));
+  sg13g2_or2_1 reset_in (.A(rst_core_n), .B(scan_mode), .X(reset_in_n));
+  sg13g2_dfrbpq_1 \u_core_reset_sync.stage1$_DFF_PP0_  (.CLK(clk_core), .D(high), .RESET_B(reset_in_n), .Q(stage1));
+  sg13g2_dfrbpq_1 \u_core_reset_sync.stage2$_DFF_PP0_  (.CLK(clk_core), .D(stage1), .RESET_B(reset_in_n), .Q(stage2));
+  sg13g2_or2_1 reset_out (.A(stage2), .B(scan_mode), .X(core_rst_n));
+  sg13g2_inv_1 reset_window (.A(core_rst_n), .Y(core_in_reset));
+  sg13g2_dfrbpq_1 load_flop (.CLK(clk_core), .D(kept), .RESET_B(core_rst_n), .Q(load));
+  sg13g2_dfrbpq_1 data_flop (.CLK(clk_core), .D(held), .RESET_B(core_rst_n), .Q(data));
+  sg13g2_or2_1 gate_enable (.A(load), .B(core_in_reset), .X(enable));
+  sg13g2_slgcp_1 \u_gate.u_cell  (.CLK(clk_core), .GATE(enable), .SCE(low), .GCLK(gated_clock));
+  sg13g2_dfrbpq_1 \kept$_DFF_PP0_  (.CLK(gated_clock), .D(data), .RESET_B(core_rst_n), .Q(kept));
+  sg13g2_dfrbpq_1 \held$_DFF_P_  (.CLK(gated_clock), .D(kept), .RESET_B(high), .Q(held));
+endmodule
