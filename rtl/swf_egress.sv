@@ -8,7 +8,7 @@ module swf_egress
   input  logic             core_rst_n,
   input  logic             scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic             table_clearing,  // only the host egress has clock gates
+  input  logic             core_in_reset,   // only the host egress has clock gates
   // verilator lint_on UNUSEDSIGNAL
   // verilator lint_off UNUSEDSIGNAL
   input  logic             egress_down,    // the host egress never goes down
@@ -100,10 +100,9 @@ module swf_egress
   // READ DATA REGISTERS
   // The macro output is valid late in the cycle, so it goes straight into
   // registers beside the pins. A line egress loads them in every cycle, and the
-  // host egress through a clock gate. That gate is also open while the address table
-  // clears, which starts in reset, so that the reset value is taken at the clock edges
-  // even where core_rst_n has no falling edge. The registers keep their own load
-  // condition, since the gate is open for that longer than the reset.
+  // host egress through a clock gate, with no hold path. That gate is also open in
+  // reset, so that the reset value is taken at the clock edges even where core_rst_n
+  // has no falling edge.
   logic [1:0]       read_load;
   logic [1:0][63:0] read_data;
 
@@ -113,18 +112,21 @@ module swf_egress
     if (PORT == HOST_PORT) begin : g_gated
       swf_clock_gate u_read_gate (
         .clock       (clk_core),
-        .enable      (read_load[c] || table_clearing),
+        .enable      (read_load[c] || core_in_reset),
         .test_enable (scan_en),
         .gated_clock (read_clock)
       );
     end else begin : g_free
+      logic unused_load;
+
+      assign unused_load = read_load[c];
       assign read_clock = clk_core;
     end
 
     always_ff @(posedge read_clock or negedge core_rst_n) begin
       if (!core_rst_n) begin
         read_data[c] <= '0;
-      end else if (read_load[c]) begin
+      end else begin
         read_data[c] <= macro_rdata[c];
       end
     end

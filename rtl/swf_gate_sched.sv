@@ -9,7 +9,7 @@ module swf_gate_sched
   input  logic             clk_core,
   input  logic             core_rst_n,
   input  logic             scan_en,
-  input  logic             table_clearing,
+  input  logic             core_in_reset,
   input  logic             cycle_start_pulse,
   input  logic             enable,
   input  logic [4:0]       length,
@@ -29,16 +29,15 @@ module swf_gate_sched
   // GATE LIST
   gate_entry_t [GATE_LIST_DEPTH-1:0] list;
 
-  // Each entry has its own clock gate. The gates are also open while the address table
-  // clears, which starts in reset, so that a simulation that starts in reset, with no
-  // falling edge of core_rst_n, clears the entries at the clock edges. The entries keep
-  // their own load condition, since the gate is open for that longer than the reset.
+  // Each entry has its own clock gate, so the entries need no hold path. The gates are
+  // also open in reset, so that a simulation that starts in reset, with no falling edge of
+  // core_rst_n, clears the entries at the clock edges.
   for (genvar e = 0; e < GATE_LIST_DEPTH; e++) begin : g_entry
     logic entry_clock;
 
     swf_clock_gate u_entry_gate (
       .clock       (clk_core),
-      .enable      ((entry_write && entry_index == 4'(e)) || table_clearing),
+      .enable      ((entry_write && entry_index == 4'(e)) || core_in_reset),
       .test_enable (scan_en),
       .gated_clock (entry_clock)
     );
@@ -46,7 +45,7 @@ module swf_gate_sched
     always_ff @(posedge entry_clock or negedge core_rst_n) begin
       if (!core_rst_n) begin
         list[e] <= '0;
-      end else if (entry_write && entry_index == 4'(e)) begin
+      end else begin
         list[e] <= entry_data;
       end
     end

@@ -28,10 +28,7 @@ module swf_lookup (
   output logic [63:0]      table_rdata,
 
   // AGING
-  input  logic [15:0]      age_period,
-
-  // CLEARING
-  output logic             table_clearing
+  input  logic [15:0]      age_period
 );
 
   // TYPES
@@ -263,7 +260,8 @@ module swf_lookup (
     end
 
     // The write-back data waits here until the table is free. No command can
-    // load it meanwhile, because commands wait for the write-back. The gate is
+    // load it meanwhile, because commands wait for the write-back. The gate opens
+    // on exactly the four loads below, so the last one needs no condition. It is
     // open in reset through clearing, which resets high.
     logic write_data_clock;
 
@@ -283,7 +281,7 @@ module swf_lookup (
         way_write_data[way] <= table_wdata;
       end else if (stage3_operation == LEARN) begin
         way_write_data[way] <= {2'b11, stage3_port, stage3_key};
-      end else if (stage3_operation == AGE) begin
+      end else begin
         way_write_data[way] <= {way_entry[way].recent, 1'b0, way_entry[way].port, way_entry[way].key};
       end
     end
@@ -437,8 +435,6 @@ module swf_lookup (
       end
     end
   end
-
-  assign table_clearing = clearing;
 
   // AGING
   // The countdown restarts at once when AGE_PERIOD is lowered below it, so a

@@ -7,7 +7,7 @@ module swf_parser
   input  logic         clk_core,
   input  logic         core_rst_n,
   input  logic         scan_en,
-  input  logic         table_clearing,
+  input  logic         core_in_reset,
   input  logic         in_valid,
   input  word_t        in_word,
   output logic         in_read,
@@ -383,14 +383,13 @@ module swf_parser
   // HEAD WORD
   // The head loads only while a word waits in IDLE or while the source address is
   // still to come, and it holds through the rest of the frame. This gate and the tag
-  // gate below are also open while the address table clears, which starts in reset, so
-  // that the reset values are taken at the clock edges even where core_rst_n has no
-  // falling edge.
+  // gate below are also open in reset, so that the reset values are taken at the clock
+  // edges even where core_rst_n has no falling edge.
   logic head_clock;
 
   swf_clock_gate u_head_gate (
     .clock       (clk_core),
-    .enable      ((in_valid && (state == IDLE || source_pending)) || table_clearing),
+    .enable      ((in_valid && (state == IDLE || source_pending)) || core_in_reset),
     .test_enable (scan_en),
     .gated_clock (head_clock)
   );
@@ -413,7 +412,7 @@ module swf_parser
 
   swf_clock_gate u_tag_gate (
     .clock       (clk_core),
-    .enable      (state == HEADER || table_clearing),
+    .enable      (state == HEADER || core_in_reset),
     .test_enable (scan_en),
     .gated_clock (tag_clock)
   );

@@ -5,7 +5,7 @@ module swf_regs
   input  logic                          clk_core,
   input  logic                          core_rst_n,
   input  logic                          scan_en,
-  input  logic                          table_clearing,    // core reset and the table clear after it
+  input  logic                          core_in_reset,
 
   // REQUESTS FROM THE CONTROL PORT
   input  logic                          request_valid,
@@ -188,16 +188,13 @@ module swf_regs
   end
 
   // CONFIGURATION WRITES
-  // Every clock gate of this block is also open while the address table clears, which
-  // starts in reset. A simulation that starts in reset sees no falling edge of core_rst_n,
-  // and the gated registers then take their reset values at the clock edges, as the others
-  // do. The reset itself is kept out of the enables, where the gate's latch would sample it
-  // as it falls at any time.
+  // Every clock gate of this block is also open in reset, so that a simulation that starts
+  // in reset, with no falling edge of core_rst_n, applies the resets at the gated edges.
   logic write_clock;
 
   swf_clock_gate u_write_gate (
     .clock       (clk_core),
-    .enable      (write_start || table_clearing),
+    .enable      (write_start || core_in_reset),
     .test_enable (scan_en),
     .gated_clock (write_clock)
   );
@@ -329,7 +326,7 @@ module swf_regs
 
   swf_clock_gate u_table_gate (
     .clock       (clk_core),
-    .enable      (write_start || command_finish || table_clearing),
+    .enable      (write_start || command_finish || core_in_reset),
     .test_enable (scan_en),
     .gated_clock (table_clock)
   );
@@ -395,7 +392,7 @@ module swf_regs
 
     swf_clock_gate u_count_gate (
       .clock       (clk_core),
-      .enable      (|count_add[p] || table_clearing),
+      .enable      (|count_add[p] || core_in_reset),
       .test_enable (scan_en),
       .gated_clock (count_clock)
     );
@@ -476,7 +473,7 @@ module swf_regs
 
   swf_clock_gate u_response_gate (
     .clock       (clk_core),
-    .enable      (start || counter_capture || table_clearing),
+    .enable      (start || counter_capture || core_in_reset),
     .test_enable (scan_en),
     .gated_clock (response_clock)
   );
@@ -487,15 +484,20 @@ module swf_regs
       response_code <= OKAY;
     end else begin
       if (start) begin
-        response_rdata <= read_word;
         response_code <= listed ? OKAY : DECERR;
       end
 
       if (counter_wait && turn_start) begin
         response_rdata[LOW_BITS-1:0] <= counter_low[counter_port][counter_index];
+      end else if (start) begin
+        response_rdata[LOW_BITS-1:0] <= read_word[LOW_BITS-1:0];
       end
+
+      // The upper bits load on exactly the gate's enable.
       if (counter_capture) begin
         response_rdata[31:LOW_BITS] <= {ring_sum[counter_port][counter_index], response_rdata[31:LOW_BITS+1]};
+      end else begin
+        response_rdata[31:LOW_BITS] <= read_word[31:LOW_BITS];
       end
     end
   end

@@ -9,6 +9,7 @@ module swf_reset_ctrl (
   input  logic [3:0] clock_lost,        // rx0, rx1, rx2, tx
   input  logic [3:0] port_reset_bits,
   output logic       core_rst_n,
+  output logic       core_in_reset,
   output logic       cfg_rst_n,
   output logic [3:0] port_reset,
   output logic       cycle_start_pulse
@@ -28,6 +29,14 @@ module swf_reset_ctrl (
     .scan_mode   (scan_mode),
     .reset_out_n (cfg_rst_n)
   );
+
+  // RESET WINDOW OF THE CLOCK GATES
+  // The clock gates in front of registers with a reset open on this, so that a simulation that starts
+  // in reset, with no falling edge of core_rst_n, still applies those resets at the gated edges. A gate
+  // latch can go metastable when the reset asserts, which is harmless only because every register
+  // behind such a gate is cleared by the same reset. The release is a timed path, closed by the first
+  // rising edge after it.
+  assign core_in_reset = ~core_rst_n;
 
   // PORT RESET REQUESTS
   // The raw reset pin sets the requests at once, so the port domains are reset without

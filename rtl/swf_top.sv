@@ -136,6 +136,7 @@ module swf_top (
 
   // RESETS AND CLOCK MONITORS
   logic       core_rst_n;
+  logic       core_in_reset;
   logic       cfg_rst_n;
   logic [3:0] clock_lost;                 // rx0, rx1, rx2, tx
   logic [3:0] port_reset_bits;
@@ -152,6 +153,7 @@ module swf_top (
     .clock_lost        (clock_lost),
     .port_reset_bits   (port_reset_bits),
     .core_rst_n        (core_rst_n),
+    .core_in_reset     (core_in_reset),
     .cfg_rst_n         (cfg_rst_n),
     .port_reset        (port_reset),
     .cycle_start_pulse (cycle_start_pulse)
@@ -209,7 +211,6 @@ module swf_top (
   logic [3:0]                port_in_reset;
   logic [3:0]                saf_mode;
   logic [3:0][7:0][1:0]      count_add;
-  logic                      table_clearing;
 
   swf_cfg u_cfg (
     .cfg_clock        (cfg_clock),
@@ -246,7 +247,7 @@ module swf_top (
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
     .scan_en          (scan_en),
-    .table_clearing   (table_clearing),
+    .core_in_reset    (core_in_reset),
     .request_valid    (request_valid),
     .request_write    (request_write),
     .request_address  (request_address),
@@ -399,7 +400,7 @@ module swf_top (
       .clk_core        (clk_core),
       .core_rst_n      (core_rst_n),
       .scan_en         (scan_en),
-      .table_clearing  (table_clearing),
+      .core_in_reset   (core_in_reset),
       .in_valid        (in_valid[p]),
       .in_word         (in_word[p]),
       .in_read         (in_read[p]),
@@ -461,8 +462,7 @@ module swf_top (
     .table_wdata   (table_wdata),
     .table_done    (table_done),
     .table_rdata   (table_rdata),
-    .age_period    (age_period),
-    .table_clearing (table_clearing)
+    .age_period    (age_period)
   );
 
   // GATE SCHEDULERS
@@ -476,7 +476,7 @@ module swf_top (
       .clk_core          (clk_core),
       .core_rst_n        (core_rst_n),
       .scan_en           (scan_en),
-      .table_clearing    (table_clearing),
+      .core_in_reset     (core_in_reset),
       .cycle_start_pulse (cycle_start_pulse),
       .enable            (gate_enable[p]),
       .length            (gate_length[p]),
@@ -570,7 +570,7 @@ module swf_top (
       .clk_core          (clk_core),
       .core_rst_n        (core_rst_n),
       .scan_en           (scan_en),
-      .table_clearing    (table_clearing),
+      .core_in_reset     (core_in_reset),
       .egress_down       (egress_down[p]),
       .in_valid          (out_valid[p]),
       .in_word           (out_word[p]),
