@@ -21,6 +21,12 @@ keep = ["ports", "pins", "pin_order", "outline"]
 figure = "power_mw"
 max = 46.0
 
+# 10% below release 1.1's 41,715 placed standard cells without fill. The command's count takes in the spare cells, so
+# the bound is held with them, and make cell-classes gives the count without them.
+[[goal]]
+figure = "placed_cells"
+max = 37500
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
