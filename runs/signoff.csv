@@ -31,3 +31,19 @@ swf_1_1,setup_slack_ns,0.769195
 swf_1_1,synth_cells,31004
 swf_1_1,timed_endpoints,44790
 swf_1_1,wire_length_um,3.51942e+06
+swf_1_2,bench_cut_through_ns,140
+swf_1_2,bench_decision_cycles,18
+swf_1_2,bench_recovery_ns,613
+swf_1_2,cell_area_um2,858037
+swf_1_2,core_area_um2,3.58094e+06
+swf_1_2,die_area_um2,3.64225e+06
+swf_1_2,excepted_endpoints,2296
+swf_1_2,exceptions,14
+swf_1_2,hold_slack_ns,0.085605
+swf_1_2,max_delays_ns,7.5
+swf_1_2,period_ns,7.5
+swf_1_2,power_mw,35.4866
+swf_1_2,setup_slack_ns,0.809421
+swf_1_2,synth_cells,28644
+swf_1_2,timed_endpoints,44956
+swf_1_2,wire_length_um,3.76215e+06
