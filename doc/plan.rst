@@ -470,8 +470,8 @@ design review's finding that a transmit reset in the setup window of a ``tx_clk`
 a frame without ``txN_error``. A later change to the RTL needs a reason from a report, a review or
 a failing test.
 
-Release 1.1 changes the RTL as an ECO on the released layout, and ``rtl/`` stays as released. Its
-changes are the patch ``eco/rtl.patch``, which make applies to a copy. The reason is the open item
+Release 1.1 changed the RTL as an ECO on the released layout, with ``rtl/`` left as released and its
+changes kept as a patch that make applied to a copy (commit fb682e2). The reason is the open item
 of 1.0 that the first stage sampling the transmit reset request fed the frame-start logic, and
 the project's synchronizer check then found the same fault at ``reset_seen`` in the control slave.
 The transmit port has a third request stage, and the second one holds off frame starts and hides
@@ -479,6 +479,13 @@ the buffer from the unpacker. The control slave clears its request lines through
 At the pins, a frame may now start one ``tx_clk`` edge later in a transmit reset and the transmit
 domain leaves reset one edge later, while the stomp comes at the same edge as in 1.0 (interface
 note, section Resets and lost clocks).
+
+Release 1.2 changes the RTL for the power record of release 1.1 (run record *Power and cells of release 1.1*),
+without a change of function. Clock gates stand in front of the register groups that hold their value, and each
+gate in front of registers with a reset also opens while the core is in reset (``core_in_reset``), so that the
+simulator, which sees no falling reset edge when a run starts in reset, applies the reset at the clock edges, and
+the registers need no hold path. The 1.1 patches are now part of ``rtl/`` and ``tb/``, and ``make rtl-proof`` proves
+the RTL equal to that of 1.1 (record *Clock gating of release 1.2*).
 
 Sizing
 ------
@@ -494,6 +501,9 @@ SRAM test and mask pins and at the registers without a reset, and 271 port buffe
 takes out about 2,200 of the buffers that synthesis placed. No depth from 4 to 16 brings the
 routed figure near 31,000. The causes of each class are traced in the run record *Standard cells
 by class*.
+
+Release 1.2 synthesizes to 28,644 standard cells, fewer than 1.1 because the gated registers have no hold paths,
+and its layout holds 36,349 without fill and spare cells (run record *Standard cells by class*).
 
 The size check of the specification's limits bounds the block at 62,000 cells. That figure is a
 ceiling at twice the planned count, because synthesis settings alone move the count by about half.
@@ -568,8 +578,9 @@ cells of release 1.1* measured where they went, and each fix below is made at it
    * - 5,947 flops on free-running clocks, 5,829 of which load a new value in under 10% of the cycles, draw
        32.9 mW at their clock pins (two thirds of the 51.3 mW)
      - clock gates in the RTL on the register groups that hold their value, behind ``swf_clock_gate`` with
-       ``scan_en`` as test enable, enables from the load conditions that the RTL already has
-     - about 12 mW for the 2,234 flops gated
+       ``scan_en`` as test enable, enables from the load conditions that the RTL already has; a gate in front of
+       registers with a reset also opens while the core is in reset, so that its registers need no hold path
+     - about 12 mW for the 2,234 flops gated, and about 2,100 cells of hold paths
    * - timing-driven placement kept the buffers of its trial repair, 6,600 ``rebuffer`` cells of which none sat on
        a path with less than 0.5 ns of slack
      - placement judges with the repair but keeps none of it, and the repairs after placement buffer what the
@@ -590,15 +601,16 @@ cells of release 1.1* measured where they went, and each fix below is made at it
      - leaves at 80 ps and 8 sinks, since the SRAMs have their own branch
      - about 450 cells and 1 mW
    * - tie cells at the SRAM mask pins reach 40 um, which leaves 3.8 pins to a tie cell
-     - left as it is (the saving is under 100 cells)
-     - none
+     - a reach of 100 um, so that 8 neighbouring pins of one level share a tie cell
+     - about 80 cells
 
 The goals of 1.2 are the project's own, beside the specification's limits: at most 46.0 mW on the sign-off
 workload at the typical corner (10% below 1.1), at most 37,500 placed standard cells without fill and spare cells
 (10% below 1.1's 41,715), and every target of the specification met as in 1.1. The power goal is a ``[[goal]]`` of
-the sign-off configuration. Sign-off has no figure of placed cells, so ``make cell-classes`` counts them.
+the sign-off configuration, and so is the cell goal, on sign-off's count of placed cells, which takes in the
+spare cells. ``make cell-classes`` gives the count without them.
 
-A new set of base layers also carries spare cells for later metal-only fixes: 25 groups of 16 cells (two scan
+A new set of base layers also carries spare cells for later metal-only fixes: groups of 16 cells (two scan
 flops with reset, two-input NAND, NOR, AND, OR, a mux, an XOR, two inverters, two buffers and four tie cells), named
 ``spare_*``, about 1% of the cells. Groups are placed by query over the core in proportion to the logic, with
 groups in reach of every transmit port's write-side registers and pins, so that a synchronous clear of a transmit
@@ -608,8 +620,13 @@ the scan chains.
 Release
 -------
 
+Release 1.2 is a new layout of the 1.1 function with the clock gates above, built by ``make signoff`` from the
+committed files with ``signoff/swf_1_2.toml`` as its configuration. That configuration holds the outline, pins,
+pin shapes and pin order to those of the 1.1 final layout, which ``make release RELEASE=1.1`` builds from its release
+commit, and carries the goals of this section. The README gives its figures against 1.1.
+
 Release 1.1 is the layout of release 1.0 with the ECO stage ``flow/rtl_eco.tcl`` applied to its
-routed database, and ``make signoff`` builds it from the committed files with
+routed database, and that commit's ``make signoff`` builds it from its committed files with
 ``signoff/swf_1_1.toml`` as its configuration. The README gives its figures and the changes at the
 pins, and the run record *Release 1.1 ECO* the patch and its frozen figures.
 

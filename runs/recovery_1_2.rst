@@ -22,12 +22,14 @@ Run                       Change against the row above                          
                           global route
 ``tree_slew_taps``        leaves aimed at 80 ps: too few tree nets ahead of the         -       -      -      -
                           registers for the taps, the stage stopped
-``release_1_2``           SRAM branch from the trunk end in place of the taps           38,574  1.124  0.098  0
+``sram_branch``           SRAM branch from the trunk end in place of the taps           38,574  1.124  0.098  0
+``release_1_2``           gates opened by the core reset, no hold paths behind them;    36,349  1.072  0.084  0
+                          SRAM tie cells reaching 100 um
 ========================  ============================================================  ======  =====  =====  ========
 
-Cells are placed standard cells without fill and without the 400 spare cells, counted by ``make cell-classes`` for
-``release_1_2`` and by a count of instance names in the router for the trial runs (which reads 10 more on
-``release_1_2``). Setup is the functional mode at the slow corner and hold the worst of both modes at the fast corner,
+Cells are placed standard cells without fill and without the spare cells (400, and 368 in ``release_1_2``), counted by
+``make cell-classes`` for ``sram_branch`` and ``release_1_2`` and by a count of instance names in the router for the
+trial runs (which reads 10 more on ``sram_branch``). Setup is the functional mode at the slow corner and hold the worst of both modes at the fast corner,
 from the final stage's reports (ns).
 
 - **Trial repair kept by placement.** Timing-driven global placement kept the buffers of its trial repair, 6,617 of
@@ -59,7 +61,7 @@ from the final stage's reports (ns).
 Power
 -----
 
-The whole sign-off run of ``release_1_2`` (``signoff run signoff/swf_1_2.toml``, folder ``build/signoff-main1``) gave
+The whole sign-off run of ``sram_branch`` (``signoff run signoff/swf_1_2.toml``, folder ``build/signoff-main1``) gave
 35.72 mW on the workload at the typical corner, against 51.33 mW for 1.1 and the goal of 46.0 mW. Every check but
 ``record`` passed in that run, and ``record`` failed only because ``runs/signoff.csv`` had no row for the new
 configuration yet. The groups come from ``make records-power`` on that run, with the scripts of the 1.1 record::
@@ -81,6 +83,11 @@ port buffers                      0.12      0.17       +0.05
 **total**                        51.33     35.72      -15.61
 ============================  ========  ========  ==========
 
+The whole sign-off run of ``release_1_2`` on a clean clone of c8b47f4 gave 35.49 mW (record *Whole sign-off on the
+routed layout*, section Release 1.2): register clock pins 21.75 mW, tree cells 9.14 mW, registers beyond the clock
+edge 1.92 mW, and the rest as in the table. The gates that now open in reset have no hold paths behind them, which
+took cells but left the power where it was.
+
 The 83 new gates took 12.3 mW off the register clock pins, and the tree, with fewer leaves to drive on free-running
 nets and fewer levels, 5.3 mW. The registers' power beyond the clock edge rose by 1.5 mW, which we have not traced.
 ``clk_core`` still draws 86% (30.9 mW). ``u_regs`` (5.3 mW) and the egress read registers are
@@ -89,13 +96,13 @@ the largest ungated groups left, as the gating record lists.
 The cell goal
 -------------
 
-The goal is at most 37,500 placed standard cells without fill and spares, 10% below 1.1. ``release_1_2`` has 38,574
-(``runs/cells.rst``, ``make cell-classes``), 7.5% below 1.1. Three attempts followed the fixes above:
+The goal is at most 37,500 placed standard cells without fill and spares, 10% below 1.1. ``sram_branch`` had 38,574,
+7.5% below 1.1, and three attempts followed:
 
 ========================  =============================================================  ======  =====  ========
 Run                       Attempt                                                        Cells   Setup  Overflow
 ========================  =============================================================  ======  =====  ========
-``release_1_2``           the fixes at their causes (table above)                        38,574  1.124  0
+``sram_branch``           the fixes at their causes (table above)                        38,574  1.124  0
 ``synth_buffers_out``     synthesis's 1,914 buffers taken out before placement, so that  -       0.860  5
                           repair buffers the nets by location
 ``synth_buffers_ties``    the same, with SRAM tie cells reaching 100 um and a placement  38,779  1.207  0
@@ -103,14 +110,19 @@ Run                       Attempt                                               
 ``ties_density_60``       SRAM tie cells reaching 100 um alone                           38,838  1.177  0
 ``ties_density_65``       the same at a placement density of 0.65                        38,473  0.830  0
 ``ties_density_70``       the same at 0.70                                               -       -      1
+``release_1_2``           gated registers without hold paths (RTL), with SRAM tie cells  36,349  1.072  0
+                          reaching 100 um
 ========================  =============================================================  ======  =====  ========
 
 - Taking out the synthesis buffers let repair put back more than it saved (load and fanout buffers rose by about 800),
   and at the stock density a channel mouth of the east column overflowed.
 - A reach of 100 um halves the tie cells at the SRAM mask pins (170 to 90), but each change of placement moves the
-  repair and hold counts by about 300 cells, so no run came near the goal.
-- The largest remaining cause is in the RTL. The gated registers keep their own load condition behind the gate,
-  because the gates stay open while the address table clears after a core reset (record *Clock gating of release
-  1.2*). A first version without those hold paths synthesized to 28,522 cells where 1.2 has 30,790.
+  repair and hold counts by about 300 cells, so the flow alone came no nearer than 38,473.
+- The cause that remained was in the RTL. The gated registers kept their own load condition behind the gate,
+  because the gates stayed open while the address table cleared after a core reset. They now open while the core is
+  in reset and close from the first edge after it, so 985 more gated flops take their data at every gated edge
+  (record *Clock gating of release 1.2*). Synthesis fell from 30,790 to 28,644 cells and the layout to 36,349,
+  12.9% below 1.1, which meets the goal. Sign-off's own count, spare cells included, is 36,717 (goal ``placed_cells``).
 
-Not run here: the sign-off command on any layout but ``release_1_2``, and power on any layout but ``release_1_2``.
+Not run here: the sign-off command on the trial layouts, and power on any layout but ``sram_branch`` and
+``release_1_2``.

@@ -29,8 +29,9 @@ stages_1_2,2026-12-24,uncommitted,final,1.026,0.000,clk_core,0.063,0,0,889223,51
 gated_taps,2026-12-24,uncommitted,final,0.810,0.000,clk_core,0.049,0,0,887423,51
 tree_slew_taps,2026-12-24,uncommitted,clock tree,-,-,-,-,-,-,-,-
 synth_buffers_out,2026-12-24,uncommitted,global route,0.860,0.000,clk_core,0.060,5,-,-,-
-release_1_2,2026-12-24,328210e,final,1.124,0.000,clk_core,0.098,0,0,878116,51
+sram_branch,2026-12-24,328210e,final,1.124,0.000,clk_core,0.098,0,0,878116,51
 ties_density_70,2026-12-24,uncommitted,global route,-,-,-,-,1,-,-,-
 synth_buffers_ties,2026-12-24,uncommitted,final,1.207,0.000,clk_core,0.074,0,0,-,51
 ties_density_60,2026-12-24,uncommitted,final,1.177,0.000,clk_core,0.088,0,0,880322,51
 ties_density_65,2026-12-24,uncommitted,final,0.830,0.000,clk_core,0.093,0,0,875047,50
+release_1_2,2026-12-24,c8b47f4,final,1.072,0.000,clk_core,0.084,0,0,852028,50

@@ -1,6 +1,25 @@
 Whole sign-off on the routed layout
 ===================================
 
+Release 1.2
+-----------
+
+``SIGNOFF_ARGS=--record make signoff`` on a clean clone of commit c8b47f4 (a fresh build folder, no shared folder
+beside it, so the lock check had nothing to compare) built the 1.2 layout from the committed files, release 1.1 from
+its release commit for the frozen check, and ran ``signoff/swf_1_2.toml`` with ``--record``. It took 53 minutes, 36 of
+them in the sign-off command (DRC 2,183 s with other runs on the machine), and ended::
+
+    make signoff: 9 passed, 0 failed; SIGNOFF PASS swf_1_2: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Its steps: layout 172 s, release 1.1 370 s, sign-off 2,189 s, scan shift on the final netlist (8 of 8 chains) 37 s,
+four-state reset check 1 s, clock report 179 s, stop-restart 156 s (20 seeds on the RTL and 20 on the netlist, 400
+stops each, no loss, worst recovery 616 ns), synchronizer check 9 s, RTL proof against 1.1 58 s. Setup +0.809 ns,
+hold +0.086 ns, clock skew in the shift mode 0.598 ns, IR drop 0.10%, power 35.5 mW, 36,717 placed cells with the
+spare cells. The final DEF of that run is byte for byte the one in ``build/flow`` of the tree at the same commit.
+
+An earlier whole run on the layout before the gates opened by the core reset (``sram_branch``, folder
+``build/signoff-main1``) passed every check but ``record``, which had no row for the new configuration yet.
+
 Release 1.1
 -----------
 
