@@ -205,7 +205,8 @@ Review of release 1.2
 
 Release 1.2 was laid out again to recover power and cells. The findings below come from that work. Each row gives
 the fix made in 1.2, or the reason that none was made, and the run or check that shows it. Layout figures of 1.2
-are those of ``release_1_2``.
+are those of ``release_1_2``, the final layout of commit c8b47f4, and sign-off figures those of the whole sign-off
+run of that layout in a clean clone of the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -222,31 +223,43 @@ are those of ``release_1_2``.
        of slack.
      - medium
      - Placement judges with the repair but keeps none of it, and the repairs after placement buffer what the
-       limits and timing need. ``release_1_2`` holds 1,304 ``rebuffer`` cells.
+       limits and timing need. ``release_1_2`` holds 1,153 ``rebuffer`` cells.
      - ``make cell-classes`` (run record *Standard cells by class*), sign-off ``slack``
    * - W2
      - The SRAMs, clocked with the registers, need 0.34 to 0.41 ns of input hold at the fast corner. Hold repair
        put 1,373 delay cells on their inputs in 1.1.
      - medium
-     - The SRAMs are clocked from a branch of their own at the end of the ``clk_core`` trunk, 0.33 to 0.39 ns
-       ahead of the registers at the fast corner. ``release_1_2`` holds 473 hold buffers in all, 146 of them on
-       chains that end at SRAM inputs. The clock report now measures skew over the registers alone and holds the
-       SRAM taps to a lead window of their own. This is a weakness of the check. With the SRAM clock pins counted,
-       ``clk_core`` spreads 1.06 ns at the slow corner (1.26 to 2.32 ns) and 0.43 ns at the fast corner, against
-       the 0.6 ns bound, and the lead is paid from the setup slack of the SRAM input paths.
+     - The SRAMs are clocked from a branch of their own at the end of the ``clk_core`` trunk, up to 0.36 ns ahead
+       of the registers' mean arrival at the fast corner and 0.78 ns at the slow corner. ``release_1_2`` holds 482
+       hold buffers in all, 170 of them on chains that end at SRAM inputs. The clock report now measures skew over
+       the registers alone and holds the SRAM taps to a lead window of their own. This is a weakness of the check.
+       With the SRAM clock pins counted, ``clk_core`` spreads 0.89 ns at the slow corner (1.24 to 2.12 ns) and
+       0.45 ns at the fast corner (0.61 to 1.07 ns), against the 0.6 ns bound, and the lead is paid from the setup
+       slack of the SRAM input paths.
      - ``make clock-report`` (SRAM lead at most 1.6 ns slow and 0.8 ns fast), sign-off ``slack`` and ``clocks``
    * - W3
      - The bench starts with ``rst_core_n`` already low. The simulator sees no falling edge of the core reset and
        applies the asynchronous resets only at clock edges, so registers behind a gate that was closed in reset
        were never cleared, and ``saf_limit`` read 0 in place of 4. A first fix put the reset into the gate
-       enables, and the synchronizer check failed on all 49 such gates.
+       enables, and the synchronizer check failed on all 49 such gates. A second fix opened the gates while the
+       address table cleared (``table_clearing``, 256 cycles after the reset), so the registers behind them were
+       clocked without a load after the release and had to keep their hold paths. Synthesis then gave 30,790
+       cells.
      - medium
-     - The gates in front of registers with a reset also open while the address table clears
-       (``table_clearing``). Those registers keep their hold paths, and synthesis gives 30,790 cells where the
-       first RTL of 1.2 gave 28,522, about 2,200 more. The cost comes from the simulator's handling of a reset
-       that is low from time zero, not from the silicon. It is kept in 1.2 because the bench is held equal to
-       that of 1.1.
-     - ``registers`` run, ``make rtl-proof``, ``make check-sync-stages``
+     - The 49 gates in front of registers with a reset open on ``core_in_reset``, the core reset synchronizer's
+       output inverted, so the window ends with the reset and each gate closes from the first edge after the
+       release. 985 more gated flops lost their hold paths (1,489 of the 2,234), and synthesis gives 28,644
+       cells. A gate latch now samples a reset that asserts at any time. The synchronizer check passes such a
+       latch only when every register behind the gate is cleared by the same reset, and its failing case
+       (a gate that also clocks a register without a reset) must fail while its twin passes. ``make rtl-proof``
+       makes two claims against 1.1: register by register on a held copy whose ``core_in_reset`` is tied to 0,
+       and the design as it is from reset at the 125 outputs and the 2,820 macro pins. This is a weakness of the
+       proof. The register-by-register claim is made on the held copy, not on the design, which differs from 1.1
+       at 857 data pins while their clear is asserted. The claim on the design sees only its outputs and macro
+       pins, and whether each gate's registers share its reset rests on the synchronizer check of the netlist.
+     - ``registers`` run, ``make rtl-proof`` and ``make rtl-proof-fails``, ``make check-sync-stages`` and
+       ``make check-sync-stages-fails`` (run record *Clock gating of release 1.2*), ``sync-stages`` and
+       ``rtl-proof`` steps of the clean sign-off run
    * - W4
      - After the repair on the first whole global route, a second whole route overflowed by one track at gcells
        that a macro edge half covers.
@@ -256,13 +269,32 @@ are those of ``release_1_2``.
        columns overflowed by one track at 0.25.
      - global route stage of ``release_1_2`` (no overflow), sign-off ``routing``
    * - W5
-     - The project's goal of at most 37,500 placed standard cells without fill and spare cells was missed.
-       ``release_1_2`` holds 38,574 (41,715 in 1.1).
+     - The project's goal of at most 37,500 placed standard cells without fill and spare cells was missed by the
+       earlier 1.2 layout, which held 38,574 (41,715 in 1.1).
      - low
-     - None kept. Three attempts were made. The flow fixes of W1, W2 and the fanout trees gave 38,574. Taking
-       synthesis's 1,914 buffers out before placement was worse, 38,779 at a placement density of 0.60 with
-       shared macro ties, and one run at the stock density overflowed in global routing. A placement density of
-       0.65 with SRAM tie cells reaching 100 um (SRAM high ties from 170 to 90) gave 38,473, within the run-to-run
-       spread of about 300 cells. The goal is the project's own, and the power goal is met (35.7 mW against
-       46.0 mW).
-     - ``make cell-classes``
+     - Met. The flow fixes of W1, W2 and the fanout trees gave 38,574, and three attempts on the flow came no
+       nearer than 38,473 (synthesis buffers taken out, SRAM tie cells reaching 100 um, placement densities of
+       0.60 to 0.70), within the run-to-run spread of about 300 cells. The cause that remained was the hold paths
+       of W3. With the gates opened by the core reset and the SRAM tie cells reaching 100 um, ``release_1_2``
+       holds 36,349 standard cells without spares, 12.9% below 1.1, and 368 spare cells in 23 groups.
+     - ``make cell-classes`` (run record *Standard cells by class*), sign-off ``goals`` (36,717 placed cells
+       with the spares, clean sign-off run)
+   * - W6
+     - The floorplan check and the scan shift check counted every flop outside the chains as unchained. The spare
+       flops, which wait off the chains for a metal-only fix, were reported as unchained, and a spare flop
+       stitched into a chain would have passed unnoticed.
+     - low
+     - Both checks leave the ``spare_*`` flops out of the unchained count and fail when a spare flop stands in a
+       chain. The floorplan check was seen to fail on a copy of the placed DEF in which a chained flop was
+       renamed as a spare. No such bad copy was run through the scan shift check.
+     - floorplan check, ``make scan-shift-final`` (eight chains passed in the clean sign-off run)
+   * - W7
+     - ``make handoff`` on ``release_1_2`` left in the hand-off folder the abstract of the earlier 1.2 layout. The
+       abstract is written by the slow model's session beside the model, under a rule without a recipe, so make
+       kept its old time and did not run the antenna step again. 67 pins carry antenna figures of the earlier
+       layout, although outline, pins and obstructions are the same.
+     - medium
+     - None in this round. The integration notes take their antenna figures from the antenna script run by hand
+       on the final DEF, and the abstract must be written again from the final layout before the views go to
+       the chip. No check compares the abstract's antenna figures with the layout it is handed off with.
+     - not covered

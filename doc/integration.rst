@@ -8,33 +8,42 @@ and registers are in the interface note (Saraburi-SWF interface), and the clocks
 (Saraburi-SWF plan).
 
 These notes describe release 1.2, a new layout of the 1.1 function made to recover power and cells (plan, section
-Power and area). It drops in for 1.1 at the chip. Figures of the block come from the hand-off of layout
-``release_1_2`` (``make handoff`` on ``build/flow``, final database md5 ``9428659168e76e4981376eac2f7b6b04``), from
-the whole sign-off run of the same layout (configuration ``swf_1_2``), and from the run record "Timing views at three
-corners". Each figure names its run.
+Power and area). It drops in for 1.1 at the chip. Figures of the block come from the final layout
+``release_1_2`` of commit c8b47f4 (``make handoff`` on ``build/flow``, final database md5
+``8bb333eaeb16646e704df7e1e7739767``), from the whole sign-off run of the same layout in a clean clone of c8b47f4
+(configuration ``swf_1_2``, called the clean sign-off run below), and from the run record "Timing views at three
+corners". The clean clone rebuilt the same final database, md5 for md5. Each figure names its run.
 
 Changes in release 1.2
 ----------------------
 
 - The outline, the signal and supply pins, their shapes and their order are those of 1.1. The sign-off's frozen
-  check holds ports, pins, pin order and outline to the 1.1 layout, and it passed on ``release_1_2``. The pin list is
-  equal to that of 1.1 byte for byte, and the abstract differs only in the antenna figures of 64 pins.
+  check holds ports, pins, pin order and outline to the 1.1 layout, and it passed in the clean sign-off run. The
+  pin list is equal to that of 1.1 byte for byte, and the abstract written from ``release_1_2`` differs only in the
+  antenna figures of 56 pins. The abstract that ``make handoff`` left in the hand-off folder is older (see Open items).
 - The SDC files hold the same clocks, budgets, exceptions, boundary and derates as in 1.1. Only the register named
   by ``-reference_pin`` differs, because the layout's mean clock arrival moved (see Constraints).
 - The function, the registers and the reset and clock rules at the pins are those of 1.1, so the interface note
-  applies unchanged. The RTL is proved equal to that of 1.1 register by register (``make rtl-proof``). Inside, 83
-  new clock gates (132 in all) stop the clock of 2,234 flops that hold their value.
-- The block draws 35.7 mW on the sign-off workload at the typical corner, where 1.1 drew 51.3 mW (sign-off
-  ``power`` on ``release_1_2``). It holds 38,574 placed standard cells without fill and spare cells (41,715 in 1.1).
+  applies unchanged. Inside, 83 new clock gates (132 in all) stop the clock of 2,234 flops that hold their value.
+  The 49 of them in front of registers with a reset also open while the core is in reset, and 1,489 of the gated
+  flops take their data at every gated edge. ``make rtl-proof`` makes two claims against the RTL of 1.1. A held
+  copy, in which the gates have no reset window, is proved equal register by register, and the design itself is
+  proved equal from reset at the 125 outputs and the 2,820 macro pins. The register-by-register claim
+  therefore covers a copy one line away from the design, not the design itself.
+- The block draws 35.5 mW on the sign-off workload at the typical corner, where 1.1 drew 51.3 mW (``power`` of
+  the clean sign-off run). It holds 36,349 placed standard cells without fill and spare cells (41,715 in 1.1), the
+  count of ``make cell-classes`` on ``release_1_2``.
 - The GDS, the netlist, the three timing models and the three SPEF files are new. The models were compared with
-  the block at every budgeted port and corner (see Timing model). Their port arcs moved by up to 1.1 ns at the slow
-  corner against 1.1, so the chip must be timed again with the new models.
+  the block at every budgeted port and corner (see Timing model). Their port arcs moved by up to 1.43 ns at the
+  slow corner against 1.1 (setup of ``cfg_wdata[23]`` to ``clk_cfg``), so the chip must be timed again with the new
+  models.
 - In the slow model three inputs present a different load: ``scan_en`` 3.0 fF (89.0 fF in 1.1) and ``rst_core_n``
-  3.0 fF (22.3 fF), since each now meets one buffer of its own tree, and ``clk_core`` 55.4 fF (36.9 fF).
-- The scan chains were stitched again. They hold the same 9,421 flops, now 1,177 or 1,178 to a chain with six
-  lockup latches (see Scan).
-- The layout carries 400 spare cells in 25 groups named ``spare_*`` for later metal-only fixes. Their inputs are
-  tied low, their outputs are open, and they are outside the scan chains.
+  3.0 fF (22.3 fF), since each now meets one buffer of its own tree, and ``clk_core`` 29.7 fF (36.9 fF). Every other
+  input is within 0.8 fF of 1.1 (``release_1_2``).
+- The scan chains were stitched again. They hold the same 9,421 flops, now 1,177 or 1,178 to a chain, with five
+  lockup latches as in 1.1 (see Scan).
+- The layout carries 368 spare cells in 23 groups named ``spare_*`` for later metal-only fixes, 46 of them flops.
+  Their inputs are tied low, their outputs are open, and they are outside the scan chains (``release_1_2``).
 
 The views against those of 1.1 (``make handoff`` of the 1.1 release commit on ``build/eco``):
 
@@ -46,14 +55,13 @@ The views against those of 1.1 (``make handoff`` of the 1.1 release commit on ``
    * - ``swf_pins.txt``
      - equal
    * - ``swf_top.lef``
-     - antenna figures new on 64 pins (see Antennas), and the outline, pin shapes, pin order, supply straps and
+     - antenna figures new on 56 pins (see Antennas), and the outline, pin shapes, pin order, supply straps and
        obstructions equal
    * - ``swf_func.sdc``, ``swf_shift.sdc``
      - equal but for the reference registers of the port delays (six in the functional file, one in the shift file)
    * - ``swf_top_slow.lib``, ``swf_top_typ.lib``, ``swf_top_fast.lib``
      - the same pins, directions and kinds of arc in each corner, with new delays, constraints, clock-tree paths and
-       pin loads. ``scan_out[6]`` is now timed from ``rx_clk0`` in place of ``rx_clk1``, because chain 6 now ends on a
-       flop clocked by ``rx_clk0``.
+       pin loads. Every output is timed from the same clock as in 1.1.
    * - ``swf_top.gds``, ``swf_top.v``, SPEF files
      - new
 
@@ -192,8 +200,8 @@ block.
 The chip's grid must cross the straps on TopMetal2 and join them through TopVia2. The block uses Metal1 to
 TopMetal1 itself, and the abstract blocks these layers over the whole die, so no chip wire may enter the block on
 them except at its pins. The specification allows 3% static drop on each rail for the chip and the block together.
-The block dropped at most 0.15% (1.80 mV on ``VSS``, 1.67 mV on ``VDD``) when fed at every TopMetal1 pin, at the
-35.7 mW of the workload (sign-off ``ir`` on ``release_1_2``), so the chip's grid has almost all of the allowance.
+The block dropped at most 0.10% (1.20 mV on ``VSS``, 0.95 mV on ``VDD``) when fed at every TopMetal1 pin, at the
+35.5 mW of the workload (``ir`` of the clean sign-off run), so the chip's grid has almost all of the allowance.
 
 Antennas
 --------
@@ -208,17 +216,19 @@ Almost every input meets a single buffer near its pin, and no input net reaches 
 ``scan_en`` did, and it now meets the first buffer of its tree like the others. The kit allows a cumulative metal
 area of 200 times the gate area on a net that reaches less than 0.16 um2 of diffusion (rules Ant.b and Ant.g), and
 20 times the gate area of vias (Ant.d). The smallest gate area on an input is 0.1807 um2, which allows 36.1 um2.
-The block's own wire on the input nets is at most 6.3 um2 (``clk_cfg``), except on ``clk_core``, whose pin reaches
-its first gates (1.89 um2) through 81.9 um2 of metal, mostly Metal5, and keeps 296 um2 in hand. The tightest input
-is ``host_out_tready``, where 33.2 um2 are left (``release_1_2``). In 1.1 it was ``rx2_data[4]``, with 33.3 um2.
+The block's own wire on the input nets is at most 6.2 um2 (``clk_cfg``), except on ``clk_core``, whose pin reaches
+its first gates (1.86 um2) through 20.5 um2 of metal and keeps 351 um2 in hand. The tightest input is
+``cfg_wdata[22]``, where 33.0 um2 are left. In 1.1 it was ``rx2_data[4]``, with 33.3 um2. These figures were
+summed from the final DEF of ``release_1_2`` by the hand-off's antenna script, run again by hand with its output
+outside the build folder, because the abstract in the hand-off folder is older (see Open items).
 
 The rule for the chip is therefore that an input net of the block may carry at most 33 um2 of metal, summed over all
 layers, before a diffusion of 0.16 um2 or more joins it. That is about 160 um of minimum-width wire on Metal2 to
 Metal5. A longer net needs a diode (``sg13g2_antennanp``, 2.0 um2 of diffusion) next to the block's pin, or its driver
 joined on a layer no higher than the block's pin. The kit's antenna deck counts a driver anywhere on the net, even
 one that only a higher metal joins, so it passes some nets that break this rule, and the chip's own check must not
-rest on it alone. Every output pin has its driver's diffusion (0.71 um2), so nets driven by the block need nothing
-beyond the chip's usual rules.
+rest on it alone. Every output pin has its driver's diffusion (at least 0.71 um2), so nets driven by the block need
+nothing beyond the chip's usual rules.
 
 Clocks and resets
 -----------------
@@ -232,36 +242,36 @@ Clocks and resets
      - Mean insertion, fast (ns)
    * - ``clk_core``
      - 7.5 ns
-     - 1.324 (1.622)
-     - 0.578 (0.708)
+     - 1.319 (1.622)
+     - 0.577 (0.708)
    * - ``clk_cfg``
      - 15.0 ns
-     - 1.568 (1.724)
-     - 0.677 (0.751)
+     - 1.474 (1.724)
+     - 0.637 (0.751)
    * - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
      - 7.999 ns
-     - 1.087, 0.872, 0.965 (0.886, 0.822, 0.721)
-     - 0.470, 0.379, 0.415 (0.385, 0.356, 0.308)
+     - 0.899, 0.813, 0.862 (0.886, 0.822, 0.721)
+     - 0.394, 0.352, 0.367 (0.385, 0.356, 0.308)
    * - ``tx_clk``
      - 7.999 ns
-     - 0.944 (0.766)
-     - 0.407 (0.329)
+     - 0.801 (0.766)
+     - 0.343 (0.329)
    * - ``clk_test`` (shift, on ``clk_core``)
      - 20.0 ns
-     - 1.345 (1.668)
-     - 0.586 (0.726)
+     - 1.332 (1.668)
+     - 0.580 (0.726)
 
 Insertion is the mean clock arrival at the block's registers from its pin (``release_1_2``, with the figures of the
 1.1 hand-off in parentheses). It is the arrival that the port budgets count from. The hand-off measures it in its
 constraint session, which reads the final database without parasitics, so wire delay is left out of these figures.
-On extracted wires the clock report places the ``clk_core`` registers 1.98 to 2.32 ns after the pin at the slow corner
-and 0.94 to 1.05 ns at the fast corner (``release_1_2``). The timing models hold the extracted delays in their arcs.
+On extracted wires the clock report places the ``clk_core`` registers 1.81 to 2.12 ns after the pin at the slow corner
+and 0.88 to 1.07 ns at the fast corner (``release_1_2``). The timing models hold the extracted delays in their arcs.
 
-The ``clk_core`` tree now clocks the ten SRAMs from a branch of its own, ahead of the registers (1.26 to 1.39 ns at
-the slow corner on extracted wires, 0.62 to 0.72 ns at the fast corner, ``release_1_2``), to save hold buffers on
-their inputs. The minimum clock-tree path of ``clk_core`` in the models (1.07 ns slow, 0.49 ns fast, at an ideal
+The ``clk_core`` tree now clocks the ten SRAMs from a branch of its own, ahead of the registers (1.24 to 1.35 ns at
+the slow corner on extracted wires, 0.61 to 0.72 ns at the fast corner, ``release_1_2``), to save hold buffers on
+their inputs. The minimum clock-tree path of ``clk_core`` in the models (1.09 ns slow, 0.50 ns fast, at an ideal
 input edge) is that of this branch. The spread between the minimum and maximum paths is therefore not the block's
-skew, which is 0.34 ns over the registers at the slow corner and 0.11 ns at the fast corner (clock report,
+skew, which is 0.31 ns over the registers at the slow corner and 0.19 ns at the fast corner (clock report,
 ``release_1_2``).
 
 - ``clk_cfg`` is ``clk_core`` divided by two. Both must come from one source with their rising edges aligned at the
@@ -271,9 +281,9 @@ skew, which is 0.34 ns over the registers at the slow corner and 0.11 ns at the 
   toggle, and the block then resets that port domain by itself. Forwarding resumes within 2 us of the clock's
   return.
 - ``rst_core_n`` and ``rst_cfg_n`` assert asynchronously at any time, with or without clocks, and are released
-  inside the block through synchronizers. ``rst_core_n`` must stay low for at least 8
-  ``clk_core`` cycles and ``rst_cfg_n`` for 4 ``clk_cfg`` cycles (60 ns each), with the clocks running. After ``rst_core_n`` the address table takes 256 core cycles to
-  clear, during which frames are flooded.
+  inside the block through synchronizers. ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and
+  ``rst_cfg_n`` for 4 ``clk_cfg`` cycles (60 ns each), with the clocks running. After ``rst_core_n`` the address
+  table takes 256 core cycles to clear, during which frames are flooded.
 - ``cycle_start`` is asynchronous and enters through a two-stage synchronizer on ``clk_core``. A pulse must be high
   for at least two core cycles.
 
@@ -298,7 +308,7 @@ Scan
 In the shift mode ``scan_mode`` and ``scan_en`` are high, and the test clock enters on ``clk_core`` at up to 50 MHz.
 A test-clock mux at each other clock root selects it, every synchronized reset is held off, and all 132 clock gates
 are held open. Every functional flop is a mux-D scan flop, in eight chains from ``scan_in[k]`` to ``scan_out[k]``,
-each with a buffer at both ports. The 50 spare flops are not in the chains.
+each with a buffer at both ports. The 46 spare flops are not in the chains.
 
 .. list-table::
    :header-rows: 1
@@ -314,12 +324,14 @@ each with a buffer at both ports. The 50 spare flops are not in the chains.
      - none
    * - 6
      - 1,178
-     - 4
+     - 3
    * - 7
      - 1,178
      - 2
 
-The chains hold 9,421 flops in all, as in 1.1, with six lockup latches where 1.1 had five (``release_1_2``). A
+The chains hold 9,421 flops in all, with five lockup latches, as in 1.1 (scan chain report of ``release_1_2``).
+Chain 6 ends on a flop of ``rx_clk1`` and chain 7 on one of ``tx_clk``, so each ``scan_out`` pin is timed from the
+same clock as in 1.1. A
 lockup latch stands where a chain crosses from one clock tree to another. The chains end on no synchronizer's first
 stage.
 
@@ -345,13 +357,13 @@ must stay within 5 ps (run record "Timing views at three corners", ``release_1_2
      - Largest difference, hold (ps)
    * - slow
      - -3.4 (``scan_out[6]``)
-     - -2.7 (``cfg_rdata[21]``)
+     - -2.5 (``cfg_rresp[1]``)
    * - typ
-     - -1.3 (``scan_out[5]``)
-     - -1.8 (``cfg_rdata[7]``)
+     - -0.9 (``cfg_bready``)
+     - -1.1 (``tx2_data[3]``)
    * - fast
-     - -0.8 (``scan_out[0]``)
-     - -1.0 (``cfg_awready``)
+     - -1.1 (``cfg_bready``)
+     - -0.9 (``cfg_awready``)
 
 A positive difference means the model shows more slack than the block. No difference is positive by more than
 0.1 ps. In 1.1 the largest were -2.6 ps (slow), -1.5 ps (typ) and -1.9 ps (fast). The bad cases of
@@ -380,8 +392,14 @@ Open items
   and the 800 by 800 um window minimum of 25% on Metal1 to Metal5 (lowest window 7.1%, on Metal2). TopMetal2 is the
   chip's to fill. The others need fill in the block's GDS, or an agreement that the chip's fill generator covers
   the block. Release 1.2 adds no fill, so we expect the same rules to fail.
-- The design rule check of the whole sign-off run on ``release_1_2`` had not finished when these notes were
-  written. Every other check of that run passed.
+- The abstract in the hand-off folder of ``release_1_2`` (``swf_top.lef``) still holds the antenna figures of the
+  earlier 1.2 layout, 67 pins of which differ from those summed from the final DEF. The step that adds the antenna
+  figures was not run again, because the abstract it reads is written as a side product of the slow model, so
+  make does not see it change. Outline, pins and obstructions are the same in both, and the view check is not
+  affected. The abstract must be written again from the final layout before the views go to the chip.
+- The clean sign-off run passed all 29 of its checks, among them ``frozen``, ``antenna``, ``slack`` (0.809 ns of
+  setup and 0.086 ns of hold slack) and ``goals`` (36,717 placed cells, spare cells included). Its design rule check
+  found no violation, but it does not cover density and treats the SRAMs as black boxes.
 - The chip's antenna check must use the areas in the abstract, or a deck that does not count a driver joined above
   the block's pin.
 - No capture mode is constrained. Capture with ``scan_en`` low runs at the functional clocks and was not timed.
