@@ -380,7 +380,11 @@ $(HANDOFF_SDC) &: $(HANDOFF_WORK)/final.md5 scripts/resolve_sdc.tcl $(MODES) $(C
 $(HANDOFF)/swf_top_%.lib $(HANDOFF)/swf_top_%.spef: $(HANDOFF)/swf_func.sdc flow/handoff.tcl $(COMMON)
 	$(call handoff_session,HANDOFF_CORNER=$*,flow/handoff.tcl,handoff_$*)
 
+# The slow model's session writes the abstract too. Without a recipe of its own, make kept the LEF of an earlier
+# layout once the model was rewritten, so the abstract is touched here to carry the change on.
 $(HANDOFF_WORK)/swf_top_abstract.lef: $(HANDOFF)/swf_top_slow.lib
+	@test -f $@ || { echo "$@ was not written with the slow model"; exit 1; }
+	@touch $@
 
 $(HANDOFF)/swf_top.lef: $(HANDOFF_WORK)/swf_top_abstract.lef $(CELL_LEFS) scripts/antenna_pins.py
 	$(ANTENNA_PINS) $(foreach lef,$(CELL_LEFS),--lef $(lef)) --abstract $< --out $@ \

@@ -294,7 +294,7 @@ run of that layout in a clean clone of the same commit.
        kept its old time and did not run the antenna step again. 67 pins carry antenna figures of the earlier
        layout, although outline, pins and obstructions are the same.
      - medium
-     - None in this round. The integration notes take their antenna figures from the antenna script run by hand
-       on the final DEF, and the abstract must be written again from the final layout before the views go to
-       the chip. No check compares the abstract's antenna figures with the layout it is handed off with.
-     - not covered
+     - The abstract's rule now touches the abstract after the slow model, so its antenna step follows. ``make
+       handoff`` then wrote the abstract of the final layout, equal to that of 1.1 but for its antenna lines. No
+       check compares the abstract's antenna figures with the layout it is handed off with.
+     - ``make handoff`` on ``release_1_2``

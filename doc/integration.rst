@@ -219,8 +219,8 @@ area of 200 times the gate area on a net that reaches less than 0.16 um2 of diff
 The block's own wire on the input nets is at most 6.2 um2 (``clk_cfg``), except on ``clk_core``, whose pin reaches
 its first gates (1.86 um2) through 20.5 um2 of metal and keeps 351 um2 in hand. The tightest input is
 ``cfg_wdata[22]``, where 33.0 um2 are left. In 1.1 it was ``rx2_data[4]``, with 33.3 um2. These figures were
-summed from the final DEF of ``release_1_2`` by the hand-off's antenna script, run again by hand with its output
-outside the build folder, because the abstract in the hand-off folder is older (see Open items).
+summed from the final DEF of ``release_1_2`` by the hand-off's antenna script, and the abstract in the hand-off
+folder carries them.
 
 The rule for the chip is therefore that an input net of the block may carry at most 33 um2 of metal, summed over all
 layers, before a diffusion of 0.16 um2 or more joins it. That is about 160 um of minimum-width wire on Metal2 to
@@ -392,11 +392,6 @@ Open items
   and the 800 by 800 um window minimum of 25% on Metal1 to Metal5 (lowest window 7.1%, on Metal2). TopMetal2 is the
   chip's to fill. The others need fill in the block's GDS, or an agreement that the chip's fill generator covers
   the block. Release 1.2 adds no fill, so we expect the same rules to fail.
-- The abstract in the hand-off folder of ``release_1_2`` (``swf_top.lef``) still holds the antenna figures of the
-  earlier 1.2 layout, 67 pins of which differ from those summed from the final DEF. The step that adds the antenna
-  figures was not run again, because the abstract it reads is written as a side product of the slow model, so
-  make does not see it change. Outline, pins and obstructions are the same in both, and the view check is not
-  affected. The abstract must be written again from the final layout before the views go to the chip.
 - The clean sign-off run passed all 29 of its checks, among them ``frozen``, ``antenna``, ``slack`` (0.809 ns of
   setup and 0.086 ns of hold slack) and ``goals`` (36,717 placed cells, spare cells included). Its design rule check
   found no violation, but it does not cover density and treats the SRAMs as black boxes.
