@@ -17,6 +17,10 @@ stops each, no loss, worst recovery 616 ns), synchronizer check 9 s, RTL proof a
 hold +0.086 ns, clock skew in the shift mode 0.598 ns, IR drop 0.10%, power 35.5 mW, 36,717 placed cells with the
 spare cells. The final DEF of that run is byte for byte the one in ``build/flow`` of the tree at the same commit.
 
+The release run ``signoff run signoff/swf_1_2.toml --release`` in the main checkout at commit 0590707, on the same
+final DEF with the lock in place, gave SIGNOFF PASS with 31 checks (lock 2 of 2, frozen 4 of 4, drc 3 of 3 in 614 s,
+goals 7 of 7, record 18 of 18 within 2%).
+
 An earlier whole run on the layout before the gates opened by the core reset (``sram_branch``, folder
 ``build/signoff-main1``) passed every check but ``record``, which had no row for the new configuration yet.
 
