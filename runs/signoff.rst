@@ -177,18 +177,18 @@ from commit 765676c, with recording on. It ended::
     PASS  mutants      2 of 2 items passed
     SIGNOFF PASS swf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-==================  ==========  ==========
-Figure              route_2     route_4
-==================  ==========  ==========
-die (um)            2,495x1,247 2,699x1,349
-utilization         60.8%       51.9%
-setup slack         0.695 ns    0.868 ns
-hold slack          0.078 ns    0.079 ns
-IR drop             0.11%       0.08%
-power               52.3 mW     51.8 mW
-placed cells        46,847      46,411
-wire length         3.74 m      3.83 m
-==================  ==========  ==========
+==================  ============  ============
+Figure              route_2       route_4
+==================  ============  ============
+die (um)            2,495x1,247   2,699x1,349
+utilization         60.8%         51.9%
+setup slack         0.695 ns      0.868 ns
+hold slack          0.078 ns      0.079 ns
+IR drop             0.11%         0.08%
+power               52.3 mW       51.8 mW
+placed cells        46,847        46,411
+wire length         3.74 m        3.83 m
+==================  ============  ============
 
 Sign-off's ``clock_skew_ns`` of 0.617 ns is the spread of ``clk_test`` over every root in the shift mode. The
 functional domains spread 0.214 ns at most. The shift-mode figure is not judged by the command and stands open in
