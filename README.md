@@ -193,6 +193,11 @@ with the lock in place, it ended:
 The record check found the run's 18 figures within 2% of the clean run's in `runs/signoff.csv`.
 Release 1.2 is therefore signed off. The open items above stand beside it.
 
+The enables of the 132 clock gates are timed at the gates' enable pins in both modes at every
+corner by sign-off's `slack` check. In the endpoint lists of the clean run their worst setup slack
+is +1.244 ns (functional mode, slow corner) and their worst hold slack +0.328 ns (fast corner,
+both modes).
+
 At the pins, 1.2 behaves as 1.1 (the RTL is proved equal to 1.1 by `make rtl-proof`, with the
 limits given in Open items). `make handoff` writes the views of 1.2 to `build/flow/handoff/`, and
 all three timing models were compared with the block at every budgeted port, within 3.4 ps
