@@ -8,6 +8,8 @@ import time
 CHAINS = 8
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 WIRE = re.compile(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;", re.M)
+CELL = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\((.*?)\)\s*(?:,|$)", re.S)
 
 
 def fail(message):
@@ -60,6 +62,32 @@ def prepare_netlist(source, target, chains):
     spares = {name for name in flops if name.startswith("spare_")}
     if spares & set(listed):
         fail(f"the spare flop {sorted(spares & set(listed))[0]} stands in a chain")
+    # A spare flop wired in place of a flop that the chain order still lists shifts under that flop's name and
+    # keeps the chain length, so the scan inputs that its outputs reach through buffers and inverters fail it too.
+    cells = {plain(name): (master, {pin: net.strip() for pin, net in PIN.findall(body)})
+             for master, name, body in CELL.findall(text)}
+    scan_inputs = {}
+    repeaters = {}
+    for name, (master, pins) in cells.items():
+        if master.startswith("sg13g2_sdf") and name not in spares and "SCD" in pins:
+            scan_inputs.setdefault(pins["SCD"], name)
+        elif name.startswith("scan_lockup_") and "D" in pins:
+            scan_inputs.setdefault(pins["D"], name)
+        elif re.match(r"sg13g2_(buf|inv|dlygate)", master) and "A" in pins:
+            repeaters.setdefault(pins["A"], []).extend(net for pin, net in pins.items() if pin in ("X", "Y"))
+    for spare in sorted(spares):
+        nets = [net for pin, net in cells[spare][1].items() if pin in ("Q", "Q_N")]
+        seen = set()
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in scan_inputs:
+                fail(f"the spare flop {spare} drives the scan input of {scan_inputs[net]}")
+            if net.startswith("scan_out["):
+                fail(f"the spare flop {spare} drives {net}")
+            nets.extend(repeaters.get(net, []))
     unchained = flops - set(listed) - spares
     if unchained:
         fail(f"{len(unchained)} scan flops of the netlist are in no chain, first {sorted(unchained)[0]}")
