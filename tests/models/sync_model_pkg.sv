@@ -1,6 +1,6 @@
 `timescale 1ns / 100fs
 
-// Settings and probes shared by the synchronizer models.
+// Settings and probes of the synchronizer models.
 package sync_model_pkg;
 
   // SETTINGS
