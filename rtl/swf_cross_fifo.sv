@@ -100,16 +100,43 @@ module swf_cross_fifo #(
   // WRITE POINTER
   assign write_pointer_next = write_pointer + 4'(write_accept);
 
-  always_ff @(posedge write_clock or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      write_pointer <= '0;
-      write_gray    <= '0;
-    end else if (write_hold) begin
-      write_pointer <= '0;
-      write_gray    <= '0;
-    end else begin
-      write_pointer <= write_pointer_next;
-      write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
+  if (CORE_READS) begin : g_write_pointer_reset
+    always_ff @(posedge write_clock or negedge write_rst_n) begin
+      if (!write_rst_n) begin
+        write_pointer <= '0;
+        write_gray    <= '0;
+      end else if (write_hold) begin
+        write_pointer <= '0;
+        write_gray    <= '0;
+      end else begin
+        write_pointer <= write_pointer_next;
+        write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
+      end
+    end
+  end else begin : g_write_pointer_held
+    // A core reset holds the pointer where it stands, and the hold clears it from the second edge after the release.
+    // Cleared at once, the zero could reach the read side one edge ahead of the port reset request, which reaches it
+    // by another path, and the unpacker would take a word that was already sent as a new one.
+    logic write_live;  // low in a core reset and for one edge after it
+
+    always_ff @(posedge write_clock or negedge write_rst_n) begin
+      if (!write_rst_n) begin
+        write_live <= 1'b0;
+      end else begin
+        write_live <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge write_clock) begin
+      if (write_hold) begin
+        if (write_live) begin
+          write_pointer <= '0;
+          write_gray    <= '0;
+        end
+      end else begin
+        write_pointer <= write_pointer_next;
+        write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
+      end
     end
   end
 

@@ -39,10 +39,10 @@ module swf_tx_port
   // first stage samples a signal that falls at any time and feeds nothing but the second. The
   // second stage, resolved, hides the buffer from the unpacker one edge before the third resets
   // the domain. No word left over from before the request then starts a frame in the edge
-  // before the reset acts, and an open frame is stomped at that edge. A core reset or a lost
-  // clock clears the write side at once, and its zero pointer reaches the read side after the
-  // second edge, ahead of the read side's own clear, so the buffer must not be read from then
-  // on. On release the hold-off ends one edge before the domain reset.
+  // before the reset acts, and an open frame is stomped at that edge. A lost clock or a register
+  // request clears the write side two core edges after the request, and a core reset holds the
+  // write pointer until after its release, so a zero pointer never reaches the read side ahead
+  // of the request. On release the hold-off ends one edge before the domain reset.
   logic       tx_rst_n;
   logic [2:0] request_stages;
   logic       domain_rst_n;
