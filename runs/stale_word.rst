@@ -156,4 +156,16 @@ Checks of the test
 Result on the fixed RTL
 -----------------------
 
-Not yet run.
+In the fix, a core reset no longer clears the write pointer of a transmit buffer. The pointer holds its value through
+the reset, so nothing new reaches the read side while the port's own reset request travels there, and the hold
+clears it from the second ``clk_core`` edge after the release, long before the port domain leaves its reset. A lost
+clock or a register request still clears it two core edges after the request, as in 1.2.
+
+``make stale-word`` on the RTL of commit b89f17a, with the same models and seeds::
+
+  PASS seed 7: stale-word check: 3 ports, 1000 resets, 503 races, 4148 frames sent, 1439 stomped, 0 stale words, 0 other failures, passed
+  PASS seed 8: stale-word check: 3 ports, 1000 resets, 436 races, 4383 frames sent, 1414 stomped, 0 stale words, 0 other failures, passed
+  stale-word on the rtl: 8 passed, 0 failed
+
+The locked testbench passed its 12 runs on the same RTL, as did the four-state reset check of the RTL (37 outputs)
+and stop-restart on the RTL (20 seeds, 400 stops, no loss).
