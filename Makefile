@@ -3,13 +3,14 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 
 # RELEASES
-# The tree holds release 1.2, a new layout of the 1.1 function from rtl/, tested with tb/. Releases 1.0 and 1.1 are
-# built from the commit that holds them as released (make release, below), never from copies kept here.
+# The tree holds release 1.3, a new layout of the 1.2 design with the transmit buffers' stale word fixed, from rtl/,
+# tested with tb/ and tests/. Releases 1.0, 1.1 and 1.2 are built from the commit that holds them as released (make
+# release, below), never from copies kept here.
 BASE ?= build/flow
 BUILD ?= $(BASE)
 BASE_RTL := rtl/swf_pkg.sv $(filter-out rtl/swf_pkg.sv,$(sort $(wildcard rtl/swf_*.sv)))
 RTL ?= $(BASE_RTL)
-SIGNOFF ?= signoff/swf_1_2.toml
+SIGNOFF ?= signoff/swf_1_3.toml
 FUNC_SDC := constraints/swf_func.sdc
 SHIFT_SDC := constraints/swf_shift.sdc
 PINS := flow/swf_pins.txt
@@ -30,13 +31,17 @@ COMMON := flow/platform.tcl tools/tools.mk
 ci:
 	scripts/ci.sh
 
-# RELEASES 1.0 AND 1.1
+# RELEASES 1.0, 1.1 AND 1.2
 # The commit that holds a release as it was signed off is exported whole from git into its own folder, and that
-# commit's own make builds the release there: make release RELEASE=1.1 (or 1.0). Release 1.1's final files are then
-# in $(RELEASE_DIR)/build/eco, and release 1.0's in $(RELEASE_DIR)/build/flow. The export is laid anew only when the
-# commit changes. RELEASE_RUN=signoff runs that commit's own sign-off in place of the layout.
+# commit's own make builds the release there: make release RELEASE=1.2 (or 1.1, 1.0). Release 1.2's final files are
+# then in $(RELEASE_DIR)/build/flow, release 1.1's in build/eco and release 1.0's in build/flow of the 1.1 commit's
+# folder. The export is laid anew only when the commit changes. RELEASE_RUN=signoff runs that commit's own sign-off in
+# place of the layout.
 RELEASE ?= 1.1
-RELEASE_COMMIT ?= fb682e2
+RELEASE_COMMIT_1.0 := fb682e2
+RELEASE_COMMIT_1.1 := fb682e2
+RELEASE_COMMIT_1.2 := 6fa88db
+RELEASE_COMMIT ?= $(or $(RELEASE_COMMIT_$(RELEASE)),$(error no release commit is known for release $(RELEASE)))
 RELEASE_DIR := build/release-$(RELEASE_COMMIT)
 RELEASE_RUN ?= layout
 
@@ -170,7 +175,7 @@ CHECKS := flow/check_macros.tcl flow/check_supply.tcl flow/dont_use.tcl flow/rep
 cts: $(BASE)/9_clock_tree.odb
 
 $(STAMPS)/clock_tree.md5: $(BASE)/8_detail_place.odb $(MODES) flow/clock_tree.tcl flow/sram_hold.tcl \
-                          $(FLOW_HOOKS)/clock_tree.tcl $(CHECKS) FORCE
+                          flow/shift_legs.tcl flow/sram_launch.tcl $(FLOW_HOOKS)/clock_tree.tcl $(CHECKS) FORCE
 	$(stamp)
 
 $(BASE)/9_clock_tree.odb: $(STAMPS)/clock_tree.md5
@@ -200,7 +205,7 @@ $(BASE)/11_detail_route.odb: $(STAMPS)/detail_route.md5
 # The last fixes are made on the routed database, and only the nets that they touch are routed again.
 eco: $(BASE)/11_eco.odb
 
-$(STAMPS)/eco.md5: $(BASE)/11_detail_route.odb $(MODES) flow/eco.tcl $(CHECKS) FORCE
+$(STAMPS)/eco.md5: $(BASE)/11_detail_route.odb $(MODES) flow/eco.tcl flow/shift_legs.tcl $(CHECKS) FORCE
 	$(stamp)
 
 $(BASE)/11_eco.odb: $(STAMPS)/eco.md5
@@ -247,35 +252,40 @@ $(BASE)/13_final.gds: $(BASE)/13_final.odb scripts/gds_merge.py
 layout: $(GDS) clock-report layout-picture
 
 # CLOCK TREE REPORT
-# Skew and insertion of every tree on the extracted final layout, in both modes and at both corners, and the lead of
-# the SRAM taps over the registers. The bound of the lead is what the SRAM input paths' setup slack allows at each
-# corner. The bad case runs the report on the same layout with bounds of 0.05, 1.0 and 0.1 ns, which no tree here
-# meets, and it must report a miss of each.
+# Skew and insertion of every tree on the extracted final layout, in both modes and at both corners, over every sink,
+# the SRAM clock pins included. The bad cases are the 1.2 release layout, whose SRAMs lead the registers by design,
+# which must miss the skew bound of clk_core at the slow corner, and this layout with bounds of 0.05 and 1.0 ns, which
+# no tree here meets, where the report must miss both.
 OPENROAD ?= openroad
 REPORTS := $(BUILD)/reports
-CLOCK_REPORT = CLOCK_DEF=$(FINAL) CLOCK_SDC=$${CLOCK_SDC:-$(FUNC_SDC)} $(OPENROAD) -no_splash -threads $(THREADS) \
-               -exit scripts/clock_report.tcl
-CLOCK_MACRO_LEAD_slow := 1.6
-CLOCK_MACRO_LEAD_fast := 0.8
+CLOCK_REPORT = CLOCK_DEF=$${CLOCK_DEF:-$(FINAL)} CLOCK_SDC=$${CLOCK_SDC:-$(FUNC_SDC)} $(OPENROAD) -no_splash \
+               -threads $(THREADS) -exit scripts/clock_report.tcl
+CLOCK_BAD_RELEASE := 1.2
+CLOCK_BAD_DEF := build/release-$(RELEASE_COMMIT_$(CLOCK_BAD_RELEASE))/build/flow/13_final.def
 
 clock-report: $(BUILD)/13_final.odb
 	@status=0; for corner in slow fast; do \
-	  lead=$$(test $$corner = slow && echo $(CLOCK_MACRO_LEAD_slow) || echo $(CLOCK_MACRO_LEAD_fast)); \
 	  CLOCK_CORNER=$$corner CLOCK_TABLE=$(REPORTS)/clock_$$corner.txt CLOCK_MAX_SKEW=0.6 CLOCK_MAX_INSERTION=3.0 \
-	    CLOCK_MACRO_LEAD=$$lead $(CLOCK_REPORT) > $(LOGS)/clock_$$corner.log 2>&1 || status=1; \
+	    $(CLOCK_REPORT) > $(LOGS)/clock_$$corner.log 2>&1 || status=1; \
 	  grep -v '^\[' $(LOGS)/clock_$$corner.log; \
 	  CLOCK_MODE=shift CLOCK_SDC=$(SHIFT_SDC) CLOCK_DOMAINS=$(REPORTS)/clock_$$corner.domains \
 	    CLOCK_CORNER=$$corner CLOCK_TABLE=$(REPORTS)/clock_shift_$$corner.txt CLOCK_MAX_SKEW=0.6 \
-	    CLOCK_MAX_INSERTION=3.0 CLOCK_MACRO_LEAD=$$lead $(CLOCK_REPORT) > $(LOGS)/clock_shift_$$corner.log 2>&1 \
+	    CLOCK_MAX_INSERTION=3.0 $(CLOCK_REPORT) > $(LOGS)/clock_shift_$$corner.log 2>&1 \
 	    || status=1; \
 	  grep -v '^\[' $(LOGS)/clock_shift_$$corner.log; done; exit $$status
 
 clock-report-fails: $(BUILD)/13_final.odb
+	@$(MAKE) --no-print-directory release-export RELEASE=$(CLOCK_BAD_RELEASE)
+	@test -f $(CLOCK_BAD_DEF) || { echo "$(CLOCK_BAD_DEF) is missing: run make release RELEASE=$(CLOCK_BAD_RELEASE)"; exit 1; }
+	@if CLOCK_DEF=$(CLOCK_BAD_DEF) CLOCK_CORNER=slow CLOCK_TABLE=$(REPORTS)/clock_release.txt CLOCK_MAX_SKEW=0.6 \
+	  CLOCK_MAX_INSERTION=3.0 $(CLOCK_REPORT) > $(LOGS)/clock_release.log 2>&1; then \
+	  echo "the report passed the $(CLOCK_BAD_RELEASE) layout"; exit 1; fi
+	@grep '^clk_core .*FAIL skew over 0.6' $(REPORTS)/clock_release.txt \
+	  || { tail -5 $(LOGS)/clock_release.log; echo "the report did not miss clk_core on the $(CLOCK_BAD_RELEASE) layout"; exit 1; }
 	@if CLOCK_CORNER=slow CLOCK_TABLE=$(REPORTS)/clock_bad.txt CLOCK_MAX_SKEW=0.05 CLOCK_MAX_INSERTION=1.0 \
-	  CLOCK_MACRO_LEAD=0.1 $(CLOCK_REPORT) > $(LOGS)/clock_bad.log 2>&1; then \
-	  echo "the report passed bounds of 0.05, 1.0 and 0.1 ns"; exit 1; fi
-	@grep -q 'FAIL skew over 0.05, insertion over 1.0' $(REPORTS)/clock_bad.txt \
-	  && grep -q 'FAIL lead over 0.1' $(REPORTS)/clock_bad.txt || { echo "the report missed a bound"; exit 1; }
+	  $(CLOCK_REPORT) > $(LOGS)/clock_bad.log 2>&1; then \
+	  echo "the report passed bounds of 0.05 and 1.0 ns"; exit 1; fi
+	@grep -q 'FAIL skew over 0.05, insertion over 1.0' $(REPORTS)/clock_bad.txt || { echo "the report missed a bound"; exit 1; }
 	@grep -v '^\[' $(LOGS)/clock_bad.log
 
 # PICTURE
@@ -528,6 +538,7 @@ $(XCHECK_CUT): $(XCHECK_CUT_SOURCE)
 xcheck: xcheck-rtl xcheck-netlist
 
 include tools/four_state.mk
+include tools/stale_word.mk
 
 # STOP-RESTART
 STOP_RESTART_NETLIST := $(BUILD)/13_final.v
@@ -539,3 +550,5 @@ include tests/sync_stages.mk
 include tools/mutants.mk
 include tools/rtl_proof.mk
 include scripts/records.mk
+include tests/scan_spare.mk
+include scripts/handoff_antenna.mk

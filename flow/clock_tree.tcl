@@ -81,6 +81,18 @@ foreach inst $sram_insts {
 set cfg_test_pin [[$block findInst u_cfg_clock_mux.u_cell] findITerm A1]
 $cfg_test_pin disconnect
 
+# TEST LEGS OF THE PORT CLOCKS
+# The builder would give the test inputs of the receive and transmit muxes a balanced tree of its own from the clk_core
+# pin, which made every leg as slow as the farthest and left the port clocks 0.1 to 0.35 ns behind clk_core in the
+# shift mode. They are taken off before the tree and joined after it by a chain of strong buffers along the south edge,
+# which is faster than any leg needs, and each leg then gets delay at its mux up to the clk_core tree.
+set port_test_pins [lmap mux {u_rx0_clock_mux u_rx1_clock_mux u_tx_clock_mux u_rx2_clock_mux} {
+  [$block findInst $mux.u_cell] findITerm A1
+}]
+foreach pin $port_test_pins {
+  $pin disconnect
+}
+
 # TREES
 # The kit's fanout limit of 8 holds on clock nets too, so leaves take 8 sinks at most. Options that
 # only the tool in use knows, such as a skew bound, come from its hook.
@@ -93,6 +105,9 @@ clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
 report_cts -out_file $reports/clock_tree_cts.rpt
 
 $cfg_test_pin connect [$block findNet clk_core]
+foreach pin $port_test_pins {
+  $pin connect [$block findNet clk_core]
+}
 
 # BALANCE
 # The builder balances each tree alone. The earlier of clk_core and clk_cfg gets buffers at the end of its trunk
@@ -132,26 +147,69 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/modes.tcl
 estimate_parasitics -placement
 
-# SRAM CLOCK BRANCH
-# The SRAMs ask for 0.35 to 0.40 ns of hold on their inputs at the fast corner. Clocked with the registers, that took
-# two delay cells on each of about 1,400 input pins. The SRAMs are clocked instead from the end of the clk_core
-# trunk, ahead of the register tree, through a branch of their own: a buffer beside each SRAM's clock pin, fed by one
-# strong buffer on the inner side of each macro column. The read paths, which bind, gain the lead, and the input
-# paths give it up from at least 1.7 ns of slack at the slow corner. The branch is checked against a lead window at
-# the fast corner, whose earliest arrivals are the extremes over the scenes.
-set sram_lead_bounds {0.25 0.85}
-proc mean_fast_arrival {clock} {
-  set total 0.0
-  set count 0
+# TEST LEG CHAIN
+# Built from its far end back to the pin: each stage stands by the muxes that it feeds and drives the next stage.
+set leg_cells {}
+set leg_loads {}
+foreach muxes {{u_tx_clock_mux u_rx2_clock_mux} u_rx1_clock_mux u_rx0_clock_mux} {
+  set pins [concat $leg_loads [lmap mux $muxes {get_pins $mux.u_cell/A1}]]
+  set places [lmap mux $muxes {[[$block findInst $mux.u_cell] getBBox] xMin}]
+  set location [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$places] / [llength $places]}]] \
+                     [ord::dbu_to_microns [expr {[$core yMin] + 6000}]]]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location -buffer_name test_leg \
+    -net_name test_leg]
+  lappend leg_cells $buffer
+  set leg_loads [get_pins -of_objects $buffer -filter "direction == input"]
+}
+detailed_placement
+
+# LEG DELAY
+# Each leg gets delay cells at its mux while the centre of its sinks' arrivals at the slow corner leads that of
+# clk_core by more than 0.2 ns, and then small buffers while it leads by more than 0.05 ns. The eco stage trims what
+# routing changes.
+source $::env(FLOW_DIR)/shift_legs.tcl
+shift_domains
+dict for {clock mux} $shift_legs {
+  if {$clock eq "clk_cfg"} continue
+  for {set added 0} {$added < 16} {incr added} {
+    estimate_parasitics -placement
+    set centres [shift_centres]
+    set lead [expr {[dict get $centres clk_core] - [dict get $centres $clock]}]
+    if {$lead <= 0.05} break
+    set cell [expr {$lead > 0.2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    lappend leg_cells [insert_buffer -buffer_cell $cell -load_pins [get_pins $mux/A1] -buffer_name test_leg_${clock} \
+      -net_name test_leg_${clock}]
+    detailed_placement
+  }
+  puts [format "%s test leg: %d cells, leads clk_core by %.3f ns in the shift mode" $clock $added $lead]
+}
+set_dont_touch $leg_cells
+
+proc register_arrivals {} {
+  set arrivals {}
   foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$master eq $::macro_master || [string match sg13g2_*lgcp_* $master]} continue
+    if {[string match spare_* [get_full_name $cell]]} continue
     set clocks [get_property $pin clocks]
-    if {[llength $clocks] && [get_name $clocks] eq $clock && ![get_property [get_cells -of_objects $pin] is_macro]} {
-      set total [expr {$total + [get_property $pin arrival_min_rise]}]
-      incr count
+    if {[llength $clocks] && [get_name $clocks] in {clk_core clk_cfg}} {
+      lappend arrivals [get_property $pin arrival_max_rise]
     }
   }
-  return [expr {$total / $count}]
+  return $arrivals
 }
+
+# SRAM CLOCK BRANCH
+# The SRAMs ask for 0.35 to 0.40 ns of hold on their inputs at the fast corner and 0.75 to 0.85 ns at the slow one.
+# Clocked with the registers, their 750 inputs took 1,373 hold cells in release 1.1. They are clocked from the end of
+# the clk_core trunk through a branch of their own: a buffer beside each SRAM's clock pin, fed by one strong buffer on
+# the inner side of each macro column. Every sink of a domain must lie within the skew bound, the SRAMs included, so
+# each column gets buffers ahead of its feed until its earliest SRAM leads the registers' mean by no more than
+# sram_lead at the slow corner. The mean's estimate here followed the extracted tree within 0.03 ns in release 1.2,
+# where that of the latest register ran up to 0.2 ns high. The extracted lead came out 0.36 ns, and with the latest
+# register 0.17 ns after the mean the domain spread 0.54 ns in the trial layout.
+set sram_lead 0.45
 
 set trunk_end [get_cells clk_core_trunk_$trunk_stages*]
 set trunk_net [[[$block findInst [get_full_name $trunk_end]] findITerm X] getNet]
@@ -168,45 +226,65 @@ foreach inst $sram_insts {
   lappend branch_cells $buffer
   set box [$inst getBBox]
   set side [expr {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax] ? "west" : "east"}]
-  dict lappend columns $side [list $buffer [expr {$side eq "west" ? [$box xMax] : [$box xMin]}] $pin_y]
+  dict lappend columns $side [list $buffer [expr {$side eq "west" ? [$box xMax] : [$box xMin]}] $pin_y $inst]
 }
+set feeds [dict create]
 dict for {side entries} $columns {
   set edge [expr {$side eq "west" ? [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]] \
                                   : [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]}]
   set x [expr {$edge + ($side eq "west" ? 15000 : -15000)}]
   set y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]
   set loads [get_pins -of_objects [lmap entry $entries {lindex $entry 0}] -filter "direction == input"]
-  lappend branch_cells [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+  set feed [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_clock_$side \
     -net_name sram_clock_$side]
+  lappend branch_cells $feed
+  dict set feeds $side [list $feed [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
 }
 detailed_placement
+
+dict for {side entries} $columns {
+  lassign [dict get $feeds $side] feed location
+  set pins [lmap entry $entries {get_pins [[lindex $entry 3] getName]/A_CLK}]
+  for {set added 0} {$added < 12} {incr added} {
+    estimate_parasitics -placement
+    set arrivals [register_arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set first [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    puts [format "%s column: SRAMs from %.3f ns, registers %.3f to %.3f ns, mean %.3f ns at the slow corner" $side \
+      $first [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+    if {$mean - $first <= $sram_lead} break
+    set feed_input [get_pins -of_objects $feed -filter "direction == input"]
+    set feed [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $feed_input -location $location \
+      -buffer_name sram_clock_${side}_delay -net_name sram_clock_${side}_delay]
+    lappend branch_cells $feed
+    detailed_placement
+  }
+  if {$mean - $first > $sram_lead} {
+    error "the $side SRAM column stays [expr {$mean - $first}] ns ahead of the registers' mean"
+  }
+}
 set_dont_touch $branch_cells
 
 estimate_parasitics -placement
-set core_mean [mean_fast_arrival clk_core]
-foreach inst $sram_insts {
-  set lead [expr {$core_mean - [get_property [get_pins [$inst getName]/A_CLK] arrival_min_rise]}]
-  puts [format "%s is clocked %.3f ns ahead of the registers at the fast corner" [$inst getName] $lead]
-  if {$lead < [lindex $sram_lead_bounds 0] || $lead > [lindex $sram_lead_bounds 1]} {
-    error "[$inst getName] is clocked $lead ns ahead of the registers, outside $sram_lead_bounds"
-  }
-}
+source $::env(FLOW_DIR)/sram_launch.tcl
+
 repair_design
 detailed_placement
 
 # SETUP AND HOLD
 # Repair keeps every buffer that it finds, since taking one out put two scan inputs straight on a flop's pin with no
-# port buffer left.
+# port buffer left. Sign-off times the slow corner on wires 12% above nominal, and its worst setup slack came out
+# 0.26 ns below the flow's on release 1.2 and 0.27 ns below on a trial layout of 1.3, so setup is repaired to 0.3 ns.
 source $::env(FLOW_DIR)/sram_hold.tcl
-sram_hold_margin 0.12
+sram_hold_margin 0.08
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.03 -skip_buffer_removal
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.03 -skip_buffer_removal
 detailed_placement
 sram_hold_margin off
 

@@ -20,7 +20,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/11_detail_route.spef
 read_spef $build/11_detail_route.spef
 source $::env(FLOW_DIR)/sram_hold.tcl
-sram_hold_margin 0.12
+sram_hold_margin 0.08
 global_route -start_incremental
 repair_design -cap_margin 15 -slew_margin 15
 repair_timing -hold -hold_margin 0.03 -skip_buffer_removal

@@ -44,47 +44,17 @@ foreach port [$block getBTerms] {
 
 # TEST-CLOCK LEGS
 # In the shift mode the test clock reaches the receive, transmit and control trees through the test input of their
-# root muxes. A leg whose domain arrives more than 0.1 ns ahead of the clk_core tree gets delay cells at its mux
+# root muxes. A leg whose sinks' centre arrives more than 0.1 ns ahead of clk_core's gets delay cells at its mux
 # until it no longer does, so that the functional trees are left as they are. The smallest delay cell adds about
 # 0.2 ns at the slow corner, so each one leaves the leg nearer to clk_core than it was.
-set_mode func
-foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks]} {
-    set domain([get_full_name $pin]) [get_name [lindex $clocks 0]]
-  }
+source $::env(FLOW_DIR)/shift_legs.tcl
+shift_domains
+set centres [shift_centres]
+foreach clock [lsort [dict keys $centres]] {
+  puts $report [format "shift mode, centre of the %s sinks' arrivals: %.3f ns" $clock [dict get $centres $clock]]
 }
-set_mode shift
-proc shift_means {} {
-  global domain
-  array set total {}
-  array set count {}
-  foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
-    set name [get_full_name $pin]
-    if {![info exists domain($name)]} continue
-    set clock $domain($name)
-    if {![info exists total($clock)]} {
-      set total($clock) 0.0
-      set count($clock) 0
-    }
-    set total($clock) [expr {$total($clock) + [get_property $pin arrival_max_rise]}]
-    incr count($clock)
-  }
-  set means {}
-  foreach clock [array names total] {
-    dict set means $clock [expr {$total($clock) / $count($clock)}]
-  }
-  return $means
-}
-
-set legs [dict create clk_cfg u_cfg_clock_mux.u_cell rx_clk0 u_rx0_clock_mux.u_cell rx_clk1 u_rx1_clock_mux.u_cell \
-  rx_clk2 u_rx2_clock_mux.u_cell tx_clk u_tx_clock_mux.u_cell]
-set means [shift_means]
-foreach clock [lsort [dict keys $means]] {
-  puts $report [format "shift mode, mean arrival of the %s sinks: %.3f ns" $clock [dict get $means $clock]]
-}
-dict for {clock mux} $legs {
-  set lead [expr {[dict get $means clk_core] - [dict get $means $clock]}]
+dict for {clock mux} $shift_legs {
+  set lead [expr {[dict get $centres clk_core] - [dict get $centres $clock]}]
   set added 0
   while {$lead > 0.1 && $added < 8} {
     set pin [get_pins $mux/A1]
@@ -93,7 +63,8 @@ dict for {clock mux} $legs {
     lappend touched [get_full_name [get_nets -of_objects $pin]] [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]]
     incr added
     estimate_parasitics -placement
-    set lead [expr {[dict get [shift_means] clk_core] - [dict get [shift_means] $clock]}]
+    set centres [shift_centres]
+    set lead [expr {[dict get $centres clk_core] - [dict get $centres $clock]}]
   }
   puts $report [format "%s leg: %d delay cells, leads clk_core by %.3f ns" $clock $added $lead]
 }

@@ -33,17 +33,17 @@ proc route_without_overflow {} {
 }
 
 # TIMING ON THE ROUTES
-# Sign-off times the slow corner on wires 12% above nominal, so the drive limits keep a margin of 15%. The repair
-# on the whole route is routed by an incremental update, which the check below holds to the tracks. A second whole
-# route after it, as in release 1.1, overflowed by one track at gcells that a macro edge half covers, in a die under
-# 25% full, so the repair runs once, on the first whole route.
+# Sign-off times the slow corner on wires 12% above nominal, so the drive limits keep a margin of 15% and setup one
+# of 0.3 ns. The repair on the whole route is routed by an incremental update, which the check below holds to the
+# tracks. A second whole route after it, as in release 1.1, overflowed by one track at gcells that a macro edge half
+# covers, in a die under 25% full, so the repair runs once, on the first whole route.
 source $::env(FLOW_DIR)/sram_hold.tcl
-sram_hold_margin 0.12
+sram_hold_margin 0.08
 route_without_overflow
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -cap_margin 15 -slew_margin 15
-repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.03 -skip_buffer_removal
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.03 -skip_buffer_removal
 detailed_placement
 tee -variable update_log {global_route -end_incremental}
 sram_hold_margin off

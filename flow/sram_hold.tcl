@@ -1,5 +1,5 @@
-# Hold into the SRAMs is repaired to 0.1 ns and elsewhere to 0.03 ns. For as long as the repairs run, the SRAM clock
-# pins carry a hold uncertainty of 0.12 ns in both modes, 0.07 ns above the clocks' own.
+# Hold into the SRAMs is repaired to 0.06 ns and elsewhere to 0.03 ns. For as long as the repairs run, the SRAM clock
+# pins carry a hold uncertainty of 0.08 ns in both modes, 0.03 ns above the clocks' own.
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == $macro_master"] -filter "name == A_CLK"]
 proc sram_hold_margin {uncertainty} {
   global sram_clocks

@@ -1,6 +1,5 @@
 # SETTINGS
-foreach {name key} {corner CORNER def DEF sdc SDC table TABLE max_skew MAX_SKEW max_insertion MAX_INSERTION \
-                    lead MACRO_LEAD} {
+foreach {name key} {corner CORNER def DEF sdc SDC table TABLE max_skew MAX_SKEW max_insertion MAX_INSERTION} {
   if {![info exists ::env(CLOCK_$key)]} {
     puts "FAIL settings: CLOCK_$key is not set"
     exit 1
@@ -57,9 +56,9 @@ write_spef [file rootname $table].spef
 read_spef [file rootname $table].spef
 
 # SINKS
-# A sink is a clock pin of a flop or latch. The gating cells sit inside the trees and are left out. The SRAMs are
-# tapped ahead of the registers on purpose, so they form a group of their own, held to a lead window below. The
-# spare flops hold their clock pins tied low.
+# A sink is every clock pin that a tree ends on: the clock pins of flops, the enables of the lockup latches and the
+# clock pins of the SRAMs. The gating cells sit inside the trees and are left out, and the spare flops hold their
+# clock pins tied low. The SRAMs are also listed apart, with their lead over the registers, for information.
 set clocks [lmap clock [all_clocks] {get_name $clock}]
 foreach clock $clocks {
   set count($clock) 0
@@ -68,10 +67,6 @@ set macro_pins {}
 foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match sg13g2_*lgcp_* $master]} continue
-  if {$master eq $macro} {
-    lappend macro_pins $pin
-    continue
-  }
   if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} continue
   set reached [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {[llength $reached] != 1} {
@@ -97,7 +92,15 @@ foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
     puts "FAIL sinks: [get_full_name $pin] has no clock arrival"
     exit 1
   }
-  set arrival_sum($clock) [expr {($count($clock) ? $arrival_sum($clock) : 0.0) + $arrival}]
+  if {$master eq $macro} {
+    lappend macro_pins [list $pin $clock $arrival]
+  } else {
+    set register_sum($clock) [expr {([info exists register_sum($clock)] ? $register_sum($clock) : 0.0) + $arrival}]
+    incr register_count($clock)
+    if {![info exists register_first($clock)] || $arrival < $register_first($clock)} {
+      set register_first($clock) $arrival
+    }
+  }
   if {!$count($clock)} {
     set earliest($clock) [list $arrival [get_full_name $pin]]
     set latest($clock) [list $arrival [get_full_name $pin]]
@@ -159,27 +162,16 @@ if {$mode eq "shift"} {
 }
 
 # SRAM TAPS
-# Each SRAM must be clocked ahead of the earliest register of its domain, so that its inputs need little hold repair,
-# and no more than CLOCK_MACRO_LEAD ahead of the registers' mean, which the input paths' setup slack allows.
-set lead_bound $::env(CLOCK_MACRO_LEAD)
-set macro_header [format "%-16s %-6s %7s %9s %9s %9s  %s" "SRAM taps" corner sinks earliest latest "max lead" result]
+# Information only: the SRAMs' arrivals, and how far the earliest one leads the registers' mean and the earliest
+# register of its domain.
+set macro_header [format "%-16s %-6s %7s %9s %9s %9s %9s" "SRAM taps" corner sinks earliest latest "lead mean" \
+  "lead first"]
 puts $channel ""
 puts $channel $macro_header
 puts $macro_header
 set macro_clocks {}
-foreach pin $macro_pins {
-  set reached [lmap clock [get_property $pin clocks] {get_name $clock}]
-  set arrival [get_property $pin arrival_max_rise]
-  if {[llength $reached] != 1 || ![string is double -strict $arrival] || $arrival > 1e6} {
-    puts "FAIL sinks: [get_full_name $pin] has no single clock arrival"
-    exit 1
-  }
-  set clock [lindex $reached 0]
-  if {$mode eq "shift"} {
-    set clock $domain_of([get_full_name $pin])
-  } else {
-    lappend domain_lines [list [get_full_name $pin] $clock]
-  }
+foreach entry $macro_pins {
+  lassign $entry pin clock arrival
   if {$clock ni $macro_clocks} {
     lappend macro_clocks $clock
     set macro_arrivals($clock) {}
@@ -189,20 +181,10 @@ foreach pin $macro_pins {
 foreach clock $macro_clocks {
   set first [tcl::mathfunc::min {*}$macro_arrivals($clock)]
   set last [tcl::mathfunc::max {*}$macro_arrivals($clock)]
-  set lead [expr {$arrival_sum($clock) / $count($clock) - $first}]
-  set misses {}
-  if {$last >= [lindex $earliest($clock) 0]} {
-    lappend misses "an SRAM is not ahead of the earliest register"
-  }
-  if {$lead > $lead_bound} {
-    lappend misses "lead over $lead_bound"
-  }
-  set result [expr {[llength $misses] ? "FAIL [join $misses {, }]" : "pass"}]
-  set line [format "%-16s %-6s %7d %9.3f %9.3f %9.3f  %s" $clock $corner [llength $macro_arrivals($clock)] $first $last \
-    $lead $result]
+  set line [format "%-16s %-6s %7d %9.3f %9.3f %9.3f %9.3f" $clock $corner [llength $macro_arrivals($clock)] $first \
+    $last [expr {$register_sum($clock) / $register_count($clock) - $first}] [expr {$register_first($clock) - $first}]]
   puts $channel $line
   puts $line
-  incr failures [llength $misses]
 }
 if {$mode eq "func"} {
   set domain_channel [open $domain_file w]
