@@ -232,7 +232,8 @@ $(BASE)/13_final.def $(BASE)/13_final.v: $(BASE)/13_final.odb
 # GDS
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-GDS := $(BUILD)/13_final.gds
+# The final GDS is the merged one with metal and active fill (scripts/fill.mk).
+GDS := $(BUILD)/13_filled.gds
 
 define gds_merge
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(@D)/13_final.def --top swf_top --out $@ \
@@ -248,6 +249,8 @@ gds: $(GDS)
 
 $(BASE)/13_final.gds: $(BASE)/13_final.odb scripts/gds_merge.py
 	$(gds_merge)
+
+include scripts/fill.mk
 
 layout: $(GDS) clock-report layout-picture
 

@@ -22,7 +22,7 @@ step() {
 }
 
 # FUNCTION
-step signoff-function signoff run signoff/swf_1_2.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step signoff-function signoff run signoff/swf_1_3.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # FLOW THROUGH PLACEMENT
 step place make place
@@ -38,6 +38,8 @@ step xcheck make xcheck
 step xcheck-fails make xcheck-fails
 step stop-restart-rtl make stop-restart-rtl
 step stop-restart-fails make stop-restart-fails
+step stale-word make stale-word
+step stale-word-1.2 make stale-word-1.2
 step sync-stages-synth make check-sync-stages-synth
 step sync-stages-fails make check-sync-stages-fails
 

@@ -363,6 +363,8 @@ def main():
         columns = " ".join(f"{before * 100:6.2f} > {after * 100:6.2f}" for before, after in zip(*figures))
         print(f"{name:10s} {area:10.0f} {len(boxes):7d}  {columns}  {seconds:7.0f}")
         if name == "TopMetal2":
+            if figures[1][0] > 0:
+                misses.append("TopMetal2 holds shapes of the block, and it is the chip's layer")
             continue
         share, lowest, highest = figures[1]
         for figure, rule, below in ((share, low, True), (share, high, False), (lowest, window_low, True),
