@@ -376,7 +376,7 @@ endef
 
 .PHONY: handoff handoff-check-sdc handoff-check-views handoff-fails views-record
 
-handoff: $(HANDOFF_VIEWS) handoff-check-sdc handoff-check-views
+handoff: $(HANDOFF_VIEWS) handoff-check-sdc handoff-check-views handoff-check-antenna
 	@ls $(HANDOFF)
 
 $(HANDOFF_WORK)/final.md5: FORCE
@@ -555,3 +555,4 @@ include tools/rtl_proof.mk
 include scripts/records.mk
 include tests/scan_spare.mk
 include scripts/handoff_antenna.mk
+include tools/rtl_proof_1_2.mk

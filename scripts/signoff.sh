@@ -26,7 +26,7 @@ step() {
 # SIGN-OFF RUN
 # The command exits 0 on an open verdict too, so only its PASS line passes this step.
 signoff_run() {
-  signoff run signoff/swf_1_2.toml ${SIGNOFF_ARGS:-} || return 1
+  signoff run signoff/swf_1_3.toml ${SIGNOFF_ARGS:-} || return 1
 }
 verdict() {
   signoff_run | tee "$logs/verdict.txt"
@@ -34,10 +34,10 @@ verdict() {
 }
 
 # LAYOUT
-# Release 1.2 to its final GDS, each stage rebuilt where its inputs changed, and release 1.1 from its release
-# commit, whose final DEF is the start of the frozen check.
+# Release 1.3 to its final filled GDS, each stage rebuilt where its inputs changed, and release 1.2 from its
+# release commit, whose final DEF is the start of the frozen check.
 step layout make gds layout-picture
-step release-1.1 make release RELEASE=1.1
+step release-1.2 make release RELEASE=1.2
 step signoff verdict
 
 # OWN CHECKS
@@ -46,7 +46,8 @@ step xcheck make xcheck
 step clock-report make clock-report
 step stop-restart make stop-restart
 step sync-stages make check-sync-stages
-step rtl-proof make rtl-proof
+step stale-word make stale-word
+step rtl-proof-1.2 make rtl-proof-1.2
 
 summary="make signoff: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
