@@ -32,6 +32,8 @@ SRAM_TIE_NAME = re.compile(r"^_\d+__\d+$")
 REGISTER_TIE_NAME = re.compile(r"^tie_cell_\d+$")
 SPARE_NAME = re.compile(r"^spare_")
 SRAM_BRANCH_NAME = re.compile(r"^sram_clock")
+SRAM_LAUNCH_NAME = re.compile(r"^sram_launch_clock\d+$")
+TEST_LEG_NAME = re.compile(r"^test_leg(_\w+?)?\d+$")
 CONTROL_TREE_NAME = re.compile(r"^(scan_en|scan_mode|reset)_tree_")
 
 LEVEL = {"sg13g2_tielo": "low", "sg13g2_tiehi": "high"}
@@ -193,6 +195,8 @@ ROWS = [
     ("clock tree", "root muxes"),
     ("clock tree", "clock gates"),
     ("clock tree", "SRAM clock branch"),
+    ("clock tree", "SRAM launch leaves"),
+    ("clock tree", "test-leg chain and delay cells"),
     ("scan enable and reset trees", "scan enable"),
     ("scan enable and reset trees", "scan mode"),
     ("scan enable and reset trees", "resets"),
@@ -282,6 +286,10 @@ def classify(name, master, views, synthesized):
         return ("port buffers", "ECO port buffers")
     if SRAM_BRANCH_NAME.match(name):
         return ("clock tree", "SRAM clock branch")
+    if SRAM_LAUNCH_NAME.match(name):
+        return ("clock tree", "SRAM launch leaves")
+    if TEST_LEG_NAME.match(name):
+        return ("clock tree", "test-leg chain and delay cells")
     if CONTROL_TREE_NAME.match(name):
         tree = CONTROL_TREE_NAME.match(name).group(1)
         return ("scan enable and reset trees", {"scan_en": "scan enable", "scan_mode": "scan mode"}.get(tree, "resets"))
