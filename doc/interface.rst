@@ -496,6 +496,15 @@ edge 3 on. Release 1.1 changes two things at the pins. A frame may now also star
 1.0 let a frame start at edge 0 only, and the transmit domain leaves reset one ``tx_clk`` edge
 later once the request is released.
 
+Release 1.3 closes a race of ``rst_core_n`` that releases 1.0 to 1.2 had. The core reset cleared the write
+pointer of each transmit buffer at once, and the cleared pointer reached the ``tx_clk`` side through its own
+synchronizer. Where ``rst_core_n`` fell just before a ``tx_clk`` edge, the zero could arrive one edge ahead of the
+request, and at edge 1 a line port could then send a byte of a word that it had already sent, or start a frame
+from it, before the stomp at edge 2. In 1.3 a core reset holds the write pointer as it stands, and the pointer is
+cleared from the second ``clk_core`` edge after the release, while the transmit domain is still in reset. The edges
+of the table above do not change, and neither does anything at the pins while ``rst_core_n`` stays high. What
+changes is that no stale word goes out at edges 0 and 1 (run record *Stale word at a core reset*).
+
 A receive port forwards again from the first frame that starts after its clock returns and its
 reset is released, and frames that start before that are dropped. Its recovery time runs from
 the first rising edge of ``rx_clkN`` after the clock returns to the launch of the first byte of

@@ -440,12 +440,26 @@ Skew is at most 0.6 ns in each domain and between ``clk_core`` and ``clk_cfg``, 
 most 3.0 ns at the slow corner. The test-clock muxes and the ``tx_clk`` stop gate sit next to
 their root pins.
 
-In the shift mode the test clock reaches the receive and transmit trees through a small tree from
-the ``clk_core`` pin to their muxes, which the builder balances to the farthest mux. That brings
-the shallow port-clock trees level with ``clk_core``. The ``clk_cfg`` tree is already balanced to
-``clk_core`` in the functional mode, so its mux takes the test clock straight from the pin. The
-ECO stage adds a delay cell to any test leg that leads ``clk_core`` by more than 0.1 ns, which
-leaves the functional trees as they are.
+A sink is every clock pin that a tree ends on: the flops, the enables of the lockup latches and the
+ten SRAM clock pins. Skew counts every sink, at the slow and the fast corner.
+
+The SRAMs need 0.35 to 0.40 ns of hold on their inputs at the fast corner and 0.75 to 0.85 ns at the
+slow one. Clocked like the registers, that took 1,373 delay cells in release 1.1. They are clocked
+from the end of the ``clk_core`` trunk through a branch of their own, one strong buffer for each
+macro column and one beside each SRAM, and the branch is delayed until the SRAMs lead the registers'
+mean by about 0.36 ns at the slow corner. That lead is what the skew bound leaves once the registers'
+own spread is counted, and the read paths, which bind, gain it. The registers that launch the worst
+hold path into each SRAM input are clocked as late as the latest register allows, on leaves split
+off for them. What hold remains is repaired on the SRAM inputs, where it takes about one delay cell
+an input (run record *Clock trees of release 1.3*).
+
+In the shift mode the test clock reaches the receive and transmit trees through a chain of strong
+buffers along the south edge from the ``clk_core`` pin to the test inputs of their muxes. The chain
+is faster than any leg needs, and each leg gets delay cells at its mux until the centre of its
+sinks' arrivals meets that of ``clk_core``, so that each port tree's spread lies inside the wider
+spread of ``clk_core``. The ``clk_cfg`` tree is already balanced to ``clk_core`` in the functional
+mode, so its mux takes the test clock straight from the pin. The ECO stage adds a delay cell to any
+leg that leads ``clk_core`` by more than 0.1 ns after routing.
 
 The receive and transmit trees were planned to stay in the south band. In the layout the placer
 spreads the receive and transmit logic up to about 1,000 um from the south edge, next to the
@@ -486,6 +500,14 @@ gate in front of registers with a reset also opens while the core is in reset (`
 simulator, which sees no falling reset edge when a run starts in reset, applies the reset at the clock edges, and
 the registers need no hold path. The 1.1 patches are now part of ``rtl/`` and ``tb/``, and ``make rtl-proof`` proves
 the RTL equal to that of 1.1 (record *Clock gating of release 1.2*).
+
+Release 1.3 changes the RTL for an item that has been open since release 1.0, where it was found by reasoning: the
+stale word of a transmit buffer after a core reset, which a directed test now shows (run record *Stale word at a core
+reset*). A core reset no longer clears the write pointer of a transmit buffer at once. The pointer holds through the
+reset and is cleared from the second ``clk_core`` edge after the release. Nothing changes at the pins while
+``rst_core_n`` stays high, and in a core reset no stale word goes out (interface note, section Resets and lost
+clocks). ``make rtl-proof-1.2`` proves the RTL equal to that of 1.2 outside the transmit buffers' write pointers
+(run record *RTL proof of release 1.3 against 1.2*).
 
 Sizing
 ------
@@ -619,6 +641,12 @@ the scan chains.
 
 Release
 -------
+
+Release 1.3 is a new layout of the 1.2 design with the stale word fixed, skew met over every clock sink and the GDS
+filled to the kit's density rules, built by ``make signoff`` with ``signoff/swf_1_3.toml``. It drops in for 1.2: that
+configuration holds outline, pins, pin shapes and pin order to the 1.2 final layout, which ``make release
+RELEASE=1.2`` builds from its release commit. It keeps the two goals of 1.2 and adds one of its own, a spread of the
+test clock in the shift mode of at most 0.45 ns by sign-off's ``clock_skew_ns`` (1.1 had 0.324 ns, 1.2 0.598 ns).
 
 Release 1.2 is a new layout of the 1.1 function with the clock gates above, built by ``make signoff`` from the
 committed files with ``signoff/swf_1_2.toml`` as its configuration. That configuration holds the outline, pins,

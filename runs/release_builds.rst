@@ -26,3 +26,28 @@ four (``signoff run signoff/swf_1_2.toml --only frozen``).
 An abstract DEF with the outline, rows, tracks and pins alone was tried as the start first. The check stopped on it
 with ``start.v holds no cell in swf_top``, so the whole final DEF of 1.1 is the start instead, and ``make signoff``
 builds it with ``make release RELEASE=1.1`` before the sign-off run.
+
+Release 1.2 from its release commit
+-----------------------------------
+
+Once the tree moved on to release 1.3, release 1.2 is built the same way. ``make release RELEASE=1.2`` exports
+commit 6fa88db, the commit that the 1.2 README and its release run name, into ``build/release-6fa88db`` and runs
+that commit's own ``make layout`` there. ``RELEASE=1.1`` and ``RELEASE=1.0`` still export fb682e2.
+
+We ran it once, at commit 824567c of the tree, on an empty export folder. It took 5 minutes 22 seconds. The final
+files equal those of the layout that release 1.2 signed off and handed off: the database has the md5 sum that the
+1.2 view record gives for the database that the views were written from, and the DEF has the sha256 sum that the
+report of the 1.2 release run gives for its input ``build/flow/13_final.def``
+(``eab37cde5aaaf04903cfc0509be29f43f84a9f1e05c9a9a7facccdedeb016b6d``). The GDS does not equal the one that the
+release run read (sha256 ``3a1a656a...`` against ``2442fb51...``). We have not looked into why, and take the DEF and
+database, from which the GDS is merged, as the release's layout.
+
+=====================================  ====================================  =====================================
+File                                   md5 sum of the export's build         Released
+=====================================  ====================================  =====================================
+``build/flow/13_final.odb`` (1.2)      ``8bb333eaeb16646e704df7e1e7739767``  ``8bb333eaeb16646e704df7e1e7739767``
+``build/flow/13_final.def`` (1.2)      ``0a33e71ad77a7cb5ba61e878e5d67dde``  ``0a33e71ad77a7cb5ba61e878e5d67dde``
+=====================================  ====================================  =====================================
+
+This final DEF is the start of the frozen check of release 1.3 (ports, pin shapes, pin order and outline), and the
+bad case of the clock report, which must find ``clk_core`` spread 0.886 ns over every sink at the slow corner.
