@@ -82,16 +82,15 @@ set cfg_test_pin [[$block findInst u_cfg_clock_mux.u_cell] findITerm A1]
 $cfg_test_pin disconnect
 
 # TEST LEGS OF THE PORT CLOCKS
-# The builder would give the test inputs of the receive and transmit muxes a balanced tree of its own from the clk_core
-# pin, which made every leg as slow as the farthest and left the port clocks 0.1 to 0.35 ns behind clk_core in the
-# shift mode. They are taken off before the tree and joined after it by a chain of strong buffers along the south edge,
-# which is faster than any leg needs, and each leg then gets delay at its mux up to the clk_core tree.
+# The builder gives the test inputs of the receive and transmit muxes a balanced tree of its own from the clk_core pin,
+# which made every leg as slow as the farthest and left the port clocks 0.1 to 0.35 ns behind clk_core in the shift
+# mode. The inputs stay on during the tree, since the builder moved the muxes into the core and buffered the port
+# pins when they were off. After the tree the inputs are taken off the builder's legs, whose buffers then drive
+# nothing and are deleted, and joined by a chain of strong buffers along the south edge, which is faster than any leg
+# needs. Each leg then gets delay at its mux up to the clk_core tree.
 set port_test_pins [lmap mux {u_rx0_clock_mux u_rx1_clock_mux u_tx_clock_mux u_rx2_clock_mux} {
   [$block findInst $mux.u_cell] findITerm A1
 }]
-foreach pin $port_test_pins {
-  $pin disconnect
-}
 
 # TREES
 # The kit's fanout limit of 8 holds on clock nets too, so leaves take 8 sinks at most. Options that
@@ -106,8 +105,39 @@ report_cts -out_file $reports/clock_tree_cts.rpt
 
 $cfg_test_pin connect [$block findNet clk_core]
 foreach pin $port_test_pins {
+  $pin disconnect
   $pin connect [$block findNet clk_core]
 }
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+set unloaded 0
+for {set pass 0} {$pass < 20} {incr pass} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL" || (![llength [$net getBTerms]] &&
+        ![llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]])} {
+      lappend idle $inst
+    }
+  }
+  if {![llength $idle]} break
+  foreach inst $idle {
+    set net [output_net $inst]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+    incr unloaded
+  }
+}
+puts "test legs: $unloaded buffers of the builder's legs deleted"
 
 # BALANCE
 # The builder balances each tree alone. The earlier of clk_core and clk_cfg gets buffers at the end of its trunk
