@@ -298,3 +298,112 @@ run of that layout in a clean clone of the same commit.
        handoff`` then wrote the abstract of the final layout, equal to that of 1.1 but for its antenna lines. No
        check compares the abstract's antenna figures with the layout it is handed off with.
      - ``make handoff`` on ``release_1_2``
+
+Review of release 1.3
+---------------------
+
+Release 1.3 is a new layout of the 1.2 design with the stale word fixed, the GDS filled and skew counted over every
+clock sink. The findings below come from that work. Layout figures are those of ``release_1_3``, the final layout of
+commit 540c323 (the same files as its trial 13, run record *Clock trees of release 1.3*), and sign-off figures those
+of the whole sign-off run of that commit in a clean clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Counted over every sink, the SRAM clock pins included, ``clk_core`` of 1.2 spreads 0.886 ns at the slow corner
+       (SRAMs from 1.237 ns, registers to 2.124 ns), against the 0.6 ns bound (row W2).
+     - high
+     - The SRAM branch leads the registers' mean by about 0.31 ns at the slow corner, the registers that launch the
+       SRAM inputs' worst hold paths are clocked late on split leaves, and the rest of the hold is repaired on the
+       SRAM inputs: 447 hold cells on chains that end at SRAM inputs (170 in 1.2, 1,373 in 1.1). ``clk_core``
+       spreads 0.491 ns at the slow corner and 0.234 ns at the fast corner over every sink. The clock report fails
+       the 1.2 layout.
+     - ``make clock-report``, ``make clock-report-fails``, sign-off ``clocks`` and ``slack``
+   * - V2
+     - In the shift mode ``clk_test`` spread 0.598 ns by sign-off's measure in 1.2. The builder's tree to the
+       port-clock muxes was as slow as its farthest mux, and the flow only delayed legs that led.
+     - medium
+     - The legs are a chain of strong buffers, faster than any needs, and each gets delay at its mux until the
+       centre of its sinks' arrivals meets that of ``clk_core``. Balanced by the mean, the receive tree of port 0,
+       which spreads 0.25 ns, set the spread at 0.47 ns. Sign-off's ``clock_skew_ns`` is a goal of the release.
+     - sign-off ``goals`` (``clock_skew_ns``), ``make clock-report`` (shift rows)
+   * - V3
+     - With the test inputs of the port-clock muxes off while the tree was built, the builder took each mux for a
+       buffer of its port tree, moved the four muxes 350 to 700 um into the core and loaded the port clock pins
+       with 37 to 56 fF (3.6 to 3.8 fF in 1.2). Sign-off passed it.
+     - medium
+     - The inputs stay on ``clk_core`` during the tree and are moved to the chain after it, and the builder's leg
+       buffers are deleted. The muxes stand at their pins.
+     - ``release_1_3`` DEF, timing views (pin loads), integration notes
+   * - V4
+     - The stale word: found by reasoning in 1.0 and open since. With synchronizer models that resolve a changing
+       bit one edge late and reset trees of up to 8 ns, the 1.2 RTL sends a frame start from a word it has already
+       sent, 83 times in 8 seeds of 1,000 core resets (first case: seed 1, port 0, 79,807.2 ns).
+     - high
+     - A core reset holds the transmit buffers' write pointer, which is cleared from the second ``clk_core`` edge
+       after the release. The same test passes 8 of 8 seeds, and the locked testbench, coverage, mutants, the
+       four-state check, stop-restart and the synchronizer check pass. This is a weakness, found by reasoning: the
+       hold rests on two registers cleared by the same reset, ``core_down`` and ``write_live``. If the reset tree
+       reaches ``core_down`` and an edge falls before it reaches ``write_live``, the pointer is cleared at that
+       edge, so a window as wide as the reset tree's skew between those two registers remains. The test models no
+       such skew.
+     - ``make stale-word``, ``make stale-word-1.2`` (run record *Stale word at a core reset*)
+   * - V5
+     - The RTL proof against 1.2 at every output while ``rst_core_n`` stays high (claim b) gets no answer, and is
+       false without a bound on the clocks. The checker takes the clocks as unrelated. With ``tx_clk`` 24 or more
+       times faster than ``clk_core``, the transmit domain leaves reset before the 1.3 pointer is cleared, and the
+       simulator showed 1.3 sending stale frames where 1.2 stayed idle. At the chip's clocks (7.5 ns and 8.0 ns)
+       that cannot happen.
+     - medium
+     - Not fixed. Claim (a), every register outside the 27 changed ones and every output and macro pin, with the
+       changed registers' outputs shared by both sides, is proved. Claim (b), with a bound of two ``tx_clk`` edges
+       to a ``clk_core`` period, ended open after 2,251 s. It stays in ``make signoff`` as a failing step.
+     - ``make rtl-proof-1.2``, ``make rtl-proof-1.2-fails`` (run record *RTL proof of release 1.3 against 1.2*)
+   * - V6
+     - The block had no metal or active fill. The density rules failed 13 rules on the 1.2 GDS.
+     - medium
+     - ``scripts/fill_gds.py`` fills ``swf_top`` on Activ, Metal1 to Metal5 and TopMetal1. Every density rule
+       passes but TM2.c, the global minimum of TopMetal2, the chip's layer, which the block leaves empty. That rule
+       stays pending with a reason of its own, and the fill script fails if the block holds any TopMetal2 shape.
+     - sign-off ``drc`` with ``[decks] density = true``, ``lvs`` (run record *Metal and active fill of the final GDS*)
+   * - V7
+     - The flow's worst setup slack at the slow corner read 0.26 to 0.39 ns above sign-off's, which times the slow
+       corner on wires 12% above nominal. A trial layout missed setup at sign-off by 0.167 ns while the flow saw
+       +0.101 ns.
+     - medium
+     - Setup is repaired with a margin of 0.3 ns at the clock tree and global route stages.
+     - sign-off ``slack``
+   * - V8
+     - The repairs keep every buffer that they insert.
+     - low
+     - Two attempts took out what the stage that added them had put in and repaired again: every repair buffer at
+       placement (3,068 out, 3,069 back), and the setup buffers of placement after the tree (982 out, 1,069 back and
+       about 200 more fanout buffers). Neither saved a cell, since the fanout limit of 8 and the slews need them,
+       and neither is in the flow. The trials are in the run record *Clock trees of release 1.3*.
+     - ``make cell-classes``
+   * - V9
+     - The registers' power beyond the clock edge rose by 1.5 mW from 1.1 to 1.2.
+     - low
+     - Traced: 0.61 mW is the host receive buffer's 280 flops, whose D pins follow ``data_q`` since their hold path
+       went, with the bench driving random data between beats; 0.83 mW is how the project's split weighs the flops'
+       clock tables, with no change in the total; 0.08 mW the Q nets. A load condition on ``data_q`` would save
+       about 0.8 mW for 35 muxes. It is not made, because it changes registers outside the transmit buffers and
+       the release is 9.8 mW under its power goal.
+     - run record *Register power beyond the clock edge, 1.1 against 1.2*
+   * - V10
+     - The scan shift check passed a netlist in which a spare flop took the place of a chained flop with the chain
+       order unchanged (row W6), and no check compared the hand-off abstract's antenna figures with its layout
+       (row W7).
+     - medium
+     - The scan shift check follows each spare flop's output through buffers and fails if it reaches a scan input,
+       a lockup latch or ``scan_out``, and fails on both bad copies. ``make handoff`` recomputes the antenna
+       figures from the final DEF and compares them pin by pin, and fails on the 1.1 abstract. This is a weakness:
+       it compares gate and diffusion areas only, so it found 4 of the 56 pins where the 1.1 abstract differs.
+     - ``make scan-shift-spare-fails``, ``make handoff-antenna-fails`` (run record *Two checks seen to fail on bad inputs*)

@@ -3,7 +3,7 @@ Timing views at three corners
 
 The timing models of layout release_1_3 (``swf_top_slow.lib``, ``swf_top_typ.lib`` and ``swf_top_fast.lib``) were
 compared with the block's own netlist at each model's corner. The views were handed off from ``build/flow``, whose
-``13_final.odb`` has the md5 sum ``92db5c7c806da653dbdb4e132741f849``. This record is written by
+``13_final.odb`` has the md5 sum ``67aadc5a910b3b68e90498e07e67966d``. This record is written by
 ``scripts/views_record.py`` with ``make views-record RUN=release_1_3 BUILD=build/flow``, from the table that ``make
 handoff`` left in ``build/flow/handoff-work/views_table.txt``.
 
@@ -33,7 +33,7 @@ Bound
 The slow-corner check that came before had no bound. It failed only on a pin missing from a view or a port timed on
 one side, and printed the largest difference of each group for the reader to judge. We set the bound to 5 ps on
 every port, check and edge. On route_4 and route_12 the slow model differed from the block by at most 3 ps at the
-budgeted ports, and here no difference at any corner is larger than 3.1 ps. We have not traced what remains.
+budgeted ports, and here no difference at any corner is larger than 3.3 ps. We have not traced what remains.
 
 Results
 -------
@@ -43,30 +43,30 @@ The largest difference in ps of each interface at each corner, over 277 budgeted
 ================================  =====  ==========  =========  =========  ========  ==========  =========
 Interface                         Ports  slow setup  slow hold  typ setup  typ hold  fast setup  fast hold
 ================================  =====  ==========  =========  =========  ========  ==========  =========
-receive line port 0               12     -0.1        +0.0       +0.1       -0.1      -0.1        +0.1
-receive line port 1               12     +0.0        +0.0       +0.1       +0.1      -0.1        -0.1
-receive line port 2               12     -0.1        -0.1       +0.0       +0.0      -0.1        +0.1
-transmit line port 0              12     -0.7        -1.6       -0.5       -1.1      -0.6        -0.9
-transmit line port 1              12     -0.7        -1.7       -0.8       -1.1      -0.7        -0.7
-transmit line port 2              12     -3.1        -1.7       -0.6       -1.1      -0.6        -0.9
-host in                           40     -0.5        -0.3       -0.7       -0.2      -0.6        -0.4
-host out                          40     -1.0        -1.6       -0.8       -1.0      -0.7        -0.8
-control port (``cfg_``)           106    -0.9        -2.7       -0.8       -1.1      -1.2        -0.9
+receive line port 0               12     +0.0        +0.0       +0.1       -0.1      -0.1        +0.1
+receive line port 1               12     -0.1        +0.1       +0.1       +0.0      +0.1        +0.0
+receive line port 2               12     +0.1        +0.0       +0.1       +0.1      +0.0        -0.1
+transmit line port 0              12     -0.8        -0.1       -0.5       -0.4      -0.5        +0.1
+transmit line port 1              12     -0.9        -0.9       -0.5       -0.3      -0.5        -0.7
+transmit line port 2              12     -0.9        -0.4       -0.5       -0.1      -0.5        -0.4
+host in                           40     -0.4        -0.6       -0.6       -0.2      -0.4        -0.6
+host out                          40     -0.9        -1.4       -0.7       -0.4      -0.5        -0.7
+control port (``cfg_``)           106    -3.3        -2.5       -1.8       -1.1      -1.1        -0.9
 ``cycle_start``                   1      +0.0        -          +0.0       -         +0.0        -
-resets                            2      -0.1        -          +0.0       -         +0.0        -
-scan (``scan_in``, ``scan_out``)  16     -1.3        -          -1.2       -         -1.0        -
+resets                            2      +0.0        -          +0.0       -         +0.0        -
+scan (``scan_in``, ``scan_out``)  16     -1.1        -          -0.9       -         -0.8        -
 ================================  =====  ==========  =========  =========  ========  ==========  =========
 
 A dash stands where no path is timed, as for hold at the inputs and outputs under ``set_false_path -hold``. The
 largest of each corner, in ps:
 
-======  =====  ==================  ====  ================
-Corner  Setup  Port                Hold  Port
-======  =====  ==================  ====  ================
-slow    -3.1   ``tx2_data[3]``     -2.7  ``cfg_rresp[1]``
-typ     -1.2   ``scan_out[6]``     -1.1  ``tx0_data[0]``
-fast    -1.2   ``cfg_awaddr[11]``  -0.9  ``tx0_data[0]``
-======  =====  ==================  ====  ================
+======  =====  =================  ====  ================
+Corner  Setup  Port               Hold  Port
+======  =====  =================  ====  ================
+slow    -3.3   ``cfg_awready``    -2.5  ``cfg_rresp[0]``
+typ     -1.8   ``cfg_awaddr[5]``  -1.1  ``cfg_rresp[0]``
+fast    -1.1   ``cfg_awaddr[4]``  -0.9  ``cfg_rresp[0]``
+======  =====  =================  ====  ================
 
 The block's nets of 5 budgeted inputs have no load, so neither side times them (``cfg_araddr[0]``,
 ``cfg_araddr[1]``, ``cfg_awaddr[0]``, ``cfg_awaddr[1]``, ``host_in_tkeep[0]``). The check lets them pass only
@@ -87,8 +87,8 @@ Corners at every port    slow                                 slow, typ, fast
 Typical and fast models  two ports, on route_4                every budgeted port
 Edges                    worst of rise and fall               rise and fall apart
 Bound                    none                                 5 ps
-Bounded ports            +2.084 and -2.232 ns                 at most 1.3 ps
-Other budgeted ports     at most 3 ps                         at most 3.1 ps
+Bounded ports            +2.084 and -2.232 ns                 at most 1.1 ps
+Other budgeted ports     at most 3 ps                         at most 3.3 ps
 =======================  ===================================  ===================
 
 The bounded ports are ``scan_in``, ``scan_out``, the resets and ``cycle_start``. Before, they differed by about the
