@@ -47,3 +47,19 @@ swf_1_2,setup_slack_ns,0.809421
 swf_1_2,synth_cells,28644
 swf_1_2,timed_endpoints,44956
 swf_1_2,wire_length_um,3.76215e+06
+swf_1_3,bench_cut_through_ns,140
+swf_1_3,bench_decision_cycles,18
+swf_1_3,bench_recovery_ns,613
+swf_1_3,cell_area_um2,865734
+swf_1_3,core_area_um2,3.58094e+06
+swf_1_3,die_area_um2,3.64225e+06
+swf_1_3,excepted_endpoints,2296
+swf_1_3,exceptions,14
+swf_1_3,hold_slack_ns,0.065585
+swf_1_3,max_delays_ns,7.5
+swf_1_3,period_ns,7.5
+swf_1_3,power_mw,35.5598
+swf_1_3,setup_slack_ns,0.453104
+swf_1_3,synth_cells,28569
+swf_1_3,timed_endpoints,44941
+swf_1_3,wire_length_um,3.67242e+06

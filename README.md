@@ -11,9 +11,29 @@ described in the plan (`doc/plan.rst`), its ports and registers in the interface
 integration notes (`doc/integration.rst`). The programs that run each step are named in
 `tools/README.rst`.
 
-![Routed layout of release 1.2](doc/layout.png)
+![Routed layout of release 1.3](doc/layout.png)
 
 ## Status
+
+Release 1.3 is built by `make signoff` on a clean clone of commit 540c323 (final DEF equal to
+`build/flow`, md5 4a085964...), recorded with `--record`:
+
+    make signoff: 8 passed, 2 failed (signoff rtl-proof-1.2); SIGNOFF OPEN swf_1_3: 29 passed; open: drc
+
+- Open: `drc` rule TM2.c (global TopMetal2 density), a chip rule on the chip's layer, pending as a
+  `tool:` row in `signoff/pending`; every other density rule passes with the fill
+  (`runs/fill.rst`). The release run (`--release`) was not run in this session.
+- Failed: `rtl-proof-1.2` claim (b), outputs equal while `rst_core_n` stays high, ends open
+  (`runs/rtl_proof_1_2.rst`, review row V5). Claim (a) is proved.
+- Met: skew over every sink (clk_core 0.491 ns slow, 0.234 ns fast, `runs/clock_1_3.rst`),
+  sign-off `clock_skew_ns` 0.372 ns (goal 0.45), stale-word test fails on 1.2 and passes on 1.3
+  (`runs/stale_word.rst`), 36,750 placed cells without the 368 spares (goal 37,500), power goal met
+  (sign-off `goals`). Findings are in the design review, section Review of release 1.3.
+- `make release RELEASE=1.2|1.1|1.0` builds the earlier releases (`runs/release_builds.rst`).
+
+The sections below still describe release 1.2 and have not been updated for 1.3.
+
+## Status of release 1.2
 
 Release 1.2 is the current release: a new layout of the 1.1 function that recovers power and
 cells, and drops in for 1.1 at the chip with the same outline, pins, pin shapes and pin order
