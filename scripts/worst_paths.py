@@ -310,11 +310,19 @@ def check_agreement(base, reports, slacks):
                       (item["role"] == role if role in ("recovery", "removal") else item["role"] not in ("recovery", "removal"))]
             reported = [path.slack for path in reports[side] if
                         (path.check == role if role in ("recovery", "removal") else path.check not in ("recovery", "removal"))]
-            if listed and not reported:
+            if listed and not reported and role not in ("recovery", "removal"):
                 fail(f"{base}: the endpoint list has {role} checks, but the path report shows none")
             if reported and not listed:
                 fail(f"{base}: the path report shows {role} paths that the endpoint list lacks")
-            if listed and abs(min(listed) - min(reported)) > TOLERANCE:
+            if not listed:
+                continue
+            # A recovery check from a reset input falls in the max delay group, whose five reported paths may all
+            # be data paths, so for these checks the report may only hold a worse path than the list, never a better.
+            if role in ("recovery", "removal"):
+                if min(reported) < min(listed) - TOLERANCE:
+                    fail(f"{base}: worst {role} is {min(reported):.4f} ns in the path report and {min(listed):.4f} "
+                         "ns in the endpoint list")
+            elif abs(min(listed) - min(reported)) > TOLERANCE:
                 fail(f"{base}: worst {role} is {min(reported):.4f} ns in the path report and {min(listed):.4f} ns "
                      "in the endpoint list")
 
@@ -357,6 +365,20 @@ def write_record(arguments, folder, modes, corners, data):
                   ("removal", slow, "min", ("removal",), False)]
         for label, corner, side, checks, per_group in wanted:
             paths = data[(mode, corner)]["reports"][side]
+            if label in ("recovery", "removal"):
+                listed = [item for item in data[(mode, corner)]["slacks"] if item["side"] == side and item["role"] == label]
+                if not listed:
+                    rows.append([mode, corner, label, "-", "no such endpoint in the list", "", ""])
+                    continue
+                worst = min(listed, key=lambda item: item["slack"])
+                path = worst_of(paths, checks)
+                if path and abs(path.slack - worst["slack"]) <= TOLERANCE:
+                    rows.append([mode, corner, label, path.group, fmt(path.slack), path.start, path.end])
+                    excerpts.append((mode, corner, label, path))
+                else:
+                    rows.append([mode, corner, label, "(list)", fmt(worst["slack"]), worst["start"],
+                                 re.sub(r"/[^/]+$", "", worst["end"])])
+                continue
             if per_group:
                 chosen = list(worst_by_group(paths, checks).values())
             else:
@@ -375,9 +397,11 @@ def write_record(arguments, folder, modes, corners, data):
     lines += title("Summary", "-")
     lines += ["Setup is given per path group at the slow corner, hold per group at the fast corner with an excerpt of "
               "the worst, and recovery and removal at both corners. The group ``path delay`` holds the paths under "
-              "a max or min delay, and ``asynchronous`` the recovery and removal checks.", ""]
+              "a max or min delay, and ``asynchronous`` the recovery and removal checks. Recovery and removal come "
+              "from the endpoint lists, and a row of group ``(list)`` has no path in the reports, which hold five "
+              "paths a group.", ""]
     lines += table(["Mode", "Corner", "Check", "Group", "Slack", "Start", "End"], rows)
-    missing = [row for row in rows if row[4] == "no such path in the reports"]
+    missing = [row for row in rows if row[4] in ("no such path in the reports", "no such endpoint in the list")]
     if missing:
         listed = ", ".join(sorted({f"{row[2]} in mode {row[0]} at {row[1]}" for row in missing}))
         lines += [listed[:1].upper() + listed[1:]
