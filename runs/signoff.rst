@@ -1,6 +1,39 @@
 Whole sign-off on the routed layout
 ===================================
 
+Release 1.3
+-----------
+
+``SIGNOFF_ARGS=--record make signoff`` on a clean clone of commit 540c323 (a fresh build folder, no shared folder
+beside it) built the 1.3 layout to its filled GDS from the committed files, release 1.2 from its release commit for
+the frozen check, and ran ``signoff/swf_1_3.toml`` with ``--record``. It took about 61 minutes, 34 of them in the
+sign-off command (DRC with the density rules 2,020 s), and ended::
+
+    make signoff: 8 passed, 2 failed (signoff rtl-proof-1.2); SIGNOFF OPEN swf_1_3: 29 passed; open: drc
+
+The steps, timed by the dates of their logs: layout about 4 min, release 1.2 4 min, sign-off 34 min, scan shift on
+the final netlist (8 of 8 chains) 42 s, four-state reset check under 1 s, clock report 163 s, stop-restart 135 s
+(20 seeds on the RTL and 20 on the netlist, 400 stops each, no loss, worst recovery 616 ns), synchronizer check 5 s
+(79 first stages on each netlist), stale-word test 33 s (8 of 8 seeds), RTL proof against 1.2 767 s. Setup
++0.453 ns, hold +0.066 ns, ``clock_skew_ns`` 0.372 ns, IR drop 0.14%, power 35.6 mW, 37,118 placed cells with the
+spare cells. The final DEF of that run is byte for byte the one in ``build/flow`` of the main checkout.
+
+The two failed steps:
+
+- ``signoff``: the verdict is OPEN, not PASS, on one rule of ``drc``, TM2.c (global TopMetal2 density), which is
+  pending with a reason that starts with ``tool:`` in ``signoff/pending``. The block leaves TopMetal2 to the chip.
+- ``rtl-proof-1.2``: the register claim is proved, and the reset claim ended without an answer (run record
+  *RTL proof of release 1.3 against 1.2*).
+
+The release run ``signoff run signoff/swf_1_3.toml --release --out build/signoff-release-1.3`` in the main checkout
+at commit f343f42, on the same final DEF and filled GDS with the lock in place, ended in SIGNOFF FAIL with 30 checks
+passed (lock 2 of 2, frozen 4 of 4, goals 8 of 8, record 18 of 18 within 2%) and ``drc`` failed on TM2.c alone
+(3 of 4 items, 960 s, without the kit's extra rules, which a release of over 10,000 cells leaves out)::
+
+    FAIL  drc          3 of 4 items passed, 960 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1349.52, 674.73) in swf_top [open: tool: ...]
+    SIGNOFF FAIL swf_1_3 (not signed off): 30 passed; failed: drc; not applicable: rebuilt, levels, faults
+
 Release 1.2
 -----------
 

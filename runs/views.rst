@@ -35,6 +35,9 @@ one side, and printed the largest difference of each group for the reader to jud
 every port, check and edge. On route_4 and route_12 the slow model differed from the block by at most 3 ps at the
 budgeted ports, and here no difference at any corner is larger than 3.3 ps. We have not traced what remains.
 
+A model of the wrong corner moves every port by far more on its worst edge, at least 53 ps (``scan_in[1]``, see Bad
+cases), so the bound lies well between the two.
+
 Results
 -------
 
@@ -75,7 +78,15 @@ because it finds no load.
 Bad cases
 ---------
 
-``make handoff-fails`` has not run on this layout since its hand-off, so no bad case is recorded.
+``make handoff-fails`` gives the check two faulty sets of views. With ``tx0_valid`` taken off the abstract it stops
+with ``FAIL pins: tx0_valid is not in both the abstract and the model``. With the fast model copied in as
+``swf_top_slow.lib`` under the slow library's name, so that only the timing can tell, 1,042 of the 1,048 timed
+checks (port, edge, setup or hold) are over the bound. The interface that moves least is ``cycle_start``, by -174.3
+ps at ``cycle_start``. The first lines of the log::
+
+    FAIL timing: cfg_araddr[10] setup rise differs by +0.8788 ns, over the bound of 0.005
+    FAIL timing: cfg_araddr[10] setup fall differs by +1.0422 ns, over the bound of 0.005
+    FAIL timing: cfg_araddr[10] hold rise differs by +0.3767 ns, over the bound of 0.005
 
 Before and after
 ----------------
