@@ -407,3 +407,18 @@ of the whole sign-off run of that commit in a clean clone.
        figures from the final DEF and compares them pin by pin, and fails on the 1.1 abstract. This is a weakness:
        it compares gate and diffusion areas only, so it found 4 of the 56 pins where the 1.1 abstract differs.
      - ``make scan-shift-spare-fails``, ``make handoff-antenna-fails`` (run record *Two checks seen to fail on bad inputs*)
+   * - V11
+     - The record of worst paths stopped on the clean sign-off run of 1.3: the worst recovery at the slow corner
+       (3.263 ns, from ``rst_core_n``) was in the endpoint list but not in the path report. Recovery from a reset
+       input falls in the max delay group, whose five reported paths were all data paths with less slack.
+     - low
+     - Recovery and removal rows now come from the endpoint list, with an excerpt where the report holds that path.
+       The script still fails where the report holds a worse path than the list, or where setup and hold disagree.
+     - ``make worst-paths`` (record *Worst paths and port budgets*)
+   * - V12
+     - Under the release bars the pending TM2.c fails: the release run of 1.3 ends in SIGNOFF FAIL on ``drc``
+       alone. The specification leaves TopMetal2 to the chip, and the kit's rule asks 25% of it over the block.
+     - high
+     - Not fixed. Filling TopMetal2 in the block would take the chip's layer. The integration notes give the chip
+       the rule and the tile sizes for its own TopMetal2 fill.
+     - ``signoff run signoff/swf_1_3.toml --release`` (README, section Release 1.3)

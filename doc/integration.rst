@@ -7,62 +7,64 @@ TopMetal2 is left free for the chip's grid. These notes give what the chip must 
 and registers are in the interface note (Saraburi-SWF interface), and the clocks, floorplan and budgets in the plan
 (Saraburi-SWF plan).
 
-These notes describe release 1.2, a new layout of the 1.1 function made to recover power and cells (plan, section
-Power and area). It drops in for 1.1 at the chip. Figures of the block come from the final layout
-``release_1_2`` of commit c8b47f4 (``make handoff`` on ``build/flow``, final database md5
-``8bb333eaeb16646e704df7e1e7739767``), from the whole sign-off run of the same layout in a clean clone of c8b47f4
-(configuration ``swf_1_2``, called the clean sign-off run below), and from the run record "Timing views at three
-corners". The clean clone rebuilt the same final database, md5 for md5. Each figure names its run.
+These notes describe release 1.3, a new layout of the 1.2 design with skew held over every clock sink, the
+transmit buffers' stale word fixed and the GDS filled (plan, section Release). It drops in for 1.2 at the chip.
+Figures of the block come from the final layout ``release_1_3`` of commit 540c323 (``make handoff`` on
+``build/flow``, final database md5 ``67aadc5a910b3b68e90498e07e67966d``, final DEF md5
+``4a0859645a07b0f5eeb90244e4e2db1c``), from the whole sign-off run of the same layout in a clean clone of 540c323
+(configuration ``swf_1_3``, called the clean sign-off run below), and from the run record "Timing views at three
+corners". The clean clone rebuilt the same final DEF. The views of 1.2 compared here are those that ``make
+handoff`` writes in the export of its release commit (``make release RELEASE=1.2``). Each figure names its run.
 
-Changes in release 1.2
+Changes in release 1.3
 ----------------------
 
-- The outline, the signal and supply pins, their shapes and their order are those of 1.1. The sign-off's frozen
-  check holds ports, pins, pin order and outline to the 1.1 layout, and it passed in the clean sign-off run. The
-  pin list is equal to that of 1.1 byte for byte, and the abstract written from ``release_1_2`` differs only in the
-  antenna figures of 56 pins. The abstract that ``make handoff`` left in the hand-off folder is older (see Open items).
-- The SDC files hold the same clocks, budgets, exceptions, boundary and derates as in 1.1. Only the register named
-  by ``-reference_pin`` differs, because the layout's mean clock arrival moved (see Constraints).
-- The function, the registers and the reset and clock rules at the pins are those of 1.1, so the interface note
-  applies unchanged. Inside, 83 new clock gates (132 in all) stop the clock of 2,234 flops that hold their value.
-  The 49 of them in front of registers with a reset also open while the core is in reset, and 1,489 of the gated
-  flops take their data at every gated edge. ``make rtl-proof`` makes two claims against the RTL of 1.1. A held
-  copy, in which the gates have no reset window, is proved equal register by register, and the design itself is
-  proved equal from reset at the 125 outputs and the 2,820 macro pins. The register-by-register claim
-  therefore covers a copy one line away from the design, not the design itself.
-- The block draws 35.5 mW on the sign-off workload at the typical corner, where 1.1 drew 51.3 mW (``power`` of
-  the clean sign-off run). It holds 36,349 placed standard cells without fill and spare cells (41,715 in 1.1), the
-  count of ``make cell-classes`` on ``release_1_2``.
+- The outline, the signal and supply pins, their shapes and their order are those of 1.2. The sign-off's frozen
+  check holds ports, pins, pin order and outline to the 1.2 layout, and it passed in the clean sign-off run. The
+  pin list is equal to that of 1.2 byte for byte, and the abstract differs only in the antenna figures of 86 pins.
+- The SDC files hold the same clocks, budgets, exceptions, boundary and derates as in 1.2. Only the registers named
+  by ``-reference_pin`` differ, because the layout's mean clock arrival moved (see Constraints).
+- The GDS is filled on Activ, Metal1 to Metal5 and TopMetal1, in the block's top cell (see Fill). TopMetal2 holds
+  nothing, and the chip must fill it.
+- The function at the pins is that of 1.2 while ``rst_core_n`` stays high. After a core reset the transmit
+  buffers no longer hand a stale word to the line: the write pointer is held through the reset and cleared from
+  the second ``clk_core`` edge after the release (interface note, section Resets and lost clocks). Each transmit
+  buffer gains one flop, ``write_live``. The RTL is proved equal to that of 1.2 register by register outside the
+  27 changed flops, while the proof at the outputs from reset is still open.
+- Skew is held within 0.6 ns over every clock sink, the ten SRAM clock pins included (see Clocks and resets). In
+  1.2 the SRAMs led the registers by 0.78 ns at the slow corner. The minimum clock-tree path of ``clk_core`` in the
+  models rose accordingly.
+- The block draws 35.6 mW on the sign-off workload at the typical corner (35.5 mW in 1.2, ``power`` of the clean
+  sign-off run). It holds 36,750 placed standard cells without fill and spare cells (36,349 in 1.2), the count of
+  ``make cell-classes`` on ``release_1_3``.
 - The GDS, the netlist, the three timing models and the three SPEF files are new. The models were compared with
-  the block at every budgeted port and corner (see Timing model). Their port arcs moved by up to 1.43 ns at the
-  slow corner against 1.1 (setup of ``cfg_wdata[23]`` to ``clk_cfg``), so the chip must be timed again with the new
-  models.
-- In the slow model three inputs present a different load: ``scan_en`` 3.0 fF (89.0 fF in 1.1) and ``rst_core_n``
-  3.0 fF (22.3 fF), since each now meets one buffer of its own tree, and ``clk_core`` 29.7 fF (36.9 fF). Every other
-  input is within 0.8 fF of 1.1 (``release_1_2``).
-- The scan chains were stitched again. They hold the same 9,421 flops, now 1,177 or 1,178 to a chain, with five
-  lockup latches as in 1.1 (see Scan).
-- The layout carries 368 spare cells in 23 groups named ``spare_*`` for later metal-only fixes, 46 of them flops.
-  Their inputs are tied low, their outputs are open, and they are outside the scan chains (``release_1_2``).
+  the block at every budgeted port and corner (see Timing model), and the chip must be timed again with them.
+- In the slow model ``clk_core`` presents 34.0 fF (29.7 fF in 1.2) and ``host_in_tdata[28]`` 4.8 fF (3.1 fF).
+  Every other input is within 1.1 fF of 1.2 (``release_1_3``).
+- The scan chains were stitched again. They hold 9,424 flops (the three ``write_live`` flops are new), 1,178 to a
+  chain, with five lockup latches as in 1.2 (see Scan).
+- The 368 spare cells stay, in the same mix and in groups placed by the same rules, outside the scan chains.
 
-The views against those of 1.1 (``make handoff`` of the 1.1 release commit on ``build/eco``):
+The views against those of 1.2:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Release 1.2 against 1.1
+     - Release 1.3 against 1.2
    * - ``swf_pins.txt``
      - equal
    * - ``swf_top.lef``
-     - antenna figures new on 56 pins (see Antennas), and the outline, pin shapes, pin order, supply straps and
+     - antenna figures new on 86 pins (see Antennas), and the outline, pin shapes, pin order, supply straps and
        obstructions equal
    * - ``swf_func.sdc``, ``swf_shift.sdc``
-     - equal but for the reference registers of the port delays (six in the functional file, one in the shift file)
+     - equal but for the reference registers of the port delays
    * - ``swf_top_slow.lib``, ``swf_top_typ.lib``, ``swf_top_fast.lib``
-     - the same pins, directions and kinds of arc in each corner, with new delays, constraints, clock-tree paths and
-       pin loads. Every output is timed from the same clock as in 1.1.
-   * - ``swf_top.gds``, ``swf_top.v``, SPEF files
+     - the same pins, directions and kinds of arc in each corner, with the same related pins, and new delays,
+       constraints, clock-tree paths and pin loads
+   * - ``swf_top.gds``
+     - new, with metal and active fill
+   * - ``swf_top.v``, SPEF files
      - new
 
 Hand-off views
@@ -78,7 +80,8 @@ and puts them in ``$(BUILD)/handoff``. It reads the final database as it stands 
    * - File
      - Contents
    * - ``swf_top.gds``
-     - the routed block with filler cells, standard cells and macros merged
+     - the routed block with filler cells, standard cells and macros merged, and metal and active fill in
+       ``swf_top`` itself
    * - ``swf_top.lef``
      - abstract with the pins, their antenna areas and an obstruction over the whole die on Metal1 to TopMetal1
    * - ``swf_top_slow.lib``, ``swf_top_typ.lib``, ``swf_top_fast.lib``
@@ -136,7 +139,7 @@ The port delays count from the mean clock arrival at the block's registers. In t
 ``-reference_pin`` on the clock pin of the register nearest that mean at both corners. Both files keep the block's
 own boundary (``sg13g2_buf_4`` as driver, 20 fF of load) and its 5% on-chip variation derate.
 
-The budgets are those of 1.1. Because they count from the block's mean clock arrival, which moved with the new
+The budgets are those of 1.1 and 1.2. Because they count from the block's mean clock arrival, which moved with the new
 clock trees (see Clocks and resets), the chip sees the same budgets against a different arrival, and the new models
 carry the difference.
 
@@ -200,8 +203,8 @@ block.
 The chip's grid must cross the straps on TopMetal2 and join them through TopVia2. The block uses Metal1 to
 TopMetal1 itself, and the abstract blocks these layers over the whole die, so no chip wire may enter the block on
 them except at its pins. The specification allows 3% static drop on each rail for the chip and the block together.
-The block dropped at most 0.10% (1.20 mV on ``VSS``, 0.95 mV on ``VDD``) when fed at every TopMetal1 pin, at the
-35.5 mW of the workload (``ir`` of the clean sign-off run), so the chip's grid has almost all of the allowance.
+The block dropped at most 0.14% (1.65 mV on ``VSS``, 1.12 mV on ``VDD``) when fed at every TopMetal1 pin, at the
+35.6 mW of the workload (``ir`` of the clean sign-off run), so the chip's grid has almost all of the allowance.
 
 Antennas
 --------
@@ -216,14 +219,14 @@ Almost every input meets a single buffer near its pin, and no input net reaches 
 ``scan_en`` did, and it now meets the first buffer of its tree like the others. The kit allows a cumulative metal
 area of 200 times the gate area on a net that reaches less than 0.16 um2 of diffusion (rules Ant.b and Ant.g), and
 20 times the gate area of vias (Ant.d). The smallest gate area on an input is 0.1807 um2, which allows 36.1 um2.
-The block's own wire on the input nets is at most 6.2 um2 (``clk_cfg``), except on ``clk_core``, whose pin reaches
-its first gates (1.86 um2) through 20.5 um2 of metal and keeps 351 um2 in hand. The tightest input is
-``cfg_wdata[22]``, where 33.0 um2 are left. In 1.1 it was ``rx2_data[4]``, with 33.3 um2. These figures were
-summed from the final DEF of ``release_1_2`` by the hand-off's antenna script, and the abstract in the hand-off
-folder carries them.
+The block's own wire on the input nets is at most 6.3 um2 (``clk_cfg``), except on ``clk_core``, whose pin reaches
+its first gates (2.40 um2) through 15.2 um2 of metal and keeps 465 um2 in hand. The tightest input is
+``host_in_tdata[27]``, where 32.6 um2 are left. In 1.2 it was ``cfg_wdata[22]``, with 33.0 um2. These figures were
+summed from the final DEF of ``release_1_3`` by the hand-off's antenna script, and the abstract in the hand-off
+folder carries them. ``make handoff`` sums them again from the DEF and compares them with the abstract pin by pin.
 
-The rule for the chip is therefore that an input net of the block may carry at most 33 um2 of metal, summed over all
-layers, before a diffusion of 0.16 um2 or more joins it. That is about 160 um of minimum-width wire on Metal2 to
+The rule for the chip is therefore that an input net of the block may carry at most 32.5 um2 of metal, summed over
+all layers, before a diffusion of 0.16 um2 or more joins it. That is about 160 um of minimum-width wire on Metal2 to
 Metal5. A longer net needs a diode (``sg13g2_antennanp``, 2.0 um2 of diffusion) next to the block's pin, or its driver
 joined on a layer no higher than the block's pin. The kit's antenna deck counts a driver anywhere on the net, even
 one that only a higher metal joins, so it passes some nets that break this rule, and the chip's own check must not
@@ -242,37 +245,37 @@ Clocks and resets
      - Mean insertion, fast (ns)
    * - ``clk_core``
      - 7.5 ns
-     - 1.319 (1.622)
-     - 0.577 (0.708)
+     - 1.293 (1.319)
+     - 0.566 (0.577)
    * - ``clk_cfg``
      - 15.0 ns
-     - 1.474 (1.724)
-     - 0.637 (0.751)
+     - 1.547 (1.474)
+     - 0.669 (0.637)
    * - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
      - 7.999 ns
-     - 0.899, 0.813, 0.862 (0.886, 0.822, 0.721)
-     - 0.394, 0.352, 0.367 (0.385, 0.356, 0.308)
+     - 1.064, 0.927, 0.861 (0.899, 0.813, 0.862)
+     - 0.459, 0.399, 0.370 (0.394, 0.352, 0.367)
    * - ``tx_clk``
      - 7.999 ns
-     - 0.801 (0.766)
-     - 0.343 (0.329)
+     - 0.768 (0.801)
+     - 0.328 (0.343)
    * - ``clk_test`` (shift, on ``clk_core``)
      - 20.0 ns
-     - 1.332 (1.668)
-     - 0.580 (0.726)
+     - 1.365 (1.332)
+     - 0.594 (0.580)
 
-Insertion is the mean clock arrival at the block's registers from its pin (``release_1_2``, with the figures of the
-1.1 hand-off in parentheses). It is the arrival that the port budgets count from. The hand-off measures it in its
+Insertion is the mean clock arrival at the block's registers from its pin (``release_1_3``, with the figures of the
+1.2 hand-off in parentheses). It is the arrival that the port budgets count from. The hand-off measures it in its
 constraint session, which reads the final database without parasitics, so wire delay is left out of these figures.
-On extracted wires the clock report places the ``clk_core`` registers 1.81 to 2.12 ns after the pin at the slow corner
-and 0.88 to 1.07 ns at the fast corner (``release_1_2``). The timing models hold the extracted delays in their arcs.
+On extracted wires the clock report places every ``clk_core`` sink 1.705 to 2.196 ns after the pin at the slow
+corner and 0.793 to 1.027 ns at the fast corner (``release_1_3``), a skew of 0.491 and 0.234 ns. The timing models
+hold the extracted delays in their arcs.
 
-The ``clk_core`` tree now clocks the ten SRAMs from a branch of its own, ahead of the registers (1.24 to 1.35 ns at
-the slow corner on extracted wires, 0.61 to 0.72 ns at the fast corner, ``release_1_2``), to save hold buffers on
-their inputs. The minimum clock-tree path of ``clk_core`` in the models (1.09 ns slow, 0.50 ns fast, at an ideal
-input edge) is that of this branch. The spread between the minimum and maximum paths is therefore not the block's
-skew, which is 0.31 ns over the registers at the slow corner and 0.19 ns at the fast corner (clock report,
-``release_1_2``).
+The ``clk_core`` tree clocks the ten SRAMs from a branch of its own, slightly ahead of the registers (1.705 to
+1.818 ns at the slow corner on extracted wires, 0.793 to 0.897 ns at the fast corner, ``release_1_3``), and these
+pins count in the skew above. In 1.2 the branch led by up to 0.89 ns. The minimum clock-tree path of ``clk_core``
+in the slow model is 1.57 ns (1.09 ns in 1.2) and the maximum 2.06 ns (1.97 ns), at an ideal input edge, and
+0.68 ns (0.50 ns) and 0.90 ns (0.90 ns) in the fast model.
 
 - ``clk_cfg`` is ``clk_core`` divided by two. Both must come from one source with their rising edges aligned at the
   block's pins, because the block times them as synchronous clocks and balances its two trees to each other.
@@ -316,10 +319,7 @@ each with a buffer at both ports. The 46 spare flops are not in the chains.
    * - Chains
      - Flops per chain
      - Lockup latches
-   * - 0, 2, 5
-     - 1,177
-     - none
-   * - 1, 3, 4
+   * - 0 to 5
      - 1,178
      - none
    * - 6
@@ -329,10 +329,9 @@ each with a buffer at both ports. The 46 spare flops are not in the chains.
      - 1,178
      - 2
 
-The chains hold 9,421 flops in all, with five lockup latches, as in 1.1 (scan chain report of ``release_1_2``).
+The chains hold 9,424 flops in all, with five lockup latches, as in 1.2 (scan chain report of ``release_1_3``).
 Chain 6 ends on a flop of ``rx_clk1`` and chain 7 on one of ``tx_clk``, so each ``scan_out`` pin is timed from the
-same clock as in 1.1. A
-lockup latch stands where a chain crosses from one clock tree to another. The chains end on no synchronizer's first
+same clock as in 1.2. A lockup latch stands where a chain crosses from one clock tree to another. The chains end on no synchronizer's first
 stage.
 
 In the functional mode both scan controls must be tied low. ``scan_in`` is then idle, while ``scan_out`` follows
@@ -347,7 +346,7 @@ SRAM views at the fast corner are characterized at -55 C, the cells at -40 C.
 
 Each model was checked in a top that holds the block alone, against the block's netlist and parasitics at the same
 corner, at all 277 budgeted ports, for setup and hold and for a rising and a falling edge apart. Every difference
-must stay within 5 ps (run record "Timing views at three corners", ``release_1_2``):
+must stay within 5 ps (run record "Timing views at three corners", ``release_1_3``):
 
 .. list-table::
    :header-rows: 1
@@ -356,18 +355,18 @@ must stay within 5 ps (run record "Timing views at three corners", ``release_1_2
      - Largest difference, setup (ps)
      - Largest difference, hold (ps)
    * - slow
-     - -3.4 (``scan_out[6]``)
-     - -2.5 (``cfg_rresp[1]``)
+     - -3.3 (``cfg_awready``)
+     - -2.5 (``cfg_rresp[0]``)
    * - typ
-     - -0.9 (``cfg_bready``)
-     - -1.1 (``tx2_data[3]``)
+     - -1.8 (``cfg_awaddr[5]``)
+     - -1.1 (``cfg_rresp[0]``)
    * - fast
-     - -1.1 (``cfg_bready``)
-     - -0.9 (``cfg_awready``)
+     - -1.1 (``cfg_awaddr[4]``)
+     - -0.9 (``cfg_rresp[0]``)
 
 A positive difference means the model shows more slack than the block. No difference is positive by more than
-0.1 ps. In 1.1 the largest were -2.6 ps (slow), -1.5 ps (typ) and -1.9 ps (fast). The bad cases of
-``make handoff-fails`` were not run on the 1.2 views. Known limits:
+0.1 ps. In 1.2 the largest were -3.4 ps (slow), -1.1 ps (typ) and -1.1 ps (fast). ``make handoff-fails`` and
+``make handoff-antenna-fails`` were run on the 1.3 views, and every check failed on its bad case. Known limits:
 
 - The models hold plain delays. The block's own figures include a derate of 0.95 on early and 1.05 on late delays,
   and the chip must apply the same derate to the block's arcs to reproduce them.
@@ -382,19 +381,60 @@ A positive difference means the model shows more slack than the block. No differ
   coupling values. The corners differ in their libraries alone.
 - Output arcs are tabulated up to 0.3 pF of load and inputs up to 2.5 ns of transition.
 
+Fill
+----
+
+The GDS carries metal and active fill in ``swf_top`` itself, on the kit's filler datatype of each layer, and none in
+the database, the DEF or the abstract. With it every density rule of the kit passes on the block but TM2.c (run
+record "Metal and active fill of the final GDS"). The global densities are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global density (%)
+     - Lowest 800 um window (%)
+   * - Activ
+     - 35.4
+     - 34.4
+   * - Metal1 to Metal5
+     - 39.8 to 44.8
+     - 27.8 to 40.4
+   * - TopMetal1
+     - 46.2
+     - 45.7
+   * - TopMetal2
+     - 0
+     - 0
+
+These figures were measured by the fill script on the 1.2 layout, whose free area is that of 1.3. On 1.3 the
+sign-off run with the density rules passed every rule but TM2.c.
+
+The chip must fill TopMetal2 over the block, because the block leaves that layer to the chip's grid. Over the whole
+chip TopMetal2 must reach 25% to 70% (TM2.c, TM2.d), with fill tiles 5 to 10 um wide, 3 um apart and 3 um from
+TopMetal2 wires (TM2Fil.a, TM2Fil.a1, TM2Fil.b, TM2Fil.c). The chip must not add fill inside the block on any other
+layer, since the block's own fill already meets the rules there and the abstract blocks those layers.
+
+Activ fill lies only outside every cell outline, and Activ meets its global minimum by 0.43 points. Fill keeps
+2.0 um from clock nets and 0.6 um from other signal wires. The timing figures of these notes come from an
+extraction without the fill. Measured on the 1.2 layout with the fill counted as grounded, it took up to 71 ps from
+the worst setup paths at the slow corner and moved the worst hold paths by -4.5 to +1.1 ps at the fast corner, so
+the block keeps its margins (run record "Metal and active fill of the final GDS", section Timing).
+
 Open items
 ----------
 
-- The block has no metal or active fill, only filler cells. The kit's density rules were not run on the 1.2 GDS.
-  Run once on the final GDS of 1.0, they failed 13 rules (run record "Hand-off views", section Final layout,
-  route_12): the global minimum on Activ
-  (32.4% against 35%), Metal1 to Metal5 (10.8% to 25.5% against 35%), TopMetal1 (5.7% against 25%) and TopMetal2,
-  and the 800 by 800 um window minimum of 25% on Metal1 to Metal5 (lowest window 7.1%, on Metal2). TopMetal2 is the
-  chip's to fill. The others need fill in the block's GDS, or an agreement that the chip's fill generator covers
-  the block. Release 1.2 adds no fill, so we expect the same rules to fail.
-- The clean sign-off run passed all 29 of its checks, among them ``frozen``, ``antenna``, ``slack`` (0.809 ns of
-  setup and 0.086 ns of hold slack) and ``goals`` (36,717 placed cells, spare cells included). Its design rule check
-  found no violation, but it does not cover density and treats the SRAMs as black boxes.
+- TopMetal2 density (TM2.c) fails on the block alone, and the chip must fill that layer (see Fill). Release 1.3 is
+  therefore not signed off by a release run of the block, in which nothing may stay open.
+- The proof that the 1.3 RTL equals the 1.2 RTL at the outputs from reset, while ``rst_core_n`` stays high, is
+  still open, and it holds only where ``tx_clk`` is less than about 24 times faster than ``clk_core``, which the
+  chip's clocks meet by far. Outside the 27 changed flops the RTL is proved equal register by register.
+- The stale-word fix rests on two flops cleared by ``rst_core_n``. If the reset reaches them on either side of a
+  ``clk_core`` edge, a window as wide as the reset tree's skew between them remains.
+- The fill's effect on timing is a bound measured on the 1.2 layout, not an extraction of the 1.3 layout with fill.
+- The clean sign-off run passed 29 checks, among them ``frozen``, ``antenna``, ``slack`` (0.453 ns of setup and
+  0.066 ns of hold slack), ``clocks`` and ``goals`` (37,118 placed cells, spare cells included, and a
+  ``clock_skew_ns`` of 0.372 ns). Its design rule check treats the SRAMs as black boxes.
 - The chip's antenna check must use the areas in the abstract, or a deck that does not count a driver joined above
   the block's pin.
 - No capture mode is constrained. Capture with ``scan_en`` low runs at the functional clocks and was not timed.
