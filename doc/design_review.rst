@@ -413,7 +413,8 @@ of the whole sign-off run of that commit in a clean clone.
        input falls in the max delay group, whose five reported paths were all data paths with less slack.
      - low
      - Recovery and removal rows now come from the endpoint list, with an excerpt where the report holds that path.
-       The script still fails where the report holds a worse path than the list, or where setup and hold disagree.
+       The script still fails where the report holds a worse path than the list, as it did on a copy of the run
+       whose slow-corner endpoint list had lost its recovery entries under 4.6 ns, or where setup and hold disagree.
      - ``make worst-paths`` (record *Worst paths and port budgets*)
    * - V12
      - Under the release bars the pending TM2.c fails: the release run of 1.3 ends in SIGNOFF FAIL on ``drc``

@@ -26,9 +26,9 @@ Changes in release 1.3
   by ``-reference_pin`` differ, because the layout's mean clock arrival moved (see Constraints).
 - The GDS is filled on Activ, Metal1 to Metal5 and TopMetal1, in the block's top cell (see Fill). TopMetal2 holds
   nothing, and the chip must fill it.
-- The function at the pins is that of 1.2 while ``rst_core_n`` stays high. After a core reset the transmit
-  buffers no longer hand a stale word to the line: the write pointer is held through the reset and cleared from
-  the second ``clk_core`` edge after the release (interface note, section Resets and lost clocks). Each transmit
+- The function at the pins is meant to be that of 1.2 while ``rst_core_n`` stays high. After a core reset the
+  transmit buffers no longer hand a stale word to the line: the write pointer is held through the reset and
+  cleared from the second ``clk_core`` edge after the release (interface note, section Resets and lost clocks). Each transmit
   buffer gains one flop, ``write_live``. The RTL is proved equal to that of 1.2 register by register outside the
   27 changed flops, while the proof at the outputs from reset is still open.
 - Skew is held within 0.6 ns over every clock sink, the ten SRAM clock pins included (see Clocks and resets). In

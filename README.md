@@ -184,7 +184,8 @@ The changes against 1.2, each in the plan and the review (section Review of rele
 
 - The write pointer of each transmit buffer is held through a core reset and cleared from the
   second `clk_core` edge after the release, so the transmit side can no longer take a cleared
-  pointer ahead of its reset request (`rtl/swf_cross_fifo.sv`, plan section RTL freeze). The
+  pointer ahead of its reset request, but for a window as wide as the reset tree's skew between
+  two flops (Open items). See `rtl/swf_cross_fifo.sv` and the plan, section RTL freeze. The
   stale-word test (`tests/stale_word_tb.sv`, `runs/stale_word.rst`) fails 8 of 8 seeds on the 1.2
   RTL and passes 8 of 8 on 1.3. The locked testbench is unchanged and passes.
 - The clock report counts every sink. The SRAM branch leads the registers' mean by about 0.3 ns
@@ -216,9 +217,10 @@ The record check found the run's 18 figures within 2% of the clean run's in `run
 Release 1.3 is therefore not signed off. Under the release bars the pending TM2.c fails, and the
 block cannot meet it without putting metal on the chip's layer.
 
-At the pins, 1.3 behaves as 1.2 while `rst_core_n` stays high, with the clocks of the chip. After
-a core reset the transmit side no longer reads a stale word (interface note, section Resets and
-lost clocks). `make handoff` writes the views of 1.3 to `build/flow/handoff/`, and all three
+At the pins, 1.3 is meant to behave as 1.2 while `rst_core_n` stays high. That is proved register
+by register outside the 27 changed flops, and not at the outputs from reset (section Status).
+After a core reset the transmit side no longer reads a stale word (interface note, section Resets
+and lost clocks). `make handoff` writes the views of 1.3 to `build/flow/handoff/`, and all three
 timing models were compared with the block at every budgeted port, within 3.3 ps
 (`runs/views.rst`). The integration notes say what changed in each view.
 
