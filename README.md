@@ -90,26 +90,29 @@ fast corner, where 1.2 had 0.086 ns.
 ## Releases 1.1, 1.2 and 1.3 compared
 
 Power on the sign-off workload at the typical corner, by group (`make records-power` on each
-release's sign-off power run; the 1.1 run is that of `runs/power_1_1.rst`, the 1.3 run that of
-the clean clone of 540c323):
+release's sign-off power run: for 1.1 that of `runs/power_1_1.rst`, for 1.2 its release run, for
+1.3 the clean clone of 540c323). All three were split with the grouping script of this commit,
+which counts the SRAM clock branch, the SRAM launch leaves and the test-leg chain as clock tree
+cells. Against the figures of 1.2 in its own record, 0.30 mW of the SRAM branch moves from the
+logic to the clock tree.
 
 | Group | Release 1.1 (mW) | Release 1.2 (mW) | Release 1.3 (mW) |
 |---|---|---|---|
 | register clock pins | 34.31 | 21.75 | 21.77 |
-| clock tree cells | 14.26 | 9.14 | 8.49 |
+| clock tree cells | 14.26 | 9.44 | 9.46 |
 | clock gates | 0.10 | 0.28 | 0.28 |
 | registers, beyond the clock edge | 0.40 | 1.92 | 1.89 |
-| logic from synthesis | 0.56 | 0.90 | 1.54 |
+| logic from synthesis | 0.56 | 0.60 | 0.59 |
 | repair buffers | 0.73 | 0.60 | 0.61 |
-| hold buffers and delay cells | 0.17 | 0.06 | 0.13 |
+| hold buffers and delay cells | 0.17 | 0.06 | 0.11 |
 | macros | 0.68 | 0.68 | 0.68 |
 | port buffers | 0.12 | 0.15 | 0.17 |
 | total (internal, switching, leakage) | 51.33 (41.36, 9.96, 0.013) | 35.49 (27.78, 7.70, 0.012) | 35.56 (27.84, 7.70, 0.012) |
 
-`clk_core` draws 85% of it in 1.3 (86% in 1.2, 89% in 1.1). The split of 1.3 was made with the
-grouping script of this commit, which counts the SRAM launch leaves and the test-leg chain as
-clock tree cells. We have not traced the rise of the logic group from 1.2 to 1.3. The spare cells
-add 67 nW of leakage at the typical corner, which the workload figure holds.
+`clk_core` draws 88% of it in 1.3 and 1.2 (89% in 1.1). The SRAM launch leaves, 113
+buffers that clock the registers feeding the SRAM inputs late, draw 0.53 mW of the clock tree's
+figure in 1.3. The spare cells add 67 nW of leakage at the typical corner, which the workload
+figure holds.
 
 Placed standard cells by class, without fill (`runs/cells_1_1.rst`, `runs/cells_1_2.rst` and
 `runs/cells.rst`, all from `make cell-classes`):
