@@ -1,7 +1,8 @@
 # RTL PROOF AGAINST 1.2
 # Included from the top Makefile after RTL is set. The design RTL is proved equal to the 1.2 RTL, exported by git
-# from its commit, register by register outside the transmit buffers' write pointers, and at every output and macro
-# pin from reset while rst_core_n stays high.
+# from its commit, register by register outside the transmit buffers' write pointers, and at every output of the
+# transmit slice from reset while rst_core_n stays high. CLAIMS=reset makes the same claim on the whole design, and
+# CLAIMS=ticks on the slice with its clocks as ticks of one clock.
 RTL_PROOF_1_2_WORK := build/rtl-proof-1.2
 RTL_PROOF_1_2 := tools/rtl_proof_1_2.sh
 RTL_PROOF_1_2_TOOLS := $(RTL_PROOF_1_2) tools/rtl_proof_netlist.py
@@ -16,12 +17,18 @@ RTL_PROOF_1_2_RUN = CUT='$(strip $(RTL_PROOF_1_2_CUT))' CUT_BASE=24 CUT_DESIGN=2
 
 # Each bad copy changes one line and must be told apart by the claim named with it. The first drops the read-back
 # term from the enable of the table registers' gate, so a table read no longer loads table_wdata. The second inverts
-# the error flag of the transmit output stage in a port reset, which then flags an error while no frame is open.
-RTL_PROOF_1_2_BAD_CLAIMS := claim reset
+# the error flag of the transmit output stage in a port reset, which then flags an error while no frame is open. The
+# third keeps write_live low, so the held write pointer is never cleared after a core reset, and serves both forms
+# of the slice claim.
+RTL_PROOF_1_2_BAD_CLAIMS := claim reset slice ticks
 RTL_PROOF_1_2_BAD_FILE_claim := swf_regs.sv
 RTL_PROOF_1_2_BAD_EDIT_claim := s/(write_start || command_finish || core_in_reset)/(write_start || core_in_reset)/
 RTL_PROOF_1_2_BAD_FILE_reset := swf_tx_port.sv
 RTL_PROOF_1_2_BAD_EDIT_reset := s/tx_error   <= frame_open;/tx_error   <= ~frame_open;/
+RTL_PROOF_1_2_BAD_FILE_slice := swf_cross_fifo.sv
+RTL_PROOF_1_2_BAD_EDIT_slice := s/write_live <= 1.b1;/write_live <= write_live;/
+RTL_PROOF_1_2_BAD_FILE_ticks := $(RTL_PROOF_1_2_BAD_FILE_slice)
+RTL_PROOF_1_2_BAD_EDIT_ticks := $(RTL_PROOF_1_2_BAD_EDIT_slice)
 
 .PHONY: rtl-proof-1.2 rtl-proof-1.2-fails
 
@@ -30,11 +37,12 @@ rtl-proof-1.2: $(RTL_PROOF_1_2_TOOLS) $(RTL)
 	@mkdir -p $(RTL_PROOF_1_2_WORK)
 	@$(RTL_PROOF_1_2_RUN) $(RTL_PROOF_1_2_WORK)/good $(RTL_PROOF_1_2_BASE) $(RTL) > $(RTL_PROOF_1_2_WORK)/good.log 2>&1; \
 	  status=$$?; \
-	  grep -e 'registers cut' -e 'bits held' -e ': exit ' -e '^Verdict: ' -e '^Found difference' $(RTL_PROOF_1_2_WORK)/good.log; \
+	  grep -e 'registers cut' -e 'gate enables' -e 'bits held' -e ': exit ' -e '^Verdict: ' -e '^Found difference' \
+	    $(RTL_PROOF_1_2_WORK)/good.log; \
 	  if [ $$status -ne 0 ]; then \
 	    echo "the RTL is not proved equal to $(RTL_PROOF_1_2_BASE), see $(RTL_PROOF_1_2_WORK)/good.log"; exit 1; \
 	  fi
-	@echo "the RTL is proved equal to $(RTL_PROOF_1_2_BASE) register by register outside the transmit write pointers, and at every output from reset with rst_core_n held high"
+	@echo "the RTL is proved equal to $(RTL_PROOF_1_2_BASE) register by register outside the transmit write pointers, and at the transmit slice's outputs from reset with rst_core_n held high"
 
 # A bad copy passes only if the proof exits 1 on it, so an open answer (2) fails here too.
 RTL_PROOF_1_2_BAD_TARGETS := $(addprefix rtl-proof-1.2-fails-,$(RTL_PROOF_1_2_BAD_CLAIMS))

@@ -52,6 +52,79 @@ def cut(text, count, names):
     return add_ports(header, ports.values()) + body, f'{len(outputs)} registers cut'
 
 
+# GATE ENABLES AS OUTPUTS
+def expose(text, names):
+    header, body = split(text)
+    ports = {}
+    for name in names:
+        pattern = r'^  \w+ \\' + re.escape(name) + r' +\(\n(?:    [^\n]*\n)*?    \.GATE\(([^\n]*)\),?\n'
+        match = re.search(pattern, body, re.M)
+        if not match:
+            sys.exit(f'no clock gate {name}')
+        ports['enable_' + re.sub(r'\W+', '_', name).strip('_')] = match.group(1).strip()
+    body = ''.join(f'  output {port};\n' for port in ports) + body
+    body = add_cells(body, [f'  \\$_BUF_  \\expose.{port}  (.A({net} ), .Y({port}));' for port, net in ports.items()])
+    return add_ports(header, ports) + body, f'{len(ports)} gate enables as outputs'
+
+
+# ONE CLOCK WITH TICKS
+# Every flop moves to the clock gclk and loads only in a frame in which its own clock ticks, given by a free input
+# for each clock. A flop behind a clock gate ticks with the gate's clock and enable, and the port clock mux passes
+# its functional input, so scan_mode must be held low. Clears and presets stay as they are.
+CELL = re.compile(r'^  (\S+)\s+(\\\S+ |\S+)\s*\((.*?)\);\n', re.M | re.S)
+PIN = re.compile(r'\.(\w+)\(\s*([^()]*?)\s*\)')
+
+
+def ticks(text, clocks):
+    header, body = split(text)
+    sources = dict(clock.split('=') for clock in clocks)
+    cells = []
+    flops = []
+    muxes = {}
+    gates = {}
+    for match in CELL.finditer(body):
+        pins = dict(PIN.findall(match.group(3)))
+        if match.group(1).startswith('\\$_DFF'):
+            flops.append((match, pins))
+        elif match.group(1).startswith('sg13g2_mux2'):
+            if pins['S'] != 'scan_mode':
+                sys.exit(f'clock mux {match.group(2)} is not switched by scan_mode')
+            muxes[pins['X']] = pins['A0']
+        elif match.group(1).startswith('sg13g2_slgcp'):
+            gates[pins['GCLK']] = (match, pins)
+
+    def tick(clock):
+        if clock in sources:
+            return sources[clock]
+        if clock in muxes:
+            return tick(muxes[clock])
+        if clock in gates:
+            _, pins = gates[clock]
+            net = 'tick_gate_' + str(len(cells))
+            cells.append(gate('OR', f'tick.open_{len(cells)}', net + '_open', pins['GATE'] + ' ', pins['SCE'] + ' '))
+            cells.append(gate('AND', f'tick.gate_{len(cells)}', net, tick(pins['CLK']), net + '_open'))
+            sources[clock] = net
+            return net
+        sys.exit(f'no tick for clock {clock}')
+
+    edits = []
+    for index, (match, pins) in enumerate(flops):
+        data = f'tick_data_{index}'
+        cells.append(f'  \\$_MUX_  \\tick.data_{index}  (.A({pins["Q"]} ), .B({pins["D"]} ), '
+                     f'.S({tick(pins["C"])}), .Y({data}));')
+        rest = ''.join(f', .{pin}({net} )' for pin, net in pins.items() if pin not in ('C', 'D', 'Q'))
+        edits.append((match, f'  {match.group(1)}  {match.group(2)} (.C(gclk), .D({data}){rest}, .Q({pins["Q"]} ));\n'))
+    edits += [(match, '') for match, _ in gates.values()]
+    for match, replacement in sorted(edits, key=lambda edit: -edit[0].start()):
+        body = body[:match.start()] + replacement + body[match.end():]
+
+    wires = sorted({net for cell in cells for net in re.findall(r'\((tick_\w+)\)', cell)})
+    inputs = ['gclk'] + sorted(set(clock.split('=')[1] for clock in clocks))
+    body = ''.join(f'  input {name};\n' for name in inputs) + ''.join(f'  wire {wire};\n' for wire in wires) + body
+    return add_ports(header, inputs) + add_cells(body, cells), \
+        f'{len(flops)} flops on one clock, {len(gates)} clock gates dropped'
+
+
 # HOLD MONITOR
 # Outputs and macro inputs are forced low from the moment the reset pin falls after the clock has sampled it high,
 # and from the third rise of the fast clock within one period of the clock. The monitor flops have no reset, so a
@@ -158,6 +231,10 @@ if __name__ == '__main__':
     text = open(source).read()
     if action == 'cut':
         text, note = cut(text, int(sys.argv[4]), sys.argv[5:])
+    elif action == 'ticks':
+        text, note = ticks(text, sys.argv[4:])
+    elif action == 'expose':
+        text, note = expose(text, sys.argv[4:])
     elif action == 'hold':
         clock, reset, fast = sys.argv[4:7]
         text, note = hold(text, clock, reset, None if fast == '-' else fast, sys.argv[7:])
