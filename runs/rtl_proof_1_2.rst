@@ -13,6 +13,10 @@ reference and as gates before any optimization, with registers kept apart so tha
 of gates is first proved against its own text. ``scan_en`` is held low and every clock gate is read as the enable
 of its flops. Only exit 0 passes a claim, and an open answer (exit 2) fails it.
 
+The design is also written as a transmit slice, the part of ``swf_top`` that the change can reach. The target makes
+the register claim on the whole design and the slice claim from reset. The earlier round's claim from reset on the
+whole design can still be run.
+
 Claims
 ------
 
@@ -21,13 +25,19 @@ Claim             What is compared                                             H
 ================  ===========================================================  ===================================
 ``claim``         every register outside the changed logic, by name, all pins  ``scan_en`` low, the 27 registers
                   (data, clock, clear); every output and macro pin             below cut in both designs
-``reset``         every output and macro pin, from reset, registers free       ``scan_en`` and ``scan_mode`` low,
-                                                                               ``rst_core_n`` high after the reset,
+``slice``         every output of the transmit slice and the enables of its    ``scan_en`` and ``scan_mode`` low,
+                  24 word gates, from reset, registers free                    ``rst_core_n`` high after the reset,
                                                                                at most two ``tx_clk`` rises in one
-                                                                               ``clk_core`` period
+                                                                               ``clk_core`` period, the 24 words
+                                                                               cut in both designs
+``ticks``         as ``slice``, with the slice's clocks as ticks of one clock  as ``slice``
+``reset``         every output and macro pin of the whole design, from reset,  as ``slice``, no words cut
+                  registers free
 ================  ===========================================================  ===================================
 
-The registers of the changed logic are cut in the first claim:
+``make rtl-proof-1.2`` makes ``claim`` and ``slice``. The other two run with ``CLAIMS=ticks`` or ``CLAIMS=reset``.
+
+The registers of the changed logic are cut in the register claim:
 
 ===============================================  ====  ====  =============================================
 Register (each of the three transmit buffers)    1.2   1.3   Change
@@ -92,21 +102,86 @@ At the real clocks (7.5 ns and 7.999 ns) ``tx_clk`` rises at most once between t
 24 needed here. The monitor therefore also masks from the third ``tx_clk`` rise within one ``clk_core`` period.
 Without this bound the claim is false, so it is a stated assumption of the claim and not a setting to drop.
 
+Transmit slice
+--------------
+
+The slice holds the instances of ``swf_top`` that the transmit buffers touch, wired as in ``swf_top``:
+``u_reset_ctrl``, ``u_tx_clock_mux``, ``u_tx_clock_ctrl`` and ``g_tx_port[0..2].u_tx_port``. The change lies
+wholly inside it. Every signal that reaches these instances from the rest of ``swf_top`` is a free input of the
+slice, and every signal that leaves them is an output.
+
+==============================================================  =========================================
+Slice inputs (all free)                                         Slice outputs (all compared)
+==============================================================  =========================================
+``clk_core``, ``cfg_clock``, ``tx_clk``                         ``core_rst_n``, ``core_in_reset``,
+                                                                ``cfg_rst_n``, ``cycle_start_pulse``
+``rst_core_n``, ``rst_cfg_n``, ``scan_mode``, ``scan_en``       ``port_reset[3:0]``
+``cycle_start``, ``clock_lost[3:0]``, ``port_reset_bits[3:0]``  ``tx_clock_free``, ``tx_stopped``
+``tx_stop``, ``line_busy``                                      ``tx_level``, ``tx_port_down``, ``underrun``
+``tx_write[2:0]``, ``tx_word[2:0]``                             ``tx_data``, ``tx_valid``, ``tx_start``,
+                                                                ``tx_end``, ``tx_error`` of the three ports
+==============================================================  =========================================
+
+``tx_idle`` stays inside the slice, since only the transmit clock stop reads it. The clock stop must therefore be
+part of the slice. A core reset at power-up can find ``request_stages`` (which has no reset) at 1, and then the
+1.3 transmit synchronizer may take the held pointer in the ``tx_clk`` edges before the domain reset acts. By our
+reading of the RTL, ``request_stages[1]`` hides the buffer from the unpacker by then and the clock stop does not
+yet sample ``tx_idle``, so no output shows it, but ``tx_idle`` of that port can differ for one ``tx_clk`` period.
+No run checked this reading on its own. By the same reading, a claim on one port alone, with ``tx_idle`` as an
+output, would not hold.
+
+The 24 stored words of the three buffers are cut in both designs like the registers of the register claim, and the
+enables of their 24 clock gates become outputs. A word takes ``tx_word`` at a ``clk_core`` edge when its enable is
+high, in both designs alike. Equal enables therefore keep equal words, and the words of the real slice are one of
+the sequences that the cut slice takes for free. This shrinks the slice from 1,894 flops in 1.2 and 1,897 in 1.3 to
+214 and 217, plus the seven flops of the monitor.
+
+The slice claim and the register claim together give the whole design, with the assumptions of the slice claim:
+
+- Outside the slice the RTL of 1.2 and 1.3 differs only in the name of a generate block of the receive buffers,
+  and the register claim checks every register there for the same next state and every output and macro pin for
+  the same value. That logic reads the slice only through the slice's outputs.
+- The slice claim holds for every sequence of the slice's inputs, so it holds for the sequence that the rest of
+  the design feeds it.
+- By induction over the frames of a run, equal slice inputs give equal slice outputs and equal words, these give
+  the same state and outputs outside the slice, and those give equal slice inputs. Every output and macro pin of
+  ``swf_top`` is then the same in 1.2 and 1.3.
+
+The slice needs no assumption on ``tx_write``. The buffer refuses a write while its own ``core_down`` is high, and
+in the cycle in which ``port_reset[3]`` has risen and ``core_down`` has not, both designs take the write alike.
+The assumptions left are those of the whole-design claim: ``rst_core_n`` stays high after the reset, ``scan_en``
+and ``scan_mode`` are low, and ``tx_clk`` rises at most twice in one ``clk_core`` period.
+
+Slice on one clock
+------------------
+
+In the ``ticks`` form every flop of the slice moves to one clock (``gclk``) and loads only in a frame in which its
+own clock ticks, given by a free input for each of the three clocks. A flop behind the transmit clock gate ticks
+with ``tx_clk`` and the gate's enable, and the port clock mux passes ``tx_clk``, which needs ``scan_mode`` low.
+Clears and presets are left as they are, and so is the monitor, whose flops move with their clocks. This model is
+our own step and the checker does not check it. Two runs bear on it. Without the clock bound the checker finds a
+difference at ``tx_data[1]`` in frame 62, which is the fast ``tx_clk`` case of the simulation above. On a 30-flop
+model of the change written for this purpose, the two-clock form stayed open and the form with ticks passed in
+under a second.
+
 Commands
 --------
 
-``tools/rtl_proof_1_2.mk`` holds the targets, and the top Makefile includes it with
-``include tools/rtl_proof_1_2.mk``. Until then they run as::
+``tools/rtl_proof_1_2.mk`` holds the targets, and the top Makefile includes it. ``rtl-proof-1.2`` passes only on
+exit 0 of the register claim and the slice claim. ``rtl-proof-1.2-fails`` makes a bad copy of the design RTL for
+each of the four claims, with one line changed, and passes only if the claim named with the copy exits 1.
 
-    make -f Makefile -f tools/rtl_proof_1_2.mk rtl-proof-1.2
-    make -f Makefile -f tools/rtl_proof_1_2.mk rtl-proof-1.2-fails
+=========  ======================  =================================================================
+Claim      File                    Edit
+=========  ======================  =================================================================
+``claim``  ``swf_regs.sv``         ``command_finish`` dropped from the enable of the table registers' gate
+``reset``  ``swf_tx_port.sv``      ``tx_error <= ~frame_open`` in a port reset
+``slice``  ``swf_cross_fifo.sv``   ``write_live <= write_live``, so the held pointer is never cleared
+``ticks``  ``swf_cross_fifo.sv``   the same as for ``slice``
+=========  ======================  =================================================================
 
-``rtl-proof-1.2`` passes only on exit 0 of both claims. ``rtl-proof-1.2-fails`` makes two bad copies of the design
-RTL, each with one line changed, and passes only if the claim named with the copy exits 1. The first drops
-``command_finish`` from the enable of the table registers' gate in ``swf_regs.sv``. The second inverts the error
-flag of the transmit output stage in a port reset (``tx_error <= ~frame_open`` in ``swf_tx_port.sv``). The reset
-claim has a budget of 1,200 s, of which the relation search gets 1,000 s. Work folders are under
-``build/rtl-proof-1.2``.
+The slice claims and the whole-design claim each have a budget of 1,200 s, of which the relation search gets
+1,000 s. Work folders are under ``build/rtl-proof-1.2``.
 
 Results
 -------
@@ -114,55 +189,91 @@ Results
 All runs took the RTL of b89f17a, which the tree still holds, on 4 threads while other jobs shared the machine.
 The checker's verdict lines are kept with the tool files (``tools/logs/rtl_proof_1_2.txt``).
 
-============================  ======================================================  ====  ========  =================================
-Target                        Step                                                    Exit  Time (s)  Result
-============================  ======================================================  ====  ========  =================================
-``make rtl-proof-1.2``        each set of gates against its text (2)                  0     8         equal
-``make rtl-proof-1.2``        ``claim``, cut gates register by register               0     1         equal, 9,397 registers paired
-``make rtl-proof-1.2``        ``reset``, held gates from reset                        2     756       no answer
-``make rtl-proof-1.2-fails``  ``claim`` on the table gate without ``command_finish``  1     2         differs at ``table_wdata[32]``
-``make rtl-proof-1.2-fails``  ``reset`` on the inverted transmit error flag           1     6         differs at ``tx0_error``, frame 8
-============================  ======================================================  ====  ========  =================================
+============================  =========================================  ====  ========  =========================================
+Target                        Step                                       Exit  Time (s)  Result
+============================  =========================================  ====  ========  =========================================
+``make rtl-proof-1.2``        each set of gates against its text (4)     0     11        equal
+``make rtl-proof-1.2``        ``claim``, cut gates register by register  0     1         equal
+``make rtl-proof-1.2``        ``slice``, held slice from reset           2     661       no answer
+``make rtl-proof-1.2-fails``  ``claim`` on the table gate                1     1         differs at ``table_wdata[32]``, frame 1
+``make rtl-proof-1.2-fails``  ``reset`` on the transmit error flag       1     5         differs at ``tx0_error``, frame 8
+``make rtl-proof-1.2-fails``  ``slice`` on ``write_live`` held low       1     3         differs at port 0 word 3 enable, frame 16
+``make rtl-proof-1.2-fails``  ``ticks`` on ``write_live`` held low       1     1         differs at port 2 word 5 enable, frame 16
+============================  =========================================  ====  ========  =========================================
 
-``make rtl-proof-1.2`` took 12 min 48 s and failed on the reset claim. ``make rtl-proof-1.2-fails`` passed in 43 s.
-Both claims compared 125 outputs and the 2,820 pins of the ten macros. The register claim paired 9,397 flops
-(9,421 less the 24 cut) and left the 132 clock gates to the enables of their flops. The held gates hold 9,560
-stores in 1.2 and 9,563 in 1.3, seven of them the monitor's flops.
+``make rtl-proof-1.2`` took 11 min 25 s and failed on the slice claim. ``make rtl-proof-1.2-fails`` passed in 89 s.
+In the ``make rtl-proof-1.2`` run the slice claim compared 88 outputs (64 of the slice and 24 word enables) and the
+held slice gates hold 221 flops in 1.2 and 224 in 1.3.
 
-The reset claim gave no answer in any form we tried, with up to 37 min of search. In each run the checker found no
-trace in which the outputs differ and no relation between the registers of the two designs that it could prove.
+No form of the slice claim gave an answer, with up to 35 min of search. The runs by hand took the script of the
+target or the same netlist steps, with the budget of the target unless noted.
 
-============================================================  ==========  ====  ========  ======================================
-Form of the reset claim                                       Search (s)  Exit  Time (s)  Result
-============================================================  ==========  ====  ========  ======================================
-plain gates, ``rst_core_n`` free after reset                  default     1     217       differs at ``tx0_data[2]``, frame 1507
-reset pin monitor, ``scan_mode`` free after reset             default     2     543       no answer
-reset pin monitor, ``scan_mode`` low                          1,300       2     1,070     no answer
-the same with ``unset_registers: coupled``                    1,400       2     1,017     no answer
-reset pin and clock monitors, ``scan_mode`` low               1,300       2     1,085     no answer
-the same with ``unset_registers: coupled``                    1,400       2     1,002     no answer
-reset pin and clock monitors, ``scan_mode`` low (the target)  1,000       2     756       no answer
-the same with a budget of 3,600 s                             3,400       2     2,251     no answer
-============================================================  ==========  ====  ========  ======================================
+========================================================================  ====  ========  ===================================
+Form tried by hand                                                        Exit  Time (s)  Result
+========================================================================  ====  ========  ===================================
+slice with its words                                                      2     662       no answer
+the same, search share 3,000 s                                            --    --        stopped by us after 17 min
+slice, words cut (the target's form)                                      2     657       no answer
+slice, words cut, search share 3,400 s of a budget of 3,600 s             2     2,106     no answer
+slice, words cut, unreset flops powering up alike in both designs         2     662       no answer
+slice, words cut, reset held for three rounds in which every clock ticks  2     622       no answer
+one port, words cut, the other ports' idle flags free                     2     597       no answer
+slice on one clock with ticks (``ticks``)                                 2     681       no answer
+the same without the clock bound                                          1     7         differs at ``tx_data[1]``, frame 62
+========================================================================  ====  ========  ===================================
+
+The rows with the reset held in ticking clocks and with one port were run only to see whether the checker would then
+answer. The first narrows the claim, since the reset then flushes ``request_stages`` before the release and the
+power-up case above cannot arise, and the second is no sound replacement for the slice. The one-port row left 91
+flops in each design.
+
+To find where the search fails, we wrote a 30-flop model of the change in RTL: a pointer cleared at once in one copy
+and held until a ``write_live`` in the other, a port reset request, a read side with its own reset synchronizer,
+three ``request_stages`` and a two-flop synchronizer on the pointer, and the project's monitor. With the read side
+on a second clock the checker gave no answer within a minute, also with ``request_stages`` reset and with a bound of
+one rise. With the read side on ``clk_core`` it passed in 0.3 s. Written on one clock with a tick input for each
+domain and the bound in RTL, it passed in 0.4 s, and it was told apart without the bound (a difference at ``valid``)
+and with ``write_live`` held low. A copy of that model with ``request_stages`` unreset, as in the design, differed
+at ``valid`` in frame 26. Its trace asserts the reset pin again at frame 24 and shows the model's monitor flag
+dropping without cause, so we take it for a fault of the model or of the replay and draw nothing from it. These
+models and their jobs stay in ``build/rtl-proof-1.2-trials`` and are not part of the project.
+
+We did not get a hint file through to the checker. Its hint format is not documented on this machine, and of the
+statements that it parsed, none could name a register of the designs.
+
+The earlier round's table for the whole-design claim stands as it was.
+
+=====================================================================  ==========  ====  ========  ======================================
+Form of the whole-design claim (earlier round)                         Search (s)  Exit  Time (s)  Result
+=====================================================================  ==========  ====  ========  ======================================
+plain gates, ``rst_core_n`` free after reset                           default     1     217       differs at ``tx0_data[2]``, frame 1507
+reset pin monitor, ``scan_mode`` free after reset                      default     2     543       no answer
+reset pin monitor, ``scan_mode`` low                                   1,300       2     1,070     no answer
+the same, unreset flops powering up alike                              1,400       2     1,017     no answer
+reset pin and clock monitors, ``scan_mode`` low                        1,300       2     1,085     no answer
+the same, unreset flops powering up alike                              1,400       2     1,002     no answer
+reset pin and clock monitors, ``scan_mode`` low (the earlier target)   1,000       2     756       no answer
+the same with a budget of 3,600 s                                      3,400       2     2,251     no answer
+=====================================================================  ==========  ====  ========  ======================================
 
 The first row is expected, because with ``rst_core_n`` free a later core reset holds the 1.3 pointer where 1.2
-clears it. Its trace came back incomplete, so we did not confirm the path it took. The search column gives the
-share of the budget asked for the relation search, which stopped earlier in some runs (2,249 s of 3,400 s in the
-longest). The runs by hand before the target took an earlier script with the same monitor logic. To pass, the
-checker needs a relation in which the 1.3 pointer equals the 1.2 pointer except between the release and the
-clearing edge, and in which the transmit domain cannot sample it in that window. That rests on ``port_reset``,
-``request_stages`` and the clock monitor's count together. The checker did not find it, and we did not give it
-one as a hint. ``unset_registers: chosen_after_reset`` was not tried, because it lets the checker pick the held
-pointer's power-up value after the reset, which is the very value in question.
+clears it. Letting the checker choose the power-up value of unreset flops after the reset was not tried, because
+it would choose the held pointer's value, which is the very value in question.
 
 Open items
 ----------
 
-- The reset claim is undecided, so ``make rtl-proof-1.2`` fails. Release 1.3 is proved equal to 1.2 register by
-  register outside the three write pointers and ``write_live``, not yet at its outputs from reset.
-- The cut registers' own behaviour is not compared with 1.2 by any claim here. The stale-word test
-  (``runs/stale_word.rst``) exercises it in simulation.
+- No form of the claim from reset is decided, so ``make rtl-proof-1.2`` fails. Release 1.3 is proved equal to 1.2
+  register by register outside the three write pointers and ``write_live``, not yet at its outputs from reset.
+- The search fails on the clock bound across the two clock domains, which even the 30-flop model shows. The
+  one-clock model with ticks is the most hopeful lead. It passed on that model and stayed open on the slice, where
+  the power-up case of ``request_stages`` and the clock stop come in as well. A hint with the relation would need
+  the checker's hint manual.
+- The tick model is our own step and is not checked by the checker.
+- The power-up case in which ``request_stages`` starts at 1 rests on our reading of the RTL alone.
 - The clock bound is an assumption. Nothing in the RTL enforces it, and the simulation above shows the buffer
   reading a held word when ``tx_clk`` is about 24 times faster than ``clk_core``.
 - Core resets after the first one are not covered. There 1.3 differs from 1.2 by design.
+- The cut registers' own behaviour is compared with 1.2 only through the slice and whole-design claims, which are
+  open. The stale-word test (run record *Stale word at a core reset*) exercises it in simulation.
 - ``make rtl-proof`` and ``make rtl-proof-fails``, against 1.1, were not run on the 1.3 RTL in this round.
