@@ -364,7 +364,10 @@ of the whole sign-off run of that commit in a clean clone.
      - medium
      - Not fixed. Claim (a), every register outside the 27 changed ones and every output and macro pin, with the
        changed registers' outputs shared by both sides, is proved. Claim (b), with a bound of two ``tx_clk`` edges
-       to a ``clk_core`` period, ended open after 2,251 s. It stays in ``make signoff`` as a failing step.
+       to a ``clk_core`` period, ended open on the whole design (2,251 s), on a transmit slice of 217 flops that
+       together with claim (a) gives the whole design (2,106 s), and on that slice rewritten onto one clock with a
+       tick for each domain. A 30-flop model of the change passed on one clock and stayed open on two. The slice
+       claim stays in ``make signoff`` as a failing step.
      - ``make rtl-proof-1.2``, ``make rtl-proof-1.2-fails`` (run record *RTL proof of release 1.3 against 1.2*)
    * - V6
      - The block had no metal or active fill. The density rules failed 13 rules on the 1.2 GDS.

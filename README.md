@@ -34,7 +34,9 @@ Release 1.3 is not signed off. Two items stand against it:
   density rule passes.
 - The RTL proof against 1.2 ends open on its second claim, the outputs from reset while
   `rst_core_n` stays high (`runs/rtl_proof_1_2.rst`, review row V5). Its first claim, every
-  register and output outside the 27 changed flops, is proved.
+  register and output outside the 27 changed flops, is proved. The second was tried on the whole
+  design, on a transmit slice of 217 flops and on that slice rewritten onto one clock, and no
+  form was decided. A 30-flop model places the cause in the search across the two clock domains.
 
 Everything else that the release asks for is met: skew over every sink, the shift-mode goal for
 `clk_test`, the stale-word test (fails on 1.2, passes on 1.3), the power and cell goals of 1.2,
@@ -139,8 +141,8 @@ chains that end at SRAM inputs, and 55 delay cells come on top.
 - TM2.c, the global TopMetal2 density, fails on the block, which leaves TopMetal2 to the chip
   (section Status). It is pending as a `tool:` row, and release 1.3 cannot pass a release run
   while it stands.
-- The RTL proof against 1.2 is undecided at the outputs from reset (section Status). Its second
-  claim also needs a bound on the clocks, since with `tx_clk` 24 or more times faster than
+- The RTL proof against 1.2 is undecided at the outputs from reset (section Status). That claim
+  also needs a bound on the clocks, since with `tx_clk` 24 or more times faster than
   `clk_core` the transmit domain leaves reset before the held pointer is cleared, and 1.3 then
   sends stale frames where 1.2 stays idle. At the chip's clocks this cannot happen.
 - The stale-word fix rests on two registers cleared by the same reset, `core_down` and
