@@ -426,3 +426,14 @@ of the whole sign-off run of that commit in a clean clone.
      - Not fixed. Filling TopMetal2 in the block would take the chip's layer. The integration notes give the chip
        the rule and the tile sizes for its own TopMetal2 fill.
      - ``signoff run signoff/swf_1_3.toml --release`` (README, section Release 1.3)
+   * - V13
+     - Found by reading the RTL during the proof work, in every release since 1.1: ``request_stages`` of a
+       transmit port and its output stage have no reset. The plan said that the port domains need no edge of their
+       own clock during the reset. If ``tx_clk`` does not run while the port reset is asserted, the transmit
+       outputs hold their power-up values until the fourth ``tx_clk`` edge, three to flush ``request_stages`` and
+       one for the output stage to take its reset branch.
+     - low
+     - Not fixed, since the locked testbench and the four-state check run ``tx_clk`` in reset and pass. The plan
+       and the integration notes now ask for four ``tx_clk`` edges while ``rst_core_n`` is low, or a transmit
+       line that ignores the pins until then. No run shows the case.
+     - reading of ``swf_tx_port.sv``; no test

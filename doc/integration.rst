@@ -285,7 +285,9 @@ in the slow model is 1.57 ns (1.09 ns in 1.2) and the maximum 2.06 ns (1.97 ns),
   return.
 - ``rst_core_n`` and ``rst_cfg_n`` assert asynchronously at any time, with or without clocks, and are released
   inside the block through synchronizers. ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and
-  ``rst_cfg_n`` for 4 ``clk_cfg`` cycles (60 ns each), with the clocks running. After ``rst_core_n`` the address
+  ``rst_cfg_n`` for 4 ``clk_cfg`` cycles (60 ns each), with the clocks running. ``tx_clk`` must give at least four
+  edges while ``rst_core_n`` is low, because the transmit output stage is cleared through three stages without a
+  reset. Without them the transmit pins hold their power-up values until the fourth ``tx_clk`` edge. After ``rst_core_n`` the address
   table takes 256 core cycles to clear, during which frames are flooded.
 - ``cycle_start`` is asynchronous and enters through a two-stage synchronizer on ``clk_core``. A pulse must be high
   for at least two core cycles.

@@ -104,7 +104,9 @@ Minimum reset lengths
 
 - ``rst_core_n``: 8 ``clk_core`` cycles (60 ns). Two cycles reach the core through its reset
   synchronizer and two more the slave through its copy on ``clk_cfg``. The port domains are
-  reset asynchronously and need no edge of their own clock during the reset.
+  reset asynchronously, except the transmit output stage. It is cleared through
+  ``request_stages``, which has no reset, so the transmit pins are defined only from the fourth
+  ``tx_clk`` edge of the reset.
 - ``rst_cfg_n``: 4 ``clk_cfg`` cycles (60 ns). The request lines are cleared at the third edge,
   within that length, and the synchronizer releases the slave two edges after the reset ends.
 
