@@ -427,8 +427,8 @@ of the whole sign-off run of that commit in a clean clone.
        the rule and the tile sizes for its own TopMetal2 fill.
      - ``signoff run signoff/swf_1_3.toml --release`` (README, section Release 1.3)
    * - V13
-     - Found by reading the RTL during the proof work, in every release since 1.1: ``request_stages`` of a
-       transmit port and its output stage have no reset. The plan said that the port domains need no edge of their
+     - Found by reading the RTL during the proof work, in every release: ``request_stages`` of a transmit port
+       (two stages in 1.0 and 1.1, three since 1.2) and its output stage have no reset. The plan said that the port domains need no edge of their
        own clock during the reset. If ``tx_clk`` does not run while the port reset is asserted, the transmit
        outputs hold their power-up values until the fourth ``tx_clk`` edge, three to flush ``request_stages`` and
        one for the output stage to take its reset branch.
