@@ -1,8 +1,9 @@
 # RTL PROOF AGAINST 1.2
 # Included from the top Makefile after RTL is set. The design RTL is proved equal to the 1.2 RTL, exported by git
-# from its commit, register by register outside the transmit buffers' write pointers, and at every output of the
-# transmit slice from reset while rst_core_n stays high. CLAIMS=reset makes the same claim on the whole design, and
-# CLAIMS=ticks on the slice with its clocks as ticks of one clock.
+# from its commit, register by register outside the transmit buffers' write pointers, and at every output of one
+# transmit port on one clock with ticks, from a reset that flushes the port and while rst_core_n stays high.
+# CLAIMS=slice makes the claim from reset on the transmit slice, CLAIMS=ticks on the slice on one clock and
+# CLAIMS=reset on the whole design.
 RTL_PROOF_1_2_WORK := build/rtl-proof-1.2
 RTL_PROOF_1_2 := tools/rtl_proof_1_2.sh
 RTL_PROOF_1_2_TOOLS := $(RTL_PROOF_1_2) tools/rtl_proof_netlist.py
@@ -19,8 +20,9 @@ RTL_PROOF_1_2_RUN = CUT='$(strip $(RTL_PROOF_1_2_CUT))' CUT_BASE=24 CUT_DESIGN=2
 # term from the enable of the table registers' gate, so a table read no longer loads table_wdata. The second inverts
 # the error flag of the transmit output stage in a port reset, which then flags an error while no frame is open. The
 # third keeps write_live low, so the held write pointer is never cleared after a core reset, and serves both forms
-# of the slice claim.
-RTL_PROOF_1_2_BAD_CLAIMS := claim reset slice ticks
+# of the slice claim. The port claim gave no answer on that copy, so its own copy shows the held pointer at
+# tx_level during the hold instead.
+RTL_PROOF_1_2_BAD_CLAIMS := claim reset slice ticks port
 RTL_PROOF_1_2_BAD_FILE_claim := swf_regs.sv
 RTL_PROOF_1_2_BAD_EDIT_claim := s/(write_start || command_finish || core_in_reset)/(write_start || core_in_reset)/
 RTL_PROOF_1_2_BAD_FILE_reset := swf_tx_port.sv
@@ -29,6 +31,8 @@ RTL_PROOF_1_2_BAD_FILE_slice := swf_cross_fifo.sv
 RTL_PROOF_1_2_BAD_EDIT_slice := s/write_live <= 1.b1;/write_live <= write_live;/
 RTL_PROOF_1_2_BAD_FILE_ticks := $(RTL_PROOF_1_2_BAD_FILE_slice)
 RTL_PROOF_1_2_BAD_EDIT_ticks := $(RTL_PROOF_1_2_BAD_EDIT_slice)
+RTL_PROOF_1_2_BAD_FILE_port := swf_cross_fifo.sv
+RTL_PROOF_1_2_BAD_EDIT_port := s/assign write_level    = write_hold ? 4.d0 : write_distance;/assign write_level    = write_distance;/
 
 .PHONY: rtl-proof-1.2 rtl-proof-1.2-fails
 
@@ -42,7 +46,7 @@ rtl-proof-1.2: $(RTL_PROOF_1_2_TOOLS) $(RTL)
 	  if [ $$status -ne 0 ]; then \
 	    echo "the RTL is not proved equal to $(RTL_PROOF_1_2_BASE), see $(RTL_PROOF_1_2_WORK)/good.log"; exit 1; \
 	  fi
-	@echo "the RTL is proved equal to $(RTL_PROOF_1_2_BASE) register by register outside the transmit write pointers, and at the transmit slice's outputs from reset with rst_core_n held high"
+	@echo "the RTL is proved equal to $(RTL_PROOF_1_2_BASE) register by register outside the transmit write pointers, and at one transmit port's outputs on one clock from a flushing reset with rst_core_n held high"
 
 # A bad copy passes only if the proof exits 1 on it, so an open answer (2) fails here too.
 RTL_PROOF_1_2_BAD_TARGETS := $(addprefix rtl-proof-1.2-fails-,$(RTL_PROOF_1_2_BAD_CLAIMS))

@@ -129,6 +129,98 @@ module swf_tx_slice
 endmodule
 RTL
 
+# ONE TRANSMIT PORT
+# Port 0 with the reset controller that drives its resets and a copy of the transmit clock gate, whose enable is an
+# input. The clock stop that makes the enable stays outside, and so do the other ports. The port needs the real
+# reset controller because a core reset without its port reset request would hold the pointer where 1.2 clears it.
+cat > "$work/text/swf_tx_port_unit.sv" <<'RTL'
+// One line transmit port with its reset controller and transmit clock gate.
+module swf_tx_port_unit
+  import swf_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        tx_clk,
+  input  logic        rst_core_n,
+  input  logic        scan_mode,
+  input  logic        scan_en,
+  input  logic        tx_clock_lost,
+  input  logic        tx_reset_bit,
+  input  logic        tx_clock_enable,   // ~clock_stopped of the clock stop
+  input  logic        tx_write,
+  input  word_t       tx_word,
+  output logic [3:0]  tx_level,
+  output logic [7:0]  tx_data,
+  output logic        tx_valid,
+  output logic        tx_start,
+  output logic        tx_end,
+  output logic        tx_error,
+  output logic        tx_idle,
+  output logic        port_down,
+  output logic        underrun
+);
+
+  logic       tx_clock_free;
+  logic       tx_clock;
+  logic       core_rst_n;
+  logic [3:0] port_reset;
+  logic       unused_in_reset;
+  logic       unused_cfg_rst_n;
+  logic       unused_cycle_start;
+
+  swf_clock_mux u_tx_clock_mux (
+    .clock_functional (tx_clk),
+    .clock_test       (clk_core),
+    .select_test      (scan_mode),
+    .clock_out        (tx_clock_free)
+  );
+
+  // The configuration reset and the cycle start feed nothing here.
+  swf_reset_ctrl u_reset_ctrl (
+    .clk_core          (clk_core),
+    .cfg_clock         (clk_core),
+    .rst_core_n        (rst_core_n),
+    .rst_cfg_n         (rst_core_n),
+    .scan_mode         (scan_mode),
+    .cycle_start       (1'b0),
+    .clock_lost        ({tx_clock_lost, 3'b000}),
+    .port_reset_bits   ({tx_reset_bit, 3'b000}),
+    .core_rst_n        (core_rst_n),
+    .core_in_reset     (unused_in_reset),
+    .cfg_rst_n         (unused_cfg_rst_n),
+    .port_reset        (port_reset),
+    .cycle_start_pulse (unused_cycle_start)
+  );
+
+  swf_clock_gate u_gate (
+    .clock       (tx_clock_free),
+    .enable      (tx_clock_enable),
+    .test_enable (scan_en),
+    .gated_clock (tx_clock)
+  );
+
+  swf_tx_port #(.PORT(0)) u_tx_port (
+    .clk_core      (clk_core),
+    .core_rst_n    (core_rst_n),
+    .port_reset    (port_reset[3]),
+    .scan_mode     (scan_mode),
+    .tx_write      (tx_write),
+    .tx_word       (tx_word),
+    .tx_level      (tx_level),
+    .tx_clock      (tx_clock),
+    .tx_clock_free (tx_clock_free),
+    .tx_data       (tx_data),
+    .tx_valid      (tx_valid),
+    .tx_start      (tx_start),
+    .tx_end        (tx_end),
+    .tx_error      (tx_error),
+    .tx_idle       (tx_idle),
+    .port_down     (port_down),
+    .underrun      (underrun)
+  );
+
+endmodule
+RTL
+
 # REFERENCES AND GATES
 # Registers are kept apart in the gates, as in rtl_proof.sh, so that they pair by name.
 for side in base design; do
@@ -142,7 +234,12 @@ for side in base design; do
      -o "$work/text/$side.slice.ref.v" $files "$work/text/swf_tx_slice.sv" && \
    gatesyn -e "read_liberty $cells" "set_keep_registers" \
      "read_rtl -top swf_tx_slice $files $work/text/swf_tx_slice.sv" \
-     "synthesize -dump blast=$work/text/$side.slice.gates.v -stop_after blast") > "$work/text/$side.log" 2>&1 \
+     "synthesize -dump blast=$work/text/$side.slice.gates.v -stop_after blast" && \
+   gatesyn ref --top swf_tx_port_unit --lib "$cells" --threads "$threads" \
+     -o "$work/text/$side.unit.ref.v" $files "$work/text/swf_tx_port_unit.sv" && \
+   gatesyn -e "read_liberty $cells" "set_keep_registers" \
+     "read_rtl -top swf_tx_port_unit $files $work/text/swf_tx_port_unit.sv" \
+     "synthesize -dump blast=$work/text/$side.unit.gates.v -stop_after blast") > "$work/text/$side.log" 2>&1 \
   || { tail -20 "$work/text/$side.log"; exit 5; }
 done
 
@@ -190,6 +287,31 @@ for side in base design; do
   cp "$work/text/$side.slice.ref.v.boxes" "$work/text/$side.slice.gates.v.boxes"
   cp "$work/text/$side.slice.ref.v.boxes" "$work/text/$side.slice.held.v.boxes"
   cp "$work/text/$side.slice.ref.v.boxes" "$work/text/$side.slice.ticks.v.boxes"
+done
+
+# ONE PORT ON ONE CLOCK
+# The port's eight words are cut and their gate enables exposed as in the slice, and the unit is then held and put
+# on one clock. The gate's tick is the tx_clk tick and tx_clock_enable, which the unit leaves free.
+words=""
+gates=""
+for word in 0 1 2 3 4 5 6 7; do
+  buffer="u_tx_port.u_buffer.g_word[$word]"
+  gates="$gates $buffer.u_word_gate.u_cell"
+  for bit in $(seq 0 69); do
+    words="$words $buffer.word[$bit]"
+  done
+done
+for side in base design; do
+  set -f
+  $netlist cut "$work/text/$side.unit.gates.v" "$work/text/$side.unit.words.v" 560 $words || exit 5
+  $netlist expose "$work/text/$side.unit.words.v" "$work/text/$side.unit.open.v" $gates || exit 5
+  set +f
+  $netlist hold "$work/text/$side.unit.open.v" "$work/text/$side.unit.held.v" clk_core rst_core_n \
+    "${HOLD_FAST:--}" || exit 5
+  $netlist ticks "$work/text/$side.unit.held.v" "$work/text/$side.unit.ticks.v" clk_core=tick_core \
+    tx_clk=tick_tx || exit 5
+  cp "$work/text/$side.unit.ref.v.boxes" "$work/text/$side.unit.gates.v.boxes"
+  cp "$work/text/$side.unit.ref.v.boxes" "$work/text/$side.unit.ticks.v.boxes"
 done
 
 # JOBS
@@ -248,7 +370,15 @@ budget_wall_s: 900
 JOB
 done
 
-claims=${CLAIMS:-claim slice}
+for side in base design; do
+  job ${side}_unit_gates $side.unit.ref.v $side.unit.gates.v swf_tx_port_unit "clk_core, tx_clk" <<JOB || exit 5
+mode: replace
+coarse_cells: true
+budget_wall_s: 900
+JOB
+done
+
+claims=${CLAIMS:-claim port}
 wanted() {
   case " $claims " in *" $1 "*) return 0 ;; esac
   echo "$1: not run"
@@ -326,8 +456,28 @@ budget_wall_s: $budget
 JOB
 fi
 
+# ONE PORT FROM A FLUSHING RESET
+# The reset holds rst_core_n low for eight frames in which both clocks tick and the gate is open, as the interface
+# asks (eight clk_core cycles and at least four tx_clk edges, with the clock stop cleared by the port reset). The
+# unreset request_stages and output stage are then flushed before the release in both designs.
+port=0
+budget=${PORT_BUDGET:-1800}
+if wanted port; then
+  export EQCHECK_SEARCH_S=$((budget - 200))
+  job port base.unit.ticks.v design.unit.ticks.v swf_tx_port_unit gclk <<JOB || port=$?
+mode: reset
+registers: free
+race: hold
+clock_gates: as_enables
+reset: {rst_core_n: 0, tick_core: 1, tick_tx: 1, tx_clock_enable: 1}
+reset_cycles: 8
+constants: {scan_en: 0, scan_mode: 0}
+budget_wall_s: $budget
+JOB
+fi
+
 # A difference (1) stands only where no claim is left open.
-for status in $claim $reset $slice $ticks; do
+for status in $claim $reset $slice $ticks $port; do
   [ $status -le 1 ] || exit $status
 done
-[ $claim = 0 ] && [ $reset = 0 ] && [ $slice = 0 ] && [ $ticks = 0 ] || exit 1
+[ $claim = 0 ] && [ $reset = 0 ] && [ $slice = 0 ] && [ $ticks = 0 ] && [ $port = 0 ] || exit 1
