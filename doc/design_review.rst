@@ -356,18 +356,20 @@ of the whole sign-off run of that commit in a clean clone.
        such skew.
      - ``make stale-word``, ``make stale-word-1.2`` (run record *Stale word at a core reset*)
    * - V5
-     - The RTL proof against 1.2 at every output while ``rst_core_n`` stays high (claim b) gets no answer, and is
+     - The RTL proof against 1.2 at every output while ``rst_core_n`` stays high (claim b) got no answer, and is
        false without a bound on the clocks. The checker takes the clocks as unrelated. With ``tx_clk`` 24 or more
        times faster than ``clk_core``, the transmit domain leaves reset before the 1.3 pointer is cleared, and the
        simulator showed 1.3 sending stale frames where 1.2 stayed idle. At the chip's clocks (7.5 ns and 8.0 ns)
        that cannot happen.
      - medium
-     - Not fixed. Claim (a), every register outside the 27 changed ones and every output and macro pin, with the
-       changed registers' outputs shared by both sides, is proved. Claim (b), with a bound of two ``tx_clk`` edges
-       to a ``clk_core`` period, ended open on the whole design (2,251 s), on a transmit slice of 217 flops that
-       together with claim (a) gives the whole design (2,106 s), and on that slice rewritten onto one clock with a
-       tick for each domain. A 30-flop model of the change passed on one clock and stayed open on two. The slice
-       claim stays in ``make signoff`` as a failing step.
+     - Proved with stated assumptions. Claim (a), every register outside the 27 changed ones and every output and
+       macro pin, with the changed registers' outputs shared by both sides, is proved. Claim (b) ended open on the
+       whole design (2,251 s), on a transmit slice of 217 flops (2,106 s) and on that slice rewritten onto one clock
+       with a tick for each domain. It is proved on one transmit port with the reset controller, on one clock with
+       ticks (630 s), from a reset in which both clocks tick, with at most two ``tx_clk`` rises in a ``clk_core``
+       period. The step from one port to the whole design and the tick rewrite are our own and no tool checks
+       them. The port claim tells a bad copy of the write level apart, and leaves a bad copy of ``write_live``
+       open.
      - ``make rtl-proof-1.2``, ``make rtl-proof-1.2-fails`` (run record *RTL proof of release 1.3 against 1.2*)
    * - V6
      - The block had no metal or active fill. The density rules failed 13 rules on the 1.2 GDS.

@@ -26,11 +26,11 @@ Changes in release 1.3
   by ``-reference_pin`` differ, because the layout's mean clock arrival moved (see Constraints).
 - The GDS is filled on Activ, Metal1 to Metal5 and TopMetal1, in the block's top cell (see Fill). TopMetal2 holds
   nothing, and the chip must fill it.
-- The function at the pins is meant to be that of 1.2 while ``rst_core_n`` stays high. After a core reset the
-  transmit buffers no longer hand a stale word to the line: the write pointer is held through the reset and
-  cleared from the second ``clk_core`` edge after the release (interface note, section Resets and lost clocks). Each transmit
+- The function at the pins is that of 1.2 while ``rst_core_n`` stays high. After a core reset the transmit
+  buffers no longer hand a stale word to the line: the write pointer is held through the reset and cleared from
+  the second ``clk_core`` edge after the release (interface note, section Resets and lost clocks). Each transmit
   buffer gains one flop, ``write_live``. The RTL is proved equal to that of 1.2 register by register outside the
-  27 changed flops, while the proof at the outputs from reset is still open.
+  27 changed flops, and at the outputs of a transmit port from reset (see Open items).
 - Skew is held within 0.6 ns over every clock sink, the ten SRAM clock pins included (see Clocks and resets). In
   1.2 the SRAMs led the registers by 0.78 ns at the slow corner. The minimum clock-tree path of ``clk_core`` in the
   models rose accordingly.
@@ -429,8 +429,9 @@ Open items
 - TopMetal2 density (TM2.c) fails on the block alone, and the chip must fill that layer (see Fill). Release 1.3 is
   therefore not signed off by a release run of the block, in which nothing may stay open.
 - The proof that the 1.3 RTL equals the 1.2 RTL at the outputs from reset, while ``rst_core_n`` stays high, is
-  still open, and it holds only where ``tx_clk`` is less than about 24 times faster than ``clk_core``, which the
-  chip's clocks meet by far. Outside the 27 changed flops the RTL is proved equal register by register.
+  made on one transmit port on one clock with ticks and carried to the whole design by an argument that no tool
+  checks. It assumes a reset with four ``tx_clk`` edges and at most two ``tx_clk`` rises in a ``clk_core`` period,
+  which the chip's clocks meet by far. With ``tx_clk`` about 24 times faster than ``clk_core`` the claim is false.
 - The stale-word fix rests on two flops cleared by ``rst_core_n``. If the reset reaches them on either side of a
   ``clk_core`` edge, a window as wide as the reset tree's skew between them remains.
 - The fill's effect on timing is a bound measured on the 1.2 layout, not an extraction of the 1.3 layout with fill.

@@ -463,6 +463,10 @@ Resets and lost clocks
      - automatic
      - the transmit domain and the core side of the three transmit buffers
 
+``tx_clk`` must give at least four edges while ``rst_core_n`` is low. The transmit output stage is cleared
+through three stages without a reset, so without those edges the transmit pins hold their power-up values until
+the fourth ``tx_clk`` edge.
+
 A port clock counts as lost after 16 core cycles without a toggle. A port domain in reset takes no
 frame: receive bytes are ignored, and an egress in reset takes and discards every word granted to
 it. A frame that was being stored when its port domain reset is dropped. A frame that had started

@@ -141,10 +141,14 @@ chains that end at SRAM inputs, and 55 delay cells come on top.
 - TM2.c, the global TopMetal2 density, fails on the block, which leaves TopMetal2 to the chip
   (section Status). It is pending as a `tool:` row, and release 1.3 cannot pass a release run
   while it stands.
-- The RTL proof against 1.2 is undecided at the outputs from reset (section Status). That claim
-  also needs a bound on the clocks, since with `tx_clk` 24 or more times faster than
-  `clk_core` the transmit domain leaves reset before the held pointer is cleared, and 1.3 then
-  sends stale frames where 1.2 stays idle. At the chip's clocks this cannot happen.
+- The RTL proof against 1.2 at the outputs from reset rests on a claim on one transmit port, on
+  one clock with ticks, and on an argument from one port to the whole design. Neither the tick
+  rewrite nor that argument is checked by a tool. The claim assumes at most two `tx_clk` rises in
+  a `clk_core` period (with `tx_clk` 24 or more times faster than `clk_core`, 1.3 sends stale
+  frames where 1.2 stays idle) and a reset with four `tx_clk` edges. It leaves a bad copy of
+  `write_live` open, so its power to find faults in the changed logic is not known
+  (`runs/rtl_proof_1_2.rst`, review row V5). Later core resets are not covered, since there 1.3
+  differs from 1.2 by design.
 - The stale-word fix rests on two registers cleared by the same reset, `core_down` and
   `write_live`. A reset tree whose skew between them spans a `clk_core` edge leaves a window as
   wide as that skew (review row V4). The stale-word test models no such skew.
@@ -222,8 +226,9 @@ The record check found the run's 18 figures within 2% of the clean run's in `run
 Release 1.3 is therefore not signed off. Under the release bars the pending TM2.c fails, and the
 block cannot meet it without putting metal on the chip's layer.
 
-At the pins, 1.3 is meant to behave as 1.2 while `rst_core_n` stays high. That is proved register
-by register outside the 27 changed flops, and not at the outputs from reset (section Status).
+At the pins, 1.3 behaves as 1.2 while `rst_core_n` stays high. That is proved register by
+register outside the 27 changed flops, and at the outputs from reset on one transmit port with
+the assumptions given in Open items.
 After a core reset the transmit side no longer reads a stale word (interface note, section Resets
 and lost clocks). `make handoff` writes the views of 1.3 to `build/flow/handoff/`, and all three
 timing models were compared with the block at every budgeted port, within 3.3 ps
