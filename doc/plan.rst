@@ -508,8 +508,9 @@ stale word of a transmit buffer after a core reset, which a directed test now sh
 reset*). A core reset no longer clears the write pointer of a transmit buffer at once. The pointer holds through the
 reset and is cleared from the second ``clk_core`` edge after the release. Nothing changes at the pins while
 ``rst_core_n`` stays high, and in a core reset no stale word goes out (interface note, section Resets and lost
-clocks). ``make rtl-proof-1.2`` proves the RTL equal to that of 1.2 outside the transmit buffers' write pointers
-(run record *RTL proof of release 1.3 against 1.2*).
+clocks). ``make rtl-proof-1.2`` proves the RTL equal to that of 1.2 register by register outside the transmit
+buffers' write pointers, and at the outputs of a transmit port from a reset in which ``tx_clk`` gives four edges,
+with ``tx_clk`` at most twice as fast as ``clk_core`` (run record *RTL proof of release 1.3 against 1.2*).
 
 Sizing
 ------
