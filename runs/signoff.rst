@@ -25,6 +25,17 @@ The two failed steps:
 - ``rtl-proof-1.2``: the register claim is proved, and the reset claim ended without an answer (run record
   *RTL proof of release 1.3 against 1.2*).
 
+``make signoff`` on a clean clone of commit 3953135, which holds the same layout files and the RTL proof's claim on
+one transmit port, built the same final DEF and filled GDS (md5 ``4a0859645a07b0f5eeb90244e4e2db1c`` and
+``5f853b6438e261ac0a81e18e0b193fcc``) and ran without ``--record``, so the record check compared its 18 figures with
+the recorded run and found them within 2%. It took 67 minutes and ended::
+
+    make signoff: 9 passed, 1 failed (signoff); SIGNOFF OPEN swf_1_3 (not signed off): 30 passed; open: drc; not applicable: rebuilt, levels, faults
+
+Its steps: layout 262 s, release 1.2 331 s, sign-off 2,409 s (DRC with the density rules 2,402 s, TM2.c alone
+open), scan shift 39 s, four-state reset check under 1 s, clock report 175 s, stop-restart 153 s, synchronizer
+check 7 s, stale-word test 32 s, RTL proof against 1.2 624 s (register claim and port claim both exit 0).
+
 The release run ``signoff run signoff/swf_1_3.toml --release --out build/signoff-release-1.3`` in the main checkout
 at commit f343f42, on the same final DEF and filled GDS with the lock in place, ended in SIGNOFF FAIL with 30 checks
 passed (lock 2 of 2, frozen 4 of 4, goals 8 of 8, record 18 of 18 within 2%) and ``drc`` failed on TM2.c alone

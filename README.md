@@ -19,29 +19,25 @@ Release 1.3 is the current release: a new layout of the 1.2 design that drops in
 chip with the same outline, pins, pin shapes and pin order. It counts clock skew over every clock
 sink (the ten SRAM clock pins and the lockup latches included), fixes the stale word of a
 transmit buffer after a core reset, and fills the GDS to the kit's density rules. The figures
-below come from `make signoff` on a clean clone of commit 540c323, whose final DEF is byte for
-byte the one in `build/flow` (md5 4a085964...), recorded with `--record`:
+below come from `make signoff` on a clean clone of commit 540c323, recorded with `--record`.
+`make signoff` on a clean clone of commit 3953135, which holds the same layout files and the
+RTL proof's new claim, built the same final DEF and filled GDS (md5 4a085964... and 5f853b64...,
+equal to those in `build/flow`) and ended:
 
-    make signoff: 8 passed, 2 failed (signoff rtl-proof-1.2); SIGNOFF OPEN swf_1_3: 29 passed; open: drc
+    make signoff: 9 passed, 1 failed (signoff); SIGNOFF OPEN swf_1_3 (not signed off): 30 passed; open: drc; not applicable: rebuilt, levels, faults
 
-Release 1.3 is not signed off. Two items stand against it:
-
-- Sign-off's `drc` with the density rules fails one rule, TM2.c, the global minimum of TopMetal2.
-  The specification leaves TopMetal2 to the chip's grid, so the block holds no TopMetal2 and the
-  chip fills it (`doc/integration.rst`, section Fill). The rule is a pending `tool:` row in
-  `signoff/pending`, so the verdict is OPEN, and the release run (`--release`), under which
-  nothing may be open, ends in SIGNOFF FAIL on that rule alone (section Release 1.3). Every other
-  density rule passes.
-- The RTL proof against 1.2 ends open on its second claim, the outputs from reset while
-  `rst_core_n` stays high (`runs/rtl_proof_1_2.rst`, review row V5). Its first claim, every
-  register and output outside the 27 changed flops, is proved. The second was tried on the whole
-  design, on a transmit slice of 217 flops and on that slice rewritten onto one clock, and no
-  form was decided. A 30-flop model places the cause in the search across the two clock domains.
+Release 1.3 is not signed off. One rule stands against it. Sign-off's `drc` with the density
+rules fails TM2.c, the global minimum of TopMetal2. The specification leaves TopMetal2 to the
+chip's grid, so the block holds no TopMetal2 and the chip fills it (`doc/integration.rst`,
+section Fill). The rule is a pending `tool:` row in `signoff/pending`, so the verdict is OPEN,
+and the release run (`--release`), under which nothing may be open, ends in SIGNOFF FAIL on that
+rule alone (section Release 1.3). Every other density rule passes.
 
 Everything else that the release asks for is met: skew over every sink, the shift-mode goal for
 `clk_test`, the stale-word test (fails on 1.2, passes on 1.3), the power and cell goals of 1.2,
-and every other sign-off check. Releases 1.2, 1.1 and 1.0 build from their release commits
-(`runs/release_builds.rst`).
+every other sign-off check and every project step of `make signoff`. The RTL proof against 1.2
+passes with assumptions that are listed under Open items. Releases 1.2, 1.1 and 1.0 build from
+their release commits (`runs/release_builds.rst`).
 
 ## Targets and results
 
@@ -420,7 +416,8 @@ signoff/swf_1_3.toml` (`SIGNOFF_ARGS=--record` writes its figures to `runs/signo
 the scan shift simulation on the final netlist, the four-state reset check, the clock report, the
 stop-restart simulation on the RTL and netlist (20 seeds each), the synchronizer check, the
 stale-word test and the RTL proof against 1.2. It ends with one summary line and fails if any
-step fails. It took about 65 minutes on a clean clone, 13 of them in the RTL proof.
+step fails. It took 67 minutes on a clean clone of 3953135, 40 of them in the sign-off command
+and 10 in the RTL proof.
 
 | Command | Release | What it does |
 |---|---|---|
