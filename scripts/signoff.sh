@@ -23,14 +23,32 @@ step() {
   fi
 }
 
-# SIGN-OFF RUN
-# The command exits 0 on an open verdict too, so only its PASS line passes this step.
-signoff_run() {
-  signoff run signoff/swf_1_3.toml ${SIGNOFF_ARGS:-} || return 1
+# SIGN-OFF RUNS
+# The release configuration must end SIGNOFF PASS. The density configuration runs the kit's density rules on the same
+# final DEF and filled GDS; its one pending row is TM2.c, the chip's TopMetal2 rule, so it ends SIGNOFF OPEN and is
+# never counted as passed. The command exits 0 on an open verdict too, so each step reads the verdict line itself.
+opened=0
+openings=()
+verdict_line() {
+  grep '^SIGNOFF' "$logs/$1.txt" 2>/dev/null | tail -1 || true
 }
-verdict() {
-  signoff_run | tee "$logs/verdict.txt"
-  grep -q '^SIGNOFF PASS' "$logs/verdict.txt"
+release_run() {
+  signoff run signoff/swf_1_3.toml ${SIGNOFF_ARGS:-} | tee "$logs/release.txt"
+  grep -q '^SIGNOFF PASS' "$logs/release.txt"
+}
+density_step() {
+  local start=$SECONDS
+  signoff run signoff/swf_1_3_density.toml ${SIGNOFF_ARGS:-} > "$logs/density.txt" 2>&1
+  if grep -q '^SIGNOFF OPEN' "$logs/density.txt"; then
+    opened=$((opened + 1))
+    openings+=("signoff-density")
+    printf 'OPEN %-16s %5d s\n' signoff-density $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    failures+=("signoff-density")
+    printf 'FAIL %-16s %5d s\n' signoff-density $((SECONDS - start))
+    tail -25 "$logs/density.txt" | sed 's/^/    /'
+  fi
 }
 
 # LAYOUT
@@ -38,7 +56,8 @@ verdict() {
 # release commit, whose final DEF is the start of the frozen check.
 step layout make gds layout-picture
 step release-1.2 make release RELEASE=1.2
-step signoff verdict
+step signoff release_run
+density_step
 
 # OWN CHECKS
 step scan-shift make scan-shift-final
@@ -49,9 +68,14 @@ step sync-stages make check-sync-stages
 step stale-word make stale-word
 step rtl-proof-1.2 make rtl-proof-1.2
 
-summary="make signoff: $passed passed, $failed failed"
+summary="make signoff: $passed passed, $failed failed, $opened open"
 if [ "$failed" -ne 0 ]; then
-  summary="$summary (${failures[*]})"
+  summary="$summary (failed: ${failures[*]})"
 fi
-echo "$summary; $(grep '^SIGNOFF' "$logs/verdict.txt" 2>/dev/null | tail -1 || echo 'no sign-off verdict')"
+if [ "$opened" -ne 0 ]; then
+  summary="$summary (open: ${openings[*]})"
+fi
+echo "$summary"
+echo "release: $(verdict_line release || true)"
+echo "density: $(verdict_line density || true)"
 [ "$failed" -eq 0 ]

@@ -1,12 +1,8 @@
-include = "signoff/swf.limits.toml"
-design = "design.json"
-# clk_cfg is clk_core divided by two with rising edges aligned, and the constraints time the two as synchronous clocks.
-related_clocks = [["clk_core", "clk_cfg"]]
+include = ["signoff/swf.limits.toml", "signoff/swf_1_3_base.toml"]
 
-[files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/13_final.def"
-gds = "build/flow/13_filled.gds"
+# The release configuration of 1.3. It holds the layers that the block owns: drc and lvs read the filled GDS, so
+# the fill is checked for spacing and shorts here, while the kit's density rules run in signoff/swf_1_3_density.toml
+# on the same GDS, since one of them, TM2.c, is met by the chip on its TopMetal2 grid.
 
 # Release 1.3 drops in for 1.2 at the chip, so its ports, pin shapes, pin order and outline are held to those of the
 # 1.2 layout. Its final DEF is built from the 1.2 release commit by make release RELEASE=1.2.
@@ -32,82 +28,3 @@ max = 37500
 [[goal]]
 figure = "clock_skew_ns"
 max = 0.45
-
-# The GDS holds metal and active fill, and the kit's density rules run with the rest of the deck.
-[decks]
-density = true
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/swf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/swf_shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain crosses from one clock tree to another"
-
-[power]
-workload = "test=workload"
-
-# CROSSINGS
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the last register of each scan chain drives its scan_out port, which is idle in the functional mode, where scan_en is held low and nothing outside samples it; the chains end where the stitching puts them, so the entry names no register"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["cycle_start"]
-to = ["u_reset_ctrl.u_cycle_start_sync.stage1"]
-reason = "the cycle-start strobe comes from outside and enters through a two-stage synchronizer on clk_core"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rx_port*.u_buffer.write_gray", "u_rx_port*.u_buffer.read_gray", "g_tx_port[*].u_tx_port.u_buffer.write_gray", "g_tx_port[*].u_tx_port.u_buffer.read_gray", "u_rx_port*.overflow_toggle", "g_tx_port[*].u_tx_port.underrun_toggle", "g_rx_monitor[*].u_monitor.toggle", "u_tx_monitor.toggle", "u_tx_clock_ctrl.clock_stopped", "u_tx_clock_ctrl.stop_passed"]
-reason = "Gray-coded pointers of the crossing buffers, event toggles, the clock monitors' toggle registers and the levels of the tx_clk stop handshake, each into a two-stage synchronizer on the far clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_rx_port*.u_buffer.g_word[*].word", "g_tx_port[*].u_tx_port.u_buffer.g_word[*].word"]
-reason = "words of the crossing buffers, read only once the synchronized write pointer shows them written and held until the synchronized read pointer frees them"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_cfg_n"]
-reason = "asserted asynchronously and released through swf_reset_sync on clk_cfg"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset_ctrl.port_reset"]
-reason = "the port reset requests reset the port domains asynchronously and are released through reset synchronizers on the port clocks"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-reason = "asserted asynchronously and released through swf_reset_sync on clk_core and on each monitored port clock. It also sets the port reset requests at once, whose next value at its release is the inverted output of the core reset synchronizer, still 1, so they do not change then"
-
-# INPUTS
-[[allow]]
-what = "unread_input"
-names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
-reason = "registers are 32 bits wide at word-aligned addresses, so the two byte-lane bits of each AXI4-Lite address are not decoded"
-
-[[allow]]
-what = "unread_input"
-names = ["host_in_tkeep[0]"]
-reason = "byte 0 of every host stream transfer is valid, so only tkeep[3:1] give the byte count"

@@ -1,4 +1,6 @@
-# The density rules run on their own, on the filled GDS, so that the whole sign-off run keeps its time.
+# The density rules alone (run with --only drc) on the unfilled GDS of any build folder, -D build=FOLDER: the study
+# configuration of the hand-off and fill records for releases up to 1.2. Release 1.3 has its own density
+# configuration, signoff/swf_1_3_density.toml, on its filled GDS.
 include = "signoff/swf.limits.toml"
 design = "design.json"
 
