@@ -29,6 +29,7 @@ FILL_TIMING_DIR ?= build/fill-timing
 FILL_TIMING_OUT ?= runs/fill_timing.rst
 # How the table names the run, where its folder is not that of this checkout.
 FILL_TIMING_NAME ?= $(FILL_TIMING_RUN)
+FILL_TIMING_TITLE ?= Timing effect of the fill on release 1.3
 FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 FILL_MODES := func shift
 FILL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -56,7 +57,7 @@ fill-timing: $(FILL_TIMING_DIR)/caps.tsv
 	done
 	$(PYTHON_EXE) scripts/fill_timing.py table --caps $< --dir $(FILL_TIMING_DIR) --report $(FILL_TIMING_RUN)/report.json \
 	  --modes $(FILL_MODES) --corners $(FILL_CORNERS) --def-name $(FINAL) --gds-name $(FILLED_GDS) \
-	  --run-name '$(FILL_TIMING_NAME)' --out $(FILL_TIMING_OUT)
+	  --run-name '$(FILL_TIMING_NAME)' --title '$(FILL_TIMING_TITLE)' --out $(FILL_TIMING_OUT)
 
 $(FILL_TIMING_DIR)/caps.tsv: $(FILLED_GDS) $(BUILD)/13_final.def scripts/fill_timing.py
 	@mkdir -p $(@D)
