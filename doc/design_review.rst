@@ -377,7 +377,8 @@ of the whole sign-off run of that commit in a clean clone.
      - ``scripts/fill_gds.py`` fills ``swf_top`` on Activ, Metal1 to Metal5 and TopMetal1. Every density rule
        passes but TM2.c, the global minimum of TopMetal2, the chip's layer, which the block leaves empty. That rule
        stays pending with a reason of its own, and the fill script fails if the block holds any TopMetal2 shape.
-     - sign-off ``drc`` with ``[decks] density = true``, ``lvs`` (run record *Metal and active fill of the final GDS*)
+     - sign-off ``drc`` and ``lvs``, the density rules in ``signoff/swf_1_3_density.toml`` (run record *Metal and
+       active fill of the final GDS*)
    * - V7
      - The flow's worst setup slack at the slow corner read 0.26 to 0.39 ns above sign-off's, which times the slow
        corner on wires 12% above nominal. A trial layout missed setup at sign-off by 0.167 ns while the flow saw
@@ -422,20 +423,28 @@ of the whole sign-off run of that commit in a clean clone.
        whose slow-corner endpoint list had lost its recovery entries under 4.6 ns, or where setup and hold disagree.
      - ``make worst-paths`` (record *Worst paths and port budgets*)
    * - V12
-     - Under the release bars the pending TM2.c fails: the release run of 1.3 ends in SIGNOFF FAIL on ``drc``
-       alone. The specification leaves TopMetal2 to the chip, and the kit's rule asks 25% of it over the block.
+     - Under the release bars the pending TM2.c failed: the release run of 1.3 with the density rules ended in
+       SIGNOFF FAIL on ``drc`` alone. The statement of work gives TopMetal2 to the chip's grid, and the kit's rule
+       asks 25% of it over the block.
      - high
-     - Not fixed. Filling TopMetal2 in the block would take the chip's layer. The integration notes give the chip
-       the rule and the tile sizes for its own TopMetal2 fill.
-     - ``signoff run signoff/swf_1_3.toml --release`` (README, section Release 1.3)
+     - Decided: the block draws nothing on TopMetal2, and the release configuration of 1.3 holds what the block
+       owns. ``signoff/swf_1_3.toml`` runs ``drc`` and ``lvs`` on the filled GDS, so the fill is checked for
+       spacing and shorts, without the density rules. ``signoff/swf_1_3_density.toml`` runs every check again on
+       the same final DEF and filled GDS with the density rules; TM2.c is its one pending row, keyed to that
+       configuration alone, and every other density rule passes there. The fill script's own check (no TopMetal2
+       shape in the block, the densities of every other layer) stands in for TM2.c at the block, and the
+       integration notes give the chip TM2.c, TM2.d and the TopMetal2 filler rules.
+     - ``make signoff`` (both verdicts), ``signoff run signoff/swf_1_3.toml --release`` (README, section Release
+       1.3)
    * - V13
      - Found by reading the RTL during the proof work, in every release: ``request_stages`` of a transmit port
-       (two stages in 1.0 and 1.1, three since 1.2) and its output stage have no reset. The plan said that the port domains need no edge of their
-       own clock during the reset. If ``tx_clk`` does not run while the port reset is asserted, the transmit
-       outputs hold their power-up values until the fourth ``tx_clk`` edge, three to flush ``request_stages`` and
-       one for the output stage to take its reset branch.
-     - low
-     - Not fixed, since the locked testbench and the four-state check run ``tx_clk`` in reset and pass. The plan
-       and the integration notes now ask for four ``tx_clk`` edges while ``rst_core_n`` is low, or a transmit
-       line that ignores the pins until then. No run shows the case.
+       (two stages in 1.0 and 1.1, three since 1.2) and its output stage have no reset. This departs from the
+       statement of work, which asks every domain to assert its reset asynchronously and a port whose clock stops
+       to be reset without that clock: the transmit pins are undefined until four ``tx_clk`` edges, three to flush
+       ``request_stages`` and one for the output stage to take its reset branch.
+     - medium
+     - Not fixed in 1.3, whose layout stays as it is. The locked testbench and the four-state check run ``tx_clk``
+       in reset and pass, so no run shows the case. The plan, the interface note and the integration notes ask for
+       four ``tx_clk`` edges while ``rst_core_n`` is low, or a transmit line that ignores the pins until then. That
+       request is a work-around and not the specification; the fix is an asynchronous reset on both stages.
      - reading of ``swf_tx_port.sv``; no test

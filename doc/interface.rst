@@ -465,7 +465,9 @@ Resets and lost clocks
 
 ``tx_clk`` must give at least four edges while ``rst_core_n`` is low. The transmit output stage is cleared
 through three stages without a reset, so without those edges the transmit pins hold their power-up values until
-the fourth ``tx_clk`` edge.
+the fourth ``tx_clk`` edge. This request is a work-around, not the specification: the statement of work asks
+every domain to assert its reset asynchronously and a port whose clock stops to be reset without that clock, and
+the transmit output stage and ``request_stages`` depart from it (review row V13). It is not fixed in release 1.3.
 
 A port clock counts as lost after 16 core cycles without a toggle. A port domain in reset takes no
 frame: receive bytes are ignored, and an egress in reset takes and discards every word granted to

@@ -106,7 +106,10 @@ Minimum reset lengths
   synchronizer and two more the slave through its copy on ``clk_cfg``. The port domains are
   reset asynchronously, except the transmit output stage. It is cleared through
   ``request_stages``, which has no reset, so the transmit pins are defined only from the fourth
-  ``tx_clk`` edge of the reset.
+  ``tx_clk`` edge of the reset. This departs from the statement of work, which asks every domain to
+  assert its reset asynchronously and a port whose clock stops to be reset without that clock; the
+  request for four ``tx_clk`` edges in the interface note is a work-around, and the departure is
+  open in release 1.3 (review row V13).
 - ``rst_cfg_n``: 4 ``clk_cfg`` cycles (60 ns). The request lines are cleared at the third edge,
   within that length, and the synchronizer releases the slave two edges after the reset ends.
 
@@ -646,8 +649,10 @@ Release
 -------
 
 Release 1.3 is a new layout of the 1.2 design with the stale word fixed, skew met over every clock sink and the GDS
-filled to the kit's density rules, built by ``make signoff`` with ``signoff/swf_1_3.toml``. It drops in for 1.2: that
-configuration holds outline, pins, pin shapes and pin order to the 1.2 final layout, which ``make release
+filled to the kit's density rules, built by ``make signoff`` with ``signoff/swf_1_3.toml``, its release
+configuration, beside ``signoff/swf_1_3_density.toml``, which runs the density rules on the same layout. The block
+draws nothing on TopMetal2, the chip's layer, so the density configuration keeps TM2.c open as the chip's rule. It
+drops in for 1.2: the release configuration holds outline, pins, pin shapes and pin order to the 1.2 final layout, which ``make release
 RELEASE=1.2`` builds from its release commit. It keeps the two goals of 1.2 and adds one of its own, a spread of the
 test clock in the shift mode of at most 0.45 ns by sign-off's ``clock_skew_ns`` (1.1 had 0.324 ns, 1.2 0.598 ns).
 

@@ -166,8 +166,50 @@ Metal1 to Metal4 no fill lies inside one.
 Timing
 ------
 
-Sign-off extracts the DEF, which has no fill. We estimated what the fill adds on the 20 worst setup paths and on
-every clock net, and timed the layout again with that capacitance added.
+Sign-off extracts the DEF, which has no fill, so the fill's effect on timing is estimated apart. It was first bounded
+by hand on the 1.2 layout, on its worst paths and clock nets, and then measured on every net of the 1.3 layout by
+``make fill-timing``.
+
+On the 1.3 layout
+~~~~~~~~~~~~~~~~~
+
+``make fill-timing`` (``scripts/fill_timing.py``, ``scripts/fill_timing.tcl``, rules in ``scripts/fill.mk``) was run
+on the final DEF and filled GDS of release 1.3 (md5 ``4a0859645a07b0f5eeb90244e4e2db1c`` and
+``5f853b6438e261ac0a81e18e0b193fcc``) with ``FILL_TIMING_RUN`` set to the release configuration's run of ``make
+signoff`` on a clean clone of c47e65b, which holds the same layout. The table is in the generated run record
+*Timing effect of the fill on release 1.3* (``runs/fill_timing.rst``). The method is that of the 1.2 bound below,
+applied to every routed signal net:
+
+- Geometry. The DEF's routed wires are read with their net names in KLayout and held against the fill tiles (the
+  filler datatype 22 of each layer) of the filled GDS. Beside a wire, each stretch of edge that faces fill within
+  2.52 um counts with its distance, a nearer fill tile shielding the ones behind it; above and below, the area where
+  the wire crosses fill of the next layer up or down counts. Other wires between a net and the fill are not taken
+  as shields. Via landing pads, which the reader gives without a net name, and cell pins are left out.
+- Capacitance. The values are those of the kit's extraction rules that sign-off uses, with fill counted as
+  grounded, which bounds the effect of floating fill from above: half the difference between the table's value at
+  that distance and at 2.52 um for each facing edge (tables over the substrate), and the difference between the
+  tables over or under the next layer and over the substrate, divided by the table's wire width, for each um2
+  crossed.
+- Timing. Each net's added capacitance goes into a copy of each SPEF of the sign-off run as a grounded capacitor at
+  its driver, in the file's unit, so the corner's factor (1.12, 1.0, 0.88) applies to it as to the rest. Each mode
+  is timed at each corner twice, with the run's SPEF and with the copy, in OpenSTA on the run's final database, the
+  run's Liberty files and its resolved constraints. Every one of the twelve baselines equals the sign-off run's
+  slack to 0.1 ps, and the script fails where one differs by over 1 ps.
+
+36,648 nets gain 34.6 pF (11.6 beside their wires, 7.8 from fill below, 15.1 from fill above). Setup slack at the
+slow corner falls from 0.453 to 0.347 ns in the functional mode (-106 ps) and from 3.646 to 3.499 ns in shift.
+The worst path stays the one that sign-off reports, from ``g_egress[3].u_egress.g_host.read_pointer`` to the
+``A_MEN`` pin of an SRAM of egress 3: its data arrives 122 ps later and its SRAM clock 16 ps later. Hold slack
+moves by -15 to +14 ps, and its worst, 0.066 ns in shift at the fast corner, becomes 0.080 ns there, which stays the
+worst hold with fill. The block keeps positive setup and hold slack with the fill's capacitance
+in both modes at every corner. ``make fill-timing-fails`` shows the measurement refusing the unfilled GDS and a
+sign-off report whose setup slack was moved by 2 ps.
+
+On the 1.2 layout
+~~~~~~~~~~~~~~~~~
+
+We estimated what the fill adds on the 20 worst setup paths and on every clock net, and timed the layout again
+with that capacitance added.
 
 - Paths and nets. OpenSTA on the final netlist with the sign-off run's SPEF of the release 1.2 layout and the
   functional constraints reproduces the sign-off slacks (0.8094 ns setup at the slow corner, 0.0862 ns hold at the
@@ -212,9 +254,13 @@ Open points
 - TopMetal2 is the chip's layer and stays empty in the block, so TM2.c fails on the block alone. The chip must fill
   TopMetal2 over the block to at least 25% and at most 70% of the chip (TM2.c, TM2.d), with tiles 5 to 10 um wide,
   3 um apart and 3 um from TopMetal2 wires (TM2Fil.a, TM2Fil.a1, TM2Fil.b, TM2Fil.c), and must not fill inside the
-  block on the other layers.
+  block on the other layers. Since release 1.3 the density rules run in a configuration of their own,
+  ``signoff/swf_1_3_density.toml``, on the same final DEF and filled GDS as the release configuration, and TM2.c is
+  pending there alone; the fill script's own check (no TopMetal2 shape, every other layer's densities) stands in
+  for it at the block.
 - Activ meets AFil.g by 0.43 points. A floorplan with narrower halos or die margin must be checked again.
-- The fill exists in the GDS only. The SPEF of sign-off has none; the bound above covers the worst paths and the
-  clocks, not every net.
+- The fill exists in the GDS only. The SPEF of sign-off has none; the measurement on 1.3 counts every routed signal
+  net with the fill grounded, but leaves out via landing pads and cell pins, and is an estimate from the extraction
+  rules' tables, not an extraction of the filled layout.
 - With the default ``BUILD`` the target depends on ``build/flow/13_final.gds``, whose rule rebuilds the layout when
   its inputs change. We ran it with ``BUILD=build/fill-dev/mk`` on copies of the final GDS and DEF.

@@ -51,3 +51,14 @@ File                                   md5 sum of the export's build         Rel
 
 This final DEF is the start of the frozen check of release 1.3 (ports, pin shapes, pin order and outline), and the
 bad case of the clock report, which must find ``clk_core`` spread 0.886 ns over every sink at the slow corner.
+
+Rebuilt from a clean clone of c47e65b
+-------------------------------------
+
+With the tree at commit c47e65b (release 1.3 in its release and density configurations), each release was built
+again on an empty build folder in clean clones: ``make release RELEASE=1.1`` (379 s) and then ``make release
+RELEASE=1.0`` (213 s, the same export, nothing left to build but its picture) in one clone, and ``make release
+RELEASE=1.2`` (291 s) as a step of ``make signoff`` in another. Every file of the tables above came out with the
+same md5 sum: ``build/eco/13_final.odb`` ``41661125...``, ``build/eco/13_final.def`` ``cf85009c...`` and
+``build/flow/13_final.odb`` ``f6792adb...`` of fb682e2, and ``build/flow/13_final.odb`` ``8bb333ea...`` and
+``build/flow/13_final.def`` ``0a33e71a...`` of 6fa88db.

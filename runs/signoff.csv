@@ -63,3 +63,19 @@ swf_1_3,setup_slack_ns,0.453104
 swf_1_3,synth_cells,28569
 swf_1_3,timed_endpoints,44941
 swf_1_3,wire_length_um,3.67242e+06
+swf_1_3_density,bench_cut_through_ns,140
+swf_1_3_density,bench_decision_cycles,18
+swf_1_3_density,bench_recovery_ns,613
+swf_1_3_density,cell_area_um2,865734
+swf_1_3_density,core_area_um2,3.58094e+06
+swf_1_3_density,die_area_um2,3.64225e+06
+swf_1_3_density,excepted_endpoints,2296
+swf_1_3_density,exceptions,14
+swf_1_3_density,hold_slack_ns,0.065585
+swf_1_3_density,max_delays_ns,7.5
+swf_1_3_density,period_ns,7.5
+swf_1_3_density,power_mw,35.5598
+swf_1_3_density,setup_slack_ns,0.453104
+swf_1_3_density,synth_cells,28569
+swf_1_3_density,timed_endpoints,44941
+swf_1_3_density,wire_length_um,3.67242e+06
