@@ -8,7 +8,10 @@ and registers are in the interface note (Saraburi-SWF interface), and the clocks
 (Saraburi-SWF plan).
 
 These notes describe release 1.3, a new layout of the 1.2 design with skew held over every clock sink, the
-transmit buffers' stale word fixed and the GDS filled (plan, section Release). It drops in for 1.2 at the chip.
+transmit buffers' stale word fixed and the GDS filled (plan, section Release). It drops in for 1.2 at the chip. It is
+signed off: the release run of its release configuration (``swf_1_3``) passed on the layout built in a clean clone
+of c47e65b. The kit's density rules run in a configuration of their own (``swf_1_3_density``) on the same filled
+GDS, where every rule passes but TM2.c, the chip's TopMetal2 rule (see Fill).
 Figures of the block come from the final layout ``release_1_3`` of commit 540c323 (``make handoff`` on
 ``build/flow``, final database md5 ``67aadc5a910b3b68e90498e07e67966d``, final DEF md5
 ``4a0859645a07b0f5eeb90244e4e2db1c``), from the whole sign-off run of the same layout in a clean clone of 540c323

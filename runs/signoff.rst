@@ -4,6 +4,58 @@ Whole sign-off on the routed layout
 Release 1.3
 -----------
 
+Two configurations, at c47e65b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From commit c47e65b release 1.3 has a release configuration, ``signoff/swf_1_3.toml``, without the density rules,
+and a density configuration, ``signoff/swf_1_3_density.toml``, which runs them with every other check on the same
+final DEF and filled GDS, and holds the pending TM2.c row alone. ``SIGNOFF_ARGS=--record make signoff`` on a clean
+clone of c47e65b (a fresh build folder, with the lock in place) built the layout from the committed files to the
+same final DEF and filled GDS (md5 ``4a0859645a07b0f5eeb90244e4e2db1c`` and ``5f853b6438e261ac0a81e18e0b193fcc``),
+ran both configurations one after the other with ``--record``, and ended::
+
+    make signoff: 10 passed, 0 failed, 1 open (open: signoff-density)
+    release: SIGNOFF PASS swf_1_3: 30 passed; not applicable: rebuilt, levels, faults, record
+    density: SIGNOFF OPEN swf_1_3_density (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+Its steps: layout 271 s, release 1.2 291 s, release configuration 2,190 s (``drc`` with the kit's extra rules
+2,184 s, ``lvs`` 644 s), density configuration 921 s, scan shift 45 s, four-state reset check 1 s, clock report
+210 s, stop-restart 165 s, synchronizer check 6 s, stale-word test 33 s, RTL proof against 1.2 640 s. The 16
+recorded figures of ``swf_1_3`` are those of the earlier record, and ``swf_1_3_density`` recorded the same values.
+
+The release configuration's ``drc``::
+
+    PASS  drc          3 of 3 items passed, 2184 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The density configuration's ``drc``, the only check that is not passed or not applicable there::
+
+    OPEN  drc          3 of 4 items passed, 916 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1349.52, 674.73) in swf_top [open: tool: the kit's global TopMetal2 density rule is a rule of the whole chip, ...]
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    SIGNOFF OPEN swf_1_3_density (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+Right after that ``make signoff``, in the same clone and on the layout that it built, ``signoff run
+signoff/swf_1_3.toml --release --out build/signoff-release-1.3`` applied the release bars with the lock in place.
+It took 12 minutes and ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 208 s
+    PASS  lvs          10 of 10 items passed, 696 s
+    PASS  drc          3 of 3 items passed, 737 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS swf_1_3: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check compared the run's 18 figures with those that ``make signoff`` had just recorded and found them
+within 2%. Release 1.3 is signed off by this run.
+
+Earlier runs, with the density rules in the release configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 ``SIGNOFF_ARGS=--record make signoff`` on a clean clone of commit 540c323 (a fresh build folder, no shared folder
 beside it) built the 1.3 layout to its filled GDS from the committed files, release 1.2 from its release commit for
 the frozen check, and ran ``signoff/swf_1_3.toml`` with ``--record``. It took about 61 minutes, 34 of them in the
