@@ -53,6 +53,11 @@ It took 12 minutes and ended::
 The record check compared the run's 18 figures with those that ``make signoff`` had just recorded and found them
 within 2%. Release 1.3 is signed off by this run.
 
+The two verdict steps of ``scripts/signoff.sh`` were seen to refuse wrong verdicts once, by hand: with its
+functions sourced and a stand-in ``signoff`` on the path that printed one verdict line for any configuration, a
+PASS verdict passed the release step and failed the density step, an OPEN verdict failed the release step and was
+counted open in the density step, and a FAIL verdict failed both.
+
 Earlier runs, with the density rules in the release configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
