@@ -462,30 +462,47 @@ Resets and lost clocks
    * - lost ``tx_clk``
      - automatic
      - the transmit domain and the core side of the three transmit buffers
-
-``tx_clk`` must give at least four edges while ``rst_core_n`` is low. The transmit output stage is cleared
-through three stages without a reset, so without those edges the transmit pins hold their power-up values until
-the fourth ``tx_clk`` edge. This request is a work-around, not the specification: the statement of work asks
-every domain to assert its reset asynchronously and a port whose clock stops to be reset without that clock, and
-the transmit output stage and ``request_stages`` depart from it (review row V13). It is not fixed in release 1.3.
+   * - ``TX_RESET``
+     - while set
+     - the transmit domain and the core side of the three transmit buffers
 
 A port clock counts as lost after 16 core cycles without a toggle. A port domain in reset takes no
 frame: receive bytes are ignored, and an egress in reset takes and discards every word granted to
-it. A frame that was being stored when its port domain reset is dropped. A frame that had started
-to leave on a line port is stomped, which means that it ends with one byte that carries both
-``txN_end`` and ``txN_error``.
+it. A frame that was being stored when its port domain reset is dropped.
 
-Three stages on the free ``tx_clk`` pass a transmit reset request on, so that it clears the
-transmit buffer just after an edge and never in the setup window of one. We count the ``tx_clk``
-edges from the sampling edge (edge 0), the first edge that takes the request, or the first edge
-after the clock returns if it was lost. The edges are the same whether the request comes from
-``TX_RESET``, ``rst_core_n`` or a lost ``tx_clk``.
+A frame that had started to leave on a line port ends in one of two ways:
+
+- **Dropped**, at the fall of ``rst_core_n`` and when the block decides that ``tx_clk`` is lost. Every
+  transmit pin (``txN_data``, ``txN_valid``, ``txN_start``, ``txN_end``, ``txN_error``) takes the value 0
+  without any ``tx_clk`` edge, whether ``tx_clk`` runs or not, and stays 0 until the transmit domain leaves
+  reset. The frame in flight ends with ``txN_valid`` low and no ``txN_end``, and the MAC must discard it.
+- **Stomped**, at a ``TX_RESET`` request while ``tx_clk`` runs. The frame ends with one byte that carries both
+  ``txN_end`` and ``txN_error`` at the edge given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop
+     - Pins at 0 at most
+   * - ``rst_core_n`` falls
+     - 5.0 ns after the fall at the ``rst_core_n`` pin
+   * - ``tx_clk`` lost
+     - 5.0 ns after the ``clk_core`` edge that registers the lost decision (at that register's clock pin)
+
+Both bounds are timed paths in the functional and the shift mode, and the worst-path record gives their slack.
+The MAC can sample either value of a pin at a ``tx_clk`` edge that falls within the bound. The lost decision
+comes about 20 core cycles (150 ns) after the last ``tx_clk`` edge, and the pins hold the last values sent until
+then.
+
+Three stages on the free ``tx_clk`` pass a ``TX_RESET`` request on, so that it clears the transmit buffer just
+after an edge and never in the setup window of one. We count the ``tx_clk`` edges from the sampling edge (edge
+0), the first edge that takes the request.
 
 .. list-table::
    :header-rows: 1
 
    * - ``tx_clk`` edge
-     - Line transmit ports
+     - Line transmit ports after ``TX_RESET``
    * - edges 0 and 1
      - send as usual, and a frame may still start
    * - edge 2
@@ -493,23 +510,16 @@ after the clock returns if it was lost. The edges are the same whether the reque
    * - edge 3 and every later edge until the domain leaves reset
      - ``txN_valid`` stays low
 
-A frame that is open at edge 0 sends one byte at edge 0 and one at edge 1, and is stomped at
-edge 2. A frame whose last byte goes out at edge 0 or 1 ends normally and whole, and a frame that
-starts at edge 0 or 1 is stomped at edge 2 like any other.
+A frame that is open at edge 0 sends one byte at edge 0 and one at edge 1, and is stomped at edge 2. A frame
+whose last byte goes out at edge 0 or 1 ends normally and whole, and a frame that starts at edge 0 or 1 is stomped
+at edge 2 like any other. A ``TX_RESET`` set while ``tx_clk`` is stopped outside the block acts from the first edge
+after the clock returns, as the table gives, unless the block decides first that the clock is lost, which drops
+the frame. A ``TX_RESET`` set while ``TX_STOP`` holds the clock opens the gate, and the request then acts as the
+table gives, on idle ports.
 
-Compared with release 1.0, the stomp still comes at edge 2 and ``txN_valid`` is still low from
-edge 3 on. Release 1.1 changes two things at the pins. A frame may now also start at edge 1, where
-1.0 let a frame start at edge 0 only, and the transmit domain leaves reset one ``tx_clk`` edge
-later once the request is released.
-
-Release 1.3 closes a race of ``rst_core_n`` that releases 1.0 to 1.2 had. The core reset cleared the write
-pointer of each transmit buffer at once, and the cleared pointer reached the ``tx_clk`` side through its own
-synchronizer. Where ``rst_core_n`` fell just before a ``tx_clk`` edge, the zero could arrive one edge ahead of the
-request, and at edge 1 a line port could then send a byte of a word that it had already sent, or start a frame
-from it, before the stomp at edge 2. In 1.3 a core reset holds the write pointer as it stands, and the pointer is
-cleared from the second ``clk_core`` edge after the release, while the transmit domain is still in reset. The edges
-of the table above do not change, and neither does anything at the pins while ``rst_core_n`` stays high. What
-changes is that no stale word goes out at edges 0 and 1 (run record *Stale word at a core reset*).
+A core reset holds the write pointer of each transmit buffer as it stands, and the pointer is cleared from the
+second ``clk_core`` edge after the release, while the transmit domain is still in reset. No word that was sent
+before the reset is taken again as a new one (run record *Stale word at a core reset*).
 
 A receive port forwards again from the first frame that starts after its clock returns and its
 reset is released, and frames that start before that are dropped. Its recovery time runs from
