@@ -117,7 +117,11 @@ module swf_cross_fifo #(
     // A core reset holds the pointer where it stands, and the hold clears it from the second edge after the release.
     // Cleared at once, the zero could reach the read side one edge ahead of the port reset request, which reaches it
     // by another path, and the unpacker would take a word that was already sent as a new one.
-    logic write_live;  // low in a core reset and for one edge after it
+    // The clear also waits for down_clocked, a copy of core_down without the asynchronous set, so that a reset tree
+    // that reaches core_down before write_live cannot clear the pointer at an edge in between. The order is held by
+    // a clk_core edge while that skew stays under one period.
+    logic write_live;    // low in a core reset and for one edge after it
+    logic down_clocked;  // core_down, one edge late
 
     always_ff @(posedge write_clock or negedge write_rst_n) begin
       if (!write_rst_n) begin
@@ -128,8 +132,12 @@ module swf_cross_fifo #(
     end
 
     always_ff @(posedge write_clock) begin
+      down_clocked <= core_down;
+    end
+
+    always_ff @(posedge write_clock) begin
       if (write_hold) begin
-        if (write_live) begin
+        if (write_live && down_clocked) begin
           write_pointer <= '0;
           write_gray    <= '0;
         end

@@ -12,6 +12,7 @@ module swf_reset_ctrl (
   output logic       core_in_reset,
   output logic       cfg_rst_n,
   output logic [3:0] port_reset,
+  output logic       tx_drop_n,
   output logic       cycle_start_pulse
 );
 
@@ -52,6 +53,22 @@ module swf_reset_ctrl (
       port_reset <= {4{~core_rst_n}} | clock_lost | port_reset_bits;
     end
   end
+
+  // TRANSMIT DROP
+  // The pin and the registered lost decision drop the transmit ports without a tx_clk edge. The request is combinational
+  // from the pin, so that its path to the transmit pins is timed. It is not blocked in shift mode, where the transmit
+  // pins carry nothing.
+  logic tx_lost;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tx_lost <= 1'b0;
+    end else begin
+      tx_lost <= clock_lost[3];
+    end
+  end
+
+  assign tx_drop_n = rst_core_n & ~tx_lost;
 
   // CYCLE START
   logic cycle_start_synced;

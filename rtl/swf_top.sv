@@ -141,6 +141,7 @@ module swf_top (
   logic [3:0] clock_lost;                 // rx0, rx1, rx2, tx
   logic [3:0] port_reset_bits;
   logic [3:0] port_reset;
+  logic       tx_drop_n;
   logic       cycle_start_pulse;
 
   swf_reset_ctrl u_reset_ctrl (
@@ -156,6 +157,7 @@ module swf_top (
     .core_in_reset     (core_in_reset),
     .cfg_rst_n         (cfg_rst_n),
     .port_reset        (port_reset),
+    .tx_drop_n         (tx_drop_n),
     .cycle_start_pulse (cycle_start_pulse)
   );
 
@@ -641,6 +643,7 @@ module swf_top (
       .clk_core      (clk_core),
       .core_rst_n    (core_rst_n),
       .port_reset    (port_reset[3]),
+      .tx_drop_n     (tx_drop_n),
       .scan_mode     (scan_mode),
       .tx_write      (tx_write[n]),
       .tx_word       (tx_word[n]),

@@ -8,6 +8,7 @@ module swf_tx_port
   input  logic       clk_core,
   input  logic       core_rst_n,
   input  logic       port_reset,
+  input  logic       tx_drop_n,     // rst_core_n or a lost tx_clk, asynchronous
   input  logic       scan_mode,
   input  logic       tx_write,
   input  word_t      tx_word,
@@ -29,21 +30,18 @@ module swf_tx_port
   localparam logic [4:0] GAP_CYCLES = 5'd20;  // 12 of gap and 8 of preamble
 
   // PORT RESET
-  // The synchronizer runs on the free clock so that it releases whatever the gate does. It
-  // asserts at once, at any point of the clock period. Three more stages on the free clock pass
-  // the request on just after an edge, and every flop of this domain is reset from the last of
-  // them: the buffer's read side and the byte index by their clear pins, the output stage
-  // synchronously at the next edge. An assertion can then no longer clear the buffer in the
-  // setup window of an edge at which the output stage still samples it, so all output flops
-  // decide on the same values and an open frame always ends with both end and error. The
-  // first stage samples a signal that falls at any time and feeds nothing but the second. The
-  // second stage, resolved, hides the buffer from the unpacker one edge before the third resets
-  // the domain. No word left over from before the request then starts a frame in the edge
-  // before the reset acts, and an open frame is stomped at that edge. A lost clock or a register
-  // request clears the write side two core edges after the request, and a core reset holds the
-  // write pointer until after its release, so a zero pointer never reaches the read side ahead
-  // of the request. On release the hold-off ends one edge before the domain reset.
+  // A register request is passed on through three more stages on the free clock, so that it acts just after an edge
+  // and an open frame is stomped. The first stage samples a request that rises at any time and feeds only the second.
+  // The second, resolved, hides the buffer from the unpacker one edge before the third resets the domain: the buffer's
+  // read side and the byte index by their clear pins, the output stage at the next edge. An assertion then never
+  // clears the buffer in the setup window of an edge at which the output stage still samples it.
+  //
+  // A drop (rst_core_n or a lost tx_clk) needs no edge. It clears the stages, and with them the whole domain, and the
+  // output stage at once, and it gates the pins itself, so that its path to the pins is timed. The frame in flight
+  // ends without txN_end. The drop is released two free edges after its request, and the stages then pass the
+  // request on as above.
   logic       tx_rst_n;
+  logic       drop_rst_n;
   logic [2:0] request_stages;
   logic       domain_rst_n;
 
@@ -54,8 +52,19 @@ module swf_tx_port
     .reset_out_n (tx_rst_n)
   );
 
-  always_ff @(posedge tx_clock_free) begin
-    request_stages <= {request_stages[1:0], tx_rst_n};
+  swf_reset_sync u_drop_sync (
+    .clock       (tx_clock_free),
+    .reset_n     (tx_drop_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (drop_rst_n)
+  );
+
+  always_ff @(posedge tx_clock_free or negedge drop_rst_n) begin
+    if (!drop_rst_n) begin
+      request_stages <= 3'b000;
+    end else begin
+      request_stages <= {request_stages[1:0], tx_rst_n};
+    end
   end
 
   assign domain_rst_n = request_stages[2] | scan_mode;
@@ -125,25 +134,38 @@ module swf_tx_port
   end
 
   // OUTPUT STAGE
-  // This stage is reset synchronously, since an asynchronous clear would cut an open frame
-  // with no end. A transmit reset hides the buffer one edge before it acts, so an open frame
-  // is stomped as an underrun at that edge, and the reset branch ends a frame only if one is
-  // still open. The gap count restarts in reset, so the 20 cycles also follow a reset stomp.
-  always_ff @(posedge tx_clock) begin
-    if (!domain_rst_n) begin
-      tx_valid   <= frame_open;
-      tx_start   <= 1'b0;
-      tx_end     <= frame_open;
-      tx_error   <= frame_open;
-      tx_data    <= 8'd0;
+  // A register request resets this stage synchronously, so that an open frame is stomped at the edge after the
+  // buffer is hidden and ends with both end and error. The gap count restarts in reset, so the 20 cycles also follow
+  // a stomp or a drop.
+  logic [7:0] data_q;
+  logic       valid_q;
+  logic       start_q;
+  logic       end_q;
+  logic       error_q;
+
+  always_ff @(posedge tx_clock or negedge drop_rst_n) begin
+    if (!drop_rst_n) begin
+      valid_q    <= 1'b0;
+      start_q    <= 1'b0;
+      end_q      <= 1'b0;
+      error_q    <= 1'b0;
+      data_q     <= 8'd0;
+      frame_open <= 1'b0;
+      gap_count  <= 5'd0;
+    end else if (!domain_rst_n) begin
+      valid_q    <= frame_open;
+      start_q    <= 1'b0;
+      end_q      <= frame_open;
+      error_q    <= frame_open;
+      data_q     <= 8'd0;
       frame_open <= 1'b0;
       gap_count  <= 5'd0;
     end else begin
-      tx_valid   <= send_now | stomp_now;
-      tx_start   <= start_now;
-      tx_end     <= stomp_now | (send_now & last_byte);
-      tx_error   <= stomp_now | (send_now & last_byte & head.error);
-      tx_data    <= send_now ? head_byte : 8'd0;
+      valid_q    <= send_now | stomp_now;
+      start_q    <= start_now;
+      end_q      <= stomp_now | (send_now & last_byte);
+      error_q    <= stomp_now | (send_now & last_byte & head.error);
+      data_q     <= send_now ? head_byte : 8'd0;
       frame_open <= send_now & ~last_byte;
 
       if (send_now || stomp_now) begin
@@ -154,7 +176,14 @@ module swf_tx_port
     end
   end
 
-  assign tx_idle = ~head_valid & (byte_index == 3'd0) & ~frame_open & ~tx_valid;
+  // PIN GATE
+  assign tx_data  = data_q & {8{tx_drop_n}};
+  assign tx_valid = valid_q & tx_drop_n;
+  assign tx_start = start_q & tx_drop_n;
+  assign tx_end   = end_q & tx_drop_n;
+  assign tx_error = error_q & tx_drop_n;
+
+  assign tx_idle = ~head_valid & (byte_index == 3'd0) & ~frame_open & ~valid_q;
 
   // UNDERRUN PULSE
   // As on the receive side, the edge from a cleared toggle arrives while the core side is
