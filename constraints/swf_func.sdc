@@ -86,6 +86,15 @@ set_max_delay 7.5 -ignore_clock_latency -from $asynchronous_inputs
 # The first synchronizer stage resolves any arrival, so these inputs carry no hold check.
 set_false_path -hold -from $asynchronous_inputs
 
+# TRANSMIT DROP
+# rst_core_n and the lost decision of the tx_clk monitor (u_reset_ctrl.tx_lost) gate the transmit pins to 0 without a
+# tx_clk edge, and the interface note bounds the gate at 5.0 ns to the pins. The timer takes the pins' 3.2 ns output
+# delay from a set_max_delay to them, so the bound is written as 8.2 ns.
+set transmit_drop_bound [expr {5.0 + 3.2}]
+set_max_delay $transmit_drop_bound -ignore_clock_latency -from [get_ports rst_core_n] -to $transmit
+# The lost decision is launched on clk_core and reaches the transmit pins through the same gate, so it keeps the same bound.
+set_max_delay $transmit_drop_bound -ignore_clock_latency -from [get_cells u_reset_ctrl.tx_lost*] -to $transmit
+
 # CLOCK CROSSINGS
 set line_clocks {rx_clk0 rx_clk1 rx_clk2 tx_clk}
 foreach clock $line_clocks {
