@@ -10,7 +10,7 @@ BASE ?= build/flow
 BUILD ?= $(BASE)
 BASE_RTL := rtl/swf_pkg.sv $(filter-out rtl/swf_pkg.sv,$(sort $(wildcard rtl/swf_*.sv)))
 RTL ?= $(BASE_RTL)
-SIGNOFF ?= signoff/swf_1_3.toml
+SIGNOFF ?= signoff/swf_1_4.toml
 FUNC_SDC := constraints/swf_func.sdc
 SHIFT_SDC := constraints/swf_shift.sdc
 PINS := flow/swf_pins.txt
@@ -41,6 +41,7 @@ RELEASE ?= 1.1
 RELEASE_COMMIT_1.0 := fb682e2
 RELEASE_COMMIT_1.1 := fb682e2
 RELEASE_COMMIT_1.2 := 6fa88db
+RELEASE_COMMIT_1.3 := c47e65b
 RELEASE_COMMIT ?= $(or $(RELEASE_COMMIT_$(RELEASE)),$(error no release commit is known for release $(RELEASE)))
 RELEASE_DIR := build/release-$(RELEASE_COMMIT)
 RELEASE_RUN ?= layout
@@ -54,7 +55,7 @@ release-export:
 	@echo "$(RELEASE_DIR) holds commit $$(cat $(RELEASE_DIR)/.commit)"
 
 release: release-export
-	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_RUN) RELEASE=$(RELEASE)
+	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_RUN) RELEASE=$(RELEASE) RELEASE_COMMIT=$(RELEASE_COMMIT)
 
 # SIGN-OFF
 # Rebuilds every stage, runs the sign-off command and the project's own checks, and ends with one summary line.

@@ -24,12 +24,12 @@ $(FILLED_GDS): $(BUILD)/13_final.gds $(BUILD)/13_final.def scripts/fill_gds.py
 # SPEF files, and times each mode at each corner with and without it on that run's database and resolved constraints.
 # The run must be of the same layout (FILL_TIMING_RUN, default the release configuration's last whole run). The table
 # in runs/fill_timing.rst is generated; the script fails where its baseline differs from the run's slack by over 1 ps.
-FILL_TIMING_RUN ?= build/signoff/swf_1_3
+FILL_TIMING_RUN ?= build/signoff/swf_1_4
 FILL_TIMING_DIR ?= build/fill-timing
 FILL_TIMING_OUT ?= runs/fill_timing.rst
 # How the table names the run, where its folder is not that of this checkout.
 FILL_TIMING_NAME ?= $(FILL_TIMING_RUN)
-FILL_TIMING_TITLE ?= Timing effect of the fill on release 1.3
+FILL_TIMING_TITLE ?= Timing effect of the fill on release 1.4
 FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 FILL_MODES := func shift
 FILL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

@@ -33,12 +33,12 @@ verdict_line() {
   grep '^SIGNOFF' "$logs/$1.txt" 2>/dev/null | tail -1 || true
 }
 release_run() {
-  signoff run signoff/swf_1_3.toml ${SIGNOFF_ARGS:-} | tee "$logs/release.txt"
+  signoff run signoff/swf_1_4.toml ${SIGNOFF_ARGS:-} | tee "$logs/release.txt"
   grep -q '^SIGNOFF PASS' "$logs/release.txt"
 }
 density_step() {
   local start=$SECONDS
-  signoff run signoff/swf_1_3_density.toml ${SIGNOFF_ARGS:-} > "$logs/density.txt" 2>&1
+  signoff run signoff/swf_1_4_density.toml ${SIGNOFF_ARGS:-} > "$logs/density.txt" 2>&1
   if grep -q '^SIGNOFF OPEN' "$logs/density.txt"; then
     opened=$((opened + 1))
     openings+=("signoff-density")

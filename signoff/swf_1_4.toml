@@ -1,19 +1,19 @@
-include = ["signoff/swf.limits.toml", "signoff/swf_1_3_base.toml"]
+include = ["signoff/swf.limits.toml", "signoff/swf_1_4_base.toml"]
 
-# The release configuration of 1.3. It holds the layers that the block owns: drc and lvs read the filled GDS, so
-# the fill is checked for spacing and shorts here, while the kit's density rules run in signoff/swf_1_3_density.toml
+# The release configuration of 1.4. It holds the layers that the block owns: drc and lvs read the filled GDS, so
+# the fill is checked for spacing and shorts here, while the kit's density rules run in signoff/swf_1_4_density.toml
 # on the same GDS, since one of them, TM2.c, is met by the chip on its TopMetal2 grid.
 
-# Release 1.3 drops in for 1.2 at the chip, so its ports, pin shapes, pin order and outline are held to those of the
-# 1.2 layout. Its final DEF is built from the 1.2 release commit by make release RELEASE=1.2.
+# Release 1.4 is a new layout that drops in for 1.3 at the chip, so its ports, pin shapes, pin order and outline are
+# held to those of the 1.3 layout. Its final DEF is built from the 1.3 release commit by make release RELEASE=1.3.
 [frozen]
-start = "build/release-6fa88db/build/flow/13_final.def"
+start = "build/release-c47e65b/build/flow/13_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # GOALS
-# Release 1.3 keeps the two goals of release 1.2, which are the project's own beside the specification's limits:
-# power on the workload at the typical corner at most 10% below release 1.1's 51.3 mW, and at most 37,500 placed
-# standard cells without fill. The command's count takes in the spare cells, so the bound is held with them, and make
+# Release 1.4 keeps the three goals of release 1.3, which are the project's own beside the specification's limits:
+# power on the workload at the typical corner at most 10% below release 1.1's 51.3 mW, at most 37,500 placed standard
+# cells without fill, and the spread of the test clock below. The command's count takes in the spare cells, so the bound is held with them, and make
 # cell-classes gives the count without them.
 [[goal]]
 figure = "power_mw"
@@ -23,8 +23,8 @@ max = 46.0
 figure = "placed_cells"
 max = 37500
 
-# The test clock's spread in the shift mode, which release 1.2 left at 0.598 ns against the 0.6 ns bound. Release 1.1
-# had 0.324 ns. The command's figure is the largest of every clock in both modes.
+# The test clock's spread in the shift mode, which release 1.2 left at 0.598 ns against the 0.6 ns bound, a goal of
+# release 1.3. The command's figure is the largest of every clock in both modes.
 [[goal]]
 figure = "clock_skew_ns"
 max = 0.45

@@ -1,13 +1,17 @@
-# Release 1.3 as built: what its release configuration and its density configuration both judge. Each of the two
-# includes this file beside the specification's limits.
+# Release 1.4 as built: what its release configuration and its density configuration both judge. Each of the two
+# includes this file beside the specification's limits. The layout folder is a variable, so that a trial layout can be
+# judged with -D flow=FOLDER.
 design = "design.json"
 # clk_cfg is clk_core divided by two with rising edges aligned, and the constraints time the two as synchronous clocks.
 related_clocks = [["clk_core", "clk_cfg"]]
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/13_final.def"
-gds = "build/flow/13_filled.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/13_final.def"
+gds = "$flow/13_filled.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -71,7 +75,12 @@ reason = "the port reset requests reset the port domains asynchronously and are 
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
-reason = "asserted asynchronously and released through swf_reset_sync on clk_core and on each monitored port clock. It also sets the port reset requests at once, whose next value at its release is the inverted output of the core reset synchronizer, still 1, so they do not change then"
+reason = "asserted asynchronously and released through swf_reset_sync on clk_core and on each monitored port clock. It also sets the port reset requests at once, whose next value at its release is the inverted output of the core reset synchronizer, still 1, so they do not change then. Through the transmit drop request it clears each transmit port's drop synchronizer at once, which releases on the free tx_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_ctrl.tx_lost"]
+reason = "the registered lost decision of the tx_clk monitor drops the transmit ports through their drop synchronizers, which clear at once and release on the free tx_clk"
 
 # INPUTS
 [[allow]]
