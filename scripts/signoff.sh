@@ -52,10 +52,10 @@ density_step() {
 }
 
 # LAYOUT
-# Release 1.3 to its final filled GDS, each stage rebuilt where its inputs changed, and release 1.2 from its
+# Release 1.4 to its final filled GDS, each stage rebuilt where its inputs changed, and release 1.3 from its
 # release commit, whose final DEF is the start of the frozen check.
 step layout make gds layout-picture
-step release-1.2 make release RELEASE=1.2
+step release-1.3 make release RELEASE=1.3
 step signoff release_run
 density_step
 
