@@ -78,7 +78,10 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # ASYNCHRONOUS INPUTS
 # A zero delay on the synchronizer's clock only gives these pins an arrival, and the bound below replaces the check.
-set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports {rst_core_n cycle_start}]
+# rst_core_n takes it at the clock's edge, not at the registers' mean arrival, so that its path to the transmit pins
+# counts from the pin.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports cycle_start]
 set_input_delay {*}[at_mean_arrival clk_cfg] 0.0 [get_ports rst_cfg_n]
 set asynchronous_inputs [get_ports {rst_core_n rst_cfg_n cycle_start}]
 # The resets and the cycle-start strobe enter through synchronizers on their own clocks, so only the wire from the pin to the first stage is bounded.
@@ -88,9 +91,9 @@ set_false_path -hold -from $asynchronous_inputs
 
 # TRANSMIT DROP
 # rst_core_n and the lost decision of the tx_clk monitor (u_reset_ctrl.tx_lost) gate the transmit pins to 0 without a
-# tx_clk edge, and the interface note bounds the gate at 5.0 ns to the pins. The timer takes the pins' 3.2 ns output
-# delay from a set_max_delay to them, so the bound is written as 8.2 ns.
-set transmit_drop_bound [expr {5.0 + 3.2}]
+# tx_clk edge, and the interface note bounds the gate at 4.0 ns to the pins. The timer takes the pins' 3.2 ns output
+# delay from a bound to them, so the bound is written as 7.2 ns.
+set transmit_drop_bound [expr {4.0 + 3.2}]
 set_max_delay $transmit_drop_bound -ignore_clock_latency -from [get_ports rst_core_n] -to $transmit
 # The lost decision is launched on clk_core and reaches the transmit pins through the same gate, so it keeps the same bound.
 set_max_delay $transmit_drop_bound -ignore_clock_latency -from [get_cells u_reset_ctrl.tx_lost*] -to $transmit

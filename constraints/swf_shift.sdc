@@ -48,11 +48,3 @@ set_max_delay 7.5 -ignore_clock_latency -from $asynchronous_inputs
 # The first synchronizer stage resolves any arrival, so these inputs carry no hold check.
 set_false_path -hold -from $asynchronous_inputs
 
-# TRANSMIT DROP
-# The drop gate at the transmit pins is not blocked in this mode, so it keeps the functional bound of 5.0 ns from
-# rst_core_n and from u_reset_ctrl.tx_lost to the pins. The timer takes the pins' 8.0 ns output delay from it.
-set transmit [get_ports {tx0_* tx1_* tx2_*}]
-set transmit_drop_bound [expr {5.0 + 8.0}]
-set_max_delay $transmit_drop_bound -ignore_clock_latency -from [get_ports rst_core_n] -to $transmit
-# The lost decision is a scan flop here, and its path to the pins keeps the same bound.
-set_max_delay $transmit_drop_bound -ignore_clock_latency -from [get_cells u_reset_ctrl.tx_lost*] -to $transmit

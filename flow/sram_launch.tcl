@@ -44,8 +44,21 @@ dict for {leaf pins} $leaves {
   set wanted [expr {int(ceil(($target - $first) / $launch_step))}]
   set room [expr {int(floor(($latest - $last) / $launch_step))}]
   set count [expr {min($wanted, $room, 4)}]
+
+  # A leaf of the tree can gather its sinks from 500 um around, where a buf_2 left 168 ps of clock slew at the
+  # typical corner against sign-off's 150 ps. Spread loads get a buf_8.
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  set launch_buffer [expr {$spread > 150.0 ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
   for {set added 0} {$added < $count} {incr added} {
-    lappend launch_cells [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name sram_launch_clock \
+    lappend launch_cells [insert_buffer -buffer_cell $launch_buffer -load_pins $pins -buffer_name sram_launch_clock \
       -net_name sram_launch_clock]
   }
   if {$count > 0} {

@@ -56,8 +56,7 @@ module swf_reset_ctrl (
 
   // TRANSMIT DROP
   // The pin and the registered lost decision drop the transmit ports without a tx_clk edge. The request is combinational
-  // from the pin, so that its path to the transmit pins is timed. It is not blocked in shift mode, where the transmit
-  // pins carry nothing.
+  // from the pin, so that its path to the transmit pins is timed. Shift mode blocks the pin, as it does every reset.
   logic tx_lost;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -68,7 +67,7 @@ module swf_reset_ctrl (
     end
   end
 
-  assign tx_drop_n = rst_core_n & ~tx_lost;
+  assign tx_drop_n = request_set_n & ~tx_lost;
 
   // CYCLE START
   logic cycle_start_synced;
