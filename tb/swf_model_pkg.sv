@@ -51,9 +51,18 @@ package swf_model_pkg;
                                          "CUT_THROUGH+STORED"};
 
   // TRANSMIT RESET
-  // tx_clk edges after the one that first samples a transmit reset request
+  // tx_clk edges after the one that first samples a TX_RESET request
   localparam int TX_LAST_START_EDGE = 1;   // latest edge at which a frame may start
   localparam int TX_STOMP_EDGE = 2;        // an open frame ends with end and error
+
+  // TRANSMIT DROP
+  localparam real TX_DROP_NS = 4.0;        // pins at 0 after rst_core_n or the lost decision
+  localparam int TX_RELEASE_EDGES = 5;     // tx_clk edges from a released request out of reset
+  localparam int TX_LOST_CYCLES = 16;      // clk_core cycles without a toggle before tx_clk is lost
+
+  // The lost decision comes 19 to 20 core cycles after the last tx_clk edge. A stop of more than
+  // this many cycles must have dropped the transmit ports before the clock returns.
+  localparam int TX_LOST_LATEST = 24;
 
   // FAILURE REPORTING
   int unsigned fail_count = 0;
@@ -476,6 +485,7 @@ package swf_model_pkg;
     // statistics
     int delivered [PORT_COUNT];
     int delivered_error [PORT_COUNT];
+    int dropped [PORT_COUNT];      // frames that a drop ended at a line egress
     int lost_allowed;
     int losses;                    // frames lost or corrupted
     real worst_latency;            // line ingress to line egress
@@ -494,6 +504,7 @@ package swf_model_pkg;
         store_only[p] = 0;
         delivered[p] = 0;
         delivered_error[p] = 0;
+        dropped[p] = 0;
       end
       worst_latency = 0;
       latency_samples = 0;
@@ -734,13 +745,33 @@ package swf_model_pkg;
                        egress, data.size(), mark, head_text(data), pending[egress].size()));
         return;
       end
-      copy = pending[egress][found];
+      copy = take(egress, found);
       frame = copy.frame;
       frame.seen = 1;
       frame.t_out = t_first;
       frame.t_out_last = $realtime;
+      copy.matched = 1;
+      delivered[egress]++;
+      if (error) delivered_error[egress]++;
+      if (error && copy.must && !frame.stomp_expected) begin
+        losses++;
+        fail($sformatf("egress %0d: %s stomped (%0d of %0d bytes)", egress, frame.describe(),
+                       data.size(), frame.data.size()));
+      end
+      if (!error && frame.stomp_expected && copy.sure) begin
+        fail($sformatf("egress %0d: %s was not stomped", egress, frame.describe()));
+      end
+      count_delivered(copy, error, t_first);
+      note($sformatf("egress %0d out %s, error %b", egress, frame.describe(), error));
+    endfunction
 
-      // older copies of the same ingress and class must not be passed
+    // Takes a pending copy off its egress. Older copies of the same ingress and class must not be
+    // passed.
+    function swf_copy take(int egress, int found);
+      swf_copy copy;
+      swf_frame frame;
+      copy = pending[egress][found];
+      frame = copy.frame;
       for (int k = 0; k < found; k++) begin
         swf_copy older;
         older = pending[egress][k];
@@ -763,20 +794,48 @@ package swf_model_pkg;
         end
       end
       pending[egress].delete(found);
+      return copy;
+    endfunction
 
-      copy.matched = 1;
-      delivered[egress]++;
-      if (error) delivered_error[egress]++;
-      if (error && copy.must && !frame.stomp_expected) begin
+    // The bytes that a dropped copy sent. A drop adds no byte of its own, so a frame that was not
+    // disturbed is compared in full. A disturbed one may carry an error word, as in fits().
+    function bit fits_dropped(swf_copy copy, byte unsigned data [$]);
+      swf_frame frame;
+      int size;
+      int compared;
+      frame = copy.frame;
+      size = data.size();
+      if (!frame.disturbed) begin
+        if (size >= frame.data.size()) return 0;
+        return same_bytes(frame, data, size);
+      end
+      if (size > frame.data.size() + 8) return 0;
+      compared = size - 8;
+      if (compared > frame.data.size()) compared = frame.data.size();
+      if (compared < 0) compared = 0;
+      return same_bytes(frame, data, compared);
+    endfunction
+
+    // A frame that a core reset or a lost tx_clk dropped at a line egress: it is lost to the
+    // reset, never counted as delivered or stomped, and it had to be a copy that may be lost.
+    function void frame_dropped(int egress, byte unsigned data [$]);
+      int found;
+      swf_copy copy;
+      found = -1;
+      for (int k = 0; k < pending[egress].size(); k++) begin
+        if (found < 0 && fits_dropped(pending[egress][k], data)) found = k;
+      end
+      if (found < 0) begin
         losses++;
-        fail($sformatf("egress %0d: %s stomped (%0d of %0d bytes)", egress, frame.describe(),
-                       data.size(), frame.data.size()));
+        fail($sformatf("egress %0d: unexpected frame dropped after %0d bytes (%s), %0d pending",
+                       egress, data.size(), head_text(data), pending[egress].size()));
+        return;
       end
-      if (!error && frame.stomp_expected && copy.sure) begin
-        fail($sformatf("egress %0d: %s was not stomped", egress, frame.describe()));
-      end
-      count_delivered(copy, error, t_first);
-      note($sformatf("egress %0d out %s, error %b", egress, frame.describe(), error));
+      copy = take(egress, found);
+      dropped[egress]++;
+      note($sformatf("egress %0d dropped %s after %0d bytes", egress, copy.frame.describe(),
+                     data.size()));
+      resolve_missing(copy);
     endfunction
 
     function void count_delivered(swf_copy copy, bit error, realtime t_first);

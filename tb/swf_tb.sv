@@ -248,7 +248,6 @@ module swf_tb;
   int rx_index [3] = '{0, 0, 0};
   int last_out_length [3] = '{0, 0, 0};
   bit last_out_error [3] = '{0, 0, 0};
-  realtime last_out_end [3];
   realtime tx_start_time [3];
   bit host_out_open = 0;
 
@@ -260,6 +259,8 @@ module swf_tb;
   bit tx_recovery_armed = 0;        // the next frame start after tx_recovery_from is taken
   realtime tx_recovery_from;
   realtime tx_recovery_at;
+  int tx_drops = 0;                 // drops seen at the transmit pins
+  int last_drop_length [3] = '{-1, -1, -1};   // bytes of the last frame that a drop ended
 
   // CLOCK GENERATION
   // clk_cfg toggles on every rising edge of clk_core in the same step, so both rise together.
@@ -413,12 +414,17 @@ module swf_tb;
   for (genvar n = 0; n < 3; n++) begin : g_tx_monitor
     initial begin
       int idle;
+      int drops_seen;
+      bit dropped;
       realtime previous_edge;
 
       idle = 1000;
+      drops_seen = 0;
       previous_edge = 0;
       forever begin
         @(posedge tx_beat);
+        dropped = tx_drops != drops_seen;
+        drops_seen = tx_drops;
         if (!monitors_on) begin
           tx_open[n] = 0;
           idle = 1000;
@@ -432,10 +438,12 @@ module swf_tb;
           end
           if (tx_open[n]) begin
             if (!tx_valid_sampled[n]) begin
-              fail($sformatf("tx%0d: valid dropped inside a frame after %0d bytes", n,
-                             tx_bytes[n].size()));
-              tx_open[n] = 0;
-              tx_bytes[n].delete();
+              if (!dropped) begin
+                fail($sformatf("tx%0d: valid dropped inside a frame after %0d bytes", n,
+                               tx_bytes[n].size()));
+                tx_open[n] = 0;
+                tx_bytes[n].delete();
+              end
             end else begin
               if (tx_start_sampled[n]) fail($sformatf("tx%0d: start inside a frame", n));
               tx_bytes[n].push_back(tx_data_sampled[n]);
@@ -462,9 +470,17 @@ module swf_tb;
             tx_open[n] = 0;
             last_out_length[n] = tx_bytes[n].size();
             last_out_error[n] = tx_error_sampled[n];
-            last_out_end[n] = previous_edge;
             idle = 0;
             sb.frame_out(n, tx_bytes[n], tx_error_sampled[n], tx_start_time[n]);
+            tx_bytes[n].delete();
+          end
+
+          // a drop since the last edge ends the open frame after the bytes read before it
+          if (dropped && tx_open[n]) begin
+            tx_open[n] = 0;
+            last_drop_length[n] = tx_bytes[n].size();
+            idle = 0;
+            sb.frame_dropped(n, tx_bytes[n]);
             tx_bytes[n].delete();
           end
         end
@@ -1093,16 +1109,14 @@ module swf_tb;
   endfunction
 
   // TRANSMIT RESET WATCH
-  // Edges count from the sampling edge, the first tx_clk edge that takes the request. A frame
-  // may start up to edge TX_LAST_START_EDGE. A frame still open at TX_STOMP_EDGE is stomped
-  // there, whatever set the request, and valid stays low after it. A frame whose last byte
-  // leaves before ends normally and is held to its full length by the scoreboard. The outputs
-  // launched at an edge are read at the falling edge after it.
-  // A register write is known to have set the request only once it is answered. There the
-  // first stomp gives the sampling edge, which must lie between the watch's start and the
-  // answer, so every edge is recorded first and judged at the end.
-  typedef enum {REGISTER_REQUEST, CORE_RESET, CLOCK_RETURN} tx_request_t;
-
+  // Edges count from the sampling edge, the first tx_clk edge that takes a TX_RESET request. A
+  // frame may start up to edge TX_LAST_START_EDGE. A frame still open at TX_STOMP_EDGE is
+  // stomped there, and valid stays low after it. A frame whose last byte leaves before ends
+  // normally and is held to its full length by the scoreboard. The outputs launched at an edge
+  // are read at the falling edge after it.
+  // A register write is known to have set the request only once it is answered. The first
+  // stomp gives the sampling edge, which must lie between the watch's start and the answer, so
+  // every edge is recorded first and judged at the end.
   typedef struct packed {
     bit valid;
     bit start;
@@ -1114,10 +1128,6 @@ module swf_tb;
   bit tx_watching = 0;
   int tx_watches = 0;
   int tx_watch_stomps = 0;          // open frames the last watch saw stomped
-  int watched_stomps = 0;           // over all watches
-  realtime tx_sampling_edge;        // of the last watch
-  int late_starts [TX_LAST_START_EDGE + 1];   // frames started at the sampling edge and after it
-  int whole_in_reset = 0;           // frames whose last byte left after the sampling edge
 
   function automatic tx_outputs_t [2:0] tx_outputs_now();
     tx_outputs_t [2:0] outputs;
@@ -1141,14 +1151,14 @@ module swf_tb;
     return -1;
   endfunction
 
-  task automatic watch_tx_reset(input string what, input tx_request_t request);
+  task automatic watch_tx_reset(input string what);
     bit open_before [3];
     tx_outputs_t [2:0] record [$];      // port n at [n]
     tx_outputs_t [2:0] outputs;
-    realtime rising [$];
     int known_at;
     int last;
     int sampling;
+    int stomp_at;
 
     outputs = tx_outputs_now();
     for (int n = 0; n < 3; n++) open_before[n] = outputs[n].valid && !outputs[n].ending;
@@ -1158,7 +1168,6 @@ module swf_tb;
     last = 0;
     for (int index = 0; known_at < 0 || index <= last; index++) begin
       @(posedge tx_clk);
-      rising.push_back($realtime);
       if (known_at < 0 && tx_request_known) begin
         known_at = index;
         last = index + TX_STOMP_EDGE + 1;
@@ -1169,24 +1178,20 @@ module swf_tb;
 
     // sampling edge
     sampling = known_at;
-    if (request == REGISTER_REQUEST) begin
-      int stomp_at;
-      stomp_at = -1;
-      for (int n = 0; n < 3; n++) begin
-        int found;
-        found = first_stomp(n, open_before[n], record);
-        if (found >= 0 && (stomp_at < 0 || found < stomp_at)) stomp_at = found;
-      end
-      if (stomp_at >= 0) begin
-        sampling = stomp_at - TX_STOMP_EDGE;
-        if (sampling < 0 || sampling > known_at) begin
-          fail($sformatf("first stomp at edge %0d of the watch, sampled outside 0 to %0d (%s)",
-                         stomp_at, known_at, what));
-          sampling = known_at;
-        end
+    stomp_at = -1;
+    for (int n = 0; n < 3; n++) begin
+      int found;
+      found = first_stomp(n, open_before[n], record);
+      if (found >= 0 && (stomp_at < 0 || found < stomp_at)) stomp_at = found;
+    end
+    if (stomp_at >= 0) begin
+      sampling = stomp_at - TX_STOMP_EDGE;
+      if (sampling < 0 || sampling > known_at) begin
+        fail($sformatf("first stomp at edge %0d of the watch, sampled outside 0 to %0d (%s)",
+                       stomp_at, known_at, what));
+        sampling = known_at;
       end
     end
-    tx_sampling_edge = rising[sampling];
 
     // each port against the sampling edge
     for (int n = 0; n < 3; n++) begin
@@ -1207,8 +1212,6 @@ module swf_tb;
           if (after > TX_LAST_START_EDGE) begin
             fail($sformatf("tx%0d: frame starts at edge %0d after the sampling edge (%s)", n,
                            after, what));
-          end else if (after >= 0) begin
-            late_starts[after]++;
           end
           open = 1;
           sent = 0;
@@ -1229,8 +1232,6 @@ module swf_tb;
         if (sent > TX_STOMP_EDGE) begin
           fail($sformatf("tx%0d: byte %0d from the sampling edge at edge %0d, no stomp (%s)", n,
                          sent, after, what));
-        end else if (!open) begin
-          whole_in_reset++;
         end
       end
       if (open) begin
@@ -1239,19 +1240,18 @@ module swf_tb;
       end
     end
 
-    watched_stomps += tx_watch_stomps;
     tx_request_known = 0;
     tx_watching = 0;
     tx_watches++;
   endtask
 
-  task automatic start_tx_watch(input string what, input tx_request_t request);
+  task automatic start_tx_watch(input string what);
     if (!monitors_on || test_clocks || tx_watching) return;
     tx_watching = 1;
     tx_watch_stomps = 0;
-    tx_request_known = request != REGISTER_REQUEST;
+    tx_request_known = 0;
     fork
-      watch_tx_reset(what, request);
+      watch_tx_reset(what);
     join_none
   endtask
 
@@ -1259,11 +1259,174 @@ module swf_tb;
     while (tx_watching) @(tx_watches);
   endtask
 
+  // TRANSMIT DROP
+  // A fall of rst_core_n and the lost decision for tx_clk drop the frame in flight. Every
+  // transmit pin is 0 within TX_DROP_NS, with no tx_clk edge, and stays 0 until the transmit
+  // domain leaves reset, which is no earlier than TX_RELEASE_EDGES edges after the request is
+  // released. Apart from a drop, the pins change only at a rising edge of tx_clk.
+  realtime tx_rise = 0.0;           // last rising edge of tx_clk
+  realtime core_rise = 0.0;         // last rising edge of clk_core
+  bit tx_zero [3] = '{1, 1, 1};     // every pin of the port at 0
+  realtime tx_zero_since [3];
+  bit tx_zeroed_at_edge [3];        // the pins went to 0 at a rising edge of tx_clk
+  realtime tx_drop_at = -1.0;       // last drop seen at the pins
+  realtime tx_drop_core;            // the clk_core edge before it
+  int tx_hold = 0;                  // drops whose pins must still be 0
+  int tx_lost_watching = 0;         // stops of tx_clk in which the block may drop the ports
+  int lost_drops = 0;
+
+  always @(posedge tx_clk) tx_rise = $realtime;
+  always @(posedge clk_core) core_rise = $realtime;
+
+  for (genvar n = 0; n < 3; n++) begin : g_tx_pins
+    always @(tx_data[n] or tx_valid[n] or tx_start[n] or tx_end[n] or tx_error[n]) begin
+      bit zero;
+      bit at_edge;
+      zero = {tx_data[n], tx_valid[n], tx_start[n], tx_end[n], tx_error[n]} === 12'h000;
+      at_edge = $realtime == tx_rise;
+      if (zero && !tx_zero[n]) begin
+        tx_zero_since[n] = $realtime;
+        tx_zeroed_at_edge[n] = at_edge;
+      end
+      tx_zero[n] = zero;
+      if (monitors_on && !test_clocks) begin
+        if (!zero && tx_hold > 0) begin
+          fail($sformatf("tx%0d: pins left 0 before the transmit domain left reset", n));
+        end else if (!at_edge && !zero) begin
+          fail($sformatf("tx%0d: pins changed without a tx_clk edge", n));
+        end else if (!at_edge && rst_core_n !== 1'b0 && tx_lost_watching == 0) begin
+          fail($sformatf("tx%0d: pins fell to 0 without a tx_clk edge, a core reset or a stop",
+                         n));
+        end else if (!at_edge) begin
+          tx_drop_at = $realtime;
+          tx_drop_core = core_rise;
+          tx_drops++;
+        end
+      end
+    end
+  end
+
+  // Holds the pins at 0 until the clock runs and has given TX_RELEASE_EDGES edges.
+  task automatic hold_dropped();
+    tx_hold++;
+    wait (tx_run);
+    repeat (TX_RELEASE_EDGES) @(posedge tx_clk);
+    tx_hold--;
+  endtask
+
+  task automatic watch_core_drop();
+    realtime fall;
+    fall = $realtime;
+    tx_drops++;
+    #(TX_DROP_NS);
+    for (int n = 0; n < 3; n++) begin
+      if (!tx_zero[n]) begin
+        fail($sformatf("tx%0d: pins not at 0 %0.1f ns after rst_core_n fell", n, TX_DROP_NS));
+      end else if (tx_zero_since[n] > fall && tx_zeroed_at_edge[n]) begin
+        fail($sformatf("tx%0d: pins went to 0 at a tx_clk edge %0.3f ns after rst_core_n fell",
+                       n, tx_zero_since[n] - fall));
+      end
+    end
+    tx_hold++;
+    wait (rst_core_n === 1'b1);
+    tx_hold--;
+    hold_dropped();
+  endtask
+
+  // A stop runs from the last rising edge of tx_clk to the first one after the bench lets the
+  // clock run again. The toggle of that edge reaches the lost decision by the third clk_core
+  // edge after it, so a drop is still taken up to TX_LOST_SETTLE edges after the clock returns.
+  localparam int TX_LOST_SETTLE = 4;
+
+  task automatic watch_lost_drop();
+    realtime stopped;
+    realtime last_edge;
+    realtime back;
+    realtime quiet;
+    bit busy;
+    bit dropped;
+    int settle;
+
+    stopped = $realtime;
+    last_edge = tx_rise;
+    busy = !(tx_zero[0] && tx_zero[1] && tx_zero[2]);
+    back = -1.0;
+    dropped = 0;
+    settle = 0;
+    tx_lost_watching++;
+    while (settle < TX_LOST_SETTLE) begin
+      bit returned;
+      @(posedge clk_core);
+      #(TX_DROP_NS);
+      returned = back < 0.0 && tx_rise > stopped;
+      if (returned) back = tx_rise;
+      if (back >= 0.0) settle++;
+
+      // the first change of the pins since the stop
+      if (!dropped && tx_drop_at > stopped) begin
+        dropped = 1;
+        lost_drops++;
+        quiet = (back >= 0.0 && back < tx_drop_at ? back : tx_drop_at) - last_edge;
+        if (quiet < TX_LOST_CYCLES * core_period) begin
+          fail($sformatf("tx_clk stop: pins dropped after %0.1f ns without a tx_clk edge, %s",
+                         quiet, "before the clock could count as lost"));
+        end
+        if (tx_drop_at - tx_drop_core > TX_DROP_NS) begin
+          fail($sformatf("tx_clk stop: pins dropped %0.3f ns after a clk_core edge",
+                         tx_drop_at - tx_drop_core));
+        end
+        for (int n = 0; n < 3; n++) begin
+          if (!tx_zero[n] || tx_zero_since[n] > tx_drop_core + TX_DROP_NS) begin
+            fail($sformatf("tx%0d: pins not at 0 %0.1f ns after the lost decision", n,
+                           TX_DROP_NS));
+          end
+        end
+        fork
+          hold_dropped();
+        join_none
+      end
+
+      // Idle pins show no drop, but after a stop this long one has come.
+      if (returned && !dropped && back - last_edge > TX_LOST_LATEST * core_period) begin
+        if (busy) begin
+          fail($sformatf("tx_clk stopped for %0.1f ns and the open frames were not dropped",
+                         back - last_edge));
+        end else begin
+          fork
+            hold_dropped();
+          join_none
+        end
+      end
+    end
+    tx_lost_watching--;
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge rst_core_n);
+      if (monitors_on && !test_clocks) begin
+        fork
+          watch_core_drop();
+        join_none
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge tx_run);
+      if (monitors_on && !test_clocks) begin
+        fork
+          watch_lost_drop();
+        join_none
+      end
+    end
+  end
+
   // RESET PULSES
   task automatic pulse_core_reset(input realtime length, input bit quiet = 0);
     if (!quiet) phase($sformatf("rst_core_n low for %0.1f ns", length));
     rst_core_n = 0;
-    start_tx_watch("rst_core_n", CORE_RESET);
     host_abort = 1;
     host_sink_abort = 1;
     sb.core_reset($realtime + length + 600.0);
@@ -2855,12 +3018,16 @@ module swf_tb;
     learn_homes();
   endtask
 
-  task automatic stomp_at_byte_200(input int how);
+  task automatic reset_at_byte_200(input int how);
     swf_frame frame;
+    realtime stopped;
     realtime back;
+    int drops_before;
+    int expected;
     frame = frame_to(0, 1, 600);
     send(frame);
     wait_tx_byte(1, 200);
+    drops_before = sb.dropped[1];
     case (how)
       0: begin
         sb.egress_down[0] = 1;
@@ -2869,7 +3036,7 @@ module swf_tb;
         for (int e = 0; e < 3; e++) sb.disturb_egress(e, 0);
 
         // the request is set once the write is answered
-        start_tx_watch("TX_RESET", REGISTER_REQUEST);
+        start_tx_watch("TX_RESET");
         reg_write(REG_CONTROL, 32'h10);
         tx_request_known = 1;
         #(300.0);
@@ -2880,7 +3047,7 @@ module swf_tb;
         end
       end
       1: begin
-        // Off the edge, so that every simulator takes the request at the next edge.
+        // Off the edge, so that byte 201 is launched before the fall and cleared before it is read.
         drop_queued();
         #(DRIVE_DELAY);
         pulse_core_reset(8 * core_period);
@@ -2888,58 +3055,66 @@ module swf_tb;
       end
       default: begin
         for (int e = 0; e < 3; e++) sb.disturb_egress(e, $realtime + 1.0e6);
+        stopped = $realtime;
         tx_run = 0;
         #(1000.0);
         back = $realtime;
         tx_run = 1;
-        start_tx_watch("tx_clk returned", CLOCK_RETURN);
         for (int e = 0; e < 3; e++) begin
           sb.egress_unsafe_until[e] = 0;
           sb.disturb_egress(e, back + 2000.0);
         end
       end
     endcase
-    wait_tx_watch();
-    if (tx_watch_stomps == 0) fail($sformatf("transmit reset at byte 200 (%0d): no stomp seen", how));
-    #(200.0);
-    if (how == 2 && !(tx_sampling_edge > back && tx_sampling_edge < back + tx_period &&
-                      last_out_end[1] > tx_sampling_edge + (TX_STOMP_EDGE - 0.5) * tx_period &&
-                      last_out_end[1] < tx_sampling_edge + (TX_STOMP_EDGE + 0.5) * tx_period)) begin
-      fail($sformatf("tx1 stomp after the clock returned came at %0.1f ns, sampling edge %0.1f ns",
-                     last_out_end[1], tx_sampling_edge));
+    if (how == 0) begin
+      wait_tx_watch();
+      if (tx_watch_stomps == 0) fail("transmit reset at byte 200 (0): no stomp seen");
     end
+    #(200.0);
     if (tx_open[1]) fail("tx1 frame still open after a transmit reset");
-    if (!last_out_error[1] || last_out_length[1] < 200 || last_out_length[1] > 200 + 40) begin
-      fail($sformatf("transmit reset at byte 200 (%0d): tx1 ended after %0d bytes, error %b", how,
-                     last_out_length[1], last_out_error[1]));
+    if (how == 0) begin
+      if (!last_out_error[1] || last_out_length[1] < 200 || last_out_length[1] > 200 + 40) begin
+        fail($sformatf("transmit reset at byte 200 (0): tx1 ended after %0d bytes, error %b",
+                       last_out_length[1], last_out_error[1]));
+      end
+      return;
     end
 
-    // Byte 200 is counted one edge after its launch, so byte 201 leaves before the request. A
-    // byte at each edge before the stomp edge follows, then the stomp.
-    if (how != 0 && last_out_length[1] != 201 + TX_STOMP_EDGE + 1) begin
-      fail($sformatf("transmit reset (%0d): %0d bytes with the stomp, expected %0d", how,
-                     last_out_length[1], 201 + TX_STOMP_EDGE + 1));
+    // Byte 200 is counted at the edge that launches byte 201. The core reset clears byte 201
+    // before the falling edge that reads it, while the stop lets that falling edge through.
+    expected = how == 1 ? 200 : 201;
+    if (sb.dropped[1] == drops_before) begin
+      fail($sformatf("transmit reset at byte 200 (%0d): tx1 frame not dropped", how));
+    end else if (last_drop_length[1] != expected) begin
+      fail($sformatf("transmit reset at byte 200 (%0d): tx1 dropped after %0d bytes, expected %0d",
+                     how, last_drop_length[1], expected));
+    end
+    if (how == 2 && !(tx_drop_at > stopped && tx_drop_at < back)) begin
+      fail($sformatf("tx1 dropped at %0.1f ns, not while tx_clk stopped from %0.1f to %0.1f ns",
+                     tx_drop_at, stopped, back));
     end
   endtask
 
   // Broadcast frames from port 0 are open on tx1 and tx2 when rst_core_n falls, at offsets
   // spread over one tx_clk period and four within 50 ps of an edge. A frame from port 1 to an
   // unknown station is flooded to tx0 and timed so that its start falls from six cycles before
-  // the reset to five after it, which meets the edges in which no frame may start.
-  task automatic stomp_at_every_phase();
+  // the reset to five after it, so that in some phase it is dropped after its first byte.
+  task automatic drop_at_every_phase();
     real near [4];
     int steps;
-    int stomps;
+    int drops;
+    int first_byte_drops;
     steps = 24;
-    stomps = 0;
+    drops = 0;
+    first_byte_drops = 0;
     near = '{0.005, 0.05, tx_period - 0.05, tx_period - 0.005};
-    late_starts = '{default: 0};
-    whole_in_reset = 0;
     for (int k = 0; k < steps; k++) begin
       swf_frame wide;
       swf_frame flooded;
       real offset;
       bit reached;
+      int drops_before;
+      int tx0_before;
       offset = k < 20 ? tx_period * (k + 0.5) / 20.0 : near[k - 20];
       wide = make_frame(0, BROADCAST, home(0, 8), 200);
       send(wide);
@@ -2954,25 +3129,24 @@ module swf_tb;
       send(flooded);
       while (!(flooded.started && rx_in_frame[1] && rx_index[1] >= 15)) @(posedge rx_clk[1]);
       #(100.0 + 8.0 * (k % 12));
+      drops_before = sb.dropped[0] + sb.dropped[1] + sb.dropped[2];
+      tx0_before = sb.dropped[0];
       @(posedge tx_clk);
       #(offset);
       pulse_core_reset(8 * core_period, 1);
-      wait_tx_watch();
-      stomps += tx_watch_stomps;
       drop_queued();
       #(1000.0);
+      drops += sb.dropped[0] + sb.dropped[1] + sb.dropped[2] - drops_before;
+      if (sb.dropped[0] > tx0_before && last_drop_length[0] == 1) first_byte_drops++;
     end
-    $display("resets: %0d frames stomped over %0d phases of tx_clk", stomps, steps);
-    for (int after = 0; after <= TX_LAST_START_EDGE; after++) begin
-      $display("resets: %0d frames started at edge %0d after the sampling edge", late_starts[after],
-               after);
+    $display("resets: %0d frames dropped over %0d phases of tx_clk", drops, steps);
+    $display("resets: %0d frames on tx0 dropped after their first byte", first_byte_drops);
+    if (drops < 2 * steps) begin
+      fail($sformatf("resets: %0d drops over %0d phases, expected at least %0d", drops, steps,
+                     2 * steps));
     end
-    $display("resets: %0d frames ended whole after the sampling edge", whole_in_reset);
-    if (stomps < 2 * steps) fail($sformatf("resets: %0d stomps over %0d phases, expected at least %0d",
-                                           stomps, steps, 2 * steps));
-    if (late_starts[TX_LAST_START_EDGE] == 0) begin
-      fail($sformatf("resets: no frame started at edge %0d, so the sweep missed the hold-off",
-                     TX_LAST_START_EDGE));
+    if (first_byte_drops == 0) begin
+      fail("resets: no tx0 frame dropped after its first byte, so the sweep missed the fall");
     end
   endtask
 
@@ -3139,7 +3313,7 @@ module swf_tb;
       sb.egress_down[e] = 1;
       sb.disturb_egress(e, 0);
     end
-    start_tx_watch("TX_RESET in traffic", REGISTER_REQUEST);
+    start_tx_watch("TX_RESET in traffic");
     reg_write(REG_CONTROL, 32'h10);
     tx_request_known = 1;
     reg_expect(REG_STATE, 32'h100, 32'h100, "transmit port in reset");
@@ -3155,16 +3329,16 @@ module swf_tb;
     adopt_counters();
 
     phase("transmit reset at byte 200");
-    stomp_at_byte_200(0);
+    reset_at_byte_200(0);
     wait_quiet(500.0);
-    stomp_at_byte_200(2);
+    reset_at_byte_200(2);
     wait_quiet(500.0);
     adopt_counters();
 
     phase("rst_core_n at every phase of tx_clk");
-    stomp_at_every_phase();
+    drop_at_every_phase();
     relearn();
-    stomp_at_byte_200(1);
+    reset_at_byte_200(1);
     relearn();
     check_counters("resets");
   endtask
@@ -3335,8 +3509,6 @@ module swf_tb;
         back = $realtime;
         tx_run = 1;
 
-        // a stop shorter than the monitor's 16 core cycles and its synchronizer may pass unseen
-        if (hold > 16 * core_period + 40.0) start_tx_watch("tx_clk returned", CLOCK_RETURN);
         tx_recovery_from = back;
         tx_recovery_armed = 1;
         for (int e = 0; e < 3; e++) begin
@@ -3371,9 +3543,8 @@ module swf_tb;
 
     losses = sb.losses;
     for (int k = 0; k < 20; k++) losses += probes_lost(k, stop_edge[k]);
-    $display("clock_stop: %0d frames stomped after a tx_clk return", watched_stomps);
-    $display("clock_stop: %0d frames ended whole after the sampling edge of a tx_clk return",
-             whole_in_reset);
+    $display("clock_stop: %0d tx_clk stops dropped the transmit ports, %0d frames dropped",
+             lost_drops, sb.dropped[0] + sb.dropped[1] + sb.dropped[2]);
     $display("clock_stop: 20 stops, %0d losses, worst recovery %0.1f ns", losses, worst);
     $display("FIGURE recovery_ns %0d", int'($ceil(worst)));
   endtask
