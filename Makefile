@@ -557,3 +557,4 @@ include scripts/records.mk
 include tests/scan_spare.mk
 include scripts/handoff_antenna.mk
 include tools/rtl_proof_1_2.mk
+include scripts/eco_study.mk

@@ -78,9 +78,9 @@ from = ["rst_core_n"]
 reason = "asserted asynchronously and released through swf_reset_sync on clk_core and on each monitored port clock. It also sets the port reset requests at once, whose next value at its release is the inverted output of the core reset synchronizer, still 1, so they do not change then. Through the transmit drop request it clears each transmit port's drop synchronizer at once, which releases on the free tx_clk"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["u_reset_ctrl.tx_lost"]
-reason = "the registered lost decision of the tx_clk monitor drops the transmit ports through their drop synchronizers, which clear at once and release on the free tx_clk"
+reason = "the registered lost decision of the tx_clk monitor drops the transmit ports: it clears their drop synchronizers at once, which release on the free tx_clk, and it gates the transmit pins to 0 through one AND gate each, a path that the functional constraints bound at 4.0 ns to the pins, where the MAC may sample either value at the tx_clk edge within that bound"
 
 # INPUTS
 [[allow]]
