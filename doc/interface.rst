@@ -485,14 +485,15 @@ A frame that had started to leave on a line port ends in one of two ways:
    * - Drop
      - Pins at 0 at most
    * - ``rst_core_n`` falls
-     - 5.0 ns after the fall at the ``rst_core_n`` pin
+     - 4.0 ns after the fall at the ``rst_core_n`` pin
    * - ``tx_clk`` lost
-     - 5.0 ns after the ``clk_core`` edge that registers the lost decision (at that register's clock pin)
+     - 4.0 ns after the ``clk_core`` edge that registers the lost decision (at that register's clock pin)
 
-Both bounds are timed paths in the functional and the shift mode, and the worst-path record gives their slack.
-The MAC can sample either value of a pin at a ``tx_clk`` edge that falls within the bound. The lost decision
-comes about 20 core cycles (150 ns) after the last ``tx_clk`` edge, and the pins hold the last values sent until
-then.
+Both bounds are timed paths of the functional mode, and the worst-path record gives their slack. In the shift mode
+``rst_core_n`` is blocked, as every reset is, and the lost decision is a scan flop whose path to the pins is timed
+with the shift mode's output budget. The MAC can sample either value of a pin at a ``tx_clk`` edge that falls within
+the bound. The lost decision comes about 20 core cycles (150 ns) after the last ``tx_clk`` edge, and the pins hold
+the last values sent until then.
 
 Three stages on the free ``tx_clk`` pass a ``TX_RESET`` request on, so that it clears the transmit buffer just
 after an edge and never in the setup window of one. We count the ``tx_clk`` edges from the sampling edge (edge
