@@ -1,5 +1,5 @@
 # RTL PROOF AGAINST 1.2
-# Included from the top Makefile after RTL is set. The design RTL is proved equal to the 1.2 RTL, exported by git
+# Included from the top Makefile after RTL is set. The 1.3 RTL is proved equal to the 1.2 RTL, exported by git
 # from its commit, register by register outside the transmit buffers' write pointers, and at every output of one
 # transmit port on one clock with ticks, from a reset that flushes the port and while rst_core_n stays high.
 # CLAIMS=slice makes the claim from reset on the transmit slice, CLAIMS=ticks on the slice on one clock and
@@ -8,6 +8,14 @@ RTL_PROOF_1_2_WORK := build/rtl-proof-1.2
 RTL_PROOF_1_2 := tools/rtl_proof_1_2.sh
 RTL_PROOF_1_2_TOOLS := $(RTL_PROOF_1_2) tools/rtl_proof_netlist.py
 RTL_PROOF_1_2_BASE := 6fa88db
+
+# The design side is the 1.3 RTL, which this proof was made for, exported from its release commit. The tree's RTL
+# has moved on to 1.4, which rtl-proof-1.3 proves against 1.3.
+RTL_PROOF_1_2_DIR := build/release-$(RELEASE_COMMIT_1.3)
+RTL_PROOF_1_2_RTL := $(patsubst rtl/%,$(RTL_PROOF_1_2_DIR)/rtl/%,$(BASE_RTL))
+
+$(RTL_PROOF_1_2_RTL):
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) release-export RELEASE=1.3
 
 # The write pointer of each transmit buffer, its Gray copy and write_live, which the design adds.
 RTL_PROOF_1_2_BUFFERS := $(foreach port,0 1 2,g_tx_port[$(port)].u_tx_port.u_buffer)
@@ -37,9 +45,9 @@ RTL_PROOF_1_2_BAD_EDIT_port := s/assign write_level    = write_hold ? 4.d0 : wri
 .PHONY: rtl-proof-1.2 rtl-proof-1.2-fails
 
 # Only exit 0 passes. A difference exits 1 and an open answer 2, and both fail the target.
-rtl-proof-1.2: $(RTL_PROOF_1_2_TOOLS) $(RTL)
+rtl-proof-1.2: $(RTL_PROOF_1_2_TOOLS) $(RTL_PROOF_1_2_RTL)
 	@mkdir -p $(RTL_PROOF_1_2_WORK)
-	@$(RTL_PROOF_1_2_RUN) $(RTL_PROOF_1_2_WORK)/good $(RTL_PROOF_1_2_BASE) $(RTL) > $(RTL_PROOF_1_2_WORK)/good.log 2>&1; \
+	@$(RTL_PROOF_1_2_RUN) $(RTL_PROOF_1_2_WORK)/good $(RTL_PROOF_1_2_BASE) $(RTL_PROOF_1_2_RTL) > $(RTL_PROOF_1_2_WORK)/good.log 2>&1; \
 	  status=$$?; \
 	  grep -e 'registers cut' -e 'gate enables' -e 'bits held' -e ': exit ' -e '^Verdict: ' -e '^Found difference' \
 	    $(RTL_PROOF_1_2_WORK)/good.log; \
@@ -55,15 +63,15 @@ RTL_PROOF_1_2_BAD_TARGETS := $(addprefix rtl-proof-1.2-fails-,$(RTL_PROOF_1_2_BA
 
 rtl-proof-1.2-fails: $(RTL_PROOF_1_2_BAD_TARGETS)
 
-$(RTL_PROOF_1_2_BAD_TARGETS): rtl-proof-1.2-fails-%: $(RTL_PROOF_1_2_TOOLS) $(RTL)
+$(RTL_PROOF_1_2_BAD_TARGETS): rtl-proof-1.2-fails-%: $(RTL_PROOF_1_2_TOOLS) $(RTL_PROOF_1_2_RTL)
 	@rm -rf $(RTL_PROOF_1_2_WORK)/bad-$*-rtl && mkdir -p $(RTL_PROOF_1_2_WORK)/bad-$*-rtl
-	@cp $(RTL) $(RTL_PROOF_1_2_WORK)/bad-$*-rtl/
-	@sed '$(RTL_PROOF_1_2_BAD_EDIT_$*)' $(filter %/$(RTL_PROOF_1_2_BAD_FILE_$*),$(RTL)) \
+	@cp $(RTL_PROOF_1_2_RTL) $(RTL_PROOF_1_2_WORK)/bad-$*-rtl/
+	@sed '$(RTL_PROOF_1_2_BAD_EDIT_$*)' $(filter %/$(RTL_PROOF_1_2_BAD_FILE_$*),$(RTL_PROOF_1_2_RTL)) \
 	  > $(RTL_PROOF_1_2_WORK)/bad-$*-rtl/$(RTL_PROOF_1_2_BAD_FILE_$*)
-	@test "$$(diff $(filter %/$(RTL_PROOF_1_2_BAD_FILE_$*),$(RTL)) $(RTL_PROOF_1_2_WORK)/bad-$*-rtl/$(RTL_PROOF_1_2_BAD_FILE_$*) | grep -c '^<')" = 1 \
+	@test "$$(diff $(filter %/$(RTL_PROOF_1_2_BAD_FILE_$*),$(RTL_PROOF_1_2_RTL)) $(RTL_PROOF_1_2_WORK)/bad-$*-rtl/$(RTL_PROOF_1_2_BAD_FILE_$*) | grep -c '^<')" = 1 \
 	  || { echo "the edit does not change exactly one line of $(RTL_PROOF_1_2_BAD_FILE_$*)"; exit 1; }
 	@CLAIMS=$* $(RTL_PROOF_1_2_RUN) $(RTL_PROOF_1_2_WORK)/bad-$* $(RTL_PROOF_1_2_BASE) \
-	  $(addprefix $(RTL_PROOF_1_2_WORK)/bad-$*-rtl/,$(notdir $(RTL))) > $(RTL_PROOF_1_2_WORK)/bad-$*.log 2>&1; status=$$?; \
+	  $(addprefix $(RTL_PROOF_1_2_WORK)/bad-$*-rtl/,$(notdir $(RTL_PROOF_1_2_RTL))) > $(RTL_PROOF_1_2_WORK)/bad-$*.log 2>&1; status=$$?; \
 	  grep -e ': exit ' -e ': not run' -e '^Verdict: ' -e '^Found difference' -e '^why: ' $(RTL_PROOF_1_2_WORK)/bad-$*.log; \
 	  if [ $$status -ne 1 ]; then echo "the $* claim did not tell its bad copy apart, see $(RTL_PROOF_1_2_WORK)/bad-$*.log"; exit 1; fi
 	@echo "the $* claim told the bad copy of $(RTL_PROOF_1_2_BAD_FILE_$*) apart from $(RTL_PROOF_1_2_BASE)"
