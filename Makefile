@@ -557,4 +557,5 @@ include scripts/records.mk
 include tests/scan_spare.mk
 include scripts/handoff_antenna.mk
 include tools/rtl_proof_1_2.mk
+include tools/rtl_proof_1_3.mk
 include scripts/eco_study.mk

@@ -66,7 +66,7 @@ step clock-report make clock-report
 step stop-restart make stop-restart
 step sync-stages make check-sync-stages
 step stale-word make stale-word
-step rtl-proof-1.2 make rtl-proof-1.2
+step rtl-proof-1.3 make rtl-proof-1.3
 
 summary="make signoff: $passed passed, $failed failed, $opened open"
 if [ "$failed" -ne 0 ]; then
