@@ -41,13 +41,17 @@ set interfaces {
 # The model has no register to refer to, so in the copy that both sides read the port delays count from the clock
 # pins. The model's arcs hold the block's clock insertion, so -ignore_clock_latency is taken off the bounds too, and
 # both sides then time the same quantity at scan_in, scan_out, the resets and cycle_start. The driving cell is taken
-# out as it was for the model, and current_design too, since the model's top is another module.
+# out as it was for the model, and current_design too, since the model's top is another module. A bound that starts
+# at a register of the block (the transmit drop from u_reset_ctrl.tx_lost) is taken out as well, so that both sides
+# time that path by the clock crossing's bound.
 set source [open $handoff/swf_func.sdc]
 set text [read $source]
 close $source
+regsub -all -- {\\\n\s*} $text { } text
 regsub -all -- {-reference_pin \[get_pins \{[^\}]*\}\] } $text {} text
 regsub -all -- {-ignore_clock_latency} $text {} text
 set lines [lsearch -all -inline -not -regexp [split $text \n] {^\s*(set_driving_cell|current_design)\s}]
+set lines [lsearch -all -inline -not -regexp $lines {^\s*set_max_delay\s.*-from \[get_cells }]
 set check_sdc $work/view_check_${side}_$corner.sdc
 set target [open $check_sdc w]
 puts $target [join $lines \n]
