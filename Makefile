@@ -559,4 +559,4 @@ include scripts/handoff_antenna.mk
 include tools/rtl_proof_1_2.mk
 include tools/rtl_proof_1_3.mk
 include scripts/eco_study.mk
-include scripts/reset_skew.mk
+include scripts/reset_paths.mk

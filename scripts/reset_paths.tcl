@@ -1,7 +1,7 @@
-# RESET SKEW AT THE STALE-WORD HOLD
+# RESET PATHS OF THE TRANSMIT PORTS
 # Reads a whole sign-off run of the layout (its database and one corner's parasitics) and gives, for each transmit
 # buffer, the arrival of the core reset's fall at core_down and at write_live, and how much later it can reach
-# write_live, with the run's derates.
+# write_live, with the run's derates. It also gives the worst path of each transmit drop to the pins.
 set run $::env(SKEW_RUN)
 set corner $::env(SKEW_CORNER)
 read_db $run/layout/final.odb
@@ -32,4 +32,17 @@ foreach port {0 1 2} {
     $live_max [expr {$live_max - $down_min}]]
 }
 puts $out "clk_core period $period ns"
+
+# TRANSMIT DROP
+set transmit [get_ports {tx0_* tx1_* tx2_*}]
+foreach {label start} [list "rst_core_n" [get_ports rst_core_n] "tx_lost" [get_cells u_reset_ctrl.tx_lost*]] {
+  set ends [find_timing_paths -from $start -to $transmit -path_delay max -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] != 1} {
+    puts "FAIL no timed path from $label to the transmit pins"
+    exit 1
+  }
+  set end [lindex $ends 0]
+  puts $out [format "drop from %-10s worst pin %-12s arrival %6.3f ns, slack %6.3f ns" $label \
+    [get_full_name [get_property $end endpoint]] [get_property [lindex [get_property $end points] end] arrival] [get_property $end slack]]
+}
 close $out
