@@ -117,11 +117,12 @@ module swf_cross_fifo #(
     // A core reset holds the pointer where it stands, and the hold clears it from the second edge after the release.
     // Cleared at once, the zero could reach the read side one edge ahead of the port reset request, which reaches it
     // by another path, and the unpacker would take a word that was already sent as a new one.
-    // The clear also waits for down_clocked, a copy of core_down without the asynchronous set, so that a reset tree
-    // that reaches core_down before write_live cannot clear the pointer at an edge in between. The order is held by
-    // a clk_core edge while that skew stays under one period.
+    // The clear also waits for core_down through a synchronizer without reset, so that a reset tree that reaches
+    // core_down before write_live cannot clear the pointer at an edge in between. core_down rises when the reset tree
+    // reaches it, at any time, or at the first edge after the pin falls through the port request. The order holds
+    // while write_live is reset within two clk_core periods of the first and three of the second.
     logic write_live;    // low in a core reset and for one edge after it
-    logic down_clocked;  // core_down, one edge late
+    logic down_synced;
 
     always_ff @(posedge write_clock or negedge write_rst_n) begin
       if (!write_rst_n) begin
@@ -131,13 +132,16 @@ module swf_cross_fifo #(
       end
     end
 
-    always_ff @(posedge write_clock) begin
-      down_clocked <= core_down;
-    end
+    swf_sync #(.HAS_RESET(1'b0)) u_down_sync (
+      .clock    (write_clock),
+      .reset_n  (write_rst_n),
+      .data_in  (core_down),
+      .data_out (down_synced)
+    );
 
     always_ff @(posedge write_clock) begin
       if (write_hold) begin
-        if (write_live && down_clocked) begin
+        if (write_live && down_synced) begin
           write_pointer <= '0;
           write_gray    <= '0;
         end
