@@ -8,13 +8,13 @@ RTL_PROOF_1_3_TOOLS := $(RTL_PROOF_1_3) tools/rtl_proof_netlist.py
 RTL_PROOF_1_3_BASE := c47e65b
 
 # CHANGED REGISTERS
-# The lost decision, the drop synchronizer of each transmit port, and the write pointer, its Gray copy and
-# down_clocked of each transmit buffer. Only the pointers are in 1.3 too.
+# The lost decision, the drop synchronizer of each transmit port, and the write pointer, its Gray copy and the
+# synchronizer of core_down of each transmit buffer. Only the pointers are in 1.3 too.
 RTL_PROOF_1_3_PORTS := $(foreach port,0 1 2,g_tx_port[$(port)].u_tx_port)
 RTL_PROOF_1_3_CUT := u_reset_ctrl.tx_lost \
   $(foreach port,$(RTL_PROOF_1_3_PORTS),$(port).u_drop_sync.stage1 $(port).u_drop_sync.stage2 \
     $(foreach bit,0 1 2 3,$(port).u_buffer.write_pointer[$(bit)] $(port).u_buffer.write_gray[$(bit)]) \
-    $(port).u_buffer.g_write_pointer_held.down_clocked)
+    $(port).u_buffer.g_write_pointer_held.u_down_sync.stage1 $(port).u_buffer.g_write_pointer_held.u_down_sync.stage2)
 
 # HELD INPUTS
 # Cut registers are held through the inputs that stand for them. tx_lost low and rst_core_n high give tx_drop_n
@@ -26,7 +26,7 @@ RTL_PROOF_1_3_HOLD := rst_core_n=1 cut_u_reset_ctrl_tx_lost=0 \
 # The 1.4 output stage flops take the names of the 1.3 ones, whose outputs were the pins.
 RTL_PROOF_1_3_PAIR := $(foreach name,data valid start end error,u_tx_port.$(name)_q=u_tx_port.tx_$(name))
 
-RTL_PROOF_1_3_RUN = CUT='$(strip $(RTL_PROOF_1_3_CUT))' CUT_BASE=24 CUT_DESIGN=34 \
+RTL_PROOF_1_3_RUN = CUT='$(strip $(RTL_PROOF_1_3_CUT))' CUT_BASE=24 CUT_DESIGN=37 \
   PAIRED=36 ALIGNED=63 HOLD='$(strip $(RTL_PROOF_1_3_HOLD))' PAIR='$(RTL_PROOF_1_3_PAIR)' $(RTL_PROOF_1_3)
 
 # BAD COPIES
