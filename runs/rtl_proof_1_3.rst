@@ -8,7 +8,7 @@ it. Each transmit port (``g_tx_port[0..2].u_tx_port``) feeds ``tx_drop_n`` to a 
 ``u_drop_sync``, whose output ``drop_rst_n`` clears ``request_stages`` and the output stage at once. The output
 registers are renamed (``data_q``, ``valid_q``, ``start_q``, ``end_q``, ``error_q``), and the pins are these
 registers gated by ``tx_drop_n``. In each transmit buffer (``u_tx_port.u_buffer``) a new flop,
-``g_write_pointer_held.down_clocked``, is ``core_down`` one ``clk_core`` edge late, and the held write pointer is
+``g_write_pointer_held.u_down_sync`` (two flops behind ``swf_sync``), takes ``core_down`` two ``clk_core`` edges late, and the held write pointer is
 cleared only while both it and ``write_live`` are high.
 
 We prove the 1.4 RTL equal to the 1.3 RTL (c47e65b) with the equivalence checker, register by register, outside
@@ -26,7 +26,7 @@ Claim      What is compared                                              Held
 =========  ============================================================  ==========================================
 ``claim``  every register outside the changed ones, paired by name, all  ``scan_en`` low, ``rst_core_n`` high,
            pins (data, clock, clear); every output and macro pin         ``tx_lost`` low, ``u_drop_sync`` of each
-                                                                         port released; the 34 registers below cut
+                                                                         port released; the 37 registers below cut
 =========  ============================================================  ==========================================
 
 The claim says that, for equal values of every paired register and of the cut registers, the next state of every
@@ -46,13 +46,13 @@ Register                                                  1.3   1.4   Change
 ========================================================  ====  ====  ============================================
 ``u_reset_ctrl.tx_lost``                                  0     1     new, the registered lost decision
 ``u_tx_port.u_drop_sync.stage1``, ``stage2`` (3 ports)    0     6     new reset synchronizer of the drop
-``u_buffer.write_pointer[3:0]`` (3 buffers)               12    12    clear waits for ``down_clocked``
-``u_buffer.write_gray[3:0]`` (3 buffers)                  12    12    clear waits for ``down_clocked``
-``u_buffer.g_write_pointer_held.down_clocked`` (3)        0     3     new
-**total**                                                 24    34
+``u_buffer.write_pointer[3:0]`` (3 buffers)               12    12    clear waits for ``u_down_sync``
+``u_buffer.write_gray[3:0]`` (3 buffers)                  12    12    clear waits for ``u_down_sync``
+``g_write_pointer_held.u_down_sync.stage1``, ``stage2``    0     6     new, in each of the 3 buffers
+**total**                                                 24    37
 ========================================================  ====  ====  ============================================
 
-The pointers must be cut. Their clear is delayed by one ``clk_core`` edge at the start of every port reset, not only
+The pointers must be cut. Their clear is delayed by two ``clk_core`` edges at the start of every port reset, not only
 after a core reset, so they differ from 1.3 with ``rst_core_n`` high as well. ``write_live``, which the proof
 against 1.2 cut, is unchanged since 1.3 and is paired here.
 
@@ -98,8 +98,10 @@ still compared. Without the hold of the drop synchronizer the claim differs at t
 Results
 -------
 
-The RTL moved from 9b4adbc to c6ef5f7 during this round, and f342abb holds the same RTL. Unless noted, all runs
-below took the RTL of c6ef5f7, on 4 threads while other jobs shared the machine. Work folders are under
+The RTL moved from 9b4adbc to c6ef5f7 during this round, and then to 39660cb, where the held pointer's clear waits
+for ``core_down`` through two flops in place of one (``down_clocked``). The table gives the runs on the RTL of
+39660cb, the count of cut registers rising from 34 to 37; the runs on c6ef5f7 gave the same verdicts. They ran on 4
+threads while other jobs shared the machine. Work folders are under
 ``build/rtl-proof-1.3``. The verdict lines are kept with the tool files (``tools/logs/rtl_proof_1_3.txt``).
 
 ==============================  ====================================  ====  ========  ===================================
@@ -123,7 +125,7 @@ From the target's output (the last line is one line there)::
 
     u_tx_port.data_q paired with u_tx_port.tx_data in 24 flops
     63 flops take the name of their namesake in the base
-    build/rtl-proof-1.3/good/text/design.paired.v: 34 registers cut
+    build/rtl-proof-1.3/good/text/design.paired.v: 37 registers cut
     claim: exit 0 after 1 s
     the RTL is proved equal to c47e65b register by register outside the changed registers,
       with rst_core_n high, tx_lost low and the drop synchronizers released
@@ -205,8 +207,8 @@ Open items
 ----------
 
 - The cut registers' own next state is not compared: ``tx_lost``, the drop synchronizers, the write pointers, their
-  Gray copies and ``down_clocked``. The new order of the pointer clear is exercised only by the stale-word test
-  (run record *Stale word at a core reset*), which was not run in this round.
+  Gray copies and ``u_down_sync``. The new order of the pointer clear is exercised by the stale-word tests (run
+  record *Transmit reset tests of release 1.4*).
 - Nothing is claimed while ``rst_core_n`` is low, while ``tx_lost`` is high, or in the two ``tx_clk`` edges after
   either ends, where ``drop_rst_n`` is still low. There 1.4 differs from 1.3 by design: the pins fall at once and the
   frame in flight ends without its end flag.
