@@ -1,7 +1,8 @@
 # RESET PATHS OF THE TRANSMIT PORTS
 # Reads a whole sign-off run of the layout (its database and one corner's parasitics) and gives, for each transmit
 # buffer, the arrival of the core reset's fall at core_down and at write_live, and how much later it can reach
-# write_live, with the run's derates. It also gives the worst path of each transmit drop to the pins.
+# write_live, with the run's derates, and the longest delay of the tree from the core reset synchronizer's output to
+# write_live. It also gives the worst path of each transmit drop to the pins.
 set run $::env(SKEW_RUN)
 set corner $::env(SKEW_CORNER)
 read_db $run/layout/final.odb
@@ -14,8 +15,15 @@ read_spef $run/parasitics/$corner.spef
 report_worst_slack -max > /dev/null
 
 set period [get_property [get_clocks clk_core] period]
+set source [get_pins -quiet u_reset_ctrl.u_core_reset_sync.stage2*/Q]
+if {[llength $source] != 1} {
+  puts "FAIL the core reset synchronizer's output was not found once"
+  exit 1
+}
+set source_min [get_property $source arrival_min_fall]
 set out [open $::env(SKEW_TABLE) w]
-puts $out [format "%-6s %-16s %-17s %-17s %s" port corner core_down write_live "write_live later by"]
+puts $out [format "%-6s %-16s %-17s %-17s %-20s %s" port corner core_down write_live "write_live later by" \
+  "tree to write_live"]
 foreach port {0 1 2} {
   set buffer "g_tx_port?${port}?.u_tx_port.u_buffer"
   set down [get_pins -quiet "${buffer}.core_down*/RESET_B"]
@@ -28,8 +36,8 @@ foreach port {0 1 2} {
   set down_max [get_property $down arrival_max_fall]
   set live_min [get_property $live arrival_min_fall]
   set live_max [get_property $live arrival_max_fall]
-  puts $out [format "%-6d %-16s %6.3f..%6.3f   %6.3f..%6.3f   %6.3f ns" $port $corner $down_min $down_max $live_min \
-    $live_max [expr {$live_max - $down_min}]]
+  puts $out [format "%-6d %-16s %6.3f..%6.3f   %6.3f..%6.3f   %6.3f ns            %6.3f ns" $port $corner $down_min \
+    $down_max $live_min $live_max [expr {$live_max - $down_min}] [expr {$live_max - $source_min}]]
 }
 puts $out "clk_core period $period ns"
 
