@@ -543,6 +543,7 @@ xcheck: xcheck-rtl xcheck-netlist
 
 include tools/four_state.mk
 include tools/stale_word.mk
+include tools/tx_drop.mk
 
 # STOP-RESTART
 STOP_RESTART_NETLIST := $(BUILD)/13_final.v

@@ -40,6 +40,11 @@ step stop-restart-rtl make stop-restart-rtl
 step stop-restart-fails make stop-restart-fails
 step stale-word make stale-word
 step stale-word-1.2 make stale-word-1.2
+step stale-word-skew make stale-word-skew
+step stale-word-skew-1.3 make stale-word-skew-1.3
+step tx-drop make tx-drop
+step tx-drop-1.3 make tx-drop-1.3
+step xcheck-stopped-1.3 make xcheck-stopped-1.3
 step sync-stages-synth make check-sync-stages-synth
 step sync-stages-fails make check-sync-stages-fails
 

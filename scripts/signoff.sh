@@ -65,7 +65,8 @@ step xcheck make xcheck
 step clock-report make clock-report
 step stop-restart make stop-restart
 step sync-stages make check-sync-stages
-step stale-word make stale-word
+step stale-word make stale-word stale-word-skew stale-word-skew-netlist
+step tx-drop make tx-drop tx-drop-netlist
 step rtl-proof-1.3 make rtl-proof-1.3
 
 summary="make signoff: $passed passed, $failed failed, $opened open"

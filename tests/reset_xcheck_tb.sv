@@ -23,12 +23,15 @@ module reset_xcheck_tb;
       clk_cfg = ~clk_cfg;
   end
 
+  // With +tx_clk_stopped, tx_clk never toggles, so the transmit outputs must be known without any tx_clk edge.
+  bit tx_clk_stopped = $test$plusargs("tx_clk_stopped");
+
   initial begin
     fork
       begin #1.1ns forever #(PORT_PERIOD / 2) rx_clk0 = ~rx_clk0; end
       begin #2.3ns forever #(PORT_PERIOD / 2) rx_clk1 = ~rx_clk1; end
       begin #3.7ns forever #(PORT_PERIOD / 2) rx_clk2 = ~rx_clk2; end
-      begin #0.6ns forever #(PORT_PERIOD / 2) tx_clk = ~tx_clk; end
+      begin #0.6ns if (!tx_clk_stopped) forever #(PORT_PERIOD / 2) tx_clk = ~tx_clk; end
     join
   end
 
@@ -223,7 +226,7 @@ module reset_xcheck_tb;
     rst_cfg_n = 1'b1;
     released_at = $realtime;
     released = 1'b1;
-    $display("resets released at %0.1f ns", released_at);
+    $display("resets released at %0.1f ns, tx_clk %s", released_at, tx_clk_stopped ? "stopped" : "running");
 
     #(CHECK_TIME);
 

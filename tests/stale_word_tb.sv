@@ -40,12 +40,15 @@ module stale_word_tb;
 
   // DESIGN
   // The reset controller and the three line transmit ports, wired as in swf_top with the transmit clock ungated.
+  // The transmit drop request of 1.4 is connected by name, so that the testbench also builds against releases
+  // whose ports lack it.
   logic       rst_core_n = 1'b0;
   logic       rst_cfg_n = 1'b0;
   logic       core_rst_n;
   logic       core_in_reset;
   logic       cfg_rst_n;
   logic [3:0] port_reset;
+  logic       tx_drop_n;
   logic       cycle_start_pulse;
 
   swf_reset_ctrl u_reset_ctrl (
@@ -61,7 +64,8 @@ module stale_word_tb;
     .core_in_reset     (core_in_reset),
     .cfg_rst_n         (cfg_rst_n),
     .port_reset        (port_reset),
-    .cycle_start_pulse (cycle_start_pulse)
+    .cycle_start_pulse (cycle_start_pulse),
+    .*
   );
 
   logic [PORTS-1:0] tx_write;
@@ -94,7 +98,8 @@ module stale_word_tb;
       .tx_error      (tx_error[n]),
       .tx_idle       (tx_idle[n]),
       .port_down     (port_down[n]),
-      .underrun      (underrun[n])
+      .underrun      (underrun[n]),
+      .*
     );
   end
 
@@ -169,6 +174,10 @@ module stale_word_tb;
     end
   end
 
+  // The egress that writes these buffers is cleared by core_rst_n at once, and so is the request of each writer.
+  always @(negedge core_rst_n)
+    tx_write = '0;
+
   for (genvar n = 0; n < PORTS; n++) begin : g_writer
     initial begin
       frame current;
@@ -224,7 +233,7 @@ module stale_word_tb;
 
   // CORE RESETS
   // Frames whose first word is in a buffer when rst_core_n asserts are flushed. They may still start in the few
-  // edges before the request hides the buffer, and an open frame must be stomped in that time.
+  // edges before the request hides the buffer, and an open frame must be stomped (1.3) or dropped (1.4) in that time.
   realtime reset_fell = -1.0e6;
   realtime core_fell = -1.0e6;
   int      resets;
@@ -334,6 +343,7 @@ module stale_word_tb;
   pins_t pin_history [PORTS][$];
   int    frames_sent;
   int    frames_stomped;
+  int    frames_dropped;
   int    stale_words;
   int    other_failures;
 
@@ -353,7 +363,7 @@ module stale_word_tb;
       return $sformatf("slot %0d, never written", slot);
     f = frames[n][slot_frame[n][slot]];
     return $sformatf("slot %0d, word %0d of frame %0d (%s)", slot, slot_word[n][slot], f.id,
-                     f.ended ? (f.stomped ? "stomped after its start" : "sent whole") :
+                     f.ended ? (f.stomped ? "cut after its start" : "sent whole") :
                        (f.flushed >= 0 ? "flushed unsent by a reset" : "not yet sent"));
   endfunction
 
@@ -497,6 +507,18 @@ module stale_word_tb;
     end
   endtask
 
+  // From 1.4 a core reset drops the open frame, which ends with valid low and no end byte.
+  task automatic check_drop(int n, pins_t pins);
+    if (pins.edge_time - reset_fell > reset_window())
+      report_other(n, pins, "frame cut with no core reset");
+    if (frame_index[n] >= 0) begin
+      frames[n][frame_index[n]].ended = 1'b1;
+      frames[n][frame_index[n]].stomped = 1'b1;
+    end
+    frames_dropped++;
+    close_frame(n);
+  endtask
+
   task automatic check_pins(int n);
     pins_t pins;
     pins.edge_time = $realtime - tx_period / 2;
@@ -524,6 +546,8 @@ module stale_word_tb;
     end else if (!pins.valid) begin
       if (pins.start || pins.last || pins.error)
         report_other(n, pins, "frame flags without valid");
+      if (open[n])
+        check_drop(n, pins);
     end else if (pins.start) begin
       check_start(n, pins);
     end else begin
@@ -542,6 +566,84 @@ module stale_word_tb;
         check_pins(n);
     end
   end
+
+  // WRITE POINTER IN A CORE RESET
+  // The pointer of each transmit buffer must stand where it was at the fall of core_rst_n for as long as that
+  // reset is asserted. It is read before the design's own reset takes effect in the same time step.
+  int pointer_changes;
+
+  for (genvar n = 0; n < PORTS; n++) begin : g_pointer
+    logic [3:0] standing;
+
+    always @(negedge core_rst_n)
+      standing = g_port[n].u_tx_port.u_buffer.write_pointer;
+
+    always @(negedge clk_core) begin
+      if (core_rst_n === 1'b0 && !$isunknown(standing) &&
+          g_port[n].u_tx_port.u_buffer.write_pointer !== standing) begin
+        pointer_changes++;
+        if (pointer_changes <= SHOWN)
+          $display("POINTER port %0d at %0.1f ns: write pointer %0d -> %0d while core_rst_n is asserted (since %0.1f ns)",
+                   n, $realtime, standing, g_port[n].u_tx_port.u_buffer.write_pointer, core_fell);
+        standing = g_port[n].u_tx_port.u_buffer.write_pointer;
+      end
+    end
+  end
+
+`ifdef RESET_SKEW
+  // RESET TREE SKEW
+  // core_down and write_live share one reset net, and each fall of core_rst_n reaches them up to one clk_core
+  // period apart, either way round, drawn per port and per reset. The late register keeps its value until its own
+  // arrival and is then forced to its reset value and released. At most one clk_core edge falls in between, and it
+  // sees the late register's old value as it would in the design.
+  realtime skew_max = CORE_PERIOD;
+
+  initial begin
+    real value;
+    if ($value$plusargs("skew_ns=%f", value))
+      skew_max = value * 1ns;
+  end
+
+  int   skewed_resets;
+  int   skew_windows;        // write_live late with a clk_core edge before it arrived
+  logic live_held [PORTS];
+  logic down_held [PORTS];
+
+  for (genvar n = 0; n < PORTS; n++) begin : g_skew
+    initial
+      seed_process($sformatf("%m"), n);
+
+    always @(negedge core_rst_n) begin
+      realtime skew;
+      realtime edge_seen;
+      skew = (int'($urandom_range(0, 19998)) - 9999) * skew_max / 10000;
+      skewed_resets++;
+      live_held[n] = g_port[n].u_tx_port.u_buffer.g_write_pointer_held.write_live;
+      down_held[n] = g_port[n].u_tx_port.u_buffer.core_down;
+      if (skew > 0) begin
+        force g_port[n].u_tx_port.u_buffer.g_write_pointer_held.write_live = live_held[n];
+        edge_seen = -1.0;
+        fork
+          begin
+            @(posedge clk_core);
+            edge_seen = $realtime;
+          end
+        join_none
+        #(skew);
+        disable fork;
+        if (edge_seen >= 0)
+          skew_windows++;
+        force g_port[n].u_tx_port.u_buffer.g_write_pointer_held.write_live = 1'b0;
+        release g_port[n].u_tx_port.u_buffer.g_write_pointer_held.write_live;
+      end else if (skew < 0) begin
+        force g_port[n].u_tx_port.u_buffer.core_down = down_held[n];
+        #(-skew);
+        force g_port[n].u_tx_port.u_buffer.core_down = 1'b1;
+        release g_port[n].u_tx_port.u_buffer.core_down;
+      end
+    end
+  end
+`endif
 
   // TEST
   initial begin
@@ -594,11 +696,20 @@ module stale_word_tb;
       $display("FAIL no port request reached its synchronizer an edge after core_rst_n fell, so no race was tried");
     end
 
-    if (stale_words > 0 || other_failures > 0)
-      $error("%0d stale words, %0d other failures", stale_words, other_failures);
-    $display("stale-word check: %0d ports, %0d resets, %0d races, %0d frames sent, %0d stomped, %0d stale words, %0d other failures, %s",
-             PORTS, resets, races, frames_sent, frames_stomped, stale_words, other_failures,
-             (stale_words == 0 && other_failures == 0) ? "passed" : "failed");
+`ifdef RESET_SKEW
+    $display("reset skew: %0d port resets skewed, %0d with a clk_core edge before write_live's reset arrived",
+             skewed_resets, skew_windows);
+    if (skew_windows == 0) begin
+      other_failures++;
+      $display("FAIL no clk_core edge fell between the two arrivals, so the skew was not tried");
+    end
+`endif
+
+    if (stale_words > 0 || pointer_changes > 0 || other_failures > 0)
+      $error("%0d pointer changes, %0d stale words, %0d other failures", pointer_changes, stale_words, other_failures);
+    $display("stale-word check: %0d ports, %0d resets, %0d races, %0d frames sent, %0d stomped, %0d dropped, %0d pointer changes, %0d stale words, %0d other failures, %s",
+             PORTS, resets, races, frames_sent, frames_stomped, frames_dropped, pointer_changes, stale_words,
+             other_failures, (stale_words == 0 && pointer_changes == 0 && other_failures == 0) ? "passed" : "failed");
     $finish;
   end
 
