@@ -12,10 +12,12 @@ source $::env(FLOW_DIR)/dont_use.tcl
 # Metal2 carries the pin access of every row and is kept the least full, since crowding it slows detailed routing
 # most. The upper layers keep nearly all their tracks. At 0.25 on Metal2, the strips between the die edge and the
 # macro columns, which hold no rows and carry the nets of the west and east pins past the macros, overflowed by one
-# track in three layouts of release 1.2, so Metal2 keeps 0.20.
+# track in three layouts of release 1.2, so Metal2 keeps 0.20. At 0.3 on Metal3, one gcell edge beside the east
+# macro column (x 1886 um, y 425 um) was one track over in a layout of release 1.4, with Metal3 22% used, so
+# Metal3 keeps 0.25.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.20
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
 # ROUTES
