@@ -90,8 +90,8 @@ tx-drop-1.3: tx-drop-release tests/tx_drop_tb.sv $(TX_DROP_MODELS)
 
 # RESET SKEW ON THE NETLIST
 # The stale-word testbench holds parts of the design and runs on the RTL alone, so the netlist takes the skew of
-# core_down and write_live in this testbench, at the flops' RESET_B pins. Its bad case is a skew of 16 ns, over
-# two clk_core periods, which the design does not cover: a write pointer must then change in a core reset.
+# core_down and write_live in this testbench, by holding the late flop's output net. Its bad case is a skew of 24 ns,
+# over three clk_core periods, which the design does not cover: a write pointer must then change in a core reset.
 stale-word-skew-netlist: tests/tx_drop_tb.sv $(TX_DROP_MODELS)
 	@test -f $(TX_DROP_NETLIST) || { echo "$(TX_DROP_NETLIST) is missing"; exit 1; }
 	@echo "netlist: $(TX_DROP_NETLIST), md5 $$(md5sum < $(TX_DROP_NETLIST) | cut -c 1-32)"
@@ -103,10 +103,10 @@ stale-word-skew-netlist-fails: tests/tx_drop_tb.sv $(TX_DROP_MODELS)
 	@test -f $(TX_DROP_NETLIST) || { echo "$(TX_DROP_NETLIST) is missing"; exit 1; }
 	@mkdir -p $(TX_DROP)/netlist-skew-bad
 	@if $(TX_DROP_RUN) --seed 1 -DNETLIST -DRESET_SKEW $(TX_DROP_NETLIST) tests/tx_drop_tb.sv $(TX_DROP_MODELS) \
-	    $(TX_DROP_ARGS) +skew_ns=16 > $(TX_DROP)/netlist-skew-bad/seed-1.log 2>&1; then \
-	  echo "the test passed a skew of 16 ns"; exit 1; fi
+	    $(TX_DROP_ARGS) +skew_ns=24 > $(TX_DROP)/netlist-skew-bad/seed-1.log 2>&1; then \
+	  echo "the test passed a skew of 24 ns"; exit 1; fi
 	@grep -q '^tx-drop check: .*, 0 drop failures, 1 other failures, failed$$' $(TX_DROP)/netlist-skew-bad/seed-1.log \
 	  && grep -q '^POINTER port' $(TX_DROP)/netlist-skew-bad/seed-1.log \
 	  || { tail -20 $(TX_DROP)/netlist-skew-bad/seed-1.log; echo "the test did not fail on the write pointer alone"; exit 1; }
 	@grep -m 2 '^POINTER' $(TX_DROP)/netlist-skew-bad/seed-1.log
-	@echo "the test failed a skew of 16 ns on the write pointer"
+	@echo "the test failed a skew of 24 ns on the write pointer"
