@@ -72,8 +72,11 @@ With ``-DRESET_SKEW``, ``tests/stale_word_tb.sv`` draws for each port and each c
 ``write_live``. The early register takes the reset with ``core_rst_n``. The late one keeps its value until its own
 arrival, and it is then forced to its reset value and released. At most one ``clk_core`` edge falls in between, and
 that edge sees the late register's old value, as it would in the design. The testbench holds the reset controller
-and the transmit ports alone, so ``tests/tx_drop_tb.sv`` carries the same skew for the netlist, where the
-``RESET_B`` pin of the late flop is held high until its arrival.
+and the transmit ports alone, so ``tests/tx_drop_tb.sv`` carries the same skew for the netlist. There the net on
+the late flop's ``Q`` pin, which has no other driver, is held at its value at the fall until the arrival, while the
+flop itself takes the reset. A first run held the flop's ``RESET_B`` pin high instead, but the simulator merges that
+port with the reset tree leaf outside it, so the whole leaf stayed out of reset and the egress that shares the leaf
+of ``core_down`` in port 2 wrote one more word during the reset (seeds 2 and 7 failed on the write pointer).
 
 Both testbenches also check the write pointer directly. It must stand where it was at the fall of the core reset
 for as long as that reset is asserted, and each change prints ``POINTER``. The check runs without skew as well. The
@@ -96,7 +99,7 @@ Results
 ==========================================  ==================  ==================  ======================
 Target                                      1.3 RTL             1.4 RTL             1.4 final netlist
 ==========================================  ==================  ==================  ======================
-``tx-drop`` (8 seeds, 21 drops each)        fails, 8 of 8       passes, 8 of 8      see below
+``tx-drop`` (8 seeds, 21 drops each)        fails, 8 of 8       passes, 8 of 8      passes, 8 of 8
                                             seeds on drops
                                             alone
 Four-state, ``tx_clk`` stopped              fails on 12         passes              see below
@@ -104,7 +107,7 @@ Four-state, ``tx_clk`` stopped              fails on 12         passes          
 ``stale-word`` (no skew)                    not run             passes, 8 of 8      not applicable
 ``stale-word-1.2``                          fails on stale      not applicable      not applicable
                                             words (1.2 RTL)
-``stale-word-skew`` (8 seeds)               fails, 8 of 8       passes, 8 of 8      see below
+``stale-word-skew`` (8 seeds)               fails, 8 of 8       passes, 8 of 8      passes, 8 of 8
                                             seeds on the
                                             write pointer
 ==========================================  ==================  ==================  ======================
@@ -147,9 +150,31 @@ Run (8 seeds)                  Skewed resets   Edge before         Pointer chang
 1.4 RTL of 39660cb             24,024          5,887               0                 0
 =============================  ==============  ==================  ================  ===========
 
-The bad case of the netlist run (``stale-word-skew-netlist-fails``) draws skews of up to 16 ns. Two edges can then
-fall before ``write_live`` takes the reset, and the run fails on the write pointer alone, which shows that the
-``RESET_B`` pins are held as intended.
+The final netlist column is from ``build/flow14c/13_final.v`` (md5 3211aeaace1b8b4d1cfc80c7441d628b) at commit
+437a100, with the testbench holding the ``Q`` nets. Its skew runs gave:
+
+======================  ==============  ==================  ================
+Run (8 seeds)           Skewed resets   Edge before         Pointer changes
+                                        ``write_live``
+======================  ==============  ==================  ================
+``RESET_B`` held        360             86                  2 (seeds 2, 7)
+``Q`` net held          360             86                  0
+======================  ==============  ==================  ================
+
+Each change with ``RESET_B`` held was one word from the egress, in port 2::
+
+  POINTER port 2 at 149902.5 ns: write pointer 2 -> 3 while the core reset is asserted
+
+The bad case of the netlist run (``stale-word-skew-netlist-fails``) drew skews of up to 16 ns, and on the design with
+the synchronizer of ``core_down`` it no longer failed: seed 1 passed with either hold, with 33 skewed resets and no
+pointer change. The clear waits for ``core_down`` through two flops, and in the netlist ``core_down`` takes the reset
+at the pin, because the netlist has no reset tree delay. ``write_live`` must then still be high at the third
+``clk_core`` edge after the fall, 15 to 22.5 ns later, and a skew of 16 ns reaches that edge only when the first edge
+falls within 1 ns of the pin. The bad case now draws skews of up to 24 ns, over three periods, and fails on the
+write pointer alone (seeds 1, 2 and 3 by hand gave 4, 6 and 4 clears to 0, with 0 drop failures)::
+
+  POINTER port 2 at 6757.5 ns: write pointer 14 -> 0 while the core reset is asserted
+  the test failed a skew of 24 ns on the write pointer
 
 The final netlist is run by ``make signoff`` (``tx-drop-netlist``, ``stale-word-skew-netlist`` and the four-state
 check), and the README gives the run.
@@ -185,6 +210,8 @@ Weaknesses and what was not checked
 - The netlist skew runs tried 86 windows, against 5,887 in the RTL runs, since ``tx-drop`` has far fewer core
   resets than the stale-word testbench. The netlist also has no reset tree delay of its own.
 - The skew is modelled for the assertion of the reset only, and for ``core_down`` and ``write_live`` only.
+- In the netlist a late ``core_down`` keeps its old value until its arrival, although the flop would take a 1 from
+  the port request at a ``clk_core`` edge in between. This makes the netlist check stricter than the design needs.
 - The four-state check of a trial layout's placed and final netlists failed on ``scan_out[2]`` and ``scan_out[5]``
   whether ``tx_clk`` ran or not, so it is not caused by the stopped clock. Those chains ended in
   ``g_egress[0].u_egress.read_data[118]`` and ``u_lookup.way_entry[42]``. The synthesized netlist, on which

@@ -354,8 +354,8 @@ module tx_drop_tb;
   // RESET TREE SKEW
   // In each transmit buffer, core_down and write_live take the core reset from one net. Each fall of rst_core_n
   // reaches them up to one clk_core period apart, either way round, drawn per port and per reset. The late one
-  // keeps its value until its own arrival: in the RTL the register itself is forced, in a netlist its RESET_B pin
-  // is held high. The write pointer must stand still from the fall until rst_core_n is released.
+  // keeps its value until its own arrival: in the RTL the register itself is forced, in a netlist the net on its Q
+  // pin. The write pointer must stand still from the fall until rst_core_n is released.
   realtime skew_max = CORE_PERIOD;
 
   initial begin
@@ -414,20 +414,32 @@ module tx_drop_tb;
     end
 
 `ifdef NETLIST
-  `SKEW_PORT(0, dut.\g_tx_port[0].u_tx_port.u_buffer.g_write_pointer_held.write_live$_DFF_PP0_ .RESET_B, 1'b1, 1'b0,
-             dut.\g_tx_port[0].u_tx_port.u_buffer.core_down$_DFF_PP1_ .RESET_B, 1'b1, 1'b0,
+  // The simulator merges a port with the net outside it, so forcing RESET_B held the whole reset tree leaf, other
+  // flops on it included. The Q net has the flop as its only driver, so it is held instead, at its value at the
+  // fall, while the flop itself takes the reset. write_live has D tied high and would keep its 1 at any clk_core
+  // edge in the window. core_down would take 1 from the port request, which the pin sets at once, so holding its
+  // old value past such an edge only makes the check stricter. core_down is a set flop made from a reset flop and
+  // an inverter, so its Q net falls at the reset.
+  `SKEW_PORT(0, dut.\g_tx_port[0].u_tx_port.u_buffer.g_write_pointer_held.write_live$_DFF_PP0_ .Q,
+             dut.\g_tx_port[0].u_tx_port.u_buffer.g_write_pointer_held.write_live$_DFF_PP0_ .Q, 1'b0,
+             dut.\g_tx_port[0].u_tx_port.u_buffer.core_down$_DFF_PP1_ .Q,
+             dut.\g_tx_port[0].u_tx_port.u_buffer.core_down$_DFF_PP1_ .Q, 1'b0,
              {dut.\g_tx_port[0].u_tx_port.u_buffer.write_pointer[3]$_DFFE_PP_ .Q,
               dut.\g_tx_port[0].u_tx_port.u_buffer.write_pointer[2]$_DFFE_PP_ .Q,
               dut.\g_tx_port[0].u_tx_port.u_buffer.write_pointer[1]$_DFFE_PP_ .Q,
               dut.\g_tx_port[0].u_tx_port.u_buffer.write_pointer[0]$_DFFE_PP_ .Q})
-  `SKEW_PORT(1, dut.\g_tx_port[1].u_tx_port.u_buffer.g_write_pointer_held.write_live$_DFF_PP0_ .RESET_B, 1'b1, 1'b0,
-             dut.\g_tx_port[1].u_tx_port.u_buffer.core_down$_DFF_PP1_ .RESET_B, 1'b1, 1'b0,
+  `SKEW_PORT(1, dut.\g_tx_port[1].u_tx_port.u_buffer.g_write_pointer_held.write_live$_DFF_PP0_ .Q,
+             dut.\g_tx_port[1].u_tx_port.u_buffer.g_write_pointer_held.write_live$_DFF_PP0_ .Q, 1'b0,
+             dut.\g_tx_port[1].u_tx_port.u_buffer.core_down$_DFF_PP1_ .Q,
+             dut.\g_tx_port[1].u_tx_port.u_buffer.core_down$_DFF_PP1_ .Q, 1'b0,
              {dut.\g_tx_port[1].u_tx_port.u_buffer.write_pointer[3]$_DFFE_PP_ .Q,
               dut.\g_tx_port[1].u_tx_port.u_buffer.write_pointer[2]$_DFFE_PP_ .Q,
               dut.\g_tx_port[1].u_tx_port.u_buffer.write_pointer[1]$_DFFE_PP_ .Q,
               dut.\g_tx_port[1].u_tx_port.u_buffer.write_pointer[0]$_DFFE_PP_ .Q})
-  `SKEW_PORT(2, dut.\g_tx_port[2].u_tx_port.u_buffer.g_write_pointer_held.write_live$_DFF_PP0_ .RESET_B, 1'b1, 1'b0,
-             dut.\g_tx_port[2].u_tx_port.u_buffer.core_down$_DFF_PP1_ .RESET_B, 1'b1, 1'b0,
+  `SKEW_PORT(2, dut.\g_tx_port[2].u_tx_port.u_buffer.g_write_pointer_held.write_live$_DFF_PP0_ .Q,
+             dut.\g_tx_port[2].u_tx_port.u_buffer.g_write_pointer_held.write_live$_DFF_PP0_ .Q, 1'b0,
+             dut.\g_tx_port[2].u_tx_port.u_buffer.core_down$_DFF_PP1_ .Q,
+             dut.\g_tx_port[2].u_tx_port.u_buffer.core_down$_DFF_PP1_ .Q, 1'b0,
              {dut.\g_tx_port[2].u_tx_port.u_buffer.write_pointer[3]$_DFFE_PP_ .Q,
               dut.\g_tx_port[2].u_tx_port.u_buffer.write_pointer[2]$_DFFE_PP_ .Q,
               dut.\g_tx_port[2].u_tx_port.u_buffer.write_pointer[1]$_DFFE_PP_ .Q,
