@@ -198,7 +198,7 @@ is cleared in release 1.1, and the last column names the check or record that sh
    * - V5
      - A release must sign off from a clean checkout.
      - ``make signoff`` builds 1.0 and then the ECO of 1.1 from the committed files alone.
-     - ``make signoff`` on a clean clone (README, section Release 1.1)
+     - ``make signoff`` on a clean clone (release history, section Release 1.1)
 
 Review of release 1.2
 ---------------------
@@ -349,12 +349,12 @@ of the whole sign-off run of that commit in a clean clone.
      - high
      - A core reset holds the transmit buffers' write pointer, which is cleared from the second ``clk_core`` edge
        after the release. The same test passes 8 of 8 seeds, and the locked testbench, coverage, mutants, the
-       four-state check, stop-restart and the synchronizer check pass. This is a weakness, found by reasoning: the
-       hold rests on two registers cleared by the same reset, ``core_down`` and ``write_live``. If the reset tree
-       reaches ``core_down`` and an edge falls before it reaches ``write_live``, the pointer is cleared at that
-       edge, so a window as wide as the reset tree's skew between those two registers remains. The test models no
-       such skew.
-     - ``make stale-word``, ``make stale-word-1.2`` (run record *Stale word at a core reset*)
+       four-state check, stop-restart and the synchronizer check pass. The hold rested on two registers cleared by the
+       same reset, ``core_down`` and ``write_live``, so a reset tree whose skew between them spans a ``clk_core`` edge
+       left a window as wide as that skew. Fixed in 1.4 (row X2): the clear also waits for ``down_clocked``, a copy
+       of ``core_down`` without the asynchronous set, so the order is held by a ``clk_core`` edge.
+     - ``make stale-word``, ``make stale-word-1.2``; the skew in 1.4 by ``make stale-word-skew`` and
+       ``make stale-word-skew-1.3`` (row X2)
    * - V5
      - The RTL proof against 1.2 at every output while ``rst_core_n`` stays high (claim b) got no answer, and is
        false without a bound on the clocks. The checker takes the clocks as unrelated. With ``tx_clk`` 24 or more
@@ -434,7 +434,7 @@ of the whole sign-off run of that commit in a clean clone.
        configuration alone, and every other density rule passes there. The fill script's own check (no TopMetal2
        shape in the block, the densities of every other layer) stands in for TM2.c at the block, and the
        integration notes give the chip TM2.c, TM2.d and the TopMetal2 filler rules.
-     - ``make signoff`` (both verdicts), ``signoff run signoff/swf_1_3.toml --release`` (README, section Release
+     - ``make signoff`` (both verdicts), ``signoff run signoff/swf_1_3.toml --release`` (release history, section Release
        1.3)
    * - V13
      - Found by reading the RTL during the proof work, in every release: ``request_stages`` of a transmit port
@@ -443,8 +443,90 @@ of the whole sign-off run of that commit in a clean clone.
        to be reset without that clock: the transmit pins are undefined until four ``tx_clk`` edges, three to flush
        ``request_stages`` and one for the output stage to take its reset branch.
      - medium
-     - Not fixed in 1.3, whose layout stays as it is. The locked testbench and the four-state check run ``tx_clk``
-       in reset and pass, so no run shows the case. The plan, the interface note and the integration notes ask for
-       four ``tx_clk`` edges while ``rst_core_n`` is low, or a transmit line that ignores the pins until then. That
-       request is a work-around and not the specification; the fix is an asynchronous reset on both stages.
-     - reading of ``swf_tx_port.sv``; no test
+     - Not fixed in 1.3, whose layout stays as it is. The plan, the interface note and the integration notes of
+       1.3 asked for four ``tx_clk`` edges while ``rst_core_n`` is low, a work-around. Fixed in 1.4 (row X1): the
+       pins are dropped without a ``tx_clk`` edge, and the request is withdrawn.
+     - 1.4: ``make tx-drop`` and ``make tx-drop-1.3`` (row X1)
+
+Review of release 1.4
+---------------------
+
+Release 1.4 fixes rows V13 and V4 of the review of 1.3 in the RTL, and is a new layout of the fixed RTL on the 1.3
+outline, pins, pin shapes and pin order. The findings below come from that work. Layout figures are those of the
+final layout that ``make signoff`` builds from the committed files (README, section Status, gives its commit).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Row V13: with ``tx_clk`` stopped through a core reset, the transmit pins of 1.3 keep whatever they held, and a
+       frame cut by a lost ``tx_clk`` is stomped only once the clock returns. On the 1.3 RTL the directed test and
+       the four-state check fail, and the testbench's resets, errors and clock-stop runs fail on the first core
+       reset or clock stop with a frame in flight.
+     - high
+     - ``rst_core_n`` and the registered lost decision (``tx_lost``) give ``tx_drop_n``, which gates the twelve
+       transmit pins of each port and clears its ``request_stages`` and output stage through a reset synchronizer
+       of its own. The pins are 0 within 4.0 ns with no ``tx_clk`` edge, and the frame in flight is dropped. A
+       ``TX_RESET`` still stomps. The bound is timed in the functional mode: 1.314 ns of slack from ``rst_core_n``
+       and 1.183 ns from ``tx_lost`` at the slow corner. The request for four ``tx_clk`` edges is withdrawn.
+     - ``make tx-drop``, ``make tx-drop-1.3``, ``make xcheck``, the testbench (run record *Testbench for the
+       transmit drop of release 1.4*), ``make reset-paths``, sign-off ``slack``
+   * - X2
+     - Row V4: a reset tree that reaches ``core_down`` before ``write_live`` lets a ``clk_core`` edge in between
+       clear the held write pointer during the core reset. With the reset reaching the two registers up to one
+       ``clk_core`` period apart, the stale-word test finds the window on the 1.3 RTL.
+     - high
+     - The clear also needs ``down_clocked``, a copy of ``core_down`` without the asynchronous set, so the order is
+       held by a ``clk_core`` edge while that skew stays under one period. In the layout the reset reaches
+       ``write_live`` at most 0.505 ns after ``core_down`` at the slow corner (0.244 ns fast), with the 5% derates.
+     - ``make stale-word-skew``, ``make stale-word-skew-1.3``, ``make stale-word``, ``make reset-paths``
+   * - X3
+     - The metal-only change that a release of 1.3 would prefer does not fit: each transmit port needs 12 pin gates
+       at its output buffers, where the spare cells give 3, and spare cells taken at any distance miss the drop
+       bound by up to 4.755 ns.
+     - decision
+     - 1.4 is a new layout of the fixed RTL, held by the frozen check to the 1.3 outline, ports, pins and pin order,
+       with the clock, fill and spare-cell design of 1.3.
+     - ``make eco-study`` (run record *ECO study of release 1.4 on the 1.3 layout*), sign-off ``frozen``
+   * - X4
+     - The drop bound cannot be written in the shift mode. There the specification gives every pin an output budget
+       of 8.0 ns, over its longest bound of 7.5 ns, so no bound to the pins could be met. The first constraints of
+       1.4 (5.0 ns, written as 8.2 ns in the functional mode and 13.0 ns in shift) failed sign-off's ``sdc`` check.
+     - low
+     - The bound is 4.0 ns, written as 7.2 ns with the pins' 3.2 ns output delay, in the functional mode. In the
+       shift mode ``rst_core_n`` is blocked as every reset is, and the lost decision's path has the shift budget.
+       ``rst_core_n`` takes its input delay at the clock edge, so that the bound counts from the pin.
+     - sign-off ``sdc``, ``exceptions``, ``slack``
+   * - X5
+     - The first 1.4 layout failed sign-off's clock slew at the typical corner: a ``sg13g2_buf_2`` of the SRAM launch
+       leaves drove six sinks spread over 497 um with 168 ps (limit 150 ps).
+     - medium
+     - A launch buffer whose loads spread over 150 um is a ``sg13g2_buf_8``.
+     - sign-off ``clocks``
+   * - X6
+     - The drop is asynchronous to ``tx_clk``. At a ``tx_clk`` edge within the bound the MAC can sample any mix of
+       the old values and 0, for example ``txN_start`` high with ``txN_valid`` already low.
+     - low
+     - The interface note says so, and that a frame whose ``txN_valid`` falls without ``txN_end`` must be
+       discarded.
+     - interface note, section Resets and lost clocks
+   * - X7
+     - For a port reset request, ``down_clocked`` delays the clear of the held write pointer by one ``clk_core``
+       edge against 1.3, and the RTL proof against 1.3 cuts the pointers, so it does not show that delay harmless.
+     - low
+     - The hold lasts at least three edges after the request, so the clear still falls inside it, and the later
+       zero can only reach the read side later. The testbench, stop-restart and the stale-word test pass.
+     - the testbench, ``make stop-restart``, ``make stale-word``
+   * - X8
+     - If ``tx_clk`` returns just as the lost decision is registered, the pins can be dropped for about one core
+       cycle after the clock has returned.
+     - low
+     - Allowed by the interface note, since the decision stands. The testbench accepts a drop up to four core
+       cycles after the return. No run showed the case.
+     - the testbench (``watch_lost_drop``)

@@ -75,24 +75,56 @@ A clock monitor holds a toggle register on the port clock and a synchronizer on 
 sets ``clock lost`` once 16 core cycles pass without a toggle, and clears it at the first toggle
 seen. The toggle register takes only the chip reset, never the reset that it triggers.
 
-The transmit output stage (``txN_*`` registers and the frame-open flag) is the one place that is
-reset synchronously, because an asynchronous clear would cut an open frame with no end. The reset
-request asserts at any point of the ``tx_clk`` period, so three more stages on the free ``tx_clk``
-pass it on just after an edge. The first stage may go metastable and feeds only the second. Once
-the second is low, the unpacker no longer sees the buffer. No frame starts then, and a frame that
-is still open underruns and is stomped with one byte that carries ``txN_end`` and ``txN_error``.
-The third stage resets the whole transmit domain one edge later, the buffer's read side and the
-byte index by their clear pins and the output stage at the next edge. A request that cleared the
-buffer in the setup window of an edge could otherwise leave ``txN_end`` set without
-``txN_error``, because the output flops would sample the buffer before and after the clear.
+A transmit port has two ways into reset. A ``TX_RESET`` request passes its port reset synchronizer on the free
+``tx_clk`` and then three more stages (``request_stages``), so that it acts just after an edge. The first stage may
+go metastable and feeds only the second. Once the second is low, the unpacker no longer sees the buffer. No frame
+starts then, and a frame that is still open underruns and is stomped with one byte that carries ``txN_end`` and
+``txN_error``. The third stage resets the whole transmit domain one edge later, the buffer's read side and the byte
+index by their clear pins and the output stage at the next edge. A request that cleared the buffer in the setup
+window of an edge could otherwise leave ``txN_end`` set without ``txN_error``, because the output flops would sample
+the buffer before and after the clear.
 
-``rst_core_n`` and a lost ``tx_clk`` also clear the buffer's write side at once. The zero pointer
-crosses to the read side through two flops while the request passes the first two stages, so it
-arrives at the edge at which the unpacker stops reading, one edge ahead of the read side's own
-clear, and no stale word is read. The stomp therefore comes at the second ``tx_clk`` edge after
-the edge that samples the request whatever set it, and the interface note gives the edges. On
-release the second stage ends the hold-off one edge before the third releases the domain, while
-the buffer's read side is still clear.
+``rst_core_n`` and a lost ``tx_clk`` drop the frame instead, with no ``tx_clk`` edge. The reset controller registers
+the tx_clk monitor's lost decision (``tx_lost``) and gives ``tx_drop_n``, the pin ANDed with the inverted decision.
+In each transmit port ``tx_drop_n`` does three things:
+
+- it gates the twelve transmit pins, so that they are 0 within the interface note's bound of 4.0 ns, on a path that
+  the functional constraints time,
+- it clears ``request_stages``, and through them the whole transmit domain, through a reset synchronizer of its own
+  (``u_drop_sync``) that asserts at once and releases two free ``tx_clk`` edges after the request ends,
+- it clears the output stage through the same synchronizer, so that the pins stay 0 after the gate opens and until
+  the domain leaves reset, whether ``tx_clk`` runs or not.
+
+The gate opens when ``rst_core_n`` rises or the decision clears, while the synchronizer still holds the output stage
+clear. A drop therefore has to last as long as the synchronizer's clear and the output stage's clear-to-output,
+about 2 ns, which every drop far exceeds (at least 60 ns for the pin and several core cycles for a lost clock). In
+the shift mode ``rst_core_n`` is blocked, as every reset is, while the transmit pins follow the scan data in
+``tx_lost``. Nothing outside samples them then. The bound is not written in that mode: the specification's output
+budget of 8.0 ns on every pin there exceeds the longest bound that it allows (7.5 ns), so a bound to the pins could
+not be met there by any layout. The path is timed with the shift budget instead.
+
+A core reset holds the write pointer of each transmit buffer as it stands, and the pointer is cleared from the second
+``clk_core`` edge after the release, while the transmit domain is still in reset. A zero taken one ``tx_clk`` edge
+ahead of the port reset request would let the unpacker read a word that it has already sent. The hold rests on two
+registers that the core reset clears, ``core_down`` (set, which holds the pointer) and ``write_live`` (cleared, which
+stops the clear). In 1.3 a reset tree that reached ``core_down`` first left a window at the next ``clk_core`` edge,
+in which the pointer was cleared during the reset. In 1.4 the clear also needs ``core_down`` through a synchronizer
+without reset (``u_down_sync``, two flops on ``clk_core``), so every path from the reset to the clear is ordered by
+``clk_core`` edges:
+
+- The reset tree sets ``core_down`` at any time. The synchronizer passes it on at the second edge after that, and
+  ``write_live`` must be clear by then: the reset must reach ``write_live`` less than two ``clk_core`` periods
+  (15 ns, less the setup time of the pointer flops) after ``core_down``.
+- The port reset request, set at once by the pin, sets ``core_down`` at the first edge after the pin falls, and the
+  clear could come two edges later: the reset must reach ``write_live`` less than three periods after the pin falls.
+- A reset that reaches ``write_live`` first opens no window.
+
+In the final layout the reset's fall reaches ``write_live`` at most 0.5 ns after ``core_down`` at the slow corner,
+with the 5% derates, and at most 1.9 ns after the output of the core reset synchronizer, which the pin clears at
+once (``make reset-paths``). Both orders hold with more than 10 ns to spare. The first stage of the synchronizer may
+go metastable and feeds only the second. For a port reset request the synchronizer delays the clear by two
+``clk_core`` edges against 1.3, to the third edge after ``core_down`` rises. The hold lasts at least that long, so the
+clear still falls inside it.
 
 The request lines from the AXI4-Lite slave to the core are also cleared synchronously, at the
 third ``clk_cfg`` edge after ``rst_cfg_n`` asserts. The core samples them as synchronous signals,
@@ -102,21 +134,22 @@ flops, because the first can go metastable. The rest of the slave is cleared at 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-- ``rst_core_n``: 8 ``clk_core`` cycles (60 ns). Two cycles reach the core through its reset
-  synchronizer and two more the slave through its copy on ``clk_cfg``. The port domains are
-  reset asynchronously, except the transmit output stage. It is cleared through
-  ``request_stages``, which has no reset, so the transmit pins are defined only from the fourth
-  ``tx_clk`` edge of the reset. This departs from the statement of work, which asks every domain to
-  assert its reset asynchronously and a port whose clock stops to be reset without that clock; the
-  request for four ``tx_clk`` edges in the interface note is a work-around, and the departure is
-  open in release 1.3 (review row V13).
+- ``rst_core_n``: 8 ``clk_core`` cycles (60 ns). Every register that it clears is cleared asynchronously, the transmit
+  pins within 4.0 ns. The length is set by the handshakes that must pass while it is low: two ``clk_core`` cycles
+  reach the core through its reset synchronizer and two more the slave's request lines through its copy on
+  ``clk_cfg`` (two ``clk_cfg`` cycles, four ``clk_core`` cycles), and the port reset requests, set at once by the pin,
+  are held by the core reset until its release. No port clock needs an edge during the reset.
 - ``rst_cfg_n``: 4 ``clk_cfg`` cycles (60 ns). The request lines are cleared at the third edge,
   within that length, and the synchronizer releases the slave two edges after the reset ends.
+- A lost clock and a register request last as long as the clock is lost or the bit is set. A ``TX_RESET`` acts at the
+  third free ``tx_clk`` edge after its sampling edge, so a bit that is set for less than four ``tx_clk`` periods may
+  end before it acts. The port still resets, because the request is held in the stages, and it leaves reset five
+  edges after the request ends.
 
 What a reset of one domain does alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``rst_core_n`` alone: all frames in flight are lost, open transmit frames are stomped, the
+- ``rst_core_n`` alone: all frames in flight are lost, open transmit frames are dropped, the
   table, counters and registers behind the core return to their reset values. The slave holds
   off new accesses behind the core and ends an outstanding one with ``SLVERR``.
 - ``rst_cfg_n`` alone: the slave drops its state. An access in progress gets no response, and
@@ -124,7 +157,8 @@ What a reset of one domain does alone
   touched.
 - A receive port reset: the frame being received is dropped if it was being stored and ends
   with an error word if it was cutting through, so its copies are stomped or discarded.
-- The transmit reset: frames being sent are stomped, words granted to the line egresses are taken
+- The transmit reset: frames being sent are stomped (``TX_RESET``) or dropped (a lost ``tx_clk``), words granted to
+  the line egresses are taken
   and discarded until the reset ends, and stored frames in the line class buffers are discarded.
 
 Units
@@ -515,6 +549,15 @@ clocks). ``make rtl-proof-1.2`` proves the RTL equal to that of 1.2 register by 
 buffers' write pointers, and at the outputs of a transmit port from a reset in which ``tx_clk`` gives four edges,
 with ``tx_clk`` at most twice as fast as ``clk_core`` (run record *RTL proof of release 1.3 against 1.2*).
 
+Release 1.4 changes the RTL for two findings of the review of 1.3 (rows V13 and V4). A fall of ``rst_core_n`` and the
+lost decision for ``tx_clk`` drop the transmit ports without a ``tx_clk`` edge (section Resets, and the interface
+note, section Resets and lost clocks), and the stale-word hold waits for ``core_down`` through a synchronizer. Each
+is shown by a directed test that fails on the 1.3 RTL (run record *Transmit reset tests for release 1.4*), and the
+testbench changed only where the specification did (run record *Testbench for the transmit drop of release 1.4*).
+``make rtl-proof-1.3`` proves the RTL equal to that of 1.3 register by register outside the 37 changed registers,
+with ``rst_core_n`` high and ``tx_lost`` low (run record *RTL proof of release 1.4 against 1.3*). The change adds 13
+flops and a gate at each of the 36 transmit pins, and synthesis gives 28,720 cells, 151 more than for 1.3.
+
 Sizing
 ------
 
@@ -647,6 +690,15 @@ the scan chains.
 
 Release
 -------
+
+Release 1.4 is a new layout of the 1.4 RTL on the outline, pins, pin shapes and pin order of 1.3, with the clock,
+fill and spare-cell design of 1.3. A metal-only change of 1.3 was studied first and does not fit: each transmit port
+needs 12 pin gates at its output buffers, where its spare cells give 3, and spare cells taken at any distance miss
+the drop bound by up to 4.755 ns (run record *ECO study of release 1.4 on the 1.3 layout*). ``make signoff`` builds it
+with ``signoff/swf_1_4.toml``, its release configuration, beside ``signoff/swf_1_4_density.toml``, which runs the
+density rules on the same layout with TM2.c as its one pending row. The release configuration holds ports, pins, pin
+order and outline to the 1.3 final layout, which ``make release RELEASE=1.3`` builds from its release commit, and
+keeps the three goals of 1.3.
 
 Release 1.3 is a new layout of the 1.2 design with the stale word fixed, skew met over every clock sink and the GDS
 filled to the kit's density rules, built by ``make signoff`` with ``signoff/swf_1_3.toml``, its release
