@@ -7,67 +7,87 @@ TopMetal2 is left free for the chip's grid. These notes give what the chip must 
 and registers are in the interface note (Saraburi-SWF interface), and the clocks, floorplan and budgets in the plan
 (Saraburi-SWF plan).
 
-These notes describe release 1.3, a new layout of the 1.2 design with skew held over every clock sink, the
-transmit buffers' stale word fixed and the GDS filled (plan, section Release). It drops in for 1.2 at the chip. It is
-signed off: the release run of its release configuration (``swf_1_3``) passed on the layout built in a clean clone
-of c47e65b. The kit's density rules run in a configuration of their own (``swf_1_3_density``) on the same filled
-GDS, where every rule passes but TM2.c, the chip's TopMetal2 rule (see Fill).
-Figures of the block come from the final layout ``release_1_3`` of commit 540c323 (``make handoff`` on
-``build/flow``, final database md5 ``67aadc5a910b3b68e90498e07e67966d``, final DEF md5
-``4a0859645a07b0f5eeb90244e4e2db1c``), from the whole sign-off run of the same layout in a clean clone of 540c323
-(configuration ``swf_1_3``, called the clean sign-off run below), and from the run record "Timing views at three
-corners". The clean clone rebuilt the same final DEF. The views of 1.2 compared here are those that ``make
-handoff`` writes in the export of its release commit (``make release RELEASE=1.2``). Each figure names its run.
+These notes describe release 1.4, a new layout of a changed design on the outline, pins, pin shapes and pin order of
+1.3. It drops in for 1.3 at the chip. A fall of ``rst_core_n`` and a lost ``tx_clk`` now drop the transmit frame
+in flight, with every transmit pin at 0 within 4.0 ns and no ``tx_clk`` edge (interface note, section Resets and
+lost clocks, and plan, section Resets). The release configuration of sign-off is ``swf_1_4``. The kit's density rules
+run in a configuration of their own (``swf_1_4_density``) on the same filled GDS, where TM2.c is the chip's
+TopMetal2 rule (see Fill). The sign-off verdicts and the commit they come from are in the README, section Status.
 
-Changes in release 1.3
+Figures of the block come from the final layout of 1.4, which ``make signoff`` builds from the committed files
+(``make handoff`` on ``build/flow``, final DEF md5
+``d5eb72e6e5388315198b53c04b2b99b9``, final database md5 ``60dff39a8540442153348bfcaf030edf``, filled GDS md5
+``7de183d3bbb97b479160b9ea4825aade``) and from the checks that ``make handoff`` ran on its views. The views of 1.3
+compared here are those that ``make handoff`` writes in the export of its release commit c47e65b (``make release
+RELEASE=1.3 RELEASE_RUN=handoff``), whose final DEF is that of the signed-off 1.3 layout. No figure of a sign-off
+run of 1.4 is quoted in these notes.
+
+Changes in release 1.4
 ----------------------
 
-- The outline, the signal and supply pins, their shapes and their order are those of 1.2. The sign-off's frozen
-  check holds ports, pins, pin order and outline to the 1.2 layout, and it passed in the clean sign-off run. The
-  pin list is equal to that of 1.2 byte for byte, and the abstract differs only in the antenna figures of 86 pins.
-- The SDC files hold the same clocks, budgets, exceptions, boundary and derates as in 1.2. Only the registers named
-  by ``-reference_pin`` differ, because the layout's mean clock arrival moved (see Constraints).
-- The GDS is filled on Activ, Metal1 to Metal5 and TopMetal1, in the block's top cell (see Fill). TopMetal2 holds
-  nothing, and the chip must fill it.
-- The function at the pins is that of 1.2 while ``rst_core_n`` stays high. After a core reset the transmit
-  buffers no longer hand a stale word to the line: the write pointer is held through the reset and cleared from
-  the second ``clk_core`` edge after the release (interface note, section Resets and lost clocks). Each transmit
-  buffer gains one flop, ``write_live``. The RTL is proved equal to that of 1.2 register by register outside the
-  27 changed flops, and at the outputs of a transmit port from reset (see Open items).
-- Skew is held within 0.6 ns over every clock sink, the ten SRAM clock pins included (see Clocks and resets). In
-  1.2 the SRAMs led the registers by 0.78 ns at the slow corner. The minimum clock-tree path of ``clk_core`` in the
-  models rose accordingly.
-- The block draws 35.6 mW on the sign-off workload at the typical corner (35.5 mW in 1.2, ``power`` of the clean
-  sign-off run). It holds 36,750 placed standard cells without fill and spare cells (36,349 in 1.2), the count of
-  ``make cell-classes`` on ``release_1_3``.
-- The GDS, the netlist, the three timing models and the three SPEF files are new. The models were compared with
-  the block at every budgeted port and corner (see Timing model), and the chip must be timed again with them.
-- In the slow model ``clk_core`` presents 34.0 fF (29.7 fF in 1.2) and ``host_in_tdata[28]`` 4.8 fF (3.1 fF).
-  Every other input is within 1.1 fF of 1.2 (``release_1_3``).
-- The scan chains were stitched again. They hold 9,424 flops (the three ``write_live`` flops are new), 1,178 to a
-  chain, with five lockup latches as in 1.2 (see Scan).
-- The 368 spare cells stay, in the same mix and in groups placed by the same rules, outside the scan chains.
+- The outline, the signal and supply pins, their shapes and their order are those of 1.3. The release
+  configuration's frozen check holds ports, pins, pin order and outline to the final layout of 1.3. The pin list
+  is equal to that of 1.3 byte for byte, and the abstract differs only in the antenna figures of 79 pins.
+- At the fall of ``rst_core_n`` and at the registered lost decision of ``tx_clk`` (``u_reset_ctrl.tx_lost``), every
+  transmit pin goes to 0 within 4.0 ns without a ``tx_clk`` edge, and the frame in flight is dropped without
+  ``txN_end``. In 1.3 the frame was stomped at a ``tx_clk`` edge. ``TX_RESET`` still stomps. The request of 1.3 for
+  four ``tx_clk`` edges during a core reset is withdrawn (see Clocks and resets).
+- The transmit pins are gated by the drop request ``tx_drop_n``, so the timing models gain arcs from ``rst_core_n``
+  and from ``clk_core`` to the 36 transmit pins (see Timing model). The functional SDC gains two bounds of 7.2 ns
+  for the drop, and ``rst_core_n`` takes its input delay at the clock edge (see Constraints).
+- The stale-word hold of each transmit buffer waits for ``core_down`` through a two-flop synchronizer
+  (``u_down_sync``), so the clear of the write pointer is ordered by ``clk_core`` edges and no longer depends on the
+  skew of the reset tree between two flops.
+- The design gains 13 flops: ``tx_lost``, the two stages of ``u_drop_sync`` in each transmit port and the two of
+  ``u_down_sync`` in each transmit buffer. The 36 flops of the transmit output stages are renamed (``data_q``,
+  ``valid_q``, ``start_q``, ``end_q`` and ``error_q`` in place of ``tx_data`` to ``tx_error``). With ``rst_core_n``
+  high, ``tx_lost`` low and the drop synchronizers released, the RTL is proved equal to that of 1.3 register by
+  register outside the 37 changed registers (run record "RTL proof of release 1.4 against 1.3").
+- Two settings of the flow changed. Where the registers that launch into the SRAM inputs spread over more than
+  150 um on one clock leaf, their launch buffers are ``sg13g2_buf_8`` in place of ``sg13g2_buf_2``, because a
+  ``buf_2`` left 168 ps of clock slew on a 500 um leaf against sign-off's 150 ps. Global routing keeps 0.25 of the
+  Metal3 tracks in place of 0.3, because one edge beside the east macro column overflowed by one track.
+- The final DEF holds 36,458 placed standard cells besides fill and the spare cells (36,750 in 1.3).
+- The GDS, the netlist, the three timing models and the three SPEF files are new. The models were compared with the
+  block at every budgeted port and corner (see Timing model), and the chip must be timed again with them.
+- In the slow model ``clk_core`` presents 34.1 fF (34.0 fF in 1.3) and ``scan_mode`` 5.7 fF (3.4 fF), whose pin
+  now drives two tree buffers in place of one. ``host_in_tdata[28]`` presents 3.2 fF (4.8 fF) and
+  ``host_in_tdata[27]`` 3.1 fF (4.4 fF). These four move alike in the typical and fast models, and every other input
+  is within 0.7 fF of 1.3 in each model.
+- The scan chains were stitched again. They hold 9,437 flops, 1,179 or 1,180 to a chain, with five lockup latches as
+  in 1.3 (see Scan).
+- The 368 spare cells stay in the same mix, in 23 groups placed by the same rules, outside the scan chains. Thirteen
+  groups sit at the transmit ports and ten in tiles whose cells the port groups leave out of reach (14 and 9 in
+  1.3).
 
-The views against those of 1.2:
+The views against those of 1.3:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Release 1.3 against 1.2
+     - Release 1.4 against 1.3
    * - ``swf_pins.txt``
      - equal
    * - ``swf_top.lef``
-     - antenna figures new on 86 pins (see Antennas), and the outline, pin shapes, pin order, supply straps and
+     - antenna figures new on 79 pins (see Antennas), and the outline, pin shapes, pin order, supply straps and
        obstructions equal
-   * - ``swf_func.sdc``, ``swf_shift.sdc``
-     - equal but for the reference registers of the port delays
+   * - ``swf_func.sdc``
+     - the reference registers of the port delays, ``rst_core_n``'s input delay at the ``clk_core`` edge without a
+       reference register, and two new bounds of 7.2 ns from ``rst_core_n`` and from ``u_reset_ctrl.tx_lost`` to
+       the transmit pins. Clocks, budgets, other exceptions, boundary and derates are equal
+   * - ``swf_shift.sdc``
+     - equal but for the reference register of the port delays
    * - ``swf_top_slow.lib``, ``swf_top_typ.lib``, ``swf_top_fast.lib``
-     - the same pins, directions and kinds of arc in each corner, with the same related pins, and new delays,
-       constraints, clock-tree paths and pin loads
+     - the same pins and directions in each corner. Each of the 36 transmit pins gains a combinational arc from
+       ``rst_core_n`` (positive unate) and a rising-edge arc from ``clk_core``. Every other arc has the kind and
+       related pin of 1.3, with new delays, constraints, clock-tree paths and pin loads
    * - ``swf_top.gds``
-     - new, with metal and active fill
-   * - ``swf_top.v``, SPEF files
+     - new, with metal and active fill on the same layers as in 1.3
+   * - ``swf_top.v``
+     - new, with 13 more flops (9,483 with the 46 spare flops), the transmit output stage renamed and the chains
+       stitched again
+   * - SPEF files
      - new
 
 Hand-off views
@@ -142,7 +162,15 @@ The port delays count from the mean clock arrival at the block's registers. In t
 ``-reference_pin`` on the clock pin of the register nearest that mean at both corners. Both files keep the block's
 own boundary (``sg13g2_buf_4`` as driver, 20 fF of load) and its 5% on-chip variation derate.
 
-The budgets are those of 1.1 and 1.2. Because they count from the block's mean clock arrival, which moved with the new
+The functional file bounds the transmit drop with two lines, from ``rst_core_n`` and from the register
+``u_reset_ctrl.tx_lost`` to each of the 36 transmit pins, both with ``-ignore_clock_latency``. The interface note
+allows 4.0 ns to the pins. The timer takes the pins' output delay of 3.2 ns from a bound that ends at a port, so the
+bound is written as 7.2 ns. ``rst_core_n`` takes its input delay of 0 at the ``clk_core`` edge, with no
+``-reference_pin``, so that its bound counts from the pin. In 1.3 it counted from the registers' mean clock arrival
+like the other asynchronous inputs. The shift file holds no drop bound, because ``rst_core_n`` is blocked in the
+shift mode and the path from ``tx_lost`` to the pins is timed with the shift budget of 8.0 ns.
+
+The budgets are those of 1.1 to 1.3. Because they count from the block's mean clock arrival, which moved with the new
 clock trees (see Clocks and resets), the chip sees the same budgets against a different arrival, and the new models
 carry the difference.
 
@@ -206,8 +234,6 @@ block.
 The chip's grid must cross the straps on TopMetal2 and join them through TopVia2. The block uses Metal1 to
 TopMetal1 itself, and the abstract blocks these layers over the whole die, so no chip wire may enter the block on
 them except at its pins. The specification allows 3% static drop on each rail for the chip and the block together.
-The block dropped at most 0.14% (1.65 mV on ``VSS``, 1.12 mV on ``VDD``) when fed at every TopMetal1 pin, at the
-35.6 mW of the workload (``ir`` of the clean sign-off run), so the chip's grid has almost all of the allowance.
 
 Antennas
 --------
@@ -223,18 +249,20 @@ Almost every input meets a single buffer near its pin, and no input net reaches 
 area of 200 times the gate area on a net that reaches less than 0.16 um2 of diffusion (rules Ant.b and Ant.g), and
 20 times the gate area of vias (Ant.d). The smallest gate area on an input is 0.1807 um2, which allows 36.1 um2.
 The block's own wire on the input nets is at most 6.3 um2 (``clk_cfg``), except on ``clk_core``, whose pin reaches
-its first gates (2.40 um2) through 15.2 um2 of metal and keeps 465 um2 in hand. The tightest input is
-``host_in_tdata[27]``, where 32.6 um2 are left. In 1.2 it was ``cfg_wdata[22]``, with 33.0 um2. These figures were
-summed from the final DEF of ``release_1_3`` by the hand-off's antenna script, and the abstract in the hand-off
-folder carries them. ``make handoff`` sums them again from the DEF and compares them with the abstract pin by pin.
+its first gates (2.40 um2) through 15.2 um2 of metal and keeps 465 um2 in hand. The tightest inputs are
+``cfg_wdata[28]`` and ``cfg_wdata[31]``, where 33.6 um2 are left. In 1.3 it was ``host_in_tdata[27]``, with
+32.6 um2. These figures were summed from the final DEF of the 1.4 layout by the hand-off's antenna script, and the
+abstract in the hand-off folder carries them. ``make handoff`` sums them again from the DEF and compares them with
+the abstract pin by pin.
 
-The rule for the chip is therefore that an input net of the block may carry at most 32.5 um2 of metal, summed over
-all layers, before a diffusion of 0.16 um2 or more joins it. That is about 160 um of minimum-width wire on Metal2 to
-Metal5. A longer net needs a diode (``sg13g2_antennanp``, 2.0 um2 of diffusion) next to the block's pin, or its driver
-joined on a layer no higher than the block's pin. The kit's antenna deck counts a driver anywhere on the net, even
-one that only a higher metal joins, so it passes some nets that break this rule, and the chip's own check must not
-rest on it alone. Every output pin has its driver's diffusion (at least 0.71 um2), so nets driven by the block need
-nothing beyond the chip's usual rules.
+The rule for the chip is therefore that an input net of the block may carry at most 33.5 um2 of metal, summed over
+all layers, before a diffusion of 0.16 um2 or more joins it. That is about 165 um of minimum-width wire on Metal2 to
+Metal5. The rule of 1.3 was 32.5 um2, so a chip that meets it also meets this one. A longer net needs a diode
+(``sg13g2_antennanp``, 2.0 um2 of diffusion) next to the block's pin, or its driver joined on a layer no higher than
+the block's pin. The kit's antenna deck counts a driver anywhere on the net, even one that only a higher metal joins,
+so it passes some nets that break this rule, and the chip's own check must not rest on it alone. Every output pin
+has its driver's diffusion (at least 0.71 um2), so nets driven by the block need nothing beyond the chip's usual
+rules.
 
 Clocks and resets
 -----------------
@@ -248,37 +276,34 @@ Clocks and resets
      - Mean insertion, fast (ns)
    * - ``clk_core``
      - 7.5 ns
-     - 1.293 (1.319)
-     - 0.566 (0.577)
+     - 1.284 (1.293)
+     - 0.560 (0.566)
    * - ``clk_cfg``
      - 15.0 ns
-     - 1.547 (1.474)
-     - 0.669 (0.637)
+     - 1.602 (1.547)
+     - 0.695 (0.669)
    * - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
      - 7.999 ns
-     - 1.064, 0.927, 0.861 (0.899, 0.813, 0.862)
-     - 0.459, 0.399, 0.370 (0.394, 0.352, 0.367)
+     - 0.945, 0.860, 0.820 (1.064, 0.927, 0.861)
+     - 0.408, 0.370, 0.355 (0.459, 0.399, 0.370)
    * - ``tx_clk``
      - 7.999 ns
-     - 0.768 (0.801)
-     - 0.328 (0.343)
+     - 0.785 (0.768)
+     - 0.337 (0.328)
    * - ``clk_test`` (shift, on ``clk_core``)
      - 20.0 ns
-     - 1.365 (1.332)
-     - 0.594 (0.580)
+     - 1.342 (1.365)
+     - 0.583 (0.594)
 
-Insertion is the mean clock arrival at the block's registers from its pin (``release_1_3``, with the figures of the
-1.2 hand-off in parentheses). It is the arrival that the port budgets count from. The hand-off measures it in its
+Insertion is the mean clock arrival at the block's registers from its pin (1.4 layout, with the figures of the 1.3
+hand-off in parentheses). It is the arrival that the port budgets count from. The hand-off measures it in its
 constraint session, which reads the final database without parasitics, so wire delay is left out of these figures.
-On extracted wires the clock report places every ``clk_core`` sink 1.705 to 2.196 ns after the pin at the slow
-corner and 0.793 to 1.027 ns at the fast corner (``release_1_3``), a skew of 0.491 and 0.234 ns. The timing models
-hold the extracted delays in their arcs.
+The timing models hold the extracted delays in their arcs. The skew over every sink on extracted wires is not part
+of the hand-off, and the clock report (``make clock-report``) gives it.
 
-The ``clk_core`` tree clocks the ten SRAMs from a branch of its own, slightly ahead of the registers (1.705 to
-1.818 ns at the slow corner on extracted wires, 0.793 to 0.897 ns at the fast corner, ``release_1_3``), and these
-pins count in the skew above. In 1.2 the branch led by up to 0.89 ns. The minimum clock-tree path of ``clk_core``
-in the slow model is 1.57 ns (1.09 ns in 1.2) and the maximum 2.06 ns (1.97 ns), at an ideal input edge, and
-0.68 ns (0.50 ns) and 0.90 ns (0.90 ns) in the fast model.
+The ``clk_core`` tree clocks the ten SRAMs from a branch of its own, slightly ahead of the registers, and these pins
+count in the skew. The minimum clock-tree path of ``clk_core`` in the slow model is 1.48 ns (1.57 ns in 1.3) and the
+maximum 2.03 ns (2.06 ns), at an ideal input edge, and 0.66 ns (0.68 ns) and 0.90 ns (0.90 ns) in the fast model.
 
 - ``clk_cfg`` is ``clk_core`` divided by two. Both must come from one source with their rising edges aligned at the
   block's pins, because the block times them as synchronous clocks and balances its two trees to each other.
@@ -288,13 +313,11 @@ in the slow model is 1.57 ns (1.09 ns in 1.2) and the maximum 2.06 ns (1.97 ns),
   return.
 - ``rst_core_n`` and ``rst_cfg_n`` assert asynchronously at any time, with or without clocks, and are released
   inside the block through synchronizers. ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and
-  ``rst_cfg_n`` for 4 ``clk_cfg`` cycles (60 ns each), with the clocks running. ``tx_clk`` must give at least four
-  edges while ``rst_core_n`` is low, because the transmit output stage is cleared through three stages without a
-  reset. Without them the transmit pins hold their power-up values until the fourth ``tx_clk`` edge. This request
-  is a work-around for a departure from the statement of work, which asks every domain to assert its reset
-  asynchronously and a port whose clock stops to be reset without that clock: the transmit output stage and
-  ``request_stages`` have no reset (review row V13, not fixed in 1.3). After ``rst_core_n`` the address table takes
-  256 core cycles to clear, during which frames are flooded.
+  ``rst_cfg_n`` for 4 ``clk_cfg`` cycles (60 ns each), with ``clk_core`` and ``clk_cfg`` running. No port clock needs
+  an edge during a reset. The transmit pins are 0 within 4.0 ns of the fall of ``rst_core_n``, whether ``tx_clk``
+  runs or not, and a frame in flight is dropped. It ends with ``txN_valid`` low and no ``txN_end``, and the MAC
+  must discard it. After ``rst_core_n`` the address table takes 256 core cycles to clear, during which frames are
+  flooded.
 - ``cycle_start`` is asynchronous and enters through a two-stage synchronizer on ``clk_core``. A pulse must be high
   for at least two core cycles.
 
@@ -310,16 +333,18 @@ transmit tree through two register bits:
 #. Clear ``TX_STOP`` to restart. The gate opens, ``TX_STOPPED`` falls and frames start again.
 
 The stop request, the idle check and the clock monitor run on the ungated ``tx_clk``. If the chip stops ``tx_clk``
-itself, the block takes it as a lost clock after 16 core cycles and resets the transmit domain. A frame that was
-leaving is then ended with ``txN_end`` and ``txN_error`` once the clock returns.
+itself, the block takes it as a lost clock after 16 core cycles and resets the transmit domain. The transmit pins
+are then 0 within 4.0 ns of the ``clk_core`` edge that registers the decision, about 150 ns after the last
+``tx_clk`` edge, and a frame that was leaving is dropped without ``txN_end``. In release 1.3 it was stomped once the
+clock returned.
 
 Scan
 ----
 
 In the shift mode ``scan_mode`` and ``scan_en`` are high, and the test clock enters on ``clk_core`` at up to 50 MHz.
-A test-clock mux at each other clock root selects it, every synchronized reset is held off, and all 132 clock gates
-are held open. Every functional flop is a mux-D scan flop, in eight chains from ``scan_in[k]`` to ``scan_out[k]``,
-each with a buffer at both ports. The 46 spare flops are not in the chains.
+A test-clock mux at each other clock root selects it, every synchronized reset is held off, ``rst_core_n`` is
+blocked, and all 132 clock gates are held open. Every functional flop is a mux-D scan flop, in eight chains from
+``scan_in[k]`` to ``scan_out[k]``, each with a buffer at both ports. The 46 spare flops are not in the chains.
 
 .. list-table::
    :header-rows: 1
@@ -327,23 +352,29 @@ each with a buffer at both ports. The 46 spare flops are not in the chains.
    * - Chains
      - Flops per chain
      - Lockup latches
-   * - 0 to 5
-     - 1,178
+   * - 0, 2 and 5
+     - 1,179
+     - none
+   * - 1, 3 and 4
+     - 1,180
      - none
    * - 6
-     - 1,178
+     - 1,180
      - 3
    * - 7
-     - 1,178
+     - 1,180
      - 2
 
-The chains hold 9,424 flops in all, with five lockup latches, as in 1.2 (scan chain report of ``release_1_3``).
-Chain 6 ends on a flop of ``rx_clk1`` and chain 7 on one of ``tx_clk``, so each ``scan_out`` pin is timed from the
-same clock as in 1.2. A lockup latch stands where a chain crosses from one clock tree to another. The chains end on no synchronizer's first
+The chains hold 9,437 flops in all, with five lockup latches as in 1.3 (scan chain report of the 1.4 layout). In 1.3
+they held 9,424 flops, 1,178 to a chain. The 13 new flops are ``u_reset_ctrl.tx_lost``, the two stages of
+``u_drop_sync`` in each transmit port and the two of ``u_down_sync`` in each transmit buffer. Chain 6 ends on a flop
+of ``rx_clk1`` and chain 7 on one of ``tx_clk``, so each ``scan_out`` pin is timed from the same clock as in 1.3. A
+lockup latch stands where a chain crosses from one clock tree to another. The chains end on no synchronizer's first
 stage.
 
-In the functional mode both scan controls must be tied low. ``scan_in`` is then idle, while ``scan_out`` follows
-the last flop of each chain and toggles with it. Nothing outside may sample it.
+In the shift mode the transmit pins follow the scan data of the output stages and of ``tx_lost``, and nothing
+outside may sample them. In the functional mode both scan controls must be tied low. ``scan_in`` is then idle, while
+``scan_out`` follows the last flop of each chain and toggles with it. Nothing outside may sample it.
 
 Timing model
 ------------
@@ -354,7 +385,8 @@ SRAM views at the fast corner are characterized at -55 C, the cells at -40 C.
 
 Each model was checked in a top that holds the block alone, against the block's netlist and parasitics at the same
 corner, at all 277 budgeted ports, for setup and hold and for a rising and a falling edge apart. Every difference
-must stay within 5 ps (run record "Timing views at three corners", ``release_1_3``):
+must stay within 5 ps (view check of ``make handoff`` on the 1.4 layout, with the method of the run record
+"Timing views at three corners"):
 
 .. list-table::
    :header-rows: 1
@@ -363,18 +395,29 @@ must stay within 5 ps (run record "Timing views at three corners", ``release_1_3
      - Largest difference, setup (ps)
      - Largest difference, hold (ps)
    * - slow
-     - -3.3 (``cfg_awready``)
-     - -2.5 (``cfg_rresp[0]``)
+     - -3.2 (``cfg_awready``)
+     - -1.8 (``host_out_tdata[20]``)
    * - typ
-     - -1.8 (``cfg_awaddr[5]``)
-     - -1.1 (``cfg_rresp[0]``)
+     - -1.3 (``scan_out[2]``)
+     - -1.2 (``tx1_data[4]``)
    * - fast
-     - -1.1 (``cfg_awaddr[4]``)
+     - -0.9 (``cfg_awaddr[7]``)
      - -0.9 (``cfg_rresp[0]``)
 
 A positive difference means the model shows more slack than the block. No difference is positive by more than
-0.1 ps. In 1.2 the largest were -3.4 ps (slow), -1.1 ps (typ) and -1.1 ps (fast). ``make handoff-fails`` and
-``make handoff-antenna-fails`` were run on the 1.3 views, and every check failed on its bad case. Known limits:
+0.1 ps. In 1.3 the largest were -3.3 ps (slow), -1.8 ps (typ) and -1.1 ps (fast).
+
+Every transmit pin (``txN_data``, ``txN_valid``, ``txN_start``, ``txN_end``, ``txN_error``) has two arcs that 1.3
+did not have. A combinational arc from ``rst_core_n`` carries the drop from the pin, and in the slow model its fall
+reaches at most 2.26 ns at 23.4 fF of load (``tx2_data[4]``). A clock arc from ``clk_core`` carries the drop from
+``tx_lost`` and holds that register's clock insertion. The 4.0 ns bound of the lost decision counts from the clock
+pin of ``tx_lost``, a register inside the block, and the model cannot carry it. With the model and the block's
+constraints that path falls under the 7.5 ns bound of the crossing from ``clk_core`` to ``tx_clk``, and the view
+check leaves the drop bound from ``tx_lost`` out on both sides for this reason. The chip should bound both drop arcs
+to the transmit pins, or treat them as asynchronous to ``tx_clk``, since the MAC may sample either value at a
+``tx_clk`` edge that falls within the bound.
+
+Known limits:
 
 - The models hold plain delays. The block's own figures include a derate of 0.95 on early and 1.05 on late delays,
   and the chip must apply the same derate to the block's arcs to reproduce them.
@@ -393,8 +436,9 @@ Fill
 ----
 
 The GDS carries metal and active fill in ``swf_top`` itself, on the kit's filler datatype of each layer, and none in
-the database, the DEF or the abstract. With it every density rule of the kit passes on the block but TM2.c (run
-record "Metal and active fill of the final GDS"). The global densities are:
+the database, the DEF or the abstract. The fill script's own check finds the kit's densities met on every layer
+that it fills, and TopMetal2 holds nothing, so TM2.c fails on the block alone (run record "Metal and active fill of
+the final GDS"). The densities of the 1.4 layout are:
 
 .. list-table::
    :header-rows: 1
@@ -403,56 +447,53 @@ record "Metal and active fill of the final GDS"). The global densities are:
      - Global density (%)
      - Lowest 800 um window (%)
    * - Activ
-     - 35.4
-     - 34.4
+     - 35.45
+     - 34.33
    * - Metal1 to Metal5
-     - 39.8 to 44.8
-     - 27.8 to 40.4
+     - 39.91 to 44.47
+     - 28.04 to 40.09
    * - TopMetal1
-     - 46.2
-     - 45.7
+     - 46.16
+     - 45.72
    * - TopMetal2
      - 0
      - 0
 
-These figures were measured by the fill script on the 1.2 layout, whose free area is that of 1.3. On 1.3 the
-density rules run in a sign-off configuration of their own (``swf_1_3_density``) on the same final DEF and filled GDS
-as the release configuration; every rule passes there but TM2.c, which is pending as the chip's rule. The release
-configuration (``swf_1_3``) runs the rest of the deck and LVS on the filled GDS, so the fill is checked for spacing
-and shorts in the release run.
+These figures were measured by the fill script on the 1.4 layout. The density rules run in a sign-off
+configuration of their own (``swf_1_4_density``) on the same final DEF and filled GDS as the release configuration,
+and TM2.c is pending there as the chip's rule. The release configuration (``swf_1_4``) runs the rest of the deck and
+LVS on the filled GDS, so the fill is checked for spacing and shorts in the release run.
 
 The chip must fill TopMetal2 over the block, because the block leaves that layer to the chip's grid. Over the whole
 chip TopMetal2 must reach 25% to 70% (TM2.c, TM2.d), with fill tiles 5 to 10 um wide, 3 um apart and 3 um from
 TopMetal2 wires (TM2Fil.a, TM2Fil.a1, TM2Fil.b, TM2Fil.c). The chip must not add fill inside the block on any other
 layer, since the block's own fill already meets the rules there and the abstract blocks those layers.
 
-Activ fill lies only outside every cell outline, and Activ meets its global minimum by 0.43 points. Fill keeps
-2.0 um from clock nets and 0.6 um from other signal wires. The timing figures of these notes and the timing
-models come from an extraction without the fill. Measured on the 1.3 layout by ``make fill-timing``, with the
-fill's capacitance estimated on every routed signal net from the extraction rules and counted as grounded, the
-worst setup slack falls from 0.453 to 0.347 ns (functional mode, slow corner) and the worst hold slack is 0.080 ns
-in place of 0.066 ns (shift mode, fast corner), so the block keeps positive slack in both modes at every corner
-(run records "Metal and active fill of the final GDS", section Timing, and "Timing effect of the fill on release
-1.3"). The chip should allow about 0.11 ns of setup for the fill on paths into the SRAMs' enables, which the
-models do not show.
+Activ fill lies only outside every cell outline, and Activ meets its global minimum of 35% by 0.45 points. Fill
+keeps 2.0 um from clock nets and 0.6 um from other signal wires. The timing figures of these notes and the timing
+models come from an extraction without the fill. The fill's effect on timing was measured on the 1.3 layout by
+``make fill-timing``, with the fill's capacitance estimated on every routed signal net from the extraction rules
+and counted as grounded. There the worst setup slack fell by 106 ps in the functional mode at the slow corner, and hold
+slack moved by -15 to +14 ps (run records "Metal and active fill of the final GDS", section Timing, and "Timing
+effect of the fill on release 1.3"). It has not been measured on the 1.4 layout. The chip should allow about
+0.11 ns of setup for the fill on paths into the SRAMs' enables, which the models do not show.
 
 Open items
 ----------
 
-- TopMetal2 density (TM2.c) fails on the block alone, and the chip must fill that layer (see Fill). It is the one
-  open item of the density configuration ``swf_1_3_density``. The release configuration ``swf_1_3``, which holds
-  what the block owns, passes its release run (README, section Release 1.3).
-- The proof that the 1.3 RTL equals the 1.2 RTL at the outputs from reset, while ``rst_core_n`` stays high, is
-  made on one transmit port on one clock with ticks and carried to the whole design by an argument that no tool
-  checks. It assumes a reset with four ``tx_clk`` edges and at most two ``tx_clk`` rises in a ``clk_core`` period,
-  which the chip's clocks meet by far. With ``tx_clk`` about 24 times faster than ``clk_core`` the claim is false.
-- The stale-word fix rests on two flops cleared by ``rst_core_n``. If the reset reaches them on either side of a
-  ``clk_core`` edge, a window as wide as the reset tree's skew between them remains.
+- TopMetal2 density (TM2.c) fails on the block alone, and the chip must fill that layer (see Fill). It is pending
+  as the chip's rule in the density configuration ``swf_1_4_density``. The release configuration ``swf_1_4`` holds
+  what the block owns.
+- The drop bound of 4.0 ns is timed in the functional mode only. In the shift mode ``rst_core_n`` is blocked, and
+  the path from ``tx_lost`` to the transmit pins has the shift budget of 8.0 ns.
+- The timing models cannot carry the drop bound from ``tx_lost`` (see Timing model). The chip must bound the drop
+  arcs itself or treat them as asynchronous to ``tx_clk``.
+- The RTL proof against 1.3 holds ``rst_core_n`` high, ``tx_lost`` low and the drop synchronizers released, so it
+  says nothing about the drop itself, nor about the next state of the 37 registers that it cuts. The drop and the
+  new order of the stale-word clear are checked by simulation (run record "Transmit reset tests for release 1.4").
 - The fill's effect on timing is an estimate on the 1.3 layout from the extraction rules' tables with the fill
-  grounded, not an extraction of the filled layout; via landing pads and cell pins are left out of it.
-- The clean sign-off run passed 29 checks, among them ``frozen``, ``antenna``, ``slack`` (0.453 ns of setup and
-  0.066 ns of hold slack), ``clocks`` and ``goals`` (37,118 placed cells, spare cells included, and a
-  ``clock_skew_ns`` of 0.372 ns). Its design rule check treats the SRAMs as black boxes.
+  grounded, not an extraction of the filled layout. Via landing pads and cell pins are left out of it.
+- Sign-off's design rule check treats the SRAMs as black boxes.
 - The chip's antenna check must use the areas in the abstract, or a deck that does not count a driver joined above
   the block's pin.
 - No capture mode is constrained. Capture with ``scan_en`` low runs at the functional clocks and was not timed.
