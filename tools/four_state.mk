@@ -26,7 +26,7 @@ xcheck-placed: $(BASE)/8_detail_place.v $(XCHECK_BENCH)
 
 # TX_CLK STOPPED
 # The same resets with tx_clk never toggling. The transmit pins must come out of the reset known without any edge.
-.PHONY: xcheck-rtl-stopped xcheck-netlist-stopped xcheck-stopped-1.3
+.PHONY: xcheck-rtl-stopped xcheck-netlist-stopped xcheck-stopped-1.3 xcheck-release-1.3
 
 xcheck: xcheck-rtl-stopped xcheck-netlist-stopped
 
@@ -41,9 +41,13 @@ XCHECK_RELEASE_COMMIT := c47e65b
 XCHECK_RELEASE := build/release-$(XCHECK_RELEASE_COMMIT)
 XCHECK_TX_OUTPUTS := 12
 
-xcheck-stopped-1.3: $(XCHECK_BENCH)
+# The export is a target of its own, because make expands the whole recipe, and its file list, before the first line
+# runs.
+xcheck-release-1.3:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) release-export RELEASE=1.3 \
 	  RELEASE_COMMIT=$(XCHECK_RELEASE_COMMIT)
+
+xcheck-stopped-1.3: xcheck-release-1.3 $(XCHECK_BENCH)
 	@mkdir -p $(XCHECK)
 	@if $(XCHECK_RUN) $(XCHECK_RELEASE)/rtl/swf_pkg.sv \
 	    $(filter-out %/swf_pkg.sv,$(sort $(wildcard $(XCHECK_RELEASE)/rtl/swf_*.sv))) $(XCHECK_MODELS) \

@@ -84,7 +84,7 @@ stale-word-1.2: stale-word-release $(STALE_WORD_FILES)
 STALE_WORD_SKEW_COMMIT := c47e65b
 STALE_WORD_SKEW_RELEASE := build/release-$(STALE_WORD_SKEW_COMMIT)
 
-.PHONY: stale-word-skew stale-word-skew-1.3
+.PHONY: stale-word-skew stale-word-skew-1.3 stale-word-skew-release
 
 stale-word-skew: $(RTL) $(STALE_WORD_FILES)
 	$(call stale_word_seeds,rtl-skew,$(RTL),-DRESET_SKEW)
@@ -102,9 +102,13 @@ stale-word-skew: $(RTL) $(STALE_WORD_FILES)
 	echo "stale-word-skew on the rtl: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-stale-word-skew-1.3: $(STALE_WORD_FILES)
+# The export is a target of its own, because make expands the whole recipe, and its file list, before the first line
+# runs.
+stale-word-skew-release:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) release-export RELEASE=1.3 \
 	  RELEASE_COMMIT=$(STALE_WORD_SKEW_COMMIT)
+
+stale-word-skew-1.3: stale-word-skew-release $(STALE_WORD_FILES)
 	@test -f $(STALE_WORD_SKEW_RELEASE)/rtl/swf_tx_port.sv || { echo "$(STALE_WORD_SKEW_RELEASE)/rtl holds no transmit port"; exit 1; }
 	$(call stale_word_seeds,release-1.3-skew,$(STALE_WORD_SKEW_RELEASE)/rtl/swf_pkg.sv $(sort $(wildcard $(STALE_WORD_SKEW_RELEASE)/rtl/swf_*.sv)),-DRESET_SKEW)
 	@moved=0; clean=0; broken=0; \
