@@ -686,8 +686,12 @@ def read_constraints(path, netlist):
         unbounded = kind == "false" or "-ignore_clock_latency" in found or "-datapath_only" in found
         if not unbounded:
             return
-        constraints.false_from.update(objects(sources, "port:"))
-        constraints.false_to.update(objects(targets, "port:"))
+        # Only a bound on one side makes a port asynchronous or idle. A bound between named points (the transmit
+        # drop, from rst_core_n and tx_lost to the transmit pins) leaves every other path of its ports timed.
+        if not targets.strip():
+            constraints.false_from.update(objects(sources, "port:"))
+        if not sources.strip():
+            constraints.false_to.update(objects(targets, "port:"))
         if kind == "false" and "-hold" in found and "-setup" not in found:
             return
         source_clocks = objects(sources, "clock:")
@@ -743,6 +747,8 @@ def read_constraints(path, netlist):
         "set_false_path": set_false_path,
         "set_max_delay": set_max_delay,
         "set_clock_groups": set_clock_groups,
+        "get_cells": lambda *arguments: as_list("cell:" + name for argument in arguments if not argument.startswith("-")
+                                                for name in interpreter.splitlist(argument)),
         "get_name": named,
         "get_full_name": named,
         "at_mean_arrival": lambda clock: as_list(["-clock", clock]),
@@ -761,7 +767,7 @@ def read_constraints(path, netlist):
 
     for command, function in commands.items():
         interpreter.createcommand(command, guarded(function))
-    for command in ("get_pins", "get_cells", "get_nets", "all_registers", "set_disable_timing", "set_multicycle_path",
+    for command in ("get_pins", "get_nets", "all_registers", "set_disable_timing", "set_multicycle_path",
                     "set_min_delay", "set_sense", "set_clock_sense", "set_input_transition"):
         interpreter.eval(f"proc {command} args {{ error \"{command} is not read by this check\" }}")
     # A sourced file is taken to hold procedures (the sign-off ones here), and the two that return arrival
