@@ -6,8 +6,10 @@ Resets and lost clocks). In cells, each transmit port needs a reset synchronizer
 with ``scan_mode``), the clear pins of ``request_stages`` and the 18 output-stage flops moved from their tie cells to
 the synchronizer, 12 pin gates (register AND ``tx_drop_n``) at the output buffers, and one flop (``down_clocked``)
 and one AND at the write side of its buffer. Shared are ``u_reset_ctrl.tx_lost`` and the gate that makes
-``tx_drop_n``. Synthesis of the 1.4 RTL (``build/flow14/1_synth.v``) gives the same cells: ten new flops (two
-synchronizer stages and ``down_clocked`` per port, and ``tx_lost``) and one two-input gate per transmit pin.
+``tx_drop_n``. Synthesis of that RTL gives the same cells: ten new flops (two synchronizer stages and
+``down_clocked`` per port, and ``tx_lost``) and one two-input gate per transmit pin. The released 1.4 RTL waits for
+``core_down`` through two flops (``u_down_sync``) in place of ``down_clocked``, one more flop a port, which needs
+one more spare flop at each write side and changes nothing below.
 
 We checked whether this fix maps onto the spare cells of the routed 1.3 layout, and how the drop path would time.
 

@@ -79,3 +79,35 @@ swf_1_3_density,setup_slack_ns,0.453104
 swf_1_3_density,synth_cells,28569
 swf_1_3_density,timed_endpoints,44941
 swf_1_3_density,wire_length_um,3.67242e+06
+swf_1_4,bench_cut_through_ns,140
+swf_1_4,bench_decision_cycles,18
+swf_1_4,bench_recovery_ns,613
+swf_1_4,cell_area_um2,862754
+swf_1_4,core_area_um2,3.58094e+06
+swf_1_4,die_area_um2,3.64225e+06
+swf_1_4,excepted_endpoints,2518
+swf_1_4,exceptions,16
+swf_1_4,hold_slack_ns,0.052862
+swf_1_4,max_delays_ns,14.7
+swf_1_4,period_ns,7.5
+swf_1_4,power_mw,35.3901
+swf_1_4,setup_slack_ns,0.411371
+swf_1_4,synth_cells,28720
+swf_1_4,timed_endpoints,45057
+swf_1_4,wire_length_um,3.73729e+06
+swf_1_4_density,bench_cut_through_ns,140
+swf_1_4_density,bench_decision_cycles,18
+swf_1_4_density,bench_recovery_ns,613
+swf_1_4_density,cell_area_um2,862754
+swf_1_4_density,core_area_um2,3.58094e+06
+swf_1_4_density,die_area_um2,3.64225e+06
+swf_1_4_density,excepted_endpoints,2518
+swf_1_4_density,exceptions,16
+swf_1_4_density,hold_slack_ns,0.052862
+swf_1_4_density,max_delays_ns,14.7
+swf_1_4_density,period_ns,7.5
+swf_1_4_density,power_mw,35.3901
+swf_1_4_density,setup_slack_ns,0.411371
+swf_1_4_density,synth_cells,28720
+swf_1_4_density,timed_endpoints,45057
+swf_1_4_density,wire_length_um,3.73729e+06

@@ -1,10 +1,10 @@
 Timing views at three corners
 =============================
 
-The timing models of layout release_1_3 (``swf_top_slow.lib``, ``swf_top_typ.lib`` and ``swf_top_fast.lib``) were
+The timing models of layout release_1_4 (``swf_top_slow.lib``, ``swf_top_typ.lib`` and ``swf_top_fast.lib``) were
 compared with the block's own netlist at each model's corner. The views were handed off from ``build/flow``, whose
-``13_final.odb`` has the md5 sum ``67aadc5a910b3b68e90498e07e67966d``. This record is written by
-``scripts/views_record.py`` with ``make views-record RUN=release_1_3 BUILD=build/flow``, from the table that ``make
+``13_final.odb`` has the md5 sum ``60dff39a8540442153348bfcaf030edf``. This record is written by
+``scripts/views_record.py`` with ``make views-record RUN=release_1_4 BUILD=build/flow``, from the table that ``make
 handoff`` left in ``build/flow/handoff-work/views_table.txt``.
 
 Comparison
@@ -33,10 +33,7 @@ Bound
 The slow-corner check that came before had no bound. It failed only on a pin missing from a view or a port timed on
 one side, and printed the largest difference of each group for the reader to judge. We set the bound to 5 ps on
 every port, check and edge. On route_4 and route_12 the slow model differed from the block by at most 3 ps at the
-budgeted ports, and here no difference at any corner is larger than 3.3 ps. We have not traced what remains.
-
-A model of the wrong corner moves every port by far more on its worst edge, at least 53 ps (``scan_in[1]``, see Bad
-cases), so the bound lies well between the two.
+budgeted ports, and here no difference at any corner is larger than 3.2 ps. We have not traced what remains.
 
 Results
 -------
@@ -46,30 +43,30 @@ The largest difference in ps of each interface at each corner, over 277 budgeted
 ================================  =====  ==========  =========  =========  ========  ==========  =========
 Interface                         Ports  slow setup  slow hold  typ setup  typ hold  fast setup  fast hold
 ================================  =====  ==========  =========  =========  ========  ==========  =========
-receive line port 0               12     +0.0        +0.0       +0.1       -0.1      -0.1        +0.1
-receive line port 1               12     -0.1        +0.1       +0.1       +0.0      +0.1        +0.0
-receive line port 2               12     +0.1        +0.0       +0.1       +0.1      +0.0        -0.1
-transmit line port 0              12     -0.8        -0.1       -0.5       -0.4      -0.5        +0.1
-transmit line port 1              12     -0.9        -0.9       -0.5       -0.3      -0.5        -0.7
-transmit line port 2              12     -0.9        -0.4       -0.5       -0.1      -0.5        -0.4
-host in                           40     -0.4        -0.6       -0.6       -0.2      -0.4        -0.6
-host out                          40     -0.9        -1.4       -0.7       -0.4      -0.5        -0.7
-control port (``cfg_``)           106    -3.3        -2.5       -1.8       -1.1      -1.1        -0.9
-``cycle_start``                   1      +0.0        -          +0.0       -         +0.0        -
-resets                            2      +0.0        -          +0.0       -         +0.0        -
-scan (``scan_in``, ``scan_out``)  16     -1.1        -          -0.9       -         -0.8        -
+receive line port 0               12     -0.1        +0.1       +0.0       -0.1      -0.1        -0.1
+receive line port 1               12     -0.1        -0.1       -0.1       +0.0      -0.1        -0.1
+receive line port 2               12     -0.1        +0.0       +0.1       -0.1      +0.0        -0.1
+transmit line port 0              12     -0.8        -1.6       -0.7       -1.1      -0.5        +0.1
+transmit line port 1              12     -0.7        -1.6       -0.4       -1.2      -0.4        -0.9
+transmit line port 2              12     -0.8        -1.6       -0.4       -1.1      -0.6        -0.9
+host in                           40     -0.6        -0.2       -0.6       -0.2      -0.4        -0.3
+host out                          40     -1.0        -1.8       -0.7       -0.4      -0.6        -0.7
+control port (``cfg_``)           106    -3.2        -1.6       -0.8       -1.1      -0.9        -0.9
+``cycle_start``                   1      +0.1        -          +0.1       -         +0.0        -
+resets                            2      -0.5        -          -0.3       -         -0.2        -
+scan (``scan_in``, ``scan_out``)  16     -1.3        -          -1.3       -         -0.8        -
 ================================  =====  ==========  =========  =========  ========  ==========  =========
 
 A dash stands where no path is timed, as for hold at the inputs and outputs under ``set_false_path -hold``. The
 largest of each corner, in ps:
 
-======  =====  =================  ====  ================
+======  =====  =================  ====  ======================
 Corner  Setup  Port               Hold  Port
-======  =====  =================  ====  ================
-slow    -3.3   ``cfg_awready``    -2.5  ``cfg_rresp[0]``
-typ     -1.8   ``cfg_awaddr[5]``  -1.1  ``cfg_rresp[0]``
-fast    -1.1   ``cfg_awaddr[4]``  -0.9  ``cfg_rresp[0]``
-======  =====  =================  ====  ================
+======  =====  =================  ====  ======================
+slow    -3.2   ``cfg_awready``    -1.8  ``host_out_tdata[20]``
+typ     -1.3   ``scan_out[2]``    -1.2  ``tx1_data[4]``
+fast    -0.9   ``cfg_awaddr[7]``  -0.9  ``tx1_data[0]``
+======  =====  =================  ====  ======================
 
 The block's nets of 5 budgeted inputs have no load, so neither side times them (``cfg_araddr[0]``,
 ``cfg_araddr[1]``, ``cfg_awaddr[0]``, ``cfg_awaddr[1]``, ``host_in_tkeep[0]``). The check lets them pass only
@@ -78,28 +75,20 @@ because it finds no load.
 Bad cases
 ---------
 
-``make handoff-fails`` gives the check two faulty sets of views. With ``tx0_valid`` taken off the abstract it stops
-with ``FAIL pins: tx0_valid is not in both the abstract and the model``. With the fast model copied in as
-``swf_top_slow.lib`` under the slow library's name, so that only the timing can tell, 1,042 of the 1,048 timed
-checks (port, edge, setup or hold) are over the bound. The interface that moves least is ``cycle_start``, by -174.3
-ps at ``cycle_start``. The first lines of the log::
-
-    FAIL timing: cfg_araddr[10] setup rise differs by +0.8788 ns, over the bound of 0.005
-    FAIL timing: cfg_araddr[10] setup fall differs by +1.0422 ns, over the bound of 0.005
-    FAIL timing: cfg_araddr[10] hold rise differs by +0.3767 ns, over the bound of 0.005
+``make handoff-fails`` has not run on this layout since its hand-off, so no bad case is recorded.
 
 Before and after
 ----------------
 
 =======================  ===================================  ===================
-Item                     Before (route_12, runs/handoff.rst)  After (release_1_3)
+Item                     Before (route_12, runs/handoff.rst)  After (release_1_4)
 =======================  ===================================  ===================
 Corners at every port    slow                                 slow, typ, fast
 Typical and fast models  two ports, on route_4                every budgeted port
 Edges                    worst of rise and fall               rise and fall apart
 Bound                    none                                 5 ps
-Bounded ports            +2.084 and -2.232 ns                 at most 1.1 ps
-Other budgeted ports     at most 3 ps                         at most 3.3 ps
+Bounded ports            +2.084 and -2.232 ns                 at most 1.3 ps
+Other budgeted ports     at most 3 ps                         at most 3.2 ps
 =======================  ===================================  ===================
 
 The bounded ports are ``scan_in``, ``scan_out``, the resets and ``cycle_start``. Before, they differed by about the
