@@ -351,8 +351,8 @@ of the whole sign-off run of that commit in a clean clone.
        after the release. The same test passes 8 of 8 seeds, and the locked testbench, coverage, mutants, the
        four-state check, stop-restart and the synchronizer check pass. The hold rested on two registers cleared by the
        same reset, ``core_down`` and ``write_live``, so a reset tree whose skew between them spans a ``clk_core`` edge
-       left a window as wide as that skew. Fixed in 1.4 (row X2): the clear also waits for ``down_clocked``, a copy
-       of ``core_down`` without the asynchronous set, so the order is held by a ``clk_core`` edge.
+       left a window as wide as that skew. Fixed in 1.4 (row X2): the clear also waits for ``core_down`` through a
+       synchronizer without reset, so the order is held by ``clk_core`` edges.
      - ``make stale-word``, ``make stale-word-1.2``; the skew in 1.4 by ``make stale-word-skew`` and
        ``make stale-word-skew-1.3`` (row X2)
    * - V5
@@ -452,8 +452,8 @@ Review of release 1.4
 ---------------------
 
 Release 1.4 fixes rows V13 and V4 of the review of 1.3 in the RTL, and is a new layout of the fixed RTL on the 1.3
-outline, pins, pin shapes and pin order. The findings below come from that work. Layout figures are those of the
-final layout that ``make signoff`` builds from the committed files (README, section Status, gives its commit).
+outline, pins, pin shapes and pin order. The findings below come from that work. Layout and sign-off figures are
+those of ``make signoff`` on a clean clone of e20ba33.
 
 .. list-table::
    :header-rows: 1
@@ -473,8 +473,8 @@ final layout that ``make signoff`` builds from the committed files (README, sect
      - ``rst_core_n`` and the registered lost decision (``tx_lost``) give ``tx_drop_n``, which gates the twelve
        transmit pins of each port and clears its ``request_stages`` and output stage through a reset synchronizer
        of its own. The pins are 0 within 4.0 ns with no ``tx_clk`` edge, and the frame in flight is dropped. A
-       ``TX_RESET`` still stomps. The bound is timed in the functional mode: 1.314 ns of slack from ``rst_core_n``
-       and 1.183 ns from ``tx_lost`` at the slow corner. The request for four ``tx_clk`` edges is withdrawn.
+       ``TX_RESET`` still stomps. The bound is timed in the functional mode: 1.423 ns of slack from ``rst_core_n``
+       (sign-off) and 1.899 ns from ``tx_lost`` (``make reset-paths``) at the slow corner. The request for four ``tx_clk`` edges is withdrawn.
      - ``make tx-drop``, ``make tx-drop-1.3``, ``make xcheck``, the testbench (run record *Testbench for the
        transmit drop of release 1.4*), ``make reset-paths``, sign-off ``slack``
    * - X2
@@ -482,9 +482,11 @@ final layout that ``make signoff`` builds from the committed files (README, sect
        clear the held write pointer during the core reset. With the reset reaching the two registers up to one
        ``clk_core`` period apart, the stale-word test finds the window on the 1.3 RTL.
      - high
-     - The clear also needs ``down_clocked``, a copy of ``core_down`` without the asynchronous set, so the order is
-       held by a ``clk_core`` edge while that skew stays under one period. In the layout the reset reaches
-       ``write_live`` at most 0.505 ns after ``core_down`` at the slow corner (0.244 ns fast), with the 5% derates.
+     - The clear also needs ``core_down`` through a synchronizer without reset (``u_down_sync``), so the order is
+       held by ``clk_core`` edges while the reset reaches ``write_live`` within two periods of ``core_down`` and three
+       of the pin. A first version with one flop (``down_clocked``) failed one seed of eight, with a model reset tree
+       of 7.9 ns and 7.4 ns of skew, since the port request sets ``core_down`` at the first edge after the pin falls. In the layout the reset reaches
+       ``write_live`` at most 0.511 ns after ``core_down`` at the slow corner (0.241 ns fast), with the 5% derates.
      - ``make stale-word-skew``, ``make stale-word-skew-1.3``, ``make stale-word``, ``make reset-paths``
    * - X3
      - The metal-only change that a release of 1.3 would prefer does not fit: each transmit port needs 12 pin gates
@@ -517,11 +519,11 @@ final layout that ``make signoff`` builds from the committed files (README, sect
        discarded.
      - interface note, section Resets and lost clocks
    * - X7
-     - For a port reset request, ``down_clocked`` delays the clear of the held write pointer by one ``clk_core``
-       edge against 1.3, and the RTL proof against 1.3 cuts the pointers, so it does not show that delay harmless.
+     - For a port reset request, ``u_down_sync`` delays the clear of the held write pointer by two ``clk_core``
+       edges against 1.3, and the RTL proof against 1.3 cuts the pointers, so it does not show that delay harmless.
      - low
-     - The hold lasts at least three edges after the request, so the clear still falls inside it, and the later
-       zero can only reach the read side later. The testbench, stop-restart and the stale-word test pass.
+     - The hold lasts at least three edges after the request, so the clear, at the third, still falls inside it,
+       and the later zero can only reach the read side later. The testbench, stop-restart and the stale-word test pass.
      - the testbench, ``make stop-restart``, ``make stale-word``
    * - X8
      - If ``tx_clk`` returns just as the lost decision is registered, the pins can be dropped for about one core

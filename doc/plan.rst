@@ -119,7 +119,7 @@ without reset (``u_down_sync``, two flops on ``clk_core``), so every path from t
   clear could come two edges later: the reset must reach ``write_live`` less than three periods after the pin falls.
 - A reset that reaches ``write_live`` first opens no window.
 
-In the final layout the reset's fall reaches ``write_live`` at most 0.5 ns after ``core_down`` at the slow corner,
+In the final layout the reset's fall reaches ``write_live`` at most 0.51 ns after ``core_down`` at the slow corner,
 with the 5% derates, and at most 1.9 ns after the output of the core reset synchronizer, which the pin clears at
 once (``make reset-paths``). Both orders hold with more than 10 ns to spare. The first stage of the synchronizer may
 go metastable and feeds only the second. For a port reset request the synchronizer delays the clear by two

@@ -35,3 +35,7 @@ synth_buffers_ties,2026-12-24,uncommitted,final,1.207,0.000,clk_core,0.074,0,0,-
 ties_density_60,2026-12-24,uncommitted,final,1.177,0.000,clk_core,0.088,0,0,880322,51
 ties_density_65,2026-12-24,uncommitted,final,0.830,0.000,clk_core,0.093,0,0,875047,50
 release_1_2,2026-12-24,c8b47f4,final,1.072,0.000,clk_core,0.084,0,0,852028,50
+layout_1_4_a,2026-12-24,9b4adbc,final,0.714,0.000,clk_test,0.072,0,0,-,50
+layout_1_4_b,2026-12-24,c6ef5f7,final,0.833,0.000,clk_core,0.087,0,0,-,50
+layout_1_4_c,2026-12-24,39660cb,global route,-,-,-,-,1,-,-,-
+release_1_4,2026-12-24,e20ba33,final,0.654,0.000,clk_core,0.097,0,0,862754,50

@@ -1,6 +1,47 @@
 Whole sign-off on the routed layout
 ===================================
 
+Release 1.4
+-----------
+
+``SIGNOFF_ARGS=--record make signoff`` on a clean clone of e20ba33 (a fresh build folder, with the lock in place)
+built the layout from the committed files (final DEF md5 ``d5eb72e6e5388315198b53c04b2b99b9``, filled GDS md5
+``7de183d3bbb97b479160b9ea4825aade``), built release 1.3 from c47e65b as the start of the frozen check, ran both
+configurations of 1.4 with ``--record`` and every project step, and ended::
+
+    make signoff: 11 passed, 0 failed, 1 open (open: signoff-density)
+    release: SIGNOFF PASS swf_1_4: 30 passed; not applicable: rebuilt, levels, faults, record
+    density: SIGNOFF OPEN swf_1_4_density (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+Its steps: layout 213 s, release 1.3 458 s, release configuration 2,361 s, density configuration 816 s, scan shift
+41 s, four-state check 1 s, clock report 168 s, stop-restart 121 s, synchronizer check 6 s, stale-word tests 104 s,
+transmit drop test 47 s, RTL proof against 1.3 16 s, 72 minutes in all. The density configuration's one open item
+is TM2.c, tried again in this release::
+
+    OPEN  drc          3 of 4 items passed, 841 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1349.52, 674.73) in swf_top [open: tool: ...]
+
+In the same clone, ``signoff run signoff/swf_1_4.toml --release --out build/signoff-release-1.4`` ended::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 175 s
+    PASS  lvs          10 of 10 items passed, 580 s
+    PASS  drc          3 of 3 items passed, 615 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS swf_1_4: 31 passed; not applicable: rebuilt, levels, faults
+
+Two clean runs before it did not pass. One at 437a100 was stopped after its layout, once the skewed stale-word test
+was found to hold a whole reset tree leaf on the netlist. One at 4b59e36 gave the same verdicts in both
+configurations and failed its synchronizer check, which could not read the ``get_cells`` of the new drop bound::
+
+    FAIL sync-stages          5 s
+        ERROR constraints/swf_func.sdc: get_cells is not read by this check
+    make signoff: 10 passed, 1 failed, 1 open (failed: sync-stages) (open: signoff-density)
+
+The check now reads it (e20ba33), and CI had failed on it too, with the two targets on the 1.3 RTL whose export came
+after make had expanded their file lists (02924c8).
+
 Release 1.3
 -----------
 

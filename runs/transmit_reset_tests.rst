@@ -150,8 +150,9 @@ Run (8 seeds)                  Skewed resets   Edge before         Pointer chang
 1.4 RTL of 39660cb             24,024          5,887               0                 0
 =============================  ==============  ==================  ================  ===========
 
-The final netlist column is from ``build/flow14c/13_final.v`` (md5 3211aeaace1b8b4d1cfc80c7441d628b) at commit
-437a100, with the testbench holding the ``Q`` nets. Its skew runs gave:
+The final netlist column is from the final netlist of release 1.4 (md5 3211aeaace1b8b4d1cfc80c7441d628b, the same in
+the clean clone of e20ba33 whose ``make signoff`` ran these targets again and passed them), with the testbench
+holding the ``Q`` nets. Its skew runs gave:
 
 ======================  ==============  ==================  ================
 Run (8 seeds)           Skewed resets   Edge before         Pointer changes
