@@ -62,3 +62,9 @@ RELEASE=1.2`` (291 s) as a step of ``make signoff`` in another. Every file of th
 same md5 sum: ``build/eco/13_final.odb`` ``41661125...``, ``build/eco/13_final.def`` ``cf85009c...`` and
 ``build/flow/13_final.odb`` ``f6792adb...`` of fb682e2, and ``build/flow/13_final.odb`` ``8bb333ea...`` and
 ``build/flow/13_final.def`` ``0a33e71a...`` of 6fa88db.
+
+At aa1a495, with 1.4 in the tree and ``make release`` passing the release commit to the export's own make, ``make
+release RELEASE=1.2`` and ``make release RELEASE=1.1`` in a clean clone again gave ``8bb333ea...`` and ``0a33e71a...``
+(1.2), ``41661125...``, ``cf85009c...`` and ``f6792adb...`` (1.1 and the 1.0 database under it). ``make release
+RELEASE=1.3`` ran as a step of ``make signoff`` in the clean clone of e20ba33 and built the 1.3 final DEF of its
+release run (md5 ``4a0859645a07b0f5eeb90244e4e2db1c``), which that run's frozen check took as its start.

@@ -143,7 +143,9 @@ It runs the sign-off command's function checks (lock, design, bench, coverage, m
 through detailed placement with the floorplan check, equivalence of the placed netlist with the
 RTL and the early sign-off, the scan shift simulation, the four-state check, stop-restart on the
 RTL, the stale-word tests with and without reset skew, the transmit drop test, the failing cases
-of each check on a bad input or on the 1.2 or 1.3 RTL, and the synchronizer check. RESULT_CI
+of each check on a bad input or on the 1.2 or 1.3 RTL, and the synchronizer check. It ends with a
+count of passes and failures, and took 500 s on a clean clone of commit aa1a495 with an empty HOME
+(21 passed).
 
 The whole sign-off of the tree's release is `make signoff`. It builds the layout to its final
 filled GDS, builds release 1.3 from its release commit (the start of the frozen check), runs the
