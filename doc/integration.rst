@@ -471,12 +471,12 @@ layer, since the block's own fill already meets the rules there and the abstract
 
 Activ fill lies only outside every cell outline, and Activ meets its global minimum of 35% by 0.45 points. Fill
 keeps 2.0 um from clock nets and 0.6 um from other signal wires. The timing figures of these notes and the timing
-models come from an extraction without the fill. The fill's effect on timing was measured on the 1.3 layout by
+models come from an extraction without the fill. The fill's effect on timing was measured on the 1.4 layout by
 ``make fill-timing``, with the fill's capacitance estimated on every routed signal net from the extraction rules
-and counted as grounded. There the worst setup slack fell by 106 ps in the functional mode at the slow corner, and hold
-slack moved by -15 to +14 ps (run records "Metal and active fill of the final GDS", section Timing, and "Timing
-effect of the fill on release 1.3"). It has not been measured on the 1.4 layout. The chip should allow about
-0.11 ns of setup for the fill on paths into the SRAMs' enables, which the models do not show.
+and counted as grounded, on the release configuration's run of ``make signoff`` (run record "Timing effect of the
+fill on release 1.4"). The worst setup slack falls from 0.411 to 0.313 ns in the functional mode at the slow corner,
+and the worst hold slack moves from 0.053 to 0.064 ns (shift, fast corner). The chip should allow about 0.1 ns of
+setup for the fill on the block's worst paths, which the models do not show.
 
 Open items
 ----------
