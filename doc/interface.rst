@@ -10,7 +10,9 @@ Ports
 -----
 
 Line port ``N`` is 0, 1 or 2. Every input and output of the line ports, the host port and the
-control port is registered inside the block.
+control port is registered inside the block. The host stream's outputs (``host_out_t*``) are the one
+exception: they leave a two-entry output buffer through a multiplexer whose select is a register
+(section Frames, Host out).
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +26,8 @@ control port is registered inside the block.
      - in
      - 1
      -
-     - core clock, 133.3 MHz; also the test clock in scan shift
+     - core clock, any period from 6.667 to 7.5 ns (signed off at 7.5 ns); also the test clock in
+       scan shift
    * - ``clk_cfg``
      - in
      - 1
@@ -179,11 +182,17 @@ Host in
    ``host_in_tuser`` with ``host_in_tlast`` marks a bad frame, which is handled like a receive
    FCS error. The host must keep ``host_in_tvalid`` high from the first transfer of a frame up
    to ``tlast``. A frame that breaks this rule is counted (``RULE_BREAKS`` of port 3), and a
-   line port that runs dry while sending it stomps it.
+   line port that runs dry while sending it stomps it. While a host frame cuts through to a line
+   port, ``host_in_tready`` paces it a little faster than the line (section Core clock period).
 
 Host out
    The same format. ``host_out_tuser`` with ``host_out_tlast`` stomps a frame. The block may
-   drop ``host_out_tvalid`` inside a frame.
+   drop ``host_out_tvalid`` inside a frame. The outputs come from a two-entry buffer: a transfer
+   is taken from the entry that the read pointer selects, and ``host_out_tready`` reaches only
+   that pointer and the two entries' full flags. An entry is written only when it was empty at
+   the start of the cycle. The handshake is plain AXI4-Stream, and transfers leave in the same
+   cycles as in release 1.4, but the outputs pass a 2:1 multiplexer after their registers, so
+   they settle later in the cycle than the other outputs.
 
 Forwarding
 ----------
@@ -277,18 +286,160 @@ Each egress port has a gate list of ``GATE_LIST_DEPTH`` entries (8 in this build
 ``GATE_CONTROL.ENABLE`` is 0 both gates of the port are open and a window never ends. While it is
 1 the list runs from entry 0 to entry ``LENGTH`` - 1 and wraps. Each entry holds its gates for
 ``INTERVAL`` core cycles (0 counts as 1). A rising edge on ``cycle_start`` restarts every enabled
-list at entry 0 within four core cycles. Setting ``ENABLE`` starts the list at entry 0.
+list at entry 0 within nine core cycles (the restart bound, section Core clock period). Setting
+``ENABLE`` starts the list at entry 0.
 
 A frame of class ``c`` may start on a line egress only if the gate of ``c`` is open and the time
-left in the current entry, in core cycles, is at least ``F(b) + 44``. ``F(b) = b + (b >> 4) + (b
->> 6)`` is at least the time of ``b`` bytes on the wire, and 44 cycles cover the worst delay from
-the grant to the last byte on the wire, including the gap after the previous frame. ``b`` is the
-class's ``MAX_FRAME`` for a cut-through frame, and the frame's own length for a stored frame. On
-the host port the gate decides only when a stored frame may start to be read out.
+left in the current entry, in core cycles, is at least ``F(b + 42) + 11``, where
+
+    ``F(n) = ceil(n * (BYTE_TIME + 1) / 256)``
+
+``b`` is the class's ``MAX_FRAME`` for a cut-through frame, and the frame's own length for a stored
+frame. ``(BYTE_TIME + 1) / 256`` core cycles is at least the time of one byte on the wire at
+``tx_clk`` - 100 ppm, at every core period from 6.667 to 7.5 ns, when ``BYTE_TIME`` is set as the
+section Core clock period gives. The 42 bytes are wire time: the residue of the previous frame (at
+most 16 bytes), its gap and the preamble (20 bytes) and the six ``tx_clk`` edges of the transmit
+stages. The 11 cycles are the grant bound: from the cycle whose time left the check reads to the
+first word in the transmit buffer. So a frame that is granted leaves its last byte on the wire
+before the window closes. On the host port the gate decides only when a stored frame may start to
+be read out.
+
+A stored frame's ``F`` is worked out after its last word is written, from the ``BYTE_TIME`` of that
+moment, and the frame may start from 14 core cycles after that write. A cut-through frame's ``F`` is
+worked out again every 11 core cycles, so a write to ``MAX_FRAME`` or ``BYTE_TIME`` applies to
+checks made from 24 core cycles after the write reaches the core.
 
 Note that a stored frame waits for a window long enough for it. A list whose windows for a class
-are all shorter than ``F(b) + 44`` for the frame in that class's buffer holds the frame, and every
-later frame of the class, until the list is changed or disabled.
+are all shorter than ``F(b + 42) + 11`` for the frame in that class's buffer holds the frame, and
+every later frame of the class, until the list is changed or disabled.
+
+Core clock period
+-----------------
+
+The core clock may run at any period ``T`` from 6.667 ns (150 MHz) to 7.5 ns (133.3 MHz), with
+``clk_cfg`` at ``2T``. The host tells the block the period through ``BYTE_TIME``, one byte's time
+at the nominal 125 MHz ``tx_clk`` in units of 1/256 core cycle, rounded to the nearest:
+
+    ``BYTE_TIME = round(2048 / T)`` (T in ns): 273 at 7.5 ns (the reset value), 293 at 7.0 ns,
+    307 at 6.667 ns
+
+Two figures follow from it, rounded apart so that a setting that is off by half a unit still
+holds:
+
+- The gate check counts a byte as ``(BYTE_TIME + 1) / 256`` core cycles. This is at least
+  ``8.0008 ns / T``, a byte at ``tx_clk`` - 100 ppm, because ``0.5 / 256`` cycles is more than
+  0.8 ps at every ``T`` in the range.
+- While a host frame cuts through to a line port, the host packer takes four bytes in at most
+  ``4 * (BYTE_TIME - 1) / 256`` cycles and the parser sends a word in at most
+  ``8 * (BYTE_TIME - 1) / 256`` cycles, after three words at the start. A byte is then never
+  slower than ``7.9992 ns``, a byte at ``tx_clk`` + 100 ppm, so the line never runs dry. It is
+  faster than a byte at ``tx_clk`` - 100 ppm by at most 0.56%, which over the largest frame
+  (2,048 bytes) is 12 bytes, less than two words. The three start words and these two fit in
+  the eight-word transmit buffer with a word to spare. At the reset value this pace is exactly
+  two words in 17 cycles, that of release 1.4.
+
+A write to ``BYTE_TIME`` applies to cut-through checks from 24 core cycles after it reaches the
+core, to stored frames whose last word is written after it, and to the host pace from the next
+transfer. A frame in flight is not affected. The host should write it while the gate lists are
+disabled, since a list that runs across the write sees a few checks made with either setting.
+
+Pipeline bounds
+~~~~~~~~~~~~~~~
+
+Each count of core cycles that a pipeline stage sets is given as a bound, with five cycles of
+headroom over this release. Five cycles is what the 190 ns cut-through latency leaves at 150 MHz
+(the plan, section Latency and throughput), so stages added for that grade stay within the
+bounds, and a testbench that holds the block to them holds either release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - This release
+     - Bound
+   * - grant: cycle whose time left the gate check reads to the first word in the transmit buffer
+     - 6
+     - 11
+   * - lookup: a destination read issued to the decision
+     - 4
+     - 9
+   * - restart: ``cycle_start`` rising edge to entry 0 of every enabled list
+     - 4
+     - 9
+   * - lost decision: last ``tx_clk`` or ``rx_clkN`` edge to the registered decision
+     - 20
+     - 25
+
+Times in core cycles
+~~~~~~~~~~~~~~~~~~~~
+
+Every other count of core cycles stands for a time, which is shorter at 150 MHz. The host sets
+``BYTE_TIME``, ``INTERVAL`` and ``AGE_PERIOD`` for its period. The other counts are fixed, and the
+table gives what they come to at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Cycles
+     - At 7.5 ns
+     - At 6.667 ns
+     - At 150 MHz the host
+   * - gate entry ``INTERVAL``
+     - as set
+     - 7.5 ns each
+     - 6.667 ns each
+     - sets ``round(t / T)`` for a window of time ``t``, 1.125 times the 133.3 MHz value
+   * - aging step, ``AGE_PERIOD`` units of 256 cycles
+     - 256 each
+     - 1.92 us each
+     - 1.707 us each
+     - sets 1.125 times the 133.3 MHz value for the same aging time
+   * - ``BYTE_TIME``
+     - 1/256 each
+     - 273
+     - 307
+     - sets 307
+   * - port clock lost, cycles without a toggle
+     - 16
+     - 120 ns
+     - 106.7 ns
+     - nothing; 13 periods of the 8 ns port clock at least
+   * - lost decision after the last port clock edge
+     - 20, bound 25
+     - 150 ns
+     - 133.3 ns
+     - nothing
+   * - ``tx_clk`` stop: ``TX_STOPPED`` back from the ``tx_clk`` domain
+     - 2 (the request goes on ``tx_clk``, 3 edges)
+     - 15 ns
+     - 13.3 ns
+     - nothing
+   * - ``rst_core_n`` minimum length
+     - 8
+     - 60 ns
+     - 53.3 ns
+     - holds the reset 8 cycles of its own clock
+   * - ``rst_cfg_n`` minimum length
+     - 4 of ``clk_cfg``
+     - 60 ns
+     - 53.3 ns
+     - the same
+   * - decision interval, a minimum frame at line rate (672 ns)
+     - 89 at 7.5 ns, 100 at 6.667 ns
+     - 672 ns
+     - 672 ns
+     - nothing; the block's decision takes far fewer
+   * - cut-through latency, 190 ns
+     - 25.3
+     - 190 ns
+     - 190 ns, 28.5 cycles
+     - nothing
+   * - recovery after a port clock returns, 2 us
+     - 266 at 7.5 ns, 300 at 6.667 ns
+     - 2 us
+     - 2 us
+     - nothing
 
 Registers
 ---------
@@ -346,6 +497,12 @@ core leaves reset is served normally.
      - RW
      - ``0x05F205F2``
      - [10:0] largest best-effort frame, [26:16] largest scheduled frame, in bytes
+   * - ``0x024``
+     - ``BYTE_TIME``
+     - RW
+     - 273
+     - [8:0] one byte's time on the wire in 1/256 core cycle, ``round(2048 / T)`` for a core
+       period of ``T`` ns (section Core clock period)
    * - ``0x030 + 4p``
      - ``PORT_CONFIG``
      - RW
@@ -485,15 +642,16 @@ A frame that had started to leave on a line port ends in one of two ways:
    * - Drop
      - Pins at 0 at most
    * - ``rst_core_n`` falls
-     - 4.0 ns after the fall at the ``rst_core_n`` pin
+     - 3.4 ns after the fall at the ``rst_core_n`` pin
    * - ``tx_clk`` lost
-     - 4.0 ns after the ``clk_core`` edge that registers the lost decision (at that register's clock pin)
+     - 3.4 ns after the ``clk_core`` edge that registers the lost decision (at that register's clock pin)
 
 Both bounds are timed paths of the functional mode, and the worst-path record gives their slack. In the shift mode
 ``rst_core_n`` is blocked, as every reset is, and the lost decision is a scan flop whose path to the pins is timed
 with the shift mode's output budget. The MAC can sample either value of a pin at a ``tx_clk`` edge that falls within
-the bound. The lost decision comes about 20 core cycles (150 ns) after the last ``tx_clk`` edge, and the pins hold
-the last values sent until then.
+the bound. The figure is the same at both grades, and fits one 6.667 ns core period with the pins' 3.2 ns output
+delay. The lost decision comes about 20 core cycles after the last ``tx_clk`` edge (150 ns at 7.5 ns, 133.3 ns at
+6.667 ns, 25 cycles at most), and the pins hold the last values sent until then.
 
 Three stages on the free ``tx_clk`` pass a ``TX_RESET`` request on, so that it clears the transmit buffer just
 after an edge and never in the setup window of one. We count the ``tx_clk`` edges from the sampling edge (edge
@@ -558,8 +716,12 @@ Where requests meet
      - taken at the next wrap or ``cycle_start``
    * - ``cycle_start`` in the middle of an entry
      - the list restarts at entry 0. A frame already granted is not affected
-   * - ``PORT_CONFIG`` or ``MAX_FRAME`` write during traffic
-     - applies to frames whose header is parsed, or checks made, after the write
+   * - ``PORT_CONFIG`` write during traffic
+     - applies to frames whose header is parsed after the write
+   * - ``MAX_FRAME`` or ``BYTE_TIME`` write during traffic
+     - applies to gate checks made from 24 core cycles after the write reaches the core, to
+       stored frames whose last word is written after it and, for ``BYTE_TIME``, to the host
+       pace from the next transfer. Checks in between may use either setting
    * - Read and write requests waiting on the control port together
      - the write is served first
    * - ``TX_STOP`` cleared before ``TX_STOPPED`` is set

@@ -23,6 +23,7 @@ module swf_egress
   output logic             egress_done,
   output logic [1:0]       buffer_release,
   output logic [1:0]       stored_ready,
+  output logic [1:0]       stored_new,     // first cycle of a new stored length
   output logic [1:0]       host_accept,
   output logic [1:0][11:0] stored_bytes,
   // verilator lint_off UNUSEDSIGNAL
@@ -247,7 +248,7 @@ module swf_egress
               end
             end
 
-            // Two cycles let the gate scheduler's stored_fits follow the new length.
+            // The gate scheduler starts the new length's threshold in the first cycle here.
             SETTLE: begin
               settled[c] <= 1'b1;
               if (reset_discard[c]) begin
@@ -379,6 +380,7 @@ module swf_egress
     always_comb begin
       for (int c = 0; c < CLASSES; c++) begin
         stored_ready[c] = buffer_state[c] == READY;
+        stored_new[c]   = buffer_state[c] == SETTLE && !settled[c];
         stored_bytes[c] = 12'(frame_end[c]) + 12'd1;
       end
     end
@@ -686,6 +688,7 @@ module swf_egress
     assign count_cut_through = 1'b0;
     assign egress_done       = 1'b0;
     assign stored_ready      = 2'b00;
+    assign stored_new        = 2'b00;
     assign stored_bytes      = '0;
     assign tx_write          = 1'b0;
     assign tx_word           = '0;

@@ -17,7 +17,9 @@ module swf_gate_sched
   input  logic [3:0]       entry_index,
   input  gate_entry_t      entry_data,
   output gate_entry_t      entry_rdata,
-  input  logic [1:0][10:0] max_frame,
+  input  logic [1:0][13:0] cut_threshold,   // core cycles
+  input  logic [9:0]       check_step,
+  input  logic [1:0]       stored_new,
   input  logic [1:0][11:0] stored_bytes,
   output logic [1:0]       gate_open,
   output logic [1:0]       cut_fits,
@@ -121,21 +123,24 @@ module swf_gate_sched
     end
   end
 
-  // WINDOW THRESHOLDS
-  // The thresholds are registered, so stored_fits follows a new stored_bytes two cycles later.
-  logic [1:0][13:0] cut_threshold;
+  // STORED FRAME THRESHOLDS
+  // The egress holds a new frame in its buffer for two cycles before it asks to start, and the
+  // flag stays low until the threshold is worked out.
+  logic [1:0]       stored_busy;
   logic [1:0][13:0] stored_threshold;
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      cut_threshold    <= '0;
-      stored_threshold <= '0;
-    end else begin
-      for (int c = 0; c < CLASSES; c++) begin
-        cut_threshold[c]    <= wire_cycles({1'b0, max_frame[c]}) + 14'(WINDOW_ALLOWANCE);
-        stored_threshold[c] <= wire_cycles(stored_bytes[c]) + 14'(WINDOW_ALLOWANCE);
-      end
-    end
+  for (genvar c = 0; c < CLASSES; c++) begin : g_stored
+    swf_wire_time #(
+      .ALLOWANCE_CYCLES (GRANT_BOUND_CYCLES)
+    ) u_wire_time (
+      .clk_core   (clk_core),
+      .core_rst_n (core_rst_n),
+      .start      (stored_new[c]),
+      .bytes      (stored_bytes[c] + 12'(WIRE_ALLOWANCE_BYTES)),
+      .step       (check_step),
+      .busy       (stored_busy[c]),
+      .cycles     (stored_threshold[c])
+    );
   end
 
   // WINDOW FLAGS
@@ -150,7 +155,8 @@ module swf_gate_sched
           stored_fits[c] <= 1'b1;
         end else begin
           cut_fits[c]    <= gate_open[c] && time_left >= GATE_INTERVAL_BITS'(cut_threshold[c]);
-          stored_fits[c] <= gate_open[c] && time_left >= GATE_INTERVAL_BITS'(stored_threshold[c]);
+          stored_fits[c] <= gate_open[c] && !stored_new[c] && !stored_busy[c]
+                            && time_left >= GATE_INTERVAL_BITS'(stored_threshold[c]);
         end
       end
     end

@@ -16,6 +16,7 @@ module swf_host_rx
 
   // PARSER SIDE
   input  logic        pace,
+  input  logic [8:0]   pace_step,       // 1/256 core cycle a byte
   output logic        in_valid,
   output word_t       in_word,
   input  logic        in_read,
@@ -23,9 +24,8 @@ module swf_host_rx
 );
 
   localparam int          ENTRIES      = 4;
-  localparam logic [5:0]  PACE_COST    = 6'd17;  // per transfer
-  localparam logic [5:0]  PACE_RETURN  = 6'd4;   // per cycle
-  localparam logic [5:0]  PACE_LIMIT   = 6'd7;
+  localparam logic [12:0] PACE_RETURN  = 13'd256;  // per cycle
+  localparam logic [12:0] PACE_LIMIT   = 13'd448;
 
   // INPUT REGISTER
   // tkeep[0] is always set, so only the upper bits give the byte count.
@@ -137,18 +137,21 @@ module swf_host_rx
   end
 
   // PACE
-  // A transfer adds 17 to the balance and every cycle takes 4 off. Transfers then come 4 or
-  // 5 cycles apart, four in every 17 cycles and never more, which is two words.
-  logic [5:0] pace_balance;
-  logic [5:0] pace_balance_next;
-  logic [5:0] pace_charged;
+  // A transfer adds four pace steps to the balance and every cycle takes 256 off, so four
+  // bytes come in no less than four steps. At the reset step that is four transfers in 17
+  // cycles, two words.
+  logic [12:0] pace_cost;
+  logic [12:0] pace_balance;
+  logic [12:0] pace_balance_next;
+  logic [12:0] pace_charged;
 
-  assign pace_charged      = pace_balance + (transfer_q ? PACE_COST : 6'd0);
-  assign pace_balance_next = (pace_charged > PACE_RETURN) ? pace_charged - PACE_RETURN : 6'd0;
+  assign pace_cost         = {2'd0, pace_step, 2'd0};
+  assign pace_charged      = pace_balance + (transfer_q ? pace_cost : 13'd0);
+  assign pace_balance_next = (pace_charged > PACE_RETURN) ? pace_charged - PACE_RETURN : 13'd0;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      pace_balance <= 6'd0;
+      pace_balance <= 13'd0;
     end else begin
       pace_balance <= pace_balance_next;
     end

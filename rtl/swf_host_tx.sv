@@ -1,4 +1,4 @@
-// Host transmit port: 64-to-32 unpacker and registered AXI4-Stream master.
+// Host transmit port: 64-to-32 unpacker and a two-entry AXI4-Stream output buffer.
 module swf_host_tx
   import swf_pkg::*;
 (
@@ -29,7 +29,6 @@ module swf_host_tx
   // UNPACKER
   // A last word of four bytes or fewer ends in its low half.
   logic       high_half;
-  logic       skid_valid;
   logic       push;
   logic       half_last;
   logic       word_done;
@@ -37,11 +36,20 @@ module swf_host_tx
   logic       unused_first;
   transfer_t  push_transfer;
 
+  // OUTPUT BUFFER
+  // Two entries, each written only when it was empty at the start of the cycle, so that
+  // host_out_tready steers the read pointer and the full flags alone.
+  transfer_t [1:0] entry;
+  logic [1:0]      full;
+  logic            write_pointer;
+  logic            read_pointer;
+  logic            pop;
+
   assign unused_first = host_word.first;
 
   assign half_last  = host_word.last & (high_half | ~host_word.count[2]);
   assign word_done  = high_half | half_last;
-  assign push       = host_valid & ~skid_valid;
+  assign push       = host_valid & ~full[write_pointer];
   assign host_ready = push & word_done;
   assign tail       = host_word.count[1:0];
 
@@ -58,38 +66,42 @@ module swf_host_tx
     end
   end
 
-  // OUTPUT REGISTER AND SKID
-  // Ready toward the unpacker comes from the skid register alone, so host_out_tready only
-  // steers the output register.
-  transfer_t out_transfer;
-  transfer_t skid_transfer;
-  logic      out_load;
+  // WRITE SIDE
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      entry         <= '0;
+      write_pointer <= 1'b0;
+    end else if (push) begin
+      entry[write_pointer] <= push_transfer;
+      write_pointer        <= ~write_pointer;
+    end
+  end
 
-  assign out_load = ~host_out_tvalid | host_out_tready;
+  // READ SIDE
+  assign host_out_tvalid = full[read_pointer];
+  assign pop             = host_out_tvalid & host_out_tready;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      host_out_tvalid <= 1'b0;
-      skid_valid      <= 1'b0;
-      out_transfer    <= '0;
-    end else if (out_load) begin
-      host_out_tvalid <= skid_valid | push;
-      skid_valid      <= 1'b0;
-      out_transfer    <= skid_valid ? skid_transfer : push_transfer;
-    end else if (push) begin
-      skid_valid      <= 1'b1;
+      full         <= 2'b00;
+      read_pointer <= 1'b0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (push && write_pointer == e[0]) begin
+          full[e] <= 1'b1;
+        end else if (pop && read_pointer == e[0]) begin
+          full[e] <= 1'b0;
+        end
+      end
+      if (pop) begin
+        read_pointer <= ~read_pointer;
+      end
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!out_load && push) begin
-      skid_transfer <= push_transfer;
-    end
-  end
-
-  assign host_out_tdata = out_transfer.data;
-  assign host_out_tkeep = out_transfer.keep;
-  assign host_out_tlast = out_transfer.last;
-  assign host_out_tuser = out_transfer.user;
+  assign host_out_tdata = entry[read_pointer].data;
+  assign host_out_tkeep = entry[read_pointer].keep;
+  assign host_out_tlast = entry[read_pointer].last;
+  assign host_out_tuser = entry[read_pointer].user;
 
 endmodule

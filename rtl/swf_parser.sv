@@ -38,6 +38,9 @@ module swf_parser
   output logic         xbar_class,
   input  logic [3:0]   xbar_taken,
   output logic         pace,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [8:0]   pace_step,       // host port only, 1/256 core cycle a byte
+  // verilator lint_on UNUSEDSIGNAL
   output logic         saf_mode,
   output logic         count_frames_in,
   output logic         count_errors_in,
@@ -123,15 +126,21 @@ module swf_parser
   // HOST PACING
   // A host frame that cuts through to a line port would reach the transmit buffer
   // as a burst of head and buffered words on top of the previous frame's tail.
-  // Its words therefore leave at two in 17 cycles, after three at the start, much
-  // like the words of a line ingress.
-  logic       paced;
-  logic       pace_hold;
-  logic [4:0] pace_phase;
-  logic [1:0] pace_credit;
+  // Its words therefore leave one per eight pace steps, after three at the start,
+  // much like the words of a line ingress.
+  logic        paced;
+  logic        pace_hold;
+  logic        pace_over;
+  logic [13:0] pace_balance;
+  logic [13:0] pace_drained;
+  logic [13:0] pace_cost;
+  logic [13:0] pace_limit;
 
-  assign paced     = PORT == HOST_PORT && state == STREAM && |bypass[2:0];
-  assign pace_hold = paced && pace_credit == 2'd0;
+  assign paced        = PORT == HOST_PORT && state == STREAM && |bypass[2:0];
+  assign pace_hold    = paced && pace_over;
+  assign pace_cost    = {2'd0, pace_step, 3'd0};
+  assign pace_limit   = {1'd0, pace_step, 4'd0};
+  assign pace_drained = pace_balance > 14'd256 ? pace_balance - 14'd256 : 14'd0;
 
   // STREAM WORD
   // The head word is local, so a frame cut by a port reset still sends it and
@@ -427,21 +436,21 @@ module swf_parser
     end
   end
 
-  // HOST PACE CREDITS
+  // HOST PACE BALANCE
+  // A word adds its cost to the balance and each cycle takes 256 off. A word may go while the
+  // balance is two words or less, which lets three go at the start. The flag is worked out a
+  // cycle ahead so that the crossbar's answer only selects it.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      pace_phase  <= '0;
-      pace_credit <= '0;
+      pace_balance <= '0;
+      pace_over    <= 1'b0;
     end else if (PORT == HOST_PORT) begin
-      pace_phase <= pace_phase == 5'd16 ? 5'd0 : pace_phase + 5'd1;
       if (state == REQUEST) begin
-        pace_credit <= word_done ? 2'd2 : 2'd3;
+        pace_balance <= word_done ? pace_cost : 14'd0;
+        pace_over    <= 1'b0;
       end else if (paced) begin
-        if ((pace_phase == 5'd0 || pace_phase == 5'd8) && !word_done) begin
-          pace_credit <= pace_credit == 2'd3 ? 2'd3 : pace_credit + 2'd1;
-        end else if (word_done && !(pace_phase == 5'd0 || pace_phase == 5'd8)) begin
-          pace_credit <= pace_credit - 2'd1;
-        end
+        pace_balance <= pace_drained + (word_done ? pace_cost : 14'd0);
+        pace_over    <= word_done ? pace_drained + pace_cost > pace_limit : pace_drained > pace_limit;
       end
     end
   end

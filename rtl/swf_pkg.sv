@@ -10,7 +10,8 @@ package swf_pkg;
   localparam int GATE_INTERVAL_BITS = 20;
   localparam int FRAME_WORDS = 256;        // one class buffer
   localparam int HOST_ACCEPT_WORDS = 192;  // free words a host ring needs for a new frame
-  localparam int WINDOW_ALLOWANCE = 44;    // grant to last byte on the wire, core cycles
+  localparam int WIRE_ALLOWANCE_BYTES = 42; // residue, gap, preamble and transmit stages
+  localparam int GRANT_BOUND_CYCLES = 11;   // time-left sample to the transmit buffer, with headroom
 
   // WORD BETWEEN UNITS
   // Byte k of the word is data[8k+7:8k], byte 0 first on the wire.
@@ -58,10 +59,5 @@ package swf_pkg;
   } counter_t;
 
   localparam int COUNTERS = 8;
-
-  // Time of b bytes on the wire in core cycles, rounded up (16/15 per byte).
-  function automatic logic [13:0] wire_cycles(input logic [11:0] bytes);
-    wire_cycles = 14'(bytes) + 14'(bytes >> 4) + 14'(bytes >> 6);
-  endfunction
 
 endpackage

@@ -23,6 +23,7 @@ module swf_regs
   output logic [3:0]                    saf_limit,
   output logic [15:0]                   age_period,
   output logic [1:0][10:0]              max_frame,         // 0 best effort, 1 scheduled
+  output logic [8:0]                    byte_time,         // 1/256 core cycle
   output port_config_t [3:0]            port_config,
   output logic [3:0]                    gate_enable,
   output logic [3:0][4:0]               gate_length,
@@ -83,6 +84,7 @@ module swf_regs
   logic       select_saf_limit;
   logic       select_age_period;
   logic       select_max_frame;
+  logic       select_byte_time;
   logic       select_port_config;
   logic       select_table_index;
   logic       select_table_low;
@@ -120,6 +122,7 @@ module swf_regs
     select_saf_limit = 1'b0;
     select_age_period = 1'b0;
     select_max_frame = 1'b0;
+    select_byte_time = 1'b0;
     select_port_config = 1'b0;
     select_table_index = 1'b0;
     select_table_low = 1'b0;
@@ -150,6 +153,10 @@ module swf_regs
       10'b00_0000_1000: begin
         select_max_frame = 1'b1;
         read_word = {5'd0, max_frame[1], 5'd0, max_frame[0]};
+      end
+      10'b00_0000_1001: begin
+        select_byte_time = 1'b1;
+        read_word = {23'd0, byte_time};
       end
       10'b00_0000_11??: begin
         select_port_config = 1'b1;
@@ -207,6 +214,7 @@ module swf_regs
       age_period <= '0;
       max_frame[0] <= 11'd1522;
       max_frame[1] <= 11'd1522;
+      byte_time <= 9'd273;
     end else begin
       if (write_start && select_control && request_wstrb[0]) begin
         tx_stop <= request_wdata[0];
@@ -235,6 +243,13 @@ module swf_regs
       end
       if (write_start && select_max_frame && request_wstrb[3]) begin
         max_frame[1][10:8] <= request_wdata[26:24];
+      end
+
+      if (write_start && select_byte_time && request_wstrb[0]) begin
+        byte_time[7:0] <= request_wdata[7:0];
+      end
+      if (write_start && select_byte_time && request_wstrb[1]) begin
+        byte_time[8] <= request_wdata[8];
       end
     end
   end

@@ -196,6 +196,7 @@ module swf_top (
   logic [3:0]                saf_limit;
   logic [15:0]               age_period;
   logic [1:0][10:0]          max_frame;
+  logic [8:0]                byte_time;
   port_config_t [3:0]        port_config;
   logic [3:0]                gate_enable;
   logic [3:0][4:0]           gate_length;
@@ -263,6 +264,7 @@ module swf_top (
     .saf_limit        (saf_limit),
     .age_period       (age_period),
     .max_frame        (max_frame),
+    .byte_time        (byte_time),
     .port_config      (port_config),
     .gate_enable      (gate_enable),
     .gate_length      (gate_length),
@@ -291,6 +293,14 @@ module swf_top (
   logic [3:0]        ingress_down;
   logic [3:0]        rule_break;
   logic              host_pace;
+
+  // BYTE TIME STEPS
+  // The gate check rounds a byte up by one unit and the host pace rounds it down by one.
+  logic [9:0]        check_step;
+  logic [8:0]        pace_step;
+
+  assign check_step = 10'(byte_time) + 10'd1;
+  assign pace_step  = byte_time - 9'd1;
 
   swf_rx_port #(.PORT(0)) u_rx_port0 (
     .rx_clock   (rx_clock[0]),
@@ -360,6 +370,7 @@ module swf_top (
     .host_in_tvalid (host_in_tvalid),
     .host_in_tready (host_in_tready),
     .pace           (host_pace),
+    .pace_step      (pace_step),
     .in_valid       (in_valid[3]),
     .in_word        (in_word[3]),
     .in_read        (in_read[3]),
@@ -433,6 +444,7 @@ module swf_top (
       .xbar_class      (xbar_class[p]),
       .xbar_taken      (xbar_taken[p]),
       .pace            (pace_port[p]),
+      .pace_step       (pace_step),
       .saf_mode        (saf_mode[p]),
       .count_frames_in (count_frames_in[p]),
       .count_errors_in (count_errors_in[p]),
@@ -467,10 +479,40 @@ module swf_top (
     .age_period    (age_period)
   );
 
+  // CUT-THROUGH THRESHOLDS
+  // One serial multiplier per class works out F(MAX_FRAME + 42) + 11 over and over, and each
+  // result is held while the next is built.
+  logic [1:0]             cut_busy;
+  logic [1:0][13:0]       cut_cycles;
+  logic [1:0][13:0]       cut_threshold;
+
+  for (genvar c = 0; c < CLASSES; c++) begin : g_cut
+    swf_wire_time #(
+      .ALLOWANCE_CYCLES (GRANT_BOUND_CYCLES)
+    ) u_wire_time (
+      .clk_core   (clk_core),
+      .core_rst_n (core_rst_n),
+      .start      (!cut_busy[c]),
+      .bytes      (12'(max_frame[c]) + 12'(WIRE_ALLOWANCE_BYTES)),
+      .step       (check_step),
+      .busy       (cut_busy[c]),
+      .cycles     (cut_cycles[c])
+    );
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        cut_threshold[c] <= '1;
+      end else if (!cut_busy[c]) begin
+        cut_threshold[c] <= cut_cycles[c];
+      end
+    end
+  end
+
   // GATE SCHEDULERS
   logic [3:0][1:0]        gate_open;
   logic [3:0][1:0]        cut_fits;
   logic [3:0][1:0]        stored_fits;
+  logic [3:0][1:0]        stored_new;
   logic [3:0][1:0][11:0]  stored_bytes;
 
   for (genvar p = 0; p < 4; p++) begin : g_gate
@@ -486,7 +528,9 @@ module swf_top (
       .entry_index       (gate_index),
       .entry_data        (gate_wdata),
       .entry_rdata       (gate_rdata[p]),
-      .max_frame         (max_frame),
+      .cut_threshold     (cut_threshold),
+      .check_step        (check_step),
+      .stored_new        (stored_new[p]),
       .stored_bytes      (stored_bytes[p]),
       .gate_open         (gate_open[p]),
       .cut_fits          (cut_fits[p]),
@@ -583,6 +627,7 @@ module swf_top (
       .buffer_release    (buffer_release[p]),
       .stored_ready      (stored_ready[p]),
       .host_accept       (host_accept_port[p]),
+      .stored_new        (stored_new[p]),
       .stored_bytes      (stored_bytes[p]),
       .gate_open         (gate_open[p]),
       .tx_write          (line_write),
