@@ -304,10 +304,12 @@ first word in the transmit buffer. So a frame that is granted leaves its last by
 before the window closes. On the host port the gate decides only when a stored frame may start to
 be read out.
 
-A stored frame's ``F`` is worked out after its last word is written, from the ``BYTE_TIME`` of that
-moment, and the frame may start from 14 core cycles after that write. A cut-through frame's ``F`` is
-worked out again every 11 core cycles, so a write to ``MAX_FRAME`` or ``BYTE_TIME`` applies to
-checks made from 24 core cycles after the write reaches the core.
+One serial multiplier works out every threshold in passes of 12 core cycles: the cut-through
+thresholds of the two classes in turn, and a stored frame's threshold once its last word is written.
+A stored pass is always followed by a cut-through pass. A stored frame's check is therefore ready 13
+to 37 core cycles after its last word is written, or at most 157 when all six line buffers wait
+together, and a write to ``MAX_FRAME`` or ``BYTE_TIME`` applies to cut-through checks made from 64
+core cycles after the write reaches the core.
 
 Note that a stored frame waits for a window long enough for it. A list whose windows for a class
 are all shorter than ``F(b + 42) + 11`` for the frame in that class's buffer holds the frame, and
@@ -338,7 +340,7 @@ holds:
   the eight-word transmit buffer with a word to spare. At the reset value this pace is exactly
   two words in 17 cycles, that of release 1.4.
 
-A write to ``BYTE_TIME`` applies to cut-through checks from 24 core cycles after it reaches the
+A write to ``BYTE_TIME`` applies to cut-through checks from 64 core cycles after it reaches the
 core, to stored frames whose last word is written after it, and to the host pace from the next
 transfer. A frame in flight is not affected. The host should write it while the gate lists are
 disabled, since a list that runs across the write sees a few checks made with either setting.
@@ -719,7 +721,7 @@ Where requests meet
    * - ``PORT_CONFIG`` write during traffic
      - applies to frames whose header is parsed after the write
    * - ``MAX_FRAME`` or ``BYTE_TIME`` write during traffic
-     - applies to gate checks made from 24 core cycles after the write reaches the core, to
+     - applies to gate checks made from 64 core cycles after the write reaches the core, to
        stored frames whose last word is written after it and, for ``BYTE_TIME``, to the host
        pace from the next transfer. Checks in between may use either setting
    * - Read and write requests waiting on the control port together

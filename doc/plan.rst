@@ -7,7 +7,8 @@ through as soon as its destination address and VLAN tag have been parsed and loo
 stored and forwarded instead when its egress is busy, when the 802.1Qbv gate of its class is
 closed or too short for the class's largest frame, or when its ingress port has seen repeated
 FCS errors. The block is one flat level, ``swf``, with the top module ``swf_top``, built on IHP
-SG13G2 at 133.3 MHz. What is seen at the ports and registers is specified in the interface note
+SG13G2 and signed off at 133.3 MHz. Its function holds at any core period from 6.667 to 7.5 ns,
+and a 150 MHz grade is timed as a study (section The 150 MHz grade). What is seen at the ports and registers is specified in the interface note
 (Saraburi-SWF interface). This note covers the structure, the clocking, the budgets and the
 floorplan.
 
@@ -242,8 +243,10 @@ The packer gathers bytes into a word and writes it into the crossing buffer. If 
 full when a word is due, the rest of the frame is dropped and an error word ends it as soon as
 there is room (``RULE_BREAKS``). The host packer accepts ``host_in_tdata`` into a registered skid
 stage, so ``host_in_tready`` is a register. While the parser's frame cuts through to a line port
-(``pace``), the host packer takes at most two words in 17 core cycles, which is 0.4% above the
-line rate. The packer counts a frame whose ``host_in_tvalid`` falls before ``tlast``.
+(``pace``), the host packer takes four bytes in no less than four pace steps of ``BYTE_TIME - 1``
+units (1/256 core cycle), which is never slower than the line at ``tx_clk`` + 100 ppm and at most
+0.56% faster than it at - 100 ppm (interface note, section Core clock period). At the reset value
+this is two words in 17 core cycles, as before. The packer counts a frame whose ``host_in_tvalid`` falls before ``tlast``.
 
 The parser reads the two header words, takes the destination, source and tag, and asks the lookup
 for the destinations. It then asks the arbiter for a grant and streams the frame into the
@@ -282,14 +285,25 @@ buffer is free and dropped otherwise. A host request is answered only when every
 is up can take it.
 
 The gate schedulers register three flags per class and egress: gate open, cut-through fits
-(``F(MAX_FRAME) + 44`` cycles left) and stored frame fits (``F(stored length) + 44``). The flags are
-one cycle old when used, which the allowance covers.
+(``F(MAX_FRAME + 42) + 11`` cycles left) and stored frame fits (``F(stored length + 42) + 11``),
+with ``F(n) = ceil(n * (BYTE_TIME + 1) / 256)``. ``F`` is a product, so one serial
+multiplier (``swf_window_time``) builds every threshold in passes of 12 cycles, ten of them steps
+of one multiplier bit: the cut-through thresholds of the two classes in turn, and a line class
+buffer's threshold once its frame's last word is written, round robin among the six buffers and
+each followed by a cut-through pass. Four multipliers, one for each egress and one for the
+cut-through thresholds, came to 690 cells in synthesis, against 365 for the one. The flags are one cycle old when used, which the allowance covers.
 
 A line egress is busy from its grant until the frame's last word is in the transmit buffer and
 that buffer holds at most one word. The transmit port then keeps 20 byte times from the last byte
 to the next start by itself. Granting this early lets back-to-back frames at line rate cut
-through. The 44-cycle allowance covers the residue of the previous frame (at most 16 bytes), the
-gap (20 bytes) and the path from grant to the wire (about 12 cycles).
+through. The allowance has a wire part and a core part. The wire part, 42 bytes, is the residue
+of the previous frame (at most 16 bytes), the gap and preamble (20 bytes) and the six ``tx_clk``
+edges of the transmit stages. The core part, 11 cycles, is the grant bound of the interface note:
+the flag's age, the grant register and the four cycles to the transmit buffer, six in all, with
+the five cycles of headroom that the latency leaves at 150 MHz. The two parts are added, which is
+more than the worst case, where the path to the wire runs under the residue and the gap. In
+release 1.4 the allowance was 44 cycles with a byte counted as 16/15 cycles, which only holds at
+7.5 ns.
 
 Crossbar
 ~~~~~~~~
@@ -436,6 +450,40 @@ request or the decision, so it bounds the decision time from above at the ports:
 that cuts through under the sustained workload it takes the whole latency from byte 15 in to the
 first byte out, in core cycles rounded up, and prints the largest as ``FIGURE decision_cycles``.
 The true decision time is shorter by the fixed steps before the request and after the decision.
+
+At 6.667 ns the same stages take 15 core cycles (100.0 ns) and 56.0 ns on the line clocks, 156.0 ns
+in all, which leaves 34 ns, or five core cycles, under 190 ns. The interface note's pipeline
+bounds keep those five cycles as headroom (section Core clock period, Pipeline bounds).
+
+The 150 MHz grade
+-----------------
+
+The next grade runs ``clk_core`` at 6.667 ns and ``clk_cfg`` at 13.334 ns, still divided by two
+with rising edges aligned. The line clocks, the scan shift clock, every port budget in ns, the
+uncertainties, skew and insertion limits, the 190 ns latency, the 2 us recovery, the IR drop, the
+outline and the pins stay as they are. The grade's limits stand beside the 133.3 MHz ones as the
+specification's limits of the 150 MHz grade. Its longest timing bound is one core period, 6.667 ns,
+in every mode, and its decision goal is 100 core cycles (672 ns, a minimum frame with preamble and
+gap).
+
+Release 1.5 makes the function right at any core period from 6.667 to 7.5 ns and every change that
+the ports and registers will show at 150 MHz:
+
+- ``BYTE_TIME`` tells the gate check and the host pace the core period (interface note, section Core
+  clock period). At its reset value the 133.3 MHz function is that of 1.4, apart from the gate
+  check's allowance and rounding and the later start of a stored frame (section Release).
+- Every count of core cycles that a pipeline stage sets is a bound with five cycles of headroom.
+- ``host_out_tready`` reaches three flops, where it reached 40 in 1.4, so its input path closes at
+  6.667 ns (interface note, Host out).
+- The transmit drop is 3.4 ns at both grades, which fits one 6.667 ns period with the pins' 3.2 ns
+  output delay.
+
+The constraints take the core period from one variable (``core_period``, from the environment
+variable ``CORE_PERIOD`` when the sign-off configuration sets it, else 7.5 ns), and derive the
+``clk_cfg`` waveform and every bound of one core period from it in both modes. The layout is built
+and signed off at 133.3 MHz. The 150 MHz grade is timed on the same layout as a study, so that the
+next release knows which paths to retime (run record *Timing study at 150 MHz*). Retiming inside the
+pipeline waits for that release.
 
 Floorplan
 ---------

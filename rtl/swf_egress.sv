@@ -25,7 +25,7 @@ module swf_egress
   output logic [1:0]       stored_ready,
   output logic [1:0]       stored_new,     // first cycle of a new stored length
   output logic [1:0]       host_accept,
-  output logic [1:0][11:0] stored_bytes,
+  output logic [1:0][11:0] stored_bytes,   // frame length plus the wire allowance
   // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0]       gate_open,
   // verilator lint_on UNUSEDSIGNAL
@@ -381,7 +381,7 @@ module swf_egress
       for (int c = 0; c < CLASSES; c++) begin
         stored_ready[c] = buffer_state[c] == READY;
         stored_new[c]   = buffer_state[c] == SETTLE && !settled[c];
-        stored_bytes[c] = 12'(frame_end[c]) + 12'd1;
+        stored_bytes[c] = 12'(frame_end[c]) + 12'(1 + WIRE_ALLOWANCE_BYTES);
       end
     end
 

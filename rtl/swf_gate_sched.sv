@@ -17,10 +17,10 @@ module swf_gate_sched
   input  logic [3:0]       entry_index,
   input  gate_entry_t      entry_data,
   output gate_entry_t      entry_rdata,
-  input  logic [1:0][13:0] cut_threshold,   // core cycles
-  input  logic [9:0]       check_step,
+  input  logic [1:0][13:0] cut_threshold,      // core cycles
   input  logic [1:0]       stored_new,
-  input  logic [1:0][11:0] stored_bytes,
+  input  logic [1:0]       stored_valid,
+  input  logic [1:0][13:0] stored_threshold,
   output logic [1:0]       gate_open,
   output logic [1:0]       cut_fits,
   output logic [1:0]       stored_fits
@@ -123,26 +123,6 @@ module swf_gate_sched
     end
   end
 
-  // STORED FRAME THRESHOLDS
-  // The egress holds a new frame in its buffer for two cycles before it asks to start, and the
-  // flag stays low until the threshold is worked out.
-  logic [1:0]       stored_busy;
-  logic [1:0][13:0] stored_threshold;
-
-  for (genvar c = 0; c < CLASSES; c++) begin : g_stored
-    swf_wire_time #(
-      .ALLOWANCE_CYCLES (GRANT_BOUND_CYCLES)
-    ) u_wire_time (
-      .clk_core   (clk_core),
-      .core_rst_n (core_rst_n),
-      .start      (stored_new[c]),
-      .bytes      (stored_bytes[c] + 12'(WIRE_ALLOWANCE_BYTES)),
-      .step       (check_step),
-      .busy       (stored_busy[c]),
-      .cycles     (stored_threshold[c])
-    );
-  end
-
   // WINDOW FLAGS
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -155,7 +135,7 @@ module swf_gate_sched
           stored_fits[c] <= 1'b1;
         end else begin
           cut_fits[c]    <= gate_open[c] && time_left >= GATE_INTERVAL_BITS'(cut_threshold[c]);
-          stored_fits[c] <= gate_open[c] && !stored_new[c] && !stored_busy[c]
+          stored_fits[c] <= gate_open[c] && stored_valid[c] && !stored_new[c]
                             && time_left >= GATE_INTERVAL_BITS'(stored_threshold[c]);
         end
       end

@@ -24,8 +24,8 @@ module swf_host_rx
 );
 
   localparam int          ENTRIES      = 4;
-  localparam logic [12:0] PACE_RETURN  = 13'd256;  // per cycle
-  localparam logic [12:0] PACE_LIMIT   = 13'd448;
+  localparam logic [10:0] PACE_RETURN  = 11'd64;   // per cycle, in 1/64 cycle
+  localparam logic [10:0] PACE_LIMIT   = 11'd112;
 
   // INPUT REGISTER
   // tkeep[0] is always set, so only the upper bits give the byte count.
@@ -137,21 +137,19 @@ module swf_host_rx
   end
 
   // PACE
-  // A transfer adds four pace steps to the balance and every cycle takes 256 off, so four
-  // bytes come in no less than four steps. At the reset step that is four transfers in 17
-  // cycles, two words.
-  logic [12:0] pace_cost;
-  logic [12:0] pace_balance;
-  logic [12:0] pace_balance_next;
-  logic [12:0] pace_charged;
+  // The balance counts in 1/64 cycle. A transfer of four bytes adds one pace step, four
+  // times its 1/256 cycle, and every cycle takes 64 off. At the reset step that is four
+  // transfers in 17 cycles, two words.
+  logic [10:0] pace_balance;
+  logic [10:0] pace_balance_next;
+  logic [10:0] pace_charged;
 
-  assign pace_cost         = {2'd0, pace_step, 2'd0};
-  assign pace_charged      = pace_balance + (transfer_q ? pace_cost : 13'd0);
-  assign pace_balance_next = (pace_charged > PACE_RETURN) ? pace_charged - PACE_RETURN : 13'd0;
+  assign pace_charged      = pace_balance + (transfer_q ? {2'd0, pace_step} : 11'd0);
+  assign pace_balance_next = (pace_charged > PACE_RETURN) ? pace_charged - PACE_RETURN : 11'd0;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      pace_balance <= 13'd0;
+      pace_balance <= 11'd0;
     end else begin
       pace_balance <= pace_balance_next;
     end

@@ -131,16 +131,16 @@ module swf_parser
   logic        paced;
   logic        pace_hold;
   logic        pace_over;
-  logic [13:0] pace_balance;
-  logic [13:0] pace_drained;
-  logic [13:0] pace_cost;
-  logic [13:0] pace_limit;
+  logic [10:0] pace_balance;     // 1/32 cycle
+  logic [10:0] pace_drained;
+  logic [10:0] pace_cost;
+  logic [10:0] pace_limit;
 
   assign paced        = PORT == HOST_PORT && state == STREAM && |bypass[2:0];
   assign pace_hold    = paced && pace_over;
-  assign pace_cost    = {2'd0, pace_step, 3'd0};
-  assign pace_limit   = {1'd0, pace_step, 4'd0};
-  assign pace_drained = pace_balance > 14'd256 ? pace_balance - 14'd256 : 14'd0;
+  assign pace_cost    = {2'd0, pace_step};
+  assign pace_limit   = {1'd0, pace_step, 1'd0};
+  assign pace_drained = pace_balance > 11'd32 ? pace_balance - 11'd32 : 11'd0;
 
   // STREAM WORD
   // The head word is local, so a frame cut by a port reset still sends it and
@@ -437,7 +437,7 @@ module swf_parser
   end
 
   // HOST PACE BALANCE
-  // A word adds its cost to the balance and each cycle takes 256 off. A word may go while the
+  // A word of eight bytes adds one pace step in 1/32 cycle, and each cycle takes 32 off. A word may go while the
   // balance is two words or less, which lets three go at the start. The flag is worked out a
   // cycle ahead so that the crossbar's answer only selects it.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -446,10 +446,10 @@ module swf_parser
       pace_over    <= 1'b0;
     end else if (PORT == HOST_PORT) begin
       if (state == REQUEST) begin
-        pace_balance <= word_done ? pace_cost : 14'd0;
+        pace_balance <= word_done ? pace_cost : 11'd0;
         pace_over    <= 1'b0;
       end else if (paced) begin
-        pace_balance <= pace_drained + (word_done ? pace_cost : 14'd0);
+        pace_balance <= pace_drained + (word_done ? pace_cost : 11'd0);
         pace_over    <= word_done ? pace_drained + pace_cost > pace_limit : pace_drained > pace_limit;
       end
     end

@@ -479,41 +479,33 @@ module swf_top (
     .age_period    (age_period)
   );
 
-  // CUT-THROUGH THRESHOLDS
-  // One serial multiplier per class works out F(MAX_FRAME + 42) + 11 over and over, and each
-  // result is held while the next is built.
-  logic [1:0]             cut_busy;
-  logic [1:0][13:0]       cut_cycles;
-  logic [1:0][13:0]       cut_threshold;
-
-  for (genvar c = 0; c < CLASSES; c++) begin : g_cut
-    swf_wire_time #(
-      .ALLOWANCE_CYCLES (GRANT_BOUND_CYCLES)
-    ) u_wire_time (
-      .clk_core   (clk_core),
-      .core_rst_n (core_rst_n),
-      .start      (!cut_busy[c]),
-      .bytes      (12'(max_frame[c]) + 12'(WIRE_ALLOWANCE_BYTES)),
-      .step       (check_step),
-      .busy       (cut_busy[c]),
-      .cycles     (cut_cycles[c])
-    );
-
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        cut_threshold[c] <= '1;
-      end else if (!cut_busy[c]) begin
-        cut_threshold[c] <= cut_cycles[c];
-      end
-    end
-  end
-
   // GATE SCHEDULERS
   logic [3:0][1:0]        gate_open;
   logic [3:0][1:0]        cut_fits;
   logic [3:0][1:0]        stored_fits;
   logic [3:0][1:0]        stored_new;
   logic [3:0][1:0][11:0]  stored_bytes;
+  logic [1:0][13:0]       cut_threshold;
+  logic [3:0][1:0]        stored_valid;
+  logic [3:0][1:0][13:0]  stored_threshold;
+
+  swf_window_time u_window_time (
+    .clk_core         (clk_core),
+    .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
+    .core_in_reset    (core_in_reset),
+    .check_step       (check_step),
+    .max_frame        (max_frame),
+    .stored_new       (stored_new[2:0]),
+    .stored_bytes     (stored_bytes[2:0]),
+    .cut_threshold    (cut_threshold),
+    .stored_valid     (stored_valid[2:0]),
+    .stored_threshold (stored_threshold[2:0])
+  );
+
+  // The host egress's gate only decides when a stored frame may start to be read out.
+  assign stored_valid[3]     = 2'b00;
+  assign stored_threshold[3] = '1;
 
   for (genvar p = 0; p < 4; p++) begin : g_gate
     swf_gate_sched #(.PORT(p)) u_gate_sched (
@@ -529,9 +521,9 @@ module swf_top (
       .entry_data        (gate_wdata),
       .entry_rdata       (gate_rdata[p]),
       .cut_threshold     (cut_threshold),
-      .check_step        (check_step),
       .stored_new        (stored_new[p]),
-      .stored_bytes      (stored_bytes[p]),
+      .stored_valid      (stored_valid[p]),
+      .stored_threshold  (stored_threshold[p]),
       .gate_open         (gate_open[p]),
       .cut_fits          (cut_fits[p]),
       .stored_fits       (stored_fits[p])

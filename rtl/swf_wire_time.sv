@@ -4,50 +4,51 @@ module swf_wire_time #(
 ) (
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        scan_en,
+  input  logic        core_in_reset,
   input  logic        start,
-  input  logic [11:0] bytes,
+  input  logic [11:0] bytes,       // held from start until busy falls
   input  logic [9:0]  step,        // one byte in 1/256 core cycle
   output logic        busy,
   output logic [13:0] cycles       // ceil(bytes * step / 256) + ALLOWANCE_CYCLES, held until the next start
 );
 
-  localparam int STEPS = 10;
+  // The product is built from the step's low bit up, one bit a cycle, and the sum is halved
+  // each time. Dropping the halved bit loses nothing, since the floor of a floor is the floor.
+  // After ten halvings the start value gives the rounding up and the allowance.
+  localparam logic [13:0] START_VALUE = 14'(ALLOWANCE_CYCLES * 1024 + 1020);
 
-  // The product is built from the step's low bit up, one bit a cycle, with the sum shifted
-  // right each time. The start value becomes the rounding and the allowance after ten shifts.
-  localparam logic [22:0] START_VALUE = 23'((ALLOWANCE_CYCLES * 256 + 255) * 1024);
+  logic [10:0] step_left;    // a marker bit above the step bits still to use
+  logic [13:0] sum;
+  logic [14:0] total;
 
-  logic [3:0]  bit_index;
-  logic [11:0] operand;
-  logic [9:0]  multiplier;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [22:0] sum;               // bit 0 only shifts out
-  // verilator lint_on UNUSEDSIGNAL
-  logic [12:0] addend;
+  assign busy  = |step_left[10:1];
+  assign total = {1'b0, sum} + ({1'b0, bytes, 2'b00} & {15{step_left[0]}});
 
-  assign addend = {1'b0, operand} & {13{multiplier[0]}};
+  // The clock runs only for a start and the ten steps, so the result needs no hold path. It
+  // also runs in reset, for a simulation that starts there.
+  logic wire_clock;
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  swf_clock_gate u_gate (
+    .clock       (clk_core),
+    .enable      (start || busy || core_in_reset),
+    .test_enable (scan_en),
+    .gated_clock (wire_clock)
+  );
+
+  always_ff @(posedge wire_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      busy       <= 1'b0;
-      bit_index  <= '0;
-      operand    <= '0;
-      multiplier <= '0;
-      sum        <= '1;
+      step_left <= '0;
+      sum       <= '1;
     end else if (start) begin
-      busy       <= 1'b1;
-      bit_index  <= '0;
-      operand    <= bytes;
-      multiplier <= step;
-      sum        <= START_VALUE;
-    end else if (busy) begin
-      sum        <= {14'(sum[22:10]) + 14'(addend), sum[9:1]};
-      multiplier <= multiplier >> 1;
-      bit_index  <= bit_index + 4'd1;
-      busy       <= bit_index != 4'(STEPS - 1);
+      step_left <= {1'b1, step};
+      sum       <= START_VALUE;
+    end else begin
+      step_left <= step_left >> 1;
+      sum       <= total[14:1];
     end
   end
 
-  assign cycles = sum[21:8];
+  assign cycles = sum;
 
 endmodule

@@ -1,0 +1,135 @@
+// Gate check thresholds of the line egresses, worked out in turn by one serial multiplier.
+module swf_window_time
+  import swf_pkg::*;
+(
+  input  logic                    clk_core,
+  input  logic                    core_rst_n,
+  input  logic                    scan_en,
+  input  logic                    core_in_reset,
+  input  logic [9:0]              check_step,         // one byte in 1/256 core cycle
+  input  logic [1:0][10:0]        max_frame,
+  input  logic [2:0][1:0]         stored_new,
+  input  logic [2:0][1:0][11:0]   stored_bytes,       // frame length plus the wire allowance
+  output logic [1:0][13:0]        cut_threshold,
+  output logic [2:0][1:0]         stored_valid,
+  output logic [2:0][1:0][13:0]   stored_threshold
+);
+
+  // CLIENTS
+  // Clients 0 to 5 are the class buffers of the line egresses (two per port), 6 and 7 the
+  // cut-through thresholds of the two classes. A stored pass is always followed by a cut-through
+  // pass, and cut-through passes run back to back while no buffer waits.
+  localparam int STORED_CLIENTS = 6;
+
+  logic [5:0]  waiting;          // stored clients with a new length
+  logic [7:0]  pending;
+  logic [2:0]  last_stored;
+  logic [2:0]  next_stored;
+  logic        stored_waiting;
+  logic        cut_due;
+  logic        cut_class;
+  logic        active;
+  logic        busy;
+  logic        start;
+  logic [2:0]  client;
+  logic [2:0]  next_client;
+  logic [11:0] operand;
+  logic [13:0] cycles;
+  logic        finish;
+
+  assign finish = active && !busy;
+
+  assign pending = {2'b00, waiting};
+
+  // Round robin from the client after the last one served.
+  always_comb begin
+    next_stored    = last_stored;
+    stored_waiting = 1'b0;
+    for (int k = 8; k >= 1; k--) begin
+      if (pending[3'(int'(last_stored) + k)]) begin
+        next_stored    = 3'(int'(last_stored) + k);
+        stored_waiting = 1'b1;
+      end
+    end
+  end
+
+  assign start       = !active;
+  assign next_client = (stored_waiting && !cut_due) ? next_stored : {2'b11, cut_class};
+
+  // MULTIPLIER
+  always_comb begin
+    if (client[2:1] == 2'b11) begin
+      operand = 12'(max_frame[client[0]]) + 12'(WIRE_ALLOWANCE_BYTES);
+    end else begin
+      operand = stored_bytes[client[2:1]][client[0]];
+    end
+  end
+
+  swf_wire_time #(
+    .ALLOWANCE_CYCLES (GRANT_BOUND_CYCLES)
+  ) u_wire_time (
+    .clk_core      (clk_core),
+    .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
+    .core_in_reset (core_in_reset),
+    .start         (start),
+    .bytes         (operand),
+    .step          (check_step),
+    .busy          (busy),
+    .cycles        (cycles)
+  );
+
+  // PASSES
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      active      <= 1'b0;
+      client      <= 3'd6;
+      last_stored <= 3'd5;
+      cut_due     <= 1'b0;
+      cut_class   <= 1'b0;
+    end else if (start) begin
+      active <= 1'b1;
+      client <= next_client;
+      if (next_client[2:1] == 2'b11) begin
+        cut_due   <= 1'b0;
+        cut_class <= !cut_class;
+      end else begin
+        cut_due     <= 1'b1;
+        last_stored <= next_client;
+      end
+    end else if (finish) begin
+      active <= 1'b0;
+    end
+  end
+
+  // RESULTS
+  // A buffer whose new length came in while its pass ran keeps its flag low for the next pass.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      waiting          <= '0;
+      stored_valid     <= '0;
+      stored_threshold <= '1;
+      cut_threshold    <= '1;
+    end else begin
+      for (int k = 0; k < STORED_CLIENTS; k++) begin
+        if (stored_new[k / 2][k % 2]) begin
+          waiting[k]                 <= 1'b1;
+          stored_valid[k / 2][k % 2] <= 1'b0;
+        end else if (start && next_client == 3'(k)) begin
+          waiting[k] <= 1'b0;
+        end else if (finish && client == 3'(k) && !waiting[k]) begin
+          stored_valid[k / 2][k % 2] <= 1'b1;
+        end
+
+        if (finish && client == 3'(k)) begin
+          stored_threshold[k / 2][k % 2] <= cycles;
+        end
+      end
+
+      if (finish && client[2:1] == 2'b11) begin
+        cut_threshold[client[0]] <= cycles;
+      end
+    end
+  end
+
+endmodule
