@@ -374,7 +374,9 @@ stage.
 
 In the shift mode the transmit pins follow the scan data of the output stages and of ``tx_lost``, and nothing
 outside may sample them. In the functional mode both scan controls must be tied low. ``scan_in`` is then idle, while
-``scan_out`` follows the last flop of each chain and toggles with it. Nothing outside may sample it.
+``scan_out`` follows the last flop of each chain and toggles with it. Nothing outside may sample it. Every chain ends
+on a flop with a reset whose data does not come from a memory macro, so ``scan_out`` is known from the release of
+the resets on, with the inputs held at known values.
 
 Timing model
 ------------

@@ -512,7 +512,9 @@ Scan
 Every flop is a mux-D scan flop. The eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) are
 declared in the RTL with the outputs tied low, and stitched by location after the first global
 placement. A chain keeps to one clock tree or crosses to another through a lockup latch, and no
-chain ends on the first stage of a synchronizer. Shift runs at 50 MHz.
+chain ends on the first stage of a synchronizer. Nor does a chain end on a flop without a reset or
+on one whose data comes from a memory macro, so that ``scan_out`` is known after a reset in the
+functional mode. Shift runs at 50 MHz.
 
 RTL freeze
 ----------

@@ -81,12 +81,41 @@ foreach inst $flops {
   lassign [data_source [[$inst findITerm D] getNet]] kind source
   set receiver($inst) [expr {$kind in {port tie none} || ($kind eq "flop" && $domain($source) ne $domain($inst))}]
 }
-# Nor may it end on a flop whose reset pin is tied off, because scan_out would then be unknown after a reset in the
-# functional mode.
+# Nor may it end on a flop whose reset pin is tied off, or on one whose data comes through logic from a memory
+# macro, because scan_out would then be unknown after a reset in the functional mode. A macro output holds no known
+# value until a written word is read, and a read data register may load it at every edge.
+proc reads_memory {net} {
+  global memory_read
+  if {[info exists memory_read($net)]} {
+    return $memory_read($net)
+  }
+  set memory_read($net) 0
+  set reads 0
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set reads 1
+    } elseif {![regexp {^sg13g2_(sdf|dl|s?lgcp|tie)} [$master getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [reads_memory [$iterm getNet]]} {
+          set reads 1
+          break
+        }
+      }
+    }
+  }
+  set memory_read($net) $reads
+  return $reads
+}
+
 foreach inst $flops {
-  lassign [data_source [[$inst findITerm D] getNet]] kind source
+  set data [[$inst findITerm D] getNet]
+  lassign [data_source $data] kind source
   set reset_kind [lindex [data_source [[$inst findITerm RESET_B] getNet]] 0]
-  set no_end($inst) [expr {$receiver($inst) || ($kind eq "flop" && $receiver($source)) || $reset_kind eq "tie"}]
+  set no_end($inst) [expr {$receiver($inst) || ($kind eq "flop" && $receiver($source)) || $reset_kind eq "tie"
+                           || [reads_memory $data]}]
 }
 
 # ORDER
