@@ -24,6 +24,9 @@ xcheck-netlist: $(BUILD)/1_synth.v $(XCHECK_BENCH)
 xcheck-placed: $(BASE)/8_detail_place.v $(XCHECK_BENCH)
 	$(call four_state,placed,$<)
 
+xcheck-final: $(BUILD)/13_final.v $(XCHECK_BENCH)
+	$(call four_state,final,$<)
+
 # TX_CLK STOPPED
 # The same resets with tx_clk never toggling. The transmit pins must come out of the reset known without any edge.
 .PHONY: xcheck-rtl-stopped xcheck-netlist-stopped xcheck-stopped-1.3 xcheck-release-1.3
