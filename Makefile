@@ -537,7 +537,7 @@ $(XCHECK_CUT): $(XCHECK_CUT_SOURCE)
 	sed "0,/^      cfg_bvalid <= 1'b0;$$/{//d}" $< > $@
 	@test "$$(diff $< $@ | grep -c '^<')" = 1 || { rm -f $@; echo "no reset of cfg_bvalid found in $<"; exit 1; }
 
-.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-placed xcheck-fails
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-placed xcheck-final xcheck-fails
 
 xcheck: xcheck-rtl xcheck-netlist
 

@@ -34,7 +34,7 @@ step signoff-early make early
 # OWN CHECKS
 step scan-shift make scan-shift
 step scan-shift-fails make scan-shift-fails
-step xcheck make xcheck
+step xcheck make xcheck xcheck-placed
 step xcheck-fails make xcheck-fails
 step stop-restart-rtl make stop-restart-rtl
 step stop-restart-fails make stop-restart-fails

@@ -61,7 +61,7 @@ density_step
 
 # OWN CHECKS
 step scan-shift make scan-shift-final
-step xcheck make xcheck
+step xcheck make xcheck xcheck-final
 step clock-report make clock-report
 step stop-restart make stop-restart
 step sync-stages make check-sync-stages

@@ -117,8 +117,10 @@ mean by 0.414 ns.
   only; the netlist runs carry no delays, so the 4.0 ns bound rests on timing sign-off. The
   netlist skew run holds the late flop's output net, which is stricter than the design for
   `core_down` (`runs/transmit_reset_tests.rst`).
-- The four-state check of a placed or final netlist leaves `scan_out[2]` and `scan_out[5]` unknown
-  after reset; `make xcheck` runs the RTL and the synthesized netlist, which pass.
+- On the release 1.4 layout the four-state check leaves `scan_out[4]` and `scan_out[5]` unknown
+  after reset, since those chains end on SRAM read data registers. The flow now ends no chain on
+  such a register, and the rebuilt layout passes the check, which `make signoff` runs on the final
+  netlist; that layout has had no whole sign-off run (`runs/four_state_scan_out.rst`).
 - A reset stomp passes the unpacker's underrun path, so `underrun_toggle` can toggle once before
   the domain reset clears it. The core side masks it with `port_down`.
 - The synchronizer check is structural. It lets a clock-gate latch sample a reset only where every
@@ -141,19 +143,20 @@ The test command, which CI runs, is:
 
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the flow
 through detailed placement with the floorplan check, equivalence of the placed netlist with the
-RTL and the early sign-off, the scan shift simulation, the four-state check, stop-restart on the
-RTL, the stale-word tests with and without reset skew, the transmit drop test, the failing cases
-of each check on a bad input or on the 1.2 or 1.3 RTL, and the synchronizer check. It ends with a
-count of passes and failures, and took 500 s on a clean clone of commit aa1a495 with an empty HOME
-(21 passed).
+RTL and the early sign-off, the scan shift simulation, the four-state check (also on the placed
+netlist), stop-restart on the RTL, the stale-word tests with and without reset skew, the transmit
+drop test, the failing cases of each check on a bad input or on the 1.2 or 1.3 RTL, and the
+synchronizer check. It ends with a count of passes and failures, and took 500 s on a clean clone
+of commit aa1a495 with an empty HOME (21 passed).
 
 The whole sign-off of the tree's release is `make signoff`. It builds the layout to its final
 filled GDS, builds release 1.3 from its release commit (the start of the frozen check), runs the
 release configuration, which must end SIGNOFF PASS, and the density configuration, which ends OPEN
-on TM2.c and is counted as open, then the scan shift simulation, the four-state check, the clock
-report, stop-restart (20 seeds on the RTL and 20 on the final netlist), the synchronizer check,
-the stale-word tests, the transmit drop test on the final netlist and the RTL proof against 1.3.
-`SIGNOFF_ARGS=--record` writes the figures of both configurations to `runs/signoff.csv`.
+on TM2.c and is counted as open, then the scan shift simulation, the four-state check (also on the
+final netlist), the clock report, stop-restart (20 seeds on the RTL and 20 on the final netlist),
+the synchronizer check, the stale-word tests, the transmit drop test on the final netlist and the
+RTL proof against 1.3. `SIGNOFF_ARGS=--record` writes the figures of both configurations to
+`runs/signoff.csv`.
 
 | Command | What it does |
 |---|---|
@@ -164,6 +167,7 @@ the stale-word tests, the transmit drop test on the final netlist and the RTL pr
 | `make tx-drop`, `tx-drop-netlist`, `tx-drop-1.3` | the transmit drop test on the RTL, the final netlist and the 1.3 RTL |
 | `make stale-word`, `stale-word-skew`, `stale-word-skew-netlist`, `stale-word-skew-1.3`, `stale-word-1.2` | the stale-word tests and their failing cases |
 | `make xcheck`, `xcheck-stopped-1.3` | the four-state check, with `tx_clk` running and stopped, and its failing case on 1.3 |
+| `make xcheck-placed`, `make xcheck-final` | the four-state check of the placed and the final netlist |
 | `make stop-restart`, `make scan-shift-final`, `make check-sync-stages` | stop-restart, scan shift and the synchronizer check |
 | `make rtl-proof-1.3`, `rtl-proof-1.3-fails` | the proof of the RTL against 1.3 and its bad copies (earlier rounds: `rtl-proof-1.2`, `rtl-proof`) |
 | `make eco-study` | the spare-cell study of 1.4 on the 1.3 layout |
