@@ -120,7 +120,7 @@ mean by 0.414 ns.
 - On the release 1.4 layout the four-state check leaves `scan_out[4]` and `scan_out[5]` unknown
   after reset, since those chains end on SRAM read data registers. The flow now ends no chain on
   such a register, and the rebuilt layout passes the check, which `make signoff` runs on the final
-  netlist; that layout has had no whole sign-off run (`runs/four_state_scan_out.rst`).
+  netlist. That layout has had no whole sign-off run (`runs/four_state_scan_out.rst`).
 - A reset stomp passes the unpacker's underrun path, so `underrun_toggle` can toggle once before
   the domain reset clears it. The core side masks it with `port_down`.
 - The synchronizer check is structural. It lets a clock-gate latch sample a reset only where every
