@@ -235,11 +235,26 @@ proc register_arrivals {} {
 # Clocked with the registers, their 750 inputs took 1,373 hold cells in release 1.1. They are clocked from the end of
 # the clk_core trunk through a branch of their own: a buffer beside each SRAM's clock pin, fed by one strong buffer on
 # the inner side of each macro column. Every sink of a domain must lie within the skew bound, the SRAMs included, so
-# each column gets buffers ahead of its feed until its earliest SRAM leads the registers' mean by no more than
-# sram_lead at the slow corner. The mean's estimate here followed the extracted tree within 0.03 ns in release 1.2,
-# where that of the latest register ran up to 0.2 ns high. The extracted lead came out 0.36 ns, and with the latest
-# register 0.17 ns after the mean the domain spread 0.54 ns in the trial layout.
-set sram_lead 0.45
+# each column is delayed until its earliest SRAM leads the registers' mean by about sram_lead at the slow corner. The
+# mean's estimate here followed the extracted tree within 0.03 ns in release 1.2, where that of the latest register
+# ran up to 0.2 ns high.
+# A buf_4 stage ahead of the feed adds 0.13 ns. Stages are added while the lead stays more than half a stage above
+# sram_lead, and the stage next to the feed, which drives the feed's large input, is then sized to leave the lead
+# nearest sram_lead (buf_8 to buf_1 span 0.1 ns there). Stopping at the first stage under a bound left the lead
+# anywhere in the 0.13 ns below it: in release 1.4 one column stopped 0.437 ns ahead and the other 0.323 ns.
+# The lead here reads about 0.03 ns above the extracted one, and the latest register trails the mean by 0.16 to
+# 0.19 ns on the extracted tree, so a lead of 0.30 ns keeps the domain's spread near 0.45 ns.
+set sram_lead 0.30
+set stage_delay 0.13
+
+proc column_lead {pins} {
+  estimate_parasitics -placement
+  set arrivals [register_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set first [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+  return [list [expr {$mean - $first}] $first [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    $mean]
+}
 
 set trunk_end [get_cells clk_core_trunk_$trunk_stages*]
 set trunk_net [[[$block findInst [get_full_name $trunk_end]] findITerm X] getNet]
@@ -276,22 +291,38 @@ detailed_placement
 dict for {side entries} $columns {
   lassign [dict get $feeds $side] feed location
   set pins [lmap entry $entries {get_pins [[lindex $entry 3] getName]/A_CLK}]
+  set feed_stage {}
   for {set added 0} {$added < 12} {incr added} {
-    estimate_parasitics -placement
-    set arrivals [register_arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set first [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    lassign [column_lead $pins] lead first earliest latest mean
     puts [format "%s column: SRAMs from %.3f ns, registers %.3f to %.3f ns, mean %.3f ns at the slow corner" $side \
-      $first [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
-    if {$mean - $first <= $sram_lead} break
+      $first $earliest $latest $mean]
+    if {$lead - $sram_lead <= $stage_delay / 2} break
     set feed_input [get_pins -of_objects $feed -filter "direction == input"]
     set feed [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $feed_input -location $location \
       -buffer_name sram_clock_${side}_delay -net_name sram_clock_${side}_delay]
     lappend branch_cells $feed
+    if {![llength $feed_stage]} {
+      set feed_stage $feed
+    }
     detailed_placement
   }
-  if {$mean - $first > $sram_lead} {
-    error "the $side SRAM column stays [expr {$mean - $first}] ns ahead of the registers' mean"
+
+  # SIZE OF THE STAGE AT THE FEED
+  if {[llength $feed_stage]} {
+    set sizes {}
+    foreach cell {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
+      replace_cell $feed_stage $cell
+      dict set sizes $cell [expr {abs([lindex [column_lead $pins] 0] - $sram_lead)}]
+    }
+    set size [lindex [lsort -real -stride 2 -index 1 $sizes] 0]
+    replace_cell $feed_stage $size
+    detailed_placement
+    lassign [column_lead $pins] lead first
+    puts [format "%s column: %d stages, a %s at the feed, SRAMs from %.3f ns, %.3f ns ahead of the mean" $side $added \
+      $size $first $lead]
+  }
+  if {$lead - $sram_lead > $stage_delay / 2} {
+    error "the $side SRAM column stays $lead ns ahead of the registers' mean"
   }
 }
 set_dont_touch $branch_cells
