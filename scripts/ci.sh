@@ -22,7 +22,7 @@ step() {
 }
 
 # FUNCTION
-step signoff-function signoff run signoff/swf_1_4.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step signoff-function signoff run signoff/swf_1_5.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # FLOW THROUGH PLACEMENT
 step place make place

@@ -24,7 +24,7 @@ $(FILLED_GDS): $(BUILD)/13_final.gds $(BUILD)/13_final.def scripts/fill_gds.py
 # SPEF files, and times each mode at each corner with and without it on that run's database and resolved constraints.
 # The run must be of the same layout (FILL_TIMING_RUN, default the release configuration's last whole run). The table
 # in runs/fill_timing.rst is generated; the script fails where its baseline differs from the run's slack by over 1 ps.
-FILL_TIMING_RUN ?= build/signoff/swf_1_4
+FILL_TIMING_RUN ?= build/signoff/swf_1_5
 FILL_TIMING_DIR ?= build/fill-timing
 FILL_TIMING_OUT ?= runs/fill_timing.rst
 # How the table names the run, where its folder is not that of this checkout.

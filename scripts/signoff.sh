@@ -33,12 +33,12 @@ verdict_line() {
   grep '^SIGNOFF' "$logs/$1.txt" 2>/dev/null | tail -1 || true
 }
 release_run() {
-  signoff run signoff/swf_1_4.toml ${SIGNOFF_ARGS:-} | tee "$logs/release.txt"
+  signoff run signoff/swf_1_5.toml ${SIGNOFF_ARGS:-} | tee "$logs/release.txt"
   grep -q '^SIGNOFF PASS' "$logs/release.txt"
 }
 density_step() {
   local start=$SECONDS
-  signoff run signoff/swf_1_4_density.toml ${SIGNOFF_ARGS:-} > "$logs/density.txt" 2>&1
+  signoff run signoff/swf_1_5_density.toml ${SIGNOFF_ARGS:-} > "$logs/density.txt" 2>&1
   if grep -q '^SIGNOFF OPEN' "$logs/density.txt"; then
     opened=$((opened + 1))
     openings+=("signoff-density")
@@ -52,10 +52,10 @@ density_step() {
 }
 
 # LAYOUT
-# Release 1.4 to its final filled GDS, each stage rebuilt where its inputs changed, and release 1.3 from its
+# Release 1.5 to its final filled GDS, each stage rebuilt where its inputs changed, and release 1.4 from its
 # release commit, whose final DEF is the start of the frozen check.
 step layout make gds layout-picture
-step release-1.3 make release RELEASE=1.3
+step release-1.4 make release RELEASE=1.4
 step signoff release_run
 density_step
 
@@ -67,7 +67,7 @@ step stop-restart make stop-restart
 step sync-stages make check-sync-stages
 step stale-word make stale-word stale-word-skew stale-word-skew-netlist
 step tx-drop make tx-drop tx-drop-netlist
-step rtl-proof-1.3 make rtl-proof-1.3
+step rtl-proof-1.4 make rtl-proof-1.4
 
 summary="make signoff: $passed passed, $failed failed, $opened open"
 if [ "$failed" -ne 0 ]; then

@@ -1,7 +1,7 @@
-# Release 1.4 as built: what its release configuration and its density configuration both judge. Each of the two
-# includes this file beside the specification's limits. The layout folder is a variable, so that a trial layout can be
-# judged with -D flow=FOLDER.
-design = "design.json"
+# Release 1.5 as built: what its release configuration, its density configuration and the 150 MHz study all judge.
+# Each includes this file beside the specification's limits of its grade and names its own design description, since
+# the bench takes the core period from it. The layout folder is a variable, so that a trial layout can be judged with
+# -D flow=FOLDER.
 # clk_cfg is clk_core divided by two with rising edges aligned, and the constraints time the two as synchronous clocks.
 related_clocks = [["clk_core", "clk_cfg"]]
 
@@ -80,7 +80,7 @@ reason = "asserted asynchronously and released through swf_reset_sync on clk_cor
 [[crossing]]
 scheme = "other"
 from = ["u_reset_ctrl.tx_lost"]
-reason = "the registered lost decision of the tx_clk monitor drops the transmit ports: it clears their drop synchronizers at once, which release on the free tx_clk, and it gates the transmit pins to 0 through one AND gate each, a path that the functional constraints bound at 4.0 ns to the pins, where the MAC may sample either value at the tx_clk edge within that bound"
+reason = "the registered lost decision of the tx_clk monitor drops the transmit ports: it clears their drop synchronizers at once, which release on the free tx_clk, and it gates the transmit pins to 0 through one AND gate each, a path that the functional constraints bound at 3.4 ns to the pins, where the MAC may sample either value at the tx_clk edge within that bound"
 
 # INPUTS
 [[allow]]
