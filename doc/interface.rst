@@ -189,8 +189,8 @@ Host out
    The same format. ``host_out_tuser`` with ``host_out_tlast`` stomps a frame. The block may
    drop ``host_out_tvalid`` inside a frame. The outputs come from a two-entry buffer: a transfer
    is taken from the entry that the read pointer selects, and ``host_out_tready`` reaches only
-   that pointer and the two entries' full flags. An entry is written only when it was empty at
-   the start of the cycle. The handshake is plain AXI4-Stream, and transfers leave in the same
+   that pointer and three full flags (one per entry, and one for the entry that is written
+   next). An entry is written only when it was empty at the start of the cycle. The handshake is plain AXI4-Stream, and transfers leave in the same
    cycles as in release 1.4, but the outputs pass a 2:1 multiplexer after their registers, so
    they settle later in the cycle than the other outputs.
 

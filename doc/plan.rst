@@ -473,7 +473,7 @@ the ports and registers will show at 150 MHz:
   clock period). At its reset value the 133.3 MHz function is that of 1.4, apart from the gate
   check's allowance and rounding and the later start of a stored frame (section Release).
 - Every count of core cycles that a pipeline stage sets is a bound with five cycles of headroom.
-- ``host_out_tready`` reaches three flops, where it reached 40 in 1.4, so its input path closes at
+- ``host_out_tready`` reaches four flops, where it reached 40 in 1.4, so its input path closes at
   6.667 ns (interface note, Host out).
 - The transmit drop is 3.4 ns at both grades, which fits one 6.667 ns period with the pins' 3.2 ns
   output delay.

@@ -42,14 +42,16 @@ module swf_host_tx
   transfer_t [1:0] entry;
   logic [1:0]      full;
   logic            write_pointer;
+  logic            write_blocked;   // the entry at the write pointer is full
   logic            read_pointer;
   logic            pop;
+  logic [1:0]      full_next;
 
   assign unused_first = host_word.first;
 
   assign half_last  = host_word.last & (high_half | ~host_word.count[2]);
   assign word_done  = high_half | half_last;
-  assign push       = host_valid & ~full[write_pointer];
+  assign push       = host_valid & ~write_blocked;
   assign host_ready = push & word_done;
   assign tail       = host_word.count[1:0];
 
@@ -81,18 +83,27 @@ module swf_host_tx
   assign host_out_tvalid = full[read_pointer];
   assign pop             = host_out_tvalid & host_out_tready;
 
+  // The full flag at the next write pointer is registered too, so that the word taken from the
+  // egress waits on one flop, as in a skid register.
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      full_next[e] = full[e];
+      if (push && write_pointer == e[0]) begin
+        full_next[e] = 1'b1;
+      end else if (pop && read_pointer == e[0]) begin
+        full_next[e] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      full         <= 2'b00;
-      read_pointer <= 1'b0;
+      full          <= 2'b00;
+      write_blocked <= 1'b0;
+      read_pointer  <= 1'b0;
     end else begin
-      for (int e = 0; e < 2; e++) begin
-        if (push && write_pointer == e[0]) begin
-          full[e] <= 1'b1;
-        end else if (pop && read_pointer == e[0]) begin
-          full[e] <= 1'b0;
-        end
-      end
+      full          <= full_next;
+      write_blocked <= full_next[write_pointer ^ push];
       if (pop) begin
         read_pointer <= ~read_pointer;
       end
