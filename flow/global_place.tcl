@@ -9,8 +9,12 @@ source $::env(FLOW_DIR)/dont_use.tcl
 # Every wire to a macro's pins leaves through the mouth of the channel below it, so cells that fill a channel crowd
 # its routes (145% of the capacity at a west channel mouth). Each channel between two macros of a column takes cells
 # up to 30% of its area. The legalizer would take these blockages as hard and empty the channels, so they are
-# removed once the cells are spread.
+# removed once the cells are spread. Each blockage reaches 30 um past the macros' inner edge too: in two layouts of
+# release 1.5, Metal4 was one track over at both inner corners of the channel under the second macro from the top
+# (x 800 and 1897 um, y 817 um), where the vertical wires that pass the column's edge meet the channel's cells.
 set block [ord::get_db_block]
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set mouth [ord::microns_to_dbu 30.0]
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 set channels {}
 foreach inst $macros {
@@ -24,7 +28,14 @@ foreach inst $macros {
     }
   }
   if {$floor eq ""} continue
-  set blockage [odb::dbBlockage_create $block [$box xMin] $floor [$box xMax] [$box yMin]]
+  set left [$box xMin]
+  set right [$box xMax]
+  if {[$box xMin] < $die_middle} {
+    set right [expr {$right + $mouth}]
+  } else {
+    set left [expr {$left - $mouth}]
+  }
+  set blockage [odb::dbBlockage_create $block $left $floor $right [$box yMin]]
   $blockage setMaxDensity 30
   lappend channels $blockage
 }

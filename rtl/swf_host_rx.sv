@@ -25,7 +25,7 @@ module swf_host_rx
 
   localparam int          ENTRIES      = 4;
   localparam logic [10:0] PACE_RETURN  = 11'd64;   // per cycle, in 1/64 cycle
-  localparam logic [10:0] PACE_LIMIT   = 11'd112;
+  localparam logic [10:0] PACE_LIMIT   = 11'd128;  // two cycles
 
   // INPUT REGISTER
   // tkeep[0] is always set, so only the upper bits give the byte count.
@@ -139,7 +139,9 @@ module swf_host_rx
   // PACE
   // The balance counts in 1/64 cycle. A transfer of four bytes adds one pace step, four
   // times its 1/256 cycle, and every cycle takes 64 off. At the reset step that is four
-  // transfers in 17 cycles, two words.
+  // transfers in 17 cycles, two words. Ready rises two cycles before the transfer reaches
+  // the balance, so a limit of two cycles keeps the balance above zero until then, and no
+  // part of a cycle is lost at any step.
   logic [10:0] pace_balance;
   logic [10:0] pace_balance_next;
   logic [10:0] pace_charged;
