@@ -1,6 +1,20 @@
+# CORE PERIOD
+# A speed grade's sign-off configuration sets CORE_PERIOD for its mode (a Tcl and an environment variable), and the
+# layout is built without it at 7.5 ns. The clk_cfg waveform and every bound of one core period follow it.
+if {[info exists ::CORE_PERIOD]} {
+  set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 7.5
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  error "CORE_PERIOD is not a period in ns: $core_period"
+}
+
 # CLOCKS
-create_clock -name clk_core -period 7.5 [get_ports clk_core]
-create_clock -name clk_cfg -period 15.0 -waveform {0 7.5} [get_ports clk_cfg]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_cfg -period [expr {2 * $core_period}] -waveform [list 0 $core_period] [get_ports clk_cfg]
 create_clock -name rx_clk0 -period 7.999 [get_ports rx_clk0]
 create_clock -name rx_clk1 -period 7.999 [get_ports rx_clk1]
 create_clock -name rx_clk2 -period 7.999 [get_ports rx_clk2]
@@ -57,6 +71,7 @@ set_output_delay {*}$outside -min 0.0 $host_outputs
 set control_inputs [get_ports {cfg_awaddr[*] cfg_awvalid cfg_wdata[*] cfg_wstrb[*] cfg_wvalid cfg_bready cfg_araddr[*] cfg_arvalid cfg_rready}]
 set control_outputs [get_ports {cfg_awready cfg_wready cfg_bresp[*] cfg_bvalid cfg_arready cfg_rdata[*] cfg_rresp[*] cfg_rvalid}]
 set outside [at_mean_arrival clk_cfg]
+# The interface note gives the control port its budgets in ns, so they stay at 7.5 ns whatever the core period.
 set_input_delay {*}$outside -max 7.5 $control_inputs
 set_input_delay {*}$outside -min 0.0 $control_inputs
 set_output_delay {*}$outside -max 7.5 $control_outputs
@@ -68,9 +83,9 @@ set_output_delay {*}$outside -min 0.0 $control_outputs
 set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports {scan_out[*]}]
 # With scan_en low the scan inputs only reach the idle scan pin of the first flop of each chain, so the wire alone is bounded.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # The scan outputs follow the last flop of each chain, which nothing outside samples in this mode, so the wire alone is bounded.
-set_max_delay 7.5 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # The scan inputs are idle in this mode and carry no hold check.
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # The scan outputs are idle in this mode and carry no hold check.
@@ -85,7 +100,7 @@ set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports cycle_start]
 set_input_delay {*}[at_mean_arrival clk_cfg] 0.0 [get_ports rst_cfg_n]
 set asynchronous_inputs [get_ports {rst_core_n rst_cfg_n cycle_start}]
 # The resets and the cycle-start strobe enter through synchronizers on their own clocks, so only the wire from the pin to the first stage is bounded.
-set_max_delay 7.5 -ignore_clock_latency -from $asynchronous_inputs
+set_max_delay $core_period -ignore_clock_latency -from $asynchronous_inputs
 # The first synchronizer stage resolves any arrival, so these inputs carry no hold check.
 set_false_path -hold -from $asynchronous_inputs
 
@@ -103,11 +118,11 @@ set line_clocks {rx_clk0 rx_clk1 rx_clk2 tx_clk}
 foreach clock $line_clocks {
   set others [get_clocks [lsearch -all -inline -not -exact {clk_core clk_cfg rx_clk0 rx_clk1 rx_clk2 tx_clk} $clock]]
   # The line clocks are asynchronous to every other clock, and their crossings pass Gray pointers, toggles and held FIFO words into synchronizers. A bound of one core period keeps the bits of a word within one sampling edge of each other.
-  set_max_delay 7.5 -ignore_clock_latency -from [get_clocks $clock] -to $others
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $clock] -to $others
   # The synchronizers on the far side take any arrival, so the crossing carries no hold check.
   set_false_path -hold -from [get_clocks $clock] -to $others
 }
 # The core and configuration clocks reach the line domains only through synchronizers or through FIFO words that a synchronized pointer qualifies. The bound keeps a word's bits within one sampling edge.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks {clk_core clk_cfg}] -to [get_clocks $line_clocks]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {clk_core clk_cfg}] -to [get_clocks $line_clocks]
 # The synchronizers on the line side take any arrival, so the crossing carries no hold check.
 set_false_path -hold -from [get_clocks {clk_core clk_cfg}] -to [get_clocks $line_clocks]

@@ -1,3 +1,17 @@
+# CORE PERIOD
+# The functional core period is the specification's longest bound in every mode, so a speed grade's sign-off
+# configuration sets CORE_PERIOD here too (a Tcl and an environment variable). The layout is built without it at 7.5 ns.
+if {[info exists ::CORE_PERIOD]} {
+  set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 7.5
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  error "CORE_PERIOD is not a period in ns: $core_period"
+}
+
 # CLOCKS
 create_clock -name clk_test -period 20.0 [get_ports clk_core]
 
@@ -44,7 +58,7 @@ set asynchronous_inputs [get_ports {rst_core_n rst_cfg_n cycle_start}]
 # A zero delay only gives these pins an arrival, and the bound below replaces the check.
 set_input_delay {*}$outside 0.0 $asynchronous_inputs
 # The resets and the cycle-start strobe stay asynchronous in shift mode and enter through synchronizers, so only the wire from the pin to the first stage is bounded.
-set_max_delay 7.5 -ignore_clock_latency -from $asynchronous_inputs
+set_max_delay $core_period -ignore_clock_latency -from $asynchronous_inputs
 # The first synchronizer stage resolves any arrival, so these inputs carry no hold check.
 set_false_path -hold -from $asynchronous_inputs
 
