@@ -106,9 +106,9 @@ set_false_path -hold -from $asynchronous_inputs
 
 # TRANSMIT DROP
 # rst_core_n and the lost decision of the tx_clk monitor (u_reset_ctrl.tx_lost) gate the transmit pins to 0 without a
-# tx_clk edge, and the interface note bounds the gate at 4.0 ns to the pins. The timer takes the pins' 3.2 ns output
-# delay from a bound to them, so the bound is written as 7.2 ns.
-set transmit_drop_bound [expr {4.0 + 3.2}]
+# tx_clk edge, and the interface note bounds the gate at 3.4 ns to the pins at every speed grade. The timer takes the
+# pins' 3.2 ns output delay from a bound to them, so the bound is written as 6.6 ns.
+set transmit_drop_bound [expr {3.4 + 3.2}]
 set_max_delay $transmit_drop_bound -ignore_clock_latency -from [get_ports rst_core_n] -to $transmit
 # The lost decision is launched on clk_core and reaches the transmit pins through the same gate, so it keeps the same bound.
 set_max_delay $transmit_drop_bound -ignore_clock_latency -from [get_cells u_reset_ctrl.tx_lost*] -to $transmit

@@ -485,9 +485,9 @@ A frame that had started to leave on a line port ends in one of two ways:
    * - Drop
      - Pins at 0 at most
    * - ``rst_core_n`` falls
-     - 4.0 ns after the fall at the ``rst_core_n`` pin
+     - 3.4 ns after the fall at the ``rst_core_n`` pin
    * - ``tx_clk`` lost
-     - 4.0 ns after the ``clk_core`` edge that registers the lost decision (at that register's clock pin)
+     - 3.4 ns after the ``clk_core`` edge that registers the lost decision (at that register's clock pin)
 
 Both bounds are timed paths of the functional mode, and the worst-path record gives their slack. In the shift mode
 ``rst_core_n`` is blocked, as every reset is, and the lost decision is a scan flop whose path to the pins is timed

@@ -88,7 +88,7 @@ the buffer before and after the clear.
 the tx_clk monitor's lost decision (``tx_lost``) and gives ``tx_drop_n``, the pin ANDed with the inverted decision.
 In each transmit port ``tx_drop_n`` does three things:
 
-- it gates the twelve transmit pins, so that they are 0 within the interface note's bound of 4.0 ns, on a path that
+- it gates the twelve transmit pins, so that they are 0 within the interface note's bound of 3.4 ns, on a path that
   the functional constraints time,
 - it clears ``request_stages``, and through them the whole transmit domain, through a reset synchronizer of its own
   (``u_drop_sync``) that asserts at once and releases two free ``tx_clk`` edges after the request ends,
@@ -135,7 +135,7 @@ Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 - ``rst_core_n``: 8 ``clk_core`` cycles (60 ns). Every register that it clears is cleared asynchronously, the transmit
-  pins within 4.0 ns. The length is set by the handshakes that must pass while it is low: two ``clk_core`` cycles
+  pins within 3.4 ns. The length is set by the handshakes that must pass while it is low: two ``clk_core`` cycles
   reach the core through its reset synchronizer and two more the slave's request lines through its copy on
   ``clk_cfg`` (two ``clk_cfg`` cycles, four ``clk_core`` cycles), and the port reset requests, set at once by the pin,
   are held by the core reset until its release. No port clock needs an edge during the reset.

@@ -80,7 +80,7 @@ reason = "asserted asynchronously and released through swf_reset_sync on clk_cor
 [[crossing]]
 scheme = "other"
 from = ["u_reset_ctrl.tx_lost"]
-reason = "the registered lost decision of the tx_clk monitor drops the transmit ports: it clears their drop synchronizers at once, which release on the free tx_clk, and it gates the transmit pins to 0 through one AND gate each, a path that the functional constraints bound at 4.0 ns to the pins, where the MAC may sample either value at the tx_clk edge within that bound"
+reason = "the registered lost decision of the tx_clk monitor drops the transmit ports: it clears their drop synchronizers at once, which release on the free tx_clk, and it gates the transmit pins to 0 through one AND gate each, a path that the functional constraints bound at 3.4 ns to the pins, where the MAC may sample either value at the tx_clk edge within that bound"
 
 # INPUTS
 [[allow]]

@@ -56,7 +56,7 @@ package swf_model_pkg;
   localparam int TX_STOMP_EDGE = 2;        // an open frame ends with end and error
 
   // TRANSMIT DROP
-  localparam real TX_DROP_NS = 4.0;        // pins at 0 after rst_core_n or the lost decision
+  localparam real TX_DROP_NS = 3.4;        // pins at 0 after rst_core_n or the lost decision
   localparam int TX_RELEASE_EDGES = 5;     // tx_clk edges from a released request out of reset
   localparam int TX_LOST_CYCLES = 16;      // clk_core cycles without a toggle before tx_clk is lost
 

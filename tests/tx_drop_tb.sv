@@ -7,7 +7,7 @@ module tx_drop_tb;
   localparam realtime TX_NOMINAL = 8.0ns;
   localparam realtime RX_PERIOD = 7.999ns;
   localparam realtime RESET_MIN = 60ns;
-  localparam realtime DROP_BOUND = 4.0ns;
+  localparam realtime DROP_BOUND = 3.4ns;
   localparam realtime LOST_BOUND = 24 * CORE_PERIOD;   // last tx_clk edge to the lost decision
   localparam realtime SETTLE = 1us;                    // domain up to frames flowing again
   localparam realtime DELIVERY = 3us;                  // last transfer to the start of its own bytes on the wire
