@@ -4,6 +4,18 @@ include = ["signoff/swf.limits.toml", "signoff/swf_1_4_base.toml"]
 # the fill is checked for spacing and shorts here, while the kit's density rules run in signoff/swf_1_4_density.toml
 # on the same GDS, since one of them, TM2.c, is met by the chip on its TopMetal2 grid.
 
+design = "design.json"
+
+# MODES
+# Without CORE_PERIOD the constraints take the core period of 7.5 ns.
+[[mode]]
+name = "func"
+sdc = ["constraints/swf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/swf_shift.sdc"]
+
 # Release 1.4 is a new layout that drops in for 1.3 at the chip, so its ports, pin shapes, pin order and outline are
 # held to those of the 1.3 layout. Its final DEF is built from the 1.3 release commit by make release RELEASE=1.3.
 [frozen]

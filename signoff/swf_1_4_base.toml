@@ -1,7 +1,7 @@
 # Release 1.4 as built: what its release configuration and its density configuration both judge. Each of the two
 # includes this file beside the specification's limits. The layout folder is a variable, so that a trial layout can be
-# judged with -D flow=FOLDER.
-design = "design.json"
+# judged with -D flow=FOLDER. The design and the modes are set by the including file, because a speed grade judges this
+# layout with clocks and constraint values of its own, and an included value cannot be set again.
 # clk_cfg is clk_core divided by two with rising edges aligned, and the constraints time the two as synchronous clocks.
 related_clocks = [["clk_core", "clk_cfg"]]
 
@@ -15,14 +15,6 @@ gds = "$flow/13_filled.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/swf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/swf_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,5 +1,17 @@
 include = ["signoff/swf.limits.toml", "signoff/swf_1_4_base.toml"]
 
+design = "design.json"
+
+# MODES
+# Without CORE_PERIOD the constraints take the core period of 7.5 ns.
+[[mode]]
+name = "func"
+sdc = ["constraints/swf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/swf_shift.sdc"]
+
 # The kit's density rules on release 1.4: the same final DEF and filled GDS as the release configuration, with every
 # other check of that configuration run again beside them. The block leaves TopMetal2 to the chip's grid, so the
 # global TopMetal2 rule TM2.c stays open here, in signoff/pending, and the fill script's own check stands in for it at
