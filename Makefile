@@ -561,3 +561,4 @@ include tools/rtl_proof_1_2.mk
 include tools/rtl_proof_1_3.mk
 include scripts/eco_study.mk
 include scripts/reset_paths.mk
+include scripts/study_150.mk
