@@ -167,6 +167,7 @@ the stale-word tests, the transmit drop test on the final netlist and the RTL pr
 | `make stop-restart`, `make scan-shift-final`, `make check-sync-stages` | stop-restart, scan shift and the synchronizer check |
 | `make rtl-proof-1.3`, `rtl-proof-1.3-fails` | the proof of the RTL against 1.3 and its bad copies (earlier rounds: `rtl-proof-1.2`, `rtl-proof`) |
 | `make eco-study` | the spare-cell study of 1.4 on the 1.3 layout |
+| `make study-150`, `study-150-fails` | the 150 MHz timing study of a run of `signoff/swf_150.toml --only timing` (default `build/signoff/swf_150-study`), and its failing cases |
 | `make reset-paths`, `make fill-timing`, `make worst-paths`, `make cell-classes` | records from a whole sign-off run: reset skew and drop paths, the fill's timing, worst paths, cells by class |
 | `make clock-report`, `make mutant-proofs` | skew over every sink in both modes; the proofs of the surviving mutants |
 
