@@ -1,7 +1,8 @@
 # Release 1.5 as built: what its release configuration, its density configuration and the 150 MHz study all judge.
 # Each includes this file beside the specification's limits of its grade and names its own design description, since
 # the bench takes the core period from it. The layout folder is a variable, so that a trial layout can be judged with
-# -D flow=FOLDER.
+# -D flow=FOLDER. The modes are set there too, because a speed grade passes the core period to the constraints, and
+# an included value cannot be set again.
 # clk_cfg is clk_core divided by two with rising edges aligned, and the constraints time the two as synchronous clocks.
 related_clocks = [["clk_core", "clk_cfg"]]
 
@@ -15,14 +16,6 @@ gds = "$flow/13_filled.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/swf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/swf_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
