@@ -17,6 +17,7 @@ package swf_model_pkg;
   localparam logic [11:0] REG_SAF_LIMIT       = 12'h018;
   localparam logic [11:0] REG_AGE_PERIOD      = 12'h01C;
   localparam logic [11:0] REG_MAX_FRAME       = 12'h020;
+  localparam logic [11:0] REG_BYTE_TIME       = 12'h024;
   localparam logic [11:0] REG_PORT_CONFIG     = 12'h030;
   localparam logic [11:0] REG_TABLE_INDEX     = 12'h040;
   localparam logic [11:0] REG_TABLE_DATA_LOW  = 12'h044;
@@ -30,6 +31,7 @@ package swf_model_pkg;
   localparam logic [31:0] MAX_FRAME_RESET   = 32'h05F2_05F2;
   localparam logic [31:0] PORT_CONFIG_RESET = 32'h00C0_0001;
   localparam logic [31:0] GATE_CONTROL_RESET = 32'h0000_0100;
+  localparam logic [31:0] BYTE_TIME_RESET   = 32'd273;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -56,13 +58,31 @@ package swf_model_pkg;
   localparam int TX_STOMP_EDGE = 2;        // an open frame ends with end and error
 
   // TRANSMIT DROP
-  localparam real TX_DROP_NS = 4.0;        // pins at 0 after rst_core_n or the lost decision
+  localparam real TX_DROP_NS = 3.4;        // pins at 0 after rst_core_n or the lost decision
   localparam int TX_RELEASE_EDGES = 5;     // tx_clk edges from a released request out of reset
   localparam int TX_LOST_CYCLES = 16;      // clk_core cycles without a toggle before tx_clk is lost
 
-  // The lost decision comes 19 to 20 core cycles after the last tx_clk edge. A stop of more than
-  // this many cycles must have dropped the transmit ports before the clock returns.
-  localparam int TX_LOST_LATEST = 24;
+  // PIPELINE BOUNDS
+  // Counts of core cycles that the interface note gives as bounds. The bench holds the block to
+  // these and never to the depth of one release's pipeline.
+  localparam int GRANT_BOUND = 11;         // time-left sample to the first word in the buffer
+  localparam int LOOKUP_BOUND = 9;         // destination read to the decision
+  localparam int RESTART_BOUND = 9;        // cycle_start edge to entry 0 of every list
+  localparam int LOST_BOUND = 25;          // last port clock edge to the lost decision
+
+  // TIMES
+  localparam real CUT_THROUGH_NS = 190.0;  // byte 15 in to the first byte out
+  localparam real RECOVERY_NS = 2000.0;    // a port clock back to forwarding again
+  localparam real MIN_FRAME_NS = 672.0;    // 84 byte times, one decision a line port
+  localparam real CORE_PERIOD_MIN = 6.667;
+  localparam real CORE_PERIOD_MAX = 7.5;
+
+  // A frame whose last byte came in this recently still needs receive clock edges to write its
+  // last word, so a stop or a reset of its port can drop it.
+  localparam real INGRESS_TAIL_NS = 24.0;
+
+  // Wire bytes on top of the frame in the gate check: residue, gap, preamble and transmit stages.
+  localparam int GATE_WIRE_BYTES = 42;
 
   // FAILURE REPORTING
   int unsigned fail_count = 0;
@@ -94,9 +114,17 @@ package swf_model_pkg;
     if (verbose) $display("[%0.3f ns] %s", $realtime, message);
   endfunction
 
-  // Time of b bytes on the wire in core cycles, as the gate check takes it.
-  function automatic int wire_cycles(int bytes);
-    return bytes + (bytes >> 4) + (bytes >> 6);
+  // BYTE TIME
+  // One byte at 125 MHz in 1/256 core cycle, as the host sets BYTE_TIME for its core period.
+  function automatic int byte_time_for(real period);
+    return int'($floor(2048.0 / period + 0.5));
+  endfunction
+
+  // Time left, in core cycles, that a frame of b bytes needs to start: F(b + 42) + 11.
+  function automatic int gate_cycles(int bytes, int byte_time);
+    longint product;
+    product = longint'(bytes + GATE_WIRE_BYTES) * (byte_time + 1);
+    return int'((product + 255) / 256) + GRANT_BOUND;
   endfunction
 
   // RANDOM NUMBERS
@@ -169,6 +197,7 @@ package swf_model_pkg;
     bit discard_expected;          // stored, then thrown away
     bit drop_expected;             // dropped at the ingress
     bit stored_expected;           // must not cut through
+    bit cut_expected;              // must cut through
     bit droppable;                 // meets other traffic on purpose, so it may be dropped
     bit counted_in;                // FRAMES_IN counted as certain
     bit header_seen;
@@ -354,6 +383,134 @@ package swf_model_pkg;
     endfunction
   endclass
 
+  // GATE WINDOWS
+  // The windows of one egress list, planned in ns from a cycle_start edge. The list restarts up to
+  // RESTART_BOUND core cycles after that edge, by one delay for every window of that restart, so
+  // each frame is judged at every delay that the frames before it left possible.
+  localparam int SHIFT_STEPS = 8;          // delays tried per core cycle
+
+  class swf_gate_plan;
+    real period;
+    realtime window_start [$];
+    realtime window_end [$];
+    bit window_open [$][2];
+    bit [127:0] delays;                    // restart delays still possible
+    int frames;
+
+    // The first period can differ from the later ones after a write to a running entry.
+    function void plan(realtime restart, int first [], int intervals [], bit open [][2],
+                       realtime horizon, real core_period);
+      realtime time_now;
+      bit first_period;
+      period = core_period;
+      time_now = restart;
+      first_period = 1;
+      window_start.delete();
+      window_end.delete();
+      window_open.delete();
+      delays = '0;
+      for (int k = 0; k <= RESTART_BOUND * SHIFT_STEPS; k++) delays[k] = 1;
+      frames = 0;
+      while (time_now < horizon) begin
+        foreach (intervals[e]) begin
+          window_start.push_back(time_now);
+          time_now += (first_period ? first[e] : intervals[e]) * period;
+          window_end.push_back(time_now);
+          window_open.push_back(open[e]);
+        end
+        first_period = 0;
+      end
+    endfunction
+
+    function realtime delay(int k);
+      return k * period / SHIFT_STEPS;
+    endfunction
+
+    // Delays at which a frame on the wire from `from` to `till` lies in one window open to its class.
+    function bit [127:0] fitting(int traffic_class, realtime from, realtime till);
+      bit [127:0] mask;
+      mask = '0;
+      for (int k = 0; k <= RESTART_BOUND * SHIFT_STEPS; k++) begin
+        realtime shift;
+        shift = delay(k);
+        for (int w = 0; w < window_start.size(); w++) begin
+          if (from - shift >= window_start[w] && from - shift < window_end[w]) begin
+            mask[k] = window_open[w][traffic_class] && till - shift <= window_end[w];
+            break;
+          end
+        end
+      end
+      return mask;
+    endfunction
+
+    // Time from the end of the frame to the end of its window at the earliest delay left.
+    function realtime slack(realtime from, realtime till);
+      for (int k = 0; k <= RESTART_BOUND * SHIFT_STEPS; k++) begin
+        if (!delays[k]) continue;
+        for (int w = 0; w < window_start.size(); w++) begin
+          if (from - delay(k) >= window_start[w] && from - delay(k) < window_end[w]) begin
+            return window_end[w] + delay(k) - till;
+          end
+        end
+      end
+      return -1.0e9;
+    endfunction
+
+    // End of the window that holds a time at the restart edge itself.
+    function realtime end_of(realtime when);
+      foreach (window_start[w]) begin
+        if (when >= window_start[w] && when < window_end[w]) return window_end[w];
+      end
+      return -1.0;
+    endfunction
+
+    function void show(realtime from, realtime till);
+      for (int w = 0; w < window_start.size(); w++) begin
+        if (window_end[w] > from - 2000.0 && window_start[w] < till + 2000.0) begin
+          $display("  window %0.1f to %0.1f ns, best effort %b, scheduled %b", window_start[w],
+                   window_end[w], window_open[w][0], window_open[w][1]);
+        end
+      end
+    endfunction
+
+    function string delay_text();
+      int low;
+      int high;
+      low = -1;
+      high = -1;
+      for (int k = 0; k <= RESTART_BOUND * SHIFT_STEPS; k++) begin
+        if (!delays[k]) continue;
+        if (low < 0) low = k;
+        high = k;
+      end
+      if (low < 0) return "none";
+      return $sformatf("%0.2f to %0.2f core cycles", real'(low) / SHIFT_STEPS,
+                       real'(high) / SHIFT_STEPS);
+    endfunction
+
+    // A granted frame lies inside one window open to its class, at a restart delay that every
+    // earlier frame of this restart allows.
+    function bit check(swf_frame frame, realtime from, realtime till);
+      bit [127:0] mask;
+      mask = fitting(frame.traffic_class, from, till);
+      if (mask == 0) begin
+        fail($sformatf("gates: %s from %0.1f to %0.1f ns lies in no window open to its class",
+                       frame.describe(), from, till));
+        show(from, till);
+        return 0;
+      end
+      if ((mask & delays) == 0) begin
+        fail($sformatf("gates: %s from %0.1f to %0.1f ns fits only a restart delay %s",
+                       frame.describe(), from, till, "that earlier frames rule out"));
+        show(from, till);
+        return 0;
+      end
+      delays &= mask;
+      frames++;
+      return 1;
+    endfunction
+  endclass
+
   // FORWARDING MODEL
   class swf_model;
     swf_table address_table;
@@ -361,6 +518,7 @@ package swf_model_pkg;
     bit [3:0] saf_limit;
     bit [15:0] age_period;
     bit [31:0] max_frame;
+    bit [8:0] byte_time;
     int bad_run [PORT_COUNT];
     int good_run [PORT_COUNT];
     bit saf_mode [PORT_COUNT];
@@ -376,6 +534,7 @@ package swf_model_pkg;
       saf_limit = 4;
       age_period = 0;
       max_frame = MAX_FRAME_RESET;
+      byte_time = BYTE_TIME_RESET[8:0];
       foreach (bad_run[p]) begin
         bad_run[p] = 0;
         good_run[p] = 0;
@@ -656,7 +815,8 @@ package swf_model_pkg;
         for (int k = 0; k < pending[egress].size(); k++) begin
           swf_copy copy;
           copy = pending[egress][k];
-          if (copy.frame.ingress == port && !copy.frame.ended) begin
+          if (copy.frame.ingress == port &&
+              (!copy.frame.ended || $realtime - copy.frame.t_end < INGRESS_TAIL_NS)) begin
             copy.must = 0;
             copy.sure = 0;
             copy.frame.disturbed = 1;
@@ -857,11 +1017,14 @@ package swf_model_pkg;
                          frame.describe()));
         end
         if (sure) latency_sample(frame, egress, t_first);
-      end else if (frame.ingress != HOST && frame.data.size() >= 64) begin
-        count(egress, STORED, sure);
-      end else begin
-        count_forwarded(egress, sure);
+        return;
       end
+      if (frame.cut_expected && sure) begin
+        fail($sformatf("egress %0d: %s was stored, it had to cut through", egress,
+                       frame.describe()));
+      end
+      if (frame.ingress != HOST && frame.data.size() >= 64) count(egress, STORED, sure);
+      else count_forwarded(egress, sure);
     endfunction
 
     function void latency_sample(swf_frame frame, int egress, realtime t_first);

@@ -15,7 +15,7 @@ module swf_tb;
   logic rx_clk [3] = '{0, 0, 0};
   logic tx_clk = 0;
 
-  real core_period = 7.5;
+  real core_period = 0.0;           // from +period_ns, which every run gives
   real rx_period [3] = '{7.9990, 7.9984, 7.9996};
   real tx_period = 7.9992;
   real rx_phase [3] = '{0.0, 0.0, 0.0};
@@ -242,6 +242,8 @@ module swf_tb;
   bit host_sink_abort = 0;
   int host_gap_after_beat = -1;
   int host_gap_length = 0;
+  realtime host_pace_from;          // transfer of bytes 64 to 67 of the last host frame
+  realtime host_pace_to;            // its last transfer so far
 
   bit tx_open [3] = '{0, 0, 0};
   byte unsigned tx_bytes [3][$];
@@ -261,6 +263,23 @@ module swf_tb;
   realtime tx_recovery_at;
   int tx_drops = 0;                 // drops seen at the transmit pins
   int last_drop_length [3] = '{-1, -1, -1};   // bytes of the last frame that a drop ended
+
+  // BYTE TIME
+  // Every run programs BYTE_TIME for its core period before traffic, and again after each core
+  // reset, which returns it to 273. A frame offered while the register may hold another value is
+  // a fault of the bench.
+  int byte_time = 0;                // round(2048 / period)
+  int decision_bound = 0;           // core cycles in a minimum frame at line rate
+  bit byte_time_set = 0;            // last write since the core reset gave byte_time
+
+  always @(negedge rst_core_n) if (!scan_mode) byte_time_set = 0;
+
+  function automatic void frame_offered(swf_frame frame);
+    if (monitors_on && !byte_time_set) begin
+      fail($sformatf("bench: %s offered before BYTE_TIME was set for the core period",
+                     frame.describe()));
+    end
+  endfunction
 
   // CLOCK GENERATION
   // clk_cfg toggles on every rising edge of clk_core in the same step, so both rise together.
@@ -371,6 +390,7 @@ module swf_tb;
         if (frame == null && rx_queue[n].size() > 0 && idle >= rx_queue[n].head().idle_before &&
             $realtime >= rx_queue[n].head().not_before) begin
           frame = rx_queue[n].pop();
+          frame_offered(frame);
           rx_in_frame[n] = 1;
           rx_index[n] = -1;
           index = 0;
@@ -515,6 +535,8 @@ module swf_tb;
 
       // handshake at this edge
       if (host_in_tvalid && host_in_tready_sampled === 1'b1 && frame != null) begin
+        if (beat == 16) host_pace_from = $realtime;
+        host_pace_to = $realtime;
         if (beat == 0) sb.frame_start(frame);
         if (beat == 3) sb.frame_header(frame);
         beat++;
@@ -543,6 +565,7 @@ module swf_tb;
       if (frame == null && host_queue.size() > 0 && idle >= host_queue[0].idle_before &&
           $realtime >= host_queue[0].not_before) begin
         frame = host_queue.pop_front();
+        frame_offered(frame);
         beat = 0;
         beats = (frame.data.size() + 3) / 4;
         host_in_frame = 1;
@@ -758,6 +781,11 @@ module swf_tb;
       if (job.write && !answer.lost && answer.response == RESP_OKAY) begin
         shadow_write(job.address, job.wdata, job.strobe);
       end
+
+      // A design without the register answers DECERR and is then judged on its frames.
+      if (job.write && !answer.lost && job.address == REG_BYTE_TIME) begin
+        byte_time_set = job.strobe[1:0] == 2'b11 && int'(job.wdata[8:0]) == byte_time;
+      end
       cfg_finished++;
       cfg_answers[cfg_finished] = answer;
     end
@@ -822,12 +850,23 @@ module swf_tb;
     swf_log::check_register(address, data, expected, mask, what);
   endtask
 
+  // The answer is not judged here, so that a design without the register fails on its frames.
+  // The registers run holds the register itself.
+  task automatic program_byte_time();
+    bit [31:0] rdata;
+    bit [1:0] response;
+    bit lost;
+    if (byte_time_set) return;
+    cfg_access(1, REG_BYTE_TIME, 32'(byte_time), 4'hF, rdata, response, lost);
+  endtask
+
   // REGISTER SHADOW
   function automatic bit [31:0] field_mask(bit [11:0] address);
     if (address == REG_CONTROL) return 32'h0000_001F;
     if (address == REG_SAF_LIMIT) return 32'h0000_000F;
     if (address == REG_AGE_PERIOD) return 32'h0000_FFFF;
     if (address == REG_MAX_FRAME) return 32'h07FF_07FF;
+    if (address == REG_BYTE_TIME) return 32'h0000_01FF;
     if (address >= REG_PORT_CONFIG && address < REG_PORT_CONFIG + 16) return 32'h00FF_7FFF;
     if (address == REG_TABLE_INDEX) return 32'h0000_01FF;
     if (address == REG_TABLE_DATA_LOW || address == REG_TABLE_DATA_HIGH) return 32'hFFFF_FFFF;
@@ -842,6 +881,7 @@ module swf_tb;
     if (address == REG_ID) return ID_VALUE;
     if (address == REG_SAF_LIMIT) return 32'h4;
     if (address == REG_MAX_FRAME) return MAX_FRAME_RESET;
+    if (address == REG_BYTE_TIME) return BYTE_TIME_RESET;
     if (address >= REG_PORT_CONFIG && address < REG_PORT_CONFIG + 16) return PORT_CONFIG_RESET;
     if (address >= REG_GATE_CONTROL && address < REG_GATE_CONTROL + 16) return GATE_CONTROL_RESET;
     return 32'h0;
@@ -865,6 +905,7 @@ module swf_tb;
     if (address == REG_SAF_LIMIT) model.saf_limit = value[3:0];
     if (address == REG_AGE_PERIOD) model.age_period = value[15:0];
     if (address == REG_MAX_FRAME) model.max_frame = value;
+    if (address == REG_BYTE_TIME) model.byte_time = value[8:0];
     if (address >= REG_PORT_CONFIG && address < REG_PORT_CONFIG + 16) begin
       model.port_config[address[3:2]] = value;
     end
@@ -921,9 +962,9 @@ module swf_tb;
       model.address_table.write(0, index, found[0]);
       model.address_table.write(1, index, found[1]);
     end else begin
-      fail($sformatf({"learns meeting at index %0d: ways hold 0x%016x and 0x%016x, ",
-                      "expected 0x%016x and 0x%016x"}, index, found[0], found[1], wanted[0],
-                     wanted[1]));
+      fail($sformatf("learns meeting at index %0d: ways hold 0x%016x and 0x%016x, %s",
+                     index, found[0], found[1],
+                     $sformatf("expected 0x%016x and 0x%016x", wanted[0], wanted[1])));
     end
   endtask
 
@@ -1334,33 +1375,32 @@ module swf_tb;
   endtask
 
   // A stop runs from the last rising edge of tx_clk to the first one after the bench lets the
-  // clock run again. The toggle of that edge reaches the lost decision by the third clk_core
-  // edge after it, so a drop is still taken up to TX_LOST_SETTLE edges after the clock returns.
-  localparam int TX_LOST_SETTLE = 4;
-
+  // clock run again. The clock stops low, so its last toggle comes half a period after that
+  // edge. The lost decision is registered within LOST_BOUND core cycles of that toggle, a cycle
+  // more for the edge that takes it, so a drop may come until then even after the clock is back,
+  // and must have come before the clock returns from a longer stop.
   task automatic watch_lost_drop();
     realtime stopped;
     realtime last_edge;
+    realtime latest;
     realtime back;
     realtime quiet;
     bit busy;
     bit dropped;
-    int settle;
 
     stopped = $realtime;
     last_edge = tx_rise;
+    latest = last_edge + tx_period / 2.0 + (LOST_BOUND + 1) * core_period + TX_DROP_NS;
     busy = !(tx_zero[0] && tx_zero[1] && tx_zero[2]);
     back = -1.0;
     dropped = 0;
-    settle = 0;
     tx_lost_watching++;
-    while (settle < TX_LOST_SETTLE) begin
+    while (back < 0.0 || $realtime <= latest) begin
       bit returned;
       @(posedge clk_core);
       #(TX_DROP_NS);
       returned = back < 0.0 && tx_rise > stopped;
       if (returned) back = tx_rise;
-      if (back >= 0.0) settle++;
 
       // the first change of the pins since the stop
       if (!dropped && tx_drop_at > stopped) begin
@@ -1370,6 +1410,10 @@ module swf_tb;
         if (quiet < TX_LOST_CYCLES * core_period) begin
           fail($sformatf("tx_clk stop: pins dropped after %0.1f ns without a tx_clk edge, %s",
                          quiet, "before the clock could count as lost"));
+        end
+        if (tx_drop_at > latest) begin
+          fail($sformatf("tx_clk stop: pins dropped %0.1f ns after the last tx_clk edge, %s",
+                         tx_drop_at - last_edge, "later than the lost decision may come"));
         end
         if (tx_drop_at - tx_drop_core > TX_DROP_NS) begin
           fail($sformatf("tx_clk stop: pins dropped %0.3f ns after a clk_core edge",
@@ -1387,7 +1431,7 @@ module swf_tb;
       end
 
       // Idle pins show no drop, but after a stop this long one has come.
-      if (returned && !dropped && back - last_edge > TX_LOST_LATEST * core_period) begin
+      if (returned && !dropped && back > latest) begin
         if (busy) begin
           fail($sformatf("tx_clk stopped for %0.1f ns and the open frames were not dropped",
                          back - last_edge));
@@ -1441,6 +1485,16 @@ module swf_tb;
     #(length);
     rst_cfg_n = 1;
   endtask
+
+  function automatic string signed_text(int value);
+    if (value > 0) return $sformatf("+%0d", value);
+    return $sformatf("%0d", value);
+  endfunction
+
+  // Core cycles from one time to a later one, rounded, with its sign.
+  function automatic string cycles_apart(realtime from, realtime to);
+    return signed_text(int'($floor((to - from) / core_period + 0.5)));
+  endfunction
 
   // Random offset inside a clock period, kept off the edges.
   function automatic realtime jitter(real period);
@@ -1561,12 +1615,15 @@ module swf_tb;
     $display("workload: %0d cut-through samples in all, worst latency %0.3f ns",
              sb.any_latency_samples, sb.worst_any_latency);
     $display("FIGURE decision_cycles %0d", cycles);
-    if (cycles > 89) fail($sformatf("decision takes %0d core cycles, above 89", cycles));
+    if (cycles > decision_bound) begin
+      fail($sformatf("decision takes %0d core cycles, above %0d", cycles, decision_bound));
+    end
   endtask
 
   // LATENCY
-  // Byte 15 is captured on all three line ports at one edge, and the host's word holding
-  // byte 15 lands within a few core cycles of it, so all four look-ups meet.
+  // Byte 15 is captured on all three line ports at one edge, and the host's transfer holding
+  // byte 15 is swept across it, so that in some rounds all four look-ups meet. The sweep
+  // reaches over five core cycles past the meeting on either side, for stages added later.
   task automatic test_latency();
     int next [4];
     real worst;
@@ -1577,22 +1634,31 @@ module swf_tb;
     for (int round = 0; round < rounds; round++) begin
       realtime start;
       int offset;
-      offset = (round % 12) - 4;
+      real round_worst;
+      swf_frame frames [4];
+      offset = round - 9;
       pick_cycle(next);
-      start = $realtime + 50.0 + jitter(8.0);
+      start = $realtime + 50.0 + jitter(rx_period[0]);
       for (int p = 0; p < 3; p++) begin
-        swf_frame frame;
-        frame = frame_to(p, next[p], 64 + random.range(0, 64));
-        frame.not_before = start;
-        send(frame);
+        frames[p] = frame_to(p, next[p], 64 + random.range(0, 64));
+        frames[p].not_before = start;
+        send(frames[p]);
       end
-      begin
-        swf_frame frame;
-        frame = frame_to(HOST, next[HOST], 64 + random.range(0, 64));
-        frame.not_before = start + 16 * rx_period[0] - 4 * core_period + offset * core_period;
-        send(frame);
-      end
+      frames[HOST] = frame_to(HOST, next[HOST], 64 + random.range(0, 64));
+      frames[HOST].not_before = start + 16 * rx_period[0] - 4 * core_period + offset * core_period;
+      send(frames[HOST]);
       wait_quiet(300.0);
+
+      // offset reached, from the line ports' byte 15 to the host's
+      round_worst = 0.0;
+      foreach (frames[p]) begin
+        if (frames[p].seen && frames[p].t_out < frames[p].t_end &&
+            frames[p].t_out - frames[p].t_byte15 > round_worst) begin
+          round_worst = frames[p].t_out - frames[p].t_byte15;
+        end
+      end
+      $display("latency: host byte 15 %s core cycles from the line ports', worst %0.1f ns",
+               cycles_apart(frames[0].t_byte15, frames[HOST].t_byte15), round_worst);
     end
     check_counters("latency");
     if (sb.latency_samples < rounds * 2) begin
@@ -1601,7 +1667,9 @@ module swf_tb;
     worst = sb.worst_latency;
     $display("latency: %0d samples, worst %0.3f ns", sb.latency_samples, worst);
     $display("FIGURE cut_through_ns %0d", int'($ceil(worst)));
-    if (worst > 190.0) fail($sformatf("cut-through latency %0.3f ns above 190 ns", worst));
+    if (worst > CUT_THROUGH_NS) begin
+      fail($sformatf("cut-through latency %0.3f ns above %0.0f ns", worst, CUT_THROUGH_NS));
+    end
 
     test_scan_mode();
   endtask
@@ -1664,6 +1732,7 @@ module swf_tb;
     rst_cfg_n = 1;
     #(1000.0);
     reg_expect(REG_SAF_LIMIT, 32'h4, 32'hFFFF_FFFF, "after scan mode and a full reset");
+    program_byte_time();
     for (int p = 0; p < 3; p++) begin
       send(frame_to(p, (p + 1) % 3, 100));
       wait_inputs();
@@ -1863,6 +1932,7 @@ module swf_tb;
     end
     host_ready_mode = 0;
     #(1500.0);
+    program_byte_time();
     wait_quiet(500.0);
     for (int k = 0; k < 3; k++) begin
       send(frame_to(k, HOST, 100 + 7 * k));
@@ -1872,8 +1942,9 @@ module swf_tb;
     check_counters("host_stall, after a core reset");
 
     // words of a host frame cut by a core reset must not come back as a frame
+    // The reset falls from 4 to 14 core cycles into the frame, to cover stages added later.
     phase("core reset early in a host frame");
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 6; k++) begin
       bit [31:0] frames;
       send(frame_to(HOST, 1, 300));
       wait (host_in_frame);
@@ -1883,10 +1954,12 @@ module swf_tb;
       #(800.0);
       reg_read(REG_COUNTER + 12'(32 * HOST + 4 * FRAMES_IN), frames);
       if (frames != 0) begin
-        fail($sformatf("host_stall: FRAMES_IN of port 3 is %0d after a reset early in a frame",
-                       frames));
+        fail($sformatf("host_stall: FRAMES_IN of port 3 is %0d after a reset %0d cycles into a frame",
+                       frames, 4 + 2 * k));
       end
+      program_byte_time();
     end
+    $display("host_stall: core resets 4 to 14 core cycles into a host frame, none came back");
     for (int k = 0; k < 3; k++) begin
       send(frame_to(HOST, k, 100 + k));
       wait_inputs();
@@ -1901,12 +1974,52 @@ module swf_tb;
     if (host_in_tvalid && host_in_tready_sampled === 1'b0) host_held_cycles <= host_held_cycles + 1;
   end
 
+  // Host frames of 1,522 bytes and of the largest size cut through to each line port with tvalid
+  // held high. host_in_tready takes a byte no slower than tx_clk + 100 ppm and at most 0.56%
+  // faster than tx_clk - 100 ppm, past the words taken at the start, so each frame leaves whole
+  // and unstomped.
+  task automatic host_cut_through();
+    real slowest;
+    real fastest;
+    slowest = 7.9992;
+    fastest = 8.0008 / 1.0056;
+    phase("largest host frames cut through to every line port");
+    for (int k = 0; k < 6; k++) begin
+      swf_frame frame;
+      int egress;
+      int length;
+      int measured;
+      real pace;
+      real margin;
+      egress = k % 3;
+      length = k < 3 ? 1522 : 2048;
+      frame = frame_to(HOST, egress, length);
+      frame.cut_expected = 1;
+      send(frame);
+      wait_quiet(1000.0, 100_000.0);
+
+      // bytes from the start of transfer 16 to the start of the last
+      measured = 4 * ((length + 3) / 4 - 17);
+      pace = (host_pace_to - host_pace_from) / measured;
+      margin = 2.0 * core_period / measured;
+      $display("host_gap: %0d-byte host frame to tx%0d %s, taken at %0.4f ns a byte", length,
+               egress, frame.seen ? (frame.t_out < frame.t_end ? "cut through" : "stored") :
+               "lost", pace);
+      if (frame.seen && (pace > slowest + margin || pace < fastest - margin)) begin
+        fail($sformatf("host_gap: %0d-byte host frame to tx%0d taken at %0.4f ns a byte, %s",
+                       length, egress, pace, "outside 7.9560 to 7.9992 ns"));
+      end
+    end
+    check_counters("host_gap, largest host frames");
+  endtask
+
   task automatic test_host_gap();
     swf_frame frame;
     swf_frame long_frame;
     bit [31:0] breaks;
 
     learn_homes();
+    host_cut_through();
 
     phase("host gap in a cut-through frame");
     frame = frame_to(HOST, 0, 1518);
@@ -2035,11 +2148,13 @@ module swf_tb;
     phase("stop right after a cut-through grant");
     for (int k = 0; k < 10; k++) begin
       realtime stopped_at;
+      realtime asked;
       frame = frame_to(0, 1, 300);
       send(frame);
       wait (rx_in_frame[0] && rx_index[0] >= 4 + 4 * k);
-      #(jitter(7.5));
+      #(jitter(core_period));
       reg_write(REG_CONTROL, 32'h1);
+      asked = $realtime;
       poll_stopped(1, 40_000.0, reached);
       stopped_at = $realtime;
       if (!reached) fail("tx_stop: TX_STOPPED not set after a granted frame");
@@ -2052,6 +2167,8 @@ module swf_tb;
       wait_quiet(500.0);
       if (frame.seen && frame.t_out < stopped_at) left_before++;
       else left_after++;
+      $display("tx_stop: TX_STOP answered %s core cycles from byte 15, the frame left %s",
+               cycles_apart(frame.t_byte15, asked), frame.seen && frame.t_out < stopped_at ? "before the stop" : "after the restart");
     end
     $display("tx_stop: the frame left before the stop %0d times and after the restart %0d times",
              left_before, left_after);
@@ -2115,6 +2232,7 @@ module swf_tb;
     #(1000.0);
     reg_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "after a core reset in a stop");
     reg_expect(REG_STATE, 32'h0, 32'h0000_01FF, "after a core reset in a stop");
+    program_byte_time();
     for (int p = 0; p < 3; p++) begin
       send(frame_to(p, (p + 1) % 3, 150 + p));
       wait_inputs();
@@ -2148,15 +2266,16 @@ module swf_tb;
     reg_write(REG_GATE_ENTRY + 12'(64 * 1) + 4, {6'b0, 1'b1, 1'b1, 4'h0, 20'hFFFFF});
     reg_write(REG_GATE_CONTROL + 4, 32'h0000_0201);
 
-    // The rival's look-up is swept across the cycle in which the scheduled gate opens. A
-    // best-effort rival cannot cut through in the short entry 0, and from the opening on the
-    // stored scheduled frame wins, so it is always stored and leaves second. A scheduled rival
-    // finds its class buffer holding the stored frame and is dropped.
-    for (int k = 0; k < 12; k++) begin
+    // The rival's look-up is swept across the cycle in which the scheduled gate opens, with over
+    // five core cycles to spare on either side for stages added later. A best-effort rival cannot
+    // cut through in the short entry 0, and from the opening on the stored scheduled frame wins,
+    // so it is always stored and leaves second. A scheduled rival finds its class buffer holding
+    // the stored frame and is dropped.
+    for (int k = 0; k < 15; k++) begin
       int offset;
       bit scheduled_rival;
-      offset = 2 * (k % 9) - 8;
-      scheduled_rival = k >= 9;
+      scheduled_rival = k >= 12;
+      offset = scheduled_rival ? 3 * (k - 12) - 8 : 2 * k - 14;
       pulse_cycle_start(restart);
       open_time = restart + closed_cycles * core_period;
       stored = frame_to(0, 1, 90 + 4 * k, 0, 1, 3'd7, 12'd1);
@@ -2179,12 +2298,14 @@ module swf_tb;
           fail("contention: best-effort rival went ahead of the stored scheduled frame");
         end
       end
+      $display("contention: %s rival's byte 15 %s core cycles from the opening",
+               scheduled_rival ? "scheduled" : "best-effort", cycles_apart(open_time, rival.t_byte15));
     end
     reg_write(REG_GATE_CONTROL + 4, GATE_CONTROL_RESET);
     adopt_counters();
 
     phase("three ingress ports meeting on one egress");
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 12; k++) begin
       realtime start;
       swf_frame first;
       swf_frame second;
@@ -2195,15 +2316,17 @@ module swf_tb;
       third = frame_to(HOST, 2, 150 + k);
       first.not_before = start;
       second.not_before = start + (k % 4) * 2.0;
-      third.not_before = start + 16 * rx_period[1] + (k % 6 - 1) * core_period;
+      third.not_before = start + 16 * rx_period[1] + (k - 6) * core_period;
       first.droppable = 1;
       second.droppable = 1;
       third.droppable = 1;
       send(first);
       send(second);
-      if (k % 2 == 0) send(third);
+      send(third);
       wait_quiet(1000.0);
-      if (!third.seen && k % 2 == 0) fail("contention: host frame lost");
+      if (!third.seen) fail("contention: host frame lost");
+      $display("contention: host byte 15 %s core cycles from port 0's, %s%s%s reached egress 2",
+               cycles_apart(first.t_byte15, third.t_byte15), first.seen ? "port 0 " : "", second.seen ? "port 1 " : "", "host");
     end
     check_counters("contention");
 
@@ -2213,6 +2336,7 @@ module swf_tb;
     #(10 * core_period);
     pulse_core_reset(8 * core_period);
     #(1000.0);
+    program_byte_time();
     table_write(0, swf_table::hash(home(1), 12'd1), swf_table::pack(1, 1, 1, 12'd1, home(1)));
     reg_write(REG_GATE_ENTRY + 12'(64 * 1) + 0, {6'b0, 1'b0, 1'b1, 4'h0, 20'(closed_cycles)});
     reg_write(REG_GATE_ENTRY + 12'(64 * 1) + 4, {6'b0, 1'b1, 1'b1, 4'h0, 20'hFFFFF});
@@ -2239,85 +2363,216 @@ module swf_tb;
   endtask
 
   // GATES
-  // Windows of one egress list, computed from the cycle_start edge.
-  realtime window_start [$];
-  realtime window_end [$];
-  bit window_open [$][2];
+  // The windows of each line egress's list, from the last cycle_start edge.
+  swf_gate_plan gate_plans [3];
 
-  // The first period can differ from the later ones after a write to a running entry.
-  task automatic plan_windows(input realtime restart, input int first [], input int intervals [],
-                              input bit open [][2], input realtime horizon);
-    realtime time_now;
-    bit first_period;
-    time_now = restart;
-    first_period = 1;
-    window_start.delete();
-    window_end.delete();
-    window_open.delete();
-    while (time_now < horizon) begin
-      foreach (intervals[e]) begin
-        window_start.push_back(time_now);
-        time_now += (first_period ? first[e] : intervals[e]) * core_period;
-        window_end.push_back(time_now);
-        window_open.push_back(open[e]);
-      end
-      first_period = 0;
-    end
+  task automatic plan_windows(input int egress, input realtime restart, input int first [],
+                              input int intervals [], input bit open [][2],
+                              input realtime horizon);
+    if (gate_plans[egress] == null) gate_plans[egress] = new();
+    gate_plans[egress].plan(restart, first, intervals, open, horizon, core_period);
   endtask
 
-  // A granted frame lies inside the one entry that granted it, and that entry keeps its class
-  // open. The list restarts up to four core cycles after cycle_start, so that shift is tried.
-  function automatic void check_window(swf_frame frame, realtime from, realtime last_byte);
-    for (int step = 0; step <= 8; step++) begin
-      realtime shift;
-      shift = step * core_period / 2.0;
-      for (int w = 0; w < window_start.size(); w++) begin
-        if (from - shift >= window_start[w] && from - shift < window_end[w]) begin
-          if (window_open[w][frame.traffic_class] &&
-              last_byte + tx_period - shift <= window_end[w]) return;
-          break;
-        end
-      end
-    end
-    fail($sformatf("gates: %s from %0.1f to %0.1f ns is not inside a window open to its class",
-                   frame.describe(), from, last_byte + tx_period));
-    for (int w = 0; w < window_start.size(); w++) begin
-      if (window_end[w] > from - 2000.0 && window_start[w] < last_byte + 2000.0) begin
-        $display("  window %0.1f to %0.1f ns, best effort %b, scheduled %b", window_start[w],
-                 window_end[w], window_open[w][0], window_open[w][1]);
-      end
-    end
+  // A frame on the wire from the launch of its first byte to one tx_clk period after its last.
+  function automatic bit check_window(int egress, swf_frame frame);
+    return gate_plans[egress].check(frame, frame.t_out,
+                                    frame.t_out + frame.data.size() * tx_period);
+  endfunction
+
+  // A frame granted by the list before a restart may still leave up to the restart bound, the
+  // grant bound and the transmit stages after the cycle_start edge.
+  function automatic realtime after_restart(realtime restart);
+    return restart + (RESTART_BOUND + GRANT_BOUND) * core_period + 7 * tx_period;
   endfunction
 
   swf_frame gate_frames [$];
 
-  task automatic check_gate_frames(input realtime valid_from, input realtime valid_to);
+  task automatic check_gate_frames(input realtime valid_from);
     int checked;
     checked = 0;
     foreach (gate_frames[k]) begin
       swf_frame frame;
       frame = gate_frames[k];
-      if (frame.seen && frame.t_out >= valid_from && frame.t_out < valid_to) begin
-        check_window(frame, frame.t_out, frame.t_out + (frame.data.size() - 1) * tx_period);
+      if (frame.seen && frame.t_out >= valid_from) begin
+        void'(check_window(0, frame));
         checked++;
       end
     end
-    $display("gates: %0d of %0d frames checked against the windows", checked, gate_frames.size());
+    $display("gates: %0d of %0d frames checked against the windows, restart delay %s", checked,
+             gate_frames.size(), gate_plans[0].delay_text());
     if (checked < gate_frames.size() / 3) fail("gates: too few frames left to check the windows");
     gate_frames.delete();
   endtask
 
+  // WINDOW EDGE
+  // Each line egress runs a list of one long window open to one class and a short closed entry,
+  // all from one cycle_start edge. Once a period a frame of the class's MAX_FRAME bytes comes in,
+  // timed so that the time left at its byte 15 is a chosen number of core cycles above or below
+  // F(MAX_FRAME + 42) + 11. Whatever cuts through must leave its last byte before its window
+  // closes. Far below the figure a frame can only cut through if the check is too loose, and
+  // from the cut-through latency and two cycles above it the frame must cut through. Between
+  // these the offsets are two cycles apart, which spans every point at which a design within
+  // the bounds may sample the time left. The frames carry a bad FCS, so that one that is stored
+  // is discarded and leaves the egress free for the next period.
+  task automatic test_window_edge();
+    int egress_class [3];
+    int egress_bytes [3];
+    int source [3];
+    int threshold [3];
+    int window [3];
+    int period [3];
+    int placed [3];
+    int closed;
+    int must_cut;
+    int trials;
+    realtime restart;
+    int trial_egress [$];           // every trial, earliest arrival first on each egress
+    int trial_offset [$];
+    swf_frame trial_frame [$];
+    realtime trial_end [$];
+
+    // egress 0 takes scheduled frames of 512 bytes, egresses 1 and 2 best-effort ones of 1,522
+    egress_class = '{1, 0, 0};
+    egress_bytes = '{512, 1522, 1522};
+    source = '{2, 0, 1};
+    closed = 100;
+    must_cut = int'($ceil(CUT_THROUGH_NS / core_period)) + 2;
+    for (int e = 0; e < 3; e++) begin
+      threshold[e] = gate_cycles(egress_bytes[e], byte_time);
+      window[e] = threshold[e] + 60;
+      period[e] = window[e] + closed;
+    end
+
+    // Offsets run from the earliest arrival down, so that no frame waits for the one before it.
+    // Egresses 1 and 2 take every other offset of one sweep.
+    for (int k = 36; k >= -6; k -= 2) begin
+      trial_egress.push_back(k % 4 == 0 ? 1 : 2);
+      trial_offset.push_back(k);
+    end
+    foreach (placed[e]) placed[e] = 0;
+    trial_egress = '{trial_egress[0:$], 1, 2, 1, 2, 1, 2};
+    trial_offset = '{trial_offset[0:$], -20, -40, -80, -120, -160, -200};
+    for (int k = 36; k >= -6; k -= 4) begin
+      trial_egress.push_back(0);
+      trial_offset.push_back(k);
+    end
+    trial_egress = '{trial_egress[0:$], 0, 0, 0};
+    trial_offset = '{trial_offset[0:$], -30, -60, -100};
+    trials = trial_egress.size();
+
+    reg_write(REG_SAF_LIMIT, 32'h0);
+    reg_write(REG_MAX_FRAME, {5'h0, 11'(egress_bytes[0]), 5'h0, 11'(egress_bytes[1])});
+    for (int e = 0; e < 3; e++) begin
+      bit [1:0] gates;
+      gates = egress_class[e] == 1 ? 2'b10 : 2'b01;
+      reg_write(REG_GATE_ENTRY + 12'(64 * e) + 0, {6'b0, gates, 4'h0, 20'(window[e])});
+      reg_write(REG_GATE_ENTRY + 12'(64 * e) + 4, {6'b0, 2'b00, 4'h0, 20'(closed)});
+      reg_write(REG_GATE_CONTROL + 12'(4 * e), 32'h0000_0201);
+    end
+    pulse_cycle_start(restart);
+    for (int e = 0; e < 3; e++) begin
+      int intervals [];
+      bit open [][2];
+      intervals = new[2];
+      open = new[2];
+      intervals = '{window[e], closed};
+      open[0] = '{egress_class[e] == 0, egress_class[e] == 1};
+      open[1] = '{0, 0};
+      plan_windows(e, restart, intervals, intervals, open,
+                   restart + (trials + 3) * period[e] * core_period);
+    end
+
+    // one frame a period on each egress, from the second period on
+    for (int k = 0; k < trials; k++) begin
+      swf_frame frame;
+      realtime window_end;
+      int e;
+      e = trial_egress[k];
+      placed[e]++;
+      window_end = restart + (placed[e] * period[e] + window[e]) * core_period;
+      frame = make_frame(source[e], home(e), home(source[e]), egress_bytes[e],
+                         egress_class[e] == 1, egress_class[e] == 1 ? 3'd7 : 3'd0,
+                         egress_class[e] == 1 ? 12'd1 : 12'd0, 1);
+      frame.droppable = 1;
+      frame.not_before = window_end - (threshold[e] + trial_offset[k]) * core_period
+                         - 16 * rx_period[source[e]] - jitter(rx_period[source[e]]);
+      trial_frame.push_back(frame);
+      trial_end.push_back(window_end);
+      send(frame);
+    end
+    wait_quiet(2000.0, 400_000.0);
+
+    // each egress: every frame that cut through fits its window, and the edge was met from both sides
+    for (int e = 0; e < 3; e++) begin
+      int cut_low;
+      int held_high;
+      int held_near;
+      realtime edge_slack;
+      cut_low = 1 << 20;
+      held_high = -(1 << 20);
+      edge_slack = 0.0;
+      for (int k = 0; k < trials; k++) begin
+        swf_frame frame;
+        int reached;
+        if (trial_egress[k] != e) continue;
+        frame = trial_frame[k];
+        reached = int'($floor((trial_end[k] - frame.t_byte15) / core_period)) - threshold[e];
+        if (frame.seen && frame.t_out < frame.t_end) begin
+          if (check_window(e, frame) && reached < cut_low) begin
+            cut_low = reached;
+            edge_slack = gate_plans[e].slack(frame.t_out,
+                                             frame.t_out + frame.data.size() * tx_period);
+          end
+          $display("gates: egress %0d, time left at byte 15 %s cycles over F(b + 42) + 11, cut through",
+                   e, signed_text(reached));
+        end else begin
+          if (reached > held_high) held_high = reached;
+          $display("gates: egress %0d, time left at byte 15 %s cycles over F(b + 42) + 11, held",
+                   e, signed_text(reached));
+          if (reached >= must_cut) begin
+            fail($sformatf("gates: egress %0d held %s with %0d cycles over F(b + 42) + 11 at byte 15",
+                           e, frame.describe(), reached));
+          end
+        end
+      end
+
+      // the held frame nearest below the last one that cut through
+      held_near = -(1 << 20);
+      for (int k = 0; k < trials; k++) begin
+        swf_frame frame;
+        int reached;
+        if (trial_egress[k] != e) continue;
+        frame = trial_frame[k];
+        reached = int'($floor((trial_end[k] - frame.t_byte15) / core_period)) - threshold[e];
+        if (!(frame.seen && frame.t_out < frame.t_end) && reached < cut_low && reached > held_near) begin
+          held_near = reached;
+        end
+      end
+      $display("gates: egress %0d, %0d bytes, F(b + 42) + 11 = %0d cycles, cut through from %s, %s",
+               e, egress_bytes[e], threshold[e], signed_text(cut_low),
+               $sformatf("held up to %s, edge frame %0.1f ns inside its window, restart delay %s",
+                         signed_text(held_high), edge_slack, gate_plans[e].delay_text()));
+      if (cut_low == (1 << 20) || held_high == -(1 << 20)) begin
+        fail($sformatf("gates: the window edge of egress %0d was met from one side only", e));
+      end else if (cut_low - held_near > 6) begin
+        fail($sformatf("gates: egress %0d, no frame held within 6 cycles below the last one cut through",
+                       e));
+      end
+    end
+
+    for (int e = 0; e < 3; e++) reg_write(REG_GATE_CONTROL + 12'(4 * e), GATE_CONTROL_RESET);
+    reg_write(REG_MAX_FRAME, MAX_FRAME_RESET);
+    reg_write(REG_SAF_LIMIT, 32'h4);
+    adopt_counters();
+  endtask
+
   task automatic test_gates();
     swf_frame frame;
-    int edge_cut [2];
-    int edge_stored [2];
     realtime restart;
     realtime phase_end;
     int intervals [];
     bit open [][2];
     bit [31:0] value;
-    edge_cut = '{0, 0};
-    edge_stored = '{0, 0};
 
     learn_homes();
 
@@ -2337,7 +2592,7 @@ module swf_tb;
     reg_write(REG_GATE_CONTROL, 32'h0000_0401);
     pulse_cycle_start(restart);
     phase_end = restart + 24_000.0;
-    plan_windows(restart, intervals, intervals, open, phase_end + 20_000.0);
+    plan_windows(0, restart, intervals, intervals, open, phase_end + 20_000.0);
 
     while ($realtime < phase_end) begin
       int source;
@@ -2353,7 +2608,7 @@ module swf_tb;
       #(real'(random.range(300, 1500)));
     end
     wait_quiet(6000.0);
-    check_gate_frames(restart + 5 * core_period, 1.0e12);
+    check_gate_frames(after_restart(restart));
 
     phase("entry writes while the list runs");
     begin
@@ -2366,29 +2621,29 @@ module swf_tb;
       first[3] = 800;
       intervals[0] = 700;
       intervals[3] = 800;
-      plan_windows(restart, first, intervals, open, restart + 40_000.0);
+      plan_windows(0, restart, first, intervals, open, restart + 40_000.0);
       reg_read(REG_GATE_ENTRY + 12'(4 * 3), value);
       if (value != {6'b0, 1'b1, 1'b1, 4'h0, 20'd800}) fail("gates: entry write not read back");
       phase_end = restart + 16_000.0;
-        while ($realtime < phase_end) begin
+      while ($realtime < phase_end) begin
         bit scheduled;
         scheduled = random.chance(50);
         frame = frame_to(random.range(1, 3), 0, random.range(64, 128), 0, scheduled,
                          scheduled ? 3'd7 : 3'd0, 12'd1);
         frame.droppable = 1;
-      gate_frames.push_back(frame);
+        gate_frames.push_back(frame);
         send(frame);
         #(real'(random.range(400, 1500)));
       end
-        wait_quiet(6000.0);
-      check_gate_frames(restart + 5 * core_period, 1.0e12);
+      wait_quiet(6000.0);
+      check_gate_frames(after_restart(restart));
     end
 
     phase("restart in the middle of an entry");
     pulse_cycle_start(restart);
     #(2000.0 + jitter(100.0));
     pulse_cycle_start(restart);
-    plan_windows(restart, intervals, intervals, open, restart + 30_000.0);
+    plan_windows(0, restart, intervals, intervals, open, restart + 30_000.0);
     for (int k = 0; k < 10; k++) begin
       frame = frame_to(1 + k % 2, 0, 100, 0, k % 3 == 0, 3'd7, 12'd1);
       frame.droppable = 1;
@@ -2397,55 +2652,13 @@ module swf_tb;
       #(900.0);
     end
     wait_quiet(6000.0);
-    check_gate_frames(restart + 5 * core_period, 1.0e12);
+    check_gate_frames(after_restart(restart));
     reg_write(REG_GATE_CONTROL, GATE_CONTROL_RESET);
     reg_write(REG_MAX_FRAME, MAX_FRAME_RESET);
     adopt_counters();
 
-    // A frame of the class's largest size near the end of a best-effort window cuts through
-    // only with F(MAX_FRAME) + 44 cycles left, and is stored for the next window otherwise.
     phase("largest frames at the end of a window");
-    for (int k = 0; k < 4; k++) begin
-      int length;
-      int window;
-      int egress;
-      realtime edge_time;
-      length = k < 2 ? 1522 : 512;
-      egress = k < 2 ? 1 : 2;
-      window = wire_cycles(length) + 44 + 120;
-      intervals = new[2];
-      open = new[2];
-      intervals = '{window, 100};
-      open[0] = '{1, 0};
-      open[1] = '{0, 0};
-      reg_write(REG_MAX_FRAME, {5'h0, 11'd1522, 5'h0, 11'(length)});
-      reg_write(REG_GATE_ENTRY + 12'(64 * egress) + 0, {6'b0, 1'b0, 1'b1, 4'h0, 20'(window)});
-      reg_write(REG_GATE_ENTRY + 12'(64 * egress) + 4, {6'b0, 1'b0, 1'b0, 4'h0, 20'd100});
-      reg_write(REG_GATE_CONTROL + 12'(4 * egress), 32'h0000_0201);
-      pulse_cycle_start(restart);
-      plan_windows(restart, intervals, intervals, open, restart + 80_000.0);
-      edge_time = restart + 120 * core_period;
-      frame = frame_to(0, egress, length);
-      frame.not_before = edge_time - 16 * rx_period[0] - 80.0 + (k % 2 == 0 ? -8 : 8) * core_period
-                         + (k / 2) * core_period;
-      send(frame);
-      wait_quiet(1000.0, 100_000.0);
-      if (!frame.seen) fail("gates: frame at the window edge lost");
-      else begin
-        check_window(frame, frame.t_out, frame.t_out + (length - 1) * tx_period);
-        if (frame.t_out < frame.t_end) edge_cut[k / 2]++;
-        else edge_stored[k / 2]++;
-      end
-      reg_write(REG_GATE_CONTROL + 12'(4 * egress), GATE_CONTROL_RESET);
-    end
-    reg_write(REG_MAX_FRAME, MAX_FRAME_RESET);
-    for (int e = 0; e < 2; e++) begin
-      $display("gates: at the window edge of egress %0d %0d frames cut through and %0d were stored",
-               e + 1, edge_cut[e], edge_stored[e]);
-      if (edge_cut[e] == 0 || edge_stored[e] == 0) begin
-        fail($sformatf("gates: the window edge of egress %0d was met from one side only", e + 1));
-      end
-    end
+    test_window_edge();
 
     phase("host port gate");
     reg_write(REG_GATE_ENTRY + 12'(64 * 3), {6'b0, 1'b0, 1'b0, 4'h0, 20'hFFFFF});
@@ -2484,6 +2697,7 @@ module swf_tb;
     reg_expect(REG_SAF_LIMIT, 32'h4);
     reg_expect(REG_AGE_PERIOD, 32'h0);
     reg_expect(REG_MAX_FRAME, MAX_FRAME_RESET);
+    reg_expect(REG_BYTE_TIME, BYTE_TIME_RESET);
     for (int p = 0; p < PORT_COUNT; p++) begin
       reg_expect(REG_PORT_CONFIG + 12'(4 * p), PORT_CONFIG_RESET);
       reg_expect(REG_GATE_CONTROL + 12'(4 * p), GATE_CONTROL_RESET);
@@ -2498,8 +2712,8 @@ module swf_tb;
 
   function automatic bit listed(bit [11:0] address);
     if (address inside {REG_ID, REG_PORT_STATUS, REG_CONTROL, REG_STATE, REG_SAF_LIMIT,
-                        REG_AGE_PERIOD, REG_MAX_FRAME, REG_TABLE_INDEX, REG_TABLE_DATA_LOW,
-                        REG_TABLE_DATA_HIGH, REG_TABLE_COMMAND}) return 1;
+                        REG_AGE_PERIOD, REG_MAX_FRAME, REG_BYTE_TIME, REG_TABLE_INDEX,
+                        REG_TABLE_DATA_LOW, REG_TABLE_DATA_HIGH, REG_TABLE_COMMAND}) return 1;
     if (address >= REG_PORT_CONFIG && address < REG_PORT_CONFIG + 16) return 1;
     if (address >= REG_GATE_CONTROL && address < REG_GATE_CONTROL + 16) return 1;
     if (address >= REG_GATE_ENTRY && address < REG_GATE_ENTRY + 256) return 1;
@@ -2511,8 +2725,8 @@ module swf_tb;
   bit [11:0] plain_registers [$];
 
   task automatic list_plain_registers();
-    plain_registers = '{REG_SAF_LIMIT, REG_AGE_PERIOD, REG_MAX_FRAME, REG_TABLE_INDEX,
-                        REG_TABLE_DATA_LOW, REG_TABLE_DATA_HIGH};
+    plain_registers = '{REG_SAF_LIMIT, REG_AGE_PERIOD, REG_MAX_FRAME, REG_BYTE_TIME,
+                        REG_TABLE_INDEX, REG_TABLE_DATA_LOW, REG_TABLE_DATA_HIGH};
     for (int p = 0; p < PORT_COUNT; p++) begin
       plain_registers.push_back(REG_PORT_CONFIG + 12'(4 * p));
       for (int e = 0; e < GATE_DEPTH; e++) begin
@@ -2529,7 +2743,7 @@ module swf_tb;
     bit lost;
     int index;
     swf_frame frame;
-    bit [11:0] unlisted [] = '{12'h008, 12'h00C, 12'h024, 12'h028, 12'h02C, 12'h050, 12'h07C,
+    bit [11:0] unlisted [] = '{12'h008, 12'h00C, 12'h028, 12'h02C, 12'h050, 12'h060, 12'h07C,
                                12'h090, 12'h0FC, 12'h280, 12'h2FC, 12'h300, 12'h5A4, 12'h800,
                                12'hFFC};
 
@@ -2598,6 +2812,8 @@ module swf_tb;
     phase("back to reset values before traffic");
     foreach (plain_registers[k]) reg_write(plain_registers[k], reset_value(plain_registers[k]));
     check_reset_values();
+    program_byte_time();
+    reg_expect(REG_BYTE_TIME, 32'(byte_time), 32'hFFFF_FFFF, "set for the core period");
 
     phase("table commands");
     index = 8'h37;
@@ -2672,19 +2888,21 @@ module swf_tb;
     end
 
     phase("two learns of one index meeting");
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 12; k++) begin
       swf_frame first;
       swf_frame second;
       realtime start;
       first = make_frame(0, home(2), station(0, 180 + k), 64);
       second = make_frame(1, home(0), station(0, 180 + k) ^ 48'h0000_0000_0303, 64);
-      start = $realtime + 100.0;
+      start = $realtime + 100.0 + 5 * core_period;
       first.not_before = start;
-      second.not_before = start + k * core_period;
+      second.not_before = start + (k - 5) * core_period;
       send(first);
       send(second);
       wait_quiet(300.0);
       check_learned_pair(first, second);
+      $display("registers: second learn's last byte %s core cycles from the first's",
+               cycles_apart(first.t_end, second.t_end));
     end
 
     // Where an aging pass starts is not specified, so the entries sit at indices 2 to 7, which
@@ -2718,7 +2936,7 @@ module swf_tb;
     traffic_map = '{1, 2, 3, 0};
     traffic_max = 300;
     traffic_start();
-    #(2000.0 + jitter(15.0));
+    #(2000.0 + jitter(2 * core_period));
     pulse_cfg_reset(4 * 2 * core_period);
     access_first_cycle(REG_PORT_CONFIG + 12'h4, PORT_CONFIG_RESET);
     #(3000.0);
@@ -2983,7 +3201,7 @@ module swf_tb;
     traffic_map = '{1, 2, 3, 0};
     traffic_max = 300;
     traffic_start();
-    #(1500.0 + jitter(7.5));
+    #(1500.0 + jitter(core_period));
     traffic_on = 0;
     drop_queued();
     pulse_core_reset(8 * core_period);
@@ -3014,6 +3232,7 @@ module swf_tb;
     traffic_stop();
     drop_queued();
     #(1500.0);
+    program_byte_time();
     wait_quiet(1000.0);
     learn_homes();
   endtask
@@ -3136,6 +3355,7 @@ module swf_tb;
       pulse_core_reset(8 * core_period, 1);
       drop_queued();
       #(1000.0);
+      program_byte_time();
       drops += sb.dropped[0] + sb.dropped[1] + sb.dropped[2] - drops_before;
       if (sb.dropped[0] > tx0_before && last_drop_length[0] == 1) first_byte_drops++;
     end
@@ -3183,7 +3403,7 @@ module swf_tb;
       begin
         @(posedge clk_cfg);
         @(posedge clk_cfg);
-        #(jitter(15.0));
+        #(jitter(2 * core_period));
         pulse_cfg_reset(4 * 2 * core_period);
       end
     join
@@ -3226,12 +3446,13 @@ module swf_tb;
     phase("rst_core_n alone");
     reg_write(REG_PORT_CONFIG + 8, 32'h0080_2001);
     traffic_start();
-    #(1500.0 + jitter(7.5));
+    #(1500.0 + jitter(core_period));
     traffic_on = 0;
     drop_queued();
     pulse_core_reset(8 * core_period);
     access_first_cycle(REG_PORT_CONFIG + 8, PORT_CONFIG_RESET);
     reg_expect(REG_SAF_LIMIT, 32'h4, 32'hFFFF_FFFF, "after rst_core_n");
+    program_byte_time();
     traffic_stop();
     drop_queued();
     #(1500.0);
@@ -3253,7 +3474,7 @@ module swf_tb;
 
     phase("both resets together");
     traffic_start();
-    #(1500.0 + jitter(7.5));
+    #(1500.0 + jitter(core_period));
     traffic_on = 0;
     drop_queued();
     rst_cfg_n = 0;
@@ -3560,6 +3781,17 @@ module swf_tb;
     if ($value$plusargs("verbose=%d", verbose_flag)) verbose = verbose_flag != 0;
     random = new(seed);
     model = new();
+    if (core_period == 0.0) begin
+      fail("no core period: every run gives +period_ns");
+      $display("BENCH FAIL: no core period");
+      $finish;
+    end
+    if (core_period < CORE_PERIOD_MIN - 0.001 || core_period > CORE_PERIOD_MAX + 0.001) begin
+      fail($sformatf("core period %0.3f ns is outside %0.3f to %0.3f ns", core_period,
+                     CORE_PERIOD_MIN, CORE_PERIOD_MAX));
+    end
+    byte_time = byte_time_for(core_period);
+    decision_bound = int'($floor(MIN_FRAME_NS / core_period + 1.0e-6));
     sb = new(model);
     foreach (rx_queue[n]) rx_queue[n] = new();
 
@@ -3574,8 +3806,10 @@ module swf_tb;
       rx_phase[1] = rx_phase[0];
       rx_phase[2] = rx_phase[0];
     end
-    $display("test %s, seed %0d, clk_core %0.3f ns, rx %0.4f %0.4f %0.4f ns, tx %0.4f ns",
-             test_name, seed, core_period, rx_period[0], rx_period[1], rx_period[2], tx_period);
+    $display("test %s, seed %0d, period_ns %0.3f, clk_cfg %0.3f ns, rx %0.4f %0.4f %0.4f ns, tx %0.4f ns",
+             test_name, seed, core_period, 2 * core_period, rx_period[0], rx_period[1],
+             rx_period[2], tx_period);
+    $display("BYTE_TIME %0d, decision bound %0d core cycles", byte_time, decision_bound);
 
     // power-on reset, released between clock edges
     rst_core_n = 0;
@@ -3588,6 +3822,9 @@ module swf_tb;
     #(400.0);
     monitors_on = 1;
     #(200.0);
+
+    // the registers run reads the reset value first
+    if (test_name != "registers") program_byte_time();
 
     // each run in its own process keeps the generated code of one run apart from the others
     case (test_name)
