@@ -3,18 +3,20 @@
 module tx_drop_tb;
 
   localparam int      PORTS = 3;
-  localparam realtime CORE_PERIOD = 7.5ns;
   localparam realtime TX_NOMINAL = 8.0ns;
   localparam realtime RX_PERIOD = 7.999ns;
   localparam realtime RESET_MIN = 60ns;
-  localparam realtime DROP_BOUND = 4.0ns;
-  localparam realtime LOST_BOUND = 24 * CORE_PERIOD;   // last tx_clk edge to the lost decision
+  localparam realtime DROP_BOUND = 3.4ns;
+  localparam int      LOST_CYCLES = 25;                // last port clock toggle to the lost decision, at most
+  localparam logic [11:0] BYTE_TIME = 12'h024;
   localparam realtime SETTLE = 1us;                    // domain up to frames flowing again
   localparam realtime DELIVERY = 3us;                  // last transfer to the start of its own bytes on the wire
 
   // CLOCKS
-  // tx_clk runs within 100 ppm of 125 MHz from a phase drawn from the seed, and stops at either level while
-  // tx_running is low.
+  // clk_core runs at the period that the run gives, 6.667 to 7.5 ns, and clk_cfg at twice that. tx_clk runs within
+  // 100 ppm of 125 MHz from a phase drawn from the seed, and stops at either level while tx_running is low.
+  realtime core_period;
+  int      byte_time;
   logic    clk_core = 1'b0;
   logic    clk_cfg = 1'b0;
   logic    rx_clk0 = 1'b0;
@@ -25,10 +27,22 @@ module tx_drop_tb;
   realtime tx_period;
   realtime last_tx_edge = -1.0e6;
 
-  always #(CORE_PERIOD / 2) begin
-    clk_core = ~clk_core;
-    if (clk_core)
-      clk_cfg = ~clk_cfg;
+  initial begin
+    real value;
+    if (!$value$plusargs("period_ns=%f", value)) begin
+      $display("FAIL no core period: the run gives +period_ns");
+      $error("no core period");
+      $finish;
+    end
+    core_period = value * 1ns;
+    byte_time = int'($floor(2048.0 / value + 0.5));
+    $display("tx-drop settings: period_ns %0.3f, BYTE_TIME %0d", value, byte_time);
+    forever begin
+      #(core_period / 2);
+      clk_core = ~clk_core;
+      if (clk_core)
+        clk_cfg = ~clk_cfg;
+    end
   end
 
   initial begin
@@ -70,6 +84,11 @@ module tx_drop_tb;
   logic [31:0] host_out_tdata;
   logic [3:0]  host_out_tkeep;
   logic        host_out_tlast, host_out_tuser, host_out_tvalid;
+  logic [11:0] cfg_awaddr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic        cfg_awvalid = 1'b0;
+  logic        cfg_wvalid = 1'b0;
+  logic        cfg_bready = 1'b0;
   logic        cfg_awready, cfg_wready, cfg_arready;
   logic [1:0]  cfg_bresp, cfg_rresp;
   logic        cfg_bvalid, cfg_rvalid;
@@ -131,16 +150,16 @@ module tx_drop_tb;
     .host_out_tuser  (host_out_tuser),
     .host_out_tvalid (host_out_tvalid),
     .host_out_tready (1'b1),
-    .cfg_awaddr      (12'd0),
-    .cfg_awvalid     (1'b0),
+    .cfg_awaddr      (cfg_awaddr),
+    .cfg_awvalid     (cfg_awvalid),
     .cfg_awready     (cfg_awready),
-    .cfg_wdata       (32'd0),
-    .cfg_wstrb       (4'd0),
-    .cfg_wvalid      (1'b0),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_wstrb       (4'hf),
+    .cfg_wvalid      (cfg_wvalid),
     .cfg_wready      (cfg_wready),
     .cfg_bresp       (cfg_bresp),
     .cfg_bvalid      (cfg_bvalid),
-    .cfg_bready      (1'b0),
+    .cfg_bready      (cfg_bready),
     .cfg_araddr      (12'd0),
     .cfg_arvalid     (1'b0),
     .cfg_arready     (cfg_arready),
@@ -175,12 +194,14 @@ module tx_drop_tb;
 
   frame frames [$];
 
-  function automatic frame new_frame();
+  function automatic frame new_frame(int longest = 500);
     frame f;
     int   length;
     f = new;
     f.id = frames.size();
     length = ($urandom_range(3) == 0) ? $urandom_range(300, 500) : $urandom_range(64, 299);
+    if (length > longest)
+      length = $urandom_range(64, longest);
     f.data = new[length];
     foreach (f.data[k]) begin
       case (k)
@@ -197,6 +218,59 @@ module tx_drop_tb;
     frames.push_back(f);
     return f;
   endfunction
+
+  // BYTE TIME
+  // A core reset returns BYTE_TIME to 273, so it is written for the core period after each release. The frame
+  // offered at once after a release goes in while the write is under way, so it is kept to a length that the
+  // pace of the reset value cannot overfill a transmit buffer with at 6.667 ns. Other frames wait for the write.
+  localparam int ACCESS_LONGEST = 250;
+
+  bit byte_time_set;
+
+  always @(negedge rst_core_n)
+    byte_time_set = 1'b0;
+
+  // The answer is not judged, so that a design without the register still runs.
+  task automatic write_byte_time();
+    bit address_ready;
+    bit data_ready;
+    bit address_done;
+    bit data_done;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    cfg_awaddr <= BYTE_TIME;
+    cfg_wdata <= 32'(byte_time);
+    cfg_awvalid <= 1'b1;
+    cfg_wvalid <= 1'b1;
+    cfg_bready <= 1'b1;
+    while (!(address_done && data_done && cfg_bvalid === 1'b1) && rst_core_n === 1'b1 && rst_cfg_n === 1'b1) begin
+      @(negedge clk_cfg);
+      address_ready = cfg_awready === 1'b1;
+      data_ready = cfg_wready === 1'b1;
+      @(posedge clk_cfg);
+      if (address_ready && !address_done) begin
+        address_done = 1'b1;
+        cfg_awvalid <= #1ns 1'b0;
+      end
+      if (data_ready && !data_done) begin
+        data_done = 1'b1;
+        cfg_wvalid <= #1ns 1'b0;
+      end
+    end
+    cfg_awvalid <= #1ns 1'b0;
+    cfg_wvalid <= #1ns 1'b0;
+    cfg_bready <= #1ns 1'b0;
+    byte_time_set = rst_core_n === 1'b1 && rst_cfg_n === 1'b1;
+  endtask
+
+  initial begin
+    forever begin
+      wait (rst_core_n === 1'b1 && rst_cfg_n === 1'b1 && !byte_time_set);
+      @(posedge clk_cfg);
+      #1ns;
+      write_byte_time();
+    end
+  end
 
   // HOST DRIVER
   // Frames go in back to back with random gaps. A core reset ends the frame in transfer, and the driver then
@@ -243,10 +317,10 @@ module tx_drop_tb;
         continue;
       if (access_due) begin
         access_due = 1'b0;
-        f = new_frame();
+        f = new_frame(ACCESS_LONGEST);
         f.access = 1'b1;
         send(f);
-      end else if (traffic) begin
+      end else if (traffic && byte_time_set) begin
         f = new_frame();
         send(f);
         repeat ($urandom_range(0, 3) == 0 ? $urandom_range(20, 200) : $urandom_range(0, 8))
@@ -332,11 +406,12 @@ module tx_drop_tb;
   end
 
   // LOST CLOCK
-  // With tx_clk stopped, the drop is due 5.0 ns after the lost decision, and the decision itself at most
-  // LOST_BOUND after the last edge.
+  // With tx_clk stopped, the drop is due DROP_BOUND after the lost decision, and the decision itself is registered
+  // at most LOST_CYCLES core cycles after the last toggle, half a period after the last rising edge at the latest,
+  // and a cycle more for the edge that takes it.
   task automatic wait_lost();
     realtime limit;
-    limit = last_tx_edge + LOST_BOUND;
+    limit = last_tx_edge + tx_period / 2 + (LOST_CYCLES + 1) * core_period;
 `ifdef NO_LOST_REGISTER
     #(limit - $realtime);
 `else
@@ -346,7 +421,7 @@ module tx_drop_tb;
     join_any
     disable fork;
     if (lost_decision !== 1'b1)
-      report_other($sformatf("no lost decision %0.1f ns after the last tx_clk edge", LOST_BOUND));
+      report_other($sformatf("no lost decision %0.1f ns after the last tx_clk edge", limit - last_tx_edge));
 `endif
   endtask
 
@@ -356,10 +431,11 @@ module tx_drop_tb;
   // reaches them up to one clk_core period apart, either way round, drawn per port and per reset. The late one
   // keeps its value until its own arrival: in the RTL the register itself is forced, in a netlist the net on its Q
   // pin. The write pointer must stand still from the fall until rst_core_n is released.
-  realtime skew_max = CORE_PERIOD;
+  realtime skew_max;
 
   initial begin
     real value;
+    skew_max = $value$plusargs("period_ns=%f", value) ? value * 1ns : 0.0;
     if ($value$plusargs("skew_ns=%f", value))
       skew_max = value * 1ns;
   end
