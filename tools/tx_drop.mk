@@ -1,7 +1,9 @@
 # TRANSMIT DROP TEST
 # Included from the top Makefile after RTL, CELL_MODELS and SRAM_MODELS are set. The RTL and the netlist run with
 # the cell models of the stop-restart test. A seed passes on exit 0 with the bench's closing pass line.
-TX_DROP := build/tx-drop
+# Each core period keeps its own results, so that both grades can be run side by side.
+TX_DROP_PERIOD_NS ?= 7.5
+TX_DROP := build/tx-drop/$(TX_DROP_PERIOD_NS)
 TX_DROP_SEEDS ?= 1 2 3 4 5 6 7 8
 TX_DROP_ARGS ?= +drops=20
 TX_DROP_NETLIST ?= $(BUILD)/13_final.v
@@ -22,7 +24,7 @@ define tx_drop_seeds
 	@echo "tx-drop on the $(1): seeds $(TX_DROP_SEEDS)"
 	@for seed in $(TX_DROP_SEEDS); do \
 	  $(TX_DROP_RUN) --seed $$seed $(3) $(2) tests/tx_drop_tb.sv $(TX_DROP_MODELS) $(TX_DROP_ARGS) \
-	    > $(TX_DROP)/$(1)/seed-$$seed.log 2>&1; \
+	    +period_ns=$(TX_DROP_PERIOD_NS) > $(TX_DROP)/$(1)/seed-$$seed.log 2>&1; \
 	  echo $$? > $(TX_DROP)/$(1)/seed-$$seed.rc; \
 	done
 endef
@@ -103,7 +105,7 @@ stale-word-skew-netlist-fails: tests/tx_drop_tb.sv $(TX_DROP_MODELS)
 	@test -f $(TX_DROP_NETLIST) || { echo "$(TX_DROP_NETLIST) is missing"; exit 1; }
 	@mkdir -p $(TX_DROP)/netlist-skew-bad
 	@if $(TX_DROP_RUN) --seed 1 -DNETLIST -DRESET_SKEW $(TX_DROP_NETLIST) tests/tx_drop_tb.sv $(TX_DROP_MODELS) \
-	    $(TX_DROP_ARGS) +skew_ns=24 > $(TX_DROP)/netlist-skew-bad/seed-1.log 2>&1; then \
+	    $(TX_DROP_ARGS) +period_ns=$(TX_DROP_PERIOD_NS) +skew_ns=24 > $(TX_DROP)/netlist-skew-bad/seed-1.log 2>&1; then \
 	  echo "the test passed a skew of 24 ns"; exit 1; fi
 	@grep -q '^tx-drop check: .*, 0 drop failures, 1 other failures, failed$$' $(TX_DROP)/netlist-skew-bad/seed-1.log \
 	  && grep -q '^POINTER port' $(TX_DROP)/netlist-skew-bad/seed-1.log \
