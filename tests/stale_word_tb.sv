@@ -6,24 +6,34 @@ module stale_word_tb;
   import sync_model_pkg::*;
 
   localparam int      PORTS = 3;
-  localparam realtime CORE_PERIOD = 7.5ns;
   localparam realtime TX_NOMINAL = 8.0ns;
-  localparam realtime RESET_MIN = 60ns;     // 8 clk_core cycles
+  localparam realtime RESET_MIN = 60ns;     // 8 clk_core cycles at 7.5 ns, more than 8 at any shorter period
   localparam int      SHOWN = 3;            // stale words reported in full per port
 
   // CLOCKS
-  // clk_cfg is clk_core divided by two, as at the chip's pins. The transmit clock runs within 100 ppm of 125 MHz
-  // at a rate and phase drawn from the seed.
+  // clk_core runs at the period that the run gives, and clk_cfg is clk_core divided by two, as at the chip's pins.
+  // The transmit clock runs within 100 ppm of 125 MHz at a rate and phase drawn from the seed.
+  realtime core_period;
   logic    clk_core = 1'b0;
   logic    clk_cfg = 1'b0;
   logic    tx_clk = 1'b0;
   realtime tx_period;
   realtime tx_edges [$];
 
-  always #(CORE_PERIOD / 2) begin
-    clk_core = ~clk_core;
-    if (clk_core)
-      clk_cfg = ~clk_cfg;
+  initial begin
+    real value;
+    if (!$value$plusargs("period_ns=%f", value)) begin
+      $display("FAIL no core period: the run gives +period_ns");
+      $error("no core period");
+      $finish;
+    end
+    core_period = value * 1ns;
+    forever begin
+      #(core_period / 2);
+      clk_core = ~clk_core;
+      if (clk_core)
+        clk_cfg = ~clk_cfg;
+    end
   end
 
   initial begin
@@ -596,10 +606,11 @@ module stale_word_tb;
   // period apart, either way round, drawn per port and per reset. The late register keeps its value until its own
   // arrival and is then forced to its reset value and released. At most one clk_core edge falls in between, and it
   // sees the late register's old value as it would in the design.
-  realtime skew_max = CORE_PERIOD;
+  realtime skew_max;
 
   initial begin
     real value;
+    skew_max = $value$plusargs("period_ns=%f", value) ? value * 1ns : 0.0;
     if ($value$plusargs("skew_ns=%f", value))
       skew_max = value * 1ns;
   end
@@ -657,8 +668,8 @@ module stale_word_tb;
     wait (port_down === '0);
     #(500ns);
     checking = 1'b1;
-    $display("stale-word settings: transmit period %0.4f ns, reset trees up to %0.2f ns, synchronizer window %0.2f ns",
-             tx_period, reset_tree_max(), sync_window());
+    $display("stale-word settings: core period %0.3f ns, transmit period %0.4f ns, reset trees up to %0.2f ns, synchronizer window %0.2f ns",
+             core_period, tx_period, reset_tree_max(), sync_window());
 
     repeat (count) begin
       #($urandom_range(100, 3000) * 1ns + $urandom_range(0, 9999) * 1.0e-4);
