@@ -1,7 +1,9 @@
 # STALE-WORD TEST
 # Included from the top Makefile after RTL is set. The design's own swf_sync and swf_reset_sync are left out and the
 # models under tests/models take their place. A seed passes on exit 0 with the bench's closing pass line.
-STALE_WORD := build/stale-word
+# Each core period keeps its own results, so that both grades can be run side by side.
+STALE_WORD_PERIOD_NS ?= 7.5
+STALE_WORD := build/stale-word/$(STALE_WORD_PERIOD_NS)
 STALE_WORD_SEEDS ?= 1 2 3 4 5 6 7 8
 STALE_WORD_FILES := tests/models/sync_model_pkg.sv tests/models/swf_sync.sv tests/models/swf_reset_sync.sv \
                     tests/stale_word_tb.sv tests/cells/sg13g2_slgcp_1.v
@@ -19,7 +21,7 @@ define stale_word_seeds
 	@echo "stale-word on the $(1): seeds $(STALE_WORD_SEEDS)"
 	@for seed in $(STALE_WORD_SEEDS); do \
 	  $(STALE_WORD_RUN) --seed $$seed $(3) $(call stale_word_design,$(2)) $(STALE_WORD_FILES) \
-	    > $(STALE_WORD)/$(1)/seed-$$seed.log 2>&1; \
+	    +period_ns=$(STALE_WORD_PERIOD_NS) > $(STALE_WORD)/$(1)/seed-$$seed.log 2>&1; \
 	  echo $$? > $(STALE_WORD)/$(1)/seed-$$seed.rc; \
 	done
 endef
