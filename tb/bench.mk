@@ -6,7 +6,7 @@ BENCH_CELLS := tb/cells/sg13g2_cells.sv
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BENCH_FILES := tb/swf_model_pkg.sv tb/swf_tb.sv
-BENCH_PERIOD_NS := 7.5
+BENCH_PERIOD_NS ?= 7.5
 BENCH_BINARY := $(BENCH_DIR)/obj/$(BENCH_TOP)
 
 # RUNS
@@ -25,7 +25,15 @@ BENCH_RUNS := \
   test=resets,seed=4 \
   test=clock_stop,seed=7
 
-.PHONY: bench bench-build bench-runs
+# The runs that hold the checks of the core period: decision bound, largest host frames, window
+# edge, lost clocks and recovery.
+BENCH_SHORT_RUNS := \
+  test=workload \
+  test=host_gap \
+  test=gates,seed=2 \
+  test=clock_stop,seed=7
+
+.PHONY: bench bench-short bench-build bench-runs bench-1.4-fails
 
 # BUILD
 bench-build: $(BENCH_BINARY)
@@ -40,9 +48,10 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES)
 # RUN ALL
 # A run passes when its last line is BENCH PASS and nothing failed on the way. The lines that
 # Verilator adds after $finish start with "- " and are left out.
-bench: $(BENCH_BINARY)
+define bench_runs
 	@passed=0; failed=0; total=0; \
-	for run in $(BENCH_RUNS); do \
+	echo "bench at $(BENCH_PERIOD_NS) ns"; \
+	for run in $(1); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
 	  start=$$(date +%s%N); \
@@ -57,10 +66,43 @@ bench: $(BENCH_BINARY)
 	  fi; \
 	  printf "%-4s %-24s %6d ms  %s\n" $$verdict "$$run" $$milliseconds \
 	    "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	  [ $$verdict = PASS ] || grep -m 1 "^BENCH FAIL" $$log | cut -c 1-160 | sed 's/^/     /'; \
 	done; \
 	printf "%-29s %6d ms\n" "total" $$total; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+bench: $(BENCH_BINARY)
+	$(call bench_runs,$(BENCH_RUNS))
+
+bench-short: $(BENCH_BINARY)
+	$(call bench_runs,$(BENCH_SHORT_RUNS))
+
+# FAILING CASE
+# Release 1.4 at 6.667 ns must fail the window edge on an overrun and the largest host frames on
+# a short frame, and not on the BYTE_TIME register that it lacks. Its RTL comes from the release
+# commit.
+BENCH_1_4_COMMIT := 9e2e17b
+BENCH_1_4_DIR := $(BENCH_DIR)-1.4
+BENCH_1_4_RTL = $(BENCH_1_4_DIR)/rtl/swf_pkg.sv \
+                $(filter-out %/swf_pkg.sv,$(sort $(wildcard $(BENCH_1_4_DIR)/rtl/swf_*.sv)))
+
+$(BENCH_1_4_DIR)/rtl/swf_pkg.sv:
+	mkdir -p $(BENCH_1_4_DIR)
+	git archive $(BENCH_1_4_COMMIT) rtl | tar -x -C $(BENCH_1_4_DIR)
+
+bench-1.4-fails: $(BENCH_1_4_DIR)/rtl/swf_pkg.sv $(BENCH_CELLS) $(BENCH_FILES)
+	+$(MAKE) --no-print-directory -f tb/bench.mk bench-build BENCH_DIR=$(BENCH_1_4_DIR) \
+	  BENCH_RTL="$(BENCH_1_4_RTL)"
+	@$(BENCH_1_4_DIR)/obj/swf_tb +test=gates +seed=2 +period_ns=6.667 > $(BENCH_1_4_DIR)/gates.log 2>&1 || true
+	@$(BENCH_1_4_DIR)/obj/swf_tb +test=host_gap +period_ns=6.667 > $(BENCH_1_4_DIR)/host_gap.log 2>&1 || true
+	@grep -m 1 "^BENCH FAIL" $(BENCH_1_4_DIR)/gates.log | grep -q "lies in no window open to its class" \
+	  || { tail -5 $(BENCH_1_4_DIR)/gates.log; echo "the window edge did not fail release 1.4 on an overrun"; exit 1; }
+	@grep -m 1 "^BENCH FAIL" $(BENCH_1_4_DIR)/host_gap.log | grep -q "unexpected [0-9]*-byte frame" \
+	  || { tail -5 $(BENCH_1_4_DIR)/host_gap.log; echo "the host frames did not fail release 1.4 on a short frame"; exit 1; }
+	@grep -h -m 1 "^BENCH FAIL" $(BENCH_1_4_DIR)/gates.log $(BENCH_1_4_DIR)/host_gap.log | cut -c 1-160
+	@echo "release 1.4 at 6.667 ns failed the window edge on an overrun and the host frames on a short frame"
 
 # RUN LIST
 # The runs as the plusargs list of the design description.
