@@ -52,18 +52,18 @@ endif
 # nothing failed on the way. The closing line of the run gives its stops, losses and worst
 # recovery.
 define stop_restart_seeds
-	@rm -rf $(STOP_RESTART_DIR)/$(1)-runs
-	@mkdir -p $(STOP_RESTART_DIR)/$(1)-runs
-	@echo "stop-restart on the $(1): $(words $(STOP_RESTART_SEEDS)) seeds of test clock_stop"
+	@rm -rf $(STOP_RESTART_DIR)/$(1)-$(STOP_RESTART_PERIOD_NS)-runs
+	@mkdir -p $(STOP_RESTART_DIR)/$(1)-$(STOP_RESTART_PERIOD_NS)-runs
+	@echo "stop-restart on the $(1) at $(STOP_RESTART_PERIOD_NS) ns: $(words $(STOP_RESTART_SEEDS)) seeds of test clock_stop"
 	@printf '%s\n' $(STOP_RESTART_SEEDS) | xargs -P $(STOP_RESTART_JOBS) -I SEED sh -c \
 	  '$(2) $(STOP_RESTART_ARGS) +seed=SEED +verilator+seed+SEED \
-	     > $(STOP_RESTART_DIR)/$(1)-runs/seed-SEED.log 2>&1; \
-	   echo $$? > $(STOP_RESTART_DIR)/$(1)-runs/seed-SEED.rc'
+	     > $(STOP_RESTART_DIR)/$(1)-$(STOP_RESTART_PERIOD_NS)-runs/seed-SEED.log 2>&1; \
+	   echo $$? > $(STOP_RESTART_DIR)/$(1)-$(STOP_RESTART_PERIOD_NS)-runs/seed-SEED.rc'
 	@passed=0; failed=0; stops=0; losses=0; worst=0; \
 	for seed in $(STOP_RESTART_SEEDS); do \
-	  log=$(STOP_RESTART_DIR)/$(1)-runs/seed-$$seed.log; \
+	  log=$(STOP_RESTART_DIR)/$(1)-$(STOP_RESTART_PERIOD_NS)-runs/seed-$$seed.log; \
 	  counts=$$(sed -n 's/^clock_stop: \([0-9]*\) stops, \([0-9]*\) losses, worst recovery \([0-9.]*\) ns$$/\1 \2 \3/p' $$log); \
-	  if [ "$$(cat $(STOP_RESTART_DIR)/$(1)-runs/seed-$$seed.rc)" = 0 ] && [ -n "$$counts" ] && \
+	  if [ "$$(cat $(STOP_RESTART_DIR)/$(1)-$(STOP_RESTART_PERIOD_NS)-runs/seed-$$seed.rc)" = 0 ] && [ -n "$$counts" ] && \
 	     [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
 	     ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $$log; then \
 	    verdict=PASS; passed=$$((passed + 1)); \
