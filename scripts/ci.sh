@@ -24,6 +24,11 @@ step() {
 # FUNCTION
 step signoff-function signoff run signoff/swf_1_4.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
+# BENCH AT BOTH GRADES
+step bench-7.5 make -f tb/bench.mk bench-short BENCH_DIR=build/ci-bench-7.5 BENCH_PERIOD_NS=7.5
+step bench-6.667 make -f tb/bench.mk bench-short BENCH_DIR=build/ci-bench-6.667 BENCH_PERIOD_NS=6.667
+step bench-1.4-fails make -f tb/bench.mk bench-1.4-fails BENCH_DIR=build/ci-bench-1.4
+
 # FLOW THROUGH PLACEMENT
 step place make place
 step check-floorplan make check-floorplan
@@ -37,12 +42,15 @@ step scan-shift-fails make scan-shift-fails
 step xcheck make xcheck xcheck-placed
 step xcheck-fails make xcheck-fails
 step stop-restart-rtl make stop-restart-rtl
+step stop-restart-rtl-6.667 make stop-restart-rtl STOP_RESTART_PERIOD_NS=6.667
 step stop-restart-fails make stop-restart-fails
 step stale-word make stale-word
 step stale-word-1.2 make stale-word-1.2
 step stale-word-skew make stale-word-skew
+step stale-word-skew-6.667 make stale-word-skew STALE_WORD_PERIOD_NS=6.667
 step stale-word-skew-1.3 make stale-word-skew-1.3
 step tx-drop make tx-drop
+step tx-drop-6.667 make tx-drop TX_DROP_PERIOD_NS=6.667
 step tx-drop-1.3 make tx-drop-1.3
 step xcheck-stopped-1.3 make xcheck-stopped-1.3
 step sync-stages-synth make check-sync-stages-synth
