@@ -1991,6 +1991,7 @@ module swf_tb;
       int measured;
       real pace;
       real margin;
+      string outcome;
       egress = k % 3;
       length = k < 3 ? 1522 : 2048;
       frame = frame_to(HOST, egress, length);
@@ -2002,9 +2003,11 @@ module swf_tb;
       measured = 4 * ((length + 3) / 4 - 17);
       pace = (host_pace_to - host_pace_from) / measured;
       margin = 2.0 * core_period / measured;
+      if (!frame.seen) outcome = "lost";
+      else if (frame.t_out < frame.t_end) outcome = "cut through";
+      else outcome = "stored";
       $display("host_gap: %0d-byte host frame to tx%0d %s, taken at %0.4f ns a byte", length,
-               egress, frame.seen ? (frame.t_out < frame.t_end ? "cut through" : "stored") :
-               "lost", pace);
+               egress, outcome, pace);
       if (frame.seen && (pace > slowest + margin || pace < fastest - margin)) begin
         fail($sformatf("host_gap: %0d-byte host frame to tx%0d taken at %0.4f ns a byte, %s",
                        length, egress, pace, "outside 7.9560 to 7.9992 ns"));
@@ -2168,7 +2171,8 @@ module swf_tb;
       if (frame.seen && frame.t_out < stopped_at) left_before++;
       else left_after++;
       $display("tx_stop: TX_STOP answered %s core cycles from byte 15, the frame left %s",
-               cycles_apart(frame.t_byte15, asked), frame.seen && frame.t_out < stopped_at ? "before the stop" : "after the restart");
+               cycles_apart(frame.t_byte15, asked),
+               frame.seen && frame.t_out < stopped_at ? "before the stop" : "after the restart");
     end
     $display("tx_stop: the frame left before the stop %0d times and after the restart %0d times",
              left_before, left_after);
@@ -2299,7 +2303,8 @@ module swf_tb;
         end
       end
       $display("contention: %s rival's byte 15 %s core cycles from the opening",
-               scheduled_rival ? "scheduled" : "best-effort", cycles_apart(open_time, rival.t_byte15));
+               scheduled_rival ? "scheduled" : "best-effort",
+               cycles_apart(open_time, rival.t_byte15));
     end
     reg_write(REG_GATE_CONTROL + 4, GATE_CONTROL_RESET);
     adopt_counters();
@@ -2310,6 +2315,7 @@ module swf_tb;
       swf_frame first;
       swf_frame second;
       swf_frame third;
+      string reached;
       start = $realtime + 100.0;
       first = frame_to(0, 2, 200 + k);
       second = frame_to(1, 2, 180 + k);
@@ -2325,8 +2331,11 @@ module swf_tb;
       send(third);
       wait_quiet(1000.0);
       if (!third.seen) fail("contention: host frame lost");
-      $display("contention: host byte 15 %s core cycles from port 0's, %s%s%s reached egress 2",
-               cycles_apart(first.t_byte15, third.t_byte15), first.seen ? "port 0 " : "", second.seen ? "port 1 " : "", "host");
+      reached = "host";
+      if (second.seen) reached = {"port 1, ", reached};
+      if (first.seen) reached = {"port 0, ", reached};
+      $display("contention: host byte 15 %s core cycles from port 0's, %s reached egress 2",
+               cycles_apart(first.t_byte15, third.t_byte15), reached);
     end
     check_counters("contention");
 
