@@ -2170,9 +2170,13 @@ module swf_tb;
       wait_quiet(500.0);
       if (frame.seen && frame.t_out < stopped_at) left_before++;
       else left_after++;
-      $display("tx_stop: TX_STOP answered %s core cycles from byte 15, the frame left %s",
-               cycles_apart(frame.t_byte15, asked),
-               frame.seen && frame.t_out < stopped_at ? "before the stop" : "after the restart");
+      if (frame.seen && frame.t_out < stopped_at) begin
+        $display("tx_stop: TX_STOP answered %s core cycles from byte 15, the frame left before the stop",
+                 cycles_apart(frame.t_byte15, asked));
+      end else begin
+        $display("tx_stop: TX_STOP answered %s core cycles from byte 15, the frame left after the restart",
+                 cycles_apart(frame.t_byte15, asked));
+      end
     end
     $display("tx_stop: the frame left before the stop %0d times and after the restart %0d times",
              left_before, left_after);
@@ -2302,9 +2306,13 @@ module swf_tb;
           fail("contention: best-effort rival went ahead of the stored scheduled frame");
         end
       end
-      $display("contention: %s rival's byte 15 %s core cycles from the opening",
-               scheduled_rival ? "scheduled" : "best-effort",
-               cycles_apart(open_time, rival.t_byte15));
+      if (scheduled_rival) begin
+        $display("contention: scheduled rival's byte 15 %s core cycles from the opening",
+                 cycles_apart(open_time, rival.t_byte15));
+      end else begin
+        $display("contention: best-effort rival's byte 15 %s core cycles from the opening",
+                 cycles_apart(open_time, rival.t_byte15));
+      end
     end
     reg_write(REG_GATE_CONTROL + 4, GATE_CONTROL_RESET);
     adopt_counters();
