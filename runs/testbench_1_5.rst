@@ -124,7 +124,9 @@ at, on both sides. The runs print the offsets reached, measured at the ports. Fr
 Results on the 1.5 RTL
 ----------------------
 
-The RTL is that of ``18e699b`` (one serial multiplier for the gate thresholds), merged at ``294a060``.
+The RTL is that of ``18e699b`` (one serial multiplier for the gate thresholds), merged at ``294a060``. The whole bench
+was run again at 7.5 and 6.667 ns on ``03fd0c9`` (the host output buffer's full flag registered), merged at
+``569c6c1``, with the same results. The other tests were not run again on it.
 
 .. list-table::
    :header-rows: 1
