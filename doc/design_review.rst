@@ -532,3 +532,85 @@ those of ``make signoff`` on a clean clone of e20ba33.
      - Allowed by the interface note, since the decision stands. The testbench accepts a drop up to four core
        cycles after the return. No run showed the case.
      - the testbench (``watch_lost_drop``)
+
+Review of release 1.5
+---------------------
+
+Release 1.5 makes the function right at any core period from 6.667 to 7.5 ns, makes the changes that the ports and
+registers will show at 150 MHz, and is a new layout on the 1.4 outline, pins, pin shapes and pin order. Rows Y1 to Y3
+are the faults of 1.4 at 6.667 ns, the rest come from the work on 1.5. Testbench runs are those of the run record
+*Testbench for any core period*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The gate check of 1.4 counts a byte as 16/15 core cycles with an allowance of 44 cycles. At 6.667 ns a byte
+       takes 1.2 cycles, so a 1,522-byte frame is on the wire for 1,826 cycles where the check counts 1,640, and a
+       frame granted at the end of a window overruns it. On the 1.4 RTL at 6.667 ns the window-edge sweep finds
+       1,522-byte and 512-byte frames outside their windows.
+     - high
+     - ``BYTE_TIME`` (0x024, reset 273) gives a byte's time in 1/256 core cycle. The check is
+       ``F(b + 42) + 11`` with ``F(n) = ceil(n * (BYTE_TIME + 1) / 256)``: 42 bytes of residue, gap, preamble and
+       transmit stages, and the 11-cycle grant bound, which holds five cycles of headroom.
+     - the testbench's window-edge sweep at 6.667, 7.0 and 7.5 ns, ``make -f tb/bench.mk bench-1.4-fails``
+   * - Y2
+     - The host port of 1.4 is paced in core cycles, two words in 17. At 6.667 ns that is 13% above the line, so a
+       host frame of more than about 300 bytes cut through to a line port overfills the 8-word transmit buffer,
+       whose bypass write does not look at the level, and leaves short with no stomp (1,378 to 1,386 of 1,522 bytes
+       on the 1.4 RTL).
+     - high
+     - The parser and the host packer pace a byte at ``(BYTE_TIME - 1) / 256`` cycles, never slower than the line at
+       ``tx_clk`` + 100 ppm and at most 0.56% faster at - 100 ppm. A first version held ``host_in_tready`` to a
+       limit of 1.75 cycles, which lost part of a cycle at each transfer and paced below the line at most settings
+       between 274 and 307; the testbench found it (a transfer every 5.0 cycles at 6.667 ns, a stomped frame), and
+       the limit is two cycles.
+     - the testbench's host frames of 1,522 and 2,048 bytes to each line port at 6.667, 7.0 and 7.5 ns
+   * - Y3
+     - ``host_out_tready`` steers about 40 output flops. Its input setup margin is 0.451 ns at 7.5 ns and -0.382 ns
+       at 6.667 ns on the 1.4 layout.
+     - medium
+     - A two-entry output buffer whose outputs pass a 2:1 multiplexer. ``host_out_tready`` reaches the read pointer
+       and three full flags. The handshake stays AXI4-Stream, and the outputs settle later in the cycle.
+     - the testbench's host runs, sign-off ``slack``, the 150 MHz study's port budgets
+   * - Y4
+     - One serial multiplier per class buffer and class (eight) took synthesis from 28,730 to 30,077 cells, and the
+       first layout to 38,147 placed cells, over the goal of 37,500.
+     - medium
+     - One multiplier serves every threshold in passes of 12 cycles (``swf_window_time``). A stored frame's check is
+       ready 13 to 37 cycles after its last word, at most 157 when all six buffers wait, and a write to
+       ``MAX_FRAME`` or ``BYTE_TIME`` applies to cut-through checks 64 cycles later.
+     - the testbench's gates and contention runs, sign-off goal ``placed_cells``
+   * - Y5
+     - The spread of ``clk_core`` over every sink rose from 0.491 to 0.571 ns at the slow corner in 1.4. The cause is
+       not the ``sg13g2_buf_8`` launch buffers of row X5, of which the release layout has none (its 42 are
+       ``sg13g2_buf_2``): the tree script added 0.13 ns stages to each SRAM column until its lead was under 0.45 ns,
+       and the west column stopped at 0.437 ns, one stage short of the east one.
+     - medium
+     - Each column is aimed at a lead of 0.30 ns, with the stage at its feed sized to land nearest it.
+     - ``make clock-report`` (run record *Clock spread of release 1.5*)
+   * - Y6
+     - The input margin of ``host_out_tready`` fell from 1.263 ns in 1.3 to 0.451 ns in 1.4 with the same RTL. In 1.4
+       the output stage was split around an east SRAM, and a 1x multiplexer drove a net of about 700 um round the
+       macro's end.
+     - low
+     - Y3 removes the path. The cause is in the run record *Clock spread of release 1.5*.
+     - sign-off ``slack``
+   * - Y7
+     - The four-state check of the placed and final netlists of 1.4 leaves two scan outputs unknown after reset. On
+       the 1.4 files they are ``scan_out[4]`` and ``scan_out[5]``, whose chains end on SRAM read-data registers that
+       load the macros' unknown outputs at every edge.
+     - low
+     - No chain ends on a flop whose data comes from a macro output through logic.
+     - ``make xcheck-final`` (in ``make signoff``), ``make scan-shift`` (run record *Unknown scan outputs after reset*)
+   * - Y8
+     - The 4.0 ns transmit drop of 1.4 does not fit one 6.667 ns core period with the pins' 3.2 ns output delay.
+     - medium
+     - The drop is 3.4 ns at both grades, bounded as 6.6 ns in the functional constraints.
+     - ``make tx-drop``, the testbench, sign-off ``slack``
