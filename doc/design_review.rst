@@ -594,13 +594,13 @@ are the faults of 1.4 at 6.667 ns, the rest come from the work on 1.5. Testbench
        and the west column stopped at 0.437 ns, one stage short of the east one.
      - medium
      - Each column is aimed at a lead of 0.30 ns, with the stage at its feed sized to land nearest it.
-     - ``make clock-report`` (run record *Clock spread of release 1.5*)
+     - ``make clock-report`` (run record *Spread of clk_core over every sink*)
    * - Y6
      - The input margin of ``host_out_tready`` fell from 1.263 ns in 1.3 to 0.451 ns in 1.4 with the same RTL. In 1.4
        the output stage was split around an east SRAM, and a 1x multiplexer drove a net of about 700 um round the
        macro's end.
      - low
-     - Y3 removes the path. The cause is in the run record *Clock spread of release 1.5*.
+     - Y3 removes the path. The cause is in the run record *Spread of clk_core over every sink*.
      - sign-off ``slack``
    * - Y7
      - The four-state check of the placed and final netlists of 1.4 leaves two scan outputs unknown after reset. On
