@@ -539,7 +539,7 @@ Review of release 1.5
 Release 1.5 makes the function right at any core period from 6.667 to 7.5 ns, makes the changes that the ports and
 registers will show at 150 MHz, and is a new layout on the 1.4 outline, pins, pin shapes and pin order. Rows Y1 to Y3
 are the faults of 1.4 at 6.667 ns, the rest come from the work on 1.5. Testbench runs are those of the run record
-*Testbench for any core period*.
+*Testbench for the core period of release 1.5*.
 
 .. list-table::
    :header-rows: 1
