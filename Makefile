@@ -563,3 +563,19 @@ include tools/rtl_proof_1_3.mk
 include scripts/eco_study.mk
 include scripts/reset_paths.mk
 include scripts/study_150.mk
+
+# 150 MHZ DESCRIPTION
+# designs/swf_150.json is design.json with the core clock at 6.667 ns and clk_cfg at twice that, written by this rule
+# and committed; check-grade-design fails when the committed copy is not what the rule writes.
+GRADE_DESIGN := designs/swf_150.json
+GRADE_JQ := '(.clocks[] | select(.port == "clk_core")) |= (.period_ns = 6.667 | .target_ns = 6.667) \
+  | (.clocks[] | select(.port == "clk_cfg")) |= (.period_ns = 13.334 | .target_ns = 13.334)'
+
+.PHONY: grade-design check-grade-design
+
+grade-design:
+	jq --indent 2 $(GRADE_JQ) design.json > $(GRADE_DESIGN)
+
+check-grade-design:
+	@jq --indent 2 $(GRADE_JQ) design.json | diff - $(GRADE_DESIGN) \
+	  && echo "$(GRADE_DESIGN) is design.json at 150 MHz"

@@ -23,7 +23,9 @@
     "rtl/swf_sync.sv",
     "rtl/swf_top.sv",
     "rtl/swf_tx_clock_ctrl.sv",
-    "rtl/swf_tx_port.sv"
+    "rtl/swf_tx_port.sv",
+    "rtl/swf_wire_time.sv",
+    "rtl/swf_window_time.sv"
   ],
   "inc": [],
   "clocks": [

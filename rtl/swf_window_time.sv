@@ -108,8 +108,6 @@ module swf_window_time
     if (!core_rst_n) begin
       waiting          <= '0;
       stored_valid     <= '0;
-      stored_threshold <= '1;
-      cut_threshold    <= '1;
     end else begin
       for (int k = 0; k < STORED_CLIENTS; k++) begin
         if (stored_new[k / 2][k % 2]) begin
@@ -120,14 +118,38 @@ module swf_window_time
         end else if (finish && client == 3'(k) && !waiting[k]) begin
           stored_valid[k / 2][k % 2] <= 1'b1;
         end
+      end
+    end
+  end
 
-        if (finish && client == 3'(k)) begin
+  // Each threshold has a clock gate of its own, which opens at the end of its client's pass, so
+  // the thresholds need no hold path. The gates are also open in reset, for a simulation that
+  // starts there.
+  for (genvar k = 0; k < 8; k++) begin : g_threshold
+    logic threshold_clock;
+
+    swf_clock_gate u_threshold_gate (
+      .clock       (clk_core),
+      .enable      ((finish && client == 3'(k)) || core_in_reset),
+      .test_enable (scan_en),
+      .gated_clock (threshold_clock)
+    );
+
+    if (k < STORED_CLIENTS) begin : g_stored
+      always_ff @(posedge threshold_clock or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          stored_threshold[k / 2][k % 2] <= '1;
+        end else begin
           stored_threshold[k / 2][k % 2] <= cycles;
         end
       end
-
-      if (finish && client[2:1] == 2'b11) begin
-        cut_threshold[client[0]] <= cycles;
+    end else begin : g_cut
+      always_ff @(posedge threshold_clock or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          cut_threshold[k - STORED_CLIENTS] <= '1;
+        end else begin
+          cut_threshold[k - STORED_CLIENTS] <= cycles;
+        end
       end
     end
   end

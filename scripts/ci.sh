@@ -27,6 +27,7 @@ step signoff-function signoff run signoff/swf_1_5.toml --only lock,design,bench,
 # BENCH AT BOTH GRADES
 step bench-7.5 make -f tb/bench.mk bench-short BENCH_DIR=build/ci-bench-7.5 BENCH_PERIOD_NS=7.5
 step bench-6.667 make -f tb/bench.mk bench-short BENCH_DIR=build/ci-bench-6.667 BENCH_PERIOD_NS=6.667
+step grade-design make check-grade-design
 step bench-1.4-fails make -f tb/bench.mk bench-1.4-fails BENCH_DIR=build/ci-bench-1.4
 
 # FLOW THROUGH PLACEMENT
