@@ -52,6 +52,21 @@ def cut(text, count, names):
     return add_ports(header, ports.values()) + body, f'{len(outputs)} registers cut'
 
 
+# OUTPUTS TAKEN OFF
+# A dropped output stays as a wire, so that its drivers still stand, but it is no longer compared.
+def drop(text, names):
+    header, body = split(text)
+    for name in names:
+        pattern = re.compile(r'^  output ((?:\[\d+:\d+\] )?)' + re.escape(name) + r';\n', re.M)
+        if not pattern.search(body):
+            sys.exit(f'no output {name}')
+        body = pattern.sub(lambda match: f'  wire {match.group(1)}{name};\n', body, count=1)
+    opening = header.index('(', header.index('module ')) + 1
+    ports = [port.strip() for port in header[opening:-3].split(',')]
+    header = header[:opening] + ', '.join(port for port in ports if port not in names) + ');\n'
+    return header + body, f'{len(names)} outputs taken off'
+
+
 # GATE ENABLES AS OUTPUTS
 def expose(text, names):
     header, body = split(text)
@@ -233,6 +248,8 @@ if __name__ == '__main__':
         text, note = cut(text, int(sys.argv[4]), sys.argv[5:])
     elif action == 'ticks':
         text, note = ticks(text, sys.argv[4:])
+    elif action == 'drop':
+        text, note = drop(text, sys.argv[4:])
     elif action == 'expose':
         text, note = expose(text, sys.argv[4:])
     elif action == 'hold':
