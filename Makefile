@@ -560,5 +560,6 @@ include tests/scan_spare.mk
 include scripts/handoff_antenna.mk
 include tools/rtl_proof_1_2.mk
 include tools/rtl_proof_1_3.mk
+include tools/rtl_proof_1_4.mk
 include scripts/eco_study.mk
 include scripts/reset_paths.mk
