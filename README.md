@@ -169,7 +169,7 @@ RTL proof against 1.3. `SIGNOFF_ARGS=--record` writes the figures of both config
 | `make xcheck`, `xcheck-stopped-1.3` | the four-state check, with `tx_clk` running and stopped, and its failing case on 1.3 |
 | `make xcheck-placed`, `make xcheck-final` | the four-state check of the placed and the final netlist |
 | `make stop-restart`, `make scan-shift-final`, `make check-sync-stages` | stop-restart, scan shift and the synchronizer check |
-| `make rtl-proof-1.3`, `rtl-proof-1.3-fails` | the proof of the RTL against 1.3 and its bad copies (earlier rounds: `rtl-proof-1.2`, `rtl-proof`) |
+| `make rtl-proof-1.4`, `rtl-proof-1.4-fails` | the proof of the RTL against 1.4 and its bad copies (`runs/rtl_proof_1_4.rst`; earlier rounds: `rtl-proof-1.3`, `rtl-proof-1.2`, `rtl-proof`) |
 | `make eco-study` | the spare-cell study of 1.4 on the 1.3 layout |
 | `make reset-paths`, `make fill-timing`, `make worst-paths`, `make cell-classes` | records from a whole sign-off run: reset skew and drop paths, the fill's timing, worst paths, cells by class |
 | `make clock-report`, `make mutant-proofs` | skew over every sink in both modes; the proofs of the surviving mutants |
