@@ -131,7 +131,7 @@ Target                          Step                                 Exit  Time 
 
 ``make rtl-proof-1.4`` took 15 s and ``make rtl-proof-1.4-fails`` 63 s. The claim compared 86 outputs, 2,820 macro
 pins and 9,161 paired flops. The stores were 9,293 in 1.4 and 9,294 in 1.5, the difference being the clock gate of
-``u_wire_time``, which has no flop left behind it once the multiplier is cut and which the checker leaves one-sided.
+``u_wire_time``, which has no flop left behind it once the multiplier is cut and which the checker leaves unpaired.
 The 132 other clock gates are read as enables on both sides.
 
 From the target's output (the last line is one line there)::
@@ -214,8 +214,8 @@ The proof against 1.3
 
 The cut script gained an action that turns outputs into wires (``drop``), and no other action changed.
 ``make rtl-proof-1.3`` on the 1.4 RTL exported from 9e2e17b passed in 14 s as before (24 and 37 registers cut, 63
-flops aligned, claim exit 0 in 1 s). On the 1.5 RTL it ends open after 187 s (exit 2, unmatched registers), since it
-does not cut the 1.5 changes. ``make rtl-proof-1.4`` takes its place for 1.5.
+flops aligned, claim exit 0 in 1 s). On the 1.5 RTL it ends open after 187 s (exit 2, registers without a
+partner), since it does not cut the 1.5 changes. ``make rtl-proof-1.4`` takes its place for 1.5.
 
 Open items
 ----------
