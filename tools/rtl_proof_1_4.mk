@@ -31,7 +31,7 @@ RTL_PROOF_1_4_PACE := \
   $(call bits_1_4,u_host_rx.pace_balance,11)
 RTL_PROOF_1_4_HOST_OUT := $(addprefix u_host_tx.,host_out_tvalid skid_valid \
   $(call bits_1_4,out_transfer,38) $(call bits_1_4,skid_transfer,38) \
-  $(call bits_1_4,entry,76) $(call bits_1_4,full,2) write_pointer read_pointer)
+  $(call bits_1_4,entry,76) $(call bits_1_4,full,2) write_pointer write_blocked read_pointer)
 RTL_PROOF_1_4_CUT := $(RTL_PROOF_1_4_FITS) $(RTL_PROOF_1_4_WINDOW) $(RTL_PROOF_1_4_REGS) $(RTL_PROOF_1_4_PACE) \
   $(RTL_PROOF_1_4_HOST_OUT)
 
@@ -44,13 +44,14 @@ RTL_PROOF_1_4_HOLD := \
   cut_g_parser_3_u_parser_pace_credit_0=1 cut_g_parser_3_u_parser_pace_credit_1=1 \
   cut_g_parser_3_u_parser_pace_over=0 \
   $(foreach bit,$(shell seq 0 10),cut_u_host_rx_pace_balance_$(bit)=0) \
-  cut_u_host_tx_skid_valid=0 cut_u_host_tx_full_0=0 cut_u_host_tx_full_1=0 cut_u_host_tx_write_pointer=0
+  cut_u_host_tx_skid_valid=0 cut_u_host_tx_full_0=0 cut_u_host_tx_full_1=0 cut_u_host_tx_write_pointer=0 \
+  cut_u_host_tx_write_blocked=0
 
 # OUTPUTS LEFT OUT
 # The host output pins come from the cut output register in 1.4 and from the cut buffer in 1.5.
 RTL_PROOF_1_4_DROP := host_out_tdata host_out_tkeep host_out_tlast host_out_tuser host_out_tvalid
 
-RTL_PROOF_1_4_RUN = CUT='$(strip $(RTL_PROOF_1_4_CUT))' CUT_BASE=276 CUT_DESIGN=287 \
+RTL_PROOF_1_4_RUN = CUT='$(strip $(RTL_PROOF_1_4_CUT))' CUT_BASE=276 CUT_DESIGN=288 \
   PAIRED=0 ALIGNED=0 HOLD='$(strip $(RTL_PROOF_1_4_HOLD))' DROP='$(RTL_PROOF_1_4_DROP)' $(RTL_PROOF_1_4)
 
 # BAD COPIES
