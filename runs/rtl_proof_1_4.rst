@@ -25,7 +25,7 @@ Claim      What is compared                                              Held
 ``claim``  every register outside the changed ones, paired by name, all  ``scan_en`` low, ``BYTE_TIME`` at 273, the
            pins (data, clock, clear); every output but ``host_out_t*``   host pace open, the host output buffer and
            and every macro pin                                           1.4's skid empty; 276 registers of 1.4 and
-                                                                         287 of 1.5 cut
+                                                                         288 of 1.5 cut
 =========  ============================================================  ==========================================
 
 The claim says that, for equal values of every paired register and of the cut registers, the next state of every
@@ -56,13 +56,13 @@ Register                                                1.4   1.5   Change
 ``u_host_tx.out_transfer``, ``skid_transfer``           76    0     output register and skid of 1.4, 38 bits each
 ``u_host_tx.skid_valid``, ``host_out_tvalid``           2     0     output register and skid of 1.4
 ``u_host_tx.entry``                                     0     76    two-entry buffer of 1.5, 38 bits an entry
-``u_host_tx.full[1:0]`` and the two pointers            0     4     ``write_pointer``, ``read_pointer`` of 1.5
-**total**                                               276   287
+``u_host_tx.full[1:0]``, ``write_blocked``, pointers    0     5     full flags and pointers of 1.5
+**total**                                               276   288
 ======================================================  ====  ====  ==============================================
 
 The fit flags and thresholds are those of the line ports' gate schedulers, ``g_gate[0..2].u_gate_sched``. The host's
 scheduler (``g_gate[3]``) has none in either release, and the line ports' parsers never run their pace registers,
-so the gates hold none of those. The gates of 1.4 hold 9,437 flops and those of 1.5 hold 9,448, so 9,161 flops are
+so the gates hold none of those. The gates of 1.4 hold 9,437 flops and those of 1.5 hold 9,449, so 9,161 flops are
 paired on each side. No flop changed its kind of clear, so none takes its namesake's name (the target needs 0
 renamed and 0 aligned).
 
@@ -85,10 +85,11 @@ Input                                               Value  Reason
 ``cut_u_host_tx_skid_valid``                        0      1.4's skid empty, so a word offered is taken
 ``cut_u_host_tx_full_0``, ``_1``                    0, 0   1.5's buffer empty, so a word offered is taken
 ``cut_u_host_tx_write_pointer``                     0      1.5's write pointer at the empty entry 0
+``cut_u_host_tx_write_blocked``                     0      1.5's flag of the next entry, empty with the buffer
 ==================================================  =====  ===========================================================
 
 With both host receive balances at 0, 1.4 charges 17 and returns 4 (next balance 13 after a transfer, 0 without),
-and 1.5 charges ``BYTE_TIME - 1`` = 272 and returns 64 (208 or 0). Against limits of 7 and 112 both then let the pace
+and 1.5 charges ``BYTE_TIME - 1`` = 272 and returns 64 (208 or 0). Against limits of 7 and 128 both then let the pace
 raise ``host_in_tready`` only in a cycle with no transfer in flight. 1.5's balance is 16 times 1.4's at the reset
 value, but the two encodings differ, so the balances are cut rather than paired.
 
@@ -129,15 +130,18 @@ Target                          Step                                 Exit  Time 
                                                                                      ``u_host_tx.high_half``
 ==============================  ===================================  ====  ========  ================================
 
-``make rtl-proof-1.4`` took 15 s and ``make rtl-proof-1.4-fails`` 63 s. The claim compared 86 outputs, 2,820 macro
-pins and 9,161 paired flops. The stores were 9,293 in 1.4 and 9,294 in 1.5, the difference being the clock gate of
-``u_wire_time``, which has no flop left behind it once the multiplier is cut and which the checker leaves unpaired.
-The 132 other clock gates are read as enables on both sides.
+``make rtl-proof-1.4`` took 15 s and ``make rtl-proof-1.4-fails`` 63 s on the RTL of 18e699b. The claim compared
+86 outputs, 2,820 macro pins and 9,161 paired flops. The clock gate of ``u_wire_time`` has no flop left behind it
+once the multiplier is cut, and the checker leaves it unpaired. The other clock gates are read as enables on both
+sides. The RTL then gained the registered full flag of the host buffer's next entry (``write_blocked``, held at 0
+with the buffer empty) and clock gates on the eight thresholds of ``u_window_time``, which are cut with the
+multiplier. On that RTL (commit after b1fe391) the claim passes again with 276 and 288 registers cut, in 2 s. The
+bad copies were not run again.
 
 From the target's output (the last line is one line there)::
 
     build/rtl-proof-1.4/good/text/base.gates.v: 276 registers cut
-    build/rtl-proof-1.4/good/text/design.paired.v: 287 registers cut
+    build/rtl-proof-1.4/good/text/design.paired.v: 288 registers cut
     build/rtl-proof-1.4/good/text/base.cut.v: 5 outputs taken off
     build/rtl-proof-1.4/good/text/design.cut.v: 5 outputs taken off
     claim: exit 0 after 2 s
