@@ -176,7 +176,7 @@ CHECKS := flow/check_macros.tcl flow/check_supply.tcl flow/dont_use.tcl flow/rep
 
 cts: $(BASE)/9_clock_tree.odb
 
-$(STAMPS)/clock_tree.md5: $(BASE)/8_detail_place.odb $(MODES) flow/clock_tree.tcl flow/sram_hold.tcl flow/hold_cells.tcl \
+$(STAMPS)/clock_tree.md5: $(BASE)/8_detail_place.odb $(MODES) flow/clock_tree.tcl flow/sram_hold.tcl \
                           flow/shift_legs.tcl flow/sram_launch.tcl $(FLOW_HOOKS)/clock_tree.tcl $(CHECKS) FORCE
 	$(stamp)
 
@@ -187,7 +187,7 @@ $(BASE)/9_clock_tree.odb: $(STAMPS)/clock_tree.md5
 # ROUTING
 route: $(BASE)/13_final.odb
 
-$(STAMPS)/global_route.md5: $(BASE)/9_clock_tree.odb $(MODES) flow/global_route.tcl flow/sram_hold.tcl flow/hold_cells.tcl \
+$(STAMPS)/global_route.md5: $(BASE)/9_clock_tree.odb $(MODES) flow/global_route.tcl flow/sram_hold.tcl \
                             $(FLOW_HOOKS)/global_route.tcl $(CHECKS) FORCE
 	$(stamp)
 
@@ -195,7 +195,7 @@ $(BASE)/10_global_route.odb: $(STAMPS)/global_route.md5
 	$(call layout,flow/global_route.tcl)
 	@$(call summary,global_route)
 
-$(STAMPS)/detail_route.md5: $(BASE)/10_global_route.odb $(MODES) flow/detail_route.tcl flow/sram_hold.tcl flow/hold_cells.tcl \
+$(STAMPS)/detail_route.md5: $(BASE)/10_global_route.odb $(MODES) flow/detail_route.tcl flow/sram_hold.tcl \
                             $(CHECKS) FORCE
 	$(stamp)
 

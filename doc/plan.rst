@@ -482,7 +482,7 @@ The constraints take the core period from one variable (``core_period``, from th
 variable ``CORE_PERIOD`` when the sign-off configuration sets it, else 7.5 ns), and derive the
 ``clk_cfg`` waveform and every bound of one core period from it in both modes. The layout is built
 and signed off at 133.3 MHz. The 150 MHz grade is timed on the same layout as a study, so that the
-next release knows which paths to retime (run record *150 MHz study*). Retiming inside the
+next release knows which paths to retime (run record *Timing study at 150 MHz*). Retiming inside the
 pipeline waits for that release.
 
 Floorplan

@@ -338,16 +338,14 @@ detailed_placement
 # port buffer left. Sign-off times the slow corner on wires 12% above nominal, and its worst setup slack came out
 # 0.26 ns below the flow's on release 1.2 and 0.27 ns below on a trial layout of 1.3, so setup is repaired to 0.3 ns.
 source $::env(FLOW_DIR)/sram_hold.tcl
-source $::env(FLOW_DIR)/hold_cells.tcl
 sram_hold_margin 0.08
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
-repair_hold 0.03
+repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
-repair_hold 0.03
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.03 -skip_buffer_removal
 detailed_placement
 sram_hold_margin off
 

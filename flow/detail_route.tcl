@@ -20,11 +20,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/11_detail_route.spef
 read_spef $build/11_detail_route.spef
 source $::env(FLOW_DIR)/sram_hold.tcl
-source $::env(FLOW_DIR)/hold_cells.tcl
 sram_hold_margin 0.08
 global_route -start_incremental
 repair_design -cap_margin 15 -slew_margin 15
-repair_hold 0.03
+repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental
 sram_hold_margin off

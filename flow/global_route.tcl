@@ -40,14 +40,12 @@ proc route_without_overflow {} {
 # tracks. A second whole route after it, as in release 1.1, overflowed by one track at gcells that a macro edge half
 # covers, in a die under 25% full, so the repair runs once, on the first whole route.
 source $::env(FLOW_DIR)/sram_hold.tcl
-source $::env(FLOW_DIR)/hold_cells.tcl
 sram_hold_margin 0.08
 route_without_overflow
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -cap_margin 15 -slew_margin 15
-repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
-repair_hold 0.03
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.03 -skip_buffer_removal
 detailed_placement
 tee -variable update_log {global_route -end_incremental}
 sram_hold_margin off
