@@ -164,8 +164,8 @@ The three new tests fail on the 1.3 RTL and pass on the 1.4 RTL and final netlis
 build from their release commits with ``make release RELEASE=...``.
 
 Figures of 1.4 come from the release configuration's run of that ``make signoff`` (worst paths and
-port budgets in ``runs/paths.rst``, figures in ``runs/signoff.csv``), its clock report, `make
-reset-paths`` and ``make fill-timing` on the same run. Figures of 1.3 come from the release history
+port budgets in ``runs/paths.rst``, figures in ``runs/signoff.csv``), its clock report, ``make
+reset-paths`` and ``make fill-timing`` on the same run. Figures of 1.3 come from the release history
 (section Release 1.3). Port budgets give the worst slack of each interface over the three corners
 of the functional mode.
 
