@@ -233,8 +233,8 @@ proc register_arrivals {} {
 # SRAM CLOCK BRANCH
 # The SRAMs ask for 0.35 to 0.40 ns of hold on their inputs at the fast corner and 0.75 to 0.85 ns at the slow one.
 # Clocked with the registers, their 750 inputs took 1,373 hold cells in release 1.1. They are clocked from the end of
-# the clk_core trunk through a branch of their own: a buffer beside each SRAM's clock pin, fed by one strong buffer on
-# the inner side of each macro column. Every sink of a domain must lie within the skew bound, the SRAMs included, so
+# the clk_core trunk through a branch of their own: a buffer for each SRAM, fed by one strong buffer on the inner side
+# of each macro column. Every sink of a domain must lie within the skew bound, the SRAMs included, so
 # each column is delayed until its earliest SRAM leads the registers' mean by about sram_lead at the slow corner. The
 # mean's estimate here followed the extracted tree within 0.03 ns in release 1.2, where that of the latest register
 # ran up to 0.2 ns high.
@@ -251,9 +251,10 @@ proc column_lead {pins} {
   estimate_parasitics -placement
   set arrivals [register_arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set first [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set srams [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set first [tcl::mathfunc::min {*}$srams]
   return [list [expr {$mean - $first}] $first [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-    $mean]
+    $mean [tcl::mathfunc::max {*}$srams]]
 }
 
 set trunk_end [get_cells clk_core_trunk_$trunk_stages*]
@@ -261,36 +262,49 @@ set trunk_net [[[$block findInst [get_full_name $trunk_end]] findITerm X] getNet
 foreach inst $sram_insts {
   [$inst findITerm A_CLK] connect $trunk_net
 }
-set branch_cells {}
 set columns [dict create]
 foreach inst $sram_insts {
-  lassign [[$inst findITerm A_CLK] getAvgXY] found pin_x pin_y
-  set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns [expr {$pin_y - 6000}]]]
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/A_CLK] \
-    -location $location -buffer_name sram_clock -net_name sram_clock]
-  lappend branch_cells $buffer
   set box [$inst getBBox]
   set side [expr {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax] ? "west" : "east"}]
-  dict lappend columns $side [list $buffer [expr {$side eq "west" ? [$box xMax] : [$box xMin]}] $pin_y $inst]
+  dict lappend columns $side $inst
 }
+
+# Each leaf stands at the inner edge of its column, level with its SRAM's clock pin, and drives a straight wire along
+# the channel under the SRAM to the pin, the same length in every row. The feed then reaches the leaves over one
+# upright run beside the column. With the leaves under the pins, half way along the macros, the feed's tree ran its
+# upright wire across the macros, which block Metal4, and the router took it round them, for some rows by the outer
+# edge. The placement estimate sees none of that detour: the SRAMs of one column arrived up to 0.16 ns apart at the
+# slow corner where the estimate read 0.06 ns.
+set branch_cells {}
 set feeds [dict create]
-dict for {side entries} $columns {
-  set edge [expr {$side eq "west" ? [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]] \
-                                  : [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]}]
-  set x [expr {$edge + ($side eq "west" ? 15000 : -15000)}]
-  set y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]
-  set loads [get_pins -of_objects [lmap entry $entries {lindex $entry 0}] -filter "direction == input"]
-  set feed [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_clock_$side \
-    -net_name sram_clock_$side]
+dict for {side insts} $columns {
+  set edge [expr {$side eq "west" ? [tcl::mathfunc::max {*}[lmap inst $insts {[$inst getBBox] xMax}]] \
+                                  : [tcl::mathfunc::min {*}[lmap inst $insts {[$inst getBBox] xMin}]]}]
+  set inward [expr {$side eq "west" ? 1 : -1}]
+  set leaves {}
+  set pin_ys {}
+  foreach inst $insts {
+    lassign [[$inst findITerm A_CLK] getAvgXY] found pin_x pin_y
+    set location [list [ord::dbu_to_microns [expr {$edge + $inward * 5000}]] \
+                       [ord::dbu_to_microns [expr {$pin_y - 6000}]]]
+    lappend leaves [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/A_CLK] \
+      -location $location -buffer_name sram_clock -net_name sram_clock]
+    lappend pin_ys $pin_y
+  }
+  lappend branch_cells {*}$leaves
+  set location [list [ord::dbu_to_microns [expr {$edge + $inward * 15000}]] \
+                     [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$pin_ys] / [llength $pin_ys]}]]]
+  set leaf_inputs [get_pins -of_objects $leaves -filter "direction == input"]
+  set feed [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $leaf_inputs -location $location \
+    -buffer_name sram_clock_$side -net_name sram_clock_$side]
   lappend branch_cells $feed
-  dict set feeds $side [list $feed [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+  dict set feeds $side [list $feed $location]
 }
 detailed_placement
 
-dict for {side entries} $columns {
+dict for {side insts} $columns {
   lassign [dict get $feeds $side] feed location
-  set pins [lmap entry $entries {get_pins [[lindex $entry 3] getName]/A_CLK}]
+  set pins [lmap inst $insts {get_pins [$inst getName]/A_CLK}]
   set feed_stage {}
   for {set added 0} {$added < 12} {incr added} {
     lassign [column_lead $pins] lead first earliest latest mean
@@ -317,9 +331,9 @@ dict for {side entries} $columns {
     set size [lindex [lsort -real -stride 2 -index 1 $sizes] 0]
     replace_cell $feed_stage $size
     detailed_placement
-    lassign [column_lead $pins] lead first
-    puts [format "%s column: %d stages, a %s at the feed, SRAMs from %.3f ns, %.3f ns ahead of the mean" $side $added \
-      $size $first $lead]
+    lassign [column_lead $pins] lead first earliest latest mean last
+    puts [format "%s column: %d stages, a %s at the feed, SRAMs from %.3f to %.3f ns, %.3f ns ahead of the mean" \
+      $side $added $size $first $last $lead]
   }
   if {$lead - $sram_lead > $stage_delay / 2} {
     error "the $side SRAM column stays $lead ns ahead of the registers' mean"
