@@ -242,9 +242,10 @@ proc register_arrivals {} {
 # sram_lead, and the stage next to the feed, which drives the feed's large input, is then sized to leave the lead
 # nearest sram_lead (buf_8 to buf_1 span 0.1 ns there). Stopping at the first stage under a bound left the lead
 # anywhere in the 0.13 ns below it: in release 1.4 one column stopped 0.437 ns ahead and the other 0.323 ns.
-# The lead here reads about 0.03 ns above the extracted one, and the latest register trails the mean by 0.16 to
-# 0.19 ns on the extracted tree, so a lead of 0.30 ns keeps the domain's spread near 0.45 ns.
-set sram_lead 0.30
+# With the branch wires straight, the lead here reads within 0.02 ns of the extracted one, and the latest register
+# trails the mean by 0.16 to 0.19 ns on the extracted tree, so a lead of 0.28 ns keeps the domain's spread near
+# 0.45 ns.
+set sram_lead 0.28
 set stage_delay 0.13
 
 proc column_lead {pins} {
