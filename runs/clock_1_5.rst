@@ -128,3 +128,97 @@ Not checked
   was not measured again here (1.3's trials saw 100 to 150 hold cells).
 - The release's figures come from its final DEF, extracted anew with the clock report's settings. The 1.3 layout
   was read only for the branch trace and the ``host_out_tready`` paths.
+
+Arrivals within an SRAM column
+==============================
+
+The 1.5 layouts came out at 37,500 to 37,950 placed cells with the spares, over the goal of 37,500. Against
+``c15a`` (the 1.4 RTL with the same clock scripts) the largest growth of ``flow15i`` was in hold cells at the SRAM
+data inputs, 715 in place of 407, spread over every macro. Its ten SRAM clock pins arrived over 1.805 to 2.007 ns
+at the slow corner, so that the later SRAMs of each column led the registers by much less than ``sram_lead``.
+
+Runs
+----
+
+- ``flow15i``: ``make layout`` on the parent of this change, the layout before.
+- ``c2a``: the leaves moved to the column edge (below), ``sram_lead`` at 0.30 ns, restarted from the clock tree
+  stage on the placement of ``flow15i``.
+- ``c2b``: as ``c2a`` with ``sram_lead`` at 0.28 ns, also from the placement of ``flow15i``.
+
+Each ran ``make layout`` and ``make clock-report``, and the cell classes were written apart from
+``runs/cells.rst``. Sign-off ran ``--only clocks,electrical`` on ``c2a`` and ``c2b``, and both groups passed on both.
+
+Cause
+-----
+
+Each leaf buffer of the branch stood below its SRAM's clock pin, which lies half way along the bottom edge of the
+785 um wide macro. The feed at the inner side of the column thus drove five leaves about 400 um away, and the
+tree of that net had its upright run near the pins' x, across the macros. The macros block Metal1 to Metal4, so
+the router took each blocked run round them, in some rows by the inner edge and in others by the outer edge of
+the core. In the east column of ``flow15i`` the feed's wire went over the macros on Metal5 to the outer edge, down
+that edge on Metal4 from y = 367 to 1,208 um and back over the macros to three of the leaves. The slow corner
+traced on the extracted layout::
+
+  SRAM                              feed out   leaf in  leaf slew   A_CLK
+  g_egress[3].u_egress.u_buffer1       1.610     1.719      0.264   1.913
+  g_egress[2].u_egress.u_buffer0       1.610     1.674      0.194   1.845
+  g_egress[2].u_egress.u_buffer1       1.610     1.777      0.358   1.999
+  u_lookup.u_way1                      1.610     1.783      0.368   2.007
+
+The placement estimate follows the Steiner tree and none of the detour. At the clock tree stage it put the SRAMs
+of ``flow15i`` within 0.058 ns of each other (1.986 to 2.044 ns), so the column loop aimed the earliest SRAM at
+``sram_lead`` and the others then lost up to 0.16 ns of lead after routing.
+
+Fix
+---
+
+Each leaf now stands at the inner edge of its column, level with its SRAM's clock pin, and drives a straight wire
+along the channel under the SRAM to the pin. That wire is the same length in every row, and the feed reaches the
+five leaves over one upright run beside the column, with nothing to go round. The leaf inputs now see 0.08 ns of
+slew at the slow corner, against 0.18 to 0.37 ns before.
+
+With straight wires the estimate of the lead follows the extracted one. In ``c2a`` the west column read
+0.313 ns at the clock tree stage and 0.314 ns extracted, so the spread of ``clk_core`` came out at 0.469 ns, at the
+bound of 0.47 ns. ``sram_lead`` was 0.30 ns because the estimate used to read 0.03 ns high. It is now 0.28 ns,
+which with the latest register 0.16 to 0.19 ns behind the mean keeps the spread near 0.45 ns.
+
+Results
+-------
+
+Arrivals and spread are from ``make clock-report`` and its extracted wires. Setup and hold are from the flow's
+final report (functional and shift modes, worst of the two corners).
+
+=============================================  ================  ================  ================
+Figure                                         flow15i           c2a               c2b
+=============================================  ================  ================  ================
+West SRAMs, slow corner (ns)                   1.805 to 1.914    1.756 to 1.768    1.803 to 1.816
+East SRAMs, slow corner (ns)                   1.845 to 2.007    1.795 to 1.804    1.805 to 1.824
+West SRAMs, fast corner (ns)                   0.844 to 0.945    0.818 to 0.832    0.839 to 0.852
+East SRAMs, fast corner (ns)                   0.897 to 1.029    0.845 to 0.855    0.852 to 0.870
+clk_core spread, slow / fast (ns)              0.424 / 0.224     0.469 / 0.250     0.432 / 0.243
+SRAM lead over the mean, slow / fast (ns)      0.267 / 0.135     0.314 / 0.157     0.277 / 0.145
+SRAM A_DIN hold cells                          715               404               473
+All hold cells                                 1,060             704               809
+Repair buffers                                 3,635             3,763             3,306
+Placed cells with the 384 spares               37,953            37,739            37,388
+Flow setup, functional / shift (ns)            +1.136 / +3.867   +1.320 / +3.860   +1.369 / +3.870
+Flow hold, functional / shift (ns)             +0.084 / +0.084   +0.083 / +0.083   +0.083 / +0.083
+Sign-off ``clock_slew_ps`` (limit 150)         not run           107.1             C2B_SLEW
+Sign-off ``clock_skew_ns``                     not run           0.362             0.367
+=============================================  ================  ================  ================
+
+``c15a`` had its SRAMs over 1.760 to 1.887 ns at the slow corner and 0.827 to 0.951 ns at the fast corner, and 407
+SRAM A_DIN hold cells. Global routing of all three layouts ended without overflow, and the flow's final report
+found no slew, capacitance or fanout violator.
+
+``c2b`` meets the goal of 37,500 cells with 112 to spare. Part of that is not the clock: the repair buffers of the
+two runs of this change differ by 457, far more than their hold cells (105). The hold cells at the SRAM data
+inputs are the steady gain, and they came back to the ``c15a`` count at a lead of 0.30 ns. How far the repair
+buffers vary between layouts of one flow was not measured.
+
+Not checked
+-----------
+
+- Sign-off ran only ``clocks`` and ``electrical``. Slack, DRC, LVS, antennas, equivalence and the benches were not
+  run on these layouts.
+- One layout of each setting was built, both from the placement of ``flow15i``.
