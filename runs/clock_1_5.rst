@@ -203,7 +203,7 @@ Repair buffers                                 3,635             3,763          
 Placed cells with the 384 spares               37,953            37,739            37,388
 Flow setup, functional / shift (ns)            +1.136 / +3.867   +1.320 / +3.860   +1.369 / +3.870
 Flow hold, functional / shift (ns)             +0.084 / +0.084   +0.083 / +0.083   +0.083 / +0.083
-Sign-off ``clock_slew_ps`` (limit 150)         not run           107.1             C2B_SLEW
+Sign-off ``clock_slew_ps`` (limit 150)         not run           107.1             106.1
 Sign-off ``clock_skew_ns``                     not run           0.362             0.367
 =============================================  ================  ================  ================
 
