@@ -70,23 +70,23 @@ Spread and lead are from ``make clock-report``, the flow's setup and hold from i
 scenes), and the sign-off figures from ``signoff run --only slack,clocks,electrical``. The release's sign-off
 figures are those of its release run.
 
-=============================================  ==============  ==============
-Figure                                         release_1_4     c15a
-=============================================  ==============  ==============
-clk_core spread, slow corner (ns)              0.571           0.434
-clk_core spread, fast corner (ns)              0.249           0.205
-clk_test spread, shift mode, slow corner (ns)  0.571           0.434
-SRAM lead over the mean, slow / fast (ns)      0.414 / 0.183   0.287 / 0.142
-Sign-off ``clock_slew_ps`` (limit 150)         108.2           106.9
-Sign-off ``clock_skew_ns``                     0.421           0.419
-Flow setup, functional slow (ns)               +0.654          +0.526
-Flow hold, functional / shift fast (ns)        +0.098 / +0.097 +0.099 / +0.099
-Sign-off setup (ns)                            +0.411          +0.280
-Sign-off setup between registers (ns)          +0.411          +0.390
-Sign-off hold (ns)                             +0.053          +0.055
-Placed cells without spares                    36,458          36,544
-Hold cells (on SRAM inputs)                    805 (628)       844 (566)
-=============================================  ==============  ==============
+=============================================  ===============  ===============
+Figure                                         release_1_4      c15a
+=============================================  ===============  ===============
+clk_core spread, slow corner (ns)              0.571            0.434
+clk_core spread, fast corner (ns)              0.249            0.205
+clk_test spread, shift mode, slow corner (ns)  0.571            0.434
+SRAM lead over the mean, slow / fast (ns)      0.414 / 0.183    0.287 / 0.142
+Sign-off ``clock_slew_ps`` (limit 150)         108.2            106.9
+Sign-off ``clock_skew_ns``                     0.421            0.419
+Flow setup, functional slow (ns)               +0.654           +0.526
+Flow hold, functional / shift fast (ns)        +0.098 / +0.097  +0.099 / +0.099
+Sign-off setup (ns)                            +0.411           +0.280
+Sign-off setup between registers (ns)          +0.411           +0.390
+Sign-off hold (ns)                             +0.053           +0.055
+Placed cells without spares                    36,458           36,544
+Hold cells (on SRAM inputs)                    805 (628)        844 (566)
+=============================================  ===============  ===============
 
 Setup between registers moved by 0.02 ns, and the 0.13 ns of the flow's worst path is the ``host_out_tready``
 path below, which the clock branch does not touch. Its mux net around the east macro rerouted from 0.13 to
