@@ -64,10 +64,23 @@ step scan-shift make scan-shift-final
 step xcheck make xcheck xcheck-final
 step clock-report make clock-report
 step stop-restart make stop-restart
+step stop-restart-6.667 make stop-restart STOP_RESTART_PERIOD_NS=6.667
 step sync-stages make check-sync-stages
 step stale-word make stale-word stale-word-skew stale-word-skew-netlist
+step stale-word-6.667 make stale-word-skew stale-word-skew-netlist STALE_WORD_PERIOD_NS=6.667
 step tx-drop make tx-drop tx-drop-netlist
+step tx-drop-6.667 make tx-drop tx-drop-netlist TX_DROP_PERIOD_NS=6.667
 step rtl-proof-1.4 make rtl-proof-1.4
+
+# 150 MHZ GRADE
+# The function checks with the testbench at 6.667 ns must pass. The timing run is a study of the same layout: its
+# verdict is not read, and the study's own script must read the run whole.
+step function-150 signoff run signoff/swf_150.toml --only function --out build/signoff/swf_150-function
+study_run() {
+  signoff run signoff/swf_150.toml --only timing --out build/signoff/swf_150-study
+  make study-150
+}
+step study-150 study_run
 
 summary="make signoff: $passed passed, $failed failed, $opened open"
 if [ "$failed" -ne 0 ]; then
