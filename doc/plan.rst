@@ -741,6 +741,27 @@ the scan chains.
 Release
 -------
 
+Release 1.5 is a new layout of the 1.5 RTL on the outline, pins, pin shapes and pin order of 1.4, with the fill and
+spare-cell design of 1.4 and two changes to the clock tree: each SRAM column is aimed at a lead of 0.28 ns over the
+registers' mean, and each SRAM's leaf buffer stands at the column's inner edge, so the SRAMs of a column arrive
+together (run record *Spread of clk_core over every sink*). Its function holds at any core period from 6.667 to 7.5
+ns, and at the reset value of ``BYTE_TIME`` the 133.3 MHz function is that of 1.4 except where section The 150 MHz
+grade says. The fit decisions that move at 7.5 ns are these:
+
+- a cut-through or stored frame of ``b`` bytes needs ``ceil((b + 42) * 274 / 256) + 11`` cycles left, where 1.4 asked
+  for ``b + (b >> 4) + (b >> 6) + 44``. Frames of up to about 1,500 bytes need more time left than in 1.4 (12 cycles
+  more at 64 bytes, 1 more at 1,522), and longer ones slightly less;
+- a stored frame's check is ready 13 to 37 cycles after its last word is written, where 1.4 took 3, or up to 157
+  when all six line buffers wait together;
+- a write to ``MAX_FRAME`` applies to cut-through checks within 64 cycles, where 1.4 took 2.
+
+The host pace keeps its average of two words in 17 cycles, with the words spaced by a balance in place of fixed
+phases, and ``host_out`` keeps its cycle timing through the two-entry buffer. ``make signoff`` builds release 1.5
+with ``signoff/swf_1_5.toml``, its release configuration, beside ``signoff/swf_1_5_density.toml``, with TM2.c as its
+one pending row. The release configuration holds ports, pins, pin order and outline to the 1.4 final layout, which
+``make release RELEASE=1.4`` builds from its release commit, and keeps the three goals of 1.3 and 1.4.
+``signoff/swf_150.toml`` times the same layout at 150 MHz and runs the testbench at 6.667 ns, as a study.
+
 Release 1.4 is a new layout of the 1.4 RTL on the outline, pins, pin shapes and pin order of 1.3, with the clock,
 fill and spare-cell design of 1.3. A metal-only change of 1.3 was studied first and does not fit: each transmit port
 needs 12 pin gates at its output buffers, where its spare cells give 3, and spare cells taken at any distance miss
