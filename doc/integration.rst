@@ -7,20 +7,80 @@ TopMetal2 is left free for the chip's grid. These notes give what the chip must 
 and registers are in the interface note (Saraburi-SWF interface), and the clocks, floorplan and budgets in the plan
 (Saraburi-SWF plan).
 
-These notes describe release 1.4, a new layout of a changed design on the outline, pins, pin shapes and pin order of
-1.3. It drops in for 1.3 at the chip. A fall of ``rst_core_n`` and a lost ``tx_clk`` now drop the transmit frame
-in flight, with every transmit pin at 0 within 4.0 ns and no ``tx_clk`` edge (interface note, section Resets and
-lost clocks, and plan, section Resets). The release configuration of sign-off is ``swf_1_4``. The kit's density rules
-run in a configuration of their own (``swf_1_4_density``) on the same filled GDS, where TM2.c is the chip's
-TopMetal2 rule (see Fill). The sign-off verdicts and the commit they come from are in the README, section Status.
+These notes describe release 1.5, a new layout of a changed design on the outline, pins, pin shapes and pin order of
+1.4. It drops in for 1.4 at the chip. Its function holds at any core period from 6.667 to 7.5 ns once the host has
+written ``BYTE_TIME`` for its period, and it is signed off at 133.3 MHz (interface note, section Core clock period,
+and plan, section The 150 MHz grade). The release configuration of sign-off is ``swf_1_5``. The kit's density rules
+run in a configuration of their own (``swf_1_5_density``) on the same filled GDS, where TM2.c is the chip's TopMetal2
+rule (see Fill). The sign-off verdicts and the commit they come from are in the README, section Status.
 
-Figures of the block come from the final layout of 1.4, which ``make signoff`` builds from the committed files
-(``make handoff`` on ``build/flow``, final DEF md5
-``d5eb72e6e5388315198b53c04b2b99b9``, final database md5 ``60dff39a8540442153348bfcaf030edf``, filled GDS md5
-``7de183d3bbb97b479160b9ea4825aade``) and from the checks that ``make handoff`` ran on its views. The views of 1.3
-compared here are those that ``make handoff`` writes in the export of its release commit c47e65b (``make release
-RELEASE=1.3 RELEASE_RUN=handoff``), whose final DEF is that of the signed-off 1.3 layout. No figure of a sign-off
-run of 1.4 is quoted in these notes.
+Figures of the block come from the final layout of 1.5, which ``make signoff`` builds from the committed files
+(``make handoff`` on ``build/flow``, final DEF md5 ``322ba6a642e9ce23aeed36fe3111de3c``, final database md5
+``dd60cb30d6250be107ace973b34b541a``, filled GDS md5 ``74124294589b9d712cb0cf0dfe474110``) and from the checks that
+``make handoff`` ran on its views. The views of 1.4 compared here are those that ``make handoff`` writes in the export
+of its release commit 9e2e17b (``make release RELEASE=1.4 RELEASE_RUN=handoff``), whose final DEF is that of the
+signed-off 1.4 layout. No figure of a sign-off run of 1.5 is quoted in these notes.
+
+Changes in release 1.5
+----------------------
+
+- The outline, the signal and supply pins, their shapes and their order are those of 1.4, and the release
+  configuration's frozen check holds them to the final layout of 1.4. The pin list is equal to that of 1.4 byte for
+  byte, and the abstract differs only in the antenna figures of 68 pins.
+- New register ``BYTE_TIME`` (``0x024``, reset 273). The host writes ``round(2048 / T)`` for a core period of ``T``
+  ns, 307 at 150 MHz, before it enables a gate list. The gate check and the host pace follow it. A read of ``0x024``
+  answered DECERR in 1.4. At 150 MHz the host also sets gate ``INTERVAL`` and ``AGE_PERIOD`` 1.125 times larger for
+  the same times (interface note, section Core clock period).
+- At 133.3 MHz and the reset ``BYTE_TIME`` a frame needs ``ceil((b + 42) * 274 / 256) + 11`` cycles left in its gate
+  window where 1.4 asked for ``b + (b >> 4) + (b >> 6) + 44``: 12 cycles more at 64 bytes, 1 more at 1,522. A stored
+  frame's check is ready 13 to 37 cycles after its last word (3 in 1.4). The plan, section Release, lists the fit
+  decisions that move.
+- ``host_out_t*`` leave a two-entry output buffer through a 2:1 multiplexer after their registers, so they settle
+  later in the cycle than in 1.4. The handshake is plain AXI4-Stream with the cycle timing of 1.4, and
+  ``host_out_tready`` reaches four flops in place of about 40. The output arcs of ``host_out_t*`` in the models carry
+  the multiplexer.
+- The transmit drop is 3.4 ns at both grades (4.0 ns in 1.4), and the functional SDC bounds it at 6.6 ns with the
+  pins' 3.2 ns output delay. No other line of either SDC changed. The constraints take the core period from the
+  environment variable ``CORE_PERIOD`` (7.5 ns when unset), and the hand-off files are written at 7.5 ns.
+- The timing models have the same pins, arcs, kinds and related pins as those of 1.4, with new delays,
+  constraints and loads. ``scan_mode`` presents 3.5 fF in the slow model (5.7 fF in 1.4) and ``tx1_start`` 1.8 fF
+  (0.8 fF). Every other pin is within 0.7 fF of 1.4 in each model.
+- The design gains 12 flops (9,449 in the chains). The scan chains end on no register that loads a memory macro's
+  output, so every ``scan_out`` pin is known after reset in the functional mode (see Scan).
+- The clock tree aims each SRAM column at a lead of 0.28 ns over the registers' mean and places each SRAM's leaf
+  buffer at the column's inner edge, so the SRAMs of a column arrive together (run record *Spread of clk_core over
+  every sink*).
+- The final DEF holds 37,004 placed standard cells besides fill and the spare cells (36,458 in 1.4). The 384 spare
+  cells stay in the same mix, in 24 groups placed by the same rules, outside the scan chains.
+- The GDS, the netlist, the three timing models and the three SPEF files are new. The models were compared with the
+  block at every budgeted port and corner (see Timing model), and the chip must be timed again with them.
+
+The views against those of 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.5 against 1.4
+   * - ``swf_pins.txt``
+     - equal
+   * - ``swf_top.lef``
+     - antenna figures new on 68 pins (see Antennas), and the outline, pin shapes, pin order, supply straps and
+       obstructions equal
+   * - ``swf_func.sdc``
+     - the two drop bounds at 6.6 ns in place of 7.2 ns, and the reference registers of the port delays
+   * - ``swf_shift.sdc``
+     - equal but for the reference register of the port delays
+   * - ``swf_top_slow.lib``, ``swf_top_typ.lib``, ``swf_top_fast.lib``
+     - the same pins, arcs, kinds and related pins in each corner, with new delays, constraints, clock-tree paths
+       and pin loads
+   * - ``swf_top.gds``
+     - new, with metal and active fill on the same layers as in 1.4
+   * - ``swf_top.v``
+     - new, with 12 more flops, the threshold multiplier, ``BYTE_TIME`` and the host output buffer, and the chains
+       stitched again
+   * - SPEF files
+     - new
 
 Changes in release 1.4
 ----------------------
@@ -164,8 +224,8 @@ own boundary (``sg13g2_buf_4`` as driver, 20 fF of load) and its 5% on-chip vari
 
 The functional file bounds the transmit drop with two lines, from ``rst_core_n`` and from the register
 ``u_reset_ctrl.tx_lost`` to each of the 36 transmit pins, both with ``-ignore_clock_latency``. The interface note
-allows 4.0 ns to the pins. The timer takes the pins' output delay of 3.2 ns from a bound that ends at a port, so the
-bound is written as 7.2 ns. ``rst_core_n`` takes its input delay of 0 at the ``clk_core`` edge, with no
+allows 3.4 ns to the pins at both grades. The timer takes the pins' output delay of 3.2 ns from a bound that ends at
+a port, so the bound is written as 6.6 ns. ``rst_core_n`` takes its input delay of 0 at the ``clk_core`` edge, with no
 ``-reference_pin``, so that its bound counts from the pin. In 1.3 it counted from the registers' mean clock arrival
 like the other asynchronous inputs. The shift file holds no drop bound, because ``rst_core_n`` is blocked in the
 shift mode and the path from ``tx_lost`` to the pins is timed with the shift budget of 8.0 ns.
@@ -314,7 +374,7 @@ maximum 2.03 ns (2.06 ns), at an ideal input edge, and 0.66 ns (0.68 ns) and 0.9
 - ``rst_core_n`` and ``rst_cfg_n`` assert asynchronously at any time, with or without clocks, and are released
   inside the block through synchronizers. ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and
   ``rst_cfg_n`` for 4 ``clk_cfg`` cycles (60 ns each), with ``clk_core`` and ``clk_cfg`` running. No port clock needs
-  an edge during a reset. The transmit pins are 0 within 4.0 ns of the fall of ``rst_core_n``, whether ``tx_clk``
+  an edge during a reset. The transmit pins are 0 within 3.4 ns of the fall of ``rst_core_n``, whether ``tx_clk``
   runs or not, and a frame in flight is dropped. It ends with ``txN_valid`` low and no ``txN_end``, and the MAC
   must discard it. After ``rst_core_n`` the address table takes 256 core cycles to clear, during which frames are
   flooded.
@@ -334,7 +394,7 @@ transmit tree through two register bits:
 
 The stop request, the idle check and the clock monitor run on the ungated ``tx_clk``. If the chip stops ``tx_clk``
 itself, the block takes it as a lost clock after 16 core cycles and resets the transmit domain. The transmit pins
-are then 0 within 4.0 ns of the ``clk_core`` edge that registers the decision, about 150 ns after the last
+are then 0 within 3.4 ns of the ``clk_core`` edge that registers the decision, about 150 ns after the last
 ``tx_clk`` edge, and a frame that was leaving is dropped without ``txN_end``. In release 1.3 it was stomped once the
 clock returned.
 
@@ -343,7 +403,7 @@ Scan
 
 In the shift mode ``scan_mode`` and ``scan_en`` are high, and the test clock enters on ``clk_core`` at up to 50 MHz.
 A test-clock mux at each other clock root selects it, every synchronized reset is held off, ``rst_core_n`` is
-blocked, and all 132 clock gates are held open. Every functional flop is a mux-D scan flop, in eight chains from
+blocked, and all 141 clock gates are held open. Every functional flop is a mux-D scan flop, in eight chains from
 ``scan_in[k]`` to ``scan_out[k]``, each with a buffer at both ports. The 46 spare flops are not in the chains.
 
 .. list-table::
@@ -352,25 +412,21 @@ blocked, and all 132 clock gates are held open. Every functional flop is a mux-D
    * - Chains
      - Flops per chain
      - Lockup latches
-   * - 0, 2 and 5
-     - 1,179
-     - none
-   * - 1, 3 and 4
-     - 1,180
+   * - 0 to 5
+     - 1,181
      - none
    * - 6
-     - 1,180
+     - 1,181
      - 3
    * - 7
-     - 1,180
+     - 1,182
      - 2
 
-The chains hold 9,437 flops in all, with five lockup latches as in 1.3 (scan chain report of the 1.4 layout). In 1.3
-they held 9,424 flops, 1,178 to a chain. The 13 new flops are ``u_reset_ctrl.tx_lost``, the two stages of
-``u_drop_sync`` in each transmit port and the two of ``u_down_sync`` in each transmit buffer. Chain 6 ends on a flop
-of ``rx_clk1`` and chain 7 on one of ``tx_clk``, so each ``scan_out`` pin is timed from the same clock as in 1.3. A
-lockup latch stands where a chain crosses from one clock tree to another. The chains end on no synchronizer's first
-stage.
+The chains hold 9,449 flops in all, with five lockup latches as in 1.4 (scan chain report of the 1.5 layout). In 1.4
+they held 9,437 flops. The 12 new flops are the threshold multiplier's (``u_window_time``), ``BYTE_TIME``, the host
+pace and the host output buffer, less the per-port thresholds of 1.4 (plan, section The 150 MHz grade). Chain 6 ends
+on a flop of ``rx_clk1`` and chain 7 on one of ``tx_clk``, as in 1.4. A lockup latch stands where a chain crosses
+from one clock tree to another. The chains end on no synchronizer's first stage.
 
 In the shift mode the transmit pins follow the scan data of the output stages and of ``tx_lost``, and nothing
 outside may sample them. In the functional mode both scan controls must be tied low. ``scan_in`` is then idle, while
@@ -387,7 +443,7 @@ SRAM views at the fast corner are characterized at -55 C, the cells at -40 C.
 
 Each model was checked in a top that holds the block alone, against the block's netlist and parasitics at the same
 corner, at all 277 budgeted ports, for setup and hold and for a rising and a falling edge apart. Every difference
-must stay within 5 ps (view check of ``make handoff`` on the 1.4 layout, with the method of the run record
+must stay within 5 ps (view check of ``make handoff`` on the 1.5 layout, with the method of the run record
 "Timing views at three corners"):
 
 .. list-table::
@@ -397,22 +453,22 @@ must stay within 5 ps (view check of ``make handoff`` on the 1.4 layout, with th
      - Largest difference, setup (ps)
      - Largest difference, hold (ps)
    * - slow
-     - -3.2 (``cfg_awready``)
-     - -1.8 (``host_out_tdata[20]``)
+     - -1.1 (``scan_out[3]``)
+     - -2.4 (``host_out_tkeep[0]``)
    * - typ
-     - -1.3 (``scan_out[2]``)
-     - -1.2 (``tx1_data[4]``)
+     - -0.9 (``scan_out[2]``)
+     - -1.5 (``host_out_tdata[16]``)
    * - fast
-     - -0.9 (``cfg_awaddr[7]``)
-     - -0.9 (``cfg_rresp[0]``)
+     - -1.1 (``cfg_araddr[10]``)
+     - -0.9 (``tx1_data[3]``)
 
 A positive difference means the model shows more slack than the block. No difference is positive by more than
-0.1 ps. In 1.3 the largest were -3.3 ps (slow), -1.8 ps (typ) and -1.1 ps (fast).
+0.1 ps. In 1.4 the largest were -3.2 ps (slow), -1.3 ps (typ) and -0.9 ps (fast).
 
 Every transmit pin (``txN_data``, ``txN_valid``, ``txN_start``, ``txN_end``, ``txN_error``) has two arcs that 1.3
 did not have. A combinational arc from ``rst_core_n`` carries the drop from the pin, and in the slow model its fall
 reaches at most 2.26 ns at 23.4 fF of load (``tx2_data[4]``). A clock arc from ``clk_core`` carries the drop from
-``tx_lost`` and holds that register's clock insertion. The 4.0 ns bound of the lost decision counts from the clock
+``tx_lost`` and holds that register's clock insertion. The 3.4 ns bound of the lost decision counts from the clock
 pin of ``tx_lost``, a register inside the block, and the model cannot carry it. With the model and the block's
 constraints that path falls under the 7.5 ns bound of the crossing from ``clk_core`` to ``tx_clk``, and the view
 check leaves the drop bound from ``tx_lost`` out on both sides for this reason. The chip should bound both drop arcs
@@ -486,7 +542,7 @@ Open items
 - TopMetal2 density (TM2.c) fails on the block alone, and the chip must fill that layer (see Fill). It is pending
   as the chip's rule in the density configuration ``swf_1_4_density``. The release configuration ``swf_1_4`` holds
   what the block owns.
-- The drop bound of 4.0 ns is timed in the functional mode only. In the shift mode ``rst_core_n`` is blocked, and
+- The drop bound of 3.4 ns is timed in the functional mode only. In the shift mode ``rst_core_n`` is blocked, and
   the path from ``tx_lost`` to the transmit pins has the shift budget of 8.0 ns.
 - The timing models cannot carry the drop bound from ``tx_lost`` (see Timing model). The chip must bound the drop
   arcs itself or treat them as asynchronous to ``tx_clk``.
