@@ -39,3 +39,12 @@ layout_1_4_a,2026-12-24,9b4adbc,final,0.714,0.000,clk_test,0.072,0,0,-,50
 layout_1_4_b,2026-12-24,c6ef5f7,final,0.833,0.000,clk_core,0.087,0,0,-,50
 layout_1_4_c,2026-12-24,39660cb,global route,-,-,-,-,1,-,-,-
 release_1_4,2026-12-24,e20ba33,final,0.654,0.000,clk_core,0.097,0,0,862754,50
+layout_1_5_a,2026-12-25,e9855b7,final,1.146,0.000,clk_core,0.099,0,0,-,-
+layout_1_5_c,2026-12-25,057babd,final,0.276,0.000,clk_core,0.054,0,0,-,-
+layout_1_5_d,2026-12-25,bd40809,final,0.222,0.000,clk_core,0.059,0,0,-,-
+layout_1_5_e,2026-12-25,03fd0c9,global route,-,-,-,-,2,-,-,-
+layout_1_5_g,2026-12-25,5c1f361,final,1.124,0.000,clk_core,0.005,0,0,-,-
+layout_1_5_h,2026-12-25,aa7a1de,final,1.274,0.000,clk_core,0.096,0,0,-,-
+layout_1_5_i,2026-12-25,b1fe391,final,1.136,0.000,clk_core,0.084,0,0,-,-
+layout_1_5_j,2026-12-25,c3f83b9,final,1.138,0.000,clk_core,0.084,0,0,-,-
+layout_1_5_final,2026-12-25,d83f70e,final,1.369,0.000,clk_core,0.083,0,0,-,-
