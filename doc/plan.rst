@@ -483,7 +483,9 @@ variable ``CORE_PERIOD`` when the sign-off configuration sets it, else 7.5 ns), 
 ``clk_cfg`` waveform and every bound of one core period from it in both modes. The layout is built
 and signed off at 133.3 MHz. The 150 MHz grade is timed on the same layout as a study, so that the
 next release knows which paths to retime (run record *Timing study at 150 MHz*). Retiming inside the
-pipeline waits for that release.
+pipeline waits for that release. On the final 1.5 layout of commit d4388d8 the study reads 0.398 ns of setup
+slack at the slow corner at 6.667 ns, with hold, recovery, removal and every bound met; it is a study, not a
+sign-off, and a new layout of the same RTL can move the worst paths.
 
 Floorplan
 ---------

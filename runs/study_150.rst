@@ -1,257 +1,320 @@
-150 MHz study on the 1.4 layout (dry run)
-=========================================
+Timing study at 150 MHz
+=======================
 
 The 150 MHz grade runs ``clk_core`` at 6.667 ns and ``clk_cfg`` at 13.334 ns. The line clocks, the scan shift clock,
 every port budget in ns, the uncertainties and the skew stay as they are at 133.3 MHz, and the longest bound on a
 crossing or an asynchronous input becomes one core period, 6.667 ns, in both modes. The constraints take the core
 period from ``CORE_PERIOD``, which ``signoff/swf_150.toml`` sets in both modes.
 
-This is a dry run of the study on the 1.4 layout, which was laid out and repaired against 7.5 ns. It shows how far
-that layout is from the grade and which paths bind. The study is to be taken again on the 1.5 layout.
+Release 1.5 is laid out and signed off at 133.3 MHz. This study times the same final layout at 150 MHz, so that the
+next release knows what to change. It is a study: the layout was not built, repaired or signed off at 6.667 ns.
 
 How the figures were made
 -------------------------
 
-The layout is the final DEF of release 1.4 (md5 d5eb72e6e5388315198b53c04b2b99b9), copied from the 1.4 build folder
-into our own build folder before the runs, because that folder was being rebuilt while we worked. The constraints
-are those of commit 34fb176. We ran::
+The layout is the final DEF of release 1.5 (md5 322ba6a642e9ce23aeed36fe3111de3c), built by ``make signoff`` on a
+clean clone of commit d4388d8; the same DEF was built on the clean clone of d83f70e whose release run ended SIGNOFF
+PASS. In that clone we ran::
 
-    signoff run signoff/swf_150.toml --only timing --out build/signoff/swf_150-study -D flow=FOLDER
-    signoff run signoff/swf_1_4.toml --only timing --out build/signoff/swf_133-study -D flow=FOLDER
-    make study-150
-    make study-150 STUDY_RUN=build/signoff/swf_133-study STUDY_PERIOD=7.5 STUDY_OUT=build/study-133
+    signoff run signoff/swf_150.toml --only timing --out FOLDER
+    make study-150 STUDY_RUN=FOLDER STUDY_OUT=FOLDER2
 
-``make study-150`` reads the run's ``report.json`` and endpoint lists, and times the run's own database and slow
-parasitics again in OpenROAD for the worst paths and the bounded paths. It stops if its worst setup slack or its set
-of failing endpoints differs from the run's by more than 0.6 ps. A unit is the RTL's top-level instance that holds
-the endpoint. The regions come from the macros: the south band lies below the lowest macro (y = 427 um), the west
-and east columns hold the macros and their channels (x up to 802 um and from 1,897 um), and the centre lies between
-them.
+The run passed all 8 timing checks it ran (SIGNOFF PARTIAL, since ``--only`` leaves the rest out). ``make study-150``
+reads the run's ``report.json`` and endpoint lists, and times the run's own database and slow parasitics again in
+OpenROAD for the worst paths and the bounded paths. It stops if its worst setup slack or its set of failing endpoints
+differs from the run's by more than 0.6 ps. A unit is the RTL's top-level instance that holds the endpoint. The
+regions come from the macros: the south band lies below the lowest macro (y = 427 um), the west and east columns
+hold the macros and their channels (x up to 802 um and from 1,897 um), and the centre lies between them.
 
 Results
 -------
 
-The 1.4 layout misses 150 MHz by 0.422 ns at the slow corner, on 8 of 20,537 setup endpoints. Everything else holds:
-hold, recovery and removal do not depend on the core period, and every bound still has 0.8 ns or more to spare.
+The 1.5 layout meets every timing check at 150 MHz: setup has 0.398 ns to spare at the slow corner, and no endpoint of
+20,594 fails. The 1.4 layout, timed the same way before this release (section The 1.4 layout), missed by 0.422 ns on
+8 endpoints. The fill, which sign-off does not extract, cost the worst setup path 57.6 ps at 7.5 ns on this layout
+(``runs/fill_timing.rst``); its capacitance does not depend on the period, so about 0.34 ns would remain.
 
-=========================================== ============ ============
-Figure (slow corner unless named)           133.3 MHz    150 MHz
-=========================================== ============ ============
-Setup WNS, functional                       +0.411       -0.422
-Setup TNS, functional                       0            -1.486
-Failing setup endpoints                     0            8
-Setup WNS, shift                            +3.981       +3.148
-Hold WHS, functional, fast                  +0.071       +0.071
-Hold WHS, shift, fast                       +0.053       +0.053
-Recovery, slow                              +3.829       +2.996
-Removal, fast                               +0.202       +0.202
-Drop from ``rst_core_n`` (3.4 ns)           +0.823       +0.823
-Drop from ``u_reset_ctrl.tx_lost``          +1.321       +1.321
-Worst crossing into ``clk_core``            +2.837       +2.004
-``host_out_tready`` input (3.4 ns)          +0.451       -0.382
-AXI4-Lite inputs (7.5 ns)                   +2.392       +0.726
-=========================================== ============ ============
+=========================================== ============ ============ ==================
+Figure (slow corner unless named)           1.5, 7.5 ns  1.5, 150 MHz 1.4, 150 MHz (dry)
+=========================================== ============ ============ ==================
+Setup WNS, functional                       +1.231       +0.398       -0.422
+Setup TNS, functional                       0            0            -1.486
+Failing setup endpoints                     0            0            8
+Setup WNS, shift                            +3.730       +2.897       +3.148
+Hold WHS, functional, fast                  +0.086       +0.086       +0.071
+Hold WHS, shift, fast                       +0.075       +0.075       +0.053
+Recovery, slow                              +3.988       +3.155       +2.996
+Removal, fast                               +0.197       +0.197       +0.202
+Drop from ``rst_core_n`` (3.4 ns)           +1.653       +1.653       +0.823
+Drop from ``u_reset_ctrl.tx_lost``          +2.001       +2.001       +1.321
+Worst crossing into ``clk_core``            +2.868       +2.035       +2.004
+``host_out_tready`` input (3.4 ns)          +1.580       +0.747       -0.382
+AXI4-Lite inputs (7.5 ns)                   +3.252       +1.586       +0.726
+=========================================== ============ ============ ==================
 
-The drops do not change with the period, and both grades time them against 3.4 ns at the pins. The AXI4-Lite inputs
-lose the whole 1.667 ns by which ``clk_cfg`` shortens, because their 7.5 ns budget stays.
+The 7.5 ns column adds back the 0.833 ns by which the core period shortens, or the 1.667 ns of ``clk_cfg`` for the
+AXI4-Lite inputs, where the path ends on a core or configuration register; the setup, hold and recovery figures of
+that column are those of the release run (``runs/paths.rst``). Hold, removal and the drops do not depend on the
+period. ``host_out_tready`` now reaches four flops (``write_blocked`` and the output buffer's enables, interface note,
+Host out), where in 1.4 it steered 78 flops 570 um from its pin.
 
 Setup by path group and by unit at 150 MHz, in ns:
 
 ============  ======  ======  =======
 Group         WNS     TNS     Failing
 ============  ======  ======  =======
-clk_core      -0.422  -1.485  8
-clk_cfg       +0.726  0       0
-path delay    +0.823  0       0
-tx_clk        +2.018  0       0
-rx_clk1       +2.805  0       0
-rx_clk2       +2.998  0       0
-rx_clk0       +3.025  0       0
-asynchronous  +3.685  0       0
+clk_core      +0.398  0       0
+clk_cfg       +1.527  0       0
+path delay    +1.653  0       0
+tx_clk        +2.480  0       0
+rx_clk0       +2.926  0       0
+rx_clk2       +3.081  0       0
+rx_clk1       +3.310  0       0
+asynchronous  +3.756  0       0
 ============  ======  ======  =======
 
-====================  ======  ======  =======  =========
-Unit                  WNS     TNS     Failing  Endpoints
-====================  ======  ======  =======  =========
-u_crossbar            -0.422  -0.913  5        876
-u_host_tx             -0.382  -0.499  2        158
-u_lookup              -0.073  -0.073  1        1,236
-g_parser[2].u_parser  +0.026  0       0        316
-g_egress[3].u_egress  +0.057  0       0        780
-u_arbiter             +0.172  0       0        141
-u_rx_port0            +0.247  0       0        1,407
-====================  ======  ======  =======  =========
+======================  ======  ======  =======  =========
+Unit                    WNS     TNS     Failing  Endpoints
+======================  ======  ======  =======  =========
+u_crossbar              +0.398  0       0        876
+u_arbiter               +0.513  0       0        141
+u_lookup                +0.586  0       0        1,236
+g_parser[0].u_parser    +0.617  0       0        316
+u_rx_port0              +0.651  0       0        1,407
+g_egress[1].u_egress    +0.660  0       0        702
+g_egress[0].u_egress    +0.685  0       0        702
+g_egress[2].u_egress    +0.688  0       0        702
+g_parser[1].u_parser    +0.695  0       0        316
+g_parser[3].u_parser    +0.697  0       0        244
+u_host_tx               +0.747  0       0        164
+g_egress[3].u_egress    +0.750  0       0        780
+======================  ======  ======  =======  =========
 
-Below 0 there are 8 endpoints, below +0.1 ns 20, below +0.2 ns 36 and below +0.5 ns 262.
+The other 22 units have 0.758 ns or more. Below +0.5 ns there are 7 endpoints, below +0.75 ns 287 and below +1.0 ns
+1,068.
 
 The 20 worst paths
 ------------------
 
 Cells counts those between the launching and the capturing cell, and delay is the data path from the startpoint.
+Every start and end is a flop of ``clk_core``.
 
-==  ======  =====  =====  =========  ========  ==================================  =====================================================================================
-#   Slack   Delay  Cells  x um       y um      Regions                             Start > end
-==  ======  =====  =====  =========  ========  ==================================  =====================================================================================
-1   -0.422  5.673  15     1305-1728  467-565   centre                              ``u_arbiter.response_store[7]`` > ``u_crossbar.out_word[189]``
-2   -0.382  2.835  5      2113-2186  9-576     south band > east column            ``host_out_tready`` > ``u_host_tx.out_transfer[32]``
-3   -0.192  5.472  15     1269-1737  467-558   centre                              ``u_arbiter.response_store[7]`` > ``u_crossbar.out_word[195]``
-4   -0.185  5.452  14     1231-1728  467-542   centre                              ``u_arbiter.response_store[7]`` > ``u_crossbar.out_word[196]``
-5   -0.117  2.263  4      1853-2186  9-558     south band > east column            ``host_out_tready`` > ``u_host_tx.host_out_tvalid``
-6   -0.081  5.421  15     905-1693   467-565   centre                              ``u_arbiter.response_store[7]`` > ``u_crossbar.out_word[49]``
-7   -0.073  5.264  13     1418-2582  599-1204  east column > centre                ``u_lookup.way_entry[119]`` > ``u_lookup.destination_answer[0]``
-8   -0.033  5.420  15     905-1693   467-576   centre                              ``u_arbiter.response_store[7]`` > ``u_crossbar.out_word[55]``
-9   +0.006  5.176  15     956-1754   259-554   centre > south band > centre        ``u_rx_port0.u_buffer.read_pointer[2]`` > ``u_crossbar.out_word[190]``
-10  +0.026  5.590  23     1030-1571  652-765   centre                              ``u_rx_port2.u_buffer.read_pointer[1]`` > ``g_parser[2].u_parser.frame_class``
-11  +0.032  5.067  21     1120-1723  482-558   centre                              ``u_rx_port0.u_buffer.read_pointer[1]`` > ``u_crossbar.out_word[176]``
-12  +0.052  5.206  15     1305-1768  467-542   centre                              ``u_arbiter.response_store[7]`` > ``u_crossbar.out_word[198]``
-13  +0.054  5.263  15     1305-1695  467-576   centre                              ``u_arbiter.response_store[7]`` > ``u_crossbar.out_word[188]``
-14  +0.056  5.130  13     1418-2582  599-1204  east column > centre                ``u_lookup.way_entry[119]`` > ``u_lookup.destination_answer[1]``
-15  +0.057  4.782  17     1785-2289  815-1080  east column > centre > east column  ``g_egress[3].u_egress.g_host.read_pointer[13]`` > its ``u_buffer0`` SRAM (``A_MEN``)
-16  +0.060  5.113  12     1418-2582  607-1204  east column > centre                ``u_lookup.way_entry[119]`` > ``u_lookup.destination_answer[2]``
-17  +0.064  5.115  12     1418-2582  614-1204  east column > centre                ``u_lookup.way_entry[119]`` > ``u_lookup.destination_answer[3]``
-18  +0.078  5.292  15     965-1302   285-592   centre > south band > centre        ``u_rx_port0.u_buffer.read_pointer[2]`` > ``u_crossbar.out_word[131]``
-19  +0.092  5.051  20     1273-1710  482-569   centre                              ``g_parser[3].u_parser.state[1]`` > ``u_crossbar.out_word[199]``
-20  +0.100  5.105  23     1120-1759  482-565   centre                              ``u_rx_port0.u_buffer.read_pointer[1]`` > ``u_crossbar.out_word[186]``
-==  ======  =====  =====  =========  ========  ==================================  =====================================================================================
+==  ======  =====  =====  =========  ========  ===================  ===============================================================================
+#   Slack   Delay  Cells  x um       y um      Regions              Start > end
+==  ======  =====  =====  =========  ========  ===================  ===============================================================================
+1   +0.398  4.769  21     1132-1538  391-584   south band > centre  ``u_host_rx.write_pointer[1]`` > ``u_crossbar.out_word[143]``
+2   +0.399  4.635  18     1221-1751  391-524   south band > centre  ``u_host_rx.write_pointer[1]`` > ``u_crossbar.out_word[170]``
+3   +0.446  4.603  17     1221-1734  391-527   south band > centre  ``u_host_rx.write_pointer[1]`` > ``u_crossbar.out_word[148]``
+4   +0.451  4.610  16     1270-1730  482-565   centre               ``g_parser[3].u_parser.state[1]`` > ``u_crossbar.out_word[198]``
+5   +0.451  4.689  20     1149-1554  391-603   south band > centre  ``u_host_rx.write_pointer[1]`` > ``u_crossbar.out_word[178]``
+6   +0.454  4.676  19     1122-1602  391-573   south band > centre  ``u_host_rx.write_pointer[1]`` > ``u_crossbar.out_word[142]``
+7   +0.474  4.662  19     1138-1621  391-550   south band > centre  ``u_host_rx.write_pointer[1]`` > ``u_crossbar.out_word[161]``
+8   +0.503  4.572  16     1216-1739  482-550   centre               ``g_parser[3].u_parser.state[1]`` > ``u_crossbar.out_word[184]``
+9   +0.507  4.566  16     1176-1702  482-546   centre               ``g_parser[3].u_parser.state[1]`` > ``u_crossbar.out_word[159]``
+10  +0.513  4.785  32     1449-1623  448-493   centre               ``g_parser[3].u_parser.state[2]`` > ``u_arbiter.store_last[11]``
+11  +0.519  4.786  32     1449-1606  448-493   centre               ``g_parser[3].u_parser.state[2]`` > ``u_arbiter.store_last[9]``
+12  +0.527  4.689  21     1130-1538  391-580   south band > centre  ``u_host_rx.write_pointer[1]`` > ``u_crossbar.out_word[174]``
+13  +0.529  4.675  21     1137-1538  391-580   south band > centre  ``u_host_rx.write_pointer[1]`` > ``u_crossbar.out_word[141]``
+14  +0.534  4.788  32     1449-1610  448-493   centre               ``g_parser[3].u_parser.state[2]`` > ``u_arbiter.reserved[4]``
+15  +0.534  4.784  32     1449-1618  448-493   centre               ``g_parser[3].u_parser.state[2]`` > ``u_arbiter.store_last[10]``
+16  +0.539  4.614  20     1142-1565  391-580   south band > centre  ``u_host_rx.write_pointer[1]`` > ``u_crossbar.out_word[144]``
+17  +0.539  4.783  32     1449-1605  444-493   centre               ``g_parser[3].u_parser.state[2]`` > ``u_arbiter.store_last[8]``
+18  +0.543  4.779  32     1449-1625  448-493   centre               ``g_parser[3].u_parser.state[2]`` > ``u_arbiter.reserved[5]``
+19  +0.548  4.651  21     1129-1538  391-580   south band > centre  ``u_host_rx.write_pointer[1]`` > ``u_crossbar.out_word[172]``
+20  +0.553  4.656  21     1140-1538  391-580   south band > centre  ``u_host_rx.write_pointer[1]`` > ``u_crossbar.out_word[157]``
+==  ======  =====  =====  =========  ========  ===================  ===============================================================================
 
-.. figure:: ../doc/study_150_1_4.png
+.. figure:: ../doc/study_150.png
 
-   The 20 worst paths on the 1.4 layout at 150 MHz, through their cells' centres, each numbered at its endpoint.
-   Red paths fail, amber ones have less than 0.1 ns to spare. The grey blocks are the ten SRAMs.
+   The 20 worst paths on the 1.5 layout at 150 MHz, through their cells' centres, each numbered at its endpoint
+   (``make study-150``, ``scripts/study_picture.py``). None fails, so all are drawn amber; red would mark a failing
+   path. The grey blocks are the ten SRAMs, the blue dots the placed cells.
 
-Three families make up every failing path:
+Two families make up the 20 paths, both in the host port's ingress (port 3), whose unit and registers stand south of
+the crossbar:
 
-- **Crossbar output** (paths 1, 3, 4, 6, 8, 12, 13, and 9, 11, 18 to 20 from the receive buffers). The grant that
-  ``response_store`` carries passes the request logic and the crossbar's round robin (1.4 ns), then a tree of
-  ``buf_1`` and ``inv_1`` cells that fans the select out to the 70-bit word mux (2.0 ns), 390 um west of the
-  arbiter's register. From the input of the mux's last gate, an ``o21ai_1`` at x = 1,315 um, to the D pin of
-  ``out_word[189]`` 413 um east takes 1.45 ns. The paths from ``out_word`` on to the egress have 4.46 ns or more to
-  spare.
-- **Host ready** (paths 2 and 5). ``host_out_tready`` enters at the south edge and steers ``out_load``, the enable of
-  78 output and skid flops, which stand 570 um up in the east column's lowest channel. From the input of the
-  ``a22oi_1`` that makes the enable at y = 418 um to the input of a flop's own enable gate takes 1.56 ns. The
-  input budget of 3.4 ns leaves the block 3.0 ns after the uncertainty.
-- **Lookup decision** (paths 7, 14, 16, 17). ``way_entry``, the table's pin register, stands beside the east way at
-  x = 2,582 um. The compare sits in the centre, 1,100 um away, and the path reaches it 2.6 ns after the register's
-  clock edge. The decision register is 450 um further south, which takes another 0.6 ns.
+- **Host frame to the crossbar output** (paths 1 to 9, 12, 13, 16, 19, 20). The host receive side's write pointer,
+  in the south band at y = 399 um, is compared with the read pointer (``xnor2``, ``a221oi``, 0.5 ns) to tell the
+  parser that a word is there. The parser and the crossbar's request logic take it on to the word mux's select
+  (about 1.7 ns). A tree of ``buf_1`` and ``inv_1`` cells fans the select out to the 70-bit word mux (1.2 ns, from
+  x = 1,308 to 1,285 um and back). The mux's last gate, an ``o21ai_1`` at x = 1,132 um, drives the D pin of
+  ``out_word[143]`` 390 um east, which takes 1.0 ns; on paths 4, 8 and 9 that wire takes 0.75 to 0.82 ns. The paths
+  from ``out_word`` on to the egress have 4 ns or more to spare. This is the family that failed on 1.4, where it
+  started at the arbiter's ``response_store``.
+- **Parser state to the arbiter's store bookkeeping** (paths 10, 11, 14, 15, 17, 18). The host parser's state is
+  decoded into a request, and the arbiter works out in the same cycle which stored frame and which class are next
+  (``store_last``, ``reserved``). All 32 cells lie within 175 x 50 um, so the 4.8 ns are logic depth, not wire.
 
-The clock adds little to these paths. The launching and capturing registers of path 1 are clocked 0.042 ns apart,
-of path 7 0.125 ns, and of path 2 the capture is 0.043 ns after the mean arrival that the input budget counts from.
+The clock adds little: ``clk_core`` reaches its 7,193 sinks between 1.959 and 2.325 ns at the slow corner, and the
+study's paths are launched and captured within that spread.
+
+Why 1.5 reads so much better than the 1.4 layout: the 1.4 dry run's worst paths (``response_store`` to
+``out_word``, 1.45 ns of wire to the register; ``host_out_tready``; the lookup's way register 1,100 um from its
+compare) have all moved. The host-ready path was changed in the RTL. The other two were not: 1.5 placed them
+differently, and the cause of each move was not traced path by path. A new layout of the same RTL can therefore
+lose part of the 0.398 ns.
 
 Port budgets and bounds
 -----------------------
 
 Slack of the worst port of each interface at 150 MHz, setup at the slow corner and hold at the fast corner, in ns.
-The ``tx2`` and ``resets`` rows are the drop from ``rst_core_n``, and the ``tx2`` line's own setup is +2.018.
+The ``resets`` row is the drop from ``rst_core_n`` to the transmit pins.
 
 ===============  ====  ======  =====  ====================
 Interface        Side  Setup   Hold   Worst port (setup)
 ===============  ====  ======  =====  ====================
-rx0 line         in    +3.085  0.433  ``rx0_data[2]``
-rx1 line         in    +2.805  0.464  ``rx1_data[3]``
-rx2 line         in    +2.998  0.410  ``rx2_data[7]``
-tx0 line         out   +1.079  0.347  ``tx0_data[2]``
-tx1 line         out   +1.251  0.347  ``tx1_end``
-tx2 line         out   +0.823  0.357  ``tx2_error``
-host_in stream   in    +1.757  0.071  ``host_in_tvalid``
-host_in stream   out   +1.862  0.298  ``host_in_tready``
-host_out stream  in    -0.382  0.155  ``host_out_tready``
-host_out stream  out   +1.178  0.261  ``host_out_tdata[11]``
-cfg AXI4-Lite    in    +0.726  0.178  ``cfg_araddr[6]``
-cfg AXI4-Lite    out   +3.886  0.266  ``cfg_rdata[24]``
-cycle_start      in    +3.123  --     ``cycle_start``
-scan             in    +2.756  --     ``scan_in[5]``
-scan             out   +4.095  --     ``scan_out[3]``
-resets           in    +0.823  --     ``rst_core_n``
+rx0 line         in    +2.926  0.455  ``rx0_data[3]``
+rx1 line         in    +3.310  0.450  ``rx1_data[2]``
+rx2 line         in    +3.081  0.539  ``rx2_start``
+tx0 line         out   +1.653  0.251  ``tx0_data[5]``
+tx1 line         out   +1.873  0.267  ``tx1_data[2]``
+tx2 line         out   +1.737  0.307  ``tx2_data[4]``
+host_in stream   in    +1.312  0.176  ``host_in_tdata[21]``
+host_in stream   out   +1.610  0.373  ``host_in_tready``
+host_out stream  in    +0.747  0.321  ``host_out_tready``
+host_out stream  out   +1.109  0.320  ``host_out_tdata[22]``
+cfg AXI4-Lite    in    +1.586  0.234  ``cfg_awaddr[4]``
+cfg AXI4-Lite    out   +4.039  0.227  ``cfg_rdata[30]``
+cycle_start      in    +2.888  --     ``cycle_start``
+scan             in    +2.587  --     ``scan_in[1]``
+scan             out   +4.916  --     ``scan_out[5]``
+resets           in    +1.653  --     ``rst_core_n``
 ===============  ====  ======  =====  ====================
 
-Bounded paths at 150 MHz, slow corner. The drops are bound at 6.6 ns (3.4 ns at the pins) and the rest at 6.667 ns.
-Each crossing row is the worst path that starts at a register of the first clock.
+The line outputs' worst setup is the drop (bound 6.6 ns from ``rst_core_n`` and from ``tx_lost``, 3.4 ns at the
+pins); the lines' own ``tx_clk`` setup has +2.480.
 
-================================  ======  =====  ============================================================
+Bounded paths at 150 MHz, slow corner. The drops are bound at 6.6 ns and the rest at one core period, 6.667 ns. Each
+crossing row is the worst path that starts at a register of the first clock.
+
+================================  ======  =====  ================================================================
 Bound                             Slack   Delay  Worst path
-================================  ======  =====  ============================================================
-drop from ``rst_core_n``          +0.823  2.578  to ``tx2_error``
-drop from ``tx_lost``             +1.321  1.705  to ``tx2_error``
-input ``rst_core_n``              +4.250  2.080  to the drop synchronizer of transmit port 2
-input ``rst_cfg_n``               +2.996  1.363  to ``u_cfg_reset_sync.stage2``
-input ``cycle_start``             +3.123  0.836  to ``u_cycle_start_sync.stage1``
-``scan_in`` (functional)          +2.760  1.168  to a transmit buffer word (scan pin)
-``scan_out`` (functional)         +4.095  1.733  from ``g_egress[3].u_egress.read_data[100]``
-rx_clk0 to clk_core               +2.004  3.899  buffer word to ``read_gray`` of receive port 0
-rx_clk1 to clk_core               +2.102  3.590  buffer word to ``u_crossbar.out_word[189]``
-rx_clk2 to clk_core               +2.099  3.800  buffer word to ``g_parser[2].u_parser.frame_class``
-tx_clk to clk_core                +4.605  1.217  ``clock_stopped`` to its synchronizer
-clk_core to the line clocks       +5.356  0.008  ``read_gray`` to its synchronizer (rx_clk1)
-================================  ======  =====  ============================================================
+================================  ======  =====  ================================================================
+drop from ``rst_core_n``          +1.653  1.747  to ``tx0_data[5]``
+drop from ``tx_lost``             +2.001  1.029  to ``tx0_data[5]``
+input ``rst_core_n``              +4.635  1.748  to the drop synchronizer of transmit port 2
+input ``rst_cfg_n``               +3.155  1.083  to ``u_cfg_reset_sync.stage2``
+input ``cycle_start``             +2.888  1.035  to ``u_cycle_start_sync.stage1``
+``scan_in`` (functional)          +2.587  1.502  to a port counter flop (scan pin)
+``scan_out`` (functional)         +4.916  0.829  from ``u_lookup.way_enable[0]``
+rx_clk0 to clk_core               +2.035  3.888  buffer word to ``g_parser[0].u_parser.vid[4]``
+rx_clk1 to clk_core               +2.460  3.269  buffer word to ``u_crossbar.out_word[159]``
+rx_clk2 to clk_core               +2.598  3.337  buffer word to ``g_parser[2].u_parser.state[0]``
+tx_clk to clk_core                +4.491  1.302  ``clock_stopped`` to its synchronizer
+clk_core to tx_clk                +2.001  1.029  the drop from ``tx_lost``
+clk_core to the receive clocks    +5.297  0.357  ``port_reset[0]`` to the receive reset synchronizer
+scan lockups between domains      +4.413  0.858  ``scan_lockup_6_1`` to ``u_rx_port0.end_q``
+================================  ======  =====  ================================================================
+
+Hold at the fast corner: +0.086 ns functional (``out_word[164]`` to egress 2's ``word[24]``) and +0.075 ns in shift
+(receive port 2's overflow toggle to its synchronizer), no endpoint failing of 19,808 and 19,883. Recovery +3.155 ns
+(slow) and +5.222 ns (fast), removal +0.569 ns (slow) and +0.197 ns (fast), none failing of 5,446 and 5,410.
 
 Clocks
 ------
 
-The clock figures are those of the layout and do not change with the period: skew 0.421 ns, latency 2.121 ns (mean
-``clk_core`` arrival at the slow corner) and 108 ps of slew at the clock pins. ``clk_core`` reaches its 7,181 sinks
-between 1.863 and 2.285 ns at the slow corner and between 0.821 and 0.984 ns at the fast one.
+The clock figures are those of the layout and do not change with the period: skew 0.367 ns, latency 2.159 ns (mean
+``clk_core`` arrival at the slow corner) and 106 ps of slew at the clock pins. Each domain at the slow corner:
 
-Changes that would close 150 MHz
---------------------------------
+========  =====  ========  =====  ======  ======
+Clock     Sinks  Earliest  Mean   Latest  Spread
+========  =====  ========  =====  ======  ======
+clk_core  7,193  1.959     2.159  2.325   0.367
+clk_cfg   96     2.073     2.089  2.118   0.045
+rx_clk0   674    1.204     1.270  1.306   0.102
+rx_clk1   674    1.128     1.194  1.235   0.107
+rx_clk2   674    1.077     1.182  1.238   0.161
+tx_clk    143    1.262     1.342  1.427   0.165
+========  =====  ========  =====  ======  ======
 
-We list them in the order we would try them. Each figure of gain is an estimate from the path's own delays.
+Changes for the 150 MHz release
+-------------------------------
+
+The 1.5 layout closes 150 MHz at the slow corner as timed here, so no change is needed to meet it on this layout. The
+margin is thin for a grade: 0.398 ns before the fill, about 0.34 ns with it, and a new layout moved the worst paths
+by up to 0.8 ns between 1.4 and 1.5. These changes would make the margin a property of the design rather than of one
+placement. We list them in the order we would try them; each gain is an estimate from the path's own delays, and
+none of them is made in this release.
 
 .. list-table::
    :header-rows: 1
+   :widths: 34 14 14 22 16
 
    * - Change
      - Paths
      - Expected gain
      - Cost
-   * - Lay out at 6.667 ns: the flow reads ``CORE_PERIOD`` as sign-off does, so its repairs see the grade. The weak
-       gates that drive long wires in paths 1, 2 and 7 (1.45, 1.56 and 1.3 ns) are what repair at 6.667 ns would
-       buffer or upsize first.
-     - all 8 failing, and the 28 within 0.2 ns
-     - 0.4 to 1.0 ns on each of them
-     - no latency; tens of buffers, since 262 endpoints lie within 0.5 ns
-   * - Place the crossbar's output registers at their word muxes, by a region for ``u_crossbar``'s ``out_word``
-       flops, so that the 413 um wire to the register moves into the next cycle, where 4.46 ns are spare.
-     - 1, 3, 4, 6, 8, 9, 11, 12, 13, 18 to 20
-     - about 1 ns
+     - Pipeline bounds
+   * - Lay out at 6.667 ns: the flow reads ``CORE_PERIOD`` as sign-off does, so its repairs see the grade, and the
+       layout is signed off at both grades from one run.
+     - all; the 1,068 endpoints within 1 ns
+     - keeps 0.3 ns or more wherever placement moves a path
+     - no latency; tens of buffers and upsized gates
+     - unchanged
+   * - Place the crossbar's ``out_word`` registers beside their word muxes, by a region, so that the 390 um wire to
+       the register moves into the next cycle, where 4 ns are spare.
+     - 1 to 9, 12, 13, 16, 19, 20
+     - 0.7 to 1.0 ns
      - no latency, no cells
-   * - Duplicate the crossbar's grant per 18-bit slice of the word, kept apart in synthesis, in place of the 2.0 ns
+     - unchanged
+   * - Duplicate the crossbar's select per 18-bit slice of the word, kept apart in synthesis, in place of the
        ``buf_1`` tree.
-     - the crossbar paths
-     - about 1 ns
-     - no latency; about 120 gates
-   * - Keep the host transmit unit's output and skid registers in the south band next to their pins, by a region,
-       and duplicate ``out_load`` for each half of them.
-     - 2, 5
-     - about 1 ns
-     - no latency; a few gates
-   * - Register each way's hit and destination beside its way, and decide in the next cycle.
-     - 7, 14, 16, 17
-     - about 2.5 ns
-     - one core cycle (6.667 ns) on the cut-through and decision; about 20 flops
-   * - Give the receive buffer's read pointer a strong driver or a copy per word slice.
-     - 9, 10, 11, 18, 20
-     - about 1 ns
-     - no latency; a few flops or buffers
-   * - Clock the crossbar's ``out_word`` registers 0.2 to 0.3 ns later, on leaves split off for them, as the
-       registers that launch into the SRAMs are clocked today.
-     - the crossbar paths
-     - 0.2 to 0.3 ns
-     - skew grows from 0.421 to about 0.5 ns, above the project's 0.45 ns goal; hold into ``out_word`` to be checked
+     - the same
+     - about 0.8 ns
+     - no latency; about 100 gates
+     - unchanged
+   * - Compute the host receive side's word-present flag from the next pointers and register it, in place of
+       comparing the registered pointers.
+     - 1 to 3, 5 to 7, 12, 13, 16, 19, 20
+     - about 0.4 ns
+     - no latency; a few flops
+     - unchanged
+   * - Register each parser's request to the arbiter, decoded from its next state, so that the arbiter starts from a
+       flop.
+     - 10, 11, 14, 15, 17, 18
+     - about 0.5 ns
+     - no latency; 4 flops a parser
+     - unchanged
+   * - Split the arbiter's store bookkeeping (``store_last``, ``reserved``) into the cycle after the grant.
+     - 10, 11, 14, 15, 17, 18
+     - about 2 ns
+     - a store to the same egress and class can be granted one core cycle later; none on cut-through; about 20 flops
+     - within the lookup bound (4 of 9 cycles used)
+   * - Register each lookup way's hit beside its way, and decide in the next cycle (the 1.4 dry run's lookup
+       family, +0.586 ns on this layout).
+     - ``u_lookup`` endpoints
+     - about 2.5 ns on them
+     - one core cycle (6.667 ns) on cut-through and decision; about 20 flops
+     - lookup bound 5 of 9; latency 162.7 ns of 190
 
 At 150 MHz the plan's latency table gives 15 core cycles (100.0 ns) and 7 line cycles (56.0 ns), 156.0 ns in all
-against the 190 ns allowed, so the one added lookup cycle fits. The bench's decision figure at 150 MHz is 19 cycles
-against the grade's 100.
+against the 190 ns allowed, so one added lookup cycle fits. The bench's decision figure at 6.667 ns is 19 cycles
+against the grade's 100, and its cut-through latency 125 ns (``make -f tb/bench.mk bench BENCH_PERIOD_NS=6.667`` on
+d4388d8).
+
+The 1.4 layout
+--------------
+
+Before 1.5, the same study was run on the final layout of 1.4 (md5 d5eb72e6e5388315198b53c04b2b99b9) with the
+constraints of commit 34fb176, as a dry run of the scripts. It missed by 0.422 ns (TNS -1.486 ns) on 8 of 20,537
+endpoints: five crossbar outputs from the arbiter's ``response_store`` (a 2.0 ns ``buf_1`` select tree and 1.45 ns of
+wire to the register), two from ``host_out_tready`` (-0.382 ns, 78 enables 570 um from the pin) and one lookup
+decision (-0.073 ns, the way register 1,100 um from its compare). Every bound had 0.8 ns or more.
+
+.. figure:: ../doc/study_150_1_4.png
+
+   The 20 worst paths on the 1.4 layout at 150 MHz. Red paths fail, amber ones have less than 0.1 ns to spare.
 
 Not checked
 -----------
 
-- The testbench at 6.667 ns (``signoff run signoff/swf_150.toml --only design,bench``) fails 5 of its 12 runs:
-  ``forwarding`` (seed 3), ``host_gap`` and ``resets`` (seed 4) with an unexpected frame at egress 0 or 1,
-  ``clock_stop`` (seed 7) likewise, and ``gates`` (seed 2) with a frame outside its window. Whether the RTL or the
-  bench's own timing is at fault was not examined. The other 7 runs pass, and the design check passes.
-- Gate-level simulation, coverage and mutants were not run at 150 MHz.
-- The typical corner was timed by the runs but is not reported here, and hold was not looked at beyond the worst
+- The study is timing only. Power at 150 MHz, the IR drop and the other physical checks were not run at 6.667 ns;
+  the switching power grows with the clock, about 12% more at the same workload, which was not measured.
+- The testbench at 6.667 ns runs in ``signoff run signoff/swf_150.toml --only function`` (``make signoff``'s step
+  function-150); gate-level simulation, coverage and mutants at 6.667 ns are in that run only as far as its function
+  checks go.
+- The typical corner was timed by the run but is not reported here, and hold was not looked at beyond the worst
   endpoints, since it does not move with the period.
+- The fill's cost at 6.667 ns is taken from the 7.5 ns estimate, not measured.
 - ``make reset-paths`` reads the kit's copy of the cells' Liberty, whose delays differ from the platform's that
-  sign-off reads. It gives 0.793 and 1.299 ns for the two drops where sign-off gives 0.823 and 1.321 ns.
+  sign-off reads; it gives 1.616 and 1.973 ns for the two drops, where the study gives 1.653 and 2.001 ns.
