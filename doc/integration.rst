@@ -19,7 +19,8 @@ Figures of the block come from the final layout of 1.5, which ``make signoff`` b
 ``dd60cb30d6250be107ace973b34b541a``, filled GDS md5 ``74124294589b9d712cb0cf0dfe474110``) and from the checks that
 ``make handoff`` ran on its views. The views of 1.4 compared here are those that ``make handoff`` writes in the export
 of its release commit 9e2e17b (``make release RELEASE=1.4 RELEASE_RUN=handoff``), whose final DEF is that of the
-signed-off 1.4 layout. No figure of a sign-off run of 1.5 is quoted in these notes.
+signed-off 1.4 layout. The fill's timing (see Fill) is the one figure taken from a sign-off run of 1.5, that of the
+release configuration in ``make signoff`` on a clean clone of d4388d8.
 
 Changes in release 1.5
 ----------------------
@@ -310,14 +311,15 @@ area of 200 times the gate area on a net that reaches less than 0.16 um2 of diff
 20 times the gate area of vias (Ant.d). The smallest gate area on an input is 0.1807 um2, which allows 36.1 um2.
 The block's own wire on the input nets is at most 6.3 um2 (``clk_cfg``), except on ``clk_core``, whose pin reaches
 its first gates (2.40 um2) through 15.2 um2 of metal and keeps 465 um2 in hand. The tightest inputs are
-``cfg_wdata[28]`` and ``cfg_wdata[31]``, where 33.6 um2 are left. In 1.3 it was ``host_in_tdata[27]``, with
-32.6 um2. These figures were summed from the final DEF of the 1.4 layout by the hand-off's antenna script, and the
-abstract in the hand-off folder carries them. ``make handoff`` sums them again from the DEF and compares them with
+``cfg_wdata[10]``, ``cfg_wdata[14]``, ``cfg_wdata[18]`` and ``cfg_wdata[22]``, where 33.44 um2 are left. In 1.4 they
+were ``cfg_wdata[28]`` and ``cfg_wdata[31]``, with 33.6 um2. These figures were summed from the final DEF of the 1.5
+layout by the hand-off's antenna script, and the abstract in the hand-off folder carries them. ``make handoff`` sums them again from the DEF and compares them with
 the abstract pin by pin.
 
-The rule for the chip is therefore that an input net of the block may carry at most 33.5 um2 of metal, summed over
+The rule for the chip is therefore that an input net of the block may carry at most 33.4 um2 of metal, summed over
 all layers, before a diffusion of 0.16 um2 or more joins it. That is about 165 um of minimum-width wire on Metal2 to
-Metal5. The rule of 1.3 was 32.5 um2, so a chip that meets it also meets this one. A longer net needs a diode
+Metal5. The rule of 1.4 was 33.5 um2: a chip net into one of the four tightest inputs that carries between 33.44 and
+33.5 um2 met the rule of 1.4 and must be checked again; any other net that met it meets this one. A longer net needs a diode
 (``sg13g2_antennanp``, 2.0 um2 of diffusion) next to the block's pin, or its driver joined on a layer no higher than
 the block's pin. The kit's antenna deck counts a driver anywhere on the net, even one that only a higher metal joins,
 so it passes some nets that break this rule, and the chip's own check must not rest on it alone. Every output pin
@@ -335,28 +337,29 @@ Clocks and resets
      - Mean insertion, slow (ns)
      - Mean insertion, fast (ns)
    * - ``clk_core``
-     - 7.5 ns
-     - 1.284 (1.293)
-     - 0.560 (0.566)
+     - 7.5 ns (6.667 ns at 150 MHz)
+     - 1.340 (1.284)
+     - 0.584 (0.560)
    * - ``clk_cfg``
-     - 15.0 ns
-     - 1.602 (1.547)
-     - 0.695 (0.669)
+     - 15.0 ns (13.334 ns at 150 MHz)
+     - 1.678 (1.602)
+     - 0.726 (0.695)
    * - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
      - 7.999 ns
-     - 0.945, 0.860, 0.820 (1.064, 0.927, 0.861)
-     - 0.408, 0.370, 0.355 (0.459, 0.399, 0.370)
+     - 0.879, 0.838, 0.843 (0.945, 0.860, 0.820)
+     - 0.379, 0.361, 0.362 (0.408, 0.370, 0.355)
    * - ``tx_clk``
      - 7.999 ns
-     - 0.785 (0.768)
-     - 0.337 (0.328)
+     - 0.802 (0.785)
+     - 0.345 (0.337)
    * - ``clk_test`` (shift, on ``clk_core``)
      - 20.0 ns
-     - 1.342 (1.365)
-     - 0.583 (0.594)
+     - 1.408 (1.342)
+     - 0.610 (0.583)
 
-Insertion is the mean clock arrival at the block's registers from its pin (1.4 layout, with the figures of the 1.3
-hand-off in parentheses). It is the arrival that the port budgets count from. The hand-off measures it in its
+Insertion is the mean clock arrival at the block's registers from its pin (1.5 layout, with the figures of the 1.4
+hand-off in parentheses). ``clk_core`` and ``clk_cfg`` arrive 0.056 and 0.076 ns later than in 1.4 at the slow corner,
+which the chip's clock balance must take in. It is the arrival that the port budgets count from. The hand-off measures it in its
 constraint session, which reads the final database without parasitics, so wire delay is left out of these figures.
 The timing models hold the extracted delays in their arcs. The skew over every sink on extracted wires is not part
 of the hand-off, and the clock report (``make clock-report``) gives it.
@@ -496,7 +499,7 @@ Fill
 The GDS carries metal and active fill in ``swf_top`` itself, on the kit's filler datatype of each layer, and none in
 the database, the DEF or the abstract. The fill script's own check finds the kit's densities met on every layer
 that it fills, and TopMetal2 holds nothing, so TM2.c fails on the block alone (run record "Metal and active fill of
-the final GDS"). The densities of the 1.4 layout are:
+the final GDS"). The densities of the 1.5 layout are:
 
 .. list-table::
    :header-rows: 1
@@ -505,11 +508,11 @@ the final GDS"). The densities of the 1.4 layout are:
      - Global density (%)
      - Lowest 800 um window (%)
    * - Activ
-     - 35.45
-     - 34.33
+     - 35.48
+     - 34.40
    * - Metal1 to Metal5
-     - 39.91 to 44.47
-     - 28.04 to 40.09
+     - 39.62 to 44.75
+     - 27.43 to 40.59
    * - TopMetal1
      - 46.16
      - 45.72
@@ -517,9 +520,9 @@ the final GDS"). The densities of the 1.4 layout are:
      - 0
      - 0
 
-These figures were measured by the fill script on the 1.4 layout. The density rules run in a sign-off
-configuration of their own (``swf_1_4_density``) on the same final DEF and filled GDS as the release configuration,
-and TM2.c is pending there as the chip's rule. The release configuration (``swf_1_4``) runs the rest of the deck and
+These figures were measured by the fill script on the 1.5 layout. The density rules run in a sign-off
+configuration of their own (``swf_1_5_density``) on the same final DEF and filled GDS as the release configuration,
+and TM2.c is pending there as the chip's rule. The release configuration (``swf_1_5``) runs the rest of the deck and
 LVS on the filled GDS, so the fill is checked for spacing and shorts in the release run.
 
 The chip must fill TopMetal2 over the block, because the block leaves that layer to the chip's grid. Over the whole
@@ -527,30 +530,33 @@ chip TopMetal2 must reach 25% to 70% (TM2.c, TM2.d), with fill tiles 5 to 10 um 
 TopMetal2 wires (TM2Fil.a, TM2Fil.a1, TM2Fil.b, TM2Fil.c). The chip must not add fill inside the block on any other
 layer, since the block's own fill already meets the rules there and the abstract blocks those layers.
 
-Activ fill lies only outside every cell outline, and Activ meets its global minimum of 35% by 0.45 points. Fill
+Activ fill lies only outside every cell outline, and Activ meets its global minimum of 35% by 0.48 points. Fill
 keeps 2.0 um from clock nets and 0.6 um from other signal wires. The timing figures of these notes and the timing
-models come from an extraction without the fill. The fill's effect on timing was measured on the 1.4 layout by
+models come from an extraction without the fill. The fill's effect on timing was measured on the 1.5 layout by
 ``make fill-timing``, with the fill's capacitance estimated on every routed signal net from the extraction rules
 and counted as grounded, on the release configuration's run of ``make signoff`` (run record "Timing effect of the
-fill on release 1.4"). The worst setup slack falls from 0.411 to 0.313 ns in the functional mode at the slow corner,
-and the worst hold slack moves from 0.053 to 0.064 ns (shift, fast corner). The chip should allow about 0.1 ns of
+fill on release 1.5"). The worst setup slack falls from 1.231 to 1.174 ns in the functional mode at the slow corner,
+and the worst hold slack moves from 0.075 to 0.078 ns (shift, fast corner). The chip should allow about 0.1 ns of
 setup for the fill on the block's worst paths, which the models do not show.
 
 Open items
 ----------
 
 - TopMetal2 density (TM2.c) fails on the block alone, and the chip must fill that layer (see Fill). It is pending
-  as the chip's rule in the density configuration ``swf_1_4_density``. The release configuration ``swf_1_4`` holds
+  as the chip's rule in the density configuration ``swf_1_5_density``. The release configuration ``swf_1_5`` holds
   what the block owns.
 - The drop bound of 3.4 ns is timed in the functional mode only. In the shift mode ``rst_core_n`` is blocked, and
   the path from ``tx_lost`` to the transmit pins has the shift budget of 8.0 ns.
 - The timing models cannot carry the drop bound from ``tx_lost`` (see Timing model). The chip must bound the drop
   arcs itself or treat them as asynchronous to ``tx_clk``.
-- The RTL proof against 1.3 holds ``rst_core_n`` high, ``tx_lost`` low and the drop synchronizers released, so it
-  says nothing about the drop itself, nor about the next state of the 37 registers that it cuts. The drop and the
-  new order of the stale-word clear are checked by simulation (run record "Transmit reset tests for release 1.4").
-- The fill's effect on timing is an estimate on the 1.3 layout from the extraction rules' tables with the fill
+- The RTL proof against 1.4 cuts 288 registers of 1.5 and holds ``BYTE_TIME`` at its reset value, the host pace
+  open and the host output buffer empty, and leaves the ``host_out`` pins out. The gate check, the host pace and the
+  host output buffer are checked by simulation at 6.667, 7.0 and 7.5 ns (run records "RTL proof of release 1.5
+  against 1.4" and "Testbench for the core period of release 1.5").
+- The fill's effect on timing is an estimate on the 1.5 layout from the extraction rules' tables with the fill
   grounded, not an extraction of the filled layout. Via landing pads and cell pins are left out of it.
+- The block is signed off at 133.3 MHz only. At 150 MHz the same layout was timed as a study (run record "Timing
+  study at 150 MHz"), and its timing models and sign-off at that grade are for a later release.
 - Sign-off's design rule check treats the SRAMs as black boxes.
 - The chip's antenna check must use the areas in the abstract, or a deck that does not count a driver joined above
   the block's pin.

@@ -170,8 +170,11 @@ lock,design,bench,coverage,mutants``) passed at 7.5 ns on ``294a060``: bench 12 
 95.6% (90 required), mutants 29 of 30 (26 required) and 19 of 20 in control logic (14 required). Later commits only
 change printed text. The two survivors are listed below.
 
-Miss: the host pace of 1.5 is slower than the line
---------------------------------------------------
+Miss: the host pace of 1.5 was slower than the line
+---------------------------------------------------
+
+This miss was fixed in the RTL at ``5c1f361`` and passes since (section Results on the final 1.5 RTL). It stays here
+as it was found.
 
 At 6.667 ns and at 7.0 ns the 1.5 RTL takes host words slower than a byte in 7.9992 ns, so a host frame cut through to
 a line port runs the transmit buffer dry::
@@ -189,6 +192,43 @@ At 6.667 ns the host took a transfer every 5.0 core cycles (8.33 ns a byte) wher
 the fraction is lost. A model of the balance gives a pace slower than 7.9992 ns a byte for ``BYTE_TIME`` 274 to 277,
 279 to 287, 291 to 298, 301 to 303, 306 and 307, which takes in 7.0 ns (293) and 6.667 ns (307), but not 7.5 ns (273).
 The test stays in the bench and fails both runs. The fix is the RTL's.
+
+Results on the final 1.5 RTL
+----------------------------
+
+The host pace balance now holds up to two cycles (128 in 1/64 cycle on the receive side), so it stays above zero
+until a paced transfer reaches it and no fraction of a cycle is lost (``5c1f361``). The RTL was changed once more
+after that, in ``b1fe391`` (the gate thresholds held in clock-gated registers). We ran the whole bench at three
+periods on ``d4388d8``, whose RTL is that of ``b1fe391``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - 7.5 ns
+     - 7.0 ns
+     - 6.667 ns
+   * - whole bench, 12 runs
+     - 12 passed
+     - 12 passed
+     - 12 passed
+   * - figures
+     - decision 18, cut-through 139 ns, recovery 613 ns
+     - decision 17, cut-through 129 ns, recovery 603 ns
+     - decision 19, cut-through 125 ns, recovery 595 ns
+   * - host pace, 1,522 and 2,048 bytes to tx0, tx1, tx2
+     - 7.9688 and 7.9697 ns a byte
+     - 7.9856 and 7.9864 ns a byte
+     - 7.9674 and 7.9701 ns a byte
+   * - window edge, egress 0 (512 bytes)
+     - cut through from +4, held up to 0
+     - cut through from +8, held up to +3
+     - cut through from +8, held up to +3
+
+Every host frame of 1,522 and 2,048 bytes cut through whole to each line port with no stomp at all three periods.
+``make -f tb/bench.mk bench-1.4-fails`` passed on the same tree: release 1.4 at 6.667 ns failed the window edge on an
+overrun and the host frames on a short frame, as in section Release 1.4 at 6.667 ns.
 
 Release 1.4 at 6.667 ns
 -----------------------
