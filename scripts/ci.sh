@@ -29,6 +29,8 @@ step bench-7.5 make -f tb/bench.mk bench-short BENCH_DIR=build/ci-bench-7.5 BENC
 step bench-6.667 make -f tb/bench.mk bench-short BENCH_DIR=build/ci-bench-6.667 BENCH_PERIOD_NS=6.667
 step grade-design make check-grade-design
 step bench-1.4-fails make -f tb/bench.mk bench-1.4-fails BENCH_DIR=build/ci-bench-1.4
+step pace-rounding make -f tb/bench.mk bench-pace-rounding BENCH_DIR=build/ci-bench-pace
+step pace-rounding-fails make -f tb/bench.mk bench-pace-rounding-fails BENCH_DIR=build/ci-bench-pace
 
 # FLOW THROUGH PLACEMENT
 step place make place

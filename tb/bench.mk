@@ -33,7 +33,8 @@ BENCH_SHORT_RUNS := \
   test=gates,seed=2 \
   test=clock_stop,seed=7
 
-.PHONY: bench bench-short bench-build bench-runs bench-1.4-fails
+.PHONY: bench bench-short bench-build bench-runs bench-1.4-fails bench-pace-rounding \
+        bench-pace-rounding-fails
 
 # BUILD
 bench-build: $(BENCH_BINARY)
@@ -103,6 +104,40 @@ bench-1.4-fails: $(BENCH_1_4_DIR)/rtl/swf_pkg.sv $(BENCH_CELLS) $(BENCH_FILES)
 	  || { tail -5 $(BENCH_1_4_DIR)/host_gap.log; echo "the host frames did not fail release 1.4 on a short frame"; exit 1; }
 	@grep -h -m 1 "^BENCH FAIL" $(BENCH_1_4_DIR)/gates.log $(BENCH_1_4_DIR)/host_gap.log | cut -c 1-160
 	@echo "release 1.4 at 6.667 ns failed the window edge on an overrun and the host frames on a short frame"
+
+# PACE ROUNDING
+# BYTE_TIME rounds 2048 / T up the most at 7.488 ns (273.504 to 274), so the host pace is slowest
+# there. A pace step of byte_time, a unit too slow, must fail host_gap at that period. At 7.5 ns it
+# gives 7.998 ns a byte and passes.
+BENCH_PACE_PERIOD_NS := 7.488
+BENCH_PACE_DIR := $(BENCH_DIR)-pace-step
+BENCH_PACE_RTL := $(patsubst rtl/%,$(BENCH_PACE_DIR)/rtl/%,$(BENCH_RTL))
+
+bench-pace-rounding: $(BENCH_BINARY)
+	+$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DIR=$(BENCH_DIR) \
+	  BENCH_PERIOD_NS=$(BENCH_PACE_PERIOD_NS) BENCH_RUNS=test=host_gap
+
+$(BENCH_PACE_DIR)/rtl/swf_top.sv: $(BENCH_RTL)
+	mkdir -p $(@D)
+	cp $(BENCH_RTL) $(@D)
+	sed -i "s/^\(  assign pace_step  = byte_time\) - 9'd1;$$/\1;/" $@
+	@[ "$$(diff rtl/swf_top.sv $@ | grep -c '^[<>]')" -eq 2 ] && grep -q "pace_step  = byte_time;" $@ \
+	  || { rm -f $@; echo "the pace step line was not changed exactly once"; exit 1; }
+
+bench-pace-rounding-fails: $(BENCH_PACE_DIR)/rtl/swf_top.sv $(BENCH_CELLS) $(BENCH_FILES)
+	+$(MAKE) --no-print-directory -f tb/bench.mk bench-build BENCH_DIR=$(BENCH_PACE_DIR) \
+	  BENCH_RTL="$(BENCH_PACE_RTL)"
+	@$(BENCH_PACE_DIR)/obj/swf_tb +test=host_gap +period_ns=$(BENCH_PACE_PERIOD_NS) \
+	  > $(BENCH_PACE_DIR)/host_gap-$(BENCH_PACE_PERIOD_NS).log 2>&1 || true
+	@grep -m 1 "^BENCH FAIL" $(BENCH_PACE_DIR)/host_gap-$(BENCH_PACE_PERIOD_NS).log \
+	  | grep -q -e "outside 7.9560 to 7.9992 ns" -e "stomped" \
+	  || { tail -5 $(BENCH_PACE_DIR)/host_gap-$(BENCH_PACE_PERIOD_NS).log; \
+	       echo "pace_step = byte_time did not fail host_gap on the pace or a stomp at $(BENCH_PACE_PERIOD_NS) ns"; exit 1; }
+	@grep -h "^BYTE_TIME\|^host_gap: .* taken at" $(BENCH_PACE_DIR)/host_gap-$(BENCH_PACE_PERIOD_NS).log
+	@grep -m 1 "^BENCH FAIL" $(BENCH_PACE_DIR)/host_gap-$(BENCH_PACE_PERIOD_NS).log | cut -c 1-160
+	+$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DIR=$(BENCH_PACE_DIR) \
+	  BENCH_RTL="$(BENCH_PACE_RTL)" BENCH_PERIOD_NS=7.5 BENCH_RUNS=test=host_gap
+	@echo "pace_step = byte_time failed host_gap at $(BENCH_PACE_PERIOD_NS) ns and passed it at 7.5 ns"
 
 # RUN LIST
 # The runs as the plusargs list of the design description.
