@@ -231,6 +231,86 @@ Checks seen to fail
      - frame offered before ``BYTE_TIME`` was set
    * - bench as first written, 7.5 ns
      - frame lost to a receive stop 4 ns after its last byte (clock_stop, seed 7), which led to the 24 ns rule
+   * - 1.5 RTL with ``pace_step = byte_time``, 7.488 ns
+     - host pace outside 7.9560 to 7.9992 ns (8.0177 ns a byte)
+
+Pace rounding at the worst period
+---------------------------------
+
+The host pace is set by ``pace_step = BYTE_TIME - 1``, so a host byte takes ``(BYTE_TIME - 1) * T / 256``. With
+``BYTE_TIME = round(2048 / T)`` the pace is slowest where ``2048 / T`` lies just above a half unit and is rounded up,
+and the half unit weighs most at the smallest ``BYTE_TIME`` that can be rounded up. At 7.5 ns ``2048 / T`` is 273.07,
+so the smallest is 274, reached for ``T`` just below 2048 / 273.5 = 7.48812 ns. We took 7.488 ns, the largest period
+in steps of 1 ps that gives 274 (``2048 / T`` = 273.504). The bench reads ``+period_ns`` as a real, its half period
+of 3.744 ns is exact at its 10 fs precision, and it sets ``BYTE_TIME`` to ``floor(2048 / T + 0.5)``, which every log
+gives as 274. The next worst periods in 1 ps steps are 7.380 ns (``BYTE_TIME`` 278) and 7.301 ns (281).
+
+The whole bench at 7.488 ns on the RTL of ``b1fe391`` (tree at ``107f21a``) passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - 7.488 ns
+   * - whole bench, 12 runs
+     - 12 passed, 19.1 s
+   * - figures
+     - decision 18, cut-through 138 ns, recovery 611 ns
+
+A pace step of ``BYTE_TIME`` is one unit too slow. This mutant passes ``host_gap`` at 7.5 ns but is slower than line
+rate at 7.488 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - ``host_gap``, pace in ns a byte
+     - RTL, 7.5 ns
+     - RTL, 7.488 ns
+     - mutant, 7.5 ns
+     - mutant, 7.488 ns
+   * - ``BYTE_TIME``
+     - 273
+     - 274
+     - 273
+     - 274
+   * - ``pace_step * T / 256``
+     - 7.9688
+     - 7.9853
+     - 7.9980
+     - 8.0145
+   * - measured, 1,522 bytes
+     - 7.9688
+     - 7.9869
+     - 7.9997
+     - 8.0177 (tx0)
+   * - measured, 2,048 bytes
+     - 7.9697
+     - 7.9872
+     - 8.0000
+     - not reached
+   * - result
+     - PASS
+     - PASS
+     - PASS
+     - FAIL, host pace
+
+The measured pace is taken from byte 64 to the last transfer, and the check allows two core cycles over that span
+(0.0103 ns a byte at 1,522 bytes and 0.0076 ns at 2,048 bytes at 7.5 ns). The mutant's 8.0000 ns at 7.5 ns passes
+within that allowance, and its pace by the register, 7.998 ns a byte, is inside the specification. At 7.488 ns it
+fails on the first of the largest host frames, and the run stops there::
+
+  BENCH FAIL at 23193.328 ns: host_gap: 1522-byte host frame to tx0 taken at 8.0177 ns a byte, outside 7.9560 to 7.9992 ns
+
+Sign-off's mutant check runs the bench at 7.5 ns only. The mutant passes ``host_gap`` there because its pace lies
+within the specification at that period, so no check at 7.5 ns can kill it. ``make -f tb/bench.mk
+bench-pace-rounding-fails`` builds the mutant from a copy of the RTL changed on the one line, requires the failure
+above at 7.488 ns on the pace or a stomp, and requires a pass at 7.5 ns. ``bench-pace-rounding`` runs ``host_gap`` at
+7.488 ns on the RTL. CI runs both after ``bench-1.4-fails``. Sign-off was not run for this section.
+
+Stop-restart, the transmit drop and the stale-word tests were not run at 7.488 ns, and the mutant was run in
+``host_gap`` only.
 
 Commands
 --------
@@ -239,6 +319,10 @@ Commands
 
   make -f tb/bench.mk bench BENCH_DIR=build/b15 BENCH_PERIOD_NS=7.5     (and 6.667, 7.0)
   make -f tb/bench.mk bench-1.4-fails BENCH_DIR=build/bf
+  make -f tb/bench.mk bench BENCH_DIR=build/bp BENCH_PERIOD_NS=7.488
+  build/bp/obj/swf_tb +test=host_gap +period_ns=7.5
+  make -f tb/bench.mk bench-pace-rounding BENCH_DIR=build/ci-bench-pace
+  make -f tb/bench.mk bench-pace-rounding-fails BENCH_DIR=build/ci-bench-pace
   make -f tb/stop_restart.mk stop-restart-rtl STOP_RESTART_PERIOD_NS=7.5     (and 6.667)
   make tx-drop TX_DROP_PERIOD_NS=7.5     (and 6.667)
   make stale-word stale-word-skew STALE_WORD_PERIOD_NS=7.5     (and 6.667)
