@@ -365,8 +365,9 @@ The timing models hold the extracted delays in their arcs. The skew over every s
 of the hand-off, and the clock report (``make clock-report``) gives it.
 
 The ``clk_core`` tree clocks the ten SRAMs from a branch of its own, slightly ahead of the registers, and these pins
-count in the skew. The minimum clock-tree path of ``clk_core`` in the slow model is 1.48 ns (1.57 ns in 1.3) and the
-maximum 2.03 ns (2.06 ns), at an ideal input edge, and 0.66 ns (0.68 ns) and 0.90 ns (0.90 ns) in the fast model.
+count in the skew. The minimum clock-tree path of ``clk_core`` in the slow model is 1.65 ns (1.48 ns in 1.4) and the
+maximum 2.09 ns (2.03 ns), at an ideal input edge, and 0.74 ns (0.66 ns) and 0.92 ns (0.90 ns) in the fast model.
+The earliest sinks are the SRAMs, whose columns now lead the registers by less (plan, section Release).
 
 - ``clk_cfg`` is ``clk_core`` divided by two. Both must come from one source with their rising edges aligned at the
   block's pins, because the block times them as synchronous clocks and balances its two trees to each other.

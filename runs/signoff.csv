@@ -111,3 +111,35 @@ swf_1_4_density,setup_slack_ns,0.411371
 swf_1_4_density,synth_cells,28720
 swf_1_4_density,timed_endpoints,45057
 swf_1_4_density,wire_length_um,3.73729e+06
+swf_1_5,bench_cut_through_ns,139
+swf_1_5,bench_decision_cycles,18
+swf_1_5,bench_recovery_ns,613
+swf_1_5,cell_area_um2,868403
+swf_1_5,core_area_um2,3.58094e+06
+swf_1_5,die_area_um2,3.64225e+06
+swf_1_5,excepted_endpoints,2518
+swf_1_5,exceptions,16
+swf_1_5,hold_slack_ns,0.074503
+swf_1_5,max_delays_ns,14.1
+swf_1_5,period_ns,7.5
+swf_1_5,power_mw,34.9658
+swf_1_5,setup_slack_ns,1.23127
+swf_1_5,synth_cells,28901
+swf_1_5,timed_endpoints,45221
+swf_1_5,wire_length_um,3.67941e+06
+swf_1_5_density,bench_cut_through_ns,139
+swf_1_5_density,bench_decision_cycles,18
+swf_1_5_density,bench_recovery_ns,613
+swf_1_5_density,cell_area_um2,868403
+swf_1_5_density,core_area_um2,3.58094e+06
+swf_1_5_density,die_area_um2,3.64225e+06
+swf_1_5_density,excepted_endpoints,2518
+swf_1_5_density,exceptions,16
+swf_1_5_density,hold_slack_ns,0.074503
+swf_1_5_density,max_delays_ns,14.1
+swf_1_5_density,period_ns,7.5
+swf_1_5_density,power_mw,34.9658
+swf_1_5_density,setup_slack_ns,1.23127
+swf_1_5_density,synth_cells,28901
+swf_1_5_density,timed_endpoints,45221
+swf_1_5_density,wire_length_um,3.67941e+06

@@ -230,6 +230,38 @@ Every host frame of 1,522 and 2,048 bytes cut through whole to each line port wi
 ``make -f tb/bench.mk bench-1.4-fails`` passed on the same tree: release 1.4 at 6.667 ns failed the window edge on an
 overrun and the host frames on a short frame, as in section Release 1.4 at 6.667 ns.
 
+On the final netlist and in sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` on a clean clone of d4388d8 (final DEF md5 322ba6a642e9ce23aeed36fe3111de3c) ran the tests on the
+RTL and on the final netlist of that layout at both grades:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Test
+     - 7.5 ns
+     - 6.667 ns
+   * - stop-restart, 20 seeds on the RTL
+     - 20 passed, 400 stops, 0 losses, worst 614 ns
+     - 20 passed, 400 stops, 0 losses, worst 598 ns
+   * - stop-restart, 20 seeds on the final netlist
+     - 20 passed, 400 stops, 0 losses, worst 614 ns
+     - 20 passed, 400 stops, 0 losses, worst 598 ns
+   * - transmit drop, 8 seeds on the RTL and 8 on the final netlist
+     - 8 and 8 passed
+     - 8 and 8 passed
+   * - skewed stale-word, 8 seeds on the RTL and on the final netlist
+     - 8 passed, 0 pointer changes
+     - 8 passed, 0 pointer changes
+   * - sign-off's function checks
+     - ``swf_1_5`` release run: bench 20 of 20 items, lines 97.2%, branches 95.6%, mutants 28 of 30 and 19 of 20
+     - ``swf_150 --only function``: bench 20 of 20 items, lines 97.8%, branches 96.2%, mutants 28 of 30 and 19 of 20
+
+The survivors are the same at both periods: 19 and 22 of all mutants and 99 of the control mutants (below, and
+section Pace rounding at the worst period).
+
 Release 1.4 at 6.667 ns
 -----------------------
 
@@ -347,7 +379,10 @@ Sign-off's mutant check runs the bench at 7.5 ns only. The mutant passes ``host_
 within the specification at that period, so no check at 7.5 ns can kill it. ``make -f tb/bench.mk
 bench-pace-rounding-fails`` builds the mutant from a copy of the RTL changed on the one line, requires the failure
 above at 7.488 ns on the pace or a stomp, and requires a pass at 7.5 ns. ``bench-pace-rounding`` runs ``host_gap`` at
-7.488 ns on the RTL. CI runs both after ``bench-1.4-fails``. Sign-off was not run for this section.
+7.488 ns on the RTL. CI runs both after ``bench-1.4-fails``. In the release run of ``make signoff`` on a clean clone
+of d4388d8, sign-off's mutant check listed this mutant as survivor 22::
+
+  note: survivor 22 (all): rtl/swf_top.sv:303: bit 0 of a constant inverted in 'byte_time - 9'd1', in the logic of g_parser[0].u_parser.pace_step
 
 Stop-restart, the transmit drop and the stale-word tests were not run at 7.488 ns, and the mutant was run in
 ``host_gap`` only.
@@ -371,17 +406,14 @@ Commands
 Not run, and weaknesses
 -----------------------
 
-- Nothing was run on a 1.5 netlist, none exists yet: stop-restart, the transmit drop and the skewed stale-word test
-  on the final netlist wait for it. Stop-restart, the transmit drop and the stale-word tests were not run at 7.0 ns.
-- Sign-off's function checks ran at 7.5 ns only. The 6.667 ns description is not in this tree, and its bench would
-  fail on the host pace today.
+- Stop-restart, the transmit drop and the stale-word tests were not run at 7.0 ns, nor at 7.488 ns.
 - The bench's time in sign-off's check was 46.4 s with the compile, while ``make`` gives 15 to 19 s for the twelve runs
   on this machine, loaded.
 - No frame came close enough to a window's end to narrow the restart delay, so every window check allowed the whole
   bound of 9 cycles. The edge frames had 356 to 400 ns to spare, which ``F(b + 42) + 11`` leaves with an idle egress.
 - The restart bound and the grant bound are not checked apart: only a frame that leaves its window shows them.
-- Mutant 18, ``cycle_start_seen`` without a reset, survived. It only decides a restart pulse after a core reset,
-  when every list is disabled, so no test can see it at the ports.
+- Mutant 18, ``cycle_start_seen`` without a reset, survived (survivor 19 in the draw of the final RTL). It only
+  decides a restart pulse after a core reset, when every list is disabled, so no test can see it at the ports.
 - Mutant 99, ``read_hold`` stuck at 0 in ``read_valid`` of receive port 2's buffer, survived. A stale word read while
   the core side is held would end a frame cut by its own port reset, and the scoreboard leaves up to 8 bytes at the
   end of such a frame uncompared. No sharper test was written.

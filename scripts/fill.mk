@@ -29,7 +29,7 @@ FILL_TIMING_DIR ?= build/fill-timing
 FILL_TIMING_OUT ?= runs/fill_timing.rst
 # How the table names the run, where its folder is not that of this checkout.
 FILL_TIMING_NAME ?= $(FILL_TIMING_RUN)
-FILL_TIMING_TITLE ?= Timing effect of the fill on release 1.4
+FILL_TIMING_TITLE ?= Timing effect of the fill on release 1.5
 FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 FILL_MODES := func shift
 FILL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
