@@ -1,6 +1,45 @@
 Whole sign-off on the routed layout
 ===================================
 
+Release 1.5
+-----------
+
+``SIGNOFF_ARGS=--record make signoff`` on a clean clone of d4388d8 (a fresh build folder, with the lock in place)
+built the layout from the committed files (final DEF md5 ``322ba6a642e9ce23aeed36fe3111de3c``, filled GDS md5
+``74124294589b9d712cb0cf0dfe474110``, final netlist md5 ``454dbe53cbcafebbf8cb60d9c5aaa6ef``), built release 1.4
+from 9e2e17b as the start of the frozen check, ran both configurations of 1.5 with ``--record``, every project step
+at 7.5 and 6.667 ns, the function checks of ``swf_150`` and the 150 MHz study, and ended::
+
+    make signoff: 16 passed, 0 failed, 1 open (open: signoff-density)
+    release: SIGNOFF PASS swf_1_5: 30 passed; not applicable: rebuilt, levels, faults, record
+    density: SIGNOFF OPEN swf_1_5_density (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+Its steps: layout 239 s, release 1.4 352 s, release configuration 2,144 s (``drc`` 2,137 s), density configuration
+859 s, scan shift 32 s, four-state check 2 s, clock report 164 s, stop-restart 137 s and 18 s (7.5 and 6.667 ns),
+synchronizer check 5 s, stale-word tests 96 s and 66 s, transmit drop tests 37 s and 42 s, RTL proof against 1.4
+12 s, function checks of ``swf_150`` 153 s, 150 MHz study 222 s, 76 minutes in all. The density configuration's
+one open item is TM2.c, tried again in this release::
+
+    OPEN  drc          3 of 4 items passed, 854 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1349.52, 674.73) in swf_top [open: tool: ...]
+
+The function checks of the 150 MHz configuration, with the testbench at 6.667 ns, ended::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        20 of 20 items passed, 27 s
+    PASS  coverage     3 of 3 items passed, 31 s
+    PASS  gatesim      24 of 24 items passed, 76 s
+    PASS  mutants      2 of 2 items passed, 152 s
+    figures: bench_decision_cycles=19 bench_cut_through_ns=125 bench_recovery_ns=595
+    SIGNOFF PARTIAL swf_150 (not signed off): 5 passed; not run: ...
+
+In the same clone, ``signoff run signoff/swf_1_5.toml --release --out build/signoff-release-1.5`` ended::
+
+RELEASE_LINES
+
+An earlier clean run at d83f70e, whose layout files had the same md5 sums, gave the same release verdict (30 passed)
+before the machine was restarted during its density run; its records were not kept.
+
 Release 1.4
 -----------
 

@@ -255,6 +255,10 @@ RTL and on the final netlist of that layout at both grades:
    * - skewed stale-word, 8 seeds on the RTL and on the final netlist
      - 8 passed, 0 pointer changes
      - 8 passed, 0 pointer changes
+   * - whole bench on the synthesized and the final netlist, four start states each (sign-off's ``gatesim``), with
+       the window edge (``gates``) and the largest host frames (``host_gap``)
+     - 24 of 24 passed
+     - 24 of 24 passed
    * - sign-off's function checks
      - ``swf_1_5`` release run: bench 20 of 20 items, lines 97.2%, branches 95.6%, mutants 28 of 30 and 19 of 20
      - ``swf_150 --only function``: bench 20 of 20 items, lines 97.8%, branches 96.2%, mutants 28 of 30 and 19 of 20
