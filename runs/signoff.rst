@@ -35,7 +35,13 @@ The function checks of the 150 MHz configuration, with the testbench at 6.667 ns
 
 In the same clone, ``signoff run signoff/swf_1_5.toml --release --out build/signoff-release-1.5`` ended::
 
-RELEASE_LINES
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 190 s
+    PASS  lvs          10 of 10 items passed, 577 s
+    PASS  drc          3 of 3 items passed, 614 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS swf_1_5: 31 passed; not applicable: rebuilt, levels, faults
 
 An earlier clean run at d83f70e, whose layout files had the same md5 sums, gave the same release verdict (30 passed)
 before the machine was restarted during its density run; its records were not kept.

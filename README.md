@@ -32,7 +32,13 @@ of 1.5 and every project step, and ended:
 
 `signoff run signoff/swf_1_5.toml --release` in that clone, with the lock in place, ended:
 
-    RELEASE_LINES
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 190 s
+    PASS  lvs          10 of 10 items passed, 577 s
+    PASS  drc          3 of 3 items passed, 614 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS swf_1_5: 31 passed; not applicable: rebuilt, levels, faults
 
 The release configuration (`signoff/swf_1_5.toml`) holds ports, pins, pin order and outline to
 the 1.4 layout that `make release RELEASE=1.4` builds, and keeps the goals of 1.4. The density
@@ -136,7 +142,8 @@ the flow through detailed placement with the floorplan check, equivalence of the
 with the RTL and the early sign-off, the scan shift simulation, the four-state check, stop-restart
 on the RTL at both periods, the stale-word and transmit drop tests at both periods, the failing
 cases of each check on a bad input or an older release, and the synchronizer check. It ends with a
-count of passes and failures. CI_LINE
+count of passes and failures. It took 805 s on a clean clone of commit 265d3a0 with an empty HOME
+(30 passed); the commits after it change records and documents only.
 
 The whole sign-off of the tree's release is `make signoff`. It builds the layout to its final
 filled GDS, builds release 1.4 from its release commit (the start of the frozen check), runs the
