@@ -87,7 +87,7 @@ worst slack of each interface over the three corners of the functional mode.
 | Power on the workload, goal | 46.0 mW | 35.0 mW over 53 us, typical corner | 35.4 | sign-off `power`, `goals` |
 | Stop-restart, 20 seeds on the RTL and 20 on the final netlist | no loss, forwarding within 2 us | 400 stops each, no loss; worst 614 ns at 7.5 ns, 598 ns at 6.667 ns | 616 ns at 7.5 ns | `make stop-restart` |
 | Transmit pins in a reset without `tx_clk` | at 0 within 3.4 ns | 8 of 8 seeds on the RTL and the final netlist at 7.5 and 6.667 ns | 8 of 8 at 4.0 ns | `make tx-drop` |
-| Stale word, reset skewed up to a core period | 0 pointer changes, 8 seeds on the RTL and 8 on the final netlist, at both periods | none | `make stale-word-skew` |
+| Stale word, reset skewed up to a core period | none | 0 pointer changes, 8 seeds on the RTL and 8 on the final netlist, at both periods | none | `make stale-word-skew` |
 | DRC and LVS | clean | clean on the filled GDS; with the density rules every rule passes but TM2.c | the same | sign-off `drc`, `lvs` |
 | Coverage | 90% of lines and branches | 97.2% lines, 95.6% branches | 97.0%, 95.4% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 29, 19 | sign-off `mutants` |
@@ -115,10 +115,12 @@ The layout was built and repaired at 7.5 ns, and a new layout can move these pat
   one layout to the next (`runs/layout_1_5.rst`).
 - The RTL proof against 1.4 cuts 288 registers and holds `BYTE_TIME` at 273, the host pace open and
   the host output buffer empty; the gate check, the pace and the buffer rest on simulation.
-- Sign-off's mutant check runs the bench at 7.5 ns only. Survivor 22 (`pace_step = byte_time`)
-  paces the host within the specification at 7.5 ns and is killed at 7.488 ns by
-  `bench-pace-rounding-fails`; survivors 19 (`cycle_start_seen` without reset) and 99
-  (`read_hold` of receive port 2) are not seen at the ports (`runs/testbench_1_5.rst`).
+- Sign-off's mutant check runs the bench at one period, 7.5 ns in the release configuration and
+  6.667 ns in `swf_150`. Survivor 22 (`pace_step = byte_time`) paces the host within the
+  specification at both and is killed at 7.488 ns by `bench-pace-rounding-fails`. Survivor 19
+  (`cycle_start_seen` without reset) cannot be seen at the ports, and survivor 99 (`read_hold` of
+  receive port 2) hides in the bytes that the scoreboard leaves uncompared at the end of a frame cut
+  by a port reset; no sharper test was written for it (`runs/testbench_1_5.rst`).
 - On the 1.4 layout the four-state check left `scan_out[4]` and `scan_out[5]` unknown after reset,
   not `scan_out[2]` and `scan_out[5]`; no chain of 1.5 ends on a flop fed by an SRAM, and the check
   passes on the final netlist (`runs/four_state_scan_out.rst`).
