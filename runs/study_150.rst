@@ -13,13 +13,14 @@ How the figures were made
 -------------------------
 
 The layout is the final DEF of release 1.5 (md5 322ba6a642e9ce23aeed36fe3111de3c), built by ``make signoff`` on a
-clean clone of commit d4388d8; the same DEF was built on the clean clone of d83f70e whose release run ended SIGNOFF
-PASS. In that clone we ran::
+clean clone of commit d4388d8, whose release run ended SIGNOFF PASS. In that clone we ran::
 
     signoff run signoff/swf_150.toml --only timing --out FOLDER
     make study-150 STUDY_RUN=FOLDER STUDY_OUT=FOLDER2
 
-The run passed all 8 timing checks it ran (SIGNOFF PARTIAL, since ``--only`` leaves the rest out). ``make study-150``
+The run passed all 8 timing checks it ran (SIGNOFF PARTIAL, since ``--only`` leaves the rest out). The study step of
+that ``make signoff`` ran the same two commands into its own folders, and its study output was the same line for
+line apart from the run's folder name. ``make study-150``
 reads the run's ``report.json`` and endpoint lists, and times the run's own database and slow parasitics again in
 OpenROAD for the worst paths and the bounded paths. It stops if its worst setup slack or its set of failing endpoints
 differs from the run's by more than 0.6 ps. A unit is the RTL's top-level instance that holds the endpoint. The
