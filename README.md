@@ -144,7 +144,7 @@ the flow through detailed placement with the floorplan check, equivalence of the
 with the RTL and the early sign-off, the scan shift simulation, the four-state check, stop-restart
 on the RTL at both periods, the stale-word and transmit drop tests at both periods, the failing
 cases of each check on a bad input or an older release, and the synchronizer check. It ends with a
-count of passes and failures. It took 639 s on a clean clone of commit 7c1e6f6 with an empty HOME
+count of passes and failures. It took 655 s on a clean clone of commit 7c1e6f6 with an empty HOME
 (30 passed); the commits after it change documents only.
 
 The whole sign-off of the tree's release is `make signoff`. It builds the layout to its final
