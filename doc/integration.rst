@@ -27,7 +27,11 @@ Changes in release 1.5
 
 - The outline, the signal and supply pins, their shapes and their order are those of 1.4, and the release
   configuration's frozen check holds them to the final layout of 1.4. The pin list is equal to that of 1.4 byte for
-  byte, and the abstract differs only in the antenna figures of 68 pins.
+  byte, and the abstract differs only in the antenna figures of 68 pins. Four inputs (``cfg_wdata[10]``,
+  ``[14]``, ``[18]`` and ``[22]``) now allow 33.44 um2 of chip metal, so the chip's antenna rule for the block's
+  inputs becomes 33.4 um2 in place of 33.5 um2 (see Antennas).
+- Clock insertion is 0.056 ns later on ``clk_core`` and 0.076 ns later on ``clk_cfg`` at the slow corner (see
+  Clocks and resets).
 - New register ``BYTE_TIME`` (``0x024``, reset 273). The host writes ``round(2048 / T)`` for a core period of ``T``
   ns, 307 at 150 MHz, before it enables a gate list. The gate check and the host pace follow it. A read of ``0x024``
   answered DECERR in 1.4. At 150 MHz the host also sets gate ``INTERVAL`` and ``AGE_PERIOD`` 1.125 times larger for
