@@ -22,7 +22,21 @@ FINAL := $(BUILD)/13_final.def
 flow_env = FLOW_BUILD=$(1) FLOW_DIR=flow FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_PINS=$(PINS) \
            FLOW_NETLIST=$(1)/1_synth.v FLOW_HOOKS=$(FLOW_HOOKS) FLOW_BASE=$(BASE)
 FLOW_ENV := $(call flow_env,$(BUILD))
-COMMON := flow/platform.tcl tools/tools.mk
+PERIOD_FILE := $(BASE)/core_period
+COMMON := flow/platform.tcl tools/tools.mk $(PERIOD_FILE)
+
+# CORE PERIOD
+# The core period of the layout, in ns, read by the constraints as sign-off reads them (CORE_PERIOD, whose default in
+# the constraints is 7.5 ns). Release 1.6 is built, repaired and closed at the 150 MHz grade's 6.667 ns, with clk_cfg
+# at twice that. The period is written to a file that changes only with its value, so every stage that reads the
+# constraints runs again when the period changes.
+CORE_PERIOD ?= 6.667
+export CORE_PERIOD
+
+$(PERIOD_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo $(CORE_PERIOD) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: ci signoff synth floorplan place fanout spares cts route eco gds layout clock-report clock-report-fails layout-picture early equivalence \
         check-floorplan check-floorplan-fails clean FORCE
@@ -86,7 +100,7 @@ endef
 # SYNTHESIS
 synth: $(BASE)/1_synth.v
 
-$(STAMPS)/synth.md5: $(BASE_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(STAMPS)/synth.md5: $(BASE_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(PERIOD_FILE) FORCE
 	$(stamp)
 
 $(BASE)/1_synth.v: $(STAMPS)/synth.md5
