@@ -57,6 +57,7 @@ RELEASE_COMMIT_1.1 := fb682e2
 RELEASE_COMMIT_1.2 := 6fa88db
 RELEASE_COMMIT_1.3 := c47e65b
 RELEASE_COMMIT_1.4 := 9e2e17b
+RELEASE_COMMIT_1.5 := d4388d8
 RELEASE_COMMIT ?= $(or $(RELEASE_COMMIT_$(RELEASE)),$(error no release commit is known for release $(RELEASE)))
 RELEASE_DIR := build/release-$(RELEASE_COMMIT)
 RELEASE_RUN ?= layout
