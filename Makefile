@@ -70,8 +70,10 @@ release-export:
 	  && git rev-parse $(RELEASE_COMMIT) > $(RELEASE_DIR)/.commit; }
 	@echo "$(RELEASE_DIR) holds commit $$(cat $(RELEASE_DIR)/.commit)"
 
+# The core period is taken out of the environment, where this Makefile exports it, because the constraints of 1.5
+# and earlier read it from there and would lay their release out at 6.667 ns.
 release: release-export
-	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_RUN) RELEASE=$(RELEASE) RELEASE_COMMIT=$(RELEASE_COMMIT)
+	env -u CORE_PERIOD $(MAKE) -C $(RELEASE_DIR) $(RELEASE_RUN) RELEASE=$(RELEASE) RELEASE_COMMIT=$(RELEASE_COMMIT)
 
 # SIGN-OFF
 # Rebuilds every stage, runs the sign-off command and the project's own checks, and ends with one summary line.
