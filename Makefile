@@ -10,7 +10,7 @@ BASE ?= build/flow
 BUILD ?= $(BASE)
 BASE_RTL := rtl/swf_pkg.sv $(filter-out rtl/swf_pkg.sv,$(sort $(wildcard rtl/swf_*.sv)))
 RTL ?= $(BASE_RTL)
-SIGNOFF ?= signoff/swf_1_5.toml
+SIGNOFF ?= signoff/swf_1_6.toml
 FUNC_SDC := constraints/swf_func.sdc
 SHIFT_SDC := constraints/swf_shift.sdc
 PINS := flow/swf_pins.txt
@@ -32,6 +32,15 @@ COMMON := flow/platform.tcl tools/tools.mk $(PERIOD_FILE)
 # constraints runs again when the period changes.
 CORE_PERIOD ?= 6.667
 export CORE_PERIOD
+
+# GRADES
+# Release 1.6 is signed off at both grades from the one layout, each by a configuration of its own, and hands off
+# constraints and timing models for each.
+GRADES := 150mhz 133mhz
+PERIOD_150mhz := 6.667
+PERIOD_133mhz := 7.5
+CONFIG_150mhz := swf_150
+CONFIG_133mhz := swf_1_6
 
 $(PERIOD_FILE): FORCE
 	@mkdir -p $(@D)
@@ -76,8 +85,8 @@ release: release-export
 	env -u CORE_PERIOD $(MAKE) -C $(RELEASE_DIR) $(RELEASE_RUN) RELEASE=$(RELEASE) RELEASE_COMMIT=$(RELEASE_COMMIT)
 
 # SIGN-OFF
-# Rebuilds every stage, runs the sign-off command and the project's own checks, and ends with one summary line.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# Rebuilds every stage, runs the sign-off command at both grades and the project's own checks at both periods, and
+# ends with one summary line. SIGNOFF_ARGS=--record renews the rows of each configuration in runs/signoff.csv.
 signoff:
 	scripts/signoff.sh
 

@@ -2,7 +2,7 @@
 # The arrival of the core reset at the two registers of each transmit buffer's stale-word hold, and the worst path of
 # each transmit drop to the pins, from a whole sign-off run of the layout (RESET_PATHS_RUN, default the release
 # configuration's last whole run), at the slow and fast corners. The tables are written to $(RESET_PATHS_OUT).
-RESET_PATHS_RUN ?= build/signoff/swf_1_5
+RESET_PATHS_RUN ?= build/signoff/swf_150
 RESET_PATHS_OUT ?= build/reset-paths
 RESET_PATHS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 RESET_PATHS_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist

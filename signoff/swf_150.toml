@@ -1,8 +1,9 @@
-include = ["signoff/swf_150.limits.toml", "signoff/swf_1_5_base.toml"]
-
-# The 150 MHz grade, timed on a layout built at 133.3 MHz. It is run with --only timing, and --only function for the
-# testbench, which takes its core period from the design's first clock.
+include = ["signoff/swf_150.limits.toml", "signoff/swf_1_6_base.toml"]
 design = "designs/swf_150.json"
+
+# The 150 MHz grade of release 1.6, the grade that the layout is built, repaired and closed at. It judges the same
+# final DEF and filled GDS as signoff/swf_1_6.toml. The bench takes the core period of 6.667 ns from the design
+# description, so power and IR drop at 150 MHz are this run's figures.
 
 # MODES
 # The shift mode keeps its 20 ns test clock, and takes the core period only for its bounds.
@@ -15,3 +16,34 @@ vars = { CORE_PERIOD = "6.667" }
 name = "shift"
 sdc = ["constraints/swf_shift.sdc"]
 vars = { CORE_PERIOD = "6.667" }
+
+# The 150 MHz grade drops in for 1.5 at the chip like the 133.3 MHz one, on the 1.5 layout that make release
+# RELEASE=1.5 builds.
+[frozen]
+start = "build/release-d4388d8/build/flow/13_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# GOALS
+# Power on the workload at the typical corner stays 10% below release 1.1's 51.3 mW, the goal since release 1.2, with
+# the bench at 6.667 ns. Release 1.5 drew 35.0 mW at 7.5 ns.
+[[goal]]
+figure = "power_mw"
+max = 46.0
+
+# Release 1.5 placed 37,388 cells with the 384 spares. The faster clock's repair and the duplicated selects of 1.6
+# take up to 612 more, and the count includes the spares, as the command counts them.
+[[goal]]
+figure = "placed_cells"
+max = 38000
+
+# The largest spread of any clock in both modes, a goal since release 1.3, because release 1.2 left the test clock at
+# 0.598 ns against the bound of 0.6 ns.
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.45
+
+# Sign-off extracts the layout without its fill, which took 57.6 ps from the worst setup path of 1.5 at the slow
+# corner (make fill-timing). The grade keeps 0.20 ns of setup in hand so that the fill cannot use it up.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.20

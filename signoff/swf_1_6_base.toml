@@ -1,8 +1,7 @@
-# Release 1.5 as built: what its release configuration, its density configuration and the 150 MHz study all judge.
-# Each includes this file beside the specification's limits of its grade and names its own design description, since
-# the bench takes the core period from it. The layout folder is a variable, so that a trial layout can be judged with
-# -D flow=FOLDER. The modes are set there too, because a speed grade passes the core period to the constraints, and
-# an included value cannot be set again.
+# Release 1.6 as built: one layout, closed at 6.667 ns, that both grades and the density configuration judge. Each
+# configuration includes this file beside the specification's limits of its grade, names its own design description,
+# since the bench takes the core period from it, and sets the modes with its own CORE_PERIOD. A trial layout can be
+# judged with -D flow=FOLDER.
 # clk_cfg is clk_core divided by two with rising edges aligned, and the constraints time the two as synchronous clocks.
 related_clocks = [["clk_core", "clk_cfg"]]
 
