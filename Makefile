@@ -373,14 +373,21 @@ check-floorplan-fails:
 # The views are made from the final layout as it stands, which this section never rebuilds: run make layout first.
 # A stamp of the final files' content stands in for the stage chain, so that a build folder whose stamps predate the
 # current RTL still hands off the layout that it holds (make handoff BUILD=build/route4).
+# GDS, abstract, netlist, pin list and parasitics are one set for both grades. Each grade has a folder of its own
+# with the constraints resolved at its core period and the timing models characterised under them.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff-work
 HANDOFF_CORNERS := slow typ fast
+# The grade that the layout is closed at. Its model sessions extract the parasitics that both grades read.
+EXTRACT_GRADE := 150mhz
+OTHER_GRADE := 133mhz
 HANDOFF_ENV := $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
-HANDOFF_SDC := $(HANDOFF)/swf_func.sdc $(HANDOFF)/swf_shift.sdc
-HANDOFF_VIEWS := $(HANDOFF)/swf_top.gds $(HANDOFF)/swf_top.lef $(HANDOFF)/swf_top.v $(HANDOFF)/swf_pins.txt \
-                 $(HANDOFF_SDC) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/swf_top_$(corner).lib \
-                 $(HANDOFF)/swf_top_$(corner).spef)
+HANDOFF_SHARED := $(HANDOFF)/swf_top.gds $(HANDOFF)/swf_top.lef $(HANDOFF)/swf_top.v $(HANDOFF)/swf_pins.txt \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/swf_top_$(corner).spef)
+grade_sdc = $(HANDOFF)/$(1)/swf_func.sdc $(HANDOFF)/$(1)/swf_shift.sdc
+grade_views = $(call grade_sdc,$(1)) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/swf_top_$(corner).lib)
+HANDOFF_SDC := $(foreach grade,$(GRADES),$(call grade_sdc,$(grade)))
+HANDOFF_VIEWS := $(HANDOFF_SHARED) $(foreach grade,$(GRADES),$(call grade_views,$(grade)))
 FINAL_FILES := $(BUILD)/13_final.odb $(FINAL) $(BUILD)/13_final.v $(GDS)
 CELL_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 ANTENNA_PINS := python3 scripts/antenna_pins.py --def $(FINAL) --tech $(PLATFORM)/lef/sg13g2_tech.lef
@@ -391,21 +398,24 @@ define handoff_session
 	$(1) $(HANDOFF_ENV) $(LAYOUT) $(2) > $(LOGS)/$(3).log 2>&1 || { tail -20 $(LOGS)/$(3).log; exit 1; }
 endef
 
+# Arguments: the file, and the core period that it must hold.
 define check_sdc
-SDC_FILE=$(1) SDC_NETLIST=$(HANDOFF)/swf_top.v SDC_INSTALLATION=$(SIGNOFF_INSTALLATION) $(LAYOUT) scripts/check_sdc.tcl
+SDC_FILE=$(1) SDC_CORE_PERIOD=$(2) SDC_NETLIST=$(HANDOFF)/swf_top.v SDC_INSTALLATION=$(SIGNOFF_INSTALLATION) \
+  $(LAYOUT) scripts/check_sdc.tcl
 endef
 
+# Arguments: the shared views, the grade's views, the work folder and the corner.
 define check_views
-VIEW_SIDE=block VIEW_CORNER=$(3) VIEW_DIR=$(1) VIEW_WORK=$(2) $(LAYOUT) scripts/check_views.tcl \
-  > $(2)/views_block_$(3).log 2>&1 \
-  && VIEW_SIDE=model VIEW_CORNER=$(3) VIEW_DIR=$(1) VIEW_WORK=$(2) $(LAYOUT) scripts/check_views.tcl \
-  > $(2)/views_model_$(3).log 2>&1
+VIEW_SIDE=block VIEW_CORNER=$(4) VIEW_DIR=$(1) VIEW_GRADE_DIR=$(2) VIEW_WORK=$(3) $(LAYOUT) scripts/check_views.tcl \
+  > $(3)/views_block_$(4).log 2>&1 \
+  && VIEW_SIDE=model VIEW_CORNER=$(4) VIEW_DIR=$(1) VIEW_GRADE_DIR=$(2) VIEW_WORK=$(3) $(LAYOUT) \
+  scripts/check_views.tcl > $(3)/views_model_$(4).log 2>&1
 endef
 
 .PHONY: handoff handoff-check-sdc handoff-check-views handoff-fails views-record
 
 handoff: $(HANDOFF_VIEWS) handoff-check-sdc handoff-check-views handoff-check-antenna
-	@ls $(HANDOFF)
+	@ls $(HANDOFF) $(foreach grade,$(GRADES),$(HANDOFF)/$(grade))
 
 $(HANDOFF_WORK)/final.md5: FORCE
 	@mkdir -p $(@D)
@@ -413,17 +423,23 @@ $(HANDOFF_WORK)/final.md5: FORCE
 	@md5sum $(FINAL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Constraints with every value resolved, read as the flow reads them from the final database.
-$(HANDOFF_SDC) &: $(HANDOFF_WORK)/final.md5 scripts/resolve_sdc.tcl $(MODES) $(COMMON)
-	$(call handoff_session,,scripts/resolve_sdc.tcl,handoff_constraints)
+# Constraints of one grade with every value resolved, read as the flow reads them from the final database.
+$(HANDOFF)/%/swf_func.sdc $(HANDOFF)/%/swf_shift.sdc: $(HANDOFF_WORK)/final.md5 scripts/resolve_sdc.tcl $(MODES) $(COMMON)
+	$(call handoff_session,CORE_PERIOD=$(PERIOD_$*) HANDOFF_GRADE=$*,scripts/resolve_sdc.tcl,handoff_constraints_$*)
 
-# Timing view and parasitics of one corner, in a session of its own. The slow one also writes the abstract.
-$(HANDOFF)/swf_top_%.lib $(HANDOFF)/swf_top_%.spef: $(HANDOFF)/swf_func.sdc flow/handoff.tcl $(COMMON)
-	$(call handoff_session,HANDOFF_CORNER=$*,flow/handoff.tcl,handoff_$*)
+# Timing model of one grade and corner, in a session of its own. The sessions of the layout's grade also write the
+# parasitics, and the slow one the abstract.
+$(HANDOFF)/$(EXTRACT_GRADE)/swf_top_%.lib $(HANDOFF)/swf_top_%.spef: $(HANDOFF)/$(EXTRACT_GRADE)/swf_func.sdc \
+                                                                    flow/handoff.tcl $(COMMON)
+	$(call handoff_session,HANDOFF_CORNER=$* HANDOFF_GRADE=$(EXTRACT_GRADE) HANDOFF_EXTRACT=1,flow/handoff.tcl,handoff_$(EXTRACT_GRADE)_$*)
 
-# The slow model's session writes the abstract too. Without a recipe of its own, make kept the LEF of an earlier
-# layout once the model was rewritten, so the abstract is touched here to carry the change on.
-$(HANDOFF_WORK)/swf_top_abstract.lef: $(HANDOFF)/swf_top_slow.lib
+$(HANDOFF)/$(OTHER_GRADE)/swf_top_%.lib: $(HANDOFF)/$(OTHER_GRADE)/swf_func.sdc $(HANDOFF)/swf_top_%.spef \
+                                         flow/handoff.tcl $(COMMON)
+	$(call handoff_session,HANDOFF_CORNER=$* HANDOFF_GRADE=$(OTHER_GRADE),flow/handoff.tcl,handoff_$(OTHER_GRADE)_$*)
+
+# Without a recipe of its own, make kept the LEF of an earlier layout once the model was rewritten, so the abstract is
+# touched here to carry the change on.
+$(HANDOFF_WORK)/swf_top_abstract.lef: $(HANDOFF)/$(EXTRACT_GRADE)/swf_top_slow.lib
 	@test -f $@ || { echo "$@ was not written with the slow model"; exit 1; }
 	@touch $@
 
@@ -440,61 +456,77 @@ $(HANDOFF)/swf_pins.txt: $(PINS)
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-# Each file is read alone into a fresh timer session with the netlist and must raise no message.
+# Each file is read alone into a fresh timer session with the netlist, must raise no message, and must hold its
+# grade's core period.
 handoff-check-sdc: $(HANDOFF_SDC) $(HANDOFF)/swf_top.v scripts/check_sdc.tcl
-	@for sdc in $(HANDOFF_SDC); do \
-	  $(call check_sdc,$$sdc) > $(HANDOFF_WORK)/check_$$(basename $$sdc .sdc).log 2>&1; status=$$?; \
-	  grep '^PASS\|^FAIL' $(HANDOFF_WORK)/check_$$(basename $$sdc .sdc).log; test $$status = 0 || exit 1; done
+	@for pair in $(foreach grade,$(GRADES),$(grade):$(PERIOD_$(grade))); do \
+	  grade=$${pair%%:*}; period=$${pair#*:}; \
+	  for mode in func shift; do \
+	    log=$(HANDOFF_WORK)/$$grade/check_swf_$$mode.log; mkdir -p $$(dirname $$log); \
+	    $(call check_sdc,$(HANDOFF)/$$grade/swf_$$mode.sdc,$$period) > $$log 2>&1; status=$$?; \
+	    grep '^PASS\|^FAIL' $$log | sed "s|^|$$grade: |"; test $$status = 0 || exit 1; done; done
 
 # Each timing view with the abstract in a top that holds the block alone, against the block's own timing at the
-# view's corner, one corner a session. Every corner runs before the verdict, so that the table covers all three.
+# view's corner under the same grade's constraints, one grade and corner a session. Every grade and corner runs
+# before the verdict, so that the tables cover all of them.
 handoff-check-views: $(HANDOFF_VIEWS) scripts/check_views.tcl scripts/views_table.py
-	@rm -f $(HANDOFF_WORK)/view_block_*.txt $(HANDOFF_WORK)/view_check_*.txt
-	@status=0; for corner in $(HANDOFF_CORNERS); do \
-	  $(call check_views,$(HANDOFF),$(HANDOFF_WORK),$$corner) \
-	    || { grep -h -m 10 '^FAIL' $(HANDOFF_WORK)/views_*_$$corner.log; status=1; }; done; \
-	  python3 scripts/views_table.py $(HANDOFF_WORK) $(HANDOFF_CORNERS) && test $$status = 0
+	@status=0; for grade in $(GRADES); do \
+	  work=$(HANDOFF_WORK)/$$grade; mkdir -p $$work; rm -f $$work/view_block_*.txt $$work/view_check_*.txt; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(call check_views,$(HANDOFF),$(HANDOFF)/$$grade,$$work,$$corner) \
+	      || { grep -h -m 10 '^FAIL' $$work/views_*_$$corner.log | sed "s|^|$$grade: |"; status=1; }; done; \
+	  echo "$$grade:"; python3 scripts/views_table.py $$work $(HANDOFF_CORNERS) || status=1; done; \
+	  test $$status = 0
 
 # The record of the comparison, from the table of the last hand-off in BUILD (make views-record RUN=route_12).
+GRADE ?= $(EXTRACT_GRADE)
+
 views-record: scripts/views_record.py
 	@test -n "$(RUN)" || { echo "name the layout that $(BUILD) holds: make views-record RUN=..."; exit 1; }
-	python3 scripts/views_record.py --work $(HANDOFF_WORK) --build $(BUILD) --run $(RUN) --out runs/views.rst
+	python3 scripts/views_record.py --work $(HANDOFF_WORK)/$(GRADE) --build $(BUILD) --run $(RUN) --out runs/views.rst
 
 # Bad cases: the project's own constraints, which source the sign-off procedures; a resolved copy that names a port
-# the block lacks; the antenna figures without the cells' LEF; the views with one pin taken off the abstract; the fast
-# model given as the slow one, under the slow one's library name. Each check must fail on its own fault.
+# the block lacks; each grade's constraints checked at the other grade's period; the antenna figures without the
+# cells' LEF; the views with one pin taken off the abstract; the fast model given as the slow one, under the slow
+# one's library name. Each check must fail on its own fault, and the view cases run on both grades' models.
 BAD_HANDOFF := $(HANDOFF_WORK)/bad
 
 handoff-fails: $(HANDOFF_VIEWS)
-	@rm -rf $(BAD_HANDOFF) && mkdir -p $(BAD_HANDOFF)/views
-	@sed 's/\brx0_valid\b/rx0_ready/g' $(HANDOFF)/swf_func.sdc > $(BAD_HANDOFF)/swf_func_port.sdc
-	@for case in $(FUNC_SDC):"names $(SIGNOFF_INSTALLATION)" $(BAD_HANDOFF)/swf_func_port.sdc:"port 'rx0_ready' not found"; do \
-	  sdc=$${case%%:*}; fault=$${case#*:}; \
-	  if $(call check_sdc,$$sdc) > $(BAD_HANDOFF)/check_sdc.log 2>&1; then echo "the check passed $$sdc"; exit 1; fi; \
+	@rm -rf $(BAD_HANDOFF) && mkdir -p $(BAD_HANDOFF)
+	@sed 's/\brx0_valid\b/rx0_ready/g' $(HANDOFF)/$(EXTRACT_GRADE)/swf_func.sdc > $(BAD_HANDOFF)/swf_func_port.sdc
+	@for case in $(FUNC_SDC):$(PERIOD_$(EXTRACT_GRADE)):"names $(SIGNOFF_INSTALLATION)" \
+	  $(BAD_HANDOFF)/swf_func_port.sdc:$(PERIOD_$(EXTRACT_GRADE)):"port 'rx0_ready' not found" \
+	  $(HANDOFF)/$(OTHER_GRADE)/swf_func.sdc:$(PERIOD_$(EXTRACT_GRADE)):"period: clk_core" \
+	  $(HANDOFF)/$(EXTRACT_GRADE)/swf_shift.sdc:$(PERIOD_$(OTHER_GRADE)):"period: the longest bound"; do \
+	  sdc=$${case%%:*}; rest=$${case#*:}; period=$${rest%%:*}; fault=$${rest#*:}; \
+	  if $(call check_sdc,$$sdc,$$period) > $(BAD_HANDOFF)/check_sdc.log 2>&1; then \
+	    echo "the check passed $$sdc at $$period ns"; exit 1; fi; \
 	  grep "^FAIL .*$$fault" $(BAD_HANDOFF)/check_sdc.log | head -1 | grep . \
-	    || { echo "the check of $$sdc missed: $$fault"; exit 1; }; done
+	    || { echo "the check of $$sdc at $$period ns missed: $$fault"; exit 1; }; done
 	@if $(ANTENNA_PINS) --lef $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	  --abstract $(HANDOFF_WORK)/swf_top_abstract.lef --out $(BAD_HANDOFF)/swf_top.lef \
 	  --table $(BAD_HANDOFF)/antenna_pins.txt > $(BAD_HANDOFF)/antenna.log; then \
 	  echo "the antenna figures were written without the cells' LEF"; exit 1; fi
 	@grep -m1 '^FAIL cells: sg13g2_' $(BAD_HANDOFF)/antenna.log || { echo "the antenna script missed the cells"; exit 1; }
-	@for view in $(HANDOFF_VIEWS); do ln -sf $$(readlink -f $$view) $(BAD_HANDOFF)/views/; done
-	@rm $(BAD_HANDOFF)/views/swf_top.lef
-	@sed '/^  PIN tx0_valid$$/,/^  END tx0_valid$$/d' $(HANDOFF)/swf_top.lef > $(BAD_HANDOFF)/views/swf_top.lef
-	@if $(call check_views,$(BAD_HANDOFF)/views,$(BAD_HANDOFF),slow); then \
-	  echo "the view check passed without tx0_valid"; exit 1; fi
-	@grep '^FAIL pins: tx0_valid ' $(BAD_HANDOFF)/views_model_slow.log \
-	  || { echo "the view check missed tx0_valid"; exit 1; }
-	@mkdir -p $(BAD_HANDOFF)/corner/views
-	@for view in $(HANDOFF_VIEWS); do ln -sf $$(readlink -f $$view) $(BAD_HANDOFF)/corner/views/; done
-	@rm $(BAD_HANDOFF)/corner/views/swf_top_slow.lib
-	@sed 's/^library (swf_top_fast)/library (swf_top_slow)/' $(HANDOFF)/swf_top_fast.lib \
-	  > $(BAD_HANDOFF)/corner/views/swf_top_slow.lib
-	@if $(call check_views,$(BAD_HANDOFF)/corner/views,$(BAD_HANDOFF)/corner,slow); then \
-	  echo "the view check passed the fast model as the slow one"; exit 1; fi
-	@grep -m 3 '^FAIL timing: .* over the bound' $(BAD_HANDOFF)/corner/views_model_slow.log \
-	  || { echo "the view check missed the fast model"; exit 1; }
-	@echo "every hand-off check failed on its bad case"
+	@for grade in $(GRADES); do \
+	  pin=$(BAD_HANDOFF)/$$grade/pin; corner=$(BAD_HANDOFF)/$$grade/corner; mkdir -p $$pin/views $$corner/views; \
+	  for view in $(HANDOFF_SHARED); do ln -sf $$(readlink -f $$view) $$pin/views/; ln -sf $$(readlink -f $$view) $$corner/views/; done; \
+	  rm $$pin/views/swf_top.lef; \
+	  sed '/^  PIN tx0_valid$$/,/^  END tx0_valid$$/d' $(HANDOFF)/swf_top.lef > $$pin/views/swf_top.lef; \
+	  if $(call check_views,$$pin/views,$(HANDOFF)/$$grade,$$pin,slow); then \
+	    echo "$$grade: the view check passed without tx0_valid"; exit 1; fi; \
+	  grep "^FAIL pins: tx0_valid " $$pin/views_model_slow.log | sed "s|^|$$grade: |" | grep . \
+	    || { echo "$$grade: the view check missed tx0_valid"; exit 1; }; \
+	  mkdir -p $$corner/models; \
+	  for view in $(call grade_sdc,$$grade); do ln -sf $$(readlink -f $$view) $$corner/models/; done; \
+	  for model in typ fast; do ln -sf $$(readlink -f $(HANDOFF)/$$grade/swf_top_$$model.lib) $$corner/models/; done; \
+	  sed 's/^library (swf_top_fast)/library (swf_top_slow)/' $(HANDOFF)/$$grade/swf_top_fast.lib \
+	    > $$corner/models/swf_top_slow.lib; \
+	  if $(call check_views,$$corner/views,$$corner/models,$$corner,slow); then \
+	    echo "$$grade: the view check passed the fast model as the slow one"; exit 1; fi; \
+	  grep -m 3 '^FAIL timing: .* over the bound' $$corner/views_model_slow.log | sed "s|^|$$grade: |" | grep . \
+	    || { echo "$$grade: the view check missed the fast model"; exit 1; }; done
+	@echo "every hand-off check failed on its bad case, at both grades"
 
 # SCAN SHIFT
 # Every chain of the placed netlist is flushed in shift mode in Verilator. The cell models are written from the

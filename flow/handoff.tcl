@@ -7,9 +7,12 @@ rename read_liberty {}
 rename read_liberty_held read_liberty
 
 set corner $::env(HANDOFF_CORNER)
+set grade $::env(HANDOFF_GRADE)
 set handoff $::env(HANDOFF_DIR)
-set work $::env(HANDOFF_WORK)
-file mkdir $handoff $work
+set models $handoff/$grade
+set work $::env(HANDOFF_WORK)/$grade
+set extract [expr {[info exists ::env(HANDOFF_EXTRACT)] && $::env(HANDOFF_EXTRACT)}]
+file mkdir $handoff $models $work
 
 # CORNER
 set corner_libs [dict create \
@@ -31,14 +34,14 @@ if {$loaded ne $wanted} {
 
 read_db $build/13_final.odb
 
-# The model is made from the resolved functional constraints. A driving cell there would add its delay to every input
-# arc, on top of the chip's own driver, so the inputs get an ideal edge instead.
-set source [open $handoff/swf_func.sdc]
+# The model is made from the grade's resolved functional constraints. A driving cell there would add its delay to every
+# input arc, on top of the chip's own driver, so the inputs get an ideal edge instead.
+set source [open $models/swf_func.sdc]
 set lines [split [read $source] \n]
 close $source
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if {[llength $kept] == [llength $lines]} {
-  error "$handoff/swf_func.sdc has no set_driving_cell line to take out"
+  error "$models/swf_func.sdc has no set_driving_cell line to take out"
 }
 set model_sdc $work/swf_func_$corner.sdc
 set target [open $model_sdc w]
@@ -47,13 +50,17 @@ close $target
 read_sdc $model_sdc
 source $platform/setRC.tcl
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $handoff/swf_top_$corner.spef
+# PARASITICS
+# One set for both grades, extracted in the sessions of the grade that the layout is closed at.
+if {$extract} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $handoff/swf_top_$corner.spef
+}
 read_spef $handoff/swf_top_$corner.spef
-write_timing_model -library_name swf_top_$corner $handoff/swf_top_$corner.lib
+write_timing_model -library_name swf_top_$corner $models/swf_top_$corner.lib
 
 # ABSTRACT
 # The pins' antenna figures are written into the handed-over copy afterwards.
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $work/swf_top_abstract.lef
+if {$extract && $corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_WORK)/swf_top_abstract.lef
 }

@@ -1,5 +1,5 @@
 # SETTINGS
-foreach {name key} {sdc FILE netlist NETLIST installation INSTALLATION} {
+foreach {name key} {sdc FILE period CORE_PERIOD netlist NETLIST installation INSTALLATION} {
   if {![info exists ::env(SDC_$key)]} {
     puts "FAIL settings: SDC_$key is not set"
     exit 1
@@ -57,4 +57,36 @@ if {![llength $clocks]} {
   puts "FAIL read: $sdc defines no clock"
   exit 1
 }
-puts "PASS [file tail $sdc]: read alone with the netlist, clocks [join [lsort $clocks] {, }]"
+
+# PERIOD
+# Each grade's files hold its core period: the period of clk_core where the mode has it, and in both modes the longest
+# bound of set_max_delay, which is one core period.
+if {"clk_core" in $clocks} {
+  set found [get_property [get_clocks clk_core] period]
+  if {abs($found - $period) > 1e-4} {
+    puts "FAIL period: clk_core has a period of $found ns, not $period ns"
+    set failed 1
+  }
+}
+regsub -all -- {\\\n\s*} $text { } joined
+set bounds {}
+foreach line [lsearch -all -inline -regexp [split $joined \n] {^\s*set_max_delay\s}] {
+  if {![regexp {\s(\S+)\s*$} $line match bound] || ![string is double -strict $bound]} {
+    puts "FAIL period: no bound at the end of: $line"
+    exit 1
+  }
+  lappend bounds $bound
+}
+if {![llength $bounds]} {
+  puts "FAIL period: $sdc has no set_max_delay"
+  exit 1
+}
+set longest [tcl::mathfunc::max {*}$bounds]
+if {abs($longest - $period) > 1e-4} {
+  puts "FAIL period: the longest bound is $longest ns, not the core period of $period ns"
+  set failed 1
+}
+if {$failed} {
+  exit 1
+}
+puts "PASS [file tail $sdc]: read alone with the netlist, clocks [join [lsort $clocks] {, }], core period $period ns"

@@ -1,5 +1,5 @@
 # SETTINGS
-foreach {name key} {side SIDE corner CORNER handoff DIR work WORK} {
+foreach {name key} {side SIDE corner CORNER handoff DIR models GRADE_DIR work WORK} {
   if {![info exists ::env(VIEW_$key)]} {
     puts "FAIL settings: VIEW_$key is not set"
     exit 1
@@ -44,7 +44,7 @@ set interfaces {
 # out as it was for the model, and current_design too, since the model's top is another module. A bound that starts
 # at a register of the block (the transmit drop from u_reset_ctrl.tx_lost) is taken out as well, so that both sides
 # time that path by the clock crossing's bound.
-set source [open $handoff/swf_func.sdc]
+set source [open $models/swf_func.sdc]
 set text [read $source]
 close $source
 regsub -all -- {\\\n\s*} $text { } text
@@ -167,9 +167,9 @@ close $wrapper
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $handoff/swf_top.lef
-read_liberty $handoff/swf_top_$corner.lib
+read_liberty $models/swf_top_$corner.lib
 if {![llength [get_libs -quiet swf_top_$corner]]} {
-  puts "FAIL model: $handoff/swf_top_$corner.lib holds [lmap lib [get_libs *] {get_name $lib}]"
+  puts "FAIL model: $models/swf_top_$corner.lib holds [lmap lib [get_libs *] {get_name $lib}]"
   exit 1
 }
 read_verilog $work/view_top.v

@@ -1,18 +1,25 @@
 source $::env(FLOW_DIR)/platform.tcl
 
-set handoff $::env(HANDOFF_DIR)
-set work $::env(HANDOFF_WORK)
+set grade $::env(HANDOFF_GRADE)
+set handoff $::env(HANDOFF_DIR)/$grade
+set work $::env(HANDOFF_WORK)/$grade
 file mkdir $handoff $work
 
 # DESIGN
 # Both modes are read as the flow reads them, with the tree built and both corners loaded, so that the port budgets
-# keep the reference pins that the layout was timed with.
+# keep the reference pins that the layout was timed with. The constraints take the grade's core period from
+# CORE_PERIOD.
 foreach lib $fast_libs {
   read_liberty $lib
 }
 read_db $build/13_final.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/modes.tcl
+
+set core_period [get_property [get_clocks clk_core] period]
+if {abs($core_period - $::env(CORE_PERIOD)) > 1e-4} {
+  error "the $grade constraints give clk_core a period of $core_period ns, not $::env(CORE_PERIOD) ns"
+}
 
 # CONSTRAINTS
 # The written driving cell names the slow library, which a session at another corner does not have, so the library

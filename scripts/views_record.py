@@ -49,8 +49,9 @@ def worst(rows, key):
 
 def wrong_corner(work, layout_time):
     """Figures of the bad case that hands the fast model to the slow check, if it ran on this layout."""
-    table = work / "bad" / "corner" / "view_check_slow.txt"
-    log = work / "bad" / "corner" / "views_model_slow.log"
+    bad = work.parent / "bad" / work.name / "corner"
+    table = bad / "view_check_slow.txt"
+    log = bad / "views_model_slow.log"
     if not table.exists() or not log.exists() or table.stat().st_mtime < layout_time:
         return None
     settings, rows = read_check(table)
@@ -86,9 +87,10 @@ def main():
     work = arguments.work
     table = work / "views_table.txt"
     bound, corners, untimed, rows = read_table(table)
-    sums = dict(reversed(line.split()) for line in (work / "final.md5").read_text().splitlines())
+    stamp = work.parent / "final.md5"
+    sums = dict(reversed(line.split()) for line in stamp.read_text().splitlines())
     odb = next(value for key, value in sums.items() if key.endswith("13_final.odb"))
-    layout_time = (work / "final.md5").stat().st_mtime
+    layout_time = stamp.stat().st_mtime
     interfaces = list(dict.fromkeys(row["interface"] for row in rows))
     by_key = {(row["interface"], row["corner"]): row for row in rows}
     ports = sum(by_key[(interface, corners[0])]["ports"] for interface in interfaces)
