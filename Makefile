@@ -283,8 +283,9 @@ include scripts/fill.mk
 layout: $(GDS) clock-report layout-picture
 
 # CLOCK TREE REPORT
-# Skew and insertion of every tree on the extracted final layout, in both modes and at both corners, over every sink,
-# the SRAM clock pins included. The bad cases are the 1.2 release layout, whose SRAMs lead the registers by design,
+# Skew, insertion and slew of every tree on the extracted final layout, in both modes and at both corners, over every
+# sink, the SRAM clock pins included, with the SRAMs' lead over the registers and the spread of clk_core as a share of
+# each grade's period. The bad cases are the 1.2 release layout, whose SRAMs lead the registers by design,
 # which must miss the skew bound of clk_core at the slow corner, and this layout with bounds of 0.05 and 1.0 ns, which
 # no tree here meets, where the report must miss both.
 OPENROAD ?= openroad
@@ -297,6 +298,7 @@ CLOCK_BAD_DEF := build/release-$(RELEASE_COMMIT_$(CLOCK_BAD_RELEASE))/build/flow
 clock-report: $(BUILD)/13_final.odb
 	@status=0; for corner in slow fast; do \
 	  CLOCK_CORNER=$$corner CLOCK_TABLE=$(REPORTS)/clock_$$corner.txt CLOCK_MAX_SKEW=0.6 CLOCK_MAX_INSERTION=3.0 \
+	    CLOCK_PERIODS="$(foreach grade,$(GRADES),$(PERIOD_$(grade)))" \
 	    $(CLOCK_REPORT) > $(LOGS)/clock_$$corner.log 2>&1 || status=1; \
 	  grep -v '^\[' $(LOGS)/clock_$$corner.log; \
 	  CLOCK_MODE=shift CLOCK_SDC=$(SHIFT_SDC) CLOCK_DOMAINS=$(REPORTS)/clock_$$corner.domains \

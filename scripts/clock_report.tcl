@@ -92,6 +92,14 @@ foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
     puts "FAIL sinks: [get_full_name $pin] has no clock arrival"
     exit 1
   }
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew > 1e6} {
+    puts "FAIL sinks: [get_full_name $pin] has no clock slew"
+    exit 1
+  }
+  if {![info exists slowest($clock)] || $slew > $slowest($clock)} {
+    set slowest($clock) $slew
+  }
   if {$master eq $macro} {
     lappend macro_pins [list $pin $clock $arrival]
   } else {
@@ -117,10 +125,11 @@ foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
 # TABLE
 set failures 0
 set channel [open $table w]
-set header [format "%-16s %-6s %7s %9s %9s %9s  %s" domain corner sinks earliest latest skew result]
+set header [format "%-16s %-6s %7s %9s %9s %9s %9s %9s  %s" domain corner sinks earliest latest mean skew slew \
+  result]
 puts $channel $header
 puts $header
-proc row {name sinks first last} {
+proc row {name sinks first last mean slew} {
   global corner max_skew max_insertion failures channel
   set skew [expr {$last - $first}]
   set misses {}
@@ -131,7 +140,8 @@ proc row {name sinks first last} {
     lappend misses "insertion over $max_insertion"
   }
   set result [expr {[llength $misses] ? "FAIL [join $misses {, }]" : "pass"}]
-  set line [format "%-16s %-6s %7d %9.3f %9.3f %9.3f  %s" $name $corner $sinks $first $last $skew $result]
+  set line [format "%-16s %-6s %7d %9.3f %9.3f %9.3f %9.3f %9.3f  %s" $name $corner $sinks $first $last $mean $skew \
+    $slew $result]
   puts $channel $line
   puts $line
   incr failures [llength $misses]
@@ -146,19 +156,41 @@ foreach clock $clocks {
     exit 1
   }
   row [expr {$mode eq "shift" ? "test:$clock" : $clock}] $count($clock) [lindex $earliest($clock) 0] \
-    [lindex $latest($clock) 0]
+    [lindex $latest($clock) 0] [expr {$register_sum($clock) / $register_count($clock)}] $slowest($clock)
+}
+
+# Joined domains: the test clock over every sink, and the two synchronous core clocks.
+proc joined {name members} {
+  global count earliest latest register_sum register_count slowest
+  set sinks 0
+  set registers 0
+  set sum 0.0
+  foreach clock $members {
+    incr sinks $count($clock)
+    incr registers $register_count($clock)
+    set sum [expr {$sum + $register_sum($clock)}]
+  }
+  row $name $sinks [tcl::mathfunc::min {*}[lmap clock $members {lindex $earliest($clock) 0}]] \
+    [tcl::mathfunc::max {*}[lmap clock $members {lindex $latest($clock) 0}]] [expr {$sum / $registers}] \
+    [tcl::mathfunc::max {*}[lmap clock $members {set slowest($clock)}]]
 }
 if {$mode eq "shift"} {
-  set total 0
-  foreach clock $clocks {
-    incr total $count($clock)
-  }
-  row clk_test+all $total [tcl::mathfunc::min {*}[lmap clock $clocks {lindex $earliest($clock) 0}]] \
-    [tcl::mathfunc::max {*}[lmap clock $clocks {lindex $latest($clock) 0}]]
+  joined clk_test+all $clocks
 } else {
-  row clk_core+clk_cfg [expr {$count(clk_core) + $count(clk_cfg)}] \
-    [expr {min([lindex $earliest(clk_core) 0], [lindex $earliest(clk_cfg) 0])}] \
-    [expr {max([lindex $latest(clk_core) 0], [lindex $latest(clk_cfg) 0])}]
+  joined clk_core+clk_cfg {clk_core clk_cfg}
+}
+
+# SHARE OF THE PERIOD
+# The spread of clk_core over every sink against the core period of each grade, which the flow's one layout serves.
+if {$mode eq "func" && [info exists ::env(CLOCK_PERIODS)]} {
+  set spread [expr {[lindex $latest(clk_core) 0] - [lindex $earliest(clk_core) 0]}]
+  puts $channel ""
+  foreach period $::env(CLOCK_PERIODS) {
+    set line [format "clk_core spread %.3f ns at the %s corner: %.1f%% of a %s ns period" $spread $corner \
+      [expr {100.0 * $spread / $period}] $period]
+    puts $channel $line
+    puts $line
+  }
 }
 
 # SRAM TAPS
