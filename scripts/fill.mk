@@ -22,14 +22,16 @@ $(FILLED_GDS): $(BUILD)/13_final.gds $(BUILD)/13_final.def scripts/fill_gds.py
 # Sign-off extracts the DEF, which holds no fill. scripts/fill_timing.py estimates what the fill of the filled GDS
 # adds to each signal net from the extraction rules that sign-off uses, adds it to copies of a whole sign-off run's
 # SPEF files, and times each mode at each corner with and without it on that run's database and resolved constraints.
-# The run must be of the same layout (FILL_TIMING_RUN, default the release configuration's last whole run). The table
-# in runs/fill_timing.rst is generated; the script fails where its baseline differs from the run's slack by over 1 ps.
-FILL_TIMING_RUN ?= build/signoff/swf_1_5
+# Each grade is measured on the last whole run of its own configuration (FILL_TIMING_RUN_150mhz, _133mhz), so at its
+# own core period, and the run must be of the same layout. The tables in runs/fill_timing_GRADE.rst are generated; the
+# script fails where its baseline differs from the run's slack by over 1 ps.
 FILL_TIMING_DIR ?= build/fill-timing
-FILL_TIMING_OUT ?= runs/fill_timing.rst
+FILL_TIMING_RUN_150mhz ?= build/signoff/$(CONFIG_150mhz)
+FILL_TIMING_RUN_133mhz ?= build/signoff/$(CONFIG_133mhz)
+FILL_TIMING_TITLE_150mhz := Timing effect of the fill on release 1.6 at 150 MHz
+FILL_TIMING_TITLE_133mhz := Timing effect of the fill on release 1.6 at 133.3 MHz
 # How the table names the run, where its folder is not that of this checkout.
-FILL_TIMING_NAME ?= $(FILL_TIMING_RUN)
-FILL_TIMING_TITLE ?= Timing effect of the fill on release 1.5
+FILL_TIMING_NAME ?=
 FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 FILL_MODES := func shift
 FILL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -37,27 +39,31 @@ FILL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FILL_UNREAD := cfg_araddr[0] cfg_araddr[1] cfg_awaddr[0] cfg_awaddr[1] host_in_tkeep[0]
 FILL_SESSIONS := $(foreach m,$(FILL_MODES),$(foreach c,$(FILL_CORNERS),$(m)_$(c)))
 
-.PHONY: fill-timing fill-timing-fails
+.PHONY: fill-timing fill-timing-fails $(foreach grade,$(GRADES),fill-timing-$(grade))
 
-fill-timing: $(FILL_TIMING_DIR)/caps.tsv
-	@test -f $(FILL_TIMING_RUN)/report.json || { echo "no sign-off run in $(FILL_TIMING_RUN)"; exit 1; }
+fill-timing: $(foreach grade,$(GRADES),fill-timing-$(grade))
+
+$(foreach grade,$(GRADES),fill-timing-$(grade)): fill-timing-%: $(FILL_TIMING_DIR)/caps.tsv
+	@test -f $(FILL_TIMING_RUN_$*)/report.json || { echo "no sign-off run in $(FILL_TIMING_RUN_$*)"; exit 1; }
+	@mkdir -p $(FILL_TIMING_DIR)/$*
 	@for c in $(FILL_CORNERS); do \
-	  $(PYTHON_EXE) scripts/fill_timing.py spef --caps $< --spef $(FILL_TIMING_RUN)/parasitics/$$c.spef \
-	    --unread $(FILL_UNREAD) --out $(FILL_TIMING_DIR)/$$c.spef || exit 1; \
+	  $(PYTHON_EXE) scripts/fill_timing.py spef --caps $< --spef $(FILL_TIMING_RUN_$*)/parasitics/$$c.spef \
+	    --unread $(FILL_UNREAD) --out $(FILL_TIMING_DIR)/$*/$$c.spef || exit 1; \
 	done
 	@for s in $(FILL_SESSIONS); do \
 	  m=$${s%%_*}; c=$${s#*_}; \
 	  for v in base fill; do \
-	    if [ $$v = base ]; then spef=$(FILL_TIMING_RUN)/parasitics/$$c.spef; else spef=$(FILL_TIMING_DIR)/$$c.spef; fi; \
-	    FILL_RUN=$(FILL_TIMING_RUN) FILL_MODE=$$m FILL_CORNER=$$c FILL_SPEF=$$spef FILL_OUT=$(FILL_TIMING_DIR)/$${s}_$$v.txt \
-	      $(OPENROAD) -no_splash -threads 4 -exit scripts/fill_timing.tcl > $(FILL_TIMING_DIR)/$${s}_$$v.log 2>&1 \
-	      || { tail -5 $(FILL_TIMING_DIR)/$${s}_$$v.log; exit 1; }; \
-	    tail -1 $(FILL_TIMING_DIR)/$${s}_$$v.log; \
+	    if [ $$v = base ]; then spef=$(FILL_TIMING_RUN_$*)/parasitics/$$c.spef; else spef=$(FILL_TIMING_DIR)/$*/$$c.spef; fi; \
+	    FILL_RUN=$(FILL_TIMING_RUN_$*) FILL_MODE=$$m FILL_CORNER=$$c FILL_SPEF=$$spef \
+	      FILL_OUT=$(FILL_TIMING_DIR)/$*/$${s}_$$v.txt $(OPENROAD) -no_splash -threads 4 -exit scripts/fill_timing.tcl \
+	      > $(FILL_TIMING_DIR)/$*/$${s}_$$v.log 2>&1 || { tail -5 $(FILL_TIMING_DIR)/$*/$${s}_$$v.log; exit 1; }; \
+	    tail -1 $(FILL_TIMING_DIR)/$*/$${s}_$$v.log; \
 	  done; \
 	done
-	$(PYTHON_EXE) scripts/fill_timing.py table --caps $< --dir $(FILL_TIMING_DIR) --report $(FILL_TIMING_RUN)/report.json \
-	  --modes $(FILL_MODES) --corners $(FILL_CORNERS) --def-name $(FINAL) --gds-name $(FILLED_GDS) \
-	  --run-name '$(FILL_TIMING_NAME)' --title '$(FILL_TIMING_TITLE)' --out $(FILL_TIMING_OUT)
+	$(PYTHON_EXE) scripts/fill_timing.py table --caps $< --dir $(FILL_TIMING_DIR)/$* \
+	  --report $(FILL_TIMING_RUN_$*)/report.json --modes $(FILL_MODES) --corners $(FILL_CORNERS) --def-name $(FINAL) \
+	  --gds-name $(FILLED_GDS) --run-name '$(or $(FILL_TIMING_NAME),$(FILL_TIMING_RUN_$*))' \
+	  --title '$(FILL_TIMING_TITLE_$*)' --out runs/fill_timing_$*.rst
 
 $(FILL_TIMING_DIR)/caps.tsv: $(FILLED_GDS) $(BUILD)/13_final.def scripts/fill_timing.py
 	@mkdir -p $(@D)
@@ -66,7 +72,7 @@ $(FILL_TIMING_DIR)/caps.tsv: $(FILLED_GDS) $(BUILD)/13_final.def scripts/fill_ti
 	  > $(@D)/caps.log 2>&1 || { tail -5 $(@D)/caps.log; exit 1; }
 	@tail -1 $(@D)/caps.log
 
-# Bad inputs, each of which the measurement must refuse: the unfilled GDS, and a copy of the sign-off report whose
+# Bad inputs, each of which the measurement must refuse: the unfilled GDS, and a copy of the 150 MHz run's report whose
 # setup slack in the functional mode at the slow corner is moved by 2 ps. Run after make fill-timing.
 fill-timing-fails: $(FILL_TIMING_DIR)/caps.tsv
 	@mkdir -p $(FILL_TIMING_DIR)/bad
@@ -78,8 +84,8 @@ fill-timing-fails: $(FILL_TIMING_DIR)/caps.tsv
 	@$(PYTHON_EXE) -c "import json,sys; r=json.load(open(sys.argv[1])); \
 	  [i.update(text='%.5f' % (float(i['text'].split()[0]) + 0.002) + ' ns moved') for i in r['checks']['slack']['items'] \
 	   if i['name'] == 'setup/func/slow_1p08V_125C']; json.dump(r, open(sys.argv[2], 'w'))" \
-	  $(FILL_TIMING_RUN)/report.json $(FILL_TIMING_DIR)/bad/report.json
-	@if $(PYTHON_EXE) scripts/fill_timing.py table --caps $< --dir $(FILL_TIMING_DIR) --report $(FILL_TIMING_DIR)/bad/report.json \
+	  $(FILL_TIMING_RUN_150mhz)/report.json $(FILL_TIMING_DIR)/bad/report.json
+	@if $(PYTHON_EXE) scripts/fill_timing.py table --caps $< --dir $(FILL_TIMING_DIR)/150mhz --report $(FILL_TIMING_DIR)/bad/report.json \
 	  --modes $(FILL_MODES) --corners $(FILL_CORNERS) --def-name x --gds-name x --run-name x \
 	  --out $(FILL_TIMING_DIR)/bad/table.rst > $(FILL_TIMING_DIR)/bad/report.log 2>&1; then \
 	  echo "a report that differs from the sessions was taken"; exit 1; fi
