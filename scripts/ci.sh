@@ -22,7 +22,7 @@ step() {
 }
 
 # FUNCTION
-step signoff-function signoff run signoff/swf_1_5.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step signoff-function signoff run signoff/swf_1_6.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # BENCH AT BOTH GRADES
 step bench-7.5 make -f tb/bench.mk bench-short BENCH_DIR=build/ci-bench-7.5 BENCH_PERIOD_NS=7.5
@@ -38,6 +38,7 @@ step check-floorplan make check-floorplan
 step check-floorplan-fails make check-floorplan-fails
 step equivalence make equivalence
 step signoff-early make early
+step signoff-early-150 make early SIGNOFF=signoff/swf_150.toml
 
 # OWN CHECKS
 step scan-shift make scan-shift
