@@ -18,6 +18,7 @@ module swf_gate_sched
   input  gate_entry_t      entry_data,
   output gate_entry_t      entry_rdata,
   input  logic [1:0][13:0] cut_threshold,      // core cycles
+  input  logic [1:0]       cut_valid,
   input  logic [1:0]       stored_new,
   input  logic [1:0]       stored_valid,
   input  logic [1:0][13:0] stored_threshold,
@@ -134,7 +135,7 @@ module swf_gate_sched
           cut_fits[c]    <= 1'b1;
           stored_fits[c] <= 1'b1;
         end else begin
-          cut_fits[c]    <= gate_open[c] && time_left >= GATE_INTERVAL_BITS'(cut_threshold[c]);
+          cut_fits[c]    <= gate_open[c] && cut_valid[c] && time_left >= GATE_INTERVAL_BITS'(cut_threshold[c]);
           stored_fits[c] <= gate_open[c] && stored_valid[c] && !stored_new[c]
                             && time_left >= GATE_INTERVAL_BITS'(stored_threshold[c]);
         end

@@ -39,6 +39,9 @@ module swf_parser
   input  logic [3:0]   xbar_taken,
   output logic         pace,
   // verilator lint_off UNUSEDSIGNAL
+  input  logic [2:0]   tx_crowded,      // host port only, registered
+  // verilator lint_on UNUSEDSIGNAL
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [8:0]   pace_step,       // host port only, 1/256 core cycle a byte
   // verilator lint_on UNUSEDSIGNAL
   output logic         saf_mode,
@@ -131,13 +134,14 @@ module swf_parser
   logic        paced;
   logic        pace_hold;
   logic        pace_over;
+  logic        room_hold;
   logic [10:0] pace_balance;     // 1/32 cycle
   logic [10:0] pace_drained;
   logic [10:0] pace_cost;
   logic [10:0] pace_limit;
 
   assign paced        = PORT == HOST_PORT && state == STREAM && |bypass[2:0];
-  assign pace_hold    = paced && pace_over;
+  assign pace_hold    = paced && (pace_over || room_hold);
   assign pace_cost    = {2'd0, pace_step};
   assign pace_limit   = {1'd0, pace_step, 1'd0};
   assign pace_drained = pace_balance > 11'd32 ? pace_balance - 11'd32 : 11'd0;
@@ -452,6 +456,15 @@ module swf_parser
         pace_balance <= pace_drained + (word_done ? pace_cost : 11'd0);
         pace_over    <= word_done ? pace_drained + pace_cost > pace_limit : pace_drained > pace_limit;
       end
+    end
+  end
+
+  // TRANSMIT ROOM
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      room_hold <= 1'b0;
+    end else if (PORT == HOST_PORT) begin
+      room_hold <= |(bypass[2:0] & tx_crowded);
     end
   end
 

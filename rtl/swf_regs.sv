@@ -24,6 +24,7 @@ module swf_regs
   output logic [15:0]                   age_period,
   output logic [1:0][10:0]              max_frame,         // 0 best effort, 1 scheduled
   output logic [8:0]                    byte_time,         // 1/256 core cycle
+  output logic                          check_write,       // MAX_FRAME or BYTE_TIME written
   output port_config_t [3:0]            port_config,
   output logic [3:0]                    gate_enable,
   output logic [3:0][4:0]               gate_length,
@@ -193,6 +194,10 @@ module swf_regs
       end
     endcase
   end
+
+  // The gate check thresholds are worked out again after this pulse, which comes in the cycle of the write, one edge
+  // before the new value is seen.
+  assign check_write = write_start && (select_max_frame || select_byte_time) && |request_wstrb;
 
   // CONFIGURATION WRITES
   // Every clock gate of this block is also open in reset, so that a simulation that starts

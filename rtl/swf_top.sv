@@ -197,6 +197,7 @@ module swf_top (
   logic [15:0]               age_period;
   logic [1:0][10:0]          max_frame;
   logic [8:0]                byte_time;
+  logic                      check_write;
   port_config_t [3:0]        port_config;
   logic [3:0]                gate_enable;
   logic [3:0][4:0]           gate_length;
@@ -265,6 +266,7 @@ module swf_top (
     .age_period       (age_period),
     .max_frame        (max_frame),
     .byte_time        (byte_time),
+    .check_write      (check_write),
     .port_config      (port_config),
     .gate_enable      (gate_enable),
     .gate_length      (gate_length),
@@ -404,6 +406,7 @@ module swf_top (
   logic [3:0]             xbar_class;
   logic [3:0][3:0]        xbar_taken;
   logic [3:0]             pace_port;
+  logic [2:0]             tx_crowded;
   logic [3:0]             count_frames_in;
   logic [3:0]             count_errors_in;
   logic [3:0][1:0]        count_drops;
@@ -444,6 +447,7 @@ module swf_top (
       .xbar_class      (xbar_class[p]),
       .xbar_taken      (xbar_taken[p]),
       .pace            (pace_port[p]),
+      .tx_crowded      (p == 3 ? tx_crowded : 3'b000),
       .pace_step       (pace_step),
       .saf_mode        (saf_mode[p]),
       .count_frames_in (count_frames_in[p]),
@@ -486,6 +490,7 @@ module swf_top (
   logic [3:0][1:0]        stored_new;
   logic [3:0][1:0][11:0]  stored_bytes;
   logic [1:0][13:0]       cut_threshold;
+  logic [1:0]             cut_valid;
   logic [3:0][1:0]        stored_valid;
   logic [3:0][1:0][13:0]  stored_threshold;
 
@@ -495,10 +500,12 @@ module swf_top (
     .scan_en          (scan_en),
     .core_in_reset    (core_in_reset),
     .check_step       (check_step),
+    .check_write      (check_write),
     .max_frame        (max_frame),
     .stored_new       (stored_new[2:0]),
     .stored_bytes     (stored_bytes[2:0]),
     .cut_threshold    (cut_threshold),
+    .cut_valid        (cut_valid),
     .stored_valid     (stored_valid[2:0]),
     .stored_threshold (stored_threshold[2:0])
   );
@@ -521,6 +528,7 @@ module swf_top (
       .entry_data        (gate_wdata),
       .entry_rdata       (gate_rdata[p]),
       .cut_threshold     (cut_threshold),
+      .cut_valid         (cut_valid),
       .stored_new        (stored_new[p]),
       .stored_valid      (stored_valid[p]),
       .stored_threshold  (stored_threshold[p]),
@@ -650,6 +658,20 @@ module swf_top (
   end
 
   assign egress_down[3] = 1'b0;
+
+  // TRANSMIT ROOM
+  // A host frame that cuts through is paced by BYTE_TIME, which can be set faster than the line. Its parser holds the
+  // next word while a transmit buffer that it feeds holds four words or more. The flag is a register here and again
+  // in the parser, and with the four words that can still be on their way the buffer never overflows.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tx_crowded <= '0;
+    end else begin
+      for (int n = 0; n < 3; n++) begin
+        tx_crowded[n] <= tx_level[n] >= 4'd4;
+      end
+    end
+  end
   assign egress_up = ~egress_down;
 
   // TRANSMIT CLOCK STOP

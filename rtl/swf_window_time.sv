@@ -7,10 +7,12 @@ module swf_window_time
   input  logic                    scan_en,
   input  logic                    core_in_reset,
   input  logic [9:0]              check_step,         // one byte in 1/256 core cycle
+  input  logic                    check_write,        // MAX_FRAME or BYTE_TIME, one edge ahead of the value
   input  logic [1:0][10:0]        max_frame,
   input  logic [2:0][1:0]         stored_new,
   input  logic [2:0][1:0][11:0]   stored_bytes,       // frame length plus the wire allowance
   output logic [1:0][13:0]        cut_threshold,
+  output logic [1:0]              cut_valid,
   output logic [2:0][1:0]         stored_valid,
   output logic [2:0][1:0][13:0]   stored_threshold
 );
@@ -22,6 +24,7 @@ module swf_window_time
   localparam int STORED_CLIENTS = 6;
 
   logic [5:0]  waiting;          // stored clients with a new length
+  logic [1:0]  cut_waiting;      // cut-through clients with a new setting
   logic [7:0]  pending;
   logic [2:0]  last_stored;
   logic [2:0]  next_stored;
@@ -103,14 +106,27 @@ module swf_window_time
   end
 
   // RESULTS
-  // A buffer whose new length came in while its pass ran keeps its flag low for the next pass.
+  // A buffer whose new length came in while its pass ran keeps its flag low for the next pass. A write of MAX_FRAME or
+  // BYTE_TIME does the same to every threshold, so that no check is made with the old setting after it.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       waiting          <= '0;
       stored_valid     <= '0;
+      cut_waiting      <= '0;
+      cut_valid        <= '0;
     end else begin
+      for (int c = 0; c < CLASSES; c++) begin
+        if (check_write) begin
+          cut_waiting[c] <= 1'b1;
+          cut_valid[c]   <= 1'b0;
+        end else if (start && next_client == 3'(STORED_CLIENTS + c)) begin
+          cut_waiting[c] <= 1'b0;
+        end else if (finish && client == 3'(STORED_CLIENTS + c) && !cut_waiting[c]) begin
+          cut_valid[c] <= 1'b1;
+        end
+      end
       for (int k = 0; k < STORED_CLIENTS; k++) begin
-        if (stored_new[k / 2][k % 2]) begin
+        if (stored_new[k / 2][k % 2] || check_write) begin
           waiting[k]                 <= 1'b1;
           stored_valid[k / 2][k % 2] <= 1'b0;
         end else if (start && next_client == 3'(k)) begin
