@@ -155,12 +155,47 @@ The views against those of 1.3:
    * - SPEF files
      - new
 
+Speed grades
+------------
+
+Release 1.6 has two speed grades, built as one layout. The layout is placed, repaired and closed at the 150 MHz
+grade, and the same final DEF and filled GDS are signed off at both grades, each by a sign-off configuration of
+its own (``swf_150`` and ``swf_1_6``). The chip picks its grade by the clocks that it supplies and by the constraints
+and timing models that it reads. The GDS, the abstract, the netlist and the parasitics are the same for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - 150 MHz grade
+     - 133.3 MHz grade
+   * - ``clk_core``
+     - 6.667 ns
+     - 7.5 ns
+   * - ``clk_cfg``
+     - 13.334 ns
+     - 15.0 ns
+   * - ``rx_clk0`` to ``rx_clk2``, ``tx_clk``
+     - 7.999 ns
+     - 7.999 ns
+   * - ``clk_test`` (shift, on the ``clk_core`` pin)
+     - 20.0 ns
+     - 20.0 ns
+
+At both grades ``clk_cfg`` is ``clk_core`` divided by two. The chip must make both from one source, with their
+rising edges aligned at the block's pins. The line clocks, the scan shift clock and every port budget in ns are the
+same at both grades. Every bound of one core period in the constraints (the crossings, ``scan_in``, ``scan_out`` and
+the asynchronous inputs) follows the grade, so it is 6.667 ns at 150 MHz and 7.5 ns at 133.3 MHz. The transmit drop
+is 3.4 ns to the pins at both grades. The host must write ``BYTE_TIME`` for the grade's period (307 at 150 MHz)
+before it enables a gate list (interface note, section Core clock period).
+
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final layout of ``$(BUILD)`` (``build/flow`` unless ``BUILD`` is given)
-and puts them in ``$(BUILD)/handoff``. It reads the final database as it stands and never rebuilds the layout, so
-``make layout`` comes first. Nothing under ``build/`` is committed.
+and puts them in ``$(BUILD)/handoff``, with a folder for each grade (``150mhz`` and ``133mhz``). It reads the final
+database as it stands and never rebuilds the layout, so ``make layout`` comes first. Nothing under ``build/`` is
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -172,40 +207,51 @@ and puts them in ``$(BUILD)/handoff``. It reads the final database as it stands 
        ``swf_top`` itself
    * - ``swf_top.lef``
      - abstract with the pins, their antenna areas and an obstruction over the whole die on Metal1 to TopMetal1
-   * - ``swf_top_slow.lib``, ``swf_top_typ.lib``, ``swf_top_fast.lib``
-     - timing models of the functional mode at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C
    * - ``swf_top.v``
      - the routed netlist with scan chains, clock gates and trees, repair buffers and spare cells, without filler
        cells
    * - ``swf_top_slow.spef``, ``swf_top_typ.spef``, ``swf_top_fast.spef``
-     - parasitics of the routed layout, one file for each model
-   * - ``swf_func.sdc``, ``swf_shift.sdc``
-     - the block's constraints of the functional and the shift mode, with every value resolved
+     - parasitics of the routed layout, one file for each corner, for both grades
    * - ``swf_pins.txt``
      - the pin order that the pin script placed
+   * - ``150mhz/swf_func.sdc``, ``150mhz/swf_shift.sdc``
+     - the block's constraints of the functional and the shift mode at the 150 MHz grade, with every value resolved
+   * - ``150mhz/swf_top_slow.lib``, ``150mhz/swf_top_typ.lib``, ``150mhz/swf_top_fast.lib``
+     - timing models of the functional mode at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C,
+       characterised under the 150 MHz constraints
+   * - ``133mhz/swf_func.sdc``, ``133mhz/swf_shift.sdc``
+     - the same constraints at the 133.3 MHz grade
+   * - ``133mhz/swf_top_slow.lib``, ``133mhz/swf_top_typ.lib``, ``133mhz/swf_top_fast.lib``
+     - the same models, characterised under the 133.3 MHz constraints
 
-Each timing model is written in a session of its own that holds only the libraries of its corner. With several
-corners loaded, the fast model would take the slow corner's clock-to-output and hide hold misses at the top.
+Each timing model is written in a session of its own that holds only the libraries of its corner and the
+constraints of its grade. With several corners loaded, the fast model would take the slow corner's clock-to-output
+and hide hold misses at the top. The sessions of the 150 MHz grade extract the parasitics, and those of the
+133.3 MHz grade read the same files.
 
-The same command runs three checks and stops if one fails:
+The same command runs three checks on the files of both grades and stops if one fails:
 
 - Each SDC file is read alone, with the netlist, into a fresh timer session. It must name no file of the sign-off
-  installation, source nothing, and raise no warning.
+  installation, source nothing, and raise no warning. It must also hold its grade's core period, as the period of
+  ``clk_core`` where the mode has that clock and as its longest ``set_max_delay``.
 - The abstract, the slow model and the netlist must name the same 285 signal pins.
-- Each of the three models is placed alone in a small top, under the block's own port constraints, and its
-  boundary timing is compared with the block's netlist and parasitics at the model's corner, one session a corner
+- Each of the six models is placed alone in a small top, under its grade's port constraints, and its boundary
+  timing is compared with the block's netlist and parasitics at the model's corner, one session a grade and corner
   (see Timing model).
 
-``make handoff-fails`` feeds each check a bad input (the project's own SDC, which sources the sign-off procedures,
-an SDC that names a missing port, the antenna areas without the cells' LEF, an abstract without ``tx0_valid``, and
-the fast model given as the slow one) and passes only if every check fails on its fault.
+``make handoff-fails`` feeds each check a bad input and passes only if every check fails on its fault. The bad inputs
+are the project's own SDC, which sources the sign-off procedures, an SDC that names a missing port, the 133.3 MHz
+functional file checked as the 150 MHz one and the 150 MHz shift file checked as the 133.3 MHz one, the antenna areas
+without the cells' LEF, and at each grade an abstract without ``tx0_valid`` and the fast model given as the slow
+one.
 
 Constraints
 -----------
 
-The two SDC files are for timing the block's netlist with its parasitics, for example in a flat run of the chip.
-They were written from the final database after both modes had been read as the flow reads them, with the clock
-trees built and the clocks propagated, so they hold numbers only.
+The SDC files are for timing the block's netlist with its parasitics, for example in a flat run of the chip. They
+were written from the final database after both modes had been read as the flow reads them at the grade's core
+period, with the clock trees built and the clocks propagated, so they hold numbers only. The two grades' files
+differ only in the periods of ``clk_core`` and ``clk_cfg`` and in the bounds of one core period.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +262,8 @@ trees built and the clocks propagated, so they hold numbers only.
      - Port budgets
    * - ``swf_func.sdc``
      - functional, ``scan_mode`` and ``scan_en`` at 0 by case analysis
-     - ``clk_core`` 7.5 ns, ``clk_cfg`` 15.0 ns, ``rx_clk0`` to ``rx_clk2`` and ``tx_clk`` 7.999 ns
+     - ``clk_core`` 6.667 or 7.5 ns, ``clk_cfg`` 13.334 or 15.0 ns, ``rx_clk0`` to ``rx_clk2`` and ``tx_clk``
+       7.999 ns
      - line 3.2 ns, host 3.4 ns, AXI4-Lite 7.5 ns
    * - ``swf_shift.sdc``
      - scan shift, ``scan_mode`` and ``scan_en`` at 1
@@ -445,9 +492,15 @@ the resets on, with the inputs held at known values.
 Timing model
 ------------
 
-Each model is one cell, ``swf_top``, written from the routed netlist and its parasitics under ``swf_func.sdc``
-without the driving cell, so its input arcs start from an ideal edge and the chip times its own driver and wire. The
-SRAM views at the fast corner are characterized at -55 C, the cells at -40 C.
+Each model is one cell, ``swf_top``, written from the routed netlist and its parasitics under its grade's
+``swf_func.sdc`` without the driving cell, so its input arcs start from an ideal edge and the chip times its own
+driver and wire. The SRAM views at the fast corner are characterized at -55 C, the cells at -40 C.
+
+No arc of the models depends on the core period. On the layout of the 1.6 sign-off run the two grades' models of
+each corner hold the same pins, arcs, kinds and related pins, and their values differ by 0.01 ps at most, the last
+digit written, and the view check gave the same differences at both grades (run record "Hand-off at both speed
+grades"). The chip must still take the models and the constraints of one grade together, because the constraints
+carry the periods and the bounds.
 
 Each model was checked in a top that holds the block alone, against the block's netlist and parasitics at the same
 corner, at all 277 budgeted ports, for setup and hold and for a rising and a falling edge apart. Every difference
@@ -478,10 +531,10 @@ did not have. A combinational arc from ``rst_core_n`` carries the drop from the 
 reaches at most 2.26 ns at 23.4 fF of load (``tx2_data[4]``). A clock arc from ``clk_core`` carries the drop from
 ``tx_lost`` and holds that register's clock insertion. The 3.4 ns bound of the lost decision counts from the clock
 pin of ``tx_lost``, a register inside the block, and the model cannot carry it. With the model and the block's
-constraints that path falls under the 7.5 ns bound of the crossing from ``clk_core`` to ``tx_clk``, and the view
-check leaves the drop bound from ``tx_lost`` out on both sides for this reason. The chip should bound both drop arcs
-to the transmit pins, or treat them as asynchronous to ``tx_clk``, since the MAC may sample either value at a
-``tx_clk`` edge that falls within the bound.
+constraints that path falls under the bound of one core period on the crossing from ``clk_core`` to ``tx_clk``, and
+the view check leaves the drop bound from ``tx_lost`` out on both sides for this reason. The chip should bound both
+drop arcs to the transmit pins, or treat them as asynchronous to ``tx_clk``, since the MAC may sample either value
+at a ``tx_clk`` edge that falls within the bound.
 
 Known limits:
 
@@ -490,8 +543,8 @@ Known limits:
 - Path exceptions that end inside the block (the bounds and false paths on its clock crossings) are left out.
   The bounds of ``set_max_delay -ignore_clock_latency`` on ``scan_in``, ``scan_out``, the resets and
   ``cycle_start`` are modeled against the clock pin, and the view check compares the arcs there with the clock
-  insertion counted on both sides. For these pins the chip must keep the wire within the bound of the SDC (7.5 ns
-  from the pin to the first stage), not the model's arc.
+  insertion counted on both sides. For these pins the chip must keep the wire within the bound of the SDC (one core
+  period of the grade from the pin to the first stage), not the model's arc.
 - There is no model of the shift mode. Shift timing across the boundary is checked on the netlist with
   ``swf_shift.sdc``.
 - The platform's extraction rules hold one RC set, so the three SPEF files differ only in the last digit of a few
@@ -560,8 +613,8 @@ Open items
   against 1.4" and "Testbench for the core period of release 1.5").
 - The fill's effect on timing is an estimate on the 1.5 layout from the extraction rules' tables with the fill
   grounded, not an extraction of the filled layout. Via landing pads and cell pins are left out of it.
-- The block is signed off at 133.3 MHz only. At 150 MHz the same layout was timed as a study (run record "Timing
-  study at 150 MHz"), and its timing models and sign-off at that grade are for a later release.
+- Release 1.5 was signed off at 133.3 MHz only, with 150 MHz timed on its layout as a study (run record "Timing
+  study at 150 MHz"). Release 1.6 hands off constraints and timing models at both grades (see Speed grades).
 - Sign-off's design rule check treats the SRAMs as black boxes.
 - The chip's antenna check must use the areas in the abstract, or a deck that does not count a driver joined above
   the block's pin.

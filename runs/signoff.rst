@@ -1,6 +1,47 @@
 Whole sign-off on the routed layout
 ===================================
 
+Release 1.6, both grades
+------------------------
+
+``SIGNOFF_ARGS=--record make signoff`` in the flow branch at 6088d72, which holds main's RTL of 74caf91, ran the two
+release configurations of 1.6 (``swf_150`` and ``swf_1_6``) and the density configuration on one layout (final DEF
+md5 ``9f0c1700b3afb331daf8a322783c38d7``, filled GDS md5 ``d52f993e73100d5d30ab0195a8918426``), every project step at
+6.667 and 7.5 ns, and the hand-off at both grades. It did not pass::
+
+    make signoff: 13 passed, 4 failed, 1 open (failed: swf_150 swf_1_6 rtl-proof-1.4 handoff) (open: swf_1_6_density)
+    swf_150: SIGNOFF FAIL swf_150 (not signed off): 29 passed; failed: goals; not applicable: rebuilt, levels, faults, record
+    swf_1_6: SIGNOFF FAIL swf_1_6 (not signed off): 29 passed; failed: goals; not applicable: rebuilt, levels, faults, record
+    swf_1_6_density: SIGNOFF OPEN swf_1_6_density (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+Both release configurations failed on one goal alone, ``fail placed_cells: 38036 (at most 38000)``. Their other
+goals passed:
+
+==========================  ================  ================  ==========
+Figure                      ``swf_150``       ``swf_1_6``       Goal
+==========================  ================  ================  ==========
+Period (ns)                 6.667             7.5
+Setup slack (ns)            0.314             0.610             0.20 at 150 MHz
+Hold slack (ns)             0.074             0.074
+Power on the workload (mW)  38.5              34.8              46.0
+IR drop (%)                 0.070             0.062             3
+Clock skew (ns)             0.449             0.449             0.45
+Placed cells                38,036            38,036            38,000
+==========================  ================  ================  ==========
+
+The RTL proof against 1.4 ended inconclusive on unmatched registers, since the RTL of 74caf91 adds registers outside
+the cut list of 1.5. The hand-off failed its view check on three setup differences of up to 5.7 ps at
+``cfg_awaddr[4]`` and ``[6]`` against a bound of 5 ps, at both grades (run record "Hand-off at both speed grades").
+The density configuration's one open item is TM2.c. The fill takes setup at the slow corner from 0.314 to 0.140 ns
+at 6.667 ns and from 0.610 to 0.492 ns at 7.5 ns (``runs/fill_timing_150mhz.rst``, ``runs/fill_timing_133mhz.rst``).
+
+Its steps: layout 6 s (built before), release 1.5 158 s, ``swf_150`` 1,932 s, ``swf_1_6`` 2,005 s, density
+configuration 1,160 s, scan shift 37 s, four-state check 3 s, clock report 163 s, synchronizer check 6 s, RTL proof
+172 s, stop-restart 140 and 17 s, stale-word tests 99 and 118 s, transmit drop tests 33 and 49 s (6.667 and 7.5 ns),
+hand-off 61 s and its bad cases 4 s, 103 minutes in all, with four cores a sign-off run. Release 1.5 came out of
+``make release RELEASE=1.5`` with the md5 sums of its sign-off (final DEF ``322ba6a6...``, filled GDS
+``74124294...``).
+
 Release 1.5
 -----------
 
