@@ -33,7 +33,8 @@ The RTL proof against 1.4 ended inconclusive on unmatched registers, since the R
 the cut list of 1.5. The hand-off failed its view check on three setup differences of up to 5.7 ps at
 ``cfg_awaddr[4]`` and ``[6]`` against a bound of 5 ps, at both grades (run record "Hand-off at both speed grades").
 The density configuration's one open item is TM2.c. The fill takes setup at the slow corner from 0.314 to 0.140 ns
-at 6.667 ns and from 0.610 to 0.492 ns at 7.5 ns (``runs/fill_timing_150mhz.rst``, ``runs/fill_timing_133mhz.rst``).
+at 6.667 ns and from 0.610 to 0.492 ns at 7.5 ns (run records "Timing effect of the fill on release 1.6 at
+150 MHz" and "at 133.3 MHz").
 
 Its steps: layout 6 s (built before), release 1.5 158 s, ``swf_150`` 1,932 s, ``swf_1_6`` 2,005 s, density
 configuration 1,160 s, scan shift 37 s, four-state check 3 s, clock report 163 s, synchronizer check 6 s, RTL proof
