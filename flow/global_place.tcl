@@ -131,6 +131,23 @@ foreach blockage $channels {
   odb::dbBlockage_destroy $blockage
 }
 
+# CROSSBAR OUTPUT REGISTERS
+# Placement puts each crossbar output register between its word multiplexer and the egress that reads it, so the wire
+# from the multiplexer (up to 390 um at 6.667 ns) lands in the cycle that the ingress buffers, the parsers and the grant
+# already fill. The register's next cycle, to the egress input stage, has about 4 ns to spare. Each register is
+# therefore moved onto the cell that drives its D pin, found here from the placement, and legalized from there.
+# A region per output held them no better: the four outputs' multiplexers share the centre, and with overlapping
+# regions the legalizer left one output's 73 registers unplaced (DPL-0036).
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_crossbar\.out_(word|target|valid|ingress)\\?\[} [$inst getName]]} continue
+  set net [[$inst findITerm D] getNet]
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  $inst setLocation {*}[[$driver getInst] getLocation]
+  incr moved
+}
+puts "$moved crossbar output registers moved onto their multiplexers"
+
 # TIE CELLS AT THE REGISTERS
 # The registers without a reset hold RESET_B high from the one tie cell that synthesis left, and timing-driven
 # placement hangs those 4,070 pins on a tree of inverters, which repair then grows to about 700 cells across the core.
