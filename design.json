@@ -9,6 +9,7 @@
     "rtl/swf_clock_mux.sv",
     "rtl/swf_cross_fifo.sv",
     "rtl/swf_crossbar.sv",
+    "rtl/swf_crossbar_slice.sv",
     "rtl/swf_egress.sv",
     "rtl/swf_gate_sched.sv",
     "rtl/swf_host_rx.sv",

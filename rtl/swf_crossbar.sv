@@ -43,12 +43,15 @@ module swf_crossbar
   endfunction
 
   // OUTPUTS
-  // The lookup never returns a frame to its ingress port, so input d is left off output d.
+  // The lookup never returns a frame to its ingress port, so input d is left off output d. Each slice of the word has
+  // its own copy of the grant, kept apart in synthesis, so that no select tree spans the 70 multiplexers of an output.
+  localparam int SLICES      = 4;
+  localparam int SLICE_WIDTH = 18;   // the last slice holds the remaining 16 bits
+
   for (genvar d = 0; d < PORTS; d++) begin : g_output
     logic [3:0] request;
     logic [3:0] grant;
     logic [1:0] last;
-    word_t      selected_word;
     target_t    selected_target;
 
     always_comb begin
@@ -64,14 +67,39 @@ module swf_crossbar
     end
 
     always_comb begin
-      selected_word   = '0;
       selected_target = TARGET_BYPASS;
       for (int i = 0; i < PORTS; i++) begin
-        if (grant[i]) begin
-          selected_word = selected_word | xbar_word[i];
-          if (!xbar_bypass[i][d]) begin
-            selected_target = xbar_class[i] ? TARGET_BUFFER1 : TARGET_BUFFER0;
-          end
+        if (grant[i] && !xbar_bypass[i][d]) begin
+          selected_target = xbar_class[i] ? TARGET_BUFFER1 : TARGET_BUFFER0;
+        end
+      end
+    end
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      localparam int LOW   = s * SLICE_WIDTH;
+      localparam int WIDTH = (s == SLICES - 1) ? $bits(word_t) - LOW : SLICE_WIDTH;
+
+      logic [PORTS-1:0][WIDTH-1:0] slice_in;
+      logic [WIDTH-1:0]            slice_out;
+
+      for (genvar i = 0; i < PORTS; i++) begin : g_input
+        assign slice_in[i] = xbar_word[i][LOW +: WIDTH];
+      end
+
+      swf_crossbar_slice #(
+        .WIDTH (WIDTH)
+      ) u_slice (
+        .request  (request),
+        .last     (last),
+        .words    (slice_in),
+        .selected (slice_out)
+      );
+
+      always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          out_word[d][LOW +: WIDTH] <= '0;
+        end else begin
+          out_word[d][LOW +: WIDTH] <= slice_out;
         end
       end
     end
@@ -80,12 +108,10 @@ module swf_crossbar
       if (!core_rst_n) begin
         last           <= 2'(d);
         out_valid[d]   <= 1'b0;
-        out_word[d]    <= '0;
         out_target[d]  <= TARGET_BYPASS;
         out_ingress[d] <= '0;
       end else begin
         out_valid[d]   <= |request;
-        out_word[d]    <= selected_word;
         out_target[d]  <= selected_target;
         out_ingress[d] <= encode(grant);
         if (|request) begin
