@@ -595,3 +595,4 @@ grade-design:
 check-grade-design:
 	@jq --indent 2 $(GRADE_JQ) design.json | diff - $(GRADE_DESIGN) \
 	  && echo "$(GRADE_DESIGN) is design.json at 150 MHz"
+include scripts/path_families.mk
