@@ -183,7 +183,8 @@ Host in
    FCS error. The host must keep ``host_in_tvalid`` high from the first transfer of a frame up
    to ``tlast``. A frame that breaks this rule is counted (``RULE_BREAKS`` of port 3), and a
    line port that runs dry while sending it stomps it. While a host frame cuts through to a line
-   port, ``host_in_tready`` paces it a little faster than the line (section Core clock period).
+   port, ``host_in_tready`` paces it a little faster than the line, and falls while that port's
+   transmit buffer is nearly full (section Core clock period).
 
 Host out
    The same format. ``host_out_tuser`` with ``host_out_tlast`` stomps a frame. The block may
@@ -336,14 +337,45 @@ holds:
   ``8 * (BYTE_TIME - 1) / 256`` cycles, after three words at the start. A byte is then never
   slower than ``7.9992 ns``, a byte at ``tx_clk`` + 100 ppm, so the line never runs dry. It is
   faster than a byte at ``tx_clk`` - 100 ppm by at most 0.56%, which over the largest frame
-  (2,048 bytes) is 12 bytes, less than two words. The three start words and these two fit in
-  the eight-word transmit buffer with a word to spare. At the reset value this pace is exactly
+  (2,048 bytes) is 12 bytes, less than two words. At the reset value this pace is exactly
   two words in 17 cycles, that of release 1.4.
+- The transmit buffer never loses a word of a host frame, whatever ``BYTE_TIME`` holds. While a
+  host frame cuts through to a line port whose transmit buffer holds four words or more, the
+  host parser holds the frame's next word. The host receive buffer then fills and
+  ``host_in_tready`` falls until the buffer has drained below four words. With the flag
+  registered twice and at most four words on their way, the buffer holds at most eight, its
+  depth. The frame leaves whole and at line rate, and the hold reaches the host only through
+  ``host_in_tready``. We chose the hold over stomping and counting the frame, because a
+  setting that is too fast then costs the host some pace and never a frame. The hold also acts at
+  the setting for the period, in long host frames, since the three start words and the 0.56%
+  above can bring the buffer to four words. The buffer still holds three words when the hold
+  ends, so the line never runs dry.
 
-A write to ``BYTE_TIME`` applies to cut-through checks from 64 core cycles after it reaches the
-core, to stored frames whose last word is written after it, and to the host pace from the next
-transfer. A frame in flight is not affected. The host should write it while the gate lists are
-disabled, since a list that runs across the write sees a few checks made with either setting.
+A write to ``BYTE_TIME`` or ``MAX_FRAME`` stops the gate checks of every line egress whose list
+is enabled until the thresholds have been worked out again with the new value: cut-through
+checks pass again within 64 core cycles of the write reaching the core, and a stored frame's
+check within 157. A frame that comes in meanwhile is handled as one for which the window is too
+short, so no check is ever made with the old value. A write to ``BYTE_TIME`` applies to the host
+pace from the next transfer. A frame in flight is not affected.
+
+Host sequence after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every release of ``rst_core_n`` sets ``BYTE_TIME`` back to 273, the value for 7.5 ns, and disables
+every gate list. At any other period the host then writes, in this order:
+
+1. ``BYTE_TIME`` for the period (307 at 6.667 ns, 293 at 7.0 ns), and ``MAX_FRAME`` if it differs
+   from 1,522;
+2. ``AGE_PERIOD``, the gate list entries with their ``INTERVAL`` in cycles of the period, and
+   ``GATE_CONTROL.LENGTH``;
+3. ``GATE_CONTROL.ENABLE``, which may follow the last write directly, since the block holds its
+   checks until the new thresholds are ready.
+
+Frames may arrive throughout. Until step 1, at 6.667 ns, a host frame that cuts through is held
+to the line's pace by the transmit buffer and leaves whole, and the gate checks count a byte as
+7.14 ns where the wire takes 8.0 ns, so a frame granted near the end of a window can overrun it
+by up to 11% of its length. A frame is only checked against a window once a list is enabled,
+so step 3 after step 1 leaves no check made with 273.
 
 Pipeline bounds
 ~~~~~~~~~~~~~~~
@@ -721,9 +753,9 @@ Where requests meet
    * - ``PORT_CONFIG`` write during traffic
      - applies to frames whose header is parsed after the write
    * - ``MAX_FRAME`` or ``BYTE_TIME`` write during traffic
-     - applies to gate checks made from 64 core cycles after the write reaches the core, to
-       stored frames whose last word is written after it and, for ``BYTE_TIME``, to the host
-       pace from the next transfer. Checks in between may use either setting
+     - no gate check of an enabled list passes until the thresholds are worked out again with
+       the new value, within 64 core cycles for cut-through and 157 for stored frames.
+       ``BYTE_TIME`` applies to the host pace from the next transfer
    * - Read and write requests waiting on the control port together
      - the write is served first
    * - ``TX_STOP`` cleared before ``TX_STOPPED`` is set
