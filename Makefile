@@ -569,6 +569,7 @@ clean:
 	rm -rf $(BUILD)
 include tests/sync_stages.mk
 include tools/mutants.mk
+include tools/overrun.mk
 include tools/rtl_proof.mk
 include scripts/records.mk
 include tests/scan_spare.mk

@@ -69,7 +69,9 @@ module gate_rewrite_tb;
   // open to its class, and with at least F(b + 42) + 11 cycles of that window left at the point
   // where it could first have been granted: byte 15 for a frame that cut through, its last byte
   // in for a stored one. F takes the new setting, and b is MAX_FRAME for a cut-through frame and
-  // the frame's own length for a stored one.
+  // the frame's own length for a stored one. A last frame of each case reaches its byte 15 40
+  // cycles into entry 2 of the running list and must cut through, so that a design that never
+  // grants cannot pass.
   localparam int RESTART_BOUND = 9;
 
   realtime write_to_answer [string];   // from the write's start, per case, from a probe
@@ -77,7 +79,7 @@ module gate_rewrite_tb;
   int      cut_frames;
   int      stored_frames;
 
-  task automatic trial(string what, string how, int shift, int offset, bit probe = 1'b0);
+  task automatic trial(string what, string how, int shift, int offset, bit probe = 1'b0, bit settled = 1'b0);
     logic [7:0] data [];
     string      name;
     realtime    writes_start;
@@ -98,7 +100,8 @@ module gate_rewrite_tb;
     bit         cut;
     string      problem;
 
-    name = $sformatf("%s %s, shift %0d, byte 15 at %0d", what, how, shift, offset);
+    name = settled ? $sformatf("%s %s, byte 15 at %0d in entry 2", what, how, offset)
+                   : $sformatf("%s %s, shift %0d, byte 15 at %0d", what, how, shift, offset);
     core_reset(shift % 2);
     place_station(EGRESS);
     reg_write(REG_SAF_LIMIT, 32'd0);
@@ -145,6 +148,8 @@ module gate_rewrite_tb;
       end
       if (!probe) begin
         frame_due = writes_start + write_to_answer[{what, how}] + offset * core_period - 15 * RX_PERIOD;
+        if (settled)
+          frame_due = list_latest + (interval[0] + interval[1] + offset) * core_period - 15 * RX_PERIOD;
         if (frame_due > $realtime)
           #(frame_due - $realtime);
         rx_send(SOURCE, data);
@@ -184,6 +189,8 @@ module gate_rewrite_tb;
     reference = cut ? rx_byte_15[SOURCE] : rx_last_byte[SOURCE];
     entry = entry_at(sent[EGRESS][$].first, opens, closes);
     left = int'($floor((closes - reference) / core_period));
+    if (settled && !cut)
+      fail($sformatf("%s: the frame was stored, with the window and the thresholds long settled", name));
     if (cut)
       cut_frames++;
     else
@@ -224,6 +231,7 @@ module gate_rewrite_tb;
       trial(cases[k], "running", 0, 0, 1'b1);
       for (int shift = 0; shift < 24; shift++)
         trial(cases[k], "running", shift, 0);
+      trial(cases[k], "running", 0, 40, 1'b0, 1'b1);
     end
 
     if (failures > 0)
