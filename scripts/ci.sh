@@ -32,6 +32,13 @@ step bench-1.4-fails make -f tb/bench.mk bench-1.4-fails BENCH_DIR=build/ci-benc
 step pace-rounding make -f tb/bench.mk bench-pace-rounding BENCH_DIR=build/ci-bench-pace
 step pace-rounding-fails make -f tb/bench.mk bench-pace-rounding-fails BENCH_DIR=build/ci-bench-pace
 
+# HOST OVERRUN AND GATE REWRITE
+step host-overrun make host-overrun
+step host-overrun-smallest make host-overrun-smallest
+step host-overrun-fails make host-overrun-fails
+step gate-rewrite make gate-rewrite
+step gate-rewrite-fails make gate-rewrite-fails
+
 # FLOW THROUGH PLACEMENT
 step place make place
 step check-floorplan make check-floorplan
