@@ -58,6 +58,22 @@ module gate_rewrite_tb;
         rx_last_byte[n] = $realtime;
   end
 
+`ifdef LANDING
+  // LANDING
+  // The design's own view: the edge at which the written value lands in its register, and the
+  // edge at which the arbiter's answer to the frame's request is registered. Every frame decided
+  // after the landing edge is judged, byte 15 before the write's answer included.
+  realtime landed;
+  realtime decided;
+
+  always @(dut.byte_time or dut.max_frame)
+    landed = $realtime;
+
+  always @(posedge clk_core)
+    if (dut.g_parser[SOURCE].u_parser.response_valid === 1'b1)
+      decided = $realtime - core_period;
+`endif
+
   // TRIAL
   // From a core reset, a 1,522-byte frame from port 0 to port 1 reaches its byte 15 a chosen
   // number of core cycles after the answer to a write of BYTE_TIME = 307 (or of MAX_FRAME = 1,522
@@ -69,17 +85,19 @@ module gate_rewrite_tb;
   // open to its class, and with at least F(b + 42) + 11 cycles of that window left at the point
   // where it could first have been granted: byte 15 for a frame that cut through, its last byte
   // in for a stored one. F takes the new setting, and b is MAX_FRAME for a cut-through frame and
-  // the frame's own length for a stored one. A last frame of each case reaches its byte 15 40
-  // cycles into entry 2 of the running list and must cut through, so that a design that never
-  // grants cannot pass.
+  // the frame's own length for a stored one. In a last trial of each case the write is answered
+  // 20 cycles into entry 2 of the running list and byte 15 comes 64 cycles after that, so the
+  // check falls after the bound within which checks must pass again, and the frame must cut
+  // through. A design that holds its checks too long, or never grants, cannot pass.
   localparam int RESTART_BOUND = 9;
 
   realtime write_to_answer [string];   // from the write's start, per case, from a probe
   int      trials;
+  int      unjudged;
   int      cut_frames;
   int      stored_frames;
 
-  task automatic trial(string what, string how, int shift, int offset, bit probe = 1'b0, bit settled = 1'b0);
+  task automatic trial(string what, string how, int shift, int offset, bit probe = 1'b0, bit recovered = 1'b0);
     logic [7:0] data [];
     string      name;
     realtime    writes_start;
@@ -92,6 +110,8 @@ module gate_rewrite_tb;
     realtime    reference;
     realtime    offset_from;
     int         entry;
+    int         waits;
+    bit         judged;
     int         threshold;
     int         left;
     int         sent_before;
@@ -100,7 +120,7 @@ module gate_rewrite_tb;
     bit         cut;
     string      problem;
 
-    name = settled ? $sformatf("%s %s, byte 15 at %0d in entry 2", what, how, offset)
+    name = recovered ? $sformatf("%s %s in entry 2, byte 15 at %0d", what, how, offset)
                    : $sformatf("%s %s, shift %0d, byte 15 at %0d", what, how, shift, offset);
     core_reset(shift % 2);
     place_station(EGRESS);
@@ -128,10 +148,14 @@ module gate_rewrite_tb;
     // The writes start 20 clk_cfg cycles on, and the frame is started ahead of them to meet its
     // offset.
     @(posedge clk_cfg);
-    writes_start = $realtime + (20 + shift / 2) * 2 * core_period;
+    waits = 20 + shift / 2;
+    if (recovered)
+      waits = int'($ceil((list_latest + (interval[0] + interval[1] + 20) * core_period - write_to_answer[{what, how}]
+                          - $realtime) / (2 * core_period)));
+    writes_start = $realtime + waits * 2 * core_period;
     fork
       begin
-        repeat (20 + shift / 2) @(posedge clk_cfg);
+        repeat (waits) @(posedge clk_cfg);
         cycle_start = 1'b0;
         if (what == "MAX_FRAME")
           reg_write(REG_MAX_FRAME, {5'd0, 11'(LENGTH), 5'd0, 11'(LENGTH)});
@@ -148,8 +172,6 @@ module gate_rewrite_tb;
       end
       if (!probe) begin
         frame_due = writes_start + write_to_answer[{what, how}] + offset * core_period - 15 * RX_PERIOD;
-        if (settled)
-          frame_due = list_latest + (interval[0] + interval[1] + offset) * core_period - 15 * RX_PERIOD;
         if (frame_due > $realtime)
           #(frame_due - $realtime);
         rx_send(SOURCE, data);
@@ -161,10 +183,17 @@ module gate_rewrite_tb;
                how == "enable" ? "GATE_CONTROL" : what, offset_from - writes_start);
       return;
     end
+`ifdef LANDING
+    judged = decided > landed + core_period / 2;
+    if (judged)
+      name = $sformatf("%s, decided %0.0f cycles after the landing", name, (decided - landed) / core_period);
+`else
+    judged = 1'b1;
     if (rx_byte_15[SOURCE] < answered)
       fail($sformatf("%s: byte 15 came %0.1f ns before the write was answered", name, answered - rx_byte_15[SOURCE]));
     if (how == "enable" && rx_byte_15[SOURCE] < list_latest)
       fail($sformatf("%s: byte 15 came before the list started", name));
+`endif
 
     limit = $realtime + 4 * cycle_length * core_period;
     while (sent[EGRESS].size() == sent_before && $realtime < limit)
@@ -189,8 +218,16 @@ module gate_rewrite_tb;
     reference = cut ? rx_byte_15[SOURCE] : rx_last_byte[SOURCE];
     entry = entry_at(sent[EGRESS][$].first, opens, closes);
     left = int'($floor((closes - reference) / core_period));
-    if (settled && !cut)
-      fail($sformatf("%s: the frame was stored, with the window and the thresholds long settled", name));
+`ifdef LANDING
+    if (!judged) begin
+      $display("%s: %s, decided %0.0f cycles before the new value landed, not judged", name,
+               cut ? "cut through" : "stored", (landed - decided) / core_period);
+      unjudged++;
+      return;
+    end
+`endif
+    if (recovered && !cut)
+      fail($sformatf("%s: the frame was stored, although its check came %0d cycles after the write", name, offset));
     if (cut)
       cut_frames++;
     else
@@ -224,6 +261,15 @@ module gate_rewrite_tb;
 
     cases = '{"BYTE_TIME", "MAX_FRAME"};
     offsets = '{0, 10, 25, 40, 70};
+`ifdef LANDING
+    foreach (cases[k]) begin
+      trial(cases[k], "running", 0, 0, 1'b1);
+      for (int shift = 0; shift < 4; shift++)
+        for (int offset = -18; offset <= -8; offset++)
+          trial(cases[k], "running", shift, offset);
+    end
+    cases.delete();
+`endif
     foreach (cases[k]) begin
       trial(cases[k], "enable", 0, 0, 1'b1);
       foreach (offsets[i])
@@ -231,13 +277,13 @@ module gate_rewrite_tb;
       trial(cases[k], "running", 0, 0, 1'b1);
       for (int shift = 0; shift < 24; shift++)
         trial(cases[k], "running", shift, 0);
-      trial(cases[k], "running", 0, 40, 1'b0, 1'b1);
+      trial(cases[k], "running", 0, 64, 1'b0, 1'b1);
     end
 
     if (failures > 0)
       $error("%0d failures", failures);
-    $display("gate-rewrite check: period_ns %0.3f, %0d frames, %0d cut through, %0d stored, %0d failures, %s",
-             core_period / 1ns, trials, cut_frames, stored_frames, failures, failures == 0 ? "passed" : "failed");
+    $display("gate-rewrite check: period_ns %0.3f, %0d frames, %0d cut through, %0d stored, %0d decided before the landing, %0d failures, %s",
+             core_period / 1ns, trials, cut_frames, stored_frames, unjudged, failures, failures == 0 ? "passed" : "failed");
     $finish;
   end
 
