@@ -50,7 +50,8 @@ define overrun_fails
 	[ $$shown -gt 0 ] || { echo "$(1) failed, but not on $(3)"; exit 1; }
 endef
 
-.PHONY: host-overrun host-overrun-fails host-overrun-smallest gate-rewrite gate-rewrite-fails overrun-release
+.PHONY: host-overrun host-overrun-fails host-overrun-smallest gate-rewrite gate-rewrite-fails overrun-release \
+        gate-rewrite-landing gate-rewrite-landing-fails
 
 overrun-release:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) release-export RELEASE=1.5
@@ -70,18 +71,20 @@ host-overrun-smallest: $(RTL) tests/host_overrun_tb.sv tests/fabric_harness.svh
 	$(call overrun_passes,host-1,host-overrun)
 
 # FAILING CASE
-# Release 1.5 at 6.667 ns and 273 must send every frame short with txN_error low. At the two settings for their
-# period it must pass.
+# Release 1.5 at 6.667 ns must send every frame short with txN_error low at 273, and short at BYTE_TIME 1. At the
+# two settings for their period it must pass.
 host-overrun-fails: overrun-release tests/host_overrun_tb.sv tests/fabric_harness.svh
 	$(call overrun_run,release-1.5-host-273,host_overrun_tb,host-overrun,$(OVERRUN_RELEASE_RTL),+period_ns=6.667)
 	$(call overrun_run,release-1.5-host-7.5,host_overrun_tb,host-overrun,$(OVERRUN_RELEASE_RTL),+period_ns=7.5)
 	$(call overrun_run,release-1.5-host-307,host_overrun_tb,host-overrun,$(OVERRUN_RELEASE_RTL),+period_ns=6.667 +byte_time=307)
+	$(call overrun_run,release-1.5-host-1,host_overrun_tb,host-overrun,$(OVERRUN_RELEASE_RTL),+period_ns=6.667 +byte_time=1)
 	$(call overrun_fails,release-1.5-host-273,host-overrun,SHORT tx)
+	$(call overrun_fails,release-1.5-host-1,host-overrun,SHORT tx)
 	@grep -q '^host-overrun check: .*, 6 frames, 0 whole, 6 short without error, 6 failures, failed$$' \
 	  $(OVERRUN)/release-1.5-host-273.log || { echo "release 1.5 did not send all six frames short"; exit 1; }
 	$(call overrun_passes,release-1.5-host-7.5,host-overrun)
 	$(call overrun_passes,release-1.5-host-307,host-overrun)
-	@echo "release 1.5 sent every host frame short without an error at 6.667 ns and 273, and passed at 7.5 ns and 307"
+	@echo "release 1.5 sent every host frame short without an error at 6.667 ns and 273, short at 1, and passed at 7.5 ns and 307"
 
 gate-rewrite: $(RTL) tests/gate_rewrite_tb.sv tests/fabric_harness.svh
 	$(call overrun_run,gate-rewrite,gate_rewrite_tb,gate-rewrite,$(RTL),+period_ns=6.667)
@@ -97,3 +100,16 @@ gate-rewrite-fails: overrun-release tests/gate_rewrite_tb.sv tests/fabric_harnes
 	  || { grep '^FAIL' $(OVERRUN)/release-1.5-gate-rewrite.log | grep -v 'lies outside entry\|granted with' | head -3; \
 	       echo "release 1.5 failed on something else than the window"; exit 1; }
 	@echo "release 1.5 granted frames that overran their window after a write that met a running list"
+
+# LANDING
+# The same bench reads the edge at which the new value lands in the design's register and the edge of the arbiter's
+# answer, and judges every frame decided after the landing, whose byte 15 the ports alone place before the write's
+# answer. The test fails on release 1.6 (runs/testbench_1_6.rst) and stays as a listed miss, outside CI.
+gate-rewrite-landing: $(RTL) tests/gate_rewrite_tb.sv tests/fabric_harness.svh
+	$(call overrun_run,gate-rewrite-landing,gate_rewrite_tb,gate-rewrite,-DLANDING $(RTL),+period_ns=6.667)
+	$(call overrun_passes,gate-rewrite-landing,gate-rewrite)
+
+gate-rewrite-landing-fails: overrun-release tests/gate_rewrite_tb.sv tests/fabric_harness.svh
+	$(call overrun_run,release-1.5-gate-rewrite-landing,gate_rewrite_tb,gate-rewrite,-DLANDING $(OVERRUN_RELEASE_RTL),+period_ns=6.667)
+	$(call overrun_fails,release-1.5-gate-rewrite-landing,gate-rewrite,OVERRUN)
+	@echo "release 1.5 granted frames decided after the landing that overran their window"
