@@ -22,9 +22,9 @@ module gate_rewrite_tb;
     return ((bytes + 42) * (byte_time + 1) + 255) / 256 + 11;
   endfunction
 
-  // The list starts when the GATE_CONTROL write reaches the core, which lies between the
-  // write's acceptance and its response. Each edge of a window is taken at the bound that favours
-  // the design, and the response comes a few core cycles after the start.
+  // The list starts when the GATE_CONTROL write reaches the core, between the write's acceptance
+  // and its answer, or within the restart bound of a cycle_start edge. Each edge of a window is
+  // taken at the bound that favours the design.
   realtime list_earliest;
   realtime list_latest;
 
