@@ -19,6 +19,7 @@ module swf_gate_sched
   output gate_entry_t      entry_rdata,
   input  logic [1:0][13:0] cut_threshold,      // core cycles
   input  logic [1:0]       cut_valid,
+  input  logic             check_write,        // MAX_FRAME or BYTE_TIME, one edge ahead of the value
   input  logic [1:0]       stored_new,
   input  logic [1:0]       stored_valid,
   input  logic [1:0][13:0] stored_threshold,
@@ -125,6 +126,8 @@ module swf_gate_sched
   end
 
   // WINDOW FLAGS
+  // The flags of the cycle in which a new MAX_FRAME or BYTE_TIME lands were formed with the old thresholds, so the
+  // write clears them at that edge.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cut_fits    <= 2'b11;
@@ -134,6 +137,9 @@ module swf_gate_sched
         if (!enable) begin
           cut_fits[c]    <= 1'b1;
           stored_fits[c] <= 1'b1;
+        end else if (check_write) begin
+          cut_fits[c]    <= 1'b0;
+          stored_fits[c] <= 1'b0;
         end else begin
           cut_fits[c]    <= gate_open[c] && cut_valid[c] && time_left >= GATE_INTERVAL_BITS'(cut_threshold[c]);
           stored_fits[c] <= gate_open[c] && stored_valid[c] && !stored_new[c]

@@ -529,6 +529,7 @@ module swf_top (
       .entry_rdata       (gate_rdata[p]),
       .cut_threshold     (cut_threshold),
       .cut_valid         (cut_valid),
+      .check_write       (check_write),
       .stored_new        (stored_new[p]),
       .stored_valid      (stored_valid[p]),
       .stored_threshold  (stored_threshold[p]),
