@@ -104,7 +104,7 @@ gate-rewrite-fails: overrun-release tests/gate_rewrite_tb.sv tests/fabric_harnes
 # LANDING
 # The same bench reads the edge at which the new value lands in the design's register and the edge of the arbiter's
 # answer, and judges every frame decided after the landing, whose byte 15 the ports alone place before the write's
-# answer. The test fails on release 1.6 (runs/testbench_1_6.rst) and stays as a listed miss, outside CI.
+# answer. The first 1.6 RTL failed it (runs/testbench_1_6.rst), and the fixed one passes.
 gate-rewrite-landing: $(RTL) tests/gate_rewrite_tb.sv tests/fabric_harness.svh
 	$(call overrun_run,gate-rewrite-landing,gate_rewrite_tb,gate-rewrite,-DLANDING $(RTL),+period_ns=6.667)
 	$(call overrun_passes,gate-rewrite-landing,gate-rewrite)
