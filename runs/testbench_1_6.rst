@@ -45,7 +45,7 @@ specification allows. Each bench ends on one closing line, and make passes a run
      - frames that overran their window, and no other failure
    * - ``make gate-rewrite-landing``
      - ``gate_rewrite_tb`` with ``LANDING`` defined, on the RTL
-     - the same, judged from the edge at which the new value lands in the design (a listed miss, below)
+     - the same, judged from the edge at which the new value lands in the design (the fault below)
    * - ``make gate-rewrite-landing-fails``
      - the same on release 1.5
      - frames that overran their window
@@ -152,26 +152,28 @@ cycles, so in our probe the new threshold was in place 17 core cycles after ``BY
 checked. The interface note of 1.5 allowed 64 cycles of either setting, and 1.5 used far fewer. The fault shows
 when the write meets a list that already runs, which the running case covers.
 
-Miss: one check after the write lands
--------------------------------------
+Fault found: one check after the write lands
+--------------------------------------------
 
 From the ports, the write reaches the core somewhere between its acceptance and its answer, so the bench above only
 judges frames whose byte 15 follows the answer. With ``LANDING`` defined the bench reads two points inside the
 design: the edge at which ``byte_time`` or ``max_frame`` takes the new value, and the edge at which port 0's parser
 registers the arbiter's answer. It moves byte 15 from 18 to 8 cycles before the write's answer, over four phases,
-and judges every frame whose answer is registered after the landing edge. On 1.6 six of 88 frames fail, each
-decided one cycle after the landing with the old threshold::
+and judges every frame whose answer is registered after the landing edge. On the first 1.6 RTL six of 88 frames
+failed, each decided one cycle after the landing with the old threshold::
 
   OVERRUN BYTE_TIME running, shift 1, byte 15 at -14, decided 1 cycles after the landing: the frame left entry 0, its last byte 492.6 ns after the close
   gate-rewrite check: period_ns 6.667, 88 frames, 6 cut through, 47 stored, 35 decided before the landing, 6 failures, failed
 
-The overruns are 493 to 510 ns, two with ``BYTE_TIME`` and four with ``MAX_FRAME``. The write's pulse clears
+The overruns were 493 to 510 ns, two with ``BYTE_TIME`` and four with ``MAX_FRAME``. The write's pulse clears
 ``cut_valid`` at the landing edge, but ``cut_fits`` in the gate scheduler is registered from ``cut_valid``, so the
 flag that the arbiter reads in the first cycle after the landing was formed before it, from the old threshold.
 ``stored_fits`` is formed the same way and probably has the same hole for a stored frame started in that cycle, which
-no trial reached. The interface note of 1.6 says that no check is ever made with the old value. The fix belongs to
-the RTL, for example a pulse one edge earlier, or ``cut_fits`` and ``stored_fits`` cleared by the pulse itself. The
-target stays as a listed miss and is left out of CI. On 1.5 the same run failed 52 frames.
+no trial reached. The interface note of 1.6 says that no check is ever made with the old value. The RTL was fixed in
+commit 312feb3: the write's pulse also clears ``cut_fits`` and ``stored_fits`` at the landing edge. On that RTL the run
+passes and is in CI beside its failing case on 1.5, where the same run fails 52 frames::
+
+  PASS gate-rewrite-landing: gate-rewrite check: period_ns 6.667, 88 frames, 0 cut through, 53 stored, 35 decided before the landing, 0 failures, passed
 
 Surviving mutants 19 and 99
 ---------------------------
@@ -257,7 +259,7 @@ Commands
 Not run, and weaknesses
 -----------------------
 
-- ``make gate-rewrite-landing`` fails on 1.6 (the miss above).
+- ``make gate-rewrite-landing`` failed on the first 1.6 RTL (the fault above), and passes on the fixed one.
 - The new tests ran on the RTL only, not on a netlist, and the whole bench was not run again on this tree.
 - The gate rewrite test judges from the ports only frames whose byte 15 follows the write's answer. Its landing
   variant reads two internal names (``byte_time`` and ``max_frame`` of the top, the parser's ``response_valid``), and

@@ -38,6 +38,8 @@ step host-overrun-smallest make host-overrun-smallest
 step host-overrun-fails make host-overrun-fails
 step gate-rewrite make gate-rewrite
 step gate-rewrite-fails make gate-rewrite-fails
+step gate-rewrite-landing make gate-rewrite-landing
+step gate-rewrite-landing-fails make gate-rewrite-landing-fails
 
 # FLOW THROUGH PLACEMENT
 step place make place
