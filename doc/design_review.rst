@@ -614,3 +614,62 @@ are the faults of 1.4 at 6.667 ns, the rest come from the work on 1.5. Testbench
      - medium
      - The drop is 3.4 ns at both grades, bounded as 6.6 ns in the functional constraints.
      - ``make tx-drop``, the testbench, sign-off ``slack``
+
+Release 1.6 is the 150 MHz grade: one layout built and closed at 6.667 ns and signed off at both grades. The review
+of its plan found rows H1 to H5. Test runs are those of the run record *Testbench for release 1.6*, and the layout
+runs those of the run record *Layout of release 1.6*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - After any release of ``rst_core_n`` at 150 MHz, ``BYTE_TIME`` is 273 again. A host frame that cuts through
+       to a line port before the host writes 307 is paced at 7.08 ns a byte against the line's 8 ns. The 8-word
+       transmit buffer fills, its full flag unused, and its buffer drops the write, so the frame leaves short
+       with no ``txN_error`` (1.5 at 6.667 ns: 1,848 of 2,048 and 1,386 of 1,522 bytes). A write of ``BYTE_TIME``
+       followed by ``GATE_CONTROL.ENABLE`` also lets the checks of up to 64 core cycles use the old value.
+     - high
+     - While a host frame cuts through to a line port whose transmit buffer holds four words or more, the host
+       parser holds its next word, so ``host_in_tready`` falls and the frame leaves whole at line rate at any
+       setting. The flag is registered at the buffer and again in the parser, so no path crosses the core in one
+       cycle. A write of ``MAX_FRAME`` or ``BYTE_TIME`` clears the window flags and every threshold's valid flag,
+       and no check passes until each threshold is worked out again (64 core cycles for cut-through, 157 for a
+       stored frame). The interface note gives the host's sequence after a core reset. A first version cleared
+       only the valid flags, and the landing test found one check made with the old threshold in the cycle after
+       the write landed.
+     - ``make host-overrun``, ``host-overrun-smallest``, ``gate-rewrite``, ``gate-rewrite-landing``, each with its
+       ``-fails`` case on 1.5, in CI
+   * - H2
+     - Moving the arbiter's store bookkeeping a cycle later without registering the grant lets a second store into
+       a one-frame class buffer one cycle later, or a cut-through ahead of a stored frame of its class.
+     - high
+     - Change 6 of the release plan was not made. Setup at 6.667 ns was met by 0.5 ns without it, so the arbiter
+       keeps the 1.5 bookkeeping, which the testbench's contention and gates runs cover.
+     - not applicable: no change to the arbiter (``git diff d4388d8 -- rtl/swf_arbiter.sv`` is empty)
+   * - H3
+     - A registered hit per lookup way adds a core cycle to the decision and to cut-through, 176.0 ns by the latency
+       table at 7.5 ns.
+     - medium
+     - Change 7 was not made, so no cycle is added at any port and the latency tables of 1.5 stand. The bench reads
+       139 ns of cut-through latency at 7.5 ns and 125 ns at 6.667 ns.
+     - the testbench's latency run at both periods, sign-off ``bench`` with both grades' configurations
+   * - H4
+     - A row of the locked testbench in ``tb/pending`` leaves both release runs open until a corrected bench is
+       locked.
+     - medium
+     - The locked bench passes at both periods on the 1.6 RTL, so ``tb/pending`` holds no row. Tests the bench lacks
+       stand beside it in ``tests/``.
+     - ``signoff lock``, the release runs' ``lock`` and ``bench`` items
+   * - H5
+     - ``INTERVAL`` (20 bits) and ``AGE_PERIOD`` (16 bits) give shorter times at 150 MHz: 6.99 ms for the longest
+       gate entry against 7.86 ms.
+     - low
+     - The integration notes give the longest entry and aging step at each grade, and the cycles that the host
+       writes for the same time.
+     - integration notes, section The 150 MHz grade
