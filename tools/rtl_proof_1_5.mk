@@ -67,13 +67,13 @@ RTL_PROOF_1_5_BAD_CLAIM_pass := held
 RTL_PROOF_1_5_BAD_FILE_pass := swf_window_time.sv
 RTL_PROOF_1_5_BAD_EDIT_pass := s/else if (start \&\& next_client == 3'(k)) begin/else if (next_client == 3'(k)) begin/
 
+comma := ,
+
 .PHONY: rtl-proof-1.5 rtl-proof-1.5-fails $(addprefix rtl-proof-1.5-,$(RTL_PROOF_1_5_CLAIMS))
 
 # Only exit 0 passes. A difference exits 1 and an open answer 2, and both fail the target.
 rtl-proof-1.5: $(addprefix rtl-proof-1.5-,$(RTL_PROOF_1_5_CLAIMS))
 	@echo "the RTL is proved equal to $(RTL_PROOF_1_5_BASE) register by register outside the transmit room and gate check write registers, with the room hold off and the cut-through thresholds valid$(if $(RTL_PROOF_1_5_BYTE_TIME),$(comma) BYTE_TIME at $(RTL_PROOF_1_5_BYTE_TIME)), and with check_write low in the held copy"
-
-comma := ,
 
 $(addprefix rtl-proof-1.5-,$(RTL_PROOF_1_5_CLAIMS)): rtl-proof-1.5-%: $(RTL_PROOF_1_5_TOOLS) $(RTL)
 	@mkdir -p $(RTL_PROOF_1_5_WORK)
