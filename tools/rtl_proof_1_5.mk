@@ -17,6 +17,10 @@ bits_1_5 = $(foreach bit,$(shell seq 0 $$(($(2) - 1))),$(1)[$(bit)])
 RTL_PROOF_1_5_ROOM := $(call bits_1_5,tx_crowded,3) g_parser[3].u_parser.room_hold
 RTL_PROOF_1_5_CUT_THROUGH := $(addprefix u_window_time.,$(call bits_1_5,cut_waiting,2) $(call bits_1_5,cut_valid,2))
 RTL_PROOF_1_5_STORED := $(addprefix u_window_time.,$(call bits_1_5,waiting,6) $(call bits_1_5,stored_valid,6))
+# The window flags of the line egresses' gate schedulers, which the write pulse also clears in 1.6 at the edge where
+# the new value lands. Synthesis leaves the host egress's flags out on both sides.
+RTL_PROOF_1_5_FITS := $(foreach port,0 1 2,$(call bits_1_5,g_gate[$(port)].u_gate_sched.cut_fits,2) \
+  $(call bits_1_5,g_gate[$(port)].u_gate_sched.stored_fits,2))
 
 # HELD INPUTS
 # The room hold off, as in 1.5, which has none. The cut-through thresholds valid, as 1.5 takes them from reset on.
@@ -35,8 +39,8 @@ RTL_PROOF_1_5_BYTE_COUNT := $(if $(RTL_PROOF_1_5_BYTE_TIME),9,0)
 # held ties check_write low in its copy of the design, an edit that the checker does not see.
 RTL_PROOF_1_5_CLAIMS := claim held
 RTL_PROOF_1_5_SET_claim = CUT='$(strip $(RTL_PROOF_1_5_ROOM) $(RTL_PROOF_1_5_CUT_THROUGH) $(RTL_PROOF_1_5_STORED) \
-  $(RTL_PROOF_1_5_BYTE_CUT))' CUT_BASE=$$((12 + $(RTL_PROOF_1_5_BYTE_COUNT))) \
-  CUT_DESIGN=$$((20 + $(RTL_PROOF_1_5_BYTE_COUNT)))
+  $(RTL_PROOF_1_5_FITS) $(RTL_PROOF_1_5_BYTE_CUT))' CUT_BASE=$$((24 + $(RTL_PROOF_1_5_BYTE_COUNT))) \
+  CUT_DESIGN=$$((32 + $(RTL_PROOF_1_5_BYTE_COUNT)))
 RTL_PROOF_1_5_SET_held = EDIT_FILE=swf_regs.sv EDIT="s/assign check_write = .*;/assign check_write = 1'b0;/" \
   CUT='$(strip $(RTL_PROOF_1_5_ROOM) $(RTL_PROOF_1_5_CUT_THROUGH) $(RTL_PROOF_1_5_BYTE_CUT))' \
   CUT_BASE=$(RTL_PROOF_1_5_BYTE_COUNT) CUT_DESIGN=$$((8 + $(RTL_PROOF_1_5_BYTE_COUNT)))
@@ -46,7 +50,8 @@ RTL_PROOF_1_5_RUN = $(RTL_PROOF_1_5_SET_$(1)) CLAIM=$(1) ALIGNED=0 \
 # BAD COPIES
 # Each changes one line of unchanged logic beside the changes and must be told apart by the claim named with it.
 # pace drains the host pace balance by 31 in place of 32, three lines below the new room hold. stored drops the
-# stored_new term from the stored fit flag, on the line under the new cut-through valid term. write loads byte_time[8]
+# stored_new term from the stored fit flag, on the line under the new cut-through valid term, and is judged by held,
+# where the fit flags are paired rather than cut. write loads byte_time[8]
 # under the strobe of the low lane, a few lines above the new write pulse. egress takes the line egresses' down flag
 # from port 0's reset in place of the host port's, just above the new room flags. pass clears a buffer's waiting flag
 # whenever the round robin points at it, also during another pass, in the loop that the write pulse now reaches.
@@ -54,7 +59,7 @@ RTL_PROOF_1_5_BAD_COPIES := pace stored write egress pass
 RTL_PROOF_1_5_BAD_CLAIM_pace := claim
 RTL_PROOF_1_5_BAD_FILE_pace := swf_parser.sv
 RTL_PROOF_1_5_BAD_EDIT_pace := s/pace_balance - 11'd32 : 11'd0;/pace_balance - 11'd31 : 11'd0;/
-RTL_PROOF_1_5_BAD_CLAIM_stored := claim
+RTL_PROOF_1_5_BAD_CLAIM_stored := held
 RTL_PROOF_1_5_BAD_FILE_stored := swf_gate_sched.sv
 RTL_PROOF_1_5_BAD_EDIT_stored := s/stored_valid\[c\] \&\& !stored_new\[c\]$$/stored_valid[c]/
 RTL_PROOF_1_5_BAD_CLAIM_write := claim

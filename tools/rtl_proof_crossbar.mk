@@ -1,12 +1,16 @@
 # RTL PROOF OF THE CROSSBAR SLICES
 # Included from the top Makefile after RTL is set, with rtl_proof_1_5.mk. The design RTL is proved equal to the RTL
 # of 74caf91, the commit before the crossbar's word select was split into slices, register by register with every
-# register paired by name and nothing cut or held but scan_en.
+# register paired by name and nothing held but scan_en. The window flags of the line egresses' gate schedulers are cut
+# on both sides, since a later commit lets a MAX_FRAME or BYTE_TIME write clear them.
 RTL_PROOF_CROSSBAR_WORK := build/rtl-proof-crossbar
 RTL_PROOF_CROSSBAR := tools/rtl_proof_1_5.sh
 RTL_PROOF_CROSSBAR_TOOLS := $(RTL_PROOF_CROSSBAR) tools/rtl_proof_netlist.py
 RTL_PROOF_CROSSBAR_BASE := 74caf91
-RTL_PROOF_CROSSBAR_RUN = CLAIM=claim ALIGNED=0 $(RTL_PROOF_CROSSBAR)
+RTL_PROOF_CROSSBAR_FITS := $(foreach port,0 1 2,$(foreach flag,cut_fits stored_fits,$(foreach bit,0 1, \
+  g_gate[$(port)].u_gate_sched.$(flag)[$(bit)])))
+RTL_PROOF_CROSSBAR_RUN = CUT='$(strip $(RTL_PROOF_CROSSBAR_FITS))' CUT_BASE=12 CUT_DESIGN=12 CLAIM=claim ALIGNED=0 \
+  $(RTL_PROOF_CROSSBAR)
 
 # BAD COPIES
 # Each changes one line of the crossbar output logic that the slices left as it was. target swaps the two buffer
@@ -30,7 +34,7 @@ rtl-proof-crossbar: $(RTL_PROOF_CROSSBAR_TOOLS) $(RTL)
 	  if [ $$status -ne 0 ]; then \
 	    echo "the RTL is not proved equal to $(RTL_PROOF_CROSSBAR_BASE), see $(RTL_PROOF_CROSSBAR_WORK)/good.log"; exit 1; \
 	  fi
-	@echo "the RTL is proved equal to $(RTL_PROOF_CROSSBAR_BASE) register by register with every register paired and nothing cut"
+	@echo "the RTL is proved equal to $(RTL_PROOF_CROSSBAR_BASE) register by register with every register paired but the 12 window flags of the line egresses"
 
 # A bad copy passes only if the claim exits 1 on it, so an open answer (2) fails here too.
 RTL_PROOF_CROSSBAR_BAD_TARGETS := $(addprefix rtl-proof-crossbar-fails-,$(RTL_PROOF_CROSSBAR_BAD_COPIES))
