@@ -196,6 +196,22 @@ crossbar, first-found test dropped in a slice   1     1         differs at ``out
 Each hold is therefore needed, and the stored flags differ only where the write pulse reaches them. The last run
 edits the new ``swf_crossbar_slice.sv`` and shows that the crossbar claim sees into the slices.
 
+After the landing fix
+---------------------
+
+Commit 312feb3 makes the write pulse also clear ``cut_fits`` and ``stored_fits`` of every gate scheduler at the edge
+where the new value lands (run record *Testbench for release 1.6*, section Fault found). The claims above then
+failed, as they must, on those 12 flops of the line egresses (synthesis leaves the host egress's four out on both
+sides). Both proofs now cut them on both sides:
+
+- ``claim`` of ``make rtl-proof-1.5`` cuts 24 registers of 1.5 and 32 of 1.6, and ``held`` is unchanged, since
+  with ``check_write`` tied low the fix does nothing. Both pass (34 s with the checks of the gates).
+- ``make rtl-proof-crossbar`` cuts the 12 window flags on both sides and pairs every other register of the 9,457.
+  It passes, so the sliced select is still proved to add no cycle and to change nothing else.
+
+The window flags under ``claim`` are free inputs, so the arbiter's use of them is compared and their own next state
+is not. In ``held`` they are paired and compared, with the pulse tied low.
+
 Open items
 ----------
 
