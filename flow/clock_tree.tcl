@@ -349,18 +349,21 @@ repair_design
 detailed_placement
 
 # SETUP AND HOLD
-# Repair keeps every buffer that it finds, since taking one out put two scan inputs straight on a flop's pin with no
-# port buffer left. Sign-off times the slow corner on wires 12% above nominal, and its worst setup slack came out
-# 0.26 ns below the flow's on release 1.2 and 0.27 ns below on a trial layout of 1.3, so setup is repaired to 0.3 ns.
+# Sign-off times the slow corner on wires 12% above nominal, and its worst setup slack came out 0.26 ns below the
+# flow's on release 1.2 and 0.27 ns below on a trial layout of 1.3, so setup is repaired to 0.3 ns. Setup repair may
+# take out buffers that no longer serve. It once kept every buffer, because taking one out put two scan inputs
+# straight on a flop's pin, but the port buffers are now kept from repair and the ECO stage puts back any that is
+# missing. At 6.667 ns keeping them all left repair buffers that no path needed, and two layouts of one RTL
+# differed by 580 cells (run record Layout of release 1.6). Hold repair still keeps every buffer.
 source $::env(FLOW_DIR)/sram_hold.tcl
 sram_hold_margin 0.08
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.03 -skip_buffer_removal
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.03
 detailed_placement
 sram_hold_margin off
 

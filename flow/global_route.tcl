@@ -45,7 +45,7 @@ route_without_overflow
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -cap_margin 15 -slew_margin 15
-repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.03 -skip_buffer_removal
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.03
 detailed_placement
 tee -variable update_log {global_route -end_incremental}
 sram_hold_margin off
