@@ -480,12 +480,24 @@ the ports and registers will show at 150 MHz:
 
 The constraints take the core period from one variable (``core_period``, from the environment
 variable ``CORE_PERIOD`` when the sign-off configuration sets it, else 7.5 ns), and derive the
-``clk_cfg`` waveform and every bound of one core period from it in both modes. The layout is built
-and signed off at 133.3 MHz. The 150 MHz grade is timed on the same layout as a study, so that the
-next release knows which paths to retime (run record *Timing study at 150 MHz*). Retiming inside the
-pipeline waits for that release. On the final 1.5 layout of commit d4388d8 the study reads 0.398 ns of setup
-slack at the slow corner at 6.667 ns, with hold, recovery, removal and every bound met; it is a study, not a
-sign-off, and a new layout of the same RTL can move the worst paths.
+``clk_cfg`` waveform and every bound of one core period from it in both modes. The flow reads the
+same variable (``CORE_PERIOD`` in make, 6.667 ns from release 1.6), so the layout is built, repaired
+and closed at 150 MHz and signed off at both grades from one final DEF and GDS.
+
+Release 1.5's layout, built at 7.5 ns, met 6.667 ns by 0.398 ns, but the same RTL's worst paths had
+moved by up to 0.8 ns between the 1.4 and 1.5 layouts. Built at 6.667 ns, the 1.5 RTL met it by
+only 0.004 ns, on a crossbar path whose last 390 um ran from the word multiplexer to the output
+register. Release 1.6 takes that variance out by design (run record *Layout of release 1.6*):
+
+- each crossbar output register is placed on its word multiplexer after global placement, so the
+  long wire lies in the next cycle, which has about 4 ns to spare;
+- each quarter of a crossbar output word has its own copy of the round-robin grant, kept apart in
+  synthesis, in place of one select tree over the 70 multiplexers.
+
+Two further changes were tried and dropped because their paths showed no gain: the host receive
+side's word-present flag as a register, and each parser's arbiter request as a register. Neither
+the arbiter's registered grant nor a registered hit per lookup way was needed, so no cycle was
+added at any port and the latency tables are those of 1.5.
 
 Floorplan
 ---------
@@ -609,6 +621,13 @@ testbench changed only where the specification did (run record *Testbench for th
 ``make rtl-proof-1.3`` proves the RTL equal to that of 1.3 register by register outside the 37 changed registers,
 with ``rst_core_n`` high and ``tx_lost`` low (run record *RTL proof of release 1.4 against 1.3*). The change adds 13
 flops and a gate at each of the 36 transmit pins, and synthesis gives 28,720 cells, 151 more than for 1.3.
+
+Release 1.6 changes the RTL for finding H1 of the review of its plan and for the crossbar's select. A host frame
+that cuts through waits while its line port's transmit buffer holds four words or more, so the buffer never loses
+a word at any ``BYTE_TIME``, and a write to ``MAX_FRAME`` or ``BYTE_TIME`` holds the gate checks until the new
+thresholds are ready (interface note, section Core clock period). Each is shown by a test beside the testbench
+that fails on the 1.5 RTL (run record *Testbench of release 1.6*). The crossbar change adds no cycle and no change
+of function (run record *RTL proof of release 1.6*).
 
 Sizing
 ------
