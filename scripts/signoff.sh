@@ -70,7 +70,11 @@ step scan-shift make scan-shift-final
 step xcheck make xcheck xcheck-final
 step clock-report make clock-report
 step sync-stages make check-sync-stages
-step rtl-proof-1.4 make rtl-proof-1.4
+step rtl-proof-1.5 make rtl-proof-1.5
+step rtl-proof-crossbar make rtl-proof-crossbar
+step host-overrun make host-overrun host-overrun-smallest
+step gate-rewrite make gate-rewrite gate-rewrite-landing
+step fill-timing make fill-timing
 
 for period in 6.667 7.5; do
   step stop-restart-$period make stop-restart STOP_RESTART_PERIOD_NS=$period
