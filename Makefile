@@ -614,6 +614,7 @@ clean:
 	rm -rf $(BUILD)
 include tests/sync_stages.mk
 include tools/mutants.mk
+include tools/overrun.mk
 include tools/rtl_proof.mk
 include scripts/records.mk
 include tests/scan_spare.mk
@@ -621,6 +622,8 @@ include scripts/handoff_antenna.mk
 include tools/rtl_proof_1_2.mk
 include tools/rtl_proof_1_3.mk
 include tools/rtl_proof_1_4.mk
+include tools/rtl_proof_1_5.mk
+include tools/rtl_proof_crossbar.mk
 include scripts/eco_study.mk
 include scripts/reset_paths.mk
 include scripts/study_150.mk
@@ -640,3 +643,4 @@ grade-design:
 check-grade-design:
 	@jq --indent 2 $(GRADE_JQ) design.json | diff - $(GRADE_DESIGN) \
 	  && echo "$(GRADE_DESIGN) is design.json at 150 MHz"
+include scripts/path_families.mk
