@@ -77,6 +77,13 @@ The antenna figures of the abstract, which is one file for both grades::
     gate: smallest 0.1807 um2 on cfg_araddr[10], largest block wire on a bare input 15.20 um2
     rule: ratio 200 without a diode of 0.16 um2 or more, top metal at most 32.83 um2 (rx1_data[2])
 
+``make handoff`` on the layout of bbb13e7, which holds main's crossbar slices (final DEF md5
+``797110e28ab56fda56167249345001bc``), passed the four SDC reads and failed the view check again, at the slow corner
+alone and at both grades::
+
+    150mhz: FAIL timing: cfg_awaddr[10] setup rise differs by -0.0051 ns, over the bound of 0.005
+    150mhz: FAIL timing: cfg_awaddr[11] setup rise differs by -0.0051 ns, over the bound of 0.005
+
 Bad cases
 ---------
 
@@ -112,7 +119,8 @@ Model sessions              3                            6, of which 3 extract
 Not checked
 -----------
 
-- The view check failed on three setup differences over the bound at both grades, as above.
+- The view check failed at both grades on setup differences of ``cfg_awaddr`` bits over the bound, on both
+  layouts, as above.
 - ``handoff-antenna-fails`` needs the hand-off of release 1.1 and was not run. The abstract and the antenna
   script did not change.
 - The models were compared with each other by their tables, and not by timing a chip with each.
