@@ -7,20 +7,92 @@ TopMetal2 is left free for the chip's grid. These notes give what the chip must 
 and registers are in the interface note (Saraburi-SWF interface), and the clocks, floorplan and budgets in the plan
 (Saraburi-SWF plan).
 
-These notes describe release 1.5, a new layout of a changed design on the outline, pins, pin shapes and pin order of
-1.4. It drops in for 1.4 at the chip. Its function holds at any core period from 6.667 to 7.5 ns once the host has
-written ``BYTE_TIME`` for its period, and it is signed off at 133.3 MHz (interface note, section Core clock period,
-and plan, section The 150 MHz grade). The release configuration of sign-off is ``swf_1_5``. The kit's density rules
-run in a configuration of their own (``swf_1_5_density``) on the same filled GDS, where TM2.c is the chip's TopMetal2
-rule (see Fill). The sign-off verdicts and the commit they come from are in the README, section Status.
+These notes describe release 1.6, a new layout of a changed design on the outline, pins, pin shapes and pin order of
+1.5. It drops in for 1.5 at the chip. The layout is built, repaired and closed at a core period of 6.667 ns, and the
+same final DEF and filled GDS are signed off at two speed grades, 150 MHz by the configuration ``swf_150`` and
+133.3 MHz by ``swf_1_6`` (see Speed grades). The frozen check of both holds ports, pins, pin order and outline to the
+1.5 layout. The kit's density rules run in a configuration of their own (``swf_1_6_density``) on the same filled
+GDS, where TM2.c stays open alone as the chip's TopMetal2 rule (see Fill). The sign-off verdicts and the commit they
+come from are in the README, section Status.
 
-Figures of the block come from the final layout of 1.5, which ``make signoff`` builds from the committed files
-(``make handoff`` on ``build/flow``, final DEF md5 ``322ba6a642e9ce23aeed36fe3111de3c``, final database md5
-``dd60cb30d6250be107ace973b34b541a``, filled GDS md5 ``74124294589b9d712cb0cf0dfe474110``) and from the checks that
-``make handoff`` ran on its views. The views of 1.4 compared here are those that ``make handoff`` writes in the export
-of its release commit 9e2e17b (``make release RELEASE=1.4 RELEASE_RUN=handoff``), whose final DEF is that of the
-signed-off 1.4 layout. The fill's timing (see Fill) is the one figure taken from a sign-off run of 1.5, that of the
-release configuration in ``make signoff`` on a clean clone of d4388d8.
+Figures of the block come from the final layout of 1.6, which ``make gds`` builds from the committed files of commit
+b61159f (final DEF md5 ``797110e28ab56fda56167249345001bc``, final database md5
+``a45b4b8de1cf91a052b09bd60b489ba3``, filled GDS md5 ``a6579e20d6d79bb4fafc6aebdff5fb25``), and from ``make handoff``
+on that layout in ``build/flow``, which wrote the views of both grades and checked them. The views of 1.5 compared
+here are those that ``make handoff`` writes in the export of its release commit d4388d8, after ``make release
+RELEASE=1.5 RELEASE_RUN=gds`` has built the layout there (final DEF md5 ``322ba6a642e9ce23aeed36fe3111de3c`` and
+filled GDS md5 ``74124294589b9d712cb0cf0dfe474110``, those of the signed-off 1.5 layout). The fill's timing (see
+Fill) comes from a timing-only run of sign-off (``--only timing``) of each grade's configuration on the same final
+DEF, which extracts and times the layout as the whole run does but is no sign-off.
+
+Changes in release 1.6
+----------------------
+
+- The outline, the signal and supply pins, their shapes and their order are those of 1.5, and the frozen check of
+  both release configurations holds them to the final layout of 1.5. The pin list is equal to that of 1.5 byte for
+  byte, and the abstract differs only in the antenna figures of 77 pins. ``cfg_wdata[28]`` now allows 33.30 um2 of
+  chip metal, so the chip's antenna rule for the block's inputs becomes 33.3 um2 in place of 33.4 um2 (see
+  Antennas).
+- There are two speed grades, each with its own constraints and timing models, from one layout (see Speed grades).
+  The files of the 133.3 MHz grade are equal to those of 1.5 but for the reference registers of the port delays.
+  Those of the 150 MHz grade differ from them only in the periods of ``clk_core`` and ``clk_cfg`` and in the bounds
+  of one core period.
+- A host frame that cuts through to a line port waits while that port's transmit buffer holds four words or more,
+  so ``host_in_tready`` can now also fall for that reason. The frame then leaves whole at line rate, whatever
+  ``BYTE_TIME`` holds. In 1.5 a host frame paced too fast for the line left short without ``txN_error`` (interface
+  note, section Core clock period).
+- A write of ``MAX_FRAME`` or ``BYTE_TIME`` holds every gate check of an enabled list until the thresholds are worked
+  out again with the new value, within 64 core cycles for a cut-through frame and 157 for a stored one. The host may
+  therefore write ``BYTE_TIME`` and then ``GATE_CONTROL.ENABLE`` back to back (interface note, section Host sequence
+  after a core reset).
+- The crossbar's word select is split into four slices, each with its own copy of the round-robin grant, and each
+  crossbar output register is placed on the multiplexer that drives it. Neither changes a function or adds a cycle,
+  and the latency tables of 1.5 stand.
+- The design gains 8 flops (9,457 in the chains): ``tx_crowded`` of each transmit buffer, the host parser's
+  ``room_hold``, and ``cut_valid`` and ``cut_waiting`` of both classes in ``u_window_time``. Synthesis gives 29,116
+  cells (28,901 in 1.5).
+- Clock insertion at the slow corner is 0.279 ns earlier on ``clk_cfg``, 0.109 ns earlier on ``tx_clk`` and
+  0.022 ns earlier on ``clk_core`` (see Clocks and resets).
+- The timing models have the same pins, arcs, kinds and related pins as those of 1.5 at both grades, with new
+  delays, constraints, clock-tree paths and loads. ``clk_core`` presents 32.7 fF in the slow model (34.1 fF in 1.5)
+  and ``tx1_start`` 0.8 fF (1.8 fF). Every other pin is within 0.5 fF of 1.5 in each model. The port timing that
+  moves is given in Port timing against 1.5 (see Speed grades).
+- The final DEF holds 37,228 placed standard cells besides fill and the spare cells (37,004 in 1.5). Setup repair
+  may now take out buffers that no path needs, and the 272 port buffers are kept. The 384 spare cells stay in the
+  same mix, in 24 groups placed by the same rules, outside the scan chains.
+- The GDS, the netlist, the six timing models and the three SPEF files are new. The models were compared with the
+  block at every budgeted port and corner at both grades (see Timing model), and the chip must be timed again with
+  the models of its grade.
+
+The views against those of 1.5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.6 against 1.5
+   * - ``swf_pins.txt``
+     - equal
+   * - ``swf_top.lef``
+     - antenna figures new on 77 pins (see Antennas), and the outline, pin shapes, pin order, supply straps and
+       obstructions equal
+   * - ``133mhz/swf_func.sdc``, ``133mhz/swf_shift.sdc``
+     - equal to ``swf_func.sdc`` and ``swf_shift.sdc`` of 1.5 but for the reference registers of the port delays
+   * - ``150mhz/swf_func.sdc``
+     - that of 133.3 MHz with ``clk_core`` at 6.667 ns, ``clk_cfg`` at 13.334 ns and the seven bounds of one core
+       period at 6.667 ns (9 lines)
+   * - ``150mhz/swf_shift.sdc``
+     - that of 133.3 MHz with the bound on the asynchronous inputs at 6.667 ns (1 line)
+   * - ``swf_top_slow.lib``, ``swf_top_typ.lib``, ``swf_top_fast.lib`` of each grade
+     - the same pins, arcs, kinds and related pins as the model of 1.5 at the same corner, with new delays,
+       constraints, clock-tree paths and pin loads. The two grades' models of a corner are equal to 0.02 ps
+   * - ``swf_top.gds``
+     - new, with metal and active fill on the same layers as in 1.5
+   * - ``swf_top.v``
+     - new, with 8 more flops, the transmit room hold, the held gate checks and the crossbar's select slices, and
+       the chains stitched again
+   * - SPEF files
+     - new, one set for both grades
 
 Changes in release 1.5
 ----------------------
@@ -186,8 +258,130 @@ At both grades ``clk_cfg`` is ``clk_core`` divided by two. The chip must make bo
 rising edges aligned at the block's pins. The line clocks, the scan shift clock and every port budget in ns are the
 same at both grades. Every bound of one core period in the constraints (the crossings, ``scan_in``, ``scan_out`` and
 the asynchronous inputs) follows the grade, so it is 6.667 ns at 150 MHz and 7.5 ns at 133.3 MHz. The transmit drop
-is 3.4 ns to the pins at both grades. The host must write ``BYTE_TIME`` for the grade's period (307 at 150 MHz)
-before it enables a gate list (interface note, section Core clock period).
+is 3.4 ns to the pins at both grades.
+
+The 150 MHz grade
+~~~~~~~~~~~~~~~~~
+
+The clocks of this grade are those of the table above, ``clk_cfg`` at 13.334 ns from the source of ``clk_core`` as
+at 133.3 MHz. Every release of ``rst_core_n`` sets ``BYTE_TIME`` back to 273, the value for 7.5 ns, and disables
+every gate list. The host must write 307 after each release and before it enables a gate list (interface note,
+section Host sequence after a core reset). Until then a host frame that cuts through to a line port is held to the
+line's pace by the transmit buffer and leaves whole. The gate checks, however, count a byte as 7.14 ns where the
+wire takes 8.0 ns, so a frame granted near the end of a window can overrun it by up to 11% of its length.
+
+``INTERVAL`` and ``AGE_PERIOD`` are counts of core cycles, so the same value gives a shorter time at 150 MHz. For a
+window of time ``t`` the host writes ``round(t / T)`` in ``INTERVAL``, 1.125 times the 133.3 MHz value, and for an
+aging step ``s`` it writes ``round(s / (256 T))`` in ``AGE_PERIOD``. A window longer than 6.991 ms at 150 MHz
+needs two entries. The resets' minimum lengths are counted in cycles of their own clocks, so they shorten too
+(interface note, sections Times in core cycles and Resets and lost clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 133.3 MHz (``T`` = 7.5 ns)
+     - 150 MHz (``T`` = 6.667 ns)
+   * - ``BYTE_TIME`` after every release of ``rst_core_n``
+     - 273, the reset value
+     - 307, written by the host
+   * - longest gate entry, ``INTERVAL`` (20 bits, 0 counts as 1) at 1,048,575 cycles
+     - 7.864 ms
+     - 6.991 ms
+   * - longest aging step, ``AGE_PERIOD`` (16 bits, units of 256 cycles, 0 stops aging) at 65,535
+     - 125.8 ms
+     - 111.9 ms
+   * - longest time to remove an unused entry, two passes of 256 aging steps
+     - 64.4 s
+     - 57.3 s
+   * - ``rst_core_n`` low, at least 8 ``clk_core`` cycles
+     - 60 ns
+     - 53.3 ns
+   * - ``rst_cfg_n`` low, at least 4 ``clk_cfg`` cycles
+     - 60 ns
+     - 53.3 ns
+
+Port timing against 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints of both grades keep the port budgets of 1.5: line 3.2 ns, host 3.4 ns and AXI4-Lite 7.5 ns in the
+functional mode, and 8.0 ns on every timed port in the shift mode, with the same boundary and derates. Only the
+reference registers of the port delays moved, because the mean clock arrival did (see Clocks and resets). The
+models of the two grades hold the same values, so the table below has one column for 1.6 and holds for both.
+
+Every pin, arc, kind and related pin of 1.5 is kept. The table gives, for each interface, the worst figure of the
+slow model at an ideal edge on each pin, with 20 fF of load on outputs, the boundary load of the constraints. For a
+setup or hold the figure is the constraint that the model puts on the chip at the block's pin, and a larger one is
+tighter. For an output it is the longest delay from the clock or reset pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Figure, slow model (ns)
+     - 1.5
+     - 1.6, both grades
+   * - ``rx0_*``, ``rx1_*``, ``rx2_*`` inputs at ``rx_clkN``
+     - setup
+     - 0.224, -0.047, 0.141
+     - 0.519, -0.163, -0.202
+   * -
+     - hold
+     - 0.579, 0.573, 0.309
+     - 0.744, 0.536, 0.506
+   * - ``tx0_*``, ``tx1_*``, ``tx2_*`` from ``tx_clk``
+     - output delay
+     - 2.375, 2.914, 3.082
+     - 2.529, 2.757, 2.811
+   * - transmit pins, drop from ``rst_core_n``
+     - fall delay
+     - 1.534, 1.346, 1.462
+     - 2.500, 2.036, 2.313
+   * - transmit pins, drop from ``clk_core`` (``tx_lost``, with its clock insertion)
+     - fall delay
+     - 2.956, 2.768, 2.885
+     - 3.419, 2.955, 3.232
+   * - ``host_in_t*`` inputs
+     - setup, hold
+     - -0.433, 1.311
+     - -0.615, 1.304
+   * - ``host_in_tready``
+     - output delay
+     - 3.217
+     - 3.135
+   * - ``host_out_t*`` outputs
+     - output delay
+     - 3.645
+     - 3.501
+   * - ``host_out_tready``
+     - setup, hold
+     - 0.103, 0.774
+     - -0.313, 1.286
+   * - ``cfg_*`` inputs at ``clk_cfg``
+     - setup, hold
+     - 1.527, 1.146
+     - 1.640, 1.179
+   * - ``cfg_*`` outputs
+     - output delay
+     - 3.171
+     - 3.088
+   * - ``rst_core_n``, ``rst_cfg_n``, ``cycle_start``
+     - setup at ``clk_core``, ``clk_cfg``, ``clk_core``
+     - -0.374, -0.652, -0.465
+     - 0.021, -0.124, -0.417
+   * - ``scan_out[7]`` from ``tx_clk``
+     - output delay
+     - 2.211
+     - 3.533
+
+The largest moves are at ``host_out_tready``, whose hold at the pin grows by 0.51 ns (0.17 ns in the fast model),
+at the drop arcs from ``rst_core_n``, which are 0.69 to 0.97 ns longer but still meet the 3.4 ns of the drop in the
+timing runs of both grades, and at ``rx2_*``, whose hold grows by 0.20 ns. The chip must time these pins again with
+the new models. In the fast model the shortest output delays
+moved by 0.08 ns or less at every interface, except that the drop arcs from ``rst_core_n`` are 0.18 to 0.29 ns and
+``scan_out[7]`` 0.42 ns longer, which only adds hold margin. ``scan_out[7]`` matters only in the shift mode, which
+has no model, and the setup figures of the asynchronous inputs stand for bounds that the chip keeps on its wire
+(see Timing model).
 
 Hand-off views
 --------------
@@ -282,9 +476,10 @@ a port, so the bound is written as 6.6 ns. ``rst_core_n`` takes its input delay 
 like the other asynchronous inputs. The shift file holds no drop bound, because ``rst_core_n`` is blocked in the
 shift mode and the path from ``tx_lost`` to the pins is timed with the shift budget of 8.0 ns.
 
-The budgets are those of 1.1 to 1.3. Because they count from the block's mean clock arrival, which moved with the new
-clock trees (see Clocks and resets), the chip sees the same budgets against a different arrival, and the new models
-carry the difference.
+The budgets are those of 1.1 to 1.5, at both grades. Because they count from the block's mean clock arrival, which
+moved with the new clock trees (see Clocks and resets), the chip sees the same budgets against a different arrival,
+and the new models carry the difference. Each interface's reference register is new in 1.6, and the two grades name
+the same ones.
 
 Pins
 ----
@@ -361,21 +556,22 @@ Almost every input meets a single buffer near its pin, and no input net reaches 
 area of 200 times the gate area on a net that reaches less than 0.16 um2 of diffusion (rules Ant.b and Ant.g), and
 20 times the gate area of vias (Ant.d). The smallest gate area on an input is 0.1807 um2, which allows 36.1 um2.
 The block's own wire on the input nets is at most 6.3 um2 (``clk_cfg``), except on ``clk_core``, whose pin reaches
-its first gates (2.40 um2) through 15.2 um2 of metal and keeps 465 um2 in hand. The tightest inputs are
-``cfg_wdata[10]``, ``cfg_wdata[14]``, ``cfg_wdata[18]`` and ``cfg_wdata[22]``, where 33.44 um2 are left. In 1.4 they
-were ``cfg_wdata[28]`` and ``cfg_wdata[31]``, with 33.6 um2. These figures were summed from the final DEF of the 1.5
-layout by the hand-off's antenna script, and the abstract in the hand-off folder carries them. ``make handoff`` sums them again from the DEF and compares them with
-the abstract pin by pin.
+its first gates (2.29 um2) through 15.1 um2 of metal and keeps 442 um2 in hand. The tightest input is
+``cfg_wdata[28]``, where 33.30 um2 are left, followed by ``cfg_wdata[23]`` and ``cfg_wdata[31]`` with 33.35 um2. In
+1.5 they were ``cfg_wdata[10]``, ``cfg_wdata[14]``, ``cfg_wdata[18]`` and ``cfg_wdata[22]``, with 33.44 um2. These
+figures were summed from the final DEF of the 1.6 layout by the hand-off's antenna script, and the abstract in the
+hand-off folder carries them. ``make handoff`` sums them again from the DEF and compares them with the abstract pin
+by pin, and on this layout it found all 285 pins equal.
 
-The rule for the chip is therefore that an input net of the block may carry at most 33.4 um2 of metal, summed over
+The rule for the chip is therefore that an input net of the block may carry at most 33.3 um2 of metal, summed over
 all layers, before a diffusion of 0.16 um2 or more joins it. That is about 165 um of minimum-width wire on Metal2 to
-Metal5. The rule of 1.4 was 33.5 um2: a chip net into one of the four tightest inputs that carries between 33.44 and
-33.5 um2 met the rule of 1.4 and must be checked again; any other net that met it meets this one. A longer net needs a diode
-(``sg13g2_antennanp``, 2.0 um2 of diffusion) next to the block's pin, or its driver joined on a layer no higher than
-the block's pin. The kit's antenna deck counts a driver anywhere on the net, even one that only a higher metal joins,
-so it passes some nets that break this rule, and the chip's own check must not rest on it alone. Every output pin
-has its driver's diffusion (at least 0.71 um2), so nets driven by the block need nothing beyond the chip's usual
-rules.
+Metal5. The rule of 1.5 was 33.4 um2. A chip net into ``cfg_wdata[28]`` with more than 33.30 um2, or into
+``cfg_wdata[23]`` or ``cfg_wdata[31]`` with more than 33.35 um2, may have met the rule of 1.5 and must be checked
+again. Any other net that met that rule meets this one. A longer net needs a diode (``sg13g2_antennanp``, 2.0 um2 of
+diffusion) next to the block's pin, or its driver joined on a layer no higher than the block's pin. The kit's
+antenna deck counts a driver anywhere on the net, even one that only a higher metal joins, so it passes some nets
+that break this rule, and the chip's own check must not rest on it alone. Every output pin has its driver's
+diffusion (at least 0.71 um2), so nets driven by the block need nothing beyond the chip's usual rules.
 
 Clocks and resets
 -----------------
@@ -389,46 +585,50 @@ Clocks and resets
      - Mean insertion, fast (ns)
    * - ``clk_core``
      - 7.5 ns (6.667 ns at 150 MHz)
-     - 1.340 (1.284)
-     - 0.584 (0.560)
+     - 1.318 (1.340)
+     - 0.575 (0.584)
    * - ``clk_cfg``
      - 15.0 ns (13.334 ns at 150 MHz)
-     - 1.678 (1.602)
-     - 0.726 (0.695)
+     - 1.399 (1.678)
+     - 0.605 (0.726)
    * - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
      - 7.999 ns
-     - 0.879, 0.838, 0.843 (0.945, 0.860, 0.820)
-     - 0.379, 0.361, 0.362 (0.408, 0.370, 0.355)
+     - 0.904, 0.810, 0.820 (0.879, 0.838, 0.843)
+     - 0.394, 0.353, 0.351 (0.379, 0.361, 0.362)
    * - ``tx_clk``
      - 7.999 ns
-     - 0.802 (0.785)
-     - 0.345 (0.337)
+     - 0.693 (0.802)
+     - 0.298 (0.345)
    * - ``clk_test`` (shift, on ``clk_core``)
      - 20.0 ns
-     - 1.408 (1.342)
-     - 0.610 (0.583)
+     - 1.383 (1.408)
+     - 0.600 (0.610)
 
-Insertion is the mean clock arrival at the block's registers from its pin (1.5 layout, with the figures of the 1.4
-hand-off in parentheses). ``clk_core`` and ``clk_cfg`` arrive 0.056 and 0.076 ns later than in 1.4 at the slow corner,
-which the chip's clock balance must take in. It is the arrival that the port budgets count from. The hand-off measures it in its
-constraint session, which reads the final database without parasitics, so wire delay is left out of these figures.
-The timing models hold the extracted delays in their arcs. The skew over every sink on extracted wires is not part
-of the hand-off, and the clock report (``make clock-report``) gives it.
+Insertion is the mean clock arrival at the block's registers from its pin (1.6 layout, with the figures of the 1.5
+hand-off in parentheses). The constraint sessions of the two grades wrote the same figures. ``clk_cfg`` arrives
+0.279 ns earlier than in 1.5 at the slow corner and ``tx_clk`` 0.109 ns earlier, which the chip's clock balance must
+take in, and ``clk_cfg`` now arrives 0.081 ns after ``clk_core``, where it came 0.338 ns after it in 1.5. It is the
+arrival that the port budgets count from. The hand-off measures it in its constraint session, which reads the final
+database without parasitics, so wire delay is left out of these figures. The timing models hold the extracted delays
+in their arcs. The skew over every sink on extracted wires is not part of the hand-off, and the clock report
+(``make clock-report``) gives it.
 
 The ``clk_core`` tree clocks the ten SRAMs from a branch of its own, slightly ahead of the registers, and these pins
-count in the skew. The minimum clock-tree path of ``clk_core`` in the slow model is 1.65 ns (1.48 ns in 1.4) and the
-maximum 2.09 ns (2.03 ns), at an ideal input edge, and 0.74 ns (0.66 ns) and 0.92 ns (0.90 ns) in the fast model.
-The earliest sinks are the SRAMs, whose columns now lead the registers by less (plan, section Release).
+count in the skew. The minimum clock-tree path of ``clk_core`` in the slow model is 1.59 ns (1.65 ns in 1.5) and the
+maximum 2.07 ns (2.09 ns), at an ideal input edge, and 0.71 ns (0.74 ns) and 0.90 ns (0.92 ns) in the fast model.
+Those of ``clk_cfg`` are 1.72 ns (1.94 ns) and 1.81 ns (1.98 ns) in the slow model, and 0.77 ns (0.86 ns) and
+0.80 ns (0.88 ns) in the fast model. The two grades' models give the same paths.
 
 - ``clk_cfg`` is ``clk_core`` divided by two. Both must come from one source with their rising edges aligned at the
   block's pins, because the block times them as synchronous clocks and balances its two trees to each other.
 - ``rx_clk0`` to ``rx_clk2`` come from the PHYs and ``tx_clk`` from the transmit reference. They are asynchronous to
   each other and to the core and may stop at any time. A port clock counts as lost after 16 core cycles without a
-  toggle, and the block then resets that port domain by itself. Forwarding resumes within 2 us of the clock's
-  return.
+  toggle (120 ns at 133.3 MHz, 106.7 ns at 150 MHz), and the block then resets that port domain by itself.
+  Forwarding resumes within 2 us of the clock's return.
 - ``rst_core_n`` and ``rst_cfg_n`` assert asynchronously at any time, with or without clocks, and are released
   inside the block through synchronizers. ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and
-  ``rst_cfg_n`` for 4 ``clk_cfg`` cycles (60 ns each), with ``clk_core`` and ``clk_cfg`` running. No port clock needs
+  ``rst_cfg_n`` for 4 ``clk_cfg`` cycles (60 ns each at 133.3 MHz, 53.3 ns at 150 MHz), with ``clk_core`` and
+  ``clk_cfg`` running. No port clock needs
   an edge during a reset. The transmit pins are 0 within 3.4 ns of the fall of ``rst_core_n``, whether ``tx_clk``
   runs or not, and a frame in flight is dropped. It ends with ``txN_valid`` low and no ``txN_end``, and the MAC
   must discard it. After ``rst_core_n`` the address table takes 256 core cycles to clear, during which frames are
@@ -450,8 +650,8 @@ transmit tree through two register bits:
 The stop request, the idle check and the clock monitor run on the ungated ``tx_clk``. If the chip stops ``tx_clk``
 itself, the block takes it as a lost clock after 16 core cycles and resets the transmit domain. The transmit pins
 are then 0 within 3.4 ns of the ``clk_core`` edge that registers the decision, about 150 ns after the last
-``tx_clk`` edge, and a frame that was leaving is dropped without ``txN_end``. In release 1.3 it was stomped once the
-clock returned.
+``tx_clk`` edge at 133.3 MHz and 133 ns at 150 MHz, and a frame that was leaving is dropped without ``txN_end``. In
+release 1.3 it was stomped once the clock returned.
 
 Scan
 ----
@@ -459,7 +659,7 @@ Scan
 In the shift mode ``scan_mode`` and ``scan_en`` are high, and the test clock enters on ``clk_core`` at up to 50 MHz.
 A test-clock mux at each other clock root selects it, every synchronized reset is held off, ``rst_core_n`` is
 blocked, and all 141 clock gates are held open. Every functional flop is a mux-D scan flop, in eight chains from
-``scan_in[k]`` to ``scan_out[k]``, each with a buffer at both ports. The 46 spare flops are not in the chains.
+``scan_in[k]`` to ``scan_out[k]``, each with a buffer at both ports. The 48 spare flops are not in the chains.
 
 .. list-table::
    :header-rows: 1
@@ -468,26 +668,26 @@ blocked, and all 141 clock gates are held open. Every functional flop is a mux-D
      - Flops per chain
      - Lockup latches
    * - 0 to 5
-     - 1,181
+     - 1,182
      - none
    * - 6
-     - 1,181
+     - 1,182
      - 3
    * - 7
-     - 1,182
+     - 1,183
      - 2
 
-The chains hold 9,449 flops in all, with five lockup latches as in 1.4 (scan chain report of the 1.5 layout). In 1.4
-they held 9,437 flops. The 12 new flops are the threshold multiplier's (``u_window_time``), ``BYTE_TIME``, the host
-pace and the host output buffer, less the per-port thresholds of 1.4 (plan, section The 150 MHz grade). Chain 6 ends
-on a flop of ``rx_clk1`` and chain 7 on one of ``tx_clk``, as in 1.4. A lockup latch stands where a chain crosses
+The chains hold 9,457 flops in all, with five lockup latches as in 1.5 (scan chain report of the 1.6 layout). In 1.5
+they held 9,449 flops. The 8 new flops are ``tx_crowded`` of each transmit buffer, the host parser's ``room_hold``,
+and ``cut_valid`` and ``cut_waiting`` of both classes in ``u_window_time`` (plan, section RTL freeze). Chain 6 ends
+on a flop of ``rx_clk1`` and chain 7 on one of ``tx_clk``, as in 1.5. A lockup latch stands where a chain crosses
 from one clock tree to another. The chains end on no synchronizer's first stage.
 
 In the shift mode the transmit pins follow the scan data of the output stages and of ``tx_lost``, and nothing
 outside may sample them. In the functional mode both scan controls must be tied low. ``scan_in`` is then idle, while
-``scan_out`` follows the last flop of each chain and toggles with it. Nothing outside may sample it. Every chain ends
-on a flop with a reset whose data does not come from a memory macro, so ``scan_out`` is known from the release of
-the resets on, with the inputs held at known values.
+``scan_out`` follows the last flop of each chain and toggles with it. Nothing outside may sample it. The chains are
+stitched so that each ends on a flop with a reset whose data does not come from a memory macro, so ``scan_out`` is
+known from the release of the resets on, with the inputs held at known values.
 
 Timing model
 ------------
@@ -496,16 +696,16 @@ Each model is one cell, ``swf_top``, written from the routed netlist and its par
 ``swf_func.sdc`` without the driving cell, so its input arcs start from an ideal edge and the chip times its own
 driver and wire. The SRAM views at the fast corner are characterized at -55 C, the cells at -40 C.
 
-No arc of the models depends on the core period. On the layout of the 1.6 sign-off run the two grades' models of
-each corner hold the same pins, arcs, kinds and related pins, and their values differ by 0.01 ps at most, the last
-digit written, and the view check gave the same differences at both grades (run record "Hand-off at both speed
-grades"). The chip must still take the models and the constraints of one grade together, because the constraints
-carry the periods and the bounds.
+No arc of the models depends on the core period. At each corner the two grades' models hold the same pins, arcs,
+kinds and related pins and 2,192 tables, and where two tables have the same index points their values differ by
+0.02 ps at most, two units of the last digit written. One table of the slow model is written on other load points at
+the two grades. The chip must still take the models and the constraints of one grade together, because the
+constraints carry the periods and the bounds.
 
 Each model was checked in a top that holds the block alone, against the block's netlist and parasitics at the same
-corner, at all 277 budgeted ports, for setup and hold and for a rising and a falling edge apart. Every difference
-must stay within 5 ps (view check of ``make handoff`` on the 1.5 layout, with the method of the run record
-"Timing views at three corners"):
+corner, at all 277 budgeted ports, for setup and hold and for a rising and a falling edge apart, under its own
+grade's constraints. Every difference must stay within 5 ps (view check of ``make handoff`` on the 1.6 layout, with
+the method of the run record "Timing views at three corners"). The two grades gave the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -514,27 +714,37 @@ must stay within 5 ps (view check of ``make handoff`` on the 1.5 layout, with th
      - Largest difference, setup (ps)
      - Largest difference, hold (ps)
    * - slow
-     - -1.1 (``scan_out[3]``)
-     - -2.4 (``host_out_tkeep[0]``)
+     - -5.1 (``cfg_awaddr[10]`` and ``cfg_awaddr[11]``)
+     - -2.4 (``cfg_bresp[0]``, and 15 other outputs of ``cfg`` and ``host_out``)
    * - typ
-     - -0.9 (``scan_out[2]``)
-     - -1.5 (``host_out_tdata[16]``)
+     - -4.6 (``cfg_awaddr[10]``)
+     - -1.6 (``host_out_tdata[0]``)
    * - fast
-     - -1.1 (``cfg_araddr[10]``)
-     - -0.9 (``tx1_data[3]``)
+     - -3.6 (``cfg_awaddr[10]``)
+     - -0.9 (``cfg_arready``)
 
 A positive difference means the model shows more slack than the block. No difference is positive by more than
-0.1 ps. In 1.4 the largest were -3.2 ps (slow), -1.3 ps (typ) and -0.9 ps (fast).
+0.1 ps. The setup of ``cfg_awaddr[10]`` and ``cfg_awaddr[11]`` on a rising edge misses the 5 ps bound by 0.1 ps at
+the slow corner, at both grades, so ``make handoff`` stops at its view check on this layout::
+
+    150mhz: FAIL timing: cfg_awaddr[10] setup rise differs by -0.0051 ns, over the bound of 0.005
+    150mhz: FAIL timing: cfg_awaddr[11] setup rise differs by -0.0051 ns, over the bound of 0.005
+
+The model is pessimistic there: a chip timed with it sees up to 5.1 ps less setup slack on these two inputs of the
+control port, whose budget is 7.5 ns, than the block has. The cause has not been traced. On the 1.5 layout the
+largest differences were -1.1 ps (slow), -0.9 ps (typ) and -1.1 ps (fast) for setup, and -2.4, -1.5 and -0.9 ps for
+hold.
 
 Every transmit pin (``txN_data``, ``txN_valid``, ``txN_start``, ``txN_end``, ``txN_error``) has two arcs that 1.3
 did not have. A combinational arc from ``rst_core_n`` carries the drop from the pin, and in the slow model its fall
-reaches at most 2.26 ns at 23.4 fF of load (``tx2_data[4]``). A clock arc from ``clk_core`` carries the drop from
-``tx_lost`` and holds that register's clock insertion. The 3.4 ns bound of the lost decision counts from the clock
-pin of ``tx_lost``, a register inside the block, and the model cannot carry it. With the model and the block's
-constraints that path falls under the bound of one core period on the crossing from ``clk_core`` to ``tx_clk``, and
-the view check leaves the drop bound from ``tx_lost`` out on both sides for this reason. The chip should bound both
-drop arcs to the transmit pins, or treat them as asynchronous to ``tx_clk``, since the MAC may sample either value
-at a ``tx_clk`` edge that falls within the bound.
+reaches at most 2.50 ns at 20 fF of load and an ideal input edge (``tx0_data[0]``), against 1.53 ns in 1.5
+(``tx0_data[5]``). A clock arc from ``clk_core`` carries the drop from ``tx_lost`` and holds that register's clock
+insertion. The 3.4 ns bound of the lost decision counts from the clock pin of ``tx_lost``, a register inside the
+block, and the model cannot carry it. With the model and the block's constraints that path falls under the bound of
+one core period on the crossing from ``clk_core`` to ``tx_clk``, and the view check leaves the drop bound from
+``tx_lost`` out on both sides for this reason. The chip should bound both drop arcs to the transmit pins, or treat
+them as asynchronous to ``tx_clk``, since the MAC may sample either value at a ``tx_clk`` edge that falls within the
+bound.
 
 Known limits:
 
@@ -557,7 +767,7 @@ Fill
 The GDS carries metal and active fill in ``swf_top`` itself, on the kit's filler datatype of each layer, and none in
 the database, the DEF or the abstract. The fill script's own check finds the kit's densities met on every layer
 that it fills, and TopMetal2 holds nothing, so TM2.c fails on the block alone (run record "Metal and active fill of
-the final GDS"). The densities of the 1.5 layout are:
+the final GDS"). The densities of the 1.6 layout are:
 
 .. list-table::
    :header-rows: 1
@@ -567,10 +777,10 @@ the final GDS"). The densities of the 1.5 layout are:
      - Lowest 800 um window (%)
    * - Activ
      - 35.48
-     - 34.40
+     - 34.35
    * - Metal1 to Metal5
-     - 39.62 to 44.75
-     - 27.43 to 40.59
+     - 39.85 to 44.87
+     - 28.25 to 40.97
    * - TopMetal1
      - 46.16
      - 45.72
@@ -578,10 +788,12 @@ the final GDS"). The densities of the 1.5 layout are:
      - 0
      - 0
 
-These figures were measured by the fill script on the 1.5 layout. The density rules run in a sign-off
-configuration of their own (``swf_1_5_density``) on the same final DEF and filled GDS as the release configuration,
-and TM2.c is pending there as the chip's rule. The release configuration (``swf_1_5``) runs the rest of the deck and
-LVS on the filled GDS, so the fill is checked for spacing and shorts in the release run.
+These figures were measured by the fill script when ``make gds`` filled the 1.6 layout. They moved by less than
+one point against 1.5, and Metal3 is again the least dense metal (39.85%, 39.62% in 1.5). The density rules run in
+a sign-off configuration of their own (``swf_1_6_density``) on the same final DEF and filled GDS as the two release
+configurations, and TM2.c is pending there as the chip's rule. The release configurations (``swf_150`` and
+``swf_1_6``) run the rest of the deck and LVS on the filled GDS, so the fill is checked for spacing and shorts in the
+release runs.
 
 The chip must fill TopMetal2 over the block, because the block leaves that layer to the chip's grid. Over the whole
 chip TopMetal2 must reach 25% to 70% (TM2.c, TM2.d), with fill tiles 5 to 10 um wide, 3 um apart and 3 um from
@@ -590,31 +802,50 @@ layer, since the block's own fill already meets the rules there and the abstract
 
 Activ fill lies only outside every cell outline, and Activ meets its global minimum of 35% by 0.48 points. Fill
 keeps 2.0 um from clock nets and 0.6 um from other signal wires. The timing figures of these notes and the timing
-models come from an extraction without the fill. The fill's effect on timing was measured on the 1.5 layout by
-``make fill-timing``, with the fill's capacitance estimated on every routed signal net from the extraction rules
-and counted as grounded, on the release configuration's run of ``make signoff`` (run record "Timing effect of the
-fill on release 1.5"). The worst setup slack falls from 1.231 to 1.174 ns in the functional mode at the slow corner,
-and the worst hold slack moves from 0.075 to 0.078 ns (shift, fast corner). The chip should allow about 0.1 ns of
-setup for the fill on the block's worst paths, which the models do not show.
+models come from an extraction without the fill. The fill's effect on timing was measured on the 1.6 layout by the
+steps of ``make fill-timing``, with the fill's capacitance estimated on every routed signal net from the extraction
+rules and counted as grounded (36,868 nets gain 33.6 pF at the typical values), on a timing-only run of sign-off of
+each grade's configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Worst setup slack, functional, slow corner (ns)
+     - Worst hold slack (ns)
+   * - 150 MHz (``swf_150``)
+     - 0.524, 0.470 with the fill
+     - 0.085 (shift, fast), 0.091 with the fill (functional, fast)
+   * - 133.3 MHz (``swf_1_6``)
+     - 0.699, 0.628 with the fill
+     - the same as at 150 MHz
+
+The fill takes 54 ps of setup at 150 MHz and 71 ps at 133.3 MHz from the worst path, and up to 207 ps from the shift
+mode's, which has more than 2.7 ns left. On the 1.5 layout it took 57 ps at 133.3 MHz (run record "Timing effect of
+the fill on release 1.5"). The chip should allow about 0.1 ns of setup for the fill on the block's worst paths,
+which the models do not show. These runs were not whole sign-off runs, so the records of the fill's timing of 1.6
+(run records "Timing effect of the fill on release 1.6 at 150 MHz" and "at 133.3 MHz") still give the figures of an
+earlier layout of 1.6.
 
 Open items
 ----------
 
 - TopMetal2 density (TM2.c) fails on the block alone, and the chip must fill that layer (see Fill). It is pending
-  as the chip's rule in the density configuration ``swf_1_5_density``. The release configuration ``swf_1_5`` holds
-  what the block owns.
+  as the chip's rule in the density configuration ``swf_1_6_density``. The release configurations ``swf_150`` and
+  ``swf_1_6`` hold what the block owns.
+- The view check misses its 5 ps bound by 0.1 ps on the setup of ``cfg_awaddr[10]`` and ``cfg_awaddr[11]`` at the
+  slow corner, at both grades, with the model pessimistic (see Timing model). The bound is kept, and the cause has
+  not been traced.
 - The drop bound of 3.4 ns is timed in the functional mode only. In the shift mode ``rst_core_n`` is blocked, and
   the path from ``tx_lost`` to the transmit pins has the shift budget of 8.0 ns.
 - The timing models cannot carry the drop bound from ``tx_lost`` (see Timing model). The chip must bound the drop
   arcs itself or treat them as asynchronous to ``tx_clk``.
-- The RTL proof against 1.4 cuts 288 registers of 1.5 and holds ``BYTE_TIME`` at its reset value, the host pace
-  open and the host output buffer empty, and leaves the ``host_out`` pins out. The gate check, the host pace and the
-  host output buffer are checked by simulation at 6.667, 7.0 and 7.5 ns (run records "RTL proof of release 1.5
-  against 1.4" and "Testbench for the core period of release 1.5").
-- The fill's effect on timing is an estimate on the 1.5 layout from the extraction rules' tables with the fill
-  grounded, not an extraction of the filled layout. Via landing pads and cell pins are left out of it.
-- Release 1.5 was signed off at 133.3 MHz only, with 150 MHz timed on its layout as a study (run record "Timing
-  study at 150 MHz"). Release 1.6 hands off constraints and timing models at both grades (see Speed grades).
+- The RTL proof against 1.5 holds ``room_hold`` at 0 and ``cut_valid`` at 1 and cuts ``cut_valid`` and
+  ``cut_waiting``, so the transmit room hold, the refusal of cut-through checks after a write and the decode of that
+  write are not compared. They are checked by the host overrun and gate rewrite tests on the RTL, which did not run
+  on a netlist (run records "RTL proof of release 1.6 against 1.5" and "Testbench for release 1.6").
+- The fill's effect on timing is an estimate from the extraction rules' tables with the fill grounded, not an
+  extraction of the filled layout. Via landing pads and cell pins are left out of it.
 - Sign-off's design rule check treats the SRAMs as black boxes.
 - The chip's antenna check must use the areas in the abstract, or a deck that does not count a driver joined above
   the block's pin.
