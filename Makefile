@@ -337,9 +337,13 @@ FAST_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 .PHONY: cell-classes worst-paths
 
+# CELLS_AGAINST names another layout counted beside this one: release 1.5 by default, as make release builds it.
+CELLS_AGAINST ?= 1.5 build/release-$(RELEASE_COMMIT_1.5)/build/flow/13_final.def \
+  build/release-$(RELEASE_COMMIT_1.5)/build/flow/1_synth.v
+
 cell-classes: $(FINAL) $(BASE)/8_detail_place.def scripts/cell_classes.py
 	python3 scripts/cell_classes.py --def $(FINAL) --synth $(BUILD)/1_synth.v --stage-defs $(BASE)/8_detail_place.def \
-	  --liberty $(FAST_LIBERTY) --flow flow --run $(RUN) --out runs/cells.rst
+	  --liberty $(FAST_LIBERTY) --flow flow --run $(RUN) --against $(CELLS_AGAINST) --out runs/cells.rst
 
 worst-paths: scripts/worst_paths.py
 	python3 scripts/worst_paths.py --signoff $(SIGNOFF_OUT) --run $(RUN) --out runs/paths.rst

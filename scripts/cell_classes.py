@@ -887,6 +887,8 @@ def main():
     parser.add_argument("--flow", default=None, help="folder of the flow scripts, for the excluded cells")
     parser.add_argument("--run", default=None, help="name of the run that built the layout")
     parser.add_argument("--out", required=True, help="record to write")
+    parser.add_argument("--against", nargs=3, metavar=("NAME", "FINAL", "SYNTH"), default=None,
+                        help="another layout's final DEF and synthesized netlist, counted by class beside this one")
     arguments = parser.parse_args()
 
     lefs = arguments.lef if arguments.lef is not None else default_lefs()
@@ -907,6 +909,15 @@ def main():
         fail(f"cells without a view: {' '.join(missing[:5])}")
 
     counted = [count_classes(design, views, synthesized) for _, design in stages]
+    against = None
+    if arguments.against:
+        name, other_def, other_synth = arguments.against
+        other = read_def(other_def, with_nets=False)
+        other_missing = sorted({master for master in other.masters.values() if master not in views})
+        if other_missing:
+            fail(f"cells of {name} without a view: {' '.join(other_missing[:5])}")
+        against = (name, count_classes(other, views, set(read_verilog(other_synth, views).masters)))
+    arguments.against_counts = against
     members = counted[-1][2]
     graph = Graph(final, views)
 
@@ -929,7 +940,10 @@ def main():
 def write_record(arguments, stages, counted, graph, causes, flow_text, liberty):
     labels = [label for label, _ in stages]
     final_counts, final_areas, final_members = counted[-1]
+    against = arguments.against_counts
     unclassified = sorted({row for counts, _, _ in counted for row in counts if row[0] == "unclassified"})
+    if against:
+        unclassified = sorted(set(unclassified) | {row for row in against[1][0] if row[0] == "unclassified"})
     standard = ROWS + unclassified
     totals = [sum(counts[row] for row in standard) for counts, _, _ in counted]
     total_area = sum(final_areas[row] for row in standard)
@@ -941,8 +955,10 @@ def write_record(arguments, stages, counted, graph, causes, flow_text, liberty):
     lines = [f"Written by scripts/cell_classes.py from {source}{run}.", ""]
     title = "Standard cells by class"
     lines += [title, "=" * len(title), ""]
+    against_total = sum(against[1][0][row] for row in standard) if against else None
+    beside = f", and the final layout of {against[0]} {number(against_total)}" if against else ""
     lines += [f"The layout in {folder} holds {number(totals[-1])} placed standard cells without fill, against "
-              f"{number(totals[0])} in the synthesized netlist. Each cell is classed by its master and by the name "
+              f"{number(totals[0])} in the synthesized netlist{beside}. Each cell is classed by its master and by the name "
               "that the step which added it gives it, and a cell that fits no class is listed by its name pattern. "
               "Fill, decap and tap cells, the spare cells and the macros are counted apart. Areas are those of the final "
               "layout.", ""]
@@ -959,18 +975,23 @@ def write_record(arguments, stages, counted, graph, causes, flow_text, liberty):
         if not any(values):
             continue
         area = sum(final_areas[row] for row in group)
-        rows.append([f"**{name}**"] + [number(value) for value in values]
+        other = [number(sum(against[1][0][row] for row in group))] if against else []
+        rows.append([f"**{name}**"] + [number(value) for value in values] + other
                     + [f"{area:,.0f}", f"{100 * area / total_area:.1f}"])
         for row in group:
             values = [counts[row] for counts, _, _ in counted]
-            if any(values):
-                rows.append([f"{row[1]}"] + [number(value) for value in values]
+            other = [number(against[1][0][row])] if against else []
+            if any(values) or (against and against[1][0][row]):
+                rows.append([f"{row[1]}"] + [number(value) for value in values] + other
                             + [f"{final_areas[row]:,.0f}", f"{100 * final_areas[row] / total_area:.1f}"])
-    rows.append(["**standard cells**"] + [number(value) for value in totals] + [f"{total_area:,.0f}", "100.0"])
+    rows.append(["**standard cells**"] + [number(value) for value in totals]
+                + ([number(against_total)] if against else []) + [f"{total_area:,.0f}", "100.0"])
     for row in APART:
         values = [counts[row] for counts, _, _ in counted]
-        rows.append([f"{row[1]} (apart)"] + [number(value) for value in values] + [f"{final_areas[row]:,.0f}", ""])
-    lines += table(["Class"] + labels + ["Area (um2)", "Share (%)"], rows)
+        other = [number(against[1][0][row])] if against else []
+        rows.append([f"{row[1]} (apart)"] + [number(value) for value in values] + other
+                    + [f"{final_areas[row]:,.0f}", ""])
+    lines += table(["Class"] + labels + ([against[0]] if against else []) + ["Area (um2)", "Share (%)"], rows)
     if unclassified:
         lines += ["Unclassified patterns: " + ", ".join(f"``{row[1]}``" for row in unclassified) + ".", ""]
     else:
