@@ -125,7 +125,8 @@ Clock
 
 The clock scripts are those of 1.5. On ``c7`` ``make clock-report`` gives a spread of ``clk_core`` over every sink
 of 0.468 ns at the slow corner (1.733 to 2.201 ns, against 0.432 ns in 1.5 and the goal of 0.50 ns), 7.0% of the
-6.667 ns period and 6.2% of 7.5 ns. The SRAMs lead the registers' mean by 0.281 ns, and sign-off's
+6.667 ns period and 6.2% of 7.5 ns (0.216 ns at the fast corner, 3.2% and 2.9%). The SRAMs lead the registers'
+mean by 0.281 ns at the slow corner, 4.2% of 6.667 ns and 3.7% of 7.5 ns (0.137 ns at the fast corner), and sign-off's
 ``clock_skew_ns`` is 0.448 against the goal of 0.45. The spread moved between layouts of one RTL as the paths did
 (``clock_skew_ns`` from 0.355 to 0.583 in the table above), and ``c4``, at 0.583, would have failed the goal.
 
