@@ -18,19 +18,19 @@ swf,wire_length_um,3.49415e+06
 swf_150,bench_cut_through_ns,125
 swf_150,bench_decision_cycles,19
 swf_150,bench_recovery_ns,595
-swf_150,cell_area_um2,871326
+swf_150,cell_area_um2,869890
 swf_150,core_area_um2,3.58094e+06
 swf_150,die_area_um2,3.64225e+06
 swf_150,excepted_endpoints,2518
 swf_150,exceptions,16
-swf_150,hold_slack_ns,0.073689
+swf_150,hold_slack_ns,0.085146
 swf_150,max_delays_ns,13.267
 swf_150,period_ns,6.667
-swf_150,power_mw,38.5466
-swf_150,setup_slack_ns,0.314388
-swf_150,synth_cells,29076
+swf_150,power_mw,38.7773
+swf_150,setup_slack_ns,0.523934
+swf_150,synth_cells,29116
 swf_150,timed_endpoints,45261
-swf_150,wire_length_um,3.68416e+06
+swf_150,wire_length_um,3.69616e+06
 swf_1_1,bench_cut_through_ns,140
 swf_1_1,bench_decision_cycles,18
 swf_1_1,bench_recovery_ns,613
@@ -162,32 +162,32 @@ swf_1_5_density,wire_length_um,3.67941e+06
 swf_1_6,bench_cut_through_ns,139
 swf_1_6,bench_decision_cycles,18
 swf_1_6,bench_recovery_ns,614
-swf_1_6,cell_area_um2,871326
+swf_1_6,cell_area_um2,869890
 swf_1_6,core_area_um2,3.58094e+06
 swf_1_6,die_area_um2,3.64225e+06
 swf_1_6,excepted_endpoints,2518
 swf_1_6,exceptions,16
-swf_1_6,hold_slack_ns,0.073689
+swf_1_6,hold_slack_ns,0.085146
 swf_1_6,max_delays_ns,14.1
 swf_1_6,period_ns,7.5
-swf_1_6,power_mw,34.8401
-swf_1_6,setup_slack_ns,0.610036
-swf_1_6,synth_cells,29076
+swf_1_6,power_mw,35.052
+swf_1_6,setup_slack_ns,0.699043
+swf_1_6,synth_cells,29116
 swf_1_6,timed_endpoints,45261
-swf_1_6,wire_length_um,3.68416e+06
+swf_1_6,wire_length_um,3.69616e+06
 swf_1_6_density,bench_cut_through_ns,139
 swf_1_6_density,bench_decision_cycles,18
 swf_1_6_density,bench_recovery_ns,614
-swf_1_6_density,cell_area_um2,871326
+swf_1_6_density,cell_area_um2,869890
 swf_1_6_density,core_area_um2,3.58094e+06
 swf_1_6_density,die_area_um2,3.64225e+06
 swf_1_6_density,excepted_endpoints,2518
 swf_1_6_density,exceptions,16
-swf_1_6_density,hold_slack_ns,0.073689
+swf_1_6_density,hold_slack_ns,0.085146
 swf_1_6_density,max_delays_ns,14.1
 swf_1_6_density,period_ns,7.5
-swf_1_6_density,power_mw,34.8401
-swf_1_6_density,setup_slack_ns,0.610036
-swf_1_6_density,synth_cells,29076
+swf_1_6_density,power_mw,35.052
+swf_1_6_density,setup_slack_ns,0.699043
+swf_1_6_density,synth_cells,29116
 swf_1_6_density,timed_endpoints,45261
-swf_1_6_density,wire_length_um,3.68416e+06
+swf_1_6_density,wire_length_um,3.69616e+06
