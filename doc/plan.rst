@@ -762,6 +762,17 @@ the scan chains.
 Release
 -------
 
+Release 1.6 is the 150 MHz grade: a new layout of the 1.6 RTL on the outline, pins, pin shapes and pin order of
+1.5, built, repaired and closed at 6.667 ns, with the clock, fill and spare-cell design of 1.5. The crossbar's output
+registers are placed on their multiplexers after global placement, and setup repair may take out buffers that no
+path needs (run record *Layout of release 1.6*). ``make signoff`` judges the one final DEF and filled GDS with two
+release configurations, ``signoff/swf_150.toml`` at 150 MHz and ``signoff/swf_1_6.toml`` at 133.3 MHz, each of
+which holds ports, pins, pin order and outline to the 1.5 final layout that ``make release RELEASE=1.5`` builds, and
+with ``signoff/swf_1_6_density.toml``, whose one pending row is TM2.c. Both release configurations carry the goals
+of power (46.0 mW), placed cells (38,000 with the spares, for the faster clock's repair and the crossbar's grant
+copies) and ``clock_skew_ns`` (0.45 ns), and ``swf_150`` a setup slack of at least 0.20 ns at the slow corner. On the
+release layout the setup slack at 6.667 ns is 0.524 ns as extracted and 0.470 ns with the fill's capacitance.
+
 Release 1.5 is a new layout of the 1.5 RTL on the outline, pins, pin shapes and pin order of 1.4, with the fill and
 spare-cell design of 1.4 and two changes to the clock tree: each SRAM column is aimed at a lead of 0.28 ns over the
 registers' mean, and each SRAM's leaf buffer stands at the column's inner edge, so the SRAMs of a column arrive
