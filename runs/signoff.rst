@@ -1,8 +1,54 @@
 Whole sign-off on the routed layout
 ===================================
 
-Release 1.6, both grades
-------------------------
+Release 1.6, both grades, as released
+-------------------------------------
+
+``SIGNOFF_ARGS=--record make signoff`` on a clean clone of 6a25c67 built the layout from the committed files (final
+DEF md5 ``797110e28ab56fda56167249345001bc``, filled GDS md5 ``a6579e20d6d79bb4fafc6aebdff5fb25``), built release 1.5
+from its release commit with its signed-off md5 sums, ran both release configurations and the density configuration,
+and every project step at 6.667 and 7.5 ns::
+
+    make signoff: 20 passed, 1 failed, 1 open (failed: handoff) (open: swf_1_6_density)
+    swf_150: SIGNOFF PASS swf_150: 30 passed; not applicable: rebuilt, levels, faults, record
+    swf_1_6: SIGNOFF PASS swf_1_6: 30 passed; not applicable: rebuilt, levels, faults, record
+    swf_1_6_density: SIGNOFF OPEN swf_1_6_density (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+==========================  ================  ================  ====================
+Figure                      ``swf_150``       ``swf_1_6``       Goal
+==========================  ================  ================  ====================
+Period (ns)                 6.667             7.5
+Setup slack (ns)            0.524             0.699             0.20 at 150 MHz
+Hold slack (ns)             0.085             0.085
+Power on the workload (mW)  38.8              35.1              46.0
+IR drop (%)                 0.113             0.100             3
+Clock skew (ns)             0.448             0.448             0.45
+Placed cells                37,612            37,612            38,000
+==========================  ================  ================  ====================
+
+The setup figure of ``swf_1_6`` is the transmit drop's bound, the same path at both grades. On ``clk_core`` the
+slack is 1.357 ns at 7.5 ns. The failed step is the hand-off's view check: the slow model's setup at
+``cfg_awaddr[10]`` and ``[11]`` is 5.1 ps below the block's, at both grades, against a bound of 5 ps (run record
+"Hand-off at both speed grades"). The density configuration's one open item is TM2.c, tried again as a ``tool:``
+row and failing as before. The fill takes setup at the slow corner from 0.524 to 0.470 ns at 6.667 ns and from 0.699
+to 0.628 ns at 7.5 ns, and hold from 0.085 to 0.091 ns.
+
+Its steps: layout 243 s, release 1.5 391 s, ``swf_150`` 2,232 s, ``swf_1_6`` 2,494 s, density configuration
+1,385 s, scan shift 51 s, four-state check 4 s, clock report 213 s, synchronizer check 9 s, RTL proofs 41 and 20 s,
+host overrun and gate rewrite tests 3 and 7 s, fill timing 463 s, stop-restart 176 and 22 s, stale-word tests 144
+and 170 s, transmit drop tests 59 and 111 s (6.667 and 7.5 ns), hand-off 85 s and its bad cases 8 s, about 135
+minutes in all with four cores a sign-off run. Stop-restart passed 20 seeds on the RTL and 20 on the final netlist
+at each period (worst recovery 598 ns at 6.667 ns, 629 ns at 7.5 ns).
+
+``signoff run signoff/swf_150.toml --release`` in that clone, with the lock in place, ended
+``SIGNOFF PASS swf_150: 31 passed; not applicable: rebuilt, levels, faults`` in 17 minutes.
+``signoff run signoff/swf_1_6.toml --release`` ended ``SIGNOFF PASS swf_1_6: 31 passed; not applicable: rebuilt,
+levels, faults`` in 17 minutes. Both release runs passed ``frozen``, ``lvs``, ``drc``, ``goals`` and ``record``.
+
+The run below, on an earlier layout, is kept for its figures.
+
+Release 1.6, both grades, first run
+-----------------------------------
 
 ``SIGNOFF_ARGS=--record make signoff`` in the flow branch at 6088d72, which holds main's RTL of 74caf91, ran the two
 release configurations of 1.6 (``swf_150`` and ``swf_1_6``) and the density configuration on one layout (final DEF
