@@ -83,7 +83,7 @@ slack of each interface over the three corners of the functional mode.
 | Hold, fast corner | slack >= 0 | +0.089 ns (functional), +0.085 ns (shift) | the same | +0.086, +0.075 | sign-off `slack` |
 | Setup and hold with the fill's capacitance | slack >= 0; 0.10 ns at 150 MHz | setup +0.470 ns, hold +0.091 ns, at 6.667 ns | setup +0.628 ns (the drop), hold +0.091 ns, at 7.5 ns | +1.174, +0.078 (at 7.5 ns) | `make fill-timing` |
 | Transmit drop to the pins, slow corner | 3.4 ns | 0.699 ns to spare from `rst_core_n` | the same | 1.653 | sign-off `slack`, `runs/paths.rst` |
-| Recovery, removal | slack >= 0 | recovery +3.039 slow, +5.174 fast; removal +0.558 slow, +0.194 fast | the same | +3.988, +6.055; +0.569, +0.197 | `runs/paths.rst` |
+| Recovery, removal | slack >= 0 | recovery +3.039 slow, +5.174 fast; removal +0.558 slow, +0.194 fast | recovery +3.872 slow, +6.007 fast; removal the same | +3.988, +6.055; +0.569, +0.197 | `runs/paths.rst` |
 | Line port budgets | slack >= 0 | inputs +2.459 setup, +0.438 hold; outputs +0.356 hold | the same | +2.926, +0.450; +0.251 | `runs/paths.rst` |
 | Host stream budgets (3.4 ns) | slack >= 0 | `host_out_tready` +1.267 setup; inputs +0.107 hold; outputs +1.242 setup, +0.265 hold | +2.100; +0.107; +2.075, +0.265 | +1.580; +0.176; +1.942, +0.320 | `runs/paths.rst`, `runs/paths_133mhz.rst` |
 | AXI4-Lite budgets (7.5 ns) | slack >= 0 | inputs +1.698 setup, +0.158 hold; outputs +3.970 setup, +0.295 hold | +3.364, +0.158; +5.636, +0.295 | +3.252, +0.234; +5.705, +0.227 | `runs/paths.rst`, `runs/paths_133mhz.rst` |
@@ -105,7 +105,7 @@ slack of each interface over the three corners of the functional mode.
 | Transmit pins in a reset without `tx_clk` | at 0 within 3.4 ns | 8 of 8 seeds on the RTL and the final netlist | 8 of 8 on both | 8 of 8 at both | `make tx-drop` |
 | Stale word, reset skewed up to a core period | none | 0 pointer changes, 8 seeds on the RTL and 8 on the final netlist | the same | none | `make stale-word-skew` |
 | Host frame at a wrong `BYTE_TIME` (H1) | whole, or stomped and counted | whole at 273 and at 1 (1.5: short, no error) | whole at 273 | short, no error, at 6.667 ns | `make host-overrun`, `host-overrun-smallest` |
-| Gate checks after a `BYTE_TIME` or `MAX_FRAME` write (H1) | no check with the old value | 0 frames outside their window of 88 and 60 (1.5: 52 and 36) | not run at 7.5 ns | overruns of 0.49 to 0.74 us | `make gate-rewrite`, `gate-rewrite-landing` |
+| Gate checks after a `BYTE_TIME` or `MAX_FRAME` write (H1) | no check with the old value | 0 frames outside their window of 88 and 60 (1.5: 52 and 36) | not run at 7.5 ns | overruns of 0.58 to 0.74 us | `make gate-rewrite`, `gate-rewrite-landing` |
 | DRC and LVS | clean | clean on the filled GDS; with the density rules every rule passes but TM2.c | the same | the same | sign-off `drc`, `lvs` |
 | Coverage | 90% of lines and branches | 97.7% lines, 96.1% branches | 97.1%, 95.5% | 97.2%, 95.6% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | the same | 28, 19 | sign-off `mutants` |
