@@ -626,8 +626,8 @@ Release 1.6 changes the RTL for finding H1 of the review of its plan and for the
 that cuts through waits while its line port's transmit buffer holds four words or more, so the buffer never loses
 a word at any ``BYTE_TIME``, and a write to ``MAX_FRAME`` or ``BYTE_TIME`` holds the gate checks until the new
 thresholds are ready (interface note, section Core clock period). Each is shown by a test beside the testbench
-that fails on the 1.5 RTL (run record *Testbench of release 1.6*). The crossbar change adds no cycle and no change
-of function (run record *RTL proof of release 1.6*).
+that fails on the 1.5 RTL (run record *Testbench for release 1.6*). The crossbar change adds no cycle and no change
+of function (run record *RTL proof of release 1.6 against 1.5*).
 
 Sizing
 ------
