@@ -156,8 +156,8 @@ the flow through detailed placement with the floorplan check, equivalence of the
 the RTL and the early sign-off at both grades, the scan shift simulation, the four-state check,
 stop-restart on the RTL at both periods, the stale-word and transmit drop tests at both periods, the
 failing cases of each check on a bad input or an older release, and the synchronizer check. It ends
-with a count of passes and failures. It took 808 s on a clean clone of commit 6a25c67 with an empty
-HOME (38 passed); the commits after it change documents and records only.
+with a count of passes and failures. It took 1,008 s on a clean clone of commit b407780 with an empty
+HOME (38 passed, 808 s on 6a25c67); the commits after it change documents only.
 
 The whole sign-off of the tree's release is `make signoff`. It builds the layout to its final
 filled GDS, builds release 1.5 from its release commit (the start of the frozen check), runs both
