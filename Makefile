@@ -3,14 +3,20 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 
 # RELEASES
-# The tree holds release 1.3, a new layout of the 1.2 design with the transmit buffers' stale word fixed, from rtl/,
-# tested with tb/ and tests/. Releases 1.0, 1.1 and 1.2 are built from the commit that holds them as released (make
-# release, below), never from copies kept here.
+# rtl/, tb/, the constraints and the flow hold release 1.6 as it was released, and make lays its database out in
+# build/flow. Release 1.7 is a metal-only ECO on that database: its RTL and testbench are the patches in eco/ applied
+# to a copy in build/eco/src, and its layout is build/flow's with the ECO stage applied. BUILD is the layout that the
+# project's checks, the records and the hand-off read, and RTL the design that the tests run. Earlier releases are
+# built from the commit that holds them as released (make release, below), never from copies kept here.
 BASE ?= build/flow
-BUILD ?= $(BASE)
+ECO_BUILD := build/eco
+ECO_SOURCES := $(ECO_BUILD)/src
+BUILD ?= $(ECO_BUILD)
 BASE_RTL := rtl/swf_pkg.sv $(filter-out rtl/swf_pkg.sv,$(sort $(wildcard rtl/swf_*.sv)))
-RTL ?= $(BASE_RTL)
-SIGNOFF ?= signoff/swf_1_6.toml
+ECO_RTL := $(BASE_RTL:%=$(ECO_SOURCES)/%)
+ECO_TB := $(ECO_SOURCES)/tb/swf_model_pkg.sv $(ECO_SOURCES)/tb/swf_tb.sv
+RTL ?= $(ECO_RTL)
+SIGNOFF ?= signoff/swf_1_7.toml
 FUNC_SDC := constraints/swf_func.sdc
 SHIFT_SDC := constraints/swf_shift.sdc
 PINS := flow/swf_pins.txt
@@ -67,6 +73,7 @@ RELEASE_COMMIT_1.2 := 6fa88db
 RELEASE_COMMIT_1.3 := c47e65b
 RELEASE_COMMIT_1.4 := 9e2e17b
 RELEASE_COMMIT_1.5 := d4388d8
+RELEASE_COMMIT_1.6 := 6a25c67
 RELEASE_COMMIT ?= $(or $(RELEASE_COMMIT_$(RELEASE)),$(error no release commit is known for release $(RELEASE)))
 RELEASE_DIR := build/release-$(RELEASE_COMMIT)
 RELEASE_RUN ?= layout
@@ -279,6 +286,61 @@ $(BASE)/13_final.gds: $(BASE)/13_final.odb scripts/gds_merge.py
 	$(gds_merge)
 
 include scripts/fill.mk
+
+# RELEASE 1.7 SOURCES
+# A copy of rtl/ and tb/ with the patches of eco/ applied, and design descriptions of both grades that name the copy.
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_DESIGNS := $(ECO_SOURCES)/design.json $(ECO_SOURCES)/swf_150.json
+
+.PHONY: eco-sources eco-tb-patch
+
+$(ECO_STAMPS)/sources.md5: $(ECO_PATCHES) $(BASE_RTL) $(wildcard tb/*.sv tb/*.mk tb/cells/*) design.json \
+                           designs/swf_150.json scripts/eco_design.py FORCE
+	$(stamp)
+
+$(ECO_DESIGNS) $(ECO_RTL) $(ECO_TB) &: $(ECO_STAMPS)/sources.md5
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES) && cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json --sources $(ECO_SOURCES) --out $(ECO_SOURCES)/design.json
+	python3 scripts/eco_design.py designs/swf_150.json --sources $(ECO_SOURCES) --out $(ECO_SOURCES)/swf_150.json
+
+eco-sources: $(ECO_DESIGNS)
+
+# The patch of the testbench written again from an edited copy (make eco-tb-patch after editing $(ECO_SOURCES)/tb).
+eco-tb-patch:
+	@for file in $(ECO_TB:$(ECO_SOURCES)/%=%); do diff -u $$file $(ECO_SOURCES)/$$file \
+	  --label a/$$file --label b/$$file; test $$? -le 1 || exit 1; done > eco/tb.patch
+	@grep -c '^+++ ' eco/tb.patch
+
+# SYNTHESIS OF 1.7
+# The patched RTL with the settings of 1.6, for the equivalence checks and the ECO's dry run. The layout is not made
+# from it.
+$(ECO_STAMPS)/synth.md5: $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(PERIOD_FILE) FORCE
+	$(stamp)
+
+$(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth.md5
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	rm -rf $(ECO_BUILD)/synth_stages
+	$(SYNTHESIS) $@ $(ECO_BUILD)/synth_stages $(ECO_BUILD)/reports $(FUNC_SDC) $(ECO_RTL) > $(ECO_BUILD)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/1_synth.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/synth_units.rpt
+
+# RELEASE 1.6 AS RELEASED
+# The ECO starts from the 1.6 database rebuilt in build/flow, and only if its final DEF and filled GDS equal the
+# released files, whose whole md5 sums are these.
+BASE_DEF_MD5 := 797110e28ab56fda56167249345001bc
+BASE_GDS_MD5 := a6579e20d6d79bb4fafc6aebdff5fb25
+
+.PHONY: eco-base
+
+eco-base: $(BASE)/13_final.def $(BASE)/13_filled.gds
+	@echo "$(BASE_DEF_MD5)  $(BASE)/13_final.def" > $(ECO_BUILD)/base.md5.expected
+	@echo "$(BASE_GDS_MD5)  $(BASE)/13_filled.gds" >> $(ECO_BUILD)/base.md5.expected
+	@md5sum $(BASE)/13_final.def $(BASE)/13_filled.gds | tee $(ECO_BUILD)/base.md5
+	@cmp -s $(ECO_BUILD)/base.md5 $(ECO_BUILD)/base.md5.expected \
+	  || { echo "FAIL the rebuilt 1.6 files differ from the released ones:"; cat $(ECO_BUILD)/base.md5.expected; exit 1; }
+	@echo "the rebuilt 1.6 final DEF and filled GDS equal the released files"
 
 layout: $(GDS) clock-report layout-picture
 
