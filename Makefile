@@ -342,6 +342,58 @@ eco-base: $(BASE)/13_final.def $(BASE)/13_filled.gds
 	  || { echo "FAIL the rebuilt 1.6 files differ from the released ones:"; cat $(ECO_BUILD)/base.md5.expected; exit 1; }
 	@echo "the rebuilt 1.6 final DEF and filled GDS equal the released files"
 
+# RELEASE 1.7 ECO
+# The ECO stage finds the logic that loads the ID into the read data register, and gives each changed bit a spare
+# gate in front of its register. A dry run on the 1.6 database lists the gates, the spare group, each new wire's
+# length and antenna ratio, and the slack from cfg_araddr at both grades' clk_cfg periods, before the stage runs.
+# The stage adds, removes, moves and resizes no cell, fixes every clock net's wires, routes the touched nets alone
+# and writes the final views. Fill and GDS follow in scripts/eco_gds.mk.
+ECO_BITS := $(ECO_BUILD)/revision_bits.tcl
+ECO_ENV := ECO_BITS=$(ECO_BITS) ECO_NETS=scripts/eco_nets.py $(call flow_env,$(ECO_BUILD))
+ECO_SCRIPTS := flow/revision_find.tcl scripts/eco_nets.py $(MODES) $(CHECKS)
+ECO_DRY_RUN := $(foreach grade,$(GRADES),$(ECO_BUILD)/reports/revision_dry_run_$(PERIOD_$(grade)).txt)
+
+.PHONY: eco-dry-run revision-eco
+
+$(ECO_BITS): rtl/swf_cfg.sv $(ECO_SOURCES)/rtl/swf_cfg.sv scripts/eco_bits.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_bits.py --old rtl/swf_cfg.sv --new $(ECO_SOURCES)/rtl/swf_cfg.sv --out $@
+
+# The 1.6 start is checked by content, and the check is made again whenever the start changes.
+$(ECO_BUILD)/base.md5: $(BASE)/13_final.def $(BASE_FILLED_GDS)
+	@$(MAKE) --no-print-directory eco-base
+
+eco-dry-run: $(ECO_DRY_RUN)
+
+$(ECO_BUILD)/reports/revision_dry_run_%.txt: $(ECO_BUILD)/base.md5 $(BASE)/13_final.odb $(BASE)/13_final.spef $(ECO_BITS) \
+                                             flow/revision_dry_run.tcl $(ECO_SCRIPTS)
+	@mkdir -p $(ECO_BUILD)/logs $(@D)
+	$(ECO_ENV) CORE_PERIOD=$* $(LAYOUT) flow/revision_dry_run.tcl > $(ECO_BUILD)/logs/revision_dry_run_$*.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/revision_dry_run_$*.log; exit 1; }
+	@grep '^slack\|^spare\|^net' $@
+
+$(ECO_STAMPS)/revision_eco.md5: $(ECO_BUILD)/base.md5 $(BASE)/13_final.odb $(ECO_BITS) $(ECO_DRY_RUN) flow/revision_eco.tcl \
+                                $(ECO_SCRIPTS) FORCE
+	$(stamp)
+
+revision-eco: $(ECO_BUILD)/13_final.odb
+
+$(ECO_BUILD)/13_final.odb: $(ECO_STAMPS)/revision_eco.md5
+	@mkdir -p $(ECO_BUILD)/logs
+	$(ECO_ENV) $(LAYOUT_ROUTE) flow/revision_eco.tcl > $(ECO_BUILD)/logs/revision_eco.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/revision_eco.log; exit 1; }
+	@grep -v '^cell' $(ECO_BUILD)/reports/revision_eco.rpt
+	@sed -n '1,/^$$/p' $(ECO_BUILD)/reports/revision_eco_timing.rpt
+
+$(ECO_BUILD)/13_final.def $(ECO_BUILD)/13_final.v $(ECO_BUILD)/13_final.spef: $(ECO_BUILD)/13_final.odb
+
+$(ECO_BUILD)/13_final.gds: $(ECO_BUILD)/13_final.odb scripts/gds_merge.py
+	$(gds_merge)
+
+# The ECO keeps the scan chains as they are.
+$(ECO_BUILD)/scan_chains.txt: $(BASE)/scan_chains.txt
+	cp $< $@
+
 layout: $(GDS) clock-report layout-picture
 
 # CLOCK TREE REPORT
