@@ -693,6 +693,7 @@ include tools/rtl_proof_crossbar.mk
 include scripts/eco_study.mk
 include scripts/reset_paths.mk
 include scripts/study_150.mk
+include tools/revision.mk
 
 # 150 MHZ DESCRIPTION
 # designs/swf_150.json is design.json with the core clock at 6.667 ns and clk_cfg at twice that, written by this rule
