@@ -22,7 +22,8 @@ step() {
 }
 
 # FUNCTION
-step signoff-function signoff run signoff/swf_1_6.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step eco-sources make eco-sources
+step signoff-function signoff run signoff/swf_1_7.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # BENCH AT BOTH GRADES
 step bench-7.5 make -f tb/bench.mk bench-short BENCH_DIR=build/ci-bench-7.5 BENCH_PERIOD_NS=7.5
@@ -65,6 +66,8 @@ step stale-word-skew-1.3 make stale-word-skew-1.3
 step tx-drop make tx-drop
 step tx-drop-6.667 make tx-drop TX_DROP_PERIOD_NS=6.667
 step tx-drop-1.3 make tx-drop-1.3
+step revision make revision
+step revision-fails make revision-fails
 step xcheck-stopped-1.3 make xcheck-stopped-1.3
 step sync-stages-synth make check-sync-stages-synth
 step sync-stages-fails make check-sync-stages-fails
