@@ -498,8 +498,8 @@ core leaves reset is served normally.
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x53574601``
-     - block identifier
+     - ``0x53574602``
+     - [31:8] block code ``0x535746``, [7:0] revision (section Revision)
    * - ``0x004``
      - ``PORT_STATUS``
      - RO
@@ -617,6 +617,37 @@ can be read straight after.
    * - 7
      - ``RULE_BREAKS``
      - port 3: frames with a ``host_in_tvalid`` gap. Line ports: receive buffer overflows
+
+Revision
+~~~~~~~~
+
+``ID[31:8]`` reads ``0x535746`` in every release, and ``ID[7:0]`` gives the revision of the block.
+The control port answers ``ID`` itself, so a driver can read it while the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - Revision
+   * - 1.0 to 1.6
+     - ``0x53574601``
+     - ``0x01``
+   * - 1.7
+     - ``0x53574602``
+     - ``0x02``
+
+Revision ``0x01`` covers releases with and without ``BYTE_TIME``, which release 1.5 added. A
+driver that must know whether ``BYTE_TIME`` exists writes its reset value (273) to ``0x024``
+once the core is out of reset and reads the write response:
+
+- Releases 1.5 and later answer ``OKAY`` (``cfg_bresp`` = ``2'b00``) and take the value.
+- Releases 1.0 to 1.4 answer ``DECERR`` (``cfg_bresp`` = ``2'b11``) and ignore the write, because
+  the address is not listed there.
+
+The write is made straight after a core reset, before step 1 of the host sequence (section Host
+sequence after a core reset). ``BYTE_TIME`` then already holds 273 and every gate list is
+disabled, so the write changes nothing.
 
 Control bits
 ------------
