@@ -390,6 +390,32 @@ $(ECO_BUILD)/13_final.def $(ECO_BUILD)/13_final.v $(ECO_BUILD)/13_final.spef: $(
 $(ECO_BUILD)/13_final.gds: $(ECO_BUILD)/13_final.odb scripts/gds_merge.py
 	$(gds_merge)
 
+# NETS OF THE ECO
+# The final DEF against the 1.6 start: every changed net is on the stage's list or named with the reason that the
+# router moved it, no clock net changed, and no new wire runs on a track next to a clock wire. The bad cases move one
+# clock wire by a track, and add a wire beside a clock wire to a listed net, and the check must fail on each.
+ECO_NETS_CHECK = python3 scripts/eco_nets.py --before $(BASE)/13_final.def --touched $(ECO_BUILD)/revision_touched.txt \
+                 --lef $(PLATFORM)/lef/sg13g2_tech.lef
+ECO_NETS_BAD := $(ECO_BUILD)/bad-nets
+
+.PHONY: eco-nets eco-nets-fails
+
+eco-nets: $(ECO_BUILD)/13_final.def scripts/eco_nets.py
+	@md5sum $(BASE)/13_final.def $(ECO_BUILD)/13_final.def
+	$(ECO_NETS_CHECK) --after $(ECO_BUILD)/13_final.def --report $(ECO_BUILD)/reports/revision_nets.txt
+
+eco-nets-fails: $(ECO_BUILD)/13_final.def scripts/eco_nets.py scripts/eco_nets_bad.py
+	@mkdir -p $(ECO_NETS_BAD)
+	python3 scripts/eco_nets_bad.py --def $(ECO_BUILD)/13_final.def --net eco_revision_0 \
+	  --moved $(ECO_NETS_BAD)/moved.def --beside $(ECO_NETS_BAD)/beside.def
+	@for case in moved:"clock net .* changed" beside:"eco_revision_0 runs beside a clock wire"; do \
+	  name=$${case%%:*}; fault=$${case#*:}; \
+	  if $(ECO_NETS_CHECK) --after $(ECO_NETS_BAD)/$$name.def --report $(ECO_NETS_BAD)/$$name.txt > /dev/null; then \
+	    echo "the check passed $$name.def"; exit 1; fi; \
+	  grep -q "^FAIL .*$$fault" $(ECO_NETS_BAD)/$$name.txt || { tail -1 $(ECO_NETS_BAD)/$$name.txt; echo "the check missed: $$fault"; exit 1; }; \
+	  echo "$$name: $$(tail -1 $(ECO_NETS_BAD)/$$name.txt | cut -c1-160)"; done
+	@rm -f $(ECO_NETS_BAD)/*.def
+
 # The ECO keeps the scan chains as they are.
 $(ECO_BUILD)/scan_chains.txt: $(BASE)/scan_chains.txt
 	cp $< $@

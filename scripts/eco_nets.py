@@ -4,7 +4,7 @@ import re
 import sys
 
 SEGMENT = re.compile(r"(?:\+ ROUTED|NEW|\+ FIXED|\+ COVER)\s+(\w+)(?:\s+TAPER|\s+\d+)?\s+\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)"
-                     r"(?:\s+\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\))?\s*(\w+)?")
+                     r"(?:[ \t]+\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\))?[ \t]*(\w+)?")
 
 
 def parse_args():
