@@ -398,7 +398,7 @@ ECO_NETS_CHECK = python3 scripts/eco_nets.py --before $(BASE)/13_final.def --tou
                  --lef $(PLATFORM)/lef/sg13g2_tech.lef
 ECO_NETS_BAD := $(ECO_BUILD)/bad-nets
 
-.PHONY: eco-nets eco-nets-fails
+.PHONY: eco-nets eco-nets-fails eco-picture
 
 eco-nets: $(ECO_BUILD)/13_final.def scripts/eco_nets.py
 	@md5sum $(BASE)/13_final.def $(ECO_BUILD)/13_final.def
@@ -415,6 +415,13 @@ eco-nets-fails: $(ECO_BUILD)/13_final.def scripts/eco_nets.py scripts/eco_nets_b
 	  grep -q "^FAIL .*$$fault" $(ECO_NETS_BAD)/$$name.txt || { tail -1 $(ECO_NETS_BAD)/$$name.txt; echo "the check missed: $$fault"; exit 1; }; \
 	  echo "$$name: $$(tail -1 $(ECO_NETS_BAD)/$$name.txt | cut -c1-160)"; done
 	@rm -f $(ECO_NETS_BAD)/*.def
+
+# PICTURE OF THE CHANGE
+eco-picture: doc/eco_1_7.png
+
+doc/eco_1_7.png: $(ECO_BUILD)/13_final.def scripts/revision_picture.py scripts/eco_nets.py
+	$(PYTHON_EXE) scripts/revision_picture.py --start $(BASE)/13_final.def --final $(ECO_BUILD)/13_final.def \
+	  --touched $(ECO_BUILD)/revision_touched.txt --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --out $@
 
 # The ECO keeps the scan chains as they are.
 $(ECO_BUILD)/scan_chains.txt: $(BASE)/scan_chains.txt

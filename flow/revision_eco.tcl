@@ -82,6 +82,8 @@ say "clock nets with fixed wires: [llength $clock_nets]"
 # The wires of the touched nets are taken off and the router redoes those nets alone. A new wire that runs on a
 # track next to a clock wire is blocked there by an obstruction for the next round, since that track was free before
 # the route, and its net is routed again.
+# The route runs on one thread, so that it repeats whatever thread count the session was given.
+set_thread_count 1
 set obstructions {}
 for {set round 1} {$round <= 6} {incr round} {
   global_route -start_incremental
@@ -117,7 +119,12 @@ for {set round 1} {$round <= 6} {incr round} {
   if {![llength $beside] || [regexp {clock net .* changed} $result]} {
     error "the ECO route changed nets that it may not: $result"
   }
+  set boxes {}
   foreach {line layer x1 y1 x2 y2} $beside {
+    lappend boxes [list $layer $x1 $y1 $x2 $y2]
+  }
+  foreach item [lsort -unique $boxes] {
+    lassign $item layer x1 y1 x2 y2
     set tech_layer [[[ord::get_db] getTech] findLayer $layer]
     set half [expr {[$tech_layer getWidth] / 2 + 1}]
     set box [list [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] [expr {max($x1, $x2) + $half}] \
