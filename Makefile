@@ -690,6 +690,7 @@ include tools/rtl_proof_1_3.mk
 include tools/rtl_proof_1_4.mk
 include tools/rtl_proof_1_5.mk
 include tools/rtl_proof_crossbar.mk
+include tools/eco_proof.mk
 include scripts/eco_study.mk
 include scripts/reset_paths.mk
 include scripts/study_150.mk
