@@ -89,14 +89,20 @@ proc worst_path {args} {
   return [list [format %.4f [sta::time_sta_ui [$end slack]]] [$end is_path_delay]]
 }
 
-# One row a port: name, direction, kind, loads on its net, then setup rise, setup fall, hold rise and hold fall.
-proc port_timing {} {
+proc clock_sources {} {
   set sources {}
   foreach clock [all_clocks] {
     foreach pin [get_property $clock sources] {
       lappend sources [get_full_name $pin]
     }
   }
+  return $sources
+}
+
+# One row a port: name, direction, kind, loads on its net, then setup rise, setup fall, hold rise and hold fall. Where
+# ranges gives inputs their top transition, setup at each input is timed again with the other inputs at theirs.
+proc port_timing {{ranges {}}} {
+  set sources [clock_sources]
   set rows {}
   foreach port [lsort [lmap port [get_ports *] {get_full_name $port}]] {
     set object [get_ports $port]
@@ -121,7 +127,26 @@ proc port_timing {} {
     }
     lappend rows [list $port $direction $kind $loads {*}$slacks]
   }
-  return $rows
+  if {![dict size $ranges]} {
+    return $rows
+  }
+
+  dict for {port slew} $ranges {
+    set_input_transition $slew [get_ports $port]
+  }
+  set timed {}
+  foreach row $rows {
+    set port [lindex $row 0]
+    if {[dict exists $ranges $port]} {
+      set object [get_ports $port]
+      set_input_transition 0 $object
+      set setup [lmap edge {rise fall} {lindex [worst_path -${edge}_from $object -path_delay max] 0}]
+      set_input_transition [dict get $ranges $port] $object
+      set row [lreplace $row 4 5 {*}$setup]
+    }
+    lappend timed $row
+  }
+  return $timed
 }
 
 # BLOCK
@@ -135,9 +160,32 @@ if {$side eq "block"} {
   read_constraints $check_sdc
   read_spef $handoff/swf_top_$corner.spef
 
+  # The model's setup arcs at an input are characterised with every other input at the top of its transition range
+  # (the max_transition of its pin in the model), and its hold arcs with all of them at an ideal edge. Where inputs
+  # meet in one gate, slow neighbours widen its output slew and delay the path behind it (5.1 ps at cfg_awaddr[10]),
+  # so setup at the inputs is timed here under the same condition.
+  set source [open $models/swf_top_$corner.lib]
+  set text [read $source]
+  close $source
+  set limits {}
+  foreach {match pin slew} [regexp -all -inline \
+      {pin\("([^"]+)"\) \{\s*direction : input;[^\}]*?max_transition : ([\d.]+);} $text] {
+    dict set limits $pin $slew
+  }
+  set ranges {}
+  set sources [clock_sources]
+  foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
+    if {$port in $sources} continue
+    if {![dict exists $limits $port]} {
+      puts "FAIL block: $models/swf_top_$corner.lib gives the input $port no max_transition"
+      exit 1
+    }
+    dict set ranges $port [dict get $limits $port]
+  }
+
   set table [open $block_table w]
   puts $table "# corner $corner"
-  foreach row [port_timing] {
+  foreach row [port_timing $ranges] {
     puts $table [join $row " "]
   }
   close $table
