@@ -556,7 +556,8 @@ views-record: scripts/views_record.py
 # Bad cases: the project's own constraints, which source the sign-off procedures; a resolved copy that names a port
 # the block lacks; each grade's constraints checked at the other grade's period; the antenna figures without the
 # cells' LEF; the views with one pin taken off the abstract; the fast model given as the slow one, under the slow
-# one's library name. Each check must fail on its own fault, and the view cases run on both grades' models.
+# one's library name; the slow model without its pins' transition limits, which the block side needs for the other
+# inputs' slews. Each check must fail on its own fault, and the view cases run on both grades' models.
 BAD_HANDOFF := $(HANDOFF_WORK)/bad
 
 handoff-fails: $(HANDOFF_VIEWS)
@@ -593,7 +594,14 @@ handoff-fails: $(HANDOFF_VIEWS)
 	  if $(call check_views,$$corner/views,$$corner/models,$$corner,slow); then \
 	    echo "$$grade: the view check passed the fast model as the slow one"; exit 1; fi; \
 	  grep -m 3 '^FAIL timing: .* over the bound' $$corner/views_model_slow.log | sed "s|^|$$grade: |" | grep . \
-	    || { echo "$$grade: the view check missed the fast model"; exit 1; }; done
+	    || { echo "$$grade: the view check missed the fast model"; exit 1; }; \
+	  limits=$(BAD_HANDOFF)/$$grade/limits; mkdir -p $$limits/models; \
+	  for view in $(call grade_sdc,$$grade); do ln -sf $$(readlink -f $$view) $$limits/models/; done; \
+	  sed '/max_transition/d' $(HANDOFF)/$$grade/swf_top_slow.lib > $$limits/models/swf_top_slow.lib; \
+	  if $(call check_views,$(HANDOFF),$$limits/models,$$limits,slow); then \
+	    echo "$$grade: the view check passed a model without transition limits"; exit 1; fi; \
+	  grep -m 1 '^FAIL block: .* no max_transition' $$limits/views_block_slow.log | sed "s|^|$$grade: |" | grep . \
+	    || { echo "$$grade: the view check missed the model's transition limits"; exit 1; }; done
 	@echo "every hand-off check failed on its bad case, at both grades"
 
 # SCAN SHIFT
