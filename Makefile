@@ -40,13 +40,13 @@ CORE_PERIOD ?= 6.667
 export CORE_PERIOD
 
 # GRADES
-# Release 1.6 is signed off at both grades from the one layout, each by a configuration of its own, and hands off
+# Release 1.7 is signed off at both grades from the one ECO layout, each by a configuration of its own, and hands off
 # constraints and timing models for each.
 GRADES := 150mhz 133mhz
 PERIOD_150mhz := 6.667
 PERIOD_133mhz := 7.5
-CONFIG_150mhz := swf_150
-CONFIG_133mhz := swf_1_6
+CONFIG_150mhz := swf_1_7_150
+CONFIG_133mhz := swf_1_7
 
 $(PERIOD_FILE): FORCE
 	@mkdir -p $(@D)
@@ -334,13 +334,18 @@ BASE_GDS_MD5 := a6579e20d6d79bb4fafc6aebdff5fb25
 
 .PHONY: eco-base
 
-eco-base: $(BASE)/13_final.def $(BASE)/13_filled.gds
-	@echo "$(BASE_DEF_MD5)  $(BASE)/13_final.def" > $(ECO_BUILD)/base.md5.expected
-	@echo "$(BASE_GDS_MD5)  $(BASE)/13_filled.gds" >> $(ECO_BUILD)/base.md5.expected
-	@md5sum $(BASE)/13_final.def $(BASE)/13_filled.gds | tee $(ECO_BUILD)/base.md5
-	@cmp -s $(ECO_BUILD)/base.md5 $(ECO_BUILD)/base.md5.expected \
-	  || { echo "FAIL the rebuilt 1.6 files differ from the released ones:"; cat $(ECO_BUILD)/base.md5.expected; exit 1; }
+eco-base: $(ECO_BUILD)/base.md5
+	@cat $<
 	@echo "the rebuilt 1.6 final DEF and filled GDS equal the released files"
+
+# The check is made again whenever the start changes, and the file is rewritten only when its sums change.
+$(ECO_BUILD)/base.md5: $(BASE)/13_final.def $(BASE_FILLED_GDS)
+	@mkdir -p $(@D)
+	@printf '%s  %s\n' $(BASE_DEF_MD5) $(BASE)/13_final.def $(BASE_GDS_MD5) $(BASE)/13_filled.gds > $@.expected
+	@md5sum $(BASE)/13_final.def $(BASE)/13_filled.gds > $@.new
+	@cmp -s $@.new $@.expected || { echo "FAIL the rebuilt 1.6 files differ from the released ones:"; cat $@.new; \
+	  echo "released:"; cat $@.expected; rm -f $@.new $@; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
 
 # RELEASE 1.7 ECO
 # The ECO stage finds the logic that loads the ID into the read data register, and gives each changed bit a spare
@@ -358,10 +363,6 @@ ECO_DRY_RUN := $(foreach grade,$(GRADES),$(ECO_BUILD)/reports/revision_dry_run_$
 $(ECO_BITS): rtl/swf_cfg.sv $(ECO_SOURCES)/rtl/swf_cfg.sv scripts/eco_bits.py
 	@mkdir -p $(@D)
 	python3 scripts/eco_bits.py --old rtl/swf_cfg.sv --new $(ECO_SOURCES)/rtl/swf_cfg.sv --out $@
-
-# The 1.6 start is checked by content, and the check is made again whenever the start changes.
-$(ECO_BUILD)/base.md5: $(BASE)/13_final.def $(BASE_FILLED_GDS)
-	@$(MAKE) --no-print-directory eco-base
 
 eco-dry-run: $(ECO_DRY_RUN)
 

@@ -4,74 +4,126 @@ cd "$(dirname "$0")/.."
 
 logs=build/signoff-logs
 mkdir -p "$logs"
+: > "$logs/inputs.txt"
 passed=0
 failed=0
 opened=0
 failures=()
 openings=()
 jobs=${SIGNOFF_JOBS:-4}
+eco=build/eco
+
+# INPUTS OF EACH STEP
+# A step reads the ECO's layout or netlist unless it is one that compares the ECO with the 1.6 start. The files that a
+# step's commands name are taken from make's dry run of its targets, and their md5 sums go into its log and into
+# inputs.txt, which make signoff compares with the ECO's files at the end.
+compares_with_start="layout-1.6 eco gds eco-proof"
+
+# The layouts' files are taken as built for the dry run, so that it shows the step's own commands alone.
+built=$(for stage in 1_synth.v 13_final.v 13_final.def 13_final.odb 13_final.spef 13_final.gds 13_filled.gds \
+          scan_chains.txt 8_detail_place.v 8_detail_place.def; do printf -- '-o build/flow/%s -o %s/%s ' $stage $eco $stage; done)
+
+named_files() {
+  make -n --no-print-directory $built "$@" 2>/dev/null \
+    | grep -o 'build/[A-Za-z0-9_./-]*\(1_synth\.v\|13_final\.\(def\|v\|odb\|spef\)\|13_filled\.gds\)' | sort -u
+}
+
+log_inputs() {
+  local name=$1
+  shift
+  local file
+  for file in $(named_files "$@"); do
+    if [ -f "$file" ]; then
+      echo "$name reads $(md5sum "$file")" | tee -a "$logs/inputs.txt"
+    else
+      echo "$name reads $file, not built yet" | tee -a "$logs/inputs.txt"
+    fi
+    case $file in
+      $eco/*) ;;
+      *) [[ " $compares_with_start " == *" $name "* ]] || { echo "FAIL $name reads $file, which is not the ECO's"; return 1; } ;;
+    esac
+  done
+}
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  if "$@" > "$logs/$name.log" 2>&1; then
+  if { if [ "$1" = make ]; then log_inputs "$name" "${@:2}"; fi && "$@"; } > "$logs/$name.log" 2>&1; then
     passed=$((passed + 1))
-    printf 'PASS %-20s %5d s\n' "$name" $((SECONDS - start))
+    printf 'PASS %-22s %5d s\n' "$name" $((SECONDS - start))
   else
     failed=$((failed + 1))
     failures+=("$name")
-    printf 'FAIL %-20s %5d s\n' "$name" $((SECONDS - start))
+    printf 'FAIL %-22s %5d s\n' "$name" $((SECONDS - start))
     tail -25 "$logs/$name.log" | sed 's/^/    /'
   fi
 }
 
 # SIGN-OFF RUNS
 # The command exits 0 on an open verdict too, so each run is judged by its verdict line. The density configuration's
-# one pending row is TM2.c, the chip's TopMetal2 rule, so it ends SIGNOFF OPEN and is never counted as passed.
+# one pending row is TM2.c, the chip's TopMetal2 rule, so it ends SIGNOFF OPEN and is never counted as passed. The
+# files that a run read are taken from its report, by their sha256 sums.
 verdict_line() {
   grep '^SIGNOFF' "$logs/$1.log" 2>/dev/null | tail -1 || true
 }
 
+run_inputs() {
+  python3 - "$1" <<'PYTHON' | tee -a "$logs/inputs.txt"
+import hashlib, json, sys
+name = sys.argv[1]
+report = json.load(open(f"build/signoff/{name}/report.json"))
+for path, digest in sorted(report["inputs"].items()):
+    if path.startswith("build/") and ("13_final" in path or "13_filled" in path):
+        now = hashlib.sha256(open(path, "rb").read()).hexdigest()
+        state = "as built" if now == digest else "CHANGED SINCE"
+        print(f"{name} read {path} sha256 {digest[:16]} ({state}, md5 {hashlib.md5(open(path, 'rb').read()).hexdigest()})")
+PYTHON
+}
+
 release_run() {
   signoff run "signoff/$1.toml" -j "$jobs" ${SIGNOFF_ARGS:-}
+  run_inputs "$1"
   grep -q "^SIGNOFF PASS $1:" "$logs/$1.log"
 }
 
 density_run() {
   local start=$SECONDS
-  signoff run signoff/swf_1_6_density.toml -j "$jobs" ${SIGNOFF_ARGS:-} > "$logs/swf_1_6_density.log" 2>&1
-  if grep -q '^SIGNOFF OPEN swf_1_6_density' "$logs/swf_1_6_density.log"; then
+  signoff run signoff/swf_1_7_density.toml -j "$jobs" ${SIGNOFF_ARGS:-} > "$logs/swf_1_7_density.log" 2>&1
+  run_inputs swf_1_7_density >> "$logs/swf_1_7_density.log"
+  if grep -q '^SIGNOFF OPEN swf_1_7_density' "$logs/swf_1_7_density.log"; then
     opened=$((opened + 1))
-    openings+=(swf_1_6_density)
-    printf 'OPEN %-20s %5d s\n' swf_1_6_density $((SECONDS - start))
+    openings+=(swf_1_7_density)
+    printf 'OPEN %-22s %5d s\n' swf_1_7_density $((SECONDS - start))
   else
     failed=$((failed + 1))
-    failures+=(swf_1_6_density)
-    printf 'FAIL %-20s %5d s\n' swf_1_6_density $((SECONDS - start))
-    tail -25 "$logs/swf_1_6_density.log" | sed 's/^/    /'
+    failures+=(swf_1_7_density)
+    printf 'FAIL %-22s %5d s\n' swf_1_7_density $((SECONDS - start))
+    tail -25 "$logs/swf_1_7_density.log" | sed 's/^/    /'
   fi
 }
 
 # LAYOUT
-# One layout, closed at 6.667 ns, for both grades. Release 1.5 is built from its release commit, whose final DEF is
-# the start of the frozen check.
-step layout make gds layout-picture
-step release-1.5 make release RELEASE=1.5
+# The 1.6 database is rebuilt in build/flow and must equal the released files before the ECO runs on it. The ECO's
+# dry run, stage, net check, fill, GDS comparison and picture follow, and the clock report is made on the ECO's
+# database before sign-off.
+step layout-1.6 make eco-base
+step eco make eco-dry-run revision-eco eco-nets eco-nets-fails
+step gds make gds gds-xor gds-xor-fails eco-picture layout-picture
+step clock-report make clock-report
 
 # BOTH GRADES
 # A run records under its own name, so --record renews the rows of each configuration apart.
-step swf_150 release_run swf_150
-step swf_1_6 release_run swf_1_6
+step swf_1_7_150 release_run swf_1_7_150
+step swf_1_7 release_run swf_1_7
 density_run
 
 # OWN CHECKS
 step scan-shift make scan-shift-final
 step xcheck make xcheck xcheck-final
-step clock-report make clock-report
 step sync-stages make check-sync-stages
-step rtl-proof-1.5 make rtl-proof-1.5
-step rtl-proof-crossbar make rtl-proof-crossbar
+step eco-proof make eco-proof eco-proof-rtl eco-proof-fails
+step revision make revision revision-netlist revision-fails
 step host-overrun make host-overrun host-overrun-smallest
 step gate-rewrite make gate-rewrite gate-rewrite-landing
 step fill-timing make fill-timing
@@ -86,6 +138,29 @@ done
 step handoff make handoff
 step handoff-fails make handoff-fails
 
+# ONE LAYOUT
+# Every file of build/eco that a step read must still be the ECO's own at the end.
+step inputs python3 - "$logs/inputs.txt" <<'PYTHON'
+import hashlib, re, sys
+bad = 0
+for line in open(sys.argv[1]):
+    match = re.match(r"(\S+) reads ([0-9a-f]{32})  (build/eco/\S+)", line)
+    if match:
+        name, digest, path = match.groups()
+        now = hashlib.md5(open(path, "rb").read()).hexdigest()
+        if now != digest:
+            print(f"FAIL {name} read {path} with md5 {digest}, and the ECO's file now has {now}")
+            bad += 1
+    elif "CHANGED SINCE" in line or "not built yet" in line:
+        print(f"FAIL {line.strip()}")
+        bad += 1
+files = sorted({re.search(r"build/eco/\S+", line).group(0) for line in open(sys.argv[1]) if "build/eco/" in line})
+for path in files:
+    print(f"{hashlib.md5(open(path, 'rb').read()).hexdigest()}  {path}")
+print(f"{len(files)} files of the ECO read, {bad} read with another content")
+sys.exit(1 if bad else 0)
+PYTHON
+
 summary="make signoff: $passed passed, $failed failed, $opened open"
 if [ "$failed" -ne 0 ]; then
   summary="$summary (failed: ${failures[*]})"
@@ -94,7 +169,7 @@ if [ "$opened" -ne 0 ]; then
   summary="$summary (open: ${openings[*]})"
 fi
 echo "$summary"
-for name in swf_150 swf_1_6 swf_1_6_density; do
+for name in swf_1_7_150 swf_1_7 swf_1_7_density; do
   echo "$name: $(verdict_line $name)"
 done
 [ "$failed" -eq 0 ]

@@ -35,8 +35,8 @@ endef
 
 check-sync-stages:
 	@mkdir -p $(SYNC_REPORTS)
-	@status=0; for stage in 1_synth 13_final; do \
-	  $(call sync_run,$(BUILD)/$$stage.v,$(SYNC_REPORTS)/$(notdir $(BUILD))_$$stage.txt); \
+	@status=0; for netlist in $(BUILD)/1_synth.v $(BUILD)/13_final.v; do \
+	  $(call sync_run,$$netlist,$(SYNC_REPORTS)/$(notdir $(BUILD))_$$(basename $$netlist .v).txt); \
 	  test $$result = 0 || status=1; done; exit $$status
 
 check-sync-stages-1.0:
