@@ -69,6 +69,7 @@ proc read_slack {label} {
     }
   }
   say [format "slack cfg_araddr to the read data registers, %s: %.3f ns at %s" $label {*}$worst]
+  dict set ::worst_slack $label [lindex $worst 0]
 }
 read_spef $::env(FLOW_BASE)/13_final.spef
 read_slack "1.6, extracted"
@@ -79,6 +80,7 @@ set touched [apply_plan $plan]
 estimate_parasitics -placement
 read_slack "with the change, estimated"
 say "nets whose pins change: [join $touched {, }]"
+set over_ratio {}
 foreach name $touched {
   set net [$block findNet $name]
   set driver [$net getFirstOutput]
@@ -103,6 +105,9 @@ foreach name $touched {
   set ratio [expr {$gate > 0 ? $length * $width / $gate : 0}]
   say [format "net %s: driver %s/%s, farthest input %.1f um, gate area %.3f um2, ratio on one layer %.0f" $name \
     [[$driver getInst] getName] [[$driver getMTerm] getName] $length $gate $ratio]
+  if {$ratio > 200} {
+    lappend over_ratio $name
+  }
 }
 
 dict for {label slacks} $bit_slack {
@@ -110,4 +115,20 @@ dict for {label slacks} $bit_slack {
     say [format "slack to the register of bit %s, %s: %.3f ns" $bit $label $slack]
   }
 }
+
+# VERDICT
+# The change goes ahead when one group gives every gate and the estimated slack stays positive. A wire over the
+# rule's cumulative ratio of 200 on one layer is safe only where the route reaches the driver on that layer or jumps
+# up near the gate, which the stage's antenna check decides on the routed wires.
+set slack [dict get $worst_slack "with the change, estimated"]
+say "antenna: [llength $over_ratio] nets over a ratio of 200 on one layer without the driver's diffusion:\
+  [join $over_ratio {, }]; the stage's antenna check on the routed wires decides"
+if {$slack < 0} {
+  say "VERDICT stop: the slack from cfg_araddr would be [format %.3f $slack] ns"
+  close $out
+  error "the spare cells cannot carry the change within timing"
+}
+say [format "VERDICT go: %d cells of %s, slack from cfg_araddr %.3f ns at clk_cfg %.3f ns" \
+  [llength [lsort -unique [lmap item [dict get $plan connections] {expr {[string match spare_* [[lindex $item 0] getName]] ? [[lindex $item 0] getName] : [continue]}}]]] \
+  [dict get $plan group] $slack [get_property [get_clocks clk_cfg] period]]
 close $out

@@ -169,6 +169,29 @@ if {$antennas} {
   error "the ECO route leaves $antennas antenna violations"
 }
 say "cells: [dict size $start_cells], none added, removed, moved, resized or turned; router markers 0, antenna violations 0"
+
+# ANTENNA RATIOS
+# The largest cumulative metal area ratio of each touched net, against what the rule allows at that layer, which
+# counts the driver's diffusion once the driver is connected.
+foreach name $touched {
+  tee -variable text [list check_antennas -net $name -verbose]
+  set worst {0 0 -}
+  set layer -
+  foreach line [split $text \n] {
+    if {[regexp {Layer: (\S+)} $line -> found]} {
+      set layer $found
+    } elseif {[regexp {Cumulative area ratio:\s+([\d.]+)} $line -> ratio]} {
+      set pending $ratio
+    } elseif {[info exists pending] && [regexp {Required ratio:\s+([\d.]+) \(Cumulative area\)} $line -> required]} {
+      if {$required > 0 && $pending / $required > [lindex $worst 0] / max([lindex $worst 1], 1e-9)} {
+        set worst [list $pending $required $layer]
+      }
+      unset pending
+    }
+  }
+  say [format "antenna %s: largest cumulative area ratio %.1f on %s, allowed %.0f" $name {*}[lrange $worst 0 0] \
+    [lindex $worst 2] [lindex $worst 1]]
+}
 close $report
 
 # VIEWS
