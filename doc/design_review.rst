@@ -673,3 +673,55 @@ runs those of the run record *Layout of release 1.6*.
      - The integration notes give the longest entry and aging step at each grade, and the cycles that the host
        writes for the same time.
      - integration notes, section The 150 MHz grade
+
+Release 1.7 gives ``ID[7:0]`` the design's revision as a metal-only ECO on the 1.6 layout. The review of its plan
+found rows K1 to K4. The runs are those of the run record *Release 1.7 ECO*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The fill exists only in the GDS, and the fill script would fill a merged 1.7 GDS again on every layer, Activ
+       and TopMetal1 included, while sign-off's frozen check compares DEFs and passes whatever the GDS carries. The
+       rebuilt 1.6 start was not compared with the released files.
+     - high
+     - The ECO starts only when the rebuilt 1.6 final DEF and filled GDS have the released md5 sums
+       (``797110e28ab56fda56167249345001bc``, ``a6579e20d6d79bb4fafc6aebdff5fb25``). The 1.7 fill copies every fill
+       shape of 1.6 on the layers that stay and fills Metal1 to Metal5 anew.
+     - ``make eco-base``; ``make gds-xor`` (a layer-by-layer XOR of both filled GDS files, empty outside Metal1 to
+       Metal5 and Via1 to Via4) as a step of ``make signoff``; ``gds-xor-fails`` (one Activ fill shape moved) and
+       ``gds-xor-fails-small`` in CI
+   * - K2
+     - ``ID[7:1]`` and ``PORT_STATUS[7:1]`` are one constant folded into the read data logic, so a movable revision
+       of eight bits needs about eleven cells, more than one spare group holds, and far groups would drive long
+       wires with drive-1 cells.
+     - medium
+     - Only bits 0 and 1, whose values change, get logic: an AND with the complement of the ID read select for bit
+       0, an OR with the select for bit 1, and a spare inverter for the select, all from the nearest group
+       (``spare_09``, about 300 um from the registers). A revision field in tie cells is left to the next new base
+       layers.
+     - the ECO's dry run at 13.334 and 15 ns; sign-off ``slack`` at both grades; the slack from ``cfg_araddr`` to
+       ``cfg_rdata[1:0]`` in the run record
+   * - K3
+     - ``clock_skew_ns`` had 2 ps in hand, and an incremental route can move a clock wire or run beside a
+       ``clk_cfg`` leaf, with no cell left to repair it.
+     - medium
+     - Every clock net's wires are fixed for the route. A new wire on a track next to a clock wire is blocked there
+       and its net routed again. ``[frozen]`` keeps ``clock_tree``.
+     - ``make eco-nets`` and ``eco-nets-fails``; ``make clock-report`` on the ECO's database before sign-off; sign-off
+       ``frozen`` and ``clocks``
+   * - K4
+     - With the 1.7 RTL in ``rtl/``, ``make`` would lay out a new design, the project's steps would check a layout
+       that does not ship, and the proof against 1.5 would fail on ``cfg_rdata``.
+     - medium
+     - ``rtl/``, ``tb/``, the constraints and the flow stay at 1.6. The changes are patches in ``eco/``, the ECO
+       writes ``build/eco``, and every project step and both configurations read it. The proof against 1.6
+       (``make eco-proof``) replaces the proof against 1.5.
+     - ``make signoff`` logs the md5 sum of every layout file that each step's commands name and fails a step that
+       reads the 1.6 layout where it should read the ECO's
