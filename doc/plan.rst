@@ -629,6 +629,13 @@ thresholds are ready (interface note, section Core clock period). Each is shown 
 that fails on the 1.5 RTL (run record *Testbench for release 1.6*). The crossbar change adds no cycle and no change
 of function (run record *RTL proof of release 1.6 against 1.5*).
 
+Release 1.7 changes what ``ID`` reads and nothing else: ``ID[31:8]`` stays 0x535746 and ``ID[7:0]`` holds the
+design's revision, 0x02 from this release (interface note, section Revision). It is made as a metal-only ECO, so the
+1.6 RTL, testbench, constraints and flow stay in the tree as released at commit 6a25c67, and the change is the patch
+``eco/rtl.patch`` with the testbench's expected ``ID`` in ``eco/tb.patch``, applied by make to a copy in
+``build/eco/src``. The test ``make revision`` reads ``ID`` as the first access after each reset of the control port
+and of the core, and during a core reset, and fails on the 1.6 RTL.
+
 Sizing
 ------
 
@@ -761,6 +768,26 @@ the scan chains.
 
 Release
 -------
+
+Release 1.7 is a metal-only ECO on the 1.6 database, which ``make`` rebuilds in ``build/flow`` and checks against the
+released md5 sums of its final DEF and filled GDS before the ECO runs. In the read data logic of the control slave,
+``ID`` and ``PORT_STATUS`` share one constant, so only the two bits whose value changes get logic. The ECO stage
+finds by query the read data registers, the net that selects an ``ID`` read and the nearest spare group that holds
+the gates: an AND of bit 0's old data and the select's complement, an OR of bit 1's old data and the select, and an
+inverter that makes the select at the group from its complement, so the select itself, which drives the ID's other
+bits, gets no new load. A dry run on the 1.6 database lists these cells, each new wire's length and antenna ratio
+and the slack from ``cfg_araddr`` at 13.334 and 15 ns, and stops the stage if the slack would fall below zero. The
+stage adds, removes, moves and resizes no cell and keeps the filler cells. The unused inputs of the taken spares
+stay tied, and no spare flop is taken. Every clock net's wires are fixed, the touched nets alone are routed again,
+and a new wire that runs on a track next to a clock wire is blocked there and its net routed again until none does.
+The GDS of 1.7 keeps every shape of 1.6 outside Metal1 to Metal5 and Via1 to Via4, base-layer and TopMetal1 fill
+included, and only the metal fill of those layers is made again, which a layer-by-layer XOR of the two filled GDS
+files shows. ``signoff/swf_1_7_150.toml`` (150 MHz) and ``signoff/swf_1_7.toml`` (133.3 MHz) judge the ECO's final
+DEF and filled GDS with the patched RTL. Each holds ``[frozen]`` from the 1.6 final DEF, keeping base layers, clock
+trees, ports, pins, pin order, outline and the TopMetal1 and TopMetal2 layers with their vias, and carries the goals
+of 1.6. ``signoff/swf_1_7_density.toml`` keeps TM2.c as its one pending row. The equivalence checker proves the
+ECO's final netlist equal to 1.6's outside the next state of ``cfg_rdata[0]`` and ``[1]`` (``make eco-proof``), in
+place of the proof against 1.5, and every project step reads the ECO's files (run record *Release 1.7 ECO*).
 
 Release 1.6 is the 150 MHz grade: a new layout of the 1.6 RTL on the outline, pins, pin shapes and pin order of
 1.5, built, repaired and closed at 6.667 ns, with the clock, fill and spare-cell design of 1.5. The crossbar's output
