@@ -286,6 +286,7 @@ $(BASE)/13_final.gds: $(BASE)/13_final.odb scripts/gds_merge.py
 	$(gds_merge)
 
 include scripts/fill.mk
+include scripts/eco_gds.mk
 
 # RELEASE 1.7 SOURCES
 # A copy of rtl/ and tb/ with the patches of eco/ applied, and design descriptions of both grades that name the copy.
@@ -416,6 +417,22 @@ eco-nets-fails: $(ECO_BUILD)/13_final.def scripts/eco_nets.py scripts/eco_nets_b
 	  grep -q "^FAIL .*$$fault" $(ECO_NETS_BAD)/$$name.txt || { tail -1 $(ECO_NETS_BAD)/$$name.txt; echo "the check missed: $$fault"; exit 1; }; \
 	  echo "$$name: $$(tail -1 $(ECO_NETS_BAD)/$$name.txt | cut -c1-160)"; done
 	@rm -f $(ECO_NETS_BAD)/*.def
+
+# READ PATHS
+# The slack from cfg_araddr to the read data registers at both grades' clk_cfg periods, on the extracted wires of the
+# 1.6 layout and of the ECO's (make read-slack, tables in build/eco/reports/read_slack_*.txt).
+READ_SLACK := $(foreach layout,flow eco,$(foreach grade,$(GRADES),$(ECO_BUILD)/reports/read_slack_$(layout)_$(PERIOD_$(grade)).txt))
+
+.PHONY: read-slack
+
+read-slack: $(READ_SLACK)
+	@cat $^
+
+$(ECO_BUILD)/reports/read_slack_%.txt: flow/revision_slack.tcl flow/revision_find.tcl $(ECO_BITS) $(ECO_BUILD)/13_final.odb
+	@mkdir -p $(@D) $(ECO_BUILD)/logs
+	layout=$$(echo $* | cut -d_ -f1); period=$$(echo $* | cut -d_ -f2); \
+	  $(ECO_ENV) CORE_PERIOD=$$period SLACK_BUILD=build/$$layout SLACK_OUT=$@ $(LAYOUT) flow/revision_slack.tcl \
+	  > $(ECO_BUILD)/logs/read_slack_$*.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/read_slack_$*.log; exit 1; }
 
 # PICTURE OF THE CHANGE
 eco-picture: doc/eco_1_7.png
