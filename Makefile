@@ -286,6 +286,7 @@ $(BASE)/13_final.gds: $(BASE)/13_final.odb scripts/gds_merge.py
 	$(gds_merge)
 
 include scripts/fill.mk
+include scripts/eco_gds.mk
 
 # RELEASE 1.7 SOURCES
 # A copy of rtl/ and tb/ with the patches of eco/ applied, and design descriptions of both grades that name the copy.
