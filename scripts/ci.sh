@@ -68,6 +68,7 @@ step tx-drop-1.3 make tx-drop-1.3
 step xcheck-stopped-1.3 make xcheck-stopped-1.3
 step sync-stages-synth make check-sync-stages-synth
 step sync-stages-fails make check-sync-stages-fails
+step gds-xor-fails-small make gds-xor-fails-small
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
