@@ -7,23 +7,242 @@ TopMetal2 is left free for the chip's grid. These notes give what the chip must 
 and registers are in the interface note (Saraburi-SWF interface), and the clocks, floorplan and budgets in the plan
 (Saraburi-SWF plan).
 
-These notes describe release 1.6, a new layout of a changed design on the outline, pins, pin shapes and pin order of
-1.5. It drops in for 1.5 at the chip. The layout is built, repaired and closed at a core period of 6.667 ns, and the
-same final DEF and filled GDS are signed off at two speed grades, 150 MHz by the configuration ``swf_150`` and
-133.3 MHz by ``swf_1_6`` (see Speed grades). The frozen check of both holds ports, pins, pin order and outline to the
-1.5 layout. The kit's density rules run in a configuration of their own (``swf_1_6_density``) on the same filled
+These notes describe release 1.7, a metal-only ECO on the layout of 1.6 that gives ``ID`` the block's revision
+(see Changes in release 1.7). The ECO adds, removes, moves and resizes no cell, so the outline, the pins, their shapes
+and order and every base layer are those of 1.6, and only Metal1 to Metal5 and Via1 to Via4 change. It drops in for
+1.6 at the chip. The ECO's final DEF and filled GDS are signed off at the two speed grades of 1.6, 150 MHz by the
+configuration ``swf_1_7_150`` and 133.3 MHz by ``swf_1_7`` (see Speed grades). The frozen check of both holds the
+base layers, the clock trees, ports, pins, pin order, outline, TopMetal1 and TopMetal2 with their vias to the final
+layout of 1.6. The kit's density rules run in a configuration of their own (``swf_1_7_density``) on the same filled
 GDS, where TM2.c stays open alone as the chip's TopMetal2 rule (see Fill). The sign-off verdicts and the commit they
 come from are in the README, section Status.
 
-Figures of the block come from the final layout of 1.6, which ``make gds`` builds from the committed files of commit
-b61159f (final DEF md5 ``797110e28ab56fda56167249345001bc``, final database md5
-``a45b4b8de1cf91a052b09bd60b489ba3``, filled GDS md5 ``a6579e20d6d79bb4fafc6aebdff5fb25``), and from ``make handoff``
-on that layout in ``build/flow``, which wrote the views of both grades and checked them. The views of 1.5 compared
-here are those that ``make handoff`` writes in the export of its release commit d4388d8, after ``make release
-RELEASE=1.5 RELEASE_RUN=gds`` has built the layout there (final DEF md5 ``322ba6a642e9ce23aeed36fe3111de3c`` and
-filled GDS md5 ``74124294589b9d712cb0cf0dfe474110``, those of the signed-off 1.5 layout). The fill's timing (see
-Fill) comes from a timing-only run of sign-off (``--only timing``) of each grade's configuration on the same final
-DEF, which extracts and times the layout as the whole run does but is no sign-off.
+Figures of the block come from the final layout of 1.7 (final DEF md5 ``e9d0d2ae894feae6e0c9a5a1f619de0b``, final
+database md5 ``08a436a837833829f08d17e3c2848aeb``, filled GDS md5 ``d14f9c6a9770c23a66d0024e7e364786``), which the ECO
+stage writes in ``build/eco`` from the committed files of commit 6523fcc once the 1.6 layout rebuilt in
+``build/flow`` has its released md5 sums, and from ``make handoff BUILD=build/eco`` on that layout, which wrote the
+views of both grades and checked them. The views of 1.6 compared here are those that ``make handoff`` wrote on a clean
+clone of commit 6a25c67 (final DEF md5 ``797110e28ab56fda56167249345001bc``, final database md5
+``a45b4b8de1cf91a052b09bd60b489ba3``, filled GDS md5 ``a6579e20d6d79bb4fafc6aebdff5fb25``), the signed-off layout of
+1.6. Where a figure of these notes was measured on the 1.6 layout alone, the section says so. The fill's timing (see
+Fill) comes from a timing-only run of sign-off (``--only timing``) of each grade's configuration on the 1.6 final DEF,
+which extracts and times the layout as the whole run does but is no sign-off.
+
+Changes in release 1.7
+----------------------
+
+Release 1.7 changes one register value. ``ID`` (``0x000``) reads ``0x53574602``, where releases 1.0 to 1.6 read
+``0x53574601``. ``ID[31:8]`` stays ``0x535746`` and ``ID[7:0]`` gives the revision (interface note, section
+Revision):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - Revision
+   * - 1.0 to 1.6
+     - ``0x53574601``
+     - ``0x01``
+   * - 1.7
+     - ``0x53574602``
+     - ``0x02``
+
+The control port answers ``ID`` itself, so a driver can read it while the core is in reset. Revision ``0x02`` is
+release 1.7, which holds ``BYTE_TIME``. Revision ``0x01`` stands for releases with and without ``BYTE_TIME``, and a
+driver that needs to know writes 273 to ``0x024`` straight after a core reset. Releases 1.5 and 1.6 answer ``OKAY``,
+and 1.0 to 1.4 answer ``DECERR`` and ignore the write. No other register, port or function changes.
+
+- The change is a metal-only ECO on the 1.6 layout. Three spare cells of group ``spare_09``, whose inputs were tied
+  low, now stand in front of the read data registers of ``cfg_rdata[0]`` and ``[1]``, about 300 um from them.
+  ``spare_09_and`` clears bit 0 on an ``ID`` read, ``spare_09_or`` sets bit 1, and ``spare_09_inv1`` makes the read
+  select at the group from its complement. No cell is added, removed, moved or resized, the filler cells stay, and
+  the clock trees, the scan chains and the other 381 spare cells are those of 1.6.
+- Nine nets are routed again: the three new nets ``eco_revision_0``, ``eco_revision_1`` and ``eco_revision_select``,
+  the five nets whose pins moved (``u_cfg._039_``, ``u_cfg._041_``, ``u_cfg._063_``, ``spare_09_low2`` and
+  ``spare_09_low3``), and ``g_tx_port[2].u_tx_port._0481_``, a signal net that the router moved because its Metal2
+  wire touched a new wire of ``eco_revision_select``. The nine gain 23.8 um of Metal2, 158.1 um of Metal3, 1,375.4 um
+  of Metal4 and 34.1 um of Metal5. No clock net's wire changed, and no new wire runs on a track next to a clock wire.
+- The chip replaces the masks of Metal1 to Metal5 and Via1 to Via4 and keeps every other mask of 1.6. A
+  layer-by-layer XOR of the two filled GDS files finds differences on Metal2 to Metal5, their fill and Via1 to Via4
+  alone. Metal1 holds three more drawn shapes than in 1.6, and its XOR is empty, so its geometry is that of 1.6. The
+  table below gives the layers of the GDS.
+- The pin list, the abstract and the constraints of both grades are equal to those of 1.6 byte for byte. The
+  outline, pins, pin shapes, supply straps, obstructions and antenna figures stay, and so does the chip's antenna
+  rule of 33.3 um2 (see Antennas).
+- The GDS, the netlist, the six timing models and the three SPEF files are new. The models hold the same pins,
+  arcs, kinds, related pins, index points and pin loads as those of 1.6 in each corner and grade. The chip must time
+  the control port again with the new models (see Port timing against 1.6).
+- ``make handoff``'s view check passes on the 1.7 layout at both grades, within 3.2 ps at every budgeted port (see
+  Timing model).
+
+The layers of the two filled GDS files, from the XOR of every layer and datatype flat from the top cell (XOR area in
+um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - GDS layers
+     - Release 1.7 against 1.6
+   * - Metal1
+     - 8/0, fill 8/22, pins 8/2
+     - the same geometry (8/0 holds 3 more shapes)
+   * - Via1
+     - 19/0
+     - 3 more shapes, 0.253
+   * - Metal2
+     - 10/0, fill 10/22, pins 10/2
+     - drawn 10.224, fill 38.170, pins equal
+   * - Via2
+     - 29/0
+     - 5 more shapes, 0.902
+   * - Metal3
+     - 30/0, fill 30/22, pins 30/2
+     - drawn 58.963, fill 227.914, pins equal
+   * - Via3
+     - 49/0
+     - 12 more shapes, 0.433
+   * - Metal4
+     - 50/0, fill 50/22, pins 50/2
+     - drawn 275.619, fill 74,511.622, pins equal
+   * - Via4
+     - 66/0
+     - 6 more shapes, 0.217
+   * - Metal5
+     - 67/0, fill 67/22
+     - drawn 6.998, fill 97.032
+   * - Activ, GatPoly, Cont, pSD, NWell
+     - 1/0, fill 1/22, 5/0, 6/0, 14/0, 31/0
+     - equal
+   * - TopVia1, TopMetal1
+     - 125/0, 126/0, fill 126/22, pins 126/2
+     - equal
+   * - no mask
+     - text 8/25, 10/25, 30/25, 50/25, 126/25 and 63/0, resistor marks 8/29, 10/29, 30/29, DigiBnd 16/0, SRAM 25/0,
+       prBoundary 189/4
+     - equal, labels included
+
+TopVia2 and TopMetal2 hold nothing, as in 1.6. The fill of Metal4 moves most, because the metal fill of 1.7 was
+made again around the new wires, while the Activ and TopMetal1 fill of 1.6 was copied. The densities stay those of
+the table in Fill.
+
+The views against those of 1.6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.7 against 1.6
+   * - ``swf_pins.txt``
+     - equal (md5 ``6c9ddc3729efbbcee37544a05afc25a2``)
+   * - ``swf_top.lef``
+     - equal (md5 ``e4443e43ccf480da97bc9c050b486cd7``)
+   * - ``150mhz/swf_func.sdc``, ``150mhz/swf_shift.sdc``, ``133mhz/swf_func.sdc``, ``133mhz/swf_shift.sdc``
+     - equal
+   * - ``swf_top_slow.lib``, ``swf_top_typ.lib``, ``swf_top_fast.lib`` of each grade
+     - the same pins, arcs, kinds, related pins, index points and pin loads, with 369 arcs moved (see Port timing
+       against 1.6)
+   * - ``swf_top.gds``
+     - new, with Metal2 to Metal5, their fill and Via1 to Via4 changed, Metal1 in the same geometry and every other
+       layer equal (see the table of layers above)
+   * - ``swf_top.v``
+     - new, with three more wires and 10 pin connections changed: five inputs of the three spare cells leave their
+       tie nets, the three outputs are joined to the new nets, and the D pins of ``cfg_rdata[0]`` and ``[1]`` take
+       them
+   * - SPEF files
+     - new, one set for both grades. The three new nets are added, six nets have new wires, and 283 other nets have
+       new capacitance from their new neighbours, among them 24 clock nets whose capacitance moves by 0.21 fF at most
+
+Port timing against 1.6
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In each of the six models 369 of the 705 arcs move. The moves that reach 0.2 ps are at ``cfg_araddr[2]`` and at
+nine read data outputs. The table gives the largest move in each arc's tables, in ps, model of 1.7 less model of
+1.6. For a setup or hold a larger figure is tighter for the chip, and for an output it is a longer delay from
+``clk_cfg``. The two grades' models move alike, to 0.01 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - ``cfg_araddr[2]``
+     - setup, rising input
+     - +138.9
+     - +78.6
+     - +42.4
+   * -
+     - setup, falling input
+     - +223.5
+     - +139.6
+     - +102.4
+   * -
+     - hold, rising input
+     - -471.1
+     - -278.6
+     - -175.2
+   * -
+     - hold, falling input
+     - -401.9
+     - -247.2
+     - -158.3
+   * - ``cfg_rdata[16]``
+     - output, rise and fall
+     - +1.8, +1.5
+     - +1.1, +0.9
+     - +0.6, +0.6
+   * - ``cfg_rdata[1]``
+     - output, rise and fall
+     - +1.2, +1.0
+     - +0.7, +0.6
+     - +0.4, +0.4
+   * - ``cfg_rdata[2]``
+     - output, rise and fall
+     - +0.8, +0.7
+     - +0.5, +0.4
+     - +0.3, +0.3
+   * - ``cfg_rdata[14]``
+     - output, rise and fall
+     - +0.7, +0.6
+     - +0.4, +0.4
+     - +0.2, +0.2
+   * - ``cfg_rdata[31]``
+     - output, rise and fall
+     - +0.5, +0.4
+     - +0.3, +0.3
+     - below 0.2
+   * - ``cfg_rdata[4]``
+     - output, rise and fall
+     - +0.3, +0.3
+     - +0.2, +0.2
+     - below 0.2
+   * - ``cfg_rdata[15]``, ``cfg_rdata[25]``
+     - output, rise and fall
+     - +0.3, +0.3
+     - +0.2, below 0.2
+     - below 0.2
+   * - ``cfg_rdata[28]``
+     - output, rise and fall
+     - +0.2, +0.2
+     - below 0.2
+     - below 0.2
+
+``cfg_araddr[2]`` is two gates from the complement of the ``ID`` read select and four from the old data of bit 0,
+so its longest and its shortest paths both end at the read data registers of bits 0 and 1. These paths now run out
+to ``spare_09`` and back, about 300 um each way. At an ideal edge in the slow model its setup becomes 0.050 ns rising
+and 0.184 ns falling (-0.089 and -0.039 ns in 1.6), and its hold 0.555 and 0.636 ns (1.026 and 1.036 ns). Both stay
+inside the worst of the control port's inputs, 1.640 ns of setup and 1.179 ns of hold, so the figures of Port timing
+against 1.5 stand for 1.7. The outputs move because the new wires add capacitance to the output nets of the read
+data registers, up to 0.28 fF on that of ``cfg_rdata[16]``, and 0.21 fF to the registers' clock leaf.
+
+Every other move is below 0.2 ps. The clock-tree paths and pin checks of ``clk_cfg`` move by up to 0.06 ps, and the
+other arcs of the control port by up to 0.17 ps (``cfg_rdata[0]``). ``scan_in[1]``'s setup moves by -0.17 ps, and the
+arcs of ``host_in``, ``host_out``, ``scan_in[0]`` and ``scan_out[0]`` and ``[1]`` by 0.01 ps at most. No arc of the
+line ports, ``rst_core_n``, ``cycle_start``, ``scan_mode``, ``scan_en`` or ``clk_core`` moves.
 
 Changes in release 1.6
 ----------------------
@@ -230,10 +449,11 @@ The views against those of 1.3:
 Speed grades
 ------------
 
-Release 1.6 has two speed grades, built as one layout. The layout is placed, repaired and closed at the 150 MHz
-grade, and the same final DEF and filled GDS are signed off at both grades, each by a sign-off configuration of
-its own (``swf_150`` and ``swf_1_6``). The chip picks its grade by the clocks that it supplies and by the constraints
-and timing models that it reads. The GDS, the abstract, the netlist and the parasitics are the same for both.
+Release 1.7 has the two speed grades of 1.6, built as one layout. The layout of 1.6 was placed, repaired and closed at
+the 150 MHz grade, and the ECO's final DEF and filled GDS are signed off at both grades, each by a sign-off
+configuration of its own (``swf_1_7_150`` and ``swf_1_7``, in 1.6 ``swf_150`` and ``swf_1_6``). The chip picks its
+grade by the clocks that it supplies and by the constraints and timing models that it reads. The GDS, the abstract,
+the netlist and the parasitics are the same for both.
 
 .. list-table::
    :header-rows: 1
@@ -388,8 +608,9 @@ Hand-off views
 
 ``make handoff`` builds the views from the final layout of ``$(BUILD)`` (``build/flow`` unless ``BUILD`` is given)
 and puts them in ``$(BUILD)/handoff``, with a folder for each grade (``150mhz`` and ``133mhz``). It reads the final
-database as it stands and never rebuilds the layout, so ``make layout`` comes first. Nothing under ``build/`` is
-committed.
+database as it stands and never rebuilds the layout, so ``make layout`` comes first. The views of release 1.7 come
+from the ECO's layout in ``build/eco`` (``make handoff BUILD=build/eco``), which the ECO stage and its fill write
+first. Nothing under ``build/`` is committed.
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +782,8 @@ its first gates (2.29 um2) through 15.1 um2 of metal and keeps 442 um2 in hand. 
 1.5 they were ``cfg_wdata[10]``, ``cfg_wdata[14]``, ``cfg_wdata[18]`` and ``cfg_wdata[22]``, with 33.44 um2. These
 figures were summed from the final DEF of the 1.6 layout by the hand-off's antenna script, and the abstract in the
 hand-off folder carries them. ``make handoff`` sums them again from the DEF and compares them with the abstract pin
-by pin, and on this layout it found all 285 pins equal.
+by pin, and on this layout it found all 285 pins equal. The abstract of 1.7 is that of 1.6 byte for byte, and on the
+final DEF of 1.7 the same comparison found all 285 pins equal again.
 
 The rule for the chip is therefore that an input net of the block may carry at most 33.3 um2 of metal, summed over
 all layers, before a diffusion of 0.16 um2 or more joins it. That is about 165 um of minimum-width wire on Metal2 to
@@ -605,13 +827,13 @@ Clocks and resets
      - 0.600 (0.610)
 
 Insertion is the mean clock arrival at the block's registers from its pin (1.6 layout, with the figures of the 1.5
-hand-off in parentheses). The constraint sessions of the two grades wrote the same figures. ``clk_cfg`` arrives
-0.279 ns earlier than in 1.5 at the slow corner and ``tx_clk`` 0.109 ns earlier, which the chip's clock balance must
-take in, and ``clk_cfg`` now arrives 0.081 ns after ``clk_core``, where it came 0.338 ns after it in 1.5. It is the
-arrival that the port budgets count from. The hand-off measures it in its constraint session, which reads the final
-database without parasitics, so wire delay is left out of these figures. The timing models hold the extracted delays
-in their arcs. The skew over every sink on extracted wires is not part of the hand-off, and the clock report
-(``make clock-report``) gives it.
+hand-off in parentheses). The constraint sessions of the two grades wrote the same figures, and so did those of the
+1.7 hand-off. ``clk_cfg`` arrives 0.279 ns earlier than in 1.5 at the slow corner and ``tx_clk`` 0.109 ns earlier,
+which the chip's clock balance must take in, and ``clk_cfg`` now arrives 0.081 ns after ``clk_core``, where it came
+0.338 ns after it in 1.5. It is the arrival that the port budgets count from. The hand-off measures it in its
+constraint session, which reads the final database without parasitics, so wire delay is left out of these figures. The
+timing models hold the extracted delays in their arcs. The skew over every sink on extracted wires is not part of the
+hand-off, and the clock report (``make clock-report``) gives it.
 
 The ``clk_core`` tree clocks the ten SRAMs from a branch of its own, slightly ahead of the registers, and these pins
 count in the skew. The minimum clock-tree path of ``clk_core`` in the slow model is 1.59 ns (1.65 ns in 1.5) and the
@@ -699,41 +921,61 @@ driver and wire. The SRAM views at the fast corner are characterized at -55 C, t
 No arc of the models depends on the core period. At each corner the two grades' models hold the same pins, arcs,
 kinds and related pins and 2,192 tables, and where two tables have the same index points their values differ by
 0.02 ps at most, two units of the last digit written. One table of the slow model is written on other load points at
-the two grades. The chip must still take the models and the constraints of one grade together, because the
-constraints carry the periods and the bounds.
+the two grades. This holds for the models of 1.6 and of 1.7 alike. The chip must still take the models and the
+constraints of one grade together, because the constraints carry the periods and the bounds.
 
 Each model was checked in a top that holds the block alone, against the block's netlist and parasitics at the same
 corner, at all 277 budgeted ports, for setup and hold and for a rising and a falling edge apart, under its own
-grade's constraints. Every difference must stay within 5 ps (view check of ``make handoff`` on the 1.6 layout, with
-the method of the run record "Timing views at three corners"). The two grades gave the same figures:
+grade's constraints. Every difference must stay within 5 ps. The model writer characterises each input's setup arcs
+with every other input at the top of its transition range, the ``max_transition`` of the model (2.5074 ns), and its
+hold arcs with every input at an ideal edge. The block side of the check times each input the same way (run record
+"Setup at the address inputs in the view check", with the rest of the method in "Timing views at three corners").
+The two grades gave the same figures on each layout:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Largest difference, setup (ps)
-     - Largest difference, hold (ps)
+     - Setup, 1.7 (ps)
+     - Hold, 1.7 (ps)
+     - Setup, 1.6 (ps)
+     - Hold, 1.6 (ps)
    * - slow
-     - -5.1 (``cfg_awaddr[10]`` and ``cfg_awaddr[11]``)
+     - -3.2 (``scan_out[7]``)
+     - -2.5 (``cfg_rresp[0]``, and 17 other outputs at -2.4)
+     - -3.2 (``scan_out[7]``)
      - -2.4 (``cfg_bresp[0]``, and 15 other outputs of ``cfg`` and ``host_out``)
    * - typ
-     - -4.6 (``cfg_awaddr[10]``)
-     - -1.6 (``host_out_tdata[0]``)
+     - -1.0 (``scan_out[2]``)
+     - -1.6 (``host_out_tdata[0]``, ``host_out_tuser``)
+     - -1.0 (``scan_out[2]``)
+     - -1.6 (``host_out_tdata[0]``, ``host_out_tuser``)
    * - fast
-     - -3.6 (``cfg_awaddr[10]``)
-     - -0.9 (``cfg_arready``)
+     - -0.8 (``scan_out[5]``)
+     - -0.9 (``cfg_awready``, and 9 other outputs)
+     - -0.8 (``scan_out[5]``)
+     - -0.9 (``cfg_arready``, and 15 other outputs)
 
 A positive difference means the model shows more slack than the block. No difference is positive by more than
-0.1 ps. The setup of ``cfg_awaddr[10]`` and ``cfg_awaddr[11]`` on a rising edge misses the 5 ps bound by 0.1 ps at
-the slow corner, at both grades, so ``make handoff`` stops at its view check on this layout::
+0.1 ps, and no input's setup differs by more than 0.5 ps (``rst_core_n``, slow corner). The check passes on both
+layouts at both grades. The figures of 1.7 come from ``make handoff`` on the ECO's layout, and those of 1.6 from
+``make handoff`` and ``make handoff-fails`` at commit 761479f on a copy of the 1.6 hand-off run, both of which passed.
+The models that this run wrote equal those of 1.6 byte for byte.
+
+The view check of 1.6 as released timed every other input at an ideal edge for setup as well. It found the setup of
+``cfg_awaddr[10]`` and ``cfg_awaddr[11]`` on a rising edge 5.1 ps tighter in the model than in the block at the slow
+corner, at both grades, so the ``handoff`` step of the 1.6 sign-off failed::
 
     150mhz: FAIL timing: cfg_awaddr[10] setup rise differs by -0.0051 ns, over the bound of 0.005
     150mhz: FAIL timing: cfg_awaddr[11] setup rise differs by -0.0051 ns, over the bound of 0.005
 
-The model is pessimistic there: a chip timed with it sees up to 5.1 ps less setup slack on these two inputs of the
-control port, whose budget is 7.5 ns, than the block has. The cause has not been traced. On the 1.5 layout the
-largest differences were -1.1 ps (slow), -0.9 ps (typ) and -1.1 ps (fast) for setup, and -2.4, -1.5 and -0.9 ps for
-hold.
+The cause is traced. Both bits pass an ``or3`` and then a ``nor4`` of the write address decoder, which join other
+address bits. The timer keeps one slew per pin and edge, the worst over the arcs into the gate, so with those bits
+at 2.5074 ns the slews along the path grow and the path arrives 5.1 ps later. The model is right to keep that case,
+because the chip's neighbouring inputs may arrive slowly. With the block timed the same way the two agree to 0.0 ps
+at these pins. The models were not changed, and the bound stays at 5 ps. Under the first method the typical and
+fast corners gave -4.6 and -3.6 ps at ``cfg_awaddr[10]``, and on the 1.5 layout the largest differences were
+-1.1 ps (slow), -0.9 ps (typ) and -1.1 ps (fast) for setup, and -2.4, -1.5 and -0.9 ps for hold.
 
 Every transmit pin (``txN_data``, ``txN_valid``, ``txN_start``, ``txN_end``, ``txN_error``) has two arcs that 1.3
 did not have. A combinational arc from ``rst_core_n`` carries the drop from the pin, and in the slow model its fall
@@ -789,9 +1031,12 @@ the final GDS"). The densities of the 1.6 layout are:
      - 0
 
 These figures were measured by the fill script when ``make gds`` filled the 1.6 layout. They moved by less than
-one point against 1.5, and Metal3 is again the least dense metal (39.85%, 39.62% in 1.5). The density rules run in
-a sign-off configuration of their own (``swf_1_6_density``) on the same final DEF and filled GDS as the two release
-configurations, and TM2.c is pending there as the chip's rule. The release configurations (``swf_150`` and
+one point against 1.5, and Metal3 is again the least dense metal (39.85%, 39.62% in 1.5). The fill of 1.7 copies the
+Activ and TopMetal1 fill of 1.6 and fills Metal1 to Metal5 again around the ECO's wires. Its figures round to those
+of the table, except that Metal4 reaches 44.75% in place of 44.78%, and the fill script's check passed on every
+layer. The density rules run in a sign-off configuration of their own (``swf_1_7_density``, in 1.6
+``swf_1_6_density``) on the same final DEF and filled GDS as the two release configurations, and TM2.c is pending
+there as the chip's rule. The release configurations (``swf_1_7_150`` and ``swf_1_7``, in 1.6 ``swf_150`` and
 ``swf_1_6``) run the rest of the deck and LVS on the filled GDS, so the fill is checked for spacing and shorts in the
 release runs.
 
@@ -825,17 +1070,22 @@ mode's, which has more than 2.7 ns left. On the 1.5 layout it took 57 ps at 133.
 the fill on release 1.5"). The chip should allow about 0.1 ns of setup for the fill on the block's worst paths,
 which the models do not show. These runs were not whole sign-off runs, so the records of the fill's timing of 1.6
 (run records "Timing effect of the fill on release 1.6 at 150 MHz" and "at 133.3 MHz") still give the figures of an
-earlier layout of 1.6.
+earlier layout of 1.6. The fill's timing was not measured on the 1.7 layout, whose wires differ from those of 1.6 on
+nine nets.
 
 Open items
 ----------
 
 - TopMetal2 density (TM2.c) fails on the block alone, and the chip must fill that layer (see Fill). It is pending
-  as the chip's rule in the density configuration ``swf_1_6_density``. The release configurations ``swf_150`` and
-  ``swf_1_6`` hold what the block owns.
-- The view check misses its 5 ps bound by 0.1 ps on the setup of ``cfg_awaddr[10]`` and ``cfg_awaddr[11]`` at the
-  slow corner, at both grades, with the model pessimistic (see Timing model). The bound is kept, and the cause has
-  not been traced.
+  as the chip's rule in the density configuration ``swf_1_7_density``. The release configurations ``swf_1_7_150``
+  and ``swf_1_7`` hold what the block owns.
+- The view check's miss of 1.6 at ``cfg_awaddr[10]`` and ``[11]`` is traced to the way the model writer
+  characterises setup arcs. The check now times the block the same way and passes on the layouts of 1.6 and 1.7
+  at both grades, with the bound kept at 5 ps (see Timing model). The writer's rule was found from its results, not
+  from its documentation.
+- The view check loads every output with 20 fF. At 39 fF on ``cfg_bresp[0]``, with the pin's own load, the setup
+  differs by -5.3 ps on a falling edge at the slow corner of the 150 MHz grade on the 1.6 layout. That was timed
+  outside the check and has not been traced.
 - The drop bound of 3.4 ns is timed in the functional mode only. In the shift mode ``rst_core_n`` is blocked, and
   the path from ``tx_lost`` to the transmit pins has the shift budget of 8.0 ns.
 - The timing models cannot carry the drop bound from ``tx_lost`` (see Timing model). The chip must bound the drop
@@ -845,7 +1095,8 @@ Open items
   write are not compared. They are checked by the host overrun and gate rewrite tests on the RTL, which did not run
   on a netlist (run records "RTL proof of release 1.6 against 1.5" and "Testbench for release 1.6").
 - The fill's effect on timing is an estimate from the extraction rules' tables with the fill grounded, not an
-  extraction of the filled layout. Via landing pads and cell pins are left out of it.
+  extraction of the filled layout. Via landing pads and cell pins are left out of it, and it was measured on the 1.6
+  layout only.
 - Sign-off's design rule check treats the SRAMs as black boxes.
 - The chip's antenna check must use the areas in the abstract, or a deck that does not count a driver joined above
   the block's pin.
