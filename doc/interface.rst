@@ -637,6 +637,10 @@ The control port answers ``ID`` itself, so a driver can read it while the core i
      - ``0x53574602``
      - ``0x02``
 
+Each later release that changes what a port or register shows takes the next revision. Revision
+``0x01`` was kept through release 1.6, so it also covers 1.6's change of when ``host_in_tready``
+falls (section Core clock period), which a driver cannot read back.
+
 Revision ``0x01`` covers releases with and without ``BYTE_TIME``, which release 1.5 added. A
 driver that must know whether ``BYTE_TIME`` exists writes its reset value (273) to ``0x024``
 once the core is out of reset and reads the write response:
