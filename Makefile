@@ -294,7 +294,7 @@ ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_DESIGNS := $(ECO_SOURCES)/design.json $(ECO_SOURCES)/swf_150.json
 
-.PHONY: eco-sources eco-tb-patch
+.PHONY: eco-sources eco-tb-patch eco-synth
 
 $(ECO_STAMPS)/sources.md5: $(ECO_PATCHES) $(BASE_RTL) $(wildcard tb/*.sv tb/*.mk tb/cells/*) design.json \
                            designs/swf_150.json scripts/eco_design.py FORCE
@@ -319,6 +319,8 @@ eco-tb-patch:
 # from it.
 $(ECO_STAMPS)/synth.md5: $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(PERIOD_FILE) FORCE
 	$(stamp)
+
+eco-synth: $(ECO_BUILD)/1_synth.v
 
 $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth.md5
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports

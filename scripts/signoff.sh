@@ -104,11 +104,12 @@ density_run() {
 }
 
 # LAYOUT
-# The 1.6 database is rebuilt in build/flow and must equal the released files before the ECO runs on it. The ECO's
-# dry run, stage, net check, fill, GDS comparison and picture follow, and the clock report is made on the ECO's
+# The 1.6 database is rebuilt in build/flow and must equal the released files before the ECO runs on it. The
+# patched RTL's synthesis, which the configurations' equiv check reads, and the ECO's dry run, stage, net check,
+# fill, GDS comparison and picture follow, and the clock report is made on the ECO's
 # database before sign-off.
 step layout-1.6 make eco-base
-step eco make eco-dry-run revision-eco eco-nets eco-nets-fails
+step eco make eco-synth eco-dry-run revision-eco eco-nets eco-nets-fails
 step gds make gds gds-xor gds-xor-fails eco-picture layout-picture
 step clock-report make clock-report
 
