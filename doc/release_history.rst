@@ -604,7 +604,7 @@ worst slack of each interface over the three corners of the functional mode.
      - 29, 19
      - sign-off ``mutants``
 
-The 150 MHz grade of 1.5 was a study, not a sign-off. This is a study, not a sign-off. ``signoff run signoff/swf_150.toml --only timing`` on the final 1.5
+The 150 MHz grade of 1.5 was a study, not a sign-off. ``signoff run signoff/swf_150.toml --only timing`` on the final 1.5
 layout (the same DEF as above) passed its 8 timing checks: setup +0.398 ns at the slow corner with
 no failing endpoint, hold +0.075 ns, ``host_out_tready`` +0.747 ns, the drops +1.653 and +2.001 ns
 against 3.4 ns at the pins, every crossing and asynchronous input 2.0 ns or more under 6.667 ns.
@@ -1139,4 +1139,4 @@ writes its views to ``build/flow/handoff/``:
      - the pin order of ``flow/swf_pins.txt``, copied
 
 At the time of 1.0, ``make handoff`` compared the slow model alone with the block. The integration notes
-(``doc/integration.rst``) now describe release 1.3.
+(``doc/integration.rst``) describe the current release.
