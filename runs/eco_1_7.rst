@@ -189,6 +189,14 @@ clock wire by a track, and adds a wire beside a clock wire to ``eco_revision_0``
 Wire added per layer, as the length of the changed nets' wires after less before: Metal2 +23.8 um, Metal3 +158.1 um,
 Metal4 +1,375.4 um, Metal5 +34.1 um, and none on Metal1 or the top metals.
 
+Clock trees
+-----------
+
+``make clock-report`` on the ECO's database, before sign-off, wrote tables equal to those of the 1.6 layout (``make
+clock-report BUILD=build/flow``) in both modes at both corners, to the report's 1 ps. ``clk_core`` spreads 0.468 ns
+over its 7,211 sinks at the slow corner (7.0% of 6.667 ns, 6.2% of 7.5 ns), the SRAMs lead the registers' mean by
+0.281 ns, and ``clk_cfg`` spreads 0.081 ns over its 96 sinks, as in 1.6.
+
 Masks
 -----
 
