@@ -36,7 +36,7 @@ log_inputs() {
     if [ -f "$file" ]; then
       echo "$name reads $(md5sum "$file")" | tee -a "$logs/inputs.txt"
     else
-      echo "$name reads $file, not built yet" | tee -a "$logs/inputs.txt"
+      echo "$name reads $file, which does not exist" | tee -a "$logs/inputs.txt"
     fi
     case $file in
       $eco/*) ;;
@@ -45,11 +45,12 @@ log_inputs() {
   done
 }
 
+# The files are logged after the step, so that a step that builds one logs what it built and the later steps read.
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  if { if [ "$1" = make ]; then log_inputs "$name" "${@:2}"; fi && "$@"; } > "$logs/$name.log" 2>&1; then
+  if { "$@" && if [ "$1" = make ]; then log_inputs "$name" "${@:2}"; fi; } > "$logs/$name.log" 2>&1; then
     passed=$((passed + 1))
     printf 'PASS %-22s %5d s\n' "$name" $((SECONDS - start))
   else
@@ -152,10 +153,10 @@ for line in open(sys.argv[1]):
         if now != digest:
             print(f"FAIL {name} read {path} with md5 {digest}, and the ECO's file now has {now}")
             bad += 1
-    elif "CHANGED SINCE" in line or "not built yet" in line:
+    elif "CHANGED SINCE" in line or "does not exist" in line:
         print(f"FAIL {line.strip()}")
         bad += 1
-files = sorted({re.search(r"build/eco/\S+", line).group(0) for line in open(sys.argv[1]) if "build/eco/" in line})
+files = sorted({re.search(r"build/eco/[A-Za-z0-9_./-]+", line).group(0) for line in open(sys.argv[1]) if "build/eco/" in line})
 for path in files:
     print(f"{hashlib.md5(open(path, 'rb').read()).hexdigest()}  {path}")
 print(f"{len(files)} files of the ECO read, {bad} read with another content")
