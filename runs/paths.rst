@@ -1,9 +1,9 @@
-Written by scripts/worst_paths.py from build/signoff/swf_150 (run swf_150 of make signoff on a clean clone of 6a25c67).
+Written by scripts/worst_paths.py from build/signoff/swf_1_7_150 (run swf_1_7_150 of make signoff on a clean clone of d3ab827).
 
 Worst paths and port budgets
 ============================
 
-The figures come from the timing reports of the sign-off run in build/signoff/swf_150, which time the routed layout on its extracted wires with propagated clocks. Each path report holds the five worst paths of each path group, and the endpoint list holds the slack of every endpoint. Slacks are in ns.
+The figures come from the timing reports of the sign-off run in build/signoff/swf_1_7_150, which time the routed layout on its extracted wires with propagated clocks. Each path report holds the five worst paths of each path group, and the endpoint list holds the slack of every endpoint. Slacks are in ns.
 
 Summary
 -------
@@ -14,7 +14,7 @@ Setup is given per path group at the slow corner, hold per group at the fast cor
 Mode   Corner              Check         Group                         Slack                                                                     Start                                                                       End
 =====  ===============  ========  ============  ============================  ========================================================================  ========================================================================
 func   slow_1p08V_125C     setup    path delay                         0.699                                                                rst_core_n                                                               tx0_data[0]
-func   slow_1p08V_125C     setup       clk_cfg                         1.416                                                           scan_lockup_6_0                                                u_cfg.phase[0]$_DFFE_PP0P_
+func   slow_1p08V_125C     setup       clk_cfg                         1.417                                                           scan_lockup_6_0                                                u_cfg.phase[0]$_DFFE_PP0P_
 func   slow_1p08V_125C     setup      clk_core                         0.524                      g_egress[1].u_egress.g_line.frame_end[0]$_DFFE_PP0P_                               u_window_time.u_wire_time.sum[13]$_DFF_PP1_
 func   slow_1p08V_125C     setup       rx_clk0                         2.459                                                               rx0_data[6]                                              u_rx_port0.data_q[6]$_DFF_P_
 func   slow_1p08V_125C     setup       rx_clk1                         3.396                            u_rx_port1.u_buffer.g_word[6].word[12]$_DFF_P_                                                           scan_lockup_7_0
@@ -28,7 +28,7 @@ func   fast_1p32V_m40C      hold       rx_clk1                         0.100    
 func   fast_1p32V_m40C      hold        tx_clk                         0.140  g_tx_port[0].u_tx_port.u_buffer.u_write_pointer_sync.stage1[0]$_DFF_PP0_  g_tx_port[0].u_tx_port.u_buffer.u_write_pointer_sync.stage2[3]$_DFF_PP0_
 func   fast_1p32V_m40C  recovery        (list)                         5.174                                                                 rst_cfg_n                            u_reset_ctrl.u_cfg_reset_sync.stage2$_DFF_PP0_
 func   fast_1p32V_m40C   removal  asynchronous                         0.194                   g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_                                g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_
-func   slow_1p08V_125C  recovery        (list)                         3.039                                                                 rst_cfg_n                            u_reset_ctrl.u_cfg_reset_sync.stage2$_DFF_PP0_
+func   slow_1p08V_125C  recovery        (list)                         3.038                                                                 rst_cfg_n                            u_reset_ctrl.u_cfg_reset_sync.stage2$_DFF_PP0_
 func   slow_1p08V_125C   removal  asynchronous                         0.558                   g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_                                g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_
 shift  slow_1p08V_125C     setup    path delay                         2.998                                                               cycle_start                          u_reset_ctrl.u_cycle_start_sync.stage1$_DFF_PP0_
 shift  slow_1p08V_125C     setup      clk_test                         7.590                                                           scan_lockup_6_2                                              u_rx_port1.data_q[0]$_DFF_P_
@@ -61,7 +61,7 @@ Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``path delay``, slack 0.
                  3.4000   data required time
                  0.6990   slack (MET)
 
-Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``clk_cfg``, slack 1.416, from timing/func/slow_1p08V_125C/setup.rpt line 527::
+Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``clk_cfg``, slack 1.417, from timing/func/slow_1p08V_125C/setup.rpt line 527::
 
     start  scan_lockup_6_0 (negative level-sensitive latch clocked by clk_core)
     end    u_cfg.phase[0]$_DFFE_PP0P_ (rising edge-triggered flip-flop clocked by clk_cfg)
@@ -75,12 +75,12 @@ Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``clk_cfg``, slack 1.416
                 12.9732   data arrival time
       13.3340   13.3340   clock clk_cfg (rise edge)
        0.0000   13.3340   clock source latency
-       0.0011   15.1675 ^ u_cfg.phase[0]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
-      -0.4500   14.7175   clock uncertainty
-       0.0000   14.7175   clock reconvergence pessimism
-      -0.3280   14.3895   library setup time
-                14.3895   data required time
-                 1.4164   slack (MET)
+       0.0011   15.1676 ^ u_cfg.phase[0]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+      -0.4500   14.7176   clock uncertainty
+       0.0000   14.7176   clock reconvergence pessimism
+      -0.3280   14.3896   library setup time
+                14.3896   data required time
+                 1.4165   slack (MET)
 
 Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``clk_core``, slack 0.524, from timing/func/slow_1p08V_125C/setup.rpt line 882::
 
@@ -319,7 +319,7 @@ rx2 line         12 in        3.642      3.988       4.183      0.725     0.551 
 tx0 line         12 out       0.699      1.721       2.296      1.025     0.586      0.356
 tx1 line         12 out       1.219      2.025       2.488      1.026     0.606      0.378
 tx2 line         12 out       0.912      1.837       2.369      1.045     0.594      0.361
-host_in stream   39 in        1.565      2.156       2.480      0.424     0.239      0.107
+host_in stream   39 in        1.565      2.156       2.481      0.424     0.239      0.107
 host_in stream   1 out        1.566      2.145       2.475      1.149     0.656      0.399
 host_out stream  1 in         1.267      1.953       2.332      0.460     0.259      0.149
 host_out stream  39 out       1.242      1.946       2.350      0.769     0.452      0.265

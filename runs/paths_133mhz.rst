@@ -1,9 +1,9 @@
-Written by scripts/worst_paths.py from build/signoff/swf_1_6 (run swf_1_6 of make signoff on a clean clone of 6a25c67).
+Written by scripts/worst_paths.py from build/signoff/swf_1_7 (run swf_1_7 of make signoff on a clean clone of d3ab827).
 
 Worst paths and port budgets
 ============================
 
-The figures come from the timing reports of the sign-off run in build/signoff/swf_1_6, which time the routed layout on its extracted wires with propagated clocks. Each path report holds the five worst paths of each path group, and the endpoint list holds the slack of every endpoint. Slacks are in ns.
+The figures come from the timing reports of the sign-off run in build/signoff/swf_1_7, which time the routed layout on its extracted wires with propagated clocks. Each path report holds the five worst paths of each path group, and the endpoint list holds the slack of every endpoint. Slacks are in ns.
 
 Summary
 -------
@@ -28,7 +28,7 @@ func   fast_1p32V_m40C      hold       rx_clk1                         0.100    
 func   fast_1p32V_m40C      hold        tx_clk                         0.140  g_tx_port[0].u_tx_port.u_buffer.u_write_pointer_sync.stage1[0]$_DFF_PP0_  g_tx_port[0].u_tx_port.u_buffer.u_write_pointer_sync.stage2[3]$_DFF_PP0_
 func   fast_1p32V_m40C  recovery        (list)                         6.007                                                                 rst_cfg_n                            u_reset_ctrl.u_cfg_reset_sync.stage2$_DFF_PP0_
 func   fast_1p32V_m40C   removal  asynchronous                         0.194                   g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_                                g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_
-func   slow_1p08V_125C  recovery        (list)                         3.872                                                                 rst_cfg_n                            u_reset_ctrl.u_cfg_reset_sync.stage2$_DFF_PP0_
+func   slow_1p08V_125C  recovery        (list)                         3.871                                                                 rst_cfg_n                            u_reset_ctrl.u_cfg_reset_sync.stage2$_DFF_PP0_
 func   slow_1p08V_125C   removal  asynchronous                         0.558                   g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_                                g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_
 shift  slow_1p08V_125C     setup    path delay                         3.832                                                               cycle_start                          u_reset_ctrl.u_cycle_start_sync.stage1$_DFF_PP0_
 shift  slow_1p08V_125C     setup      clk_test                         7.590                                                           scan_lockup_6_2                                              u_rx_port1.data_q[0]$_DFF_P_
@@ -75,12 +75,12 @@ Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``clk_cfg``, slack 1.833
                 14.2227   data arrival time
       15.0000   15.0000   clock clk_cfg (rise edge)
        0.0000   15.0000   clock source latency
-       0.0011   16.8335 ^ u_cfg.phase[0]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
-      -0.4500   16.3835   clock uncertainty
-       0.0000   16.3835   clock reconvergence pessimism
-      -0.3280   16.0555   library setup time
-                16.0555   data required time
-                 1.8329   slack (MET)
+       0.0011   16.8336 ^ u_cfg.phase[0]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+      -0.4500   16.3836   clock uncertainty
+       0.0000   16.3836   clock reconvergence pessimism
+      -0.3280   16.0556   library setup time
+                16.0556   data required time
+                 1.8330   slack (MET)
 
 Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``clk_core``, slack 1.357, from timing/func/slow_1p08V_125C/setup.rpt line 882::
 

@@ -191,3 +191,51 @@ swf_1_6_density,setup_slack_ns,0.699043
 swf_1_6_density,synth_cells,29116
 swf_1_6_density,timed_endpoints,45261
 swf_1_6_density,wire_length_um,3.69616e+06
+swf_1_7,bench_cut_through_ns,139
+swf_1_7,bench_decision_cycles,18
+swf_1_7,bench_recovery_ns,614
+swf_1_7,cell_area_um2,869890
+swf_1_7,core_area_um2,3.58094e+06
+swf_1_7,die_area_um2,3.64225e+06
+swf_1_7,excepted_endpoints,2518
+swf_1_7,exceptions,16
+swf_1_7,hold_slack_ns,0.085149
+swf_1_7,max_delays_ns,14.1
+swf_1_7,period_ns,7.5
+swf_1_7,power_mw,35.0521
+swf_1_7,setup_slack_ns,0.699043
+swf_1_7,synth_cells,28830
+swf_1_7,timed_endpoints,45261
+swf_1_7,wire_length_um,3.69775e+06
+swf_1_7_150,bench_cut_through_ns,125
+swf_1_7_150,bench_decision_cycles,19
+swf_1_7_150,bench_recovery_ns,595
+swf_1_7_150,cell_area_um2,869890
+swf_1_7_150,core_area_um2,3.58094e+06
+swf_1_7_150,die_area_um2,3.64225e+06
+swf_1_7_150,excepted_endpoints,2518
+swf_1_7_150,exceptions,16
+swf_1_7_150,hold_slack_ns,0.085149
+swf_1_7_150,max_delays_ns,13.267
+swf_1_7_150,period_ns,6.667
+swf_1_7_150,power_mw,38.7774
+swf_1_7_150,setup_slack_ns,0.523934
+swf_1_7_150,synth_cells,28830
+swf_1_7_150,timed_endpoints,45261
+swf_1_7_150,wire_length_um,3.69775e+06
+swf_1_7_density,bench_cut_through_ns,139
+swf_1_7_density,bench_decision_cycles,18
+swf_1_7_density,bench_recovery_ns,614
+swf_1_7_density,cell_area_um2,869890
+swf_1_7_density,core_area_um2,3.58094e+06
+swf_1_7_density,die_area_um2,3.64225e+06
+swf_1_7_density,excepted_endpoints,2518
+swf_1_7_density,exceptions,16
+swf_1_7_density,hold_slack_ns,0.085149
+swf_1_7_density,max_delays_ns,14.1
+swf_1_7_density,period_ns,7.5
+swf_1_7_density,power_mw,35.0521
+swf_1_7_density,setup_slack_ns,0.699043
+swf_1_7_density,synth_cells,28830
+swf_1_7_density,timed_endpoints,45261
+swf_1_7_density,wire_length_um,3.69775e+06
