@@ -19,14 +19,13 @@ come from are in the README, section Status.
 
 Figures of the block come from the final layout of 1.7 (final DEF md5 ``e9d0d2ae894feae6e0c9a5a1f619de0b``, final
 database md5 ``08a436a837833829f08d17e3c2848aeb``, filled GDS md5 ``d14f9c6a9770c23a66d0024e7e364786``), which the ECO
-stage writes in ``build/eco`` from the committed files of commit 6523fcc once the 1.6 layout rebuilt in
-``build/flow`` has its released md5 sums, and from ``make handoff BUILD=build/eco`` on that layout, which wrote the
-views of both grades and checked them. The views of 1.6 compared here are those that ``make handoff`` wrote on a clean
+stage writes in ``build/eco`` once the 1.6 layout rebuilt in ``build/flow`` has its released md5 sums (``make
+signoff`` on a clean clone of commit d3ab827 wrote these files), and from ``make handoff`` on that layout, which wrote
+the views of both grades and checked them. The views of 1.6 compared here are those that ``make handoff`` wrote on a clean
 clone of commit 6a25c67 (final DEF md5 ``797110e28ab56fda56167249345001bc``, final database md5
 ``a45b4b8de1cf91a052b09bd60b489ba3``, filled GDS md5 ``a6579e20d6d79bb4fafc6aebdff5fb25``), the signed-off layout of
 1.6. Where a figure of these notes was measured on the 1.6 layout alone, the section says so. The fill's timing (see
-Fill) comes from a timing-only run of sign-off (``--only timing``) of each grade's configuration on the 1.6 final DEF,
-which extracts and times the layout as the whole run does but is no sign-off.
+Fill) comes from ``make fill-timing`` on the two release runs of that ``make signoff``.
 
 Changes in release 1.7
 ----------------------
@@ -1047,10 +1046,10 @@ layer, since the block's own fill already meets the rules there and the abstract
 
 Activ fill lies only outside every cell outline, and Activ meets its global minimum of 35% by 0.48 points. Fill
 keeps 2.0 um from clock nets and 0.6 um from other signal wires. The timing figures of these notes and the timing
-models come from an extraction without the fill. The fill's effect on timing was measured on the 1.6 layout by the
-steps of ``make fill-timing``, with the fill's capacitance estimated on every routed signal net from the extraction
-rules and counted as grounded (36,868 nets gain 33.6 pF at the typical values), on a timing-only run of sign-off of
-each grade's configuration:
+models come from an extraction without the fill. The fill's effect on timing was measured on the 1.7 layout by
+``make fill-timing``, with the fill's capacitance estimated on every routed signal net from the extraction rules and
+counted as grounded (36,872 nets gain 33.6 pF at the typical values), on the release runs of ``make signoff`` on a
+clean clone of d3ab827 (run records "Timing effect of the fill on release 1.7 at 150 MHz" and "at 133.3 MHz"):
 
 .. list-table::
    :header-rows: 1
@@ -1058,20 +1057,17 @@ each grade's configuration:
    * - Grade
      - Worst setup slack, functional, slow corner (ns)
      - Worst hold slack (ns)
-   * - 150 MHz (``swf_150``)
+   * - 150 MHz (``swf_1_7_150``)
      - 0.524, 0.470 with the fill
      - 0.085 (shift, fast), 0.091 with the fill (functional, fast)
-   * - 133.3 MHz (``swf_1_6``)
+   * - 133.3 MHz (``swf_1_7``)
      - 0.699, 0.628 with the fill
      - the same as at 150 MHz
 
 The fill takes 54 ps of setup at 150 MHz and 71 ps at 133.3 MHz from the worst path, and up to 207 ps from the shift
-mode's, which has more than 2.7 ns left. On the 1.5 layout it took 57 ps at 133.3 MHz (run record "Timing effect of
-the fill on release 1.5"). The chip should allow about 0.1 ns of setup for the fill on the block's worst paths,
-which the models do not show. These runs were not whole sign-off runs, so the records of the fill's timing of 1.6
-(run records "Timing effect of the fill on release 1.6 at 150 MHz" and "at 133.3 MHz") still give the figures of an
-earlier layout of 1.6. The fill's timing was not measured on the 1.7 layout, whose wires differ from those of 1.6 on
-nine nets.
+mode's, which has more than 2.7 ns left, as on the 1.6 layout. On the 1.5 layout it took 57 ps at 133.3 MHz (run
+record "Timing effect of the fill on release 1.5"). The chip should allow about 0.1 ns of setup for the fill on the
+block's worst paths, which the models do not show.
 
 Open items
 ----------
