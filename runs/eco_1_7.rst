@@ -285,6 +285,61 @@ Proofs and tests
      - 3.977 (bit 20)
      - 3.771 (bit 1)
 
+Sign-off
+--------
+
+``make signoff`` on a clean clone of d3ab827 (``--record``) rebuilt the 1.6 database with its released sums and
+wrote the ECO's final DEF (md5 ``e9d0d2ae894feae6e0c9a5a1f619de0b``) and filled GDS (md5
+``d14f9c6a9770c23a66d0024e7e364786``), the same files as the runs above. Both release configurations ended SIGNOFF
+PASS with 30 checks passed, and ``--release`` in that clone with 31 passed (README, section Status). Against 1.6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.7 at 150 MHz
+     - 1.7 at 133.3 MHz
+     - 1.6 (150 / 133.3 MHz)
+   * - ``setup_slack_ns``
+     - 0.524 (``clk_core``)
+     - 0.699 (the drop)
+     - 0.524 / 0.699
+   * - ``hold_slack_ns``
+     - 0.085
+     - 0.085
+     - 0.085 / 0.085
+   * - ``clock_skew_ns``, ``clock_latency_ns``, ``clock_slew_ps``
+     - 0.448, 2.092, 109
+     - the same
+     - the same
+   * - ``power_mw``, ``ir_drop_pct``
+     - 38.8, 0.113
+     - 35.1, 0.100
+     - 38.8, 0.113 / 35.1, 0.100
+   * - ``placed_cells``
+     - 37,612
+     - 37,612
+     - 37,612
+   * - ``cells_added``, ``removed``, ``resized``, ``moved``, ``nets_rerouted``
+     - 0, 0, 0, 0, 9
+     - the same
+     - -
+   * - setup and hold with the fill (``make fill-timing``)
+     - 0.470, 0.091
+     - 0.628, 0.091
+     - 0.470, 0.091 / 0.628, 0.091
+
+The port budgets, the drop (0.699 ns to spare), recovery and removal move by 1 ps at most (``runs/paths.rst`` and
+``runs/paths_133mhz.rst`` against their 1.6 versions). Stop-restart (20 seeds on the patched RTL and 20 on the
+ECO's netlist, 400 stops each, worst 598 ns at 6.667 ns and 629 ns at 7.5 ns), the transmit drop and stale-word tests
+(8 seeds each on the RTL and the netlist) passed at both periods, as did the hand-off at both grades.
+
+The last step of that ``make signoff``, which compares the md5 sums that each step logged with the ECO's files,
+failed: it logged the files of the three build steps before they existed and then could not read the paths of its
+own lines. Run by hand on the same log without the lines of files not yet built, it found the 5 files of the ECO that
+the steps read (final DEF, database, netlist, filled GDS and synthesized netlist) all read with their final content,
+and it fails on a copy of the log with one wrong sum. The step now logs each step's files after the step.
+
 What failed on the way
 ----------------------
 
