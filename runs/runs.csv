@@ -48,3 +48,4 @@ layout_1_5_h,2026-12-25,aa7a1de,final,1.274,0.000,clk_core,0.096,0,0,-,-
 layout_1_5_i,2026-12-25,b1fe391,final,1.136,0.000,clk_core,0.084,0,0,-,-
 layout_1_5_j,2026-12-25,c3f83b9,final,1.138,0.000,clk_core,0.084,0,0,-,-
 layout_1_5_final,2026-12-25,d83f70e,final,1.369,0.000,clk_core,0.083,0,0,-,-
+eco_1_7,2026-12-25,d3ab827,ECO final,0.587,0.000,clk_core,0.065,0,0,869890,50.3
