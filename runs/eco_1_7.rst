@@ -338,7 +338,10 @@ The last step of that ``make signoff``, which compares the md5 sums that each st
 failed: it logged the files of the three build steps before they existed and then could not read the paths of its
 own lines. Run by hand on the same log without the lines of files not yet built, it found the 5 files of the ECO that
 the steps read (final DEF, database, netlist, filled GDS and synthesized netlist) all read with their final content,
-and it fails on a copy of the log with one wrong sum. The step now logs each step's files after the step.
+and it fails on a copy of the log with one wrong sum. The step now logs each step's files after the step. ``make
+signoff`` on a clean clone of 98f22cf then built the same files, gave the same verdicts and figures, and ended with
+23 steps passed, none failed and the density configuration open, its last step finding the same 5 files read with
+their final content.
 
 What failed on the way
 ----------------------

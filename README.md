@@ -27,17 +27,21 @@ carries 1.6 takes new masks of those layers. The same final DEF and filled GDS a
 150 MHz (`signoff/swf_1_7_150.toml`) and 133.3 MHz (`signoff/swf_1_7.toml`), each with `[frozen]`
 from the 1.6 final DEF.
 
-`make signoff` on a clean clone of commit d3ab827, with `--record`, rebuilt the 1.6 database from the
+`make signoff` on a clean clone of commit 98f22cf, with `--record`, rebuilt the 1.6 database from the
 committed files (final DEF md5 797110e2..., filled GDS md5 a6579e20..., equal to the released files),
 ran the ECO (final DEF md5 e9d0d2ae..., filled GDS md5 d14f9c6a...), both release configurations,
 the density configuration and every project step, and ended:
 
-    make signoff: 22 passed, 1 failed, 1 open (failed: inputs) (open: swf_1_7_density)
+    make signoff: 23 passed, 0 failed, 1 open (open: swf_1_7_density)
     swf_1_7_150: SIGNOFF PASS swf_1_7_150: 30 passed; not applicable: rebuilt, levels, faults, record
     swf_1_7: SIGNOFF PASS swf_1_7: 30 passed; not applicable: rebuilt, levels, faults, record
     swf_1_7_density: SIGNOFF OPEN swf_1_7_density (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
 
-In that clone, with the lock in place, `signoff run signoff/swf_1_7_150.toml --release` ended:
+Its last step found the 5 files of the ECO that the steps read (final DEF, database, netlist, filled
+GDS and synthesized netlist) read with their final content by every step. The run's records equal
+those committed. An earlier `make signoff` on a clean clone of d3ab827 built the same files and gave
+the same verdicts of the three configurations, and there, with the lock in place,
+`signoff run signoff/swf_1_7_150.toml --release` ended:
 
     PASS  frozen       10 of 10 items passed, 184 s
     PASS  lvs          10 of 10 items passed, 656 s
@@ -55,11 +59,8 @@ and `signoff run signoff/swf_1_7.toml --release` there ended:
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS swf_1_7: 31 passed; not applicable: rebuilt, levels, faults
 
-The failed step is the project's last check, which compares the md5 sums that the steps logged
-with the ECO's files: it logged the files of the three build steps before they were built and then
-failed to parse its own lines. Every other step passed, and the sums logged by every step after
-the build equal the ECO's files. The step now logs after each step, and a new `make signoff` on a
-clean clone of c52c6f7 was started to give the verdict of the fixed step.
+That earlier run's own last step failed: it logged the files of the build steps before they existed
+and then could not read its own lines. The step now logs after each step.
 
 Sign-off's `frozen` figures give 0 cells added, removed, moved and resized and 9 nets rerouted at
 both grades. The density configuration (`signoff/swf_1_7_density.toml`) runs every check again with
@@ -77,7 +78,8 @@ limit, and passes at both grades with the bound kept at 5 ps (`runs/views_1_7.rs
 
 ## Targets and results
 
-Figures of 1.7 come from the two release configurations' runs of that `make signoff` (worst paths and
+Figures of 1.7 come from the two release configurations' runs of `make signoff` on the clean clone of
+d3ab827, whose files and figures the run on 98f22cf repeated, (worst paths and
 port budgets in `runs/paths.rst` and `runs/paths_133mhz.rst`, figures in `runs/signoff.csv`) and the
 project steps on the same layout. Figures of 1.6 come from the release history (section Release
 1.6), from `make signoff` on a clean clone of 6a25c67. Port budgets give the worst slack of each
