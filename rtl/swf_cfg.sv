@@ -34,7 +34,12 @@ module swf_cfg (
   input  logic [1:0]  response_code
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5357_4601;
+  // ID holds the block's code above its revision: 0x01 up to release 1.6, 0x02
+  // in 1.7, 0x03 from 1.8, and one more at each later release that changes a port
+  // or register.
+  localparam logic [23:0] BLOCK_NAME = 24'h53_5746;
+  localparam logic [7:0]  REVISION = 8'h03;
+  localparam logic [31:0] BLOCK_ID = {BLOCK_NAME, REVISION};
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
 
@@ -43,22 +48,66 @@ module swf_cfg (
     ACCEPT_WRITE = 3'd1,
     ACCEPT_READ  = 3'd2,
     CORE         = 3'd3,
-    RESPOND      = 3'd4
+    RESPOND      = 3'd4,
+    TAKEN        = 3'd5,
+    TAKEN_SEEN   = 3'd6
   } phase_t;
+
+  // SLAVE RESET
+  // The core samples the request lines on its own edges, so nothing here clears
+  // at once: the reset passes two flops, since cfg_rst_n falls at any time and the
+  // first can go metastable, and clears the slave at the third edge.
+  logic reset_request;
+  logic reset_seen;
+
+  always_ff @(posedge cfg_clock) begin
+    reset_request <= !cfg_rst_n;
+    reset_seen <= reset_request;
+  end
 
   // CORE RESET SEEN HERE
   logic core_ready;
 
   swf_sync #(
-    .WIDTH       (1),
-    .HAS_RESET   (1'b1),
-    .RESET_VALUE (1'b0)
+    .WIDTH     (1),
+    .HAS_RESET (1'b0)
   ) u_core_reset_sync (
     .clock    (cfg_clock),
-    .reset_n  (cfg_rst_n),
+    .reset_n  (1'b1),
     .data_in  (core_rst_n),
     .data_out (core_ready)
   );
+
+  // CORE ANSWER
+  // The core clears its answer at once in a core reset, so the answer is taken
+  // through a synchronizer, and its data when the synchronizer shows it. The
+  // answer counts only if the core is still up two edges after the data was
+  // taken; a core reset that fell before that edge is seen by then.
+  logic        answer_synced;
+  logic [1:0]  answer_delay;
+  logic        answer_seen;
+  logic [31:0] captured_rdata;
+  logic [1:0]  captured_code;
+
+  swf_sync #(
+    .WIDTH     (1),
+    .HAS_RESET (1'b0)
+  ) u_answer_sync (
+    .clock    (cfg_clock),
+    .reset_n  (1'b1),
+    .data_in  (response_valid),
+    .data_out (answer_synced)
+  );
+
+  always_ff @(posedge cfg_clock) begin
+    if (reset_seen) begin
+      answer_delay <= '0;
+    end else begin
+      answer_delay <= {answer_delay[0], answer_synced};
+    end
+  end
+
+  assign answer_seen = answer_delay[1];
 
   // SELECT
   // ID and PORT_STATUS are answered here. Every other address belongs to the
@@ -70,75 +119,133 @@ module swf_cfg (
   logic   read_allowed;
   phase_t phase;
 
-  assign core_free = core_ready && !response_valid;
+  assign core_free = core_ready && !answer_synced && answer_delay == 2'b00;
   assign write_local = cfg_awaddr[11:3] == 9'd0;
   assign read_local = cfg_araddr[11:3] == 9'd0;
   assign write_allowed = cfg_awvalid && (write_local || core_free);
   assign read_allowed = cfg_arvalid && (read_local || core_free) && !write_allowed;
 
+  always_ff @(posedge cfg_clock) begin
+    if (phase == CORE && !answer_synced) begin
+      captured_rdata <= response_rdata;
+      captured_code <= response_code;
+    end
+  end
+
+  // READY FOR THE CORE
+  // The core reset clears this at once, so no access behind the core is taken at
+  // an edge at which the core is in reset. Whether the handshake was made is read
+  // back through a synchronizer.
+  logic ready_core;
+  logic ready_core_write;
+  logic took_synced;
+
+  always_ff @(posedge cfg_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ready_core <= 1'b0;
+    end else if (reset_seen) begin
+      ready_core <= 1'b0;
+    end else begin
+      ready_core <= phase == IDLE && (write_allowed && cfg_wvalid ? !write_local : read_allowed && !read_local);
+    end
+  end
+
+  swf_sync #(
+    .WIDTH     (1),
+    .HAS_RESET (1'b0)
+  ) u_took_sync (
+    .clock    (cfg_clock),
+    .reset_n  (1'b1),
+    .data_in  (ready_core),
+    .data_out (took_synced)
+  );
+
   // HANDSHAKE
-  logic       write_ready;
-  logic       read_ready;
+  logic       write_ready_local;
+  logic       read_ready_local;
   logic [1:0] answer_code;
-  logic       core_answer;
-  logic       core_lost;
 
-  assign core_answer = phase == CORE && response_valid;
-  assign core_lost = phase == CORE && !response_valid && !core_ready;
-
-  always_ff @(posedge cfg_clock or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
+  always_ff @(posedge cfg_clock) begin
+    if (reset_seen) begin
       phase <= IDLE;
-      write_ready <= 1'b0;
-      read_ready <= 1'b0;
+      write_ready_local <= 1'b0;
+      read_ready_local <= 1'b0;
+      ready_core_write <= 1'b0;
       cfg_bvalid <= 1'b0;
       cfg_rvalid <= 1'b0;
       cfg_rdata <= '0;
       answer_code <= OKAY;
+      request_valid <= 1'b0;
+      request_write <= 1'b0;
+      request_address <= '0;
+      request_wdata <= '0;
+      request_wstrb <= '0;
     end else begin
       case (phase)
         IDLE: begin
+          ready_core_write <= write_allowed && cfg_wvalid;
           if (write_allowed && cfg_wvalid) begin
-            write_ready <= 1'b1;
+            write_ready_local <= write_local;
             phase <= ACCEPT_WRITE;
           end else if (read_allowed) begin
-            read_ready <= 1'b1;
+            read_ready_local <= read_local;
             phase <= ACCEPT_READ;
           end
         end
 
         ACCEPT_WRITE: begin
-          write_ready <= 1'b0;
+          write_ready_local <= 1'b0;
           if (write_local) begin
             cfg_bvalid <= 1'b1;
             answer_code <= OKAY;
             phase <= RESPOND;
           end else begin
-            phase <= CORE;
+            request_write <= 1'b1;
+            request_address <= cfg_awaddr;
+            request_wdata <= cfg_wdata;
+            request_wstrb <= cfg_wstrb;
+            phase <= TAKEN;
           end
         end
 
         ACCEPT_READ: begin
-          read_ready <= 1'b0;
+          read_ready_local <= 1'b0;
           if (read_local) begin
             cfg_rvalid <= 1'b1;
             answer_code <= OKAY;
             cfg_rdata <= cfg_araddr[2] ? {31'd0, !core_ready} : BLOCK_ID;
             phase <= RESPOND;
           end else begin
+            request_write <= 1'b0;
+            request_address <= cfg_araddr;
+            phase <= TAKEN;
+          end
+        end
+
+        TAKEN: begin
+          phase <= TAKEN_SEEN;
+        end
+
+        // A handshake that the core reset stopped leaves the access to the master.
+        TAKEN_SEEN: begin
+          if (took_synced) begin
+            request_valid <= 1'b1;
             phase <= CORE;
+          end else begin
+            phase <= IDLE;
           end
         end
 
         CORE: begin
-          if (core_answer || core_lost) begin
+          if (!core_ready || answer_seen) begin
             cfg_bvalid <= request_write;
             cfg_rvalid <= !request_write;
-            answer_code <= core_answer ? response_code : SLVERR;
+            answer_code <= core_ready ? captured_code : SLVERR;
+            request_valid <= 1'b0;
             phase <= RESPOND;
           end
-          if (core_answer && !request_write) begin
-            cfg_rdata <= response_rdata;
+          if (core_ready && answer_seen && !request_write) begin
+            cfg_rdata <= captured_rdata;
           end
         end
 
@@ -157,48 +264,10 @@ module swf_cfg (
     end
   end
 
-  assign cfg_awready = write_ready;
-  assign cfg_wready = write_ready;
-  assign cfg_arready = read_ready;
+  assign cfg_awready = write_ready_local || (ready_core && ready_core_write);
+  assign cfg_wready = write_ready_local || (ready_core && ready_core_write);
+  assign cfg_arready = read_ready_local || (ready_core && !ready_core_write);
   assign cfg_bresp = answer_code;
   assign cfg_rresp = answer_code;
-
-  // REQUEST LINES
-  // The core samples these lines on its own edges, so they never clear
-  // asynchronously. The reset is taken through two flops, since cfg_rst_n falls
-  // at any time and the first flop can go metastable, and clears them on the
-  // third edge after cfg_rst_n asserts.
-  logic reset_request;
-  logic reset_seen;
-  logic request_start;
-  logic request_end;
-
-  always_ff @(posedge cfg_clock) begin
-    reset_request <= !cfg_rst_n;
-    reset_seen <= reset_request;
-  end
-
-  assign request_start = (phase == ACCEPT_WRITE && !write_local) || (phase == ACCEPT_READ && !read_local);
-  assign request_end = core_answer || core_lost;
-
-  always_ff @(posedge cfg_clock) begin
-    if (reset_seen) begin
-      request_valid <= 1'b0;
-      request_write <= 1'b0;
-      request_address <= '0;
-      request_wdata <= '0;
-      request_wstrb <= '0;
-    end else if (request_start) begin
-      request_valid <= 1'b1;
-      request_write <= phase == ACCEPT_WRITE;
-      request_address <= phase == ACCEPT_WRITE ? cfg_awaddr : cfg_araddr;
-      if (phase == ACCEPT_WRITE) begin
-        request_wdata <= cfg_wdata;
-        request_wstrb <= cfg_wstrb;
-      end
-    end else if (request_end) begin
-      request_valid <= 1'b0;
-    end
-  end
 
 endmodule

@@ -390,15 +390,16 @@ module swf_egress
       if (!core_rst_n) begin
         count_cut_through <= 1'b0;
         count_stored      <= 1'b0;
-        count_stomps      <= 1'b0;
         count_discards    <= 1'b0;
       end else begin
         count_cut_through <= bypass_write && word.first;
         count_stored      <= |first_word;
-        count_stomps      <= bypass_write && word.last && word.error;
         count_discards    <= write_discard || |reset_discard;
       end
     end
+
+    // The transmit port counts the frames that it ends with an error, once each.
+    assign count_stomps = 1'b0;
 
     assign host_accept = 2'b00;
     assign host_valid  = 1'b0;

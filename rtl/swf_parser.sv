@@ -39,7 +39,7 @@ module swf_parser
   input  logic [3:0]   xbar_taken,
   output logic         pace,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [2:0]   tx_crowded,      // host port only, registered
+  input  logic [2:0][3:0] tx_fill,      // host port only, transmit buffer levels, registered
   // verilator lint_on UNUSEDSIGNAL
   // verilator lint_off UNUSEDSIGNAL
   input  logic [8:0]   pace_step,       // host port only, 1/256 core cycle a byte
@@ -139,12 +139,16 @@ module swf_parser
   logic [10:0] pace_drained;
   logic [10:0] pace_cost;
   logic [10:0] pace_limit;
+  logic [10:0] pace_next;
+  logic [10:0] pace_kept;
 
   assign paced        = PORT == HOST_PORT && state == STREAM && |bypass[2:0];
   assign pace_hold    = paced && (pace_over || room_hold);
   assign pace_cost    = {2'd0, pace_step};
   assign pace_limit   = {1'd0, pace_step, 1'd0};
   assign pace_drained = pace_balance > 11'd32 ? pace_balance - 11'd32 : 11'd0;
+  assign pace_next    = pace_drained + (word_done ? pace_cost : 11'd0);
+  assign pace_kept    = pace_next > pace_limit + pace_cost ? pace_limit + pace_cost : pace_next;
 
   // STREAM WORD
   // The head word is local, so a frame cut by a port reset still sends it and
@@ -443,7 +447,9 @@ module swf_parser
   // HOST PACE BALANCE
   // A word of eight bytes adds one pace step in 1/32 cycle, and each cycle takes 32 off. A word may go while the
   // balance is two words or less, which lets three go at the start. The flag is worked out a
-  // cycle ahead so that the crossbar's answer only selects it.
+  // cycle ahead so that the crossbar's answer only selects it. The balance never exceeds
+  // three steps, so after a write of a smaller BYTE_TIME the next word waits at most three
+  // of the new steps.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pace_balance <= '0;
@@ -453,18 +459,33 @@ module swf_parser
         pace_balance <= word_done ? pace_cost : 11'd0;
         pace_over    <= 1'b0;
       end else if (paced) begin
-        pace_balance <= pace_drained + (word_done ? pace_cost : 11'd0);
-        pace_over    <= word_done ? pace_drained + pace_cost > pace_limit : pace_drained > pace_limit;
+        pace_balance <= pace_kept;
+        pace_over    <= pace_kept > pace_limit;
       end
     end
   end
 
   // TRANSMIT ROOM
+  // A word sent now reaches a level here four cycles later, so a transmit buffer
+  // holds its level and the words of the last three cycles, and the next word is
+  // held while that would fill it. Every copy of a frame to several line ports
+  // thus goes on until the buffer of the port that starts last is full.
+  localparam int TX_DEPTH = 8;
+
+  logic [1:0] sent_recent;
+  logic [2:0] room_full;
+
+  for (genvar n = 0; n < 3; n++) begin : g_room
+    assign room_full[n] = 4'(tx_fill[n]) + 4'(sent_recent[0]) + 4'(sent_recent[1]) + 4'(xbar_valid) >= 4'(TX_DEPTH);
+  end
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      room_hold <= 1'b0;
+      room_hold   <= 1'b0;
+      sent_recent <= '0;
     end else if (PORT == HOST_PORT) begin
-      room_hold <= |(bypass[2:0] & tx_crowded);
+      room_hold   <= |(bypass[2:0] & room_full);
+      sent_recent <= {sent_recent[0], xbar_valid};
     end
   end
 

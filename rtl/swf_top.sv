@@ -406,7 +406,7 @@ module swf_top (
   logic [3:0]             xbar_class;
   logic [3:0][3:0]        xbar_taken;
   logic [3:0]             pace_port;
-  logic [2:0]             tx_crowded;
+  logic [2:0][3:0]        tx_fill;
   logic [3:0]             count_frames_in;
   logic [3:0]             count_errors_in;
   logic [3:0][1:0]        count_drops;
@@ -447,7 +447,7 @@ module swf_top (
       .xbar_class      (xbar_class[p]),
       .xbar_taken      (xbar_taken[p]),
       .pace            (pace_port[p]),
-      .tx_crowded      (p == 3 ? tx_crowded : 3'b000),
+      .tx_fill         (p == 3 ? tx_fill : '0),
       .pace_step       (pace_step),
       .saf_mode        (saf_mode[p]),
       .count_frames_in (count_frames_in[p]),
@@ -596,7 +596,7 @@ module swf_top (
   word_t [2:0]       tx_word;
   logic [2:0][3:0]   tx_level;
   logic [2:0]        tx_idle;
-  logic [2:0]        underrun;
+  logic [2:0]        stomped;
   logic [3:0]        egress_down;
   logic              host_valid;
   word_t             host_word;
@@ -661,15 +661,15 @@ module swf_top (
   assign egress_down[3] = 1'b0;
 
   // TRANSMIT ROOM
-  // A host frame that cuts through is paced by BYTE_TIME, which can be set faster than the line. Its parser holds the
-  // next word while a transmit buffer that it feeds holds four words or more. The flag is a register here and again
-  // in the parser, and with the four words that can still be on their way the buffer never overflows.
+  // A host frame that cuts through is paced by BYTE_TIME, which can be set faster than the line. Its parser takes the
+  // level of each transmit buffer that it feeds, registered here, and holds the next word while the buffer would
+  // overflow with it.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      tx_crowded <= '0;
+      tx_fill <= '0;
     end else begin
       for (int n = 0; n < 3; n++) begin
-        tx_crowded[n] <= tx_level[n] >= 4'd4;
+        tx_fill[n] <= tx_level[n];
       end
     end
   end
@@ -717,7 +717,7 @@ module swf_top (
       .tx_error      (tx_error[n]),
       .tx_idle       (tx_idle[n]),
       .port_down     (tx_port_down[n]),
-      .underrun      (underrun[n])
+      .stomped       (stomped[n])
     );
   end
 
@@ -762,7 +762,7 @@ module swf_top (
     logic stomp_line;
 
     if (p < 3) begin : g_line
-      assign stomp_line = underrun[p];
+      assign stomp_line = stomped[p];
     end else begin : g_host
       assign stomp_line = 1'b0;
     end

@@ -24,7 +24,7 @@ module swf_tx_port
   output logic       tx_error,
   output logic       tx_idle,
   output logic       port_down,
-  output logic       underrun
+  output logic       stomped
 );
 
   localparam logic [4:0] GAP_CYCLES = 5'd20;  // 12 of gap and 8 of preamble
@@ -185,36 +185,38 @@ module swf_tx_port
 
   assign tx_idle = ~head_valid & (byte_index == 3'd0) & ~frame_open & ~valid_q;
 
-  // UNDERRUN PULSE
-  // As on the receive side, the edge from a cleared toggle arrives while the core side is
-  // down and is not counted.
-  logic underrun_toggle;
-  logic underrun_synced;
-  logic underrun_seen;
+  // STOMP PULSE
+  // One pulse for each frame that ends with an error at the pins: a run dry, or an error
+  // word at its end. The rest of a frame that ran dry is dropped as stray words. As on the
+  // receive side, the edge from a cleared toggle arrives while the core side is down and is
+  // not counted.
+  logic stomp_toggle;
+  logic stomp_synced;
+  logic stomp_seen;
 
   always_ff @(posedge tx_clock or negedge domain_rst_n) begin
     if (!domain_rst_n) begin
-      underrun_toggle <= 1'b0;
-    end else if (stomp_now) begin
-      underrun_toggle <= ~underrun_toggle;
+      stomp_toggle <= 1'b0;
+    end else if (stomp_now || (send_now && last_byte && head.error)) begin
+      stomp_toggle <= ~stomp_toggle;
     end
   end
 
-  swf_sync u_underrun_sync (
+  swf_sync u_stomp_sync (
     .clock    (clk_core),
     .reset_n  (core_rst_n),
-    .data_in  (underrun_toggle),
-    .data_out (underrun_synced)
+    .data_in  (stomp_toggle),
+    .data_out (stomp_synced)
   );
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      underrun_seen <= 1'b0;
+      stomp_seen <= 1'b0;
     end else begin
-      underrun_seen <= underrun_synced;
+      stomp_seen <= stomp_synced;
     end
   end
 
-  assign underrun = (underrun_synced ^ underrun_seen) & ~port_down;
+  assign stomped = (stomp_synced ^ stomp_seen) & ~port_down;
 
 endmodule
