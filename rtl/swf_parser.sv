@@ -466,17 +466,18 @@ module swf_parser
   end
 
   // TRANSMIT ROOM
-  // A word sent now reaches a level here four cycles later, so a transmit buffer
-  // holds its level and the words of the last three cycles, and the next word is
-  // held while that would fill it. Every copy of a frame to several line ports
+  // A word sent now shows in a level here five cycles later, so a transmit buffer
+  // holds its level and the words of the last four cycles, and the next word is
+  // held while it would not fit. Every copy of a frame to several line ports
   // thus goes on until the buffer of the port that starts last is full.
   localparam int TX_DEPTH = 8;
 
-  logic [1:0] sent_recent;
+  logic [2:0] sent_recent;
   logic [2:0] room_full;
 
   for (genvar n = 0; n < 3; n++) begin : g_room
-    assign room_full[n] = 4'(tx_fill[n]) + 4'(sent_recent[0]) + 4'(sent_recent[1]) + 4'(xbar_valid) >= 4'(TX_DEPTH);
+    assign room_full[n] = 4'(tx_fill[n]) + 4'(sent_recent[0]) + 4'(sent_recent[1]) + 4'(sent_recent[2]) + 4'(xbar_valid)
+                          >= 4'(TX_DEPTH);
   end
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -485,7 +486,7 @@ module swf_parser
       sent_recent <= '0;
     end else if (PORT == HOST_PORT) begin
       room_hold   <= |(bypass[2:0] & room_full);
-      sent_recent <= {sent_recent[0], xbar_valid};
+      sent_recent <= {sent_recent[1:0], xbar_valid};
     end
   end
 
