@@ -3,20 +3,16 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 
 # RELEASES
-# rtl/, tb/, the constraints and the flow hold release 1.6 as it was released, and make lays its database out in
-# build/flow. Release 1.7 is a metal-only ECO on that database: its RTL and testbench are the patches in eco/ applied
-# to a copy in build/eco/src, and its layout is build/flow's with the ECO stage applied. BUILD is the layout that the
-# project's checks, the records and the hand-off read, and RTL the design that the tests run. Earlier releases are
-# built from the commit that holds them as released (make release, below), never from copies kept here.
+# rtl/, tb/, the constraints and the flow hold release 1.8, and make lays it out in build/flow. BUILD is the layout that
+# the project's checks, the records and the hand-off read, and RTL the design that the tests run. Earlier releases are
+# built from the commit that holds them as released (make release, below), never from copies kept here: release 1.7,
+# a metal-only ECO on the 1.6 layout, is built with its ECO stage at its release commit, and its patched RTL is
+# RTL_1_7, which the failing cases of the 1.8 tests run.
 BASE ?= build/flow
-ECO_BUILD := build/eco
-ECO_SOURCES := $(ECO_BUILD)/src
-BUILD ?= $(ECO_BUILD)
+BUILD ?= $(BASE)
 BASE_RTL := rtl/swf_pkg.sv $(filter-out rtl/swf_pkg.sv,$(sort $(wildcard rtl/swf_*.sv)))
-ECO_RTL := $(BASE_RTL:%=$(ECO_SOURCES)/%)
-ECO_TB := $(ECO_SOURCES)/tb/swf_model_pkg.sv $(ECO_SOURCES)/tb/swf_tb.sv
-RTL ?= $(ECO_RTL)
-SIGNOFF ?= signoff/swf_1_7.toml
+RTL ?= $(BASE_RTL)
+SIGNOFF ?= signoff/swf_1_8.toml
 FUNC_SDC := constraints/swf_func.sdc
 SHIFT_SDC := constraints/swf_shift.sdc
 PINS := flow/swf_pins.txt
@@ -33,20 +29,20 @@ COMMON := flow/platform.tcl tools/tools.mk $(PERIOD_FILE)
 
 # CORE PERIOD
 # The core period of the layout, in ns, read by the constraints as sign-off reads them (CORE_PERIOD, whose default in
-# the constraints is 7.5 ns). Release 1.6 is built, repaired and closed at the 150 MHz grade's 6.667 ns, with clk_cfg
+# the constraints is 7.5 ns). Release 1.8 is built, repaired and closed at the 150 MHz grade's 6.667 ns, with clk_cfg
 # at twice that. The period is written to a file that changes only with its value, so every stage that reads the
 # constraints runs again when the period changes.
 CORE_PERIOD ?= 6.667
 export CORE_PERIOD
 
 # GRADES
-# Release 1.7 is signed off at both grades from the one ECO layout, each by a configuration of its own, and hands off
+# Release 1.8 is signed off at both grades from one layout, each by a configuration of its own, and hands off
 # constraints and timing models for each.
 GRADES := 150mhz 133mhz
 PERIOD_150mhz := 6.667
 PERIOD_133mhz := 7.5
-CONFIG_150mhz := swf_1_7_150
-CONFIG_133mhz := swf_1_7
+CONFIG_150mhz := swf_1_8_150
+CONFIG_133mhz := swf_1_8
 
 $(PERIOD_FILE): FORCE
 	@mkdir -p $(@D)
@@ -74,6 +70,7 @@ RELEASE_COMMIT_1.3 := c47e65b
 RELEASE_COMMIT_1.4 := 9e2e17b
 RELEASE_COMMIT_1.5 := d4388d8
 RELEASE_COMMIT_1.6 := 6a25c67
+RELEASE_COMMIT_1.7 := d981cfc
 RELEASE_COMMIT ?= $(or $(RELEASE_COMMIT_$(RELEASE)),$(error no release commit is known for release $(RELEASE)))
 RELEASE_DIR := build/release-$(RELEASE_COMMIT)
 RELEASE_RUN ?= layout
@@ -286,166 +283,19 @@ $(BASE)/13_final.gds: $(BASE)/13_final.odb scripts/gds_merge.py
 	$(gds_merge)
 
 include scripts/fill.mk
-include scripts/eco_gds.mk
 
-# RELEASE 1.7 SOURCES
-# A copy of rtl/ and tb/ with the patches of eco/ applied, and design descriptions of both grades that name the copy.
-ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
-ECO_DESIGNS := $(ECO_SOURCES)/design.json $(ECO_SOURCES)/swf_150.json
+# RELEASE 1.7 RTL
+# The patched RTL of release 1.7 as its release commit makes it, for the failing cases of the 1.8 tests.
+RTL_1_7_DIR := build/release-$(RELEASE_COMMIT_1.7)/build/eco/src
+RTL_1_7 := $(BASE_RTL:%=$(RTL_1_7_DIR)/%)
 
-.PHONY: eco-sources eco-tb-patch eco-synth
+.PHONY: rtl-1.7
 
-$(ECO_STAMPS)/sources.md5: $(ECO_PATCHES) $(BASE_RTL) $(wildcard tb/*.sv tb/*.mk tb/cells/*) design.json \
-                           designs/swf_150.json scripts/eco_design.py FORCE
-	$(stamp)
+rtl-1.7: $(RTL_1_7)
 
-$(ECO_DESIGNS) $(ECO_RTL) $(ECO_TB) &: $(ECO_STAMPS)/sources.md5
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES) && cp -r rtl tb $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json --sources $(ECO_SOURCES) --out $(ECO_SOURCES)/design.json
-	python3 scripts/eco_design.py designs/swf_150.json --sources $(ECO_SOURCES) --out $(ECO_SOURCES)/swf_150.json
-
-eco-sources: $(ECO_DESIGNS)
-
-# The patch of the testbench written again from an edited copy (make eco-tb-patch after editing $(ECO_SOURCES)/tb).
-eco-tb-patch:
-	@for file in $(ECO_TB:$(ECO_SOURCES)/%=%); do diff -u $$file $(ECO_SOURCES)/$$file \
-	  --label a/$$file --label b/$$file; test $$? -le 1 || exit 1; done > eco/tb.patch
-	@grep -c '^+++ ' eco/tb.patch
-
-# SYNTHESIS OF 1.7
-# The patched RTL with the settings of 1.6, for the equivalence checks and the ECO's dry run. The layout is not made
-# from it.
-$(ECO_STAMPS)/synth.md5: $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(PERIOD_FILE) FORCE
-	$(stamp)
-
-eco-synth: $(ECO_BUILD)/1_synth.v
-
-$(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth.md5
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	rm -rf $(ECO_BUILD)/synth_stages
-	$(SYNTHESIS) $@ $(ECO_BUILD)/synth_stages $(ECO_BUILD)/reports $(FUNC_SDC) $(ECO_RTL) > $(ECO_BUILD)/logs/1_synth.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/logs/1_synth.log; exit 1; }
-	@cat $(ECO_BUILD)/reports/synth_units.rpt
-
-# RELEASE 1.6 AS RELEASED
-# The ECO starts from the 1.6 database rebuilt in build/flow, and only if its final DEF and filled GDS equal the
-# released files, whose whole md5 sums are these.
-BASE_DEF_MD5 := 797110e28ab56fda56167249345001bc
-BASE_GDS_MD5 := a6579e20d6d79bb4fafc6aebdff5fb25
-
-.PHONY: eco-base
-
-eco-base: $(ECO_BUILD)/base.md5
-	@cat $<
-	@echo "the rebuilt 1.6 final DEF and filled GDS equal the released files"
-
-# The check is made again whenever the start changes, and the file is rewritten only when its sums change.
-$(ECO_BUILD)/base.md5: $(BASE)/13_final.def $(BASE_FILLED_GDS)
-	@mkdir -p $(@D)
-	@printf '%s  %s\n' $(BASE_DEF_MD5) $(BASE)/13_final.def $(BASE_GDS_MD5) $(BASE)/13_filled.gds > $@.expected
-	@md5sum $(BASE)/13_final.def $(BASE)/13_filled.gds > $@.new
-	@cmp -s $@.new $@.expected || { echo "FAIL the rebuilt 1.6 files differ from the released ones:"; cat $@.new; \
-	  echo "released:"; cat $@.expected; rm -f $@.new $@; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
-
-# RELEASE 1.7 ECO
-# The ECO stage finds the logic that loads the ID into the read data register, and gives each changed bit a spare
-# gate in front of its register. A dry run on the 1.6 database lists the gates, the spare group, each new wire's
-# length and antenna ratio, and the slack from cfg_araddr at both grades' clk_cfg periods, before the stage runs.
-# The stage adds, removes, moves and resizes no cell, fixes every clock net's wires, routes the touched nets alone
-# and writes the final views. Fill and GDS follow in scripts/eco_gds.mk.
-ECO_BITS := $(ECO_BUILD)/revision_bits.tcl
-ECO_ENV := ECO_BITS=$(ECO_BITS) ECO_NETS=scripts/eco_nets.py $(call flow_env,$(ECO_BUILD))
-ECO_SCRIPTS := flow/revision_find.tcl scripts/eco_nets.py $(MODES) $(CHECKS)
-ECO_DRY_RUN := $(foreach grade,$(GRADES),$(ECO_BUILD)/reports/revision_dry_run_$(PERIOD_$(grade)).txt)
-
-.PHONY: eco-dry-run revision-eco
-
-$(ECO_BITS): rtl/swf_cfg.sv $(ECO_SOURCES)/rtl/swf_cfg.sv scripts/eco_bits.py
-	@mkdir -p $(@D)
-	python3 scripts/eco_bits.py --old rtl/swf_cfg.sv --new $(ECO_SOURCES)/rtl/swf_cfg.sv --out $@
-
-eco-dry-run: $(ECO_DRY_RUN)
-
-$(ECO_BUILD)/reports/revision_dry_run_%.txt: $(ECO_BUILD)/base.md5 $(BASE)/13_final.odb $(BASE)/13_final.spef $(ECO_BITS) \
-                                             flow/revision_dry_run.tcl $(ECO_SCRIPTS)
-	@mkdir -p $(ECO_BUILD)/logs $(@D)
-	$(ECO_ENV) CORE_PERIOD=$* $(LAYOUT) flow/revision_dry_run.tcl > $(ECO_BUILD)/logs/revision_dry_run_$*.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/logs/revision_dry_run_$*.log; exit 1; }
-	@grep '^slack\|^spare\|^net' $@
-
-$(ECO_STAMPS)/revision_eco.md5: $(ECO_BUILD)/base.md5 $(BASE)/13_final.odb $(ECO_BITS) $(ECO_DRY_RUN) flow/revision_eco.tcl \
-                                $(ECO_SCRIPTS) FORCE
-	$(stamp)
-
-revision-eco: $(ECO_BUILD)/13_final.odb
-
-$(ECO_BUILD)/13_final.odb: $(ECO_STAMPS)/revision_eco.md5
-	@mkdir -p $(ECO_BUILD)/logs
-	$(ECO_ENV) $(LAYOUT_ROUTE) flow/revision_eco.tcl > $(ECO_BUILD)/logs/revision_eco.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/logs/revision_eco.log; exit 1; }
-	@grep -v '^cell' $(ECO_BUILD)/reports/revision_eco.rpt
-	@sed -n '1,/^$$/p' $(ECO_BUILD)/reports/revision_eco_timing.rpt
-
-$(ECO_BUILD)/13_final.def $(ECO_BUILD)/13_final.v $(ECO_BUILD)/13_final.spef: $(ECO_BUILD)/13_final.odb
-
-$(ECO_BUILD)/13_final.gds: $(ECO_BUILD)/13_final.odb scripts/gds_merge.py
-	$(gds_merge)
-
-# NETS OF THE ECO
-# The final DEF against the 1.6 start: every changed net is on the stage's list or named with the reason that the
-# router moved it, no clock net changed, and no new wire runs on a track next to a clock wire. The bad cases move one
-# clock wire by a track, and add a wire beside a clock wire to a listed net, and the check must fail on each.
-ECO_NETS_CHECK = python3 scripts/eco_nets.py --before $(BASE)/13_final.def --touched $(ECO_BUILD)/revision_touched.txt \
-                 --lef $(PLATFORM)/lef/sg13g2_tech.lef
-ECO_NETS_BAD := $(ECO_BUILD)/bad-nets
-
-.PHONY: eco-nets eco-nets-fails eco-picture
-
-eco-nets: $(ECO_BUILD)/13_final.def scripts/eco_nets.py
-	@md5sum $(BASE)/13_final.def $(ECO_BUILD)/13_final.def
-	$(ECO_NETS_CHECK) --after $(ECO_BUILD)/13_final.def --report $(ECO_BUILD)/reports/revision_nets.txt
-
-eco-nets-fails: $(ECO_BUILD)/13_final.def scripts/eco_nets.py scripts/eco_nets_bad.py
-	@mkdir -p $(ECO_NETS_BAD)
-	python3 scripts/eco_nets_bad.py --def $(ECO_BUILD)/13_final.def --net eco_revision_0 \
-	  --moved $(ECO_NETS_BAD)/moved.def --beside $(ECO_NETS_BAD)/beside.def
-	@for case in moved:"clock net .* changed" beside:"eco_revision_0 runs beside a clock wire"; do \
-	  name=$${case%%:*}; fault=$${case#*:}; \
-	  if $(ECO_NETS_CHECK) --after $(ECO_NETS_BAD)/$$name.def --report $(ECO_NETS_BAD)/$$name.txt > /dev/null; then \
-	    echo "the check passed $$name.def"; exit 1; fi; \
-	  grep -q "^FAIL .*$$fault" $(ECO_NETS_BAD)/$$name.txt || { tail -1 $(ECO_NETS_BAD)/$$name.txt; echo "the check missed: $$fault"; exit 1; }; \
-	  echo "$$name: $$(tail -1 $(ECO_NETS_BAD)/$$name.txt | cut -c1-160)"; done
-	@rm -f $(ECO_NETS_BAD)/*.def
-
-# READ PATHS
-# The slack from cfg_araddr to the read data registers at both grades' clk_cfg periods, on the extracted wires of the
-# 1.6 layout and of the ECO's (make read-slack, tables in build/eco/reports/read_slack_*.txt).
-READ_SLACK := $(foreach layout,flow eco,$(foreach grade,$(GRADES),$(ECO_BUILD)/reports/read_slack_$(layout)_$(PERIOD_$(grade)).txt))
-
-.PHONY: read-slack
-
-read-slack: $(READ_SLACK)
-	@cat $^
-
-$(ECO_BUILD)/reports/read_slack_%.txt: flow/revision_slack.tcl flow/revision_find.tcl $(ECO_BITS) $(ECO_BUILD)/13_final.odb
-	@mkdir -p $(@D) $(ECO_BUILD)/logs
-	layout=$$(echo $* | cut -d_ -f1); period=$$(echo $* | cut -d_ -f2); \
-	  $(ECO_ENV) CORE_PERIOD=$$period SLACK_BUILD=build/$$layout SLACK_OUT=$@ $(LAYOUT) flow/revision_slack.tcl \
-	  > $(ECO_BUILD)/logs/read_slack_$*.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/read_slack_$*.log; exit 1; }
-
-# PICTURE OF THE CHANGE
-eco-picture: doc/eco_1_7.png
-
-doc/eco_1_7.png: $(ECO_BUILD)/13_final.def scripts/revision_picture.py scripts/eco_nets.py
-	$(PYTHON_EXE) scripts/revision_picture.py --start $(BASE)/13_final.def --final $(ECO_BUILD)/13_final.def \
-	  --touched $(ECO_BUILD)/revision_touched.txt --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --out $@
-
-# The ECO keeps the scan chains as they are.
-$(ECO_BUILD)/scan_chains.txt: $(BASE)/scan_chains.txt
-	cp $< $@
+$(RTL_1_7) &:
+	@$(MAKE) --no-print-directory release RELEASE=1.7 RELEASE_RUN=eco-sources > /dev/null
+	@ls $(RTL_1_7) > /dev/null
 
 layout: $(GDS) clock-report layout-picture
 
@@ -803,7 +653,6 @@ include tools/rtl_proof_1_3.mk
 include tools/rtl_proof_1_4.mk
 include tools/rtl_proof_1_5.mk
 include tools/rtl_proof_crossbar.mk
-include tools/eco_proof.mk
 include scripts/eco_study.mk
 include scripts/reset_paths.mk
 include scripts/study_150.mk

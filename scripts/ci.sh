@@ -22,9 +22,8 @@ step() {
 }
 
 # FUNCTION
-step eco-sources make eco-sources
-step signoff-function signoff run signoff/swf_1_7.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
-step signoff-bench-150 signoff run signoff/swf_1_7_150.toml --only design,bench --out build/signoff-ci-150
+step signoff-function signoff run signoff/swf_1_8.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step signoff-bench-150 signoff run signoff/swf_1_8_150.toml --only design,bench --out build/signoff-ci-150
 
 # BENCH AT BOTH GRADES
 step bench-7.5 make -f tb/bench.mk bench-short BENCH_DIR=build/ci-bench-7.5 BENCH_PERIOD_NS=7.5
@@ -49,7 +48,7 @@ step check-floorplan make check-floorplan
 step check-floorplan-fails make check-floorplan-fails
 step equivalence make equivalence
 step signoff-early make early
-step signoff-early-150 make early SIGNOFF=signoff/swf_1_7_150.toml
+step signoff-early-150 make early SIGNOFF=signoff/swf_1_8_150.toml
 
 # OWN CHECKS
 step scan-shift make scan-shift
@@ -68,11 +67,21 @@ step tx-drop make tx-drop
 step tx-drop-6.667 make tx-drop TX_DROP_PERIOD_NS=6.667
 step tx-drop-1.3 make tx-drop-1.3
 step revision make revision
+step rtl-1.7 make rtl-1.7
 step revision-fails make revision-fails
+step host-broadcast make host-broadcast
+step host-broadcast-fails make host-broadcast-fails
+step host-pace-write make host-pace-write
+step host-pace-write-fails make host-pace-write-fails
+step core-reset-access make core-reset-access
+step core-reset-access-fails make core-reset-access-fails
+step stomp-count make stomp-count
+step stomp-count-fails make stomp-count-fails
 step xcheck-stopped-1.3 make xcheck-stopped-1.3
 step sync-stages-synth make check-sync-stages-synth
 step sync-stages-fails make check-sync-stages-fails
-step gds-xor-fails-small make gds-xor-fails-small
+step reset-crossings-synth make check-reset-crossings-synth
+step reset-crossings-fails make check-reset-crossings-fails
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

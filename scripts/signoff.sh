@@ -11,17 +11,18 @@ opened=0
 failures=()
 openings=()
 jobs=${SIGNOFF_JOBS:-4}
-eco=build/eco
+layout=build/flow
 
 # INPUTS OF EACH STEP
-# A step reads the ECO's layout or netlist unless it is one that compares the ECO with the 1.6 start. The files that a
-# step's commands name are taken from make's dry run of its targets, and their md5 sums go into its log and into
-# inputs.txt, which make signoff compares with the ECO's files at the end.
-compares_with_start="layout-1.6 eco gds eco-proof"
+# A step reads the 1.8 layout or netlist unless it is one that builds release 1.7, whose layout is the start of the
+# frozen check and whose RTL the failing cases run. The files that a step's commands name are taken from make's dry
+# run of its targets, and their md5 sums go into its log and into inputs.txt, which make signoff compares with the
+# layout's files at the end.
+reads_release_1_7="release-1.7"
 
-# The layouts' files are taken as built for the dry run, so that it shows the step's own commands alone.
+# The layout's files are taken as built for the dry run, so that it shows the step's own commands alone.
 built=$(for stage in 1_synth.v 13_final.v 13_final.def 13_final.odb 13_final.spef 13_final.gds 13_filled.gds \
-          scan_chains.txt 8_detail_place.v 8_detail_place.def; do printf -- '-o build/flow/%s -o %s/%s ' $stage $eco $stage; done)
+          scan_chains.txt 8_detail_place.v 8_detail_place.def; do printf -- '-o %s/%s ' $layout $stage; done)
 
 named_files() {
   make -n --no-print-directory $built "$@" 2>/dev/null \
@@ -39,8 +40,8 @@ log_inputs() {
       echo "$name reads $file, which does not exist" | tee -a "$logs/inputs.txt"
     fi
     case $file in
-      $eco/*) ;;
-      *) [[ " $compares_with_start " == *" $name "* ]] || { echo "FAIL $name reads $file, which is not the ECO's"; return 1; } ;;
+      $layout/*) ;;
+      *) [[ " $reads_release_1_7 " == *" $name "* ]] || { echo "FAIL $name reads $file, which is not the 1.8 layout's"; return 1; } ;;
     esac
   done
 }
@@ -90,44 +91,45 @@ release_run() {
 
 density_run() {
   local start=$SECONDS
-  signoff run signoff/swf_1_7_density.toml -j "$jobs" ${SIGNOFF_ARGS:-} > "$logs/swf_1_7_density.log" 2>&1
-  run_inputs swf_1_7_density >> "$logs/swf_1_7_density.log"
-  if grep -q '^SIGNOFF OPEN swf_1_7_density' "$logs/swf_1_7_density.log"; then
+  signoff run signoff/swf_1_8_density.toml -j "$jobs" ${SIGNOFF_ARGS:-} > "$logs/swf_1_8_density.log" 2>&1
+  run_inputs swf_1_8_density >> "$logs/swf_1_8_density.log"
+  if grep -q '^SIGNOFF OPEN swf_1_8_density' "$logs/swf_1_8_density.log"; then
     opened=$((opened + 1))
-    openings+=(swf_1_7_density)
-    printf 'OPEN %-22s %5d s\n' swf_1_7_density $((SECONDS - start))
+    openings+=(swf_1_8_density)
+    printf 'OPEN %-22s %5d s\n' swf_1_8_density $((SECONDS - start))
   else
     failed=$((failed + 1))
-    failures+=(swf_1_7_density)
-    printf 'FAIL %-22s %5d s\n' swf_1_7_density $((SECONDS - start))
-    tail -25 "$logs/swf_1_7_density.log" | sed 's/^/    /'
+    failures+=(swf_1_8_density)
+    printf 'FAIL %-22s %5d s\n' swf_1_8_density $((SECONDS - start))
+    tail -25 "$logs/swf_1_8_density.log" | sed 's/^/    /'
   fi
 }
 
 # LAYOUT
-# The 1.6 database is rebuilt in build/flow and must equal the released files before the ECO runs on it. The
-# patched RTL's synthesis, which the configurations' equiv check reads, and the ECO's dry run, stage, net check,
-# fill, GDS comparison and picture follow, and the clock report is made on the ECO's
-# database before sign-off.
-step layout-1.6 make eco-base
-step eco make eco-synth eco-dry-run revision-eco eco-nets eco-nets-fails
-step gds make gds gds-xor gds-xor-fails eco-picture layout-picture
+# Release 1.7 is built at its release commit with its ECO, for the frozen check's start and the failing cases. The
+# 1.8 layout is built from rtl/ in build/flow with its fill, picture and clock report before sign-off.
+step release-1.7 make release RELEASE=1.7
+step layout make layout
 step clock-report make clock-report
 
 # BOTH GRADES
 # A run records under its own name, so --record renews the rows of each configuration apart.
-step swf_1_7_150 release_run swf_1_7_150
-step swf_1_7 release_run swf_1_7
+step swf_1_8_150 release_run swf_1_8_150
+step swf_1_8 release_run swf_1_8
 density_run
 
 # OWN CHECKS
 step scan-shift make scan-shift-final
 step xcheck make xcheck xcheck-final
 step sync-stages make check-sync-stages
-step eco-proof make eco-proof eco-proof-rtl eco-proof-fails
+step reset-crossings make check-reset-crossings check-reset-crossings-fails
 step revision make revision revision-netlist revision-fails
 step host-overrun make host-overrun host-overrun-smallest
 step gate-rewrite make gate-rewrite gate-rewrite-landing
+step host-broadcast make host-broadcast host-broadcast-fails
+step host-pace-write make host-pace-write host-pace-write-fails
+step core-reset-access make core-reset-access core-reset-access-fails
+step stomp-count make stomp-count stomp-count-fails
 step fill-timing make fill-timing
 
 for period in 6.667 7.5; do
@@ -141,25 +143,25 @@ step handoff make handoff
 step handoff-fails make handoff-fails
 
 # ONE LAYOUT
-# Every file of build/eco that a step read must still be the ECO's own at the end.
+# Every file of build/flow that a step read must still be the layout's own at the end.
 step inputs python3 - "$logs/inputs.txt" <<'PYTHON'
 import hashlib, re, sys
 bad = 0
 for line in open(sys.argv[1]):
-    match = re.match(r"(\S+) reads ([0-9a-f]{32})  (build/eco/\S+)", line)
+    match = re.match(r"(\S+) reads ([0-9a-f]{32})  (build/flow/\S+)", line)
     if match:
         name, digest, path = match.groups()
         now = hashlib.md5(open(path, "rb").read()).hexdigest()
         if now != digest:
-            print(f"FAIL {name} read {path} with md5 {digest}, and the ECO's file now has {now}")
+            print(f"FAIL {name} read {path} with md5 {digest}, and the layout's file now has {now}")
             bad += 1
     elif "CHANGED SINCE" in line or "does not exist" in line:
         print(f"FAIL {line.strip()}")
         bad += 1
-files = sorted({re.search(r"build/eco/[A-Za-z0-9_./-]+", line).group(0) for line in open(sys.argv[1]) if "build/eco/" in line})
+files = sorted({re.search(r"build/flow/[A-Za-z0-9_./-]+", line).group(0) for line in open(sys.argv[1]) if "build/flow/" in line})
 for path in files:
     print(f"{hashlib.md5(open(path, 'rb').read()).hexdigest()}  {path}")
-print(f"{len(files)} files of the ECO read, {bad} read with another content")
+print(f"{len(files)} files of the layout read, {bad} read with another content")
 sys.exit(1 if bad else 0)
 PYTHON
 
@@ -171,7 +173,7 @@ if [ "$opened" -ne 0 ]; then
   summary="$summary (open: ${openings[*]})"
 fi
 echo "$summary"
-for name in swf_1_7_150 swf_1_7 swf_1_7_density; do
+for name in swf_1_8_150 swf_1_8 swf_1_8_density; do
   echo "$name: $(verdict_line $name)"
 done
 [ "$failed" -eq 0 ]
