@@ -1,5 +1,5 @@
 # CORE RESET ACCESS AND STOMP COUNT TESTS
-# Included from the top Makefile after RTL and ECO_RTL are set. Each bench runs at both core periods and leaves its
+# Included from the top Makefile after RTL and RTL_1_7 are set. Each bench runs at both core periods and leaves its
 # log and exit status. A run passes on exit 0 with the bench's closing pass line as the last line of its log, so a
 # run that dies, fails to build or runs out of time fails.
 PORT_FAULTS := build/port-faults
@@ -10,8 +10,8 @@ PORT_FAULTS_MODELS := tb/cells/sg13g2_cells.sv \
 PORT_FAULTS_RUN = timeout $(PORT_FAULTS_TIMEOUT) $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) \
                   --seed 1 -DFUNCTIONAL -nospecify -Itests
 
-# Release 1.7, which has both faults, as make eco-sources lays it out.
-PORT_FAULTS_1_7_RTL ?= $(ECO_RTL)
+# Release 1.7, which has both faults, as its release commit makes it.
+PORT_FAULTS_1_7_RTL ?= $(RTL_1_7)
 
 # Closing lines of the failing cases: failures of the fault's own kind and no other.
 PORT_FAULTS_HANDSHAKES := , [1-9][0-9]* handshake failures, 0 other failures, failed$$
