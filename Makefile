@@ -792,6 +792,7 @@ include tb/stop_restart.mk
 clean:
 	rm -rf $(BUILD)
 include tests/sync_stages.mk
+include tests/reset_crossings.mk
 include tools/mutants.mk
 include tools/overrun.mk
 include tools/rtl_proof.mk
