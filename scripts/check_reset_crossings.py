@@ -22,17 +22,17 @@ RULES = {
 
 # EXEMPTIONS
 # A first stage is accepted only while it drives its next stage alone. A held word is accepted only while every
-# element that reads it also reads the second stage of the core reset synchronizer on clk_cfg.
+# other element that reads it also reads the second stage of the core reset synchronizer on clk_cfg.
 CORE_SEEN = "u_cfg.u_core_reset_sync.stage2"
 EXEMPTIONS = [
     ("u_cfg.reset_request", "A", "stage",
      "first flop of the slave's synchronous reset, which samples the slave reset synchronizer"),
     ("u_cfg.u_core_reset_sync.stage1", "B", "stage",
      "first flop of the core reset synchronizer on clk_cfg, which samples the core reset"),
-    ("u_cfg.answer_stage[0]", "B", "stage",
-     "first flop of the chain that takes response_valid onto clk_cfg"),
-    ("u_cfg.took_stage[0]", "B", "stage",
-     "first flop of the chain that takes the handshake of the ready_core registers onto clk_cfg"),
+    ("u_cfg.u_answer_sync.stage1", "B", "stage",
+     "first flop of the synchronizer that takes response_valid onto clk_cfg"),
+    ("u_cfg.u_took_sync.stage1", "B", "stage",
+     "first flop of the synchronizer that reads back the handshake of ready_core"),
     ("u_cfg.captured_rdata[*]", "B", "word",
      "read data held from the core, used only two edges later while the core reset synchronizer shows the core up"),
     ("u_cfg.captured_code[*]", "B", "word",
@@ -314,7 +314,7 @@ class Crossings:
             for reader in self.receivers():
                 for word in self.fan_in(reader, words, memo):
                     self.word_readers.setdefault(word, []).append(reader)
-        readers = self.word_readers.get(index, [])
+        readers = [reader for reader in self.word_readers.get(index, []) if reader != index]
         if not readers:
             return "drives no element"
         memo = {}

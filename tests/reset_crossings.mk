@@ -34,7 +34,10 @@ check-reset-crossings-synth:
 	@mkdir -p $(RDC_REPORTS)
 	@$(call rdc_run,$(BUILD)/1_synth.v,$(RDC_REPORTS)/synth.txt); test $$result = 0
 
-# The case must fail on both rules: the request lines loaded from phase, and phase sampling response_valid.
+# The case must fail on both rules: the request lines loaded from phase, and phase sampling response_valid. Its copy
+# with a second flop behind the first stage of the core reset synchronizer must lose that stage's exemption.
+RDC_LOADED := $(RDC_REPORTS)/case_loaded.v
+
 check-reset-crossings-fails:
 	@mkdir -p $(RDC_REPORTS)
 	@$(call rdc_run,$(RDC_CASE),$(RDC_REPORTS)/case.txt); \
@@ -42,7 +45,13 @@ check-reset-crossings-fails:
 	    || ! grep -q '^FAIL u_cfg\.request_valid: rule A from u_cfg\.phase\[0\.\.2\]' $(RDC_REPORTS)/case.txt \
 	    || ! grep -q '^FAIL u_cfg\.phase\[0\]: rule B from u_regs\.response_valid$$' $(RDC_REPORTS)/case.txt; then \
 	    echo "the check must fail $(RDC_CASE) on rule A at u_cfg.request_valid and rule B at u_cfg.phase[0]"; exit 1; fi
-	@echo "the check failed $(RDC_CASE) on both rules"
+	@sed 's/^endmodule$$/  wire extra_stage;\n  sg13g2_dfrbpq_1 extra (.CLK(_05176_), .D(\\u_cfg.u_core_reset_sync.stage1 ), .RESET_B(cut_high), .Q(extra_stage));\nendmodule/' \
+	  $(RDC_CASE) > $(RDC_LOADED)
+	@$(call rdc_run,$(RDC_LOADED),$(RDC_REPORTS)/case_loaded.txt) > /dev/null; \
+	  if [ $$result != 1 ] || ! grep '^FAIL u_cfg\.u_core_reset_sync\.stage1: .* first stage but drives .*extra$$' \
+	    $(RDC_REPORTS)/case_loaded.txt; then \
+	    echo "the check must refuse the exemption of u_cfg.u_core_reset_sync.stage1 in $(RDC_LOADED)"; exit 1; fi
+	@echo "the check failed $(RDC_CASE) on both rules and $(RDC_LOADED) on the loaded first stage"
 
 reset-crossings-case:
 	@mkdir -p $(RDC_REPORTS)
