@@ -10,8 +10,8 @@ RDC_LIBERTY = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 RESET_CROSSINGS = python3 scripts/check_reset_crossings.py $(addprefix --liberty ,$(RDC_LIBERTY)) --sdc $(FUNC_SDC)
 
-# Release 1.7's synthesized netlist (make eco-synth), and the case cut from it.
-RDC_1_7 ?= $(ECO_BUILD)/1_synth.v
+# Release 1.7's synthesized netlist, as make release RELEASE=1.7 builds it, and the case cut from it.
+RDC_1_7 ?= build/release-$(RELEASE_COMMIT_1.7)/build/eco/1_synth.v
 RDC_CASE := tests/cases/reset_crossings_1_7.v
 RDC_CASE_FINDINGS := u_cfg.request_valid u_cfg.request_wdata[0] u_cfg.phase[*] u_cfg.cfg_rdata[0] u_cfg.answer_code[0]
 
@@ -53,7 +53,11 @@ check-reset-crossings-fails:
 	    echo "the check must refuse the exemption of u_cfg.u_core_reset_sync.stage1 in $(RDC_LOADED)"; exit 1; fi
 	@echo "the check failed $(RDC_CASE) on both rules and $(RDC_LOADED) on the loaded first stage"
 
-reset-crossings-case:
+$(RDC_1_7):
+	@$(MAKE) --no-print-directory release RELEASE=1.7 RELEASE_RUN=eco-synth > /dev/null
+	@ls $@ > /dev/null
+
+reset-crossings-case: $(RDC_1_7)
 	@mkdir -p $(RDC_REPORTS)
 	$(RESET_CROSSINGS) $(RDC_1_7) --cut $(RDC_CASE) --origin $(RDC_1_7) \
 	  $(foreach finding,$(RDC_CASE_FINDINGS),--keep '$(finding)') > $(RDC_REPORTS)/cut.txt; \
