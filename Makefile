@@ -794,6 +794,7 @@ clean:
 include tests/sync_stages.mk
 include tools/mutants.mk
 include tools/overrun.mk
+include tools/host_faults.mk
 include tools/rtl_proof.mk
 include scripts/records.mk
 include tests/scan_spare.mk
