@@ -9,12 +9,8 @@ HOST_FAULTS_MODELS := tb/cells/sg13g2_cells.sv \
 HOST_FAULTS_RUN = timeout $(HOST_FAULTS_TIMEOUT) $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) \
                   --seed 1 -DFUNCTIONAL -nospecify -Itests
 
-# Release 1.7 is the ECO patch applied to rtl/ of the commit that was signed off, by that commit's own make eco-sources.
-HOST_FAULTS_RELEASE_COMMIT := d3ab827
-HOST_FAULTS_RELEASE := build/release-$(HOST_FAULTS_RELEASE_COMMIT)
-HOST_FAULTS_SOURCES := $(HOST_FAULTS_RELEASE)/build/eco/src/rtl
-HOST_FAULTS_OLD_RTL = $(HOST_FAULTS_SOURCES)/swf_pkg.sv \
-                      $(filter-out %/swf_pkg.sv,$(sort $(wildcard $(HOST_FAULTS_SOURCES)/swf_*.sv)))
+# Release 1.7 is its release commit's patched RTL (RTL_1_7 in the top Makefile).
+HOST_FAULTS_OLD_RTL = $(RTL_1_7)
 
 # Arguments: run name, bench, the design, then plusargs.
 define host_fault_run
@@ -63,11 +59,8 @@ endef
 
 .PHONY: host-broadcast host-broadcast-fails host-pace-write host-pace-write-fails host-faults-release
 
-host-faults-release:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) release RELEASE=1.7 \
-	  RELEASE_COMMIT=$(HOST_FAULTS_RELEASE_COMMIT) RELEASE_RUN=eco-sources > /dev/null
-	@test -f $(HOST_FAULTS_SOURCES)/swf_top.sv || { echo "$(HOST_FAULTS_SOURCES) holds no design"; exit 1; }
-	@echo "release 1.7: $(HOST_FAULTS_SOURCES) from commit $$(cat $(HOST_FAULTS_RELEASE)/.commit)"
+host-faults-release: $(RTL_1_7)
+	@echo "release 1.7: $(RTL_1_7_DIR)/rtl from commit $$(cat build/release-$(RELEASE_COMMIT_1.7)/.commit)"
 
 # BROADCAST BEHIND A UNICAST
 # A host broadcast granted to all three line ports while tx0 still sends the tail of a unicast, swept over 480 ns
