@@ -75,10 +75,13 @@ First review
      - A table read is accepted, then ``rst_core_n`` clears the pending request and ``RVALID`` never
        rises. A gate-list write during the core reset gets OKAY and is lost.
      - medium
-     - The core reset reaches the slave through a synchronizer on ``clk_cfg``. During the reset the
-       slave holds its ready signals low for addresses behind the core, and an outstanding access
-       ends with SLVERR.
-     - ``registers``, ``resets``
+     - The core reset clears the slave's ready register for addresses behind the core at once, so no
+       such access is taken at a ``clk_cfg`` edge in the reset, and the slave reads it, the core
+       reset and the core's answer only through synchronizers on ``clk_cfg``. The answer counts only
+       if the core is still up two edges after its capture, and an outstanding access ends with
+       SLVERR.
+     - ``registers``, ``resets``; ``make core-reset-access`` (fails on 1.7); rule B of ``make
+       check-reset-crossings`` (fails on the 1.7 netlist)
    * - R9
      - A 1,522-byte frame is granted with exactly its frame time left in the window. The path from
        grant to wire adds about 80 ns, so the frame runs into the next window.
@@ -142,9 +145,11 @@ fixed in the plan and the interface note.
        as synchronous changes inside its setup window.
      - medium
      - Every register that the core uses lives in the core domain, behind a four-phase handshake.
-       The slave's request lines are cleared synchronously after ``rst_cfg_n``, so the core sees
-       them change only at clock edges.
-     - ``registers`` (forwarding runs on through ``rst_cfg_n``)
+       Every register of the slave, the request lines and those that decide when they load, is
+       cleared synchronously at the third ``clk_cfg`` edge after ``rst_cfg_n``, so the core sees
+       the lines change only at clock edges and all together.
+     - ``registers`` (forwarding runs on through ``rst_cfg_n``); rule A of ``make
+       check-reset-crossings`` (fails on the 1.7 netlist)
    * - S6
      - A frame whose source address was flipped by a link error is learned on the wrong port, and
        another station's traffic is misdirected until it transmits again.
@@ -675,7 +680,8 @@ runs those of the run record *Layout of release 1.6*.
      - integration notes, section The 150 MHz grade
 
 Release 1.7 gives ``ID[7:0]`` the design's revision as a metal-only ECO on the 1.6 layout. The review of its plan
-found rows K1 to K4. The runs are those of the run record *Release 1.7 ECO*.
+found rows K1 to K4. The runs are those of the run record *Release 1.7 ECO*, and the targets named below run at the
+1.7 release commit, d981cfc, which ``make release RELEASE=1.7`` builds.
 
 .. list-table::
    :header-rows: 1
@@ -725,3 +731,60 @@ found rows K1 to K4. The runs are those of the run record *Release 1.7 ECO*.
        (``make eco-proof``) replaces the proof against 1.5.
      - ``make signoff`` logs the md5 sum of every layout file that each step's commands name and fails a step that
        reads the 1.6 layout where it should read the ECO's
+
+Faults of release 1.7
+---------------------
+
+Six faults were found in the 1.7 RTL after its release. Release 1.8 mends each in the RTL and lays the block out
+anew. Each row names the test that fails on the 1.7 RTL and passes on 1.8; the two reset crossings, which a
+zero-delay simulation cannot show, are found in the 1.7 netlist by a structural check. Rows S5 and R8 above are
+corrected to match.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A host broadcast granted while one line port still sends the previous frame's tail or its gap: that port
+       fills to four words first and holds the frame for all, and the ports that started first run dry and stomp
+       it after 57 bytes.
+     - high
+     - The host parser holds the next word only while a transmit buffer that it feeds would not take it, from the
+       buffer's level and the words on their way.
+     - ``make host-broadcast`` (``-fails`` on 1.7)
+   * - F2
+     - ``rst_cfg_n`` asserts before the ``clk_cfg`` edge that ends the slave's accept cycle: the request lines load
+       from a decision that the reset changes at once, so the core can perform a mixed request.
+     - high
+     - The slave is cleared synchronously at the third ``clk_cfg`` edge (row S5).
+     - rule A of ``make check-reset-crossings`` (``-fails`` on the 1.7 netlist)
+   * - F3
+     - ``rst_core_n`` asserts as the slave samples the core's answer: the slave's state can land in any mix of its
+       two next values, leaving an access unanswered or answering one that was never made.
+     - high
+     - The answer enters through a synchronizer and counts only if the core is still up two edges after its
+       capture (row R8).
+     - rule B of ``make check-reset-crossings`` (``-fails`` on the 1.7 netlist)
+   * - F4
+     - ``rst_core_n`` falls just before an access behind the core is taken: the handshake completes up to three
+       ``clk_cfg`` edges later, in the reset.
+     - medium
+     - The core reset clears the ready register for addresses behind the core at once (row R8).
+     - ``make core-reset-access`` (``-fails`` on 1.7)
+   * - F5
+     - A cut-through frame runs dry before its error word arrives: the transmit port counts the underrun and the
+       egress the error word, so ``STOMPS`` rises by 2.
+     - medium
+     - The transmit port counts each frame that it ends with ``txN_error``, once.
+     - ``make stomp-count`` (``-fails`` on 1.7)
+   * - F6
+     - A write of 1 to 3 to ``BYTE_TIME`` while a host frame cuts through at 307: the old balance holds the next
+       word for about 29 cycles and the line runs dry.
+     - medium
+     - The pace balance is kept within the new limit plus one step.
+     - ``make host-pace-write`` (``-fails`` on 1.7)

@@ -159,8 +159,9 @@ Frames
 
 A frame is carried from the first byte of the destination address to the last FCS byte. The
 fabric neither checks nor changes the FCS, and it never adds or removes a VLAN tag. Frames of
-16 to 2,048 bytes are switched. A frame that ends within its first 16 bytes is a runt and is
-dropped. The usual Ethernet sizes (64 to 1,522 bytes) are what the buffers and gate windows are
+16 to 2,048 bytes are switched. A frame of fewer than 16 bytes is a runt and is dropped. A frame
+longer than 2,048 bytes is discarded where it is stored, and may leave whole where it cuts
+through. The usual Ethernet sizes (64 to 1,522 bytes) are what the buffers and gate windows are
 sized for.
 
 Line receive
@@ -173,8 +174,9 @@ Line transmit
    The MAC has no ready. Once ``txN_start`` has been sent, ``txN_valid`` is high in every
    ``tx_clk`` cycle until ``txN_end``. Between the end byte of one frame and the start byte of
    the next there are at least 20 cycles with ``txN_valid`` low (12 of gap and 8 of preamble).
-   ``txN_error`` is only high with ``txN_end``. A stomped frame ends early or in full with
-   ``txN_error``, and the MAC turns it into a frame with a bad FCS.
+   ``txN_error`` is only high with ``txN_end``. A stomped frame ends with ``txN_error``, and the
+   MAC turns it into a frame with a bad FCS. Up to eight bytes before and with its end byte may
+   be any value, so it can be up to seven bytes longer than the frame.
 
 Host in
    ``host_in_tdata[7:0]`` is the first byte of a transfer. ``host_in_tkeep`` is ``4'b1111``
@@ -217,11 +219,17 @@ the transmit clock is not being stopped, and the ingress port is not in store-an
 Otherwise it is written into the egress port's buffer for its class when that buffer is free,
 and sent once the whole frame is in. A line ingress drops the copy when the buffer is not free.
 The host ingress never drops a copy for that reason: it holds ``host_in_tready`` low until every
-destination can take the frame. Destinations that are in reset or stopped are left out. Frames
-of one class leave an egress port in the order in which they arrived.
+destination can take the frame. Destinations in reset are left out. A line egress stopped by
+``TX_STOP`` still takes a frame into its free class buffer, and a host frame waits for a full one
+as for a running port. Frames of one class leave an egress port in the order in which they
+arrived.
 
-Every frame to the host port goes through the host's class buffer and is read out as soon as
-its first word is in, at the pace of ``host_out_tready``. A frame stored with a bad FCS is
+Every frame to the host port goes through the host's class buffer. Its class buffer takes a new
+frame once the last one is written in and the ring has 192 free words (256 less those written
+and not yet read, a header word per frame included); a line copy that comes earlier is dropped.
+A frame that outgrows the ring's free words while ``host_out_tready`` holds it back is discarded
+(``DISCARDS`` of port 3). A frame is read out as soon as its first word is in, at the pace of
+``host_out_tready``. A frame stored with a bad FCS is
 discarded. A cut-through frame with a bad FCS leaves with ``txN_error`` (line) or
 ``host_out_tuser`` (host) on its end.
 
@@ -270,13 +278,13 @@ Both ways are read at the same index, the XOR of the six address bytes, ``VID[7:
 ``VID[11:8]``. A look-up hits in the way whose valid entry has the same ``MAC`` and ``VID``,
 way 0 first. Learning a pair that hits on the same port sets ``RECENT`` if it was clear. A hit on
 another port rewrites ``PORT`` and sets ``RECENT``. A miss writes the first invalid way, else the
-first way with ``RECENT`` clear, else way 0.
+first way with ``RECENT`` clear, else way 0, with ``RECENT`` set.
 
 The macros keep no reset state, so after a core reset the table clears both ways, one index a
 cycle, in 256 core cycles. Until then every look-up answers as a miss, and learning and
 ``TABLE_COMMAND`` wait.
 
-Aging steps through the indices, one every ``AGE_PERIOD`` times 256 core cycles. At each step
+Aging steps through the indices from 0 upward, one every ``AGE_PERIOD`` times 256 core cycles. At each step
 every valid entry of that index with ``RECENT`` set has it cleared, and every valid entry with
 ``RECENT`` clear is removed. An entry unused for two passes of 256 steps is therefore gone.
 
@@ -287,11 +295,13 @@ Each egress port has a gate list of ``GATE_LIST_DEPTH`` entries (8 in this build
 ``GATE_CONTROL.ENABLE`` is 0 both gates of the port are open and a window never ends. While it is
 1 the list runs from entry 0 to entry ``LENGTH`` - 1 and wraps. Each entry holds its gates for
 ``INTERVAL`` core cycles (0 counts as 1). A rising edge on ``cycle_start`` restarts every enabled
-list at entry 0 within nine core cycles (the restart bound, section Core clock period). Setting
-``ENABLE`` starts the list at entry 0.
+list at entry 0 within nine core cycles (the restart bound, section Core clock period). A write
+that changes ``ENABLE`` from 0 to 1 starts the list at entry 0; a write that keeps it at 1 does
+not.
 
 A frame of class ``c`` may start on a line egress only if the gate of ``c`` is open and the time
-left in the current entry, in core cycles, is at least ``F(b + 42) + 11``, where
+left in the current entry, in core cycles, counting the current one (``INTERVAL`` in the entry's
+first cycle), is at least ``F(b + 42) + 11``, where
 
     ``F(n) = ceil(n * (BYTE_TIME + 1) / 256)``
 
@@ -340,23 +350,24 @@ holds:
   (2,048 bytes) is 12 bytes, less than two words. At the reset value this pace is exactly
   two words in 17 cycles, that of release 1.4.
 - The transmit buffer never loses a word of a host frame, whatever ``BYTE_TIME`` holds. While a
-  host frame cuts through to a line port whose transmit buffer holds four words or more, the
-  host parser holds the frame's next word. The host receive buffer then fills and
-  ``host_in_tready`` falls until the buffer has drained below four words. With the flag
-  registered twice and at most four words on their way, the buffer holds at most eight, its
-  depth. The frame leaves whole and at line rate, and the hold reaches the host only through
-  ``host_in_tready``. We chose the hold over stomping and counting the frame, because a
-  setting that is too fast then costs the host some pace and never a frame. The hold also acts at
-  the setting for the period, in long host frames, since the three start words and the 0.56%
-  above can bring the buffer to four words. The buffer still holds three words when the hold
-  ends, so the line never runs dry.
+  host frame cuts through to line ports, the host parser holds the frame's next word while a
+  transmit buffer that it feeds would not take it: the buffer's level, registered twice, and the
+  at most four words on their way fill its depth of eight. The host receive buffer then fills and
+  ``host_in_tready`` falls until that buffer has drained a word. A copy to several line ports
+  thus goes on until the buffer of the port that starts it last is full, while the ports that
+  started first still hold words. The frame leaves whole and at line rate on every port, and the
+  hold reaches the host only through ``host_in_tready``. We chose the hold over stomping and
+  counting the frame, because a setting that is too fast then costs the host some pace and never
+  a frame. A buffer that the hold waits on is full, and it takes the next word as soon as it has
+  sent one, so the line never runs dry.
 
 A write to ``BYTE_TIME`` or ``MAX_FRAME`` stops the gate checks of every line egress whose list
 is enabled until the thresholds have been worked out again with the new value: cut-through
 checks pass again within 64 core cycles of the write reaching the core, and a stored frame's
 check within 157. A frame that comes in meanwhile is handled as one for which the window is too
 short, so no check is ever made with the old value. A write to ``BYTE_TIME`` applies to the host
-pace from the next transfer. A frame in flight is not affected.
+pace from the next transfer, also within a frame in flight. That frame still leaves whole after a
+write of a smaller value, and after a larger one it may run dry and be stomped.
 
 Host sequence after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -478,12 +489,16 @@ table gives what they come to at both grades.
 Registers
 ---------
 
-Registers are 32 bits wide at word-aligned addresses. Fields not listed read 0 and ignore
-writes. Writes honour ``cfg_wstrb``. An address that is not listed answers ``DECERR``.
+Registers are 32 bits wide at word-aligned addresses. Address bits 1:0 are ignored. Fields not
+listed read 0 and ignore writes. Writes honour ``cfg_wstrb``. An address that is not listed
+answers ``DECERR``. The control port takes one access at a time, and holds its ready signals low
+until the previous response has been taken.
 
 The first two registers belong to the control port itself. All others are behind the core.
 While the core is in reset, the control port holds ``cfg_awready``, ``cfg_wready`` and
-``cfg_arready`` low for addresses behind the core. An access behind the core that is accepted and
+``cfg_arready`` low for addresses behind the core: no such access is taken at a ``clk_cfg`` edge
+at which ``rst_core_n`` is low (a fall inside the setup window of that edge may go either way).
+An access behind the core that is accepted and
 still outstanding when ``rst_core_n`` asserts ends with ``SLVERR``. The first access after the
 core leaves reset is served normally.
 
@@ -498,7 +513,7 @@ core leaves reset is served normally.
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x53574602``
+     - ``0x53574603``
      - [31:8] block code ``0x535746``, [7:0] revision (section Revision)
    * - ``0x004``
      - ``PORT_STATUS``
@@ -536,7 +551,7 @@ core leaves reset is served normally.
      - RW
      - 273
      - [8:0] one byte's time on the wire in 1/256 core cycle, ``round(2048 / T)`` for a core
-       period of ``T`` ns (section Core clock period)
+       period of ``T`` ns (section Core clock period), never 0
    * - ``0x030 + 4p``
      - ``PORT_CONFIG``
      - RW
@@ -561,7 +576,8 @@ core leaves reset is served normally.
      - ``TABLE_COMMAND``
      - WO
      -
-     - write 1 reads the entry into ``TABLE_DATA``, write 2 writes ``TABLE_DATA`` into the entry
+     - write 1 reads the entry into ``TABLE_DATA``, write 2 writes ``TABLE_DATA`` into the entry,
+       other values do nothing; reads 0
    * - ``0x080 + 4p``
      - ``GATE_CONTROL``
      - RW
@@ -579,7 +595,8 @@ core leaves reset is served normally.
      - 32-bit counter ``k`` of port ``p``, wrapping
 
 ``p`` is the port (0 to 3) and ``e`` the entry. Gate entries at or beyond ``GATE_LIST_DEPTH`` read
-0 and ignore writes. A ``LENGTH`` of 0 is taken as 1, and one above the depth as the depth. The
+0 and ignore writes. A ``LENGTH`` of 0 is taken as 1, and one above the depth as the depth, and
+``LENGTH`` reads back as written. The
 response to a ``TABLE_COMMAND`` write is returned once the table operation is done, so the data
 can be read straight after.
 
@@ -598,7 +615,7 @@ can be read straight after.
    * - 2
      - ``DROPS``
      - copies of frames from ingress p dropped (buffer not free, filtered, runt, port reset),
-       one for each destination. A frame cut by a receive overflow leaves with an error instead
+       one for each destination, and one for a runt. A frame cut by a receive overflow leaves with an error instead
        and is counted in ``ERRORS_IN`` and ``RULE_BREAKS``
    * - 3
      - ``CUT_THROUGH``
@@ -609,8 +626,8 @@ can be read straight after.
    * - 5
      - ``STOMPS``
      - frames that egress p ended with ``txN_error`` or ``host_out_tuser`` because of a bad FCS,
-       an ingress port reset or a transmit underrun (a stomp caused by a transmit reset is not
-       counted, since the counter's event is lost with that reset)
+       an ingress port reset or a transmit underrun, one per frame (a stomp caused by a transmit
+       reset is not counted, since the counter's event is lost with that reset)
    * - 6
      - ``DISCARDS``
      - stored frames that egress p threw away (bad FCS, too long, egress reset)
@@ -636,6 +653,9 @@ The control port answers ``ID`` itself, so a driver can read it while the core i
    * - 1.7
      - ``0x53574602``
      - ``0x02``
+   * - 1.8
+     - ``0x53574603``
+     - ``0x03``
 
 Each later release that changes what a port or register shows takes the next revision. Revision
 ``0x01`` was kept through release 1.6, so it also covers 1.6's change of when ``host_in_tready``
@@ -752,8 +772,8 @@ before the reset is taken again as a new one (run record *Stale word at a core r
 A receive port forwards again from the first frame that starts after its clock returns and its
 reset is released, and frames that start before that are dropped. Its recovery time runs from
 the first rising edge of ``rx_clkN`` after the clock returns to the launch of the first byte of
-that frame at its egress (the first transfer on the host port), with frames offered from that
-edge on. For ``tx_clk`` it runs from the first rising edge after the clock returns to the launch
+that frame at its egress (the first transfer on the host port), with minimum-size frames offered
+from that edge on. For ``tx_clk`` it runs from the first rising edge after the clock returns to the launch
 of the next start byte on a line port, with frames waiting for the line egresses. Both recovery
 times are at most 2 us. Once a transmit reset request is released, the transmit domain leaves
 reset after five ``tx_clk`` edges, two in the reset synchronizer and three in the stages.
@@ -786,11 +806,14 @@ Where requests meet
    * - ``cycle_start`` in the middle of an entry
      - the list restarts at entry 0. A frame already granted is not affected
    * - ``PORT_CONFIG`` write during traffic
-     - applies to frames whose header is parsed after the write
+     - applies to frames whose header is parsed after the write. A host frame is parsed when it
+       reaches the head of the host receive buffer, which can be long after the host sent it.
    * - ``MAX_FRAME`` or ``BYTE_TIME`` write during traffic
      - no gate check of an enabled list passes until the thresholds are worked out again with
        the new value, within 64 core cycles for cut-through and 157 for stored frames.
-       ``BYTE_TIME`` applies to the host pace from the next transfer
+       ``BYTE_TIME`` applies to the host pace from the next transfer, also within a frame in
+       flight. That frame still leaves whole after a write of a smaller value, and after a larger
+       one it may run dry and be stomped
    * - Read and write requests waiting on the control port together
      - the write is served first
    * - ``TX_STOP`` cleared before ``TX_STOPPED`` is set

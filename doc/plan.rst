@@ -43,7 +43,8 @@ Clocks
 ``clk_cfg`` is timed as a clock synchronous to ``clk_core``. Every exchange between the two uses
 a four-phase handshake on levels: the slave holds a request until the core answers, and the core
 holds its answer until the request falls. A value crossing either way is therefore held for at
-least one ``clk_cfg`` cycle, and no phase register is needed. The receive and transmit clocks are
+least one ``clk_cfg`` cycle, and no phase register is needed. A core reset clears the answer at any
+time, so the slave takes it through a synchronizer (section Resets). The receive and transmit clocks are
 asynchronous to each other and to the core.
 
 The transmit clock passes a clock gate at its root. The fabric closes the gate on a stop request
@@ -127,21 +128,32 @@ go metastable and feeds only the second. For a port reset request the synchroniz
 ``clk_core`` edges against 1.3, to the third edge after ``core_down`` rises. The hold lasts at least that long, so the
 clear still falls inside it.
 
-The request lines from the AXI4-Lite slave to the core are also cleared synchronously, at the
-third ``clk_cfg`` edge after ``rst_cfg_n`` asserts. The core samples them as synchronous signals,
-and a clear at an arbitrary time could be caught half-way. The reset reaches them through two
-flops, because the first can go metastable. The rest of the slave is cleared at once.
+The AXI4-Lite slave is cleared synchronously, every register of it at the third ``clk_cfg`` edge
+after ``rst_cfg_n`` asserts. The core samples the request lines as synchronous signals, so they
+and every register that decides when they load must change only at clock edges: a clear at an
+arbitrary time could load some lines and hold others. The reset reaches the slave through two
+flops, because the first can go metastable.
+
+The core reset reaches the slave at any time too, and the slave reads nothing that it clears
+except through two-flop synchronizers on ``clk_cfg``: the core reset itself, the core's answer,
+and the slave's ready register for addresses behind the core. That register is cleared at once,
+so no access behind the core is taken at an edge in a core reset, and the slave issues the
+request only once the synchronizer shows that the handshake was made. The answer's data and code
+are captured when the synchronizer shows the answer, and count only if the core reset's
+synchronizer still shows the core up two edges later: a core reset that fell before the capture
+shows by then, and the access ends with ``SLVERR``. An access behind the core takes five
+``clk_cfg`` cycles more than one that the slave samples directly.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 - ``rst_core_n``: 8 ``clk_core`` cycles (60 ns). Every register that it clears is cleared asynchronously, the transmit
   pins within 3.4 ns. The length is set by the handshakes that must pass while it is low: two ``clk_core`` cycles
-  reach the core through its reset synchronizer and two more the slave's request lines through its copy on
-  ``clk_cfg`` (two ``clk_cfg`` cycles, four ``clk_core`` cycles), and the port reset requests, set at once by the pin,
+  reach the core through its reset synchronizer and two more the slave through its copy on ``clk_cfg`` (two
+  ``clk_cfg`` cycles, four ``clk_core`` cycles), and the port reset requests, set at once by the pin,
   are held by the core reset until its release. No port clock needs an edge during the reset.
-- ``rst_cfg_n``: 4 ``clk_cfg`` cycles (60 ns). The request lines are cleared at the third edge,
-  within that length, and the synchronizer releases the slave two edges after the reset ends.
+- ``rst_cfg_n``: 4 ``clk_cfg`` cycles (60 ns). The slave is cleared at the third edge, within that
+  length, and the synchronizer releases it two edges after the reset ends.
 - A lost clock and a register request last as long as the clock is lost or the bit is set. A ``TX_RESET`` acts at the
   third free ``tx_clk`` edge after its sampling edge, so a bit that is set for less than four ``tx_clk`` periods may
   end before it acts. The port still resets, because the request is held in the stages, and it leaves reset five
@@ -153,8 +165,9 @@ What a reset of one domain does alone
 - ``rst_core_n`` alone: all frames in flight are lost, open transmit frames are dropped, the
   table, counters and registers behind the core return to their reset values. The slave holds
   off new accesses behind the core and ends an outstanding one with ``SLVERR``.
-- ``rst_cfg_n`` alone: the slave drops its state. An access in progress gets no response, and
-  the master must reset its own side too. Forwarding and the registers behind the core are not
+- ``rst_cfg_n`` alone: the slave drops its state at the third ``clk_cfg`` edge. An access in
+  progress gets no response, and the master must reset its own side too. An access whose handshake
+  the master completes before that edge is carried out whole or not at all. Forwarding and the registers behind the core are not
   touched.
 - A receive port reset: the frame being received is dropped if it was being stored and ends
   with an error word if it was cutting through, so its copies are stomped or discarded.
@@ -371,7 +384,8 @@ Internal handshakes
    * - slave to register block
      - ``request_valid``, ``request_write``, address, data, strobes, then ``response_valid`` with
        data and code
-     - four-phase; after a core reset a request already high is ignored until it has fallen
+     - four-phase; after a core reset a request already high is ignored until it has fallen; the
+       slave takes the answer through a synchronizer
 
 Latency and throughput
 ----------------------
@@ -629,12 +643,19 @@ thresholds are ready (interface note, section Core clock period). Each is shown 
 that fails on the 1.5 RTL (run record *Testbench for release 1.6*). The crossbar change adds no cycle and no change
 of function (run record *RTL proof of release 1.6 against 1.5*).
 
-Release 1.7 changes what ``ID`` reads and nothing else: ``ID[31:8]`` stays 0x535746 and ``ID[7:0]`` holds the
-design's revision, 0x02 from this release (interface note, section Revision). It is made as a metal-only ECO, so the
-1.6 RTL, testbench, constraints and flow stay in the tree as released at commit 6a25c67, and the change is the patch
-``eco/rtl.patch`` with the testbench's expected ``ID`` in ``eco/tb.patch``, applied by make to a copy in
-``build/eco/src``. The test ``make revision`` reads ``ID`` as the first access after each reset of the control port
-and of the core, and during a core reset, and fails on the 1.6 RTL.
+Release 1.7 changed what ``ID`` reads and nothing else: ``ID[31:8]`` stays 0x535746 and ``ID[7:0]`` holds the
+design's revision (interface note, section Revision). It was made as a metal-only ECO on the 1.6 layout, with the
+change as the patch ``eco/rtl.patch`` on the 1.6 RTL, which its release commit applies. The test ``make revision``
+reads ``ID`` as the first access after each reset of the control port and of the core, and during a core reset.
+
+Release 1.8 changes the RTL for six faults of 1.7, and ``ID`` reads revision 0x03. The host parser holds a cut-through
+host frame's next word only while a transmit buffer that it feeds would not take it, counting the words on their
+way, so a broadcast that one line port starts late no longer runs dry on the others; the host pace balance is kept
+within three of the current steps, so a write of a much smaller ``BYTE_TIME`` no longer holds a frame in flight
+until its line runs dry; each transmit port counts a stomped frame once, whether it ran dry, ended on an error word,
+or both; and the control slave takes the resets of both domains as section Resets gives. Each fault has a test
+beside the testbench that fails on the 1.7 RTL, and the two reset crossings a structural check that finds them in
+the 1.7 netlist (run record *Faults of release 1.7*).
 
 Sizing
 ------
@@ -769,25 +790,13 @@ the scan chains.
 Release
 -------
 
-Release 1.7 is a metal-only ECO on the 1.6 database, which ``make`` rebuilds in ``build/flow`` and checks against the
-released md5 sums of its final DEF and filled GDS before the ECO runs. In the read data logic of the control slave,
-``ID`` and ``PORT_STATUS`` share one constant, so only the two bits whose value changes get logic. The ECO stage
-finds by query the read data registers, the net that selects an ``ID`` read and the nearest spare group that holds
-the gates: an AND of bit 0's old data and the select's complement, an OR of bit 1's old data and the select, and an
-inverter that makes the select at the group from its complement, so the select itself, which drives the ID's other
-bits, gets no new load. A dry run on the 1.6 database lists these cells, each new wire's length and antenna ratio
-and the slack from ``cfg_araddr`` at 13.334 and 15 ns, and stops the stage if the slack would fall below zero. The
-stage adds, removes, moves and resizes no cell and keeps the filler cells. The unused inputs of the taken spares
-stay tied, and no spare flop is taken. Every clock net's wires are fixed, the touched nets alone are routed again,
-and a new wire that runs on a track next to a clock wire is blocked there and its net routed again until none does.
-The GDS of 1.7 keeps every shape of 1.6 outside Metal1 to Metal5 and Via1 to Via4, base-layer and TopMetal1 fill
-included, and only the metal fill of those layers is made again, which a layer-by-layer XOR of the two filled GDS
-files shows. ``signoff/swf_1_7_150.toml`` (150 MHz) and ``signoff/swf_1_7.toml`` (133.3 MHz) judge the ECO's final
-DEF and filled GDS with the patched RTL. Each holds ``[frozen]`` from the 1.6 final DEF, keeping base layers, clock
-trees, ports, pins, pin order, outline and the TopMetal1 and TopMetal2 layers with their vias, and carries the goals
-of 1.6. ``signoff/swf_1_7_density.toml`` keeps TM2.c as its one pending row. The equivalence checker proves the
-ECO's final netlist equal to 1.6's outside the next state of ``cfg_rdata[0]`` and ``[1]`` (``make eco-proof``), in
-place of the proof against 1.5, and every project step reads the ECO's files (run record *Release 1.7 ECO*).
+Release 1.8 mends faults of the host pace, the stomp count and the control slave's reset crossings in the RTL,
+which reach units across the block, so it is a new layout from ``rtl/``, laid out and closed at 6.667 ns as 1.6 was,
+with the spare groups, floorplan, pins and constraints of 1.6. It drops in for 1.7 at the chip: ``signoff/swf_1_8_150.toml``
+(150 MHz) and ``signoff/swf_1_8.toml`` (133.3 MHz) judge one final DEF and filled GDS, each with ``[frozen]`` from the
+1.7 final DEF, keeping ports, pins, pin order and outline, and ``signoff/swf_1_8_density.toml`` keeps TM2.c as its one
+pending row. Release 1.7, a metal-only ECO on the 1.6 database, is built with its ECO stage at its release commit
+(``make release RELEASE=1.7``); its scripts and patches stay in the tree outside the build.
 
 Release 1.6 is the 150 MHz grade: a new layout of the 1.6 RTL on the outline, pins, pin shapes and pin order of
 1.5, built, repaired and closed at 6.667 ns, with the clock, fill and spare-cell design of 1.5. The crossbar's output

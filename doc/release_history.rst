@@ -1,7 +1,7 @@
 Release history
 ===============
 
-This history holds releases 1.0 to 1.6 of the block ``swf`` (top ``swf_top``). A comparison of releases 1.1, 1.2
+This history holds releases 1.0 to 1.7 of the block ``swf`` (top ``swf_top``). A comparison of releases 1.1, 1.2
 and 1.3 comes first, followed by one section for each release, newest first.
 
 Releases 1.1, 1.2 and 1.3 compared
@@ -119,6 +119,34 @@ Placed standard cells by class, without fill (``runs/cells_1_1.rst``, ``runs/cel
 The three new flops are the ``write_live`` flops of the transmit buffers. The clock tree grew by the SRAM launch
 leaves (113 cells) and the test-leg chain (13). Of the 634 hold buffers, 447 are on chains that end at SRAM inputs,
 and 55 delay cells come on top.
+
+Release 1.7
+-----------
+
+Release 1.7 gave ``ID[7:0]`` the design's revision, so ``ID`` reads 0x5357_4602, and changed nothing else at any
+port or register. It was a metal-only ECO on the 1.6 layout, made at its release commit d981cfc: ``rtl/``, ``tb/``,
+the constraints and the flow stayed as 1.6 was released, make rebuilt the 1.6 database in ``build/flow`` and stopped
+unless its final DEF and filled GDS equalled the released files, and a stage of its own made the change, a patch in
+``eco/``, on that database in ``build/eco`` with three spare cells (run record *Release 1.7 ECO*). No cell was added,
+removed, moved or resized, the clock trees were those of 1.6, and the filled GDS differed from 1.6's on Metal2 to
+Metal5 and Via1 to Via4 alone. ``make release RELEASE=1.7`` builds it again from that commit (final DEF md5
+``e9d0d2ae894feae6e0c9a5a1f619de0b``, filled GDS md5 ``d14f9c6a9770c23a66d0024e7e364786``).
+
+``make signoff`` on a clean clone of commit 98f22cf, with ``--record``, ended:
+
+    make signoff: 23 passed, 0 failed, 1 open (open: swf_1_7_density)
+    swf_1_7_150: SIGNOFF PASS swf_1_7_150: 30 passed; not applicable: rebuilt, levels, faults, record
+    swf_1_7: SIGNOFF PASS swf_1_7: 30 passed; not applicable: rebuilt, levels, faults, record
+    swf_1_7_density: SIGNOFF OPEN swf_1_7_density (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
+
+On a clean clone of d3ab827, with the same files and the lock in place, ``signoff run signoff/swf_1_7_150.toml
+--release`` and ``signoff run signoff/swf_1_7.toml --release`` each ended SIGNOFF PASS with 31 passed. Sign-off's
+``frozen`` figures gave 0 cells added, removed, moved and resized and 9 nets rerouted at both grades. Setup slack on
+``clk_core`` at the slow corner was +0.524 ns at 150 MHz and +1.357 ns at 133.3 MHz, hold +0.089 ns (functional) and
++0.085 ns (shift), skew by sign-off's measure 0.448 ns, power on the workload 38.8 mW (bench at 6.667 ns) and
+35.1 mW (7.5 ns), and static IR drop 0.113% and 0.100%, all within 1 ps or 0.1 mW of 1.6. The slack from
+``cfg_araddr`` to the read data registers went from +2.311 to +2.105 ns at 150 MHz. Six faults of its RTL were found
+after its release; release 1.8 mends them (design review, section Faults of release 1.7).
 
 Release 1.6
 -----------
