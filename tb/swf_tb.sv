@@ -167,9 +167,9 @@ module swf_tb;
   );
 
   // OUTPUT SAMPLING
-  // Outputs are registered on rising edges and read here at the falling edge, so the processes
-  // below see the values from before each rising edge. Verilator resumes a process waiting on
-  // a rising edge only after the design's flops have taken that edge.
+  // Outputs are registered on rising edges. The line and host outputs are read here at the
+  // falling edge, so the processes below see the values from before each rising edge. Verilator
+  // resumes a process waiting on a rising edge only after the design's flops have taken that edge.
   logic [7:0] tx_data_sampled [3];
   logic tx_valid_sampled [3];
   logic tx_start_sampled [3];
@@ -209,7 +209,13 @@ module swf_tb;
     host_out_tvalid_sampled = host_out_tvalid;
   end
 
-  always @(negedge bus_clock) begin
+  // The control port is read 50 ps before each rising edge of clk_core, which is where clk_cfg
+  // and the test clock rise. A falling edge is too early, because the slave drops its ready
+  // outputs at once when rst_core_n falls and no handshake is then made at the next edge.
+  localparam real BUS_SAMPLE_LEAD = 0.05;
+
+  always @(posedge clk_core) begin
+    #(core_period - BUS_SAMPLE_LEAD);
     cfg_awready_sampled = cfg_awready;
     cfg_wready_sampled = cfg_wready;
     cfg_bresp_sampled = cfg_bresp;
@@ -231,7 +237,10 @@ module swf_tb;
   string test_name = "workload";
   int unsigned seed = 1;
   bit monitors_on = 0;
-  realtime watchdog_ns = 400_000.0;
+
+  // The longest run is resets at 7.5 ns, which ends at 413 us since accesses behind the core
+  // take five more clk_cfg cycles. The watchdog leaves about half as much again above it.
+  realtime watchdog_ns = 600_000.0;
 
   swf_frame_queue rx_queue [3];
   swf_frame host_queue [$];
