@@ -49,3 +49,4 @@ layout_1_5_i,2026-12-25,b1fe391,final,1.136,0.000,clk_core,0.084,0,0,-,-
 layout_1_5_j,2026-12-25,c3f83b9,final,1.138,0.000,clk_core,0.084,0,0,-,-
 layout_1_5_final,2026-12-25,d83f70e,final,1.369,0.000,clk_core,0.083,0,0,-,-
 eco_1_7,2026-12-25,d3ab827,ECO final,0.587,0.000,clk_core,0.065,0,0,869890,50.3
+layout_1_8,2026-12-26,64f167f,final,0.628,0.000,clk_core,0.095,0,0,-,50
