@@ -88,9 +88,12 @@ module stale_word_tb;
   logic [PORTS-1:0] tx_error;
   logic [PORTS-1:0] tx_idle;
   logic [PORTS-1:0] port_down;
-  logic [PORTS-1:0] underrun;
 
   for (genvar n = 0; n < PORTS; n++) begin : g_port
+    // The stomp pulse, named underrun up to release 1.7 and stomped from 1.8, is left to .*.
+    logic underrun;
+    logic stomped;
+
     swf_tx_port #(.PORT(n)) u_tx_port (
       .clk_core      (clk_core),
       .core_rst_n    (core_rst_n),
@@ -108,7 +111,6 @@ module stale_word_tb;
       .tx_error      (tx_error[n]),
       .tx_idle       (tx_idle[n]),
       .port_down     (port_down[n]),
-      .underrun      (underrun[n]),
       .*
     );
   end
