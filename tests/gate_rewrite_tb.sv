@@ -22,11 +22,19 @@ module gate_rewrite_tb;
     return ((bytes + 42) * (byte_time + 1) + 255) / 256 + 11;
   endfunction
 
-  // The list starts when the GATE_CONTROL write reaches the core, between the write's acceptance
-  // and its answer, or within the restart bound of a cycle_start edge. Each edge of a window is
-  // taken at the bound that favours the design.
+  // A cycle_start edge starts the list within the restart bound. After an ENABLE write the
+  // scheduler loads entry 0 at the edge after ENABLE lands in the egress's register. The landing
+  // is read from the design, because the interface note ties it to no edge of the AXI handshake.
+  // Each edge of a window is taken at the bound that favours the design.
+  localparam int ENABLE_BOUND = 1;   // core cycles from the landing to entry 0
+
   realtime list_earliest;
   realtime list_latest;
+  realtime enable_landed;
+
+  always @(dut.gate_enable[EGRESS])
+    if (dut.gate_enable[EGRESS] === 1'b1)
+      enable_landed = $realtime;
 
   // Entry of the list at a time, and the bounds of that entry's window.
   function automatic int entry_at(realtime t, output realtime opens, output realtime closes);
@@ -164,9 +172,14 @@ module gate_rewrite_tb;
         answered = write_answered;
         offset_from = answered;
         if (how == "enable") begin
+          enable_landed = 0.0;
           reg_write(REG_GATE_CONTROL + 12'(4 * EGRESS), {19'd0, 5'(ENTRIES), 7'd0, 1'b1});
-          list_earliest = write_accepted;
-          list_latest = write_answered;
+          // The offsets count from the answer, so the list must have started by then.
+          if (enable_landed < write_accepted || enable_landed > write_answered)
+            fail($sformatf("%s: ENABLE of egress %0d did not land between the write's acceptance and its answer",
+                           name, EGRESS));
+          list_earliest = enable_landed;
+          list_latest = enable_landed + ENABLE_BOUND * core_period;
           offset_from = write_answered;
         end
       end
@@ -181,6 +194,9 @@ module gate_rewrite_tb;
       write_to_answer[{what, how}] = offset_from - writes_start;
       $display("probe: %s %s, the %s write answered %0.1f ns after the first started", what, how,
                how == "enable" ? "GATE_CONTROL" : what, offset_from - writes_start);
+      if (how == "enable")
+        $display("probe: %s enable, ENABLE landed %0.1f ns after the GATE_CONTROL write was accepted and %0.1f ns before its answer",
+                 what, enable_landed - write_accepted, write_answered - enable_landed);
       return;
     end
 `ifdef LANDING
