@@ -646,6 +646,7 @@ include tests/reset_crossings.mk
 include tools/mutants.mk
 include tools/overrun.mk
 include tools/port_faults.mk
+include tools/receive_cut.mk
 include tools/host_faults.mk
 include tools/rtl_proof.mk
 include scripts/records.mk
