@@ -77,6 +77,8 @@ step core-reset-access make core-reset-access
 step core-reset-access-fails make core-reset-access-fails
 step stomp-count make stomp-count
 step stomp-count-fails make stomp-count-fails
+step receive-cut make receive-cut
+step receive-cut-fails make receive-cut-fails
 step xcheck-stopped-1.3 make xcheck-stopped-1.3
 step sync-stages-synth make check-sync-stages-synth
 step sync-stages-fails make check-sync-stages-fails

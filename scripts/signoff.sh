@@ -130,6 +130,8 @@ step host-broadcast make host-broadcast host-broadcast-fails
 step host-pace-write make host-pace-write host-pace-write-fails
 step core-reset-access make core-reset-access core-reset-access-fails
 step stomp-count make stomp-count stomp-count-fails
+step receive-cut make receive-cut receive-cut-fails
+step mutant-proofs make mutant-proofs
 step fill-timing make fill-timing
 
 for period in 6.667 7.5; do
