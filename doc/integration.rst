@@ -7,32 +7,31 @@ TopMetal2 is left free for the chip's grid. These notes give what the chip must 
 and registers are in the interface note (Saraburi-SWF interface), and the clocks, floorplan and budgets in the plan
 (Saraburi-SWF plan).
 
-These notes describe release 1.7, a metal-only ECO on the layout of 1.6 that gives ``ID`` the block's revision
-(see Changes in release 1.7). The ECO adds, removes, moves and resizes no cell, so the outline, the pins, their shapes
-and order and every base layer are those of 1.6, and only Metal1 to Metal5 and Via1 to Via4 change. It drops in for
-1.6 at the chip. The ECO's final DEF and filled GDS are signed off at the two speed grades of 1.6, 150 MHz by the
-configuration ``swf_1_7_150`` and 133.3 MHz by ``swf_1_7`` (see Speed grades). The frozen check of both holds the
-base layers, the clock trees, ports, pins, pin order, outline, TopMetal1 and TopMetal2 with their vias to the final
-layout of 1.6. The kit's density rules run in a configuration of their own (``swf_1_7_density``) on the same filled
-GDS, where TM2.c stays open alone as the chip's TopMetal2 rule (see Fill). The sign-off verdicts and the commit they
-come from are in the README, section Status.
+These notes describe release 1.8, a new layout of the RTL that mends six faults of release 1.7 (see Changes in release
+1.8). It is laid out and closed at 6.667 ns with the floorplan, pins, spare groups and constraints of 1.6. Its
+outline, its pins and their shapes and order are those of 1.7, and it drops in for 1.7 at the pins. The layers of the
+block from Activ to Metal5 are new, and TopVia1 and TopMetal1 are those of 1.7. The final DEF and filled GDS are
+signed off at the two speed grades, 150 MHz by the configuration ``swf_1_8_150`` and 133.3 MHz by ``swf_1_8`` (see
+Speed grades). The frozen check of both holds ports, pins, pin order and outline to the final layout of 1.7. The kit's
+density rules run in a configuration of their own (``swf_1_8_density``) on the same filled GDS, where TM2.c stays open
+alone as the chip's TopMetal2 rule (see Fill). The sign-off verdicts, the timing and power figures of both grades and
+the commit they come from are in the README, section Status.
 
-Figures of the block come from the final layout of 1.7 (final DEF md5 ``e9d0d2ae894feae6e0c9a5a1f619de0b``, final
-database md5 ``08a436a837833829f08d17e3c2848aeb``, filled GDS md5 ``d14f9c6a9770c23a66d0024e7e364786``), which the ECO
-stage writes in ``build/eco`` once the 1.6 layout rebuilt in ``build/flow`` has its released md5 sums (``make
-signoff`` on a clean clone of commit d3ab827 wrote these files), and from ``make handoff`` on that layout, which wrote
-the views of both grades and checked them. The views of 1.6 compared here are those that ``make handoff`` wrote on a clean
-clone of commit 6a25c67 (final DEF md5 ``797110e28ab56fda56167249345001bc``, final database md5
-``a45b4b8de1cf91a052b09bd60b489ba3``, filled GDS md5 ``a6579e20d6d79bb4fafc6aebdff5fb25``), the signed-off layout of
-1.6. Where a figure of these notes was measured on the 1.6 layout alone, the section says so. The fill's timing (see
-Fill) comes from ``make fill-timing`` on the two release runs of that ``make signoff``.
+Figures of the block come from the final layout of 1.8 (final DEF md5 ``15763d90e56320736caa3d717a94b38e``, final
+database md5 ``58bc9b908964d227ab67814fc95c9803``, filled GDS md5 ``f54a9331f750005f4473de4b7a01da4a``), which
+``make layout`` wrote in ``build/flow`` at commit 9978598, and from ``make handoff``, ``make handoff-fails`` and
+``make clock-report`` on that layout at the same commit. The views of 1.7 compared here are those that ``make release
+RELEASE=1.7 RELEASE_RUN=handoff`` wrote at the release commit d981cfc, on the layout that ``make release RELEASE=1.7``
+built there (final DEF md5 ``e9d0d2ae894feae6e0c9a5a1f619de0b``, final database md5
+``08a436a837833829f08d17e3c2848aeb``, filled GDS md5 ``d14f9c6a9770c23a66d0024e7e364786``). The run record
+"Hand-off of release 1.8" lists these runs. Where a figure was measured on an older layout, the section says so.
 
-Changes in release 1.7
+Changes in release 1.8
 ----------------------
 
-Release 1.7 changes one register value. ``ID`` (``0x000``) reads ``0x53574602``, where releases 1.0 to 1.6 read
-``0x53574601``. ``ID[31:8]`` stays ``0x535746`` and ``ID[7:0]`` gives the revision (interface note, section
-Revision):
+Release 1.8 mends six faults of the 1.7 RTL (design review, section Faults of release 1.7) and takes revision
+``0x03``, so ``ID`` (``0x000``) reads ``0x53574603``. ``ID[31:8]`` stays ``0x535746`` and ``ID[7:0]`` gives the
+revision (interface note, section Revision):
 
 .. list-table::
    :header-rows: 1
@@ -46,202 +45,211 @@ Revision):
    * - 1.7
      - ``0x53574602``
      - ``0x02``
+   * - 1.8
+     - ``0x53574603``
+     - ``0x03``
 
-The control port answers ``ID`` itself, so a driver can read it while the core is in reset. Revision ``0x02`` is
-release 1.7, which holds ``BYTE_TIME``. Revision ``0x01`` stands for releases with and without ``BYTE_TIME``, and a
-driver that needs to know writes 273 to ``0x024`` straight after a core reset. Releases 1.5 and 1.6 answer ``OKAY``,
-and 1.0 to 1.4 answer ``DECERR`` and ignore the write. No other register, port or function changes.
+The control port answers ``ID`` itself, so a driver can read it while the core is in reset. Revisions ``0x02`` and
+``0x03`` hold ``BYTE_TIME``. Revision ``0x01`` stands for releases with and without it, and a driver that needs to
+know writes 273 to ``0x024`` straight after a core reset. Releases 1.5 and 1.6 answer ``OKAY``, and 1.0 to 1.4
+answer ``DECERR`` and ignore the write.
 
-- The change is a metal-only ECO on the 1.6 layout. Three spare cells of group ``spare_09``, whose inputs were tied
-  low, now stand in front of the read data registers of ``cfg_rdata[0]`` and ``[1]``, about 300 um from them.
-  ``spare_09_and`` clears bit 0 on an ``ID`` read, ``spare_09_or`` sets bit 1, and ``spare_09_inv1`` makes the read
-  select at the group from its complement. No cell is added, removed, moved or resized, the filler cells stay, and
-  the clock trees, the scan chains and the other 381 spare cells are those of 1.6.
-- Nine nets are routed again: the three new nets ``eco_revision_0``, ``eco_revision_1`` and ``eco_revision_select``,
-  the five nets whose pins moved (``u_cfg._039_``, ``u_cfg._041_``, ``u_cfg._063_``, ``spare_09_low2`` and
-  ``spare_09_low3``), and ``g_tx_port[2].u_tx_port._0481_``, a signal net that the router moved because its Metal2
-  wire touched a new wire of ``eco_revision_select``. The nine gain 23.8 um of Metal2, 158.1 um of Metal3, 1,375.4 um
-  of Metal4 and 34.1 um of Metal5. No clock net's wire changed, and no new wire runs on a track next to a clock wire.
-- The chip replaces the masks of Metal1 to Metal5 and Via1 to Via4 and keeps every other mask of 1.6. A
-  layer-by-layer XOR of the two filled GDS files finds differences on Metal2 to Metal5, their fill and Via1 to Via4
-  alone. Metal1 holds three more drawn shapes than in 1.6, and its XOR is empty, so its geometry is that of 1.6. The
-  table below gives the layers of the GDS.
-- The pin list, the abstract and the constraints of both grades are equal to those of 1.6 byte for byte. The
-  outline, pins, pin shapes, supply straps, obstructions and antenna figures stay, and so does the chip's antenna
-  rule of 33.3 um2 (see Antennas).
-- The GDS, the netlist, the six timing models and the three SPEF files are new. The models hold the same pins,
-  arcs, kinds, related pins, index points and pin loads as those of 1.6 in each corner and grade. The chip must time
-  the control port again with the new models (see Port timing against 1.6).
-- ``make handoff``'s view check passes on the 1.7 layout at both grades, within 3.2 ps at every budgeted port (see
+What the chip and its driver see (interface note, sections Registers and Core clock period, and plan, section Resets):
+
+- An access behind the core takes five more ``clk_cfg`` cycles than in 1.7, because the control slave takes the
+  handshake and the core's answer through synchronizers. ``ID`` and ``PORT_STATUS``, which the slave answers
+  itself, keep their timing.
+- No access behind the core is taken at a ``clk_cfg`` edge at which ``rst_core_n`` is low. In 1.7 the handshake
+  could complete up to three ``clk_cfg`` edges after the fall. An access that is still outstanding when
+  ``rst_core_n`` asserts ends with ``SLVERR``, as before.
+- ``rst_cfg_n`` reaches the slave through two flops and clears all of it at the third ``clk_cfg`` edge after it
+  asserts. In 1.7 only the request lines waited for that edge. An access whose handshake the master completes before
+  that edge is carried out whole or not at all. The minimum lengths of both resets stay (see Clocks and resets).
+- A host frame that cuts through to several line ports waits only while a transmit buffer that it feeds would not
+  take its next word, so a broadcast that one line port starts late leaves whole on every port. ``host_in_tready``
+  falls for this hold as in 1.6 and 1.7.
+- A write of ``BYTE_TIME`` acts on the host pace from the next transfer, within a frame in flight too. After a
+  smaller value that frame still leaves whole, and after a larger one it may run dry and be stomped.
+- ``STOMPS`` counts a frame that leaves with ``txN_error`` once. 1.7 could count a frame that ran dry twice.
+
+What changes in the layout and the views:
+
+- The outline, the signal and supply pins, their shapes and their order are those of 1.7, and the frozen check of
+  both release configurations holds them to the final layout of 1.7. The pin list is equal to that of 1.7 byte for
+  byte, and the abstract differs only in the antenna figures of 79 pins. The tightest inputs now allow 33.44 um2 of
+  chip metal, so the chip's antenna rule for the block's inputs becomes 33.4 um2 in place of 33.3 um2 (see
+  Antennas).
+- The base layers, Metal1 to Metal5 and Via1 to Via4 are new, with their fill. TopVia1 and TopMetal1, with their
+  fill and pins, are equal to those of 1.7 (see Changes in release 1.7).
+- Synthesis gives 29,034 cells (29,116 for the 1.6 netlist that the 1.7 layout carries). The design has 51 more
+  flops (9,508 in the chains). The control slave gains 42: its captured answer (32 data and 2 code bits), two
+  synchronizers, two flops that time the answer and four ready registers where 1.7 had two. The host parser's count
+  of the words on their way (``sent_recent``, 3 flops) and the levels of the three transmit buffers (``tx_fill``, 12
+  flops) take the place of the three ``tx_crowded`` flops. Each transmit port counts its stomps through a flag, a
+  toggle and a synchronizer of its own, 12 flops in all, which replace the 12 of the underrun count and the three
+  stomp flags of the egresses.
+- The final DEF holds 37,393 placed standard cells besides fill and the spare cells (37,228 in 1.7). The 384 spare
+  cells stay in the same mix, in 24 groups placed by the same rules, outside the scan chains.
+- The scan chains were stitched again, with six lockup latches, and chain 6 now ends on a flop of ``rx_clk0`` (see
+  Scan). The arcs of ``scan_out[6]`` in the models therefore relate to ``rx_clk0`` in place of ``rx_clk1``.
+- Clock insertion at the slow corner is 0.094 ns later on ``clk_cfg``, whose tree has 42 more sinks, and within
+  0.07 ns of 1.7 on every other clock (see Clocks and resets).
+- The GDS, the netlist, the six timing models and the three SPEF files are new, and the constraints of both grades
+  name new reference registers. The chip must be timed again with the models of its grade (see Port timing against
+  1.7).
+- ``make handoff``'s view check passes on the 1.8 layout at both grades, within 2.6 ps at every budgeted port (see
   Timing model).
 
-The layers of the two filled GDS files, from the XOR of every layer and datatype flat from the top cell (XOR area in
-um2):
+The views against those of 1.7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.8 against 1.7
+   * - ``swf_pins.txt``
+     - equal (md5 ``6c9ddc3729efbbcee37544a05afc25a2``)
+   * - ``swf_top.lef``
+     - antenna figures new on 79 pins (see Antennas), and the outline, pin shapes, pin order, supply straps and
+       obstructions equal
+   * - ``150mhz/swf_func.sdc``, ``150mhz/swf_shift.sdc``, ``133mhz/swf_func.sdc``, ``133mhz/swf_shift.sdc``
+     - equal but for the reference registers of the port delays, which are new at all seven references
+   * - ``swf_top_slow.lib``, ``swf_top_typ.lib``, ``swf_top_fast.lib`` of each grade
+     - the same 285 pins and 705 arcs, with new delays, constraints, clock-tree paths and pin loads. The two arcs
+       of ``scan_out[6]`` relate to ``rx_clk0`` (see Port timing against 1.7)
+   * - ``swf_top.gds``
+     - new from Activ to Metal5, with metal and active fill on the same layers as in 1.7. TopVia1 and TopMetal1,
+       their fill and pins equal (see Changes in release 1.7)
+   * - ``swf_top.v``
+     - new, with 51 more flops, the mended control slave, host parser and stomp count, and the chains stitched again
+   * - SPEF files
+     - new, one set for both grades, and the three corners' files equal byte for byte
+
+Port timing against 1.7
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the six models keeps the 285 pins and 705 arcs of 1.7, but the two arcs of ``scan_out[6]`` relate to
+``rx_clk0`` in place of ``rx_clk1``, and all other arcs move. ``scripts/model_moves.py`` compares values only where
+two tables have the same index points, and in 1.8 most do not (2,026 to 2,063 of the 2,184 tables of each model). The
+moves cannot be listed arc by arc as for 1.7, and the table below gives instead, for each interface, the worst figure
+of the slow model at an ideal edge on each pin, with 20 fF of load on outputs, the boundary load of the constraints.
+The figures were read from the models of both hand-off runs by interpolation in their tables (run record "Hand-off of
+release 1.8"). For a setup or hold the figure is the constraint that the model puts on the chip at the block's pin,
+and a larger one is tighter. For an output it is the longest delay from the clock or reset pin. The two grades' models
+give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Figure, slow model (ns)
+     - 1.7
+     - 1.8, both grades
+   * - ``rx0_*``, ``rx1_*``, ``rx2_*`` inputs at ``rx_clkN``
+     - setup
+     - 0.519, -0.163, -0.202
+     - -0.345, -0.261, -0.432
+   * -
+     - hold
+     - 0.744, 0.536, 0.506
+     - 0.719, 0.644, 0.789
+   * - ``tx0_*``, ``tx1_*``, ``tx2_*`` from ``tx_clk``
+     - output delay
+     - 2.529, 2.757, 2.811
+     - 2.514, 2.687, 3.011
+   * - transmit pins, drop from ``rst_core_n``
+     - fall delay
+     - 2.500, 2.036, 2.313
+     - 2.141, 1.505, 1.754
+   * - transmit pins, drop from ``clk_core`` (``tx_lost``, with its clock insertion)
+     - fall delay
+     - 3.419, 2.955, 3.232
+     - 3.512, 2.875, 3.124
+   * - ``host_in_t*`` inputs
+     - setup, hold
+     - -0.615, 1.304
+     - -0.342, 1.393
+   * - ``host_in_tready``
+     - output delay
+     - 3.135
+     - 3.238
+   * - ``host_out_t*`` outputs
+     - output delay
+     - 3.501
+     - 3.490
+   * - ``host_out_tready``
+     - setup, hold
+     - -0.313, 1.286
+     - 0.036, 1.297
+   * - ``cfg_*`` inputs at ``clk_cfg``
+     - setup, hold
+     - 1.640, 1.179
+     - 0.981, 1.179
+   * - ``cfg_*`` outputs
+     - output delay
+     - 3.088
+     - 3.306
+   * - ``rst_core_n``, ``rst_cfg_n``, ``cycle_start``
+     - setup at ``clk_core``, ``clk_cfg``, ``clk_core``
+     - 0.021, -0.124, -0.417
+     - -0.244, -0.723, -0.874
+   * - ``scan_out[7]`` from ``tx_clk``
+     - output delay
+     - 3.533
+     - 2.218
+
+The figures that grow are tighter for the chip. ``host_out_tready`` needs 0.349 ns more setup, ``rx2_*`` 0.283 ns
+more hold, ``host_in_t*`` 0.273 ns more setup, ``rx1_*`` 0.108 ns more hold and ``host_in_t*`` 0.089 ns more hold.
+The control port's outputs settle 0.218 ns later (``cfg_rresp[0]``), ``tx2_*`` 0.200 ns later and
+``host_in_tready`` 0.103 ns later, and the drop arc from ``clk_core`` to ``tx0_*`` is 0.093 ns longer. The setup of
+``rx0_*`` and of the control port's inputs shrinks by 0.864 and 0.659 ns, and the drop arcs from ``rst_core_n`` are
+0.36 to 0.56 ns shorter. In the fast model the shortest output delays moved by 0.07 ns or less at every interface,
+except that the drop arcs from ``rst_core_n`` are 0.13 to 0.21 ns shorter. The arcs of ``scan_out`` move by up to
+1.3 ns in the slow model and 0.46 ns in the fast one, and matter only in the shift mode, which has no model.
+
+In the slow model ``clk_core`` presents 34.2 fF (32.7 fF in 1.7) and ``scan_mode`` 5.7 fF (3.4 fF). Every other
+pin is within 0.5 fF of 1.7.
+
+Changes in release 1.7
+----------------------
+
+Release 1.7 gave ``ID`` revision ``0x02`` and changed nothing else at a port or register. It was a metal-only ECO on
+the 1.6 layout, in which three spare cells took the change and only Metal1 to Metal5 and Via1 to Via4 were made again.
+A chip that carries 1.7 therefore holds the base layers of 1.6 over the block. Release 1.8 is placed and routed anew,
+and such a chip takes new masks of the base layers as well as of the metals and vias up to Metal5. A layer-by-layer
+XOR of the filled GDS files of 1.7 and 1.8, flat from the top cell (``scripts/gds_xor.py`` run by hand at commit
+9978598), gives (XOR area in um2):
 
 .. list-table::
    :header-rows: 1
 
    * - Mask
      - GDS layers
-     - Release 1.7 against 1.6
+     - Release 1.8 against 1.7
+   * - Activ
+     - 1/0, fill 1/22
+     - drawn 477,991.6, fill 67.2
+   * - GatPoly, Cont, pSD, NWell
+     - 5/0, 6/0, 14/0, 31/0
+     - 456,688.0, 61,514.3, 28,578.9, 28,423.8
    * - Metal1
      - 8/0, fill 8/22, pins 8/2
-     - the same geometry (8/0 holds 3 more shapes)
-   * - Via1
-     - 19/0
-     - 3 more shapes, 0.253
-   * - Metal2
-     - 10/0, fill 10/22, pins 10/2
-     - drawn 10.224, fill 38.170, pins equal
-   * - Via2
-     - 29/0
-     - 5 more shapes, 0.902
-   * - Metal3
-     - 30/0, fill 30/22, pins 30/2
-     - drawn 58.963, fill 227.914, pins equal
-   * - Via3
-     - 49/0
-     - 12 more shapes, 0.433
-   * - Metal4
-     - 50/0, fill 50/22, pins 50/2
-     - drawn 275.619, fill 74,511.622, pins equal
-   * - Via4
-     - 66/0
-     - 6 more shapes, 0.217
-   * - Metal5
-     - 67/0, fill 67/22
-     - drawn 6.998, fill 97.032
-   * - Activ, GatPoly, Cont, pSD, NWell
-     - 1/0, fill 1/22, 5/0, 6/0, 14/0, 31/0
-     - equal
+     - drawn 411,486.0, fill 380,162.5, pins 61,814.6
+   * - Metal2 to Metal5
+     - 10/0, 30/0, 50/0, 67/0, fill on datatype 22, pins on datatype 2
+     - drawn 211,757.9 to 318,963.8, fill 807,303.7 to 1,171,381.4, pins equal
+   * - Via1 to Via4
+     - 19/0, 29/0, 49/0, 66/0
+     - 9,688.8, 10,229.8, 2,303.8, 1,700.0
    * - TopVia1, TopMetal1
      - 125/0, 126/0, fill 126/22, pins 126/2
      - equal
    * - no mask
-     - text 8/25, 10/25, 30/25, 50/25, 126/25 and 63/0, resistor marks 8/29, 10/29, 30/29, DigiBnd 16/0, SRAM 25/0,
-       prBoundary 189/4
-     - equal, labels included
+     - text, resistor marks, DigiBnd 16/0, SRAM 25/0, prBoundary 189/4
+     - equal, but for the cells' labels on 8/25
 
-TopVia2 and TopMetal2 hold nothing, as in 1.6. The fill of Metal4 moves most, because the metal fill of 1.7 was
-made again around the new wires, while the Activ and TopMetal1 fill of 1.6 was copied. The densities stay those of
-the table in Fill.
-
-The views against those of 1.6:
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Release 1.7 against 1.6
-   * - ``swf_pins.txt``
-     - equal (md5 ``6c9ddc3729efbbcee37544a05afc25a2``)
-   * - ``swf_top.lef``
-     - equal (md5 ``e4443e43ccf480da97bc9c050b486cd7``)
-   * - ``150mhz/swf_func.sdc``, ``150mhz/swf_shift.sdc``, ``133mhz/swf_func.sdc``, ``133mhz/swf_shift.sdc``
-     - equal
-   * - ``swf_top_slow.lib``, ``swf_top_typ.lib``, ``swf_top_fast.lib`` of each grade
-     - the same pins, arcs, kinds, related pins, index points and pin loads, with 369 arcs moved (see Port timing
-       against 1.6)
-   * - ``swf_top.gds``
-     - new, with Metal2 to Metal5, their fill and Via1 to Via4 changed, Metal1 in the same geometry and every other
-       layer equal (see the table of layers above)
-   * - ``swf_top.v``
-     - new, with three more wires and 10 pin connections changed: five inputs of the three spare cells leave their
-       tie nets, the three outputs are joined to the new nets, and the D pins of ``cfg_rdata[0]`` and ``[1]`` take
-       them
-   * - SPEF files
-     - new, one set for both grades. The three new nets are added, six nets have new wires, and 283 other nets have
-       new capacitance from their new neighbours, among them 24 clock nets whose capacitance moves by 0.21 fF at most
-
-Port timing against 1.6
-~~~~~~~~~~~~~~~~~~~~~~~
-
-In each of the six models 369 of the 705 arcs move. The moves that reach 0.2 ps are at ``cfg_araddr[2]`` and at
-nine read data outputs. The table gives the largest move in each arc's tables, in ps, model of 1.7 less model of
-1.6. For a setup or hold a larger figure is tighter for the chip, and for an output it is a longer delay from
-``clk_cfg``. The two grades' models move alike, to 0.01 ps.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Arc
-     - Slow
-     - Typical
-     - Fast
-   * - ``cfg_araddr[2]``
-     - setup, rising input
-     - +138.9
-     - +78.6
-     - +42.4
-   * -
-     - setup, falling input
-     - +223.5
-     - +139.6
-     - +102.4
-   * -
-     - hold, rising input
-     - -471.1
-     - -278.6
-     - -175.2
-   * -
-     - hold, falling input
-     - -401.9
-     - -247.2
-     - -158.3
-   * - ``cfg_rdata[16]``
-     - output, rise and fall
-     - +1.8, +1.5
-     - +1.1, +0.9
-     - +0.6, +0.6
-   * - ``cfg_rdata[1]``
-     - output, rise and fall
-     - +1.2, +1.0
-     - +0.7, +0.6
-     - +0.4, +0.4
-   * - ``cfg_rdata[2]``
-     - output, rise and fall
-     - +0.8, +0.7
-     - +0.5, +0.4
-     - +0.3, +0.3
-   * - ``cfg_rdata[14]``
-     - output, rise and fall
-     - +0.7, +0.6
-     - +0.4, +0.4
-     - +0.2, +0.2
-   * - ``cfg_rdata[31]``
-     - output, rise and fall
-     - +0.5, +0.4
-     - +0.3, +0.3
-     - below 0.2
-   * - ``cfg_rdata[4]``
-     - output, rise and fall
-     - +0.3, +0.3
-     - +0.2, +0.2
-     - below 0.2
-   * - ``cfg_rdata[15]``, ``cfg_rdata[25]``
-     - output, rise and fall
-     - +0.3, +0.3
-     - +0.2, below 0.2
-     - below 0.2
-   * - ``cfg_rdata[28]``
-     - output, rise and fall
-     - +0.2, +0.2
-     - below 0.2
-     - below 0.2
-
-``cfg_araddr[2]`` is two gates from the complement of the ``ID`` read select and four from the old data of bit 0,
-so its longest and its shortest paths both end at the read data registers of bits 0 and 1. These paths now run out
-to ``spare_09`` and back, about 300 um each way. At an ideal edge in the slow model its setup becomes 0.050 ns rising
-and 0.184 ns falling (-0.089 and -0.039 ns in 1.6), and its hold 0.555 and 0.636 ns (1.026 and 1.036 ns). Both stay
-inside the worst of the control port's inputs, 1.640 ns of setup and 1.179 ns of hold, so the figures of Port timing
-against 1.5 stand for 1.7. The outputs move because the new wires add capacitance to the output nets of the read
-data registers, up to 0.28 fF on that of ``cfg_rdata[16]``, and 0.21 fF to the registers' clock leaf.
-
-Every other move is below 0.2 ps. The clock-tree paths and pin checks of ``clk_cfg`` move by up to 0.06 ps, and the
-other arcs of the control port by up to 0.17 ps (``cfg_rdata[0]``). ``scan_in[1]``'s setup moves by -0.17 ps, and the
-arcs of ``host_in``, ``host_out``, ``scan_in[0]`` and ``scan_out[0]`` and ``[1]`` by 0.01 ps at most. No arc of the
-line ports, ``rst_core_n``, ``cycle_start``, ``scan_mode``, ``scan_en`` or ``clk_core`` moves.
+TopVia2 and TopMetal2 hold nothing, as before. Over the block the chip's TopVia1 and TopMetal1 need not change. The
+ECO and its sign-off are in the run record "Release 1.7 ECO" and the release history, section Release 1.7.
 
 Changes in release 1.6
 ----------------------
@@ -274,7 +282,7 @@ Changes in release 1.6
 - The timing models have the same pins, arcs, kinds and related pins as those of 1.5 at both grades, with new
   delays, constraints, clock-tree paths and loads. ``clk_core`` presents 32.7 fF in the slow model (34.1 fF in 1.5)
   and ``tx1_start`` 0.8 fF (1.8 fF). Every other pin is within 0.5 fF of 1.5 in each model. The port timing that
-  moves is given in Port timing against 1.5 (see Speed grades).
+  moves is given in Port timing against 1.5 below.
 - The final DEF holds 37,228 placed standard cells besides fill and the spare cells (37,004 in 1.5). Setup repair
   may now take out buffers that no path needs, and the 272 port buffers are kept. The 384 spare cells stay in the
   same mix, in 24 groups placed by the same rules, outside the scan chains.
@@ -311,6 +319,88 @@ The views against those of 1.5:
        the chains stitched again
    * - SPEF files
      - new, one set for both grades
+
+Port timing against 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints of both grades keep the port budgets of 1.5: line 3.2 ns, host 3.4 ns and AXI4-Lite 7.5 ns in the
+functional mode, and 8.0 ns on every timed port in the shift mode, with the same boundary and derates. Only the
+reference registers of the port delays moved, because the mean clock arrival did (see Clocks and resets). The
+models of the two grades hold the same values, so the table below has one column for 1.6 and holds for both.
+
+Every pin, arc, kind and related pin of 1.5 is kept. The table gives, for each interface, the worst figure of the
+slow model at an ideal edge on each pin, with 20 fF of load on outputs, the boundary load of the constraints. For a
+setup or hold the figure is the constraint that the model puts on the chip at the block's pin, and a larger one is
+tighter. For an output it is the longest delay from the clock or reset pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Figure, slow model (ns)
+     - 1.5
+     - 1.6, both grades
+   * - ``rx0_*``, ``rx1_*``, ``rx2_*`` inputs at ``rx_clkN``
+     - setup
+     - 0.224, -0.047, 0.141
+     - 0.519, -0.163, -0.202
+   * -
+     - hold
+     - 0.579, 0.573, 0.309
+     - 0.744, 0.536, 0.506
+   * - ``tx0_*``, ``tx1_*``, ``tx2_*`` from ``tx_clk``
+     - output delay
+     - 2.375, 2.914, 3.082
+     - 2.529, 2.757, 2.811
+   * - transmit pins, drop from ``rst_core_n``
+     - fall delay
+     - 1.534, 1.346, 1.462
+     - 2.500, 2.036, 2.313
+   * - transmit pins, drop from ``clk_core`` (``tx_lost``, with its clock insertion)
+     - fall delay
+     - 2.956, 2.768, 2.885
+     - 3.419, 2.955, 3.232
+   * - ``host_in_t*`` inputs
+     - setup, hold
+     - -0.433, 1.311
+     - -0.615, 1.304
+   * - ``host_in_tready``
+     - output delay
+     - 3.217
+     - 3.135
+   * - ``host_out_t*`` outputs
+     - output delay
+     - 3.645
+     - 3.501
+   * - ``host_out_tready``
+     - setup, hold
+     - 0.103, 0.774
+     - -0.313, 1.286
+   * - ``cfg_*`` inputs at ``clk_cfg``
+     - setup, hold
+     - 1.527, 1.146
+     - 1.640, 1.179
+   * - ``cfg_*`` outputs
+     - output delay
+     - 3.171
+     - 3.088
+   * - ``rst_core_n``, ``rst_cfg_n``, ``cycle_start``
+     - setup at ``clk_core``, ``clk_cfg``, ``clk_core``
+     - -0.374, -0.652, -0.465
+     - 0.021, -0.124, -0.417
+   * - ``scan_out[7]`` from ``tx_clk``
+     - output delay
+     - 2.211
+     - 3.533
+
+The largest moves are at ``host_out_tready``, whose hold at the pin grows by 0.51 ns (0.17 ns in the fast model),
+at the drop arcs from ``rst_core_n``, which are 0.69 to 0.97 ns longer but still meet the 3.4 ns of the drop in the
+timing runs of both grades, and at ``rx2_*``, whose hold grows by 0.20 ns. The chip must time these pins again with
+the new models. In the fast model the shortest output delays
+moved by 0.08 ns or less at every interface, except that the drop arcs from ``rst_core_n`` are 0.18 to 0.29 ns and
+``scan_out[7]`` 0.42 ns longer, which only adds hold margin. ``scan_out[7]`` matters only in the shift mode, which
+has no model, and the setup figures of the asynchronous inputs stand for bounds that the chip keeps on its wire
+(see Timing model).
 
 Changes in release 1.5
 ----------------------
@@ -448,11 +538,11 @@ The views against those of 1.3:
 Speed grades
 ------------
 
-Release 1.7 has the two speed grades of 1.6, built as one layout. The layout of 1.6 was placed, repaired and closed at
-the 150 MHz grade, and the ECO's final DEF and filled GDS are signed off at both grades, each by a sign-off
-configuration of its own (``swf_1_7_150`` and ``swf_1_7``, in 1.6 ``swf_150`` and ``swf_1_6``). The chip picks its
-grade by the clocks that it supplies and by the constraints and timing models that it reads. The GDS, the abstract,
-the netlist and the parasitics are the same for both.
+Release 1.8 has the two speed grades of 1.6 and 1.7, built as one layout. The layout was placed, repaired and closed
+at the 150 MHz grade, and its final DEF and filled GDS are signed off at both grades, each by a sign-off configuration
+of its own (``swf_1_8_150`` and ``swf_1_8``). The chip picks its grade by the clocks that it supplies and by the
+constraints and timing models that it reads. The GDS, the abstract, the netlist and the parasitics are the same for
+both.
 
 .. list-table::
    :header-rows: 1
@@ -520,96 +610,13 @@ needs two entries. The resets' minimum lengths are counted in cycles of their ow
      - 60 ns
      - 53.3 ns
 
-Port timing against 1.5
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The constraints of both grades keep the port budgets of 1.5: line 3.2 ns, host 3.4 ns and AXI4-Lite 7.5 ns in the
-functional mode, and 8.0 ns on every timed port in the shift mode, with the same boundary and derates. Only the
-reference registers of the port delays moved, because the mean clock arrival did (see Clocks and resets). The
-models of the two grades hold the same values, so the table below has one column for 1.6 and holds for both.
-
-Every pin, arc, kind and related pin of 1.5 is kept. The table gives, for each interface, the worst figure of the
-slow model at an ideal edge on each pin, with 20 fF of load on outputs, the boundary load of the constraints. For a
-setup or hold the figure is the constraint that the model puts on the chip at the block's pin, and a larger one is
-tighter. For an output it is the longest delay from the clock or reset pin.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Figure, slow model (ns)
-     - 1.5
-     - 1.6, both grades
-   * - ``rx0_*``, ``rx1_*``, ``rx2_*`` inputs at ``rx_clkN``
-     - setup
-     - 0.224, -0.047, 0.141
-     - 0.519, -0.163, -0.202
-   * -
-     - hold
-     - 0.579, 0.573, 0.309
-     - 0.744, 0.536, 0.506
-   * - ``tx0_*``, ``tx1_*``, ``tx2_*`` from ``tx_clk``
-     - output delay
-     - 2.375, 2.914, 3.082
-     - 2.529, 2.757, 2.811
-   * - transmit pins, drop from ``rst_core_n``
-     - fall delay
-     - 1.534, 1.346, 1.462
-     - 2.500, 2.036, 2.313
-   * - transmit pins, drop from ``clk_core`` (``tx_lost``, with its clock insertion)
-     - fall delay
-     - 2.956, 2.768, 2.885
-     - 3.419, 2.955, 3.232
-   * - ``host_in_t*`` inputs
-     - setup, hold
-     - -0.433, 1.311
-     - -0.615, 1.304
-   * - ``host_in_tready``
-     - output delay
-     - 3.217
-     - 3.135
-   * - ``host_out_t*`` outputs
-     - output delay
-     - 3.645
-     - 3.501
-   * - ``host_out_tready``
-     - setup, hold
-     - 0.103, 0.774
-     - -0.313, 1.286
-   * - ``cfg_*`` inputs at ``clk_cfg``
-     - setup, hold
-     - 1.527, 1.146
-     - 1.640, 1.179
-   * - ``cfg_*`` outputs
-     - output delay
-     - 3.171
-     - 3.088
-   * - ``rst_core_n``, ``rst_cfg_n``, ``cycle_start``
-     - setup at ``clk_core``, ``clk_cfg``, ``clk_core``
-     - -0.374, -0.652, -0.465
-     - 0.021, -0.124, -0.417
-   * - ``scan_out[7]`` from ``tx_clk``
-     - output delay
-     - 2.211
-     - 3.533
-
-The largest moves are at ``host_out_tready``, whose hold at the pin grows by 0.51 ns (0.17 ns in the fast model),
-at the drop arcs from ``rst_core_n``, which are 0.69 to 0.97 ns longer but still meet the 3.4 ns of the drop in the
-timing runs of both grades, and at ``rx2_*``, whose hold grows by 0.20 ns. The chip must time these pins again with
-the new models. In the fast model the shortest output delays
-moved by 0.08 ns or less at every interface, except that the drop arcs from ``rst_core_n`` are 0.18 to 0.29 ns and
-``scan_out[7]`` 0.42 ns longer, which only adds hold margin. ``scan_out[7]`` matters only in the shift mode, which
-has no model, and the setup figures of the asynchronous inputs stand for bounds that the chip keeps on its wire
-(see Timing model).
-
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final layout of ``$(BUILD)`` (``build/flow`` unless ``BUILD`` is given)
 and puts them in ``$(BUILD)/handoff``, with a folder for each grade (``150mhz`` and ``133mhz``). It reads the final
-database as it stands and never rebuilds the layout, so ``make layout`` comes first. The views of release 1.7 come
-from the ECO's layout in ``build/eco`` (``make handoff BUILD=build/eco``), which the ECO stage and its fill write
-first. Nothing under ``build/`` is committed.
+database as it stands and never rebuilds the layout, so ``make layout`` comes first. The views of release 1.8 come
+from ``build/flow``. Nothing under ``build/`` is committed.
 
 .. list-table::
    :header-rows: 1
@@ -643,7 +650,7 @@ constraints of its grade. With several corners loaded, the fast model would take
 and hide hold misses at the top. The sessions of the 150 MHz grade extract the parasitics, and those of the
 133.3 MHz grade read the same files.
 
-The same command runs three checks on the files of both grades and stops if one fails:
+The same command runs four checks on the files of both grades and stops if one fails:
 
 - Each SDC file is read alone, with the netlist, into a fresh timer session. It must name no file of the sign-off
   installation, source nothing, and raise no warning. It must also hold its grade's core period, as the period of
@@ -652,12 +659,14 @@ The same command runs three checks on the files of both grades and stops if one 
 - Each of the six models is placed alone in a small top, under its grade's port constraints, and its boundary
   timing is compared with the block's netlist and parasitics at the model's corner, one session a grade and corner
   (see Timing model).
+- The antenna figures of the abstract are summed again from the final DEF and compared pin by pin (see Antennas).
 
 ``make handoff-fails`` feeds each check a bad input and passes only if every check fails on its fault. The bad inputs
 are the project's own SDC, which sources the sign-off procedures, an SDC that names a missing port, the 133.3 MHz
 functional file checked as the 150 MHz one and the 150 MHz shift file checked as the 133.3 MHz one, the antenna areas
-without the cells' LEF, and at each grade an abstract without ``tx0_valid`` and the fast model given as the slow
-one.
+without the cells' LEF, and at each grade an abstract without ``tx0_valid``, the fast model given as the slow one and
+the slow model without its pins' transition limits. On the 1.8 layout every check failed on its bad case at both
+grades.
 
 Constraints
 -----------
@@ -698,8 +707,8 @@ shift mode and the path from ``tx_lost`` to the pins is timed with the shift bud
 
 The budgets are those of 1.1 to 1.5, at both grades. Because they count from the block's mean clock arrival, which
 moved with the new clock trees (see Clocks and resets), the chip sees the same budgets against a different arrival,
-and the new models carry the difference. Each interface's reference register is new in 1.6, and the two grades name
-the same ones.
+and the new models carry the difference. The reference registers follow the layout. Those of 1.8 differ from 1.7's at
+all seven references, and the two grades name the same ones.
 
 Pins
 ----
@@ -761,6 +770,7 @@ block.
 The chip's grid must cross the straps on TopMetal2 and join them through TopVia2. The block uses Metal1 to
 TopMetal1 itself, and the abstract blocks these layers over the whole die, so no chip wire may enter the block on
 them except at its pins. The specification allows 3% static drop on each rail for the chip and the block together.
+The block's own drop at each grade is sign-off's figure, given in the README, section Status.
 
 Antennas
 --------
@@ -775,24 +785,21 @@ Almost every input meets a single buffer near its pin, and no input net reaches 
 ``scan_en`` did, and it now meets the first buffer of its tree like the others. The kit allows a cumulative metal
 area of 200 times the gate area on a net that reaches less than 0.16 um2 of diffusion (rules Ant.b and Ant.g), and
 20 times the gate area of vias (Ant.d). The smallest gate area on an input is 0.1807 um2, which allows 36.1 um2.
-The block's own wire on the input nets is at most 6.3 um2 (``clk_cfg``), except on ``clk_core``, whose pin reaches
-its first gates (2.29 um2) through 15.1 um2 of metal and keeps 442 um2 in hand. The tightest input is
-``cfg_wdata[28]``, where 33.30 um2 are left, followed by ``cfg_wdata[23]`` and ``cfg_wdata[31]`` with 33.35 um2. In
-1.5 they were ``cfg_wdata[10]``, ``cfg_wdata[14]``, ``cfg_wdata[18]`` and ``cfg_wdata[22]``, with 33.44 um2. These
-figures were summed from the final DEF of the 1.6 layout by the hand-off's antenna script, and the abstract in the
-hand-off folder carries them. ``make handoff`` sums them again from the DEF and compares them with the abstract pin
-by pin, and on this layout it found all 285 pins equal. The abstract of 1.7 is that of 1.6 byte for byte, and on the
-final DEF of 1.7 the same comparison found all 285 pins equal again.
+The block's own wire on the input nets is at most 5.8 um2 (``clk_cfg``), except on ``clk_core``, whose pin reaches
+its first gates (2.40 um2) through 15.2 um2 of metal and keeps 465 um2 in hand. The tightest inputs are
+``cfg_wdata[2]``, ``cfg_wdata[27]`` and ``cfg_wdata[31]``, where 33.44 um2 are left, followed by ``cfg_wdata[0]``,
+``cfg_wdata[24]`` and ``rx1_data[1]`` with 33.60 um2. In 1.6 and 1.7 the tightest was ``cfg_wdata[28]``, with
+33.30 um2. These figures were summed from the final DEF of the 1.8 layout by the hand-off's antenna script, and the
+abstract in the hand-off folder carries them. ``make handoff`` sums them again from the DEF and compares them with
+the abstract pin by pin, and on this layout it found all 285 pins equal.
 
-The rule for the chip is therefore that an input net of the block may carry at most 33.3 um2 of metal, summed over
-all layers, before a diffusion of 0.16 um2 or more joins it. That is about 165 um of minimum-width wire on Metal2 to
-Metal5. The rule of 1.5 was 33.4 um2. A chip net into ``cfg_wdata[28]`` with more than 33.30 um2, or into
-``cfg_wdata[23]`` or ``cfg_wdata[31]`` with more than 33.35 um2, may have met the rule of 1.5 and must be checked
-again. Any other net that met that rule meets this one. A longer net needs a diode (``sg13g2_antennanp``, 2.0 um2 of
-diffusion) next to the block's pin, or its driver joined on a layer no higher than the block's pin. The kit's
-antenna deck counts a driver anywhere on the net, even one that only a higher metal joins, so it passes some nets
-that break this rule, and the chip's own check must not rest on it alone. Every output pin has its driver's
-diffusion (at least 0.71 um2), so nets driven by the block need nothing beyond the chip's usual rules.
+The rule for the chip is therefore that an input net of the block may carry at most 33.4 um2 of metal, summed over all
+layers, before a diffusion of 0.16 um2 or more joins it. That is about 165 um of minimum-width wire on Metal2 to
+Metal5. The rule of 1.6 and 1.7 was 33.3 um2, so every chip net that met it meets this one. A longer net needs a diode
+(``sg13g2_antennanp``, 2.0 um2 of diffusion) next to the block's pin, or its driver joined on a layer no higher than
+the block's pin. The kit's antenna deck counts a driver anywhere on the net, even one that only a higher metal joins,
+so it passes some nets that break this rule, and the chip's own check must not rest on it alone. Every output pin has
+its driver's diffusion (at least 0.71 um2), so nets driven by the block need nothing beyond the chip's usual rules.
 
 Clocks and resets
 -----------------
@@ -806,39 +813,76 @@ Clocks and resets
      - Mean insertion, fast (ns)
    * - ``clk_core``
      - 7.5 ns (6.667 ns at 150 MHz)
-     - 1.318 (1.340)
-     - 0.575 (0.584)
+     - 1.309 (1.318)
+     - 0.572 (0.575)
    * - ``clk_cfg``
      - 15.0 ns (13.334 ns at 150 MHz)
-     - 1.399 (1.678)
-     - 0.605 (0.726)
+     - 1.493 (1.399)
+     - 0.646 (0.605)
    * - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
      - 7.999 ns
-     - 0.904, 0.810, 0.820 (0.879, 0.838, 0.843)
-     - 0.394, 0.353, 0.351 (0.379, 0.361, 0.362)
+     - 0.834, 0.835, 0.885 (0.904, 0.810, 0.820)
+     - 0.362, 0.361, 0.387 (0.394, 0.353, 0.351)
    * - ``tx_clk``
      - 7.999 ns
-     - 0.693 (0.802)
-     - 0.298 (0.345)
+     - 0.688 (0.693)
+     - 0.295 (0.298)
    * - ``clk_test`` (shift, on ``clk_core``)
      - 20.0 ns
-     - 1.383 (1.408)
-     - 0.600 (0.610)
+     - 1.361 (1.383)
+     - 0.592 (0.600)
 
-Insertion is the mean clock arrival at the block's registers from its pin (1.6 layout, with the figures of the 1.5
-hand-off in parentheses). The constraint sessions of the two grades wrote the same figures, and so did those of the
-1.7 hand-off. ``clk_cfg`` arrives 0.279 ns earlier than in 1.5 at the slow corner and ``tx_clk`` 0.109 ns earlier,
-which the chip's clock balance must take in, and ``clk_cfg`` now arrives 0.081 ns after ``clk_core``, where it came
-0.338 ns after it in 1.5. It is the arrival that the port budgets count from. The hand-off measures it in its
-constraint session, which reads the final database without parasitics, so wire delay is left out of these figures. The
-timing models hold the extracted delays in their arcs. The skew over every sink on extracted wires is not part of the
-hand-off, and the clock report (``make clock-report``) gives it.
+Insertion is the mean clock arrival at the block's registers from its pin, the arrival that the port budgets count
+from (1.8 layout, with the figures of the 1.7 hand-off in parentheses). The constraint sessions of the two grades
+wrote the same figures. ``clk_cfg`` arrives 0.094 ns later than in 1.7 at the slow corner, 0.184 ns after
+``clk_core`` where it came 0.081 ns after it, and ``rx_clk0`` arrives 0.070 ns earlier and ``rx_clk2`` 0.065 ns
+later. The chip's clock balance must take these in. The hand-off measures the arrival in its constraint session,
+which reads the final database without parasitics, so wire delay is left out of these figures. The timing models
+hold the extracted delays in their arcs.
 
-The ``clk_core`` tree clocks the ten SRAMs from a branch of its own, slightly ahead of the registers, and these pins
-count in the skew. The minimum clock-tree path of ``clk_core`` in the slow model is 1.59 ns (1.65 ns in 1.5) and the
-maximum 2.07 ns (2.09 ns), at an ideal input edge, and 0.71 ns (0.74 ns) and 0.90 ns (0.92 ns) in the fast model.
-Those of ``clk_cfg`` are 1.72 ns (1.94 ns) and 1.81 ns (1.98 ns) in the slow model, and 0.77 ns (0.86 ns) and
-0.80 ns (0.88 ns) in the fast model. The two grades' models give the same paths.
+The clock report (``make clock-report``) times every tree on the extracted final layout over every sink, the SRAM
+clock pins included, and its arrivals hold the wire delay as well. On the 1.8 layout every tree passed its bounds of
+0.6 ns of spread and 3.0 ns of insertion at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Mean arrival, slow (ns)
+     - Spread, slow (ns)
+     - Spread, fast (ns)
+   * - ``clk_core``
+     - 7,220 (7,211)
+     - 2.008 (2.014)
+     - 0.455 (0.468)
+     - 0.268 (0.216)
+   * - ``clk_cfg``
+     - 138 (96)
+     - 1.931 (1.881)
+     - 0.111 (0.081)
+     - 0.032 (0.031)
+   * - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
+     - 674, 675, 674 (674 each)
+     - 1.161, 1.141, 1.198 (1.405, 1.132, 1.035)
+     - 0.102, 0.203, 0.162 (0.200, 0.189, 0.189)
+     - 0.043, 0.088, 0.074 (0.073, 0.079, 0.084)
+   * - ``tx_clk``
+     - 143 (143)
+     - 1.212 (1.142)
+     - 0.116 (0.140)
+     - 0.026 (0.037)
+
+The figures in parentheses are those of the 1.7 layout, from the clock report that ``make release RELEASE=1.7``
+printed. The spread of ``clk_core`` is 6.8% of the core period at 150 MHz and 6.1% at 133.3 MHz, and the latest
+``clk_core`` sink arrives at 2.172 ns at the slow corner. The ``clk_core`` tree clocks the ten SRAMs from a branch of
+its own, ahead of the registers, and these pins count in the spread. The SRAMs lead the registers' mean by 0.291 ns
+at the slow corner (0.281 ns in 1.7) and 0.176 ns at the fast one (0.137 ns).
+
+The minimum clock-tree path of ``clk_core`` in the slow model is 1.58 ns (1.59 ns in 1.7) and the maximum 2.01 ns
+(2.07 ns), at an ideal rising input edge, and 0.70 ns (0.71 ns) and 0.90 ns (0.90 ns) in the fast model. Those of
+``clk_cfg`` are 1.76 ns (1.72 ns) and 1.89 ns (1.81 ns) in the slow model, and 0.79 ns (0.77 ns) and 0.83 ns
+(0.80 ns) in the fast model. The two grades' models give the same paths.
 
 - ``clk_cfg`` is ``clk_core`` divided by two. Both must come from one source with their rising edges aligned at the
   block's pins, because the block times them as synchronous clocks and balances its two trees to each other.
@@ -846,14 +890,15 @@ Those of ``clk_cfg`` are 1.72 ns (1.94 ns) and 1.81 ns (1.98 ns) in the slow mod
   each other and to the core and may stop at any time. A port clock counts as lost after 16 core cycles without a
   toggle (120 ns at 133.3 MHz, 106.7 ns at 150 MHz), and the block then resets that port domain by itself.
   Forwarding resumes within 2 us of the clock's return.
-- ``rst_core_n`` and ``rst_cfg_n`` assert asynchronously at any time, with or without clocks, and are released
-  inside the block through synchronizers. ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and
-  ``rst_cfg_n`` for 4 ``clk_cfg`` cycles (60 ns each at 133.3 MHz, 53.3 ns at 150 MHz), with ``clk_core`` and
-  ``clk_cfg`` running. No port clock needs
-  an edge during a reset. The transmit pins are 0 within 3.4 ns of the fall of ``rst_core_n``, whether ``tx_clk``
-  runs or not, and a frame in flight is dropped. It ends with ``txN_valid`` low and no ``txN_end``, and the MAC
-  must discard it. After ``rst_core_n`` the address table takes 256 core cycles to clear, during which frames are
-  flooded.
+- ``rst_core_n`` and ``rst_cfg_n`` assert asynchronously at any time, with or without clocks, and are released inside
+  the block through synchronizers. ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and ``rst_cfg_n``
+  for 4 ``clk_cfg`` cycles (60 ns each at 133.3 MHz, 53.3 ns at 150 MHz), with ``clk_core`` and ``clk_cfg`` running.
+  ``rst_cfg_n`` clears the control slave at the third ``clk_cfg`` edge after it falls, within that length, and the
+  core reset holds off every access behind the core from the first ``clk_cfg`` edge at which ``rst_core_n`` is low. No
+  port clock needs an edge during a reset. The transmit pins are 0 within 3.4 ns of the fall of ``rst_core_n``,
+  whether ``tx_clk`` runs or not, and a frame in flight is dropped. It ends with ``txN_valid`` low and no ``txN_end``,
+  and the MAC must discard it. After ``rst_core_n`` the address table takes 256 core cycles to clear, during which
+  frames are flooded.
 - ``cycle_start`` is asynchronous and enters through a two-stage synchronizer on ``clk_core``. A pulse must be high
   for at least two core cycles.
 
@@ -888,21 +933,24 @@ blocked, and all 141 clock gates are held open. Every functional flop is a mux-D
    * - Chains
      - Flops per chain
      - Lockup latches
-   * - 0 to 5
-     - 1,182
+   * - 0, 2, 4
+     - 1,188
+     - none
+   * - 1, 3, 5
+     - 1,189
      - none
    * - 6
-     - 1,182
-     - 3
+     - 1,188
+     - 4
    * - 7
-     - 1,183
+     - 1,189
      - 2
 
-The chains hold 9,457 flops in all, with five lockup latches as in 1.5 (scan chain report of the 1.6 layout). In 1.5
-they held 9,449 flops. The 8 new flops are ``tx_crowded`` of each transmit buffer, the host parser's ``room_hold``,
-and ``cut_valid`` and ``cut_waiting`` of both classes in ``u_window_time`` (plan, section RTL freeze). Chain 6 ends
-on a flop of ``rx_clk1`` and chain 7 on one of ``tx_clk``, as in 1.5. A lockup latch stands where a chain crosses
-from one clock tree to another. The chains end on no synchronizer's first stage.
+The chains hold 9,508 flops in all, with six lockup latches (scan chain report of the 1.8 layout). In 1.7, as in 1.6,
+they held 9,457 flops with five latches. The changes of the flops are listed in Changes in release 1.8. Chain 6 ends
+on the clock monitor's toggle register of ``rx_clk0``, where it ended on a flop of ``rx_clk1`` in 1.7, and chain 7
+on a flop of ``tx_clk``. A lockup latch stands where a chain crosses from one clock tree to another. The chains end
+on no synchronizer's first stage.
 
 In the shift mode the transmit pins follow the scan data of the output stages and of ``tx_lost``, and nothing
 outside may sample them. In the functional mode both scan controls must be tied low. ``scan_in`` is then idle, while
@@ -919,9 +967,9 @@ driver and wire. The SRAM views at the fast corner are characterized at -55 C, t
 
 No arc of the models depends on the core period. At each corner the two grades' models hold the same pins, arcs,
 kinds and related pins and 2,192 tables, and where two tables have the same index points their values differ by
-0.02 ps at most, two units of the last digit written. One table of the slow model is written on other load points at
-the two grades. This holds for the models of 1.6 and of 1.7 alike. The chip must still take the models and the
-constraints of one grade together, because the constraints carry the periods and the bounds.
+0.01 ps at most, one unit of the last digit written. In 1.8 every table of the two grades is written on the same
+index points (in 1.7 one table of the slow model was not). The chip must still take the models and the constraints of
+one grade together, because the constraints carry the periods and the bounds.
 
 Each model was checked in a top that holds the block alone, against the block's netlist and parasitics at the same
 corner, at all 277 budgeted ports, for setup and hold and for a rising and a falling edge apart, under its own
@@ -935,51 +983,40 @@ The two grades gave the same figures on each layout:
    :header-rows: 1
 
    * - Corner
+     - Setup, 1.8 (ps)
+     - Hold, 1.8 (ps)
      - Setup, 1.7 (ps)
      - Hold, 1.7 (ps)
-     - Setup, 1.6 (ps)
-     - Hold, 1.6 (ps)
    * - slow
+     - -2.4 (``scan_out[6]``)
+     - -2.6 (``cfg_bresp[0]``, ``cfg_rresp[0]``, and 14 other outputs at -2.4)
      - -3.2 (``scan_out[7]``)
      - -2.5 (``cfg_rresp[0]``, and 17 other outputs at -2.4)
-     - -3.2 (``scan_out[7]``)
-     - -2.4 (``cfg_bresp[0]``, and 15 other outputs of ``cfg`` and ``host_out``)
    * - typ
-     - -1.0 (``scan_out[2]``)
-     - -1.6 (``host_out_tdata[0]``, ``host_out_tuser``)
+     - -1.0 (``scan_out[5]``)
+     - -1.5 (``host_out_tdata[3]``, ``[4]`` and ``[6]``)
      - -1.0 (``scan_out[2]``)
      - -1.6 (``host_out_tdata[0]``, ``host_out_tuser``)
    * - fast
      - -0.8 (``scan_out[5]``)
-     - -0.9 (``cfg_awready``, and 9 other outputs)
+     - -1.0 (``cfg_wready``, and 4 outputs of ``host_out``)
      - -0.8 (``scan_out[5]``)
-     - -0.9 (``cfg_arready``, and 15 other outputs)
+     - -0.9 (``cfg_awready``, and 9 other outputs)
 
 A positive difference means the model shows more slack than the block. No difference is positive by more than
-0.1 ps, and no input's setup differs by more than 0.5 ps (``rst_core_n``, slow corner). The check passes on both
-layouts at both grades. The figures of 1.7 come from ``make handoff`` on the ECO's layout, and those of 1.6 from
-``make handoff`` and ``make handoff-fails`` at commit 761479f on a copy of the 1.6 hand-off run, both of which passed.
-The models that this run wrote equal those of 1.6 byte for byte.
+0.1 ps, and no input's setup differs by more than 0.6 ps (``rst_core_n``, slow corner). The check passes on both
+layouts at both grades. The figures of 1.8 come from ``make handoff`` at commit 9978598, and those of 1.7 from
+``make release RELEASE=1.7 RELEASE_RUN=handoff``, which ran the hand-off of its release commit.
 
-The view check of 1.6 as released timed every other input at an ideal edge for setup as well. It found the setup of
-``cfg_awaddr[10]`` and ``cfg_awaddr[11]`` on a rising edge 5.1 ps tighter in the model than in the block at the slow
-corner, at both grades, so the ``handoff`` step of the 1.6 sign-off failed::
-
-    150mhz: FAIL timing: cfg_awaddr[10] setup rise differs by -0.0051 ns, over the bound of 0.005
-    150mhz: FAIL timing: cfg_awaddr[11] setup rise differs by -0.0051 ns, over the bound of 0.005
-
-The cause is traced. Both bits pass an ``or3`` and then a ``nor4`` of the write address decoder, which join other
-address bits. The timer keeps one slew per pin and edge, the worst over the arcs into the gate, so with those bits
-at 2.5074 ns the slews along the path grow and the path arrives 5.1 ps later. The model is right to keep that case,
-because the chip's neighbouring inputs may arrive slowly. With the block timed the same way the two agree to 0.0 ps
-at these pins. The models were not changed, and the bound stays at 5 ps. Under the first method the typical and
-fast corners gave -4.6 and -3.6 ps at ``cfg_awaddr[10]``, and on the 1.5 layout the largest differences were
--1.1 ps (slow), -0.9 ps (typ) and -1.1 ps (fast) for setup, and -2.4, -1.5 and -0.9 ps for hold.
+The check of 1.6 as released timed every other input at an ideal edge for setup as well, and it then found
+``cfg_awaddr[10]`` and ``[11]`` 5.1 ps tighter in the model than in the block, 0.1 ps over the bound. The cause was
+the model writer's slow neighbours, which the model is right to keep, since the chip's neighbouring inputs may arrive
+slowly (run record "Setup at the address inputs in the view check").
 
 Every transmit pin (``txN_data``, ``txN_valid``, ``txN_start``, ``txN_end``, ``txN_error``) has two arcs that 1.3
 did not have. A combinational arc from ``rst_core_n`` carries the drop from the pin, and in the slow model its fall
-reaches at most 2.50 ns at 20 fF of load and an ideal input edge (``tx0_data[0]``), against 1.53 ns in 1.5
-(``tx0_data[5]``). A clock arc from ``clk_core`` carries the drop from ``tx_lost`` and holds that register's clock
+reaches at most 2.14 ns at 20 fF of load and an ideal input edge (``tx0_data[1]``), against 2.50 ns in 1.7
+(``tx0_data[0]``). A clock arc from ``clk_core`` carries the drop from ``tx_lost`` and holds that register's clock
 insertion. The 3.4 ns bound of the lost decision counts from the clock pin of ``tx_lost``, a register inside the
 block, and the model cannot carry it. With the model and the block's constraints that path falls under the bound of
 one core period on the crossing from ``clk_core`` to ``tx_clk``, and the view check leaves the drop bound from
@@ -998,8 +1035,8 @@ Known limits:
   period of the grade from the pin to the first stage), not the model's arc.
 - There is no model of the shift mode. Shift timing across the boundary is checked on the netlist with
   ``swf_shift.sdc``.
-- The platform's extraction rules hold one RC set, so the three SPEF files differ only in the last digit of a few
-  coupling values. The corners differ in their libraries alone.
+- The platform's extraction rules hold one RC set, so the three SPEF files of 1.8 are equal byte for byte (those of
+  1.7 differed in the last digit of a few coupling values). The corners differ in their libraries alone.
 - Output arcs are tabulated up to 0.3 pF of load and inputs up to 2.5 ns of transition.
 
 Fill
@@ -1008,7 +1045,7 @@ Fill
 The GDS carries metal and active fill in ``swf_top`` itself, on the kit's filler datatype of each layer, and none in
 the database, the DEF or the abstract. The fill script's own check finds the kit's densities met on every layer
 that it fills, and TopMetal2 holds nothing, so TM2.c fails on the block alone (run record "Metal and active fill of
-the final GDS"). The densities of the 1.6 layout are:
+the final GDS"). The densities of the 1.8 layout are:
 
 .. list-table::
    :header-rows: 1
@@ -1017,11 +1054,11 @@ the final GDS"). The densities of the 1.6 layout are:
      - Global density (%)
      - Lowest 800 um window (%)
    * - Activ
-     - 35.48
-     - 34.35
+     - 35.50
+     - 34.40
    * - Metal1 to Metal5
-     - 39.85 to 44.87
-     - 28.25 to 40.97
+     - 39.92 to 44.76
+     - 27.90 to 40.40
    * - TopMetal1
      - 46.16
      - 45.72
@@ -1029,27 +1066,23 @@ the final GDS"). The densities of the 1.6 layout are:
      - 0
      - 0
 
-These figures were measured by the fill script when ``make gds`` filled the 1.6 layout. They moved by less than
-one point against 1.5, and Metal3 is again the least dense metal (39.85%, 39.62% in 1.5). The fill of 1.7 copies the
-Activ and TopMetal1 fill of 1.6 and fills Metal1 to Metal5 again around the ECO's wires. Its figures round to those
-of the table, except that Metal4 reaches 44.75% in place of 44.78%, and the fill script's check passed on every
-layer. The density rules run in a sign-off configuration of their own (``swf_1_7_density``, in 1.6
-``swf_1_6_density``) on the same final DEF and filled GDS as the two release configurations, and TM2.c is pending
-there as the chip's rule. The release configurations (``swf_1_7_150`` and ``swf_1_7``, in 1.6 ``swf_150`` and
-``swf_1_6``) run the rest of the deck and LVS on the filled GDS, so the fill is checked for spacing and shorts in the
-release runs.
+These figures were measured by the fill script when ``make layout`` filled the 1.8 layout at commit 9978598, and
+its check passed on every layer. Metal3 is again the least dense metal (39.92%, 39.85% in 1.6). The density rules
+run in a sign-off configuration of their own (``swf_1_8_density``) on the same final DEF and filled GDS as the two
+release configurations, and TM2.c is pending there as the chip's rule. The release configurations (``swf_1_8_150``
+and ``swf_1_8``) run the rest of the deck and LVS on the filled GDS, so the fill is checked for spacing and shorts in
+the release runs.
 
 The chip must fill TopMetal2 over the block, because the block leaves that layer to the chip's grid. Over the whole
 chip TopMetal2 must reach 25% to 70% (TM2.c, TM2.d), with fill tiles 5 to 10 um wide, 3 um apart and 3 um from
 TopMetal2 wires (TM2Fil.a, TM2Fil.a1, TM2Fil.b, TM2Fil.c). The chip must not add fill inside the block on any other
 layer, since the block's own fill already meets the rules there and the abstract blocks those layers.
 
-Activ fill lies only outside every cell outline, and Activ meets its global minimum of 35% by 0.48 points. Fill
+Activ fill lies only outside every cell outline, and Activ meets its global minimum of 35% by 0.50 points. Fill
 keeps 2.0 um from clock nets and 0.6 um from other signal wires. The timing figures of these notes and the timing
-models come from an extraction without the fill. The fill's effect on timing was measured on the 1.7 layout by
-``make fill-timing``, with the fill's capacitance estimated on every routed signal net from the extraction rules and
-counted as grounded (36,872 nets gain 33.6 pF at the typical values), on the release runs of ``make signoff`` on a
-clean clone of d3ab827 (run records "Timing effect of the fill on release 1.7 at 150 MHz" and "at 133.3 MHz"):
+models come from an extraction without the fill. ``make fill-timing`` measures the fill's effect on the release runs
+of ``make signoff``, with the fill's capacitance estimated on every routed signal net from the extraction rules and
+counted as grounded (run records "Timing effect of the fill on release 1.8 at 150 MHz" and "at 133.3 MHz"):
 
 .. list-table::
    :header-rows: 1
@@ -1057,42 +1090,43 @@ clean clone of d3ab827 (run records "Timing effect of the fill on release 1.7 at
    * - Grade
      - Worst setup slack, functional, slow corner (ns)
      - Worst hold slack (ns)
-   * - 150 MHz (``swf_1_7_150``)
-     - 0.524, 0.470 with the fill
-     - 0.085 (shift, fast), 0.091 with the fill (functional, fast)
-   * - 133.3 MHz (``swf_1_7``)
-     - 0.699, 0.628 with the fill
-     - the same as at 150 MHz
+   * - 150 MHz (``swf_1_8_150``)
+     - FIGURE PENDING: without and with the fill, ``make fill-timing`` on the ``swf_1_8_150`` release run
+     - FIGURE PENDING: without and with the fill, the same run
+   * - 133.3 MHz (``swf_1_8``)
+     - FIGURE PENDING: without and with the fill, ``make fill-timing`` on the ``swf_1_8`` release run
+     - FIGURE PENDING: without and with the fill, the same run
 
-The fill takes 54 ps of setup at 150 MHz and 71 ps at 133.3 MHz from the worst path, and up to 207 ps from the shift
-mode's, which has more than 2.7 ns left, as on the 1.6 layout. On the 1.5 layout it took 57 ps at 133.3 MHz (run
-record "Timing effect of the fill on release 1.5"). The chip should allow about 0.1 ns of setup for the fill on the
-block's worst paths, which the models do not show.
+On the 1.7 layout the fill took 54 ps of setup at 150 MHz and 71 ps at 133.3 MHz from the worst path, and up to
+207 ps from the shift mode's, which had more than 2.7 ns left (``make fill-timing`` on the release runs of ``make
+signoff`` on a clean clone of d3ab827). The chip should allow about 0.1 ns of setup for the fill on the block's worst
+paths, which the models do not show.
 
 Open items
 ----------
 
 - TopMetal2 density (TM2.c) fails on the block alone, and the chip must fill that layer (see Fill). It is pending
-  as the chip's rule in the density configuration ``swf_1_7_density``. The release configurations ``swf_1_7_150``
-  and ``swf_1_7`` hold what the block owns.
-- The view check's miss of 1.6 at ``cfg_awaddr[10]`` and ``[11]`` is traced to the way the model writer
-  characterises setup arcs. The check now times the block the same way and passes on the layouts of 1.6 and 1.7
-  at both grades, with the bound kept at 5 ps (see Timing model). The writer's rule was found from its results, not
-  from its documentation.
+  as the chip's rule in the density configuration ``swf_1_8_density``. The release configurations ``swf_1_8_150``
+  and ``swf_1_8`` hold what the block owns.
+- The view check times each input's setup with the other inputs at the top of their range, as the model writer
+  does. The writer's rule was found from its results, not from its documentation (see Timing model).
 - The view check loads every output with 20 fF. At 39 fF on ``cfg_bresp[0]``, with the pin's own load, the setup
-  differs by -5.3 ps on a falling edge at the slow corner of the 150 MHz grade on the 1.6 layout. That was timed
-  outside the check and has not been traced.
+  differed by -5.3 ps on a falling edge at the slow corner of the 150 MHz grade on the 1.6 layout. That was timed
+  outside the check, has not been traced and was not timed again on 1.8.
 - The drop bound of 3.4 ns is timed in the functional mode only. In the shift mode ``rst_core_n`` is blocked, and
   the path from ``tx_lost`` to the transmit pins has the shift budget of 8.0 ns.
 - The timing models cannot carry the drop bound from ``tx_lost`` (see Timing model). The chip must bound the drop
   arcs itself or treat them as asynchronous to ``tx_clk``.
-- The RTL proof against 1.5 holds ``room_hold`` at 0 and ``cut_valid`` at 1 and cuts ``cut_valid`` and
-  ``cut_waiting``, so the transmit room hold, the refusal of cut-through checks after a write and the decode of that
-  write are not compared. They are checked by the host overrun and gate rewrite tests on the RTL, which did not run
-  on a netlist (run records "RTL proof of release 1.6 against 1.5" and "Testbench for release 1.6").
+- The mends of 1.8 are covered by the tests of the six faults on the RTL and by the reset crossing check on the
+  synthesized and final netlists (design review, section Faults of release 1.7). No proof of the 1.8 RTL against
+  that of 1.7 was made.
+- The port timing against 1.7 was read from the models by interpolation, outside any make target, because
+  ``scripts/model_moves.py`` compares only tables on equal index points (see Port timing against 1.7).
 - The fill's effect on timing is an estimate from the extraction rules' tables with the fill grounded, not an
-  extraction of the filled layout. Via landing pads and cell pins are left out of it, and it was measured on the 1.6
-  layout only.
+  extraction of the filled layout. Via landing pads and cell pins are left out of it, and on 1.8 it is pending (see
+  Fill).
+- The XOR of the filled GDS files of 1.7 and 1.8 was run by hand, since the XOR target left the build with the
+  ECO's targets (see Changes in release 1.7).
 - Sign-off's design rule check treats the SRAMs as black boxes.
 - The chip's antenna check must use the areas in the abstract, or a deck that does not count a driver joined above
   the block's pin.
