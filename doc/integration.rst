@@ -57,8 +57,7 @@ answer ``DECERR`` and ignore the write.
 What the chip and its driver see (interface note, sections Registers and Core clock period, and plan, section Resets):
 
 - An access behind the core takes five more ``clk_cfg`` cycles than in 1.7, because the control slave takes the
-  handshake and the core's answer through synchronizers. ``ID`` and ``PORT_STATUS``, which the slave answers
-  itself, keep their timing.
+  handshake and the core's answer through synchronizers.
 - No access behind the core is taken at a ``clk_cfg`` edge at which ``rst_core_n`` is low. In 1.7 the handshake
   could complete up to three ``clk_cfg`` edges after the fall. An access that is still outstanding when
   ``rst_core_n`` asserts ends with ``SLVERR``, as before.
