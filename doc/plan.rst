@@ -141,8 +141,8 @@ so no access behind the core is taken at an edge in a core reset, and the slave 
 request only once the synchronizer shows that the handshake was made. The answer's data and code
 are captured when the synchronizer shows the answer, and count only if the core reset's
 synchronizer still shows the core up two edges later: a core reset that fell before the capture
-shows by then, and the access ends with ``SLVERR``. An access behind the core takes five
-``clk_cfg`` cycles more than one that the slave samples directly.
+shows by then, and the access ends with ``SLVERR``. The two synchronizers and the wait add five
+``clk_cfg`` cycles to every access behind the core, on top of the core's own answer.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
