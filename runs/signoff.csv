@@ -239,3 +239,19 @@ swf_1_7_density,setup_slack_ns,0.699043
 swf_1_7_density,synth_cells,28830
 swf_1_7_density,timed_endpoints,45261
 swf_1_7_density,wire_length_um,3.69775e+06
+swf_1_8_150,bench_cut_through_ns,131
+swf_1_8_150,bench_decision_cycles,19
+swf_1_8_150,bench_recovery_ns,596
+swf_1_8_150,cell_area_um2,873655
+swf_1_8_150,core_area_um2,3.58094e+06
+swf_1_8_150,die_area_um2,3.64225e+06
+swf_1_8_150,excepted_endpoints,2520
+swf_1_8_150,exceptions,16
+swf_1_8_150,hold_slack_ns,0.039906
+swf_1_8_150,max_delays_ns,13.267
+swf_1_8_150,period_ns,6.667
+swf_1_8_150,power_mw,39.155
+swf_1_8_150,setup_slack_ns,0.532136
+swf_1_8_150,synth_cells,29034
+swf_1_8_150,timed_endpoints,45434
+swf_1_8_150,wire_length_um,3.75625e+06
