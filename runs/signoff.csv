@@ -239,6 +239,22 @@ swf_1_7_density,setup_slack_ns,0.699043
 swf_1_7_density,synth_cells,28830
 swf_1_7_density,timed_endpoints,45261
 swf_1_7_density,wire_length_um,3.69775e+06
+swf_1_8,bench_cut_through_ns,136
+swf_1_8,bench_decision_cycles,18
+swf_1_8,bench_recovery_ns,614
+swf_1_8,cell_area_um2,873655
+swf_1_8,core_area_um2,3.58094e+06
+swf_1_8,die_area_um2,3.64225e+06
+swf_1_8,excepted_endpoints,2520
+swf_1_8,exceptions,16
+swf_1_8,hold_slack_ns,0.039906
+swf_1_8,max_delays_ns,14.1
+swf_1_8,period_ns,7.5
+swf_1_8,power_mw,35.3114
+swf_1_8,setup_slack_ns,0.930464
+swf_1_8,synth_cells,29034
+swf_1_8,timed_endpoints,45434
+swf_1_8,wire_length_um,3.75625e+06
 swf_1_8_150,bench_cut_through_ns,131
 swf_1_8_150,bench_decision_cycles,19
 swf_1_8_150,bench_recovery_ns,596
