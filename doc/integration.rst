@@ -1090,15 +1090,15 @@ counted as grounded (run records "Timing effect of the fill on release 1.8 at 15
      - Worst setup slack, functional, slow corner (ns)
      - Worst hold slack (ns)
    * - 150 MHz (``swf_1_8_150``)
-     - FIGURE PENDING: without and with the fill, ``make fill-timing`` on the ``swf_1_8_150`` release run
-     - FIGURE PENDING: without and with the fill, the same run
+     - 0.532 without, 0.447 with the fill (-85 ps)
+     - 0.040 without, 0.056 with (shift mode); functional 0.075, 0.078
    * - 133.3 MHz (``swf_1_8``)
-     - FIGURE PENDING: without and with the fill, ``make fill-timing`` on the ``swf_1_8`` release run
-     - FIGURE PENDING: without and with the fill, the same run
+     - 0.930 without, 0.848 with (the drop bound; -83 ps)
+     - 0.040 without, 0.056 with (shift mode); functional 0.075, 0.078
 
-On the 1.7 layout the fill took 54 ps of setup at 150 MHz and 71 ps at 133.3 MHz from the worst path, and up to
-207 ps from the shift mode's, which had more than 2.7 ns left (``make fill-timing`` on the release runs of ``make
-signoff`` on a clean clone of d3ab827). The chip should allow about 0.1 ns of setup for the fill on the block's worst
+The fill takes 85 ps of setup at 150 MHz and 83 ps at 133.3 MHz from the worst path, and up to 136 ps from the shift
+mode's, which has more than 3.4 ns left (``make fill-timing`` on the two release runs of ``make signoff`` on a clean
+clone of d94efab). The chip should allow about 0.1 ns of setup for the fill on the block's worst
 paths, which the models do not show.
 
 Open items
