@@ -271,3 +271,19 @@ swf_1_8_150,setup_slack_ns,0.532136
 swf_1_8_150,synth_cells,29034
 swf_1_8_150,timed_endpoints,45434
 swf_1_8_150,wire_length_um,3.75625e+06
+swf_1_8_density,bench_cut_through_ns,136
+swf_1_8_density,bench_decision_cycles,18
+swf_1_8_density,bench_recovery_ns,614
+swf_1_8_density,cell_area_um2,873655
+swf_1_8_density,core_area_um2,3.58094e+06
+swf_1_8_density,die_area_um2,3.64225e+06
+swf_1_8_density,excepted_endpoints,2520
+swf_1_8_density,exceptions,16
+swf_1_8_density,hold_slack_ns,0.039906
+swf_1_8_density,max_delays_ns,14.1
+swf_1_8_density,period_ns,7.5
+swf_1_8_density,power_mw,35.3114
+swf_1_8_density,setup_slack_ns,0.930464
+swf_1_8_density,synth_cells,29034
+swf_1_8_density,timed_endpoints,45434
+swf_1_8_density,wire_length_um,3.75625e+06

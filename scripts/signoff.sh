@@ -14,10 +14,11 @@ jobs=${SIGNOFF_JOBS:-4}
 layout=build/flow
 
 # INPUTS OF EACH STEP
-# A step reads the 1.8 layout or netlist unless it is one that builds release 1.7, whose layout is the start of the
-# frozen check and whose RTL the failing cases run. The files that a step's commands name are taken from make's dry
-# run of its targets, and their md5 sums go into its log and into inputs.txt, which make signoff compares with the
-# layout's files at the end.
+# A step reads the 1.8 layout or netlist. The step that builds release 1.7, whose layout is the start of the frozen
+# check and whose RTL the failing cases run, works in its export folder, where the names of its make's dry run do not
+# point, and logs no files. For every other step the files that its commands name are taken from make's dry run of
+# its targets, and their md5 sums go into its log and into inputs.txt, which make signoff compares with the layout's
+# files at the end.
 reads_release_1_7="release-1.7"
 
 # The layout's files are taken as built for the dry run, so that it shows the step's own commands alone.
@@ -41,7 +42,7 @@ log_inputs() {
     fi
     case $file in
       $layout/*) ;;
-      *) [[ " $reads_release_1_7 " == *" $name "* ]] || { echo "FAIL $name reads $file, which is not the 1.8 layout's"; return 1; } ;;
+      *) echo "FAIL $name reads $file, which is not the 1.8 layout's"; return 1 ;;
     esac
   done
 }
@@ -51,7 +52,8 @@ step() {
   local name=$1
   shift
   local start=$SECONDS
-  if { "$@" && if [ "$1" = make ]; then log_inputs "$name" "${@:2}"; fi; } > "$logs/$name.log" 2>&1; then
+  if { "$@" && if [ "$1" = make ] && [[ " $reads_release_1_7 " != *" $name "* ]]; then log_inputs "$name" "${@:2}"; fi; } \
+       > "$logs/$name.log" 2>&1; then
     passed=$((passed + 1))
     printf 'PASS %-22s %5d s\n' "$name" $((SECONDS - start))
   else
