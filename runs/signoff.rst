@@ -1,6 +1,62 @@
 Whole sign-off on the routed layout
 ===================================
 
+Release 1.8, both grades, as released
+-------------------------------------
+
+``SIGNOFF_ARGS=--record make signoff`` on a clean clone of d94efab built release 1.7 at its release commit (final DEF
+md5 ``e9d0d2ae894feae6e0c9a5a1f619de0b``, filled GDS md5 ``d14f9c6a9770c23a66d0024e7e364786``, the released files),
+laid out 1.8 from the committed files (final DEF md5 ``15763d90e56320736caa3d717a94b38e``, filled GDS md5
+``f54a9331f750005f4473de4b7a01da4a``), ran both release configurations and the density configuration, and every
+project step at 6.667 and 7.5 ns::
+
+    make signoff: 27 passed, 1 failed, 1 open (failed: inputs) (open: swf_1_8_density)
+    swf_1_8_150: SIGNOFF PASS swf_1_8_150: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    swf_1_8: SIGNOFF PASS swf_1_8: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    swf_1_8_density: SIGNOFF OPEN swf_1_8_density (not signed off): 28 passed; open: drc; not applicable: lock, rebuilt, levels, faults, record
+
+The failed step is the run's own last one. It logged, for the step that builds release 1.7 in its export folder,
+the names of that make's dry run as if they were paths of this tree, found them missing and failed. The script now
+logs no files for that step (commit 3ba2aa8). The same check on the run's log without that step's lines found the 5
+files of the layout that the other steps read (final DEF, database, netlist, filled GDS and synthesized netlist) with
+their final content. Every other step passed, among them the hand-off at both grades with its failing cases, the
+proofs of the two equivalent mutants, the fill's timing, and stop-restart, stale-word and transmit drop tests on the
+RTL and the final netlist at both periods.
+
+The clone lay outside the tree that holds the specification's lock, so its runs compared none (``lock`` not
+applicable) and wrote the rows of each configuration, which are committed. In this tree, with the lock in place and
+the rows committed, the same final DEF and filled GDS (the same md5 sums) gave::
+
+    signoff run signoff/swf_1_8_150.toml --release
+    SIGNOFF PASS swf_1_8_150: 31 passed; not applicable: rebuilt, levels, faults
+    signoff run signoff/swf_1_8.toml --release
+    SIGNOFF PASS swf_1_8: 31 passed; not applicable: rebuilt, levels, faults
+
+==========================  ================  ================  ====================
+Figure                      ``swf_1_8_150``   ``swf_1_8``       Goal
+==========================  ================  ================  ====================
+Period (ns)                 6.667             7.5
+Setup slack (ns)            0.532             0.930             0.20 at 150 MHz
+Hold slack (ns)             0.040             0.040
+Power on the workload (mW)  39.2              35.3              46.0
+IR drop (%)                 0.091             0.081             3
+Clock skew (ns)             0.358             0.358             0.45
+Placed cells                37,777            37,777            38,000
+Coverage, lines (%)         96.9              97.1
+Coverage, branches (%)      95.4              95.5
+Mutants killed              28 of 30          28 of 30
+Control mutants killed      18 of 20          18 of 20
+==========================  ================  ================  ====================
+
+The setup figure of ``swf_1_8`` is the transmit drop's bound, the same path at both grades; on ``clk_core`` the slack
+is 1.365 ns at 7.5 ns. The hold figure is the shift mode's, ``scan_in[0]`` into ``u_reset_ctrl.tx_lost`` at the fast
+corner; the functional mode's worst hold is 0.075 ns. The density configuration failed TM2.c alone, its pending
+``tool:`` row. Survivors of the mutant draw: 20 (``cycle_start_seen`` without reset) and 100 (``read_hold`` of receive
+port 2), which ``make mutant-proofs`` proves equal to the design at every pin; 23 (``pace_step = byte_time``), which
+``bench-pace-rounding-fails`` kills at 7.488 ns; and 101 (line port 0's parser with ``cut`` stuck at 0), new in this
+draw, which ``make receive-cut-fails`` kills: the receive cut test beside the bench loses every frame after the cut on
+it. Worst paths and port budgets are in ``runs/paths.rst`` (150 MHz) and ``runs/paths_133mhz.rst``.
+
 Release 1.6, both grades, as released
 -------------------------------------
 
