@@ -25,7 +25,8 @@ RTL and the final netlist at both periods.
 
 The clone lay outside the tree that holds the specification's lock, so its runs compared none (``lock`` not
 applicable) and wrote the rows of each configuration, which are committed. In this tree, with the lock in place and
-the rows committed, the same final DEF and filled GDS (the same md5 sums) gave::
+the rows committed, the same final DEF and filled GDS (the same md5 sums) gave, at commits 8fcf564 and ca91adf, which
+differ from d94efab in records alone::
 
     signoff run signoff/swf_1_8_150.toml --release
     SIGNOFF PASS swf_1_8_150: 31 passed; not applicable: rebuilt, levels, faults

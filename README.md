@@ -5,163 +5,177 @@ Saraburi-SWF is the switch fabric of a motion-control Ethernet switch. It has fo
 table with learning and aging, 802.1Qbv gate lists per egress port and class, and a 4x4 crossbar
 that cuts a frame through as soon as its header is looked up, or stores it when the egress is
 busy or the gate is shut. It is one flat block, `swf` (top `swf_top`), on IHP SG13G2 at
-150 MHz and 133.3 MHz, with 29,116 synthesized cells in release 1.6 and ten 256x64 SRAM macros. The design is
+150 MHz and 133.3 MHz, with 29,034 synthesized cells in release 1.8 and ten 256x64 SRAM macros. The design is
 described in the plan (`doc/plan.rst`), its ports and registers in the interface note
 (`doc/interface.rst`), the review findings in `doc/design_review.rst`, the hand-off in the
-integration notes (`doc/integration.rst`) and releases 1.0 to 1.6 in the release history
+integration notes (`doc/integration.rst`) and releases 1.0 to 1.7 in the release history
 (`doc/release_history.rst`). The programs that run each step are named in `tools/README.rst`.
 
-![Routed layout of release 1.7](doc/layout.png)
+![Routed layout of release 1.8](doc/layout.png)
 
 ## Status
 
-Release 1.7 is the current release. It gives `ID[7:0]` the design's revision, so `ID` reads
-0x5357_4602 (interface note, section Revision), and nothing else changes at any port or register.
-It is a metal-only ECO on the 1.6 layout: `rtl/`, `tb/`, the constraints and the flow stay as 1.6
-was released, make rebuilds the 1.6 database in `build/flow` and stops unless its final DEF and
-filled GDS equal the released files, and the change is a patch in `eco/` that a script of its own
-makes on that database in `build/eco` with three spare cells (run record `runs/eco_1_7.rst`, picture
-`doc/eco_1_7.png`). No cell is added, removed, moved or resized, the clock trees are those of 1.6,
-and the filled GDS differs from 1.6's on Metal2 to Metal5 and Via1 to Via4 alone, so a chip that
-carries 1.6 takes new masks of those layers. The same final DEF and filled GDS are signed off at
-150 MHz (`signoff/swf_1_7_150.toml`) and 133.3 MHz (`signoff/swf_1_7.toml`), each with `[frozen]`
-from the 1.6 final DEF.
+Release 1.8 is the current release. It mends six faults of the 1.7 RTL (design review, section
+Faults of release 1.7): a host broadcast that one line port starts late no longer runs dry on the
+others, a write of a much smaller `BYTE_TIME` no longer stomps a host frame in flight, `STOMPS`
+counts a stomped frame once, the control slave takes `rst_cfg_n` and `rst_core_n` without reset
+crossings that could change a register or lose a response, and it takes no access behind the core
+at a `clk_cfg` edge at which `rst_core_n` is low. `ID` reads 0x5357_4603 (interface note, section
+Revision). Each fault has a test that fails on the 1.7 RTL and passes on 1.8, and the two reset
+crossings a structural check that finds them in the 1.7 netlist (run record
+`runs/faults_1_7.rst`).
 
-`make signoff` on a clean clone of commit 98f22cf, with `--record`, rebuilt the 1.6 database from the
-committed files (final DEF md5 797110e2..., filled GDS md5 a6579e20..., equal to the released files),
-ran the ECO (final DEF md5 e9d0d2ae..., filled GDS md5 d14f9c6a...), both release configurations,
-the density configuration and every project step, and ended:
+The mends reach the host parser, the transmit ports, the egress, the top and the control slave, so
+1.8 is a new layout of `rtl/`, made by `make layout` in `build/flow` at 6.667 ns with the
+floorplan, pins, constraints and flow of 1.6 (run record `runs/layout_1_8.rst`). It drops in for
+1.7 at the chip: both release configurations, `signoff/swf_1_8_150.toml` (150 MHz) and
+`signoff/swf_1_8.toml` (133.3 MHz), hold its ports, pins, pin order and outline to the 1.7 final
+DEF through `[frozen]`, and the layer XOR against 1.7's filled GDS finds TopVia1 and TopMetal1
+equal (integration notes, section Changes in release 1.8). Release 1.7 was a metal-only ECO on
+the 1.6 layout; its ECO scripts and patches (`eco/`, `flow/revision_*.tcl`, `scripts/eco_*.py`,
+`scripts/eco_gds.mk`, `scripts/gds_xor*.py`, `scripts/revision_picture.py`, `tools/eco_proof.*`)
+stay in the tree outside the build and CI, and run at its release commit d981cfc, which
+`make release RELEASE=1.7` builds (final DEF md5 e9d0d2ae..., filled GDS md5 d14f9c6a..., the
+released files).
 
-    make signoff: 23 passed, 0 failed, 1 open (open: swf_1_7_density)
-    swf_1_7_150: SIGNOFF PASS swf_1_7_150: 30 passed; not applicable: rebuilt, levels, faults, record
-    swf_1_7: SIGNOFF PASS swf_1_7: 30 passed; not applicable: rebuilt, levels, faults, record
-    swf_1_7_density: SIGNOFF OPEN swf_1_7_density (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
+`SIGNOFF_ARGS=--record make signoff` on a clean clone of commit d94efab built release 1.7 at
+d981cfc (final DEF md5 e9d0d2ae..., filled GDS md5 d14f9c6a..., the released files), laid out 1.8
+from the committed files (final DEF md5 15763d90e56320736caa3d717a94b38e, filled GDS md5
+f54a9331f750005f4473de4b7a01da4a, the same files that `make layout` wrote in this tree), and ran
+both release configurations, the density configuration and every project step. It ended:
 
-Its last step found the 5 files of the ECO that the steps read (final DEF, database, netlist, filled
-GDS and synthesized netlist) read with their final content by every step. The run's records equal
-those committed. An earlier `make signoff` on a clean clone of d3ab827 built the same files and gave
-the same verdicts of the three configurations, and there, with the lock in place,
-`signoff run signoff/swf_1_7_150.toml --release` ended:
+    make signoff: 27 passed, 1 failed, 1 open (failed: inputs) (open: swf_1_8_density)
+    swf_1_8_150: SIGNOFF PASS swf_1_8_150: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    swf_1_8: SIGNOFF PASS swf_1_8: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    swf_1_8_density: SIGNOFF OPEN swf_1_8_density (not signed off): 28 passed; open: drc; not applicable: lock, rebuilt, levels, faults, record
 
-    PASS  frozen       10 of 10 items passed, 184 s
-    PASS  lvs          10 of 10 items passed, 656 s
-    PASS  drc          3 of 3 items passed, 953 s
+The failed step was the run's own last one: it took the names that the release 1.7 build's
+make names in its export folder for paths of this tree, found them missing and failed. That step
+now logs no files (commit 3ba2aa8), and the same check on the run's log without its lines found
+the 5 layout files that every other step read with their final content (run record
+`runs/signoff.rst`).
+
+The clone lies outside the tree that holds the specification's lock, so its runs compared no lock
+and wrote the rows of `runs/signoff.csv`. With those rows committed and the lock in place,
+`signoff run signoff/swf_1_8_150.toml --release` and `signoff run signoff/swf_1_8.toml --release`
+on the same final DEF and filled GDS (the same md5 sums) in this tree, at commits 8fcf564 and
+ca91adf, which differ from d94efab in records alone, ended:
+
+    signoff run signoff/swf_1_8_150.toml --release
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 426 s
+    PASS  lvs          10 of 10 items passed, 875 s
+    PASS  drc          3 of 3 items passed, 1263 s
     PASS  goals        9 of 9 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
-    SIGNOFF PASS swf_1_7_150: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS swf_1_8_150: 31 passed; not applicable: rebuilt, levels, faults
 
-and `signoff run signoff/swf_1_7.toml --release` there ended:
-
-    PASS  frozen       10 of 10 items passed, 366 s
-    PASS  drc          3 of 3 items passed, 1004 s
-    PASS  lvs          10 of 10 items passed, 1040 s
+    signoff run signoff/swf_1_8.toml --release
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 263 s
+    PASS  lvs          10 of 10 items passed, 871 s
+    PASS  drc          3 of 3 items passed, 1263 s
     PASS  goals        8 of 8 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
-    SIGNOFF PASS swf_1_7: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS swf_1_8: 31 passed; not applicable: rebuilt, levels, faults
 
-That earlier run's own last step failed: it logged the files of the build steps before they existed
-and then could not read its own lines. The step now logs after each step.
-
-Sign-off's `frozen` figures give 0 cells added, removed, moved and resized and 9 nets rerouted at
-both grades. The density configuration (`signoff/swf_1_7_density.toml`) runs every check again with
-the kit's density rules and stays OPEN on TM2.c alone, the chip's TopMetal2 rule, which stands in
-`signoff/pending` as a `tool:` row keyed to it; the fill script's own check stands in at the block.
-Power and IR drop at 150 MHz are the `swf_1_7_150` run's figures, with the bench at 6.667 ns.
-
-The ECO's netlist is proved equal to 1.6's outside the next state of `cfg_rdata[0]` and `[1]`, and
-equal to the patched RTL (`make eco-proof`, `eco-proof-rtl`). The `ID` test fails on the 1.6 RTL and
-passes on the patched RTL and on the ECO's netlist at 6.667 and 7.5 ns. The clock report of the ECO's
-database equals that of 1.6. The hand-off's view check, which missed its bound by 0.1 ps in 1.6,
-now times each input's setup as the timing model is built, with the other inputs at their slew
-limit, and passes at both grades with the bound kept at 5 ps (`runs/views_1_7.rst`). Releases 1.6 and
-1.5 build from their release commits by `make release` with their released md5 sums.
+Setup slack on `clk_core` at the slow corner is +0.532 ns at 150 MHz and +1.365 ns at 133.3 MHz,
+hold +0.075 ns (functional) and +0.040 ns (shift, `scan_in[0]`), skew by sign-off's measure
+0.358 ns, power on the workload 39.2 mW (bench at 6.667 ns) and 35.3 mW (7.5 ns), and the
+transmit drop has 0.930 ns to spare against 3.4 ns at both grades. The density configuration
+(`signoff/swf_1_8_density.toml`) runs every check again with the kit's density rules and stays
+OPEN on TM2.c alone, the chip's TopMetal2 rule, which stands in `signoff/pending` as a `tool:` row
+keyed to it (tried again in this release); the fill script's own check stands in at the block.
 
 ## Targets and results
 
-Figures of 1.7 come from the two release configurations' runs of `make signoff` on the clean clone of
-d3ab827, whose files and figures the run on 98f22cf repeated, (worst paths and
-port budgets in `runs/paths.rst` and `runs/paths_133mhz.rst`, figures in `runs/signoff.csv`) and the
-project steps on the same layout. Figures of 1.6 come from the release history (section Release
-1.6), from `make signoff` on a clean clone of 6a25c67. Port budgets give the worst slack of each
-interface over the three corners of the functional mode.
+Figures of 1.8 come from the release configurations' runs of `make signoff` on the clean clone of
+d94efab (worst paths and port budgets in `runs/paths.rst` and `runs/paths_133mhz.rst`, figures in
+`runs/signoff.csv`) and its project steps on the same layout; the fault tests' figures from the
+runs in `runs/faults_1_7.rst`. Figures of 1.7 come from the release history (section Release
+1.7). Port budgets give the worst slack of each interface over the three corners of the
+functional mode.
 
-| Target | Specification | 1.7 at 150 MHz | 1.7 at 133.3 MHz | 1.6 at 150 / 133.3 MHz | Source |
+| Target | Specification | 1.8 at 150 MHz | 1.8 at 133.3 MHz | 1.7 at 150 / 133.3 MHz | Source |
 |---|---|---|---|---|---|
-| `ID` read after each reset and in a core reset | `0x53574602` | 42 of 42 reads at 6.667 ns, RTL and final netlist | 42 of 42 at 7.5 ns, both | `0x53574601`, every read fails the 1.7 test | `make revision`, `revision-netlist`, `revision-fails` |
-| Cells added, removed, moved, resized | 0 (metal-only) | 0, 0, 0, 0; 3 spare cells reconnected | the same | - | sign-off `frozen`, `runs/eco_1_7.rst` |
-| Base layers, clock trees, ports, pins, pin order, outline, top metals | those of 1.6 | equal | equal | - | sign-off `frozen` |
-| Nets rerouted | the ECO's list | 9: the 8 of the stage's list and one net that the router moved, no clock net | the same | - | sign-off `frozen`, `make eco-nets` |
-| Filled GDS against 1.6 | equal outside Metal1 to Metal5 and Via1 to Via4 | Metal2 to Metal5 and Via1 to Via4 differ, 21 other layers and the labels equal | the same | - | `make gds-xor` |
-| Netlist against 1.6 | equal outside `cfg_rdata[1:0]` | proved, 9,651 registers and 125 outputs | the same | - | `make eco-proof` |
-| Setup, slow corner, 5% OCV | slack >= 0; 0.20 ns at 150 MHz (goal) | +0.524 ns on `clk_core`, +2.999 ns (shift) | +1.357 ns on `clk_core`, +3.832 ns (shift) | +0.524, +2.999 / +1.357, +3.832 | sign-off `slack`, `goals` |
-| `cfg_araddr` to the read data registers | slack >= 0 | +2.105 ns (bit 1) | +3.771 ns (bit 1) | +2.311 / +3.977 (bit 20) | `make read-slack` |
-| Hold, fast corner | slack >= 0 | +0.089 ns (functional), +0.085 ns (shift) | the same | the same | sign-off `slack` |
-| Setup and hold with the fill's capacitance | slack >= 0; 0.10 ns at 150 MHz | setup +0.470 ns, hold +0.091 ns, at 6.667 ns | setup +0.628 ns (the drop), hold +0.091 ns, at 7.5 ns | +0.470, +0.091 / +0.628, +0.091 | `make fill-timing` |
-| Transmit drop to the pins, slow corner | 3.4 ns | 0.699 ns to spare from `rst_core_n` | the same | 0.699 / 0.699 | sign-off `slack`, `runs/paths.rst` |
-| Recovery, removal | slack >= 0 | recovery +3.038 slow, +5.174 fast; removal +0.558 slow, +0.194 fast | recovery +3.871 slow, +6.007 fast; removal the same | +3.039, +5.174 / +3.872, +6.007 | `runs/paths.rst` |
-| Line port budgets | slack >= 0 | inputs +2.459 setup, +0.438 hold; outputs +0.356 hold | the same | the same | `runs/paths.rst` |
-| Host stream budgets (3.4 ns) | slack >= 0 | `host_out_tready` +1.267 setup; inputs +0.107 hold; outputs +1.242 setup, +0.265 hold | +2.100; +0.107; +2.075, +0.265 | the same | `runs/paths.rst`, `runs/paths_133mhz.rst` |
-| AXI4-Lite budgets (7.5 ns) | slack >= 0 | inputs +1.698 setup, +0.158 hold; outputs +3.970 setup, +0.295 hold | +3.364, +0.158; +5.636, +0.295 | the same | `runs/paths.rst`, `runs/paths_133mhz.rst` |
-| Spread of `clk_core` over every sink, slow corner | 0.6 ns; 0.50 ns aimed | 0.468 ns, 7.0% of the period (fast corner 0.216 ns) | 0.468 ns, 6.2% of the period | 0.468 / 0.468 | `make clock-report` |
-| SRAM clock lead over the registers' mean | inside the skew window | 0.281 ns slow (4.2% of the period), 0.137 ns fast | 0.281 ns (3.7%) | 0.281 | `make clock-report` |
-| Skew, sign-off's measure (goal 0.45 ns) | 0.6 ns | 0.448 ns | 0.448 ns | 0.448 | sign-off `clock_skew_ns`, `goals` |
-| Clock insertion, slow corner | 3.0 ns | 2.092 ns mean | the same | 2.092 | sign-off `clock_latency_ns` |
-| Clock slew at the registers | 150 ps | 109 ps | the same | 109 | sign-off `clocks` |
-| Cut-through latency | 190 ns | 125 ns | 139 ns | 125 / 139 | bench `latency` |
+| Host broadcast behind a unicast (F1) | every copy whole | 60 of 60 broadcasts, 180 copies whole | 60 of 60, 180 copies whole | 4 and 3 of 60 stomped | `make host-broadcast`, `-fails` |
+| `BYTE_TIME` written smaller in flight (F6) | the frame leaves whole | 360 of 360 frames whole after writes of 1 to 3 | - | 36 of 360 stomped | `make host-pace-write`, `-fails` |
+| Access behind the core in a core reset (F4) | no handshake at an edge in the reset, one response each | 0 handshake failures in 399 trials | 0 in 450 trials | 237 and 267 handshakes in the reset | `make core-reset-access`, `-fails` |
+| `STOMPS` per stomped frame (F5) | one | 241 for 241 | 241 for 241 | 92 and 107 frames counted twice | `make stomp-count`, `-fails` |
+| Reset crossings of the control slave (F2, F3) | none | 0 findings on the synthesized and the final netlist | the same | 90 findings | `make check-reset-crossings`, `-fails` |
+| `ID` read after each reset and in a core reset | `0x53574603` | 42 of 42 reads, RTL and final netlist | 42 of 42, both | `0x53574602`, every read fails the 1.8 test | `make revision`, `revision-netlist`, `revision-fails` |
+| Ports, pins, pin order, outline | those of 1.7 | equal | equal | - | sign-off `frozen` |
+| Setup, slow corner, 5% OCV | slack >= 0; 0.20 ns at 150 MHz (goal) | +0.532 ns on `clk_core`, +3.578 ns (shift) | +1.365 ns on `clk_core`, +4.411 ns (shift); +0.930 ns on the drop bound | +0.524, +2.999 / +1.357, +3.832 | sign-off `slack`, `goals` |
+| Hold, fast corner | slack >= 0 | +0.075 ns (functional), +0.040 ns (shift) | the same | +0.089, +0.085 | sign-off `slack` |
+| Setup and hold with the fill's capacitance | slack >= 0; 0.10 ns at 150 MHz | setup +0.447 ns, hold +0.056 ns (shift), at 6.667 ns | setup +0.848 ns (the drop), hold +0.056 ns, at 7.5 ns | +0.470, +0.091 / +0.628, +0.091 | `make fill-timing` |
+| Transmit drop to the pins, slow corner | 3.4 ns | 0.930 ns to spare from `rst_core_n` | the same | 0.699 | sign-off `slack`, `runs/paths.rst` |
+| Line port budgets | slack >= 0 | inputs +3.576 setup, +0.391 hold; outputs +0.930 setup, +0.312 hold | the same | inputs +2.459, +0.438; outputs +0.356 hold | `runs/paths.rst`, `runs/paths_133mhz.rst` |
+| Host stream budgets (3.4 ns) | slack >= 0 | `host_out_tready` +0.931 setup; inputs +0.102 hold; outputs +1.237 setup, +0.198 hold | +1.764; +0.102; +2.070, +0.198 | +1.267; +0.107; +1.242, +0.265 (150 MHz) | `runs/paths.rst`, `runs/paths_133mhz.rst` |
+| AXI4-Lite budgets (7.5 ns) | slack >= 0 | inputs +2.344 setup, +0.178 hold; outputs +3.791 setup, +0.279 hold | +4.010, +0.178; +5.457, +0.279 | +1.698, +0.158; +3.970, +0.295 (150 MHz) | `runs/paths.rst`, `runs/paths_133mhz.rst` |
+| Spread of `clk_core` over every sink, slow corner | 0.6 ns; 0.50 ns aimed | 0.455 ns, 6.8% of the period (fast corner 0.268 ns) | 0.455 ns, 6.1% of the period | 0.468 | `make clock-report` |
+| SRAM clock lead over the registers' mean | inside the skew window | 0.291 ns slow (4.4% of the period) | 0.291 ns (3.9%) | 0.281 | `make clock-report` |
+| Skew, sign-off's measure (goal 0.45 ns) | 0.6 ns | 0.358 ns | 0.358 ns | 0.448 | sign-off `clock_skew_ns`, `goals` |
+| Clock insertion, slow corner | 3.0 ns | 2.083 ns mean | the same | 2.092 | sign-off `clock_latency_ns` |
+| Clock slew at the registers | 150 ps | 106 ps | the same | 109 | sign-off `clocks` |
+| Cut-through latency | 190 ns | 131 ns | 136 ns | 125 / 139 | bench `latency` |
 | Decision per line port | floor(672 ns / T): 100 cycles at 6.667 ns, 89 at 7.5 ns | 19 cycles | 18 cycles | 19 / 18 | bench `workload` |
-| Recovery after a clock stop, bench | 2 us | 595 ns | 614 ns | 595 / 614 | bench `clock_stop` |
-| Static IR drop per rail | 3% | 0.113% (1.36 mV) | 0.100% (1.20 mV) | 0.113% / 0.100% | sign-off `ir` |
-| Utilization | 52% | 50.3% | the same | 50.3% | sign-off `placement` |
-| Standard cells | about 31,000 | 28,830 synthesized from the patched RTL, 37,228 placed without fill and spares | the same | 29,116; 37,228 | sign-off `size`, `runs/cells.rst` |
-| Placed cells, goal | 38,000 | 37,612 with the 384 spare cells | the same | 37,612 | sign-off `goals` |
-| Power on the workload, goal | 46.0 mW | 38.8 mW, bench at 6.667 ns, typical corner | 35.1 mW, bench at 7.5 ns | 38.8 / 35.1 | sign-off `power`, `goals` |
-| Stop-restart, 20 seeds on the RTL and 20 on the final netlist | no loss, forwarding within 2 us | 400 stops each, no loss; worst 598 ns on both | 400 stops each, no loss; worst 629 ns on both | 598 / 629 ns worst | `make stop-restart` |
+| Recovery after a clock stop, bench | 2 us | 596 ns | 614 ns | 595 / 614 | bench `clock_stop` |
+| Static IR drop per rail | 3% | 0.091% (1.09 mV) | 0.081% (0.97 mV) | 0.113% / 0.100% | sign-off `ir` |
+| Utilization | 52% | 50.4% | the same | 50.3% | sign-off `placement` |
+| Standard cells | about 31,000 | 29,034 synthesized, 37,777 placed with the 384 spares | the same | 28,830 (patched RTL); 37,612 | sign-off `size`, `goals` |
+| Placed cells, goal | 38,000 | 37,777 with the 384 spare cells | the same | 37,612 | sign-off `goals` |
+| Power on the workload, goal | 46.0 mW | 39.2 mW, bench at 6.667 ns, typical corner | 35.3 mW, bench at 7.5 ns | 38.8 / 35.1 | sign-off `power`, `goals` |
+| Stop-restart, 20 seeds on the RTL and 20 on the final netlist | no loss, forwarding within 2 us | 400 stops each, no loss; worst 598 ns on both | 400 stops each, no loss; worst 620 ns on both | 598 / 629 ns worst | `make stop-restart` |
 | Transmit pins in a reset without `tx_clk` | at 0 within 3.4 ns | 8 of 8 seeds on the RTL and the final netlist | 8 of 8 on both | 8 of 8 | `make tx-drop` |
 | Stale word, reset skewed up to a core period | none | 0 pointer changes, 8 seeds on the RTL and 8 on the final netlist | the same | none | `make stale-word-skew` |
-| Host frame at a wrong `BYTE_TIME` (H1) | whole, or stomped and counted | whole at 273 and at 1, on the patched RTL | whole at 273 | the same | `make host-overrun`, `host-overrun-smallest` |
+| Host frame at a wrong `BYTE_TIME` (H1) | whole, or stomped and counted | whole at 273, 307 and 1 | whole at 273 | the same | `make host-overrun`, `host-overrun-smallest` |
 | DRC and LVS | clean | clean on the filled GDS; with the density rules every rule passes but TM2.c | the same | the same | sign-off `drc`, `lvs` |
-| Coverage | 90% of lines and branches | 97.7% lines, 96.1% branches | 97.1%, 95.5% | the same | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | the same | 28, 19 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 96.9% lines, 95.4% branches | 97.1%, 95.5% | 97.7%, 96.1% / 97.1%, 95.5% | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 28, 18 | 28, 19 | sign-off `mutants` |
 
 ## Open items
 
 - TM2.c, the global TopMetal2 density, fails on the block, which leaves TopMetal2 to the chip. It
   is the one open item of the density configuration; it was run again in this release and failed as
   before, and the chip must fill TopMetal2 over the block (`doc/integration.rst`, section Fill).
-- The router moved one net that the ECO did not touch, `g_tx_port[2].u_tx_port._0481_`, whose
-  Metal2 wire ran over the output pin of the taken inverter. With every net's wires fixed the router
-  found no access to that pin, so only the clock nets are fixed (`runs/eco_1_7.rst`).
-- The new metal fill differs from 1.6's well beyond the new wires (74,512 um2 of XOR on the Metal4
-  fill), because a long new wire shifts the tiling of each free area that it crosses. Metal1 keeps
-  1.6's shapes exactly, so its mask could be kept; the release replaces Metal1 to Metal5 as planned.
-- The synthesis of the patched RTL, which sign-off's `equiv` and `size` read, gives 28,830 cells
-  against 29,116 for 1.6, with small moves in every unit although only the control slave changed.
-  The layout is not made from it, and `equiv` and `rtl` prove the ECO's netlist against it and the
-  patched RTL.
-- Sign-off's `clock_skew_ns` is 0.448 ns against the goal of 0.45 ns, as in 1.6; the ECO kept it by
-  fixing every clock wire.
-- The transmit drop has 0.699 ns to spare against 3.4 ns at both grades (1.653 ns in 1.5): the path
-  from the `rst_core_n` pin crosses the core through eight slew buffers, and three hold buffers
-  stand before a transmit pin.
-- The ECO proof cuts the next state of `cfg_rdata[0]` and `[1]`; those two bits rest on the proof
-  against the patched RTL and on the revision test. The revision test is a test of its own beside
-  the locked bench, so it counts for neither sign-off's coverage nor its mutants.
-- Survivors 20 (`cycle_start_seen` without reset) and 99 (`read_hold` of receive port 2) of
+- Hold slack is +0.040 ns at the fast corner in the shift mode (`scan_in[0]` into the scan input
+  of `u_reset_ctrl.tx_lost`), against +0.085 ns in 1.7, and +0.075 ns in the functional mode. It
+  is positive at every corner, and the fill's estimate raises it to +0.056 ns.
+- A fall of `rst_core_n` inside the setup and hold window of the edge at which an access behind the
+  core is taken can leave the master and the slave at odds on whether the handshake was made, as
+  any sample of an asynchronous edge can: the slave reads its ready register back through a
+  synchronizer, and the master takes the ready pin in its own flop. The interface note lets such an
+  edge go either way, and the bench's master samples 50 ps before each rising edge, so it does not
+  judge a fall inside those 50 ps.
+- The reset crossing check covers the two resets of the control port and the core, each into the
+  other's logic. Crossings of the port resets into the core rest on the synchronizer check, the
+  stale-word and transmit drop tests and the plan's analysis (section Resets), and sign-off lists
+  `rst_core_n` as a crossing with a written reason that it does not verify.
+- The host room hold counts four words on their way from the parser to a transmit buffer, the depth
+  of that pipeline. A first version that counted three lost words in the host overrun test; a
+  change of the pipeline needs the count changed with it.
+- An access behind the core takes five `clk_cfg` cycles more than in 1.7 (two synchronizers and a
+  wait of two edges). No requirement bounds the control port's latency.
+- The tests of the six faults and the receive cut test stand beside the locked bench, so they
+  count for neither sign-off's coverage nor its mutants. The gate rewrite test's enable cases would
+  not see a list that starts a few cycles late after the write, since their stored frames have
+  thousands of cycles in hand.
+- Survivors 20 (`cycle_start_seen` without reset) and 100 (`read_hold` of receive port 2) of
   sign-off's mutant draw are proved equal to the design at every pin by the equivalence checker
   (`make mutant-proofs`), so no test can kill them. Survivor 23 (`pace_step = byte_time`) is killed
-  at 7.488 ns by `bench-pace-rounding-fails`. No mutant was drawn in the changed `ID` logic.
+  at 7.488 ns by `bench-pace-rounding-fails`, and survivor 101 (line port 0's parser with `cut`
+  stuck at 0), new in this release's draw, by `make receive-cut-fails`, a test beside the bench.
 - The drop bound is timed in the functional mode only. In the shift mode the specification's
   output budget of 8.0 ns on every pin exceeds its longest bound (review row X4). At a `tx_clk`
   edge within the drop bound the MAC can sample any mix of old values and 0 (review row X6).
 - The fill is in the GDS only, so sign-off extracts the layout without it; its effect on timing is
   an estimate (`runs/fill_timing_150mhz.rst`, `runs/fill_timing_133mhz.rst`). The timing models
-  cover the functional mode only. Output arcs of the models differ from the block by up to 5.3 ps
-  at 38 fF loads, beyond the check's 20 fF, which was measured once and not traced
-  (`runs/views_1_7.rst`).
-- Hold repair keeps every buffer that it inserts, and the synchronizer check is structural (it reads
-  flat netlists only).
-- `scripts/model_moves.py`, which lists the timing arcs that move between two hand-offs for the
-  integration notes, was run by hand with its bad copies, and has no make target.
+  cover the functional mode only.
+- Hold repair keeps every buffer that it inserts, and the synchronizer and reset crossing checks are
+  structural (they read flat netlists only).
+- `scripts/model_moves.py`, which lists the timing arcs that move between two hand-offs, has no make
+  target, and it stops on models whose tables use other index points, as 1.8's and 1.7's do; the
+  integration notes read the port timing against 1.7 from both models by hand.
 
 ## Building and testing
 
@@ -169,43 +183,43 @@ The test command, which CI runs, is:
 
     make ci
 
-It builds the patched sources, runs the sign-off command's function checks of `swf_1_7` (lock,
-design, bench, coverage, mutants) and the bench of `swf_1_7_150`, a short bench of the frozen 1.6
-design at 7.5 and 6.667 ns, the failing cases on release 1.4 at 6.667 ns and on the pace rounding,
-the host overrun and gate rewrite tests with their failing cases on release 1.5, the flow through
-detailed placement with the floorplan check, equivalence of the placed netlist with the RTL and the
-early sign-off at both grades, the scan shift simulation, the four-state check, stop-restart on the
-RTL at both periods, the stale-word and transmit drop tests at both periods, the revision test with
-its failing case on the 1.6 RTL, the GDS XOR's failing case on a small layout, the failing cases of
-each check on a bad input or an older release, and the synchronizer check. It ends with a count of
-passes and failures. It took 913 s on a clean clone of commit 50138a6 with an empty HOME (43 passed); the later
-commits change the sign-off script and documents only.
+It runs the sign-off command's function checks of `swf_1_8` (lock, design, bench, coverage,
+mutants) and the bench of `swf_1_8_150`, the bench at 7.5 and 6.667 ns, the failing cases on
+release 1.4 and on the pace rounding, the host overrun and gate rewrite tests with their failing
+cases on release 1.5, the flow through detailed placement with the floorplan check, equivalence
+of the placed netlist with the RTL and the early sign-off at both grades, the scan shift
+simulation, the four-state check, stop-restart on the RTL at both periods, the stale-word and
+transmit drop tests at both periods, the revision test, the tests of the six faults of 1.7 with
+their failing cases on the 1.7 RTL, the receive cut test with its failing case on a mutant, the
+synchronizer check, the reset crossing check with its failing case, and the failing cases of each
+check on a bad input or an older release. It ends with a count of passes and failures. It took 21 minutes on a clean clone of commit 89b9a8e with an empty HOME (54 passed, 0 failed), beside
+sign-off runs; the later commits change documents, records and the sign-off script only.
 
-The whole sign-off of the tree's release is `make signoff`. It rebuilds the 1.6 database and checks
-its sums, synthesizes the patched RTL, runs the ECO's dry run, stage and net check, the 1.7 fill,
-the GDS XOR, the pictures and the clock report, then both release configurations, `swf_1_7_150`
-and `swf_1_7`, each of which must end SIGNOFF PASS, and the density configuration, which ends OPEN
-on TM2.c and is counted as open. It then runs the scan shift simulation, the four-state check, the
-synchronizer check, the ECO proofs, the revision test, the host overrun and gate rewrite tests, the
-fill's timing at both grades, stop-restart, the stale-word and transmit drop tests at 6.667 and
-7.5 ns on the RTL and the final netlist, and the hand-off at both grades with its failing cases.
-Each step logs the md5 sum of every layout file that its commands name, and the last step fails if
-any was not the ECO's. `SIGNOFF_ARGS=--record` renews the rows of each configuration in
-`runs/signoff.csv`, each under its own name.
+The whole sign-off of the tree's release is `make signoff`. It builds release 1.7 at its release
+commit (the start of the frozen check and the failing cases' RTL), lays out 1.8 with its fill,
+picture and clock report, runs both release configurations, `swf_1_8_150` and `swf_1_8`, each of
+which must end SIGNOFF PASS, and the density configuration, which ends OPEN on TM2.c and is
+counted as open. It then runs the scan shift simulation, the four-state check, the synchronizer
+and reset crossing checks, the revision test, the host overrun and gate rewrite tests, the tests
+of the six faults and the receive cut test with their failing cases, the proofs of the two
+mutants that no test can kill, the fill's timing at both grades, stop-restart, the stale-word and
+transmit drop tests at 6.667 and 7.5 ns on the RTL and the final netlist, and the hand-off at both
+grades with its failing cases. Each step logs the md5 sum of every layout file that its commands
+name, and the last step fails if any was not the layout's own. `SIGNOFF_ARGS=--record` renews the
+rows of each configuration in `runs/signoff.csv`, each under its own name.
 
 | Command | What it does |
 |---|---|
-| `make layout` | the 1.6 layout in `build/flow`, the ECO in `build/eco`, its clock report and picture |
-| `make eco-base`, `make eco-dry-run`, `make revision-eco`, `make gds` | the 1.6 start and its sums, the ECO's dry run at both periods, the stage, and the 1.7 filled GDS |
-| `make eco-nets`, `eco-nets-fails`, `make gds-xor`, `gds-xor-fails`, `gds-xor-fails-small` | the nets that the ECO rerouted against its list, and the layer XOR of both filled GDS files, each with its failing cases |
-| `make eco-proof`, `eco-proof-rtl`, `eco-proof-fails` | the ECO's netlist against 1.6's and against the patched RTL, and the bad copies |
-| `make revision`, `revision-netlist`, `revision-fails` | the `ID` test on the patched RTL, the ECO's netlist, and the 1.6 RTL, which must fail |
-| `make read-slack`, `make eco-picture` | the slack from `cfg_araddr` to the read data registers on both layouts at both grades; `doc/eco_1_7.png` |
-| `make eco-sources`, `make eco-tb-patch` | the patched copy in `build/eco/src`; the testbench patch written again from an edited copy |
-| `make release RELEASE=1.6` (or `1.5` to `1.0`) | that release's commit exported into `build/release-COMMIT` and built there without the exported core period (`RELEASE_RUN=signoff` or `handoff` for those) |
-| `make handoff`, `make handoff-fails` | the hand-off views of the ECO's layout in `build/eco/handoff/`, one set with a folder for each grade, their checks at both grades, and the checks' failing cases |
-| `make -f tb/bench.mk bench BENCH_PERIOD_NS=6.667` | the whole testbench of the frozen 1.6 design at a core period from 6.667 to 7.5 ns; `bench-short`, `bench-1.4-fails`, `bench-pace-rounding`, `bench-pace-rounding-fails` |
+| `make layout` | the 1.8 layout in `build/flow` from `rtl/`, its filled GDS, clock report and picture |
+| `make synth`, `place`, `cts`, `route`, `gds` | the stages up to synthesis, detailed placement, clock trees, the routed and final database, and the GDS |
+| `make release RELEASE=1.7` (or `1.6` to `1.0`) | that release's commit exported into `build/release-COMMIT` and built there without the exported core period (`RELEASE_RUN=signoff` or `handoff` for those); `make rtl-1.7` exports the 1.7 RTL alone |
+| `make handoff`, `make handoff-fails` | the hand-off views in `build/flow/handoff/`, one set with a folder for each grade, their checks at both grades, and the checks' failing cases |
+| `make -f tb/bench.mk bench BENCH_PERIOD_NS=6.667` | the whole testbench at a core period from 6.667 to 7.5 ns; `bench-short`, `bench-1.4-fails`, `bench-pace-rounding`, `bench-pace-rounding-fails` |
+| `make host-broadcast`, `host-pace-write`, `core-reset-access`, `stomp-count` | the tests of faults F1, F6, F4 and F5 of 1.7 at both periods, each with a `-fails` target on the 1.7 RTL |
+| `make check-reset-crossings`, `-synth`, `-fails` | the reset crossing check of faults F2 and F3 on the synthesized and final netlists, and its failing case cut from the 1.7 netlist |
+| `make receive-cut`, `receive-cut-fails` | a receive port reset in a cut-through frame, and the same test on a mutant that no other test kills |
 | `make host-overrun`, `host-overrun-smallest`, `gate-rewrite`, `gate-rewrite-landing` | the tests of finding H1, each with a `-fails` target on release 1.5 |
+| `make revision`, `revision-netlist`, `revision-fails` | the `ID` test on the RTL, the final netlist, and the 1.7 RTL, which must fail |
 | `make tx-drop`, `tx-drop-netlist` (`TX_DROP_PERIOD_NS`) | the transmit drop test on the RTL and the final netlist |
 | `make stale-word`, `stale-word-skew`, `stale-word-skew-netlist` (`STALE_WORD_PERIOD_NS`) | the stale-word tests |
 | `make stop-restart` (`STOP_RESTART_PERIOD_NS`) | stop-restart on the RTL and the final netlist |
