@@ -79,7 +79,7 @@ First review
        such access is taken at a ``clk_cfg`` edge in the reset, and the slave reads it, the core
        reset and the core's answer only through synchronizers on ``clk_cfg``. The answer counts only
        if the core is still up two edges after its capture, and an outstanding access ends with
-       SLVERR.
+       SLVERR unless its response comes at the first or second edge after the fall.
      - ``registers``, ``resets``; ``make core-reset-access`` (fails on 1.7); rule B of ``make
        check-reset-crossings`` (fails on the 1.7 netlist)
    * - R9

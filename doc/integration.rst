@@ -60,7 +60,8 @@ What the chip and its driver see (interface note, sections Registers and Core cl
   handshake and the core's answer through synchronizers.
 - No access behind the core is taken at a ``clk_cfg`` edge at which ``rst_core_n`` is low. In 1.7 the handshake
   could complete up to three ``clk_cfg`` edges after the fall. An access that is still outstanding when
-  ``rst_core_n`` asserts ends with ``SLVERR``, as before.
+  ``rst_core_n`` asserts ends with ``SLVERR``, but a response at the first or second ``clk_cfg`` edge
+  after the fall may carry the core's answer (interface note, section Registers).
 - ``rst_cfg_n`` reaches the slave through two flops and clears all of it at the third ``clk_cfg`` edge after it
   asserts. In 1.7 only the request lines waited for that edge. An access whose handshake the master completes before
   that edge is carried out whole or not at all. The minimum lengths of both resets stay (see Clocks and resets).

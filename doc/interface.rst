@@ -499,7 +499,8 @@ While the core is in reset, the control port holds ``cfg_awready``, ``cfg_wready
 ``cfg_arready`` low for addresses behind the core: no such access is taken at a ``clk_cfg`` edge
 at which ``rst_core_n`` is low (a fall inside the setup window of that edge may go either way).
 An access behind the core that is accepted and
-still outstanding when ``rst_core_n`` asserts ends with ``SLVERR``. The first access after the
+still outstanding when ``rst_core_n`` asserts ends with ``SLVERR``, but a response at the first or
+second ``clk_cfg`` edge after the fall may carry the core's answer. The first access after the
 core leaves reset is served normally.
 
 .. list-table::
@@ -576,8 +577,8 @@ core leaves reset is served normally.
      - ``TABLE_COMMAND``
      - WO
      -
-     - write 1 reads the entry into ``TABLE_DATA``, write 2 writes ``TABLE_DATA`` into the entry,
-       other values do nothing; reads 0
+     - [7:0] 1 reads the entry into ``TABLE_DATA``, 2 writes ``TABLE_DATA`` into the entry, other
+       values do nothing; reads 0
    * - ``0x080 + 4p``
      - ``GATE_CONTROL``
      - RW

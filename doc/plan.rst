@@ -164,7 +164,9 @@ What a reset of one domain does alone
 
 - ``rst_core_n`` alone: all frames in flight are lost, open transmit frames are dropped, the
   table, counters and registers behind the core return to their reset values. The slave holds
-  off new accesses behind the core and ends an outstanding one with ``SLVERR``.
+  off new accesses behind the core and ends an outstanding one with ``SLVERR``, unless its response
+  comes at the first or second ``clk_cfg`` edge after the fall and carries the core's answer
+  (interface note, section Registers).
 - ``rst_cfg_n`` alone: the slave drops its state at the third ``clk_cfg`` edge. An access in
   progress gets no response, and the master must reset its own side too. An access whose handshake
   the master completes before that edge is carried out whole or not at all. Forwarding and the registers behind the core are not
