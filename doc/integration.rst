@@ -893,7 +893,8 @@ The minimum clock-tree path of ``clk_core`` in the slow model is 1.58 ns (1.59 n
 - ``rst_core_n`` and ``rst_cfg_n`` assert asynchronously at any time, with or without clocks, and are released inside
   the block through synchronizers. ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and ``rst_cfg_n``
   for 4 ``clk_cfg`` cycles (60 ns each at 133.3 MHz, 53.3 ns at 150 MHz), with ``clk_core`` and ``clk_cfg`` running.
-  ``rst_cfg_n`` clears the control slave at the third ``clk_cfg`` edge after it falls, within that length, and the
+  ``rst_cfg_n`` drives ``cfg_bvalid`` and ``cfg_rvalid`` low at once and clears the rest of the control slave at the
+  third ``clk_cfg`` edge after it falls, within that length, and the
   core reset holds off every access behind the core from the first ``clk_cfg`` edge at which ``rst_core_n`` is low. No
   port clock needs an edge during a reset. The transmit pins are 0 within 3.4 ns of the fall of ``rst_core_n``,
   whether ``tx_clk`` runs or not, and a frame in flight is dropped. It ends with ``txN_valid`` low and no ``txN_end``,

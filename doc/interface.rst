@@ -514,7 +514,7 @@ core leaves reset is served normally.
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x53574603``
+     - ``0x53574604``
      - [31:8] block code ``0x535746``, [7:0] revision (section Revision)
    * - ``0x004``
      - ``PORT_STATUS``
@@ -657,6 +657,9 @@ The control port answers ``ID`` itself, so a driver can read it while the core i
    * - 1.8
      - ``0x53574603``
      - ``0x03``
+   * - 1.9
+     - ``0x53574604``
+     - ``0x04``
 
 Each later release that changes what a port or register shows takes the next revision. Revision
 ``0x01`` was kept through release 1.6, so it also covers 1.6's change of when ``host_in_tready``
@@ -712,6 +715,10 @@ Resets and lost clocks
    * - ``TX_RESET``
      - while set
      - the transmit domain and the core side of the three transmit buffers
+
+``cfg_bvalid`` and ``cfg_rvalid`` are low at every ``clk_cfg`` edge at which ``rst_cfg_n`` is low (a
+fall inside the setup window of an edge may go either way), so no response rises or is held during
+a reset of the control port.
 
 A port clock counts as lost after 16 core cycles without a toggle. A port domain in reset takes no
 frame: receive bytes are ignored, and an egress in reset takes and discards every word granted to

@@ -128,11 +128,16 @@ go metastable and feeds only the second. For a port reset request the synchroniz
 ``clk_core`` edges against 1.3, to the third edge after ``core_down`` rises. The hold lasts at least that long, so the
 clear still falls inside it.
 
-The AXI4-Lite slave is cleared synchronously, every register of it at the third ``clk_cfg`` edge
-after ``rst_cfg_n`` asserts. The core samples the request lines as synchronous signals, so they
-and every register that decides when they load must change only at clock edges: a clear at an
-arbitrary time could load some lines and hold others. The reset reaches the slave through two
-flops, because the first can go metastable.
+The AXI4-Lite slave is cleared synchronously, every register of it but the two response outputs
+at the third ``clk_cfg`` edge after ``rst_cfg_n`` asserts. The core samples the request lines as
+synchronous signals, so they and every register that decides when they load must change only at
+clock edges: a clear at an arbitrary time could load some lines and hold others. The reset
+reaches the slave through two flops, because the first can go metastable.
+
+The AXI protocol wants ``BVALID`` and ``RVALID`` low during a reset, so ``cfg_bvalid`` and
+``cfg_rvalid`` are registers of their own that the control port's reset synchronizer clears as
+soon as ``rst_cfg_n`` falls. Nothing in the slave reads them. Two internal copies, cleared with
+the rest at the third edge, hold a response up for its handshake.
 
 The core reset reaches the slave at any time too, and the slave reads nothing that it clears
 except through two-flop synchronizers on ``clk_cfg``: the core reset itself, the core's answer,

@@ -35,10 +35,10 @@ module swf_cfg (
 );
 
   // ID holds the block's code above its revision: 0x01 up to release 1.6, 0x02
-  // in 1.7, 0x03 from 1.8, and one more at each later release that changes a port
-  // or register.
+  // in 1.7, 0x03 in 1.8, 0x04 from 1.9, and one more at each later release that
+  // changes a port or register.
   localparam logic [23:0] BLOCK_NAME = 24'h53_5746;
-  localparam logic [7:0]  REVISION = 8'h03;
+  localparam logic [7:0]  REVISION = 8'h04;
   localparam logic [31:0] BLOCK_ID = {BLOCK_NAME, REVISION};
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
@@ -54,9 +54,10 @@ module swf_cfg (
   } phase_t;
 
   // SLAVE RESET
-  // The core samples the request lines on its own edges, so nothing here clears
-  // at once: the reset passes two flops, since cfg_rst_n falls at any time and the
-  // first can go metastable, and clears the slave at the third edge.
+  // The core samples the request lines on its own edges, so no register that
+  // decides them clears at once: the reset passes two flops, since cfg_rst_n falls
+  // at any time and the first can go metastable, and clears the slave at the third
+  // edge. Only the two response outputs clear at once (RESPONSE OUTPUTS).
   logic reset_request;
   logic reset_seen;
 
@@ -161,9 +162,63 @@ module swf_cfg (
   );
 
   // HANDSHAKE
+  // write_answer and read_answer hold a response up for the handshake and clear
+  // only at the third edge of a slave reset, like every register here.
   logic       write_ready_local;
   logic       read_ready_local;
   logic [1:0] answer_code;
+  logic       write_answer;
+  logic       read_answer;
+  logic       write_answer_next;
+  logic       read_answer_next;
+  logic       response_taken;
+
+  assign response_taken = (write_answer && cfg_bready) || (read_answer && cfg_rready);
+
+  always_comb begin
+    write_answer_next = write_answer;
+    read_answer_next = read_answer;
+    if (reset_seen) begin
+      write_answer_next = 1'b0;
+      read_answer_next = 1'b0;
+    end else begin
+      case (phase)
+        ACCEPT_WRITE: begin
+          if (write_local) begin
+            write_answer_next = 1'b1;
+          end
+        end
+
+        ACCEPT_READ: begin
+          if (read_local) begin
+            read_answer_next = 1'b1;
+          end
+        end
+
+        CORE: begin
+          if (!core_ready || answer_seen) begin
+            write_answer_next = request_write;
+            read_answer_next = !request_write;
+          end
+        end
+
+        RESPOND: begin
+          if (response_taken) begin
+            write_answer_next = 1'b0;
+            read_answer_next = 1'b0;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge cfg_clock) begin
+    write_answer <= write_answer_next;
+    read_answer <= read_answer_next;
+  end
 
   always_ff @(posedge cfg_clock) begin
     if (reset_seen) begin
@@ -171,8 +226,6 @@ module swf_cfg (
       write_ready_local <= 1'b0;
       read_ready_local <= 1'b0;
       ready_core_write <= 1'b0;
-      cfg_bvalid <= 1'b0;
-      cfg_rvalid <= 1'b0;
       cfg_rdata <= '0;
       answer_code <= OKAY;
       request_valid <= 1'b0;
@@ -196,7 +249,6 @@ module swf_cfg (
         ACCEPT_WRITE: begin
           write_ready_local <= 1'b0;
           if (write_local) begin
-            cfg_bvalid <= 1'b1;
             answer_code <= OKAY;
             phase <= RESPOND;
           end else begin
@@ -211,7 +263,6 @@ module swf_cfg (
         ACCEPT_READ: begin
           read_ready_local <= 1'b0;
           if (read_local) begin
-            cfg_rvalid <= 1'b1;
             answer_code <= OKAY;
             cfg_rdata <= cfg_araddr[2] ? {31'd0, !core_ready} : BLOCK_ID;
             phase <= RESPOND;
@@ -238,8 +289,6 @@ module swf_cfg (
 
         CORE: begin
           if (!core_ready || answer_seen) begin
-            cfg_bvalid <= request_write;
-            cfg_rvalid <= !request_write;
             answer_code <= core_ready ? captured_code : SLVERR;
             request_valid <= 1'b0;
             phase <= RESPOND;
@@ -250,9 +299,7 @@ module swf_cfg (
         end
 
         RESPOND: begin
-          if ((cfg_bvalid && cfg_bready) || (cfg_rvalid && cfg_rready)) begin
-            cfg_bvalid <= 1'b0;
-            cfg_rvalid <= 1'b0;
+          if (response_taken) begin
             phase <= IDLE;
           end
         end
@@ -261,6 +308,21 @@ module swf_cfg (
           phase <= IDLE;
         end
       endcase
+    end
+  end
+
+  // RESPONSE OUTPUTS
+  // The AXI protocol wants BVALID and RVALID low during a reset of the slave, so
+  // the outputs are registers of their own that cfg_rst_n clears at once, loaded
+  // with the same value as write_answer and read_answer at every other edge.
+  // Nothing in the slave reads them back.
+  always_ff @(posedge cfg_clock or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      cfg_bvalid <= 1'b0;
+      cfg_rvalid <= 1'b0;
+    end else begin
+      cfg_bvalid <= write_answer_next;
+      cfg_rvalid <= read_answer_next;
     end
   end
 
