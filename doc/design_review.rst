@@ -788,3 +788,27 @@ corrected to match.
      - medium
      - The pace balance is kept within the new limit plus one step.
      - ``make host-pace-write`` (``-fails`` on 1.7)
+
+Faults of release 1.8
+---------------------
+
+One fault was found in the 1.8 RTL after its release, brought in by the mend of row F2. Release 1.9 mends it in the
+RTL and lays the block out anew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F7
+     - ``rst_cfg_n`` falls while an access is outstanding or its response is up: ``cfg_rvalid`` or ``cfg_bvalid``
+       rises or stays high until the third ``clk_cfg`` edge after the fall, in the reset, against the AXI
+       protocol's reset rule.
+     - low
+     - ``cfg_bvalid`` and ``cfg_rvalid`` are registers of their own that the control port's reset synchronizer
+       clears at once. Internal copies, cleared at the third edge with the rest of the slave, decide the handshake.
+     - ``make control-reset`` (``-fails`` on 1.8)

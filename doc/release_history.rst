@@ -1,7 +1,7 @@
 Release history
 ===============
 
-This history holds releases 1.0 to 1.7 of the block ``swf`` (top ``swf_top``). A comparison of releases 1.1, 1.2
+This history holds releases 1.0 to 1.8 of the block ``swf`` (top ``swf_top``). A comparison of releases 1.1, 1.2
 and 1.3 comes first, followed by one section for each release, newest first.
 
 Releases 1.1, 1.2 and 1.3 compared
@@ -119,6 +119,36 @@ Placed standard cells by class, without fill (``runs/cells_1_1.rst``, ``runs/cel
 The three new flops are the ``write_live`` flops of the transmit buffers. The clock tree grew by the SRAM launch
 leaves (113 cells) and the test-leg chain (13). Of the 634 hold buffers, 447 are on chains that end at SRAM inputs,
 and 55 delay cells come on top.
+
+Release 1.8
+-----------
+
+Release 1.8 mended six faults of the 1.7 RTL (design review, section Faults of release 1.7): a host broadcast that one
+line port started late no longer ran dry on the others, a write of a much smaller ``BYTE_TIME`` no longer stomped a
+host frame in flight, ``STOMPS`` counted a stomped frame once, and the control slave took ``rst_cfg_n`` and
+``rst_core_n`` without reset crossings and took no access behind the core at a ``clk_cfg`` edge at which
+``rst_core_n`` was low. ``ID`` read 0x5357_4603. Each fault has a test that fails on the 1.7 RTL (run record *Faults
+of release 1.7*). It was a new layout of ``rtl/`` at 6.667 ns with the floorplan, pins, constraints and flow of 1.6
+(run record *Layout of release 1.8*), and its ports, pins, pin order and outline were frozen to the 1.7 layout. Its
+release commit is 196c97d, and ``make release RELEASE=1.8`` builds it again there (final DEF md5
+``15763d90e56320736caa3d717a94b38e``, filled GDS md5 ``f54a9331f750005f4473de4b7a01da4a``).
+
+``make signoff`` on a clean clone of commit d94efab, with ``--record``, ended:
+
+    make signoff: 27 passed, 1 failed, 1 open (failed: inputs) (open: swf_1_8_density)
+    swf_1_8_150: SIGNOFF PASS swf_1_8_150: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    swf_1_8: SIGNOFF PASS swf_1_8: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    swf_1_8_density: SIGNOFF OPEN swf_1_8_density (not signed off): 28 passed; open: drc; not applicable: lock, rebuilt, levels, faults, record
+
+The failed step was the script's own last one, which took the 1.7 build's dry-run names for paths of the tree; it was
+mended in 3ba2aa8, and the same check on that run's log without those lines found every layout file read with its
+final content. With the lock in place, ``signoff run signoff/swf_1_8_150.toml --release`` and ``signoff run
+signoff/swf_1_8.toml --release`` on the same files, at commits 8fcf564 and ca91adf, each ended SIGNOFF PASS with 31
+passed. Setup slack on ``clk_core`` at the slow corner was +0.532 ns at 150 MHz and +1.365 ns at 133.3 MHz, hold
++0.075 ns (functional) and +0.040 ns (shift), skew by sign-off's measure 0.358 ns, power on the workload 39.2 mW
+(bench at 6.667 ns) and 35.3 mW (7.5 ns), static IR drop 0.091% and 0.081%, and the transmit drop had 0.930 ns to
+spare. One fault of its RTL was found after its release: ``cfg_bvalid`` and ``cfg_rvalid`` could rise or stay high
+during a reset of the control port. Release 1.9 mends it (design review, section Faults of release 1.8).
 
 Release 1.7
 -----------
