@@ -7,30 +7,34 @@ TopMetal2 is left free for the chip's grid. These notes give what the chip must 
 and registers are in the interface note (Saraburi-SWF interface), and the clocks, floorplan and budgets in the plan
 (Saraburi-SWF plan).
 
-These notes describe release 1.8, a new layout of the RTL that mends six faults of release 1.7 (see Changes in release
-1.8). It is laid out and closed at 6.667 ns with the floorplan, pins, spare groups and constraints of 1.6. Its
-outline, its pins and their shapes and order are those of 1.7, and it drops in for 1.7 at the pins. The layers of the
-block from Activ to Metal5 are new, and TopVia1 and TopMetal1 are those of 1.7. The final DEF and filled GDS are
-signed off at the two speed grades, 150 MHz by the configuration ``swf_1_8_150`` and 133.3 MHz by ``swf_1_8`` (see
-Speed grades). The frozen check of both holds ports, pins, pin order and outline to the final layout of 1.7. The kit's
-density rules run in a configuration of their own (``swf_1_8_density``) on the same filled GDS, where TM2.c stays open
-alone as the chip's TopMetal2 rule (see Fill). The sign-off verdicts, the timing and power figures of both grades and
-the commit they come from are in the README, section Status.
+These notes describe release 1.9, a new layout of the RTL that mends one fault of release 1.8 (see Changes in release
+1.9). It is laid out and closed at 6.667 ns with the flow, floorplan, pins, spare groups and constraints of 1.8. Its
+outline, its pins and their shapes and order are those of 1.8, and it drops in for 1.8 at the pins. The layers of the
+block from Activ to Metal5 are new, and TopVia1 and TopMetal1 are those of 1.8. Sign-off runs on the final DEF and
+filled GDS at the two speed grades, 150 MHz by the configuration ``swf_1_9_150`` and 133.3 MHz by ``swf_1_9`` (see
+Speed grades). The frozen check of both holds ports, pins, pin order and outline to the final layout of 1.8, which
+``make release RELEASE=1.8`` builds at its release commit 196c97d. The kit's density rules run in a configuration of
+their own (``swf_1_9_density``) on the same filled GDS, where TM2.c stays open alone as the chip's TopMetal2 rule (see
+Fill). The sign-off verdicts, the timing and power figures of both grades and the commit they come from are given in
+the README, section Status. The sign-off runs of 1.9 were not finished when these notes were written, so the power
+and drop figures that Power points to and the fill timing figures in Fill were measured on 1.8, and each place says
+so.
 
-Figures of the block come from the final layout of 1.8 (final DEF md5 ``15763d90e56320736caa3d717a94b38e``, final
-database md5 ``58bc9b908964d227ab67814fc95c9803``, filled GDS md5 ``f54a9331f750005f4473de4b7a01da4a``), which
-``make layout`` wrote in ``build/flow`` at commit 9978598, and from ``make handoff``, ``make handoff-fails`` and
-``make clock-report`` on that layout at the same commit. The views of 1.7 compared here are those that ``make release
-RELEASE=1.7 RELEASE_RUN=handoff`` wrote at the release commit d981cfc, on the layout that ``make release RELEASE=1.7``
-built there (final DEF md5 ``e9d0d2ae894feae6e0c9a5a1f619de0b``, final database md5
-``08a436a837833829f08d17e3c2848aeb``, filled GDS md5 ``d14f9c6a9770c23a66d0024e7e364786``). The run record
-"Hand-off of release 1.8" lists these runs. Where a figure was measured on an older layout, the section says so.
+Figures of the block come from the final layout of 1.9 (final DEF md5 ``1b3bf7c36a83b3ea0d3bd5a2ee738951``, final
+database md5 ``e85c3e57bf8f93848ffe8be2f58904cd``, filled GDS md5 ``22a6f0cc27d0a6115f0b85cee9284c8c``), which
+``make layout`` wrote in ``build/flow`` at commit 5c375cf, and from ``make handoff``, ``make handoff-fails`` and
+``make clock-report`` on that layout with the make files of the same commit. The views of 1.8 compared here are those
+that ``make release RELEASE=1.8 RELEASE_RUN=handoff`` wrote at the release commit 196c97d, on the layout that ``make
+release RELEASE=1.8`` built there (final DEF md5 ``15763d90e56320736caa3d717a94b38e``, final database md5
+``58bc9b908964d227ab67814fc95c9803``, filled GDS md5 ``f54a9331f750005f4473de4b7a01da4a``, the released files). The
+run record "Hand-off of release 1.9" lists these runs. Where a figure was measured on an older layout, the section
+says so.
 
-Changes in release 1.8
+Changes in release 1.9
 ----------------------
 
-Release 1.8 mends six faults of the 1.7 RTL (design review, section Faults of release 1.7) and takes revision
-``0x03``, so ``ID`` (``0x000``) reads ``0x53574603``. ``ID[31:8]`` stays ``0x535746`` and ``ID[7:0]`` gives the
+Release 1.9 mends one fault of the 1.8 RTL (design review, section Faults of release 1.8) and takes revision
+``0x04``, so ``ID`` (``0x000``) reads ``0x53574604``. ``ID[31:8]`` stays ``0x535746`` and ``ID[7:0]`` gives the
 revision (interface note, section Revision):
 
 .. list-table::
@@ -48,13 +52,232 @@ revision (interface note, section Revision):
    * - 1.8
      - ``0x53574603``
      - ``0x03``
+   * - 1.9
+     - ``0x53574604``
+     - ``0x04``
 
-The control port answers ``ID`` itself, so a driver can read it while the core is in reset. Revisions ``0x02`` and
-``0x03`` hold ``BYTE_TIME``. Revision ``0x01`` stands for releases with and without it, and a driver that needs to
+The control port answers ``ID`` itself, so a driver can read it while the core is in reset. Revisions ``0x02`` to
+``0x04`` hold ``BYTE_TIME``. Revision ``0x01`` stands for releases with and without it, and a driver that needs to
 know writes 273 to ``0x024`` straight after a core reset. Releases 1.5 and 1.6 answer ``OKAY``, and 1.0 to 1.4
 answer ``DECERR`` and ignore the write.
 
-What the chip and its driver see (interface note, sections Registers and Core clock period, and plan, section Resets):
+What the chip and its driver see (interface note, section Resets and lost clocks, and plan, section Resets):
+
+- ``cfg_bvalid`` and ``cfg_rvalid`` are low at every ``clk_cfg`` edge at which ``rst_cfg_n`` is low. A fall inside
+  the setup window of an edge may go either way at that edge. In 1.8 the slave ran on until the third ``clk_cfg``
+  edge after the fall, so a response could rise during the reset, and one already up stayed up until that edge.
+- The two outputs are now flops of their own, cleared asynchronously by the output of the control port's reset
+  synchronizer. Two internal copies, cleared at the third edge with the rest of the slave, decide the handshake, so
+  the request lines towards the core change only at clock edges, as in 1.8.
+- Nothing else changes for a driver. The registers other than ``ID``, the access latencies and the minimum lengths of
+  both resets are those of 1.8.
+
+What changes in the layout and the views:
+
+- The outline, the signal and supply pins, their shapes and their order are those of 1.8, and the frozen check of
+  both release configurations holds them to the final layout of 1.8. The pin list is equal to that of 1.8 byte for
+  byte, as are the die area and the pin section of the final DEF, and the abstract differs only in the antenna
+  figures of 67 pins. Two inputs now allow less than 33.4 um2 of chip metal (``cfg_wdata[1]`` 33.20 um2,
+  ``rx1_data[6]`` 33.21 um2), so the chip's antenna rule for the block's inputs becomes 33.2 um2 in place of
+  33.4 um2 (see Antennas).
+- The base layers, Metal1 to Metal5 and Via1 to Via4 are new, with the fill of Metal1 to Metal5. The Activ fill,
+  TopVia1 and TopMetal1, with the fill and pins of TopMetal1, are equal to those of 1.8 (see Masks against 1.8).
+- Synthesis gives 29,022 cells (29,034 in 1.8). The design has 2 more flops (9,510 in the chains), the internal
+  copies ``write_answer`` and ``read_answer`` of the control slave. ``cfg_bvalid`` and ``cfg_rvalid`` keep their
+  names and are now flops with an asynchronous clear.
+- The final DEF holds 37,589 placed standard cells besides fill and the spare cells (37,393 in 1.8). The 384 spare
+  cells stay in the same mix, in 24 groups placed by the same rules, outside the scan chains. Thirteen groups sit at
+  the transmit ports and eleven in tiles whose cells the port groups leave out of reach (14 and 10 in 1.8).
+- The scan chains were stitched again, with five lockup latches where 1.8 had six. The two new flops sit in chain 6
+  beside the two response outputs, in its ``clk_cfg`` stretch. Chain 6 now ends on a flop of ``rx_clk1``, as in 1.7,
+  so the arcs of ``scan_out[6]`` in the models relate to ``rx_clk1`` in place of ``rx_clk0`` (see Scan).
+- Clock insertion at the slow corner is 0.064 ns later on ``clk_core`` and 0.065 ns later on ``clk_cfg``, whose tree
+  has 2 more sinks. The line clocks move by 0.077 ns at most (``rx_clk0``, later) and ``tx_clk`` arrives 0.040 ns
+  later (see Clocks and resets).
+- The GDS, the netlist, the six timing models and the three SPEF files are new, and the constraints of both grades
+  name new reference registers. The chip must be timed again with the models of its grade (see Port timing against
+  1.8).
+- The timing models hold no arc from ``rst_cfg_n`` to ``cfg_bvalid`` or ``cfg_rvalid``, so the new clear of these
+  outputs is not timed by a chip that reads them (see Port timing against 1.8).
+- ``make handoff``'s view check passes on the 1.9 layout at both grades, within 3.2 ps at every budgeted port (see
+  Timing model).
+
+The views against those of 1.8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.9 against 1.8
+   * - ``swf_pins.txt``
+     - equal (md5 ``6c9ddc3729efbbcee37544a05afc25a2``)
+   * - ``swf_top.lef``
+     - antenna figures new on 67 pins (see Antennas), and the outline, pin shapes, pin order, supply straps and
+       obstructions equal
+   * - ``150mhz/swf_func.sdc``, ``150mhz/swf_shift.sdc``, ``133mhz/swf_func.sdc``, ``133mhz/swf_shift.sdc``
+     - equal but for the reference registers of the port delays, which are new at all seven references
+   * - ``swf_top_slow.lib``, ``swf_top_typ.lib``, ``swf_top_fast.lib`` of each grade
+     - the same 285 pins and 705 arcs, with new delays, constraints, clock-tree paths and pin loads. The two arcs
+       of ``scan_out[6]`` relate to ``rx_clk1``, and no arc runs from ``rst_cfg_n`` to an output (see Port timing
+       against 1.8)
+   * - ``swf_top.gds``
+     - new from Activ to Metal5 but for the Activ fill, with metal fill on the same layers as in 1.8. TopVia1 and
+       TopMetal1, their fill and pins equal
+   * - ``swf_top.v``
+     - new, with 2 more flops and the mended control slave, and the chains stitched again
+   * - SPEF files
+     - new, one set for both grades, and the three corners' files equal byte for byte
+
+Masks against 1.8
+~~~~~~~~~~~~~~~~~
+
+A chip that carries 1.8 takes new masks of the base layers and of the metals and vias up to Metal5, and keeps those
+of TopVia1 and TopMetal1 over the block. A layer-by-layer XOR of the filled GDS files of 1.8 and 1.9, flat from the
+top cell (``scripts/gds_xor.py`` run by hand, run record "Hand-off of release 1.9"), gives (XOR area in um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - GDS layers
+     - Release 1.9 against 1.8
+   * - Activ
+     - 1/0, fill 1/22
+     - drawn 476,411.9, fill equal
+   * - GatPoly, Cont, pSD, NWell
+     - 5/0, 6/0, 14/0, 31/0
+     - 455,162.2, 61,601.5, 28,468.2, 28,315.7
+   * - Metal1
+     - 8/0, fill 8/22, pins 8/2
+     - drawn 410,626.1, fill 379,322.2, pins 61,955.6
+   * - Metal2 to Metal5
+     - 10/0, 30/0, 50/0, 67/0, fill on datatype 22, pins on datatype 2
+     - drawn 208,517.4 to 320,087.5, fill 716,813.7 to 1,158,182.7, pins equal
+   * - Via1 to Via4
+     - 19/0, 29/0, 49/0, 66/0
+     - 9,716.6, 10,249.4, 2,295.6, 1,684.8
+   * - TopVia1, TopMetal1
+     - 125/0, 126/0, fill 126/22, pins 126/2
+     - equal
+   * - no mask
+     - text, resistor marks, DigiBnd 16/0, SRAM 25/0, prBoundary 189/4
+     - equal, but for the cells' labels on 8/25
+
+TopVia2 and TopMetal2 hold nothing, as before. Over the block the chip's TopVia1 and TopMetal1 need not change.
+
+Port timing against 1.8
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the six models keeps the 285 pins and 705 arcs of 1.8, but the two arcs of ``scan_out[6]`` relate to
+``rx_clk1`` in place of ``rx_clk0``, and all other arcs move. As for 1.8, ``scripts/model_moves.py`` cannot list the
+moves, because most tables are written on other index points than in 1.8 (1,868 to 1,949 of the 2,184 tables of each
+model). The table below gives, for each interface, the worst figure of the slow model at an ideal edge on each pin,
+with 20 fF of load on outputs, read from the models of both hand-off runs by interpolation in their tables, as for
+the table against 1.7 (run record "Hand-off of release 1.9"). For a setup or hold the figure is the constraint that
+the model puts on the chip at the block's pin, and a larger one is tighter. For an output it is the longest delay
+from the clock or reset pin. The two grades' models give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Figure, slow model (ns)
+     - 1.8
+     - 1.9, both grades
+   * - ``rx0_*``, ``rx1_*``, ``rx2_*`` inputs at ``rx_clkN``
+     - setup
+     - -0.345, -0.261, -0.432
+     - 0.251, -0.050, -0.273
+   * -
+     - hold
+     - 0.719, 0.644, 0.789
+     - 0.629, 0.582, 0.521
+   * - ``tx0_*``, ``tx1_*``, ``tx2_*`` from ``tx_clk``
+     - output delay
+     - 2.514, 2.687, 3.011
+     - 2.375, 2.746, 2.923
+   * - transmit pins, drop from ``rst_core_n``
+     - fall delay
+     - 2.141, 1.505, 1.754
+     - 2.492, 2.462, 2.458
+   * - transmit pins, drop from ``clk_core`` (``tx_lost``, with its clock insertion)
+     - fall delay
+     - 3.512, 2.875, 3.124
+     - 3.220, 3.190, 3.186
+   * - ``host_in_t*`` inputs
+     - setup, hold
+     - -0.342, 1.393
+     - -0.723, 1.543
+   * - ``host_in_tready``
+     - output delay
+     - 3.238
+     - 3.271
+   * - ``host_out_t*`` outputs
+     - output delay
+     - 3.490
+     - 3.666
+   * - ``host_out_tready``
+     - setup, hold
+     - 0.036, 1.297
+     - -0.162, 1.330
+   * - ``cfg_*`` inputs at ``clk_cfg``
+     - setup, hold
+     - 0.981, 1.179
+     - 1.019, 1.226
+   * - ``cfg_*`` outputs
+     - output delay
+     - 3.306
+     - 3.333
+   * - ``rst_core_n``, ``rst_cfg_n``, ``cycle_start``
+     - setup at ``clk_core``, ``clk_cfg``, ``clk_core``
+     - -0.244, -0.723, -0.874
+     - 0.662, -0.524, -0.725
+   * - ``scan_out[7]`` from ``tx_clk``
+     - output delay
+     - 2.218
+     - 2.166
+
+The figures that grow are tighter for the chip. ``rx0_*`` needs 0.596 ns more setup, ``rx1_*`` 0.211 ns and
+``rx2_*`` 0.159 ns more, and ``host_in_t*`` 0.150 ns more hold. The host output settles 0.176 ns later
+(``host_out_tdata[7]``), ``tx1_*`` 0.059 ns later, and ``host_in_tready`` and the control port's outputs about 0.03 ns
+later. The drop arcs from ``rst_core_n`` are 0.35 to 0.96 ns longer, and the drop arc from ``clk_core`` is 0.315 ns
+longer on ``tx1_*`` and 0.292 ns shorter on ``tx0_*``. The setup of ``host_in_t*`` shrinks by 0.381 ns and that of
+``host_out_tready`` by 0.198 ns, and the hold of ``rx2_*`` by 0.268 ns. The control port's inputs need 0.038 ns more
+setup and 0.047 ns more hold, and ``host_out_tready`` 0.033 ns more hold.
+
+``rst_core_n`` now reaches its first gate inside the block through twelve buffers after its input buffer, where 1.8
+had four, so its setup at ``clk_core`` grows by 0.906 ns and every drop arc from it is longer. ``rst_cfg_n`` and
+``cycle_start`` need 0.199 and 0.149 ns more setup. The setup figures of the asynchronous inputs stand for bounds that
+the chip keeps on its wire (see Timing model). The drop still meets its 3.4 ns in the flow's own timing of the 1.9
+layout, with 0.667 ns to spare at 150 MHz (1.014 ns on the 1.8 layout).
+
+In the fast model the shortest output delays moved by 0.02 ns or less at every interface, except that those of
+``host_out_t*`` are 0.17 ns longer, the drop arcs from ``rst_core_n`` 0.34 to 0.38 ns longer and those from
+``clk_core`` 0.04 to 0.07 ns longer, which only adds hold margin. The arcs of ``scan_out`` move by up to 0.64 ns in
+the slow model and 0.25 ns in the fast one (``scan_out[1]``), and matter only in the shift mode, which has no model.
+
+``cfg_bvalid`` and ``cfg_rvalid`` keep the arcs of 1.8, from ``clk_cfg`` alone, and gain none. In the slow model
+they settle 2.84 and 2.91 ns after an ideal ``clk_cfg`` edge (2.97 and 3.02 ns in 1.8), and in the fast model 1.22
+and 1.23 ns at the earliest (1.25 and 1.26 ns). Their clear passes the reset pin of the synchronizer's second flop and
+then that of the output flop, and the model writer does not time through a flop's reset pin, so no model holds an arc
+from ``rst_cfg_n`` to either output. Timed by hand on the 1.9 netlist and parasitics, with such arcs enabled, an
+ideal falling edge on ``rst_cfg_n`` and 20 fF of load, both outputs fall 3.37 to 3.42 ns after ``rst_cfg_n`` at the
+slow corner and 1.40 to 1.42 ns after it at the fast one, without derate. The chip must take this clear as
+asynchronous to ``clk_cfg``. At an edge that follows the fall by less than this delay, plus the chip's own wire and
+setup, the chip may still sample a response high. This is the setup window that the interface note names (section
+Resets and lost clocks).
+
+In the slow model ``clk_core`` presents 34.1 fF (34.2 fF in 1.8) and ``scan_mode`` 5.7 fF (5.7 fF). Every pin is
+within 0.8 fF of 1.8 in each model, and the largest move is that of ``cfg_wdata[1]`` (4.1 fF in the slow model,
+3.4 fF in 1.8).
+
+Changes in release 1.8
+----------------------
+
+Release 1.8 mended six faults of the 1.7 RTL (design review, section Faults of release 1.7) and took revision
+``0x03``, so its ``ID`` reads ``0x53574603``. It was laid out anew with the outline and pins of 1.7. What
+the chip and its driver saw change (interface note, sections Registers and Core clock period, and plan, section
+Resets), all of which 1.9 keeps:
 
 - An access behind the core takes five more ``clk_cfg`` cycles than in 1.7, because the control slave takes the
   handshake and the core's answer through synchronizers.
@@ -62,9 +285,9 @@ What the chip and its driver see (interface note, sections Registers and Core cl
   could complete up to three ``clk_cfg`` edges after the fall. An access that is still outstanding when
   ``rst_core_n`` asserts ends with ``SLVERR``, but a response at the first or second ``clk_cfg`` edge
   after the fall may carry the core's answer (interface note, section Registers).
-- ``rst_cfg_n`` reaches the slave through two flops and clears all of it at the third ``clk_cfg`` edge after it
-  asserts. In 1.7 only the request lines waited for that edge. An access whose handshake the master completes before
-  that edge is carried out whole or not at all. The minimum lengths of both resets stay (see Clocks and resets).
+- ``rst_cfg_n`` reaches the slave through two flops and clears it at the third ``clk_cfg`` edge after it asserts. In
+  1.7 only the request lines waited for that edge. An access whose handshake the master completes before that edge
+  is carried out whole or not at all. In 1.8 the two response outputs also waited for that edge, which 1.9 mends.
 - A host frame that cuts through to several line ports waits only while a transmit buffer that it feeds would not
   take its next word, so a broadcast that one line port starts late leaves whole on every port. ``host_in_tready``
   falls for this hold as in 1.6 and 1.7.
@@ -72,143 +295,12 @@ What the chip and its driver see (interface note, sections Registers and Core cl
   smaller value that frame still leaves whole, and after a larger one it may run dry and be stomped.
 - ``STOMPS`` counts a frame that leaves with ``txN_error`` once. 1.7 could count a frame that ran dry twice.
 
-What changes in the layout and the views:
-
-- The outline, the signal and supply pins, their shapes and their order are those of 1.7, and the frozen check of
-  both release configurations holds them to the final layout of 1.7. The pin list is equal to that of 1.7 byte for
-  byte, and the abstract differs only in the antenna figures of 79 pins. The tightest inputs now allow 33.44 um2 of
-  chip metal, so the chip's antenna rule for the block's inputs becomes 33.4 um2 in place of 33.3 um2 (see
-  Antennas).
-- The base layers, Metal1 to Metal5 and Via1 to Via4 are new, with their fill. TopVia1 and TopMetal1, with their
-  fill and pins, are equal to those of 1.7 (see Changes in release 1.7).
-- Synthesis gives 29,034 cells (29,116 for the 1.6 netlist that the 1.7 layout carries). The design has 51 more
-  flops (9,508 in the chains). The control slave gains 42: its captured answer (32 data and 2 code bits), two
-  synchronizers, two flops that time the answer and four ready registers where 1.7 had two. The host parser's count
-  of the words on their way (``sent_recent``, 3 flops) and the levels of the three transmit buffers (``tx_fill``, 12
-  flops) take the place of the three ``tx_crowded`` flops. Each transmit port counts its stomps through a flag, a
-  toggle and a synchronizer of its own, 12 flops in all, which replace the 12 of the underrun count and the three
-  stomp flags of the egresses.
-- The final DEF holds 37,393 placed standard cells besides fill and the spare cells (37,228 in 1.7). The 384 spare
-  cells stay in the same mix, in 24 groups placed by the same rules, outside the scan chains.
-- The scan chains were stitched again, with six lockup latches, and chain 6 now ends on a flop of ``rx_clk0`` (see
-  Scan). The arcs of ``scan_out[6]`` in the models therefore relate to ``rx_clk0`` in place of ``rx_clk1``.
-- Clock insertion at the slow corner is 0.094 ns later on ``clk_cfg``, whose tree has 42 more sinks, and within
-  0.07 ns of 1.7 on every other clock (see Clocks and resets).
-- The GDS, the netlist, the six timing models and the three SPEF files are new, and the constraints of both grades
-  name new reference registers. The chip must be timed again with the models of its grade (see Port timing against
-  1.7).
-- ``make handoff``'s view check passes on the 1.8 layout at both grades, within 2.6 ps at every budgeted port (see
-  Timing model).
-
-The views against those of 1.7:
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Release 1.8 against 1.7
-   * - ``swf_pins.txt``
-     - equal (md5 ``6c9ddc3729efbbcee37544a05afc25a2``)
-   * - ``swf_top.lef``
-     - antenna figures new on 79 pins (see Antennas), and the outline, pin shapes, pin order, supply straps and
-       obstructions equal
-   * - ``150mhz/swf_func.sdc``, ``150mhz/swf_shift.sdc``, ``133mhz/swf_func.sdc``, ``133mhz/swf_shift.sdc``
-     - equal but for the reference registers of the port delays, which are new at all seven references
-   * - ``swf_top_slow.lib``, ``swf_top_typ.lib``, ``swf_top_fast.lib`` of each grade
-     - the same 285 pins and 705 arcs, with new delays, constraints, clock-tree paths and pin loads. The two arcs
-       of ``scan_out[6]`` relate to ``rx_clk0`` (see Port timing against 1.7)
-   * - ``swf_top.gds``
-     - new from Activ to Metal5, with metal and active fill on the same layers as in 1.7. TopVia1 and TopMetal1,
-       their fill and pins equal (see Changes in release 1.7)
-   * - ``swf_top.v``
-     - new, with 51 more flops, the mended control slave, host parser and stomp count, and the chains stitched again
-   * - SPEF files
-     - new, one set for both grades, and the three corners' files equal byte for byte
-
-Port timing against 1.7
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Each of the six models keeps the 285 pins and 705 arcs of 1.7, but the two arcs of ``scan_out[6]`` relate to
-``rx_clk0`` in place of ``rx_clk1``, and all other arcs move. ``scripts/model_moves.py`` compares values only where
-two tables have the same index points, and in 1.8 most do not (2,026 to 2,063 of the 2,184 tables of each model). The
-moves cannot be listed arc by arc as for 1.7, and the table below gives instead, for each interface, the worst figure
-of the slow model at an ideal edge on each pin, with 20 fF of load on outputs, the boundary load of the constraints.
-The figures were read from the models of both hand-off runs by interpolation in their tables (run record "Hand-off of
-release 1.8"). For a setup or hold the figure is the constraint that the model puts on the chip at the block's pin,
-and a larger one is tighter. For an output it is the longest delay from the clock or reset pin. The two grades' models
-give the same figures.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Figure, slow model (ns)
-     - 1.7
-     - 1.8, both grades
-   * - ``rx0_*``, ``rx1_*``, ``rx2_*`` inputs at ``rx_clkN``
-     - setup
-     - 0.519, -0.163, -0.202
-     - -0.345, -0.261, -0.432
-   * -
-     - hold
-     - 0.744, 0.536, 0.506
-     - 0.719, 0.644, 0.789
-   * - ``tx0_*``, ``tx1_*``, ``tx2_*`` from ``tx_clk``
-     - output delay
-     - 2.529, 2.757, 2.811
-     - 2.514, 2.687, 3.011
-   * - transmit pins, drop from ``rst_core_n``
-     - fall delay
-     - 2.500, 2.036, 2.313
-     - 2.141, 1.505, 1.754
-   * - transmit pins, drop from ``clk_core`` (``tx_lost``, with its clock insertion)
-     - fall delay
-     - 3.419, 2.955, 3.232
-     - 3.512, 2.875, 3.124
-   * - ``host_in_t*`` inputs
-     - setup, hold
-     - -0.615, 1.304
-     - -0.342, 1.393
-   * - ``host_in_tready``
-     - output delay
-     - 3.135
-     - 3.238
-   * - ``host_out_t*`` outputs
-     - output delay
-     - 3.501
-     - 3.490
-   * - ``host_out_tready``
-     - setup, hold
-     - -0.313, 1.286
-     - 0.036, 1.297
-   * - ``cfg_*`` inputs at ``clk_cfg``
-     - setup, hold
-     - 1.640, 1.179
-     - 0.981, 1.179
-   * - ``cfg_*`` outputs
-     - output delay
-     - 3.088
-     - 3.306
-   * - ``rst_core_n``, ``rst_cfg_n``, ``cycle_start``
-     - setup at ``clk_core``, ``clk_cfg``, ``clk_core``
-     - 0.021, -0.124, -0.417
-     - -0.244, -0.723, -0.874
-   * - ``scan_out[7]`` from ``tx_clk``
-     - output delay
-     - 3.533
-     - 2.218
-
-The figures that grow are tighter for the chip. ``host_out_tready`` needs 0.349 ns more setup, ``rx2_*`` 0.283 ns
-more hold, ``host_in_t*`` 0.273 ns more setup, ``rx1_*`` 0.108 ns more hold and ``host_in_t*`` 0.089 ns more hold.
-The control port's outputs settle 0.218 ns later (``cfg_rresp[0]``), ``tx2_*`` 0.200 ns later and
-``host_in_tready`` 0.103 ns later, and the drop arc from ``clk_core`` to ``tx0_*`` is 0.093 ns longer. The setup of
-``rx0_*`` and of the control port's inputs shrinks by 0.864 and 0.659 ns, and the drop arcs from ``rst_core_n`` are
-0.36 to 0.56 ns shorter. In the fast model the shortest output delays moved by 0.07 ns or less at every interface,
-except that the drop arcs from ``rst_core_n`` are 0.13 to 0.21 ns shorter. The arcs of ``scan_out`` move by up to
-1.3 ns in the slow model and 0.46 ns in the fast one, and matter only in the shift mode, which has no model.
-
-In the slow model ``clk_core`` presents 34.2 fF (32.7 fF in 1.7) and ``scan_mode`` 5.7 fF (3.4 fF). Every other
-pin is within 0.5 fF of 1.7.
+In the layout, the pin list of 1.8 was equal to that of 1.7 and its abstract differed only in the antenna figures of
+79 pins, which moved the chip's antenna rule for the block's inputs from 33.3 um2 to 33.4 um2. The design gained 51
+flops (9,508 in the chains). The control slave took 42 of them for its captured answer, its synchronizers, the
+timing of the answer and two more ready registers. The host parser's count of the words on their way and the levels
+of the three transmit buffers took the place of the three ``tx_crowded`` flops, and each transmit port counted its
+stomps through a flag, a toggle and a synchronizer of its own.
 
 Changes in release 1.7
 ----------------------
@@ -538,9 +630,9 @@ The views against those of 1.3:
 Speed grades
 ------------
 
-Release 1.8 has the two speed grades of 1.6 and 1.7, built as one layout. The layout was placed, repaired and closed
-at the 150 MHz grade, and its final DEF and filled GDS are signed off at both grades, each by a sign-off configuration
-of its own (``swf_1_8_150`` and ``swf_1_8``). The chip picks its grade by the clocks that it supplies and by the
+Release 1.9 has the two speed grades of 1.6 to 1.8, built as one layout. The layout was placed, repaired and closed
+at the 150 MHz grade, and sign-off runs its final DEF and filled GDS at both grades, each in a configuration of its
+own (``swf_1_9_150`` and ``swf_1_9``). The chip picks its grade by the clocks that it supplies and by the
 constraints and timing models that it reads. The GDS, the abstract, the netlist and the parasitics are the same for
 both.
 
@@ -615,7 +707,7 @@ Hand-off views
 
 ``make handoff`` builds the views from the final layout of ``$(BUILD)`` (``build/flow`` unless ``BUILD`` is given)
 and puts them in ``$(BUILD)/handoff``, with a folder for each grade (``150mhz`` and ``133mhz``). It reads the final
-database as it stands and never rebuilds the layout, so ``make layout`` comes first. The views of release 1.8 come
+database as it stands and never rebuilds the layout, so ``make layout`` comes first. The views of release 1.9 come
 from ``build/flow``. Nothing under ``build/`` is committed.
 
 .. list-table::
@@ -665,7 +757,7 @@ The same command runs four checks on the files of both grades and stops if one f
 are the project's own SDC, which sources the sign-off procedures, an SDC that names a missing port, the 133.3 MHz
 functional file checked as the 150 MHz one and the 150 MHz shift file checked as the 133.3 MHz one, the antenna areas
 without the cells' LEF, and at each grade an abstract without ``tx0_valid``, the fast model given as the slow one and
-the slow model without its pins' transition limits. On the 1.8 layout every check failed on its bad case at both
+the slow model without its pins' transition limits. On the 1.9 layout every check failed on its bad case at both
 grades.
 
 Constraints
@@ -707,7 +799,7 @@ shift mode and the path from ``tx_lost`` to the pins is timed with the shift bud
 
 The budgets are those of 1.1 to 1.5, at both grades. Because they count from the block's mean clock arrival, which
 moved with the new clock trees (see Clocks and resets), the chip sees the same budgets against a different arrival,
-and the new models carry the difference. The reference registers follow the layout. Those of 1.8 differ from 1.7's at
+and the new models carry the difference. The reference registers follow the layout. Those of 1.9 differ from 1.8's at
 all seven references, and the two grades name the same ones.
 
 Pins
@@ -770,7 +862,9 @@ block.
 The chip's grid must cross the straps on TopMetal2 and join them through TopVia2. The block uses Metal1 to
 TopMetal1 itself, and the abstract blocks these layers over the whole die, so no chip wire may enter the block on
 them except at its pins. The specification allows 3% static drop on each rail for the chip and the block together.
-The block's own drop at each grade is sign-off's figure, given in the README, section Status.
+The block's own drop and power at each grade are sign-off's figures, given in the README, section Status. Those were
+measured on the 1.8 layout, since the sign-off runs of 1.9 were not finished. The supply straps of 1.9 are those of
+1.8, equal in the XOR of the two GDS files (see Masks against 1.8).
 
 Antennas
 --------
@@ -785,17 +879,19 @@ Almost every input meets a single buffer near its pin, and no input net reaches 
 ``scan_en`` did, and it now meets the first buffer of its tree like the others. The kit allows a cumulative metal
 area of 200 times the gate area on a net that reaches less than 0.16 um2 of diffusion (rules Ant.b and Ant.g), and
 20 times the gate area of vias (Ant.d). The smallest gate area on an input is 0.1807 um2, which allows 36.1 um2.
-The block's own wire on the input nets is at most 5.8 um2 (``clk_cfg``), except on ``clk_core``, whose pin reaches
+The block's own wire on the input nets is at most 6.2 um2 (``clk_cfg``), except on ``clk_core``, whose pin reaches
 its first gates (2.40 um2) through 15.2 um2 of metal and keeps 465 um2 in hand. The tightest inputs are
-``cfg_wdata[2]``, ``cfg_wdata[27]`` and ``cfg_wdata[31]``, where 33.44 um2 are left, followed by ``cfg_wdata[0]``,
-``cfg_wdata[24]`` and ``rx1_data[1]`` with 33.60 um2. In 1.6 and 1.7 the tightest was ``cfg_wdata[28]``, with
-33.30 um2. These figures were summed from the final DEF of the 1.8 layout by the hand-off's antenna script, and the
-abstract in the hand-off folder carries them. ``make handoff`` sums them again from the DEF and compares them with
-the abstract pin by pin, and on this layout it found all 285 pins equal.
+``cfg_wdata[1]`` and ``rx1_data[6]``, where 33.20 and 33.21 um2 are left, followed by ``cfg_wdata[31]`` with
+33.44 um2 and ``rx1_data[2]`` with 33.50 um2. In 1.8 the tightest were ``cfg_wdata[2]``, ``cfg_wdata[27]`` and
+``cfg_wdata[31]``, with 33.44 um2. These figures were summed from the final DEF of the 1.9 layout by the hand-off's
+antenna script, and the abstract in the hand-off folder carries them. ``make handoff`` sums them again from the DEF
+and compares them with the abstract pin by pin, and on this layout it found all 285 pins equal.
 
-The rule for the chip is therefore that an input net of the block may carry at most 33.4 um2 of metal, summed over all
+The rule for the chip is therefore that an input net of the block may carry at most 33.2 um2 of metal, summed over all
 layers, before a diffusion of 0.16 um2 or more joins it. That is about 165 um of minimum-width wire on Metal2 to
-Metal5. The rule of 1.6 and 1.7 was 33.3 um2, so every chip net that met it meets this one. A longer net needs a diode
+Metal5. The rule of 1.8 was 33.4 um2. Only ``cfg_wdata[1]`` and ``rx1_data[6]`` now allow less, so a chip net into one
+of these two pins that carries between 33.2 and 33.4 um2 met the rule of 1.8 and must be checked again, while every
+other input allows at least 33.44 um2 as in 1.8. A longer net needs a diode
 (``sg13g2_antennanp``, 2.0 um2 of diffusion) next to the block's pin, or its driver joined on a layer no higher than
 the block's pin. The kit's antenna deck counts a driver anywhere on the net, even one that only a higher metal joins,
 so it passes some nets that break this rule, and the chip's own check must not rest on it alone. Every output pin has
@@ -813,35 +909,35 @@ Clocks and resets
      - Mean insertion, fast (ns)
    * - ``clk_core``
      - 7.5 ns (6.667 ns at 150 MHz)
-     - 1.309 (1.318)
-     - 0.572 (0.575)
+     - 1.373 (1.309)
+     - 0.599 (0.572)
    * - ``clk_cfg``
      - 15.0 ns (13.334 ns at 150 MHz)
-     - 1.493 (1.399)
-     - 0.646 (0.605)
+     - 1.558 (1.493)
+     - 0.676 (0.646)
    * - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
      - 7.999 ns
-     - 0.834, 0.835, 0.885 (0.904, 0.810, 0.820)
-     - 0.362, 0.361, 0.387 (0.394, 0.353, 0.351)
+     - 0.911, 0.823, 0.821 (0.834, 0.835, 0.885)
+     - 0.397, 0.355, 0.352 (0.362, 0.361, 0.387)
    * - ``tx_clk``
      - 7.999 ns
-     - 0.688 (0.693)
-     - 0.295 (0.298)
+     - 0.728 (0.688)
+     - 0.311 (0.295)
    * - ``clk_test`` (shift, on ``clk_core``)
      - 20.0 ns
-     - 1.361 (1.383)
-     - 0.592 (0.600)
+     - 1.433 (1.361)
+     - 0.622 (0.592)
 
 Insertion is the mean clock arrival at the block's registers from its pin, the arrival that the port budgets count
-from (1.8 layout, with the figures of the 1.7 hand-off in parentheses). The constraint sessions of the two grades
-wrote the same figures. ``clk_cfg`` arrives 0.094 ns later than in 1.7 at the slow corner, 0.184 ns after
-``clk_core`` where it came 0.081 ns after it, and ``rx_clk0`` arrives 0.070 ns earlier and ``rx_clk2`` 0.065 ns
-later. The chip's clock balance must take these in. The hand-off measures the arrival in its constraint session,
-which reads the final database without parasitics, so wire delay is left out of these figures. The timing models
-hold the extracted delays in their arcs.
+from (1.9 layout, with the figures of the 1.8 hand-off in parentheses). The constraint sessions of the two grades
+wrote the same figures. At the slow corner ``clk_core`` arrives 0.064 ns and ``clk_cfg`` 0.065 ns later than in 1.8,
+so ``clk_cfg`` still comes 0.185 ns after ``clk_core`` (0.184 ns in 1.8). ``rx_clk0`` arrives 0.077 ns later,
+``rx_clk2`` 0.064 ns earlier and ``tx_clk`` 0.040 ns later. The chip's clock balance must take these in. The hand-off
+measures the arrival in its constraint session, which reads the final database without parasitics, so wire delay is
+left out of these figures. The timing models hold the extracted delays in their arcs.
 
 The clock report (``make clock-report``) times every tree on the extracted final layout over every sink, the SRAM
-clock pins included, and its arrivals hold the wire delay as well. On the 1.8 layout every tree passed its bounds of
+clock pins included, and its arrivals hold the wire delay as well. On the 1.9 layout every tree passed its bounds of
 0.6 ns of spread and 3.0 ns of insertion at both corners:
 
 .. list-table::
@@ -853,36 +949,37 @@ clock pins included, and its arrivals hold the wire delay as well. On the 1.8 la
      - Spread, slow (ns)
      - Spread, fast (ns)
    * - ``clk_core``
-     - 7,220 (7,211)
-     - 2.008 (2.014)
-     - 0.455 (0.468)
-     - 0.268 (0.216)
+     - 7,220 (7,220)
+     - 2.151 (2.008)
+     - 0.433 (0.455)
+     - 0.246 (0.268)
    * - ``clk_cfg``
-     - 138 (96)
-     - 1.931 (1.881)
-     - 0.111 (0.081)
-     - 0.032 (0.031)
+     - 140 (138)
+     - 1.998 (1.931)
+     - 0.069 (0.111)
+     - 0.021 (0.032)
    * - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
-     - 674, 675, 674 (674 each)
-     - 1.161, 1.141, 1.198 (1.405, 1.132, 1.035)
-     - 0.102, 0.203, 0.162 (0.200, 0.189, 0.189)
-     - 0.043, 0.088, 0.074 (0.073, 0.079, 0.084)
+     - 674 each (674, 675, 674)
+     - 1.349, 1.128, 1.045 (1.161, 1.141, 1.198)
+     - 0.174, 0.180, 0.186 (0.102, 0.203, 0.162)
+     - 0.078, 0.081, 0.082 (0.043, 0.088, 0.074)
    * - ``tx_clk``
      - 143 (143)
-     - 1.212 (1.142)
-     - 0.116 (0.140)
-     - 0.026 (0.037)
+     - 1.130 (1.212)
+     - 0.134 (0.116)
+     - 0.043 (0.026)
 
-The figures in parentheses are those of the 1.7 layout, from the clock report that ``make release RELEASE=1.7``
-printed. The spread of ``clk_core`` is 6.8% of the core period at 150 MHz and 6.1% at 133.3 MHz, and the latest
-``clk_core`` sink arrives at 2.172 ns at the slow corner. The ``clk_core`` tree clocks the ten SRAMs from a branch of
-its own, ahead of the registers, and these pins count in the spread. The SRAMs lead the registers' mean by 0.291 ns
-at the slow corner (0.281 ns in 1.7) and 0.176 ns at the fast one (0.137 ns).
+The figures in parentheses are those of the 1.8 layout, from the clock report of the layout that ``make release
+RELEASE=1.8`` built. ``clk_cfg`` has the two new flops of the control slave as sinks. The spread of ``clk_core`` is
+6.5% of the core period at 150 MHz and 5.8% at 133.3 MHz, and the latest ``clk_core`` sink arrives at 2.283 ns at
+the slow corner. The ``clk_core`` tree clocks the ten SRAMs from a branch of its own, ahead of the registers, and these
+pins count in the spread. The SRAMs lead the registers' mean by 0.301 ns at the slow corner (0.291 ns in 1.8) and
+0.147 ns at the fast one (0.176 ns).
 
-The minimum clock-tree path of ``clk_core`` in the slow model is 1.58 ns (1.59 ns in 1.7) and the maximum 2.01 ns
-(2.07 ns), at an ideal rising input edge, and 0.70 ns (0.71 ns) and 0.90 ns (0.90 ns) in the fast model. Those of
-``clk_cfg`` are 1.76 ns (1.72 ns) and 1.89 ns (1.81 ns) in the slow model, and 0.79 ns (0.77 ns) and 0.83 ns
-(0.80 ns) in the fast model. The two grades' models give the same paths.
+The minimum clock-tree path of ``clk_core`` in the slow model is 1.71 ns (1.58 ns in 1.8) and the maximum 2.13 ns
+(2.01 ns), at an ideal rising input edge, and 0.75 ns (0.70 ns) and 0.93 ns (0.90 ns) in the fast model. Those of
+``clk_cfg`` are 1.89 ns (1.76 ns) and 1.97 ns (1.89 ns) in the slow model, and 0.84 ns (0.79 ns) and 0.87 ns
+(0.83 ns) in the fast model. The two grades' models give the same paths.
 
 - ``clk_cfg`` is ``clk_core`` divided by two. Both must come from one source with their rising edges aligned at the
   block's pins, because the block times them as synchronous clocks and balances its two trees to each other.
@@ -934,24 +1031,25 @@ blocked, and all 141 clock gates are held open. Every functional flop is a mux-D
    * - Chains
      - Flops per chain
      - Lockup latches
-   * - 0, 2, 4
+   * - 0, 4
      - 1,188
      - none
-   * - 1, 3, 5
+   * - 1, 2, 3, 5
      - 1,189
      - none
    * - 6
-     - 1,188
-     - 4
+     - 1,189
+     - 3
    * - 7
      - 1,189
      - 2
 
-The chains hold 9,508 flops in all, with six lockup latches (scan chain report of the 1.8 layout). In 1.7, as in 1.6,
-they held 9,457 flops with five latches. The changes of the flops are listed in Changes in release 1.8. Chain 6 ends
-on the clock monitor's toggle register of ``rx_clk0``, where it ended on a flop of ``rx_clk1`` in 1.7, and chain 7
-on a flop of ``tx_clk``. A lockup latch stands where a chain crosses from one clock tree to another. The chains end
-on no synchronizer's first stage.
+The chains hold 9,510 flops in all, with five lockup latches (scan chain report of the 1.9 layout). In 1.8 they held
+9,508 flops with six latches. The two new flops of the control slave, ``write_answer`` and ``read_answer``, sit in
+chain 6 beside ``cfg_bvalid`` and ``cfg_rvalid`` in its ``clk_cfg`` stretch, and the changes of the flops are listed
+in Changes in release 1.9. Chain 6 ends on a flop of ``rx_clk1`` (``u_rx_port1.u_buffer.write_gray[2]``), where it
+ended on the clock monitor's toggle register of ``rx_clk0`` in 1.8, and chain 7 on a flop of ``tx_clk``. A lockup
+latch stands where a chain crosses from one clock tree to another. The chains end on no synchronizer's first stage.
 
 In the shift mode the transmit pins follow the scan data of the output stages and of ``tx_lost``, and nothing
 outside may sample them. In the functional mode both scan controls must be tied low. ``scan_in`` is then idle, while
@@ -967,10 +1065,13 @@ Each model is one cell, ``swf_top``, written from the routed netlist and its par
 driver and wire. The SRAM views at the fast corner are characterized at -55 C, the cells at -40 C.
 
 No arc of the models depends on the core period. At each corner the two grades' models hold the same pins, arcs,
-kinds and related pins and 2,192 tables, and where two tables have the same index points their values differ by
-0.01 ps at most, one unit of the last digit written. In 1.8 every table of the two grades is written on the same
-index points (in 1.7 one table of the slow model was not). The chip must still take the models and the constraints of
-one grade together, because the constraints carry the periods and the bounds.
+kinds and related pins and 2,192 tables. At the slow corner every table of the two grades is written on the same
+index points. At the typical corner the rise transition tables of the three arcs of ``tx2_valid``, and at the fast
+corner the fall transition tables of the three arcs of ``tx1_error``, have one load point more in one grade than in
+the other, and they give the same value at 20 fF. Where two tables have the same index points their values differ by
+0.04 ps at most (``scan_out[7]``, fast corner), four units of the last digit written. In 1.8 every table was written on
+the same index points and differed by 0.01 ps at most. The chip must still take the models and the constraints of one
+grade together, because the constraints carry the periods and the bounds.
 
 Each model was checked in a top that holds the block alone, against the block's netlist and parasitics at the same
 corner, at all 277 budgeted ports, for setup and hold and for a rising and a falling edge apart, under its own
@@ -984,30 +1085,31 @@ The two grades gave the same figures on each layout:
    :header-rows: 1
 
    * - Corner
+     - Setup, 1.9 (ps)
+     - Hold, 1.9 (ps)
      - Setup, 1.8 (ps)
      - Hold, 1.8 (ps)
-     - Setup, 1.7 (ps)
-     - Hold, 1.7 (ps)
    * - slow
+     - -3.2 (``scan_out[6]``)
+     - -2.7 (``cfg_bresp[1]``, ``cfg_rresp[1]``, and 2 other outputs at -2.6)
      - -2.4 (``scan_out[6]``)
      - -2.6 (``cfg_bresp[0]``, ``cfg_rresp[0]``, and 14 other outputs at -2.4)
-     - -3.2 (``scan_out[7]``)
-     - -2.5 (``cfg_rresp[0]``, and 17 other outputs at -2.4)
    * - typ
+     - -1.0 (``scan_out[5]``, ``scan_out[6]``)
+     - -1.6 (six bits of ``host_out_tdata`` and ``host_out_tlast``)
      - -1.0 (``scan_out[5]``)
      - -1.5 (``host_out_tdata[3]``, ``[4]`` and ``[6]``)
-     - -1.0 (``scan_out[2]``)
-     - -1.6 (``host_out_tdata[0]``, ``host_out_tuser``)
    * - fast
+     - -0.8 (``scan_out[3]``, ``scan_out[5]``)
+     - -1.0 (``cfg_wready``)
      - -0.8 (``scan_out[5]``)
      - -1.0 (``cfg_wready``, and 4 outputs of ``host_out``)
-     - -0.8 (``scan_out[5]``)
-     - -0.9 (``cfg_awready``, and 9 other outputs)
 
 A positive difference means the model shows more slack than the block. No difference is positive by more than
-0.1 ps, and no input's setup differs by more than 0.6 ps (``rst_core_n``, slow corner). The check passes on both
-layouts at both grades. The figures of 1.8 come from ``make handoff`` at commit 9978598, and those of 1.7 from
-``make release RELEASE=1.7 RELEASE_RUN=handoff``, which ran the hand-off of its release commit.
+0.1 ps, and no input's setup differs by more than 0.5 ps (``rst_core_n``, slow corner, 0.6 ps in 1.8). The check passes
+on both layouts at both grades. The figures of 1.9 come from ``make handoff`` at commit 5c375cf, and those of 1.8
+from ``make release RELEASE=1.8 RELEASE_RUN=handoff``, which ran the hand-off of its release commit and gave the
+figures of the 1.8 hand-off again.
 
 The check of 1.6 as released timed every other input at an ideal edge for setup as well, and it then found
 ``cfg_awaddr[10]`` and ``[11]`` 5.1 ps tighter in the model than in the block, 0.1 ps over the bound. The cause was
@@ -1016,14 +1118,19 @@ slowly (run record "Setup at the address inputs in the view check").
 
 Every transmit pin (``txN_data``, ``txN_valid``, ``txN_start``, ``txN_end``, ``txN_error``) has two arcs that 1.3
 did not have. A combinational arc from ``rst_core_n`` carries the drop from the pin, and in the slow model its fall
-reaches at most 2.14 ns at 20 fF of load and an ideal input edge (``tx0_data[1]``), against 2.50 ns in 1.7
-(``tx0_data[0]``). A clock arc from ``clk_core`` carries the drop from ``tx_lost`` and holds that register's clock
+reaches at most 2.49 ns at 20 fF of load and an ideal input edge (``tx0_data[5]``), against 2.14 ns in 1.8
+(``tx0_data[1]``). A clock arc from ``clk_core`` carries the drop from ``tx_lost`` and holds that register's clock
 insertion. The 3.4 ns bound of the lost decision counts from the clock pin of ``tx_lost``, a register inside the
 block, and the model cannot carry it. With the model and the block's constraints that path falls under the bound of
 one core period on the crossing from ``clk_core`` to ``tx_clk``, and the view check leaves the drop bound from
 ``tx_lost`` out on both sides for this reason. The chip should bound both drop arcs to the transmit pins, or treat
 them as asynchronous to ``tx_clk``, since the MAC may sample either value at a ``tx_clk`` edge that falls within the
 bound.
+
+The models hold no arc from ``rst_cfg_n`` to ``cfg_bvalid`` or ``cfg_rvalid``, because the clear of these outputs
+passes two flops' reset pins, through which the model writer does not time. The clear takes 3.37 to 3.42 ns at the
+slow corner and 1.40 to 1.42 ns at the fast one from an ideal edge at the pin, without derate (see Port timing against
+1.8). The chip should treat these two outputs as asynchronous to ``clk_cfg`` for a fall of ``rst_cfg_n``.
 
 Known limits:
 
@@ -1036,8 +1143,8 @@ Known limits:
   period of the grade from the pin to the first stage), not the model's arc.
 - There is no model of the shift mode. Shift timing across the boundary is checked on the netlist with
   ``swf_shift.sdc``.
-- The platform's extraction rules hold one RC set, so the three SPEF files of 1.8 are equal byte for byte (those of
-  1.7 differed in the last digit of a few coupling values). The corners differ in their libraries alone.
+- The platform's extraction rules hold one RC set, so the three SPEF files of 1.9 are equal byte for byte, as those
+  of 1.8 were. The corners differ in their libraries alone.
 - Output arcs are tabulated up to 0.3 pF of load and inputs up to 2.5 ns of transition.
 
 Fill
@@ -1046,7 +1153,7 @@ Fill
 The GDS carries metal and active fill in ``swf_top`` itself, on the kit's filler datatype of each layer, and none in
 the database, the DEF or the abstract. The fill script's own check finds the kit's densities met on every layer
 that it fills, and TopMetal2 holds nothing, so TM2.c fails on the block alone (run record "Metal and active fill of
-the final GDS"). The densities of the 1.8 layout are:
+the final GDS"). The densities of the 1.9 layout are:
 
 .. list-table::
    :header-rows: 1
@@ -1055,11 +1162,11 @@ the final GDS"). The densities of the 1.8 layout are:
      - Global density (%)
      - Lowest 800 um window (%)
    * - Activ
-     - 35.50
-     - 34.40
+     - 35.49
+     - 34.36
    * - Metal1 to Metal5
-     - 39.92 to 44.76
-     - 27.90 to 40.40
+     - 39.82 to 44.90
+     - 28.42 to 41.12
    * - TopMetal1
      - 46.16
      - 45.72
@@ -1067,11 +1174,11 @@ the final GDS"). The densities of the 1.8 layout are:
      - 0
      - 0
 
-These figures were measured by the fill script when ``make layout`` filled the 1.8 layout at commit 9978598, and
-its check passed on every layer. Metal3 is again the least dense metal (39.92%, 39.85% in 1.6). The density rules
-run in a sign-off configuration of their own (``swf_1_8_density``) on the same final DEF and filled GDS as the two
-release configurations, and TM2.c is pending there as the chip's rule. The release configurations (``swf_1_8_150``
-and ``swf_1_8``) run the rest of the deck and LVS on the filled GDS, so the fill is checked for spacing and shorts in
+These figures were measured by the fill script when ``make layout`` filled the 1.9 layout at commit 5c375cf, and
+its check passed on every layer. Metal3 is again the least dense metal (39.82%, 39.92% in 1.8). The density rules
+run in a sign-off configuration of their own (``swf_1_9_density``) on the same final DEF and filled GDS as the two
+release configurations, and TM2.c is pending there as the chip's rule. The release configurations (``swf_1_9_150``
+and ``swf_1_9``) run the rest of the deck and LVS on the filled GDS, so the fill is checked for spacing and shorts in
 the release runs.
 
 The chip must fill TopMetal2 over the block, because the block leaves that layer to the chip's grid. Over the whole
@@ -1079,11 +1186,12 @@ chip TopMetal2 must reach 25% to 70% (TM2.c, TM2.d), with fill tiles 5 to 10 um 
 TopMetal2 wires (TM2Fil.a, TM2Fil.a1, TM2Fil.b, TM2Fil.c). The chip must not add fill inside the block on any other
 layer, since the block's own fill already meets the rules there and the abstract blocks those layers.
 
-Activ fill lies only outside every cell outline, and Activ meets its global minimum of 35% by 0.50 points. Fill
+Activ fill lies only outside every cell outline, and Activ meets its global minimum of 35% by 0.49 points. Fill
 keeps 2.0 um from clock nets and 0.6 um from other signal wires. The timing figures of these notes and the timing
 models come from an extraction without the fill. ``make fill-timing`` measures the fill's effect on the release runs
 of ``make signoff``, with the fill's capacitance estimated on every routed signal net from the extraction rules and
-counted as grounded (run records "Timing effect of the fill on release 1.8 at 150 MHz" and "at 133.3 MHz"):
+counted as grounded. The release runs of 1.9 were not finished, so the table below gives the figures measured on the
+1.8 layout (run records "Timing effect of the fill on release 1.8 at 150 MHz" and "at 133.3 MHz"):
 
 .. list-table::
    :header-rows: 1
@@ -1098,36 +1206,42 @@ counted as grounded (run records "Timing effect of the fill on release 1.8 at 15
      - 0.930 without, 0.848 with (the drop bound; -83 ps)
      - 0.040 without, 0.056 with (shift mode); functional 0.075, 0.078
 
-The fill takes 85 ps of setup at 150 MHz and 83 ps at 133.3 MHz from the worst path, and up to 136 ps from the shift
-mode's, which has more than 3.4 ns left (``make fill-timing`` on the two release runs of ``make signoff`` on a clean
-clone of d94efab). The chip should allow about 0.1 ns of setup for the fill on the block's worst
-paths, which the models do not show.
+On 1.8 the fill took 85 ps of setup at 150 MHz and 83 ps at 133.3 MHz from the worst path, and up to 136 ps from the
+shift mode's, which had more than 3.4 ns left (``make fill-timing`` on the two release runs of ``make signoff`` on a
+clean clone of d94efab). The 1.9 layout holds nearly the same fill (699,465 tiles, 700,751 in 1.8), but its figures
+have not been measured. The chip should allow about 0.1 ns of setup for the fill on the block's worst paths, which
+the models do not show.
 
 Open items
 ----------
 
 - TopMetal2 density (TM2.c) fails on the block alone, and the chip must fill that layer (see Fill). It is pending
-  as the chip's rule in the density configuration ``swf_1_8_density``. The release configurations ``swf_1_8_150``
-  and ``swf_1_8`` hold what the block owns.
+  as the chip's rule in the density configuration ``swf_1_9_density``. The release configurations ``swf_1_9_150``
+  and ``swf_1_9`` hold what the block owns.
+- The sign-off runs of 1.9 were not finished when these notes were written. The power and drop figures that Power
+  points to and the fill timing in Fill were measured on 1.8.
 - The view check times each input's setup with the other inputs at the top of their range, as the model writer
   does. The writer's rule was found from its results, not from its documentation (see Timing model).
 - The view check loads every output with 20 fF. At 39 fF on ``cfg_bresp[0]``, with the pin's own load, the setup
   differed by -5.3 ps on a falling edge at the slow corner of the 150 MHz grade on the 1.6 layout. That was timed
-  outside the check, has not been traced and was not timed again on 1.8.
+  outside the check, has not been traced and was not timed again on 1.8 or 1.9.
 - The drop bound of 3.4 ns is timed in the functional mode only. In the shift mode ``rst_core_n`` is blocked, and
   the path from ``tx_lost`` to the transmit pins has the shift budget of 8.0 ns.
 - The timing models cannot carry the drop bound from ``tx_lost`` (see Timing model). The chip must bound the drop
   arcs itself or treat them as asynchronous to ``tx_clk``.
-- The mends of 1.8 are covered by the tests of the six faults on the RTL and by the reset crossing check on the
-  synthesized and final netlists (design review, section Faults of release 1.7). No proof of the 1.8 RTL against
-  that of 1.7 was made.
-- The port timing against 1.7 was read from the models by interpolation, outside any make target, because
-  ``scripts/model_moves.py`` compares only tables on equal index points (see Port timing against 1.7).
+- The mend of 1.9 is covered by the control port reset test on the RTL and by the reset crossing check on the
+  synthesized netlist (design review, section Faults of release 1.8). No proof of the 1.9 RTL against that of 1.8
+  was made for these notes.
+- The clear of ``cfg_bvalid`` and ``cfg_rvalid`` from ``rst_cfg_n`` is in no timing model, and the block's own timing
+  does not time through reset pins either. Its delay was timed by hand on the 1.9 netlist (see Port timing against
+  1.8).
+- The port timing against 1.8 was read from the models by interpolation, outside any make target, because
+  ``scripts/model_moves.py`` compares only tables on equal index points (see Port timing against 1.8).
 - The fill's effect on timing is an estimate from the extraction rules' tables with the fill grounded, not an
-  extraction of the filled layout. Via landing pads and cell pins are left out of it, and on 1.8 it is pending (see
+  extraction of the filled layout. Via landing pads and cell pins are left out of it, and on 1.9 it is pending (see
   Fill).
-- The XOR of the filled GDS files of 1.7 and 1.8 was run by hand, since the XOR target left the build with the
-  ECO's targets (see Changes in release 1.7).
+- The XOR of the filled GDS files of 1.8 and 1.9 was run by hand, since the XOR target left the build with the
+  ECO targets of 1.7 (see Masks against 1.8).
 - Sign-off's design rule check treats the SRAMs as black boxes.
 - The chip's antenna check must use the areas in the abstract, or a deck that does not count a driver joined above
   the block's pin.

@@ -716,9 +716,10 @@ Resets and lost clocks
      - while set
      - the transmit domain and the core side of the three transmit buffers
 
-``cfg_bvalid`` and ``cfg_rvalid`` are low at every ``clk_cfg`` edge at which ``rst_cfg_n`` is low (a
-fall inside the setup window of an edge may go either way), so no response rises or is held during
-a reset of the control port.
+``cfg_bvalid`` and ``cfg_rvalid`` are low at every ``clk_cfg`` edge at which ``rst_cfg_n`` is low, so
+no response rises or is held during a reset of the control port. The fall clears both outputs
+asynchronously, in at most 3.5 ns at the slow corner, and an edge that follows the fall by less
+than that may show either value.
 
 A port clock counts as lost after 16 core cycles without a toggle. A port domain in reset takes no
 frame: receive bytes are ignored, and an egress in reset takes and discards every word granted to

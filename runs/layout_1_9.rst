@@ -31,5 +31,6 @@ The setup slack of ``clk_core`` is 57 ps below 1.8's at the final stage. Its wor
 SRAM of egress 0 to that egress's read data register, where 1.8's ran from way 0 of the address table to its entry
 register. Neither touches the control slave, whose change is two flops on ``clk_cfg``. Placement and clock tree
 synthesis found another solution for the whole block from a slightly different netlist. The transmit drop bound has
-0.667 ns to spare in the flow's own timing (1.8: 0.633 ns). The sign-off
+0.667 ns to spare in the flow's own timing, against 1.014 ns in 1.8: the ``rst_core_n`` pin now reaches its first gate
+through 12 repair buffers in 1.65 ns, where 1.8 had 4 buffers and 0.70 ns (run record *Hand-off of release 1.9*). The sign-off
 figures of both grades are in the README, section Status.
