@@ -718,7 +718,7 @@ Resets and lost clocks
 
 ``cfg_bvalid`` and ``cfg_rvalid`` are low at every ``clk_cfg`` edge at which ``rst_cfg_n`` is low, so
 no response rises or is held during a reset of the control port. The fall clears both outputs
-asynchronously, in at most 3.5 ns at the slow corner, and an edge that follows the fall by less
+asynchronously, in at most 4 ns at the slow corner, and an edge that follows the fall by less
 than that may show either value.
 
 A port clock counts as lost after 16 core cycles without a toggle. A port domain in reset takes no
