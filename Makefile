@@ -675,6 +675,7 @@ include tools/rtl_proof_1_5.mk
 include tools/rtl_proof_crossbar.mk
 include scripts/eco_study.mk
 include scripts/reset_paths.mk
+include scripts/response_clear.mk
 include scripts/study_150.mk
 include tools/revision.mk
 

@@ -133,6 +133,7 @@ step core-reset-access make core-reset-access core-reset-access-fails
 step stomp-count make stomp-count stomp-count-fails
 step receive-cut make receive-cut receive-cut-fails
 step control-reset make control-reset control-reset-fails
+step response-clear make response-clear response-clear-fails
 step mutant-proofs make mutant-proofs
 step fill-timing make fill-timing
 
