@@ -262,8 +262,10 @@ and 1.23 ns at the earliest (1.25 and 1.26 ns). Their clear passes the reset pin
 then that of the output flop, and the model writer does not time through a flop's reset pin, so no model holds an arc
 from ``rst_cfg_n`` to either output. Timed by hand on the 1.9 netlist and parasitics, with such arcs enabled, an
 ideal falling edge on ``rst_cfg_n`` and 20 fF of load, both outputs fall 3.37 to 3.42 ns after ``rst_cfg_n`` at the
-slow corner and 1.40 to 1.42 ns after it at the fast one, without derate. The chip must take this clear as
-asynchronous to ``clk_cfg``. At an edge that follows the fall by less than this delay, plus the chip's own wire and
+slow corner and 1.40 to 1.42 ns after it at the fast one, without derate. ``make response-clear`` times the same
+clear on the 150 MHz sign-off run with the constraints' derates and the run's parasitics: 3.70 and 3.75 ns at the
+slow corner, 1.46 and 1.47 ns at the fast one, within the interface note's bound of 4 ns. The chip must take this
+clear as asynchronous to ``clk_cfg``. At an edge that follows the fall by less than this delay, plus the chip's own wire and
 setup, the chip may still sample a response high. This is the setup window that the interface note names (section
 Resets and lost clocks).
 
@@ -1129,8 +1131,8 @@ bound.
 
 The models hold no arc from ``rst_cfg_n`` to ``cfg_bvalid`` or ``cfg_rvalid``, because the clear of these outputs
 passes two flops' reset pins, through which the model writer does not time. The clear takes 3.37 to 3.42 ns at the
-slow corner and 1.40 to 1.42 ns at the fast one from an ideal edge at the pin, without derate (see Port timing against
-1.8). The chip should treat these two outputs as asynchronous to ``clk_cfg`` for a fall of ``rst_cfg_n``.
+slow corner and 1.40 to 1.42 ns at the fast one from an ideal edge at the pin, without derate, and at most 3.75 ns
+with the constraints' derates (see Port timing against 1.8). The chip should treat these two outputs as asynchronous to ``clk_cfg`` for a fall of ``rst_cfg_n``.
 
 Known limits:
 
