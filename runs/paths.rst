@@ -1,43 +1,43 @@
-Written by scripts/worst_paths.py from build/signoff/swf_1_8_150 (run swf_1_8_150 of make signoff on a clean clone of d94efab).
+Written by scripts/worst_paths.py from build/signoff/swf_1_9_150 (run swf_1_9_150 of make signoff on a clean clone of 5c375cf).
 
 Worst paths and port budgets
 ============================
 
-The figures come from the timing reports of the sign-off run in build/signoff/swf_1_8_150, which time the routed layout on its extracted wires with propagated clocks. Each path report holds the five worst paths of each path group, and the endpoint list holds the slack of every endpoint. Slacks are in ns.
+The figures come from the timing reports of the sign-off run in build/signoff/swf_1_9_150, which time the routed layout on its extracted wires with propagated clocks. Each path report holds the five worst paths of each path group, and the endpoint list holds the slack of every endpoint. Slacks are in ns.
 
 Summary
 -------
 
 Setup is given per path group at the slow corner, hold per group at the fast corner with an excerpt of the worst, and recovery and removal at both corners. The group ``path delay`` holds the paths under a max or min delay, and ``asynchronous`` the recovery and removal checks. Recovery and removal come from the endpoint lists, and a row of group ``(list)`` has no path in the reports, which hold five paths a group.
 
-=====  ===============  ========  ============  ============================  ========================================================================  ==========================================================
-Mode   Corner              Check         Group                         Slack                                                                     Start                                                         End
-=====  ===============  ========  ============  ============================  ========================================================================  ==========================================================
-func   slow_1p08V_125C     setup    path delay                         0.930                                                                rst_core_n                                                 tx0_data[1]
-func   slow_1p08V_125C     setup       clk_cfg                         1.480                                                           scan_lockup_6_0                               u_cfg.cfg_rdata[20]$_DFFE_PP_
-func   slow_1p08V_125C     setup      clk_core                         0.532                             u_rx_port2.u_buffer.read_pointer[0]$_DFF_PP0_                           u_crossbar.out_word[84]$_DFF_PP0_
-func   slow_1p08V_125C     setup       rx_clk0                         3.392                   g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_                                             scan_lockup_6_2
-func   slow_1p08V_125C     setup       rx_clk1                         3.077                            u_rx_port1.u_buffer.g_word[7].word[43]$_DFF_P_                                             scan_lockup_6_3
-func   slow_1p08V_125C     setup       rx_clk2                         3.327                   g_rx_monitor[2].u_monitor.u_reset_sync.stage2$_DFF_PP0_                                             scan_lockup_7_1
-func   slow_1p08V_125C     setup        tx_clk                         2.501                                  g_tx_port[2].u_tx_port.start_q$_DFF_PP0_                                                   tx2_start
-func   fast_1p32V_m40C      hold      clk_core                         0.075                                  u_tx_monitor.quiet_cycles[4]$_DFFE_PP0P_  g_tx_port[0].u_tx_port.u_buffer.g_word[1].word[65]$_DFF_P_
-func   fast_1p32V_m40C      hold       clk_cfg                         0.178                                                               cfg_awvalid                                  u_cfg.ready_core$_DFF_PP0_
-func   fast_1p32V_m40C      hold       rx_clk0                         0.119                             u_rx_port0.u_buffer.g_word[7].word[8]$_DFF_P_               u_rx_port0.u_buffer.g_word[2].word[8]$_DFF_P_
-func   fast_1p32V_m40C      hold       rx_clk1                         0.123                                  u_rx_port1.u_reset_sync.stage2$_DFF_PP0_              u_rx_port1.u_buffer.g_word[6].word[66]$_DFF_P_
-func   fast_1p32V_m40C      hold       rx_clk2                         0.129                            u_rx_port2.u_buffer.g_word[7].word[57]$_DFF_P_              u_rx_port2.u_buffer.g_word[1].word[46]$_DFF_P_
-func   fast_1p32V_m40C      hold        tx_clk                         0.141  g_tx_port[0].u_tx_port.u_buffer.u_write_pointer_sync.stage1[2]$_DFF_PP0_          g_tx_port[1].u_tx_port.request_stages[0]$_DFF_PP0_
-func   fast_1p32V_m40C  recovery  asynchronous                         5.215                           u_reset_ctrl.u_core_reset_sync.stage2$_DFF_PP0_                                  u_cfg.ready_core$_DFF_PP0_
-func   fast_1p32V_m40C   removal  asynchronous                         0.196                   g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_                  g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_
-func   slow_1p08V_125C  recovery        (list)                         3.476                                                                 rst_cfg_n              u_reset_ctrl.u_cfg_reset_sync.stage2$_DFF_PP0_
-func   slow_1p08V_125C   removal  asynchronous                         0.566                   g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_                  g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_
-shift  slow_1p08V_125C     setup    path delay                         3.578                                                               cycle_start            u_reset_ctrl.u_cycle_start_sync.stage1$_DFF_PP0_
-shift  slow_1p08V_125C     setup      clk_test                         7.487                                                           scan_lockup_7_1                  g_tx_port[2].u_tx_port.data_q[4]$_DFF_PP0_
-shift  fast_1p32V_m40C      hold      clk_test                         0.040                                                                scan_in[0]                              u_reset_ctrl.tx_lost$_DFF_PP0_
+=====  ===============  ========  ============  ============================  ===========================================================  ========================================================
+Mode   Corner              Check         Group                         Slack                                                        Start                                                       End
+=====  ===============  ========  ============  ============================  ===========================================================  ========================================================
+func   slow_1p08V_125C     setup    path delay                         0.594                                                   rst_core_n                                               tx0_data[5]
+func   slow_1p08V_125C     setup       clk_cfg                         1.455                                              scan_lockup_6_0                             u_cfg.cfg_rdata[15]$_DFFE_PP_
+func   slow_1p08V_125C     setup      clk_core                         0.482     g_egress[3].u_egress.g_host.read_pointer[14]$_DFFE_PP0P_  g_egress[3].u_egress.g_host.read_pointer[17]$_DFFE_PP0P_
+func   slow_1p08V_125C     setup       rx_clk0                         2.680  u_rx_port0.u_buffer.u_read_pointer_sync.stage2[3]$_DFF_PP0_                            u_rx_port0.slots[23]$_DFFE_PP_
+func   slow_1p08V_125C     setup       rx_clk1                         3.345                                                  rx1_data[2]                              u_rx_port1.data_q[2]$_DFF_P_
+func   slow_1p08V_125C     setup       rx_clk2                         3.332               u_rx_port2.u_buffer.g_word[0].word[14]$_DFF_P_                                           scan_lockup_7_1
+func   slow_1p08V_125C     setup        tx_clk                         2.506                   g_tx_port[2].u_tx_port.data_q[3]$_DFF_PP0_                                               tx2_data[3]
+func   fast_1p32V_m40C      hold      clk_core                         0.071                                            host_in_tdata[29]                              u_host_rx.data_q[29]$_DFF_P_
+func   fast_1p32V_m40C      hold       clk_cfg                         0.131                             u_cfg.request_wdata[1]$_DFFE_PP_                                           scan_lockup_6_1
+func   fast_1p32V_m40C      hold       rx_clk0                         0.098                                u_rx_port0.ready_last$_DFF_P_            u_rx_port0.u_buffer.g_word[6].word[10]$_DFF_P_
+func   fast_1p32V_m40C      hold       rx_clk1                         0.120                            u_rx_port1.ready_count[0]$_DFF_P_            u_rx_port1.u_buffer.g_word[7].word[51]$_DFF_P_
+func   fast_1p32V_m40C      hold       rx_clk2                         0.099                         u_rx_port2.byte_index[0]$_DFFE_PP0P_                            u_rx_port2.slots[55]$_DFFE_PP_
+func   fast_1p32V_m40C      hold        tx_clk                         0.133           g_tx_port[2].u_tx_port.request_stages[2]$_DFF_PP0_                  g_tx_port[2].u_tx_port.valid_q$_DFF_PP0_
+func   fast_1p32V_m40C  recovery  asynchronous                         5.152              u_reset_ctrl.u_core_reset_sync.stage2$_DFF_PP0_                                u_cfg.ready_core$_DFF_PP0_
+func   fast_1p32V_m40C   removal  asynchronous                         0.196      g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_                g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_
+func   slow_1p08V_125C  recovery        (list)                         3.123                                                    rst_cfg_n            u_reset_ctrl.u_cfg_reset_sync.stage2$_DFF_PP0_
+func   slow_1p08V_125C   removal  asynchronous                         0.564      g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_                g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_
+shift  slow_1p08V_125C     setup    path delay                         2.729                                                   rst_core_n                                                 _08074_/B
+shift  slow_1p08V_125C     setup      clk_test                         7.304                                              scan_lockup_6_1                              u_rx_port0.data_q[4]$_DFF_P_
+shift  fast_1p32V_m40C      hold      clk_test                         0.034                                                   scan_in[3]               g_egress[0].u_egress.read_data[4]$_DFF_PP0_
 shift  fast_1p32V_m40C  recovery             -  no such endpoint in the list
 shift  fast_1p32V_m40C   removal             -  no such endpoint in the list
 shift  slow_1p08V_125C  recovery             -  no such endpoint in the list
 shift  slow_1p08V_125C   removal             -  no such endpoint in the list
-=====  ===============  ========  ============  ============================  ========================================================================  ==========================================================
+=====  ===============  ========  ============  ============================  ===========================================================  ========================================================
 
 Recovery in mode shift at fast_1p32V_m40C, recovery in mode shift at slow_1p08V_125C, removal in mode shift at fast_1p32V_m40C, removal in mode shift at slow_1p08V_125C: the reports hold no such path, because no endpoint of that check is timed there.
 
@@ -46,183 +46,186 @@ Path excerpts
 
 Each excerpt keeps the clock edges, the clock pins and data pins of both ends, the adjustments and the sums, and counts the cells between the first and the last data pin. Columns are the delay and the time, in ns.
 
-Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``path delay``, slack 0.930, from timing/func/slow_1p08V_125C/setup.rpt line 310::
+Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``path delay``, slack 0.594, from timing/func/slow_1p08V_125C/setup.rpt line 321::
 
     start  rst_core_n (input port clocked by clk_core)
-    end    tx0_data[1] (output port clocked by tx_clk)
+    end    tx0_data[5] (output port clocked by tx_clk)
 
        0.0000    0.0000 ^ input external delay
        0.0041    0.0041 ^ rst_core_n (in)
-                          (14 cells)
-       0.0005    2.4695 ^ tx0_data[1] (out)
-                 2.4695   data arrival time
+                          (21 cells)
+       0.0005    2.8057 ^ tx0_data[5] (out)
+                 2.8057   data arrival time
        6.6000    6.6000   max_delay
       -3.2000    3.4000   output external delay
                  3.4000   data required time
-                 0.9305   slack (MET)
+                 0.5943   slack (MET)
 
-Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``clk_cfg``, slack 1.480, from timing/func/slow_1p08V_125C/setup.rpt line 488::
+Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``clk_cfg``, slack 1.455, from timing/func/slow_1p08V_125C/setup.rpt line 532::
 
     start  scan_lockup_6_0 (negative level-sensitive latch clocked by clk_core)
-    end    u_cfg.cfg_rdata[20]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk_cfg)
+    end    u_cfg.cfg_rdata[15]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk_cfg)
 
       10.0005   10.0005   clock clk_core (fall edge)
        0.0000   10.0005   clock source latency
-       0.0001   12.0672 v scan_lockup_6_0/GATE_N (sg13g2_dllrq_1)
-       0.4005   12.4677 ^ scan_lockup_6_0/Q (sg13g2_dllrq_1)
+       0.0002   12.1100 v scan_lockup_6_0/GATE_N (sg13g2_dllrq_1)
+       0.4035   12.5134 ^ scan_lockup_6_0/Q (sg13g2_dllrq_1)
                           (6 cells)
-       0.0087   12.9614 ^ u_cfg.cfg_rdata[20]$_DFFE_PP_/SCD (sg13g2_sdfrbpq_1)
-                12.9614   data arrival time
+       0.0247   13.0080 ^ u_cfg.cfg_rdata[15]$_DFFE_PP_/SCD (sg13g2_sdfrbpq_1)
+                13.0080   data arrival time
       13.3340   13.3340   clock clk_cfg (rise edge)
        0.0000   13.3340   clock source latency
-       0.0011   15.2171 ^ u_cfg.cfg_rdata[20]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
-      -0.4500   14.7671   clock uncertainty
-       0.0000   14.7671   clock reconvergence pessimism
-      -0.3252   14.4419   library setup time
-                14.4419   data required time
-                 1.4804   slack (MET)
+       0.0009   15.2551 ^ u_cfg.cfg_rdata[15]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+      -0.4500   14.8051   clock uncertainty
+       0.0000   14.8051   clock reconvergence pessimism
+      -0.3421   14.4629   library setup time
+                14.4629   data required time
+                 1.4549   slack (MET)
 
-Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``clk_core``, slack 0.532, from timing/func/slow_1p08V_125C/setup.rpt line 829::
+Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``clk_core``, slack 0.482, from timing/func/slow_1p08V_125C/setup.rpt line 893::
 
-    start  u_rx_port2.u_buffer.read_pointer[0]$_DFF_PP0_ (rising edge-triggered flip-flop clocked by clk_core)
-    end    u_crossbar.out_word[84]$_DFF_PP0_ (rising edge-triggered flip-flop clocked by clk_core)
+    start  g_egress[3].u_egress.g_host.read_pointer[14]$_DFFE_PP0P_ (rising edge-triggered flip-flop clocked by clk_core)
+    end    g_egress[3].u_egress.g_host.read_pointer[17]$_DFFE_PP0P_ (rising edge-triggered flip-flop clocked by clk_core)
 
        0.0000    0.0000   clock clk_core (rise edge)
        0.0000    0.0000   clock source latency
-       0.0012    2.2127 ^ u_rx_port2.u_buffer.read_pointer[0]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_2)
-       0.4306    2.6433 v u_rx_port2.u_buffer.read_pointer[0]$_DFF_PP0_/Q (sg13g2_sdfrbpq_2)
-                          (15 cells)
-       0.0004    7.7322 v u_crossbar.out_word[84]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
-                 7.7322   data arrival time
+       0.0018    2.2936 ^ g_egress[3].u_egress.g_host.read_pointer[14]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+       0.3682    2.6617 v g_egress[3].u_egress.g_host.read_pointer[14]$_DFFE_PP0P_/Q (sg13g2_sdfrbpq_1)
+                          (20 cells)
+       0.0004    7.8453 ^ g_egress[3].u_egress.g_host.read_pointer[17]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)
+                 7.8453   data arrival time
        6.6670    6.6670   clock clk_core (rise edge)
        0.0000    6.6670   clock source latency
-       0.0014    8.7059 ^ u_crossbar.out_word[84]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-      -0.2500    8.4559   clock uncertainty
-       0.1592    8.6152   clock reconvergence pessimism
-      -0.3508    8.2644   library setup time
-                 8.2644   data required time
-                 0.5321   slack (MET)
+       0.0011    8.7328 ^ g_egress[3].u_egress.g_host.read_pointer[17]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+      -0.2500    8.4828   clock uncertainty
+       0.1953    8.6781   clock reconvergence pessimism
+      -0.3510    8.3271   library setup time
+                 8.3271   data required time
+                 0.4818   slack (MET)
 
-Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``rx_clk0``, slack 3.392, from timing/func/slow_1p08V_125C/setup.rpt line 1239::
+Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``rx_clk0``, slack 2.680, from timing/func/slow_1p08V_125C/setup.rpt line 1291::
 
-    start  g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_ (rising edge-triggered flip-flop clocked by rx_clk0)
-    end    scan_lockup_6_2 (negative level-sensitive latch clocked by rx_clk0)
+    start  u_rx_port0.u_buffer.u_read_pointer_sync.stage2[3]$_DFF_PP0_ (rising edge-triggered flip-flop clocked by rx_clk0)
+    end    u_rx_port0.slots[23]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by rx_clk0)
 
        0.0000    0.0000   clock rx_clk0 (rise edge)
        0.0000    0.0000   clock source latency
-       0.0092    1.2510 ^ g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-       0.3667    1.6177 v g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
-       0.0003    1.6181 v scan_lockup_6_2/D (sg13g2_dllrq_1)
-                 1.6181   data arrival time
-       3.9995    3.9995   clock rx_clk0 (fall edge)
-       0.0000    3.9995   clock source latency
-       0.0014    5.1564 v scan_lockup_6_2/GATE_N (sg13g2_dllrq_1)
-      -0.2500    4.9064   clock uncertainty
-       0.1035    5.0099   clock reconvergence pessimism
-       0.0000    5.0099   time borrowed from endpoint
-                 5.0099   data required time
-                 3.3918   slack (MET)
+       0.0006    1.4828 ^ u_rx_port0.u_buffer.u_read_pointer_sync.stage2[3]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+       0.4280    1.9108 ^ u_rx_port0.u_buffer.u_read_pointer_sync.stage2[3]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+                          (18 cells)
+       0.0003    6.1738 ^ u_rx_port0.slots[23]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+                 6.1738   data arrival time
+       7.9990    7.9990   clock rx_clk0 (rise edge)
+       0.0000    7.9990   clock source latency
+       0.0018    9.3009 ^ u_rx_port0.slots[23]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+      -0.2500    9.0509   clock uncertainty
+       0.1121    9.1630   clock reconvergence pessimism
+      -0.3088    8.8542   library setup time
+                 8.8542   data required time
+                 2.6804   slack (MET)
 
-Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``rx_clk1``, slack 3.077, from timing/func/slow_1p08V_125C/setup.rpt line 1504::
+Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``rx_clk1``, slack 3.345, from timing/func/slow_1p08V_125C/setup.rpt line 1636::
 
-    start  u_rx_port1.u_buffer.g_word[7].word[43]$_DFF_P_ (rising edge-triggered flip-flop clocked by rx_clk1)
-    end    scan_lockup_6_3 (negative level-sensitive latch clocked by rx_clk1)
+    start  rx1_data[2] (input port clocked by rx_clk1)
+    end    u_rx_port1.data_q[2]$_DFF_P_ (rising edge-triggered flip-flop clocked by rx_clk1)
 
        0.0000    0.0000   clock rx_clk1 (rise edge)
        0.0000    0.0000   clock source latency
-       0.0043    1.2726 ^ u_rx_port1.u_buffer.g_word[7].word[43]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
-       0.5680    1.8406 ^ u_rx_port1.u_buffer.g_word[7].word[43]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
-       0.0020    1.8427 ^ scan_lockup_6_3/D (sg13g2_dllrq_1)
-                 1.8427   data arrival time
-       3.9995    3.9995   clock rx_clk1 (fall edge)
-       0.0000    3.9995   clock source latency
-       0.0003    5.0616 v scan_lockup_6_3/GATE_N (sg13g2_dllrq_1)
-      -0.2500    4.8116   clock uncertainty
-       0.1079    4.9196   clock reconvergence pessimism
-       0.0000    4.9196   time borrowed from endpoint
-                 4.9196   data required time
-                 3.0769   slack (MET)
+       3.2000    4.4217 ^ input external delay
+       0.0048    4.4265 ^ rx1_data[2] (in)
+                          (1 cells)
+       0.0185    4.9114 ^ u_rx_port1.data_q[2]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                 4.9114   data arrival time
+       7.9990    7.9990   clock rx_clk1 (rise edge)
+       0.0000    7.9990   clock source latency
+       0.0023    8.9845 ^ u_rx_port1.data_q[2]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+      -0.2500    8.7345   clock uncertainty
+       0.0000    8.7345   clock reconvergence pessimism
+      -0.4780    8.2565   library setup time
+                 8.2565   data required time
+                 3.3451   slack (MET)
 
-Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``rx_clk2``, slack 3.327, from timing/func/slow_1p08V_125C/setup.rpt line 1828::
+Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``rx_clk2``, slack 3.332, from timing/func/slow_1p08V_125C/setup.rpt line 1897::
 
-    start  g_rx_monitor[2].u_monitor.u_reset_sync.stage2$_DFF_PP0_ (rising edge-triggered flip-flop clocked by rx_clk2)
+    start  u_rx_port2.u_buffer.g_word[0].word[14]$_DFF_P_ (rising edge-triggered flip-flop clocked by rx_clk2)
     end    scan_lockup_7_1 (negative level-sensitive latch clocked by rx_clk2)
 
        0.0000    0.0000   clock rx_clk2 (rise edge)
        0.0000    0.0000   clock source latency
-       0.0005    1.2231 ^ g_rx_monitor[2].u_monitor.u_reset_sync.stage2$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-       0.3675    1.5906 v g_rx_monitor[2].u_monitor.u_reset_sync.stage2$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
-       0.0004    1.5910 v scan_lockup_7_1/D (sg13g2_dllrq_1)
-                 1.5910   data arrival time
+       0.0036    1.1461 ^ u_rx_port2.u_buffer.g_word[0].word[14]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+       0.3723    1.5185 v u_rx_port2.u_buffer.g_word[0].word[14]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+       0.0004    1.5188 v scan_lockup_7_1/D (sg13g2_dllrq_1)
+                 1.5188   data arrival time
        3.9995    3.9995   clock rx_clk2 (fall edge)
        0.0000    3.9995   clock source latency
-       0.0002    5.0844 v scan_lockup_7_1/GATE_N (sg13g2_dllrq_1)
-      -0.2500    4.8344   clock uncertainty
-       0.0838    4.9182   clock reconvergence pessimism
-       0.0000    4.9182   time borrowed from endpoint
-                 4.9182   data required time
-                 3.3273   slack (MET)
+       0.0007    5.0016 v scan_lockup_7_1/GATE_N (sg13g2_dllrq_1)
+      -0.2500    4.7516   clock uncertainty
+       0.0992    4.8508   clock reconvergence pessimism
+       0.0000    4.8508   time borrowed from endpoint
+                 4.8508   data required time
+                 3.3319   slack (MET)
 
-Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``tx_clk``, slack 2.501, from timing/func/slow_1p08V_125C/setup.rpt line 2089::
+Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``tx_clk``, slack 2.506, from timing/func/slow_1p08V_125C/setup.rpt line 2174::
 
-    start  g_tx_port[2].u_tx_port.start_q$_DFF_PP0_ (rising edge-triggered flip-flop clocked by tx_clk)
-    end    tx2_start (output port clocked by tx_clk)
+    start  g_tx_port[2].u_tx_port.data_q[3]$_DFF_PP0_ (rising edge-triggered flip-flop clocked by tx_clk)
+    end    tx2_data[3] (output port clocked by tx_clk)
 
        0.0000    0.0000   clock tx_clk (rise edge)
        0.0000    0.0000   clock source latency
-       0.0013    1.3814 ^ g_tx_port[2].u_tx_port.start_q$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-       0.5709    1.9523 ^ g_tx_port[2].u_tx_port.start_q$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
-                          (3 cells)
-       0.0005    3.3854 ^ tx2_start (out)
-                 3.3854   data arrival time
+       0.0019    1.2082 ^ g_tx_port[2].u_tx_port.data_q[3]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+       1.1183    2.3265 ^ g_tx_port[2].u_tx_port.data_q[3]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+                          (4 cells)
+       0.0005    3.2808 ^ tx2_data[3] (out)
+                 3.2808   data arrival time
        7.9990    7.9990   clock tx_clk (rise edge)
        0.0000    7.9990   clock source latency
-      -0.2500    9.0866   clock uncertainty
-       0.0000    9.0866   clock reconvergence pessimism
-      -3.2000    5.8866   output external delay
-                 5.8866   data required time
-                 2.5012   slack (MET)
+      -0.2500    8.9872   clock uncertainty
+       0.0000    8.9872   clock reconvergence pessimism
+      -3.2000    5.7872   output external delay
+                 5.7872   data required time
+                 2.5065   slack (MET)
 
-Hold, mode ``func``, corner ``fast_1p32V_m40C``, group ``clk_core``, slack 0.075, from timing/func/fast_1p32V_m40C/hold.rpt line 551::
+Hold, mode ``func``, corner ``fast_1p32V_m40C``, group ``clk_core``, slack 0.071, from timing/func/fast_1p32V_m40C/hold.rpt line 558::
 
-    start  u_tx_monitor.quiet_cycles[4]$_DFFE_PP0P_ (rising edge-triggered flip-flop clocked by clk_core)
-    end    g_tx_port[0].u_tx_port.u_buffer.g_word[1].word[65]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    start  host_in_tdata[29] (input port clocked by clk_core)
+    end    u_host_rx.data_q[29]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
 
        0.0000    0.0000   clock clk_core (rise edge)
        0.0000    0.0000   clock source latency
-       0.0050    0.8699 ^ u_tx_monitor.quiet_cycles[4]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
-       0.1605    1.0304 v u_tx_monitor.quiet_cycles[4]$_DFFE_PP0P_/Q (sg13g2_sdfrbpq_1)
-       0.0015    1.0319 v g_tx_port[0].u_tx_port.u_buffer.g_word[1].word[65]$_DFF_P_/SCD (sg13g2_sdfrbpq_1)
-                 1.0319   data arrival time
+       0.0000    0.9101 v input external delay
+       0.0015    0.9116 v host_in_tdata[29] (in)
+                          (1 cells)
+       0.0073    1.0073 v u_host_rx.data_q[29]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                 1.0073   data arrival time
        0.0000    0.0000   clock clk_core (rise edge)
        0.0000    0.0000   clock source latency
-       0.0031    1.0485 ^ g_tx_port[0].u_tx_port.u_buffer.g_word[1].word[65]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
-       0.0500    1.0985   clock uncertainty
-      -0.0445    1.0540   clock reconvergence pessimism
-      -0.0975    0.9565   library hold time
-                 0.9565   data required time
-                 0.0754   slack (MET)
+       0.0016    0.9906 ^ u_host_rx.data_q[29]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+       0.0500    1.0406   clock uncertainty
+       0.0000    1.0406   clock reconvergence pessimism
+      -0.1039    0.9367   library hold time
+                 0.9367   data required time
+                 0.0706   slack (MET)
 
-Recovery, mode ``func``, corner ``fast_1p32V_m40C``, group ``asynchronous``, slack 5.215, from timing/func/fast_1p32V_m40C/setup.rpt line 6::
+Recovery, mode ``func``, corner ``fast_1p32V_m40C``, group ``asynchronous``, slack 5.152, from timing/func/fast_1p32V_m40C/setup.rpt line 6::
 
     start  u_reset_ctrl.u_core_reset_sync.stage2$_DFF_PP0_ (rising edge-triggered flip-flop clocked by clk_core)
     end    u_cfg.ready_core$_DFF_PP0_ (recovery check against rising-edge clock clk_cfg)
 
        6.6670    6.6670   clock clk_core (rise edge)
        0.0000    6.6670   clock source latency
-       0.0016    7.6250 ^ u_reset_ctrl.u_core_reset_sync.stage2$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-       0.1565    7.7815 ^ u_reset_ctrl.u_core_reset_sync.stage2$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
-                          (7 cells)
-       0.0097    8.4025 ^ u_cfg.ready_core$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
-                 8.4025   data arrival time
+       0.0041    7.6739 ^ u_reset_ctrl.u_core_reset_sync.stage2$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+       0.1595    7.8335 ^ u_reset_ctrl.u_core_reset_sync.stage2$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+                          (8 cells)
+       0.0110    8.4987 ^ u_cfg.ready_core$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
+                 8.4987   data arrival time
       13.3340   13.3340   clock clk_cfg (rise edge)
        0.0000   13.3340   clock source latency
-       0.0005   14.1496 ^ u_cfg.ready_core$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-      -0.4500   13.6996   clock uncertainty
-       0.0000   13.6996   clock reconvergence pessimism
-      -0.0816   13.6181   library recovery time
-                13.6181   data required time
-                 5.2155   slack (MET)
+       0.0025   14.1830 ^ u_cfg.ready_core$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+      -0.4500   13.7330   clock uncertainty
+       0.0000   13.7330   clock reconvergence pessimism
+      -0.0822   13.6508   library recovery time
+                13.6508   data required time
+                 5.1521   slack (MET)
 
 Removal, mode ``func``, corner ``fast_1p32V_m40C``, group ``asynchronous``, slack 0.196, from timing/func/fast_1p32V_m40C/hold.rpt line 6::
 
@@ -231,97 +234,97 @@ Removal, mode ``func``, corner ``fast_1p32V_m40C``, group ``asynchronous``, slac
 
        0.0000    0.0000   clock rx_clk0 (rise edge)
        0.0000    0.0000   clock source latency
-       0.0072    0.4655 ^ g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-       0.1316    0.5971 ^ g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+       0.0070    0.5550 ^ g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+       0.1292    0.6842 ^ g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
                           (1 cells)
-       0.0004    0.6464 ^ g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
-                 0.6464   data arrival time
+       0.0005    0.7351 ^ g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
+                 0.7351   data arrival time
        0.0000    0.0000   clock rx_clk0 (rise edge)
        0.0000    0.0000   clock source latency
-       0.0077    0.5153 ^ g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-       0.0500    0.5653   clock uncertainty
-      -0.0493    0.5160   clock reconvergence pessimism
-      -0.0653    0.4507   library removal time
-                 0.4507   data required time
-                 0.1957   slack (MET)
+       0.0078    0.6162 ^ g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+       0.0500    0.6662   clock uncertainty
+      -0.0603    0.6059   clock reconvergence pessimism
+      -0.0662    0.5396   library removal time
+                 0.5396   data required time
+                 0.1955   slack (MET)
 
-Removal, mode ``func``, corner ``slow_1p08V_125C``, group ``asynchronous``, slack 0.566, from timing/func/slow_1p08V_125C/hold.rpt line 6::
+Removal, mode ``func``, corner ``slow_1p08V_125C``, group ``asynchronous``, slack 0.564, from timing/func/slow_1p08V_125C/hold.rpt line 6::
 
     start  g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_ (rising edge-triggered flip-flop clocked by rx_clk0)
     end    g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_ (removal check against rising-edge clock rx_clk0)
 
        0.0000    0.0000   clock rx_clk0 (rise edge)
        0.0000    0.0000   clock source latency
-       0.0084    1.1286 ^ g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-       0.3261    1.4547 ^ g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+       0.0082    1.2644 ^ g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+       0.3154    1.5798 ^ g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
                           (1 cells)
-       0.0004    1.5785 ^ g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
-                 1.5785   data arrival time
+       0.0004    1.7073 ^ g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
+                 1.7073   data arrival time
        0.0000    0.0000   clock rx_clk0 (rise edge)
        0.0000    0.0000   clock source latency
-       0.0090    1.2508 ^ g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-       0.0500    1.3008   clock uncertainty
-      -0.1215    1.1792   clock reconvergence pessimism
-      -0.1666    1.0127   library removal time
-                 1.0127   data required time
-                 0.5659   slack (MET)
+       0.0091    1.4101 ^ g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+       0.0500    1.4601   clock uncertainty
+      -0.1447    1.3154   clock reconvergence pessimism
+      -0.1717    1.1437   library removal time
+                 1.1437   data required time
+                 0.5636   slack (MET)
 
-Setup, mode ``shift``, corner ``slow_1p08V_125C``, group ``path delay``, slack 3.578, from timing/shift/slow_1p08V_125C/setup.rpt line 1::
+Setup, mode ``shift``, corner ``slow_1p08V_125C``, group ``path delay``, slack 2.729, from timing/shift/slow_1p08V_125C/setup.rpt line 1::
 
-    start  cycle_start (input port clocked by clk_test)
-    end    u_reset_ctrl.u_cycle_start_sync.stage1$_DFF_PP0_ (rising edge-triggered flip-flop clocked by clk_test)
+    start  rst_core_n (input port clocked by clk_test)
+    end    _08074_/B (internal path endpoint)
 
-       0.0000    2.1670 ^ input external delay
-       0.0041    2.1710 ^ cycle_start (in)
-                          (1 cells)
-       0.0195    2.6240 ^ u_reset_ctrl.u_cycle_start_sync.stage1$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
-                 2.6240   data arrival time
+       0.0000    2.3138 ^ input external delay
+       0.0041    2.3180 ^ rst_core_n (in)
+                          (13 cells)
+       0.0002    3.9382 ^ _08074_/B (sg13g2_nor2_2)
+                 3.9382   data arrival time
        6.6670    6.6670   max_delay
-      -0.4655    6.2015   library setup time
-                 6.2015   data required time
-                 3.5776   slack (MET)
+       0.0000    6.6670   output external delay
+                 6.6670   data required time
+                 2.7288   slack (MET)
 
-Setup, mode ``shift``, corner ``slow_1p08V_125C``, group ``clk_test``, slack 7.487, from timing/shift/slow_1p08V_125C/setup.rpt line 117::
+Setup, mode ``shift``, corner ``slow_1p08V_125C``, group ``clk_test``, slack 7.304, from timing/shift/slow_1p08V_125C/setup.rpt line 126::
 
-    start  scan_lockup_7_1 (negative level-sensitive latch clocked by clk_test)
-    end    g_tx_port[2].u_tx_port.data_q[4]$_DFF_PP0_ (rising edge-triggered flip-flop clocked by clk_test)
+    start  scan_lockup_6_1 (negative level-sensitive latch clocked by clk_test)
+    end    u_rx_port0.data_q[4]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_test)
 
       10.0000   10.0000   clock clk_test (fall edge)
        0.0000   10.0000   clock source latency
-       0.0002   12.0437 v scan_lockup_7_1/GATE_N (sg13g2_dllrq_1)
-       0.7472   12.7909 ^ scan_lockup_7_1/Q (sg13g2_dllrq_1)
+       0.0002   12.2612 v scan_lockup_6_1/GATE_N (sg13g2_dllrq_1)
+       0.8663   13.1275 ^ scan_lockup_6_1/Q (sg13g2_dllrq_1)
                           (1 cells)
-       0.0626   13.7443 ^ g_tx_port[2].u_tx_port.data_q[4]$_DFF_PP0_/SCD (sg13g2_sdfrbpq_1)
-                13.7443   data arrival time
+       0.0261   13.8471 ^ u_rx_port0.data_q[4]$_DFF_P_/SCD (sg13g2_sdfrbpq_1)
+                13.8471   data arrival time
       20.0000   20.0000   clock clk_test (rise edge)
        0.0000   20.0000   clock source latency
-       0.0011   21.9682 ^ g_tx_port[2].u_tx_port.data_q[4]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-      -0.2500   21.7182   clock uncertainty
-       0.0472   21.7654   clock reconvergence pessimism
-      -0.5340   21.2314   library setup time
-                21.2314   data required time
-                 7.4871   slack (MET)
+       0.0015   21.8805 ^ u_rx_port0.data_q[4]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+      -0.2500   21.6305   clock uncertainty
+       0.0000   21.6305   clock reconvergence pessimism
+      -0.4794   21.1511   library setup time
+                21.1511   data required time
+                 7.3041   slack (MET)
 
-Hold, mode ``shift``, corner ``fast_1p32V_m40C``, group ``clk_test``, slack 0.040, from timing/shift/fast_1p32V_m40C/hold.rpt line 1::
+Hold, mode ``shift``, corner ``fast_1p32V_m40C``, group ``clk_test``, slack 0.034, from timing/shift/fast_1p32V_m40C/hold.rpt line 1::
 
-    start  scan_in[0] (input port clocked by clk_test)
-    end    u_reset_ctrl.tx_lost$_DFF_PP0_ (rising edge-triggered flip-flop clocked by clk_test)
+    start  scan_in[3] (input port clocked by clk_test)
+    end    g_egress[0].u_egress.read_data[4]$_DFF_PP0_ (rising edge-triggered flip-flop clocked by clk_test)
 
        0.0000    0.0000   clock clk_test (rise edge)
        0.0000    0.0000   clock source latency
-       0.0000    0.8583 v input external delay
-       0.0017    0.8600 v scan_in[0] (in)
+       0.0000    0.8925 v input external delay
+       0.0017    0.8942 v scan_in[3] (in)
                           (1 cells)
-       0.0120    0.9524 v u_reset_ctrl.tx_lost$_DFF_PP0_/SCD (sg13g2_sdfrbpq_1)
-                 0.9524   data arrival time
+       0.0203    1.0085 v g_egress[0].u_egress.read_data[4]$_DFF_PP0_/SCD (sg13g2_sdfrbpq_1)
+                 1.0085   data arrival time
        0.0000    0.0000   clock clk_test (rise edge)
        0.0000    0.0000   clock source latency
-       0.0049    0.9608 ^ u_reset_ctrl.tx_lost$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-       0.0500    1.0108   clock uncertainty
-       0.0000    1.0108   clock reconvergence pessimism
-      -0.0983    0.9125   library hold time
-                 0.9125   data required time
-                 0.0399   slack (MET)
+       0.0030    1.0284 ^ g_egress[0].u_egress.read_data[4]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+       0.0500    1.0784   clock uncertainty
+       0.0000    1.0784   clock reconvergence pessimism
+      -0.1042    0.9743   library hold time
+                 0.9743   data required time
+                 0.0342   slack (MET)
 
 Port budgets
 ------------
@@ -333,48 +336,48 @@ Mode ``func``:
 ===============  ======  ==========  =========  ==========  =========  ========  =========
 Interface        Ports   setup slow  setup typ  setup fast  hold slow  hold typ  hold fast
 ===============  ======  ==========  =========  ==========  =========  ========  =========
-rx0 line         12 in        3.646      3.981       4.176      0.626     0.497      0.419
-rx1 line         12 in        3.576      3.981       4.193      0.671     0.504      0.409
-rx2 line         12 in        3.713      4.037       4.213      0.573     0.463      0.391
-tx0 line         12 out       0.930      1.881       2.427      0.880     0.513      0.312
-tx1 line         12 out       1.679      2.335       2.710      0.962     0.567      0.350
-tx2 line         12 out       1.352      2.134       2.581      1.043     0.594      0.358
-host_in stream   39 in        1.263      1.963       2.349      0.300     0.175      0.102
-host_in stream   1 out        1.467      2.095       2.454      1.247     0.712      0.424
-host_out stream  1 in         0.931      1.732       2.192      0.403     0.235      0.136
-host_out stream  39 out       1.237      1.932       2.340      0.606     0.345      0.198
-cfg AXI4-Lite    65 in        2.344      3.528       4.222      0.555     0.318      0.178
-cfg AXI4-Lite    41 out       3.791      4.439       4.805      0.797     0.460      0.279
-cycle_start      1 in         3.558      4.731       5.376       none      none       none
-scan             10 in        2.752      4.241       5.094       none      none       none
-scan             8 out        4.178      5.190       5.763       none      none       none
-resets           2 in         0.930      1.881       2.427       none      none       none
+rx0 line         12 in        2.811      3.518       3.910      0.847     0.591      0.452
+rx1 line         12 in        3.345      3.849       4.117      0.728     0.542      0.436
+rx2 line         12 in        3.706      4.035       4.217      0.722     0.544      0.438
+tx0 line         12 out       0.594      1.676       2.268      0.981     0.575      0.354
+tx1 line         12 out       0.631      1.694       2.282      0.994     0.593      0.366
+tx2 line         12 out       0.612      1.691       2.289      1.052     0.609      0.373
+host_in stream   39 in        1.592      2.132       2.436      0.321     0.160      0.071
+host_in stream   1 out        1.600      2.161       2.485      1.133     0.653      0.396
+host_out stream  1 in         0.937      1.758       2.199      0.527     0.295      0.176
+host_out stream  39 out       1.174      1.904       2.329      0.912     0.529      0.313
+cfg AXI4-Lite    65 in        2.259      3.482       4.173      0.543     0.316      0.174
+cfg AXI4-Lite    41 out       3.797      4.449       4.807      0.762     0.434      0.266
+cycle_start      1 in         3.062      4.448       5.213       none      none       none
+scan             10 in        2.575      4.145       5.035       none      none       none
+scan             8 out        4.578      5.402       5.873       none      none       none
+resets           2 in         0.594      1.676       2.268       none      none       none
 ===============  ======  ==========  =========  ==========  =========  ========  =========
 
-The tightest input is host_in_tdata[18] (host_in stream, hold, 0.102 into u_host_rx.data_q[18]$_DFF_P_/D), and the tightest output host_out_tdata[27] (host_out stream, hold, 0.198 from u_host_tx.entry[71]$_DFFE_PP0P_/Q).
+The tightest input is host_in_tdata[29] (host_in stream, hold, 0.071 into u_host_rx.data_q[29]$_DFF_P_/D), and the tightest output cfg_rdata[18] (cfg AXI4-Lite, hold, 0.266 from u_cfg.cfg_rdata[18]$_DFFE_PP_/Q).
 
 Mode ``shift``:
 
 ===============  ======  ==========  =========  ==========  =========  ========  =========
 Interface        Ports   setup slow  setup typ  setup fast  hold slow  hold typ  hold fast
 ===============  ======  ==========  =========  ==========  =========  ========  =========
-rx0 line         12 in       10.683     11.046      11.265      0.329     0.230      0.161
-rx1 line         12 in       10.643     11.052      11.279      0.338     0.227      0.150
-rx2 line         12 in       10.775     11.122      11.311      0.251     0.176      0.123
-tx0 line         12 out       9.710     10.471      10.921      0.858     0.443      0.225
-tx1 line         12 out      10.053     10.804      11.203      0.757     0.466      0.263
-tx2 line         12 out       9.719     10.622      11.074      0.968     0.524      0.271
-host_in stream   39 in       10.015     10.720      11.106      0.282     0.154      0.080
-host_in stream   1 out       10.180     10.804      11.162      1.265     0.734      0.446
-host_out stream  1 in         9.684     10.490      10.950      0.385     0.213      0.114
-host_out stream  39 out       9.950     10.641      11.049      0.624     0.367      0.220
-cfg AXI4-Lite    65 in        8.675      9.866      10.565      0.578     0.338      0.195
-cfg AXI4-Lite    41 out      10.186     10.829      11.192      0.768     0.436      0.259
-cycle_start      1 in         3.578      4.755       5.400       none      none       none
-scan             10 in        9.863     10.648      11.097      0.300     0.133      0.040
-scan             8 out        9.331     10.313      10.864      0.919     0.499      0.279
-resets           2 in         3.844      4.870       5.447       none      none       none
+rx0 line         12 in        9.819     10.600      11.038      0.603     0.324      0.166
+rx1 line         12 in       10.356     10.901      11.204      0.430     0.272      0.169
+rx2 line         12 in       10.743     11.106      11.316      0.367     0.237      0.146
+tx0 line         12 out      10.267     10.832      11.153      0.839     0.452      0.250
+tx1 line         12 out      10.038     10.775      11.167      0.836     0.470      0.262
+tx2 line         12 out       9.863     10.666      11.121      0.910     0.486      0.269
+host_in stream   39 in       10.357     10.891      11.188      0.292     0.137      0.053
+host_in stream   1 out       10.300     10.868      11.198      1.163     0.676      0.414
+host_out stream  1 in         9.702     10.517      10.951      0.498     0.272      0.159
+host_out stream  39 out       9.875     10.611      11.042      0.941     0.553      0.331
+cfg AXI4-Lite    65 in        8.502      9.797      10.518      0.649     0.359      0.190
+cfg AXI4-Lite    41 out      10.281     10.863      11.192      0.650     0.387      0.247
+cycle_start      1 in         3.095      4.474       5.233       none      none       none
+scan             10 in        9.856     10.629      11.072      0.309     0.130      0.034
+scan             8 out        9.557     10.410      10.897      0.844     0.489      0.296
+resets           2 in         2.729      4.206       5.021       none      none       none
 other ports      5 in          none       none        none       none      none       none
 ===============  ======  ==========  =========  ==========  =========  ========  =========
 
-The tightest input is scan_in[0] (scan, hold, 0.040 into u_reset_ctrl.tx_lost$_DFF_PP0_/SCD), and the tightest output host_out_tdata[27] (host_out stream, hold, 0.220 from u_host_tx.entry[71]$_DFFE_PP0P_/Q).
+The tightest input is scan_in[3] (scan, hold, 0.034 into g_egress[0].u_egress.read_data[4]$_DFF_PP0_/SCD), and the tightest output cfg_rdata[18] (cfg AXI4-Lite, hold, 0.247 from u_cfg.cfg_rdata[18]$_DFFE_PP_/Q).

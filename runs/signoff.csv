@@ -287,3 +287,51 @@ swf_1_8_density,setup_slack_ns,0.930464
 swf_1_8_density,synth_cells,29034
 swf_1_8_density,timed_endpoints,45434
 swf_1_8_density,wire_length_um,3.75625e+06
+swf_1_9,bench_cut_through_ns,136
+swf_1_9,bench_decision_cycles,18
+swf_1_9,bench_recovery_ns,614
+swf_1_9,cell_area_um2,874784
+swf_1_9,core_area_um2,3.58094e+06
+swf_1_9,die_area_um2,3.64225e+06
+swf_1_9,excepted_endpoints,2518
+swf_1_9,exceptions,16
+swf_1_9,hold_slack_ns,0.034232
+swf_1_9,max_delays_ns,14.1
+swf_1_9,period_ns,7.5
+swf_1_9,power_mw,35.06
+swf_1_9,setup_slack_ns,0.594287
+swf_1_9,synth_cells,29022
+swf_1_9,timed_endpoints,45442
+swf_1_9,wire_length_um,3.71633e+06
+swf_1_9_150,bench_cut_through_ns,131
+swf_1_9_150,bench_decision_cycles,19
+swf_1_9_150,bench_recovery_ns,596
+swf_1_9_150,cell_area_um2,874784
+swf_1_9_150,core_area_um2,3.58094e+06
+swf_1_9_150,die_area_um2,3.64225e+06
+swf_1_9_150,excepted_endpoints,2518
+swf_1_9_150,exceptions,16
+swf_1_9_150,hold_slack_ns,0.034232
+swf_1_9_150,max_delays_ns,13.267
+swf_1_9_150,period_ns,6.667
+swf_1_9_150,power_mw,38.8627
+swf_1_9_150,setup_slack_ns,0.481841
+swf_1_9_150,synth_cells,29022
+swf_1_9_150,timed_endpoints,45442
+swf_1_9_150,wire_length_um,3.71633e+06
+swf_1_9_density,bench_cut_through_ns,136
+swf_1_9_density,bench_decision_cycles,18
+swf_1_9_density,bench_recovery_ns,614
+swf_1_9_density,cell_area_um2,874784
+swf_1_9_density,core_area_um2,3.58094e+06
+swf_1_9_density,die_area_um2,3.64225e+06
+swf_1_9_density,excepted_endpoints,2518
+swf_1_9_density,exceptions,16
+swf_1_9_density,hold_slack_ns,0.034232
+swf_1_9_density,max_delays_ns,14.1
+swf_1_9_density,period_ns,7.5
+swf_1_9_density,power_mw,35.06
+swf_1_9_density,setup_slack_ns,0.594287
+swf_1_9_density,synth_cells,29022
+swf_1_9_density,timed_endpoints,45442
+swf_1_9_density,wire_length_um,3.71633e+06
