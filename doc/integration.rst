@@ -16,9 +16,7 @@ Speed grades). The frozen check of both holds ports, pins, pin order and outline
 ``make release RELEASE=1.8`` builds at its release commit 196c97d. The kit's density rules run in a configuration of
 their own (``swf_1_9_density``) on the same filled GDS, where TM2.c stays open alone as the chip's TopMetal2 rule (see
 Fill). The sign-off verdicts, the timing and power figures of both grades and the commit they come from are given in
-the README, section Status. The sign-off runs of 1.9 were not finished when these notes were written, so the power
-and drop figures that Power points to and the fill timing figures in Fill were measured on 1.8, and each place says
-so.
+the README, section Status.
 
 Figures of the block come from the final layout of 1.9 (final DEF md5 ``1b3bf7c36a83b3ea0d3bd5a2ee738951``, final
 database md5 ``e85c3e57bf8f93848ffe8be2f58904cd``, filled GDS md5 ``22a6f0cc27d0a6115f0b85cee9284c8c``), which
@@ -248,8 +246,9 @@ setup and 0.047 ns more hold, and ``host_out_tready`` 0.033 ns more hold.
 ``rst_core_n`` now reaches its first gate inside the block through twelve buffers after its input buffer, where 1.8
 had four, so its setup at ``clk_core`` grows by 0.906 ns and every drop arc from it is longer. ``rst_cfg_n`` and
 ``cycle_start`` need 0.199 and 0.149 ns more setup. The setup figures of the asynchronous inputs stand for bounds that
-the chip keeps on its wire (see Timing model). The drop still meets its 3.4 ns in the flow's own timing of the 1.9
-layout, with 0.667 ns to spare at 150 MHz (1.014 ns on the 1.8 layout).
+the chip keeps on its wire (see Timing model). The drop still meets its 3.4 ns, with 0.594 ns to spare in sign-off's
+timing at both grades (0.930 ns in 1.8) and 0.667 ns in the flow's own timing at 150 MHz (1.014 ns on the 1.8
+layout).
 
 In the fast model the shortest output delays moved by 0.02 ns or less at every interface, except that those of
 ``host_out_t*`` are 0.17 ns longer, the drop arcs from ``rst_core_n`` 0.34 to 0.38 ns longer and those from
@@ -864,9 +863,10 @@ block.
 The chip's grid must cross the straps on TopMetal2 and join them through TopVia2. The block uses Metal1 to
 TopMetal1 itself, and the abstract blocks these layers over the whole die, so no chip wire may enter the block on
 them except at its pins. The specification allows 3% static drop on each rail for the chip and the block together.
-The block's own drop and power at each grade are sign-off's figures, given in the README, section Status. Those were
-measured on the 1.8 layout, since the sign-off runs of 1.9 were not finished. The supply straps of 1.9 are those of
-1.8, equal in the XOR of the two GDS files (see Masks against 1.8).
+The block's own drop and power at each grade are sign-off's figures, given in the README, section Status: 0.070%
+(0.83 mV) and 38.9 mW on the workload at 150 MHz, 0.062% (0.75 mV) and 35.1 mW at 133.3 MHz, from the release runs
+of ``make signoff`` on a clean clone of 5c375cf. The supply straps of 1.9 are those of 1.8, equal in the XOR of the
+two GDS files (see Masks against 1.8).
 
 Antennas
 --------
@@ -1192,8 +1192,8 @@ Activ fill lies only outside every cell outline, and Activ meets its global mini
 keeps 2.0 um from clock nets and 0.6 um from other signal wires. The timing figures of these notes and the timing
 models come from an extraction without the fill. ``make fill-timing`` measures the fill's effect on the release runs
 of ``make signoff``, with the fill's capacitance estimated on every routed signal net from the extraction rules and
-counted as grounded. The release runs of 1.9 were not finished, so the table below gives the figures measured on the
-1.8 layout (run records "Timing effect of the fill on release 1.8 at 150 MHz" and "at 133.3 MHz"):
+counted as grounded. The table gives its figures on the two release runs of ``make signoff`` on a clean clone of
+5c375cf (run records "Timing effect of the fill on release 1.9 at 150 MHz" and "at 133.3 MHz"):
 
 .. list-table::
    :header-rows: 1
@@ -1201,18 +1201,16 @@ counted as grounded. The release runs of 1.9 were not finished, so the table bel
    * - Grade
      - Worst setup slack, functional, slow corner (ns)
      - Worst hold slack (ns)
-   * - 150 MHz (``swf_1_8_150``)
-     - 0.532 without, 0.447 with the fill (-85 ps)
-     - 0.040 without, 0.056 with (shift mode); functional 0.075, 0.078
-   * - 133.3 MHz (``swf_1_8``)
-     - 0.930 without, 0.848 with (the drop bound; -83 ps)
-     - 0.040 without, 0.056 with (shift mode); functional 0.075, 0.078
+   * - 150 MHz (``swf_1_9_150``)
+     - 0.482 without, 0.435 with the fill (-47 ps)
+     - 0.034 without, 0.041 with (shift mode); functional 0.071, 0.084
+   * - 133.3 MHz (``swf_1_9``)
+     - 0.594 without, 0.489 with (the drop bound; -106 ps)
+     - 0.034 without, 0.041 with (shift mode); functional 0.071, 0.084
 
-On 1.8 the fill took 85 ps of setup at 150 MHz and 83 ps at 133.3 MHz from the worst path, and up to 136 ps from the
-shift mode's, which had more than 3.4 ns left (``make fill-timing`` on the two release runs of ``make signoff`` on a
-clean clone of d94efab). The 1.9 layout holds nearly the same fill (699,465 tiles, 700,751 in 1.8), but its figures
-have not been measured. The chip should allow about 0.1 ns of setup for the fill on the block's worst paths, which
-the models do not show.
+The fill takes 47 ps of setup at 150 MHz and 106 ps at 133.3 MHz from the worst path, and 106 ps from the shift
+mode's, which has more than 2.6 ns left. On 1.8 it took 85 and 83 ps. The chip should allow about 0.11 ns of setup
+for the fill on the block's worst paths, which the models do not show.
 
 Open items
 ----------
@@ -1220,8 +1218,6 @@ Open items
 - TopMetal2 density (TM2.c) fails on the block alone, and the chip must fill that layer (see Fill). It is pending
   as the chip's rule in the density configuration ``swf_1_9_density``. The release configurations ``swf_1_9_150``
   and ``swf_1_9`` hold what the block owns.
-- The sign-off runs of 1.9 were not finished when these notes were written. The power and drop figures that Power
-  points to and the fill timing in Fill were measured on 1.8.
 - The view check times each input's setup with the other inputs at the top of their range, as the model writer
   does. The writer's rule was found from its results, not from its documentation (see Timing model).
 - The view check loads every output with 20 fF. At 39 fF on ``cfg_bresp[0]``, with the pin's own load, the setup
