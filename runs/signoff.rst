@@ -1,6 +1,63 @@
 Whole sign-off on the routed layout
 ===================================
 
+Release 1.9, both grades, as released
+-------------------------------------
+
+``SIGNOFF_ARGS=--record make signoff`` on a clean clone of 5c375cf built release 1.8 at its release commit 196c97d
+(final DEF md5 ``15763d90e56320736caa3d717a94b38e``, the released file), laid out 1.9 from the committed files (final
+DEF md5 ``1b3bf7c36a83b3ea0d3bd5a2ee738951``, filled GDS md5 ``22a6f0cc27d0a6115f0b85cee9284c8c``, the same files that
+``make layout`` wrote in this tree), ran both release configurations and the density configuration, and every project
+step at 6.667 and 7.5 ns, in 2 h 45 min::
+
+    make signoff: 29 passed, 0 failed, 1 open (open: swf_1_9_density)
+    swf_1_9_150: SIGNOFF PASS swf_1_9_150: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    swf_1_9: SIGNOFF PASS swf_1_9: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    swf_1_9_density: SIGNOFF OPEN swf_1_9_density (not signed off): 28 passed; open: drc; not applicable: lock, rebuilt, levels, faults, record
+
+Its last step found the 5 files of the layout that the steps read (final DEF, database, netlist, filled GDS and
+synthesized netlist) with their final content. The control port reset test and its failing case on the 1.8 RTL were
+among its steps. ``make response-clear`` was added after the clone's commit, so it ran on the clone's 150 MHz run from
+this tree: 3.695 and 3.750 ns from the fall of ``rst_cfg_n`` to ``cfg_bvalid`` and ``cfg_rvalid`` at the slow corner,
+1.463 and 1.469 ns at the fast one, within 4 ns, and its failing case missed 1 ns on both.
+
+The clone lay outside the tree that holds the specification's lock, so its runs compared none and wrote the rows of
+each configuration, which are committed. In this tree, with the lock in place and the rows committed, the same final
+DEF and filled GDS (the same md5 sums) gave, at commit 1dc9ffa, which differs from 5c375cf in documents, records and
+the new check alone::
+
+    signoff run signoff/swf_1_9_150.toml --release
+    SIGNOFF PASS swf_1_9_150: 31 passed; not applicable: rebuilt, levels, faults
+    signoff run signoff/swf_1_9.toml --release
+    SIGNOFF PASS swf_1_9: 31 passed; not applicable: rebuilt, levels, faults
+
+==========================  ================  ================  ====================
+Figure                      ``swf_1_9_150``   ``swf_1_9``       Goal
+==========================  ================  ================  ====================
+Period (ns)                 6.667             7.5
+Setup slack (ns)            0.482             0.594             0.20 at 150 MHz
+Hold slack (ns)             0.034             0.034
+Power on the workload (mW)  38.9              35.1              46.0
+IR drop (%)                 0.070             0.062             3
+Clock skew (ns)             0.403             0.403             0.45
+Placed cells                37,973            37,973            38,000
+Coverage, lines (%)         97.0              97.1
+Coverage, branches (%)      95.4              95.5
+Mutants killed              29 of 30          29 of 30
+Control mutants killed      18 of 20          18 of 20
+==========================  ================  ================  ====================
+
+The setup figure of ``swf_1_9`` is the transmit drop's bound, the same path at both grades (0.930 ns in 1.8); on
+``clk_core`` the slack is 1.315 ns at 7.5 ns. The drop lost 0.336 ns because ``rst_core_n`` now reaches its first
+gate through 12 repair buffers (run record *Hand-off of release 1.9*). The hold figure is the shift mode's,
+``scan_in[3]`` into the scan input of ``g_egress[0].u_egress.read_data[4]`` at the fast corner; the functional
+mode's worst hold is 0.071 ns (``host_in_tdata[29]``). Placed cells are 27 under the goal. The density configuration
+failed TM2.c alone, its pending ``tool:`` row. Survivors of the mutant draw: 100 (``read_hold`` of receive port 2),
+which ``make mutant-proofs`` proves equal to the design at every pin; 23 (``pace_step = byte_time``), which
+``bench-pace-rounding-fails`` kills at 7.488 ns; and 101 (line port 0's parser with ``cut`` stuck at 0), which ``make
+receive-cut-fails`` kills. Worst paths and port budgets are in ``runs/paths.rst`` (150 MHz) and
+``runs/paths_133mhz.rst``.
+
 Release 1.8, both grades, as released
 -------------------------------------
 
