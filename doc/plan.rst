@@ -664,6 +664,10 @@ or both; and the control slave takes the resets of both domains as section Reset
 beside the testbench that fails on the 1.7 RTL, and the two reset crossings a structural check that finds them in
 the 1.7 netlist (run record *Faults of release 1.7*).
 
+Release 1.9 mends one fault of 1.8, and ``ID`` reads revision 0x04. ``cfg_bvalid`` and ``cfg_rvalid`` are cleared at
+once by a reset of the control port, as section Resets gives, where 1.8 kept them running until the third ``clk_cfg``
+edge. The test beside the testbench fails on the 1.8 RTL (run record *Faults of release 1.8*).
+
 Sizing
 ------
 
@@ -797,7 +801,13 @@ the scan chains.
 Release
 -------
 
-Release 1.8 mends faults of the host pace, the stomp count and the control slave's reset crossings in the RTL,
+Release 1.9 mends the control slave's response outputs in the RTL, so it is a new layout from ``rtl/``, laid out and
+closed at 6.667 ns with the flow, spare groups, floorplan, pins and constraints of 1.8. It drops in for 1.8 at the
+chip: ``signoff/swf_1_9_150.toml`` (150 MHz) and ``signoff/swf_1_9.toml`` (133.3 MHz) judge one final DEF and filled
+GDS, each with ``[frozen]`` from the 1.8 final DEF, which ``make release RELEASE=1.8`` builds at its release commit,
+and ``signoff/swf_1_9_density.toml`` keeps TM2.c as its one pending row.
+
+Release 1.8 mended faults of the host pace, the stomp count and the control slave's reset crossings in the RTL,
 which reach units across the block, so it is a new layout from ``rtl/``, laid out and closed at 6.667 ns as 1.6 was,
 with the spare groups, floorplan, pins and constraints of 1.6. It drops in for 1.7 at the chip: ``signoff/swf_1_8_150.toml``
 (150 MHz) and ``signoff/swf_1_8.toml`` (133.3 MHz) judge one final DEF and filled GDS, each with ``[frozen]`` from the
