@@ -808,9 +808,9 @@ GDS, each with ``[frozen]`` from the 1.8 final DEF, which ``make release RELEASE
 and ``signoff/swf_1_9_density.toml`` keeps TM2.c as its one pending row.
 
 Release 1.8 mended faults of the host pace, the stomp count and the control slave's reset crossings in the RTL,
-which reach units across the block, so it is a new layout from ``rtl/``, laid out and closed at 6.667 ns as 1.6 was,
-with the spare groups, floorplan, pins and constraints of 1.6. It drops in for 1.7 at the chip: ``signoff/swf_1_8_150.toml``
-(150 MHz) and ``signoff/swf_1_8.toml`` (133.3 MHz) judge one final DEF and filled GDS, each with ``[frozen]`` from the
+which reach units across the block, so it was a new layout from ``rtl/``, laid out and closed at 6.667 ns as 1.6 was,
+with the spare groups, floorplan, pins and constraints of 1.6. It dropped in for 1.7 at the chip: ``signoff/swf_1_8_150.toml``
+(150 MHz) and ``signoff/swf_1_8.toml`` (133.3 MHz) judged one final DEF and filled GDS, each with ``[frozen]`` from the
 1.7 final DEF, keeping ports, pins, pin order and outline, and ``signoff/swf_1_8_density.toml`` keeps TM2.c as its one
 pending row. Release 1.7, a metal-only ECO on the 1.6 database, is built with its ECO stage at its release commit
 (``make release RELEASE=1.7``); its scripts and patches stay in the tree outside the build.
