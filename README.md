@@ -207,9 +207,9 @@ tests of the six faults of 1.7 with their failing cases on the 1.7 RTL, the cont
 test with its failing case on the 1.8 RTL, the receive cut test with its failing case on a
 mutant, the synchronizer check, the reset crossing check with its failing case, and the failing
 cases of each check on a bad input or an older release. It ends with a count of passes and
-failures. It took 18 minutes on a clean clone of commit 5c375cf with an empty HOME (57 passed, 0
-failed), beside sign-off runs; the later commits change documents, records, the sign-off script
-and the response clear check, which CI does not run, since it reads a whole sign-off run.
+failures. It took 15 minutes on a clean clone of commit e45b935 with an empty HOME (57 passed, 0
+failed); the later commits change the README alone. CI does not run the response clear check,
+since it reads a whole sign-off run.
 
 The whole sign-off of the tree's release is `make signoff`. It builds release 1.8 at its release
 commit (the start of the frozen check), lays out 1.9 with its fill, picture and clock report,
