@@ -145,9 +145,10 @@ fixed in the plan and the interface note.
        as synchronous changes inside its setup window.
      - medium
      - Every register that the core uses lives in the core domain, behind a four-phase handshake.
-       Every register of the slave, the request lines and those that decide when they load, is
-       cleared synchronously at the third ``clk_cfg`` edge after ``rst_cfg_n``, so the core sees
-       the lines change only at clock edges and all together.
+       Every register of the slave but the two response outputs, the request lines and those that
+       decide when they load among them, is cleared synchronously at the third ``clk_cfg`` edge
+       after ``rst_cfg_n``, so the core sees the lines change only at clock edges and all
+       together. ``cfg_bvalid`` and ``cfg_rvalid`` clear at once (row F7).
      - ``registers`` (forwarding runs on through ``rst_cfg_n``); rule A of ``make
        check-reset-crossings`` (fails on the 1.7 netlist)
    * - S6
