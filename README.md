@@ -208,7 +208,7 @@ test with its failing case on the 1.8 RTL, the receive cut test with its failing
 mutant, the synchronizer check, the reset crossing check with its failing case, and the failing
 cases of each check on a bad input or an older release. It ends with a count of passes and
 failures. It took 15 minutes on a clean clone of commit e45b935 with an empty HOME (57 passed, 0
-failed); the later commits change the README alone. CI does not run the response clear check,
+failed); the later commits change documents alone. CI does not run the response clear check,
 since it reads a whole sign-off run.
 
 The whole sign-off of the tree's release is `make signoff`. It builds release 1.8 at its release
