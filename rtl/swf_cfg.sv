@@ -35,10 +35,10 @@ module swf_cfg (
 );
 
   // ID holds the block's code above its revision: 0x01 up to release 1.6, 0x02
-  // in 1.7, 0x03 in 1.8, 0x04 from 1.9, and one more at each later release that
-  // changes a port or register.
+  // in 1.7, 0x03 in 1.8, 0x04 in 1.9, 0x05 from 1.10, and one more at each later
+  // release that changes a port or register.
   localparam logic [23:0] BLOCK_NAME = 24'h53_5746;
-  localparam logic [7:0]  REVISION = 8'h04;
+  localparam logic [7:0]  REVISION = 8'h05;
   localparam logic [31:0] BLOCK_ID = {BLOCK_NAME, REVISION};
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
@@ -164,6 +164,12 @@ module swf_cfg (
   // HANDSHAKE
   // write_answer and read_answer hold a response up for the handshake and clear
   // only at the third edge of a slave reset, like every register here.
+  // An access is taken only if the master's valid signals are high at the edge at
+  // which the slave's ready is high. A master in reset drops them at any time, so
+  // a ready edge with the valid signals low is no handshake: a local access then
+  // raises no answer and leaves RESPOND at the next edge, and an access behind the
+  // core is dropped at TAKEN_SEEN by handshake_made. Each of the two is one flop,
+  // so a valid signal that falls at the edge itself is taken whole or not at all.
   logic       write_ready_local;
   logic       read_ready_local;
   logic [1:0] answer_code;
@@ -185,13 +191,13 @@ module swf_cfg (
       case (phase)
         ACCEPT_WRITE: begin
           if (write_local) begin
-            write_answer_next = 1'b1;
+            write_answer_next = cfg_awvalid && cfg_wvalid;
           end
         end
 
         ACCEPT_READ: begin
           if (read_local) begin
-            read_answer_next = 1'b1;
+            read_answer_next = cfg_arvalid;
           end
         end
 
@@ -220,9 +226,12 @@ module swf_cfg (
     read_answer <= read_answer_next;
   end
 
+  logic handshake_made;
+
   always_ff @(posedge cfg_clock) begin
     if (reset_seen) begin
       phase <= IDLE;
+      handshake_made <= 1'b0;
       write_ready_local <= 1'b0;
       read_ready_local <= 1'b0;
       ready_core_write <= 1'b0;
@@ -256,6 +265,7 @@ module swf_cfg (
             request_address <= cfg_awaddr;
             request_wdata <= cfg_wdata;
             request_wstrb <= cfg_wstrb;
+            handshake_made <= cfg_awvalid && cfg_wvalid;
             phase <= TAKEN;
           end
         end
@@ -269,6 +279,7 @@ module swf_cfg (
           end else begin
             request_write <= 1'b0;
             request_address <= cfg_araddr;
+            handshake_made <= cfg_arvalid;
             phase <= TAKEN;
           end
         end
@@ -277,9 +288,10 @@ module swf_cfg (
           phase <= TAKEN_SEEN;
         end
 
-        // A handshake that the core reset stopped leaves the access to the master.
+        // A handshake that the core reset stopped, or that the master did not
+        // make, leaves the access to the master.
         TAKEN_SEEN: begin
-          if (took_synced) begin
+          if (took_synced && handshake_made) begin
             request_valid <= 1'b1;
             phase <= CORE;
           end else begin
@@ -299,7 +311,7 @@ module swf_cfg (
         end
 
         RESPOND: begin
-          if (response_taken) begin
+          if (response_taken || !(write_answer || read_answer)) begin
             phase <= IDLE;
           end
         end
