@@ -3,17 +3,18 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 
 # RELEASES
-# rtl/, tb/, the constraints and the flow hold release 1.9, and make lays it out in build/flow. BUILD is the layout that
+# rtl/, tb/, the constraints and the flow hold release 1.10, and make lays it out in build/flow. BUILD is the layout that
 # the project's checks, the records and the hand-off read, and RTL the design that the tests run. Earlier releases are
 # built from the commit that holds them as released (make release, below), never from copies kept here: release 1.7,
 # a metal-only ECO on the 1.6 layout, is built with its ECO stage at its release commit, and its patched RTL is
 # RTL_1_7, which the failing cases of the 1.8 tests run. Release 1.8's RTL is RTL_1_8, which the failing cases of the
-# 1.9 tests run, and its layout, which make release RELEASE=1.8 builds, is the start of the frozen check.
+# 1.9 tests run. Release 1.9's RTL is RTL_1_9, which the failing cases of the 1.10 tests run, and its layout, which
+# make release RELEASE=1.9 builds, is the start of the frozen check.
 BASE ?= build/flow
 BUILD ?= $(BASE)
 BASE_RTL := rtl/swf_pkg.sv $(filter-out rtl/swf_pkg.sv,$(sort $(wildcard rtl/swf_*.sv)))
 RTL ?= $(BASE_RTL)
-SIGNOFF ?= signoff/swf_1_9.toml
+SIGNOFF ?= signoff/swf_1_10.toml
 FUNC_SDC := constraints/swf_func.sdc
 SHIFT_SDC := constraints/swf_shift.sdc
 PINS := flow/swf_pins.txt
@@ -30,20 +31,20 @@ COMMON := flow/platform.tcl tools/tools.mk $(PERIOD_FILE)
 
 # CORE PERIOD
 # The core period of the layout, in ns, read by the constraints as sign-off reads them (CORE_PERIOD, whose default in
-# the constraints is 7.5 ns). Release 1.9 is built, repaired and closed at the 150 MHz grade's 6.667 ns, with clk_cfg
+# the constraints is 7.5 ns). Release 1.10 is built, repaired and closed at the 150 MHz grade's 6.667 ns, with clk_cfg
 # at twice that. The period is written to a file that changes only with its value, so every stage that reads the
 # constraints runs again when the period changes.
 CORE_PERIOD ?= 6.667
 export CORE_PERIOD
 
 # GRADES
-# Release 1.9 is signed off at both grades from one layout, each by a configuration of its own, and hands off
+# Release 1.10 is signed off at both grades from one layout, each by a configuration of its own, and hands off
 # constraints and timing models for each.
 GRADES := 150mhz 133mhz
 PERIOD_150mhz := 6.667
 PERIOD_133mhz := 7.5
-CONFIG_150mhz := swf_1_9_150
-CONFIG_133mhz := swf_1_9
+CONFIG_150mhz := swf_1_10_150
+CONFIG_133mhz := swf_1_10
 
 $(PERIOD_FILE): FORCE
 	@mkdir -p $(@D)
@@ -73,6 +74,7 @@ RELEASE_COMMIT_1.5 := d4388d8
 RELEASE_COMMIT_1.6 := 6a25c67
 RELEASE_COMMIT_1.7 := d981cfc
 RELEASE_COMMIT_1.8 := 196c97d
+RELEASE_COMMIT_1.9 := 7f7fae2
 RELEASE_COMMIT ?= $(or $(RELEASE_COMMIT_$(RELEASE)),$(error no release commit is known for release $(RELEASE)))
 RELEASE_DIR := build/release-$(RELEASE_COMMIT)
 RELEASE_RUN ?= layout
@@ -311,6 +313,19 @@ rtl-1.8: $(RTL_1_8)
 $(RTL_1_8) &:
 	@$(MAKE) --no-print-directory release-export RELEASE=1.8 > /dev/null
 	@ls $(RTL_1_8) > /dev/null
+
+# RELEASE 1.9 RTL
+# The RTL of release 1.9 as its release commit holds it, for the failing cases of the 1.10 tests.
+RTL_1_9_DIR := build/release-$(RELEASE_COMMIT_1.9)
+RTL_1_9 := $(BASE_RTL:%=$(RTL_1_9_DIR)/%)
+
+.PHONY: rtl-1.9
+
+rtl-1.9: $(RTL_1_9)
+
+$(RTL_1_9) &:
+	@$(MAKE) --no-print-directory release-export RELEASE=1.9 > /dev/null
+	@ls $(RTL_1_9) > /dev/null
 
 layout: $(GDS) clock-report layout-picture
 

@@ -22,8 +22,8 @@ step() {
 }
 
 # FUNCTION
-step signoff-function signoff run signoff/swf_1_9.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
-step signoff-bench-150 signoff run signoff/swf_1_9_150.toml --only design,bench --out build/signoff-ci-150
+step signoff-function signoff run signoff/swf_1_10.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step signoff-bench-150 signoff run signoff/swf_1_10_150.toml --only design,bench --out build/signoff-ci-150
 
 # BENCH AT BOTH GRADES
 step bench-7.5 make -f tb/bench.mk bench-short BENCH_DIR=build/ci-bench-7.5 BENCH_PERIOD_NS=7.5
@@ -48,7 +48,7 @@ step check-floorplan make check-floorplan
 step check-floorplan-fails make check-floorplan-fails
 step equivalence make equivalence
 step signoff-early make early
-step signoff-early-150 make early SIGNOFF=signoff/swf_1_9_150.toml
+step signoff-early-150 make early SIGNOFF=signoff/swf_1_10_150.toml
 
 # OWN CHECKS
 step scan-shift make scan-shift

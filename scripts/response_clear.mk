@@ -3,7 +3,7 @@
 # corners on a whole sign-off run of the layout (RESPONSE_CLEAR_RUN, default the 150 MHz configuration's), against
 # the interface note's bound of 4 ns (section Resets and lost clocks). The failing case times the same run against a
 # bound of 1 ns, which both outputs must miss at the slow corner.
-RESPONSE_CLEAR_RUN ?= build/signoff/swf_1_9_150
+RESPONSE_CLEAR_RUN ?= build/signoff/swf_1_10_150
 RESPONSE_CLEAR_OUT ?= build/response-clear
 RESPONSE_CLEAR_BOUND := 4.0
 RESPONSE_CLEAR_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell

@@ -14,11 +14,11 @@ jobs=${SIGNOFF_JOBS:-4}
 layout=build/flow
 
 # INPUTS OF EACH STEP
-# A step reads the 1.9 layout or netlist. The step that builds release 1.8, whose layout is the start of the frozen
+# A step reads the 1.10 layout or netlist. The step that builds release 1.9, whose layout is the start of the frozen
 # check, works in its export folder, where the names of its make's dry run do not point, and logs no files. For every other step the files that its commands name are taken from make's dry run of
 # its targets, and their md5 sums go into its log and into inputs.txt, which make signoff compares with the layout's
 # files at the end.
-reads_release_1_8="release-1.8"
+reads_release_1_9="release-1.9"
 
 # The layout's files are taken as built for the dry run, so that it shows the step's own commands alone.
 built=$(for stage in 1_synth.v 13_final.v 13_final.def 13_final.odb 13_final.spef 13_final.gds 13_filled.gds \
@@ -41,7 +41,7 @@ log_inputs() {
     fi
     case $file in
       $layout/*) ;;
-      *) echo "FAIL $name reads $file, which is not the 1.9 layout's"; return 1 ;;
+      *) echo "FAIL $name reads $file, which is not the 1.10 layout's"; return 1 ;;
     esac
   done
 }
@@ -51,7 +51,7 @@ step() {
   local name=$1
   shift
   local start=$SECONDS
-  if { "$@" && if [ "$1" = make ] && [[ " $reads_release_1_8 " != *" $name "* ]]; then log_inputs "$name" "${@:2}"; fi; } \
+  if { "$@" && if [ "$1" = make ] && [[ " $reads_release_1_9 " != *" $name "* ]]; then log_inputs "$name" "${@:2}"; fi; } \
        > "$logs/$name.log" 2>&1; then
     passed=$((passed + 1))
     printf 'PASS %-22s %5d s\n' "$name" $((SECONDS - start))
@@ -92,31 +92,31 @@ release_run() {
 
 density_run() {
   local start=$SECONDS
-  signoff run signoff/swf_1_9_density.toml -j "$jobs" ${SIGNOFF_ARGS:-} > "$logs/swf_1_9_density.log" 2>&1
-  run_inputs swf_1_9_density >> "$logs/swf_1_9_density.log"
-  if grep -q '^SIGNOFF OPEN swf_1_9_density' "$logs/swf_1_9_density.log"; then
+  signoff run signoff/swf_1_10_density.toml -j "$jobs" ${SIGNOFF_ARGS:-} > "$logs/swf_1_10_density.log" 2>&1
+  run_inputs swf_1_10_density >> "$logs/swf_1_10_density.log"
+  if grep -q '^SIGNOFF OPEN swf_1_10_density' "$logs/swf_1_10_density.log"; then
     opened=$((opened + 1))
-    openings+=(swf_1_9_density)
-    printf 'OPEN %-22s %5d s\n' swf_1_9_density $((SECONDS - start))
+    openings+=(swf_1_10_density)
+    printf 'OPEN %-22s %5d s\n' swf_1_10_density $((SECONDS - start))
   else
     failed=$((failed + 1))
-    failures+=(swf_1_9_density)
-    printf 'FAIL %-22s %5d s\n' swf_1_9_density $((SECONDS - start))
-    tail -25 "$logs/swf_1_9_density.log" | sed 's/^/    /'
+    failures+=(swf_1_10_density)
+    printf 'FAIL %-22s %5d s\n' swf_1_10_density $((SECONDS - start))
+    tail -25 "$logs/swf_1_10_density.log" | sed 's/^/    /'
   fi
 }
 
 # LAYOUT
-# Release 1.8 is built at its release commit, for the frozen check's start. The 1.9 layout is built from rtl/ in
+# Release 1.9 is built at its release commit, for the frozen check's start. The 1.10 layout is built from rtl/ in
 # build/flow with its fill, picture and clock report before sign-off.
-step release-1.8 make release RELEASE=1.8
+step release-1.9 make release RELEASE=1.9
 step layout make layout
 step clock-report make clock-report
 
 # BOTH GRADES
 # A run records under its own name, so --record renews the rows of each configuration apart.
-step swf_1_9_150 release_run swf_1_9_150
-step swf_1_9 release_run swf_1_9
+step swf_1_10_150 release_run swf_1_10_150
+step swf_1_10 release_run swf_1_10
 density_run
 
 # OWN CHECKS
@@ -178,7 +178,7 @@ if [ "$opened" -ne 0 ]; then
   summary="$summary (open: ${openings[*]})"
 fi
 echo "$summary"
-for name in swf_1_9_150 swf_1_9 swf_1_9_density; do
+for name in swf_1_10_150 swf_1_10 swf_1_10_density; do
   echo "$name: $(verdict_line $name)"
 done
 [ "$failed" -eq 0 ]

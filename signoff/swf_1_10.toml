@@ -1,0 +1,36 @@
+include = ["signoff/swf.limits.toml", "signoff/swf_1_10_base.toml"]
+design = "design.json"
+
+# The 133.3 MHz grade of release 1.10. drc and lvs read the filled GDS, so the fill is checked for spacing and shorts
+# here, while the kit's density rules run in signoff/swf_1_10_density.toml on the same GDS.
+
+# MODES
+# The period is set here although the constraints default to 7.5 ns, because make exports the layout's CORE_PERIOD
+# of 6.667 ns, and a run started from make would otherwise time this grade at 150 MHz.
+[[mode]]
+name = "func"
+sdc = ["constraints/swf_func.sdc"]
+vars = { CORE_PERIOD = "7.5" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/swf_shift.sdc"]
+vars = { CORE_PERIOD = "7.5" }
+
+# GOALS
+# Power on the workload at the typical corner stays 10% below release 1.1's 51.3 mW, the goal since release 1.2.
+[[goal]]
+figure = "power_mw"
+max = 46.0
+
+# Release 1.6 placed 37,612 cells with the 384 spares, and 1.7 kept them; 1.8 placed 37,777 and 1.9 37,973. The count includes the spares, as the
+# command counts them.
+[[goal]]
+figure = "placed_cells"
+max = 38000
+
+# The largest spread of any clock in both modes, a goal since release 1.3, because release 1.2 left the test clock at
+# 0.598 ns against the bound of 0.6 ns. Releases 1.6 and 1.7 had 0.448 ns, 1.8 0.358 ns, 1.9 0.403 ns.
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.45

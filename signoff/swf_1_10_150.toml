@@ -1,0 +1,43 @@
+include = ["signoff/swf_150.limits.toml", "signoff/swf_1_10_base.toml"]
+design = "designs/swf_150.json"
+
+# The 150 MHz grade of release 1.10, the grade that the layout is built, repaired and closed at. It judges the same
+# final DEF and filled GDS as signoff/swf_1_10.toml. The bench takes the core period of 6.667 ns from the design
+# description, so power and IR drop at 150 MHz are this run's figures.
+
+# MODES
+# The shift mode keeps its 20 ns test clock, and takes the core period only for its bounds.
+[[mode]]
+name = "func"
+sdc = ["constraints/swf_func.sdc"]
+vars = { CORE_PERIOD = "6.667" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/swf_shift.sdc"]
+vars = { CORE_PERIOD = "6.667" }
+
+# GOALS
+# Power on the workload at the typical corner stays 10% below release 1.1's 51.3 mW, the goal since release 1.2, with
+# the bench at 6.667 ns.
+[[goal]]
+figure = "power_mw"
+max = 46.0
+
+# Release 1.6 placed 37,612 cells with the 384 spares, and 1.7 kept them; 1.8 placed 37,777 and 1.9 37,973. The count includes the spares, as the
+# command counts them.
+[[goal]]
+figure = "placed_cells"
+max = 38000
+
+# The largest spread of any clock in both modes, a goal since release 1.3, because release 1.2 left the test clock at
+# 0.598 ns against the bound of 0.6 ns. Releases 1.6 and 1.7 had 0.448 ns, 1.8 0.358 ns, 1.9 0.403 ns.
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.45
+
+# Sign-off extracts the layout without its fill, which took 54 ps from the worst setup path of 1.6 at the slow
+# corner (make fill-timing). The grade keeps 0.20 ns of setup in hand so that the fill cannot use it up.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.20
