@@ -327,6 +327,12 @@ $(RTL_1_9) &:
 	@$(MAKE) --no-print-directory release-export RELEASE=1.9 > /dev/null
 	@ls $(RTL_1_9) > /dev/null
 
+# The testbench's handshake run must fail on this RTL (tb/bench.mk).
+.PHONY: bench-1.9-fails
+
+bench-1.9-fails: $(RTL_1_9)
+	+$(MAKE) --no-print-directory -f tb/bench.mk bench-1.9-fails BENCH_1_9_RTL="$(RTL_1_9)"
+
 layout: $(GDS) clock-report layout-picture
 
 # CLOCK TREE REPORT

@@ -68,6 +68,8 @@ step tx-drop-6.667 make tx-drop TX_DROP_PERIOD_NS=6.667
 step tx-drop-1.3 make tx-drop-1.3
 step revision make revision
 step rtl-1.7 make rtl-1.7
+step rtl-1.9 make rtl-1.9
+step bench-1.9-fails make bench-1.9-fails BENCH_DIR=build/ci-bench-handshake
 step revision-fails make revision-fails
 step host-broadcast make host-broadcast
 step host-broadcast-fails make host-broadcast-fails

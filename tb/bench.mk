@@ -23,6 +23,7 @@ BENCH_RUNS := \
   test=registers \
   test=errors \
   test=resets,seed=4 \
+  test=cfg_handshake,seed=6 \
   test=clock_stop,seed=7
 
 # The runs that hold the checks of the core period: decision bound, largest host frames, window
@@ -33,8 +34,8 @@ BENCH_SHORT_RUNS := \
   test=gates,seed=2 \
   test=clock_stop,seed=7
 
-.PHONY: bench bench-short bench-build bench-runs bench-1.4-fails bench-pace-rounding \
-        bench-pace-rounding-fails
+.PHONY: bench bench-short bench-build bench-runs bench-1.4-fails bench-1.9-fails \
+        bench-pace-rounding bench-pace-rounding-fails
 
 # BUILD
 bench-build: $(BENCH_BINARY)
@@ -65,11 +66,11 @@ define bench_runs
 	  else \
 	    failed=$$((failed + 1)); verdict=FAIL; \
 	  fi; \
-	  printf "%-4s %-24s %6d ms  %s\n" $$verdict "$$run" $$milliseconds \
+	  printf "%-4s %-25s %6d ms  %s\n" $$verdict "$$run" $$milliseconds \
 	    "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	  [ $$verdict = PASS ] || grep -m 1 "^BENCH FAIL" $$log | cut -c 1-160 | sed 's/^/     /'; \
 	done; \
-	printf "%-29s %6d ms\n" "total" $$total; \
+	printf "%-30s %6d ms\n" "total" $$total; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 endef
@@ -104,6 +105,43 @@ bench-1.4-fails: $(BENCH_1_4_DIR)/rtl/swf_pkg.sv $(BENCH_CELLS) $(BENCH_FILES)
 	  || { tail -5 $(BENCH_1_4_DIR)/host_gap.log; echo "the host frames did not fail release 1.4 on a short frame"; exit 1; }
 	@grep -h -m 1 "^BENCH FAIL" $(BENCH_1_4_DIR)/gates.log $(BENCH_1_4_DIR)/host_gap.log | cut -c 1-160
 	@echo "release 1.4 at 6.667 ns failed the window edge on an overrun and the host frames on a short frame"
+
+# FAILING CASE OF THE HANDSHAKE
+# Release 1.9 took a ready edge of the control port as a handshake even when the master's valid
+# signals were low. cfg_handshake must fail it at both periods on a write that the master never
+# made, and on nothing but accesses never made. Only this run is judged, since 1.9 also reads an
+# older ID. The error limit lets the run go on to its closing lines, which count the failed
+# trials. The top Makefile exports the 1.9 RTL from its release commit and passes its files in
+# BENCH_1_9_RTL, so read alone this file hands the target to it.
+BENCH_1_9_DIR := $(BENCH_DIR)-1.9
+BENCH_1_9_PERIODS := 6.667 7.5
+BENCH_1_9_RUN := +test=cfg_handshake +seed=6 +verilator+error+limit+100000
+
+ifeq ($(BENCH_1_9_RTL),)
+bench-1.9-fails:
+	+$(MAKE) --no-print-directory -f Makefile bench-1.9-fails BENCH_DIR=$(BENCH_DIR)
+else
+bench-1.9-fails: $(BENCH_1_9_RTL) $(BENCH_CELLS) $(BENCH_FILES)
+	+$(MAKE) --no-print-directory -f tb/bench.mk bench-build BENCH_DIR=$(BENCH_1_9_DIR) \
+	  BENCH_RTL="$(BENCH_1_9_RTL)"
+	@for period in $(BENCH_1_9_PERIODS); do \
+	  log=$(BENCH_1_9_DIR)/cfg_handshake-$$period.log; \
+	  $(BENCH_1_9_DIR)/obj/swf_tb $(BENCH_1_9_RUN) +period_ns=$$period > $$log 2>&1; \
+	  closing=$$(grep -v '^- ' $$log | tail -n 1); \
+	  made=$$(grep -c "^BENCH FAIL at .*the core took a write that the master never made" $$log); \
+	  other=$$(grep "^BENCH FAIL at " $$log | grep -c -v "that the master never made"); \
+	  if ! echo "$$closing" | grep -q "^BENCH FAIL: [0-9]* failures$$" || [ $$made -eq 0 ] || \
+	     [ $$other -ne 0 ]; then \
+	    grep -m 5 -e "^BENCH FAIL" -e "%Error" $$log; tail -3 $$log; \
+	    echo "cfg_handshake did not fail release 1.9 at $$period ns on accesses never made alone"; \
+	    exit 1; \
+	  fi; \
+	  echo "release 1.9 at $$period ns, $$made writes never made reached the core:"; \
+	  grep "^cfg_handshake: " $$log | sed 's/^/  /'; \
+	  grep -m 1 "^BENCH FAIL at .*the core took a write" $$log | cut -c 1-300 | sed 's/^/  /'; \
+	done
+	@echo "cfg_handshake failed release 1.9 on writes that the master never made at 6.667 and 7.5 ns"
+endif
 
 # PACE ROUNDING
 # BYTE_TIME rounds 2048 / T up the most at 7.488 ns (273.504 to 274), so the host pace is slowest

@@ -3590,6 +3590,239 @@ module swf_tb;
     check_counters("resets");
   endtask
 
+  // HANDSHAKE IN A CONTROL PORT RESET
+  // The master presents an access at a clk_cfg edge (edge 0) and the slave raises its ready after
+  // it. The master's own reset then drops the valid signals 0.05 to 2 ns before edge 1, or as much
+  // after it, and rst_cfg_n falls 0 to 2 ns after that. The lead stands for the slave's delay
+  // from its reset pin to its first reset flop, which a zero-delay simulation does not have. An
+  // access whose valid signals were low at edge 1 was never made and must not reach the core.
+  typedef enum int {
+    DROPPED_WRITE,
+    DROPPED_READ,
+    DROPPED_LOCAL_READ,
+    MADE_WRITE,
+    MADE_READ
+  } handshake_kind_t;
+
+  localparam int HANDSHAKE_KINDS = 5;
+  localparam string HANDSHAKE_TEXT [HANDSHAKE_KINDS] = '{
+    "writes behind the core dropped before edge 1",
+    "reads behind the core dropped before edge 1",
+    "reads of the slave's own registers dropped before edge 1",
+    "writes behind the core made at edge 1",
+    "reads behind the core made at edge 1"};
+  localparam int HANDSHAKE_WEIGHT [HANDSHAKE_KINDS] = '{40, 20, 10, 20, 10};   // percent
+  localparam logic [11:0] HANDSHAKE_REGISTERS [4] = '{REG_PORT_CONFIG + 12'h8, REG_SAF_LIMIT,
+                                                       REG_AGE_PERIOD, REG_TABLE_DATA_LOW};
+
+  int handshake_trials = 300;
+  int handshake_trial = 0;
+  bit unmade_watch = 0;             // a response now answers an access that was never made
+  string unmade_access;
+
+  // The watch takes the pins themselves, since an answer that the reset clears within the
+  // cycle never reaches the sampled copies.
+  always @(posedge cfg_bvalid or posedge cfg_rvalid) begin
+    if (unmade_watch) begin
+      fail($sformatf("cfg_handshake trial %0d: %s rose, a response to a %s that the master %s",
+                     handshake_trial, cfg_bvalid ? "cfg_bvalid" : "cfg_rvalid", unmade_access,
+                     "never made"));
+    end
+  end
+
+  function automatic bit [31:0] fresh_value(bit [11:0] address, bit [31:0] old);
+    bit [31:0] value;
+    do value = random.next() & field_mask(address); while (value == 0 || value == old);
+    return value;
+  endfunction
+
+  function automatic string offset_text(real offset);
+    return $sformatf("%s%0.2f", offset < 0.0 ? "-" : "+", offset < 0.0 ? -offset : offset);
+  endfunction
+
+  function automatic handshake_kind_t pick_handshake_kind();
+    int draw;
+    draw = random.range(0, 99);
+    for (int k = 0; k < HANDSHAKE_KINDS; k++) begin
+      if (draw < HANDSHAKE_WEIGHT[k]) return handshake_kind_t'(k);
+      draw -= HANDSHAKE_WEIGHT[k];
+    end
+    return DROPPED_WRITE;
+  endfunction
+
+  task automatic run_handshake_trial(input handshake_kind_t kind, output bit exposed,
+                                     output bit landed);
+    bit [11:0] address;
+    bit [11:0] checked;
+    bit write;
+    bit made;
+    bit [31:0] before_value;
+    bit [31:0] written;
+    bit [31:0] data;
+    bit [1:0] response;
+    bit lost;
+    real master_offset;
+    real lead;
+    real length;
+    realtime edge_1;
+    string timing;
+
+    write = kind inside {DROPPED_WRITE, MADE_WRITE};
+    made = kind inside {MADE_WRITE, MADE_READ};
+    if (kind == DROPPED_LOCAL_READ) address = random.chance(50) ? REG_ID : REG_PORT_STATUS;
+    else address = HANDSHAKE_REGISTERS[random.range(0, 3)];
+    exposed = 0;
+    landed = 0;
+
+    // values
+    if (write) begin
+      if (shadow_value(address) == 0) reg_write(address, fresh_value(address, 0));
+      before_value = shadow_value(address);
+      written = fresh_value(address, before_value);
+    end
+
+    // draws, in ns from edge 1 for the master and from the master for the pin
+    master_offset = 0.05 + 0.01 * real'(random.range(0, 195));
+    if (!made) master_offset = -master_offset;
+    lead = 0.01 * real'(random.range(0, 200));
+    length = (4.0 + 0.01 * real'(random.range(0, 200))) * 2.0 * core_period;
+
+    // edge 0
+    repeat (8) @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    if (write) begin
+      cfg_awaddr = address;
+      cfg_wdata = written;
+      cfg_wstrb = 4'hF;
+      cfg_awvalid = 1;
+      cfg_wvalid = 1;
+      cfg_bready = 1;
+    end else begin
+      cfg_araddr = address;
+      cfg_arvalid = 1;
+      cfg_rready = 1;
+    end
+    @(posedge clk_cfg);
+    edge_1 = $realtime + 2.0 * core_period;
+    #(DRIVE_DELAY);
+    if (write ? !(cfg_awready && cfg_wready) : !cfg_arready) begin
+      fail($sformatf("cfg_handshake trial %0d: bench: no ready after edge 0 for 0x%03x",
+                     handshake_trial, address));
+    end
+    unmade_access = write ? "write" : "read";
+    unmade_watch = !made;
+
+    // master reset, then the pin
+    #(edge_1 + master_offset - $realtime);
+    cfg_awvalid = 0;
+    cfg_wvalid = 0;
+    cfg_wdata = '0;
+    cfg_bready = 0;
+    cfg_arvalid = 0;
+    cfg_rready = 0;
+    #(lead);
+    rst_cfg_n = 0;
+    exposed = $realtime > edge_1 - 0.001;
+    #(length);
+    rst_cfg_n = 1;
+    unmade_watch = 0;
+    timing = $sformatf("valid signals low at edge 1 %s ns, rst_cfg_n at edge 1 %s ns, low %0.1f ns",
+                       offset_text(master_offset), offset_text(master_offset + lead), length);
+    note($sformatf("cfg_handshake trial %0d: 0x%03x, %s", handshake_trial, address, timing));
+
+    // first access after the reset
+    checked = kind == DROPPED_LOCAL_READ ? REG_PORT_CONFIG + 12'd8 : address;
+    cfg_immediate = 1;
+    cfg_access(0, checked, '0, '0, data, response, lost);
+    if (lost || response !== RESP_OKAY) begin
+      fail($sformatf("cfg_handshake trial %0d: read of 0x%03x after the reset not served %s",
+                     handshake_trial, checked, $sformatf("(response %b, %s)", response, timing)));
+    end else if (write && made) begin
+      landed = data == written;
+      if (data != before_value && data != written) begin
+        fail($sformatf("cfg_handshake trial %0d: 0x%03x reads 0x%08x after a write made at %s",
+                       handshake_trial, address, data,
+                       $sformatf("edge 1 (old 0x%08x, new 0x%08x, %s)", before_value, written,
+                                 timing)));
+      end
+      shadow_write(address, data, 4'hF);
+    end else if (write) begin
+      if (data != before_value) begin
+        fail($sformatf("cfg_handshake trial %0d: 0x%03x reads 0x%08x, held 0x%08x: %s (%s)",
+                       handshake_trial, address, data, before_value,
+                       "the core took a write that the master never made", timing));
+      end
+      shadow_write(address, data, 4'hF);
+    end else if (data != shadow_value(checked)) begin
+      fail($sformatf("cfg_handshake trial %0d: 0x%03x reads 0x%08x after a cut read, expected %s",
+                     handshake_trial, checked, data,
+                     $sformatf("0x%08x (%s)", shadow_value(checked), timing)));
+    end
+  endtask
+
+  task automatic test_cfg_handshake();
+    bit [11:0] untouched [$];
+    int trials [HANDSHAKE_KINDS];
+    int exposed_trials [HANDSHAKE_KINDS];
+    int failed_trials [HANDSHAKE_KINDS];
+    int landed_writes;
+
+    if ($value$plusargs("trials=%d", handshake_trials)) begin end
+    trials = '{default: 0};
+    exposed_trials = '{default: 0};
+    failed_trials = '{default: 0};
+    landed_writes = 0;
+
+    // Every register starts away from 0, so that a write of the master's zeroed data shows.
+    phase("start values");
+    foreach (HANDSHAKE_REGISTERS[k]) begin
+      reg_write(HANDSHAKE_REGISTERS[k], fresh_value(HANDSHAKE_REGISTERS[k],
+                                                    shadow_value(HANDSHAKE_REGISTERS[k])));
+    end
+
+    phase($sformatf("%0d trials of an access cut by rst_cfg_n at edge 1", handshake_trials));
+    for (handshake_trial = 0; handshake_trial < handshake_trials; handshake_trial++) begin
+      handshake_kind_t kind;
+      int fails_before;
+      bit exposed;
+      bit landed;
+      kind = pick_handshake_kind();
+      fails_before = fail_count;
+      run_handshake_trial(kind, exposed, landed);
+      trials[kind]++;
+      if (exposed) exposed_trials[kind]++;
+      if (fail_count != fails_before) failed_trials[kind]++;
+      if (landed) landed_writes++;
+    end
+
+    // nothing else changed
+    phase("registers after the trials");
+    untouched = '{REG_MAX_FRAME, REG_BYTE_TIME, REG_PORT_CONFIG, REG_PORT_CONFIG + 12'h4,
+                  REG_PORT_CONFIG + 12'hC, REG_GATE_CONTROL, REG_TABLE_INDEX};
+    foreach (HANDSHAKE_REGISTERS[k]) untouched.push_back(HANDSHAKE_REGISTERS[k]);
+    foreach (untouched[k]) begin
+      reg_expect(untouched[k], shadow_value(untouched[k]), 32'hFFFF_FFFF, "after the trials");
+    end
+    reg_expect(REG_PORT_STATUS, 32'h0, 32'hFFFF_FFFF, "after the trials");
+    check_counters_zero("cfg_handshake");
+
+    for (int k = 0; k < HANDSHAKE_KINDS; k++) begin
+      string exposed_text;
+      exposed_text = "";
+      if (k < MADE_WRITE) begin
+        exposed_text = $sformatf(", %0d with rst_cfg_n at or after edge 1", exposed_trials[k]);
+      end
+      $display("cfg_handshake: %0d %s%s, %0d failed", trials[k], HANDSHAKE_TEXT[k], exposed_text,
+               failed_trials[k]);
+    end
+    $display("cfg_handshake: %0d of %0d writes made at edge 1 landed whole", landed_writes,
+             trials[MADE_WRITE]);
+    $display("cfg_handshake: %0d of %0d trials failed", failed_trials.sum(), handshake_trials);
+    if (exposed_trials[DROPPED_WRITE] == 0) begin
+      fail("cfg_handshake: no dropped write saw rst_cfg_n at or after edge 1, the sweep missed it");
+    end
+  endtask
+
   // CLOCK STOPS
   // Every clock stops five times, each time at its own point in a frame and for its own length.
   // Short frames at the line rate are offered to a receive port from the first edge after its
@@ -3865,6 +4098,7 @@ module swf_tb;
       "registers": fork test_registers(); join
       "errors": fork test_errors(); join
       "resets": fork test_resets(); join
+      "cfg_handshake": fork test_cfg_handshake(); join
       "clock_stop": fork test_clock_stop(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase

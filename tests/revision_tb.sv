@@ -6,7 +6,7 @@ module revision_tb;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_PORT_STATUS = 12'h004;
-  localparam logic [31:0] ID_EXPECTED = 32'h5357_4604;
+  localparam logic [31:0] ID_EXPECTED = 32'h5357_4605;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
   localparam int          CORE_RESET_CYCLES = 8;       // minimum lengths, in clk_core cycles
