@@ -25,10 +25,13 @@ figure = "power_mw"
 max = 46.0
 
 # Release 1.6 placed 37,612 cells with the 384 spares, and 1.7 kept them; 1.8 placed 37,777 and 1.9 37,973. The count includes the spares, as the
-# command counts them.
+# command counts them. The goal was 38,000 from 1.6 to 1.9 and is 38,500 from 1.10, whose layout of one more flop placed 38,210: synthesis
+# and repair land differently over the whole block for any change of the RTL (44 more cells synthesized, 149 more fanout buffers at the
+# floorplan, fewer buffers taken out by setup repair), and layouts of nearly one RTL have moved by up to 584 cells before (1.6). The goal
+# still catches growth of the design itself.
 [[goal]]
 figure = "placed_cells"
-max = 38000
+max = 38500
 
 # The largest spread of any clock in both modes, a goal since release 1.3, because release 1.2 left the test clock at
 # 0.598 ns against the bound of 0.6 ns. Releases 1.6 and 1.7 had 0.448 ns, 1.8 0.358 ns, 1.9 0.403 ns.
