@@ -168,8 +168,10 @@ module swf_cfg (
   // which the slave's ready is high. A master in reset drops them at any time, so
   // a ready edge with the valid signals low is no handshake: a local access then
   // raises no answer and leaves RESPOND at the next edge, and an access behind the
-  // core is dropped at TAKEN_SEEN by handshake_made. Each of the two is one flop,
-  // so a valid signal that falls at the edge itself is taken whole or not at all.
+  // core is dropped at TAKEN_SEEN by handshake_made. Each of the two is one flop.
+  // The request lines load at the edge before, where the valid signals were seen
+  // and the AXI protocol holds the lines until the handshake, so a valid signal
+  // that falls at the ready edge itself gives the whole access or none of it.
   logic       write_ready_local;
   logic       read_ready_local;
   logic [1:0] answer_code;
@@ -248,9 +250,15 @@ module swf_cfg (
           ready_core_write <= write_allowed && cfg_wvalid;
           if (write_allowed && cfg_wvalid) begin
             write_ready_local <= write_local;
+            request_write <= 1'b1;
+            request_address <= cfg_awaddr;
+            request_wdata <= cfg_wdata;
+            request_wstrb <= cfg_wstrb;
             phase <= ACCEPT_WRITE;
           end else if (read_allowed) begin
             read_ready_local <= read_local;
+            request_write <= 1'b0;
+            request_address <= cfg_araddr;
             phase <= ACCEPT_READ;
           end
         end
@@ -261,10 +269,6 @@ module swf_cfg (
             answer_code <= OKAY;
             phase <= RESPOND;
           end else begin
-            request_write <= 1'b1;
-            request_address <= cfg_awaddr;
-            request_wdata <= cfg_wdata;
-            request_wstrb <= cfg_wstrb;
             handshake_made <= cfg_awvalid && cfg_wvalid;
             phase <= TAKEN;
           end
@@ -277,8 +281,6 @@ module swf_cfg (
             cfg_rdata <= cfg_araddr[2] ? {31'd0, !core_ready} : BLOCK_ID;
             phase <= RESPOND;
           end else begin
-            request_write <= 1'b0;
-            request_address <= cfg_araddr;
             handshake_made <= cfg_arvalid;
             phase <= TAKEN;
           end
