@@ -514,7 +514,7 @@ core leaves reset is served normally.
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x53574604``
+     - ``0x53574605``
      - [31:8] block code ``0x535746``, [7:0] revision (section Revision)
    * - ``0x004``
      - ``PORT_STATUS``
@@ -660,6 +660,9 @@ The control port answers ``ID`` itself, so a driver can read it while the core i
    * - 1.9
      - ``0x53574604``
      - ``0x04``
+   * - 1.10
+     - ``0x53574605``
+     - ``0x05``
 
 Each later release that changes what a port or register shows takes the next revision. Revision
 ``0x01`` was kept through release 1.6, so it also covers 1.6's change of when ``host_in_tready``
@@ -720,6 +723,12 @@ Resets and lost clocks
 no response rises or is held during a reset of the control port. The fall clears both outputs
 asynchronously, in at most 4 ns at the slow corner, and an edge that follows the fall by less
 than that may show either value.
+
+An access is carried out only if its handshake is made, with the valid signals high at the edge at
+which the slave's ready is high. A master that drops ``cfg_awvalid``, ``cfg_wvalid`` or
+``cfg_arvalid`` in its own reset before that edge makes no access, whenever ``rst_cfg_n`` reaches
+the block, and gets no response. A valid signal that falls inside the setup window of that edge
+may go either way, and the access is then carried out whole or not at all.
 
 A port clock counts as lost after 16 core cycles without a toggle. A port domain in reset takes no
 frame: receive bytes are ignored, and an egress in reset takes and discards every word granted to

@@ -134,6 +134,14 @@ synchronous signals, so they and every register that decides when they load must
 clock edges: a clear at an arbitrary time could load some lines and hold others. The reset
 reaches the slave through two flops, because the first can go metastable.
 
+An access is taken only at an edge at which the slave's ready and the master's valid signals
+are both high. The slave raises its ready one edge after it sees the valid signals, and a master
+in reset drops them at any time, so the slave samples them again at the ready edge. An access
+behind the core goes to the core only if they were high then (``handshake_made``), and a local
+access is answered only then. Each decision is taken by one flop, so a valid signal that falls at
+the edge itself gives the whole access or none of it. Whether a request reaches the core
+therefore does not depend on when the clear at the third edge lands.
+
 The AXI protocol wants ``BVALID`` and ``RVALID`` low during a reset, so ``cfg_bvalid`` and
 ``cfg_rvalid`` are registers of their own that the control port's reset synchronizer clears as
 soon as ``rst_cfg_n`` falls. Nothing in the slave reads them. Two internal copies, cleared with
@@ -174,8 +182,9 @@ What a reset of one domain does alone
   (interface note, section Registers).
 - ``rst_cfg_n`` alone: the slave drops its state at the third ``clk_cfg`` edge. An access in
   progress gets no response, and the master must reset its own side too. An access whose handshake
-  the master completes before that edge is carried out whole or not at all. Forwarding and the registers behind the core are not
-  touched.
+  the master completes before that edge is carried out whole or not at all, and one whose valid
+  signals the master drops before its ready edge is not carried out. Forwarding and the registers
+  behind the core are not touched.
 - A receive port reset: the frame being received is dropped if it was being stored and ends
   with an error word if it was cutting through, so its copies are stomped or discarded.
 - The transmit reset: frames being sent are stomped (``TX_RESET``) or dropped (a lost ``tx_clk``), words granted to
@@ -668,6 +677,11 @@ Release 1.9 mends one fault of 1.8, and ``ID`` reads revision 0x04. ``cfg_bvalid
 once by a reset of the control port, as section Resets gives, where 1.8 kept them running until the third ``clk_cfg``
 edge. The test beside the testbench fails on the 1.8 RTL (run record *Faults of release 1.8*).
 
+Release 1.10 mends one fault of 1.9, and ``ID`` reads revision 0x05. The control slave takes an access only if the
+master's valid signals are high at its ready edge, as section Resets gives, where 1.9 took that edge as a handshake
+and could send the core a write that a master in reset never made. A run of the testbench fails on the 1.9 RTL (run
+record *Faults of release 1.9*).
+
 Sizing
 ------
 
@@ -801,11 +815,15 @@ the scan chains.
 Release
 -------
 
-Release 1.9 mends the control slave's response outputs in the RTL, so it is a new layout from ``rtl/``, laid out and
-closed at 6.667 ns with the flow, spare groups, floorplan, pins and constraints of 1.8. It drops in for 1.8 at the
-chip: ``signoff/swf_1_9_150.toml`` (150 MHz) and ``signoff/swf_1_9.toml`` (133.3 MHz) judge one final DEF and filled
-GDS, each with ``[frozen]`` from the 1.8 final DEF, which ``make release RELEASE=1.8`` builds at its release commit,
-and ``signoff/swf_1_9_density.toml`` keeps TM2.c as its one pending row.
+Release 1.10 mends the control slave's handshake in the RTL, so it is a new layout from ``rtl/``, laid out and
+closed at 6.667 ns with the flow, spare groups, floorplan, pins and constraints of 1.9. It drops in for 1.9 at the
+chip: ``signoff/swf_1_10_150.toml`` (150 MHz) and ``signoff/swf_1_10.toml`` (133.3 MHz) judge one final DEF and
+filled GDS, each with ``[frozen]`` from the 1.9 final DEF, which ``make release RELEASE=1.9`` builds at its release
+commit, and ``signoff/swf_1_10_density.toml`` keeps TM2.c as its one pending row. The goal of placed cells is 38,500
+from this release (run record *Layout of release 1.10*).
+
+Release 1.9 mended the control slave's response outputs in the RTL and was a new layout from ``rtl/`` with the flow,
+spare groups, floorplan, pins and constraints of 1.8, frozen to the 1.8 layout in the same way.
 
 Release 1.8 mended faults of the host pace, the stomp count and the control slave's reset crossings in the RTL,
 which reach units across the block, so it was a new layout from ``rtl/``, laid out and closed at 6.667 ns as 1.6 was,
