@@ -813,3 +813,31 @@ RTL and lays the block out anew.
      - ``cfg_bvalid`` and ``cfg_rvalid`` are registers of their own that the control port's reset synchronizer
        clears at once. Internal copies, cleared at the third edge with the rest of the slave, decide the handshake.
      - ``make control-reset`` (``-fails`` on 1.8)
+
+Faults of release 1.9
+---------------------
+
+One fault was found in the 1.9 RTL after its release. It is in 1.8 too, where row F2's mend left the slave's clear at
+the third ``clk_cfg`` edge as the only thing that kept such a request from the core. Release 1.10 mends it in the
+RTL and lays the block out anew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F8
+     - A master in reset drops ``cfg_awvalid`` and ``cfg_wvalid`` just before the edge at which the slave's ready
+       for an access behind the core is high, and ``rst_cfg_n`` reaches the slave's first reset flop one edge
+       later. The slave takes the edge as a handshake, loads the lines from the pins and sends the core a write
+       that the master never made (``PORT_CONFIG`` of port 2 reads 0). A read started the same way is carried out
+       too.
+     - high
+     - An access is taken only if the valid signals are high at the ready edge: ``handshake_made`` holds that
+       for an access behind the core, and a local access raises its answer only then. The request lines load at
+       the edge before, where the valid signals were first seen.
+     - the testbench's ``cfg_handshake`` run (``make bench-1.9-fails`` on 1.9)

@@ -1,7 +1,7 @@
 Release history
 ===============
 
-This history holds releases 1.0 to 1.8 of the block ``swf`` (top ``swf_top``). A comparison of releases 1.1, 1.2
+This history holds releases 1.0 to 1.9 of the block ``swf`` (top ``swf_top``). A comparison of releases 1.1, 1.2
 and 1.3 comes first, followed by one section for each release, newest first.
 
 Releases 1.1, 1.2 and 1.3 compared
@@ -119,6 +119,35 @@ Placed standard cells by class, without fill (``runs/cells_1_1.rst``, ``runs/cel
 The three new flops are the ``write_live`` flops of the transmit buffers. The clock tree grew by the SRAM launch
 leaves (113 cells) and the test-leg chain (13). Of the 634 hold buffers, 447 are on chains that end at SRAM inputs,
 and 55 delay cells come on top.
+
+Release 1.9
+-----------
+
+Release 1.9 mended one fault of the 1.8 RTL (design review, section Faults of release 1.8): ``cfg_bvalid`` and
+``cfg_rvalid`` became registers of their own that the control port's reset synchronizer clears at once, so neither
+rose or stayed high during a reset of the control port. ``ID`` read 0x5357_4604. ``make control-reset`` fails on the
+1.8 RTL and passed on 1.9 (run record *Faults of release 1.8*). It was a new layout of ``rtl/`` at 6.667 ns with the
+floorplan, pins, constraints and flow of 1.8 (run record *Layout of release 1.9*), and its ports, pins, pin order and
+outline were frozen to the 1.8 layout. Its release commit is 7f7fae2, and ``make release RELEASE=1.9`` builds it
+again there (final DEF md5 ``1b3bf7c36a83b3ea0d3bd5a2ee738951``, filled GDS md5
+``22a6f0cc27d0a6115f0b85cee9284c8c``).
+
+``make signoff`` on a clean clone of commit 5c375cf, with ``--record``, ended:
+
+    make signoff: 29 passed, 0 failed, 1 open (open: swf_1_9_density)
+    swf_1_9_150: SIGNOFF PASS swf_1_9_150: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    swf_1_9: SIGNOFF PASS swf_1_9: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    swf_1_9_density: SIGNOFF OPEN swf_1_9_density (not signed off): 28 passed; open: drc; not applicable: lock, rebuilt, levels, faults, record
+
+With the lock in place, ``signoff run signoff/swf_1_9_150.toml --release`` and ``signoff run signoff/swf_1_9.toml
+--release`` on the same files, at commit 1dc9ffa, each ended SIGNOFF PASS with 31 passed. Setup slack on
+``clk_core`` at the slow corner was +0.482 ns at 150 MHz and +1.315 ns at 133.3 MHz, hold +0.071 ns (functional)
+and +0.034 ns (shift), skew by sign-off's measure 0.403 ns, power on the workload 38.9 mW (bench at 6.667 ns) and
+35.1 mW (7.5 ns), static IR drop 0.070% and 0.062%, and the transmit drop had 0.594 ns to spare. The clear of the two
+outputs took at most 3.750 ns at the slow corner (``make response-clear``). It placed 37,973 cells with the spares.
+One fault of its RTL was found after its release: a master that dropped its valid signals in its own reset just
+before the slave's ready edge, with ``rst_cfg_n`` reaching the slave one edge later, could still have a write carried
+out by the core. It is in 1.8 too. Release 1.10 mends it (design review, section Faults of release 1.9).
 
 Release 1.8
 -----------
