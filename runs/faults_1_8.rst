@@ -46,7 +46,9 @@ fall 75.55 ns after the accepting edge, between edges 5 and 6, and ``cfg_rvalid`
 
 The test was also run on two altered copies of the 1.9 slave, and failed both: one that kept
 a core access alive through the reset ("``cfg_rvalid`` high with no read outstanding"), and one with a third reset
-synchronizer stage, in which 132 core reads at 7.5 ns reached the core with no access accepted. The second shows how
+synchronizer stage, which failed 132 times at 7.5 ns: 88 requests (44 reads and 44 writes) reached the core with no
+access accepted, and 44 read-backs after those writes were wrong (counted again in the run record *Faults of release
+1.9*; this record first took all 132 for core reads). The second shows how
 little margin the slave has there: a master that drops ``arvalid`` at a fall just after the slave has raised its
 ready for the core still takes the slave through the accept phases, and only the clear at the third edge, which lands
 on the edge at which the request would load, keeps the request from the core. Every access behind the core that was
