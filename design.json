@@ -95,7 +95,6 @@
       "+test=registers",
       "+test=errors",
       "+test=resets +seed=4",
-      "+test=cfg_handshake +seed=6",
       "+test=clock_stop +seed=7"
     ]
   },

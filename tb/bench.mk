@@ -10,7 +10,9 @@ BENCH_PERIOD_NS ?= 7.5
 BENCH_BINARY := $(BENCH_DIR)/obj/$(BENCH_TOP)
 
 # RUNS
-# One entry per run, its plusargs joined by commas.
+# One entry per run, its plusargs joined by commas. The handshake trials run at the end of resets
+# and are not listed on their own. The bench still takes +test=cfg_handshake, which the failing
+# case of release 1.9 runs.
 BENCH_RUNS := \
   test=workload \
   test=latency \
@@ -23,7 +25,6 @@ BENCH_RUNS := \
   test=registers \
   test=errors \
   test=resets,seed=4 \
-  test=cfg_handshake,seed=6 \
   test=clock_stop,seed=7
 
 # The runs that hold the checks of the core period: decision bound, largest host frames, window
@@ -108,14 +109,17 @@ bench-1.4-fails: $(BENCH_1_4_DIR)/rtl/swf_pkg.sv $(BENCH_CELLS) $(BENCH_FILES)
 
 # FAILING CASE OF THE HANDSHAKE
 # Release 1.9 took a ready edge of the control port as a handshake even when the master's valid
-# signals were low. cfg_handshake must fail it at both periods on a write that the master never
-# made, and on nothing but accesses never made. Only this run is judged, since 1.9 also reads an
-# older ID. The error limit lets the run go on to its closing lines, which count the failed
-# trials. The top Makefile exports the 1.9 RTL from its release commit and passes its files in
-# BENCH_1_9_RTL, so read alone this file hands the target to it.
+# signals were low. cfg_handshake and resets, which ends with the same trials, must fail it at
+# both periods on a write that the master never made. cfg_handshake may fail on nothing but
+# accesses never made. resets may also fail on the ID register, because 1.9 reads an older ID.
+# The error limit lets a run go on to its closing lines, which count the failed trials. The top
+# Makefile exports the 1.9 RTL from its release commit and passes its files in BENCH_1_9_RTL, so
+# read alone this file hands the target to it.
 BENCH_1_9_DIR := $(BENCH_DIR)-1.9
 BENCH_1_9_PERIODS := 6.667 7.5
-BENCH_1_9_RUN := +test=cfg_handshake +seed=6 +verilator+error+limit+100000
+BENCH_1_9_LIMIT := +verilator+error+limit+100000
+BENCH_1_9_RUNS := cfg_handshake,seed=6 resets,seed=4
+BENCH_1_9_OLD_ID := register 0x000.*read 0x53574604
 
 ifeq ($(BENCH_1_9_RTL),)
 bench-1.9-fails:
@@ -124,23 +128,31 @@ else
 bench-1.9-fails: $(BENCH_1_9_RTL) $(BENCH_CELLS) $(BENCH_FILES)
 	+$(MAKE) --no-print-directory -f tb/bench.mk bench-build BENCH_DIR=$(BENCH_1_9_DIR) \
 	  BENCH_RTL="$(BENCH_1_9_RTL)"
-	@for period in $(BENCH_1_9_PERIODS); do \
-	  log=$(BENCH_1_9_DIR)/cfg_handshake-$$period.log; \
-	  $(BENCH_1_9_DIR)/obj/swf_tb $(BENCH_1_9_RUN) +period_ns=$$period > $$log 2>&1; \
-	  closing=$$(grep -v '^- ' $$log | tail -n 1); \
-	  made=$$(grep -c "^BENCH FAIL at .*the core took a write that the master never made" $$log); \
-	  other=$$(grep "^BENCH FAIL at " $$log | grep -c -v "that the master never made"); \
-	  if ! echo "$$closing" | grep -q "^BENCH FAIL: [0-9]* failures$$" || [ $$made -eq 0 ] || \
-	     [ $$other -ne 0 ]; then \
-	    grep -m 5 -e "^BENCH FAIL" -e "%Error" $$log; tail -3 $$log; \
-	    echo "cfg_handshake did not fail release 1.9 at $$period ns on accesses never made alone"; \
-	    exit 1; \
-	  fi; \
-	  echo "release 1.9 at $$period ns, $$made writes never made reached the core:"; \
-	  grep "^cfg_handshake: " $$log | sed 's/^/  /'; \
-	  grep -m 1 "^BENCH FAIL at .*the core took a write" $$log | cut -c 1-300 | sed 's/^/  /'; \
+	@for run in $(BENCH_1_9_RUNS); do \
+	  name=$${run%%,*}; \
+	  allowed="that the master never made"; \
+	  [ $$name = cfg_handshake ] || allowed="$$allowed\|$(BENCH_1_9_OLD_ID)"; \
+	  for period in $(BENCH_1_9_PERIODS); do \
+	    log=$(BENCH_1_9_DIR)/$$name-$$period.log; \
+	    $(BENCH_1_9_DIR)/obj/swf_tb +test=$$name +$${run#*,} $(BENCH_1_9_LIMIT) +period_ns=$$period \
+	      > $$log 2>&1; \
+	    closing=$$(grep -v '^- ' $$log | tail -n 1); \
+	    made=$$(grep -c "^BENCH FAIL at .*the core took a write that the master never made" $$log); \
+	    other=$$(grep "^BENCH FAIL at " $$log | grep -c -v "$$allowed"); \
+	    if ! echo "$$closing" | grep -q "^BENCH FAIL: [0-9]* failures$$" || [ $$made -eq 0 ] || \
+	       [ $$other -ne 0 ]; then \
+	      grep -m 5 -e "^BENCH FAIL" -e "%Error" $$log; tail -3 $$log; \
+	      echo "$$name did not fail release 1.9 at $$period ns on writes never made alone"; \
+	      exit 1; \
+	    fi; \
+	    echo "release 1.9, $$name at $$period ns, $$made writes never made reached the core:"; \
+	    grep "^cfg_handshake: " $$log | sed 's/^/  /'; \
+	    grep "^BENCH FAIL at " $$log | grep -v "that the master never made" | cut -c 1-200 \
+	      | sed 's/^/  other: /'; \
+	    grep -m 1 "^BENCH FAIL at .*the core took a write" $$log | cut -c 1-300 | sed 's/^/  /'; \
+	  done; \
 	done
-	@echo "cfg_handshake failed release 1.9 on writes that the master never made at 6.667 and 7.5 ns"
+	@echo "cfg_handshake and resets failed release 1.9 on writes never made at 6.667 and 7.5 ns"
 endif
 
 # PACE ROUNDING

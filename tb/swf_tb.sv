@@ -238,9 +238,9 @@ module swf_tb;
   int unsigned seed = 1;
   bit monitors_on = 0;
 
-  // The longest run is resets at 7.5 ns, which ends at 413 us since accesses behind the core
-  // take five more clk_cfg cycles. The watchdog leaves about half as much again above it.
-  realtime watchdog_ns = 600_000.0;
+  // The longest run is resets at 7.5 ns, which ends at 562 us with its handshake trials. The
+  // watchdog leaves about half as much again above it.
+  realtime watchdog_ns = 850_000.0;
 
   swf_frame_queue rx_queue [3];
   swf_frame host_queue [$];
@@ -3588,6 +3588,10 @@ module swf_tb;
     reset_at_byte_200(1);
     relearn();
     check_counters("resets");
+
+    // The trials take seed + 2, so seed 4 repeats those of cfg_handshake with seed 6.
+    phase("handshake trials");
+    run_handshake_trials(seed + 2);
   endtask
 
   // HANDSHAKE IN A CONTROL PORT RESET
@@ -3615,6 +3619,9 @@ module swf_tb;
   localparam logic [11:0] HANDSHAKE_REGISTERS [4] = '{REG_PORT_CONFIG + 12'h8, REG_SAF_LIMIT,
                                                        REG_AGE_PERIOD, REG_TABLE_DATA_LOW};
 
+  // The trials draw from their own generator, seeded by the caller. The drivers draw from the
+  // shared one on every idle cycle, so its sequence depends on the run that hosts the trials.
+  swf_random handshake_random;
   int handshake_trials = 300;
   int handshake_trial = 0;
   bit unmade_watch = 0;             // a response now answers an access that was never made
@@ -3632,7 +3639,8 @@ module swf_tb;
 
   function automatic bit [31:0] fresh_value(bit [11:0] address, bit [31:0] old);
     bit [31:0] value;
-    do value = random.next() & field_mask(address); while (value == 0 || value == old);
+    do value = handshake_random.next() & field_mask(address);
+    while (value == 0 || value == old);
     return value;
   endfunction
 
@@ -3642,7 +3650,7 @@ module swf_tb;
 
   function automatic handshake_kind_t pick_handshake_kind();
     int draw;
-    draw = random.range(0, 99);
+    draw = handshake_random.range(0, 99);
     for (int k = 0; k < HANDSHAKE_KINDS; k++) begin
       if (draw < HANDSHAKE_WEIGHT[k]) return handshake_kind_t'(k);
       draw -= HANDSHAKE_WEIGHT[k];
@@ -3669,8 +3677,11 @@ module swf_tb;
 
     write = kind inside {DROPPED_WRITE, MADE_WRITE};
     made = kind inside {MADE_WRITE, MADE_READ};
-    if (kind == DROPPED_LOCAL_READ) address = random.chance(50) ? REG_ID : REG_PORT_STATUS;
-    else address = HANDSHAKE_REGISTERS[random.range(0, 3)];
+    if (kind == DROPPED_LOCAL_READ) begin
+      address = handshake_random.chance(50) ? REG_ID : REG_PORT_STATUS;
+    end else begin
+      address = HANDSHAKE_REGISTERS[handshake_random.range(0, 3)];
+    end
     exposed = 0;
     landed = 0;
 
@@ -3682,10 +3693,10 @@ module swf_tb;
     end
 
     // draws, in ns from edge 1 for the master and from the master for the pin
-    master_offset = 0.05 + 0.01 * real'(random.range(0, 195));
+    master_offset = 0.05 + 0.01 * real'(handshake_random.range(0, 195));
     if (!made) master_offset = -master_offset;
-    lead = 0.01 * real'(random.range(0, 200));
-    length = (4.0 + 0.01 * real'(random.range(0, 200))) * 2.0 * core_period;
+    lead = 0.01 * real'(handshake_random.range(0, 200));
+    length = (4.0 + 0.01 * real'(handshake_random.range(0, 200))) * 2.0 * core_period;
 
     // edge 0
     repeat (8) @(posedge clk_cfg);
@@ -3760,7 +3771,7 @@ module swf_tb;
     end
   endtask
 
-  task automatic test_cfg_handshake();
+  task automatic run_handshake_trials(input int unsigned trial_seed);
     bit [11:0] untouched [$];
     int trials [HANDSHAKE_KINDS];
     int exposed_trials [HANDSHAKE_KINDS];
@@ -3768,6 +3779,7 @@ module swf_tb;
     int landed_writes;
 
     if ($value$plusargs("trials=%d", handshake_trials)) begin end
+    handshake_random = new(trial_seed);
     trials = '{default: 0};
     exposed_trials = '{default: 0};
     failed_trials = '{default: 0};
@@ -3804,7 +3816,8 @@ module swf_tb;
       reg_expect(untouched[k], shadow_value(untouched[k]), 32'hFFFF_FFFF, "after the trials");
     end
     reg_expect(REG_PORT_STATUS, 32'h0, 32'hFFFF_FFFF, "after the trials");
-    check_counters_zero("cfg_handshake");
+    if (test_name == "cfg_handshake") check_counters_zero("cfg_handshake");
+    else check_counters({test_name, ", after the handshake trials"});
 
     for (int k = 0; k < HANDSHAKE_KINDS; k++) begin
       string exposed_text;
@@ -3821,6 +3834,10 @@ module swf_tb;
     if (exposed_trials[DROPPED_WRITE] == 0) begin
       fail("cfg_handshake: no dropped write saw rst_cfg_n at or after edge 1, the sweep missed it");
     end
+  endtask
+
+  task automatic test_cfg_handshake();
+    run_handshake_trials(seed);
   endtask
 
   // CLOCK STOPS
