@@ -840,4 +840,5 @@ RTL and lays the block out anew.
      - An access is taken only if the valid signals are high at the ready edge: ``handshake_made`` holds that
        for an access behind the core, and a local access raises its answer only then. The request lines load at
        the edge before, where the valid signals were first seen.
-     - the testbench's ``cfg_handshake`` run (``make bench-1.9-fails`` on 1.9)
+     - the testbench's ``cfg_handshake`` trials, run alone and at the end of ``resets`` (``make bench-1.9-fails``
+       on 1.9)
