@@ -211,7 +211,7 @@ CHECKS := flow/check_macros.tcl flow/check_supply.tcl flow/dont_use.tcl flow/rep
 cts: $(BASE)/9_clock_tree.odb
 
 $(STAMPS)/clock_tree.md5: $(BASE)/8_detail_place.odb $(MODES) flow/clock_tree.tcl flow/sram_hold.tcl \
-                          flow/shift_legs.tcl flow/sram_launch.tcl $(FLOW_HOOKS)/clock_tree.tcl $(CHECKS) FORCE
+                          flow/shift_legs.tcl flow/sram_launch.tcl flow/clear_chain.tcl $(FLOW_HOOKS)/clock_tree.tcl $(CHECKS) FORCE
 	$(stamp)
 
 $(BASE)/9_clock_tree.odb: $(STAMPS)/clock_tree.md5
@@ -327,7 +327,8 @@ $(RTL_1_9) &:
 	@$(MAKE) --no-print-directory release-export RELEASE=1.9 > /dev/null
 	@ls $(RTL_1_9) > /dev/null
 
-# The testbench's handshake run must fail on this RTL (tb/bench.mk).
+# The testbench's handshake run, and its resets run that ends with the same trials, must fail on this RTL
+# (tb/bench.mk).
 .PHONY: bench-1.9-fails
 
 bench-1.9-fails: $(RTL_1_9)

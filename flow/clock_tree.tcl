@@ -345,6 +345,7 @@ set_dont_touch $branch_cells
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/sram_launch.tcl
 
+source $::env(FLOW_DIR)/clear_chain.tcl
 repair_design
 detailed_placement
 
