@@ -7,33 +7,37 @@ TopMetal2 is left free for the chip's grid. These notes give what the chip must 
 and registers are in the interface note (Saraburi-SWF interface), and the clocks, floorplan and budgets in the plan
 (Saraburi-SWF plan).
 
-These notes describe release 1.9, a new layout of the RTL that mends one fault of release 1.8 (see Changes in release
-1.9). It is laid out and closed at 6.667 ns with the flow, floorplan, pins, spare groups and constraints of 1.8. Its
-outline, its pins and their shapes and order are those of 1.8, and it drops in for 1.8 at the pins. The layers of the
-block from Activ to Metal5 are new, and TopVia1 and TopMetal1 are those of 1.8. Sign-off runs on the final DEF and
-filled GDS at the two speed grades, 150 MHz by the configuration ``swf_1_9_150`` and 133.3 MHz by ``swf_1_9`` (see
-Speed grades). The frozen check of both holds ports, pins, pin order and outline to the final layout of 1.8, which
-``make release RELEASE=1.8`` builds at its release commit 196c97d. The kit's density rules run in a configuration of
-their own (``swf_1_9_density``) on the same filled GDS, where TM2.c stays open alone as the chip's TopMetal2 rule (see
-Fill). The sign-off verdicts, the timing and power figures of both grades and the commit they come from are given in
-the README, section Status.
+These notes describe release 1.10, a new layout of the RTL that mends one fault of release 1.9 (see Changes in release
+1.10). It is laid out and closed at 6.667 ns with the floorplan, pins, spare groups and constraints of 1.9, and with the
+flow of 1.9 but for one step of the clock tree stage, which takes out the buffer chain on the clear of the two response
+outputs before its repair (see Changes in release 1.10). Its outline, its pins and their shapes and order are those of
+1.9, and it drops in for 1.9 at the pins. The layers of the block from Activ to Metal5 are new, and TopVia1 and
+TopMetal1 are those of 1.9. Sign-off runs on the final DEF and filled GDS at the two speed grades, 150 MHz by the
+configuration ``swf_1_10_150`` and 133.3 MHz by ``swf_1_10`` (see Speed grades). The frozen check of both holds ports,
+pins, pin order and outline to the final layout of 1.9, which ``make release RELEASE=1.9`` builds at its release commit
+7f7fae2. The kit's density rules run in a configuration of their own (``swf_1_10_density``) on the same filled GDS,
+where TM2.c stays open alone as the chip's TopMetal2 rule (see Fill). The sign-off verdicts, the timing and power
+figures of both grades and the commit they come from are given in the README, section Status.
 
-Figures of the block come from the final layout of 1.9 (final DEF md5 ``1b3bf7c36a83b3ea0d3bd5a2ee738951``, final
-database md5 ``e85c3e57bf8f93848ffe8be2f58904cd``, filled GDS md5 ``22a6f0cc27d0a6115f0b85cee9284c8c``), which
-``make layout`` wrote in ``build/flow`` at commit 5c375cf, and from ``make handoff``, ``make handoff-fails`` and
-``make clock-report`` on that layout with the make files of the same commit. The views of 1.8 compared here are those
-that ``make release RELEASE=1.8 RELEASE_RUN=handoff`` wrote at the release commit 196c97d, on the layout that ``make
-release RELEASE=1.8`` built there (final DEF md5 ``15763d90e56320736caa3d717a94b38e``, final database md5
-``58bc9b908964d227ab67814fc95c9803``, filled GDS md5 ``f54a9331f750005f4473de4b7a01da4a``, the released files). The
-run record "Hand-off of release 1.9" lists these runs. Where a figure was measured on an older layout, the section
-says so.
+Figures of the block come from the final layout of 1.10 (final DEF md5 ``5645455732800e2e95e0857e9d66277a``, final
+database md5 ``6dc935849999e38908c249c8609ce311``, filled GDS md5 ``739dacd7d0000057d51a41132b36030e``), which
+``make layout`` wrote in ``build/flow`` from the RTL of commit b65ec76 with the flow of commit 7f07020, together with
+its clock report, and from ``make handoff`` and ``make handoff-fails`` on that layout with the make files of commit
+7f07020, which later commits keep. The views of 1.9 compared here are those that
+``make release RELEASE=1.9 RELEASE_RUN=handoff`` wrote at the release commit 7f7fae2, on the layout that
+``make release RELEASE=1.9`` built there (final DEF md5 ``1b3bf7c36a83b3ea0d3bd5a2ee738951``, final database md5
+``e85c3e57bf8f93848ffe8be2f58904cd``, filled GDS md5 ``22a6f0cc27d0a6115f0b85cee9284c8c``, the released files). The run
+record "Hand-off of release 1.10" lists these runs. The sign-off runs of 1.10 were not finished when these notes were
+written. Setup and hold slack with sign-off's settings, power, IR drop and the fill's effect on timing come from those
+runs in the README, and where a section keeps a figure of 1.9 in their place it says so, as it does for any other figure
+measured on an older layout.
 
-Changes in release 1.9
-----------------------
+Changes in release 1.10
+-----------------------
 
-Release 1.9 mends one fault of the 1.8 RTL (design review, section Faults of release 1.8) and takes revision
-``0x04``, so ``ID`` (``0x000``) reads ``0x53574604``. ``ID[31:8]`` stays ``0x535746`` and ``ID[7:0]`` gives the
-revision (interface note, section Revision):
+Release 1.10 mends one fault of the 1.9 RTL (design review, section Faults of release 1.9, row F8) and takes
+revision ``0x05``, so ``ID`` (``0x000``) reads ``0x53574605``. ``ID[31:8]`` stays ``0x535746`` and ``ID[7:0]`` gives
+the revision (interface note, section Revision):
 
 .. list-table::
    :header-rows: 1
@@ -53,52 +57,323 @@ revision (interface note, section Revision):
    * - 1.9
      - ``0x53574604``
      - ``0x04``
+   * - 1.10
+     - ``0x53574605``
+     - ``0x05``
 
 The control port answers ``ID`` itself, so a driver can read it while the core is in reset. Revisions ``0x02`` to
-``0x04`` hold ``BYTE_TIME``. Revision ``0x01`` stands for releases with and without it, and a driver that needs to
+``0x05`` hold ``BYTE_TIME``. Revision ``0x01`` stands for releases with and without it, and a driver that needs to
 know writes 273 to ``0x024`` straight after a core reset. Releases 1.5 and 1.6 answer ``OKAY``, and 1.0 to 1.4
 answer ``DECERR`` and ignore the write.
 
 What the chip and its driver see (interface note, section Resets and lost clocks, and plan, section Resets):
 
-- ``cfg_bvalid`` and ``cfg_rvalid`` are low at every ``clk_cfg`` edge at which ``rst_cfg_n`` is low. A fall inside
-  the setup window of an edge may go either way at that edge. In 1.8 the slave ran on until the third ``clk_cfg``
-  edge after the fall, so a response could rise during the reset, and one already up stayed up until that edge.
-- The two outputs are now flops of their own, cleared asynchronously by the output of the control port's reset
-  synchronizer. Two internal copies, cleared at the third edge with the rest of the slave, decide the handshake, so
-  the request lines towards the core change only at clock edges, as in 1.8.
-- Nothing else changes for a driver. The registers other than ``ID``, the access latencies and the minimum lengths of
-  both resets are those of 1.8.
+- An access is carried out only if the master's valid signals are high at the ``clk_cfg`` edge at which the slave's
+  ready is high. A master that drops ``cfg_awvalid``, ``cfg_wvalid`` or ``cfg_arvalid`` in its own reset before that
+  edge makes no access and gets no response, whenever ``rst_cfg_n`` reaches the block. In 1.9 the slave took that
+  edge as the handshake without sampling the valid signals again. If the master dropped them in its own reset just
+  before the edge, and ``rst_cfg_n`` reached the slave's first reset flop one edge later, the core carried out a
+  write of the lines as they stood at the ready edge, zeros included. A read started the same way was carried out
+  too.
+- A valid signal that falls inside the setup window of the ready edge may go either way, and the access is then
+  carried out whole or not at all.
+- The slave takes the address, write data and strobes at the edge that first sees the valid signals, one edge
+  before its ready edge, where 1.9 took them at the ready edge. The AXI protocol holds them until the handshake, so
+  a master that keeps to it sees no difference.
+- Nothing else changes for a driver. The registers other than ``ID``, the access latencies, the minimum lengths of
+  both resets and the asynchronous clear of ``cfg_bvalid`` and ``cfg_rvalid`` are those of 1.9. The clear takes
+  about 0.4 ns less in this layout (see Port timing against 1.9).
 
 What changes in the layout and the views:
 
-- The outline, the signal and supply pins, their shapes and their order are those of 1.8, and the frozen check of
-  both release configurations holds them to the final layout of 1.8. The pin list is equal to that of 1.8 byte for
+- The outline, the signal and supply pins, their shapes and their order are those of 1.9, and the frozen check of
+  both release configurations holds them to the final layout of 1.9. The pin list is equal to that of 1.9 byte for
   byte, as are the die area and the pin section of the final DEF, and the abstract differs only in the antenna
-  figures of 67 pins. Two inputs now allow less than 33.4 um2 of chip metal (``cfg_wdata[1]`` 33.20 um2,
-  ``rx1_data[6]`` 33.21 um2), so the chip's antenna rule for the block's inputs becomes 33.2 um2 in place of
-  33.4 um2 (see Antennas).
+  figures of 69 pins. Every input now allows at least 33.50 um2 of chip metal (``cfg_awaddr[11]``), so the chip's
+  antenna rule for the block's inputs becomes 33.5 um2 in place of 33.2 um2 (see Antennas).
 - The base layers, Metal1 to Metal5 and Via1 to Via4 are new, with the fill of Metal1 to Metal5. The Activ fill,
-  TopVia1 and TopMetal1, with the fill and pins of TopMetal1, are equal to those of 1.8 (see Masks against 1.8).
-- Synthesis gives 29,022 cells (29,034 in 1.8). The design has 2 more flops (9,510 in the chains), the internal
-  copies ``write_answer`` and ``read_answer`` of the control slave. ``cfg_bvalid`` and ``cfg_rvalid`` keep their
-  names and are now flops with an asynchronous clear.
-- The final DEF holds 37,589 placed standard cells besides fill and the spare cells (37,393 in 1.8). The 384 spare
-  cells stay in the same mix, in 24 groups placed by the same rules, outside the scan chains. Thirteen groups sit at
-  the transmit ports and eleven in tiles whose cells the port groups leave out of reach (14 and 10 in 1.8).
-- The scan chains were stitched again, with five lockup latches where 1.8 had six. The two new flops sit in chain 6
-  beside the two response outputs, in its ``clk_cfg`` stretch. Chain 6 now ends on a flop of ``rx_clk1``, as in 1.7,
-  so the arcs of ``scan_out[6]`` in the models relate to ``rx_clk1`` in place of ``rx_clk0`` (see Scan).
-- Clock insertion at the slow corner is 0.064 ns later on ``clk_core`` and 0.065 ns later on ``clk_cfg``, whose tree
-  has 2 more sinks. The line clocks move by 0.077 ns at most (``rx_clk0``, later) and ``tx_clk`` arrives 0.040 ns
-  later (see Clocks and resets).
+  TopVia1 and TopMetal1, with the fill and pins of TopMetal1, are equal to those of 1.9 (see Masks against 1.9).
+- Synthesis gives 29,202 cells (29,022 in 1.9), 586 of them in the control slave (561). The design has one more
+  flop, ``handshake_made`` of the control slave (9,511 in the chains). The rest of the growth is spread over units
+  that did not change (run record "Layout of release 1.10").
+- The final DEF holds 37,843 placed standard cells besides fill and the spare cells (37,589 in 1.9), and 38,227 with
+  the spare cells. This is over the goal of 38,000 that stood from 1.6 to 1.9, and the release configurations hold
+  the count to 38,500 from this release. The 384 spare cells stay in the same mix, in 24 groups placed by the same
+  rules, outside the scan chains. Fifteen groups sit at the transmit ports and nine in tiles whose cells the port
+  groups leave out of reach (13 and 11 in 1.9). No legal group place reached 29 logic cells of transmit port 1, and
+  the spare stage left them out of that port's share (see Open items).
+- The scan chains were stitched again, with five lockup latches as in 1.9. ``handshake_made`` sits in chain 6 in its
+  ``clk_cfg`` stretch, beside the response outputs. Chain 6 still ends on a flop of ``rx_clk1`` and chain 7 on one of
+  ``tx_clk`` (see Scan).
+- Clock insertion at the slow corner is 0.106 ns later on ``clk_core`` and 0.146 ns later on ``clk_cfg``, whose tree
+  has one more sink. The line clocks arrive up to 0.232 ns later (``rx_clk0``) and ``tx_clk`` 0.133 ns later (see
+  Clocks and resets).
+- ``rst_core_n`` reaches its first gate inside the block through four buffers after its input buffer, where 1.9 had
+  twelve, so its setup at ``clk_core`` is 1.059 ns smaller and every drop arc from it is shorter. ``scan_mode``
+  drives one tree buffer at its pin, where 1.9 drove two, so it presents 3.4 fF in the slow model (5.7 fF in 1.9).
 - The GDS, the netlist, the six timing models and the three SPEF files are new, and the constraints of both grades
   name new reference registers. The chip must be timed again with the models of its grade (see Port timing against
-  1.8).
-- The timing models hold no arc from ``rst_cfg_n`` to ``cfg_bvalid`` or ``cfg_rvalid``, so the new clear of these
-  outputs is not timed by a chip that reads them (see Port timing against 1.8).
-- ``make handoff``'s view check passes on the 1.9 layout at both grades, within 3.2 ps at every budgeted port (see
+  1.9).
+- The clock tree stage now takes out the buffers that earlier repair passes stacked on the control slave's reset
+  net, from the synchronizer to the two response output flops, and its repair then buffers that net in one pass. The
+  net holds 6 buffers (10 in 1.9), and the clear of ``cfg_bvalid`` and ``cfg_rvalid`` by ``rst_cfg_n`` takes 3.13
+  and 3.27 ns at the slow corner with the constraints' derates on the hand-off's parasitics, 0.47 and 0.37 ns less
+  than in 1.9 and within the interface note's 4 ns. The timing models still hold no arc for it (see Port timing
+  against 1.9).
+- ``make handoff``'s view check passes on the 1.10 layout at both grades, within 3.2 ps at every budgeted port (see
   Timing model).
+
+The views against those of 1.9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.10 against 1.9
+   * - ``swf_pins.txt``
+     - equal (md5 ``6c9ddc3729efbbcee37544a05afc25a2``)
+   * - ``swf_top.lef``
+     - antenna figures new on 69 pins (see Antennas), and the outline, pin shapes, pin order, supply straps and
+       obstructions equal
+   * - ``150mhz/swf_func.sdc``, ``150mhz/swf_shift.sdc``, ``133mhz/swf_func.sdc``, ``133mhz/swf_shift.sdc``
+     - equal but for the reference registers of the port delays, which are new at all seven references
+   * - ``swf_top_slow.lib``, ``swf_top_typ.lib``, ``swf_top_fast.lib`` of each grade
+     - the same 285 pins and 705 arcs with the kinds and related pins of 1.9, and new delays, constraints, clock-tree
+       paths and pin loads. 2,124 to 2,146 of the 2,192 tables of each model are written on other index points
+   * - ``swf_top.gds``
+     - new from Activ to Metal5 but for the Activ fill, with metal fill on the same layers as in 1.9. TopVia1 and
+       TopMetal1, their fill and pins equal
+   * - ``swf_top.v``
+     - new, with one more flop and the mended control slave, and the chains stitched again
+   * - SPEF files
+     - new, one set for both grades, and the three corners' files equal byte for byte
+
+Masks against 1.9
+~~~~~~~~~~~~~~~~~
+
+A chip that carries 1.9 takes new masks of the base layers and of the metals and vias up to Metal5, and keeps those
+of TopVia1 and TopMetal1 over the block. A layer-by-layer XOR of the filled GDS files of 1.9 and 1.10, flat from the
+top cell (``scripts/gds_xor.py`` run by hand, run record "Hand-off of release 1.10"), gives (XOR area in um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - GDS layers
+     - Release 1.10 against 1.9
+   * - Activ
+     - 1/0, fill 1/22
+     - drawn 457,372.9, fill equal
+   * - GatPoly, Cont, pSD, NWell
+     - 5/0, 6/0, 14/0, 31/0
+     - 438,100.7, 61,517.0, 28,212.7, 28,064.1
+   * - Metal1
+     - 8/0, fill 8/22, pins 8/2
+     - drawn 402,635.3, fill 336,354.4, pins 61,721.7
+   * - Metal2 to Metal5
+     - 10/0, 30/0, 50/0, 67/0, fill on datatype 22, pins on datatype 2
+     - drawn 205,114.6 to 314,998.9, fill 714,561.1 to 1,120,201.2, pins equal
+   * - Via1 to Via4
+     - 19/0, 29/0, 49/0, 66/0
+     - 9,689.5, 10,283.0, 2,320.9, 1,686.1
+   * - TopVia1, TopMetal1
+     - 125/0, 126/0, fill 126/22, pins 126/2
+     - equal
+   * - no mask
+     - text, resistor marks, DigiBnd 16/0, SRAM 25/0, prBoundary 189/4
+     - equal, but for the cells' labels on 8/25
+
+TopVia2 and TopMetal2 hold nothing, as before. Over the block the chip's TopVia1 and TopMetal1 need not change.
+
+Port timing against 1.9
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the six models keeps the 285 pins and 705 arcs of 1.9, with the same kinds and related pins, and every arc
+moves. ``scripts/model_moves.py`` cannot list the moves, because 2,124 to 2,146 of the 2,192 tables of each model are
+written on other index points than in 1.9. The table below gives, for each interface, the worst figure of the slow model
+at an ideal edge on each pin, with 20 fF of load on outputs, read from the models of both hand-off runs by interpolation
+in their tables, as for the table against 1.8 (run record "Hand-off of release 1.10"). For a setup or hold the figure is
+the constraint that the model puts on the chip at the block's pin, and a larger one is tighter. For an output it is the
+longest delay from the clock or reset pin. The two grades' models give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Figure, slow model (ns)
+     - 1.9
+     - 1.10, both grades
+   * - ``rx0_*``, ``rx1_*``, ``rx2_*`` inputs at ``rx_clkN``
+     - setup
+     - 0.251, -0.050, -0.273
+     - 0.407, -0.179, -0.205
+   * -
+     - hold
+     - 0.629, 0.582, 0.521
+     - 0.931, 0.756, 0.684
+   * - ``tx0_*``, ``tx1_*``, ``tx2_*`` from ``tx_clk``
+     - output delay
+     - 2.375, 2.746, 2.923
+     - 2.729, 2.809, 3.121
+   * - transmit pins, drop from ``rst_core_n``
+     - fall delay
+     - 2.492, 2.462, 2.458
+     - 2.181, 1.850, 2.094
+   * - transmit pins, drop from ``clk_core`` (``tx_lost``, with its clock insertion)
+     - fall delay
+     - 3.220, 3.190, 3.186
+     - 3.697, 3.366, 3.611
+   * - ``host_in_t*`` inputs
+     - setup, hold
+     - -0.723, 1.543
+     - -0.875, 1.574
+   * - ``host_in_tready``
+     - output delay
+     - 3.271
+     - 3.202
+   * - ``host_out_t*`` outputs
+     - output delay
+     - 3.666
+     - 4.087
+   * - ``host_out_tready``
+     - setup, hold
+     - -0.162, 1.330
+     - -0.089, 1.476
+   * - ``cfg_*`` inputs at ``clk_cfg``
+     - setup, hold
+     - 1.019, 1.226
+     - 1.408, 1.444
+   * - ``cfg_*`` outputs
+     - output delay
+     - 3.333
+     - 3.223
+   * - ``rst_core_n``, ``rst_cfg_n``, ``cycle_start``
+     - setup at ``clk_core``, ``clk_cfg``, ``clk_core``
+     - 0.662, -0.524, -0.725
+     - -0.397, -0.784, -0.732
+   * - ``scan_out[7]`` from ``tx_clk``
+     - output delay
+     - 2.166
+     - 2.348
+
+The figures that grow are tighter for the chip. The control port's inputs need 0.389 ns more setup and 0.218 ns more
+hold. The request lines now load at the edge that first sees the valid signals, and the address pins reach them
+through the slave's decode of the access (``cfg_araddr[4]`` to ``request_address[4]`` in the flow's final timing
+report). ``rx0_*`` needs 0.156 ns more setup and 0.302 ns more hold, ``rx1_*`` and ``rx2_*`` 0.174 and 0.163 ns more
+hold, and ``rx2_*`` 0.068 ns more setup. ``host_out_tready`` needs 0.073 ns more setup and 0.146 ns more hold, and
+``host_in_t*`` 0.031 ns more hold. The host outputs settle 0.421 ns later (``host_out_tdata[11]``), ``tx0_*``
+0.354 ns later (``tx0_valid``), ``tx2_*`` 0.198 ns later and ``tx1_*`` 0.063 ns later. ``host_in_tready`` settles
+0.069 ns earlier and the control port's outputs 0.110 ns earlier, and the setup of ``rx1_*`` shrinks by 0.129 ns and
+that of ``host_in_t*`` by 0.152 ns.
+
+``rst_core_n`` now reaches its first gate inside the block (``_08050_``, about 611 um along the south edge) through
+its input buffer and four more, where 1.9 had twelve more before ``_08074_``. Its setup at ``clk_core`` shrinks by
+1.059 ns, and the drop arcs from it are 0.311 to 0.612 ns shorter. The drop arcs from ``clk_core`` are 0.176 to
+0.477 ns longer. ``rst_cfg_n`` needs 0.260 ns less setup, and ``cycle_start`` 0.007 ns less. The setup figures of
+the asynchronous inputs stand for bounds that the chip keeps on its wire (see Timing model). In the flow's own timing
+at 150 MHz the drop bound has 1.032 ns to spare (``rst_core_n`` to ``tx0_data[4]``), against 0.667 ns on the 1.9
+layout. Sign-off's figure is in the README.
+
+In the fast model the shortest output delays move by 0.06 ns or less at every interface, except two. The drop arcs
+from ``rst_core_n`` are 0.17 to 0.31 ns shorter, 0.60 ns at the least (``tx1_data[7]``), and the drop arcs from
+``clk_core`` on ``tx0_*`` are 0.17 ns longer. The arcs of ``scan_out`` move by up to 0.31 ns in the slow model
+(``scan_out[6]``) and 0.14 ns in the fast one (``scan_out[3]``), and matter only in the shift mode, which has no
+model.
+
+``cfg_bvalid`` and ``cfg_rvalid`` keep their arcs from ``clk_cfg`` alone. In the slow model they settle 2.97 and 3.12
+ns after an ideal ``clk_cfg`` edge (2.84 and 2.91 ns in 1.9), and in the fast model 1.27 and 1.32 ns at the earliest
+(1.22 and 1.23 ns). Their clear by ``rst_cfg_n`` passes the reset pin of the synchronizer's second flop and then that
+of the output flop, and the model writer does not time through a flop's reset pin, so no model holds an arc for it. We
+timed it with ``make response-clear`` pointed at a database read from each layout's final DEF and at the hand-off's
+parasitics, with the constraints' derates, and in a timer session by hand on the same files without them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fall of ``rst_cfg_n`` to the fall of
+     - 1.10, slow (ns)
+     - 1.10, fast (ns)
+     - 1.9, slow (ns)
+     - 1.9, fast (ns)
+   * - ``cfg_bvalid``, with the derates
+     - 3.133
+     - 1.289
+     - 3.602
+     - 1.501
+   * - ``cfg_rvalid``, with the derates
+     - 3.274
+     - 1.343
+     - 3.642
+     - 1.512
+   * - ``cfg_bvalid``, without derate
+     - 2.983
+     - 1.227
+     - 3.430
+     - 1.429
+   * - ``cfg_rvalid``, without derate
+     - 3.118
+     - 1.279
+     - 3.469
+     - 1.439
+
+At the slow corner both outputs of 1.10 fall within the interface note's bound of 4 ns with the derates, with 0.87
+and 0.73 ns to spare, and ``make response-clear`` passed on these files. The path runs through the same flops as in
+1.9. The slave's reset reaches the two output flops, about 960 um from the synchronizer, through 6 buffers where 1.9
+had 10, because the clock tree stage now takes out the chain that earlier repair passes left on that net and buffers
+it once (run record "Layout of release 1.10"). That stretch takes 0.38 ns less than in 1.9. On 1.9 these runs gave
+0.09 and 0.11 ns less than ``make response-clear`` on its 150 MHz sign-off run (3.70 and 3.75 ns). The figures of
+record for 1.10 will come from ``make response-clear`` on its sign-off run, given in the README, section Status. The
+chip should take the clear as asynchronous to ``clk_cfg``. At an edge that follows the fall by less than this delay,
+plus the chip's own wire and setup, the chip may still sample a response high. This is the setup window that the
+interface note names (section Resets and lost clocks).
+
+In the slow model ``clk_core`` presents 34.0 fF (34.1 fF in 1.9) and ``scan_mode`` 3.4 fF (5.7 fF). ``cfg_wdata[1]``
+presents 3.2 fF (4.1 fF), and every other pin is within 0.4 fF of 1.9 in each model.
+
+Changes in release 1.9
+----------------------
+
+Release 1.9 mended one fault of the 1.8 RTL (design review, section Faults of release 1.8) and took revision
+``0x04``, so its ``ID`` read ``0x53574604``.
+
+What the chip and its driver saw change (interface note, section Resets and lost clocks, and plan, section Resets),
+all of which 1.10 keeps:
+
+- ``cfg_bvalid`` and ``cfg_rvalid`` are low at every ``clk_cfg`` edge at which ``rst_cfg_n`` is low. A fall inside
+  the setup window of an edge may go either way at that edge. In 1.8 the slave ran on until the third ``clk_cfg``
+  edge after the fall, so a response could rise during the reset, and one already up stayed up until that edge.
+- The two outputs became flops of their own, cleared asynchronously by the output of the control port's reset
+  synchronizer. Two internal copies, cleared at the third edge with the rest of the slave, decide the handshake, so
+  the request lines towards the core change only at clock edges, as in 1.8.
+- Nothing else changed for a driver. The registers other than ``ID``, the access latencies and the minimum lengths of
+  both resets were those of 1.8.
+
+What changed in the layout and the views:
+
+- The outline, the signal and supply pins, their shapes and their order were those of 1.8, and the frozen check of
+  both release configurations held them to the final layout of 1.8. The pin list was equal to that of 1.8 byte for
+  byte, as were the die area and the pin section of the final DEF, and the abstract differed only in the antenna
+  figures of 67 pins. Two inputs allowed less than 33.4 um2 of chip metal (``cfg_wdata[1]`` 33.20 um2,
+  ``rx1_data[6]`` 33.21 um2), so the chip's antenna rule for the block's inputs became 33.2 um2 in place of 33.4 um2.
+- The base layers, Metal1 to Metal5 and Via1 to Via4 were new, with the fill of Metal1 to Metal5. The Activ fill,
+  TopVia1 and TopMetal1, with the fill and pins of TopMetal1, were equal to those of 1.8 (see Masks against 1.8).
+- Synthesis gave 29,022 cells (29,034 in 1.8). The design had 2 more flops (9,510 in the chains), the internal
+  copies ``write_answer`` and ``read_answer`` of the control slave. ``cfg_bvalid`` and ``cfg_rvalid`` kept their
+  names and became flops with an asynchronous clear.
+- The final DEF held 37,589 placed standard cells besides fill and the spare cells (37,393 in 1.8). The 384 spare
+  cells stayed in the same mix, in 24 groups placed by the same rules, outside the scan chains. Thirteen groups sat at
+  the transmit ports and eleven in tiles whose cells the port groups left out of reach (14 and 10 in 1.8).
+- The scan chains were stitched again, with five lockup latches where 1.8 had six. The two new flops sat in chain 6
+  beside the two response outputs, in its ``clk_cfg`` stretch. Chain 6 ended on a flop of ``rx_clk1``, as in 1.7, so
+  the arcs of ``scan_out[6]`` in the models related to ``rx_clk1`` in place of ``rx_clk0``.
+- Clock insertion at the slow corner was 0.064 ns later on ``clk_core`` and 0.065 ns later on ``clk_cfg``, whose tree
+  had 2 more sinks. The line clocks moved by 0.077 ns at most (``rx_clk0``, later) and ``tx_clk`` arrived 0.040 ns
+  later.
+- The GDS, the netlist, the six timing models and the three SPEF files were new, and the constraints of both grades
+  named new reference registers (see Port timing against 1.8).
+- The timing models held no arc from ``rst_cfg_n`` to ``cfg_bvalid`` or ``cfg_rvalid``, so the new clear of these
+  outputs was not timed by a chip that read them (see Port timing against 1.8).
+- ``make handoff``'s view check passed on the 1.9 layout at both grades, within 3.2 ps at every budgeted port.
 
 The views against those of 1.8:
 
@@ -110,13 +385,12 @@ The views against those of 1.8:
    * - ``swf_pins.txt``
      - equal (md5 ``6c9ddc3729efbbcee37544a05afc25a2``)
    * - ``swf_top.lef``
-     - antenna figures new on 67 pins (see Antennas), and the outline, pin shapes, pin order, supply straps and
-       obstructions equal
+     - antenna figures new on 67 pins, and the outline, pin shapes, pin order, supply straps and obstructions equal
    * - ``150mhz/swf_func.sdc``, ``150mhz/swf_shift.sdc``, ``133mhz/swf_func.sdc``, ``133mhz/swf_shift.sdc``
-     - equal but for the reference registers of the port delays, which are new at all seven references
+     - equal but for the reference registers of the port delays, which were new at all seven references
    * - ``swf_top_slow.lib``, ``swf_top_typ.lib``, ``swf_top_fast.lib`` of each grade
      - the same 285 pins and 705 arcs, with new delays, constraints, clock-tree paths and pin loads. The two arcs
-       of ``scan_out[6]`` relate to ``rx_clk1``, and no arc runs from ``rst_cfg_n`` to an output (see Port timing
+       of ``scan_out[6]`` related to ``rx_clk1``, and no arc ran from ``rst_cfg_n`` to an output (see Port timing
        against 1.8)
    * - ``swf_top.gds``
      - new from Activ to Metal5 but for the Activ fill, with metal fill on the same layers as in 1.8. TopVia1 and
@@ -129,9 +403,9 @@ The views against those of 1.8:
 Masks against 1.8
 ~~~~~~~~~~~~~~~~~
 
-A chip that carries 1.8 takes new masks of the base layers and of the metals and vias up to Metal5, and keeps those
-of TopVia1 and TopMetal1 over the block. A layer-by-layer XOR of the filled GDS files of 1.8 and 1.9, flat from the
-top cell (``scripts/gds_xor.py`` run by hand, run record "Hand-off of release 1.9"), gives (XOR area in um2):
+A chip that carried 1.8 took new masks of the base layers and of the metals and vias up to Metal5 for 1.9, and kept
+those of TopVia1 and TopMetal1 over the block. A layer-by-layer XOR of the filled GDS files of 1.8 and 1.9, flat from
+the top cell (``scripts/gds_xor.py`` run by hand, run record "Hand-off of release 1.9"), gave (XOR area in um2):
 
 .. list-table::
    :header-rows: 1
@@ -161,19 +435,16 @@ top cell (``scripts/gds_xor.py`` run by hand, run record "Hand-off of release 1.
      - text, resistor marks, DigiBnd 16/0, SRAM 25/0, prBoundary 189/4
      - equal, but for the cells' labels on 8/25
 
-TopVia2 and TopMetal2 hold nothing, as before. Over the block the chip's TopVia1 and TopMetal1 need not change.
-
 Port timing against 1.8
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of the six models keeps the 285 pins and 705 arcs of 1.8, but the two arcs of ``scan_out[6]`` relate to
-``rx_clk1`` in place of ``rx_clk0``, and all other arcs move. As for 1.8, ``scripts/model_moves.py`` cannot list the
-moves, because most tables are written on other index points than in 1.8 (1,868 to 1,949 of the 2,184 tables of each
-model). The table below gives, for each interface, the worst figure of the slow model at an ideal edge on each pin,
-with 20 fF of load on outputs, read from the models of both hand-off runs by interpolation in their tables, as for
-the table against 1.7 (run record "Hand-off of release 1.9"). For a setup or hold the figure is the constraint that
-the model puts on the chip at the block's pin, and a larger one is tighter. For an output it is the longest delay
-from the clock or reset pin. The two grades' models give the same figures.
+Each of the six models of 1.9 kept the 285 pins and 705 arcs of 1.8, but the two arcs of ``scan_out[6]`` related to
+``rx_clk1`` in place of ``rx_clk0``, and all other arcs moved. As for 1.8, ``scripts/model_moves.py`` could not list
+the moves, because most tables were written on other index points than in 1.8 (1,868 to 1,949 of the 2,184 tables of
+each model). The table below gives, for each interface, the worst figure of the slow model at an ideal edge on each
+pin, with 20 fF of load on outputs, read from the models of both hand-off runs by interpolation in their tables (run
+record "Hand-off of release 1.9"). The figures are read as in the table against 1.9 above, and the two grades' models
+gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -235,41 +506,36 @@ from the clock or reset pin. The two grades' models give the same figures.
      - 2.218
      - 2.166
 
-The figures that grow are tighter for the chip. ``rx0_*`` needs 0.596 ns more setup, ``rx1_*`` 0.211 ns and
-``rx2_*`` 0.159 ns more, and ``host_in_t*`` 0.150 ns more hold. The host output settles 0.176 ns later
+The figures that grew were tighter for the chip. ``rx0_*`` needed 0.596 ns more setup, ``rx1_*`` 0.211 ns and
+``rx2_*`` 0.159 ns more, and ``host_in_t*`` 0.150 ns more hold. The host output settled 0.176 ns later
 (``host_out_tdata[7]``), ``tx1_*`` 0.059 ns later, and ``host_in_tready`` and the control port's outputs about 0.03 ns
-later. The drop arcs from ``rst_core_n`` are 0.35 to 0.96 ns longer, and the drop arc from ``clk_core`` is 0.315 ns
-longer on ``tx1_*`` and 0.292 ns shorter on ``tx0_*``. The setup of ``host_in_t*`` shrinks by 0.381 ns and that of
-``host_out_tready`` by 0.198 ns, and the hold of ``rx2_*`` by 0.268 ns. The control port's inputs need 0.038 ns more
-setup and 0.047 ns more hold, and ``host_out_tready`` 0.033 ns more hold.
+later. The drop arcs from ``rst_core_n`` were 0.35 to 0.96 ns longer, and the drop arc from ``clk_core`` was
+0.315 ns longer on ``tx1_*`` and 0.292 ns shorter on ``tx0_*``. The setup of ``host_in_t*`` shrank by 0.381 ns and
+that of ``host_out_tready`` by 0.198 ns, and the hold of ``rx2_*`` by 0.268 ns. The control port's inputs needed
+0.038 ns more setup and 0.047 ns more hold, and ``host_out_tready`` 0.033 ns more hold.
 
-``rst_core_n`` now reaches its first gate inside the block through twelve buffers after its input buffer, where 1.8
-had four, so its setup at ``clk_core`` grows by 0.906 ns and every drop arc from it is longer. ``rst_cfg_n`` and
-``cycle_start`` need 0.199 and 0.149 ns more setup. The setup figures of the asynchronous inputs stand for bounds that
-the chip keeps on its wire (see Timing model). The drop still meets its 3.4 ns, with 0.594 ns to spare in sign-off's
+``rst_core_n`` reached its first gate inside the block through twelve buffers after its input buffer, where 1.8 had
+four, so its setup at ``clk_core`` grew by 0.906 ns and every drop arc from it was longer. ``rst_cfg_n`` and
+``cycle_start`` needed 0.199 and 0.149 ns more setup. The drop met its 3.4 ns, with 0.594 ns to spare in sign-off's
 timing at both grades (0.930 ns in 1.8) and 0.667 ns in the flow's own timing at 150 MHz (1.014 ns on the 1.8
 layout).
 
 In the fast model the shortest output delays moved by 0.02 ns or less at every interface, except that those of
-``host_out_t*`` are 0.17 ns longer, the drop arcs from ``rst_core_n`` 0.34 to 0.38 ns longer and those from
-``clk_core`` 0.04 to 0.07 ns longer, which only adds hold margin. The arcs of ``scan_out`` move by up to 0.64 ns in
-the slow model and 0.25 ns in the fast one (``scan_out[1]``), and matter only in the shift mode, which has no model.
+``host_out_t*`` were 0.17 ns longer, the drop arcs from ``rst_core_n`` 0.34 to 0.38 ns longer and those from
+``clk_core`` 0.04 to 0.07 ns longer. The arcs of ``scan_out`` moved by up to 0.64 ns in the slow model and 0.25 ns in
+the fast one (``scan_out[1]``).
 
-``cfg_bvalid`` and ``cfg_rvalid`` keep the arcs of 1.8, from ``clk_cfg`` alone, and gain none. In the slow model
-they settle 2.84 and 2.91 ns after an ideal ``clk_cfg`` edge (2.97 and 3.02 ns in 1.8), and in the fast model 1.22
-and 1.23 ns at the earliest (1.25 and 1.26 ns). Their clear passes the reset pin of the synchronizer's second flop and
-then that of the output flop, and the model writer does not time through a flop's reset pin, so no model holds an arc
-from ``rst_cfg_n`` to either output. Timed by hand on the 1.9 netlist and parasitics, with such arcs enabled, an
-ideal falling edge on ``rst_cfg_n`` and 20 fF of load, both outputs fall 3.37 to 3.42 ns after ``rst_cfg_n`` at the
-slow corner and 1.40 to 1.42 ns after it at the fast one, without derate. ``make response-clear`` times the same
-clear on the 150 MHz sign-off run with the constraints' derates and the run's parasitics: 3.70 and 3.75 ns at the
-slow corner, 1.46 and 1.47 ns at the fast one, within the interface note's bound of 4 ns. The chip must take this
-clear as asynchronous to ``clk_cfg``. At an edge that follows the fall by less than this delay, plus the chip's own wire and
-setup, the chip may still sample a response high. This is the setup window that the interface note names (section
-Resets and lost clocks).
+``cfg_bvalid`` and ``cfg_rvalid`` kept the arcs of 1.8, from ``clk_cfg`` alone, and gained none. In the slow model
+they settled 2.84 and 2.91 ns after an ideal ``clk_cfg`` edge (2.97 and 3.02 ns in 1.8), and in the fast model 1.22
+and 1.23 ns at the earliest (1.25 and 1.26 ns). Timed by hand on the 1.9 netlist and parasitics, with arcs through
+reset pins enabled, an ideal falling edge on ``rst_cfg_n`` and 20 fF of load, both outputs fell 3.37 to 3.42 ns after
+``rst_cfg_n`` at the slow corner and 1.40 to 1.42 ns after it at the fast one, without derate. ``make
+response-clear`` timed the same clear on the 150 MHz sign-off run with the constraints' derates and the run's
+parasitics: 3.70 and 3.75 ns at the slow corner, 1.46 and 1.47 ns at the fast one, within the interface note's bound
+of 4 ns.
 
-In the slow model ``clk_core`` presents 34.1 fF (34.2 fF in 1.8) and ``scan_mode`` 5.7 fF (5.7 fF). Every pin is
-within 0.8 fF of 1.8 in each model, and the largest move is that of ``cfg_wdata[1]`` (4.1 fF in the slow model,
+In the slow model ``clk_core`` presented 34.1 fF (34.2 fF in 1.8) and ``scan_mode`` 5.7 fF (5.7 fF). Every pin was
+within 0.8 fF of 1.8 in each model, and the largest move was that of ``cfg_wdata[1]`` (4.1 fF in the slow model,
 3.4 fF in 1.8).
 
 Changes in release 1.8
@@ -278,7 +544,7 @@ Changes in release 1.8
 Release 1.8 mended six faults of the 1.7 RTL (design review, section Faults of release 1.7) and took revision
 ``0x03``, so its ``ID`` reads ``0x53574603``. It was laid out anew with the outline and pins of 1.7. What
 the chip and its driver saw change (interface note, sections Registers and Core clock period, and plan, section
-Resets), all of which 1.9 keeps:
+Resets), all of which 1.9 and 1.10 keep:
 
 - An access behind the core takes five more ``clk_cfg`` cycles than in 1.7, because the control slave takes the
   handshake and the core's answer through synchronizers.
@@ -288,7 +554,7 @@ Resets), all of which 1.9 keeps:
   after the fall may carry the core's answer (interface note, section Registers).
 - ``rst_cfg_n`` reaches the slave through two flops and clears it at the third ``clk_cfg`` edge after it asserts. In
   1.7 only the request lines waited for that edge. An access whose handshake the master completes before that edge
-  is carried out whole or not at all. In 1.8 the two response outputs also waited for that edge, which 1.9 mends.
+  is carried out whole or not at all. In 1.8 the two response outputs also waited for that edge, which 1.9 mended.
 - A host frame that cuts through to several line ports waits only while a transmit buffer that it feeds would not
   take its next word, so a broadcast that one line port starts late leaves whole on every port. ``host_in_tready``
   falls for this hold as in 1.6 and 1.7.
@@ -631,9 +897,9 @@ The views against those of 1.3:
 Speed grades
 ------------
 
-Release 1.9 has the two speed grades of 1.6 to 1.8, built as one layout. The layout was placed, repaired and closed
+Release 1.10 has the two speed grades of 1.6 to 1.9, built as one layout. The layout was placed, repaired and closed
 at the 150 MHz grade, and sign-off runs its final DEF and filled GDS at both grades, each in a configuration of its
-own (``swf_1_9_150`` and ``swf_1_9``). The chip picks its grade by the clocks that it supplies and by the
+own (``swf_1_10_150`` and ``swf_1_10``). The chip picks its grade by the clocks that it supplies and by the
 constraints and timing models that it reads. The GDS, the abstract, the netlist and the parasitics are the same for
 both.
 
@@ -708,7 +974,7 @@ Hand-off views
 
 ``make handoff`` builds the views from the final layout of ``$(BUILD)`` (``build/flow`` unless ``BUILD`` is given)
 and puts them in ``$(BUILD)/handoff``, with a folder for each grade (``150mhz`` and ``133mhz``). It reads the final
-database as it stands and never rebuilds the layout, so ``make layout`` comes first. The views of release 1.9 come
+database as it stands and never rebuilds the layout, so ``make layout`` comes first. The views of release 1.10 come
 from ``build/flow``. Nothing under ``build/`` is committed.
 
 .. list-table::
@@ -758,8 +1024,8 @@ The same command runs four checks on the files of both grades and stops if one f
 are the project's own SDC, which sources the sign-off procedures, an SDC that names a missing port, the 133.3 MHz
 functional file checked as the 150 MHz one and the 150 MHz shift file checked as the 133.3 MHz one, the antenna areas
 without the cells' LEF, and at each grade an abstract without ``tx0_valid``, the fast model given as the slow one and
-the slow model without its pins' transition limits. On the 1.9 layout every check failed on its bad case at both
-grades.
+the slow model without its pins' transition limits. On the 1.10 layout every check failed on its bad case at both
+grades, and the fast model given as the slow one failed first at ``cfg_araddr[10]``, by 0.60 ns on a rising setup.
 
 Constraints
 -----------
@@ -800,7 +1066,7 @@ shift mode and the path from ``tx_lost`` to the pins is timed with the shift bud
 
 The budgets are those of 1.1 to 1.5, at both grades. Because they count from the block's mean clock arrival, which
 moved with the new clock trees (see Clocks and resets), the chip sees the same budgets against a different arrival,
-and the new models carry the difference. The reference registers follow the layout. Those of 1.9 differ from 1.8's at
+and the new models carry the difference. The reference registers follow the layout. Those of 1.10 differ from 1.9's at
 all seven references, and the two grades name the same ones.
 
 Pins
@@ -863,10 +1129,10 @@ block.
 The chip's grid must cross the straps on TopMetal2 and join them through TopVia2. The block uses Metal1 to
 TopMetal1 itself, and the abstract blocks these layers over the whole die, so no chip wire may enter the block on
 them except at its pins. The specification allows 3% static drop on each rail for the chip and the block together.
-The block's own drop and power at each grade are sign-off's figures, given in the README, section Status: 0.070%
-(0.83 mV) and 38.9 mW on the workload at 150 MHz, 0.062% (0.75 mV) and 35.1 mW at 133.3 MHz, from the release runs
-of ``make signoff`` on a clean clone of 5c375cf. The supply straps of 1.9 are those of 1.8, equal in the XOR of the
-two GDS files (see Masks against 1.8).
+The block's own drop and power at each grade are sign-off's figures, and those of 1.10 come from the sign-off runs
+given in the README, section Status. On 1.9 the release runs of ``make signoff`` on a clean clone of 5c375cf gave
+0.070% (0.83 mV) and 38.9 mW on the workload at 150 MHz, and 0.062% (0.75 mV) and 35.1 mW at 133.3 MHz. The supply
+straps of 1.10 are those of 1.9, equal in the XOR of the two GDS files (see Masks against 1.9).
 
 Antennas
 --------
@@ -881,19 +1147,19 @@ Almost every input meets a single buffer near its pin, and no input net reaches 
 ``scan_en`` did, and it now meets the first buffer of its tree like the others. The kit allows a cumulative metal
 area of 200 times the gate area on a net that reaches less than 0.16 um2 of diffusion (rules Ant.b and Ant.g), and
 20 times the gate area of vias (Ant.d). The smallest gate area on an input is 0.1807 um2, which allows 36.1 um2.
-The block's own wire on the input nets is at most 6.2 um2 (``clk_cfg``), except on ``clk_core``, whose pin reaches
-its first gates (2.40 um2) through 15.2 um2 of metal and keeps 465 um2 in hand. The tightest inputs are
-``cfg_wdata[1]`` and ``rx1_data[6]``, where 33.20 and 33.21 um2 are left, followed by ``cfg_wdata[31]`` with
-33.44 um2 and ``rx1_data[2]`` with 33.50 um2. In 1.8 the tightest were ``cfg_wdata[2]``, ``cfg_wdata[27]`` and
-``cfg_wdata[31]``, with 33.44 um2. These figures were summed from the final DEF of the 1.9 layout by the hand-off's
-antenna script, and the abstract in the hand-off folder carries them. ``make handoff`` sums them again from the DEF
-and compares them with the abstract pin by pin, and on this layout it found all 285 pins equal.
+The block's own wire on the input nets is at most 6.3 um2 (``clk_cfg``), except on ``clk_core``, whose pin reaches its
+first gates (2.40 um2) through 15.2 um2 of metal and keeps 465 um2 in hand. The tightest input is ``cfg_awaddr[11]``,
+where 33.50 um2 is left, followed by ``host_in_tdata[29]`` with 33.61 um2 and ``cfg_awaddr[6]`` and ``rx0_data[2]`` with
+33.69 um2. In 1.9 the tightest were ``cfg_wdata[1]`` and ``rx1_data[6]``, with 33.20 and 33.21 um2. These figures were
+summed from the final DEF of the 1.10 layout by the hand-off's antenna script, and the abstract in the hand-off folder
+carries them. Against 1.9 the abstract gives ten inputs and two outputs their gate or diffusion area on the other
+routing layer, and one area changed, that of ``scan_mode`` (0.2132 um2, 0.3939 um2 in 1.9). ``make handoff`` sums them
+again from the DEF and compares them with the abstract pin by pin, and on this layout it found all 285 pins equal.
 
-The rule for the chip is therefore that an input net of the block may carry at most 33.2 um2 of metal, summed over all
+The rule for the chip is therefore that an input net of the block may carry at most 33.5 um2 of metal, summed over all
 layers, before a diffusion of 0.16 um2 or more joins it. That is about 165 um of minimum-width wire on Metal2 to
-Metal5. The rule of 1.8 was 33.4 um2. Only ``cfg_wdata[1]`` and ``rx1_data[6]`` now allow less, so a chip net into one
-of these two pins that carries between 33.2 and 33.4 um2 met the rule of 1.8 and must be checked again, while every
-other input allows at least 33.44 um2 as in 1.8. A longer net needs a diode
+Metal5. The rule of 1.9 was 33.2 um2, so a chip net that met the rule of 1.9 meets that of 1.10. Eighteen inputs allow
+less than in 1.9, none of them less than 33.50 um2. A longer net needs a diode
 (``sg13g2_antennanp``, 2.0 um2 of diffusion) next to the block's pin, or its driver joined on a layer no higher than
 the block's pin. The kit's antenna deck counts a driver anywhere on the net, even one that only a higher metal joins,
 so it passes some nets that break this rule, and the chip's own check must not rest on it alone. Every output pin has
@@ -911,35 +1177,35 @@ Clocks and resets
      - Mean insertion, fast (ns)
    * - ``clk_core``
      - 7.5 ns (6.667 ns at 150 MHz)
-     - 1.373 (1.309)
-     - 0.599 (0.572)
+     - 1.479 (1.373)
+     - 0.645 (0.599)
    * - ``clk_cfg``
      - 15.0 ns (13.334 ns at 150 MHz)
-     - 1.558 (1.493)
-     - 0.676 (0.646)
+     - 1.704 (1.558)
+     - 0.739 (0.676)
    * - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
      - 7.999 ns
-     - 0.911, 0.823, 0.821 (0.834, 0.835, 0.885)
-     - 0.397, 0.355, 0.352 (0.362, 0.361, 0.387)
+     - 1.143, 0.940, 0.873 (0.911, 0.823, 0.821)
+     - 0.495, 0.405, 0.375 (0.397, 0.355, 0.352)
    * - ``tx_clk``
      - 7.999 ns
-     - 0.728 (0.688)
-     - 0.311 (0.295)
+     - 0.861 (0.728)
+     - 0.369 (0.311)
    * - ``clk_test`` (shift, on ``clk_core``)
      - 20.0 ns
-     - 1.433 (1.361)
-     - 0.622 (0.592)
+     - 1.532 (1.433)
+     - 0.665 (0.622)
 
-Insertion is the mean clock arrival at the block's registers from its pin, the arrival that the port budgets count
-from (1.9 layout, with the figures of the 1.8 hand-off in parentheses). The constraint sessions of the two grades
-wrote the same figures. At the slow corner ``clk_core`` arrives 0.064 ns and ``clk_cfg`` 0.065 ns later than in 1.8,
-so ``clk_cfg`` still comes 0.185 ns after ``clk_core`` (0.184 ns in 1.8). ``rx_clk0`` arrives 0.077 ns later,
-``rx_clk2`` 0.064 ns earlier and ``tx_clk`` 0.040 ns later. The chip's clock balance must take these in. The hand-off
-measures the arrival in its constraint session, which reads the final database without parasitics, so wire delay is
-left out of these figures. The timing models hold the extracted delays in their arcs.
+Insertion is the mean clock arrival at the block's registers from its pin, the arrival that the port budgets count from
+(1.10 layout, with the figures of the 1.9 hand-off in parentheses). The constraint sessions of the two grades wrote the
+same figures. At the slow corner ``clk_core`` arrives 0.106 ns and ``clk_cfg`` 0.146 ns later than in 1.9, so
+``clk_cfg`` now comes 0.225 ns after ``clk_core`` (0.185 ns in 1.9). ``rx_clk0`` arrives 0.232 ns later, ``rx_clk1``
+0.117 ns, ``rx_clk2`` 0.052 ns and ``tx_clk`` 0.133 ns later. The chip's clock balance must take these in. The hand-off
+measures the arrival in its constraint session, which reads the final database without parasitics, so wire delay is left
+out of these figures. The timing models hold the extracted delays in their arcs.
 
 The clock report (``make clock-report``) times every tree on the extracted final layout over every sink, the SRAM
-clock pins included, and its arrivals hold the wire delay as well. On the 1.9 layout every tree passed its bounds of
+clock pins included, and its arrivals hold the wire delay as well. On the 1.10 layout every tree passed its bounds of
 0.6 ns of spread and 3.0 ns of insertion at both corners:
 
 .. list-table::
@@ -952,36 +1218,36 @@ clock pins included, and its arrivals hold the wire delay as well. On the 1.9 la
      - Spread, fast (ns)
    * - ``clk_core``
      - 7,220 (7,220)
-     - 2.151 (2.008)
-     - 0.433 (0.455)
-     - 0.246 (0.268)
+     - 2.230 (2.151)
+     - 0.474 (0.433)
+     - 0.243 (0.246)
    * - ``clk_cfg``
-     - 140 (138)
-     - 1.998 (1.931)
-     - 0.069 (0.111)
-     - 0.021 (0.032)
+     - 141 (140)
+     - 2.115 (1.998)
+     - 0.108 (0.069)
+     - 0.030 (0.021)
    * - ``rx_clk0``, ``rx_clk1``, ``rx_clk2``
-     - 674 each (674, 675, 674)
-     - 1.349, 1.128, 1.045 (1.161, 1.141, 1.198)
-     - 0.174, 0.180, 0.186 (0.102, 0.203, 0.162)
-     - 0.078, 0.081, 0.082 (0.043, 0.088, 0.074)
+     - 674 each (674 each)
+     - 1.580, 1.313, 1.130 (1.349, 1.128, 1.045)
+     - 0.139, 0.196, 0.199 (0.174, 0.180, 0.186)
+     - 0.051, 0.081, 0.084 (0.078, 0.081, 0.082)
    * - ``tx_clk``
      - 143 (143)
-     - 1.130 (1.212)
-     - 0.134 (0.116)
-     - 0.043 (0.026)
+     - 1.317 (1.130)
+     - 0.105 (0.134)
+     - 0.063 (0.043)
 
-The figures in parentheses are those of the 1.8 layout, from the clock report of the layout that ``make release
-RELEASE=1.8`` built. ``clk_cfg`` has the two new flops of the control slave as sinks. The spread of ``clk_core`` is
-6.5% of the core period at 150 MHz and 5.8% at 133.3 MHz, and the latest ``clk_core`` sink arrives at 2.283 ns at
-the slow corner. The ``clk_core`` tree clocks the ten SRAMs from a branch of its own, ahead of the registers, and these
-pins count in the spread. The SRAMs lead the registers' mean by 0.301 ns at the slow corner (0.291 ns in 1.8) and
-0.147 ns at the fast one (0.176 ns).
+The figures in parentheses are those of the 1.9 layout, from the clock report of the layout that ``make release
+RELEASE=1.9`` built. ``clk_cfg`` has the new flop of the control slave as a sink. The spread of ``clk_core`` is 7.1%
+of the core period at 150 MHz and 6.3% at 133.3 MHz, and the latest ``clk_core`` sink arrives at 2.406 ns at the slow
+corner. The ``clk_core`` tree clocks the ten SRAMs from a branch of its own, ahead of the registers, and these
+pins count in the spread. The SRAMs lead the registers' mean by 0.298 ns at the slow corner (0.301 ns in 1.9) and
+0.153 ns at the fast one (0.147 ns).
 
-The minimum clock-tree path of ``clk_core`` in the slow model is 1.71 ns (1.58 ns in 1.8) and the maximum 2.13 ns
-(2.01 ns), at an ideal rising input edge, and 0.75 ns (0.70 ns) and 0.93 ns (0.90 ns) in the fast model. Those of
-``clk_cfg`` are 1.89 ns (1.76 ns) and 1.97 ns (1.89 ns) in the slow model, and 0.84 ns (0.79 ns) and 0.87 ns
-(0.83 ns) in the fast model. The two grades' models give the same paths.
+The minimum clock-tree path of ``clk_core`` in the slow model is 1.79 ns (1.71 ns in 1.9) and the maximum 2.25 ns
+(2.13 ns), at an ideal rising input edge, and 0.79 ns (0.75 ns) and 0.98 ns (0.93 ns) in the fast model. Those of
+``clk_cfg`` are 1.97 ns (1.89 ns) and 2.09 ns (1.97 ns) in the slow model, and 0.88 ns (0.84 ns) and 0.92 ns
+(0.87 ns) in the fast model. The two grades' models give the same paths.
 
 - ``clk_cfg`` is ``clk_core`` divided by two. Both must come from one source with their rising edges aligned at the
   block's pins, because the block times them as synchronous clocks and balances its two trees to each other.
@@ -990,15 +1256,15 @@ The minimum clock-tree path of ``clk_core`` in the slow model is 1.71 ns (1.58 n
   toggle (120 ns at 133.3 MHz, 106.7 ns at 150 MHz), and the block then resets that port domain by itself.
   Forwarding resumes within 2 us of the clock's return.
 - ``rst_core_n`` and ``rst_cfg_n`` assert asynchronously at any time, with or without clocks, and are released inside
-  the block through synchronizers. ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and ``rst_cfg_n``
-  for 4 ``clk_cfg`` cycles (60 ns each at 133.3 MHz, 53.3 ns at 150 MHz), with ``clk_core`` and ``clk_cfg`` running.
+  the block through synchronizers. ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and ``rst_cfg_n`` for
+  4 ``clk_cfg`` cycles (60 ns each at 133.3 MHz, 53.3 ns at 150 MHz), with ``clk_core`` and ``clk_cfg`` running.
   ``rst_cfg_n`` drives ``cfg_bvalid`` and ``cfg_rvalid`` low at once and clears the rest of the control slave at the
-  third ``clk_cfg`` edge after it falls, within that length, and the
-  core reset holds off every access behind the core from the first ``clk_cfg`` edge at which ``rst_core_n`` is low. No
-  port clock needs an edge during a reset. The transmit pins are 0 within 3.4 ns of the fall of ``rst_core_n``,
-  whether ``tx_clk`` runs or not, and a frame in flight is dropped. It ends with ``txN_valid`` low and no ``txN_end``,
-  and the MAC must discard it. After ``rst_core_n`` the address table takes 256 core cycles to clear, during which
-  frames are flooded.
+  third ``clk_cfg`` edge after it falls, within that length, and the core reset holds off every access behind the core
+  from the first ``clk_cfg`` edge at which ``rst_core_n`` is low. An access whose valid signals the master drops in its
+  own reset before the slave's ready edge is not carried out. No port clock needs an edge during a reset. The transmit
+  pins are 0 within 3.4 ns of the fall of ``rst_core_n``, whether ``tx_clk`` runs or not, and a frame in flight is
+  dropped. It ends with ``txN_valid`` low and no ``txN_end``, and the MAC must discard it. After ``rst_core_n`` the
+  address table takes 256 core cycles to clear, during which frames are flooded.
 - ``cycle_start`` is asynchronous and enters through a two-stage synchronizer on ``clk_core``. A pulse must be high
   for at least two core cycles.
 
@@ -1033,10 +1299,10 @@ blocked, and all 141 clock gates are held open. Every functional flop is a mux-D
    * - Chains
      - Flops per chain
      - Lockup latches
-   * - 0, 4
+   * - 0
      - 1,188
      - none
-   * - 1, 2, 3, 5
+   * - 1, 2, 3, 4, 5
      - 1,189
      - none
    * - 6
@@ -1046,12 +1312,12 @@ blocked, and all 141 clock gates are held open. Every functional flop is a mux-D
      - 1,189
      - 2
 
-The chains hold 9,510 flops in all, with five lockup latches (scan chain report of the 1.9 layout). In 1.8 they held
-9,508 flops with six latches. The two new flops of the control slave, ``write_answer`` and ``read_answer``, sit in
-chain 6 beside ``cfg_bvalid`` and ``cfg_rvalid`` in its ``clk_cfg`` stretch, and the changes of the flops are listed
-in Changes in release 1.9. Chain 6 ends on a flop of ``rx_clk1`` (``u_rx_port1.u_buffer.write_gray[2]``), where it
-ended on the clock monitor's toggle register of ``rx_clk0`` in 1.8, and chain 7 on a flop of ``tx_clk``. A lockup
-latch stands where a chain crosses from one clock tree to another. The chains end on no synchronizer's first stage.
+The chains hold 9,511 flops in all, with five lockup latches (scan chain report of the 1.10 layout). In 1.9 they held
+9,510 flops with five latches. The new flop of the control slave, ``handshake_made``, sits in chain 6 in its ``clk_cfg``
+stretch with ``cfg_bvalid``, ``cfg_rvalid`` and their internal copies, and the changes of the flops are listed in
+Changes in release 1.10. Chain 6 ends on a flop of ``rx_clk1`` (``u_rx_port1.u_buffer.write_gray[2]``), as in 1.9, and
+chain 7 on a flop of ``tx_clk``. A lockup latch stands where a chain crosses from one clock tree to another. The chains
+end on no synchronizer's first stage.
 
 In the shift mode the transmit pins follow the scan data of the output stages and of ``tx_lost``, and nothing
 outside may sample them. In the functional mode both scan controls must be tied low. ``scan_in`` is then idle, while
@@ -1066,14 +1332,13 @@ Each model is one cell, ``swf_top``, written from the routed netlist and its par
 ``swf_func.sdc`` without the driving cell, so its input arcs start from an ideal edge and the chip times its own
 driver and wire. The SRAM views at the fast corner are characterized at -55 C, the cells at -40 C.
 
-No arc of the models depends on the core period. At each corner the two grades' models hold the same pins, arcs,
-kinds and related pins and 2,192 tables. At the slow corner every table of the two grades is written on the same
-index points. At the typical corner the rise transition tables of the three arcs of ``tx2_valid``, and at the fast
-corner the fall transition tables of the three arcs of ``tx1_error``, have one load point more in one grade than in
-the other, and they give the same value at 20 fF. Where two tables have the same index points their values differ by
-0.04 ps at most (``scan_out[7]``, fast corner), four units of the last digit written. In 1.8 every table was written on
-the same index points and differed by 0.01 ps at most. The chip must still take the models and the constraints of one
-grade together, because the constraints carry the periods and the bounds.
+No arc of the models depends on the core period. At each corner the two grades' models hold the same pins, arcs, kinds
+and related pins and 2,192 tables. At the typical corner the fall transition tables of the three early arcs of
+``tx1_data[4]`` have one load point more in the 150 MHz grade, and these tables give the same value at 20 fF to 0.01 ps.
+Where two tables have the same index points their values differ by 0.02 ps at most (a transition table of
+``cfg_bvalid``, slow corner), two units of the last digit written. In 1.9 three tables at each of the typical and fast
+corners had one load point more in one grade, and the values differed by 0.04 ps at most. The chip must still take the
+models and the constraints of one grade together, because the constraints carry the periods and the bounds.
 
 Each model was checked in a top that holds the block alone, against the block's netlist and parasitics at the same
 corner, at all 277 budgeted ports, for setup and hold and for a rising and a falling edge apart, under its own
@@ -1087,31 +1352,31 @@ The two grades gave the same figures on each layout:
    :header-rows: 1
 
    * - Corner
+     - Setup, 1.10 (ps)
+     - Hold, 1.10 (ps)
      - Setup, 1.9 (ps)
      - Hold, 1.9 (ps)
-     - Setup, 1.8 (ps)
-     - Hold, 1.8 (ps)
    * - slow
+     - -3.2 (``scan_out[6]``, ``scan_out[7]``)
+     - -2.7 (``host_out_tdata[17]``, and 2 other outputs at -2.6)
      - -3.2 (``scan_out[6]``)
      - -2.7 (``cfg_bresp[1]``, ``cfg_rresp[1]``, and 2 other outputs at -2.6)
-     - -2.4 (``scan_out[6]``)
-     - -2.6 (``cfg_bresp[0]``, ``cfg_rresp[0]``, and 14 other outputs at -2.4)
    * - typ
+     - -1.1 (``scan_out[6]``)
+     - -1.5 (four bits of ``host_out_tdata`` and ``host_out_tvalid``)
      - -1.0 (``scan_out[5]``, ``scan_out[6]``)
      - -1.6 (six bits of ``host_out_tdata`` and ``host_out_tlast``)
-     - -1.0 (``scan_out[5]``)
-     - -1.5 (``host_out_tdata[3]``, ``[4]`` and ``[6]``)
    * - fast
+     - -0.8 (``scan_out[2]``)
+     - -1.1 (``cfg_wready``, ``host_out_tdata[6]``, ``host_out_tdata[18]``, ``host_out_tkeep[1]``)
      - -0.8 (``scan_out[3]``, ``scan_out[5]``)
      - -1.0 (``cfg_wready``)
-     - -0.8 (``scan_out[5]``)
-     - -1.0 (``cfg_wready``, and 4 outputs of ``host_out``)
 
 A positive difference means the model shows more slack than the block. No difference is positive by more than
-0.1 ps, and no input's setup differs by more than 0.5 ps (``rst_core_n``, slow corner, 0.6 ps in 1.8). The check passes
-on both layouts at both grades. The figures of 1.9 come from ``make handoff`` at commit 5c375cf, and those of 1.8
-from ``make release RELEASE=1.8 RELEASE_RUN=handoff``, which ran the hand-off of its release commit and gave the
-figures of the 1.8 hand-off again.
+0.1 ps, and no input's setup differs by more than 0.6 ps (``rst_core_n``, slow corner, 0.5 ps in 1.9). The check passes
+on both layouts at both grades. The figures of 1.10 come from ``make handoff`` on the final layout of 1.10, and
+those of 1.9 from ``make release RELEASE=1.9 RELEASE_RUN=handoff``, which ran the hand-off of its release commit and
+gave the figures of the 1.9 hand-off again.
 
 The check of 1.6 as released timed every other input at an ideal edge for setup as well, and it then found
 ``cfg_awaddr[10]`` and ``[11]`` 5.1 ps tighter in the model than in the block, 0.1 ps over the bound. The cause was
@@ -1120,8 +1385,8 @@ slowly (run record "Setup at the address inputs in the view check").
 
 Every transmit pin (``txN_data``, ``txN_valid``, ``txN_start``, ``txN_end``, ``txN_error``) has two arcs that 1.3
 did not have. A combinational arc from ``rst_core_n`` carries the drop from the pin, and in the slow model its fall
-reaches at most 2.49 ns at 20 fF of load and an ideal input edge (``tx0_data[5]``), against 2.14 ns in 1.8
-(``tx0_data[1]``). A clock arc from ``clk_core`` carries the drop from ``tx_lost`` and holds that register's clock
+reaches at most 2.18 ns at 20 fF of load and an ideal input edge (``tx0_data[4]``), against 2.49 ns in 1.9
+(``tx0_data[5]``). A clock arc from ``clk_core`` carries the drop from ``tx_lost`` and holds that register's clock
 insertion. The 3.4 ns bound of the lost decision counts from the clock pin of ``tx_lost``, a register inside the
 block, and the model cannot carry it. With the model and the block's constraints that path falls under the bound of
 one core period on the crossing from ``clk_core`` to ``tx_clk``, and the view check leaves the drop bound from
@@ -1130,9 +1395,10 @@ them as asynchronous to ``tx_clk``, since the MAC may sample either value at a `
 bound.
 
 The models hold no arc from ``rst_cfg_n`` to ``cfg_bvalid`` or ``cfg_rvalid``, because the clear of these outputs
-passes two flops' reset pins, through which the model writer does not time. The clear takes 3.37 to 3.42 ns at the
-slow corner and 1.40 to 1.42 ns at the fast one from an ideal edge at the pin, without derate, and at most 3.75 ns
-with the constraints' derates (see Port timing against 1.8). The chip should treat these two outputs as asynchronous to ``clk_cfg`` for a fall of ``rst_cfg_n``.
+passes two flops' reset pins, through which the model writer does not time. On the 1.10 layout the clear takes 2.98
+to 3.12 ns at the slow corner and 1.23 to 1.28 ns at the fast one from the pin, without derate, and up to 3.27 ns
+with the constraints' derates, within the interface note's 4 ns (see Port timing against 1.9). The chip should treat
+these two outputs as asynchronous to ``clk_cfg`` for a fall of ``rst_cfg_n``.
 
 Known limits:
 
@@ -1145,8 +1411,8 @@ Known limits:
   period of the grade from the pin to the first stage), not the model's arc.
 - There is no model of the shift mode. Shift timing across the boundary is checked on the netlist with
   ``swf_shift.sdc``.
-- The platform's extraction rules hold one RC set, so the three SPEF files of 1.9 are equal byte for byte, as those
-  of 1.8 were. The corners differ in their libraries alone.
+- The platform's extraction rules hold one RC set, so the three SPEF files of 1.10 are equal byte for byte, as those
+  of 1.9 were. The corners differ in their libraries alone.
 - Output arcs are tabulated up to 0.3 pF of load and inputs up to 2.5 ns of transition.
 
 Fill
@@ -1155,7 +1421,7 @@ Fill
 The GDS carries metal and active fill in ``swf_top`` itself, on the kit's filler datatype of each layer, and none in
 the database, the DEF or the abstract. The fill script's own check finds the kit's densities met on every layer
 that it fills, and TopMetal2 holds nothing, so TM2.c fails on the block alone (run record "Metal and active fill of
-the final GDS"). The densities of the 1.9 layout are:
+the final GDS"). The densities of the 1.10 layout are:
 
 .. list-table::
    :header-rows: 1
@@ -1164,11 +1430,11 @@ the final GDS"). The densities of the 1.9 layout are:
      - Global density (%)
      - Lowest 800 um window (%)
    * - Activ
-     - 35.49
-     - 34.36
+     - 35.51
+     - 34.33
    * - Metal1 to Metal5
-     - 39.82 to 44.90
-     - 28.42 to 41.12
+     - 39.73 to 44.74
+     - 28.18 to 40.90
    * - TopMetal1
      - 46.16
      - 45.72
@@ -1176,24 +1442,25 @@ the final GDS"). The densities of the 1.9 layout are:
      - 0
      - 0
 
-These figures were measured by the fill script when ``make layout`` filled the 1.9 layout at commit 5c375cf, and
-its check passed on every layer. Metal3 is again the least dense metal (39.82%, 39.92% in 1.8). The density rules
-run in a sign-off configuration of their own (``swf_1_9_density``) on the same final DEF and filled GDS as the two
-release configurations, and TM2.c is pending there as the chip's rule. The release configurations (``swf_1_9_150``
-and ``swf_1_9``) run the rest of the deck and LVS on the filled GDS, so the fill is checked for spacing and shorts in
-the release runs.
+These figures were measured by the fill script when ``make layout`` filled the final layout of 1.10, and its check
+passed on every layer. Metal3 is again the least dense metal (39.73%, 39.82% in 1.9). The density rules
+run in a sign-off configuration of their own (``swf_1_10_density``) on the same final DEF and filled GDS as the two
+release configurations, and TM2.c is pending there as the chip's rule. The release configurations
+(``swf_1_10_150`` and ``swf_1_10``) run the rest of the deck and LVS on the filled GDS, so the fill is checked for
+spacing and shorts in the release runs.
 
 The chip must fill TopMetal2 over the block, because the block leaves that layer to the chip's grid. Over the whole
 chip TopMetal2 must reach 25% to 70% (TM2.c, TM2.d), with fill tiles 5 to 10 um wide, 3 um apart and 3 um from
 TopMetal2 wires (TM2Fil.a, TM2Fil.a1, TM2Fil.b, TM2Fil.c). The chip must not add fill inside the block on any other
 layer, since the block's own fill already meets the rules there and the abstract blocks those layers.
 
-Activ fill lies only outside every cell outline, and Activ meets its global minimum of 35% by 0.49 points. Fill
+Activ fill lies only outside every cell outline, and Activ meets its global minimum of 35% by 0.51 points. Fill
 keeps 2.0 um from clock nets and 0.6 um from other signal wires. The timing figures of these notes and the timing
 models come from an extraction without the fill. ``make fill-timing`` measures the fill's effect on the release runs
 of ``make signoff``, with the fill's capacitance estimated on every routed signal net from the extraction rules and
-counted as grounded. The table gives its figures on the two release runs of ``make signoff`` on a clean clone of
-5c375cf (run records "Timing effect of the fill on release 1.9 at 150 MHz" and "at 133.3 MHz"):
+counted as grounded. Its figures for 1.10 come from the sign-off runs in the README. The table keeps those of 1.9, on
+the two release runs of ``make signoff`` on a clean clone of 5c375cf (run records "Timing effect of the fill on
+release 1.9 at 150 MHz" and "at 133.3 MHz"):
 
 .. list-table::
    :header-rows: 1
@@ -1208,38 +1475,46 @@ counted as grounded. The table gives its figures on the two release runs of ``ma
      - 0.594 without, 0.489 with (the drop bound; -106 ps)
      - 0.034 without, 0.041 with (shift mode); functional 0.071, 0.084
 
-The fill takes 47 ps of setup at 150 MHz and 106 ps at 133.3 MHz from the worst path, and 106 ps from the shift
-mode's, which has more than 2.6 ns left. On 1.8 it took 85 and 83 ps. The chip should allow about 0.11 ns of setup
-for the fill on the block's worst paths, which the models do not show.
+On 1.9 the fill took 47 ps of setup at 150 MHz and 106 ps at 133.3 MHz from the worst path, and 106 ps from the
+shift mode's, which had more than 2.6 ns left. On 1.8 it took 85 and 83 ps. Until the sign-off runs of 1.10 give
+their own figures, the chip should allow about 0.11 ns of setup for the fill on the block's worst paths, which the
+models do not show.
 
 Open items
 ----------
 
 - TopMetal2 density (TM2.c) fails on the block alone, and the chip must fill that layer (see Fill). It is pending
-  as the chip's rule in the density configuration ``swf_1_9_density``. The release configurations ``swf_1_9_150``
-  and ``swf_1_9`` hold what the block owns.
+  as the chip's rule in the density configuration ``swf_1_10_density``. The release configurations
+  ``swf_1_10_150`` and ``swf_1_10`` hold what the block owns.
 - The view check times each input's setup with the other inputs at the top of their range, as the model writer
   does. The writer's rule was found from its results, not from its documentation (see Timing model).
 - The view check loads every output with 20 fF. At 39 fF on ``cfg_bresp[0]``, with the pin's own load, the setup
   differed by -5.3 ps on a falling edge at the slow corner of the 150 MHz grade on the 1.6 layout. That was timed
-  outside the check, has not been traced and was not timed again on 1.8 or 1.9.
+  outside the check, has not been traced and was not timed again on 1.8, 1.9 or 1.10.
 - The drop bound of 3.4 ns is timed in the functional mode only. In the shift mode ``rst_core_n`` is blocked, and
   the path from ``tx_lost`` to the transmit pins has the shift budget of 8.0 ns.
 - The timing models cannot carry the drop bound from ``tx_lost`` (see Timing model). The chip must bound the drop
   arcs itself or treat them as asynchronous to ``tx_clk``.
-- The mend of 1.9 is covered by the control port reset test on the RTL and by the reset crossing check on the
-  synthesized netlist (design review, section Faults of release 1.8). No proof of the 1.9 RTL against that of 1.8
-  was made for these notes.
-- The clear of ``cfg_bvalid`` and ``cfg_rvalid`` from ``rst_cfg_n`` is in no timing model, and the block's own timing
-  does not time through reset pins either. Its delay was timed by hand on the 1.9 netlist (see Port timing against
-  1.8).
-- The port timing against 1.8 was read from the models by interpolation, outside any make target, because
-  ``scripts/model_moves.py`` compares only tables on equal index points (see Port timing against 1.8).
+- The mend of 1.10 is covered by the testbench's ``cfg_handshake`` run, which fails on the 1.9 RTL (design review,
+  section Faults of release 1.9). No proof of the 1.10 RTL against that of 1.9 was made for these notes.
+- The clear of ``cfg_bvalid`` and ``cfg_rvalid`` from ``rst_cfg_n`` is in no timing model, and the block's own
+  timing does not time through reset pins either, so only ``make response-clear`` and sessions by hand time it. The
+  clock tree stage takes out the buffer chain on that net, but no stage of the flow checks the clear, so a layout
+  that misses the bound shows only in ``make response-clear``. On 1.10 it was timed on the final DEF with the
+  hand-off's parasitics, and its run on the sign-off run of 1.10 gives the figures of record (see Port timing
+  against 1.9).
+- The port timing against 1.9 was read from the models by interpolation, outside any make target, because
+  ``scripts/model_moves.py`` compares only tables on equal index points (see Port timing against 1.9).
+- The spare stage found no legal group place within reach of 29 logic cells of transmit port 1 and left them out of
+  that port's share, so a metal-only fix there has no spare group within the stage's reach. In 1.9 every logic cell of
+  the transmit ports had its share.
 - The fill's effect on timing is an estimate from the extraction rules' tables with the fill grounded, not an
-  extraction of the filled layout. Via landing pads and cell pins are left out of it, and on 1.9 it is pending (see
-  Fill).
-- The XOR of the filled GDS files of 1.8 and 1.9 was run by hand, since the XOR target left the build with the
-  ECO targets of 1.7 (see Masks against 1.8).
+  extraction of the filled layout. Via landing pads and cell pins are left out of it, and on 1.10 it comes from the
+  sign-off runs, which were not finished for these notes (see Fill).
+- Setup and hold slack with sign-off's settings, power and IR drop of 1.10 come from the sign-off runs in the
+  README. These notes keep the figures of 1.9 where they are needed (see Power and Fill).
+- The XOR of the filled GDS files of 1.9 and 1.10 was run by hand, since the XOR target left the build with the
+  ECO targets of 1.7 (see Masks against 1.9).
 - Sign-off's design rule check treats the SRAMs as black boxes.
 - The chip's antenna check must use the areas in the abstract, or a deck that does not count a driver joined above
   the block's pin.
