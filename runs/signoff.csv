@@ -47,6 +47,22 @@ swf_1_1,setup_slack_ns,0.769195
 swf_1_1,synth_cells,31004
 swf_1_1,timed_endpoints,44790
 swf_1_1,wire_length_um,3.51942e+06
+swf_1_10_150,bench_cut_through_ns,131
+swf_1_10_150,bench_decision_cycles,19
+swf_1_10_150,bench_recovery_ns,596
+swf_1_10_150,cell_area_um2,878683
+swf_1_10_150,core_area_um2,3.58094e+06
+swf_1_10_150,die_area_um2,3.64225e+06
+swf_1_10_150,excepted_endpoints,2518
+swf_1_10_150,exceptions,16
+swf_1_10_150,hold_slack_ns,0.046743
+swf_1_10_150,max_delays_ns,13.267
+swf_1_10_150,period_ns,6.667
+swf_1_10_150,power_mw,39.5581
+swf_1_10_150,setup_slack_ns,0.3184
+swf_1_10_150,synth_cells,29202
+swf_1_10_150,timed_endpoints,45446
+swf_1_10_150,wire_length_um,3.76797e+06
 swf_1_2,bench_cut_through_ns,140
 swf_1_2,bench_decision_cycles,18
 swf_1_2,bench_recovery_ns,613
