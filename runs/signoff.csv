@@ -47,6 +47,22 @@ swf_1_1,setup_slack_ns,0.769195
 swf_1_1,synth_cells,31004
 swf_1_1,timed_endpoints,44790
 swf_1_1,wire_length_um,3.51942e+06
+swf_1_10,bench_cut_through_ns,136
+swf_1_10,bench_decision_cycles,18
+swf_1_10,bench_recovery_ns,614
+swf_1_10,cell_area_um2,878683
+swf_1_10,core_area_um2,3.58094e+06
+swf_1_10,die_area_um2,3.64225e+06
+swf_1_10,excepted_endpoints,2518
+swf_1_10,exceptions,16
+swf_1_10,hold_slack_ns,0.046743
+swf_1_10,max_delays_ns,14.1
+swf_1_10,period_ns,7.5
+swf_1_10,power_mw,35.6853
+swf_1_10,setup_slack_ns,0.956286
+swf_1_10,synth_cells,29202
+swf_1_10,timed_endpoints,45446
+swf_1_10,wire_length_um,3.76797e+06
 swf_1_10_150,bench_cut_through_ns,131
 swf_1_10_150,bench_decision_cycles,19
 swf_1_10_150,bench_recovery_ns,596
