@@ -1,43 +1,43 @@
-Written by scripts/worst_paths.py from build/signoff/swf_1_9_150 (run swf_1_9_150 of make signoff on a clean clone of 5c375cf).
+Written by scripts/worst_paths.py from build/signoff/swf_1_10_150 (run swf_1_10_150 of make signoff on a clean clone of 710e728).
 
 Worst paths and port budgets
 ============================
 
-The figures come from the timing reports of the sign-off run in build/signoff/swf_1_9_150, which time the routed layout on its extracted wires with propagated clocks. Each path report holds the five worst paths of each path group, and the endpoint list holds the slack of every endpoint. Slacks are in ns.
+The figures come from the timing reports of the sign-off run in build/signoff/swf_1_10_150, which time the routed layout on its extracted wires with propagated clocks. Each path report holds the five worst paths of each path group, and the endpoint list holds the slack of every endpoint. Slacks are in ns.
 
 Summary
 -------
 
 Setup is given per path group at the slow corner, hold per group at the fast corner with an excerpt of the worst, and recovery and removal at both corners. The group ``path delay`` holds the paths under a max or min delay, and ``asynchronous`` the recovery and removal checks. Recovery and removal come from the endpoint lists, and a row of group ``(list)`` has no path in the reports, which hold five paths a group.
 
-=====  ===============  ========  ============  ============================  ===========================================================  ========================================================
-Mode   Corner              Check         Group                         Slack                                                        Start                                                       End
-=====  ===============  ========  ============  ============================  ===========================================================  ========================================================
-func   slow_1p08V_125C     setup    path delay                         0.594                                                   rst_core_n                                               tx0_data[5]
-func   slow_1p08V_125C     setup       clk_cfg                         1.455                                              scan_lockup_6_0                             u_cfg.cfg_rdata[15]$_DFFE_PP_
-func   slow_1p08V_125C     setup      clk_core                         0.482     g_egress[3].u_egress.g_host.read_pointer[14]$_DFFE_PP0P_  g_egress[3].u_egress.g_host.read_pointer[17]$_DFFE_PP0P_
-func   slow_1p08V_125C     setup       rx_clk0                         2.680  u_rx_port0.u_buffer.u_read_pointer_sync.stage2[3]$_DFF_PP0_                            u_rx_port0.slots[23]$_DFFE_PP_
-func   slow_1p08V_125C     setup       rx_clk1                         3.345                                                  rx1_data[2]                              u_rx_port1.data_q[2]$_DFF_P_
-func   slow_1p08V_125C     setup       rx_clk2                         3.332               u_rx_port2.u_buffer.g_word[0].word[14]$_DFF_P_                                           scan_lockup_7_1
-func   slow_1p08V_125C     setup        tx_clk                         2.506                   g_tx_port[2].u_tx_port.data_q[3]$_DFF_PP0_                                               tx2_data[3]
-func   fast_1p32V_m40C      hold      clk_core                         0.071                                            host_in_tdata[29]                              u_host_rx.data_q[29]$_DFF_P_
-func   fast_1p32V_m40C      hold       clk_cfg                         0.131                             u_cfg.request_wdata[1]$_DFFE_PP_                                           scan_lockup_6_1
-func   fast_1p32V_m40C      hold       rx_clk0                         0.098                                u_rx_port0.ready_last$_DFF_P_            u_rx_port0.u_buffer.g_word[6].word[10]$_DFF_P_
-func   fast_1p32V_m40C      hold       rx_clk1                         0.120                            u_rx_port1.ready_count[0]$_DFF_P_            u_rx_port1.u_buffer.g_word[7].word[51]$_DFF_P_
-func   fast_1p32V_m40C      hold       rx_clk2                         0.099                         u_rx_port2.byte_index[0]$_DFFE_PP0P_                            u_rx_port2.slots[55]$_DFFE_PP_
-func   fast_1p32V_m40C      hold        tx_clk                         0.133           g_tx_port[2].u_tx_port.request_stages[2]$_DFF_PP0_                  g_tx_port[2].u_tx_port.valid_q$_DFF_PP0_
-func   fast_1p32V_m40C  recovery  asynchronous                         5.152              u_reset_ctrl.u_core_reset_sync.stage2$_DFF_PP0_                                u_cfg.ready_core$_DFF_PP0_
-func   fast_1p32V_m40C   removal  asynchronous                         0.196      g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_                g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_
-func   slow_1p08V_125C  recovery        (list)                         3.123                                                    rst_cfg_n            u_reset_ctrl.u_cfg_reset_sync.stage2$_DFF_PP0_
-func   slow_1p08V_125C   removal  asynchronous                         0.564      g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_                g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_
-shift  slow_1p08V_125C     setup    path delay                         2.729                                                   rst_core_n                                                 _08074_/B
-shift  slow_1p08V_125C     setup      clk_test                         7.304                                              scan_lockup_6_1                              u_rx_port0.data_q[4]$_DFF_P_
-shift  fast_1p32V_m40C      hold      clk_test                         0.034                                                   scan_in[3]               g_egress[0].u_egress.read_data[4]$_DFF_PP0_
+=====  ===============  ========  ============  ============================  ===========================================================  ===========================================================
+Mode   Corner              Check         Group                         Slack                                                        Start                                                          End
+=====  ===============  ========  ============  ============================  ===========================================================  ===========================================================
+func   slow_1p08V_125C     setup    path delay                         0.956                                                   rst_core_n                                                  tx0_data[4]
+func   slow_1p08V_125C     setup       clk_cfg                         1.440                                              scan_lockup_6_0                                 u_cfg.cfg_rdata[7]$_DFFE_PP_
+func   slow_1p08V_125C     setup      clk_core                         0.318                             u_lookup.way_entry[12]$_DFF_PP0_                   u_lookup.destination_answer[0]$_DFFE_PP0P_
+func   slow_1p08V_125C     setup       rx_clk0                         2.326                                                  rx0_data[0]                                 u_rx_port0.data_q[0]$_DFF_P_
+func   slow_1p08V_125C     setup       rx_clk1                         2.947  u_rx_port1.u_buffer.u_read_pointer_sync.stage2[3]$_DFF_PP0_                               u_rx_port1.slots[56]$_DFFE_PP_
+func   slow_1p08V_125C     setup       rx_clk2                         3.354               u_rx_port2.u_buffer.g_word[6].word[21]$_DFF_P_                                              scan_lockup_7_1
+func   slow_1p08V_125C     setup        tx_clk                         2.487                   g_tx_port[2].u_tx_port.data_q[0]$_DFF_PP0_                                                  tx2_data[0]
+func   fast_1p32V_m40C      hold      clk_core                         0.066                                            host_in_tdata[25]                                 u_host_rx.data_q[25]$_DFF_P_
+func   fast_1p32V_m40C      hold       clk_cfg                         0.136                                                cfg_wdata[31]                            u_cfg.request_wdata[31]$_DFFE_PP_
+func   fast_1p32V_m40C      hold       rx_clk0                         0.111               u_rx_port0.u_buffer.g_word[3].word[65]$_DFF_P_  u_rx_port0.u_buffer.u_read_pointer_sync.stage2[2]$_DFF_PP0_
+func   fast_1p32V_m40C      hold       rx_clk1                         0.112               u_rx_port1.u_buffer.g_word[7].word[41]$_DFF_P_                               u_rx_port1.slots[45]$_DFFE_PP_
+func   fast_1p32V_m40C      hold       rx_clk2                         0.103               u_rx_port2.u_buffer.g_word[7].word[13]$_DFF_P_               u_rx_port2.u_buffer.g_word[6].word[13]$_DFF_P_
+func   fast_1p32V_m40C      hold        tx_clk                         0.085           g_tx_port[1].u_tx_port.request_stages[2]$_DFF_PP0_                     g_tx_port[1].u_tx_port.error_q$_DFF_PP0_
+func   fast_1p32V_m40C  recovery        (list)                         5.216                                                    rst_cfg_n               u_reset_ctrl.u_cfg_reset_sync.stage2$_DFF_PP0_
+func   fast_1p32V_m40C   removal  asynchronous                         0.198                   u_tx_monitor.u_reset_sync.stage2$_DFF_PP0_                                u_tx_monitor.toggle$_DFF_PP0_
+func   slow_1p08V_125C  recovery        (list)                         3.107                                                    rst_cfg_n               u_reset_ctrl.u_cfg_reset_sync.stage1$_DFF_PP0_
+func   slow_1p08V_125C   removal  asynchronous                         0.572                   u_tx_monitor.u_reset_sync.stage2$_DFF_PP0_                                u_tx_monitor.toggle$_DFF_PP0_
+shift  slow_1p08V_125C     setup    path delay                         3.017                                                  cycle_start             u_reset_ctrl.u_cycle_start_sync.stage1$_DFF_PP0_
+shift  slow_1p08V_125C     setup      clk_test                         7.306                                              scan_lockup_6_2                                     u_rx_port1.end_q$_DFF_P_
+shift  fast_1p32V_m40C      hold      clk_test                         0.047                                            host_in_tdata[25]                                 u_host_rx.data_q[25]$_DFF_P_
 shift  fast_1p32V_m40C  recovery             -  no such endpoint in the list
 shift  fast_1p32V_m40C   removal             -  no such endpoint in the list
 shift  slow_1p08V_125C  recovery             -  no such endpoint in the list
 shift  slow_1p08V_125C   removal             -  no such endpoint in the list
-=====  ===============  ========  ============  ============================  ===========================================================  ========================================================
+=====  ===============  ========  ============  ============================  ===========================================================  ===========================================================
 
 Recovery in mode shift at fast_1p32V_m40C, recovery in mode shift at slow_1p08V_125C, removal in mode shift at fast_1p32V_m40C, removal in mode shift at slow_1p08V_125C: the reports hold no such path, because no endpoint of that check is timed there.
 
@@ -46,285 +46,264 @@ Path excerpts
 
 Each excerpt keeps the clock edges, the clock pins and data pins of both ends, the adjustments and the sums, and counts the cells between the first and the last data pin. Columns are the delay and the time, in ns.
 
-Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``path delay``, slack 0.594, from timing/func/slow_1p08V_125C/setup.rpt line 321::
+Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``path delay``, slack 0.956, from timing/func/slow_1p08V_125C/setup.rpt line 326::
 
     start  rst_core_n (input port clocked by clk_core)
-    end    tx0_data[5] (output port clocked by tx_clk)
+    end    tx0_data[4] (output port clocked by tx_clk)
 
        0.0000    0.0000 ^ input external delay
        0.0041    0.0041 ^ rst_core_n (in)
-                          (21 cells)
-       0.0005    2.8057 ^ tx0_data[5] (out)
-                 2.8057   data arrival time
+                          (16 cells)
+       0.0005    2.4437 ^ tx0_data[4] (out)
+                 2.4437   data arrival time
        6.6000    6.6000   max_delay
       -3.2000    3.4000   output external delay
                  3.4000   data required time
-                 0.5943   slack (MET)
+                 0.9563   slack (MET)
 
-Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``clk_cfg``, slack 1.455, from timing/func/slow_1p08V_125C/setup.rpt line 532::
+Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``clk_cfg``, slack 1.440, from timing/func/slow_1p08V_125C/setup.rpt line 511::
 
     start  scan_lockup_6_0 (negative level-sensitive latch clocked by clk_core)
-    end    u_cfg.cfg_rdata[15]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk_cfg)
+    end    u_cfg.cfg_rdata[7]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk_cfg)
 
       10.0005   10.0005   clock clk_core (fall edge)
        0.0000   10.0005   clock source latency
-       0.0002   12.1100 v scan_lockup_6_0/GATE_N (sg13g2_dllrq_1)
-       0.4035   12.5134 ^ scan_lockup_6_0/Q (sg13g2_dllrq_1)
+       0.0002   12.2864 v scan_lockup_6_0/GATE_N (sg13g2_dllrq_1)
+       0.4046   12.6909 ^ scan_lockup_6_0/Q (sg13g2_dllrq_1)
                           (6 cells)
-       0.0247   13.0080 ^ u_cfg.cfg_rdata[15]$_DFFE_PP_/SCD (sg13g2_sdfrbpq_1)
-                13.0080   data arrival time
+       0.0156   13.1813 ^ u_cfg.cfg_rdata[7]$_DFFE_PP_/SCD (sg13g2_sdfrbpq_1)
+                13.1813   data arrival time
       13.3340   13.3340   clock clk_cfg (rise edge)
        0.0000   13.3340   clock source latency
-       0.0009   15.2551 ^ u_cfg.cfg_rdata[15]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
-      -0.4500   14.8051   clock uncertainty
-       0.0000   14.8051   clock reconvergence pessimism
-      -0.3421   14.4629   library setup time
-                14.4629   data required time
-                 1.4549   slack (MET)
+       0.0024   15.4004 ^ u_cfg.cfg_rdata[7]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+      -0.4500   14.9504   clock uncertainty
+       0.0000   14.9504   clock reconvergence pessimism
+      -0.3294   14.6210   library setup time
+                14.6210   data required time
+                 1.4397   slack (MET)
 
-Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``clk_core``, slack 0.482, from timing/func/slow_1p08V_125C/setup.rpt line 893::
+Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``clk_core``, slack 0.318, from timing/func/slow_1p08V_125C/setup.rpt line 909::
 
-    start  g_egress[3].u_egress.g_host.read_pointer[14]$_DFFE_PP0P_ (rising edge-triggered flip-flop clocked by clk_core)
-    end    g_egress[3].u_egress.g_host.read_pointer[17]$_DFFE_PP0P_ (rising edge-triggered flip-flop clocked by clk_core)
+    start  u_lookup.way_entry[12]$_DFF_PP0_ (rising edge-triggered flip-flop clocked by clk_core)
+    end    u_lookup.destination_answer[0]$_DFFE_PP0P_ (rising edge-triggered flip-flop clocked by clk_core)
 
        0.0000    0.0000   clock clk_core (rise edge)
        0.0000    0.0000   clock source latency
-       0.0018    2.2936 ^ g_egress[3].u_egress.g_host.read_pointer[14]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
-       0.3682    2.6617 v g_egress[3].u_egress.g_host.read_pointer[14]$_DFFE_PP0P_/Q (sg13g2_sdfrbpq_1)
-                          (20 cells)
-       0.0004    7.8453 ^ g_egress[3].u_egress.g_host.read_pointer[17]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)
-                 7.8453   data arrival time
+       0.0021    2.2045 ^ u_lookup.way_entry[12]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+       0.8977    3.1022 ^ u_lookup.way_entry[12]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+                          (15 cells)
+       0.0011    8.0846 v u_lookup.destination_answer[0]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)
+                 8.0846   data arrival time
        6.6670    6.6670   clock clk_core (rise edge)
        0.0000    6.6670   clock source latency
-       0.0011    8.7328 ^ g_egress[3].u_egress.g_host.read_pointer[17]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
-      -0.2500    8.4828   clock uncertainty
-       0.1953    8.6781   clock reconvergence pessimism
-      -0.3510    8.3271   library setup time
-                 8.3271   data required time
-                 0.4818   slack (MET)
+       0.0016    8.9096 ^ u_lookup.destination_answer[0]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+      -0.2500    8.6596   clock uncertainty
+       0.0765    8.7360   clock reconvergence pessimism
+      -0.3331    8.4030   library setup time
+                 8.4030   data required time
+                 0.3184   slack (MET)
 
-Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``rx_clk0``, slack 2.680, from timing/func/slow_1p08V_125C/setup.rpt line 1291::
+Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``rx_clk0``, slack 2.326, from timing/func/slow_1p08V_125C/setup.rpt line 1287::
 
-    start  u_rx_port0.u_buffer.u_read_pointer_sync.stage2[3]$_DFF_PP0_ (rising edge-triggered flip-flop clocked by rx_clk0)
-    end    u_rx_port0.slots[23]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by rx_clk0)
+    start  rx0_data[0] (input port clocked by rx_clk0)
+    end    u_rx_port0.data_q[0]$_DFF_P_ (rising edge-triggered flip-flop clocked by rx_clk0)
 
        0.0000    0.0000   clock rx_clk0 (rise edge)
        0.0000    0.0000   clock source latency
-       0.0006    1.4828 ^ u_rx_port0.u_buffer.u_read_pointer_sync.stage2[3]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-       0.4280    1.9108 ^ u_rx_port0.u_buffer.u_read_pointer_sync.stage2[3]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
-                          (18 cells)
-       0.0003    6.1738 ^ u_rx_port0.slots[23]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
-                 6.1738   data arrival time
+       3.2000    4.9101 ^ input external delay
+       0.0043    4.9145 ^ rx0_data[0] (in)
+                          (2 cells)
+       0.0687    6.4843 ^ u_rx_port0.data_q[0]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                 6.4843   data arrival time
        7.9990    7.9990   clock rx_clk0 (rise edge)
        0.0000    7.9990   clock source latency
-       0.0018    9.3009 ^ u_rx_port0.slots[23]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
-      -0.2500    9.0509   clock uncertainty
-       0.1121    9.1630   clock reconvergence pessimism
-      -0.3088    8.8542   library setup time
-                 8.8542   data required time
-                 2.6804   slack (MET)
+       0.0006    9.5985 ^ u_rx_port0.data_q[0]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+      -0.2500    9.3485   clock uncertainty
+       0.0000    9.3485   clock reconvergence pessimism
+      -0.5380    8.8105   library setup time
+                 8.8105   data required time
+                 2.3262   slack (MET)
 
-Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``rx_clk1``, slack 3.345, from timing/func/slow_1p08V_125C/setup.rpt line 1636::
+Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``rx_clk1``, slack 2.947, from timing/func/slow_1p08V_125C/setup.rpt line 1562::
 
-    start  rx1_data[2] (input port clocked by rx_clk1)
-    end    u_rx_port1.data_q[2]$_DFF_P_ (rising edge-triggered flip-flop clocked by rx_clk1)
+    start  u_rx_port1.u_buffer.u_read_pointer_sync.stage2[3]$_DFF_PP0_ (rising edge-triggered flip-flop clocked by rx_clk1)
+    end    u_rx_port1.slots[56]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by rx_clk1)
 
        0.0000    0.0000   clock rx_clk1 (rise edge)
        0.0000    0.0000   clock source latency
-       3.2000    4.4217 ^ input external delay
-       0.0048    4.4265 ^ rx1_data[2] (in)
-                          (1 cells)
-       0.0185    4.9114 ^ u_rx_port1.data_q[2]$_DFF_P_/D (sg13g2_sdfrbpq_1)
-                 4.9114   data arrival time
+       0.0009    1.4043 ^ u_rx_port1.u_buffer.u_read_pointer_sync.stage2[3]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+       0.4269    1.8312 v u_rx_port1.u_buffer.u_read_pointer_sync.stage2[3]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+                          (18 cells)
+       0.0003    5.7518 v u_rx_port1.slots[56]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+                 5.7518   data arrival time
        7.9990    7.9990   clock rx_clk1 (rise edge)
        0.0000    7.9990   clock source latency
-       0.0023    8.9845 ^ u_rx_port1.data_q[2]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
-      -0.2500    8.7345   clock uncertainty
-       0.0000    8.7345   clock reconvergence pessimism
-      -0.4780    8.2565   library setup time
-                 8.2565   data required time
-                 3.3451   slack (MET)
+       0.0006    9.2133 ^ u_rx_port1.slots[56]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+      -0.2500    8.9633   clock uncertainty
+       0.0629    9.0262   clock reconvergence pessimism
+      -0.3271    8.6990   library setup time
+                 8.6990   data required time
+                 2.9473   slack (MET)
 
-Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``rx_clk2``, slack 3.332, from timing/func/slow_1p08V_125C/setup.rpt line 1897::
+Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``rx_clk2``, slack 3.354, from timing/func/slow_1p08V_125C/setup.rpt line 1902::
 
-    start  u_rx_port2.u_buffer.g_word[0].word[14]$_DFF_P_ (rising edge-triggered flip-flop clocked by rx_clk2)
+    start  u_rx_port2.u_buffer.g_word[6].word[21]$_DFF_P_ (rising edge-triggered flip-flop clocked by rx_clk2)
     end    scan_lockup_7_1 (negative level-sensitive latch clocked by rx_clk2)
 
        0.0000    0.0000   clock rx_clk2 (rise edge)
        0.0000    0.0000   clock source latency
-       0.0036    1.1461 ^ u_rx_port2.u_buffer.g_word[0].word[14]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
-       0.3723    1.5185 v u_rx_port2.u_buffer.g_word[0].word[14]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
-       0.0004    1.5188 v scan_lockup_7_1/D (sg13g2_dllrq_1)
-                 1.5188   data arrival time
+       0.0041    1.2603 ^ u_rx_port2.u_buffer.g_word[6].word[21]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+       0.3536    1.6139 v u_rx_port2.u_buffer.g_word[6].word[21]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+       0.0004    1.6142 v scan_lockup_7_1/D (sg13g2_dllrq_1)
+                 1.6142   data arrival time
        3.9995    3.9995   clock rx_clk2 (fall edge)
        0.0000    3.9995   clock source latency
-       0.0007    5.0016 v scan_lockup_7_1/GATE_N (sg13g2_dllrq_1)
-      -0.2500    4.7516   clock uncertainty
-       0.0992    4.8508   clock reconvergence pessimism
-       0.0000    4.8508   time borrowed from endpoint
-                 4.8508   data required time
-                 3.3319   slack (MET)
+       0.0004    5.1121 v scan_lockup_7_1/GATE_N (sg13g2_dllrq_1)
+      -0.2500    4.8621   clock uncertainty
+       0.1059    4.9681   clock reconvergence pessimism
+       0.0000    4.9681   time borrowed from endpoint
+                 4.9681   data required time
+                 3.3538   slack (MET)
 
-Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``tx_clk``, slack 2.506, from timing/func/slow_1p08V_125C/setup.rpt line 2174::
+Setup, mode ``func``, corner ``slow_1p08V_125C``, group ``tx_clk``, slack 2.487, from timing/func/slow_1p08V_125C/setup.rpt line 2181::
 
-    start  g_tx_port[2].u_tx_port.data_q[3]$_DFF_PP0_ (rising edge-triggered flip-flop clocked by tx_clk)
-    end    tx2_data[3] (output port clocked by tx_clk)
+    start  g_tx_port[2].u_tx_port.data_q[0]$_DFF_PP0_ (rising edge-triggered flip-flop clocked by tx_clk)
+    end    tx2_data[0] (output port clocked by tx_clk)
 
        0.0000    0.0000   clock tx_clk (rise edge)
        0.0000    0.0000   clock source latency
-       0.0019    1.2082 ^ g_tx_port[2].u_tx_port.data_q[3]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-       1.1183    2.3265 ^ g_tx_port[2].u_tx_port.data_q[3]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
-                          (4 cells)
-       0.0005    3.2808 ^ tx2_data[3] (out)
-                 3.2808   data arrival time
+       0.0010    1.4201 ^ g_tx_port[2].u_tx_port.data_q[0]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+       0.4781    1.8982 ^ g_tx_port[2].u_tx_port.data_q[0]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+                          (3 cells)
+       0.0005    3.5132 ^ tx2_data[0] (out)
+                 3.5132   data arrival time
        7.9990    7.9990   clock tx_clk (rise edge)
        0.0000    7.9990   clock source latency
-      -0.2500    8.9872   clock uncertainty
-       0.0000    8.9872   clock reconvergence pessimism
-      -3.2000    5.7872   output external delay
-                 5.7872   data required time
-                 2.5065   slack (MET)
+      -0.2500    9.2002   clock uncertainty
+       0.0000    9.2002   clock reconvergence pessimism
+      -3.2000    6.0002   output external delay
+                 6.0002   data required time
+                 2.4870   slack (MET)
 
-Hold, mode ``func``, corner ``fast_1p32V_m40C``, group ``clk_core``, slack 0.071, from timing/func/fast_1p32V_m40C/hold.rpt line 558::
+Hold, mode ``func``, corner ``fast_1p32V_m40C``, group ``clk_core``, slack 0.066, from timing/func/fast_1p32V_m40C/hold.rpt line 600::
 
-    start  host_in_tdata[29] (input port clocked by clk_core)
-    end    u_host_rx.data_q[29]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    start  host_in_tdata[25] (input port clocked by clk_core)
+    end    u_host_rx.data_q[25]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
 
        0.0000    0.0000   clock clk_core (rise edge)
        0.0000    0.0000   clock source latency
-       0.0000    0.9101 v input external delay
-       0.0015    0.9116 v host_in_tdata[29] (in)
+       0.0000    0.9533 v input external delay
+       0.0015    0.9548 v host_in_tdata[25] (in)
                           (1 cells)
-       0.0073    1.0073 v u_host_rx.data_q[29]$_DFF_P_/D (sg13g2_sdfrbpq_1)
-                 1.0073   data arrival time
+       0.0053    1.0435 v u_host_rx.data_q[25]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                 1.0435   data arrival time
        0.0000    0.0000   clock clk_core (rise edge)
        0.0000    0.0000   clock source latency
-       0.0016    0.9906 ^ u_host_rx.data_q[29]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
-       0.0500    1.0406   clock uncertainty
-       0.0000    1.0406   clock reconvergence pessimism
-      -0.1039    0.9367   library hold time
-                 0.9367   data required time
-                 0.0706   slack (MET)
+       0.0015    1.0305 ^ u_host_rx.data_q[25]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+       0.0500    1.0805   clock uncertainty
+       0.0000    1.0805   clock reconvergence pessimism
+      -0.1026    0.9779   library hold time
+                 0.9779   data required time
+                 0.0656   slack (MET)
 
-Recovery, mode ``func``, corner ``fast_1p32V_m40C``, group ``asynchronous``, slack 5.152, from timing/func/fast_1p32V_m40C/setup.rpt line 6::
+Removal, mode ``func``, corner ``fast_1p32V_m40C``, group ``asynchronous``, slack 0.198, from timing/func/fast_1p32V_m40C/hold.rpt line 6::
 
-    start  u_reset_ctrl.u_core_reset_sync.stage2$_DFF_PP0_ (rising edge-triggered flip-flop clocked by clk_core)
-    end    u_cfg.ready_core$_DFF_PP0_ (recovery check against rising-edge clock clk_cfg)
+    start  u_tx_monitor.u_reset_sync.stage2$_DFF_PP0_ (rising edge-triggered flip-flop clocked by tx_clk)
+    end    u_tx_monitor.toggle$_DFF_PP0_ (removal check against rising-edge clock tx_clk)
 
-       6.6670    6.6670   clock clk_core (rise edge)
-       0.0000    6.6670   clock source latency
-       0.0041    7.6739 ^ u_reset_ctrl.u_core_reset_sync.stage2$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-       0.1595    7.8335 ^ u_reset_ctrl.u_core_reset_sync.stage2$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
-                          (8 cells)
-       0.0110    8.4987 ^ u_cfg.ready_core$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
-                 8.4987   data arrival time
-      13.3340   13.3340   clock clk_cfg (rise edge)
-       0.0000   13.3340   clock source latency
-       0.0025   14.1830 ^ u_cfg.ready_core$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-      -0.4500   13.7330   clock uncertainty
-       0.0000   13.7330   clock reconvergence pessimism
-      -0.0822   13.6508   library recovery time
-                13.6508   data required time
-                 5.1521   slack (MET)
-
-Removal, mode ``func``, corner ``fast_1p32V_m40C``, group ``asynchronous``, slack 0.196, from timing/func/fast_1p32V_m40C/hold.rpt line 6::
-
-    start  g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_ (rising edge-triggered flip-flop clocked by rx_clk0)
-    end    g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_ (removal check against rising-edge clock rx_clk0)
-
-       0.0000    0.0000   clock rx_clk0 (rise edge)
+       0.0000    0.0000   clock tx_clk (rise edge)
        0.0000    0.0000   clock source latency
-       0.0070    0.5550 ^ g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-       0.1292    0.6842 ^ g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+       0.0030    0.4702 ^ u_tx_monitor.u_reset_sync.stage2$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+       0.1316    0.6018 ^ u_tx_monitor.u_reset_sync.stage2$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
                           (1 cells)
-       0.0005    0.7351 ^ g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
-                 0.7351   data arrival time
-       0.0000    0.0000   clock rx_clk0 (rise edge)
+       0.0003    0.6527 ^ u_tx_monitor.toggle$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
+                 0.6527   data arrival time
+       0.0000    0.0000   clock tx_clk (rise edge)
        0.0000    0.0000   clock source latency
-       0.0078    0.6162 ^ g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-       0.0500    0.6662   clock uncertainty
-      -0.0603    0.6059   clock reconvergence pessimism
-      -0.0662    0.5396   library removal time
-                 0.5396   data required time
-                 0.1955   slack (MET)
+       0.0035    0.5205 ^ u_tx_monitor.toggle$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+       0.0500    0.5705   clock uncertainty
+      -0.0498    0.5207   clock reconvergence pessimism
+      -0.0658    0.4549   library removal time
+                 0.4549   data required time
+                 0.1978   slack (MET)
 
-Removal, mode ``func``, corner ``slow_1p08V_125C``, group ``asynchronous``, slack 0.564, from timing/func/slow_1p08V_125C/hold.rpt line 6::
+Removal, mode ``func``, corner ``slow_1p08V_125C``, group ``asynchronous``, slack 0.572, from timing/func/slow_1p08V_125C/hold.rpt line 6::
 
-    start  g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_ (rising edge-triggered flip-flop clocked by rx_clk0)
-    end    g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_ (removal check against rising-edge clock rx_clk0)
+    start  u_tx_monitor.u_reset_sync.stage2$_DFF_PP0_ (rising edge-triggered flip-flop clocked by tx_clk)
+    end    u_tx_monitor.toggle$_DFF_PP0_ (removal check against rising-edge clock tx_clk)
 
-       0.0000    0.0000   clock rx_clk0 (rise edge)
+       0.0000    0.0000   clock tx_clk (rise edge)
        0.0000    0.0000   clock source latency
-       0.0082    1.2644 ^ g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-       0.3154    1.5798 ^ g_rx_monitor[0].u_monitor.u_reset_sync.stage2$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+       0.0033    1.2473 ^ u_tx_monitor.u_reset_sync.stage2$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+       0.3254    1.5727 ^ u_tx_monitor.u_reset_sync.stage2$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
                           (1 cells)
-       0.0004    1.7073 ^ g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
-                 1.7073   data arrival time
-       0.0000    0.0000   clock rx_clk0 (rise edge)
+       0.0002    1.7009 ^ u_tx_monitor.toggle$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
+                 1.7009   data arrival time
+       0.0000    0.0000   clock tx_clk (rise edge)
        0.0000    0.0000   clock source latency
-       0.0091    1.4101 ^ g_rx_monitor[0].u_monitor.toggle$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-       0.0500    1.4601   clock uncertainty
-      -0.1447    1.3154   clock reconvergence pessimism
-      -0.1717    1.1437   library removal time
-                 1.1437   data required time
-                 0.5636   slack (MET)
+       0.0038    1.3819 ^ u_tx_monitor.toggle$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+       0.0500    1.4319   clock uncertainty
+      -0.1341    1.2978   clock reconvergence pessimism
+      -0.1690    1.1289   library removal time
+                 1.1289   data required time
+                 0.5720   slack (MET)
 
-Setup, mode ``shift``, corner ``slow_1p08V_125C``, group ``path delay``, slack 2.729, from timing/shift/slow_1p08V_125C/setup.rpt line 1::
+Setup, mode ``shift``, corner ``slow_1p08V_125C``, group ``path delay``, slack 3.017, from timing/shift/slow_1p08V_125C/setup.rpt line 1::
 
-    start  rst_core_n (input port clocked by clk_test)
-    end    _08074_/B (internal path endpoint)
+    start  cycle_start (input port clocked by clk_test)
+    end    u_reset_ctrl.u_cycle_start_sync.stage1$_DFF_PP0_ (rising edge-triggered flip-flop clocked by clk_test)
 
-       0.0000    2.3138 ^ input external delay
-       0.0041    2.3180 ^ rst_core_n (in)
-                          (13 cells)
-       0.0002    3.9382 ^ _08074_/B (sg13g2_nor2_2)
-                 3.9382   data arrival time
+       0.0000    2.4014 ^ input external delay
+       0.0041    2.4054 ^ cycle_start (in)
+                          (2 cells)
+       0.0490    3.2091 ^ u_reset_ctrl.u_cycle_start_sync.stage1$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
+                 3.2091   data arrival time
        6.6670    6.6670   max_delay
-       0.0000    6.6670   output external delay
-                 6.6670   data required time
-                 2.7288   slack (MET)
+      -0.4405    6.2265   library setup time
+                 6.2265   data required time
+                 3.0174   slack (MET)
 
-Setup, mode ``shift``, corner ``slow_1p08V_125C``, group ``clk_test``, slack 7.304, from timing/shift/slow_1p08V_125C/setup.rpt line 126::
+Setup, mode ``shift``, corner ``slow_1p08V_125C``, group ``clk_test``, slack 7.306, from timing/shift/slow_1p08V_125C/setup.rpt line 125::
 
-    start  scan_lockup_6_1 (negative level-sensitive latch clocked by clk_test)
-    end    u_rx_port0.data_q[4]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_test)
+    start  scan_lockup_6_2 (negative level-sensitive latch clocked by clk_test)
+    end    u_rx_port1.end_q$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_test)
 
       10.0000   10.0000   clock clk_test (fall edge)
        0.0000   10.0000   clock source latency
-       0.0002   12.2612 v scan_lockup_6_1/GATE_N (sg13g2_dllrq_1)
-       0.8663   13.1275 ^ scan_lockup_6_1/Q (sg13g2_dllrq_1)
+       0.0002   12.4325 v scan_lockup_6_2/GATE_N (sg13g2_dllrq_1)
+       0.5784   13.0110 ^ scan_lockup_6_2/Q (sg13g2_dllrq_1)
                           (1 cells)
-       0.0261   13.8471 ^ u_rx_port0.data_q[4]$_DFF_P_/SCD (sg13g2_sdfrbpq_1)
-                13.8471   data arrival time
+       0.0508   13.8748 ^ u_rx_port1.end_q$_DFF_P_/SCD (sg13g2_sdfrbpq_1)
+                13.8748   data arrival time
       20.0000   20.0000   clock clk_test (rise edge)
        0.0000   20.0000   clock source latency
-       0.0015   21.8805 ^ u_rx_port0.data_q[4]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
-      -0.2500   21.6305   clock uncertainty
-       0.0000   21.6305   clock reconvergence pessimism
-      -0.4794   21.1511   library setup time
-                21.1511   data required time
-                 7.3041   slack (MET)
+       0.0032   21.9413 ^ u_rx_port1.end_q$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+      -0.2500   21.6913   clock uncertainty
+       0.0177   21.7090   clock reconvergence pessimism
+      -0.5282   21.1809   library setup time
+                21.1809   data required time
+                 7.3061   slack (MET)
 
-Hold, mode ``shift``, corner ``fast_1p32V_m40C``, group ``clk_test``, slack 0.034, from timing/shift/fast_1p32V_m40C/hold.rpt line 1::
+Hold, mode ``shift``, corner ``fast_1p32V_m40C``, group ``clk_test``, slack 0.047, from timing/shift/fast_1p32V_m40C/hold.rpt line 1::
 
-    start  scan_in[3] (input port clocked by clk_test)
-    end    g_egress[0].u_egress.read_data[4]$_DFF_PP0_ (rising edge-triggered flip-flop clocked by clk_test)
+    start  host_in_tdata[25] (input port clocked by clk_test)
+    end    u_host_rx.data_q[25]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_test)
 
        0.0000    0.0000   clock clk_test (rise edge)
        0.0000    0.0000   clock source latency
-       0.0000    0.8925 v input external delay
-       0.0017    0.8942 v scan_in[3] (in)
+       0.0000    0.9345 v input external delay
+       0.0015    0.9360 v host_in_tdata[25] (in)
                           (1 cells)
-       0.0203    1.0085 v g_egress[0].u_egress.read_data[4]$_DFF_PP0_/SCD (sg13g2_sdfrbpq_1)
-                 1.0085   data arrival time
+       0.0053    1.0246 v u_host_rx.data_q[25]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                 1.0246   data arrival time
        0.0000    0.0000   clock clk_test (rise edge)
        0.0000    0.0000   clock source latency
-       0.0030    1.0284 ^ g_egress[0].u_egress.read_data[4]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-       0.0500    1.0784   clock uncertainty
-       0.0000    1.0784   clock reconvergence pessimism
-      -0.1042    0.9743   library hold time
-                 0.9743   data required time
-                 0.0342   slack (MET)
+       0.0015    1.0305 ^ u_host_rx.data_q[25]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+       0.0500    1.0805   clock uncertainty
+       0.0000    1.0805   clock reconvergence pessimism
+      -0.1026    0.9779   library hold time
+                 0.9779   data required time
+                 0.0467   slack (MET)
 
 Port budgets
 ------------
@@ -336,48 +315,48 @@ Mode ``func``:
 ===============  ======  ==========  =========  ==========  =========  ========  =========
 Interface        Ports   setup slow  setup typ  setup fast  hold slow  hold typ  hold fast
 ===============  ======  ==========  =========  ==========  =========  ========  =========
-rx0 line         12 in        2.811      3.518       3.910      0.847     0.591      0.452
-rx1 line         12 in        3.345      3.849       4.117      0.728     0.542      0.436
-rx2 line         12 in        3.706      4.035       4.217      0.722     0.544      0.438
-tx0 line         12 out       0.594      1.676       2.268      0.981     0.575      0.354
-tx1 line         12 out       0.631      1.694       2.282      0.994     0.593      0.366
-tx2 line         12 out       0.612      1.691       2.289      1.052     0.609      0.373
-host_in stream   39 in        1.592      2.132       2.436      0.321     0.160      0.071
-host_in stream   1 out        1.600      2.161       2.485      1.133     0.653      0.396
-host_out stream  1 in         0.937      1.758       2.199      0.527     0.295      0.176
-host_out stream  39 out       1.174      1.904       2.329      0.912     0.529      0.313
-cfg AXI4-Lite    65 in        2.259      3.482       4.173      0.543     0.316      0.174
-cfg AXI4-Lite    41 out       3.797      4.449       4.807      0.762     0.434      0.266
-cycle_start      1 in         3.062      4.448       5.213       none      none       none
-scan             10 in        2.575      4.145       5.035       none      none       none
-scan             8 out        4.578      5.402       5.873       none      none       none
-resets           2 in         0.594      1.676       2.268       none      none       none
+rx0 line         12 in        2.326      3.240       3.763      0.784     0.550      0.433
+rx1 line         12 in        3.295      3.818       4.099      0.740     0.543      0.433
+rx2 line         12 in        3.547      3.926       4.148      0.633     0.490      0.407
+tx0 line         12 out       0.956      1.895       2.426      0.885     0.528      0.313
+tx1 line         12 out       1.357      2.145       2.586      0.980     0.590      0.358
+tx2 line         12 out       1.114      1.990       2.479      1.012     0.593      0.355
+host_in stream   39 in        1.613      2.187       2.481      0.354     0.171      0.066
+host_in stream   1 out        1.779      2.294       2.588      0.984     0.544      0.309
+host_out stream  1 in         0.793      1.711       2.196      0.483     0.259      0.130
+host_out stream  39 out       0.677      1.625       2.150      0.798     0.473      0.287
+cfg AXI4-Lite    65 in        1.695      3.192       3.992      0.471     0.256      0.136
+cfg AXI4-Lite    41 out       4.083      4.609       4.903      0.753     0.436      0.260
+cycle_start      1 in         2.993      4.393       5.169       none      none       none
+scan             10 in        2.614      4.174       5.050       none      none       none
+scan             8 out        4.658      5.451       5.900       none      none       none
+resets           2 in         0.956      1.895       2.426       none      none       none
 ===============  ======  ==========  =========  ==========  =========  ========  =========
 
-The tightest input is host_in_tdata[29] (host_in stream, hold, 0.071 into u_host_rx.data_q[29]$_DFF_P_/D), and the tightest output cfg_rdata[18] (cfg AXI4-Lite, hold, 0.266 from u_cfg.cfg_rdata[18]$_DFFE_PP_/Q).
+The tightest input is host_in_tdata[25] (host_in stream, hold, 0.066 into u_host_rx.data_q[25]$_DFF_P_/D), and the tightest output cfg_rdata[18] (cfg AXI4-Lite, hold, 0.260 from u_cfg.cfg_rdata[18]$_DFFE_PP_/Q).
 
 Mode ``shift``:
 
 ===============  ======  ==========  =========  ==========  =========  ========  =========
 Interface        Ports   setup slow  setup typ  setup fast  hold slow  hold typ  hold fast
 ===============  ======  ==========  =========  ==========  =========  ========  =========
-rx0 line         12 in        9.819     10.600      11.038      0.603     0.324      0.166
-rx1 line         12 in       10.356     10.901      11.204      0.430     0.272      0.169
-rx2 line         12 in       10.743     11.106      11.316      0.367     0.237      0.146
-tx0 line         12 out      10.267     10.832      11.153      0.839     0.452      0.250
-tx1 line         12 out      10.038     10.775      11.167      0.836     0.470      0.262
-tx2 line         12 out       9.863     10.666      11.121      0.910     0.486      0.269
-host_in stream   39 in       10.357     10.891      11.188      0.292     0.137      0.053
-host_in stream   1 out       10.300     10.868      11.198      1.163     0.676      0.414
-host_out stream  1 in         9.702     10.517      10.951      0.498     0.272      0.159
-host_out stream  39 out       9.875     10.611      11.042      0.941     0.553      0.331
-cfg AXI4-Lite    65 in        8.502      9.797      10.518      0.649     0.359      0.190
-cfg AXI4-Lite    41 out      10.281     10.863      11.192      0.650     0.387      0.247
-cycle_start      1 in         3.095      4.474       5.233       none      none       none
-scan             10 in        9.856     10.629      11.072      0.309     0.130      0.034
-scan             8 out        9.557     10.410      10.897      0.844     0.489      0.296
-resets           2 in         2.729      4.206       5.021       none      none       none
+rx0 line         12 in        9.394     10.356      10.908      0.495     0.259      0.139
+rx1 line         12 in       10.318     10.865      11.173      0.446     0.287      0.184
+rx2 line         12 in       10.575     10.982      11.230      0.289     0.198      0.132
+tx0 line         12 out       9.836     10.554      10.972      0.846     0.444      0.235
+tx1 line         12 out      10.070     10.804      11.131      0.828     0.503      0.279
+tx2 line         12 out       9.729     10.608      11.025      0.972     0.508      0.276
+host_in stream   39 in       10.371     10.944      11.234      0.331     0.149      0.047
+host_in stream   1 out       10.488     11.003      11.300      1.007     0.566      0.328
+host_out stream  1 in         9.551     10.469      10.949      0.460     0.237      0.111
+host_out stream  39 out       9.386     10.333      10.862      0.821     0.495      0.306
+cfg AXI4-Lite    65 in        7.981      9.510      10.342      0.536     0.296      0.146
+cfg AXI4-Lite    41 out      10.523     11.020      11.282      0.682     0.393      0.246
+cycle_start      1 in         3.017      4.417       5.189       none      none       none
+scan             10 in        9.901     10.662      11.081      0.357     0.184      0.085
+scan             8 out        9.698     10.514      10.975      0.894     0.486      0.278
+resets           2 in         3.550      4.713       5.352       none      none       none
 other ports      5 in          none       none        none       none      none       none
 ===============  ======  ==========  =========  ==========  =========  ========  =========
 
-The tightest input is scan_in[3] (scan, hold, 0.034 into g_egress[0].u_egress.read_data[4]$_DFF_PP0_/SCD), and the tightest output cfg_rdata[18] (cfg AXI4-Lite, hold, 0.247 from u_cfg.cfg_rdata[18]$_DFFE_PP_/Q).
+The tightest input is host_in_tdata[25] (host_in stream, hold, 0.047 into u_host_rx.data_q[25]$_DFF_P_/D), and the tightest output tx0_data[6] (tx0 line, hold, 0.235 from g_tx_port[0].u_tx_port.data_q[6]$_DFF_PP0_/Q).
