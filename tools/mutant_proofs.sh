@@ -3,8 +3,9 @@ set -eu
 work=$1
 unit=$2
 golden=$3
-patch=$(realpath "$4")
-shift 4
+mode=$4
+patch=$(realpath "$5")
+shift 5
 
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
 cells=$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -25,6 +26,15 @@ case $golden in
   text)  golden_file=design.ref.v; golden_cells="coarse_cells: true" ;;
   gates) golden_file=design.gates.v; golden_cells="" ;;
   *)     echo "the golden is text or gates, not $golden"; exit 5 ;;
+esac
+
+# In the RTL scan_en only opens the clock gates, and every register behind a gate without an enable of its own then
+# loads at each edge. The interface gives scan_en 0 in every mode but shift, where the stitched flops take the chain
+# instead, so a mutant that such a load alone reveals is proved with scan_en held at 0 (func).
+case $mode in
+  any)  held="" ;;
+  func) held="constants: {scan_en: 0}" ;;
+  *)    echo "the mode is any or func, not $mode"; exit 5 ;;
 esac
 
 # RTL COPIES
@@ -105,5 +115,6 @@ registers: free
 reset: {rst_core_n: 0, rst_cfg_n: 0, scan_mode: 0}
 reset_cycles: 2
 $golden_cells
+$held
 budget_wall_s: 1200
 JOB
