@@ -29,8 +29,8 @@ $(BASE_FILLED_GDS): $(BASE)/13_final.gds $(BASE)/13_final.def scripts/fill_gds.p
 FILL_TIMING_DIR ?= build/fill-timing
 FILL_TIMING_RUN_150mhz ?= build/signoff/$(CONFIG_150mhz)
 FILL_TIMING_RUN_133mhz ?= build/signoff/$(CONFIG_133mhz)
-FILL_TIMING_TITLE_150mhz := Timing effect of the fill on release 1.9 at 150 MHz
-FILL_TIMING_TITLE_133mhz := Timing effect of the fill on release 1.9 at 133.3 MHz
+FILL_TIMING_TITLE_150mhz := Timing effect of the fill on release 1.10 at 150 MHz
+FILL_TIMING_TITLE_133mhz := Timing effect of the fill on release 1.10 at 133.3 MHz
 # How the table names the run, where its folder is not that of this checkout.
 FILL_TIMING_NAME ?=
 FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
