@@ -27,10 +27,9 @@ its clock report, and from ``make handoff`` and ``make handoff-fails`` on that l
 ``make release RELEASE=1.9 RELEASE_RUN=handoff`` wrote at the release commit 7f7fae2, on the layout that
 ``make release RELEASE=1.9`` built there (final DEF md5 ``1b3bf7c36a83b3ea0d3bd5a2ee738951``, final database md5
 ``e85c3e57bf8f93848ffe8be2f58904cd``, filled GDS md5 ``22a6f0cc27d0a6115f0b85cee9284c8c``, the released files). The run
-record "Hand-off of release 1.10" lists these runs. The sign-off runs of 1.10 were not finished when these notes were
-written. Setup and hold slack with sign-off's settings, power, IR drop and the fill's effect on timing come from those
-runs in the README, and where a section keeps a figure of 1.9 in their place it says so, as it does for any other figure
-measured on an older layout.
+record "Hand-off of release 1.10" lists these runs. Setup and hold slack with sign-off's settings, power, IR drop and
+the fill's effect on timing come from the release runs of ``make signoff`` on a clean clone of 710e728 (README,
+section Status), and a section that gives a figure measured on an older layout says so.
 
 Changes in release 1.10
 -----------------------
@@ -322,8 +321,8 @@ and 0.73 ns to spare, and ``make response-clear`` passed on these files. The pat
 had 10, because the clock tree stage now takes out the chain that earlier repair passes left on that net and buffers
 it once (run record "Layout of release 1.10"). That stretch takes 0.38 ns less than in 1.9. On 1.9 these runs gave
 0.09 and 0.11 ns less than ``make response-clear`` on its 150 MHz sign-off run (3.70 and 3.75 ns). The figures of
-record for 1.10 will come from ``make response-clear`` on its sign-off run, given in the README, section Status. The
-chip should take the clear as asynchronous to ``clk_cfg``. At an edge that follows the fall by less than this delay,
+record for 1.10 come from ``make response-clear`` on the 150 MHz release run: 3.242 ns to ``cfg_bvalid`` and 3.401 ns
+to ``cfg_rvalid`` at the slow corner, 1.246 and 1.297 ns at the fast one. The chip should take the clear as asynchronous to ``clk_cfg``. At an edge that follows the fall by less than this delay,
 plus the chip's own wire and setup, the chip may still sample a response high. This is the setup window that the
 interface note names (section Resets and lost clocks).
 
@@ -1129,9 +1128,9 @@ block.
 The chip's grid must cross the straps on TopMetal2 and join them through TopVia2. The block uses Metal1 to
 TopMetal1 itself, and the abstract blocks these layers over the whole die, so no chip wire may enter the block on
 them except at its pins. The specification allows 3% static drop on each rail for the chip and the block together.
-The block's own drop and power at each grade are sign-off's figures, and those of 1.10 come from the sign-off runs
-given in the README, section Status. On 1.9 the release runs of ``make signoff`` on a clean clone of 5c375cf gave
-0.070% (0.83 mV) and 38.9 mW on the workload at 150 MHz, and 0.062% (0.75 mV) and 35.1 mW at 133.3 MHz. The supply
+The block's own drop and power at each grade are sign-off's figures. On 1.10 the release runs of ``make signoff`` on a
+clean clone of 710e728 gave 0.085% (1.01 mV) and 39.6 mW on the workload at 150 MHz, and 0.077% (0.93 mV) and
+35.7 mW at 133.3 MHz (0.070%, 38.9 mW and 0.062%, 35.1 mW on 1.9). The supply
 straps of 1.10 are those of 1.9, equal in the XOR of the two GDS files (see Masks against 1.9).
 
 Antennas
@@ -1458,9 +1457,10 @@ Activ fill lies only outside every cell outline, and Activ meets its global mini
 keeps 2.0 um from clock nets and 0.6 um from other signal wires. The timing figures of these notes and the timing
 models come from an extraction without the fill. ``make fill-timing`` measures the fill's effect on the release runs
 of ``make signoff``, with the fill's capacitance estimated on every routed signal net from the extraction rules and
-counted as grounded. Its figures for 1.10 come from the sign-off runs in the README. The table keeps those of 1.9, on
-the two release runs of ``make signoff`` on a clean clone of 5c375cf (run records "Timing effect of the fill on
-release 1.9 at 150 MHz" and "at 133.3 MHz"):
+counted as grounded. The table gives its figures on the release runs of 1.10 (run records "Timing effect of the fill
+on release 1.10 at 150 MHz" and "at 133.3 MHz", from the runs with the lock in place, which judged the same layout as
+the release runs of ``make signoff`` on a clean clone of 710e728 and gave the same figures), and those of 1.9 on the
+release runs of ``make signoff`` on a clean clone of 5c375cf:
 
 .. list-table::
    :header-rows: 1
@@ -1468,17 +1468,22 @@ release 1.9 at 150 MHz" and "at 133.3 MHz"):
    * - Grade
      - Worst setup slack, functional, slow corner (ns)
      - Worst hold slack (ns)
-   * - 150 MHz (``swf_1_9_150``)
+   * - 150 MHz (``swf_1_10_150``)
+     - 0.318 without, 0.184 with the fill (-135 ps)
+     - 0.047 without, 0.064 with (shift mode); functional 0.066, 0.080
+   * - 133.3 MHz (``swf_1_10``)
+     - 0.956 without, 0.839 with (the drop bound; -118 ps)
+     - 0.047 without, 0.064 with (shift mode); functional 0.066, 0.080
+   * - 150 MHz, 1.9 (``swf_1_9_150``)
      - 0.482 without, 0.435 with the fill (-47 ps)
      - 0.034 without, 0.041 with (shift mode); functional 0.071, 0.084
-   * - 133.3 MHz (``swf_1_9``)
+   * - 133.3 MHz, 1.9 (``swf_1_9``)
      - 0.594 without, 0.489 with (the drop bound; -106 ps)
      - 0.034 without, 0.041 with (shift mode); functional 0.071, 0.084
 
-On 1.9 the fill took 47 ps of setup at 150 MHz and 106 ps at 133.3 MHz from the worst path, and 106 ps from the
-shift mode's, which had more than 2.6 ns left. On 1.8 it took 85 and 83 ps. Until the sign-off runs of 1.10 give
-their own figures, the chip should allow about 0.11 ns of setup for the fill on the block's worst paths, which the
-models do not show.
+On 1.10 the fill takes 135 ps of setup at 150 MHz and 118 ps at 133.3 MHz from the worst path, and 253 ps from the
+shift mode's, which has more than 2.7 ns left. On 1.9 it took 47 and 106 ps, on 1.8 85 and 83 ps. The chip should
+allow about 0.14 ns of setup for the fill on the block's worst paths, which the models do not show.
 
 Open items
 ----------
@@ -1495,24 +1500,22 @@ Open items
   the path from ``tx_lost`` to the transmit pins has the shift budget of 8.0 ns.
 - The timing models cannot carry the drop bound from ``tx_lost`` (see Timing model). The chip must bound the drop
   arcs itself or treat them as asynchronous to ``tx_clk``.
-- The mend of 1.10 is covered by the testbench's ``cfg_handshake`` run, which fails on the 1.9 RTL (design review,
-  section Faults of release 1.9). No proof of the 1.10 RTL against that of 1.9 was made for these notes.
+- The mend of 1.10 is covered by the testbench's handshake trials, run alone and at the end of its ``resets`` run,
+  which fail on the 1.9 RTL (design review, section Faults of release 1.9). No proof of the 1.10 RTL against that of 1.9 was made for these notes.
 - The clear of ``cfg_bvalid`` and ``cfg_rvalid`` from ``rst_cfg_n`` is in no timing model, and the block's own
   timing does not time through reset pins either, so only ``make response-clear`` and sessions by hand time it. The
   clock tree stage takes out the buffer chain on that net, but no stage of the flow checks the clear, so a layout
-  that misses the bound shows only in ``make response-clear``. On 1.10 it was timed on the final DEF with the
-  hand-off's parasitics, and its run on the sign-off run of 1.10 gives the figures of record (see Port timing
-  against 1.9).
+  that misses the bound shows only in ``make response-clear``. On the 150 MHz release run of 1.10 it gives 3.401 ns
+  at most at the slow corner (see Port timing against 1.9).
 - The port timing against 1.9 was read from the models by interpolation, outside any make target, because
   ``scripts/model_moves.py`` compares only tables on equal index points (see Port timing against 1.9).
 - The spare stage found no legal group place within reach of 29 logic cells of transmit port 1 and left them out of
   that port's share, so a metal-only fix there has no spare group within the stage's reach. In 1.9 every logic cell of
   the transmit ports had its share.
 - The fill's effect on timing is an estimate from the extraction rules' tables with the fill grounded, not an
-  extraction of the filled layout. Via landing pads and cell pins are left out of it, and on 1.10 it comes from the
-  sign-off runs, which were not finished for these notes (see Fill).
-- Setup and hold slack with sign-off's settings, power and IR drop of 1.10 come from the sign-off runs in the
-  README. These notes keep the figures of 1.9 where they are needed (see Power and Fill).
+  extraction of the filled layout. Via landing pads and cell pins are left out of it (see Fill).
+- Setup and hold slack with sign-off's settings, power and IR drop of 1.10 are the sign-off runs' figures in the
+  README.
 - The XOR of the filled GDS files of 1.9 and 1.10 was run by hand, since the XOR target left the build with the
   ECO targets of 1.7 (see Masks against 1.9).
 - Sign-off's design rule check treats the SRAMs as black boxes.

@@ -1,8 +1,62 @@
 Whole sign-off on the routed layout
 ===================================
 
-Release 1.9, both grades, as released
--------------------------------------
+Release 1.10, both grades, as released
+--------------------------------------
+
+``SIGNOFF_ARGS=--record make signoff`` on a clean clone of 710e728 built release 1.9 at its release commit 7f7fae2
+(final DEF md5 ``1b3bf7c36a83b3ea0d3bd5a2ee738951``, the released file), laid out 1.10 from the committed files (final
+DEF md5 ``5645455732800e2e95e0857e9d66277a``, filled GDS md5 ``739dacd7d0000057d51a41132b36030e``, the same files that
+``make layout`` wrote in this tree), ran both release configurations and the density configuration, and every project
+step at 6.667 and 7.5 ns, in 2 h 59 min::
+
+    make signoff: 30 passed, 0 failed, 1 open (open: swf_1_10_density)
+    swf_1_10_150: SIGNOFF PASS swf_1_10_150: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    swf_1_10: SIGNOFF PASS swf_1_10: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    swf_1_10_density: SIGNOFF OPEN swf_1_10_density (not signed off): 28 passed; open: drc; not applicable: lock, rebuilt, levels, faults, record
+
+Its last step found the 5 files of the layout that the steps read with their final content. ``make response-clear``
+was among the steps: 3.242 and 3.401 ns from the fall of ``rst_cfg_n`` to ``cfg_bvalid`` and ``cfg_rvalid`` at the
+slow corner, 1.246 and 1.297 ns at the fast one, within 4 ns, and its failing case missed 1 ns on both. So was ``make
+mutant-proofs``, with the proofs of mutants 16 and 100; the proof of survivor 98, added later (7cd150c), ends
+undecided after about 900 s and fails that target.
+
+In this tree, with the lock in place and the rows of the clone's runs committed, the same final DEF and filled GDS
+gave, at commits ccc1272 and 681ff74, which add records to 710e728::
+
+    signoff run signoff/swf_1_10_150.toml --release
+    SIGNOFF PASS swf_1_10_150: 31 passed; not applicable: rebuilt, levels, faults
+    signoff run signoff/swf_1_10.toml --release
+    SIGNOFF PASS swf_1_10: 31 passed; not applicable: rebuilt, levels, faults
+
+==========================  ================  ================  ====================
+Figure                      ``swf_1_10_150``  ``swf_1_10``      Goal
+==========================  ================  ================  ====================
+Period (ns)                 6.667             7.5
+Setup slack (ns)            0.318             0.956             0.20 at 150 MHz
+Hold slack (ns)             0.047             0.047
+Power on the workload (mW)  39.6              35.7              46.0
+IR drop (%)                 0.085             0.077             3
+Clock skew (ns)             0.461             0.461             0.47 (0.45 to 1.9)
+Placed cells                38,227            38,227            38,500 (38,000)
+Coverage, lines (%)         96.96             97.15
+Coverage, branches (%)      95.49             95.63
+Mutants killed              29 of 30          29 of 30
+Control mutants killed      17 of 20          17 of 20
+==========================  ================  ================  ====================
+
+The setup figure of ``swf_1_10`` is the transmit drop's bound, the same path at both grades (0.594 ns in 1.9); on
+``clk_core`` the slack is 1.151 ns at 7.5 ns, and at 150 MHz its worst path runs from way 12 of the address table's
+entry register to ``destination_answer``. The hold figure is the shift mode's, ``host_in_tdata[25]`` into
+``u_host_rx.data_q[25]`` at the fast corner, and the functional mode's worst hold is 0.066 ns on the same path. The
+goals of placed cells and skew were moved for this release (run record *Layout of release 1.10*). The density
+configuration failed TM2.c alone, its pending ``tool:`` row. Survivors of the mutant draw: 98 (``request_wstrb``
+loaded at every ``IDLE`` edge), new, which no test of the functional mode can kill and whose proof is undecided;
+100, proved by ``make mutant-proofs``; 23, killed by ``bench-pace-rounding-fails``; and 101, killed by ``make
+receive-cut-fails``. Worst paths and port budgets are in ``runs/paths.rst`` (150 MHz) and ``runs/paths_133mhz.rst``.
+
+Release 1.9, both grades
+------------------------
 
 ``SIGNOFF_ARGS=--record make signoff`` on a clean clone of 5c375cf built release 1.8 at its release commit 196c97d
 (final DEF md5 ``15763d90e56320736caa3d717a94b38e``, the released file), laid out 1.9 from the committed files (final
