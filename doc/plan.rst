@@ -819,8 +819,11 @@ Release 1.10 mends the control slave's handshake in the RTL, so it is a new layo
 closed at 6.667 ns with the flow, spare groups, floorplan, pins and constraints of 1.9. It drops in for 1.9 at the
 chip: ``signoff/swf_1_10_150.toml`` (150 MHz) and ``signoff/swf_1_10.toml`` (133.3 MHz) judge one final DEF and
 filled GDS, each with ``[frozen]`` from the 1.9 final DEF, which ``make release RELEASE=1.9`` builds at its release
-commit, and ``signoff/swf_1_10_density.toml`` keeps TM2.c as its one pending row. The goal of placed cells is 38,500
-from this release (run record *Layout of release 1.10*).
+commit, and ``signoff/swf_1_10_density.toml`` keeps TM2.c as its one pending row. From this release the goal of
+placed cells is 38,500 and that of ``clock_skew_ns`` 0.47 ns (run record *Layout of release 1.10*). The clock tree
+stage takes out the buffers that earlier repairs left between the control port's reset synchronizer and the two
+response output flops, and buffers that net once, because no timing passes the reset pins on the clear of
+``cfg_bvalid`` and ``cfg_rvalid``.
 
 Release 1.9 mended the control slave's response outputs in the RTL and was a new layout from ``rtl/`` with the flow,
 spare groups, floorplan, pins and constraints of 1.8, frozen to the 1.8 layout in the same way.
