@@ -50,3 +50,8 @@ layout_1_5_j,2026-12-25,c3f83b9,final,1.138,0.000,clk_core,0.084,0,0,-,-
 layout_1_5_final,2026-12-25,d83f70e,final,1.369,0.000,clk_core,0.083,0,0,-,-
 eco_1_7,2026-12-25,d3ab827,ECO final,0.587,0.000,clk_core,0.065,0,0,869890,50.3
 layout_1_8,2026-12-26,64f167f,final,0.628,0.000,clk_core,0.095,0,0,-,50
+layout_1_9,2026-12-26,5930de0,final,0.571,0.000,clk_core,0.083,0,0,-,50
+layout_1_10_a,2026-12-26,15bde52,final,0.334,0.000,clk_core,0.093,0,0,-,50
+layout_1_10_b,2026-12-26,b65ec76,final,0.533,0.000,clk_core,0.072,0,0,-,50
+layout_1_10_c,2026-12-26,7f07020,final,0.537,0.000,clk_core,0.074,0,0,878683,50.6
+layout_1_10_d,2026-12-26,uncommitted,final,0.398,0.000,clk_core,0.071,0,0,-,50
