@@ -244,10 +244,10 @@ their failing cases on the 1.7 RTL, the control port reset test with its failing
 RTL, the receive cut test with its failing case on a
 mutant, the synchronizer check, the reset crossing check with its failing case, and the failing
 cases of each check on a bad input or an older release. It ends with a count of passes and
-failures. It took 19 minutes on a clean clone of commit 9e636ea with an empty HOME, beside a
-running sign-off (59 passed, 0 failed); the later commits change records, documents and the
-mutant proofs, which CI does not run. CI does not run the response clear check either, since it
-reads a whole sign-off run.
+failures. It took 22 minutes on a clean clone of commit 0da0e59 with an empty HOME (59 passed,
+0 failed); the later commits change records, documents and the tools' README and log excerpt.
+CI does not run the response clear check, since it reads a whole sign-off run, nor the mutant
+proofs.
 
 The whole sign-off of the tree's release is `make signoff`. It builds release 1.9 at its release
 commit (the start of the frozen check), lays out 1.10 with its fill, picture and clock report,
